@@ -1,0 +1,199 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work began, from the requirements and the plan
+alone. The review worked concrete cases through the plan step by step, recomputed
+its budgets, and kept only faults that it could show with a failing case. Each row
+below gives that case, its severity, the fix now in the specification (or the
+reason for none), and the bench run, model or flow run that covers it. A cover
+marked "planned" has not yet run. The models are described in "Protocol models".
+
+The plan's review
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Sequences counted to 8,192, which is no multiple of the 27-codeword set or
+       the 51 slots. The set that starts at 8,181 is cut at 8,191, sequence 0
+       decodes as group 0 position 0 instead of group 2 position 3, and slot 0 is
+       reused after 32 codewords. The link NAKs without end after about 105 us.
+     - serious
+     - Sequences count modulo 7,344, a multiple of 18, 27, 36 and 51.
+     - ``+test=wrap``, message model at a small modulus (planned)
+   * - 2
+     - Acknowledge per group and replay from a group start. With losses at set
+       indices 1 and 4 (both group 1), group 0 is acknowledged, its slots refill,
+       and the replay from index 1 needs prefix(3) XOR prefix(0), which is gone.
+       With losses at 10 and 16 after 0 to 9 were delivered, the replay delivers
+       1 to 9 twice.
+     - serious
+     - One cumulative resolve point R. The sender frees a set once R passes its
+       last parity and replays from R, and the receiver drops replayed codewords
+       below R.
+     - message model, ``+test=naks`` with both loss patterns (planned)
+   * - 3
+     - The group buffer runs out during the repairs of a burst of D. At D = 4 a
+       burst at set indices 0 to 3 holds 33 slots before the first parity, four
+       repairs with single-bank reads take over 340 cycles, and index 54 needs
+       index 3's slot before it is rebuilt. D = 3 also runs out at 0.65 accesses a
+       cycle.
+     - serious
+     - Two accumulators read both banks, the reader stops during a hold, the
+       occupancy budget is in the specification, and D = 4 is not built. The
+       budget with set-wise freeing is an open point of the specification,
+       section "Slot occupancy".
+     - ``+test=bursts`` at the line rate with no NAK and the peak slot count,
+       pipeline model (planned)
+   * - 4
+     - With the MAC and PCS idle during reset, the framer, checker and bank gates
+       stay shut and their flops keep old or unknown state. In a four-state
+       simulation ``mac_tx_ready`` and ``pcs_tx_valid`` stay unknown.
+     - serious
+     - Every regional gate is open during the clk_port reset, and the enable
+       registers reset to 1.
+     - four-state reset simulation, ``+test=resets`` (planned)
+   * - 5
+     - After block A is reset it starts at sequence 0 while its peer expects
+       4,001, A rejects the peer's unacknowledged data, and both directions stall
+       with full replay buffers. A reset released inside a codeword also
+       misframes the PCS stream.
+     - serious
+     - A restart handshake in the control codewords, with the base to resume from.
+       Start markers on the MAC and PCS ports.
+     - message model with a one-sided reset, ``+test=resets`` with the far end
+       keeping its state (planned)
+   * - 6
+     - A two-flop release synchronizer holds the register block in reset during
+       the first address phase after ``ahb_hresetn`` rises, so that write
+       completes OKAY and is lost.
+     - serious
+     - ``ahb_hresetn`` is used directly as a synchronous reset, since AHB releases
+       it synchronously.
+     - ``+test=resets``, first access after each reset (planned)
+   * - 7
+     - With control codewords allowed anywhere, four erasures at set indices 23 to
+       26 (group 2's last data codeword and all parity) can't be placed before the
+       next set's first good codeword, at least 13 cycles later, or never if the
+       MAC stops. The six-cycle NAK bound fails.
+     - serious
+     - No control codeword from set index 7D to the last parity, so those erasures
+       are placed by counting. An ambiguous group is NAKed.
+     - ``+test=span`` with this burst and the NAK bound (planned)
+   * - 8
+     - The framer gate drives the MAC input register at the west edge and the PCS
+       output register 200 um east, which gives 85 to 145 ps of skew against 80 ps
+       or leaves beyond 350 ps.
+     - serious
+     - The PCS transmit output register is on replay bank 1's gate, the MAC
+       receive output register on group bank 0's gate, and regions are compact.
+     - clock report on the routed database (planned)
+   * - 9
+     - A one-bit NAK flag flips for a NAK whose control codeword is lost, then back
+       for a second NAK, which the sender then ignores.
+     - moderate
+     - A 4-bit NAK count.
+     - message model, ``+test=naks`` (planned)
+   * - 10
+     - Fillers inserted at the output never write their slot, so the parity is
+       built on stale prefixes.
+     - moderate
+     - Fillers enter at the framer input and take the data path.
+     - ``+test=bursts``, filler cases (planned)
+   * - 11
+     - An erased codeword at the boundary between data and fillers can't be
+       CRC-checked after repair, because its kind is unknown.
+     - moderate
+     - The rebuilt codeword is checked against the data and the filler CRC,
+       delivered on a data match and dropped on a filler match.
+     - ``+test=bursts``, filler cases (planned)
+   * - 12
+     - New data (533 wires) and the read data of two banks (1,024) need 119% of
+       the 1,312 M6 tracks over a north macro.
+     - moderate
+     - The banks' read data merge in bank 1's channel, and part of the new-data
+       bus runs in the strip below the row.
+     - global-route congestion map (planned)
+   * - 13
+     - The 2,128 macro inputs need about five hold buffers each, about 10,000 cells
+       that no budget held.
+     - moderate
+     - Budgeted in cells, area and pin channels. Early macro clock pins can cut
+       the count.
+     - hold-buffer count in the routed run's record (planned)
+   * - 14
+     - The plan gave the gate-enable path 700 ps, but after derates about 500 ps
+       remain.
+     - minor
+     - Figure corrected.
+     - placed timing of the gate enables (planned)
+
+The review also checked and found sound the bank alternation of the prefix loop and
+of full-rate replay, the receive skid register at full rate, the one-cycle parity
+loop, the core and macro rows at 53%, the pin pitch per edge, the port budgets and
+the gated share.
+
+A second review of the plan
+===========================
+
+A second review of the plan raised six cases. All six held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At D = 3 with sequence 3 erased and 4 to 13 held, codeword 14 arrives
+       unflagged with a tag bit flipped so that it reads 10. Its beats are written
+       as they arrive, slot 10 is overwritten and stays marked good, and group 1
+       has no erasure to make anything check it again.
+     - serious
+     - The claim check at beat 0 decides whether a codeword may be written.
+     - ``+test=review``, damaged tag (planned)
+   * - 2
+     - A control codeword for every change of R. 22 of 27 boundaries admit one, so
+       data is 24 of 49 codewords and the payload falls from about 357 to about
+       197 Gb/s. Counting PCS beats does not show it.
+     - serious
+     - A control codeword for R only when R passes a set's last parity, besides
+       NAK and restart changes and the 256-cycle repeat.
+     - ``+test=workload``, counting data codewords on the line (planned)
+   * - 3
+     - A lost final acknowledge is never repeated, so a one-way stream can stop
+       for good.
+     - serious
+     - A dropped replay below R requests a control codeword, at most one per 256
+       cycles, and the repeat rule covers a moved R.
+     - ``+test=review``, lost final acknowledge, message model (planned)
+   * - 4
+     - Gaps inside a received codeword let beats out before the CRC verdict and
+       break the receive latency bound.
+     - moderate
+     - ``pcs_rx_valid`` stays high for all ten beats, and gaps come only between
+       codewords.
+     - ``+test=review``, contiguity assertion (planned)
+   * - 5
+     - After one end is reset, the other end's unacknowledged data is lost or
+       replayed depending on how the plan is read.
+     - serious
+     - The block that was not reset announces the start of its oldest held set
+       and replays from there. Codewords of that set may be delivered twice.
+     - message model, ``+test=resets`` with a one-sided reset (planned)
+   * - 6
+     - The size rule may choose D = 4, at which a burst of four is not rebuilt.
+     - moderate
+     - Only D = 2 and 3 elaborate. The planned cell count is corrected instead.
+     - elaboration stops at other depths, ``+test=bursts`` at D = 3 (planned)

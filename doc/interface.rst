@@ -1,0 +1,337 @@
+=====================
+Balonne-LLR interface
+=====================
+
+Balonne-LLR takes codewords from the MAC on its west edge and sends them to the PCS
+on its east edge, and in the other direction takes codewords from the PCS and
+delivers data codewords to the MAC. An AHB-Lite slave on the fabric clock, an
+interrupt, and the clock, reset and test pins sit on the south edge. This document
+gives what can be seen at those pins. The codeword format, the tag encoding and the
+retry rules are in the specification, section "Codewords, groups and sets".
+
+Interfaces
+==========
+
+==============  ===========================  ========  ==================================
+Interface       Edge                         Clock     Input and output delay (func)
+==============  ===========================  ========  ==================================
+MAC transmit    west, north half             clk_port  360 ps
+MAC receive     west, south half             clk_port  360 ps
+PCS transmit    east, north half             clk_port  400 ps
+PCS receive     east, south half             clk_port  400 ps
+AHB-Lite, irq   south                        hclk      1.0 ns
+clocks, resets  south                        none
+scan            south                        scan_clk  25% of the scan_clk period (shift)
+==============  ===========================  ========  ==================================
+
+Port delays count from the mean clock arrival at the block's registers. The MAC and
+PCS trees are built to the same insertion delay as the block, as the specification
+says in section "Clock trunk".
+
+Ports
+=====
+
+======================  ===  =====  ========  ==============================================
+Name                    Dir  Width  Clock     Meaning
+======================  ===  =====  ========  ==============================================
+mac_tx_data             in   512    clk_port  beat from the MAC. Beat 9 [31:0] is ignored.
+mac_tx_start            in   1      clk_port  first beat of a codeword
+mac_tx_valid            in   1      clk_port  a beat is offered
+mac_tx_ready            out  1      clk_port  the block takes the offered beat
+mac_rx_data             out  512    clk_port  delivered beat. Beat 9 [31:0] holds the received CRC.
+mac_rx_tag              out  20     clk_port  tag of the delivered codeword (data position code)
+mac_rx_start            out  1      clk_port  beat 0 of a delivered codeword
+mac_rx_valid            out  1      clk_port  a delivered beat is present
+pcs_tx_data             out  512    clk_port  beat to the PCS, zero between codewords
+pcs_tx_tag              out  20     clk_port  tag of the codeword being sent
+pcs_tx_start            out  1      clk_port  beat 0 of a codeword
+pcs_tx_valid            out  1      clk_port  a beat is present
+pcs_tx_ready            in   1      clk_port  the PCS can take a codeword that starts 8 cycles later
+pcs_rx_data             in   512    clk_port  beat from the PCS
+pcs_rx_tag              in   20     clk_port  tag of the received codeword, sampled on beat 0
+pcs_rx_start            in   1      clk_port  beat 0 of a codeword
+pcs_rx_valid            in   1      clk_port  a beat is present
+pcs_rx_uncorrectable    in   1      clk_port  the decoder could not correct the codeword, sampled on beat 0
+ahb_hresetn             in   1      hclk      register block reset, active low, released synchronously
+ahb_hsel                in   1      hclk      slave select
+ahb_haddr               in   12     hclk      byte address. Bits [11:2] select the register.
+ahb_htrans              in   2      hclk      transfer type. NONSEQ and SEQ are taken.
+ahb_hwrite              in   1      hclk      write transfer
+ahb_hsize               in   3      hclk      ignored, every access is a word access
+ahb_hwdata              in   32     hclk      write data, in the data phase
+ahb_hready              in   1      hclk      the previous transfer has completed
+ahb_hreadyout           out  1      hclk      always 1 (no wait states)
+ahb_hresp               out  1      hclk      always 0 (OKAY)
+ahb_hrdata              out  32     hclk      read data, in the data phase
+irq                     out  1      hclk      interrupt, high while IRQ_STATUS AND IRQ_ENABLE is not zero
+clk_port                in   1      none      port clock, 1.125 GHz
+hclk                    in   1      none      fabric clock, 500 MHz, asynchronous to clk_port
+scan_clk                in   1      none      scan shift clock, 100 MHz
+port_rst_n              in   1      none      clk_port reset, active low, asserted asynchronously
+scan_mode               in   1      none      1 selects scan_clk at both clock roots. 0 in func.
+scan_en                 in   1      scan_clk  1 shifts the chains and opens every clock gate. 0 in func.
+scan_in                 in   16     scan_clk  chain inputs
+scan_out                out  16     scan_clk  chain outputs
+======================  ===  =====  ========  ==============================================
+
+Port rules
+==========
+
+MAC transmit
+------------
+
+A beat transfers in a cycle where ``mac_tx_valid`` and ``mac_tx_ready`` are both high.
+A codeword begins with a transfer that has ``mac_tx_start`` high. Its nine further
+beats must follow on the next nine cycles with ``mac_tx_valid`` high and
+``mac_tx_start`` low. Once the block has taken a first beat it keeps
+``mac_tx_ready`` high for the next nine cycles, so ready falls only between
+codewords. The MAC may hold a first beat with ``mac_tx_valid`` high until ready
+rises. A beat that transfers with ``mac_tx_start`` low while no codeword is open is
+discarded. A gap or a second start inside a codeword breaks the rules of this
+port, and the testbench asserts against it.
+
+``mac_tx_ready`` is low while any of the following holds:
+
+* the clk_port logic is in reset,
+* the restart handshake has not completed (the link is not up),
+* transmit is disabled,
+* a parity, replay, filler or control codeword uses the output,
+* the replay buffer has no free slot.
+
+PCS transmit
+------------
+
+A codeword goes out as ten beats on consecutive cycles with ``pcs_tx_valid`` high,
+``pcs_tx_start`` high on beat 0 and ``pcs_tx_tag`` valid and constant on all ten
+beats. ``pcs_tx_ready`` has a ready latency of eight cycles. The block starts a
+codeword in cycle t only if ``pcs_tx_ready`` was high in cycle t - 8, and a codeword
+once started always completes, so the PCS must take all ten beats. Between codewords
+``pcs_tx_valid`` is low and ``pcs_tx_data`` is zero.
+
+PCS receive
+-----------
+
+The receive port has no backpressure. A codeword arrives as ten beats on consecutive
+cycles with ``pcs_rx_valid`` high and ``pcs_rx_start`` high on beat 0. Gaps are
+allowed only between codewords, and the testbench asserts this. ``pcs_rx_tag`` and
+``pcs_rx_uncorrectable`` are sampled on beat 0, and the PCS holds them constant
+over the codeword. A codeword with the flag set is an erasure, its tag is not
+trusted and none of its beats is written. Beats with ``pcs_rx_valid`` high outside
+a codeword (no start seen since the last complete codeword) are ignored.
+
+MAC receive
+-----------
+
+Only data codewords are delivered, in sequence order and each once, except that
+after a peer's restart some codewords may be delivered again (specification,
+section "Restart"). Each goes out as ten beats on consecutive cycles with
+``mac_rx_valid`` high, ``mac_rx_start`` high on beat 0 and ``mac_rx_tag`` constant
+on all ten beats. The port has no backpressure. Between codewords ``mac_rx_valid``
+is low and the data are don't care. The latency from ``pcs_rx`` to ``mac_rx`` is
+bounded as the specification gives in section "Receive latency".
+
+AHB-Lite
+--------
+
+The slave inserts no wait states, so ``ahb_hreadyout`` is always 1, and every
+response is OKAY (``ahb_hresp`` = 0). A transfer is taken in a cycle where ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high. All registers are 32 bits wide at word addresses, and
+``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored. A write takes effect at the end of
+its data phase. Read data are driven in the data phase and reflect every write
+that completed before it, so a read straight after a write to the same address
+returns the new value. Unmapped addresses read 0 and ignore writes, and writes to
+read-only registers are ignored.
+
+Interrupt
+---------
+
+``irq`` is a level in the hclk domain. It is high while any bit is set in both
+IRQ_STATUS and IRQ_ENABLE, and follows a change of either register by the next
+hclk cycle.
+
+Clocks, resets and scan
+-----------------------
+
+``port_rst_n`` puts the clk_port logic into reset at once. The reset ends two
+clk_port edges after the pin is sampled high (three if the first sample is
+metastable), and only then does the block take anything on its MAC and PCS ports.
+``ahb_hresetn`` is sampled on hclk and ends with the first hclk edge at which it is
+high. In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
+1, every flop shifts on scan_clk and the regional gates are open.
+
+Registers
+=========
+
+All registers are in the hclk domain. Addresses are byte addresses.
+
+=======  ==============  ======  ==========  =========================================================
+Address  Name            Access  Reset       Fields
+=======  ==============  ======  ==========  =========================================================
+0x000    ID              RO      0x4C4C5201  constant
+0x004    CONTROL         RW      0           [0] tx_enable, [1] rx_enable, [2] repair_enable
+0x008    STATUS          RO      live        [0] port_reset, [1] link_up, [2] restarting, [3] waiting
+0x00C    IRQ_STATUS      W1C     0           [0] nak_sent, [1] nak_received, [2] rebuild_failed,
+                                             [3] sequence_error, [4] peer_restart, [5] overflow
+0x010    IRQ_ENABLE      RW      0           [5:0], one enable per IRQ_STATUS bit
+0x014    FIRST_SET       RW      0           [8:0] set number of the first transmit sequence after a clk_port reset
+0x018    FILLER_TIMEOUT  RW      32          [7:0] cycles of MAC silence inside an open set before fillers close it
+0x01C    REPLAY_TIMEOUT  RW      2048        [15:0] cycles without acknowledge progress before the sender replays
+0x040    TX_CODEWORDS    RO      0           numbered codewords started on ``pcs_tx`` (replays included)
+0x044    RX_CODEWORDS    RO      0           codewords that began on ``pcs_rx`` (all kinds)
+0x048    RX_ERASURES     RO      0           received codewords erased (flag, CRC miss or tag error)
+0x04C    REPAIRS         RO      0           successful rebuilds
+0x050    REPAIR_FAILS    RO      0           failed rebuilds
+0x054    NAKS_SENT       RO      0           NAKs raised by the receiver (nak_count increments)
+0x058    NAKS_RECEIVED   RO      0           replays started for a new NAK count from the peer
+0x05C    REPLAYS         RO      0           replays started, for a NAK or by the replay timer
+0x060    DELIVERED       RO      0           data codewords delivered to the MAC
+=======  ==============  ======  ==========  =========================================================
+
+Unused bits read 0. The bits of the ID register spell "LLR" and a version of 1.
+
+Settings
+--------
+
+CONTROL, FIRST_SET, FILLER_TIMEOUT and REPLAY_TIMEOUT are the settings. The three
+enables reach clk_port through two-flop synchronizers, and the clk_port logic
+samples them at these points:
+
+* tx_enable when the scheduler chooses the next codeword at a boundary,
+* rx_enable at the first beat of each codeword on ``pcs_rx``,
+* repair_enable when a group is judged.
+
+A write of one of the multi-bit settings flips a toggle that crosses to clk_port,
+where the setting is then taken whole, so clk_port never sees half of a new value.
+The settings need one hclk cycle and up to three clk_port cycles to cross. FIRST_SET
+is used only when a clk_port reset ends. Its value times the set length gives the
+first transmit sequence, and values of 7,344 divided by the set length or more (272
+at D = 3, 408 at D = 2) act as 0.
+
+Status and interrupts
+---------------------
+
+The STATUS bits come through synchronizers and lag the clk_port state by up to
+three hclk cycles. They mean:
+
+* port_reset: the clk_port logic is in reset,
+* link_up: the restart handshake has completed in both directions,
+* restarting: this block was reset and its restart has not yet been answered,
+* waiting: the receiver waits for a replay.
+
+Each IRQ_STATUS bit is set by its event, which crosses from clk_port as a toggle,
+and is cleared by writing 1 to it. The events are:
+
+* nak_sent: the receiver raised a NAK,
+* nak_received: the sender started a replay for a new NAK count,
+* rebuild_failed: a rebuilt codeword matched neither its data nor its filler CRC,
+* sequence_error: a good arrival showed more lost sequences than arrivals that
+  were not good,
+* peer_restart: the peer announced a restart while this block was not restarting,
+* overflow: a good arrival fell beyond the receive window.
+
+Counters
+--------
+
+The counters run in clk_port, are 32 bits wide, wrap, and are cleared by the
+clk_port reset alone. A request and acknowledge handshake copies all of them to
+hclk together, over and over. A read returns the last completed copy, which is
+never torn and is at most a few hundred nanoseconds old. A testbench that compares
+counts waits 1 us after the last event.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one address, port or
+resource. "The order is free" means that either outcome is correct and a test
+must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A new NAK count arrives while the sender sends parity codewords
+     - The parity codeword in progress completes. The replay starts at the next
+       boundary from the acknowledge point carried with the NAK. The set's parity
+       codewords that were not yet sent follow in their place once the replay
+       reaches them.
+   * - A new NAK count arrives during a replay
+     - The codeword in progress completes and the replay starts again from the
+       new acknowledge point at the next boundary. NAKS_RECEIVED and REPLAYS
+       both count it.
+   * - A control codeword repeats a NAK count already acted on
+     - No replay. Its acknowledge is taken as usual.
+   * - A control codeword is requested at a boundary that does not admit one
+     - The request waits and merges with later ones. One control codeword goes at
+       the first boundary that admits one, after the set's last parity, and
+       numbered codewords go on meanwhile.
+   * - A control codeword and a replay, parity, filler or MAC codeword are ready
+       at one boundary that admits control
+     - The control codeword goes first, then the others in the order of the
+       specification, section "Scheduler".
+   * - An acknowledge arrives while a replay is in progress
+     - It is taken if it lies between the oldest unacknowledged sequence and the
+       next sequence, and frees the sets it passes. The replay timer restarts.
+       The running replay still resends every codeword up to the last one sent.
+       No new codeword is admitted before the replay ends, so freed slots are not
+       overwritten under it.
+   * - An acknowledge outside that range arrives
+     - Ignored. The acknowledge never moves backwards.
+   * - A counter is read while it increments
+     - The read returns the value before or after the increment, and the order is
+       free. It never returns a mix of the two.
+   * - An enable is written while a codeword is on the port
+     - The codeword completes unchanged. The new value applies from the first
+       sampling point after it has crossed. A sampling point within the crossing
+       time may see either value, and the order is free. With tx_enable = 0 no new
+       MAC codeword is taken, and an open set is closed with fillers and its
+       parity codewords, while control codewords and replays go on. With
+       rx_enable = 0 numbered arrivals are dropped from the next codeword start
+       on, and a NAK follows when receive is enabled again.
+   * - An AHB access while the clk_port logic is in reset
+     - The access completes without wait. A read of STATUS shows port_reset = 1,
+       and counters read their last copies from before the reset. A write is
+       stored and applies when the clk_port reset ends.
+   * - An AHB transfer in the first cycle after ``ahb_hresetn`` rises
+     - Taken like any other transfer.
+   * - An AHB transfer while ``ahb_hresetn`` is low
+     - Ignored. ``ahb_hrdata`` is 0.
+   * - A MAC codeword is offered right after ``port_rst_n`` rises
+     - ``mac_tx_ready`` stays low until the link is up. The first beat offered while
+       ready is high is taken.
+   * - A PCS codeword begins while the clk_port logic is in reset
+     - It is ignored to its end. The first codeword whose beat 0 comes after the
+       reset has ended is received.
+   * - FIRST_SET is written while the port runs
+     - The running sequence is not changed. The value is used when the next clk_port
+       reset ends. A write that completes less than 10 ns before ``port_rst_n``
+       rises may or may not be used, and the order is free.
+   * - An IRQ event arrives in the hclk cycle in which software writes 1 to its bit
+     - The bit stays set.
+   * - A replayed codeword arrives while the receiver waits
+     - Only a good numbered codeword with the awaited sequence X is written, and it
+       ends the wait. Every other arrival is dropped without a write. All arrivals
+       count in RX_CODEWORDS, and erased ones in RX_ERASURES.
+   * - An arrival claims a slot that is still held (beyond the receive window)
+     - Nothing is written. A good arrival raises a NAK and the overflow interrupt.
+       An arrival that was not good counts as an erasure.
+   * - An arrival claims a slot that is already good (a replayed copy)
+     - Nothing is written and the held codeword is kept. The arrival counts as good
+       for the sequence tracking.
+   * - A repair access and an arrival write meet on one bank in one cycle
+     - The arrival write (or the write waiting in the skid register) goes first,
+       and the repair access takes the next free cycle of that bank. A reader read
+       takes precedence over both.
+   * - The peer announces a restart during a replay
+     - The codeword in progress completes and the replay stops. The receive state is
+       set from the peer's base and nothing is sent but control codewords until the
+       peer clears its restart. The sender then replays from the start of its
+       oldest held set.
+   * - The peer announces a restart while the receiver waits for a replay
+     - The wait ends. The receive state is set from the peer's base.
+   * - Both blocks are reset together
+     - Each answers the other's restart, and both links come up (specification,
+       section "Restart").
+   * - Two reasons for a NAK come in one cycle
+     - One NAK is raised and nak_count grows by one.

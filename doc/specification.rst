@@ -1,0 +1,853 @@
+=========================
+Balonne-LLR specification
+=========================
+
+Balonne-LLR is the link retry block of one 400GbE port. It sits between the MAC
+and the PCS and protects the link against codewords that the RS(544,514) decoder
+can't correct. On transmit it adds a CRC-32 and a tag to every codeword, keeps a
+copy until the far end acknowledges it, and follows every group of eight data
+codewords with a parity codeword that is their XOR. On receive it checks every
+codeword, rebuilds a group's single lost member from the other eight, and asks the
+far end to send again (go-back-N) when a group loses more than one. The NIC has two
+ports, so the block is hardened once as a flat level named ``balonne_llr`` and placed
+twice.
+
+The block is built in ASAP7 for a clk_port of 1.125 GHz. We plan about 47,000
+cells and eight ``fakeram7_256x256`` macros. Ports, port rules and registers are
+specified in the document "Balonne-LLR interface". This document describes how the
+block works and gives the numbers that the RTL, the testbench, the reference model
+and the flow have to agree on.
+
+Codewords, groups and sets
+==========================
+
+Codeword format
+---------------
+
+A codeword's message is ten beats of 512 bits, sent on consecutive cycles as beats
+0 to 9, and a 20-bit tag that travels beside the data on the PCS ports. The last 32
+bits of beat 9 (bits [31:0]) hold the CRC. The MAC hands over beat 9 with those
+bits at any value and the framer overwrites them.
+
+The tag has three fields:
+
+=======  =============  ==========================================================
+Bits     Field          Meaning
+=======  =============  ==========================================================
+[12:0]   sequence       sequence number, 0 to 7,343
+[14:13]  group          group of the codeword within its set, 0 to D - 1
+[19:15]  position code  kind of codeword and its place in the group (table below)
+=======  =============  ==========================================================
+
+=============  =================================================================
+Position code  Codeword
+=============  =================================================================
+0 to 7         data codeword at position p = code
+8 to 15        filler codeword at position p = code - 8
+16             parity codeword of the group
+17             control codeword
+18 to 31       reserved. A received reserved code is a tag error, and the
+               codeword is treated as an erasure.
+=============  =================================================================
+
+Sets
+----
+
+Numbered codewords (data, filler and parity) are sent in sets. D is the interleave
+depth, the top-level parameter ``INTERLEAVE_DEPTH``. A set is 9D codewords long:
+8D data or filler codewords followed by D parity codewords. For a sequence s the
+set index is i = s mod 9D and the set starts at s - i. The data codewords go round
+the groups in turn, so that
+
+* for i < 8D the codeword is data or filler of group i mod D at position i div D,
+* for i >= 8D it is the parity codeword of group i - 8D.
+
+Any D consecutive codewords then fall into D different groups. A burst of up to D
+lost codewords costs each group at most one member, which the group's parity can
+rebuild.
+
+As an example, take D = 3 and the second set of the sequence space, which starts at
+sequence 27. The table gives the sequence of every codeword by group and position.
+
+========  =======  =======  =======
+Position  Group 0  Group 1  Group 2
+========  =======  =======  =======
+0         27       28       29
+1         30       31       32
+2         33       34       35
+3         36       37       38
+4         39       40       41
+5         42       43       44
+6         45       46       47
+7         48       49       50
+parity    51       52       53
+========  =======  =======  =======
+
+Sequence 40 has set index 13, so it is group 1 at position 4 and its tag is
+0x22028. The parity of group 2 carries tag 0x84035. Both buffers have 51 slots and
+a codeword lives in slot s mod 51, so this set uses slots 27 to 50 for its data and
+slots 0 to 2 for its parity codewords.
+
+The interleave depth is 3 in the shipped block, and 2 is also supported. Any other
+value stops elaboration, because the top then instantiates a module that doesn't
+exist. Section `Interleave depth 4`_ explains why a depth of 4 is excluded.
+
+Sequence numbers
+----------------
+
+Sequences count modulo 7,344, which is a multiple of the set lengths at D = 2, 3 and 4
+(18, 27 and 36) and of the 51 slots. A codeword's set, group,
+position and slot therefore follow from its sequence alone, also across the wrap.
+At D = 3 the last set before the wrap starts at 7,317 and sequence 0 starts a new
+set in slot 0.
+
+Sequence a is *after* sequence b when (a - b) mod 7,344 lies in 1 to 3,671. Every
+window in the design is shorter than 100 sequences, so this comparison is never in
+doubt. In this document "below", "before" and the operators < and <= on sequences
+mean this modular order.
+
+CRC
+---
+
+The CRC is CRC-32 with the polynomial 0x04C11DB7, an initial value of 0xFFFFFFFF,
+no reflection and no final XOR. The message is the ten beats in order, beat 0
+first and bit 511 of each beat first, with beat 9 bits [31:0] replaced by
+{12'h000, tag}. The framer writes the resulting register value into beat 9
+[31:0]. The receiver computes the same with the received tag and compares the
+result with the received beat 9 [31:0].
+
+The tag is inside the CRC, so a codeword whose tag was damaged fails its CRC. The
+data tag and the filler tag of one position differ only in tag bit 18, so the CRCs
+of one payload under the two tags differ by the constant 0x0762B21C, whatever the
+position. The repair engine uses this to check a rebuilt codeword against both
+kinds with one CRC unit.
+
+Parity, filler and control codewords
+------------------------------------
+
+A *parity codeword* is the beatwise XOR of the eight data or filler codewords of
+its group, over all 512 bits of every beat, CRC fields included. It has no CRC of
+its own, its beat 9 [31:0] being whatever the XOR gives, and the receiver never
+checks one. A parity is erased only by the PCS flag. Its tag holds its sequence,
+its group and position code 16.
+
+A *filler codeword* has an all-zero payload (beats 0 to 8 and beat 9 [511:32]) and
+a CRC computed with the filler tag of its position. The framer makes a filler when
+the MAC stops inside a set, so that every set closes in bounded time (section
+`Fillers`_). A filler takes a slot and the whole data path like data. The receiver
+uses fillers for repair and never delivers them.
+
+A *control codeword* carries the state of the reverse direction: the acknowledge,
+the NAK count and the restart handshake. It has sequence 0, group 0 and position
+code 17 (tag 0x88000), takes no slot and belongs to no set. Every control codeword
+repeats the whole current state, so losing one costs nothing but time. Its fields
+sit in beat 0 and every other payload bit is zero. Beat 9 [31:0] holds its CRC,
+computed like that of a data codeword.
+
+===========  ===========  ========================================================
+Beat 0 bits  Field        Meaning
+===========  ===========  ========================================================
+[12:0]       ack          the sender's resolve point R for the peer's stream
+                          (section `Resolve point and delivery`_), or X while it
+                          waits for a replay
+[16:13]      nak_count    NAK count of the sender's receiver, wrapping at 16
+[17]         restart_req  the sender was reset and has not yet seen the peer's
+                          answer
+[18]         restart_ack  the sender has seen the peer's restart_req and set its
+                          receive state from it
+[31:19]      zero
+[44:32]      base         start of the oldest set that the sender still holds, or
+                          its next sequence when it holds nothing. It is always a
+                          set start. After the sender's own reset it is the
+                          sender's first sequence.
+[511:45]     zero
+===========  ===========  ========================================================
+
+Where control codewords may go
+------------------------------
+
+Control codewords carry no sequence, so a lost codeword is normally placed by the
+gap that the next good numbered codeword shows. That is too late for the parity
+codewords, which must be judged within the NAK bound (section `NAK bound`_). We
+therefore keep control codewords out of the end of each set. A control codeword
+may start at a boundary only if the last numbered codeword sent had set index
+7D - 1 or lower, or 9D - 1. After a reset, or when a replay has just restarted, the
+index of the sequence before the restart point counts. At most one control codeword
+goes between two numbered codewords.
+
+At D = 3 this admits a control codeword after set indices 0 to 20 and after 26,
+22 of the 27 boundaries of a set. From the first of the last D data codewords
+(index 21) to the last parity (index 26) every codeword on the line is numbered, and
+the receiver can count its way through that span.
+
+Transmit
+========
+
+Framer
+------
+
+MAC beats enter an input register at the west edge. A two-stage CRC pipeline
+follows: the first stage computes the data term of the beat and the second updates
+the CRC state. A beat register then puts the CRC into beat 9. From the beat
+register the codeword goes two ways, into the replay buffer (as a prefix, see
+below) and on to the PCS output register at the east edge, through a mid-die
+register where timing needs it. Fillers and control codewords enter at the framer
+input and take the same CRC path. Parity and replayed codewords are read from the
+replay buffer. The PCS output register selects between the framer path and the
+replay buffer read path.
+
+Scheduler
+---------
+
+At every codeword boundary the scheduler decides what goes next. It decides eight
+cycles ahead of the codeword's first beat on the PCS port, which matches the ready
+latency of that port. The choices, highest priority first, are:
+
+1. a control codeword, when one is requested and the boundary admits one,
+2. the next codeword of a running replay,
+3. a parity codeword, once the set's data positions are complete (the D parity
+   codewords go back to back),
+4. a filler (section `Fillers`_),
+5. a new codeword from the MAC, when transmit is enabled, the link is up and a slot
+   is free,
+6. nothing.
+
+A started codeword always completes. ``mac_tx_ready`` stays low while any of the
+first four choices uses the output and while no slot is free.
+
+Fillers
+-------
+
+A set is open from its first data codeword until its data positions are complete.
+Fillers close an open set in two cases: the MAC offers no codeword for
+FILLER_TIMEOUT cycles, or transmit is disabled. Once a set has
+had one filler, all its remaining data positions become fillers, and then its
+parity codewords follow. A set whose data positions are all fillers is never
+started, because a set only opens with a data codeword.
+
+Replay buffer
+-------------
+
+The replay buffer has four macros in two banks. Bank b holds the beats whose index
+is b modulo 2. The two macros of a bank hold bits [255:0] and [511:256] of the same
+beat, at the same address. Beat k of slot s sits in row 5s + (k div 2) of its
+bank, rows 0 to 254. Each macro is single-ported, so a bank does one access a
+cycle, either a read or a write.
+
+Only data and filler codewords are written. A slot does not hold its codeword but
+the running XOR of its group up to and including that codeword:
+
+* prefix(k) = data(k) at position 0,
+* prefix(k) = data(k) XOR prefix(k - D) at positions 1 to 7.
+
+Fillers count as data here. The parity of a group is then simply the prefix of its
+last member (set index 7D + g for group g), and a data codeword can be recovered
+as prefix(k) XOR prefix(k - D), or prefix(k) alone at position 0.
+
+Bank schedules on transmit
+--------------------------
+
+*Prefix read-modify-write.* While beat j of a new codeword is written, beat j + 1
+of prefix(k - D) is read for the next cycle. The read data, the XOR and the macro
+write pins form a one-cycle loop inside the bank's pin channel, estimated at about
+400 ps of the 889 ps period with the macro's typical-only timing view. For a
+codeword whose beat 0 is written in cycle c the banks see:
+
+=======  ==================================  ================================
+Cycle    Bank 0                              Bank 1
+=======  ==================================  ================================
+c - 1    read beat 0 of prefix(k - D)        write beat 9 of the previous
+                                             codeword, if any
+c        write beat 0 of prefix(k)           read beat 1 of prefix(k - D)
+c + 1    read beat 2 of prefix(k - D)        write beat 1 of prefix(k)
+...      ...                                 ...
+c + 8    write beat 8 of prefix(k)           read beat 9 of prefix(k - D)
+c + 9    read beat 0 for the next codeword   write beat 9 of prefix(k)
+=======  ==================================  ================================
+
+A codeword at position 0 needs no read. Back-to-back codewords keep the same
+pattern because beat 9 is odd and beat 0 even.
+
+*Parity read.* A parity codeword is read beat by beat from the prefix slot of its
+group's last member, one read a cycle on alternating banks.
+
+*Replay read.* A replayed data or filler codeword k reads prefix(k) and
+prefix(k - D). The prefix(k - D) read trails by one beat, so in each cycle one bank
+reads beat j of prefix(k) and the other reads beat j - 1 of prefix(k - D). The
+first read of the next codeword falls in the cycle of the trailing beat 9, on the
+other bank, so replay also runs at one beat per cycle. Replayed parity codewords
+are read like parity.
+
+No new codeword is admitted while parity or replay codewords use the output, so
+reads and writes meet only where the two streams hand over. The read path is
+aligned to the framer path so that at the handover each bank still does at most one
+access a cycle. The testbench asserts this on the macro enables.
+
+The read data of both banks merge in bank 1's pin channel on the way to the PCS
+output register, which is clocked by bank 1's regional gate.
+
+Slots and acknowledge
+---------------------
+
+The sender frees slots a set at a time. Once the peer's acknowledge is after the
+set's last parity (ack >= set start + 9D), the whole set is freed. A new codeword
+with sequence s is admitted only if s - 51 lies before the oldest set still held,
+that is (s - oldest held set start) mod 7,344 < 51.
+
+A good control codeword's ack A is taken when it lies between the oldest
+unacknowledged sequence and the next sequence to send (both included). Any other
+value is stale and ignored, so the acknowledge never moves backwards.
+
+Replay
+------
+
+A replay resends every numbered codeword from the acknowledge point up to the last
+one sent, in the original order (data, fillers and parity), and then carries on
+with new codewords. A set that was open goes on from where it stopped. A replay
+starts at the next boundary when either:
+
+* a good control codeword carries a nak_count that differs from the last one acted
+  on (the sender then records it), or
+* data is unacknowledged and the acknowledge has not moved for REPLAY_TIMEOUT
+  cycles. This timer restarts when the acknowledge moves and
+  when a replay starts.
+
+The control codeword that brings a new NAK count also brings the receiver's X (see
+`NAK and waiting for the replay`_), so the acknowledge point is exactly where the
+receiver waits. A new reason to replay during a replay restarts it from the new
+acknowledge point at the next boundary.
+
+Receive
+=======
+
+Checker and the claim check
+---------------------------
+
+PCS beats enter an input register at the east edge. The checker runs the same
+two-stage CRC as the framer and gives its verdict after beat 9. The tag and the
+uncorrectable flag are sampled on beat 0.
+
+The beats of a codeword are written into the group buffer as they arrive, before
+the verdict is known. A damaged tag could then overwrite a good codeword that is
+still held, so at beat 0 the checker decides whether the claimed sequence c (the
+tag's sequence field) may be written at all. We call this the *claim check*. Let g
+be the last good numbered sequence, e the number of arrivals since g that were not
+good (including one whose verdict is still pending), and a the last claim accepted
+since g. The claim is accepted only if all of the following hold:
+
+* the uncorrectable flag is clear,
+* the tag is consistent: its group and position code agree with its sequence
+  (a data or filler code at a data index with the right group and position, or
+  code 16 at a parity index with the right group),
+* c is after a, or after g when no claim was accepted since g,
+* c <= g + e + 1,
+* c lies in the window L to L + 50 (section `Resolve point and delivery`_),
+* slot c is not already good,
+* receive is enabled, the link is up and the receiver is not waiting for a replay.
+  While it waits, only c = X is accepted.
+
+A rejected claim writes nothing. Control codewords are never written, only decoded.
+
+Take D = 3 with sequence 3 erased and 4 to 13 held, so g = 13. Codeword 14 arrives
+without the flag, but a bit of its tag has flipped and the sequence field reads 10.
+Since 10 is not after 13 the claim is rejected and slot 10 keeps its good content.
+The tag is also inconsistent, since sequence 10 is group 1 at position 3 while the
+tag still says group 2, position 4. The CRC then fails, and codeword 14 counts as an
+erasure.
+
+Verdict
+-------
+
+When the CRC result is known the arrival is classified:
+
+* *Good numbered, claim accepted.* If c is not after g it is a duplicate and is
+  dropped. Otherwise sequences g + 1 to c - 1 were lost. If there are more of them
+  than the e arrivals that were not good, the stream has a sequence error and the
+  receiver sends a NAK. Slot c is marked good, with its kind (data or filler) taken
+  from the tag, and then g = c and e = 0.
+* *Good numbered, slot already good.* This is a replayed copy of a codeword that
+  is held. Nothing is written, and the arrival moves g and e as a good arrival does.
+* *Good numbered, claim rejected for another reason.* If c is not after g it is a
+  duplicate and dropped. A duplicate below R is noted for the retry controller
+  (section `Control codeword requests`_). Otherwise, if c is beyond L + 50, the
+  buffer has overflowed and the receiver sends a NAK. In the remaining cases the
+  arrival counts as not good.
+* *Good control codeword.* Its fields go to the retry controller. It does not count
+  in e.
+* *Anything else* (flag set, CRC miss, reserved or inconsistent tag) is an erasure,
+  and e grows by one.
+
+Group buffer and its bank schedule
+----------------------------------
+
+The group buffer has the same four macros in two banks, the same 51 slots indexed
+by sequence mod 51 and the same row layout as the replay buffer. Every slot has a
+good bit and a kind bit (data or filler). Parity slots are known by their index.
+
+Three agents use the banks:
+
+* *Arrival writes.* Beats are written one per cycle as they arrive. A write that
+  meets a reader read on the same bank waits one cycle in a skid register, one per
+  bank. Since writes and reads both alternate banks, a skidded write always finds
+  its bank free in the next cycle, and one entry is enough.
+* *Reader.* It reads the ten beats of the slot being delivered on ten consecutive
+  cycles, beat j from bank j mod 2, and these reads never wait.
+* *Repair reads and writes.* They take the bank cycles that the reader and the
+  arrival writes (skid included) leave free.
+
+The reader stops while the stream is held by an erasure, which gives repair the
+bank cycles. When the erasure is resolved the held codewords drain in order.
+
+Resolve point and delivery
+--------------------------
+
+The receiver keeps one resolve point R, the first sequence of the peer's stream
+that is not yet delivered (data) or consumed (filler and parity). R passes a good
+filler slot and a good or closed parity slot at once, and a good data slot as soon
+as its delivery starts. The reader delivers the data codeword at R to the MAC
+receive output register, which is clocked by group bank 0's regional gate, and
+the MAC sees its ten beats on consecutive cycles. Only data is delivered, in
+sequence order and each codeword once (a peer's restart aside, see `Restart`_).
+
+L is the start of the set that contains R. Slots below L are free, and their good
+bits are cleared as L moves on. A numbered arrival must fall in L to L + 50. The
+acknowledge that the receiver sends is R itself, so the sender frees a set once R
+has passed its last parity.
+
+Receive latency
+---------------
+
+When nothing is held ahead of it, a data codeword whose beat 0 is on ``pcs_rx_data``
+in cycle t has beat 0 on ``mac_rx_data`` in cycle t + 16 or earlier, and beat k by
+t + 16 + k. The bound follows from the pipeline. Beat 9 reaches the input register
+in cycle t + 10 and the CRC state two cycles later, so the verdict is registered by
+t + 13. One cycle for the macro read and one for the output register leave about a
+cycle of margin. The hold-or-pass select at the output stage is registered and
+replicated, because it drives all 512 data bits. Codewords behind an erasure are
+not bound by this figure.
+
+Repair
+======
+
+Judging a group
+---------------
+
+A group is judged when its parity has arrived, within the bound of section `NAK
+bound`_. The trigger is an arrival that makes c (when it is good) or g + e (when
+it is not) reach or pass the group's parity sequence P.
+
+Placement is exact when every arrival after g was numbered, which is so when g
+lies in P's set with set index 7D to 9D - 2 (21 to 25 at D = 3). A good arrival
+also places its gap exactly. Otherwise a run of arrivals that were not good began
+before the control-free span, one of them may have been a control codeword, and the
+group is ambiguous.
+
+An exact group counts its nine members (eight data or filler and the parity) whose
+slot is not good:
+
+=================================================  ==================================
+Members not good                                   Outcome
+=================================================  ==================================
+none, or only the parity                           group closed, parity slot consumed
+one data or filler member, repair enabled          that member is repaired
+two or more, an ambiguous group, or one member     NAK
+with repair disabled
+=================================================  ==================================
+
+Judging a group that is already closed or under repair does nothing.
+
+Repair engine
+-------------
+
+The repair engine rebuilds one erased member m of a group from the other eight
+(seven data or filler and the parity). It has two 512-bit accumulators, one for
+even beats read from bank 0 and one for odd beats read from bank 1. For each beat
+pair it reads that beat from the eight survivors, then writes the two rebuilt beats
+into m's slot, 80 reads and 10 writes in all. Its own CRC unit checks the rebuilt
+codeword against the data tag and the filler tag of m's position. A data match
+marks the slot good as data, a filler match marks it good as filler, and no match
+is a failed rebuild, which raises a NAK.
+
+One repair runs at a time. Judged groups with one erasure wait in group order, at
+most D of them, and a NAK abandons all repairs.
+
+NAK and waiting for the replay
+------------------------------
+
+A NAK is raised by a sequence error, an overflow, a group with two or more losses,
+an ambiguous group, a failed rebuild, or re-enabling receive after numbered
+arrivals were dropped. The receiver then:
+
+* increments nak_count and requests a control codeword,
+* records X = R,
+* abandons every repair,
+* waits for the replay.
+
+While it waits, every arrival is dropped (not written and not counted in e) except
+a good numbered codeword with sequence X. That codeword ends the wait with g = X
+and e = 0, and slot X is written unless it is already good. Slots that were good
+before the NAK stay good and their replayed copies are not written. The groups are
+judged again as the replay brings their parity codewords.
+
+No second NAK is raised while the receiver waits. If the replayed X is itself lost,
+the receiver keeps waiting and the sender's replay timer brings X again. After the
+wait has ended, any new failure raises a new NAK.
+
+Receive disabled
+----------------
+
+Receive enable is sampled at codeword starts. While receive is disabled, numbered
+arrivals are dropped and control codewords are still decoded. When receive is
+enabled again after a numbered arrival was dropped, the receiver raises a NAK and
+waits for X = R.
+
+Retry and control
+=================
+
+Control codeword requests
+-------------------------
+
+The retry controller asks the framer for a control codeword in the following
+cases. The framer sends it at the next boundary that admits one, and requests that
+meet merge into one codeword.
+
+1. R passes a set's last parity, that is R becomes a set start (once per set).
+2. nak_count changes.
+3. restart_req or restart_ack changes.
+4. 256 cycles have passed since the last control codeword was sent, and at least
+   one of these holds: this block's transmit has unacknowledged data, the receiver
+   waits for a replay, the restart handshake is incomplete, or R has moved since
+   the last control codeword.
+5. A replayed codeword below R was dropped, at most once per 256 cycles.
+
+Rule 5 covers a lost final acknowledge. Suppose the stream runs one way and the
+last control codeword carrying the final R is lost. Nothing then makes the receiver
+repeat it, until the sender's replay timer resends the unacknowledged codewords.
+The receiver drops them as duplicates below R and answers with a control codeword.
+
+The fields of a control codeword are ack = R (X while waiting, held so that the
+sender restarts where the receiver waits), the current nak_count, restart_req,
+restart_ack and base.
+
+Rule 1 instead of a request for every move of R keeps the overhead small. With a
+request per move, 22 of the 27 boundaries of a set would carry a control codeword,
+data would be 24 of 49 codewords, and the payload would fall from about 357 to about
+197 Gb/s. With rules 1 and 4 the line carries at most about two control codewords
+per set, so data is at least 24 of 29 codewords, about 333 Gb/s.
+
+NAK count
+---------
+
+The NAK state is a 4-bit count rather than a flag. The sender replays once for
+every new count it sees, so a lost control codeword can't hide a second NAK behind
+the first. After any restart, the sender takes the first count it sees as the
+reference and does not replay for it.
+
+NAK bound
+---------
+
+The NAK reaches the retry controller at most six cycles after the last beat of the
+parity codeword, or other arrival, that decided it. Seen at the ports, the control
+codeword that carries it starts on ``pcs_tx`` at most 16 cycles after that last beat
+was on ``pcs_rx``. The port form holds when the PCS transmit port is idle and ready
+and the next boundary admits a control codeword. Inside the control-free span of
+the transmit stream the codeword waits for the set's last parity.
+
+The worst case is an erased parity. At D = 3, four erasures at set indices 23 to
+26 (group 2's last data codeword and all three parity codewords) are placed by
+counting alone, because no control codeword can stand among them. Group 2 then has
+two members not good and is NAKed at most six cycles after the last beat of
+index 26.
+
+Restart
+-------
+
+Each block announces a clk_port reset to its peer in its control codewords. After
+its own reset a block is *restarting*. It sets restart_req, sends and accepts no
+numbered codewords, and sends control codewords with base set to its first
+sequence, FIRST_SET times the set length. The handshake runs as follows.
+
+1. The peer, not reset itself, receives restart_req = 1. It sets its receive state
+   from the announcement (R = the announced base, g = R - 1, every slot cleared,
+   repairs abandoned, no wait) and becomes *peer-restarting*. It answers with
+   restart_ack = 1, stops sending numbered codewords (a running replay included)
+   and frees nothing. Its own base is the start of its oldest set still held.
+2. The restarting block receives restart_ack = 1. It sets R to the peer's base and
+   g = R - 1, clears restart_req and is no longer restarting.
+3. The peer receives restart_req = 0 while peer-restarting. It clears that state
+   and replays every codeword it holds from its base.
+
+The link is up in a block when it is neither restarting nor peer-restarting. Until
+then no data is delivered and no slot is freed. The nak_count of any control
+codeword with restart_req or restart_ack set becomes the sender's reference without
+a replay.
+
+The peer replays from its oldest held set start, not from its oldest
+unacknowledged sequence, so that the reset block receives whole groups. Codewords of
+that set that the reset block delivered before its reset may therefore be delivered
+to its MAC a second time. Nothing that was unacknowledged is lost.
+
+When both blocks are reset together, each is restarting and receives
+restart_req = 1. Each sets its receive state from the other's base and sets restart_ack. Each then
+sees restart_ack = 1 and stops restarting, and then sees restart_req = 0 and clears
+peer-restarting.
+
+Sizing
+======
+
+Line rate
+---------
+
+One beat per cycle at 1.125 GHz is 576 Gb/s each way. The line carries about 402
+Gb/s of codeword message, so at the line rate arrivals come at about 0.70 beats per
+cycle, a codeword every 14.3 cycles. The block itself sustains one beat per cycle
+in each direction, and the testbench measures that (section `Verification
+figures`_).
+
+Slot occupancy
+--------------
+
+The group buffer's worst case is a burst of D losses at the start of a set, since
+nothing in the set can be delivered until the first repair ends. We work it at
+D = 3 and the line rate, with losses at set indices 0, 1 and 2.
+
+* The first parity (index 24) has fully arrived after about 24 x 14.3 + 10 = 353
+  cycles, and group 0 is judged six cycles later.
+* A repair needs 45 accesses on each bank (40 reads and 5 writes). With the reader
+  stopped, arrivals use 0.35 of each bank's cycles, so a repair takes about
+  45 / 0.65 = 70 cycles, and the three take about 210.
+* During the repairs about 15 more codewords arrive.
+
+At the end of the third repair the buffer therefore holds the set's 27 codewords
+and about 15 of the next set, about 42 of its 51 slots.
+
+.. note::
+
+   Open point. The receiver frees a set's slots only when R leaves the set. After
+   the third repair R still has 22 data codewords of the set to deliver, which
+   takes 220 cycles, so R leaves the set about 800 cycles after the set's first
+   arrival. Sequence s + 51, which needs the set's first slot, arrives after about
+   730 cycles. With set-wise freeing the burst at indices 0 to 2 therefore
+   overflows at the line rate by about five codewords and falls back to a NAK. A
+   burst that starts at set index 7 or later fits. This has to be settled before
+   the burst runs of the testbench can pass for every start position.
+
+Interleave depth 4
+------------------
+
+At D = 4 a set is 36 codewords, the first parity comes at index 32, and four
+repairs take about 280 cycles, during which about 20 codewords arrive. The buffer
+would have to hold about 56 codewords against 51 slots, so a burst of four would
+fall back to a NAK. The requirements ask that a burst of D is rebuilt, so the block
+is built at D = 2 or 3 only. If the first synthesis lands far from 47,000 cells, the
+planned cell count is corrected instead of the depth. At a sustained one beat per
+cycle, which the line never delivers, even a burst of 3 may end in a NAK.
+
+Line round trip
+---------------
+
+The 51 replay slots bound the line round trip at which the sender still runs at one
+beat per cycle. At that rate 51 sequences take 510 cycles to send. A set with one
+control codeword takes 280 cycles, so the set's last parity leaves the block 280
+cycles after its first codeword. Its slots are freed only when the acknowledge
+comes back. The two blocks need about 55 cycles of that loop themselves: about 15
+at the far end to resolve the last parity, about 25 to get a control codeword onto
+its line, and about 15 here to decode it. That leaves 510 - 280 - 55 = 175 cycles
+(about 155 ns) for the line outside the two blocks, both directions together, from
+``pcs_tx`` to the far ``pcs_rx`` and back. At D = 3 a longer round trip makes the
+sender stall for slots. The line model of the testbench must stay well below this
+figure.
+
+Verification figures
+--------------------
+
+Throughput is measured at the PCS ports. The transmit figure is 576 Gb/s times the
+beats on ``pcs_tx`` divided by the cycles counted. The receive figure is 576 Gb/s
+times the beats taken on ``pcs_rx`` whose codewords were resolved in order, divided
+by the cycles counted. Both must reach one beat per cycle when the MAC offers a
+beat every cycle and the PCS is always ready.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+========  ===================  =========  ===========================================
+Clock     Source               Period     Domain
+========  ===================  =========  ===========================================
+clk_port  port PLL, south pin  0.8889 ns  all units except the register block
+hclk      fabric, south pin    2.0 ns     register block, asynchronous to clk_port
+scan_clk  tester, south pin    10 ns      scan shift only
+========  ===================  =========  ===========================================
+
+The block has two modes, ``func`` and ``shift``. In ``shift``, ``scan_mode`` = 1
+switches the two root clock muxes (``llr_clock_mux``) of clk_port and hclk to
+scan_clk, and ``scan_en`` = 1 opens every regional gate through its test enable.
+The functional constraints define only clk_port and hclk, the shift constraints
+only scan_clk. The functional clocks are never timed against each other. Every
+crossing is a two-flop synchronizer (``llr_sync``) or a request and acknowledge
+handshake, constrained with a maximum delay of one clk_port period that ignores
+clock latency, with its hold check cut.
+
+Resets
+------
+
+``port_rst_n`` asserts the clk_port reset at once, and ``llr_reset_sync`` releases it
+after two clk_port edges that sample the pin high. ``ahb_hresetn`` is released
+synchronously to hclk by the fabric, as AHB requires, so the register block uses it
+directly as a synchronous reset and takes a transfer in the first cycle after it.
+Apart from the two flops of the reset synchronizer, every flop has a synchronous
+reset or none, because the ASAP7 scan flops have no reset pin. Every regional gate
+is held open while the clk_port reset is asserted, and its enable register resets
+to 1, so the gated flops see the reset even when the ports are idle.
+
+*clk_port reset alone.* The datapath is cleared, unacknowledged data is dropped,
+and the counters return to zero. The MAC transmit port stays not ready and no
+codeword goes out or is delivered. The register block keeps its settings and still
+answers, and reads of clk_port state return the last copies with the port-reset
+status bit set. When the reset ends the block restarts (section `Restart`_) and the
+peer replays what it still holds.
+
+*hclk reset alone.* Every register returns to its reset value, so the three
+enables fall and the interrupt is masked. The clk_port logic keeps its state and
+its counters. Transmit stops taking MAC codewords at the next boundary, and an open
+set is closed with fillers and its parity. The receiver drops numbered arrivals
+until receive is enabled again, and then sends a NAK if it dropped any.
+
+The outcome of every access that meets a reset is given in "Balonne-LLR
+interface".
+
+Clock gating and scan
+---------------------
+
+clk_port reaches the flops through seven regional gates (``llr_clock_gate``, an ICG
+with its test enable on ``scan_en``), one per region: framer, replay bank 0, replay
+bank 1, checker, group bank 0, group bank 1, and repair with retry. Each enable
+comes from a register in its unit, clocked by the ungated clock and reset to 1,
+ORed with the reset. The PCS transmit output register belongs to replay bank 1's
+region and the MAC receive output register to group bank 0's, because each sits
+beside that bank and far from the unit that feeds it. Only the gate enable flops,
+the synchronizers and the reset logic stay ungated, which puts about 99% of the
+clk_port flops behind a gate against the 85% required.
+
+Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) of at most 800 flops,
+each within one functional clock domain. They are stitched by placement after
+global placement, and the RTL ties ``scan_out`` low until then.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle at 1.3:1 with its long side west to east, sized for a
+starting utilization of 53%. The eight macros are 33.25 by 84 um each, 22,300 um2
+together, and the cells come to about 6,600 um2, so the core needs about 54,500 um2.
+At 1.3:1 that is a core of about 265 by 205 um. These are the planned figures. The
+outline is fixed when the RTL is frozen.
+
+.. note::
+
+   The first synthesis sets the outline. The measured size and utilization are
+   given in the README, in its table of targets against measured results.
+
+Placement of the units
+----------------------
+
+Transmit owns the north half of the core and receive the south half, so each
+512-bit bus crosses the die once in its own band. The four replay macros stand in a
+row against the north edge and the four group buffer macros in a row against the
+south edge, each macro with its 84 um side north to south. In each row the two
+macros of a bank face each other, MY on the west and R0 on the east, across a pin
+channel of about 22 um that holds the bank's address, XOR and skid logic. The two
+banks stand about 20 um apart, so a row is 4 x 33.25 + 2 x 22 + 20 = 197 um long,
+and about 68 um of the core's width remains for the units at the row ends. Each row
+leaves a strip of about 18 um in its half of the core, and the two strips together
+form the middle band.
+
+The framer takes the north-west corner and the PCS transmit output the north-east.
+The checker takes the south-east corner and the receive delivery stage the
+south-west. Repair and retry sit in the middle band, and the register block sits on
+the south edge west of the clock pins, near the AHB pins.
+
+Routing over the macros
+-----------------------
+
+The macros block M1 to M4, so the buses cross the rows on M6, which runs west to
+east with a pitch of 64 nm. A macro is 84 um tall, which gives 1,312 M6 tracks
+over it. The read data of both banks merge in bank 1's channel, so no macro carries
+more than 512 read data wires. The new-data bus (533 wires with the tag and the
+start bit) uses M6 over the row and M4 and M6 in the strip below it. Even if all of
+it went over the row, a macro would carry 1,045 wires, 80% of its tracks. The
+receive row is the mirror image.
+
+Pins
+----
+
+Pins sit on the west, east and south edges. Each interface keeps its bits in
+ascending order along its edge. Data bit i of the transmit buses and of the receive
+buses sits at the same height on the west and east edges, so each bus runs
+straight across. The densest half-edge carries 535 pins over 102.5 um, one pin per
+0.19 um, which the horizontal layers M4 (48 nm pitch) and M6 (64 nm) take with room
+to spare. The south edge carries 126 pins.
+
+Clock trunk and power
+=====================
+
+Clock trunk
+-----------
+
+clk_port enters at the middle of the south edge and runs on a trunk of placed
+buffers with matched branches to the seven regional gates. Each gate sits at its
+region's centroid, and the tree builder builds only the nets below the gates. The
+targets are:
+
+* insertion delay of 270 to 350 ps at every sink, macro clock pins included, aimed
+  at 310 ps to match the MAC and PCS trees, which the cross-block paths assume,
+* skew of at most 80 ps,
+* at most 25 ps of trunk latency spread across the gates' clock inputs.
+
+The trunk is about 180 ps long, so about 130 ps remain below each gate. Regions are
+kept compact so that the leaves of one gate stay within the skew target. The gate
+enables are registered. An enable launched from a late leaf must reach a gate that
+sits early on the trunk within the same period. After derates, the enable flop's
+clock-to-output and the gate's setup, about 500 ps remain for that path.
+
+Hold at the macros
+------------------
+
+Every macro input needs 50 ps of hold at every corner, about five buffers an input.
+The eight macros have 2,128 inputs besides their clocks, so hold fixing may add up
+to about 10,000 buffers, about 600 um2, which the pin channels and the core absorb
+at about one point of utilization. Placing the macros' clock pins early within the
+insertion window reduces that number.
+
+Power
+-----
+
+The grid has M1 rails, sparse M3 and M5 straps for via access, and the main mesh on
+M8 and M9, which carry no signals. Each macro's M4 rails are strapped with M5. The
+block's supply pins are its M9 straps. Static IR drop is held to 3% per rail,
+counting 5 mW per macro.
+
+Timing risks
+------------
+
+The paths that we expect to set the pace are:
+
+* the 512-bit CRC, split into the data term and the state update,
+* the hold-or-pass select at the receive output stage,
+* the one-cycle prefix loop in each replay bank's channel,
+* the six-cycle path from a parity's last beat to the retry controller,
+* the macro read, 218 ps in the typical-only view and 240 ps with the 10% derate
+  that we apply to it (an estimate until a characterized model exists),
+* the regional gate enables.
+
+What the protocol models leave out
+==================================
+
+The retry and repair rules above are model-checked before the RTL of the retry
+controller and the repair engine is written, and each counterexample becomes a
+testbench case. The models, their sizes and what they leave out are described in
+the document "Protocol models".
