@@ -1,0 +1,618 @@
+"""Codeword-level reference model of Balonne-LLR.
+
+It frames, numbers and checks whole codewords and keeps no notion of cycles.
+Choices that depend on timing are left to the caller: where control codewords
+fall (control_allowed() says where one may), when the MAC has been silent long
+enough for fillers, when the replay timer expires, and how late control
+codewords reach the peer. Repairs complete at the arrival that judges their
+group, so the model never overflows while a repair runs. Receive disable, the
+repeat timer and the sender's part of a peer restart are not modelled.
+"""
+
+from collections import deque, namedtuple
+
+SEQ_MOD = 7344
+HALF_RANGE = 3671
+SLOTS = 51
+BEATS = 10
+BEAT_BYTES = 64
+BEAT_MASK = (1 << 512) - 1
+CRC_MASK = 0xFFFFFFFF
+
+CRC_POLY = 0x04C11DB7
+CRC_INIT = 0xFFFFFFFF
+
+FILLER_BASE = 8
+PARITY_CODE = 16
+CONTROL_CODE = 17
+
+DATA = "data"
+FILLER = "filler"
+PARITY = "parity"
+
+
+# sequence arithmetic
+
+def seq_add(seq, count):
+    return (seq + count) % SEQ_MOD
+
+
+def seq_distance(later, earlier):
+    return (later - earlier) % SEQ_MOD
+
+
+def is_after(later, earlier):
+    return 1 <= seq_distance(later, earlier) <= HALF_RANGE
+
+
+# tag
+
+def make_tag(seq, group, code):
+    return (code << 15) | (group << 13) | seq
+
+
+def tag_fields(tag):
+    return tag & 0x1FFF, (tag >> 13) & 0x3, (tag >> 15) & 0x1F
+
+
+CONTROL_TAG = make_tag(0, 0, CONTROL_CODE)
+
+
+# CRC-32, MSB first, no reflection, no final XOR
+
+def _crc_table():
+    table = []
+    for byte in range(256):
+        register = byte << 24
+        for _ in range(8):
+            if register & 0x80000000:
+                register = ((register << 1) ^ CRC_POLY) & CRC_MASK
+            else:
+                register = (register << 1) & CRC_MASK
+        table.append(register)
+    return table
+
+
+_CRC_TABLE = _crc_table()
+
+
+def crc32_bytes(message, register=CRC_INIT):
+    for byte in message:
+        register = ((register << 8) & CRC_MASK) ^ _CRC_TABLE[(register >> 24) ^ byte]
+    return register
+
+
+def codeword_message(beats, tag):
+    message = bytearray()
+    for index, beat in enumerate(beats):
+        if index == BEATS - 1:
+            beat = ((beat >> 32) << 32) | tag
+        message += beat.to_bytes(BEAT_BYTES, "big")
+    return bytes(message)
+
+
+def codeword_crc(beats, tag):
+    return crc32_bytes(codeword_message(beats, tag))
+
+
+class Codeword:
+    __slots__ = ("tag", "beats", "uncorrectable")
+
+    def __init__(self, tag, beats, uncorrectable=False):
+        if len(beats) != BEATS:
+            raise ValueError("a codeword has exactly %d beats" % BEATS)
+        self.tag = tag
+        self.beats = list(beats)
+        self.uncorrectable = uncorrectable
+
+    @property
+    def seq(self):
+        return tag_fields(self.tag)[0]
+
+    @property
+    def group(self):
+        return tag_fields(self.tag)[1]
+
+    @property
+    def code(self):
+        return tag_fields(self.tag)[2]
+
+    @property
+    def crc(self):
+        return self.beats[BEATS - 1] & CRC_MASK
+
+    def crc_good(self):
+        return codeword_crc(self.beats, self.tag) == self.crc
+
+    def copy(self):
+        return Codeword(self.tag, self.beats, self.uncorrectable)
+
+    def __eq__(self, other):
+        return (isinstance(other, Codeword) and self.tag == other.tag
+                and self.beats == other.beats
+                and self.uncorrectable == other.uncorrectable)
+
+    def __repr__(self):
+        seq, group, code = tag_fields(self.tag)
+        return "Codeword(seq=%d, group=%d, code=%d)" % (seq, group, code)
+
+
+def frame(beats, tag):
+    framed = list(beats)
+    framed[BEATS - 1] = ((framed[BEATS - 1] >> 32) << 32) | codeword_crc(beats, tag)
+    return Codeword(tag, framed)
+
+
+def xor_beats(codewords):
+    result = [0] * BEATS
+    for codeword in codewords:
+        for index in range(BEATS):
+            result[index] ^= codeword.beats[index]
+    return result
+
+
+# set order
+
+class SetLayout:
+    def __init__(self, depth):
+        if depth not in (2, 3):
+            raise ValueError("interleave depth %r is not supported" % (depth,))
+        self.depth = depth
+        self.data_count = 8 * depth
+        self.set_len = 9 * depth
+
+    def index(self, seq):
+        return seq % self.set_len
+
+    def set_start(self, seq):
+        return seq - self.index(seq)
+
+    def is_parity(self, seq):
+        return self.index(seq) >= self.data_count
+
+    def group(self, seq):
+        index = self.index(seq)
+        if index >= self.data_count:
+            return index - self.data_count
+        return index % self.depth
+
+    def position(self, seq):
+        index = self.index(seq)
+        if index >= self.data_count:
+            return None
+        return index // self.depth
+
+    def data_tag(self, seq):
+        return make_tag(seq, self.group(seq), self.position(seq))
+
+    def filler_tag(self, seq):
+        return make_tag(seq, self.group(seq), FILLER_BASE + self.position(seq))
+
+    def parity_tag(self, seq):
+        return make_tag(seq, self.group(seq), PARITY_CODE)
+
+    def parity_seq(self, seq):
+        return self.set_start(seq) + self.data_count + self.group(seq)
+
+    def group_members(self, parity_seq):
+        start = self.set_start(parity_seq)
+        group = self.group(parity_seq)
+        return [start + position * self.depth + group for position in range(8)]
+
+    def parity_seqs(self, set_start):
+        return [set_start + self.data_count + group for group in range(self.depth)]
+
+    def consistent(self, tag):
+        seq, group, code = tag_fields(tag)
+        if seq >= SEQ_MOD or group != self.group(seq):
+            return False
+        if self.is_parity(seq):
+            return code == PARITY_CODE
+        position = self.position(seq)
+        return code == position or code == FILLER_BASE + position
+
+    def first_sequence(self, first_set):
+        first_set &= 0x1FF
+        if first_set >= SEQ_MOD // self.set_len:
+            first_set = 0
+        return first_set * self.set_len
+
+
+def data_codeword(layout, seq, payload):
+    return frame(payload, layout.data_tag(seq))
+
+
+def filler_codeword(layout, seq):
+    return frame([0] * BEATS, layout.filler_tag(seq))
+
+
+def parity_codeword(layout, parity_seq, members):
+    return Codeword(layout.parity_tag(parity_seq), xor_beats(members))
+
+
+# control codeword
+
+ControlFields = namedtuple(
+    "ControlFields", "ack nak_count restart_req restart_ack base")
+
+
+def control_codeword(fields):
+    beat = (fields.ack & 0x1FFF)
+    beat |= (fields.nak_count & 0xF) << 13
+    beat |= (1 if fields.restart_req else 0) << 17
+    beat |= (1 if fields.restart_ack else 0) << 18
+    beat |= (fields.base & 0x1FFF) << 32
+    return frame([beat] + [0] * (BEATS - 1), CONTROL_TAG)
+
+
+def control_fields(codeword):
+    beat = codeword.beats[0]
+    return ControlFields(
+        ack=beat & 0x1FFF,
+        nak_count=(beat >> 13) & 0xF,
+        restart_req=(beat >> 17) & 1,
+        restart_ack=(beat >> 18) & 1,
+        base=(beat >> 32) & 0x1FFF)
+
+
+# transmit
+
+class Transmitter:
+    """Framer, scheduler and replay buffer of one block."""
+
+    def __init__(self, depth, first_set=0):
+        self.layout = SetLayout(depth)
+        self.next_seq = self.layout.first_sequence(first_set)
+        self.ack_point = self.next_seq
+        self.oldest_unfreed = self.next_seq
+        self.held = {}
+        self.mac_queue = deque()
+        self.replay_queue = deque()
+        self.filling = False
+        self.last_index = self.layout.set_len - 1
+        self.control_since_numbered = False
+        self.nak_reference = None
+        self.tx_codewords = 0
+        self.replays = 0
+        self.naks_received = 0
+
+    def offer(self, payload):
+        self.mac_queue.append(list(payload))
+
+    def slot_free(self, seq):
+        return seq_distance(seq, self.oldest_unfreed) < SLOTS
+
+    def unacknowledged(self):
+        return self.ack_point != self.next_seq
+
+    def base(self):
+        return self.oldest_unfreed
+
+    def control_allowed(self):
+        if self.control_since_numbered:
+            return False
+        layout = self.layout
+        return (self.last_index <= 7 * layout.depth - 1
+                or self.last_index == layout.set_len - 1)
+
+    def control(self, fields):
+        if not self.control_allowed():
+            raise RuntimeError("control codeword placed inside a parity span")
+        self.control_since_numbered = True
+        return control_codeword(fields)
+
+    def next_codeword(self, mac_silent=False):
+        if self.replay_queue:
+            return self._sent(self.replay_queue.popleft())
+
+        layout = self.layout
+        index = layout.index(self.next_seq)
+
+        if index >= layout.data_count:
+            group = index - layout.data_count
+            members = [self.held[seq_add(self.next_seq, position * layout.depth + group - index)]
+                       for position in range(8)]
+            return self._numbered(parity_codeword(layout, self.next_seq, members))
+
+        if not self.slot_free(self.next_seq):
+            return None
+
+        if index > 0 and (self.filling or (mac_silent and not self.mac_queue)):
+            self.filling = True
+            return self._numbered(filler_codeword(layout, self.next_seq))
+
+        if self.mac_queue:
+            return self._numbered(data_codeword(layout, self.next_seq, self.mac_queue.popleft()))
+
+        return None
+
+    def _numbered(self, codeword):
+        self.held[self.next_seq] = codeword
+        self.next_seq = seq_add(self.next_seq, 1)
+        if self.layout.index(self.next_seq) == 0:
+            self.filling = False
+        return self._sent(codeword)
+
+    def _sent(self, codeword):
+        self.last_index = self.layout.index(codeword.seq)
+        self.control_since_numbered = False
+        self.tx_codewords += 1
+        return codeword.copy()
+
+    def take_control(self, fields):
+        if seq_distance(fields.ack, self.ack_point) <= seq_distance(self.next_seq, self.ack_point):
+            self.ack_point = fields.ack
+            self._free()
+
+        if fields.restart_req or fields.restart_ack or self.nak_reference is None:
+            self.nak_reference = fields.nak_count
+        elif fields.nak_count != self.nak_reference:
+            self.nak_reference = fields.nak_count
+            self.naks_received += 1
+            self.start_replay()
+
+    def replay_timeout(self):
+        if self.unacknowledged():
+            self.start_replay()
+
+    def start_replay(self):
+        self.replay_queue = deque()
+        seq = self.ack_point
+        while seq != self.next_seq:
+            self.replay_queue.append(self.held[seq])
+            seq = seq_add(seq, 1)
+        self.last_index = self.layout.index(seq_add(self.ack_point, -1))
+        self.replays += 1
+
+    def _free(self):
+        set_len = self.layout.set_len
+        while (seq_distance(self.ack_point, self.oldest_unfreed) >= set_len
+               and seq_distance(self.next_seq, self.oldest_unfreed) >= set_len):
+            for offset in range(set_len):
+                self.held.pop(seq_add(self.oldest_unfreed, offset), None)
+            self.oldest_unfreed = seq_add(self.oldest_unfreed, set_len)
+
+
+# receive
+
+Slot = namedtuple("Slot", "kind codeword")
+
+
+class Receiver:
+    """Checker, group buffer, repair engine and receive half of the retry controller."""
+
+    def __init__(self, depth, repair_enable=True):
+        self.layout = SetLayout(depth)
+        self.repair_enable = repair_enable
+        self.restarting = True
+        self.peer_restarting = False
+        self.nak_count = 0
+        self.control_request = False
+        self.controls = []
+        self.nak_reasons = []
+        self.rx_codewords = 0
+        self.erasures = 0
+        self.repairs = 0
+        self.repair_fails = 0
+        self.naks = 0
+        self.delivered = 0
+        self.dropped_below_resolve = 0
+        self._clear(0)
+
+    def _clear(self, base):
+        self.resolve = base
+        self.low = self.layout.set_start(base)
+        self.good = seq_add(base, -1)
+        self.not_good = 0
+        self.claim = None
+        self.slots = {}
+        self.closed = set()
+        self.judged = set()
+        self.waiting = False
+        self.awaited = None
+
+    @property
+    def link_up(self):
+        return not self.restarting and not self.peer_restarting
+
+    def fields(self, base):
+        ack = self.awaited if self.waiting else self.resolve
+        return ControlFields(ack, self.nak_count, int(self.restarting),
+                             int(self.peer_restarting), base)
+
+    def receive(self, codeword):
+        self.rx_codewords += 1
+        seq, _, code = tag_fields(codeword.tag)
+        # A parity codeword carries no CRC of its own, so only the flag erases it.
+        if code == PARITY_CODE:
+            crc_good = not codeword.uncorrectable
+        else:
+            crc_good = not codeword.uncorrectable and codeword.crc_good()
+
+        if crc_good and codeword.tag == CONTROL_TAG:
+            self._control(control_fields(codeword))
+            return []
+
+        good = crc_good and self.layout.consistent(codeword.tag)
+        if not good:
+            self.erasures += 1
+
+        if not self.link_up:
+            return []
+
+        if self.waiting:
+            if good and seq == self.awaited:
+                self.waiting = False
+                self._accept(seq, codeword)
+                return self._resolve()
+            return []
+
+        if not good:
+            trusted = not codeword.uncorrectable and self._claim_ok(seq, codeword.tag)
+            return self._erasure(seq if trusted else None)
+
+        if not is_after(seq, self.good):
+            if is_after(self.resolve, seq):
+                self.dropped_below_resolve += 1
+                self.control_request = True
+            return []
+
+        if seq_distance(seq, self.good) - 1 > self.not_good:
+            self._nak("sequence error at %d" % seq)
+            return []
+
+        if seq_distance(seq, self.low) >= SLOTS:
+            self._nak("overflow at %d" % seq)
+            return []
+
+        # A slot that is already good (kept across a NAK) takes no write, but the
+        # arrival still counts as good so that a replay is placed exactly.
+        if seq not in self.slots and not self._claim_ok(seq, codeword.tag):
+            return self._erasure(None)
+
+        self._accept(seq, codeword)
+        return self._resolve()
+
+    def _claim_ok(self, seq, tag):
+        after = self.claim if self.claim is not None else self.good
+        return (self.layout.consistent(tag)
+                and is_after(seq, after)
+                and seq_distance(seq, self.good) <= self.not_good + 1
+                and seq_distance(seq, self.low) < SLOTS
+                and seq not in self.slots)
+
+    def _accept(self, seq, codeword):
+        if seq not in self.slots:
+            layout = self.layout
+            if layout.is_parity(seq):
+                kind = PARITY
+            elif tag_fields(codeword.tag)[2] >= FILLER_BASE:
+                kind = FILLER
+            else:
+                kind = DATA
+            self.slots[seq] = Slot(kind, codeword.copy())
+        self.good = seq
+        self.not_good = 0
+        self.claim = None
+        self._judge(seq, True)
+
+    def _erasure(self, claim):
+        if claim is not None:
+            self.claim = claim
+        self.not_good += 1
+        self._judge(seq_add(self.good, self.not_good), False)
+        return self._resolve()
+
+    # group judging
+
+    def _judge(self, reach, good_arrival):
+        layout = self.layout
+        span = seq_distance(reach, self.low)
+        if span > HALF_RANGE:
+            return
+        start = self.low
+        while seq_distance(start, self.low) <= span:
+            for parity in layout.parity_seqs(start):
+                if seq_distance(parity, self.low) > span:
+                    break
+                if parity in self.closed or parity in self.judged:
+                    continue
+                self.judged.add(parity)
+                self._judge_group(parity, good_arrival or self._exact(parity))
+                if self.waiting:
+                    return
+            start = seq_add(start, layout.set_len)
+
+    def _exact(self, parity):
+        layout = self.layout
+        index = layout.index(self.good)
+        return (layout.set_start(self.good) == layout.set_start(parity)
+                and 7 * layout.depth <= index <= layout.set_len - 2)
+
+    def _judge_group(self, parity, exact):
+        if not exact:
+            self._nak("ambiguous placement at parity %d" % parity)
+            return
+        members = self.layout.group_members(parity) + [parity]
+        missing = [seq for seq in members if seq not in self.slots]
+        if not missing or missing == [parity]:
+            self.closed.add(parity)
+        elif len(missing) == 1 and self.repair_enable:
+            self._repair(missing[0], parity, members)
+        else:
+            self._nak("%d erasures in group of parity %d" % (len(missing), parity))
+
+    def _repair(self, lost, parity, members):
+        layout = self.layout
+        beats = xor_beats([self.slots[seq].codeword for seq in members if seq != lost])
+        crc = beats[BEATS - 1] & CRC_MASK
+        if codeword_crc(beats, layout.data_tag(lost)) == crc:
+            kind, tag = DATA, layout.data_tag(lost)
+        elif codeword_crc(beats, layout.filler_tag(lost)) == crc:
+            kind, tag = FILLER, layout.filler_tag(lost)
+        else:
+            self.repair_fails += 1
+            self._nak("failed rebuild of %d" % lost)
+            return
+        self.slots[lost] = Slot(kind, Codeword(tag, beats))
+        self.closed.add(parity)
+        self.repairs += 1
+
+    # resolve point and delivery
+
+    def _resolve(self):
+        layout = self.layout
+        out = []
+        while True:
+            slot = self.slots.get(self.resolve)
+            if slot is not None:
+                if slot.kind == DATA:
+                    out.append(slot.codeword.copy())
+                    self.delivered += 1
+            elif not (layout.is_parity(self.resolve) and self.resolve in self.closed):
+                break
+            self.resolve = seq_add(self.resolve, 1)
+            if layout.index(self.resolve) == 0:
+                self._advance_low(self.resolve)
+                self.control_request = True
+        return out
+
+    def _advance_low(self, low):
+        self.low = low
+        self.slots = {seq: slot for seq, slot in self.slots.items() if not is_after(low, seq)}
+        self.closed = {seq for seq in self.closed if not is_after(low, seq)}
+        self.judged = {seq for seq in self.judged if not is_after(low, seq)}
+
+    # retry
+
+    def _nak(self, reason):
+        if self.waiting:
+            return
+        self.nak_count = (self.nak_count + 1) % 16
+        self.naks += 1
+        self.nak_reasons.append(reason)
+        self.waiting = True
+        self.awaited = self.resolve
+        self.judged = set()
+        self.control_request = True
+
+    def _control(self, fields):
+        self.controls.append(fields)
+        if fields.restart_req:
+            self._clear(fields.base)
+            if not self.peer_restarting:
+                self.control_request = True
+            self.peer_restarting = True
+        if fields.restart_ack and self.restarting:
+            self._clear(fields.base)
+            self.restarting = False
+            self.control_request = True
+        if not fields.restart_req and self.peer_restarting:
+            self.peer_restarting = False
+            self.control_request = True
+
+
+def restart_preamble(base=0):
+    """Control codewords of a peer that restarts with this block and answers it."""
+    return [control_codeword(ControlFields(0, 0, 1, 0, base)),
+            control_codeword(ControlFields(0, 0, 0, 1, base))]

@@ -1,0 +1,510 @@
+"""Self-tests of the reference model (python3 -m unittest in model/)."""
+
+import os
+import random
+import sys
+import unittest
+
+from llr_model import (
+    BEATS, CONTROL_TAG, FILLER_BASE, PARITY_CODE,
+    Codeword, ControlFields, Receiver, SetLayout, Transmitter,
+    codeword_crc, control_codeword, control_fields, crc32_bytes, frame,
+    is_after, make_tag, restart_preamble, seq_add, tag_fields, xor_beats)
+
+
+def random_payload(rng):
+    beats = [rng.getrandbits(512) for _ in range(BEATS)]
+    beats[BEATS - 1] &= ~0xFFFFFFFF
+    return beats
+
+
+def bitwise_crc(beats, tag):
+    register = 0xFFFFFFFF
+    for index, beat in enumerate(beats):
+        if index == BEATS - 1:
+            beat = ((beat >> 32) << 32) | tag
+        for bit in range(511, -1, -1):
+            feedback = ((register >> 31) & 1) ^ ((beat >> bit) & 1)
+            register = (register << 1) & 0xFFFFFFFF
+            if feedback:
+                register ^= 0x04C11DB7
+    return register
+
+
+def linked_pair(depth, first_set=0):
+    transmitter = Transmitter(depth, first_set)
+    receiver = Receiver(depth)
+    for codeword in restart_preamble(transmitter.base()):
+        receiver.receive(codeword)
+    transmitter.take_control(receiver.fields(0))
+    return transmitter, receiver
+
+
+def send_set(transmitter, payloads):
+    for payload in payloads:
+        transmitter.offer(payload)
+    stream = []
+    while True:
+        codeword = transmitter.next_codeword(mac_silent=True)
+        if codeword is None:
+            return stream
+        stream.append(codeword)
+
+
+def flagged(codeword):
+    damaged = codeword.copy()
+    damaged.uncorrectable = True
+    damaged.beats = [beat ^ ((1 << 512) - 1) for beat in damaged.beats]
+    return damaged
+
+
+class CrcTest(unittest.TestCase):
+
+    def test_check_value(self):
+        # CRC-32/MPEG-2 has the same polynomial, start value and bit order
+        self.assertEqual(crc32_bytes(b"123456789"), 0x0376E6E7)
+
+    def test_against_bitwise(self):
+        rng = random.Random(1)
+        for _ in range(4):
+            beats = random_payload(rng)
+            tag = rng.getrandbits(20)
+            self.assertEqual(codeword_crc(beats, tag), bitwise_crc(beats, tag))
+
+    def test_frame_inserts_crc(self):
+        rng = random.Random(2)
+        beats = random_payload(rng)
+        codeword = frame(beats, 0x12345)
+        self.assertEqual(codeword.crc, bitwise_crc(beats, 0x12345))
+        self.assertEqual(codeword.beats[:9], beats[:9])
+        self.assertTrue(codeword.crc_good())
+        codeword.beats[3] ^= 1 << 77
+        self.assertFalse(codeword.crc_good())
+
+    def test_filler_difference_is_constant(self):
+        rng = random.Random(3)
+        for depth in (2, 3):
+            layout = SetLayout(depth)
+            differences = set()
+            for seq in range(layout.data_count):
+                beats = random_payload(rng)
+                data = codeword_crc(beats, layout.data_tag(seq))
+                filler = codeword_crc(beats, layout.filler_tag(seq))
+                differences.add(data ^ filler)
+            self.assertEqual(differences, {bitwise_crc([0] * 10, 1 << 18) ^ bitwise_crc([0] * 10, 0)})
+
+
+class LayoutTest(unittest.TestCase):
+
+    def test_set_order_d3(self):
+        layout = SetLayout(3)
+        self.assertEqual(tag_fields(layout.data_tag(0)), (0, 0, 0))
+        self.assertEqual(tag_fields(layout.data_tag(14)), (14, 2, 4))
+        self.assertEqual(tag_fields(layout.filler_tag(23)), (23, 2, FILLER_BASE + 7))
+        self.assertEqual(tag_fields(layout.parity_tag(25)), (25, 1, PARITY_CODE))
+        self.assertEqual(layout.group_members(25), [1, 4, 7, 10, 13, 16, 19, 22])
+        self.assertEqual(layout.parity_seq(7343), 7343)
+        self.assertEqual(layout.set_start(7343), 7317)
+
+    def test_set_order_d2(self):
+        layout = SetLayout(2)
+        self.assertEqual(layout.set_len, 18)
+        self.assertEqual(tag_fields(layout.data_tag(15)), (15, 1, 7))
+        self.assertEqual(tag_fields(layout.parity_tag(17)), (17, 1, PARITY_CODE))
+        self.assertEqual(layout.index(7343), 17)
+
+    def test_burst_hits_each_group_once(self):
+        for depth in (2, 3):
+            layout = SetLayout(depth)
+            for start in range(layout.data_count - depth + 1):
+                groups = {layout.group(seq) for seq in range(start, start + depth)}
+                self.assertEqual(len(groups), depth)
+
+    def test_consistency(self):
+        layout = SetLayout(3)
+        self.assertTrue(layout.consistent(layout.data_tag(14)))
+        self.assertTrue(layout.consistent(layout.filler_tag(14)))
+        self.assertFalse(layout.consistent(layout.data_tag(14) ^ 4))
+        self.assertFalse(layout.consistent(make_tag(24, 0, 8)))
+        self.assertFalse(layout.consistent(make_tag(5, 2, 18)))
+        self.assertFalse(layout.consistent(CONTROL_TAG))
+
+    def test_first_sequence(self):
+        self.assertEqual(SetLayout(3).first_sequence(271), 7317)
+        self.assertEqual(SetLayout(3).first_sequence(272), 0)
+        self.assertEqual(SetLayout(2).first_sequence(407), 7326)
+
+    def test_modular_after(self):
+        self.assertTrue(is_after(0, 7343))
+        self.assertFalse(is_after(7343, 0))
+        self.assertFalse(is_after(5, 5))
+
+
+class TransmitTest(unittest.TestCase):
+
+    def test_parity_closes_each_group(self):
+        rng = random.Random(4)
+        for depth in (2, 3):
+            transmitter = Transmitter(depth)
+            layout = transmitter.layout
+            stream = send_set(transmitter, [random_payload(rng) for _ in range(layout.data_count)])
+            self.assertEqual(len(stream), layout.set_len)
+            for parity in stream[layout.data_count:]:
+                members = [stream[seq] for seq in layout.group_members(parity.seq)]
+                self.assertEqual(xor_beats(members + [parity]), [0] * BEATS)
+                self.assertEqual(parity.code, PARITY_CODE)
+
+    def test_filler_rule(self):
+        rng = random.Random(5)
+        transmitter = Transmitter(3)
+        stream = send_set(transmitter, [random_payload(rng) for _ in range(5)])
+        codes = [codeword.code for codeword in stream]
+        self.assertEqual(len(stream), 27)
+        self.assertEqual(codes[:5], [0, 0, 0, 1, 1])
+        self.assertEqual(codes[5:24], [FILLER_BASE + seq // 3 for seq in range(5, 24)])
+        self.assertEqual(codes[24:], [PARITY_CODE] * 3)
+        for codeword in stream[5:24]:
+            self.assertEqual(codeword.beats[:9], [0] * 9)
+            self.assertTrue(codeword.crc_good())
+
+    def test_silence_between_sets_sends_nothing(self):
+        rng = random.Random(6)
+        transmitter = Transmitter(2)
+        send_set(transmitter, [random_payload(rng) for _ in range(16)])
+        self.assertIsNone(transmitter.next_codeword(mac_silent=True))
+
+    def test_wrap(self):
+        rng = random.Random(7)
+        transmitter = Transmitter(3, first_set=271)
+        stream = send_set(transmitter, [random_payload(rng) for _ in range(48)])
+        self.assertEqual([codeword.seq for codeword in stream],
+                         list(range(7317, 7344)) + list(range(0, 27)))
+
+    def test_slot_limit_and_free(self):
+        rng = random.Random(8)
+        transmitter = Transmitter(3)
+        stream = send_set(transmitter, [random_payload(rng) for _ in range(60)])
+        self.assertEqual(stream[-1].seq, 53)
+        self.assertEqual(len(transmitter.mac_queue), 60 - 48)
+        transmitter.take_control(ControlFields(26, 0, 0, 0, 0))
+        self.assertIsNone(transmitter.next_codeword())
+        transmitter.take_control(ControlFields(27, 0, 0, 0, 0))
+        self.assertEqual(transmitter.next_codeword().seq, 54)
+        self.assertEqual(transmitter.base(), 27)
+
+    def test_stale_ack_ignored(self):
+        rng = random.Random(9)
+        transmitter = Transmitter(3)
+        send_set(transmitter, [random_payload(rng) for _ in range(24)])
+        transmitter.take_control(ControlFields(20, 0, 0, 0, 0))
+        transmitter.take_control(ControlFields(10, 0, 0, 0, 0))
+        self.assertEqual(transmitter.ack_point, 20)
+        transmitter.take_control(ControlFields(40, 0, 0, 0, 0))
+        self.assertEqual(transmitter.ack_point, 20)
+
+    def test_control_placement(self):
+        rng = random.Random(10)
+        transmitter = Transmitter(3)
+        for _ in range(24):
+            transmitter.offer(random_payload(rng))
+        allowed = []
+        self.assertTrue(transmitter.control_allowed())
+        for _ in range(27):
+            codeword = transmitter.next_codeword()
+            allowed.append(transmitter.control_allowed())
+        self.assertEqual(allowed, [True] * 21 + [False] * 5 + [True])
+        transmitter.control(ControlFields(0, 0, 0, 0, 0))
+        self.assertFalse(transmitter.control_allowed())
+
+    def test_replay_on_new_nak_count(self):
+        rng = random.Random(11)
+        transmitter = Transmitter(3)
+        sent = send_set(transmitter, [random_payload(rng) for _ in range(24)])
+        transmitter.take_control(ControlFields(0, 5, 0, 0, 0))
+        self.assertEqual(transmitter.replays, 0)
+        transmitter.take_control(ControlFields(7, 6, 0, 0, 0))
+        replayed = send_set(transmitter, [])
+        self.assertEqual(replayed, sent[7:])
+        transmitter.take_control(ControlFields(7, 6, 0, 0, 0))
+        self.assertEqual(transmitter.replays, 1)
+
+
+class ControlTest(unittest.TestCase):
+
+    def test_field_layout(self):
+        fields = ControlFields(ack=0x1ABC, nak_count=9, restart_req=1, restart_ack=0, base=0x0F3C)
+        codeword = control_codeword(fields)
+        self.assertEqual(codeword.tag, make_tag(0, 0, 17))
+        self.assertEqual(codeword.beats[0], 0x1ABC | 9 << 13 | 1 << 17 | 0x0F3C << 32)
+        self.assertEqual(codeword.beats[1:9], [0] * 8)
+        self.assertEqual(codeword.beats[9] >> 32, 0)
+        self.assertTrue(codeword.crc_good())
+        self.assertEqual(control_fields(codeword), fields)
+
+
+class ReceiveTest(unittest.TestCase):
+
+    def setUp(self):
+        self.rng = random.Random(12)
+
+    def stream(self, depth, count, first_set=0):
+        transmitter, receiver = linked_pair(depth, first_set)
+        payloads = [random_payload(self.rng) for _ in range(count)]
+        return send_set(transmitter, payloads), receiver
+
+    def run_stream(self, receiver, stream):
+        delivered = []
+        for codeword in stream:
+            delivered += receiver.receive(codeword)
+        return delivered
+
+    def data_of(self, stream):
+        return [codeword for codeword in stream if codeword.code < FILLER_BASE]
+
+    def test_clean_delivery(self):
+        stream, receiver = self.stream(3, 48)
+        self.assertEqual(self.run_stream(receiver, stream), self.data_of(stream))
+        self.assertEqual(receiver.resolve, 54)
+
+    def test_burst_repaired(self):
+        for depth in (2, 3):
+            stream, receiver = self.stream(depth, 16 * depth)
+            sent = self.data_of(stream)
+            for seq in range(depth):
+                stream[seq] = flagged(stream[seq])
+            self.assertEqual(self.run_stream(receiver, stream), sent)
+            self.assertEqual((receiver.repairs, receiver.naks), (depth, 0))
+
+    def test_two_in_group_naks(self):
+        stream, receiver = self.stream(3, 24)
+        stream[4] = flagged(stream[4])
+        stream[10] = flagged(stream[10])
+        delivered = self.run_stream(receiver, stream)
+        self.assertEqual(delivered, stream[:4])
+        self.assertEqual(receiver.naks, 1)
+        self.assertTrue(receiver.waiting)
+        self.assertEqual(receiver.fields(0).ack, 4)
+
+    def test_waiting_ends_at_awaited(self):
+        stream, receiver = self.stream(3, 24)
+        clean = [codeword.copy() for codeword in stream]
+        stream[4] = flagged(stream[4])
+        stream[10] = flagged(stream[10])
+        self.run_stream(receiver, stream)
+        delivered = self.run_stream(receiver, clean[5:8])
+        self.assertEqual(delivered, [])
+        delivered = self.run_stream(receiver, clean[4:])
+        self.assertEqual(delivered, self.data_of(clean)[4:])
+        self.assertEqual(receiver.naks, 1)
+
+    def test_crc_miss_repaired(self):
+        stream, receiver = self.stream(3, 24)
+        sent = self.data_of(stream)
+        stream[10] = stream[10].copy()
+        stream[10].beats[4] ^= 1 << 100
+        self.assertEqual(self.run_stream(receiver, stream), sent)
+        self.assertEqual((receiver.erasures, receiver.repairs), (1, 1))
+
+    def test_damaged_tag_not_written(self):
+        stream, receiver = self.stream(3, 24)
+        sent = self.data_of(stream)
+        stream[3] = flagged(stream[3])
+        stream[14] = stream[14].copy()
+        stream[14].tag ^= 1 << 2
+        self.assertEqual(self.run_stream(receiver, stream), sent)
+        self.assertEqual((receiver.erasures, receiver.repairs, receiver.naks), (2, 2, 0))
+
+    def test_rebuilt_filler_dropped(self):
+        stream, receiver = self.stream(3, 5)
+        sent = self.data_of(stream)
+        stream[4] = flagged(stream[4])
+        stream[11] = flagged(stream[11])
+        self.assertEqual(self.run_stream(receiver, stream), sent)
+        self.assertEqual((receiver.repairs, receiver.naks), (2, 0))
+
+    def test_parity_span_burst_placed_exactly(self):
+        stream, receiver = self.stream(3, 24)
+        for seq in range(23, 27):
+            stream[seq] = flagged(stream[seq])
+        self.run_stream(receiver, stream)
+        self.assertEqual(receiver.closed, {24, 25})
+        self.assertEqual(receiver.naks, 1)
+        self.assertIn("2 erasures", receiver.nak_reasons[0])
+
+    def test_run_into_span_is_ambiguous(self):
+        stream, receiver = self.stream(3, 24)
+        for seq in range(20, 25):
+            stream[seq] = flagged(stream[seq])
+        self.run_stream(receiver, stream)
+        self.assertEqual(receiver.naks, 1)
+        self.assertIn("ambiguous", receiver.nak_reasons[0])
+
+    def test_sequence_error(self):
+        stream, receiver = self.stream(3, 24)
+        del stream[6]
+        self.run_stream(receiver, stream)
+        self.assertIn("sequence error at 7", receiver.nak_reasons[0])
+
+    def test_repair_disabled_naks(self):
+        stream, receiver = self.stream(3, 24)
+        receiver.repair_enable = False
+        stream[0] = flagged(stream[0])
+        self.run_stream(receiver, stream)
+        self.assertEqual((receiver.repairs, receiver.naks), (0, 1))
+
+    def test_nothing_before_link_up(self):
+        transmitter = Transmitter(3)
+        receiver = Receiver(3)
+        stream = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
+        self.assertEqual(self.run_stream(receiver, stream), [])
+        self.assertEqual(receiver.resolve, 0)
+
+
+class LinkTest(unittest.TestCase):
+    """One direction of a link with losses, checked for exact in-order delivery."""
+
+    def run_link(self, depth, first_set, count, seed, loss, corrupt, control_rate, latency):
+        rng = random.Random(seed)
+        transmitter, receiver = linked_pair(depth, first_set)
+        payloads = [random_payload(rng) for _ in range(count)]
+        delivered = []
+        reverse = []
+        offered = 0
+        idle = 0
+        step = 0
+
+        while len(delivered) < count:
+            step += 1
+            self.assertLess(step, 40 * count, "link made no progress")
+
+            if offered < count and not transmitter.mac_queue:
+                transmitter.offer(payloads[offered])
+                offered += 1
+
+            if transmitter.control_allowed() and rng.random() < control_rate:
+                codeword = transmitter.control(ControlFields(0, 0, 0, 0, transmitter.base()))
+            else:
+                codeword = transmitter.next_codeword(mac_silent=offered == count)
+
+            if codeword is None:
+                # idle line: the repeat timer sends the receiver's state, then the replay timer runs
+                idle += 1
+                reverse.append((step + latency, receiver.fields(0)))
+                if idle > latency + 2:
+                    transmitter.replay_timeout()
+                    idle = 0
+            else:
+                idle = 0
+                chance = rng.random()
+                if chance < loss:
+                    codeword = flagged(codeword)
+                elif chance < loss + corrupt:
+                    beat = rng.randrange(BEATS)
+                    codeword.beats[beat] ^= 1 << rng.randrange(512)
+                delivered += receiver.receive(codeword)
+
+            if receiver.control_request:
+                receiver.control_request = False
+                reverse.append((step + latency, receiver.fields(0)))
+            while reverse and reverse[0][0] <= step:
+                transmitter.take_control(reverse.pop(0)[1])
+
+        self.assertEqual([codeword.beats[:9] for codeword in delivered],
+                         [payload[:9] for payload in payloads])
+        layout = SetLayout(depth)
+        first = layout.first_sequence(first_set)
+        self.assertEqual([codeword.seq for codeword in delivered],
+                         [seq_add(first, seq) for seq in range(4 * count) if not layout.is_parity(seq)][:count])
+        return receiver
+
+    def test_clean_full_rate(self):
+        receiver = self.run_link(3, 0, 200, 20, 0.0, 0.0, 0.2, 3)
+        self.assertEqual(receiver.naks, 0)
+
+    def test_losses_d3(self):
+        receiver = self.run_link(3, 0, 300, 21, 0.05, 0.02, 0.2, 4)
+        self.assertGreater(receiver.repairs, 0)
+        self.assertGreater(receiver.naks, 0)
+
+    def test_losses_d2_across_wrap(self):
+        receiver = self.run_link(2, 400, 300, 22, 0.06, 0.02, 0.3, 2)
+        self.assertGreater(receiver.repairs, 0)
+
+    def test_heavy_losses_and_late_acks(self):
+        self.run_link(3, 268, 200, 23, 0.15, 0.05, 0.5, 15)
+
+
+def read_hex(path):
+    entries = []
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("//"):
+                entries.append(int(line, 16))
+    return entries
+
+
+def read_codewords(path):
+    entries = read_hex(path)
+    if entries[-1] >> 532 != 0xF or entries[-1] & ((1 << 532) - 1):
+        raise ValueError("%s lacks its end line" % path)
+    codewords = []
+    for first in range(0, len(entries) - 1, BEATS):
+        beats = entries[first:first + BEATS]
+        if [entry >> 535 for entry in beats] != [1] + [0] * (BEATS - 1):
+            raise ValueError("%s: start flag out of place at entry %d" % (path, first))
+        flags = (beats[0] >> 532) & 1
+        codewords.append(Codeword((beats[0] >> 512) & 0xFFFFF,
+                                  [entry & ((1 << 512) - 1) for entry in beats], bool(flags)))
+    return codewords
+
+
+class CaseFilesTest(unittest.TestCase):
+    """The committed case files, checked against the generator and the bit-serial CRC."""
+
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+    def test_files_current(self):
+        sys.path.insert(0, self.folder)
+        import gen_cases
+        for name, text in gen_cases.build().items():
+            with open(os.path.join(self.folder, name)) as handle:
+                self.assertEqual(handle.read(), text, name)
+
+    def test_transmit_streams(self):
+        for name, depth, first in (("tx_full_d3", 3, 0), ("tx_filler_d3", 3, 0),
+                                   ("tx_wrap_d3", 3, 7317), ("tx_full_d2", 2, 0)):
+            layout = SetLayout(depth)
+            stream = read_codewords(os.path.join(self.folder, name + ".pcs.hex"))
+            offered = read_codewords(os.path.join(self.folder, name + ".mac.hex"))
+            self.assertEqual([codeword.seq for codeword in stream],
+                             [seq_add(first, offset) for offset in range(len(stream))])
+            data = [codeword for codeword in stream if codeword.code < FILLER_BASE]
+            self.assertEqual([codeword.beats[:9] for codeword in data],
+                             [codeword.beats[:9] for codeword in offered])
+            by_seq = {codeword.seq: codeword for codeword in stream}
+            for codeword in stream:
+                self.assertTrue(layout.consistent(codeword.tag))
+                if codeword.code == PARITY_CODE:
+                    members = [by_seq[seq] for seq in layout.group_members(codeword.seq)]
+                    self.assertEqual(xor_beats(members), codeword.beats)
+                else:
+                    self.assertEqual(codeword.crc, bitwise_crc(codeword.beats, codeword.tag))
+
+    def test_receive_outputs(self):
+        for name in ("rx_repair_d3", "rx_filler_d3", "rx_damaged_tag_d3", "rx_repair_d2"):
+            driven = read_codewords(os.path.join(self.folder, name + ".pcs.hex"))
+            delivered = read_codewords(os.path.join(self.folder, name + ".mac.hex"))
+            clean = [codeword for codeword in driven
+                     if codeword.code < FILLER_BASE and not codeword.uncorrectable
+                     and codeword.crc == bitwise_crc(codeword.beats, codeword.tag)]
+            for codeword in delivered:
+                self.assertEqual(codeword.crc, bitwise_crc(codeword.beats, codeword.tag))
+                self.assertLess(codeword.code, FILLER_BASE)
+            self.assertTrue(all(codeword in delivered for codeword in clean))
+            seqs = [codeword.seq for codeword in delivered]
+            self.assertEqual(seqs, sorted(set(seqs)))
+            self.assertGreater(len(delivered), len(clean))
+
+
+if __name__ == "__main__":
+    unittest.main()

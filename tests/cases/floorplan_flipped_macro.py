@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""The floorplan check must fail on a placed DEF whose west replay macro is turned R0.
+
+The bad DEF is made from the flow's own placed DEF at test time.
+"""
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--build", required=True)
+parser.add_argument("--lef-dir", required=True)
+arguments = parser.parse_args()
+
+build = pathlib.Path(arguments.build)
+text = (build / "place.def").read_text()
+flipped, count = re.subn(r"(- u_replay_buffer\S+ fakeram7_256x256 \+ FIXED \( \S+ \S+ \) )FN", r"\1N", text, count=1)
+if count != 1:
+    sys.exit("no mirrored replay macro in the placed DEF")
+bad = build / "tests" / "flipped_macro.def"
+bad.parent.mkdir(parents=True, exist_ok=True)
+bad.write_text(flipped)
+
+result = subprocess.run([sys.executable, "flow/check_floorplan.py", "--build", str(build), "--def", str(bad),
+                         "--lef-dir", arguments.lef_dir], capture_output=True, text=True)
+print(result.stdout, end="")
+if result.returncode == 1 and "u_replay_buffer macros west to east" in result.stdout:
+    print("flipped macro: the floorplan check failed, as it must")
+    sys.exit(0)
+print("flipped macro: the floorplan check did not catch the flipped macro")
+sys.exit(1)
