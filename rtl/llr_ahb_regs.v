@@ -1,0 +1,334 @@
+// AHB-Lite register block with its clk_port side. Settings cross to clk_port as
+// synchronized enables and as whole words taken on a synchronized toggle. The
+// counters and the interrupt events are gathered in clk_port and copied to hclk as
+// one snapshot by a four-phase handshake that runs all the time; the snapshot only
+// changes when hclk has asked for a new one, so a copy is never torn.
+module llr_ahb_regs (
+  // AHB-Lite, hclk
+  input  wire        hclk,
+  input  wire        ahb_hresetn,
+  input  wire        ahb_hsel,
+  input  wire [11:0] ahb_haddr,
+  input  wire [1:0]  ahb_htrans,
+  input  wire        ahb_hwrite,
+  input  wire [31:0] ahb_hwdata,
+  input  wire        ahb_hready,
+  output wire        ahb_hreadyout,
+  output wire        ahb_hresp,
+  output reg  [31:0] ahb_hrdata,
+  output wire        irq,
+
+  // clk_port side
+  input  wire        clk,
+  input  wire        clk_repair,
+  input  wire        rst,
+  output wire        tx_enable,
+  output wire        rx_enable,
+  output wire        repair_enable,
+  output reg  [8:0]  first_set,
+  output reg  [7:0]  filler_timeout,
+  output reg  [15:0] replay_timeout,
+  output wire        regs_wake,
+
+  // events, one-cycle pulses in clk_port
+  input  wire        ev_tx_numbered,
+  input  wire        ev_rx_codeword,
+  input  wire        ev_rx_erasure,
+  input  wire        ev_repair_ok,
+  input  wire        ev_repair_fail,
+  input  wire        ev_delivered,
+  input  wire        ev_seq_error,
+  input  wire        ev_overflow,
+  input  wire        ev_nak_sent,
+  input  wire        ev_nak_received,
+  input  wire        ev_replay,
+  input  wire        ev_peer_restart,
+
+  // status levels in clk_port
+  input  wire        st_link_up,
+  input  wire        st_restarting,
+  input  wire        st_waiting
+);
+
+  localparam [31:0] ID_VALUE = 32'h4C4C5201;
+  localparam COUNTERS = 9;
+
+  localparam [9:0] ADDR_ID = 10'h000;
+  localparam [9:0] ADDR_CONTROL = 10'h001;
+  localparam [9:0] ADDR_STATUS = 10'h002;
+  localparam [9:0] ADDR_IRQ_STATUS = 10'h003;
+  localparam [9:0] ADDR_IRQ_ENABLE = 10'h004;
+  localparam [9:0] ADDR_FIRST_SET = 10'h005;
+  localparam [9:0] ADDR_FILLER_TIMEOUT = 10'h006;
+  localparam [9:0] ADDR_REPLAY_TIMEOUT = 10'h007;
+  localparam [9:0] ADDR_TX_CODEWORDS = 10'h010;
+  localparam [9:0] ADDR_RX_CODEWORDS = 10'h011;
+  localparam [9:0] ADDR_RX_ERASURES = 10'h012;
+  localparam [9:0] ADDR_REPAIRS = 10'h013;
+  localparam [9:0] ADDR_REPAIR_FAILS = 10'h014;
+  localparam [9:0] ADDR_NAKS_SENT = 10'h015;
+  localparam [9:0] ADDR_NAKS_RECEIVED = 10'h016;
+  localparam [9:0] ADDR_REPLAYS = 10'h017;
+  localparam [9:0] ADDR_DELIVERED = 10'h018;
+
+  assign ahb_hreadyout = 1'b1;
+  assign ahb_hresp = 1'b0;
+
+  // signals that cross between the domains
+  reg                    copy_request;
+  reg                    ack;
+  reg [32*COUNTERS-1:0]  snapshot;
+  reg [5:0]              snapshot_irq;
+
+  // hclk side
+
+  // address phase
+  wire       transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+  reg        data_read;
+  reg        data_write;
+  reg  [9:0] data_addr;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      data_read <= 1'b0;
+      data_write <= 1'b0;
+    end else begin
+      data_read <= transfer & ~ahb_hwrite;
+      data_write <= transfer & ahb_hwrite;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (transfer)
+      data_addr <= ahb_haddr[11:2];
+  end
+
+  wire write_control = data_write & (data_addr == ADDR_CONTROL);
+  wire write_irq_status = data_write & (data_addr == ADDR_IRQ_STATUS);
+  wire write_irq_enable = data_write & (data_addr == ADDR_IRQ_ENABLE);
+  wire write_first_set = data_write & (data_addr == ADDR_FIRST_SET);
+  wire write_filler = data_write & (data_addr == ADDR_FILLER_TIMEOUT);
+  wire write_replay = data_write & (data_addr == ADDR_REPLAY_TIMEOUT);
+
+  // settings
+  reg  [2:0]  control;
+  reg  [5:0]  irq_enable;
+  reg  [8:0]  first_set_setting;
+  reg  [7:0]  filler_setting;
+  reg  [15:0] replay_setting;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      control <= 3'd0;
+      irq_enable <= 6'd0;
+      first_set_setting <= 9'd0;
+      filler_setting <= 8'd32;
+      replay_setting <= 16'd2048;
+    end else begin
+      if (write_control)
+        control <= ahb_hwdata[2:0];
+      if (write_irq_enable)
+        irq_enable <= ahb_hwdata[5:0];
+      if (write_first_set)
+        first_set_setting <= ahb_hwdata[8:0];
+      if (write_filler)
+        filler_setting <= ahb_hwdata[7:0];
+      if (write_replay)
+        replay_setting <= ahb_hwdata[15:0];
+    end
+  end
+
+  // The settings toggle flips on every write of a multi-bit setting and once in
+  // the first cycle after reset, so that clk_port also takes the reset values.
+  reg settings_toggle;
+  reg settled;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      settings_toggle <= 1'b0;
+      settled <= 1'b0;
+    end else begin
+      settings_toggle <= settings_toggle ^ (write_first_set | write_filler | write_replay | ~settled);
+      settled <= 1'b1;
+    end
+  end
+
+  // Snapshot handshake, hclk side. The request is the inverted acknowledge, so it
+  // needs no reset and an hclk reset never withdraws a request in flight; the
+  // clk_port reset starts it by holding the acknowledge high.
+  wire                    copy_ack;
+  reg  [32*COUNTERS-1:0]  counter_copy;
+
+  llr_sync u_sync_ack (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (ack),
+    .q   (copy_ack)
+  );
+
+  always @(posedge hclk) begin
+    copy_request <= ~copy_ack;
+  end
+
+  wire copy_done = copy_request & copy_ack;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn)
+      counter_copy <= {32*COUNTERS{1'b0}};
+    else if (copy_done)
+      counter_copy <= snapshot;
+  end
+
+  // interrupts
+  reg [5:0] irq_status;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn)
+      irq_status <= 6'd0;
+    else
+      irq_status <= (irq_status & ~({6{write_irq_status}} & ahb_hwdata[5:0])) | ({6{copy_done}} & snapshot_irq);
+  end
+
+  assign irq = |(irq_status & irq_enable);
+
+  // status
+  wire [3:0] status;
+
+  llr_sync #(
+    .WIDTH (4)
+  ) u_sync_status (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   ({st_waiting, st_restarting, st_link_up, rst}),
+    .q   (status)
+  );
+
+  // read data
+  always @(*) begin
+    ahb_hrdata = 32'd0;
+    if (data_read) begin
+      case (data_addr)
+        ADDR_ID:             ahb_hrdata = ID_VALUE;
+        ADDR_CONTROL:        ahb_hrdata = {29'd0, control};
+        ADDR_STATUS:         ahb_hrdata = {28'd0, status};
+        ADDR_IRQ_STATUS:     ahb_hrdata = {26'd0, irq_status};
+        ADDR_IRQ_ENABLE:     ahb_hrdata = {26'd0, irq_enable};
+        ADDR_FIRST_SET:      ahb_hrdata = {23'd0, first_set_setting};
+        ADDR_FILLER_TIMEOUT: ahb_hrdata = {24'd0, filler_setting};
+        ADDR_REPLAY_TIMEOUT: ahb_hrdata = {16'd0, replay_setting};
+        ADDR_TX_CODEWORDS:   ahb_hrdata = counter_copy[31:0];
+        ADDR_RX_CODEWORDS:   ahb_hrdata = counter_copy[63:32];
+        ADDR_RX_ERASURES:    ahb_hrdata = counter_copy[95:64];
+        ADDR_REPAIRS:        ahb_hrdata = counter_copy[127:96];
+        ADDR_REPAIR_FAILS:   ahb_hrdata = counter_copy[159:128];
+        ADDR_NAKS_SENT:      ahb_hrdata = counter_copy[191:160];
+        ADDR_NAKS_RECEIVED:  ahb_hrdata = counter_copy[223:192];
+        ADDR_REPLAYS:        ahb_hrdata = counter_copy[255:224];
+        ADDR_DELIVERED:      ahb_hrdata = counter_copy[287:256];
+        default:             ahb_hrdata = 32'd0;
+      endcase
+    end
+  end
+
+  // clk_port side
+
+  // enables
+  llr_sync #(
+    .WIDTH (3)
+  ) u_sync_control (
+    .clk (clk),
+    .rst (rst),
+    .d   (control),
+    .q   ({repair_enable, rx_enable, tx_enable})
+  );
+
+  // Multi-bit settings, taken whole when the toggle has passed the synchronizer.
+  // They keep their values through a clk_port reset.
+  wire settings_sync;
+  reg  settings_seen;
+
+  llr_sync u_sync_settings (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (settings_toggle),
+    .q   (settings_sync)
+  );
+
+  always @(posedge clk_repair) begin
+    settings_seen <= settings_sync;
+  end
+
+  always @(posedge clk_repair) begin
+    if (settings_sync != settings_seen) begin
+      first_set <= first_set_setting;
+      filler_timeout <= filler_setting;
+      replay_timeout <= replay_setting;
+    end
+  end
+
+  // Events are registered on the ungated clock and counted a cycle later, once
+  // regs_wake has opened the region's gate.
+  wire [11:0] events = {ev_overflow, ev_peer_restart, ev_seq_error, ev_delivered, ev_replay, ev_nak_received, ev_nak_sent, ev_repair_fail, ev_repair_ok, ev_rx_erasure, ev_rx_codeword, ev_tx_numbered};
+  reg  [11:0] events_taken;
+
+  always @(posedge clk) begin
+    events_taken <= events;
+  end
+
+  wire [COUNTERS-1:0] count_taken = events_taken[8:0];
+  wire [5:0]          irq_taken = {events_taken[11:9], events_taken[4], events_taken[6:5]};
+
+  // counters
+  reg [32*COUNTERS-1:0] counters;
+
+  genvar index;
+  generate
+    for (index = 0; index < COUNTERS; index = index + 1) begin : g_counter
+      always @(posedge clk_repair) begin
+        if (rst)
+          counters[32*index +: 32] <= 32'd0;
+        else if (count_taken[index])
+          counters[32*index +: 32] <= counters[32*index +: 32] + 32'd1;
+      end
+    end
+  endgenerate
+
+  // Snapshot handshake, clk_port side. A rising request loads the snapshot and
+  // raises the acknowledge; the acknowledge falls with the request. In reset the
+  // acknowledge stays high and nothing is loaded, so hclk keeps the last copy.
+  wire request_sync;
+  reg  [5:0] irq_pending;
+
+  llr_sync u_sync_request (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (copy_request),
+    .q   (request_sync)
+  );
+
+  wire load = request_sync & ~ack;
+
+  always @(posedge clk_repair) begin
+    ack <= rst | request_sync;
+  end
+
+  always @(posedge clk_repair) begin
+    if (load)
+      snapshot <= counters;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst) begin
+      snapshot_irq <= 6'd0;
+      irq_pending <= 6'd0;
+    end else if (load) begin
+      snapshot_irq <= irq_pending;
+      irq_pending <= irq_taken;
+    end else begin
+      irq_pending <= irq_pending | irq_taken;
+    end
+  end
+
+  assign regs_wake = (|events) | (request_sync ^ ack) | (settings_sync ^ settings_seen);
+
+endmodule

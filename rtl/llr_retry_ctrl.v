@@ -1,0 +1,261 @@
+// Retry controller: link and restart state, the NAK counts of both directions and
+// the requests that drive the framer. It decodes the peer's control codewords into
+// acknowledges, replays and receive restarts, asks for a control codeword on the
+// events that change what the peer must know, and repeats one every 256 cycles
+// while anything is outstanding.
+module llr_retry_ctrl (
+  input  wire        clk,
+  input  wire        clk_repair,
+  input  wire        rst,
+
+  // settings and wake-up sources
+  input  wire [15:0] replay_timeout,
+  input  wire        tx_enable,
+  input  wire        rx_enable,
+  input  wire        repair_wake,
+  input  wire        regs_wake,
+
+  // control codewords received
+  input  wire        rx_ctrl_valid,
+  input  wire [12:0] rx_ctrl_ack,
+  input  wire [3:0]  rx_ctrl_nak_count,
+  input  wire        rx_ctrl_restart_req,
+  input  wire        rx_ctrl_restart_ack,
+  input  wire [12:0] rx_ctrl_base,
+
+  // receive state
+  input  wire [12:0] rx_ack_field,
+  input  wire        rx_set_passed,
+  input  wire        rx_nak,
+  input  wire        rx_waiting,
+  input  wire        rx_dropped_below,
+  output reg         rx_restart,
+  output reg  [12:0] rx_restart_seq,
+  output wire        rx_link_up,
+
+  // control codeword to send
+  output reg         ctrl_request,
+  output wire [12:0] ctrl_ack,
+  output reg  [3:0]  ctrl_nak_count,
+  output reg         ctrl_restart_req,
+  output reg         ctrl_restart_ack,
+  input  wire        ctrl_taken,
+
+  // transmit state
+  output reg         peer_ack_valid,
+  output reg  [12:0] peer_ack,
+  output reg         replay_request,
+  output reg  [12:0] replay_from,
+  output wire        tx_link_up,
+  input  wire [12:0] tx_base,
+  input  wire [12:0] tx_ack_point,
+  input  wire        tx_unacked,
+  input  wire        ev_replay_started,
+
+  // events and enable
+  output reg         ev_nak_received,
+  output reg         ev_replay,
+  output reg         ev_peer_restart,
+  output reg         en_repair
+);
+
+  // ctrl_restart_req is the restarting state and ctrl_restart_ack the
+  // peer-restarting state
+  wire link_up = ~ctrl_restart_req & ~ctrl_restart_ack;
+
+  assign tx_link_up = link_up;
+  assign rx_link_up = ~ctrl_restart_req;
+  assign ctrl_ack = rx_ack_field;
+
+  // restart handshake
+  wire peer_announce = rx_ctrl_valid & rx_ctrl_restart_req;
+  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req;
+  wire peer_done = rx_ctrl_valid & ~rx_ctrl_restart_req & ctrl_restart_ack;
+
+  wire restarting_next = ctrl_restart_req & ~peer_answer;
+  wire peer_restarting_next = (ctrl_restart_ack & ~peer_done) | peer_announce;
+  wire restart_change = (restarting_next ^ ctrl_restart_req) | (peer_restarting_next ^ ctrl_restart_ack);
+  wire link_restored = peer_done & ~restarting_next;
+
+  always @(posedge clk_repair) begin
+    if (rst) begin
+      ctrl_restart_req <= 1'b1;
+      ctrl_restart_ack <= 1'b0;
+    end else begin
+      ctrl_restart_req <= restarting_next;
+      ctrl_restart_ack <= peer_restarting_next;
+    end
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      rx_restart <= 1'b0;
+    else
+      rx_restart <= peer_announce | peer_answer;
+  end
+
+  always @(posedge clk_repair) begin
+    if (peer_announce | peer_answer)
+      rx_restart_seq <= rx_ctrl_base;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      ev_peer_restart <= 1'b0;
+    else
+      ev_peer_restart <= peer_announce & ~ctrl_restart_ack & ~ctrl_restart_req;
+  end
+
+  // own NAK count
+  always @(posedge clk_repair) begin
+    if (rst)
+      ctrl_nak_count <= 4'd0;
+    else if (rx_nak)
+      ctrl_nak_count <= ctrl_nak_count + 4'd1;
+  end
+
+  // Peer NAK count. Every control codeword sets the reference, and a new count
+  // starts a replay only while the link is up and the codeword has no restart
+  // flag. The link comes up only on a control codeword, so the first count after
+  // any restart is taken without a replay.
+  reg [3:0] nak_reference;
+
+  wire new_nak = rx_ctrl_valid & ~rx_ctrl_restart_req & ~rx_ctrl_restart_ack & (rx_ctrl_nak_count != nak_reference);
+  wire nak_replay = new_nak & link_up;
+
+  always @(posedge clk_repair) begin
+    if (rx_ctrl_valid)
+      nak_reference <= rx_ctrl_nak_count;
+  end
+
+  // acknowledge, only while the link is up
+  always @(posedge clk_repair) begin
+    if (rst)
+      peer_ack_valid <= 1'b0;
+    else
+      peer_ack_valid <= rx_ctrl_valid & link_up;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rx_ctrl_valid)
+      peer_ack <= rx_ctrl_ack;
+  end
+
+  // Replay timer. It runs while data is unacknowledged and the acknowledge point
+  // stands still, and restarts when a replay is asked for and when it starts.
+  reg [15:0] replay_count;
+  reg [12:0] last_ack_point;
+
+  wire ack_moved = tx_ack_point != last_ack_point;
+  wire timer_expired = replay_count >= replay_timeout;
+  wire timer_replay = link_up & tx_unacked & ~ack_moved & timer_expired;
+  wire replay_issue = nak_replay | link_restored | timer_replay;
+
+  always @(posedge clk_repair) begin
+    last_ack_point <= tx_ack_point;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst | ~link_up | ~tx_unacked | ack_moved | replay_issue | ev_replay_started)
+      replay_count <= 16'd0;
+    else if (!timer_expired)
+      replay_count <= replay_count + 16'd1;
+  end
+
+  // replay requests
+  always @(posedge clk_repair) begin
+    if (rst)
+      replay_request <= 1'b0;
+    else
+      replay_request <= replay_issue;
+  end
+
+  always @(posedge clk_repair) begin
+    if (nak_replay)
+      replay_from <= rx_ctrl_ack;
+    else if (link_restored)
+      replay_from <= tx_base;
+    else
+      replay_from <= tx_ack_point;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst) begin
+      ev_nak_received <= 1'b0;
+      ev_replay <= 1'b0;
+    end else begin
+      ev_nak_received <= nak_replay;
+      ev_replay <= nak_replay | timer_replay;
+    end
+  end
+
+  // Control codeword requests. The repeat count saturates 256 cycles after the
+  // last control codeword left; the holdoff count limits the requests for
+  // duplicates below R to one per 256 cycles.
+  reg [7:0]  repeat_count;
+  reg [7:0]  holdoff_count;
+  reg [12:0] sent_ack;
+  reg [12:0] last_ack_field;
+  reg        last_request_event;
+
+  wire repeat_due = (&repeat_count) & ~ctrl_request & (tx_unacked | rx_waiting | ~link_up | (rx_ack_field != sent_ack));
+  wire below_due = rx_dropped_below & (holdoff_count == 8'd0);
+  wire request_event = rx_set_passed | rx_nak | restart_change | repeat_due | below_due;
+
+  // The framer latches the fields a cycle before it reports ctrl_taken, so an
+  // event in that cycle, and the ack field of that cycle, belong to the next
+  // control codeword.
+  always @(posedge clk_repair) begin
+    last_ack_field <= rx_ack_field;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      last_request_event <= 1'b0;
+    else
+      last_request_event <= request_event;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      ctrl_request <= 1'b1;
+    else
+      ctrl_request <= request_event | (ctrl_request & ~ctrl_taken) | (last_request_event & ctrl_taken);
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst | ctrl_taken)
+      repeat_count <= 8'd0;
+    else if (!(&repeat_count))
+      repeat_count <= repeat_count + 8'd1;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      holdoff_count <= 8'd0;
+    else if (below_due)
+      holdoff_count <= 8'd255;
+    else if (holdoff_count != 8'd0)
+      holdoff_count <= holdoff_count - 8'd1;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      sent_ack <= 13'd0;
+    else if (ctrl_taken)
+      sent_ack <= last_ack_field;
+  end
+
+  // Region enable. Units raise their events without notice, so the region stays
+  // clocked while the port is in use and for one cycle after any event.
+  wire event_seen = rx_ctrl_valid | rx_set_passed | rx_nak | rx_dropped_below | ctrl_taken;
+  wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request;
+
+  always @(posedge clk) begin
+    if (rst)
+      en_repair <= 1'b1;
+    else
+      en_repair <= repair_wake | regs_wake | port_busy | event_seen;
+  end
+
+endmodule
