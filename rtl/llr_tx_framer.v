@@ -63,11 +63,13 @@ module llr_tx_framer #(
   localparam integer DEPTH = INTERLEAVE_DEPTH;
   localparam integer SET_LEN = 9 * DEPTH;
   localparam integer SPAN_START = 7 * DEPTH;
+  localparam integer SPAN_ROOM = 52 - 2 * DEPTH;
 
   localparam [12:0] SEQ_LAST = 13'd7343;
   localparam [13:0] SEQ_MOD = 14'd7344;
   localparam [13:0] SET_STEP = SET_LEN[13:0];
   localparam [12:0] SLOT_WINDOW = 13'd51;
+  localparam [12:0] SPAN_WINDOW = SPAN_ROOM[12:0];
   localparam [5:0]  SLOT_LAST = 6'd50;
   localparam [5:0]  SLOT_COUNT = 6'd51;
   localparam [5:0]  SLOT_DEPTH = DEPTH[5:0];
@@ -76,6 +78,7 @@ module llr_tx_framer #(
   localparam [4:0]  INDEX_SPAN = SPAN_START[4:0];
   localparam [4:0]  INDEX_LAST = INDEX_DEPTH * 5'd9 - 5'd1;
   localparam [1:0]  GROUP_LAST = INDEX_DEPTH[1:0] - 2'd1;
+  localparam [3:0]  POS_LAST = 4'd7;
   localparam [3:0]  POS_PARITY = 4'd8;
   localparam [3:0]  BEAT_LAST = 4'd9;
   localparam [4:0]  ACTIVITY_SPAN = 5'd16;
@@ -246,6 +249,7 @@ module llr_tx_framer #(
   reg          filler_mode;
   reg  [7:0]   silence;
   reg          slot_free;
+  reg          span_free;
   reg          link_q;
   reg  [4:0]   last_index;
   reg          control_hold;
@@ -349,9 +353,17 @@ module llr_tx_framer #(
   wire numbered_clear = ~control_first & ~replay_wait;
   wire data_phase = (next_pos != POS_PARITY);
   wire set_open = data_phase & ((next_pos != 4'd0) | (next_group != 2'd0));
-  wire parity_want = link_q & ~data_phase & slot_free;
-  wire filler_want = link_q & set_open & slot_free & (filler_mode | ~tx_enable | (silence >= filler_timeout));
-  wire data_want = link_q & tx_enable & data_phase & ~filler_mode & slot_free;
+
+  // The codeword at index 7D opens the span where no control codeword may go,
+  // so it is admitted only when the set's last parity fits the window as well
+  // (span_free). Later codewords of the set then always have a slot, and the
+  // framer never waits for one with control codewords shut out.
+  wire span_entry = (next_pos == POS_LAST) & (next_group == 2'd0);
+  wire span_inside = (next_pos == POS_LAST) & (next_group != 2'd0);
+  wire room = span_entry ? span_free : (span_inside | slot_free);
+  wire parity_want = link_q & ~data_phase;
+  wire filler_want = link_q & set_open & room & (filler_mode | ~tx_enable | (silence >= filler_timeout));
+  wire data_want = link_q & tx_enable & data_phase & ~filler_mode & room;
   wire lower_clear = numbered_clear & ~replay_more;
 
   // Arming a replay spends one cycle without a codeword. A replayed data
@@ -603,6 +615,7 @@ module llr_tx_framer #(
       tx_base <= first_seq;
       tx_unacked <= 1'b0;
       slot_free <= 1'b0;
+      span_free <= 1'b0;
     end else begin
       if (peer_ack_valid_q & ack_fresh)
         tx_ack_point <= peer_ack_q;
@@ -610,6 +623,7 @@ module llr_tx_framer #(
         tx_base <= seq_after_set(tx_base);
       tx_unacked <= (tx_ack_point != next_seq);
       slot_free <= (seq_distance(next_seq, tx_base) < SLOT_WINDOW);
+      span_free <= (seq_distance(next_seq, tx_base) < SPAN_WINDOW);
     end
   end
 
