@@ -4,9 +4,9 @@ It frames, numbers and checks whole codewords and keeps no notion of cycles.
 Choices that depend on timing are left to the caller: where control codewords
 fall (control_allowed() says where one may), when the MAC has been silent long
 enough for fillers, when the replay timer expires, and how late control
-codewords reach the peer. Repairs complete at the arrival that judges their
-group, so the model never overflows while a repair runs. Receive disable, the
-repeat timer and the sender's part of a peer restart are not modelled.
+codewords reach the peer, and how many arrivals a rebuild and the reader take
+(see Receiver). Receive disable, the repeat timer and the sender's part of a peer
+restart are not modelled.
 """
 
 from collections import deque, namedtuple
@@ -280,7 +280,18 @@ class Transmitter:
         self.mac_queue.append(list(payload))
 
     def slot_free(self, seq):
-        return seq_distance(seq, self.oldest_unfreed) < SLOTS
+        # The codeword at set index 7D opens the span where no control codeword may
+        # go, so it is admitted only when the set's last parity fits as well. The
+        # rest of the span then needs no check and the sender never waits inside it.
+        depth = self.layout.depth
+        index = self.layout.index(seq)
+        if index > 7 * depth:
+            return True
+        limit = SLOTS if index < 7 * depth else SLOTS + 1 - 2 * depth
+        return seq_distance(seq, self.oldest_unfreed) < limit
+
+    def outstanding(self):
+        return seq_distance(self.next_seq, self.oldest_unfreed)
 
     def unacknowledged(self):
         return self.ack_point != self.next_seq
@@ -379,11 +390,19 @@ Slot = namedtuple("Slot", "kind codeword")
 
 
 class Receiver:
-    """Checker, group buffer, repair engine and receive half of the retry controller."""
+    """Checker, group buffer, repair engine and receive half of the retry controller.
 
-    def __init__(self, depth, repair_enable=True):
+    Timing at line rate is set by the caller: repair_arrivals is the number of
+    arrivals that come in while one rebuild runs (0 rebuilds at the judging
+    arrival), and reader_rate is the number of data codewords the reader can
+    deliver per arrival (None delivers at once). idle() stands for a silent line.
+    """
+
+    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None):
         self.layout = SetLayout(depth)
         self.repair_enable = repair_enable
+        self.repair_arrivals = repair_arrivals
+        self.reader_rate = reader_rate
         self.restarting = True
         self.peer_restarting = False
         self.nak_count = 0
@@ -397,17 +416,21 @@ class Receiver:
         self.naks = 0
         self.delivered = 0
         self.dropped_below_resolve = 0
+        self.peak_slots = 0
         self._clear(0)
 
     def _clear(self, base):
         self.resolve = base
-        self.low = self.layout.set_start(base)
+        self.window_start = base
         self.good = seq_add(base, -1)
         self.not_good = 0
         self.claim = None
         self.slots = {}
         self.closed = set()
         self.judged = set()
+        self.repair_queue = deque()
+        self.repair_progress = 0
+        self.credit = 0.0
         self.waiting = False
         self.awaited = None
 
@@ -422,64 +445,96 @@ class Receiver:
 
     def receive(self, codeword):
         self.rx_codewords += 1
+        self._step_repairs()
+        if self.reader_rate is not None:
+            self.credit += self.reader_rate
+        self._check(codeword)
+        return self._resolve()
+
+    def idle(self):
+        while self.repair_queue and not self.waiting:
+            self.repair_progress = self.repair_arrivals
+            self._run_repairs()
+        rate = self.reader_rate
+        self.reader_rate = None
+        out = self._resolve()
+        self.reader_rate = rate
+        return out
+
+    # checker
+
+    def _check(self, codeword):
         seq, _, code = tag_fields(codeword.tag)
-        # A parity codeword carries no CRC of its own, so only the flag erases it.
+        flagged = codeword.uncorrectable
+
+        if code == CONTROL_CODE and codeword.tag == CONTROL_TAG:
+            if not flagged and codeword.crc_good():
+                self._control(control_fields(codeword))
+                return
+            self.erasures += 1
+            if self.link_up and not self.waiting:
+                self._erasure(None)
+            return
+
+        consistent = self.layout.consistent(codeword.tag)
+
+        # A parity has no CRC, so its sequence is trusted only through its claim.
         if code == PARITY_CODE:
-            crc_good = not codeword.uncorrectable
+            if self.waiting:
+                good = not flagged and consistent and seq == self.awaited
+            else:
+                good = (not flagged and self.link_up
+                        and self._claim_ok(seq, codeword.tag, check_slot=False))
         else:
-            crc_good = not codeword.uncorrectable and codeword.crc_good()
+            good = not flagged and consistent and codeword.crc_good()
 
-        if crc_good and codeword.tag == CONTROL_TAG:
-            self._control(control_fields(codeword))
-            return []
-
-        good = crc_good and self.layout.consistent(codeword.tag)
-        if not good:
+        if not good and (flagged or not consistent or code != PARITY_CODE):
             self.erasures += 1
 
         if not self.link_up:
-            return []
+            return
 
         if self.waiting:
             if good and seq == self.awaited:
                 self.waiting = False
                 self._accept(seq, codeword)
-                return self._resolve()
-            return []
+            return
 
         if not good:
-            trusted = not codeword.uncorrectable and self._claim_ok(seq, codeword.tag)
-            return self._erasure(seq if trusted else None)
+            trusted = not flagged and code != PARITY_CODE and self._claim_ok(seq, codeword.tag)
+            self._erasure(seq if trusted else None)
+            return
 
         if not is_after(seq, self.good):
             if is_after(self.resolve, seq):
                 self.dropped_below_resolve += 1
                 self.control_request = True
-            return []
+            return
 
         if seq_distance(seq, self.good) - 1 > self.not_good:
             self._nak("sequence error at %d" % seq)
-            return []
+            return
 
-        if seq_distance(seq, self.low) >= SLOTS:
+        # Behind the window start is not an overflow; the claim is refused below.
+        if is_after(seq, seq_add(self.window_start, SLOTS - 1)):
             self._nak("overflow at %d" % seq)
-            return []
+            return
 
         # A slot that is already good (kept across a NAK) takes no write, but the
         # arrival still counts as good so that a replay is placed exactly.
         if seq not in self.slots and not self._claim_ok(seq, codeword.tag):
-            return self._erasure(None)
+            self._erasure(None)
+            return
 
         self._accept(seq, codeword)
-        return self._resolve()
 
-    def _claim_ok(self, seq, tag):
+    def _claim_ok(self, seq, tag, check_slot=True):
         after = self.claim if self.claim is not None else self.good
         return (self.layout.consistent(tag)
                 and is_after(seq, after)
                 and seq_distance(seq, self.good) <= self.not_good + 1
-                and seq_distance(seq, self.low) < SLOTS
-                and seq not in self.slots)
+                and seq_distance(seq, self.window_start) < SLOTS
+                and not (check_slot and seq in self.slots))
 
     def _accept(self, seq, codeword):
         if seq not in self.slots:
@@ -491,6 +546,7 @@ class Receiver:
             else:
                 kind = DATA
             self.slots[seq] = Slot(kind, codeword.copy())
+            self.peak_slots = max(self.peak_slots, seq_distance(seq, self.window_start) + 1)
         self.good = seq
         self.not_good = 0
         self.claim = None
@@ -501,21 +557,23 @@ class Receiver:
             self.claim = claim
         self.not_good += 1
         self._judge(seq_add(self.good, self.not_good), False)
-        return self._resolve()
 
     # group judging
 
     def _judge(self, reach, good_arrival):
         layout = self.layout
-        span = seq_distance(reach, self.low)
+        first = layout.set_start(self.window_start)
+        span = seq_distance(reach, first)
         if span > HALF_RANGE:
             return
-        start = self.low
-        while seq_distance(start, self.low) <= span:
+        start = first
+        while seq_distance(start, first) <= span:
             for parity in layout.parity_seqs(start):
-                if seq_distance(parity, self.low) > span:
+                if seq_distance(parity, first) > span:
                     break
                 if parity in self.closed or parity in self.judged:
+                    continue
+                if is_after(self.resolve, parity):
                     continue
                 self.judged.add(parity)
                 self._judge_group(parity, good_arrival or self._exact(parity))
@@ -533,18 +591,39 @@ class Receiver:
         if not exact:
             self._nak("ambiguous placement at parity %d" % parity)
             return
+        # Members behind R may already be freed after a NAK; they were resolved.
         members = self.layout.group_members(parity) + [parity]
-        missing = [seq for seq in members if seq not in self.slots]
+        missing = [seq for seq in members
+                   if seq not in self.slots and not is_after(self.resolve, seq)]
         if not missing or missing == [parity]:
             self.closed.add(parity)
         elif len(missing) == 1 and self.repair_enable:
-            self._repair(missing[0], parity, members)
+            if not self.repair_queue:
+                self.repair_progress = 0
+            self.repair_queue.append((missing[0], parity))
+            self._run_repairs()
         else:
             self._nak("%d erasures in group of parity %d" % (len(missing), parity))
 
-    def _repair(self, lost, parity, members):
+    # repair engine
+
+    def _step_repairs(self):
+        if self.repair_queue and not self.waiting:
+            self.repair_progress += 1
+            self._run_repairs()
+
+    def _run_repairs(self):
+        while self.repair_queue and self.repair_progress >= self.repair_arrivals:
+            lost, parity = self.repair_queue.popleft()
+            self.repair_progress = 0
+            self._rebuild(lost, parity)
+
+    def _rebuild(self, lost, parity):
         layout = self.layout
-        beats = xor_beats([self.slots[seq].codeword for seq in members if seq != lost])
+        others = [seq for seq in layout.group_members(parity) + [parity] if seq != lost]
+        if any(seq not in self.slots for seq in others):
+            raise RuntimeError("members of the group of parity %d were freed before its rebuild" % parity)
+        beats = xor_beats([self.slots[seq].codeword for seq in others])
         crc = beats[BEATS - 1] & CRC_MASK
         if codeword_crc(beats, layout.data_tag(lost)) == crc:
             kind, tag = DATA, layout.data_tag(lost)
@@ -558,30 +637,58 @@ class Receiver:
         self.closed.add(parity)
         self.repairs += 1
 
-    # resolve point and delivery
+    # resolve point, delivery and window start
 
     def _resolve(self):
         layout = self.layout
         out = []
-        while True:
+        while self.link_up:
             slot = self.slots.get(self.resolve)
             if slot is not None:
                 if slot.kind == DATA:
+                    if self.reader_rate is not None:
+                        if self.credit < 1:
+                            break
+                        self.credit -= 1
                     out.append(slot.codeword.copy())
                     self.delivered += 1
             elif not (layout.is_parity(self.resolve) and self.resolve in self.closed):
+                # the reader idles on a hole and banks no time
+                self.credit = min(self.credit, 0.0)
                 break
             self.resolve = seq_add(self.resolve, 1)
             if layout.index(self.resolve) == 0:
-                self._advance_low(self.resolve)
                 self.control_request = True
+        self._advance_window()
         return out
 
-    def _advance_low(self, low):
-        self.low = low
-        self.slots = {seq: slot for seq, slot in self.slots.items() if not is_after(low, seq)}
-        self.closed = {seq for seq in self.closed if not is_after(low, seq)}
-        self.judged = {seq for seq in self.judged if not is_after(low, seq)}
+    def _next_unjudged(self):
+        layout = self.layout
+        start = layout.set_start(self.resolve)
+        for _ in range(SLOTS // layout.set_len + 2):
+            for parity in layout.parity_seqs(start):
+                if (parity not in self.closed and parity not in self.judged
+                        and not is_after(self.resolve, parity)):
+                    return parity
+            start = seq_add(start, layout.set_len)
+        return None
+
+    def _advance_window(self):
+        # Slots stay held while a rebuild may still read them or a replay may refill them.
+        if self.repair_queue or self.waiting or not self.link_up:
+            return
+        limit = self.resolve
+        parity = self._next_unjudged()
+        if parity is not None:
+            start = self.layout.set_start(parity)
+            if seq_distance(start, self.window_start) < seq_distance(limit, self.window_start):
+                limit = start
+        if not is_after(limit, self.window_start):
+            return
+        self.window_start = limit
+        self.slots = {seq: slot for seq, slot in self.slots.items() if not is_after(limit, seq)}
+        self.closed = {seq for seq in self.closed if not is_after(limit, seq)}
+        self.judged = {seq for seq in self.judged if not is_after(limit, seq)}
 
     # retry
 
@@ -594,6 +701,7 @@ class Receiver:
         self.waiting = True
         self.awaited = self.resolve
         self.judged = set()
+        self.repair_queue = deque()
         self.control_request = True
 
     def _control(self, fields):

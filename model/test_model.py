@@ -176,21 +176,64 @@ class TransmitTest(unittest.TestCase):
     def test_wrap(self):
         rng = random.Random(7)
         transmitter = Transmitter(3, first_set=271)
-        stream = send_set(transmitter, [random_payload(rng) for _ in range(48)])
+        stream = send_set(transmitter, [random_payload(rng) for _ in range(45)])
         self.assertEqual([codeword.seq for codeword in stream],
-                         list(range(7317, 7344)) + list(range(0, 27)))
+                         list(range(7317, 7344)) + list(range(0, 21)))
+        self.assertEqual(transmitter.base(), 7317)
 
     def test_slot_limit_and_free(self):
         rng = random.Random(8)
         transmitter = Transmitter(3)
         stream = send_set(transmitter, [random_payload(rng) for _ in range(60)])
-        self.assertEqual(stream[-1].seq, 53)
-        self.assertEqual(len(transmitter.mac_queue), 60 - 48)
+        self.assertEqual(stream[-1].seq, 47)
+        self.assertEqual(len(transmitter.mac_queue), 60 - 45)
         transmitter.take_control(ControlFields(26, 0, 0, 0, 0))
         self.assertIsNone(transmitter.next_codeword())
         transmitter.take_control(ControlFields(27, 0, 0, 0, 0))
-        self.assertEqual(transmitter.next_codeword().seq, 54)
+        self.assertEqual(transmitter.next_codeword().seq, 48)
         self.assertEqual(transmitter.base(), 27)
+
+    def test_window_never_stops_inside_span(self):
+        # Without acknowledges the sender must stop just before set index 7D, where
+        # a control codeword can still go, and never hold more than 51 codewords.
+        rng = random.Random(13)
+        for depth, held in ((3, 48), (2, 50)):
+            transmitter = Transmitter(depth)
+            layout = transmitter.layout
+            stream = send_set(transmitter, [random_payload(rng) for _ in range(80)])
+            for codeword in stream:
+                self.assertLess(codeword.seq - transmitter.base(), 51, codeword)
+            self.assertEqual(transmitter.outstanding(), held)
+            self.assertEqual(layout.index(stream[-1].seq), 7 * depth - 1)
+            self.assertTrue(transmitter.control_allowed())
+
+    def test_span_admission_with_acks(self):
+        # Acks at random points: whenever the sender waits with MAC data queued it can
+        # still send a control codeword, and every numbered codeword has its slot.
+        rng = random.Random(14)
+        for depth in (2, 3):
+            transmitter = Transmitter(depth)
+            layout = transmitter.layout
+            sent = []
+            stalls = 0
+            for _ in range(600):
+                if len(transmitter.mac_queue) < 2:
+                    transmitter.offer(random_payload(rng))
+                if rng.random() < 0.04 and sent:
+                    ack = seq_add(transmitter.ack_point, rng.randrange(
+                        (sent[-1].seq - transmitter.ack_point) % 7344 + 2))
+                    transmitter.take_control(ControlFields(ack, 0, 0, 0, 0))
+                codeword = transmitter.next_codeword()
+                if codeword is None:
+                    stalls += 1
+                    self.assertTrue(transmitter.control_allowed())
+                    self.assertEqual(layout.index(transmitter.next_seq), 7 * depth)
+                    continue
+                self.assertLess((codeword.seq - transmitter.base()) % 7344, 51)
+                self.assertLessEqual(transmitter.outstanding(), 51 - 3 + depth)
+                sent.append(codeword)
+            self.assertGreater(stalls, 0)
+            self.assertGreater(len(sent), 200)
 
     def test_stale_ack_ignored(self):
         rng = random.Random(9)
@@ -262,9 +305,9 @@ class ReceiveTest(unittest.TestCase):
         return [codeword for codeword in stream if codeword.code < FILLER_BASE]
 
     def test_clean_delivery(self):
-        stream, receiver = self.stream(3, 48)
+        stream, receiver = self.stream(3, 45)
         self.assertEqual(self.run_stream(receiver, stream), self.data_of(stream))
-        self.assertEqual(receiver.resolve, 54)
+        self.assertEqual(receiver.resolve, 48)
 
     def test_burst_repaired(self):
         for depth in (2, 3):
@@ -351,6 +394,125 @@ class ReceiveTest(unittest.TestCase):
         stream[0] = flagged(stream[0])
         self.run_stream(receiver, stream)
         self.assertEqual((receiver.repairs, receiver.naks), (0, 1))
+
+    def line_rate_receiver(self, depth, first_set=0):
+        # At 0.70 beats per cycle an arrival takes about 14.3 cycles: a rebuild of
+        # about 70 cycles spans 5 arrivals and the reader delivers 10/7 per arrival.
+        transmitter, _ = linked_pair(depth, first_set)
+        receiver = Receiver(depth, repair_arrivals=5, reader_rate=10 / 7)
+        for codeword in restart_preamble(transmitter.base()):
+            receiver.receive(codeword)
+        return transmitter, receiver
+
+    def acknowledged_stream(self, depth, count):
+        # The peer's sender as the testbench drives it: each closed set is
+        # acknowledged at once, so the stream runs at line rate without a stall.
+        transmitter = Transmitter(depth)
+        for _ in range(count):
+            transmitter.offer(random_payload(self.rng))
+        stream = []
+        while True:
+            codeword = transmitter.next_codeword(mac_silent=True)
+            if codeword is None:
+                return stream
+            stream.append(codeword)
+            if transmitter.layout.index(codeword.seq) == transmitter.layout.set_len - 1:
+                transmitter.take_control(ControlFields(seq_add(codeword.seq, 1), 0, 0, 0, 0))
+
+    def test_burst_at_set_start_line_rate(self):
+        # Freeing a set at a time holds set 0 until its slow drain ends and overflows.
+        for depth in (2, 3):
+            _, receiver = self.line_rate_receiver(depth)
+            stream = self.acknowledged_stream(depth, 32 * depth)
+            self.assertEqual(len(stream), 36 * depth)
+            sent = self.data_of(stream)
+            for seq in range(depth):
+                stream[seq] = flagged(stream[seq])
+            delivered = self.run_stream(receiver, stream) + receiver.idle()
+            self.assertEqual(receiver.nak_reasons, [])
+            self.assertEqual(receiver.repairs, depth)
+            self.assertEqual(delivered, sent)
+            self.assertLessEqual(receiver.peak_slots, 45)
+
+    def test_window_held_while_repairs_run(self):
+        transmitter, receiver = self.line_rate_receiver(3)
+        stream = send_set(transmitter, [random_payload(self.rng) for _ in range(45)])
+        for seq in (0, 1, 2):
+            stream[seq] = flagged(stream[seq])
+        for codeword in stream[:27]:
+            receiver.receive(codeword)
+        self.assertEqual(len(receiver.repair_queue), 3)
+        self.assertEqual(receiver.window_start, 0)
+        self.assertIn(3, receiver.slots)
+        for codeword in stream[27:41]:
+            receiver.receive(codeword)
+        self.assertEqual(len(receiver.repair_queue), 0)
+        self.assertGreater(receiver.window_start, 0)
+        self.assertLessEqual(receiver.window_start, 27)
+
+    def test_slots_freed_codeword_by_codeword(self):
+        transmitter, receiver = self.line_rate_receiver(3)
+        receiver.reader_rate = 0.5
+        stream = send_set(transmitter, [random_payload(self.rng) for _ in range(45)])
+        for codeword in stream[:30]:
+            receiver.receive(codeword)
+        self.assertEqual(receiver.window_start, receiver.resolve)
+        self.assertEqual(receiver.resolve, 15)
+        self.assertNotIn(14, receiver.slots)
+        for codeword in stream[30:]:
+            receiver.receive(codeword)
+        self.assertEqual(receiver.window_start, 27)
+
+    def test_overflow_naks(self):
+        transmitter, receiver = self.line_rate_receiver(3)
+        receiver.reader_rate = 0.0
+        stream = self.acknowledged_stream(3, 49)
+        self.assertEqual(stream[-1].seq, 80)
+        self.run_stream(receiver, stream[:54])
+        self.assertEqual((receiver.naks, receiver.not_good, receiver.erasures), (0, 3, 0))
+        self.run_stream(receiver, stream[54:])
+        self.assertEqual(receiver.nak_reasons, ["overflow at 54"])
+
+    def test_nak_after_window_passed_members(self):
+        # A slow reader lets the window pass members of set 0 before a NAK in set 1
+        # sends the sender back to R in set 0; the replay must finish without a NAK.
+        transmitter, receiver = self.line_rate_receiver(3)
+        receiver.reader_rate = 0.5
+        stream = send_set(transmitter, [random_payload(self.rng) for _ in range(45)])
+        clean = [codeword.copy() for codeword in stream]
+        del stream[33]
+        self.run_stream(receiver, stream[:34])
+        self.assertEqual(receiver.nak_reasons, ["sequence error at 34"])
+        self.assertGreater(receiver.window_start, 0)
+        self.assertLess(receiver.awaited, 27)
+        receiver.reader_rate = None
+        delivered = self.run_stream(receiver, clean[receiver.awaited:])
+        self.assertEqual(receiver.naks, 1)
+        self.assertEqual(receiver.resolve, 48)
+        self.assertEqual(receiver.delivered, 45)
+
+    def test_replayed_copy_is_good(self):
+        stream, receiver = self.stream(3, 24)
+        clean = [codeword.copy() for codeword in stream]
+        stream[4] = flagged(stream[4])
+        stream[10] = flagged(stream[10])
+        self.run_stream(receiver, stream)
+        self.run_stream(receiver, clean[4:6])
+        self.assertEqual((receiver.good, receiver.not_good), (5, 0))
+        erasures = receiver.erasures
+        self.run_stream(receiver, clean[6:])
+        self.assertEqual(receiver.erasures, erasures)
+        self.assertEqual(receiver.resolve, 27)
+
+    def test_parity_trusted_through_claim(self):
+        stream, receiver = self.stream(3, 24)
+        parity = stream[24]
+        self.run_stream(receiver, stream[:20])
+        self.run_stream(receiver, [parity])
+        self.assertEqual((receiver.naks, receiver.not_good, receiver.erasures), (0, 1, 0))
+        self.assertNotIn(24, receiver.slots)
+        self.run_stream(receiver, [stream[20]])
+        self.assertEqual(receiver.nak_reasons, [])
 
     def test_nothing_before_link_up(self):
         transmitter = Transmitter(3)
@@ -480,7 +642,10 @@ class CaseFilesTest(unittest.TestCase):
                              [seq_add(first, offset) for offset in range(len(stream))])
             data = [codeword for codeword in stream if codeword.code < FILLER_BASE]
             self.assertEqual([codeword.beats[:9] for codeword in data],
-                             [codeword.beats[:9] for codeword in offered])
+                             [codeword.beats[:9] for codeword in offered[:len(data)]])
+            # no acknowledge: the window holds the stream and it stops outside the span
+            self.assertLessEqual(len(stream), 51 - 3 + depth, name)
+            self.assertIn(layout.index(stream[-1].seq), (7 * depth - 1, layout.set_len - 1), name)
             by_seq = {codeword.seq: codeword for codeword in stream}
             for codeword in stream:
                 self.assertTrue(layout.consistent(codeword.tag))

@@ -79,38 +79,51 @@ def kinds(codewords):
 
 # transmit cases
 
+def drain(transmitter):
+    stream = []
+    while True:
+        codeword = transmitter.next_codeword(mac_silent=True)
+        if codeword is None:
+            return stream
+        stream.append(codeword)
+
+
 def transmit_case(files, index, name, depth, first_set, data_count):
     payloads = [payload(name, number) for number in range(data_count)]
     transmitter = Transmitter(depth, first_set)
     for beats in payloads:
         transmitter.offer(beats)
 
-    expected = []
-    while True:
-        codeword = transmitter.next_codeword(mac_silent=True)
-        if codeword is None:
-            break
-        expected.append(codeword)
-    if transmitter.mac_queue:
-        raise RuntimeError("%s: case needs acknowledges to fit the replay buffer" % name)
+    expected = drain(transmitter)
+    taken = data_count - len(transmitter.mac_queue)
+    ack_seq = transmitter.next_seq
+    ack = control_codeword(ControlFields(ack_seq, 0, 0, 0, 0))
 
-    ack = control_codeword(ControlFields(transmitter.next_seq, 0, 0, 0, 0))
+    # The sender stops where its window is full; the ack lets the rest go out.
+    transmitter.take_control(ControlFields(ack_seq, 0, 0, 0, 0))
+    after = drain(transmitter)
+    if transmitter.mac_queue:
+        raise RuntimeError("%s: one acknowledge does not take the whole case" % name)
+
     files[name + ".mac.hex"] = mac_file(payloads)
     files[name + ".pcs.hex"] = hex_file(expected)
     files[name + ".ack.hex"] = hex_file([ack])
 
     counts = kinds(expected)
     index.append("%s depth=%d first_set=%d" % (name, depth, first_set))
-    index.append("    %s.mac.hex drive=mac_tx codewords=%d entries=%d"
-                 % (name, data_count, data_count * BEATS + 1))
+    index.append("    %s.mac.hex drive=mac_tx codewords=%d taken=%d entries=%d"
+                 % (name, data_count, taken, data_count * BEATS + 1))
     index.append("    link_up.pcs.hex drive=pcs_rx before the first MAC beat")
     index.append("    %s.pcs.hex expect=pcs_tx codewords=%d data=%d filler=%d parity=%d "
                  "first_seq=%d last_seq=%d entries=%d"
                  % (name, len(expected), counts["data"], counts["filler"], counts["parity"],
                     expected[0].seq, expected[-1].seq, len(expected) * BEATS + 1))
     index.append("    %s.ack.hex drive=pcs_rx after the last expected codeword ack=%d"
-                 % (name, transmitter.next_seq))
-    index.append("    counters TX_CODEWORDS=%d" % transmitter.tx_codewords)
+                 % (name, ack_seq))
+    if after:
+        index.append("    after_ack expect=pcs_tx taken=%d codewords=%d first_seq=%d last_seq=%d"
+                     % (data_count - taken, len(after), after[0].seq, after[-1].seq))
+    index.append("    counters TX_CODEWORDS=%d" % (len(expected) + len(after)))
     index.append("")
 
 
@@ -137,27 +150,34 @@ def receive_case(files, index, name, depth, data_count, damage):
     transmitter = Transmitter(depth)
     for number in range(data_count):
         transmitter.offer(payload(name, number))
+    # The peer acknowledges each closed set, so the stream never waits for slots.
     sent = []
     while True:
         codeword = transmitter.next_codeword(mac_silent=True)
         if codeword is None:
             break
         sent.append(codeword)
+        if transmitter.layout.index(codeword.seq) == transmitter.layout.set_len - 1:
+            transmitter.take_control(ControlFields(codeword.seq + 1, 0, 0, 0, 0))
+    if transmitter.mac_queue:
+        raise RuntimeError("%s: case does not fit the replay buffer" % name)
 
     numbered = list(sent)
     for seq, change in damage.items():
         numbered[seq] = change(numbered[seq])
     stream = restart_preamble(0) + numbered
 
-    receiver = Receiver(depth)
-    delivered = []
-    for codeword in stream:
-        delivered += receiver.receive(codeword)
-
-    # every data codeword, exactly once, in order, and no NAK
+    # every data codeword, exactly once, in order, and no NAK, both with rebuilds
+    # at once and with rebuilds and the reader at their speed at the line rate
     expected = [codeword for codeword in sent if codeword.code < FILLER_BASE]
-    if delivered != expected or receiver.naks or receiver.waiting:
-        raise RuntimeError("%s: model delivery differs from the data sent" % name)
+    for timing in ({}, {"repair_arrivals": 5, "reader_rate": 10 / 7}):
+        receiver = Receiver(depth, **timing)
+        delivered = []
+        for codeword in stream:
+            delivered += receiver.receive(codeword)
+        delivered += receiver.idle()
+        if delivered != expected or receiver.naks or receiver.waiting:
+            raise RuntimeError("%s: model delivery differs from the data sent" % name)
 
     files[name + ".pcs.hex"] = hex_file(stream)
     files[name + ".mac.hex"] = hex_file(delivered)

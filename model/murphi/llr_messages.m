@@ -1,0 +1,919 @@
+-- Balonne-LLR message model: port A sends numbered codewords to port B over a lossy line
+
+const
+  DEPTH: 2;
+  WIDTH: 2;                 -- data positions per group (8 in the design)
+  SETLEN: 6;                -- (WIDTH + 1) * DEPTH
+  DATALEN: 4;               -- WIDTH * DEPTH
+  SLOTS: 10;                -- at least SETLEN + DATALEN, as 51 >= 27 + 24
+  MODULUS: 30;              -- multiple of SETLEN and SLOTS
+  HALF: 15;
+  NAKMOD: 2;                -- the NAK count wraps (16 in the design)
+  LINE: 1;                  -- codewords in flight from A to B
+  BACK: 1;                  -- control codewords in flight from B to A
+  RESETS_A: 0;
+  FIRST_SETS: 1;            -- first sets that a reset may choose
+  RESETS_B: 0;
+  ERRMAX: 15;
+  LOSSES: 2;                -- codewords the line may erase in one run
+  FILLERS: false;           -- the MAC may stop inside a set
+  RULE_BELOW: true;         -- control request after a drop below R
+  RULE_SPAN: true;          -- no control codeword inside the parity span
+
+type
+  seq_t: 0..MODULUS-1;
+  num_t: -60..60;
+  slot_t: 0..SLOTS-1;
+  nak_t: 0..NAKMOD-1;
+  epoch_t: 0..RESETS_A;
+  mask_t: 0..3;
+  kind_t: enum { DATA, FILLER, PARITY, CONTROL };
+
+  word_t: record
+    kind: kind_t;
+    seq: seq_t;
+    epoch: epoch_t;         -- payload tag: resets of A before the codeword was framed
+    mask: mask_t;           -- parity: members that are fillers
+    ack: seq_t;
+    nak: nak_t;
+    req: boolean;
+    rack: boolean;
+    base: seq_t;
+  end;
+
+  line_t: record
+    count: 0..LINE;
+    word: array [0..LINE-1] of word_t;
+  end;
+
+  back_t: record
+    count: 0..BACK;
+    word: array [0..BACK-1] of word_t;
+  end;
+
+  txslot_t: record
+    held: boolean;
+    seq: seq_t;
+    filler: boolean;
+    epoch: epoch_t;
+  end;
+
+  rxslot_t: record
+    good: boolean;
+    seq: seq_t;
+    kind: kind_t;
+    epoch: epoch_t;
+    mask: mask_t;
+    closed: boolean;        -- parity slot: group closed
+  end;
+
+  sender_t: record
+    next: seq_t;
+    ack: seq_t;
+    slot: array [slot_t] of txslot_t;
+    replaying: boolean;
+    point: seq_t;
+    retry: boolean;         -- replay requested, not yet started
+    nakref: nak_t;
+    restarting: boolean;
+    peer_restarting: boolean;
+    request: boolean;
+    control_sent: boolean;
+    filling: boolean;
+    epoch: epoch_t;
+    first: array [epoch_t] of seq_t;
+    resets: 0..RESETS_A;
+  end;
+
+  receiver_t: record
+    resolve: seq_t;
+    good: seq_t;
+    errors: 0..ERRMAX;
+    waiting: boolean;
+    awaited: seq_t;
+    nak: nak_t;
+    slot: array [slot_t] of rxslot_t;
+    queue: array [0..DEPTH-1] of seq_t;
+    queued: 0..DEPTH;
+    restarting: boolean;
+    peer_restarting: boolean;
+    request: boolean;
+    below: boolean;
+    resets: 0..RESETS_B;
+  end;
+
+  -- what B has passed with R, for the order check
+  record_t: record
+    epoch: epoch_t;
+    next: seq_t;
+    rewound: boolean;       -- B restarted since its last pass
+  end;
+
+var
+  A: sender_t;
+  B: receiver_t;
+  AB: line_t;
+  BA: back_t;
+  Seen: record_t;
+  Losses: 0..LOSSES;
+
+-- sequence arithmetic
+
+function md(x: num_t): seq_t;
+begin
+  return (x + 2 * MODULUS) % MODULUS;
+end;
+
+function dist(a: seq_t; b: seq_t): seq_t;
+begin
+  return md(a - b);
+end;
+
+function after(a: seq_t; b: seq_t): boolean;
+begin
+  return dist(a, b) >= 1 & dist(a, b) < HALF;
+end;
+
+function start(s: seq_t): seq_t;
+begin
+  return s - s % SETLEN;
+end;
+
+function index(s: seq_t): 0..SETLEN-1;
+begin
+  return s % SETLEN;
+end;
+
+function parity(s: seq_t): boolean;
+begin
+  return index(s) >= DATALEN;
+end;
+
+function member(p: seq_t; position: 0..WIDTH-1): seq_t;
+begin
+  return start(p) + (index(p) - DATALEN) + DEPTH * position;
+end;
+
+function last_parity(s: seq_t): boolean;
+begin
+  return index(s) = SETLEN - 1;
+end;
+
+-- line
+
+procedure push(var line: line_t; w: word_t);
+begin
+  assert line.count < LINE "line full";
+  line.word[line.count] := w;
+  line.count := line.count + 1;
+end;
+
+procedure send_back(w: word_t);
+begin
+  assert BA.count < BACK "line full";
+  BA.word[BA.count] := w;
+  BA.count := BA.count + 1;
+end;
+
+procedure pop_back();
+var i: 0..BACK;
+begin
+  i := 1;
+  while i < BA.count do
+    BA.word[i - 1] := BA.word[i];
+    i := i + 1;
+  endwhile;
+  undefine BA.word[BA.count - 1];
+  BA.count := BA.count - 1;
+end;
+
+procedure pop(var line: line_t);
+var i: 0..LINE;
+begin
+  i := 1;
+  while i < line.count do
+    line.word[i - 1] := line.word[i];
+    i := i + 1;
+  endwhile;
+  undefine line.word[line.count - 1];
+  line.count := line.count - 1;
+end;
+
+-- sender A
+
+function a_linkup(): boolean;
+begin
+  return !A.restarting & !A.peer_restarting;
+end;
+
+function a_base(): seq_t;
+begin
+  return start(A.ack);
+end;
+
+function a_last(): seq_t;
+begin
+  if A.replaying then
+    return md(A.point - 1);
+  else
+    return md(A.next - 1);
+  endif;
+end;
+
+function a_in_span(): boolean;
+begin
+  return index(a_last()) >= (WIDTH - 1) * DEPTH & index(a_last()) <= SETLEN - 2;
+end;
+
+function control_allowed(): boolean;
+begin
+  if A.control_sent & a_linkup() & (A.replaying | A.retry | parity(A.next)) then
+    return false;
+  endif;
+  -- the span rule holds only while the link is up, or a peer restart inside a span deadlocks
+  return !RULE_SPAN | !a_linkup() | !a_in_span();
+end;
+
+function a_repeat(): boolean;
+begin
+  return A.ack != A.next | A.restarting | A.peer_restarting;
+end;
+
+-- numbered codeword s as the replay buffer gives it
+function frame(s: seq_t): word_t;
+var w: word_t;
+    m: seq_t;
+begin
+  undefine w;
+  w.seq := s;
+  if parity(s) then
+    w.kind := PARITY;
+    w.mask := 0;
+    for p := 0 to WIDTH - 1 do
+      m := member(s, p);
+      assert A.slot[m % SLOTS].held & A.slot[m % SLOTS].seq = m "ownership: parity built from a slot not held";
+      if A.slot[m % SLOTS].filler then
+        w.mask := w.mask + (1 << p);
+      endif;
+      w.epoch := A.slot[m % SLOTS].epoch;
+    endfor;
+  else
+    assert A.slot[s % SLOTS].held & A.slot[s % SLOTS].seq = s "ownership: replay read from a slot not held";
+    if A.slot[s % SLOTS].filler then
+      w.kind := FILLER;
+    else
+      w.kind := DATA;
+    endif;
+    w.epoch := A.slot[s % SLOTS].epoch;
+  endif;
+  return w;
+end;
+
+procedure free_slots();
+begin
+  for i: slot_t do
+    if A.slot[i].held then
+      if dist(A.slot[i].seq, a_base()) >= dist(A.next, a_base()) then
+        undefine A.slot[i];
+        A.slot[i].held := false;
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure start_replay(from: seq_t);
+begin
+  if from != A.next then
+    A.replaying := true;
+    A.point := from;
+  else
+    A.replaying := false;
+    undefine A.point;
+  endif;
+end;
+
+procedure a_control(w: word_t);
+var base: seq_t;
+begin
+  if A.restarting then
+    if w.req then
+      A.peer_restarting := true;
+      A.request := true;
+      A.nakref := w.nak;
+    endif;
+    if w.rack then
+      A.restarting := false;
+      A.request := true;
+      A.nakref := w.nak;
+    endif;
+    return;
+  endif;
+
+  -- peer restart
+  if w.req then
+    if !A.peer_restarting then
+      A.peer_restarting := true;
+      A.request := true;
+      A.replaying := false;
+      undefine A.point;
+      A.retry := false;
+    endif;
+    A.nakref := w.nak;
+    return;
+  endif;
+  -- the restarted peer resolves from our base, so that is our acknowledge point again
+  if A.peer_restarting then
+    A.peer_restarting := false;
+    A.request := true;
+    A.ack := a_base();
+    start_replay(a_base());
+  endif;
+
+  -- acknowledge
+  if dist(w.ack, A.ack) <= dist(A.next, A.ack) then
+    A.ack := w.ack;
+    free_slots();
+    -- the replay skips what the peer has acknowledged, because those slots are free now
+    if A.replaying then
+      if dist(A.ack, A.point) < HALF & A.ack != A.point then
+        start_replay(A.ack);
+      endif;
+    endif;
+  else
+    assert !after(w.ack, A.next) "unexpected: acknowledge of a sequence never sent";
+  endif;
+
+  -- NAK count
+  if w.rack then
+    A.nakref := w.nak;
+    A.request := true;
+  elsif w.nak != A.nakref then
+    A.nakref := w.nak;
+    A.retry := A.ack != A.next;
+  endif;
+end;
+
+-- receiver B
+
+function b_linkup(): boolean;
+begin
+  return !B.restarting & !B.peer_restarting;
+end;
+
+function first_set(): seq_t;
+begin
+  return start(B.resolve);
+end;
+
+procedure raise_nak();
+begin
+  if !B.waiting then
+    B.nak := (B.nak + 1) % NAKMOD;
+    B.request := true;
+    B.waiting := true;
+    B.awaited := B.resolve;
+    undefine B.queue;
+    B.queued := 0;
+  endif;
+end;
+
+function rebuilding(m: seq_t): boolean;
+begin
+  for i := 0 to DEPTH - 1 do
+    if i < B.queued then
+      if B.queue[i] = m then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function repairing(p: seq_t): boolean;
+begin
+  for i := 0 to DEPTH - 1 do
+    if i < B.queued then
+      if start(B.queue[i]) = start(p) then
+        if index(B.queue[i]) % DEPTH = index(p) - DATALEN then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure judge(p: seq_t; exact: boolean);
+var missing: 0..WIDTH + 1;
+    lost: seq_t;
+    m: seq_t;
+begin
+  -- A parity past the window shares its slot with a live codeword, so its
+  -- group is not judged from the good bits but taken as an overflow.
+  if dist(p, first_set()) >= SLOTS then
+    raise_nak();
+    return;
+  endif;
+  if B.slot[p % SLOTS].good & B.slot[p % SLOTS].closed then
+    return;
+  endif;
+  if repairing(p) then
+    return;
+  endif;
+  if !exact then
+    raise_nak();
+    return;
+  endif;
+
+  missing := 0;
+  for q := 0 to WIDTH - 1 do
+    m := member(p, q);
+    if !B.slot[m % SLOTS].good then
+      missing := missing + 1;
+      lost := m;
+    endif;
+  endfor;
+
+  if missing = 0 then
+    if !B.slot[p % SLOTS].good then
+      undefine B.slot[p % SLOTS];
+      B.slot[p % SLOTS].good := true;
+      B.slot[p % SLOTS].seq := p;
+      B.slot[p % SLOTS].kind := PARITY;
+    endif;
+    B.slot[p % SLOTS].closed := true;
+  elsif missing = 1 & B.slot[p % SLOTS].good then
+    B.queue[B.queued] := lost;
+    B.queued := B.queued + 1;
+  else
+    raise_nak();
+  endif;
+end;
+
+function in_span(g: seq_t; p: seq_t): boolean;
+begin
+  return start(g) = start(p) & index(g) >= (WIDTH - 1) * DEPTH & index(g) <= SETLEN - 2;
+end;
+
+procedure erasure();
+var position: seq_t;
+begin
+  if B.restarting | B.waiting then
+    return;
+  endif;
+  assert B.errors < ERRMAX "erasure count out of range";
+  B.errors := B.errors + 1;
+  position := md(B.good + B.errors);
+  if parity(position) then
+    judge(position, in_span(B.good, position));
+  endif;
+end;
+
+procedure drop_duplicate(c: seq_t);
+begin
+  if after(B.resolve, c) & RULE_BELOW then
+    B.below := true;
+  endif;
+end;
+
+procedure numbered(w: word_t);
+var c: seq_t;
+begin
+  c := w.seq;
+  if B.restarting then
+    return;
+  endif;
+  if B.waiting then
+    if c != B.awaited then
+      drop_duplicate(c);
+      return;
+    endif;
+    B.waiting := false;
+    undefine B.awaited;
+    B.good := md(c - 1);
+    B.errors := 0;
+  endif;
+
+  if !after(c, B.good) then
+    drop_duplicate(c);
+    return;
+  endif;
+  if dist(c, B.good) - 1 > B.errors then
+    raise_nak();
+    return;
+  endif;
+  if dist(c, first_set()) >= SLOTS then
+    raise_nak();
+    return;
+  endif;
+  -- a copy of a codeword that waits for its rebuild is not written
+  if !b_linkup() | B.slot[c % SLOTS].good | rebuilding(c) then
+    erasure();
+    return;
+  endif;
+
+  undefine B.slot[c % SLOTS];
+  B.slot[c % SLOTS].good := true;
+  B.slot[c % SLOTS].seq := c;
+  B.slot[c % SLOTS].kind := w.kind;
+  B.slot[c % SLOTS].epoch := w.epoch;
+  B.slot[c % SLOTS].closed := false;
+  if w.kind = PARITY then
+    B.slot[c % SLOTS].mask := w.mask;
+  endif;
+  B.good := c;
+  B.errors := 0;
+  if parity(c) then
+    judge(c, true);
+  endif;
+end;
+
+procedure clear_receive(base: seq_t);
+begin
+  B.resolve := base;
+  B.good := md(base - 1);
+  B.errors := 0;
+  B.waiting := false;
+  undefine B.awaited;
+  for i: slot_t do
+    undefine B.slot[i];
+    B.slot[i].good := false;
+  endfor;
+  undefine B.queue;
+  B.queued := 0;
+end;
+
+procedure b_control(w: word_t);
+begin
+  if w.req then
+    if !B.peer_restarting then
+      B.peer_restarting := true;
+      B.request := true;
+    endif;
+    clear_receive(w.base);
+  elsif B.peer_restarting & !B.restarting then
+    B.peer_restarting := false;
+    B.request := true;
+  endif;
+  if w.rack & B.restarting then
+    B.restarting := false;
+    B.request := true;
+    clear_receive(w.base);
+    Seen.rewound := true;
+  elsif w.rack then
+    -- the peer has not seen our restart_req = 0 yet, so it gets another control
+    B.request := true;
+  endif;
+end;
+
+-- order and data of what R passes
+procedure pass(s: seq_t);
+var k: kind_t;
+    e: epoch_t;
+begin
+  assert B.slot[s % SLOTS].seq = s "data: slot holds another sequence";
+  k := B.slot[s % SLOTS].kind;
+  if k = PARITY then
+    if Seen.rewound then
+      Seen.next := s;
+    endif;
+    assert Seen.next = s "order: parity passed out of order";
+  else
+    e := B.slot[s % SLOTS].epoch;
+    if e = Seen.epoch then
+      if Seen.rewound then
+        assert !after(s, Seen.next) "order: codewords lost across a restart";
+        -- the sender replays all it holds, from the set start of its acknowledge point
+        assert dist(Seen.next, s) <= SLOTS + DEPTH "order: duplicates beyond the held window";
+      else
+        assert s = Seen.next "order: delivery out of sequence";
+      endif;
+    else
+      assert e > Seen.epoch "data: codeword of an older epoch";
+      assert s = A.first[e] "order: new epoch does not start at its first sequence";
+    endif;
+    if e = A.epoch & A.slot[s % SLOTS].held & A.slot[s % SLOTS].seq = s then
+      assert A.slot[s % SLOTS].filler = (k = FILLER) "data: filler and data confused";
+    endif;
+    Seen.epoch := e;
+  endif;
+  Seen.next := md(s + 1);
+  Seen.rewound := false;
+end;
+
+-- R moves over every good slot at once; the pipeline model has the reader's timing
+procedure resolve();
+var s: seq_t;
+begin
+  while b_linkup() & B.slot[B.resolve % SLOTS].good do
+    s := B.resolve;
+    pass(s);
+    B.resolve := md(s + 1);
+    B.request := true;
+    if index(B.resolve) = 0 then
+      for i := 0 to SETLEN - 1 do
+        undefine B.slot[md(s - i) % SLOTS];
+        B.slot[md(s - i) % SLOTS].good := false;
+      endfor;
+    endif;
+  endwhile;
+end;
+
+-- start
+
+startstate "link up"
+begin
+  undefine A;
+  A.next := 0;
+  A.ack := 0;
+  for i: slot_t do
+    A.slot[i].held := false;
+  endfor;
+  A.replaying := false;
+  A.retry := false;
+  A.nakref := 0;
+  A.restarting := false;
+  A.peer_restarting := false;
+  A.request := false;
+  A.control_sent := false;
+  A.filling := false;
+  A.epoch := 0;
+  A.first[0] := 0;
+  A.resets := 0;
+
+  undefine B;
+  clear_receive(0);
+  B.nak := 0;
+  B.restarting := false;
+  B.peer_restarting := false;
+  B.request := false;
+  B.below := false;
+  B.resets := 0;
+
+  undefine AB;
+  AB.count := 0;
+  undefine BA;
+  BA.count := 0;
+
+  Seen.epoch := 0;
+  Seen.next := 0;
+  Seen.rewound := false;
+  Losses := 0;
+end;
+
+-- A transmit
+
+rule "A sends control"
+  AB.count < LINE & control_allowed() & (A.request | a_repeat())
+==>
+var w: word_t;
+begin
+  undefine w;
+  w.kind := CONTROL;
+  w.req := A.restarting;
+  w.rack := A.peer_restarting;
+  w.base := a_base();
+  push(AB, w);
+  A.request := false;
+  A.control_sent := true;
+end;
+
+rule "A sends numbered"
+  AB.count < LINE & a_linkup() & !(A.request & control_allowed())
+  & (A.replaying | A.retry | parity(A.next))
+==>
+var s: slot_t;
+begin
+  -- A replay asked for inside the parity span waits for the set's last parity,
+  -- so that the receiver can still place erasures there by counting.
+  if A.retry & (!RULE_SPAN | !a_in_span()) then
+    A.retry := false;
+    start_replay(A.ack);
+  endif;
+
+  if A.replaying then
+    push(AB, frame(A.point));
+    A.point := md(A.point + 1);
+    if A.point = A.next then
+      A.replaying := false;
+      undefine A.point;
+    endif;
+    A.control_sent := false;
+  elsif parity(A.next) | A.retry then
+    if !parity(A.next) then
+      s := A.next % SLOTS;
+      assert !A.slot[s].held "ownership: sender overwrites a held slot";
+      A.slot[s].held := true;
+      A.slot[s].seq := A.next;
+      A.slot[s].filler := true;
+      A.slot[s].epoch := A.epoch;
+      A.filling := true;
+    endif;
+    push(AB, frame(A.next));
+    if last_parity(A.next) then
+      A.filling := false;
+    endif;
+    A.next := md(A.next + 1);
+    A.control_sent := false;
+  endif;
+end;
+
+ruleset filler: boolean do
+  rule "A sends new codeword"
+    AB.count < LINE & a_linkup() & !(A.request & control_allowed())
+    & !A.replaying & !A.retry & !parity(A.next) & (filler | !A.filling) & (!filler | FILLERS | A.filling)
+    & dist(A.next, a_base()) < SLOTS
+  ==>
+  var s: slot_t;
+  begin
+    s := A.next % SLOTS;
+    assert !A.slot[s].held "ownership: sender overwrites a held slot";
+    A.slot[s].held := true;
+    A.slot[s].seq := A.next;
+    A.slot[s].filler := filler;
+    A.slot[s].epoch := A.epoch;
+    A.filling := filler;
+    push(AB, frame(A.next));
+    A.next := md(A.next + 1);
+    A.control_sent := false;
+  end;
+endruleset;
+
+-- REPLAY_TIMEOUT is many round trips long, so the timer fires with both lines empty
+rule "A replay timer"
+  a_linkup() & A.ack != A.next & !A.retry & AB.count = 0 & BA.count = 0
+==>
+begin
+  A.retry := true;
+end;
+
+ruleset chosen: 0..FIRST_SETS - 1 do
+  rule "A clk_port reset"
+    A.resets < RESETS_A
+  ==>
+  begin
+    A.resets := A.resets + 1;
+    A.epoch := A.epoch + 1;
+    A.first[A.epoch] := chosen * SETLEN;
+    A.next := chosen * SETLEN;
+    A.ack := chosen * SETLEN;
+    for i: slot_t do
+      undefine A.slot[i];
+      A.slot[i].held := false;
+    endfor;
+    A.replaying := false;
+    undefine A.point;
+    A.retry := false;
+    undefine A.nakref;
+    A.restarting := true;
+    A.peer_restarting := false;
+    A.request := true;
+    A.control_sent := false;
+    A.filling := false;
+  end;
+endruleset;
+
+-- A receive
+
+rule "A receives control"
+  BA.count > 0
+==>
+var w: word_t;
+begin
+  w := BA.word[0];
+  pop_back();
+  a_control(w);
+end;
+
+rule "line erases a control to A"
+  BA.count > 0 & Losses < LOSSES
+==>
+begin
+  Losses := Losses + 1;
+  pop_back();
+end;
+
+-- B receive
+
+rule "B receives codeword"
+  AB.count > 0
+==>
+var w: word_t;
+begin
+  w := AB.word[0];
+  pop(AB);
+  if w.kind = CONTROL then
+    b_control(w);
+  else
+    numbered(w);
+  endif;
+  resolve();
+end;
+
+rule "line erases a codeword to B"
+  AB.count > 0 & Losses < LOSSES
+==>
+begin
+  Losses := Losses + 1;
+  pop(AB);
+  erasure();
+  resolve();
+end;
+
+
+rule "B repairs"
+  B.queued > 0 & !B.waiting & b_linkup()
+==>
+var m: seq_t;
+    p: seq_t;
+    position: 0..WIDTH-1;
+    survivors: boolean;
+begin
+  m := B.queue[0];
+  position := (m - start(m)) / DEPTH;
+  p := start(m) + DATALEN + (m - start(m)) % DEPTH;
+  survivors := B.slot[p % SLOTS].good & B.slot[p % SLOTS].seq = p & B.slot[p % SLOTS].kind = PARITY
+               & !B.slot[p % SLOTS].closed;
+  for q := 0 to WIDTH - 1 do
+    if q != position then
+      survivors := survivors & B.slot[member(p, q) % SLOTS].good
+                   & B.slot[member(p, q) % SLOTS].seq = member(p, q)
+                   & B.slot[member(p, q) % SLOTS].epoch = B.slot[p % SLOTS].epoch;
+    endif;
+  endfor;
+
+  for i := 0 to DEPTH - 2 do
+    if i + 1 < B.queued then
+      B.queue[i] := B.queue[i + 1];
+    else
+      undefine B.queue[i];
+    endif;
+  endfor;
+  undefine B.queue[DEPTH - 1];
+  B.queued := B.queued - 1;
+
+  if survivors then
+    assert !B.slot[m % SLOTS].good "ownership: rebuild overwrites a good slot";
+    undefine B.slot[m % SLOTS];
+    B.slot[m % SLOTS].good := true;
+    B.slot[m % SLOTS].seq := m;
+    if (B.slot[p % SLOTS].mask / (1 << position)) % 2 = 1 then
+      B.slot[m % SLOTS].kind := FILLER;
+    else
+      B.slot[m % SLOTS].kind := DATA;
+    endif;
+    B.slot[m % SLOTS].epoch := B.slot[p % SLOTS].epoch;
+    B.slot[m % SLOTS].closed := false;
+  else
+    raise_nak();
+  endif;
+  resolve();
+end;
+
+-- B transmit
+
+rule "B sends control"
+  BA.count < BACK
+  & (B.request | B.below | B.waiting | B.restarting | B.peer_restarting)
+==>
+var w: word_t;
+begin
+  undefine w;
+  w.kind := CONTROL;
+  if B.waiting then
+    w.ack := B.awaited;
+  else
+    w.ack := B.resolve;
+  endif;
+  w.nak := B.nak;
+  w.req := B.restarting;
+  w.rack := B.peer_restarting;
+  send_back(w);
+  B.request := false;
+  B.below := false;
+end;
+
+rule "B clk_port reset"
+  B.resets < RESETS_B
+==>
+begin
+  B.resets := B.resets + 1;
+  clear_receive(0);
+  B.nak := 0;
+  B.restarting := true;
+  B.peer_restarting := false;
+  B.request := true;
+  B.below := false;
+end;
+
+-- properties
+
+-- parities take no replay slot, so the last set may run D past the held slots
+invariant "window: sender runs at most SLOTS + DEPTH ahead of its base"
+  dist(A.next, a_base()) <= SLOTS + DEPTH;
+
+invariant "window: receiver resolves only what was sent"
+  (a_linkup() & b_linkup() & A.epoch = Seen.epoch) -> dist(B.resolve, a_base()) <= dist(A.next, a_base());
+
+liveness "progress: everything sent is acknowledged"
+  a_linkup() & b_linkup() & A.ack = A.next & !A.replaying;

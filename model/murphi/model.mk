@@ -1,0 +1,50 @@
+# Murphi protocol models, run by `make model` outside CI
+
+MODEL_SOURCE := $(dir $(lastword $(MAKEFILE_LIST)))
+# Outputs go to the build folder outside the checkout
+LLR_BUILD ?= $(HOME)/.cache/llr
+MODEL_BUILD ?= $(LLR_BUILD)/murphi
+MODEL_TIME ?= 300
+RUMUR_FLAGS := --deadlock-detection stuck --max-errors 1
+
+# The message model runs in four sizes. Each size changes constants of the one source.
+MODEL_RUNS := messages_loss messages_restart messages_peer messages_filler pipeline
+messages_loss_SOURCE := llr_messages
+messages_loss_EDIT :=
+messages_restart_SOURCE := llr_messages
+messages_restart_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 1;/' -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+messages_peer_SOURCE := llr_messages
+messages_peer_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 1;/' -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+messages_filler_SOURCE := llr_messages
+messages_filler_EDIT := -e 's/^  FILLERS: false;/  FILLERS: true;/' -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+pipeline_SOURCE := llr_pipeline
+pipeline_EDIT :=
+
+.PHONY: model model-tools
+.SECONDARY: $(foreach run,$(MODEL_RUNS),$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.result)
+	@cat $^
+
+# rumur comes from the distribution
+model-tools:
+	@command -v rumur >/dev/null || apt-get install -y rumur || { apt-get update && apt-get install -y rumur; }
+
+.SECONDEXPANSION:
+$(MODEL_BUILD)/%.m: $(MODEL_SOURCE)$$($$*_SOURCE).m $(lastword $(MAKEFILE_LIST))
+	@mkdir -p $(MODEL_BUILD)
+	sed -e '' $($*_EDIT) $< > $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# The verifier exits non-zero on an error, and a run cut by the time limit fails too
+$(MODEL_BUILD)/%.result: $(MODEL_BUILD)/%.verifier
+	@rm -f $@
+	@echo "model check $*"
+	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/$*.log 2>&1 || \
+	  { tail -40 $(MODEL_BUILD)/$*.log; echo "$*: model check failed"; exit 1; }
+	@grep -q 'No error found' $(MODEL_BUILD)/$*.log || { tail -20 $(MODEL_BUILD)/$*.log; echo "$*: no clean result"; exit 1; }
+	@{ echo "$*:"; grep -E 'states, |elapsed' $(MODEL_BUILD)/$*.log; } | tee $@.tmp && mv $@.tmp $@
