@@ -410,6 +410,7 @@ module llr_rx_checker #(
   reg         claim_b_erased;
   reg         claim_b_consistent;
   reg         claim_b_ok;
+  reg         claim_b_plain;
   reg         claim_b_in_range;
   reg  [5:0]  claim_b_slot;
   reg  [4:0]  claim_b_index;
@@ -431,6 +432,7 @@ module llr_rx_checker #(
     claim_b_erased <= claim_a_erased;
     claim_b_consistent <= claim_consistent;
     claim_b_ok <= claim_ok;
+    claim_b_plain <= ~claim_a_erased & claim_numbered & claim_consistent & claim_a_counted;
     claim_b_in_range <= claim_in_range;
     claim_b_slot <= slot_add(claim_a_free_slot, claim_a_after_free[5:0]);
     claim_b_index <= claim_index[4:0];
@@ -440,12 +442,20 @@ module llr_rx_checker #(
   end
 
   // claim stage C: slot good bit decides the writes
-  wire        claim_slot_good = slot_good[claim_b_slot];
-  wire        claim_live = claim_b_valid & claim_b_live & ~restart_load;
+  // A restart that lands while a claim is in flight leaves that claim measured against
+  // the old state. Such a claim is taken only for the restart sequence itself, because
+  // the data behind a restart handshake can follow its control codeword closely.
+  wire        claim_stale = ~claim_b_live | restart_load;
+  wire [12:0] claim_restart_gap = seq_sub(claim_b_seq, restart_load_seq);
+  wire        claim_stale_ok = claim_b_plain & (claim_restart_gap == 13'd0);
   wire        claim_wait_ok = ~waiting | claim_b_is_wait | wait_claimed;
-  wire        claim_accept = claim_live & claim_b_ok & claim_wait_ok;
+  wire        claim_fresh_ok = claim_b_ok & claim_wait_ok;
+  wire        claim_accept = claim_b_valid & (claim_stale ? claim_stale_ok : claim_fresh_ok);
+  wire [5:0]  claim_slot = claim_stale ? restart_load_slot : claim_b_slot;
+  wire        claim_slot_good = slot_good[claim_slot] & ~restart_load;
   wire        claim_write = claim_accept & ~claim_slot_good;
-  wire [7:0]  claim_row = {claim_b_slot, 2'b00} + {2'b00, claim_b_slot};
+  wire        claim_range = claim_stale ? (claim_restart_gap <= WINDOW_LAST) : claim_b_in_range;
+  wire [7:0]  claim_row = {claim_slot, 2'b00} + {2'b00, claim_slot};
 
   reg         codeword_write;
   reg  [7:0]  write_row;
@@ -493,10 +503,12 @@ module llr_rx_checker #(
   end
 
   always @(posedge clk_checker) begin
-    if (rst | restart_load)
+    if (rst)
       hold_live <= 1'b0;
     else if (claim_b_valid)
-      hold_live <= claim_live;
+      hold_live <= 1'b1;
+    else if (restart_load)
+      hold_live <= 1'b0;
   end
 
   always @(posedge clk_checker) begin
@@ -507,8 +519,8 @@ module llr_rx_checker #(
       hold_consistent <= claim_b_consistent;
       hold_accept <= claim_accept;
       hold_write <= claim_write;
-      hold_in_range <= claim_b_in_range;
-      hold_slot <= claim_b_slot;
+      hold_in_range <= claim_range;
+      hold_slot <= claim_slot;
       hold_index <= claim_b_index;
       hold_rx_enabled <= claim_b_rx_enabled;
       hold_counted <= claim_b_counted;
@@ -590,6 +602,7 @@ module llr_rx_checker #(
   assign deliver_now = verdict_now & ready_fast & crc_match;
 
   reg         verdict_valid;
+  reg         verdict_decode;
   reg         verdict_good;
   reg         verdict_duplicate;
   reg         verdict_overflow;
@@ -602,6 +615,15 @@ module llr_rx_checker #(
       verdict_valid <= 1'b0;
     else
       verdict_valid <= verdict_now;
+  end
+
+  // Control codewords are decoded even when a restart drops the numbered verdict,
+  // because the restart that drops it comes from the control codeword before.
+  always @(posedge clk_checker) begin
+    if (rst)
+      verdict_decode <= 1'b0;
+    else
+      verdict_decode <= tail_pipe[1];
   end
 
   always @(posedge clk_checker) begin
@@ -743,14 +765,23 @@ module llr_rx_checker #(
   wire nak_allowed = ~waiting | good_arrival;
   wire nak_now = (judge_nak | sequence_nak | overflow_nak | ev_repair_fail | reenable_nak) & nak_allowed & ~restart_load;
   wire disabled_drop = verdict_valid & ~hold_rx_enabled & ~verdict_control;
-  wire pending_next = (verdict_pending & ~verdict_valid) | (claim_live & claim_b_counted);
+  wire pending_claim = claim_b_valid & claim_b_counted;
+  wire pending_next = (verdict_pending & ~verdict_valid) | pending_claim;
   wire [5:0] restart_judge_slot = slot_add(restart_load_slot, DATA_LEN[5:0]);
 
   always @(posedge clk_checker) begin
-    if (rst | restart_load) begin
+    if (rst) begin
       waiting <= 1'b0;
       wait_claimed <= 1'b0;
       verdict_pending <= 1'b0;
+      erasures <= 7'd0;
+      dropped_disabled <= 1'b0;
+      repair_count <= 2'd0;
+      repair_push <= 1'b0;
+    end else if (restart_load) begin
+      waiting <= 1'b0;
+      wait_claimed <= 1'b0;
+      verdict_pending <= pending_claim;
       erasures <= 7'd0;
       dropped_disabled <= 1'b0;
       repair_count <= 2'd0;
@@ -798,7 +829,9 @@ module llr_rx_checker #(
   end
 
   always @(posedge clk_checker) begin
-    if (restart_load)
+    if (restart_load & claim_accept)
+      last_claim <= claim_b_seq;
+    else if (restart_load)
       last_claim <= seq_sub(restart_load_seq, 13'd1);
     else if (nak_now)
       last_claim <= next_wait_before;
@@ -859,7 +892,7 @@ module llr_rx_checker #(
       rx_nak <= nak_now;
       repair_abandon <= nak_now | restart_load;
       rx_dropped_below <= verdict_valid & verdict_duplicate & ready_below_resolve;
-      rx_ctrl_valid <= verdict_valid & verdict_control;
+      rx_ctrl_valid <= verdict_decode & verdict_control;
       ev_rx_codeword <= in_first;
       ev_rx_erasure <= verdict_valid & verdict_erased;
       ev_seq_error <= sequence_nak & nak_allowed;
@@ -878,7 +911,7 @@ module llr_rx_checker #(
   end
 
   always @(posedge clk_checker) begin
-    if (verdict_valid & verdict_control) begin
+    if (verdict_decode & verdict_control) begin
       rx_ctrl_ack <= hold_control[12:0];
       rx_ctrl_nak_count <= hold_control[16:13];
       rx_ctrl_restart_req <= hold_control[17];
