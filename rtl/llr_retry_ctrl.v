@@ -133,7 +133,7 @@ module llr_retry_ctrl (
     if (rst)
       peer_ack_valid <= 1'b0;
     else
-      peer_ack_valid <= rx_ctrl_valid & link_up;
+      peer_ack_valid <= rx_ctrl_valid & ~rx_ctrl_restart_req & link_up;
   end
 
   always @(posedge clk_repair) begin
@@ -200,7 +200,11 @@ module llr_retry_ctrl (
 
   wire repeat_due = (&repeat_count) & ~ctrl_request & (tx_unacked | rx_waiting | ~link_up | (rx_ack_field != sent_ack));
   wire below_due = rx_dropped_below & (holdoff_count == 8'd0);
-  wire request_event = rx_set_passed | rx_nak | restart_change | repeat_due | below_due;
+  // A peer still sending restart_ack after our own restart has ended missed our
+  // answer, so it gets another one at once.
+  wire stale_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ~ctrl_restart_req;
+
+  wire request_event = rx_set_passed | rx_nak | restart_change | repeat_due | below_due | stale_answer;
 
   // The framer latches the fields a cycle before it reports ctrl_taken, so an
   // event in that cycle, and the ack field of that cycle, belong to the next
