@@ -1,0 +1,1671 @@
+// Self-checking top-level testbench of balonne_llr
+module llr_tb;
+  import llr_bench_pkg::*;
+  import llr_far_end_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam bit [11:0] REG_FIRST_SET = 12'h014;
+  localparam bit [11:0] REG_FILLER_TIMEOUT = 12'h018;
+  localparam bit [11:0] REG_REPLAY_TIMEOUT = 12'h01C;
+  localparam bit [11:0] REG_TX_CODEWORDS = 12'h040;
+  localparam bit [11:0] REG_RX_CODEWORDS = 12'h044;
+  localparam bit [11:0] REG_RX_ERASURES = 12'h048;
+  localparam bit [11:0] REG_REPAIRS = 12'h04C;
+  localparam bit [11:0] REG_REPAIR_FAILS = 12'h050;
+  localparam bit [11:0] REG_NAKS_SENT = 12'h054;
+  localparam bit [11:0] REG_NAKS_RECEIVED = 12'h058;
+  localparam bit [11:0] REG_REPLAYS = 12'h05C;
+  localparam bit [11:0] REG_DELIVERED = 12'h060;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LINE = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int LOOP_DELAY = 24;
+  localparam int FAR_DELAY = 12;
+
+  // Clocks
+
+  real period_ns = 0.8889;
+  logic clk_port = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_port = ~clk_port;
+  end
+
+  initial forever #1.0 hclk = ~hclk;
+
+  // Block ports
+
+  logic port_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic [511:0] mac_tx_data = '0;
+  logic mac_tx_start = 1'b0;
+  logic mac_tx_valid = 1'b0;
+  wire mac_tx_ready;
+  wire [511:0] mac_rx_data;
+  wire [19:0] mac_rx_tag;
+  wire mac_rx_start;
+  wire mac_rx_valid;
+  wire [511:0] pcs_tx_data;
+  wire [19:0] pcs_tx_tag;
+  wire pcs_tx_start;
+  wire pcs_tx_valid;
+  logic pcs_tx_ready = 1'b0;
+  logic [511:0] pcs_rx_data = '0;
+  logic [19:0] pcs_rx_tag = '0;
+  logic pcs_rx_start = 1'b0;
+  logic pcs_rx_valid = 1'b0;
+  logic pcs_rx_uncorrectable = 1'b0;
+  logic ahb_hresetn = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready = 1'b1;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire irq;
+
+  // Inputs reach the block 100 ps after the edge that the bench drives them at. The block's
+  // clocks pass a root mux and regional gates (and a buffer tree in a netlist), so an input
+  // that changed in the edge's own time step could be taken at that edge.
+
+  localparam real SETTLE_NS = 0.1;
+
+  wire port_rst_n_pin;
+  wire scan_mode_pin;
+  wire scan_en_pin;
+  wire [15:0] scan_in_pin;
+  wire [511:0] mac_tx_data_pin;
+  wire mac_tx_start_pin;
+  wire mac_tx_valid_pin;
+  wire pcs_tx_ready_pin;
+  wire [511:0] pcs_rx_data_pin;
+  wire [19:0] pcs_rx_tag_pin;
+  wire pcs_rx_start_pin;
+  wire pcs_rx_valid_pin;
+  wire pcs_rx_uncorrectable_pin;
+  wire ahb_hresetn_pin;
+  wire ahb_hsel_pin;
+  wire [11:0] ahb_haddr_pin;
+  wire [1:0] ahb_htrans_pin;
+  wire ahb_hwrite_pin;
+  wire [2:0] ahb_hsize_pin;
+  wire [31:0] ahb_hwdata_pin;
+  wire ahb_hready_pin;
+
+  assign #(SETTLE_NS) port_rst_n_pin = port_rst_n;
+  assign #(SETTLE_NS) scan_mode_pin = scan_mode;
+  assign #(SETTLE_NS) scan_en_pin = scan_en;
+  assign #(SETTLE_NS) scan_in_pin = scan_in;
+  assign #(SETTLE_NS) mac_tx_data_pin = mac_tx_data;
+  assign #(SETTLE_NS) mac_tx_start_pin = mac_tx_start;
+  assign #(SETTLE_NS) mac_tx_valid_pin = mac_tx_valid;
+  assign #(SETTLE_NS) pcs_tx_ready_pin = pcs_tx_ready;
+  assign #(SETTLE_NS) pcs_rx_data_pin = pcs_rx_data;
+  assign #(SETTLE_NS) pcs_rx_tag_pin = pcs_rx_tag;
+  assign #(SETTLE_NS) pcs_rx_start_pin = pcs_rx_start;
+  assign #(SETTLE_NS) pcs_rx_valid_pin = pcs_rx_valid;
+  assign #(SETTLE_NS) pcs_rx_uncorrectable_pin = pcs_rx_uncorrectable;
+  assign #(SETTLE_NS) ahb_hresetn_pin = ahb_hresetn;
+  assign #(SETTLE_NS) ahb_hsel_pin = ahb_hsel;
+  assign #(SETTLE_NS) ahb_haddr_pin = ahb_haddr;
+  assign #(SETTLE_NS) ahb_htrans_pin = ahb_htrans;
+  assign #(SETTLE_NS) ahb_hwrite_pin = ahb_hwrite;
+  assign #(SETTLE_NS) ahb_hsize_pin = ahb_hsize;
+  assign #(SETTLE_NS) ahb_hwdata_pin = ahb_hwdata;
+  assign #(SETTLE_NS) ahb_hready_pin = ahb_hready;
+
+  balonne_llr dut (
+    .clk_port(clk_port),
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .port_rst_n(port_rst_n_pin),
+    .scan_mode(scan_mode_pin),
+    .scan_en(scan_en_pin),
+    .scan_in(scan_in_pin),
+    .scan_out(scan_out),
+    .mac_tx_data(mac_tx_data_pin),
+    .mac_tx_start(mac_tx_start_pin),
+    .mac_tx_valid(mac_tx_valid_pin),
+    .mac_tx_ready(mac_tx_ready),
+    .mac_rx_data(mac_rx_data),
+    .mac_rx_tag(mac_rx_tag),
+    .mac_rx_start(mac_rx_start),
+    .mac_rx_valid(mac_rx_valid),
+    .pcs_tx_data(pcs_tx_data),
+    .pcs_tx_tag(pcs_tx_tag),
+    .pcs_tx_start(pcs_tx_start),
+    .pcs_tx_valid(pcs_tx_valid),
+    .pcs_tx_ready(pcs_tx_ready_pin),
+    .pcs_rx_data(pcs_rx_data_pin),
+    .pcs_rx_tag(pcs_rx_tag_pin),
+    .pcs_rx_start(pcs_rx_start_pin),
+    .pcs_rx_valid(pcs_rx_valid_pin),
+    .pcs_rx_uncorrectable(pcs_rx_uncorrectable_pin),
+    .ahb_hresetn(ahb_hresetn_pin),
+    .ahb_hsel(ahb_hsel_pin),
+    .ahb_haddr(ahb_haddr_pin),
+    .ahb_htrans(ahb_htrans_pin),
+    .ahb_hwrite(ahb_hwrite_pin),
+    .ahb_hsize(ahb_hsize_pin),
+    .ahb_hwdata(ahb_hwdata_pin),
+    .ahb_hready(ahb_hready_pin),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .irq(irq)
+  );
+
+  // Run state
+
+  string test_name = "";
+  longint cycle = 0;
+  longint observed = 0;
+  longint cycle_limit = 30000;
+  int errors = 0;
+  longint first_error_cycle = 0;
+  bit far_mode = 0;
+  bit kat_mode = 0;
+  codeword kat_rx[$];
+  int kat_gap = 4;
+  longint kat_rx_free = 0;
+  bit [63:0] random_state = 64'h2545F4914F6CDD1D;
+
+  scoreboard mac_board;
+  scoreboard far_board;
+  line_model line_out;
+  line_model line_in;
+  far_end far;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1) first_error_cycle = cycle;
+    if (errors <= 12 || keep_going) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  bit trace = 0;
+  bit keep_going = 0;
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_next(random_state) % 64'(limit));
+  endfunction
+
+  // Throughput window
+
+  bit in_window = 0;
+  longint window_cycles = 0;
+  longint tx_window_beats = 0;
+  longint rx_window_beats = 0;
+
+  // pcs_tx_ready pattern
+
+  int ready_mode = READY_ALWAYS;
+  int ready_position = 0;
+  int ready_window = 0;
+  bit ready_hist [16];
+  bit ready_forced_low = 0;
+
+  function automatic bit next_ready();
+    int length;
+    case (ready_mode)
+      READY_LINE: begin
+        // Windows of 14, 14 and 15 cycles, ready for the first ten of each
+        length = (ready_window == 2) ? 15 : 14;
+        ready_position++;
+        if (ready_position >= length) begin
+          ready_position = 0;
+          ready_window = (ready_window + 1) % 3;
+        end
+        return ready_position < 10;
+      end
+      READY_RANDOM: begin
+        if (ready_position > 0) begin
+          ready_position--;
+          return ready_window[0];
+        end
+        ready_window = random_below(4) == 0 ? 0 : 1;
+        ready_position = 1 + random_below(ready_window == 0 ? 12 : 30);
+        return ready_window[0];
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Transmit stream seen on pcs_tx
+
+  bit tx_open = 0;
+  int tx_beat = 0;
+  codeword tx_word;
+  codeword tx_record[int];
+  int expected_first_seq = 0;
+  int tx_next_new_seq = 0;
+  int tx_last_seq = -1;
+  int tx_new_codewords = 0;
+  int tx_numbered = 0;
+  int tx_replayed = 0;
+  int tx_replay_starts = 0;
+  int tx_replay_restarts = 0;
+  bit tx_control_since = 0;
+  int tx_controls = 0;
+  int tx_fillers = 0;
+  int tx_parities = 0;
+  int tx_nak_last = -1;
+  int tx_nak_increments = 0;
+  longint tx_nak_cycle = -1;
+  longint tx_parity_cycle = -1;
+  longint tx_first_filler_cycle = -1;
+  longint tx_last_data_cycle = -1;
+  control_t tx_last_control;
+  bit tx_restart_seen = 0;
+
+  function automatic scoreboard transmit_board();
+    return mac_board;
+  endfunction
+
+  function automatic scoreboard receive_board();
+    return far_mode ? far_board : mac_board;
+  endfunction
+
+  function automatic bit in_span(int index);
+    return index >= 7 * DEPTH && index <= SET_LEN - 2;
+  endfunction
+
+  function automatic void tx_numbered_check(codeword w);
+    int place;
+    int seq;
+    int start;
+    int group;
+    codeword parity;
+    seq = tag_seq(w.tag);
+    if (!tag_consistent(w.tag)) begin
+      fail($sformatf("pcs_tx tag %05h is not consistent", w.tag));
+      return;
+    end
+    if (tag_code(w.tag) != CODE_PARITY && !crc_good(w))
+      fail($sformatf("pcs_tx seq %0d has CRC %08h, expected %08h", seq, w.beat[9][31:0], codeword_crc(w, w.tag)));
+    if (tag_is_filler(w.tag) && !w.payload_zero()) fail($sformatf("pcs_tx filler seq %0d carries a payload", seq));
+    tx_numbered++;
+    // A control codeword sent since the last numbered one must lie outside the span. When a
+    // replay follows, the span may be counted from the codeword before the replay start instead.
+    if (tx_control_since && tx_last_seq >= 0) begin
+      place = set_index(tx_last_seq);
+      if (seq != seq_add(tx_last_seq, 1) && !in_span(set_index(seq_add(seq, -1)))) place = 0;
+      if (in_span(place)) fail($sformatf("control codeword on pcs_tx after set index %0d, inside the parity span", place));
+    end
+    tx_control_since = 0;
+    if (tx_last_seq >= 0 && seq != seq_add(tx_last_seq, 1)) begin
+      tx_replay_starts++;
+      if (seq_add(tx_last_seq, 1) != tx_next_new_seq) tx_replay_restarts++;
+    end
+    tx_last_seq = seq;
+    if (tx_record.exists(seq)) begin
+      tx_replayed++;
+      if (!tx_record[seq].same_content(w)) fail($sformatf("replayed seq %0d differs from its first transmission", seq));
+      return;
+    end
+    if (seq != tx_next_new_seq) fail($sformatf("new codeword seq %0d on pcs_tx, expected seq %0d", seq, tx_next_new_seq));
+    tx_next_new_seq = seq_add(seq, 1);
+    tx_new_codewords++;
+    if (tag_is_data(w.tag)) begin
+      tx_last_data_cycle = w.cycle;
+      if (!transmit_board().frame_check(w)) fail(transmit_board().last_error);
+    end else if (tag_is_filler(w.tag)) begin
+      tx_fillers++;
+      if (tx_first_filler_cycle < 0) tx_first_filler_cycle = w.cycle;
+    end else begin
+      tx_parities++;
+      start = set_start(seq);
+      group = set_index(seq) - DATA_LEN;
+      parity = new();
+      for (int k = 0; k < 8; k++) begin
+        if (!tx_record.exists(start + group + DEPTH * k)) begin
+          fail($sformatf("parity seq %0d sent before its member %0d", seq, start + group + DEPTH * k));
+          break;
+        end
+        for (int b = 0; b < 10; b++) parity.beat[b] ^= tx_record[start + group + DEPTH * k].beat[b];
+      end
+      if (parity.beat != w.beat) fail($sformatf("parity seq %0d is not the XOR of its group", seq));
+    end
+    tx_record[seq] = w.clone();
+    if (tx_record.exists(seq_add(seq, -4 * SET_LEN))) tx_record.delete(seq_add(seq, -4 * SET_LEN));
+  endfunction
+
+  function automatic void tx_control_check(codeword w);
+    control_t fields;
+    tx_controls++;
+    tx_control_since = 1;
+    if (!control_well_formed(w)) begin
+      fail("malformed control codeword on pcs_tx");
+      return;
+    end
+    fields = control_fields(w);
+    tx_last_control = fields;
+    if (trace)
+      note($sformatf("pcs_tx control ack %0d nak %0d req %0b ack %0b base %0d", fields.ack, fields.nak_count,
+                     fields.restart_req, fields.restart_ack, fields.base));
+    if (fields.restart_req) begin
+      tx_restart_seen = 1;
+      if (fields.base != expected_first_seq)
+        fail($sformatf("restart announces base %0d, expected %0d", fields.base, expected_first_seq));
+    end
+  endfunction
+
+  codeword kat_tx[$];
+  int kat_tx_compared = 0;
+  bit kat_acked = 0;
+  int kat_after = 0;
+  int kat_after_seq = 0;
+
+  function automatic void tx_complete(codeword w);
+    codeword expected;
+    if (tag_code(w.tag) == CODE_CONTROL) begin
+      tx_control_check(w);
+    end else begin
+      if (trace) note($sformatf("pcs_tx seq %0d code %0d", tag_seq(w.tag), tag_code(w.tag)));
+      tx_numbered_check(w);
+      if (kat_mode) begin
+        if (kat_tx.size() > 0) begin
+          expected = kat_tx.pop_front();
+          kat_tx_compared++;
+          if (!expected.same_content(w))
+            fail($sformatf("pcs_tx codeword %0d (tag %05h) differs from the known answer (tag %05h)",
+                           kat_tx_compared - 1, w.tag, expected.tag));
+        end else if (!kat_acked) begin
+          fail($sformatf("numbered codeword seq %0d on pcs_tx after the expected stream, before the acknowledge",
+                         tag_seq(w.tag)));
+        end else if (kat_after > 0) begin
+          // Codewords after the acknowledge are held to the generic checks and their count
+          if (tag_seq(w.tag) != kat_after_seq)
+            fail($sformatf("pcs_tx seq %0d after the acknowledge, expected seq %0d", tag_seq(w.tag), kat_after_seq));
+          kat_after_seq = seq_add(kat_after_seq, 1);
+          kat_after--;
+        end else begin
+          fail($sformatf("numbered codeword seq %0d on pcs_tx after the expected stream", tag_seq(w.tag)));
+        end
+      end
+    end
+    if (!kat_mode) void'(line_out.push(w.clone(), cycle));
+  endfunction
+
+  // NAK bound: the control codeword with a new NAK count starts within 16 cycles
+  // of the deciding codeword's last beat, counting only cycles in which pcs_tx is idle and ready
+  bit nak_watch = 0;
+  longint nak_watch_deadline = 0;
+  longint nak_watch_from = 0;
+  int nak_bound_checks = 0;
+  int nak_bound_worst = 0;
+
+  function automatic void arm_nak_watch(longint last_beat);
+    nak_watch = 1;
+    nak_watch_from = last_beat;
+    nak_watch_deadline = last_beat + 16;
+  endfunction
+
+  function automatic void monitor_pcs_tx();
+    int nak;
+    if (pcs_tx_valid) begin
+      if (pcs_tx_start) begin
+        if (tx_open) fail($sformatf("pcs_tx_start at beat %0d of a codeword", tx_beat));
+        if (observed >= 8 && !ready_hist[(observed - 8) % 16])
+          fail("codeword started on pcs_tx although pcs_tx_ready was low 8 cycles earlier");
+        tx_word = new();
+        tx_word.tag = pcs_tx_tag;
+        tx_word.cycle = observed;
+        tx_open = 1;
+        tx_beat = 0;
+        if (pcs_tx_tag == control_tag()) begin
+          nak = int'(pcs_tx_data[16:13]);
+          if (tx_nak_last >= 0 && nak != tx_nak_last) begin
+            tx_nak_increments += (nak - tx_nak_last + 16) % 16;
+            tx_nak_cycle = observed;
+            if (nak_watch) begin
+              nak_watch = 0;
+              nak_bound_checks++;
+              if (int'(observed - nak_watch_from) > nak_bound_worst) nak_bound_worst = int'(observed - nak_watch_from);
+              if (observed > nak_watch_deadline)
+                fail($sformatf("NAK control codeword started %0d cycles after the deciding beat (bound 16 plus %0d busy)",
+                               observed - nak_watch_from, nak_watch_deadline - nak_watch_from - 16));
+            end
+          end
+          tx_nak_last = nak;
+        end else if (tag_code(pcs_tx_tag) == CODE_PARITY) begin
+          tx_parity_cycle = observed;
+        end
+      end else if (!tx_open) begin
+        fail("pcs_tx_valid without a codeword start");
+      end
+      if (tx_open) begin
+        if (pcs_tx_tag != tx_word.tag) fail("pcs_tx_tag changed inside a codeword");
+        tx_word.beat[tx_beat] = pcs_tx_data;
+        tx_beat++;
+        if (tx_beat == 10) begin
+          tx_open = 0;
+          tx_complete(tx_word);
+        end
+      end
+    end else begin
+      if (pcs_tx_start) fail("pcs_tx_start without pcs_tx_valid");
+      if (tx_open) fail($sformatf("pcs_tx_valid fell at beat %0d of a codeword", tx_beat));
+      tx_open = 0;
+    end
+    if (nak_watch) begin
+      if (pcs_tx_valid || (observed >= 8 && !ready_hist[(observed - 8) % 16])) nak_watch_deadline++;
+      if (observed > nak_watch_deadline) begin
+        nak_watch = 0;
+        if (tx_nak_cycle >= 0 && tx_nak_cycle + 100 > nak_watch_from)
+          fail($sformatf("NAK control codeword started in cycle %0d, before the deciding beat in cycle %0d: a group was judged before its own parity",
+                         tx_nak_cycle, nak_watch_from));
+        else
+          fail($sformatf("no NAK control codeword on pcs_tx within 16 idle cycles of the deciding beat in cycle %0d",
+                         nak_watch_from));
+      end
+    end
+  endfunction
+
+  // Receive stream driven on pcs_rx
+
+  codeword rx_word;
+  bit rx_busy = 0;
+  int rx_beat = 0;
+  int rx_expect = -1;
+  bit rx_hold = 0;
+  bit rx_resync = 1;
+  int rx_resync_seq = 0;
+  int rx_max_erased = -1;
+  int rx_last_good_data = -1;
+  int rx_codewords = 0;
+  int rx_impaired = 0;
+  int rx_control_naks = 0;
+  int rx_control_nak_last = -1;
+  int latency_seq[$];
+  longint latency_deadline[$];
+  int latency_checks = 0;
+  int latency_worst = 0;
+  longint latency_start[int];
+
+  function automatic void rx_arrival(codeword w, longint now);
+    int seq;
+    int code;
+    control_t fields;
+    seq = tag_seq(w.sent_tag);
+    code = tag_code(w.sent_tag);
+    if (port_rst_n) rx_codewords++;
+    if (w.impaired) rx_impaired++;
+    if (code == CODE_CONTROL) begin
+      if (!w.impaired) begin
+        fields = control_fields(w);
+        if (rx_control_nak_last >= 0 && int'(fields.nak_count) != rx_control_nak_last) rx_control_naks++;
+        if (fields.restart_req || fields.restart_ack) rx_control_nak_last = -1;
+        else rx_control_nak_last = fields.nak_count;
+        if (in_window) rx_window_beats += 10;
+      end
+      return;
+    end
+    if (rx_resync) begin
+      if (w.impaired || seq != rx_resync_seq) return;
+      rx_resync = 0;
+      rx_hold = 0;
+      rx_expect = seq;
+      rx_max_erased = -1;
+      rx_last_good_data = -1;
+    end
+    if (w.impaired) begin
+      rx_hold = 1;
+      if (code < CODE_PARITY && (rx_max_erased < 0 || seq_after(seq, rx_max_erased))) rx_max_erased = seq;
+    end else begin
+      if (rx_expect >= 0 && seq != rx_expect) rx_hold = 1;
+      else if (in_window) rx_window_beats += 10;
+      if (code < CODE_FILLER) begin
+        if (rx_last_good_data < 0 || seq_after(seq, rx_last_good_data)) rx_last_good_data = seq;
+        if (!rx_hold) begin
+          latency_seq.push_back(seq);
+          latency_deadline.push_back(now + 16);
+          latency_start[seq] = now;
+        end
+      end
+    end
+    rx_expect = seq_add(seq, 1);
+  endfunction
+
+  function automatic void rx_hold_release(int delivered_seq);
+    if (!rx_hold || rx_resync) return;
+    if (rx_max_erased >= 0 && seq_after(rx_max_erased, delivered_seq)) return;
+    if (rx_last_good_data >= 0 && seq_after(rx_last_good_data, delivered_seq)) return;
+    rx_hold = 0;
+    rx_max_erased = -1;
+  endfunction
+
+  function automatic void rx_forget(int resync_seq);
+    rx_resync = 1;
+    rx_resync_seq = resync_seq;
+    rx_hold = 1;
+    latency_seq.delete();
+    latency_deadline.delete();
+    latency_start.delete();
+  endfunction
+
+  // Arrivals from here on may be dropped and replayed
+  function automatic void rx_suspend();
+    rx_hold = 1;
+    latency_seq.delete();
+    latency_deadline.delete();
+    latency_start.delete();
+  endfunction
+
+  logic next_rx_valid = 1'b0;
+  logic next_rx_start = 1'b0;
+  logic [511:0] next_rx_data = '0;
+  logic [19:0] next_rx_tag = '0;
+  logic next_rx_flag = 1'b0;
+
+  function automatic void drive_pcs_rx();
+    // Class handles are tested alone, never inside && or ||, to avoid a Verilator simplification fault
+    if (!rx_busy) begin
+      rx_word = null;
+      if (kat_mode) begin
+        if (kat_rx.size() > 0 && cycle >= kat_rx_free) rx_word = kat_rx.pop_front();
+      end else begin
+        rx_word = far_mode ? line_in.pop(cycle) : line_out.pop(cycle);
+      end
+      if (rx_word != null) begin
+        rx_busy = 1;
+        rx_beat = 0;
+        if (trace) note($sformatf("pcs_rx tag %05h seq %0d code %0d flag %0b impaired %0b", rx_word.tag, tag_seq(rx_word.tag),
+                                  tag_code(rx_word.tag), rx_word.uncorrectable, rx_word.impaired));
+        if (kat_mode) kat_rx_free = cycle + 10 + kat_gap;
+        else rx_arrival(rx_word, cycle);
+      end
+    end
+    if (rx_busy) begin
+      next_rx_valid = 1'b1;
+      next_rx_start = rx_beat == 0;
+      next_rx_data = rx_word.beat[rx_beat];
+      next_rx_tag = rx_word.tag;
+      next_rx_flag = rx_word.uncorrectable;
+      if (rx_beat == 9 && rx_word.decides_nak) arm_nak_watch(cycle);
+      rx_beat++;
+      if (rx_beat == 10) rx_busy = 0;
+    end else begin
+      next_rx_valid = 1'b0;
+      next_rx_start = 1'b0;
+      next_rx_data = '0;
+      next_rx_tag = '0;
+      next_rx_flag = 1'b0;
+    end
+  endfunction
+
+  // The bench's own PCS receive driver must keep codewords contiguous
+  int rx_driven_beat = 10;
+  logic [19:0] rx_driven_tag = '0;
+  logic rx_driven_flag = 1'b0;
+
+  function automatic void monitor_pcs_rx();
+    if (pcs_rx_valid) begin
+      if (pcs_rx_start) begin
+        if (rx_driven_beat != 10) fail("bench pcs_rx codeword started inside another");
+        rx_driven_beat = 0;
+        rx_driven_tag = pcs_rx_tag;
+        rx_driven_flag = pcs_rx_uncorrectable;
+      end else if (rx_driven_beat >= 10) begin
+        fail("bench pcs_rx_valid without a start");
+      end
+      if (pcs_rx_tag != rx_driven_tag || pcs_rx_uncorrectable != rx_driven_flag)
+        fail("bench pcs_rx tag or flag changed inside a codeword");
+      rx_driven_beat++;
+    end else if (rx_driven_beat != 10) begin
+      fail("bench pcs_rx_valid fell inside a codeword");
+      rx_driven_beat = 10;
+    end
+  endfunction
+
+  // MAC receive
+
+  bit mac_rx_open = 0;
+  int mac_rx_beat = 0;
+  codeword mac_rx_word;
+  int mac_delivered = 0;
+  longint mac_last_delivery = 0;
+
+  function automatic void mac_rx_complete(codeword w);
+    int seq;
+    seq = tag_seq(w.tag);
+    if (trace) note($sformatf("mac_rx seq %0d", seq));
+    if (!tag_is_data(w.tag) || !tag_consistent(w.tag)) fail($sformatf("mac_rx delivered tag %05h, not a data tag", w.tag));
+    else if (!crc_good(w)) fail($sformatf("mac_rx seq %0d carries CRC %08h, expected %08h", seq, w.beat[9][31:0], codeword_crc(w, w.tag)));
+    if (!receive_board().deliver_check(w)) fail(receive_board().last_error);
+    mac_delivered++;
+    mac_last_delivery = observed;
+    rx_hold_release(seq);
+  endfunction
+
+  function automatic void monitor_mac_rx();
+    int seq;
+    if (mac_rx_valid) begin
+      if (mac_rx_start) begin
+        if (mac_rx_open) fail($sformatf("mac_rx_start at beat %0d of a codeword", mac_rx_beat));
+        mac_rx_word = new();
+        mac_rx_word.tag = mac_rx_tag;
+        mac_rx_open = 1;
+        mac_rx_beat = 0;
+        seq = tag_seq(mac_rx_tag);
+        if (latency_start.exists(seq)) begin
+          latency_checks++;
+          if (int'(observed - latency_start[seq]) > latency_worst) latency_worst = int'(observed - latency_start[seq]);
+          latency_start.delete(seq);
+        end
+        foreach (latency_seq[i])
+          if (latency_seq[i] == seq) begin
+            latency_seq.delete(i);
+            latency_deadline.delete(i);
+            break;
+          end
+      end else if (!mac_rx_open) begin
+        fail("mac_rx_valid without a codeword start");
+      end
+      if (mac_rx_open) begin
+        if (mac_rx_tag != mac_rx_word.tag) fail("mac_rx_tag changed inside a codeword");
+        mac_rx_word.beat[mac_rx_beat] = mac_rx_data;
+        mac_rx_beat++;
+        if (mac_rx_beat == 10) begin
+          mac_rx_open = 0;
+          mac_rx_complete(mac_rx_word);
+        end
+      end
+    end else begin
+      if (mac_rx_start) fail("mac_rx_start without mac_rx_valid");
+      if (mac_rx_open) fail($sformatf("mac_rx_valid fell at beat %0d of a codeword", mac_rx_beat));
+      mac_rx_open = 0;
+    end
+    while (latency_seq.size() > 0 && latency_deadline[0] < observed) begin
+      fail($sformatf("data seq %0d reached pcs_rx in cycle %0d with nothing pending and was not on mac_rx 16 cycles later",
+                     latency_seq[0], latency_deadline[0] - 16));
+      latency_start.delete(latency_seq[0]);
+      void'(latency_seq.pop_front());
+      void'(latency_deadline.pop_front());
+    end
+  endfunction
+
+  // MAC transmit
+
+  logic next_mac_valid = 1'b0;
+  logic next_mac_start = 1'b0;
+  logic [511:0] next_mac_data = '0;
+  bit mac_offer = 0;
+  int mac_budget = 0;
+  codeword kat_mac[$];
+  bit mac_stray = 0;
+  codeword mac_word;
+  bit mac_busy = 0;
+  int mac_beat = 0;
+  int mac_taken = 0;
+  int mac_payload_count = 0;
+  longint mac_last_taken = 0;
+  longint mac_first_taken_after_reset = -1;
+
+  function automatic void drive_mac_tx(bit in_reset);
+    bit taken;
+    taken = mac_tx_valid && mac_tx_ready;
+    if (in_reset) begin
+      mac_busy = 0;
+      mac_beat = 0;
+    end else if (mac_busy) begin
+      if (mac_beat == 0) begin
+        if (taken) begin
+          transmit_board().offer(mac_word);
+          mac_taken++;
+          mac_budget--;
+          mac_last_taken = observed;
+          if (mac_first_taken_after_reset < 0) mac_first_taken_after_reset = observed;
+          mac_beat = 1;
+        end else if (!mac_offer) begin
+          mac_busy = 0;
+        end
+      end else begin
+        if (!mac_tx_ready) fail($sformatf("mac_tx_ready fell at beat %0d of a codeword", mac_beat));
+        mac_beat++;
+      end
+      if (mac_beat == 10) mac_busy = 0;
+    end
+    if (!mac_busy && kat_mac.size() > 0 && !in_reset) begin
+      mac_word = kat_mac.pop_front();
+      mac_budget = 1;
+      mac_offer = 1;
+      mac_beat = 0;
+      mac_busy = 1;
+    end else if (!mac_busy && mac_offer && mac_budget > 0) begin
+      mac_word = random_payload(random_state, mac_payload_count);
+      mac_payload_count++;
+      mac_beat = 0;
+      mac_busy = 1;
+    end
+    if (mac_busy) begin
+      next_mac_valid = 1'b1;
+      next_mac_start = mac_beat == 0;
+      next_mac_data = mac_word.beat[mac_beat];
+    end else if (mac_stray && random_below(16) == 0) begin
+      // A beat without a start outside a codeword must be discarded
+      next_mac_valid = 1'b1;
+      next_mac_start = 1'b0;
+      next_mac_data = {8{random_next(random_state)}};
+    end else begin
+      next_mac_valid = 1'b0;
+      next_mac_start = 1'b0;
+      next_mac_data = '0;
+    end
+  endfunction
+
+  // Far-end source
+
+  int far_payload_count = 0;
+
+  function automatic void far_offer(int count);
+    codeword w;
+    for (int i = 0; i < count; i++) begin
+      w = random_payload(random_state, 1000000 + far_payload_count);
+      far_payload_count++;
+      far.source.push_back(w);
+      far_board.offer(w);
+    end
+  endfunction
+
+  function automatic void far_end_step();
+    codeword w;
+    w = line_out.pop(cycle);
+    while (w != null) begin
+      far.receive(w, cycle);
+      w = line_out.pop(cycle);
+    end
+    w = far.tick(cycle);
+    if (w != null) void'(line_in.push(w.clone(), cycle));
+    while (far.errors.size() > 0) fail(far.errors.pop_front());
+  endfunction
+
+  // Port reset
+
+  int port_low_cycles = 0;
+  bit port_reset_event = 0;
+  int port_resets = 0;
+
+  function automatic void port_reset_taken();
+    port_resets++;
+    tx_open = 0;
+    tx_record.delete();
+    tx_next_new_seq = expected_first_seq;
+    tx_last_seq = -1;
+    tx_control_since = 0;
+    tx_nak_last = -1;
+    tx_restart_seen = 0;
+    nak_watch = 0;
+    mac_rx_open = 0;
+    mac_delivered = 0;
+    mac_first_taken_after_reset = -1;
+    if (far_mode) begin
+      transmit_board().pending_optional();
+      if (far != null) rx_forget(far.oldest_unfreed);
+      else rx_forget(0);
+    end else begin
+      transmit_board().drop_pending();
+      line_out.forget();
+      rx_forget(kat_mode ? -1 : expected_first_seq);
+    end
+  endfunction
+
+  // Outputs after reset
+
+  function automatic void check_outputs();
+    if (port_low_cycles >= 4) begin
+      if (mac_tx_ready !== 1'b0) fail("mac_tx_ready is not low during port reset");
+      if (pcs_tx_valid !== 1'b0) fail("pcs_tx_valid is not low during port reset");
+      if (mac_rx_valid !== 1'b0) fail("mac_rx_valid is not low during port reset");
+    end
+    if (port_resets > 0 && port_low_cycles != 1) begin
+      if ($isunknown({mac_tx_ready, mac_rx_valid, mac_rx_start, pcs_tx_valid, pcs_tx_start}))
+        fail("unknown value on a control output of clk_port after reset");
+      if (pcs_tx_valid && $isunknown(pcs_tx_tag)) fail("unknown pcs_tx_tag");
+      if (mac_rx_valid && $isunknown(mac_rx_tag)) fail("unknown mac_rx_tag");
+    end
+  endfunction
+
+  bit ahb_reset_seen = 0;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) ahb_reset_seen <= 1'b1;
+    if (ahb_reset_seen && ahb_hresetn) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) fail("unknown value on an AHB output or irq after reset");
+      if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is not 1");
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
+    end
+  end
+
+  // Cycle engine
+
+  bit finishing = 0;
+
+  always @(posedge clk_port) begin
+    cycle++;
+    observed = cycle - 1;
+    ready_hist[observed % 16] = pcs_tx_ready;
+
+    if (!port_rst_n) port_low_cycles++;
+    else port_low_cycles = 0;
+    if (port_low_cycles == 1) port_reset_taken();
+
+    if (port_low_cycles == 0) begin
+      monitor_pcs_tx();
+      monitor_mac_rx();
+    end
+    monitor_pcs_rx();
+    check_outputs();
+
+    if (in_window) begin
+      window_cycles++;
+      if (pcs_tx_valid) tx_window_beats++;
+    end
+
+    drive_mac_tx(port_low_cycles != 0);
+    if (far_mode)
+      if (far != null) far_end_step();
+    drive_pcs_rx();
+    mac_tx_valid <= next_mac_valid;
+    mac_tx_start <= next_mac_start;
+    mac_tx_data <= next_mac_data;
+    pcs_rx_valid <= next_rx_valid;
+    pcs_rx_start <= next_rx_start;
+    pcs_rx_data <= next_rx_data;
+    pcs_rx_tag <= next_rx_tag;
+    pcs_rx_uncorrectable <= next_rx_flag;
+    pcs_tx_ready <= ready_forced_low ? 1'b0 : next_ready();
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+    if (!keep_going && (errors >= 12 || (errors > 0 && cycle > first_error_cycle + 300))) finish_run();
+  end
+
+  function automatic void finish_run();
+    if (finishing) return;
+    finishing = 1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d taken on mac_tx, %0d delivered by the far end or block, %0d codewords on pcs_tx (%0d replayed), %0d NAK increments, %0d latency checks (worst %0d), %0d NAK bound checks (worst %0d)",
+             test_name, mac_taken, mac_board.delivered, tx_numbered + tx_controls, tx_replayed, tx_nak_increments,
+             latency_checks, latency_worst, nak_bound_checks, nak_bound_worst);
+    if (mac_board.delivered + far_board.delivered == 0) fail("nothing was delivered in this run");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+  // AHB-Lite master
+
+  task automatic ahb_write(input bit [11:0] address, input bit [31:0] data);
+    @(posedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    @(posedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= data;
+    @(posedge hclk);
+  endtask
+
+  task automatic ahb_read(input bit [11:0] address, output bit [31:0] data);
+    @(posedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b0;
+    @(posedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    @(negedge hclk);
+    data = ahb_hrdata;
+    @(posedge hclk);
+  endtask
+
+  task automatic ahb_expect(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+  endtask
+
+  // Counters are copied to hclk continuously; let a copy complete before reading
+  task automatic expect_counter(input bit [11:0] address, input int value, input string what);
+    wait_cycles(400);
+    ahb_expect(address, 32'hFFFFFFFF, value, what);
+  endtask
+
+  task automatic expect_counter_at_least(input bit [11:0] address, input int value, input string what);
+    bit [31:0] data;
+    wait_cycles(400);
+    ahb_read(address, data);
+    if (int'(data) < value) fail($sformatf("%s: counter %03h reads %0d, expected at least %0d", what, address, data, value));
+  endtask
+
+  // Counter dump for tracing
+  task automatic trace_counters();
+    bit [31:0] data;
+    bit [11:0] address;
+    if (!trace) return;
+    wait_cycles(400);
+    for (int i = 0; i < 9; i++) begin
+      address = REG_TX_CODEWORDS + 12'(4 * i);
+      ahb_read(address, data);
+      note($sformatf("counter %03h = %0d", address, data));
+    end
+  endtask
+
+  // Sequencing tasks
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_port);
+  endtask
+
+  function automatic int first_seq_of(int first_set);
+    return (first_set >= SEQ_MOD / SET_LEN) ? 0 : first_set * SET_LEN;
+  endfunction
+
+  function automatic int seq_at(int set_number, int index);
+    return seq_add(expected_first_seq, set_number * SET_LEN + index);
+  endfunction
+
+  // Both resets low, registers set, then the port released
+  task automatic bring_up(input int first_set, input bit [31:0] control);
+    port_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    @(posedge hclk);
+    ahb_hresetn <= 1'b1;
+    ahb_expect(REG_ID, 32'hFFFFFFFF, 32'h4C4C5201, "ID");
+    ahb_expect(REG_CONTROL, 32'h7, 32'h0, "CONTROL after reset");
+    ahb_expect(REG_FILLER_TIMEOUT, 32'hFF, 32, "FILLER_TIMEOUT after reset");
+    ahb_expect(REG_REPLAY_TIMEOUT, 32'hFFFF, 2048, "REPLAY_TIMEOUT after reset");
+    ahb_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.port_reset while the port is in reset");
+    expected_first_seq = first_seq_of(first_set);
+    ahb_write(REG_FIRST_SET, first_set);
+    ahb_expect(REG_FIRST_SET, 32'h1FF, first_set, "FIRST_SET");
+    ahb_write(REG_CONTROL, control);
+    ahb_expect(12'h3FC, 32'hFFFFFFFF, 0, "unmapped address");
+    wait_cycles(10);
+    @(posedge clk_port);
+    port_rst_n <= 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // Waits for the restart handshake through STATUS.link_up
+  task automatic wait_link_up(input int limit);
+    bit [31:0] data;
+    longint start;
+    start = cycle;
+    data = 0;
+    while (!data[1]) begin
+      ahb_read(REG_STATUS, data);
+      if (cycle - start > limit) begin
+        fail($sformatf("STATUS.link_up not set %0d cycles after reset", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    longint start;
+    start = cycle;
+    // A finite budget is offered in full first
+    while (mac_offer && mac_budget > 0 && mac_budget < (1 << 29)) begin
+      wait_cycles(10);
+      if (cycle - start > limit) begin
+        fail($sformatf("the MAC could not hand over %0d codewords in %0d cycles", mac_budget, limit));
+        finish_run();
+      end
+    end
+    mac_offer = 0;
+    while (mac_board.pending() > 0 || (far_mode && far_board.pending() > 0) || mac_busy) begin
+      wait_cycles(10);
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d codewords from the MAC and %0d from the far end not delivered",
+                       limit, mac_board.pending(), far_mode ? far_board.pending() : 0));
+        finish_run();
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic expect_no_nak(input string what);
+    if (tx_nak_increments != 0) fail($sformatf("%s: %0d NAK count increments on pcs_tx, expected none", what, tx_nak_increments));
+    if (tx_replayed != 0) fail($sformatf("%s: %0d codewords replayed on pcs_tx, expected none", what, tx_replayed));
+  endtask
+
+  task automatic start_loopback(input int ready, input int first_set);
+    far_mode = 0;
+    ready_mode = ready;
+    bring_up(first_set, 32'h7);
+    wait_link_up(2000);
+  endtask
+
+  task automatic start_far_end(input int first_set);
+    far_mode = 1;
+    ready_mode = READY_LINE;
+    bring_up(first_set, 32'h7);
+    far = new(100 * SET_LEN, far_board, mac_board);
+    rx_forget(far.first_seq);
+    wait_link_up(2000);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    cycle_limit = 22000;
+    start_loopback(READY_ALWAYS, 0);
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    wait_cycles(600);
+    in_window = 1;
+    wait_cycles(18000);
+    in_window = 0;
+    if (tx_fillers != 0) fail($sformatf("%0d fillers sent although the MAC offered a codeword in every cycle", tx_fillers));
+    drain(3000);
+    expect_no_nak("workload");
+    $display("FIGURE tx_gbps %0.1f", 576.0 * real'(tx_window_beats) / real'(window_cycles));
+    $display("FIGURE rx_gbps %0.1f", 576.0 * real'(rx_window_beats) / real'(window_cycles));
+    if (576.0 * real'(tx_window_beats) / real'(window_cycles) < 575.0)
+      fail($sformatf("pcs_tx carried %0d beats in %0d cycles, not one beat per cycle", tx_window_beats, window_cycles));
+    if (576.0 * real'(rx_window_beats) / real'(window_cycles) < 575.0)
+      fail($sformatf("pcs_rx resolved %0d beats in order in %0d cycles, not one beat per cycle", rx_window_beats, window_cycles));
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+    expect_counter(REG_TX_CODEWORDS, tx_numbered, "TX_CODEWORDS");
+    expect_counter(REG_RX_CODEWORDS, rx_codewords, "RX_CODEWORDS");
+  endtask
+
+  // Erasure bursts of 1 and D at the line rate, CRC misses and a padded set: all repaired
+  task automatic run_repair();
+    longint silence;
+    longint path;
+    cycle_limit = 9000;
+    start_loopback(READY_LINE, 0);
+    void'(line_out.erase(seq_at(1, 4)));
+    for (int i = 0; i < DEPTH; i++) void'(line_out.erase(seq_at(2, i)));
+    for (int i = 10; i < 10 + DEPTH; i++) void'(line_out.erase(seq_at(3, i)));
+    void'(line_out.flip(seq_at(4, 7), 3, 100));
+    void'(line_out.erase(seq_at(4, DATA_LEN)));
+    for (int i = 20; i < 20 + DEPTH; i++) void'(line_out.erase(seq_at(5, i)));
+    // Set 6 stops after index 13: lose the last data codeword and two fillers
+    void'(line_out.erase(seq_at(6, 13)));
+    void'(line_out.erase(seq_at(6, 14)));
+    void'(line_out.flip(seq_at(6, 18), 9, 40));
+    mac_offer = 1;
+    mac_budget = 6 * DATA_LEN + 14;
+    while (mac_budget > 0) wait_cycles(10);
+    while (tx_first_filler_cycle < 0 && cycle - mac_last_taken < 400) wait_cycles(1);
+    // The MAC falls silent after the last beat. A filler then takes the framer path of that
+    // codeword, plus at most 6 cycles of waiting for pcs_tx_ready in the line pattern.
+    silence = mac_last_taken + 10;
+    path = tx_last_data_cycle - mac_last_taken;
+    if (tx_first_filler_cycle < 0) fail("no filler on pcs_tx 400 cycles after the MAC stopped inside a set");
+    else if (tx_replayed == 0 && tx_first_filler_cycle > silence + 32 + path + 6)
+      fail($sformatf("first filler on pcs_tx %0d cycles after the MAC fell silent, expected at most FILLER_TIMEOUT 32 + framer path %0d + 6",
+                     tx_first_filler_cycle - silence, path));
+    wait_cycles(400);
+    mac_budget = 3 * DATA_LEN;
+    mac_offer = 1;
+    drain(3000);
+    expect_no_nak("repair");
+    expect_counter(REG_NAKS_SENT, 0, "NAKS_SENT");
+    expect_counter(REG_REPAIRS, 14, "REPAIRS");
+    expect_counter(REG_RX_ERASURES, line_out.impaired, "RX_ERASURES");
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // Losses that need a NAK and a replay
+  task automatic run_nak();
+    int naks;
+    cycle_limit = 12000;
+    start_loopback(READY_LINE, 0);
+    ahb_write(REG_IRQ_ENABLE, 32'h07);
+    // D + 1 burst, decided at group 0's parity
+    for (int i = 0; i <= DEPTH; i++) void'(line_out.erase(seq_at(1, i)));
+    void'(line_out.watch(seq_at(1, DATA_LEN)));
+    // Failed rebuild: one loss and a damaged parity in group 2
+    void'(line_out.erase(seq_at(3, 5)));
+    void'(line_out.flip(seq_at(3, DATA_LEN + 2), 6, 300));
+    // Parity-span burst: group 2's last data and all parities
+    for (int i = DATA_LEN - 1; i < SET_LEN; i++) void'(line_out.erase(seq_at(5, i)));
+    line_out.rules[$].decides_nak = 1;
+    // CRC miss and a loss in one group, with the NAK's control codeword lost
+    void'(line_out.flip(seq_at(7, 6), 0, 7));
+    void'(line_out.erase(seq_at(7, 12)));
+    mac_offer = 1;
+    mac_budget = 9 * DATA_LEN;
+    while (tx_last_seq < 0 || seq_distance(tx_last_seq, seq_at(6, 0)) >= SEQ_MOD / 2) wait_cycles(10);
+    void'(line_out.erase_control(1, 1, cycle, cycle + 100000));
+    drain(6000);
+    naks = tx_nak_increments;
+    if (naks < 4) fail($sformatf("%0d NAK count increments on pcs_tx, expected at least 4", naks));
+    if (tx_replayed == 0) fail("no codeword replayed after the NAKs");
+    if (!irq) fail("irq is low after NAKs with IRQ_ENABLE set");
+    ahb_expect(REG_IRQ_STATUS, 32'h7, 32'h7, "IRQ_STATUS after NAKs and a failed rebuild");
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+    wait_cycles(20);
+    ahb_expect(REG_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after clearing");
+    if (irq) fail("irq stays high after IRQ_STATUS was cleared");
+    expect_counter(REG_NAKS_SENT, naks, "NAKS_SENT");
+    expect_counter(REG_NAKS_RECEIVED, rx_control_naks, "NAKS_RECEIVED");
+    expect_counter(REG_REPAIR_FAILS, 1, "REPAIR_FAILS");
+    expect_counter_at_least(REG_REPLAYS, rx_control_naks, "REPLAYS");
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // Damaged tags must not make the receiver deliver wrong data
+  task automatic run_tags();
+    cycle_limit = 8000;
+    start_loopback(READY_LINE, 0);
+    // Parity of group 0 claims group 1's parity
+    void'(line_out.retag(seq_at(1, DATA_LEN), numbered_tag(seq_at(1, DATA_LEN + 1), 0)));
+    // Parity claims the same parity of the previous set
+    void'(line_out.retag(seq_at(2, DATA_LEN + 1), numbered_tag(seq_at(1, DATA_LEN + 1), 0)));
+    // Data claims a later data codeword of its group
+    void'(line_out.retag(seq_at(3, 4), numbered_tag(seq_at(3, 7), 0)));
+    // A loss, then a codeword that claims the slot after its own
+    void'(line_out.erase(seq_at(4, 8)));
+    void'(line_out.retag(seq_at(4, 9), numbered_tag(seq_at(4, 10), 0)));
+    // A reserved position code, and a data codeword that claims to be a filler
+    void'(line_out.retag(seq_at(5, 2), make_tag(seq_at(5, 2), 2, 20)));
+    void'(line_out.retag(seq_at(5, 6), numbered_tag(seq_at(5, 6), 1)));
+    // Group 2's parity claims the last data codeword of its group
+    void'(line_out.retag(seq_at(6, SET_LEN - 1), numbered_tag(seq_at(6, DATA_LEN - 1), 0)));
+    mac_offer = 1;
+    mac_budget = 8 * DATA_LEN;
+    drain(5000);
+    trace_counters();
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // FIRST_SET near the wrap, with repairs and a replay across it
+  task automatic run_wrap();
+    int nak_before;
+    int replays;
+    line_rule rule;
+    cycle_limit = 9000;
+    start_loopback(READY_LINE, 0);
+    ahb_write(REG_FIRST_SET, 271);
+    wait_cycles(20);
+    port_rst_n <= 1'b0;
+    expected_first_seq = first_seq_of(271);
+    wait_cycles(8);
+    port_rst_n <= 1'b1;
+    wait_link_up(2000);
+    // Group 0 of the set before the wrap loses two: replay from there
+    void'(line_out.erase(seq_at(0, 12)));
+    void'(line_out.erase(seq_at(0, 15)));
+    mac_offer = 1;
+    mac_budget = 6 * DATA_LEN;
+    nak_before = tx_nak_increments;
+    while (tx_nak_increments == nak_before) begin
+      wait_cycles(1);
+      if (cycle > 6000) begin
+        fail("no NAK for two losses in one group before the wrap");
+        finish_run();
+      end
+    end
+    // The replay crosses the wrap: lose one in set 0, the last parity and two after the wrap
+    nak_before = tx_nak_increments;
+    replays = tx_replay_starts;
+    while (tx_replay_starts == replays) wait_cycles(1);
+    rule = line_out.erase(seq_at(0, 21), 0);
+    rule.remaining = 1;
+    rule = line_out.erase(seq_at(0, SET_LEN - 1), 0);
+    rule.remaining = 1;
+    rule = line_out.erase(seq_at(1, 0), 0);
+    rule.remaining = 1;
+    rule = line_out.erase(seq_at(1, 1), 0);
+    rule.remaining = 1;
+    rule = line_out.erase(seq_at(2, 5), 0);
+    rule.remaining = 1;
+    drain(5000);
+    if (tx_nak_increments != nak_before) fail("NAK after the single losses across the wrap");
+    if (seq_distance(tx_next_new_seq, 0) > 5 * SET_LEN) fail("sequence did not wrap");
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // port_rst_n alone in mid-traffic and with idle ports
+  task automatic run_port_reset();
+    cycle_limit = 9000;
+    start_loopback(READY_LINE, 0);
+    ahb_write(REG_FIRST_SET, 3);
+    ahb_write(REG_REPLAY_TIMEOUT, 1000);
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    wait_cycles(1500);
+    // Asserted between clock edges
+    #(period_ns * 0.3);
+    port_rst_n = 1'b0;
+    expected_first_seq = first_seq_of(3);
+    wait_cycles(20);
+    ahb_expect(REG_STATUS, 32'h3, 32'h1, "STATUS during port reset");
+    ahb_expect(REG_FIRST_SET, 32'h1FF, 3, "FIRST_SET kept through port reset");
+    ahb_expect(REG_CONTROL, 32'h7, 32'h7, "CONTROL kept through port reset");
+    wait_cycles(10);
+    #(period_ns * 0.6);
+    port_rst_n = 1'b1;
+    wait_cycles(3000);
+    if (mac_first_taken_after_reset < 0) fail("no MAC beat taken after port reset");
+    drain(3000);
+    if (!tx_restart_seen) fail("no restart announcement on pcs_tx after port reset");
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after port reset");
+    ahb_expect(REG_REPLAY_TIMEOUT, 32'hFFFF, 1000, "REPLAY_TIMEOUT kept through port reset");
+    // With idle ports
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    wait_cycles(12);
+    port_rst_n <= 1'b1;
+    mac_offer = 1;
+    mac_budget = 2 * DATA_LEN;
+    wait_link_up(2000);
+    drain(3000);
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after idle port reset");
+  endtask
+
+  // ahb_hresetn alone in mid-traffic; a write in the first cycle after it
+  task automatic run_ahb_reset();
+    int new_before;
+    cycle_limit = 9000;
+    start_loopback(READY_LINE, 0);
+    ahb_write(REG_FILLER_TIMEOUT, 12);
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    wait_cycles(1200);
+    rx_suspend();
+    @(posedge hclk);
+    ahb_hresetn <= 1'b0;
+    repeat (4) @(posedge hclk);
+    // Released with a write to CONTROL in the same cycle
+    ahb_hresetn <= 1'b1;
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= REG_CONTROL;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    @(posedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= 32'h6;
+    @(posedge hclk);
+    ahb_expect(REG_CONTROL, 32'h7, 32'h6, "CONTROL written in the first cycle after ahb_hresetn");
+    ahb_expect(REG_FILLER_TIMEOUT, 32'hFF, 32, "FILLER_TIMEOUT after ahb_hresetn");
+    // Transmit stays off: no new data after the set closes
+    wait_cycles(400);
+    new_before = mac_board.frame_next;
+    wait_cycles(300);
+    if (mac_board.frame_next != new_before) fail("new data on pcs_tx with tx_enable low");
+    if (mac_busy && mac_beat > 0) fail("MAC codeword left open with tx_enable low");
+    rx_suspend();
+    ahb_write(REG_CONTROL, 32'h7);
+    wait_cycles(1500);
+    drain(4000);
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // Enables written while codewords are in flight, stray MAC beats, random ready
+  task automatic run_enables();
+    int naks;
+    int new_before;
+    cycle_limit = 11000;
+    mac_stray = 1;
+    start_loopback(READY_RANDOM, 0);
+    ahb_write(REG_FILLER_TIMEOUT, 8);
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    wait_cycles(800);
+    // Transmit off and on
+    ahb_write(REG_CONTROL, 32'h6);
+    wait_cycles(300);
+    new_before = mac_board.frame_next;
+    wait_cycles(200);
+    if (mac_board.frame_next != new_before) fail("new data on pcs_tx with tx_enable low");
+    ahb_write(REG_CONTROL, 32'h7);
+    wait_cycles(600);
+    // Receive off and on: the dropped arrivals come back through a NAK
+    naks = tx_nak_increments;
+    rx_suspend();
+    ahb_write(REG_CONTROL, 32'h5);
+    wait_cycles(300);
+    ahb_write(REG_CONTROL, 32'h7);
+    wait_cycles(800);
+    if (tx_nak_increments == naks) fail("no NAK after receive was enabled again");
+    // Repair off: one loss makes a NAK
+    ahb_write(REG_CONTROL, 32'h3);
+    wait_cycles(20);
+    naks = tx_nak_increments;
+    void'(line_out.erase(seq_add(tx_next_new_seq, 40)));
+    wait_cycles(900);
+    if (tx_nak_increments == naks) fail("no NAK for a loss with repair disabled");
+    ahb_write(REG_CONTROL, 32'h7);
+    wait_cycles(20);
+    naks = tx_nak_increments;
+    void'(line_out.erase(seq_add(tx_next_new_seq, 40)));
+    wait_cycles(900);
+    if (tx_nak_increments != naks) fail("NAK for a single loss with repair enabled");
+    // The MAC stops inside a set: fillers after FILLER_TIMEOUT
+    mac_offer = 0;
+    tx_first_filler_cycle = -1;
+    wait_cycles(200);
+    mac_budget = 5;
+    mac_offer = 1;
+    while (mac_budget > 0) wait_cycles(1);
+    tx_first_filler_cycle = -1;
+    wait_cycles(150);
+    if (set_index(tx_next_new_seq) != 0 && tx_first_filler_cycle < 0) fail("open set not closed with fillers");
+    drain(4000);
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // Far end: traffic both ways with losses in both directions
+  task automatic run_far_end();
+    cycle_limit = 9000;
+    start_far_end(0);
+    for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(far.first_seq, SET_LEN + i)));
+    void'(line_in.erase(seq_add(far.first_seq, 2 * SET_LEN + 9)));
+    for (int i = 0; i <= DEPTH; i++) void'(line_in.erase(seq_add(far.first_seq, 3 * SET_LEN + 4 + i)));
+    void'(line_in.watch(seq_add(far.first_seq, 3 * SET_LEN + DATA_LEN + 1)));
+    void'(line_in.flip(seq_add(far.first_seq, 4 * SET_LEN + 3), 2, 2));
+    void'(line_out.erase(seq_at(1, 7)));
+    void'(line_out.flip(seq_at(3, 11), 5, 5));
+    far_offer(6 * DATA_LEN);
+    mac_offer = 1;
+    mac_budget = 6 * DATA_LEN;
+    drain(6000);
+    if (far.naks_sent < 2) fail($sformatf("far end sent %0d NAKs, expected 2", far.naks_sent));
+    if (far.new_naks_received < 1) fail("far end saw no NAK from the block");
+    if (far.parities_checked < 6 * DEPTH) fail($sformatf("far end checked only %0d parities", far.parities_checked));
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // Far end: NAK bound with an idle port, NAKs during parity and replay, a hidden NAK, lost final acknowledges
+  task automatic run_far_nak();
+    longint mark;
+    int replays;
+    int naks;
+    cycle_limit = 11000;
+    start_far_end(0);
+    ready_mode = READY_ALWAYS;
+    // Parity-span burst into an idle block
+    for (int i = DATA_LEN - 1; i < SET_LEN; i++) void'(line_in.erase(seq_add(far.first_seq, SET_LEN + i)));
+    line_in.rules[$].decides_nak = 1;
+    far_offer(3 * DATA_LEN);
+    drain(3000);
+    if (nak_bound_checks < 1) fail("NAK bound not checked for the parity-span burst");
+
+    // NAK while the block sends parity
+    far.line_rate = 0;
+    mac_budget = 4 * DATA_LEN;
+    mac_offer = 1;
+    tx_parity_cycle = -1;
+    while (tx_parity_cycle < 0) wait_cycles(1);
+    replays = tx_replay_starts;
+    far.nak(cycle);
+    mark = cycle;
+    while (tx_replay_starts == replays && cycle - mark < 400) wait_cycles(1);
+    if (tx_replay_starts == replays) fail("no replay on pcs_tx within 400 cycles of a NAK sent during parity");
+    while (far.waiting && cycle - mark < 600) wait_cycles(1);
+    if (far.waiting) fail("far end still waits for the replay of a NAK sent during parity");
+    drain(3000);
+
+    // The far end NAKs a lost codeword and that NAK's control codeword is lost too; a second
+    // count must still bring the replay. The far end waits meanwhile, so the replay is long
+    // and a third NAK meets it.
+    mac_budget = 6 * DATA_LEN;
+    mac_offer = 1;
+    wait_cycles(200);
+    naks = far.naks_sent;
+    void'(line_in.erase_control(1, 1, cycle, cycle + 1000));
+    void'(line_out.erase(seq_add(tx_next_new_seq, 3)));
+    mark = cycle;
+    while (far.naks_sent == naks && cycle - mark < 300) wait_cycles(1);
+    if (far.naks_sent == naks) fail("far end did not NAK a lost codeword");
+    wait_cycles(120);
+    far.nak(cycle);
+    mark = cycle;
+    while (far.waiting && cycle - mark < 150) wait_cycles(1);
+    if (far.waiting) fail("no replay within 150 cycles of a NAK count that skipped a lost one");
+    replays = tx_replay_restarts;
+    wait_cycles(5);
+    far.nak(cycle);
+    mark = cycle;
+    while (tx_replay_restarts == replays && cycle - mark < 200) wait_cycles(1);
+    if (tx_replay_restarts == replays) fail("a NAK that arrived during a replay did not restart it within 200 cycles");
+    while (far.waiting && cycle - mark < 600) wait_cycles(1);
+    if (far.waiting) fail("far end still waits after a NAK sent during a replay");
+    drain(3000);
+
+    // Final acknowledges lost: the replay timer must bring them back
+    ahb_write(REG_REPLAY_TIMEOUT, 400);
+    far.line_rate = 1;
+    replays = tx_replay_starts;
+    mac_budget = 1 << 30;
+    mac_offer = 1;
+    wait_cycles(300);
+    void'(line_in.erase_control(0, -1, cycle, cycle + 700));
+    wait_cycles(700);
+    mark = mac_last_taken;
+    if (cycle - mark < 100) fail("mac_tx_ready stayed high for 700 cycles without an acknowledge");
+    wait_cycles(1500);
+    if (mac_last_taken == mark) fail("mac_tx_ready did not come back after lost acknowledges");
+    if (tx_replay_starts == replays) fail("no replay after lost acknowledges");
+    drain(3000);
+    expect_counter_at_least(REG_REPLAYS, 4, "REPLAYS");
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+  endtask
+
+  // One-sided port reset with the far end keeping its state
+  task automatic run_far_reset();
+    cycle_limit = 9000;
+    start_far_end(0);
+    ahb_write(REG_FIRST_SET, 7);
+    far_offer(10 * DATA_LEN);
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    wait_cycles(1500);
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    expected_first_seq = first_seq_of(7);
+    wait_cycles(30);
+    port_rst_n <= 1'b1;
+    wait_link_up(2000);
+    if (far.peer_restarts != 1) fail("far end did not see the block's restart");
+    wait_cycles(1500);
+    mac_budget = 0;
+    drain(5000);
+    note($sformatf("%0d far-end codewords delivered again after the reset", far_board.redelivered));
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED since the port reset");
+  endtask
+
+  // Known-answer cases written by the reference model
+
+  logic [535:0] case_file [0:1023];
+
+  task automatic load_case(input string name, output codeword list[$]);
+    codeword w;
+    bit open;
+    int beat;
+    open = 0;
+    foreach (case_file[i]) case_file[i] = '0;
+    $readmemh({"tests/cases/", name}, case_file);
+    list.delete();
+    w = null;
+    beat = 0;
+    for (int i = 0; i < 1024; i++) begin
+      if (case_file[i][535:532] == 4'hF) break;
+      if (case_file[i][535]) begin
+        w = new();
+        w.tag = case_file[i][531:512];
+        w.sent_tag = w.tag;
+        w.uncorrectable = case_file[i][532];
+        list.push_back(w);
+        beat = 0;
+        open = 1;
+      end
+      if (!open || beat > 9) begin
+        fail($sformatf("case file %s is malformed at entry %0d", name, i));
+        return;
+      end
+      w.beat[beat] = case_file[i][511:0];
+      beat++;
+    end
+    if (list.size() == 0) fail($sformatf("case file %s holds no codeword", name));
+  endtask
+
+  task automatic kat_reset(input int first_set);
+    codeword link[$];
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    expected_first_seq = first_seq_of(first_set);
+    wait_cycles(4);
+    ahb_write(REG_FIRST_SET, first_set);
+    wait_cycles(10);
+    port_rst_n <= 1'b1;
+    wait_cycles(20);
+    load_case("link_up.pcs.hex", link);
+    foreach (link[i]) kat_rx.push_back(link[i]);
+    wait_link_up(1000);
+  endtask
+
+  // The case sends no acknowledge before its end, so the block must stop where its window is full
+  task automatic kat_transmit(input string name, input int first_set, input int ack_seq, input int numbered,
+                              input int taken, input int after, input int after_seq);
+    codeword mac[$];
+    codeword ack[$];
+    codeword expected[$];
+    longint start;
+    int taken_before;
+    control_t peer_fields;
+    kat_reset(first_set);
+    load_case({name, ".mac.hex"}, mac);
+    load_case({name, ".pcs.hex"}, expected);
+    load_case({name, ".ack.hex"}, ack);
+    // The bench's own CRC must agree with the reference model
+    foreach (expected[i])
+      if (tag_code(expected[i].tag) != CODE_PARITY && !crc_good(expected[i]))
+        fail($sformatf("%s: bench CRC disagrees with the known answer at codeword %0d", name, i));
+    if (expected.size() != numbered) fail($sformatf("%s: %0d expected codewords, cases.txt says %0d", name, expected.size(), numbered));
+    kat_tx = expected;
+    kat_tx_compared = 0;
+    kat_acked = 0;
+    kat_after = 0;
+    taken_before = mac_taken;
+    foreach (mac[i]) kat_mac.push_back(mac[i]);
+    start = cycle;
+    while (kat_tx.size() > 0 && cycle - start < 3000) wait_cycles(1);
+    if (kat_tx.size() > 0) fail($sformatf("%s: %0d expected codewords never appeared on pcs_tx", name, kat_tx.size()));
+    wait_cycles(400);
+    if (mac_taken - taken_before != taken)
+      fail($sformatf("%s: %0d MAC codewords taken before the acknowledge, expected %0d", name, mac_taken - taken_before, taken));
+    ack[0].sent_tag = ack[0].tag;
+    if (control_fields(ack[0]).ack != ack_seq) fail($sformatf("%s: acknowledge file does not carry %0d", name, ack_seq));
+    kat_after = after;
+    kat_after_seq = after_seq;
+    kat_acked = 1;
+    kat_rx.push_back(ack[0]);
+    start = cycle;
+    while (kat_after > 0 && cycle - start < 1000) wait_cycles(1);
+    if (kat_after > 0) fail($sformatf("%s: %0d codewords after the acknowledge never appeared on pcs_tx", name, kat_after));
+    if (kat_mac.size() > 0 || mac_busy) fail($sformatf("%s: MAC codewords still waiting after the acknowledge", name));
+    // The bench acknowledges the codewords that followed, so that no replay timer runs out
+    if (after > 0) begin
+      peer_fields = '0;
+      peer_fields.ack = kat_after_seq;
+      kat_rx.push_back(control_codeword(peer_fields));
+    end
+    wait_cycles(600);
+    expect_counter(REG_TX_CODEWORDS, numbered + after, {name, " TX_CODEWORDS"});
+  endtask
+
+  task automatic kat_receive(input string name, input int codewords, input int erasures, input int repairs, input int delivered);
+    codeword pcs[$];
+    codeword mac[$];
+    longint start;
+    kat_reset(0);
+    load_case({name, ".pcs.hex"}, pcs);
+    load_case({name, ".mac.hex"}, mac);
+    // The link-up codewords of the case replace the ones kat_reset sent
+    for (int i = 2; i < pcs.size(); i++) kat_rx.push_back(pcs[i]);
+    foreach (mac[i]) mac_board.expect_framed(mac[i]);
+    start = cycle;
+    while (mac_board.pending() > 0 && cycle - start < 3000) wait_cycles(10);
+    if (mac_board.pending() > 0) fail($sformatf("%s: %0d codewords not delivered", name, mac_board.pending()));
+    // One copy of the counters, 1 us after the last delivery
+    wait_cycles(1200);
+    ahb_expect(REG_RX_CODEWORDS, 32'hFFFFFFFF, codewords, {name, " RX_CODEWORDS"});
+    ahb_expect(REG_RX_ERASURES, 32'hFFFFFFFF, erasures, {name, " RX_ERASURES"});
+    ahb_expect(REG_REPAIRS, 32'hFFFFFFFF, repairs, {name, " REPAIRS"});
+    ahb_expect(REG_REPAIR_FAILS, 32'hFFFFFFFF, 0, {name, " REPAIR_FAILS"});
+    ahb_expect(REG_NAKS_SENT, 32'hFFFFFFFF, 0, {name, " NAKS_SENT"});
+    ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, delivered, {name, " DELIVERED"});
+  endtask
+
+  task automatic run_known_answers();
+    cycle_limit = 20000;
+    kat_mode = 1;
+    ready_mode = READY_ALWAYS;
+    rx_forget(-1);
+    bring_up(0, 32'h7);
+    kat_transmit("tx_full_d3", 0, 48, 48, 45, 6, 48);
+    kat_transmit("tx_filler_d3", 0, 27, 27, 5, 0, 0);
+    kat_transmit("tx_wrap_d3", 271, 21, 48, 45, 6, 21);
+    kat_receive("rx_repair_d3", 56, 4, 4, 48);
+    kat_receive("rx_filler_d3", 29, 2, 2, 5);
+    kat_receive("rx_damaged_tag_d3", 29, 2, 2, 24);
+  endtask
+
+  initial begin
+    mac_board = new("mac");
+    far_board = new("far end");
+    line_out = new("block to far end", LOOP_DELAY);
+    line_in = new("far end to block", FAR_DELAY);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("kat_gap=%d", kat_gap));
+    case (test_name)
+      "workload": run_workload();
+      "repair": run_repair();
+      "nak": run_nak();
+      "tags": run_tags();
+      "wrap": run_wrap();
+      "port_reset": run_port_reset();
+      "ahb_reset": run_ahb_reset();
+      "enables": run_enables();
+      "far_end": run_far_end();
+      "far_nak": run_far_nak();
+      "far_reset": run_far_reset();
+      "known_answers": run_known_answers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
