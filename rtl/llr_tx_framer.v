@@ -108,6 +108,26 @@ module llr_tx_framer #(
     end
   endfunction
 
+  // distance inside the window, which is at most 51; saturates beyond 63
+  function [5:0] window_distance;
+    input [12:0] to;
+    input [12:0] from;
+    reg [12:0] full;
+    begin
+      full = seq_distance(to, from);
+      window_distance = full[5:0] | {6{|full[12:6]}};
+    end
+  endfunction
+
+  // a is after b
+  function seq_after;
+    input [12:0] a;
+    input [12:0] b;
+    begin
+      seq_after = (a != b) & (seq_distance(a, b) < 13'd3672);
+    end
+  endfunction
+
   function [12:0] seq_after_set;
     input [12:0] seq;
     reg [13:0] wide;
@@ -282,6 +302,22 @@ module llr_tx_framer #(
   reg  [3:0]   replay_pos;
   reg  [1:0]   replay_group;
 
+  reg  [12:0]  track_seq;
+  reg  [5:0]   track_distance;
+  reg  [5:0]   track_behind;
+  reg  [5:0]   track_slot_ref;
+  reg  [12:0]  locate_seq;
+  reg  [4:0]   locate_index;
+  reg  [5:0]   locate_slot;
+  reg  [12:0]  ack_seq;
+  reg  [5:0]   ack_slot;
+  reg  [3:0]   ack_pos;
+  reg  [1:0]   ack_group;
+  reg  [4:0]   ack_last;
+  reg          ack_ahead;
+  reg          ack_ahead_pending;
+  reg          ack_stale;
+
   reg          inject_pick;
   reg          inject_pick_control;
   reg          inject_start;
@@ -346,11 +382,26 @@ module llr_tx_framer #(
   wire settled = awake & (init_count == 2'd0);
   wire boundary = settled & (busy_count == 4'd0) & ~take & ~offered;
   wire place_ok = (last_index < INDEX_SPAN) | (last_index == INDEX_LAST) | ~link_q;
-  wire control_want = ctrl_request & place_ok;
+  wire span_open = ~place_ok;
+
+  // An acknowledge that overtakes the replay point moves the replay up to it
+  // (pick_skip), since the sets below it may be freed. Replay picks wait until
+  // the acknowledge point's slot and place have caught up (track_ready), and so
+  // do control codewords during a replay, because the skip changes the index
+  // that places them.
+  wire track_ready = (ack_seq == tx_ack_point) & ~ack_stale;
+  wire skip_due = replay_active & (ack_ahead | ~track_ready);
+
+  wire control_want = ctrl_request & place_ok & ~skip_due;
   wire control_first = control_want & ~control_hold;
   wire replay_wait = replay_request_q | prep_valid | index_valid | replay_pending;
   wire replay_more = replay_active & (replay_seq != next_seq);
-  wire numbered_clear = ~control_first & ~replay_wait;
+
+  // A replay asked for inside the span starts only after the set's last parity,
+  // because a jump back would let the peer count a replayed or erased codeword
+  // as the parity. The set is closed first, its data positions with fillers.
+  wire replay_close = replay_wait & span_open;
+  wire numbered_clear = ~control_first & (~replay_wait | span_open);
   wire data_phase = (next_pos != POS_PARITY);
   wire set_open = data_phase & ((next_pos != 4'd0) | (next_group != 2'd0));
 
@@ -362,7 +413,7 @@ module llr_tx_framer #(
   wire span_inside = (next_pos == POS_LAST) & (next_group != 2'd0);
   wire room = span_entry ? span_free : (span_inside | slot_free);
   wire parity_want = link_q & ~data_phase;
-  wire filler_want = link_q & set_open & room & (filler_mode | ~tx_enable | (silence >= filler_timeout));
+  wire filler_want = link_q & set_open & room & (filler_mode | replay_close | ~tx_enable | (silence >= filler_timeout));
   wire data_want = link_q & tx_enable & data_phase & ~filler_mode & room;
   wire lower_clear = numbered_clear & ~replay_more;
 
@@ -370,8 +421,9 @@ module llr_tx_framer #(
   // codeword reads a bank one cycle earlier than a new codeword writes it, and
   // the gap keeps it clear of the previous codeword's last prefix writes.
   wire pick_control = boundary & pcs_ready_q & control_first;
-  wire pick_arm = boundary & replay_pending & ~pick_control;
-  wire pick_replay = boundary & pcs_ready_q & numbered_clear & replay_more;
+  wire pick_arm = boundary & track_ready & replay_pending & ~span_open & ~pick_control;
+  wire pick_skip = boundary & track_ready & replay_active & ack_ahead & ~pick_arm;
+  wire pick_replay = boundary & pcs_ready_q & track_ready & numbered_clear & replay_more & ~ack_ahead;
   wire pick_parity = boundary & pcs_ready_q & lower_clear & parity_want;
   wire pick_filler = boundary & pcs_ready_q & lower_clear & ~parity_want & filler_want;
   wire offer_new = boundary & pcs_ready_q & lower_clear & ~parity_want & ~filler_want & data_want;
@@ -415,6 +467,12 @@ module llr_tx_framer #(
   wire [5:0] index_place = place_of(index_value);
   wire [6:0] prep_slot_wide = {1'b0, prep_slot_ref} - {1'b0, prep_behind};
   wire [5:0] prep_slot = prep_slot_wide[6] ? prep_slot_wide[5:0] + SLOT_COUNT : prep_slot_wide[5:0];
+
+  // acknowledge point's slot
+  wire [5:0] ack_distance = window_distance(tx_ack_point, tx_base);
+  wire [5:0] locate_place = place_of(locate_index);
+  wire [6:0] track_slot_wide = {1'b0, track_slot_ref} - {1'b0, track_behind};
+  wire [5:0] track_slot = track_slot_wide[6] ? track_slot_wide[5:0] + SLOT_COUNT : track_slot_wide[5:0];
 
   // acknowledge and freed sets
   wire ack_fresh = seq_distance(peer_ack_q, tx_ack_point) <= seq_distance(next_seq, tx_ack_point);
@@ -563,6 +621,8 @@ module llr_tx_framer #(
   always @(posedge clk_framer) begin
     if (rst | (init_count != 2'd0))
       last_index <= INDEX_LAST;
+    else if ((pick_arm & ack_ahead_pending) | pick_skip)
+      last_index <= ack_last;
     else if (pick_arm)
       last_index <= pending_last;
     else if (pick_replay)
@@ -609,6 +669,10 @@ module llr_tx_framer #(
     end
   end
 
+  // When the link comes up after a peer restart, the peer resolves from our base,
+  // so the acknowledge point goes back to it and a later timer replay starts there.
+  wire link_rise = tx_link_up & ~link_q;
+
   always @(posedge clk_framer) begin
     if (rst | (init_count != 2'd0)) begin
       tx_ack_point <= first_seq;
@@ -617,14 +681,49 @@ module llr_tx_framer #(
       slot_free <= 1'b0;
       span_free <= 1'b0;
     end else begin
-      if (peer_ack_valid_q & ack_fresh)
+      if (link_rise)
+        tx_ack_point <= tx_base;
+      else if (peer_ack_valid_q & ack_fresh)
         tx_ack_point <= peer_ack_q;
-      if (free_set)
+      if (free_set & ~link_rise)
         tx_base <= seq_after_set(tx_base);
       tx_unacked <= (tx_ack_point != next_seq);
       slot_free <= (seq_distance(next_seq, tx_base) < SLOT_WINDOW);
       span_free <= (seq_distance(next_seq, tx_base) < SPAN_WINDOW);
     end
+  end
+
+  // slot and place of the acknowledge point, three cycles behind it
+  always @(posedge clk_framer) begin
+    track_seq <= tx_ack_point;
+    track_distance <= ack_distance;
+    track_behind <= held_span[5:0] - ack_distance;
+    track_slot_ref <= next_slot;
+    locate_seq <= track_seq;
+    locate_index <= index_of(track_distance);
+    locate_slot <= track_slot;
+  end
+
+  always @(posedge clk_framer) begin
+    if (rst) begin
+      ack_seq <= 13'd0;
+      ack_stale <= 1'b1;
+    end else begin
+      ack_seq <= locate_seq;
+      ack_stale <= (locate_seq != ack_seq) | index_valid | pick_arm | pick_skip | pick_replay;
+    end
+  end
+
+  always @(posedge clk_framer) begin
+    ack_slot <= locate_slot;
+    ack_pos <= locate_place[5:2];
+    ack_group <= locate_place[1:0];
+    if (locate_index == 5'd0)
+      ack_last <= INDEX_LAST;
+    else
+      ack_last <= locate_index - 5'd1;
+    ack_ahead <= seq_after(ack_seq, replay_seq);
+    ack_ahead_pending <= seq_after(ack_seq, pending_seq);
   end
 
   // replay start, three cycles of preparation
@@ -692,7 +791,12 @@ module llr_tx_framer #(
   end
 
   always @(posedge clk_framer) begin
-    if (pick_arm) begin
+    if ((pick_arm & ack_ahead_pending) | pick_skip) begin
+      replay_seq <= ack_seq;
+      replay_slot <= ack_slot;
+      replay_pos <= ack_pos;
+      replay_group <= ack_group;
+    end else if (pick_arm) begin
       replay_seq <= pending_seq;
       replay_slot <= pending_slot;
       replay_pos <= pending_pos;
