@@ -1,0 +1,46 @@
+# Tool command lines. flow/flow.mk names only these variables.
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 8
+
+# gatesyn reads its settings from the environment; see tools/synth.tcl.
+SYNTH_RUN = gatesyn --run-record $(BUILD)/reports/synth.run.json tools/synth.tcl
+
+# laypnr runs the flow's OpenROAD scripts and stops at the first error.
+PNR_RUN = laypnr -exit
+
+# laypnr draws no pictures: the placed DEF goes to OpenROAD's own viewer.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+EQCHECK_RUN = eqcheck
+SYNTH_REF = gatesyn ref
+
+# Slow-corner libraries, LVT and SLVT, as synthesis reads them
+CELL_LIBS = $(foreach vt,L SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses inputs in its working folder and paths through symbolic
+# links, so it runs in the real folder with its inputs one folder below. The
+# scan outputs leave both designs and scan_en is held at 0, so the chains
+# stay out of the comparison.
+EQCHECK_DIR = $(BUILD)/eqcheck
+comma := ,
+EQCHECK_LIBERTY = $(subst ' ','$(comma) ',$(foreach lib,$(realpath $(CELL_LIBS) $(MACRO_LIBS)),'$(lib)'))
+HASH_eqcheck = $(BUILD)/place.v $(RTL) tools/eqcheck.yaml.in tools/drop_port.py
+$(BUILD)/eqcheck.hash: $(BUILD)/place.def
+
+.PHONY: equivalence
+equivalence: $(EQCHECK_DIR)/passed
+
+$(EQCHECK_DIR)/passed: $(BUILD)/eqcheck.hash
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(SYNTH_REF) --top balonne_llr $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+		-o $(EQCHECK_DIR)/in/ref.v $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py $(BUILD)/place.v scan_out $(EQCHECK_DIR)/in/net.v
+	cp -r $(BUILD)/synth_stages $(EQCHECK_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
+	cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK_RUN) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
