@@ -1,0 +1,108 @@
+# Placement of balonne_llr: timing-driven global placement, scan stitching,
+# repair, detailed placement, and timing at the slow corner on ideal clocks.
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+read_db $build/floorplan.odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Global placement
+# The placer closes every region to all other cells, so the region guides of
+# the floorplan act as soft guides here: the regions are taken apart before
+# placement, a rough first placement runs without them, each guided register
+# is then pulled into its region's box, and the timing-driven placement goes
+# on from there.
+set density 0.60
+set guides {}
+foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set members [$group getInsts]
+    lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members
+    foreach inst $members {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+global_placement -density $density -overflow 0.3 -random_seed 1
+foreach {box members} $guides {
+    lassign $box x1 y1 x2 y2
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, $y1), $y2 - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+    }
+}
+global_placement -timing_driven -incremental -density $density -random_seed 1
+
+# Scan chains by place
+scan_stitch_chains $block $reports/scan_chains.tsv
+
+# Repair
+# scan_en is held by case analysis, so it is named for buffering (it reaches
+# every scan flop). Ports keep their loads otherwise, since the port budgets
+# count them.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+
+# Setup repair on ideal clocks. Pins are not swapped, so the logic keeps the
+# form that synthesis gave it.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Checks
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Every endpoint is timed, every register clocked, and no loop is cut
+estimate_parasitics -placement
+check_setup -verbose > $reports/place_check_setup.txt
+with_output_to_variable gaps {
+    check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -verbose
+}
+if {[string length [string trim $gaps]]} {
+    puts $gaps
+    error "timing constraints leave gaps"
+}
+
+# Timing
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay max -format end -group_path_count 100 -slack_max 120 -digits 1 > $reports/place_near.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_wns -digits 1 > $reports/place_wns.txt
+report_tns -digits 1 > $reports/place_tns.txt
+report_design_area > $reports/place_area.txt
+
+# Threshold mix
+set cells 0
+set fast 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr fast
+    }
+}
+set mix [open $reports/place_vt.txt w]
+puts $mix "cells $cells"
+puts $mix "slvt $fast"
+puts $mix [format "slvt_share %.3f" [expr {double($fast) / $cells}]]
+close $mix
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v
