@@ -6,8 +6,10 @@ The plan was reviewed before design work began, from the requirements and the pl
 alone. The review worked concrete cases through the plan step by step, recomputed
 its budgets, and kept only faults that it could show with a failing case. Each row
 below gives that case, its severity, the fix now in the specification (or the
-reason for none), and the bench run, model or flow run that covers it. A cover
-marked "planned" has not yet run. The models are described in "Protocol models".
+reason for none), and the bench run, model or flow run that covers it. Bench runs
+are named by their ``+test`` option and described in "Testbench", section "Runs".
+A cover marked "planned" has not yet run. The models are described in "Protocol
+models".
 
 The plan's review
 =================
@@ -28,7 +30,7 @@ The plan's review
        reused after 32 codewords. The link NAKs without end after about 105 us.
      - serious
      - Sequences count modulo 7,344, a multiple of 18, 27, 36 and 51.
-     - ``+test=wrap``, message model at a small modulus (planned)
+     - ``+test=wrap``, message model at modulus 30
    * - 2
      - Acknowledge per group and replay from a group start. With losses at set
        indices 1 and 4 (both group 1), group 0 is acknowledged, its slots refill,
@@ -39,7 +41,7 @@ The plan's review
      - One cumulative resolve point R. The sender frees a set once R passes its
        last parity and replays from R, and the receiver drops replayed codewords
        below R.
-     - message model, ``+test=naks`` with both loss patterns (planned)
+     - message model, ``+test=nak``, ``+test=far_nak``
    * - 3
      - The group buffer runs out during the repairs of a burst of D. At D = 4 a
        burst at set indices 0 to 3 holds 33 slots before the first parity, four
@@ -47,12 +49,11 @@ The plan's review
        index 3's slot before it is rebuilt. D = 3 also runs out at 0.65 accesses a
        cycle.
      - serious
-     - Two accumulators read both banks, the reader stops during a hold, the
-       occupancy budget is in the specification, and D = 4 is not built. The
-       budget with set-wise freeing is an open point of the specification,
-       section "Slot occupancy".
-     - ``+test=bursts`` at the line rate with no NAK and the peak slot count,
-       pipeline model (planned)
+     - Two accumulators read both banks, the reader stops during a hold, receive
+       slots are freed codeword by codeword, and D = 4 is not built. The measured
+       occupancy is in the specification, section "Slot occupancy".
+     - ``+test=repair`` (burst of D at a set start at the line rate, no NAK),
+       message model
    * - 4
      - With the MAC and PCS idle during reset, the framer, checker and bank gates
        stay shut and their flops keep old or unknown state. In a four-state
@@ -60,7 +61,7 @@ The plan's review
      - serious
      - Every regional gate is open during the clk_port reset, and the enable
        registers reset to 1.
-     - four-state reset simulation, ``+test=resets`` (planned)
+     - ``+test=port_reset``, four-state reset simulation (planned)
    * - 5
      - After block A is reset it starts at sequence 0 while its peer expects
        4,001, A rejects the peer's unacknowledged data, and both directions stall
@@ -69,8 +70,7 @@ The plan's review
      - serious
      - A restart handshake in the control codewords, with the base to resume from.
        Start markers on the MAC and PCS ports.
-     - message model with a one-sided reset, ``+test=resets`` with the far end
-       keeping its state (planned)
+     - message model (restart runs), ``+test=far_reset``
    * - 6
      - A two-flop release synchronizer holds the register block in reset during
        the first address phase after ``ahb_hresetn`` rises, so that write
@@ -78,7 +78,7 @@ The plan's review
      - serious
      - ``ahb_hresetn`` is used directly as a synchronous reset, since AHB releases
        it synchronously.
-     - ``+test=resets``, first access after each reset (planned)
+     - ``+test=ahb_reset``
    * - 7
      - With control codewords allowed anywhere, four erasures at set indices 23 to
        26 (group 2's last data codeword and all parity) can't be placed before the
@@ -87,7 +87,8 @@ The plan's review
      - serious
      - No control codeword from set index 7D to the last parity, so those erasures
        are placed by counting. An ambiguous group is NAKed.
-     - ``+test=span`` with this burst and the NAK bound (planned)
+     - ``+test=nak`` and ``+test=far_nak`` with the port bound asserted, pipeline
+       model
    * - 8
      - The framer gate drives the MAC input register at the west edge and the PCS
        output register 200 um east, which gives 85 to 145 ps of skew against 80 ps
@@ -101,34 +102,37 @@ The plan's review
        for a second NAK, which the sender then ignores.
      - moderate
      - A 4-bit NAK count.
-     - message model, ``+test=naks`` (planned)
+     - message model, ``+test=nak`` and ``+test=far_nak`` (lost NAK control
+       codeword)
    * - 10
      - Fillers inserted at the output never write their slot, so the parity is
        built on stale prefixes.
      - moderate
      - Fillers enter at the framer input and take the data path.
-     - ``+test=bursts``, filler cases (planned)
+     - ``+test=repair`` (padded set), ``+test=enables``, ``+test=known_answers``
+       (tx_filler_d3)
    * - 11
      - An erased codeword at the boundary between data and fillers can't be
        CRC-checked after repair, because its kind is unknown.
      - moderate
      - The rebuilt codeword is checked against the data and the filler CRC,
        delivered on a data match and dropped on a filler match.
-     - ``+test=bursts``, filler cases (planned)
+     - ``+test=repair`` (lost filler and last data codeword),
+       ``+test=known_answers`` (rx_filler_d3)
    * - 12
      - New data (533 wires) and the read data of two banks (1,024) need 119% of
        the 1,312 M6 tracks over a north macro.
      - moderate
      - The banks' read data merge in bank 1's channel, and part of the new-data
        bus runs in the strip below the row.
-     - global-route congestion map (planned)
+     - congestion map (planned)
    * - 13
      - The 2,128 macro inputs need about five hold buffers each, about 10,000 cells
        that no budget held.
      - moderate
      - Budgeted in cells, area and pin channels. Early macro clock pins can cut
        the count.
-     - hold-buffer count in the routed run's record (planned)
+     - cell report (planned)
    * - 14
      - The plan gave the gate-enable path 700 ps, but after derates about 500 ps
        remain.
@@ -144,16 +148,17 @@ the gated share.
 A second review of the plan
 ===========================
 
-A second review of the plan raised six cases. All six held for the plan.
+A second review of the plan raised six cases, and all six held for the plan. The
+design now fixes each of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 9 31 18
+   :widths: 4 34 9 33 20
 
    * - Case
      - Failing case
      - Severity
-     - Fix
+     - Outcome
      - Covered by
    * - 1
      - At D = 3 with sequence 3 erased and 4 to 13 held, codeword 14 arrives
@@ -161,39 +166,40 @@ A second review of the plan raised six cases. All six held for the plan.
        as they arrive, slot 10 is overwritten and stays marked good, and group 1
        has no erasure to make anything check it again.
      - serious
-     - The claim check at beat 0 decides whether a codeword may be written.
-     - ``+test=review``, damaged tag (planned)
+     - Fixed. The claim check at beat 0 decides whether a codeword may be written.
+     - ``+test=tags``, ``+test=known_answers`` (rx_damaged_tag_d3)
    * - 2
      - A control codeword for every change of R. 22 of 27 boundaries admit one, so
        data is 24 of 49 codewords and the payload falls from about 357 to about
        197 Gb/s. Counting PCS beats does not show it.
      - serious
-     - A control codeword for R only when R passes a set's last parity, besides
-       NAK and restart changes and the 256-cycle repeat.
-     - ``+test=workload``, counting data codewords on the line (planned)
+     - Fixed. R asks for a control codeword only once per set, when it passes the
+       set's last parity.
+     - ``+test=workload`` with a count of control codewords per set (planned)
    * - 3
      - A lost final acknowledge is never repeated, so a one-way stream can stop
        for good.
      - serious
-     - A dropped replay below R requests a control codeword, at most one per 256
-       cycles, and the repeat rule covers a moved R.
-     - ``+test=review``, lost final acknowledge, message model (planned)
+     - Fixed. A replayed codeword dropped below R requests a control codeword, at
+       most once per 256 cycles.
+     - ``+test=far_nak`` (lost final acknowledges), message model
    * - 4
      - Gaps inside a received codeword let beats out before the CRC verdict and
        break the receive latency bound.
      - moderate
-     - ``pcs_rx_valid`` stays high for all ten beats, and gaps come only between
-       codewords.
-     - ``+test=review``, contiguity assertion (planned)
+     - Fixed in the specification and asserted by the testbench. ``pcs_rx_valid``
+       stays high for all ten beats, and gaps come only between codewords.
+     - the bench's contiguity assertion on ``pcs_rx``, in every run
    * - 5
      - After one end is reset, the other end's unacknowledged data is lost or
        replayed depending on how the plan is read.
      - serious
-     - The block that was not reset announces the start of its oldest held set
-       and replays from there. Codewords of that set may be delivered twice.
-     - message model, ``+test=resets`` with a one-sided reset (planned)
+     - Fixed. The base is the start of the oldest held set, the block that was not
+       reset replays from there, and the re-delivery is bounded.
+     - ``+test=far_reset``, message model (restart runs)
    * - 6
      - The size rule may choose D = 4, at which a burst of four is not rebuilt.
      - moderate
-     - Only D = 2 and 3 elaborate. The planned cell count is corrected instead.
-     - elaboration stops at other depths, ``+test=bursts`` at D = 3 (planned)
+     - Fixed. Only D = 2 and 3 elaborate, and the planned size is corrected
+       instead.
+     - elaboration check at D = 4 (planned)

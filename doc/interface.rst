@@ -128,7 +128,7 @@ section "Restart"). Each goes out as ten beats on consecutive cycles with
 ``mac_rx_valid`` high, ``mac_rx_start`` high on beat 0 and ``mac_rx_tag`` constant
 on all ten beats. The port has no backpressure. Between codewords ``mac_rx_valid``
 is low and the data are don't care. The latency from ``pcs_rx`` to ``mac_rx`` is
-bounded as the specification gives in section "Receive latency".
+given in the specification, section "Receive latency".
 
 AHB-Lite
 --------
@@ -152,7 +152,8 @@ hclk cycle.
 Clocks, resets and scan
 -----------------------
 
-``port_rst_n`` puts the clk_port logic into reset at once. The reset ends two
+``port_rst_n`` puts the clk_port logic into reset at once, and ``mac_tx_ready`` and
+``pcs_tx_valid`` fall at the first clk_port edge of the reset. The reset ends two
 clk_port edges after the pin is sampled high (three if the first sample is
 metastable), and only then does the block take anything on its MAC and PCS ports.
 ``ahb_hresetn`` is sampled on hclk and ends with the first hclk edge at which it is
@@ -174,16 +175,16 @@ Address  Name            Access  Reset       Fields
                                              [3] sequence_error, [4] peer_restart, [5] overflow
 0x010    IRQ_ENABLE      RW      0           [5:0], one enable per IRQ_STATUS bit
 0x014    FIRST_SET       RW      0           [8:0] set number of the first transmit sequence after a clk_port reset
-0x018    FILLER_TIMEOUT  RW      32          [7:0] cycles of MAC silence inside an open set before fillers close it
+0x018    FILLER_TIMEOUT  RW      32          [7:0] cycles of MAC silence before fillers close an open set (specification, section "Fillers")
 0x01C    REPLAY_TIMEOUT  RW      2048        [15:0] cycles without acknowledge progress before the sender replays
 0x040    TX_CODEWORDS    RO      0           numbered codewords started on ``pcs_tx`` (replays included)
 0x044    RX_CODEWORDS    RO      0           codewords that began on ``pcs_rx`` (all kinds)
 0x048    RX_ERASURES     RO      0           received codewords erased (flag, CRC miss or tag error)
-0x04C    REPAIRS         RO      0           successful rebuilds
+0x04C    REPAIRS         RO      0           successful rebuilds, rebuilt fillers included
 0x050    REPAIR_FAILS    RO      0           failed rebuilds
 0x054    NAKS_SENT       RO      0           NAKs raised by the receiver (nak_count increments)
 0x058    NAKS_RECEIVED   RO      0           replays started for a new NAK count from the peer
-0x05C    REPLAYS         RO      0           replays started, for a NAK or by the replay timer
+0x05C    REPLAYS         RO      0           replays started for a NAK or by the replay timer (not after a peer restart)
 0x060    DELIVERED       RO      0           data codewords delivered to the MAC
 =======  ==============  ======  ==========  =========================================================
 
@@ -197,15 +198,20 @@ enables reach clk_port through two-flop synchronizers, and the clk_port logic
 samples them at these points:
 
 * tx_enable when the scheduler chooses the next codeword at a boundary,
-* rx_enable at the first beat of each codeword on ``pcs_rx``,
+* rx_enable when beat 0 of a codeword is in the receive input register,
 * repair_enable when a group is judged.
 
 A write of one of the multi-bit settings flips a toggle that crosses to clk_port,
 where the setting is then taken whole, so clk_port never sees half of a new value.
-The settings need one hclk cycle and up to three clk_port cycles to cross. FIRST_SET
-is used only when a clk_port reset ends. Its value times the set length gives the
-first transmit sequence, and values of 7,344 divided by the set length or more (272
-at D = 3, 408 at D = 2) act as 0.
+The toggle also flips in the first hclk cycle after an hclk reset, so clk_port takes
+the reset values. The settings need one hclk cycle and up to three clk_port cycles
+to cross. The clk_port copies of the settings are not cleared by the clk_port reset,
+so the port comes out of reset with the register block's values.
+
+FIRST_SET is read only when a clk_port reset ends. Software writes it before it
+releases ``port_rst_n``, or resets the port after writing it. Its value times the
+set length gives the first transmit sequence, and values of 7,344 divided by the set
+length or more (272 at D = 3, 408 at D = 2) act as 0.
 
 Status and interrupts
 ---------------------
@@ -218,8 +224,9 @@ three hclk cycles. They mean:
 * restarting: this block was reset and its restart has not yet been answered,
 * waiting: the receiver waits for a replay.
 
-Each IRQ_STATUS bit is set by its event, which crosses from clk_port as a toggle,
-and is cleared by writing 1 to it. The events are:
+Each IRQ_STATUS bit is set by its event and cleared by writing 1 to it. The events
+cross from clk_port with the counter copy (section "Counters"), and an event in the
+last few nanoseconds before a clk_port reset can be lost. The events are:
 
 * nak_sent: the receiver raised a NAK,
 * nak_received: the sender started a replay for a new NAK count,
@@ -233,10 +240,12 @@ Counters
 --------
 
 The counters run in clk_port, are 32 bits wide, wrap, and are cleared by the
-clk_port reset alone. A request and acknowledge handshake copies all of them to
-hclk together, over and over. A read returns the last completed copy, which is
-never torn and is at most a few hundred nanoseconds old. A testbench that compares
-counts waits 1 us after the last event.
+clk_port reset alone. A four-phase request and acknowledge handshake runs all the
+time and copies them to hclk one at a time, each counter whole, cycling through the
+nine. A read returns the last completed copy of its counter, which is never torn
+and is at most about 0.3 us old. An hclk reset clears the copies, and they refill
+within one cycle through the nine. A testbench that compares counts waits 1 us
+after the last event.
 
 Where requests meet
 ===================
@@ -251,11 +260,12 @@ must accept both.
 
    * - Case
      - Outcome
-   * - A new NAK count arrives while the sender sends parity codewords
-     - The parity codeword in progress completes. The replay starts at the next
-       boundary from the acknowledge point carried with the NAK. The set's parity
-       codewords that were not yet sent follow in their place once the replay
-       reaches them.
+   * - A new NAK count arrives, or the replay timer expires, while the last
+       numbered codeword sent lies in the control-free span (set index 7D to
+       9D - 2)
+     - The set is finished first. Its remaining data positions go as fillers, then
+       its D parity codewords, and the replay from the acknowledge point follows the
+       last parity (specification, section "Replay").
    * - A new NAK count arrives during a replay
      - The codeword in progress completes and the replay starts again from the
        new acknowledge point at the next boundary. NAKS_RECEIVED and REPLAYS
@@ -263,19 +273,19 @@ must accept both.
    * - A control codeword repeats a NAK count already acted on
      - No replay. Its acknowledge is taken as usual.
    * - A control codeword is requested at a boundary that does not admit one
-     - The request waits and merges with later ones. One control codeword goes at
+     - The request waits and merges with later ones. The control codeword goes at
        the first boundary that admits one, after the set's last parity, and
        numbered codewords go on meanwhile.
    * - A control codeword and a replay, parity, filler or MAC codeword are ready
        at one boundary that admits control
      - The control codeword goes first, then the others in the order of the
        specification, section "Scheduler".
-   * - An acknowledge arrives while a replay is in progress
+   * - An acknowledge arrives while a replay runs or waits to start
      - It is taken if it lies between the oldest unacknowledged sequence and the
-       next sequence, and frees the sets it passes. The replay timer restarts.
-       The running replay still resends every codeword up to the last one sent.
-       No new codeword is admitted before the replay ends, so freed slots are not
-       overwritten under it.
+       next sequence, and frees the sets it passes. The replay timer restarts. If
+       it lies after the replay point, the replay goes on from the acknowledge
+       point, and no codeword before it is sent again. If it equals the next
+       sequence, the replay ends.
    * - An acknowledge outside that range arrives
      - Ignored. The acknowledge never moves backwards.
    * - A counter is read while it increments
@@ -319,10 +329,15 @@ must accept both.
    * - An arrival claims a slot that is already good (a replayed copy)
      - Nothing is written and the held codeword is kept. The arrival counts as good
        for the sequence tracking.
-   * - A repair access and an arrival write meet on one bank in one cycle
-     - The arrival write (or the write waiting in the skid register) goes first,
-       and the repair access takes the next free cycle of that bank. A reader read
-       takes precedence over both.
+   * - An arrival claims a slot whose rebuild is queued or running
+     - Nothing is written and the arrival counts as an erasure. The rebuild goes on.
+   * - A good replayed copy arrives for a member whose rebuild is queued or running
+       and its claim was accepted before the group was judged
+     - The good verdict marks the slot good and cancels the rebuild.
+   * - A reader read, an arrival write and a repair access meet on one bank in one
+       cycle
+     - The reader goes first, then the arrival write from the bank's write buffer,
+       then the repair access, each in the next free cycle of that bank.
    * - The peer announces a restart during a replay
      - The codeword in progress completes and the replay stops. The receive state is
        set from the peer's base and nothing is sent but control codewords until the

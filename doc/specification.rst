@@ -12,11 +12,11 @@ far end to send again (go-back-N) when a group loses more than one. The NIC has 
 ports, so the block is hardened once as a flat level named ``balonne_llr`` and placed
 twice.
 
-The block is built in ASAP7 for a clk_port of 1.125 GHz. We plan about 47,000
-cells and eight ``fakeram7_256x256`` macros. Ports, port rules and registers are
-specified in the document "Balonne-LLR interface". This document describes how the
-block works and gives the numbers that the RTL, the testbench, the reference model
-and the flow have to agree on.
+The block is built in ASAP7 for a clk_port of 1.125 GHz, with eight
+``fakeram7_256x256`` macros, and its size is given in section `Size and outline`_.
+Ports, port rules and registers are specified in the document "Balonne-LLR
+interface". This document describes how the block works and gives the numbers that
+the RTL, the testbench, the reference model and the flow have to agree on.
 
 Codewords, groups and sets
 ==========================
@@ -169,11 +169,19 @@ Where control codewords may go
 Control codewords carry no sequence, so a lost codeword is normally placed by the
 gap that the next good numbered codeword shows. That is too late for the parity
 codewords, which must be judged within the NAK bound (section `NAK bound`_). We
-therefore keep control codewords out of the end of each set. A control codeword
-may start at a boundary only if the last numbered codeword sent had set index
-7D - 1 or lower, or 9D - 1. After a reset, or when a replay has just restarted, the
-index of the sequence before the restart point counts. At most one control codeword
-goes between two numbered codewords.
+therefore keep control codewords out of the end of each set. While the link is up,
+a control codeword may start at a boundary only if the last numbered codeword sent
+had set index 7D - 1 or lower, or 9D - 1. After a reset the last index counts as
+9D - 1. When a replay starts, or moves to a new acknowledge point, the set index of
+the sequence just before the replay point counts. While the link is down a control
+codeword may go at any boundary, so that a restart handshake is never held up by a
+set that can't be finished.
+
+Control codewords may follow each other as often as they are requested, except
+while a replayed codeword, a parity or a filler that closes a set waits to go. Then
+at most one control codeword goes between two numbered codewords. A restarting
+block therefore repeats its control codeword at the 256-cycle repeat interval
+(section `Control codeword requests`_), and losing one costs nothing but that time.
 
 At D = 3 this admits a control codeword after set indices 0 to 20 and after 26,
 22 of the 27 boundaries of a set. From the first of the last D data codewords
@@ -199,9 +207,8 @@ replay buffer read path.
 Scheduler
 ---------
 
-At every codeword boundary the scheduler decides what goes next. It decides eight
-cycles ahead of the codeword's first beat on the PCS port, which matches the ready
-latency of that port. The choices, highest priority first, are:
+At every codeword boundary the scheduler decides what goes next. The choices,
+highest priority first, are:
 
 1. a control codeword, when one is requested and the boundary admits one,
 2. the next codeword of a running replay,
@@ -215,15 +222,37 @@ latency of that port. The choices, highest priority first, are:
 A started codeword always completes. ``mac_tx_ready`` stays low while any of the
 first four choices uses the output and while no slot is free.
 
+A codeword decided in cycle c has its beat 0 on ``pcs_tx`` in cycle c + 7. The
+decision uses ``pcs_tx_ready`` as registered at the east edge, that is its value of
+cycle c - 1, so a start in cycle t rests on ``pcs_tx_ready`` of cycle t - 8. A MAC
+beat taken in cycle m is on ``pcs_tx`` in cycle m + 6. A fresh offer
+(``mac_tx_ready`` rising in cycle m) needs ``pcs_tx_ready`` high in cycle m - 2, and
+leaving the offer state costs one cycle with ``mac_tx_ready`` low. After a clk_port
+reset the framer spends 3 cycles loading its first sequence, so its first offer can
+come 4 cycles after the reset ends, once the link is up.
+
 Fillers
 -------
 
-A set is open from its first data codeword until its data positions are complete.
-Fillers close an open set in two cases: the MAC offers no codeword for
-FILLER_TIMEOUT cycles, or transmit is disabled. Once a set has
-had one filler, all its remaining data positions become fillers, and then its
-parity codewords follow. A set whose data positions are all fillers is never
-started, because a set only opens with a data codeword.
+A set is open from its first data codeword until its data positions are complete
+(data index 1 to 8D - 1 is next). The framer counts MAC silence, the cycles in which
+it offers the MAC a codeword start (``mac_tx_ready`` high outside a codeword) and the
+MAC does not start one. The count clears when the MAC starts a codeword and stops at
+255. Cycles in which ``mac_tx_ready`` is low because of PCS backpressure are not
+silence.
+
+At a boundary the framer chooses a filler when the set is open, the link is up, the
+slot rule admits the codeword, and one of the following holds:
+
+* the silence count has reached FILLER_TIMEOUT,
+* transmit is disabled,
+* a filler was already sent in this set.
+
+Once a set has had one filler, all its remaining data positions therefore become
+fillers, and its parity codewords follow the last data position back to back. With
+FILLER_TIMEOUT = 0 every data position after a set's first MAC codeword is a filler.
+A set whose data positions are all fillers is never started, because a set only
+opens with a data codeword.
 
 Replay buffer
 -------------
@@ -290,9 +319,16 @@ Slots and acknowledge
 ---------------------
 
 The sender frees slots a set at a time. Once the peer's acknowledge is after the
-set's last parity (ack >= set start + 9D), the whole set is freed. A new codeword
-with sequence s is admitted only if s - 51 lies before the oldest set still held,
-that is (s - oldest held set start) mod 7,344 < 51.
+set's last parity (ack >= set start + 9D), the whole set is freed. Let B be the
+first sequence of the oldest set not yet freed. A new numbered codeword with
+sequence s is admitted only if (s - B) mod 7,344 < 51.
+
+The codeword at set index 7D opens the control-free span, and the framer must never
+wait inside that span, or the NAK bound fails at the far end. It is admitted only if
+the set's last parity fits as well, that is (s - B) mod 7,344 < 52 - 2D (46 at
+D = 3, 48 at D = 2). The codewords at set indices 7D + 1 to 9D - 1 then need no slot
+check, and neither do replays. At most 48 codewords (D = 3) or 50 (D = 2) are
+outstanding.
 
 A good control codeword's ack A is taken when it lies between the oldest
 unacknowledged sequence and the next sequence to send (both included). Any other
@@ -303,8 +339,8 @@ Replay
 
 A replay resends every numbered codeword from the acknowledge point up to the last
 one sent, in the original order (data, fillers and parity), and then carries on
-with new codewords. A set that was open goes on from where it stopped. A replay
-starts at the next boundary when either:
+with new codewords. A set that was open goes on from where it stopped. A replay is
+requested when either:
 
 * a good control codeword carries a nak_count that differs from the last one acted
   on (the sender then records it), or
@@ -312,10 +348,23 @@ starts at the next boundary when either:
   cycles. This timer restarts when the acknowledge moves and
   when a replay starts.
 
-The control codeword that brings a new NAK count also brings the receiver's X (see
-`NAK and waiting for the replay`_), so the acknowledge point is exactly where the
-receiver waits. A new reason to replay during a replay restarts it from the new
-acknowledge point at the next boundary.
+The request is registered, prepared for 3 cycles, armed at the next boundary, and
+the replay runs from the cycle after that. A request whose replay point lies outside
+B to the next sequence (both included) is ignored. The control codeword that brings
+a new NAK count also brings the receiver's X (see `NAK and waiting for the
+replay`_), so the acknowledge point is exactly where the receiver waits. A new
+reason to replay during a replay restarts it from the new acknowledge point.
+
+A replay must not put a control codeword inside the control-free span, where the
+far end would count it as a numbered codeword. When a replay is requested while the
+last numbered codeword sent has set index 7D to 9D - 2, the framer first finishes
+that set. It sends fillers for the set's remaining data positions at once, then the
+D parity codewords, and the first replayed codeword follows the last parity.
+
+An acknowledge that is taken during a replay, or while a replay waits to start, and
+that lies after the replay point moves the replay to the acknowledge point. Nothing
+before it is sent again, because those slots may already be freed. If the
+acknowledge point equals the next sequence, the replay ends.
 
 Receive
 =======
@@ -325,28 +374,34 @@ Checker and the claim check
 
 PCS beats enter an input register at the east edge. The checker runs the same
 two-stage CRC as the framer and gives its verdict after beat 9. The tag and the
-uncorrectable flag are sampled on beat 0.
+uncorrectable flag are sampled on beat 0. The link state is sampled with receive
+enable, when beat 0 is in the input register. The checker decodes every good
+control codeword, also back to back. A start marker inside an open codeword is
+ignored, and that codeword then fails its CRC.
 
 The beats of a codeword are written into the group buffer as they arrive, before
 the verdict is known. A damaged tag could then overwrite a good codeword that is
 still held, so at beat 0 the checker decides whether the claimed sequence c (the
 tag's sequence field) may be written at all. We call this the *claim check*. Let g
 be the last good numbered sequence, e the number of arrivals since g that were not
-good (including one whose verdict is still pending), and a the last claim accepted
-since g. The claim is accepted only if all of the following hold:
+good (including one whose verdict is still pending), and a the pending claim, the
+last claim accepted whose verdict has not yet come. The verdict clears a, whether
+it is good or not, so a lost copy can be claimed again. The claim is accepted only
+if all of the following hold:
 
 * the uncorrectable flag is clear,
 * the tag is consistent: its group and position code agree with its sequence
   (a data or filler code at a data index with the right group and position, or
   code 16 at a parity index with the right group),
-* c is after a, or after g when no claim was accepted since g,
+* c is after a, or after g when no claim is pending,
 * c <= g + e + 1,
-* c lies in the window L to L + 50 (section `Resolve point and delivery`_),
-* slot c is not already good,
+* c lies in the window F to F + 50 (section `Resolve point and delivery`_),
+* slot c is not already good and does not wait for a rebuild,
 * receive is enabled, the link is up and the receiver is not waiting for a replay.
-  While it waits, only c = X is accepted.
+  While it waits, only c = X is accepted, and only when X is after a.
 
-A rejected claim writes nothing. Control codewords are never written, only decoded.
+A rejected claim writes nothing. A claim refused because its slot waits for a
+rebuild counts as an erasure. Control codewords are never written, only decoded.
 
 Take D = 3 with sequence 3 erased and 4 to 13 held, so g = 13. Codeword 14 arrives
 without the flag, but a bit of its tag has flipped and the sequence field reads 10.
@@ -360,18 +415,21 @@ Verdict
 
 When the CRC result is known the arrival is classified:
 
-* *Good numbered, claim accepted.* If c is not after g it is a duplicate and is
-  dropped. Otherwise sequences g + 1 to c - 1 were lost. If there are more of them
-  than the e arrivals that were not good, the stream has a sequence error and the
-  receiver sends a NAK. Slot c is marked good, with its kind (data or filler) taken
-  from the tag, and then g = c and e = 0.
+* *Good numbered, claim accepted.* If c is not after g, or c is before R, it is a
+  duplicate and is dropped. Otherwise sequences g + 1 to c - 1 were lost, each of
+  them one of the e arrivals that were not good. Slot c is marked good, with its
+  kind (data or filler) taken from the tag, and then g = c and e = 0. A good
+  verdict for a member whose rebuild is queued or running cancels that rebuild. A
+  parity has no CRC, so its verdict is good when it is not flagged and its claim
+  was accepted.
 * *Good numbered, slot already good.* This is a replayed copy of a codeword that
   is held. Nothing is written, and the arrival moves g and e as a good arrival does.
 * *Good numbered, claim rejected for another reason.* If c is not after g it is a
   duplicate and dropped. A duplicate below R is noted for the retry controller
-  (section `Control codeword requests`_). Otherwise, if c is beyond L + 50, the
-  buffer has overflowed and the receiver sends a NAK. In the remaining cases the
-  arrival counts as not good.
+  (section `Control codeword requests`_). Otherwise, if c is beyond F + 50, the
+  buffer has overflowed and the receiver sends a NAK. If c is beyond g + e + 1, the
+  stream has a sequence error and the receiver sends a NAK without counting the
+  arrival in e. In the remaining cases the arrival counts as not good.
 * *Good control codeword.* Its fields go to the retry controller. It does not count
   in e.
 * *Anything else* (flag set, CRC miss, reserved or inconsistent tag) is an erasure,
@@ -384,16 +442,17 @@ The group buffer has the same four macros in two banks, the same 51 slots indexe
 by sequence mod 51 and the same row layout as the replay buffer. Every slot has a
 good bit and a kind bit (data or filler). Parity slots are known by their index.
 
-Three agents use the banks:
+Three agents use the banks. Each bank serves one of them a cycle, in this order:
 
-* *Arrival writes.* Beats are written one per cycle as they arrive. A write that
-  meets a reader read on the same bank waits one cycle in a skid register, one per
-  bank. Since writes and reads both alternate banks, a skidded write always finds
-  its bank free in the next cycle, and one entry is enough.
-* *Reader.* It reads the ten beats of the slot being delivered on ten consecutive
-  cycles, beat j from bank j mod 2, and these reads never wait.
-* *Repair reads and writes.* They take the bank cycles that the reader and the
-  arrival writes (skid included) leave free.
+1. *Reader.* It reads the ten beats of the slot being delivered on ten consecutive
+   cycles on a fixed schedule, even beats from bank 0 and each odd beat from bank 1
+   one cycle later, and these reads never wait.
+2. *Arrival writes.* Each arriving beat is loaded into its bank's one-beat write
+   buffer and written in the first cycle after loading, or in the next one if the
+   reader takes that cycle. Since writes and reads both alternate banks, the next
+   cycle is always free, and one entry is enough.
+3. *Repair engine.* Its reads and writes take the bank cycles that the reader and
+   the arrival writes leave free.
 
 The reader stops while the stream is held by an erasure, which gives repair the
 bank cycles. When the erasure is resolved the held codewords drain in order.
@@ -409,22 +468,38 @@ receive output register, which is clocked by group bank 0's regional gate, and
 the MAC sees its ten beats on consecutive cycles. Only data is delivered, in
 sequence order and each codeword once (a peer's restart aside, see `Restart`_).
 
-L is the start of the set that contains R. Slots below L are free, and their good
-bits are cleared as L moves on. A numbered arrival must fall in L to L + 50. The
-acknowledge that the receiver sends is R itself, so the sender frees a set once R
-has passed its last parity.
+The receive window starts at the free pointer F. Slots below F are free, and their
+good bits are cleared as F moves on. F advances codeword by codeword, one slot a
+cycle, up to the smaller of R and the start of the set of the next parity still to
+be judged, and it stands still while a repair is pending and while the receiver
+waits for a replay. A group can therefore always be judged and rebuilt from its own
+slots. A numbered arrival beyond F + 50 has overflowed the buffer, and so has a
+parity outside F to F + 50. Either raises a NAK. The acknowledge that the receiver
+sends is R itself, so the sender frees a set once R has passed its last parity.
 
 Receive latency
 ---------------
 
 When nothing is held ahead of it, a data codeword whose beat 0 is on ``pcs_rx_data``
-in cycle t has beat 0 on ``mac_rx_data`` in cycle t + 16 or earlier, and beat k by
-t + 16 + k. The bound follows from the pipeline. Beat 9 reaches the input register
-in cycle t + 10 and the CRC state two cycles later, so the verdict is registered by
-t + 13. One cycle for the macro read and one for the output register leave about a
-cycle of margin. The hold-or-pass select at the output stage is registered and
-replicated, because it drives all 512 data bits. Codewords behind an erasure are
-not bound by this figure.
+in cycle t has beat 0 on ``mac_rx_data`` in cycle t + 16, and beat k in cycle
+t + 16 + k. The CRC compare feeds the read-issue registers directly, so the read of
+beat 0 starts in the cycle after the verdict.
+
+=========  ==============================================================
+Cycle      Step
+=========  ==============================================================
+t + 1      beat 0 in the input register
+t + 4      beat 0 written (t + 5 if the reader has the bank)
+t + 12     CRC value and compare
+t + 13     bank 0 access for beat 0
+t + 14     read register
+t + 15     output register
+t + 16     beat 0 on ``mac_rx_data``
+=========  ==============================================================
+
+The hold-or-pass select at the output stage is registered and replicated, because
+it drives all 512 data bits. Codewords behind an erasure are not bound by this
+figure.
 
 Repair
 ======
@@ -454,7 +529,9 @@ two or more, an ambiguous group, or one member     NAK
 with repair disabled
 =================================================  ==================================
 
-Judging a group that is already closed or under repair does nothing.
+Judging a group that is already closed or under repair does nothing, and so does
+judging a parity that R has already passed. A group judged again after a NAK counts
+its members behind R as present, since they were delivered or consumed.
 
 Repair engine
 -------------
@@ -468,8 +545,11 @@ codeword against the data tag and the filler tag of m's position. A data match
 marks the slot good as data, a filler match marks it good as filler, and no match
 is a failed rebuild, which raises a NAK.
 
-One repair runs at a time. Judged groups with one erasure wait in group order, at
-most D of them, and a NAK abandons all repairs.
+A repair takes about 60 cycles when nothing else uses the banks (5 beat pairs of
+11 cycles each) and 84 to 100 cycles at the line rate. One repair runs at a time.
+Judged groups with one erasure wait in group order in a queue of D entries. A
+group judged with one erasure while the queue is full is NAKed, so no more than D
+rebuilds are ever pending. A NAK abandons all repairs.
 
 NAK and waiting for the replay
 ------------------------------
@@ -485,9 +565,11 @@ arrivals were dropped. The receiver then:
 
 While it waits, every arrival is dropped (not written and not counted in e) except
 a good numbered codeword with sequence X. That codeword ends the wait with g = X
-and e = 0, and slot X is written unless it is already good. Slots that were good
-before the NAK stay good and their replayed copies are not written. The groups are
-judged again as the replay brings their parity codewords.
+and e = 0, and slot X is written unless it is already good. A good copy of X ends
+the wait also when it is not written, because X may be good and not yet read when
+the NAK is raised. Slots that were good before the NAK stay good and their replayed
+copies are not written. The groups are judged again as the replay brings their
+parity codewords.
 
 No second NAK is raised while the receiver waits. If the replayed X is itself lost,
 the receiver keeps waiting and the sender's replay timer brings X again. After the
@@ -496,10 +578,9 @@ wait has ended, any new failure raises a new NAK.
 Receive disabled
 ----------------
 
-Receive enable is sampled at codeword starts. While receive is disabled, numbered
-arrivals are dropped and control codewords are still decoded. When receive is
-enabled again after a numbered arrival was dropped, the receiver raises a NAK and
-waits for X = R.
+While receive is disabled, numbered arrivals are dropped and control codewords are
+still decoded. When receive is enabled again after a numbered arrival was dropped,
+the receiver raises a NAK and waits for X = R.
 
 Retry and control
 =================
@@ -513,7 +594,8 @@ meet merge into one codeword.
 
 1. R passes a set's last parity, that is R becomes a set start (once per set).
 2. nak_count changes.
-3. restart_req or restart_ack changes.
+3. restart_req or restart_ack changes, or a control codeword with restart_ack = 1
+   arrives while this block is not restarting.
 4. 256 cycles have passed since the last control codeword was sent, and at least
    one of these holds: this block's transmit has unacknowledged data, the receiver
    waits for a replay, the restart handshake is incomplete, or R has moved since
@@ -547,11 +629,13 @@ NAK bound
 ---------
 
 The NAK reaches the retry controller at most six cycles after the last beat of the
-parity codeword, or other arrival, that decided it. Seen at the ports, the control
-codeword that carries it starts on ``pcs_tx`` at most 16 cycles after that last beat
-was on ``pcs_rx``. The port form holds when the PCS transmit port is idle and ready
-and the next boundary admits a control codeword. Inside the control-free span of
-the transmit stream the codeword waits for the set's last parity.
+parity codeword, or other arrival, that decided it. The design takes 5 cycles, and
+a decoded control codeword reaches the retry controller just as fast. Seen at the
+ports, the control codeword that carries it starts on ``pcs_tx`` at most 16 cycles
+after that last beat was on ``pcs_rx``. The port form holds when the PCS transmit
+port is idle and ready and the next boundary admits a control codeword. Inside the
+control-free span of the transmit stream the codeword waits for the set's last
+parity.
 
 The worst case is an erased parity. At D = 3, four erasures at set indices 23 to
 26 (group 2's last data codeword and all three parity codewords) are placed by
@@ -574,18 +658,32 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
    and frees nothing. Its own base is the start of its oldest set still held.
 2. The restarting block receives restart_ack = 1. It sets R to the peer's base and
    g = R - 1, clears restart_req and is no longer restarting.
-3. The peer receives restart_req = 0 while peer-restarting. It clears that state
-   and replays every codeword it holds from its base.
+3. The peer receives restart_req = 0 while peer-restarting. It clears that state,
+   sets its acknowledge point to its base and replays every codeword it holds from
+   there. A later timer replay then also starts at the base.
 
 The link is up in a block when it is neither restarting nor peer-restarting. Until
 then no data is delivered and no slot is freed. The nak_count of any control
 codeword with restart_req or restart_ack set becomes the sender's reference without
-a replay.
+a replay. A block ignores the ack field while it is restarting, and the ack field of
+every control codeword with restart_req = 1, because the peer's R has not yet been
+set from a base.
+
+The control codeword with restart_req = 0 that ends step 2 can be lost. Rule 3 of
+section `Control codeword requests`_ then makes the block send another for as long
+as the peer still sends restart_ack = 1.
+
+A restart of the receive state (steps 1 and 2) takes effect 3 cycles after the
+control codeword that brings it has been decoded. Control codewords are still
+decoded across it, but a numbered codeword whose beat 0 follows that control
+codeword by fewer than 4 idle cycles is dropped. Its loss shows as a gap and is
+recovered by the NAK that the gap raises.
 
 The peer replays from its oldest held set start, not from its oldest
-unacknowledged sequence, so that the reset block receives whole groups. Codewords of
-that set that the reset block delivered before its reset may therefore be delivered
-to its MAC a second time. Nothing that was unacknowledged is lost.
+unacknowledged sequence, so that the reset block receives whole groups. Nothing
+that was unacknowledged is lost, but the reset block may deliver again what it
+delivered before its reset, from the set start of the peer's base onward. When
+acknowledges were lost, that is up to 51 + D sequences.
 
 When both blocks are reset together, each is restarting and receives
 restart_req = 1. Each sets its receive state from the other's base and sets restart_ack. Each then
@@ -608,55 +706,53 @@ Slot occupancy
 --------------
 
 The group buffer's worst case is a burst of D losses at the start of a set, since
-nothing in the set can be delivered until the first repair ends. We work it at
-D = 3 and the line rate, with losses at set indices 0, 1 and 2.
+nothing in the set can be delivered until the first repair ends, and no slot is
+freed while a repair is pending. We work it at D = 3 and the line rate, with losses
+at set indices 0, 1 and 2.
 
 * The first parity (index 24) has fully arrived after about 24 x 14.3 + 10 = 353
-  cycles, and group 0 is judged six cycles later.
-* A repair needs 45 accesses on each bank (40 reads and 5 writes). With the reader
-  stopped, arrivals use 0.35 of each bank's cycles, so a repair takes about
-  45 / 0.65 = 70 cycles, and the three take about 210.
-* During the repairs about 15 more codewords arrive.
+  cycles, when about 25 codewords are held, and group 0 is judged within the NAK
+  bound.
+* The three repairs run one after the other and take about 280 cycles together, so
+  about 19 more codewords arrive before the first slot can be freed.
 
-At the end of the third repair the buffer therefore holds the set's 27 codewords
-and about 15 of the next set, about 42 of its 51 slots.
-
-.. note::
-
-   Open point. The receiver frees a set's slots only when R leaves the set. After
-   the third repair R still has 22 data codewords of the set to deliver, which
-   takes 220 cycles, so R leaves the set about 800 cycles after the set's first
-   arrival. Sequence s + 51, which needs the set's first slot, arrives after about
-   730 cycles. With set-wise freeing the burst at indices 0 to 2 therefore
-   overflows at the line rate by about five codewords and falls back to a NAK. A
-   burst that starts at set index 7 or later fits. This has to be settled before
-   the burst runs of the testbench can pass for every start position.
+That makes about 44 slots. The receive unit regression measured a peak of 45 of the
+51 slots for this burst at 0.70 beats per cycle, and a peak of 30 for a burst of 2
+at a set start at D = 2.
 
 Interleave depth 4
 ------------------
 
 At D = 4 a set is 36 codewords, the first parity comes at index 32, and four
-repairs take about 280 cycles, during which about 20 codewords arrive. The buffer
-would have to hold about 56 codewords against 51 slots, so a burst of four would
-fall back to a NAK. The requirements ask that a burst of D is rebuilt, so the block
-is built at D = 2 or 3 only. If the first synthesis lands far from 47,000 cells, the
-planned cell count is corrected instead of the depth. At a sustained one beat per
-cycle, which the line never delivers, even a burst of 3 may end in a NAK.
+repairs take about 370 cycles, during which about 26 codewords arrive. The buffer
+would have to hold about 59 codewords against 51 slots, so a burst of four would
+fall back to a NAK.
+
+The sender gives a second reason. Its slots must hold a whole set and the data
+positions of the next one (SLOTS >= SET_LEN + 8D), or a sender that still holds
+its previous set stops inside the control-free span of the open set, where it can
+neither finish the set nor start a replay. At D = 3 this holds exactly
+(27 + 24 = 51), at D = 2 with room (18 + 16 = 34), and at D = 4 it fails
+(36 + 32 = 68).
+
+The requirements ask that a burst of D is rebuilt, so the block is built at D = 2
+or 3 only. At a sustained one beat per cycle, which the line never delivers, even a
+burst of 3 may end in a NAK.
 
 Line round trip
 ---------------
 
-The 51 replay slots bound the line round trip at which the sender still runs at one
-beat per cycle. At that rate 51 sequences take 510 cycles to send. A set with one
-control codeword takes 280 cycles, so the set's last parity leaves the block 280
-cycles after its first codeword. Its slots are freed only when the acknowledge
-comes back. The two blocks need about 55 cycles of that loop themselves: about 15
-at the far end to resolve the last parity, about 25 to get a control codeword onto
-its line, and about 15 here to decode it. That leaves 510 - 280 - 55 = 175 cycles
-(about 155 ns) for the line outside the two blocks, both directions together, from
-``pcs_tx`` to the far ``pcs_rx`` and back. At D = 3 a longer round trip makes the
-sender stall for slots. The line model of the testbench must stay well below this
-figure.
+The sender's slots bound the line round trip at which it still runs at one beat per
+cycle. At D = 3 at most 48 codewords are outstanding (section `Slots and
+acknowledge`_), which take 480 cycles to send. A set with one control codeword
+takes 280 cycles, so the set's last parity leaves the block 280 cycles after its
+first codeword. Its slots are freed only when the acknowledge comes back. The two
+blocks need about 55 cycles of that loop themselves, about 15 at the far end to
+resolve the last parity, about 25 to get a control codeword onto its line, and
+about 15 here to decode it. That leaves 480 - 280 - 55 = 145 cycles (about 129 ns)
+for the line outside the two blocks, both directions together, from ``pcs_tx`` to
+the far ``pcs_rx`` and back. At D = 3 a longer round trip makes the sender stall
+for slots. The line model of the testbench must stay well below this figure.
 
 Verification figures
 --------------------
@@ -725,7 +821,9 @@ clk_port reaches the flops through seven regional gates (``llr_clock_gate``, an 
 with its test enable on ``scan_en``), one per region: framer, replay bank 0, replay
 bank 1, checker, group bank 0, group bank 1, and repair with retry. Each enable
 comes from a register in its unit, clocked by the ungated clock and reset to 1,
-ORed with the reset. The PCS transmit output register belongs to replay bank 1's
+ORed with the reset. The checker's enable is always 1, because the receive port
+has no backpressure and control codewords are decoded even with receive disabled.
+The PCS transmit output register belongs to replay bank 1's
 region and the MAC receive output register to group bank 0's, because each sits
 beside that bank and far from the unit that feeds it. Only the gate enable flops,
 the synchronizers and the reset logic stay ungated, which puts about 99% of the
@@ -738,19 +836,20 @@ global placement, and the RTL ties ``scan_out`` low until then.
 Floorplan
 =========
 
-Outline
--------
+Size and outline
+----------------
 
-The outline is a rectangle at 1.3:1 with its long side west to east, sized for a
-starting utilization of 53%. The eight macros are 33.25 by 84 um each, 22,300 um2
-together, and the cells come to about 6,600 um2, so the core needs about 54,500 um2.
-At 1.3:1 that is a core of about 265 by 205 um. These are the planned figures. The
-outline is fixed when the RTL is frozen.
+The first synthesis of the full RTL gave 57,395 to 58,801 cells at D = 3 over that
+day's RTL versions, with 12,648 registers, 8,182 um2 of standard cells and
+22,344 um2 of macros. At D = 2 it gave 57,632 cells. The depth can't bring the
+block near the first estimate of 47,000 cells, so the depth stays at 3 and the
+planned size is corrected to about 59,000 cells. D = 4 is excluded for function
+(section `Interleave depth 4`_), not for size.
 
-.. note::
-
-   The first synthesis sets the outline. The measured size and utilization are
-   given in the README, in its table of targets against measured results.
+The outline is a rectangle at 1.3:1 with its long side west to east, sized from the
+synthesized area for a starting utilization of 53%. The die is 280.098 by
+215.460 um (60,350 um2) and the core 275.78 by 211.14 um. Every macro has a halo
+of 2 um. Signals are routed on M2 to M7.
 
 Placement of the units
 ----------------------
@@ -758,12 +857,12 @@ Placement of the units
 Transmit owns the north half of the core and receive the south half, so each
 512-bit bus crosses the die once in its own band. The four replay macros stand in a
 row against the north edge and the four group buffer macros in a row against the
-south edge, each macro with its 84 um side north to south. In each row the two
+south edge, each macro (33.25 by 84 um) with its long side north to south. In each row the two
 macros of a bank face each other, MY on the west and R0 on the east, across a pin
-channel of about 22 um that holds the bank's address, XOR and skid logic. The two
+channel of about 22 um that holds the bank's address, XOR and write buffer logic. The two
 banks stand about 20 um apart, so a row is 4 x 33.25 + 2 x 22 + 20 = 197 um long,
-and about 68 um of the core's width remains for the units at the row ends. Each row
-leaves a strip of about 18 um in its half of the core, and the two strips together
+and about 79 um of the core's width remains for the units at the row ends. Each row
+leaves a strip of about 21 um in its half of the core, and the two strips together
 form the middle band.
 
 The framer takes the north-west corner and the PCS transmit output the north-east.
@@ -788,9 +887,10 @@ Pins
 Pins sit on the west, east and south edges. Each interface keeps its bits in
 ascending order along its edge. Data bit i of the transmit buses and of the receive
 buses sits at the same height on the west and east edges, so each bus runs
-straight across. The densest half-edge carries 535 pins over 102.5 um, one pin per
-0.19 um, which the horizontal layers M4 (48 nm pitch) and M6 (64 nm) take with room
-to spare. The south edge carries 126 pins.
+straight across. The west and east pins are on M4 and the south pins on M5. The
+densest half-edge carries 535 pins over about 105 um of core height, one pin per
+0.2 um, which M4 (48 nm pitch) takes with room to spare. The south edge carries
+126 pins.
 
 Clock trunk and power
 =====================
@@ -826,8 +926,8 @@ insertion window reduces that number.
 Power
 -----
 
-The grid has M1 rails, sparse M3 and M5 straps for via access, and the main mesh on
-M8 and M9, which carry no signals. Each macro's M4 rails are strapped with M5. The
+The grid has M1 and M2 rails, sparse M5 straps down to the rails, and the main mesh
+on M8 and M9, which carry no signals. Each macro's M4 rails are strapped with M5. The
 block's supply pins are its M9 straps. Static IR drop is held to 3% per rail,
 counting 5 mW per macro.
 
@@ -849,5 +949,6 @@ What the protocol models leave out
 
 The retry and repair rules above are model-checked before the RTL of the retry
 controller and the repair engine is written, and each counterexample becomes a
-testbench case. The models, their sizes and what they leave out are described in
-the document "Protocol models".
+testbench case. Every finding of the models, and every decision taken while
+writing them, is one of the rules above. The models, their sizes and what they
+leave out are described in the document "Protocol models".
