@@ -1,8 +1,11 @@
 // AHB-Lite register block with its clk_port side. Settings cross to clk_port as
 // synchronized enables and as whole words taken on a synchronized toggle. The
-// counters and the interrupt events are gathered in clk_port and copied to hclk as
-// one snapshot by a four-phase handshake that runs all the time; the snapshot only
-// changes when hclk has asked for a new one, so a copy is never torn.
+// counters run in clk_port and are copied to hclk one at a time by a four-phase
+// handshake that runs all the time: each request carries the index of one counter,
+// clk_port loads that counter into a held word, and hclk stores the held word into
+// its copy of the counter. The interrupt events travel with every held word, and
+// the held word only changes when hclk has asked for a new one, so a copy is never
+// torn.
 module llr_ahb_regs (
   // AHB-Lite, hclk
   input  wire        hclk,
@@ -74,11 +77,16 @@ module llr_ahb_regs (
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
 
+  // input bits the block ignores
+  wire unused_inputs = ^{ahb_haddr[1:0], ahb_htrans[0], ahb_hwdata[31:16]};
+
   // signals that cross between the domains
-  reg                    copy_request;
-  reg                    ack;
-  reg [32*COUNTERS-1:0]  snapshot;
-  reg [5:0]              snapshot_irq;
+  reg        copy_request;
+  reg  [3:0] copy_index;
+  reg        ack;
+  reg  [31:0] held_word;
+  reg        held_valid;
+  reg  [5:0] held_irq;
 
   // hclk side
 
@@ -153,7 +161,7 @@ module llr_ahb_regs (
     end
   end
 
-  // Snapshot handshake, hclk side. The request is the inverted acknowledge, so it
+  // Copy handshake, hclk side. The request is the inverted acknowledge, so it
   // needs no reset and an hclk reset never withdraws a request in flight; the
   // clk_port reset starts it by holding the acknowledge high.
   wire                    copy_ack;
@@ -171,13 +179,32 @@ module llr_ahb_regs (
   end
 
   wire copy_done = copy_request & copy_ack;
+  wire copy_taken = copy_done & held_valid;
 
+  // The index only moves while the synchronized acknowledge is high. clk_port has
+  // then either loaded for this request or will not load before the next one, so
+  // the index never changes under a load. For the same reason the hclk reset
+  // clears it only at such a time.
   always @(posedge hclk) begin
-    if (!ahb_hresetn)
-      counter_copy <= {32*COUNTERS{1'b0}};
-    else if (copy_done)
-      counter_copy <= snapshot;
+    if (copy_ack) begin
+      if (!ahb_hresetn)
+        copy_index <= 4'd0;
+      else if (copy_request)
+        copy_index <= (copy_index == COUNTERS - 1) ? 4'd0 : copy_index + 4'd1;
+    end
   end
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < COUNTERS; copy = copy + 1) begin : g_copy
+      always @(posedge hclk) begin
+        if (!ahb_hresetn)
+          counter_copy[32*copy +: 32] <= 32'd0;
+        else if (copy_taken & (copy_index == copy))
+          counter_copy[32*copy +: 32] <= held_word;
+      end
+    end
+  endgenerate
 
   // interrupts
   reg [5:0] irq_status;
@@ -186,7 +213,7 @@ module llr_ahb_regs (
     if (!ahb_hresetn)
       irq_status <= 6'd0;
     else
-      irq_status <= (irq_status & ~({6{write_irq_status}} & ahb_hwdata[5:0])) | ({6{copy_done}} & snapshot_irq);
+      irq_status <= (irq_status & ~({6{write_irq_status}} & ahb_hwdata[5:0])) | ({6{copy_taken}} & held_irq);
   end
 
   assign irq = |(irq_status & irq_enable);
@@ -266,8 +293,9 @@ module llr_ahb_regs (
     end
   end
 
-  // Events are registered on the ungated clock and counted a cycle later, once
-  // regs_wake has opened the region's gate.
+  // The counters sit behind the repair and retry gate, whose enable is a register,
+  // so an event pulse is held for one cycle on the ungated clock and counted once
+  // regs_wake has opened the gate. Nothing else keeps a copy of the events.
   wire [11:0] events = {ev_overflow, ev_peer_restart, ev_seq_error, ev_delivered, ev_replay, ev_nak_received, ev_nak_sent, ev_repair_fail, ev_repair_ok, ev_rx_erasure, ev_rx_codeword, ev_tx_numbered};
   reg  [11:0] events_taken;
 
@@ -293,9 +321,12 @@ module llr_ahb_regs (
     end
   endgenerate
 
-  // Snapshot handshake, clk_port side. A rising request loads the snapshot and
-  // raises the acknowledge; the acknowledge falls with the request. In reset the
-  // acknowledge stays high and nothing is loaded, so hclk keeps the last copy.
+  // Copy handshake, clk_port side. A rising request loads the indexed counter and
+  // the pending interrupt flags and raises the acknowledge, which falls with the
+  // request. The reset holds the acknowledge high, so hclk keeps its copies from
+  // before the reset. A request that the reset answers without a load sees
+  // held_valid low and hclk stores nothing, because the held word belongs to
+  // another counter.
   wire request_sync;
   reg  [5:0] irq_pending;
 
@@ -313,20 +344,23 @@ module llr_ahb_regs (
   end
 
   always @(posedge clk_repair) begin
-    if (load)
-      snapshot <= counters;
+    held_valid <= load | (held_valid & ack);
   end
 
   always @(posedge clk_repair) begin
-    if (rst) begin
-      snapshot_irq <= 6'd0;
-      irq_pending <= 6'd0;
-    end else if (load) begin
-      snapshot_irq <= irq_pending;
-      irq_pending <= irq_taken;
-    end else begin
-      irq_pending <= irq_pending | irq_taken;
+    if (load) begin
+      held_word <= counters[32*copy_index +: 32];
+      held_irq <= irq_pending;
     end
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      irq_pending <= 6'd0;
+    else if (load)
+      irq_pending <= irq_taken;
+    else
+      irq_pending <= irq_pending | irq_taken;
   end
 
   assign regs_wake = (|events) | (request_sync ^ ack) | (settings_sync ^ settings_seen);
