@@ -390,6 +390,7 @@ package llr_bench_pkg;
     int flip_beat;
     int flip_bit;
     bit new_nak_only;
+    bit restart_clear_only;
     int remaining;
     longint from_cycle;
     longint to_cycle;
@@ -405,6 +406,7 @@ package llr_bench_pkg;
       flip_beat = 0;
       flip_bit = 0;
       new_nak_only = 0;
+      restart_clear_only = 0;
       remaining = -1;
       from_cycle = 0;
       to_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -533,6 +535,7 @@ package llr_bench_pkg;
         if (rules[i].remaining == 0 || now < rules[i].from_cycle || now >= rules[i].to_cycle) continue;
         if (rules[i].control) begin
           if (!is_control || (rules[i].new_nak_only && !new_nak)) continue;
+          if (rules[i].restart_clear_only && fields.restart_req) continue;
         end else begin
           if (is_control || rules[i].seq != seq) continue;
           if (rules[i].occurrence != 0 && rules[i].occurrence != count) continue;

@@ -254,6 +254,8 @@ package llr_far_end_pkg;
           resolve = fields.base;
           waiting = 0;
           accepted.delete();
+          // After our own reset the peer replays from its base, so its stream is delivered again from there
+          if (inbound != null) inbound.rewind(fields.base);
         end
       end
       if (fields.restart_req || fields.restart_ack) begin

@@ -30,6 +30,9 @@ module llr_tb;
 
   localparam int LOOP_DELAY = 24;
   localparam int FAR_DELAY = 12;
+  // Control codeword out, the far end's answer (up to 14 cycles of its pacing) back, decoding
+  // and the next control codeword out
+  localparam int ROUND_TRIP = (LOOP_DELAY + 10) + 14 + (FAR_DELAY + 10) + 16 + (LOOP_DELAY + 10);
 
   // Clocks
 
@@ -279,6 +282,36 @@ module llr_tb;
   longint tx_last_data_cycle = -1;
   control_t tx_last_control;
   bit tx_restart_seen = 0;
+  int tx_replay_from = -1;
+  int tx_replay_back = 0;
+  int tx_last_new_code = -1;
+  bit tx_peer_restart = 0;
+  int framer_path = -1;
+
+  // Acknowledges taken by the block: no numbered codeword below one may start on pcs_tx
+  // from 26 cycles after its last beat on pcs_rx (the 16 of the NAK bound plus one codeword
+  // that may already be scheduled)
+  localparam int ACK_SETTLE = 26;
+  bit ack_floor_valid = 0;
+  int ack_floor = 0;
+  int ack_queue_seq[$];
+  longint ack_queue_from[$];
+  int ack_floor_checks = 0;
+
+  function automatic void ack_floor_apply(longint now);
+    while (ack_queue_from.size() > 0 && ack_queue_from[0] <= now) begin
+      if (!ack_floor_valid || !seq_after(ack_floor, ack_queue_seq[0])) ack_floor = ack_queue_seq[0];
+      ack_floor_valid = 1;
+      void'(ack_queue_seq.pop_front());
+      void'(ack_queue_from.pop_front());
+    end
+  endfunction
+
+  function automatic void ack_floor_clear();
+    ack_floor_valid = 0;
+    ack_queue_seq.delete();
+    ack_queue_from.delete();
+  endfunction
 
   function automatic scoreboard transmit_board();
     return mac_board;
@@ -317,8 +350,24 @@ module llr_tb;
     tx_control_since = 0;
     if (tx_last_seq >= 0 && seq != seq_add(tx_last_seq, 1)) begin
       tx_replay_starts++;
+      if (!seq_after(seq, tx_last_seq)) begin
+        tx_replay_back++;
+        tx_replay_from = seq;
+      end
       if (seq_add(tx_last_seq, 1) != tx_next_new_seq) tx_replay_restarts++;
+      // A replay requested inside the parity span waits for the set's last parity
+      // A jump forward follows an acknowledge beyond the replay point and is no replay request
+      if (in_span(set_index(tx_last_seq)) && !tx_peer_restart && !seq_after(seq, tx_last_seq))
+        fail($sformatf("replay from seq %0d started after seq %0d (set index %0d), inside the parity span",
+                       seq, tx_last_seq, set_index(tx_last_seq)));
     end
+    tx_peer_restart = 0;
+    ack_floor_apply(w.cycle);
+    if (ack_floor_valid && seq_after(ack_floor, seq)) begin
+      fail($sformatf("seq %0d started on pcs_tx in cycle %0d although the acknowledge %0d was taken",
+                     seq, w.cycle, ack_floor));
+    end
+    if (ack_floor_valid) ack_floor_checks++;
     tx_last_seq = seq;
     if (tx_record.exists(seq)) begin
       tx_replayed++;
@@ -328,9 +377,12 @@ module llr_tb;
     if (seq != tx_next_new_seq) fail($sformatf("new codeword seq %0d on pcs_tx, expected seq %0d", seq, tx_next_new_seq));
     tx_next_new_seq = seq_add(seq, 1);
     tx_new_codewords++;
+    tx_last_new_code = tag_code(w.tag);
     if (tag_is_data(w.tag)) begin
       tx_last_data_cycle = w.cycle;
       if (!transmit_board().frame_check(w)) fail(transmit_board().last_error);
+      else if (transmit_board().entries[transmit_board().frame_next - 1].payload.cycle > 0)
+        framer_path = int'(w.cycle - transmit_board().entries[transmit_board().frame_next - 1].payload.cycle);
     end else if (tag_is_filler(w.tag)) begin
       tx_fillers++;
       if (tx_first_filler_cycle < 0) tx_first_filler_cycle = w.cycle;
@@ -417,6 +469,79 @@ module llr_tb;
   int nak_bound_checks = 0;
   int nak_bound_worst = 0;
 
+  // Filler rule: the framer counts the cycles in which it offers the MAC a codeword start
+  // (mac_tx_ready high outside a codeword) and the MAC starts none. The framer sees the port
+  // through its input register and registers its count, so it knows that the count reached
+  // FILLER_TIMEOUT in cycle c at c + 2, and the scheduler then decides 8 cycles ahead of the
+  // first beat. The first filler must therefore start by c + 10, plus every cycle in which
+  // pcs_tx was busy or not ready 8 cycles before.
+  localparam int FILLER_DECIDE = 2;
+  localparam int SCHEDULE_AHEAD = 8;
+  int filler_timeout = 32;
+  int filler_count = 0;
+  bit filler_watch = 0;
+  longint filler_reach = -1;
+  longint filler_deadline = 0;
+  bit filler_exempt = 0;
+  bit tx_enable_written = 1;
+  int filler_checks = 0;
+  int filler_worst = -1;
+
+  function automatic bit filler_set_open();
+    int index;
+    index = set_index(tx_next_new_seq);
+    return tx_last_seq >= 0 && index > 0 && index < DATA_LEN && tx_last_new_code < CODE_FILLER && !tx_open;
+  endfunction
+
+  function automatic void filler_count_step(bit in_reset, bit in_codeword);
+    bit started;
+    started = mac_tx_valid && mac_tx_ready && mac_tx_start && !in_codeword;
+    if (in_reset) begin
+      filler_count = 0;
+      filler_watch = 0;
+    end else if (started) begin
+      filler_count = 0;
+      filler_exempt = 0;
+      if (filler_watch && observed > filler_reach + FILLER_DECIDE)
+        fail($sformatf("MAC codeword taken in cycle %0d, %0d cycles after the filler timeout was reached",
+                       observed, observed - filler_reach));
+      filler_watch = 0;
+    end else if (mac_tx_ready && !in_codeword) begin
+      filler_count++;
+      if (filler_count == filler_timeout && filler_set_open() && framer_path >= 0 && !filler_exempt && tx_enable_written) begin
+        filler_watch = 1;
+        filler_reach = observed;
+        filler_deadline = observed + FILLER_DECIDE + SCHEDULE_AHEAD;
+      end
+    end
+  endfunction
+
+  function automatic void filler_started(longint now);
+    if (trace) note($sformatf("first filler seq %0d starts, timeout reached in cycle %0d, deadline %0d",
+                              tag_seq(pcs_tx_tag), filler_reach, filler_deadline));
+    if (filler_watch) begin
+      filler_watch = 0;
+      filler_checks++;
+      if (int'(filler_deadline - now) < filler_worst || filler_worst < 0) filler_worst = int'(filler_deadline - now);
+      if (now < filler_reach + SCHEDULE_AHEAD)
+        fail($sformatf("filler started on pcs_tx in cycle %0d, earlier than FILLER_TIMEOUT %0d reached in cycle %0d plus %0d cycles of scheduling",
+                       now, filler_timeout, filler_reach, SCHEDULE_AHEAD));
+    end else if (!filler_exempt && !tx_peer_restart && framer_path >= 0 && tx_enable_written) begin
+      fail($sformatf("filler started on pcs_tx in cycle %0d although the MAC left only %0d of FILLER_TIMEOUT %0d offered starts unused",
+                     now, filler_count, filler_timeout));
+    end
+  endfunction
+
+  bit rx_good_data[int];
+  int rx_highest = -1;
+  int mac_rx_last_started = -1;
+  bit nak_x_watch = 0;
+  bit nak_x_decided = 0;
+  int nak_x_started = -1;
+  int nak_x_seq = -1;
+  bit nak_x_good = 0;
+  bit nak_x_waiting = 0;
+
   function automatic void arm_nak_watch(longint last_beat);
     nak_watch = 1;
     nak_watch_from = last_beat;
@@ -440,6 +565,12 @@ module llr_tb;
           if (tx_nak_last >= 0 && nak != tx_nak_last) begin
             tx_nak_increments += (nak - tx_nak_last + 16) % 16;
             tx_nak_cycle = observed;
+            if (nak_x_watch && nak_x_decided) begin
+              nak_x_watch = 0;
+              nak_x_seq = int'(pcs_tx_data[12:0]);
+              nak_x_good = rx_good_data.exists(nak_x_seq);
+              nak_x_waiting = nak_x_started < 0 || seq_after(nak_x_seq, nak_x_started);
+            end
             if (nak_watch) begin
               nak_watch = 0;
               nak_bound_checks++;
@@ -452,6 +583,9 @@ module llr_tb;
           tx_nak_last = nak;
         end else if (tag_code(pcs_tx_tag) == CODE_PARITY) begin
           tx_parity_cycle = observed;
+        end else if (tag_is_filler(pcs_tx_tag) && tag_seq(pcs_tx_tag) == tx_next_new_seq &&
+                     !(tx_last_new_code >= CODE_FILLER && tx_last_new_code < CODE_PARITY)) begin
+          filler_started(observed);
         end
       end else if (!tx_open) begin
         fail("pcs_tx_valid without a codeword start");
@@ -469,6 +603,13 @@ module llr_tb;
       if (pcs_tx_start) fail("pcs_tx_start without pcs_tx_valid");
       if (tx_open) fail($sformatf("pcs_tx_valid fell at beat %0d of a codeword", tx_beat));
       tx_open = 0;
+    end
+    if (filler_watch && observed == filler_deadline && (pcs_tx_valid || (observed >= 8 && !ready_hist[(observed - 8) % 16])))
+      filler_deadline++;
+    if (filler_watch && observed > filler_deadline) begin
+      filler_watch = 0;
+      fail($sformatf("no filler on pcs_tx by cycle %0d: the MAC left %0d offered starts unused by cycle %0d, %0d cycles busy or not ready",
+                     filler_deadline, filler_timeout, filler_reach, filler_deadline - filler_reach - FILLER_DECIDE - SCHEDULE_AHEAD));
     end
     if (nak_watch) begin
       if (pcs_tx_valid || (observed >= 8 && !ready_hist[(observed - 8) % 16])) nak_watch_deadline++;
@@ -506,6 +647,7 @@ module llr_tb;
   longint latency_start[int];
 
   function automatic void rx_arrival(codeword w, longint now);
+    bit fresh;
     int seq;
     int code;
     control_t fields;
@@ -516,6 +658,15 @@ module llr_tb;
     if (code == CODE_CONTROL) begin
       if (!w.impaired) begin
         fields = control_fields(w);
+        if (fields.restart_req || fields.restart_ack) begin
+          ack_floor_clear();
+          if (fields.restart_req) tx_peer_restart = 1;
+        end else if (seq_distance(fields.ack, ack_floor_valid ? ack_floor : fields.ack) <=
+                     seq_distance(tx_next_new_seq, ack_floor_valid ? ack_floor : fields.ack) &&
+                     seq_distance(tx_next_new_seq, fields.ack) < SEQ_MOD / 2) begin
+          ack_queue_seq.push_back(fields.ack);
+          ack_queue_from.push_back(now + 9 + ACK_SETTLE);
+        end
         if (rx_control_nak_last >= 0 && int'(fields.nak_count) != rx_control_nak_last) rx_control_naks++;
         if (fields.restart_req || fields.restart_ack) rx_control_nak_last = -1;
         else rx_control_nak_last = fields.nak_count;
@@ -530,6 +681,7 @@ module llr_tb;
       rx_expect = seq;
       rx_max_erased = -1;
       rx_last_good_data = -1;
+      rx_highest = -1;
     end
     if (w.impaired) begin
       rx_hold = 1;
@@ -537,9 +689,13 @@ module llr_tb;
     end else begin
       if (rx_expect >= 0 && seq != rx_expect) rx_hold = 1;
       else if (in_window) rx_window_beats += 10;
+      // Only the first arrival of a sequence is held to the latency bound, not a replayed copy
+      fresh = rx_highest < 0 || seq_after(seq, rx_highest);
+      if (fresh) rx_highest = seq;
       if (code < CODE_FILLER) begin
+        rx_good_data[seq] = 1;
         if (rx_last_good_data < 0 || seq_after(seq, rx_last_good_data)) rx_last_good_data = seq;
-        if (!rx_hold) begin
+        if (!rx_hold && fresh) begin
           latency_seq.push_back(seq);
           latency_deadline.push_back(now + 16);
           latency_start[seq] = now;
@@ -604,7 +760,14 @@ module llr_tb;
       next_rx_data = rx_word.beat[rx_beat];
       next_rx_tag = rx_word.tag;
       next_rx_flag = rx_word.uncorrectable;
-      if (rx_beat == 9 && rx_word.decides_nak) arm_nak_watch(cycle);
+      if (rx_beat == 9 && rx_word.decides_nak) begin
+        arm_nak_watch(cycle);
+        // Where delivery stands when the NAK is decided (it is raised within 6 cycles)
+        if (nak_x_watch && !nak_x_decided) begin
+          nak_x_decided = 1;
+          nak_x_started = mac_rx_last_started;
+        end
+      end
       rx_beat++;
       if (rx_beat == 10) rx_busy = 0;
     end else begin
@@ -670,6 +833,7 @@ module llr_tb;
         mac_rx_open = 1;
         mac_rx_beat = 0;
         seq = tag_seq(mac_rx_tag);
+        mac_rx_last_started = seq;
         if (latency_start.exists(seq)) begin
           latency_checks++;
           if (int'(observed - latency_start[seq]) > latency_worst) latency_worst = int'(observed - latency_start[seq]);
@@ -727,12 +891,14 @@ module llr_tb;
   function automatic void drive_mac_tx(bit in_reset);
     bit taken;
     taken = mac_tx_valid && mac_tx_ready;
+    filler_count_step(in_reset, mac_busy && mac_beat > 0);
     if (in_reset) begin
       mac_busy = 0;
       mac_beat = 0;
     end else if (mac_busy) begin
       if (mac_beat == 0) begin
         if (taken) begin
+          mac_word.cycle = observed;
           transmit_board().offer(mac_word);
           mac_taken++;
           mac_budget--;
@@ -790,16 +956,47 @@ module llr_tb;
     end
   endfunction
 
+  // Replays that the far end starts on the bench's request
+  int far_replay_after = -1;
+  longint far_replay_cycle = -1;
+  int far_double_seq = -1;
+  bit far_double_done = 0;
+
   function automatic void far_end_step();
     codeword w;
+    int seq;
     w = line_out.pop(cycle);
     while (w != null) begin
       far.receive(w, cycle);
       w = line_out.pop(cycle);
     end
     w = far.tick(cycle);
-    if (w != null) void'(line_in.push(w.clone(), cycle));
+    if (w != null) begin
+      void'(line_in.push(w.clone(), cycle));
+      seq = tag_seq(w.tag);
+      if (tag_code(w.tag) != CODE_CONTROL && seq == far_replay_after) begin
+        // A timer replay from the acknowledge point right after this codeword
+        far_replay_after = -1;
+        far_replay_cycle = cycle;
+        far.start_replay(far.ack_point, cycle);
+      end
+      if (tag_code(w.tag) != CODE_CONTROL && seq == far_double_seq && line_in.sent[seq] == 2) begin
+        // The first replayed copy of X goes again at once, damaged
+        far_double_seq = -1;
+        far_double_done = 1;
+        far.start_replay(seq, cycle);
+        void'(line_in.flip(seq, 4, 77, 3));
+      end
+    end
     while (far.errors.size() > 0) fail(far.errors.pop_front());
+  endfunction
+
+  // The far end alone is reset and restarts at first_seq
+  function automatic void far_restart(int first_seq);
+    far_board.pending_optional();
+    far = new(first_seq, far_board, mac_board);
+    line_in.forget();
+    rx_forget(first_seq);
   endfunction
 
   // Port reset
@@ -817,6 +1014,10 @@ module llr_tb;
     tx_control_since = 0;
     tx_nak_last = -1;
     tx_restart_seen = 0;
+    tx_last_new_code = -1;
+    ack_floor_clear();
+    filler_watch = 0;
+    filler_count = 0;
     nak_watch = 0;
     mac_rx_open = 0;
     mac_delivered = 0;
@@ -912,6 +1113,8 @@ module llr_tb;
     $display("run %s: %0d taken on mac_tx, %0d delivered by the far end or block, %0d codewords on pcs_tx (%0d replayed), %0d NAK increments, %0d latency checks (worst %0d), %0d NAK bound checks (worst %0d)",
              test_name, mac_taken, mac_board.delivered, tx_numbered + tx_controls, tx_replayed, tx_nak_increments,
              latency_checks, latency_worst, nak_bound_checks, nak_bound_worst);
+    $display("run %s: %0d filler timeouts checked (least margin %0d), %0d codewords checked against a taken acknowledge",
+             test_name, filler_checks, filler_worst, ack_floor_checks);
     if (mac_board.delivered + far_board.delivered == 0) fail("nothing was delivered in this run");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
@@ -921,6 +1124,15 @@ module llr_tb;
   // AHB-Lite master
 
   task automatic ahb_write(input bit [11:0] address, input bit [31:0] data);
+    // A set open across a settings change is not held to the filler rule
+    if (address == REG_FILLER_TIMEOUT) begin
+      filler_timeout = data[7:0];
+      filler_exempt = 1;
+    end
+    if (address == REG_CONTROL) begin
+      tx_enable_written = data[0];
+      filler_exempt = 1;
+    end
     @(posedge hclk);
     ahb_hsel <= 1'b1;
     ahb_haddr <= address;
@@ -1104,8 +1316,6 @@ module llr_tb;
 
   // Erasure bursts of 1 and D at the line rate, CRC misses and a padded set: all repaired
   task automatic run_repair();
-    longint silence;
-    longint path;
     cycle_limit = 9000;
     start_loopback(READY_LINE, 0);
     void'(line_out.erase(seq_at(1, 4)));
@@ -1122,14 +1332,8 @@ module llr_tb;
     mac_budget = 6 * DATA_LEN + 14;
     while (mac_budget > 0) wait_cycles(10);
     while (tx_first_filler_cycle < 0 && cycle - mac_last_taken < 400) wait_cycles(1);
-    // The MAC falls silent after the last beat. A filler then takes the framer path of that
-    // codeword, plus at most 6 cycles of waiting for pcs_tx_ready in the line pattern.
-    silence = mac_last_taken + 10;
-    path = tx_last_data_cycle - mac_last_taken;
     if (tx_first_filler_cycle < 0) fail("no filler on pcs_tx 400 cycles after the MAC stopped inside a set");
-    else if (tx_replayed == 0 && tx_first_filler_cycle > silence + 32 + path + 6)
-      fail($sformatf("first filler on pcs_tx %0d cycles after the MAC fell silent, expected at most FILLER_TIMEOUT 32 + framer path %0d + 6",
-                     tx_first_filler_cycle - silence, path));
+    else if (filler_checks != 1) fail($sformatf("the padded set was held to the filler rule %0d times, expected once", filler_checks));
     wait_cycles(400);
     mac_budget = 3 * DATA_LEN;
     mac_offer = 1;
@@ -1144,6 +1348,7 @@ module llr_tb;
   // Losses that need a NAK and a replay
   task automatic run_nak();
     int naks;
+    int mark;
     cycle_limit = 12000;
     start_loopback(READY_LINE, 0);
     ahb_write(REG_IRQ_ENABLE, 32'h07);
@@ -1178,6 +1383,29 @@ module llr_tb;
     expect_counter(REG_REPAIR_FAILS, 1, "REPAIR_FAILS");
     expect_counter_at_least(REG_REPLAYS, rx_control_naks, "REPLAYS");
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+
+    // NAK while X = R is good and waits behind a delivery (protocol models, finding 8). At one
+    // beat per cycle a repair leaves the reader far behind the arrivals, so the two losses in
+    // group 2 of the next set are judged while R stands on a good codeword.
+    ready_mode = READY_ALWAYS;
+    while (set_index(tx_next_new_seq) != 0 || tx_open) wait_cycles(1);
+    mark = tx_next_new_seq;
+    void'(line_out.erase(seq_add(mark, 1)));
+    void'(line_out.erase(seq_add(mark, SET_LEN + DATA_LEN - 1)));
+    void'(line_out.erase(seq_add(mark, 2 * SET_LEN - 1)));
+    line_out.rules[$].decides_nak = 1;
+    rx_good_data.delete();
+    nak_x_watch = 1;
+    naks = tx_nak_increments;
+    mac_budget = 3 * DATA_LEN;
+    mac_offer = 1;
+    drain(4000);
+    if (nak_x_watch) fail("no NAK for two losses in one group at one beat per cycle");
+    else if (!nak_x_good || !nak_x_waiting)
+      fail($sformatf("case did not meet its condition: NAK with X = %0d, good on pcs_rx %0b, not yet delivered %0b",
+                     nak_x_seq, nak_x_good, nak_x_waiting));
+    note($sformatf("NAK with X = %0d good and not yet delivered; X delivered once after the replay", nak_x_seq));
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the NAK with X good");
   endtask
 
   // Damaged tags must not make the receiver deliver wrong data
@@ -1300,6 +1528,9 @@ module llr_tb;
     mac_budget = 1 << 30;
     wait_cycles(1200);
     rx_suspend();
+    filler_timeout = 32;
+    filler_exempt = 1;
+    tx_enable_written = 0;
     @(posedge hclk);
     ahb_hresetn <= 1'b0;
     repeat (4) @(posedge hclk);
@@ -1380,13 +1611,15 @@ module llr_tb;
     tx_first_filler_cycle = -1;
     wait_cycles(150);
     if (set_index(tx_next_new_seq) != 0 && tx_first_filler_cycle < 0) fail("open set not closed with fillers");
+    if (filler_checks == 0) fail("no open set was held to the filler rule under random pcs_tx_ready");
     drain(4000);
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
   endtask
 
   // Far end: traffic both ways with losses in both directions
   task automatic run_far_end();
-    cycle_limit = 9000;
+    int mark;
+    cycle_limit = 16000;
     start_far_end(0);
     for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(far.first_seq, SET_LEN + i)));
     void'(line_in.erase(seq_add(far.first_seq, 2 * SET_LEN + 9)));
@@ -1403,6 +1636,28 @@ module llr_tb;
     if (far.new_naks_received < 1) fail("far end saw no NAK from the block");
     if (far.parities_checked < 6 * DEPTH) fail($sformatf("far end checked only %0d parities", far.parities_checked));
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+
+    // A replayed copy of k arrives while k's rebuild runs (protocol models, finding 5).
+    // k is set index 3, so k + 51 is a data codeword of the set after next.
+    while (set_index(far.next_seq) != 0) wait_cycles(1);
+    mark = far.next_seq;
+    void'(line_in.erase(seq_add(mark, 3)));
+    far_replay_after = seq_add(mark, DATA_LEN);
+    far_offer(3 * DATA_LEN);
+    drain(5000);
+    if (far_replay_cycle < 0) fail("case did not meet its condition: no far-end replay after group 0's parity");
+    else if (line_in.sent[seq_add(mark, 3)] < 2) fail("case did not meet its condition: k was not replayed");
+
+    // After a NAK, X twice back to back and the second copy damaged (protocol models, finding 6)
+    while (set_index(far.next_seq) != 0) wait_cycles(1);
+    mark = far.next_seq;
+    void'(line_in.erase(seq_add(mark, 3)));
+    void'(line_in.erase(seq_add(mark, 6)));
+    far_double_seq = seq_add(mark, 3);
+    far_offer(2 * DATA_LEN);
+    drain(5000);
+    if (!far_double_done) fail("case did not meet its condition: X was not replayed twice");
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the replay cases");
   endtask
 
   // Far end: NAK bound with an idle port, NAKs during parity and replay, a hidden NAK, lost final acknowledges
@@ -1410,7 +1665,11 @@ module llr_tb;
     longint mark;
     int replays;
     int naks;
-    cycle_limit = 11000;
+    int fillers;
+    int checks;
+    line_rule rule;
+    control_t peer_fields;
+    cycle_limit = 16000;
     start_far_end(0);
     ready_mode = READY_ALWAYS;
     // Parity-span burst into an idle block
@@ -1462,28 +1721,79 @@ module llr_tb;
     if (far.waiting) fail("far end still waits after a NAK sent during a replay");
     drain(3000);
 
-    // Final acknowledges lost: the replay timer must bring them back
-    ahb_write(REG_REPLAY_TIMEOUT, 400);
-    far.line_rate = 1;
+    // A replay timer expiring inside the parity span (protocol models, finding 2). The MAC
+    // stops after set index 21 and REPLAY_TIMEOUT is made short: the set must be closed with
+    // fillers and its parities before the replay starts, with no control codeword among them.
+    while (set_index(tx_next_new_seq) != 0 || tx_open) wait_cycles(1);
+    mark = tx_next_new_seq;
+    fillers = tx_fillers;
     replays = tx_replay_starts;
+    mac_budget = 7 * DEPTH + 1;
+    mac_offer = 1;
+    while (tx_last_seq != seq_add(mark, 7 * DEPTH) && cycle_limit - cycle > 2000) wait_cycles(1);
+    rule = line_in.erase_control(0, 1, cycle, cycle + 2000);
+    // The replay request closes the set with fillers at once, before FILLER_TIMEOUT
+    filler_exempt = 1;
+    ahb_write(REG_REPLAY_TIMEOUT, 40);
+    while (tx_replay_starts == replays && cycle_limit - cycle > 2000) wait_cycles(1);
+    ahb_write(REG_REPLAY_TIMEOUT, 2048);
+    if (tx_replay_starts == replays) fail("no replay after REPLAY_TIMEOUT was set to 40");
+    else if (seq_distance(tx_next_new_seq, mark) != SET_LEN || tx_fillers - fillers != DATA_LEN - 7 * DEPTH - 1)
+      fail($sformatf("replay started with %0d codewords of the set sent and %0d fillers, expected the whole set and %0d fillers",
+                     seq_distance(tx_next_new_seq, mark), tx_fillers - fillers, DATA_LEN - 7 * DEPTH - 1));
+    drain(3000);
+
+    // Final acknowledges lost: the replay timer must bring them back. During the replay of
+    // two sets an acknowledge passes the first set's last parity (protocol models, finding 4),
+    // and no codeword below it may follow.
+    wait_cycles(600);
+    ahb_write(REG_REPLAY_TIMEOUT, 700);
+    far.line_rate = 1;
+    replays = tx_replay_back;
+    rule = line_in.erase_control(0, -1, cycle, cycle + 3000);
     mac_budget = 1 << 30;
     mac_offer = 1;
-    wait_cycles(300);
-    void'(line_in.erase_control(0, -1, cycle, cycle + 700));
-    wait_cycles(700);
+    while (tx_replay_back == replays && cycle_limit - cycle > 3000) wait_cycles(1);
+    if (tx_replay_back == replays) begin
+      fail("no replay after lost acknowledges");
+    end else begin
+      mark = tx_replay_from;
+      while (seq_distance(tx_last_seq, mark) < 2 && cycle_limit - cycle > 3000) wait_cycles(1);
+      // The first set start at least 12 after the replay point, so that the replay is still
+      // in the set before it when the acknowledge arrives
+      peer_fields = '0;
+      peer_fields.ack = seq_add(set_start(seq_add(mark, 11)), SET_LEN);
+      if (!seq_after(tx_next_new_seq, peer_fields.ack))
+        fail($sformatf("case did not meet its condition: replay from seq %0d with next seq %0d does not pass a set's last parity",
+                       mark, tx_next_new_seq));
+      peer_fields.nak_count = far.nak_count;
+      peer_fields.base = far.oldest_unfreed;
+      if (seq_after(peer_fields.ack, far.resolve))
+        fail($sformatf("case did not meet its condition: acknowledge %0d is beyond the far end's resolve point %0d",
+                       peer_fields.ack, far.resolve));
+      rule.to_cycle = cycle;
+      void'(line_in.push(control_codeword(peer_fields), cycle));
+      checks = ack_floor_checks;
+      while (!(ack_floor_valid && ack_floor == peer_fields.ack) && cycle_limit - cycle > 2500) wait_cycles(1);
+      wait_cycles(200);
+      if (ack_floor_checks == checks) fail("no codeword on pcs_tx checked against the acknowledge sent during the replay");
+    end
     mark = mac_last_taken;
-    if (cycle - mark < 100) fail("mac_tx_ready stayed high for 700 cycles without an acknowledge");
     wait_cycles(1500);
     if (mac_last_taken == mark) fail("mac_tx_ready did not come back after lost acknowledges");
-    if (tx_replay_starts == replays) fail("no replay after lost acknowledges");
     drain(3000);
-    expect_counter_at_least(REG_REPLAYS, 4, "REPLAYS");
+    expect_counter_at_least(REG_REPLAYS, 5, "REPLAYS");
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
   endtask
 
   // One-sided port reset with the far end keeping its state
   task automatic run_far_reset();
-    cycle_limit = 9000;
+    int restarts;
+    longint lost;
+    int replays;
+    int base;
+    line_rule rule;
+    cycle_limit = 20000;
     start_far_end(0);
     ahb_write(REG_FIRST_SET, 7);
     far_offer(10 * DATA_LEN);
@@ -1502,6 +1812,71 @@ module llr_tb;
     drain(5000);
     note($sformatf("%0d far-end codewords delivered again after the reset", far_board.redelivered));
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED since the port reset");
+
+    // Reset with both MAC ports idle and the block's first control codeword lost (protocol
+    // models, finding 1): the restart handshake completes through the repeat interval
+    wait_cycles(300);
+    restarts = far.peer_restarts;
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    wait_cycles(12);
+    rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
+    port_rst_n <= 1'b1;
+    while (rule.hits == 0 && cycle_limit - cycle > 4000) wait_cycles(1);
+    lost = cycle;
+    while ((far.peer_restarts == restarts || far.peer_restarting) && cycle - lost < 256 + ROUND_TRIP) wait_cycles(1);
+    if (far.peer_restarts == restarts || far.peer_restarting)
+      fail($sformatf("restart handshake not complete %0d cycles after the first restart control codeword was lost",
+                     256 + ROUND_TRIP));
+    note($sformatf("handshake complete %0d cycles after the lost control codeword", cycle - lost));
+    wait_link_up(1000);
+
+    // The block's first control codeword with restart_req = 0 is lost (protocol models,
+    // finding 11): the far end's repeated restart_ack must bring another one
+    wait_cycles(300);
+    restarts = far.peer_restarts;
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    wait_cycles(12);
+    rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
+    rule.restart_clear_only = 1;
+    port_rst_n <= 1'b1;
+    while (rule.hits == 0 && cycle_limit - cycle > 4000) wait_cycles(1);
+    lost = cycle;
+    if (far.peer_restarts != restarts + 1 || !far.peer_restarting)
+      fail("case did not meet its condition: the far end had not seen the restart when restart_req = 0 was lost");
+    while (far.peer_restarting && cycle - lost < 256 + ROUND_TRIP) wait_cycles(1);
+    if (far.peer_restarting)
+      fail($sformatf("far end still peer-restarting %0d cycles after the block's restart_req = 0 was lost", 256 + ROUND_TRIP));
+    note($sformatf("far end left peer-restarting %0d cycles after the lost control codeword", cycle - lost));
+    wait_link_up(1000);
+    far_offer(2 * DATA_LEN);
+    mac_budget = 2 * DATA_LEN;
+    mac_offer = 1;
+    drain(4000);
+
+    // The far end alone is reset and the first data codeword of the block's replay from its
+    // base is lost (protocol models, finding 9): the next replay must start at that base
+    far_offer(6 * DATA_LEN);
+    mac_budget = 1 << 30;
+    mac_offer = 1;
+    wait_cycles(1000);
+    far_restart(200 * SET_LEN);
+    while (far.own_restarting && cycle_limit - cycle > 3000) wait_cycles(1);
+    base = far.resolve;
+    rule = line_out.erase(base, 0);
+    rule.remaining = 1;
+    while (rule.hits == 0 && cycle_limit - cycle > 3000) wait_cycles(1);
+    replays = tx_replay_back;
+    while (tx_replay_back == replays && cycle_limit - cycle > 2500) wait_cycles(1);
+    if (rule.hits == 0 || tx_replay_back == replays)
+      fail($sformatf("no replay after the far end's reset and the loss of its base %0d", base));
+    else if (tx_replay_from != base)
+      fail($sformatf("replay after the loss of base %0d started at seq %0d", base, tx_replay_from));
+    wait_cycles(1000);
+    mac_budget = 0;
+    drain(4000);
+    if (far.parities_checked < DEPTH) fail("far end checked no parity after its reset");
   endtask
 
   // Known-answer cases written by the reference model
