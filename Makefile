@@ -1,0 +1,56 @@
+# Balonne-LLR: one entry point for checks, the flow and sign-off.
+# The test command is `make ci`; `make model` and `make signoff` run outside CI.
+
+SHELL := /bin/bash
+BUILD ?= build
+export BUILD
+
+CONFIG := signoff/balonne_llr.toml
+
+.PHONY: all ci bench mutants early model-test cases-check signoff pictures depth-check
+
+all: ci
+
+include tools/tools.mk
+include flow/flow.mk
+LLR_BUILD ?= $(abspath $(BUILD))
+include model/murphi/model.mk
+
+# CI: the function checks, the flow through global placement with its own
+# checks, equivalence of the placed netlist, the early sign-off on the placed
+# DEF, and the self-tests of the reference model and the cases.
+ci: cases-check model-test depth-check bench ci-flow early
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+early: $(BUILD)/place.def
+	signoff run $(CONFIG) --early $(BUILD)/place.def
+
+model-test:
+	cd model && python3 -m unittest -q test_model
+
+cases-check:
+	python3 tests/cases/gen_cases.py --check
+
+# Pictures for the documents, halved from the flow's own
+pictures: $(BUILD)/place.png
+	convert $(BUILD)/place.png -resize 50% -colors 64 doc/pictures/placed.png
+
+# Only depths 2 and 3 elaborate; 4 must be refused.
+depth-check:
+	for depth in 2 3; do \
+		verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module balonne_llr -GINTERLEAVE_DEPTH=$$depth \
+			tests/cases/kit_stubs.v rtl/*.v || exit 1; \
+	done
+	if verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module balonne_llr -GINTERLEAVE_DEPTH=4 \
+		tests/cases/kit_stubs.v rtl/*.v > $(BUILD)/depth4.log 2>&1; then \
+		echo "INTERLEAVE_DEPTH=4 elaborated"; exit 1; \
+	fi
+	grep -q llr_unsupported_interleave_depth $(BUILD)/depth4.log
+
+# Sign-off: the whole flow to GDS, then every check in both modes at the
+# slow and fast corners. SIGNOFF_JOBS bounds the cores that it takes.
+SIGNOFF_JOBS ?= 6
+signoff: $(BUILD)/final.gds $(BUILD)/final.png
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD)
