@@ -1,11 +1,11 @@
 // AHB-Lite register block with its clk_port side. Settings cross to clk_port as
 // synchronized enables and as whole words taken on a synchronized toggle. The
-// counters run in clk_port and are copied to hclk one at a time by a four-phase
-// handshake that runs all the time: each request carries the index of one counter,
-// clk_port loads that counter into a held word, and hclk stores the held word into
-// its copy of the counter. The interrupt events travel with every held word, and
-// the held word only changes when hclk has asked for a new one, so a copy is never
-// torn.
+// counters run in clk_port, 12 bits wide, and are copied to hclk one at a time by a
+// four-phase handshake that runs all the time: each request carries the index of one
+// counter, clk_port loads that counter into a held word, and hclk adds what the
+// counter has moved since its last copy to a 32-bit register. The interrupt events
+// travel with every held word, and the held word only changes when hclk has asked
+// for a new one, so a copy is never torn.
 module llr_ahb_regs (
   // AHB-Lite, hclk
   input  wire        hclk,
@@ -84,8 +84,9 @@ module llr_ahb_regs (
   reg        copy_request;
   reg  [3:0] copy_index;
   reg        ack;
-  reg  [31:0] held_word;
+  reg  [11:0] held_word;
   reg        held_valid;
+  reg        held_cleared;
   reg  [5:0] held_irq;
 
   // hclk side
@@ -194,14 +195,71 @@ module llr_ahb_regs (
     end
   end
 
+  // The held word is taken into hclk flops first, so that the crossing ends in a
+  // register and the arithmetic below is timed in hclk alone.
+  reg        taken;
+  reg  [3:0] taken_index;
+  reg  [11:0] taken_word;
+  reg        taken_cleared;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn)
+      taken <= 1'b0;
+    else
+      taken <= copy_taken;
+  end
+
+  always @(posedge hclk) begin
+    if (copy_taken) begin
+      taken_index <= copy_index;
+      taken_word <= held_word;
+      taken_cleared <= held_cleared;
+    end
+  end
+
+  // Extension to 32 bits. A counter is loaded at least every 240 ns, and 4,096
+  // events take at least 3.6 us at one per clk_port cycle, so a counter moves by
+  // less than 4,096 between two loads and the difference modulo 4,096 is the exact
+  // number of events.
+  reg  [12*COUNTERS-1:0] last_seen;
+  reg  [COUNTERS-1:0]    rebase;
+
+  wire [31:0] copy_selected = counter_copy[32*taken_index +: 32];
+  wire [11:0] seen_selected = last_seen[12*taken_index +: 12];
+  wire [11:0] step = taken_word - seen_selected;
+  wire [31:0] copy_stepped = copy_selected + {20'd0, step};
+  wire        wipe = taken & taken_cleared;
+
+  // A held word marked cleared is the first load after a clk_port reset. Its
+  // counter takes the held value, and every other counter restarts from 0,
+  // because its next load also comes after that reset. After an hclk reset the
+  // first copy of a counter only takes its base, so the copy counts from there.
   genvar copy;
   generate
     for (copy = 0; copy < COUNTERS; copy = copy + 1) begin : g_copy
+      wire store = taken & (taken_index == copy);
+
       always @(posedge hclk) begin
-        if (!ahb_hresetn)
+        if (!ahb_hresetn) begin
           counter_copy[32*copy +: 32] <= 32'd0;
-        else if (copy_taken & (copy_index == copy))
-          counter_copy[32*copy +: 32] <= held_word;
+          rebase[copy] <= 1'b1;
+        end else if (store) begin
+          if (taken_cleared)
+            counter_copy[32*copy +: 32] <= {20'd0, taken_word};
+          else if (!rebase[copy])
+            counter_copy[32*copy +: 32] <= copy_stepped;
+          rebase[copy] <= 1'b0;
+        end else if (wipe) begin
+          counter_copy[32*copy +: 32] <= 32'd0;
+          rebase[copy] <= 1'b0;
+        end
+      end
+
+      always @(posedge hclk) begin
+        if (store)
+          last_seen[12*copy +: 12] <= taken_word;
+        else if (wipe)
+          last_seen[12*copy +: 12] <= 12'd0;
       end
     end
   endgenerate
@@ -307,16 +365,16 @@ module llr_ahb_regs (
   wire [5:0]          irq_taken = {events_taken[11:9], events_taken[4], events_taken[6:5]};
 
   // counters
-  reg [32*COUNTERS-1:0] counters;
+  reg [12*COUNTERS-1:0] counters;
 
   genvar index;
   generate
     for (index = 0; index < COUNTERS; index = index + 1) begin : g_counter
       always @(posedge clk_repair) begin
         if (rst)
-          counters[32*index +: 32] <= 32'd0;
+          counters[12*index +: 12] <= 12'd0;
         else if (count_taken[index])
-          counters[32*index +: 32] <= counters[32*index +: 32] + 32'd1;
+          counters[12*index +: 12] <= counters[12*index +: 12] + 12'd1;
       end
     end
   endgenerate
@@ -326,9 +384,10 @@ module llr_ahb_regs (
   // request. The reset holds the acknowledge high, so hclk keeps its copies from
   // before the reset. A request that the reset answers without a load sees
   // held_valid low and hclk stores nothing, because the held word belongs to
-  // another counter.
+  // another counter. The reset also marks the next held word as cleared.
   wire request_sync;
   reg  [5:0] irq_pending;
+  reg        port_cleared;
 
   llr_sync u_sync_request (
     .clk (clk),
@@ -339,8 +398,22 @@ module llr_ahb_regs (
 
   wire load = request_sync & ~ack;
 
+  // The acknowledge stays high for 15 cycles after the reset. A reset of a few
+  // cycles would otherwise put a second request into the loop, and the index and
+  // the held word would no longer belong to the same copy. 15 cycles exceed a
+  // round trip of the loop (about 11 ns at the 500 MHz hclk), so the loop is empty
+  // when the acknowledge falls.
+  reg  [3:0] ack_hold;
+
   always @(posedge clk_repair) begin
-    ack <= rst | request_sync;
+    if (rst)
+      ack_hold <= 4'd15;
+    else if (ack_hold != 4'd0)
+      ack_hold <= ack_hold - 4'd1;
+  end
+
+  always @(posedge clk_repair) begin
+    ack <= rst | (ack_hold != 4'd0) | request_sync;
   end
 
   always @(posedge clk_repair) begin
@@ -349,9 +422,17 @@ module llr_ahb_regs (
 
   always @(posedge clk_repair) begin
     if (load) begin
-      held_word <= counters[32*copy_index +: 32];
+      held_word <= counters[12*copy_index +: 12];
+      held_cleared <= port_cleared;
       held_irq <= irq_pending;
     end
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      port_cleared <= 1'b1;
+    else if (load)
+      port_cleared <= 1'b0;
   end
 
   always @(posedge clk_repair) begin
