@@ -13,6 +13,7 @@ all: ci
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 LLR_BUILD ?= $(abspath $(BUILD))
 include model/murphi/model.mk
 
@@ -53,4 +54,4 @@ depth-check:
 # slow and fast corners. SIGNOFF_JOBS bounds the cores that it takes.
 SIGNOFF_JOBS ?= 6
 signoff: $(BUILD)/final.gds $(BUILD)/final.png
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/balonne_llr
