@@ -12,6 +12,12 @@ PNR_RUN = laypnr -exit
 # laypnr draws no pictures: the placed DEF goes to OpenROAD's own viewer.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# KLayout streams the GDS with the platform's layer map.
+STREAM_RUN = QT_QPA_PLATFORM=offscreen klayout -zz
+STREAM_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef)
+STREAM_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
 EQCHECK_RUN = eqcheck
 SYNTH_REF = gatesyn ref
 
