@@ -36,10 +36,55 @@ reason = "every register is a word register, so the access size is ignored (the 
 
 [[allow]]
 what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs are read only once the chains are stitched, which synthesis has not done yet"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+    "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+    "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+    "ahb_hwdata[31]"]
+reason = "registers sit at word addresses, a transfer is taken on HTRANS[1] alone (NONSEQ or SEQ), and no writable setting is wider than 16 bits"
 
 [[allow]]
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the register block has zero wait states and never answers with an error, so HREADYOUT is always 1 and HRESP always OKAY"
+
+# Crossings, from the final netlist in the functional mode
+
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the port reset is asserted at any time and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized clk_port reset reaches the register block only through its port-reset status synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle", "u_rx_checker.waiting"]
+reason = "handshake request and acknowledge, the three enables, the settings toggle and the waiting status bit each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_word", "u_ahb_regs.held_cleared", "u_ahb_regs.held_valid", "u_ahb_regs.held_irq", "u_ahb_regs.copy_index"]
+reason = "counter and event words are held stable by the sending side until the synchronized acknowledge of the copy handshake, and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.replay_setting", "u_ahb_regs.first_set_setting", "u_ahb_regs.filler_setting"]
+reason = "multi-bit settings are held in hclk and captured in clk_port only when the synchronized settings toggle arrives, so each is taken whole"
+
+[[crossing]]
+scheme = "other"
+from = ["u_retry_ctrl.ctrl_restart_ack", "u_retry_ctrl.ctrl_restart_req"]
+to = ["u_ahb_regs.u_sync_status.stage1"]
+reason = "the link-up status bit is a combination of two clk_port registers ahead of its synchronizer; it is a slowly changing status and a wrong sample is replaced two hclk cycles later, but the RTL should register it before the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.counter_copy"]
+to = ["scan_out"]
+reason = "the hclk scan chain ends on a scan output that the functional constraints bound to one clk_port period; the chain carries data only in the shift mode, where scan_clk alone clocks it"

@@ -1,0 +1,377 @@
+# Clock tree of balonne_llr: the clk_port trunk from the south pin to the
+# seven regional gates, the trees below the gates, the ungated leaves and the
+# hclk tree, then timing repair at both corners on the propagated clocks.
+
+source $::env(FLOW_DIR)/corners.tcl
+
+read_db $build/place.odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+
+# Clock wires are estimated as M5, where the tree runs, instead of the
+# platform's mix of lower layers.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+set trunk_cell BUFx12f_ASAP7_75t_L
+set hub_cell BUFx16f_ASAP7_75t_L
+set branch_cell BUFx8_ASAP7_75t_L
+set target_latency 310.0
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc pin_place {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {name pin} {
+    [[$::block findInst $name] findITerm $pin] getNet
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc full_pin {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Root muxes
+# Each root mux sits right above its clock pin, so the pin's wire is short.
+foreach {mux port} {u_mux_port.u_mux clk_port u_mux_fabric.u_mux hclk} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_inst -name $mux -location [list $x [expr {$core_bottom + 0.3}]] -status PLACED
+}
+
+# Regional gates at the centroid of the sinks they drive. A centroid that
+# falls on a macro is moved to the nearer side of it.
+set halo 2.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+            [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+    }
+}
+
+proc clear_of_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set x [expr {$x - $x1 < $x2 - $x ? $x1 - 1.0 : $x2 + 1.0}]
+        }
+    }
+    list $x $y
+}
+
+set gates {u_gate_framer u_gate_replay0 u_gate_replay1 u_gate_checker u_gate_group0 u_gate_group1 u_gate_repair}
+set gated_nets {}
+set centroids {}
+set macro_clocks {}
+foreach gate $gates {
+    set net [output_net $gate.u_icg GCLK]
+    lappend gated_nets [$net getName]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks [net_loads $net]
+    foreach iterm $sinks {
+        lassign [pin_place $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict set macro_clocks [[$iterm getInst] getName] $gate
+        }
+    }
+    set centroid [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    set place [clear_of_macros {*}$centroid]
+    dict set centroids $gate $place
+    place_inst -name $gate.u_icg -location $place -status PLACED
+    puts [format "gate %-16s %5d sinks, centroid %6.1f %6.1f, placed at %6.1f %6.1f" $gate [llength $sinks] {*}$centroid {*}$place]
+}
+
+# Trunk
+# The trunk climbs from the root mux up the gap between the group-buffer
+# banks to a hub in the middle band. The hub feeds one branch buffer per
+# gate, halfway along, so that every branch has the same stages and only its
+# wire differs. The stage above the hub is a delay that is set once the
+# trees below the gates are known.
+set clock_net [output_net u_mux_port.u_mux Y]
+set south_top [expr {$core_bottom + 84.0}]
+set hub_y [expr {$south_top + 21.0}]
+set trunk {}
+set root [insert_buffer -buffer_cell $trunk_cell -net [$clock_net getName] \
+    -location [list $die_middle [expr {$core_bottom + 2.0}]] -buffer_name clk_trunk -net_name clk_trunk]
+set hub [insert_buffer -buffer_cell $hub_cell -net [[$root findITerm Y] getNet] \
+    -location [list $die_middle $hub_y] -buffer_name clk_hub -net_name clk_hub]
+lappend trunk $root $hub
+set hub_net [[$hub findITerm Y] getNet]
+
+set branches {}
+foreach gate $gates {
+    lassign [dict get $centroids $gate] x y
+    set middle [list [expr {($die_middle + $x) / 2.0}] [expr {($hub_y + $y) / 2.0}]]
+    set branch [insert_buffer -buffer_cell $branch_cell -load_pins [list $gate.u_icg/CLK] -location $middle \
+        -buffer_name clk_branch_$gate -net_name clk_branch_$gate]
+    lappend trunk $branch
+    dict set branches $gate $branch
+}
+
+# Ungated leaves
+# Gate-enable flops, synchronizers and the reset synchronizer hang on the
+# hub by a branch buffer and a second buffer in place of a gate; the tree
+# builder builds below that.
+set leaves [lmap iterm [net_loads $hub_net] { full_pin $iterm }]
+set leaves [lsearch -all -inline -not $leaves "clk_branch_*"]
+puts "ungated leaves: [llength $leaves]"
+set leaf_net {}
+foreach stage {0 1} {
+    set buffer [insert_buffer -buffer_cell $branch_cell -load_pins $leaves \
+        -location [list $die_middle [expr {$hub_y - 2.0 - $stage}]] \
+        -buffer_name clk_leaves_$stage -net_name clk_leaves_$stage]
+    lappend trunk $buffer
+    set leaf_net [[$buffer findITerm Y] getNet]
+}
+
+# Macro clock pins come off before the tree is built, or the tree builder
+# gives them a tree of their own. Each gets its own buffer afterwards.
+dict for {macro gate} $macro_clocks {
+    [[$block findInst $macro] findITerm clk] disconnect
+}
+
+foreach buffer $trunk {
+    set_dont_touch [get_cells [$buffer getName]]
+}
+detailed_placement
+
+# Trees below the gates, on the ungated leaves and on hclk
+set fabric_net [output_net u_mux_fabric.u_mux Y]
+set tree_nets [concat $gated_nets [list [$leaf_net getName] [$fabric_net getName]]]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -sink_clustering_size 30 \
+    -max_skew 40
+estimate_parasitics -placement
+
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+# Nets of a gate's tree, from its output down through the tree's buffers
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [net_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set found [concat $found [tree_nets [[[$iterm getInst] findITerm Y] getNet]]]
+        }
+    }
+    return $found
+}
+
+# Branch matching
+# A gate that the trunk reaches early gets a weaker branch buffer, one size
+# a round, until the gates' clock inputs lie within 10 ps of the latest.
+set weaker {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+for {set round 0} {$round < 4} {incr round} {
+    set times {}
+    foreach gate $gates {
+        dict set times $gate [arrival $gate.u_icg/CLK]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set changed 0
+    dict for {gate time} $times {
+        if {$time > $latest - 10.0} continue
+        set branch [dict get $branches $gate]
+        set size [lsearch $weaker [[$branch getMaster] getName]]
+        if {$size < 0 || $size == [llength $weaker] - 1} continue
+        unset_dont_touch [get_cells [$branch getName]]
+        $branch swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$size + 1}]]]
+        set_dont_touch [get_cells [$branch getName]]
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+
+# Trunk delay
+# Delay buffers go in above the hub until the mean latency of the clk_port
+# registers reaches the aim.
+proc register_latency {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -rise_clock clk_port -edge_triggered] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq "" || [string match *ICG* [get_property [get_property $pin instance] ref_name]]} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+set delays 0
+set mean [register_latency]
+while {$mean < $target_latency - 8.0 && $delays < 6} {
+    set cell [expr {$target_latency - $mean > 18.0 ? $trunk_cell : "BUFx4f_ASAP7_75t_L"}]
+    set delay [insert_buffer -buffer_cell $cell -net [[$root findITerm Y] getNet] \
+        -location [list $die_middle [expr {$core_bottom + 3.0 + $delays}]] \
+        -buffer_name clk_trunk_delay_$delays -net_name clk_trunk_delay_$delays]
+    set_dont_touch [get_cells [$delay getName]]
+    lappend trunk $delay
+    incr delays
+    estimate_parasitics -placement
+    set mean [register_latency]
+}
+puts [format "trunk: %d delay buffers, mean register latency %.1f ps" $delays $mean]
+
+# Macro clocks
+# A macro's clock buffer takes the net of its gate's tree whose arrival lies
+# one buffer ahead of the macro's aim, below the tree's root buffer, since
+# the gate itself is too weak for more loads. The macros are aimed 20 ps
+# early in the window, which leaves their inputs more hold.
+set macro_cell BUFx6f_ASAP7_75t_L
+set macro_aim [expr {$target_latency - 20.0}]
+set buffer_delay 35.0
+set macro_master [[ord::get_db] findMaster $macro_cell]
+dict for {macro gate} $macro_clocks {
+    set best {}
+    set best_gap 1e9
+    foreach net [lrange [tree_nets [output_net $gate.u_icg GCLK]] 1 end] {
+        set driver [$net getFirstOutput]
+        set time [arrival [full_pin $driver]]
+        set gap [expr {abs($time + $buffer_delay - $macro_aim)}]
+        if {$gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    set name "clk_macro_[string map {. _} $macro]"
+    # instance and net names must differ, or a netlist reader refuses them
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    [[$block findInst $macro] findITerm clk] connect $net
+    lassign [pin_place [[$block findInst $macro] findITerm clk]] x y
+    place_inst -name $name -location [clear_of_macros $x $y] -status PLACED
+    set_dont_touch [get_cells $name]
+    lappend trunk $buffer
+    puts "macro $macro: clock from [$best getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# Repair
+# The trunk and the macro clock buffers are dont_touch; the trees below the
+# gates keep their shape since the tree was built with a skew limit. Hold is
+# repaired at both corners, which includes the 50 ps that the macros' inputs
+# ask for. Cells that hold repair adds are told from the others by name,
+# so that those on macro inputs can be counted.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Hold buffers in front of macro inputs
+set macro_hold 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {[dict exists $before [$cell getName]] || ![string match {BUF*} [[$cell getMaster] getName]]} break
+            incr macro_hold
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+}
+
+# Clock figures at the slow corner
+proc latencies {pins} {
+    lmap pin $pins { get_property $pin arrival_max_rise }
+}
+set registers {}
+foreach pin [all_registers -clock_pins -rise_clock clk_port -edge_triggered] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    lappend registers $pin
+}
+set register_times [latencies $registers]
+set macro_times [latencies [get_pins *u_macro/clk]]
+set gate_times [latencies [lmap gate $gates { get_pins $gate.u_icg/CLK }]]
+set all_times [concat $register_times $macro_times]
+
+# Gated share: registers of clk_port that no regional gate drives hang on
+# the ungated leaves' tree.
+set ungated 0
+foreach net [tree_nets $leaf_net] {
+    foreach iterm [net_loads $net] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr ungated
+        }
+    }
+}
+set gated_share [expr {1.0 - double($ungated) / [llength $registers]}]
+
+set figures [open $reports/cts_clock.txt w]
+foreach gate $gates time $gate_times {
+    puts $figures [format "gate %-16s clock input %6.1f ps" $gate $time]
+}
+puts $figures [format "gate spread %.1f ps" [expr {[tcl::mathfunc::max {*}$gate_times] - [tcl::mathfunc::min {*}$gate_times]}]]
+puts $figures [format "register latency mean %.1f min %.1f max %.1f ps" \
+    [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}] \
+    [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
+puts $figures [format "macro clock pins min %.1f max %.1f ps" [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
+puts $figures [format "insertion min %.1f max %.1f ps, skew %.1f ps" \
+    [tcl::mathfunc::min {*}$all_times] [tcl::mathfunc::max {*}$all_times] \
+    [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
+puts $figures [format "gated share %.4f (%d of %d registers ungated)" $gated_share $ungated [llength $registers]]
+puts $figures "trunk delay buffers $delays"
+puts $figures "hold buffers on macro inputs $macro_hold"
+close $figures
+
+report_cts -out_file $reports/cts_tree.txt
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+stage_reports cts
+
+write_db $build/cts.odb
+write_def $build/cts.def
