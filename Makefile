@@ -40,6 +40,7 @@ pictures: $(BUILD)/place.png
 
 # Only depths 2 and 3 elaborate; 4 must be refused.
 depth-check:
+	mkdir -p $(BUILD)
 	for depth in 2 3; do \
 		verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module balonne_llr -GINTERLEAVE_DEPTH=$$depth \
 			tests/cases/kit_stubs.v rtl/*.v || exit 1; \
