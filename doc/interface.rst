@@ -239,13 +239,19 @@ last few nanoseconds before a clk_port reset can be lost. The events are:
 Counters
 --------
 
-The counters run in clk_port, are 32 bits wide, wrap, and are cleared by the
-clk_port reset alone. A four-phase request and acknowledge handshake runs all the
-time and copies them to hclk one at a time, each counter whole, cycling through the
-nine. A read returns the last completed copy of its counter, which is never torn
-and is at most about 0.3 us old. An hclk reset clears the copies, and they refill
-within one cycle through the nine. A testbench that compares counts waits 1 us
-after the last event.
+The counters read as 32-bit counts that wrap and are cleared by the clk_port
+reset. In clk_port they run as 12-bit counters, and the register block extends
+them to 32 bits in hclk. A four-phase request and acknowledge handshake runs all
+the time and copies the counters one at a time, in turn, so each counter is copied
+at least every 240 ns. 4,096 events take at least 3.6 us, so every copy adds the
+exact number of events since the last one. A read returns the last completed copy
+of its counter, which is never torn and is at most about 0.3 us old.
+
+An hclk reset clears the copies. Each counter then counts again from 0, starting
+at its next copy, which follows within 0.3 us of the release, and events between
+the release and that copy are not counted. When the clk_port reset ends after the
+hclk reset, the counters count from the clk_port reset instead. A testbench that
+compares counts waits 1 us after the last event.
 
 Where requests meet
 ===================

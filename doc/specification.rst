@@ -806,8 +806,8 @@ status bit set. When the reset ends the block restarts (section `Restart`_) and 
 peer replays what it still holds.
 
 *hclk reset alone.* Every register returns to its reset value, so the three
-enables fall and the interrupt is masked. The clk_port logic keeps its state and
-its counters. Transmit stops taking MAC codewords at the next boundary, and an open
+enables fall and the interrupt is masked. The clk_port logic keeps its state, and
+the counters as software reads them start again from zero. Transmit stops taking MAC codewords at the next boundary, and an open
 set is closed with fillers and its parity. The receiver drops numbered arrivals
 until receive is enabled again, and then sends a NAK if it dropped any.
 
