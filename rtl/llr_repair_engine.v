@@ -102,11 +102,16 @@ module llr_repair_engine #(
     end
   end
 
+  // The new entry is written through constant selects. Yosys turns a variable
+  // part-select target into a shift by a negative amount, which Verilator simulates wrongly.
+  integer entry;
+
   always @(posedge clk_repair) begin
     if (repair_start)
       queue <= queue_shifted;
-    if (queue_take)
-      queue[queue_after_pop * ENTRY +: ENTRY] <= push_entry;
+    for (entry = 0; entry < DEPTH; entry = entry + 1)
+      if (queue_take & (queue_after_pop == entry))
+        queue[entry * ENTRY +: ENTRY] <= push_entry;
   end
 
   // repair in progress
