@@ -28,6 +28,10 @@ module llr_tb;
   localparam int READY_LINE = 1;
   localparam int READY_RANDOM = 2;
 
+  // Counter copies: the first after an hclk reset, and the wait before a compare
+  localparam real HRESET_COPY_NS = 300.0;
+  localparam real COUNT_SETTLE_NS = 1000.0;
+
   localparam int LOOP_DELAY = 24;
   localparam int FAR_DELAY = 12;
   // Control codeword out, the far end's answer (up to 14 cycles of its pacing) back, decoding
@@ -1180,6 +1184,34 @@ module llr_tb;
     if (int'(data) < value) fail($sformatf("%s: counter %03h reads %0d, expected at least %0d", what, address, data, value));
   endtask
 
+  // Counts after an hclk reset in mid-traffic
+  //
+  // The cleared copies start counting again at each counter's first copy, which
+  // follows within 0.3 us of the release, so only a range is known. The bench
+  // counts a delivery at its last beat, so the upper end takes every codeword that
+  // ends after the release, and the lower end only those that start 0.3 us later.
+  int hreset_delivered_release = 0;
+  int hreset_delivered_settled = 0;
+
+  function automatic void hreset_released();
+    hreset_delivered_release = mac_delivered;
+    fork
+      begin
+        #(HRESET_COPY_NS);
+        hreset_delivered_settled = mac_delivered + int'(mac_rx_open);
+      end
+    join_none
+  endfunction
+
+  task automatic expect_counter_since_hreset(input bit [11:0] address, input int low, input int high, input string what);
+    bit [31:0] data;
+    #(COUNT_SETTLE_NS);
+    ahb_read(address, data);
+    note($sformatf("%s after ahb_hresetn reads %0d, range %0d to %0d", what, data, low, high));
+    if (int'(data) < low || int'(data) > high)
+      fail($sformatf("%s: counter %03h reads %0d after ahb_hresetn, expected %0d to %0d", what, address, data, low, high));
+  endtask
+
   // Counter dump for tracing
   task automatic trace_counters();
     bit [31:0] data;
@@ -1536,6 +1568,7 @@ module llr_tb;
     repeat (4) @(posedge hclk);
     // Released with a write to CONTROL in the same cycle
     ahb_hresetn <= 1'b1;
+    hreset_released();
     ahb_hsel <= 1'b1;
     ahb_haddr <= REG_CONTROL;
     ahb_htrans <= 2'b10;
@@ -1558,7 +1591,8 @@ module llr_tb;
     ahb_write(REG_CONTROL, 32'h7);
     wait_cycles(1500);
     drain(4000);
-    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+    expect_counter_since_hreset(REG_DELIVERED, mac_delivered - hreset_delivered_settled,
+                                mac_delivered - hreset_delivered_release, "DELIVERED");
   endtask
 
   // Enables written while codewords are in flight, stray MAC beats, random ready
