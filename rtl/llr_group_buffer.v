@@ -138,7 +138,12 @@ module llr_group_buffer #(
   end
 
   always @(posedge clk_group0) begin
-    if (restart_load) begin
+    if (rst) begin
+      resolve_seq <= 13'd0;
+      resolve_slot <= 6'd0;
+      resolve_index <= 5'd0;
+      resolve_row <= 8'd0;
+    end else if (restart_load) begin
       resolve_seq <= restart_load_seq;
       resolve_slot <= restart_load_slot;
       resolve_index <= 5'd0;
@@ -153,7 +158,10 @@ module llr_group_buffer #(
 
   // free pointer, one slot a cycle
   always @(posedge clk_group0) begin
-    if (restart_load) begin
+    if (rst) begin
+      free_seq <= 13'd0;
+      free_slot <= 6'd0;
+    end else if (restart_load) begin
       free_seq <= restart_load_seq;
       free_slot <= restart_load_slot;
     end else if (freeing) begin
