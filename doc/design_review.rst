@@ -61,7 +61,7 @@ The plan's review
      - serious
      - Every regional gate is open during the clk_port reset, and the enable
        registers reset to 1.
-     - ``+test=port_reset``, four-state reset simulation (planned)
+     - ``+test=port_reset``, four-state reset simulation (``make check-reset-x``, passes since the resolve pointers reset with the port)
    * - 5
      - After block A is reset it starts at sequence 0 while its peer expects
        4,001, A rejects the peer's unacknowledged data, and both directions stall
@@ -96,7 +96,7 @@ The plan's review
      - serious
      - The PCS transmit output register is on replay bank 1's gate, the MAC
        receive output register on group bank 0's gate, and regions are compact.
-     - clock report on the routed database (planned)
+     - clock report on the routed database (``make check-clock``), which misses the insertion window; see the first pass's run record
    * - 9
      - A one-bit NAK flag flips for a NAK whose control codeword is lost, then back
        for a second NAK, which the sender then ignores.
@@ -125,14 +125,14 @@ The plan's review
      - moderate
      - The banks' read data merge in bank 1's channel, and part of the new-data
        bus runs in the strip below the row.
-     - congestion map (planned)
+     - congestion map (``make check-congestion``) and the first pass's global route, no overflow on real tracks, 153 edges one track over the adjusted capacity on M6 over the macro rows
    * - 13
      - The 2,128 macro inputs need about five hold buffers each, about 10,000 cells
        that no budget held.
      - moderate
      - Budgeted in cells, area and pin channels. Early macro clock pins can cut
        the count.
-     - cell report (planned)
+     - cell report (``make check-cells``), 10 hold cells on macro inputs in the first pass
    * - 14
      - The plan gave the gate-enable path 700 ps, but after derates about 500 ps
        remain.
@@ -202,4 +202,4 @@ design now fixes each of them.
      - moderate
      - Fixed. Only D = 2 and 3 elaborate, and the planned size is corrected
        instead.
-     - elaboration check at D = 4 (planned)
+     - ``make depth-check`` in CI: depths 2 and 3 elaborate, 4 is refused
