@@ -1053,6 +1053,23 @@ module llr_tb;
     end
   endfunction
 
+  // Outputs from the first clk_port edge after port_rst_n falls at the pin. The edges are
+  // counted on the delayed pin, because the bench variable may change in an edge's own time
+  // step, and the outputs are sampled just after each edge.
+  int port_pin_edges = 0;
+
+  always @(posedge clk_port) begin
+    if (port_rst_n_pin === 1'b0) port_pin_edges++;
+    else port_pin_edges = 0;
+    if (port_pin_edges > 0 && port_pin_edges < 4) begin
+      #(SETTLE_NS);
+      if (mac_tx_ready !== 1'b0) fail($sformatf("mac_tx_ready is not low after clk_port edge %0d of port reset", port_pin_edges));
+      if (pcs_tx_valid !== 1'b0) fail($sformatf("pcs_tx_valid is not low after clk_port edge %0d of port reset", port_pin_edges));
+      if (pcs_tx_start !== 1'b0) fail($sformatf("pcs_tx_start is not low after clk_port edge %0d of port reset", port_pin_edges));
+      if (mac_rx_valid !== 1'b0) fail($sformatf("mac_rx_valid is not low after clk_port edge %0d of port reset", port_pin_edges));
+    end
+  end
+
   bit ahb_reset_seen = 0;
 
   always @(posedge hclk) begin
@@ -1521,8 +1538,12 @@ module llr_tb;
     mac_offer = 1;
     mac_budget = 1 << 30;
     wait_cycles(1500);
-    // Asserted between clock edges
-    #(period_ns * 0.3);
+    // Asserted between clock edges while beat 0 is on pcs_tx, so that the outputs are busy
+    // at the first edge of the reset
+    do begin
+      @(posedge clk_port);
+      #(period_ns * 0.3);
+    end while (!(pcs_tx_valid && pcs_tx_start));
     port_rst_n = 1'b0;
     expected_first_seq = first_seq_of(3);
     wait_cycles(20);
@@ -1701,9 +1722,14 @@ module llr_tb;
     int naks;
     int fillers;
     int checks;
+    int far_naks;
+    int far_next;
+    int far_controls;
+    int controls;
+    longint control_mark;
     line_rule rule;
     control_t peer_fields;
-    cycle_limit = 16000;
+    cycle_limit = 22000;
     start_far_end(0);
     ready_mode = READY_ALWAYS;
     // Parity-span burst into an idle block
@@ -1818,6 +1844,62 @@ module llr_tb;
     drain(3000);
     expect_counter_at_least(REG_REPLAYS, 5, "REPLAYS");
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+
+    // Receive off while the far end sends only control codewords: nothing numbered is
+    // dropped, so no NAK may follow when receive comes back
+    mark = cycle;
+    while ((far.unacked() || far.replaying || far.waiting || far.source.size() > 0 || set_index(far.next_seq) != 0) && cycle - mark < 2000) wait_cycles(1);
+    if (far.unacked() || far.replaying || far.waiting || far.source.size() > 0 || set_index(far.next_seq) != 0)
+      fail("case did not meet its condition: the far end still has numbered codewords to send");
+    naks = tx_nak_increments;
+    replays = far.replays_started;
+    far_naks = far.new_naks_received;
+    far_next = far.next_seq;
+    ahb_write(REG_CONTROL, 32'h5);
+    wait_cycles(20);
+    mac_budget = 2 * DATA_LEN;
+    mac_offer = 1;
+    far_controls = 0;
+    for (int i = 0; i < 4; i++) begin
+      control_mark = far.control_sent;
+      far.control_wanted = 1;
+      wait_cycles(100);
+      if (far.control_sent != control_mark) far_controls++;
+    end
+    // The last control codeword is on pcs_rx before the enable is written
+    wait_cycles(60);
+    if (far_controls < 4) fail($sformatf("case did not meet its condition: the far end sent %0d control codewords with receive off, expected 4", far_controls));
+    if (far.next_seq != far_next || far.replays_started != replays)
+      fail("case did not meet its condition: the far end sent a numbered codeword with receive off");
+    ahb_write(REG_CONTROL, 32'h7);
+    controls = tx_controls;
+    wait_cycles(700);
+    if (tx_controls == controls) fail("case did not meet its condition: no control codeword on pcs_tx after receive came back");
+    if (tx_nak_increments != naks)
+      fail("new NAK count on pcs_tx after receive was off with only control codewords arriving");
+    if (far.new_naks_received != far_naks || far.replays_started != replays)
+      fail("far end replayed after receive was off with only control codewords arriving");
+    drain(3000);
+
+    // Receive off while numbered codewords arrive: the NAK must still follow
+    naks = tx_nak_increments;
+    far_naks = far.new_naks_received;
+    rx_suspend();
+    ahb_write(REG_CONTROL, 32'h5);
+    wait_cycles(20);
+    far_next = far.next_seq;
+    far_offer(4);
+    mark = cycle;
+    while (seq_distance(far.next_seq, far_next) < 4 && cycle - mark < 300) wait_cycles(1);
+    if (seq_distance(far.next_seq, far_next) < 4) fail("case did not meet its condition: the far end did not send its data with receive off");
+    wait_cycles(60);
+    ahb_write(REG_CONTROL, 32'h7);
+    mark = cycle;
+    while (far.new_naks_received == far_naks && cycle - mark < 600) wait_cycles(1);
+    if (tx_nak_increments == naks) fail("no NAK after receive was enabled again with numbered codewords dropped");
+    if (far.new_naks_received == far_naks) fail("far end saw no new NAK count after receive was enabled again");
+    drain(3000);
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after receive was off");
   endtask
 
   // One-sided port reset with the far end keeping its state
