@@ -1,5 +1,7 @@
 # Tool command lines. flow/flow.mk names only these variables.
 
+# OpenROAD-flow-scripts as installed, where the environment does not name it
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS ?= 8
 
