@@ -114,7 +114,9 @@ if {$spef ne ""} {
     read_spef $spef
     set source "SPEF $spef"
 } elseif {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Without -for_timing the extraction only waits for write_spef, and the
+    # clocks would be timed with no wires at all.
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set source "extracted from the routed wires"
 } else {
     estimate_parasitics -placement

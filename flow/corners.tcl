@@ -16,21 +16,40 @@ read_lef $platform/lef/fakeram7_256x256.lef
 
 define_corners slow fast
 foreach {corner kit} {slow SS fast FF} {
+    set corner_libraries($corner) {}
     foreach vt {L SL} {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit}_nldm_*.lib.gz]
+            lappend corner_libraries($corner) [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit}_nldm_*.lib.gz]
         }
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit}_nldm_220123.lib
+        lappend corner_libraries($corner) $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit}_nldm_220123.lib
     }
     # The macro has a typical view only; the SDC derates it by 10%.
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib
+    lappend corner_libraries($corner) $platform/lib/NLDM/fakeram7_256x256.lib
+    foreach library $corner_libraries($corner) {
+        read_liberty -corner $corner $library
+    }
 }
 
 set_dont_use {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Modes
+# The functional constraints go to mode func, timed at both corners. Once
+# the tree is built, the shift mode joins with scenes of its own, so that
+# repairs see the scan paths too.
+set_mode func
+
+proc add_shift_mode {} {
+    global corner_libraries
+    read_constraints $::env(SHIFT_SDC) shift
+    foreach corner {slow fast} {
+        define_scene shift_$corner -mode shift -liberty $corner_libraries($corner)
+    }
+    set_mode func
+}
+
 # Constraints, held to match the design as in the placement stages
-proc read_constraints {file} {
-    with_output_to_variable messages { read_sdc $file }
+proc read_constraints {file {mode func}} {
+    with_output_to_variable messages { read_sdc -mode $mode $file }
     puts -nonewline $messages
     set misses [regexp -all -line {STA-\d+\].*(not found|does nothing)} $messages]
     if {$misses} {
@@ -45,9 +64,14 @@ proc stage_reports {stage} {
     global reports
     foreach corner {slow fast} {
         foreach {side name} {max setup min hold} {
-            report_checks -corner $corner -path_delay $side -group_path_count 5 -format end -digits 1 \
+            report_checks -scenes $corner -path_delay $side -group_path_count 5 -format end -digits 1 \
                 > $reports/${stage}_${name}_$corner.txt
         }
+    }
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        if {![string match shift_* $scene]} continue
+        report_checks -scenes $scene -path_delay min -group_path_count 5 -format end -digits 1 \
+            > $reports/${stage}_hold_$scene.txt
     }
     report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup.txt
     set summary [open $reports/${stage}_summary.txt w]

@@ -8,9 +8,10 @@ read_db $build/place.odb
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 
-# Clock wires are estimated as M5, where the tree runs, instead of the
-# platform's mix of lower layers.
-set_wire_rc -clock -layer M5
+# With the extraction rules read, wire estimates foretell extraction. The
+# clock wires are priced by the layers that they will be routed on, so the
+# latencies that the tree is tuned to are those of the routed layout.
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,9 +20,12 @@ set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 
-set trunk_cell BUFx12f_ASAP7_75t_L
-set hub_cell BUFx16f_ASAP7_75t_L
-set branch_cell BUFx8_ASAP7_75t_L
+# The clock cells are SLVT: they take the tree to the window with fewer
+# levels and vary less between regions.
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set hub_cell BUFx16f_ASAP7_75t_SL
+set branch_cell BUFx12f_ASAP7_75t_SL
+set pad_cell BUFx4f_ASAP7_75t_SL
 set target_latency 310.0
 
 proc microns {value} {
@@ -53,6 +57,8 @@ proc full_pin {iterm} {
 
 # Root muxes
 # Each root mux sits right above its clock pin, so the pin's wire is short.
+# The clk_port mux is taken to SLVT, as the rest of the trunk.
+[$block findInst u_mux_port.u_mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 foreach {mux port} {u_mux_port.u_mux clk_port u_mux_fabric.u_mux hclk} {
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]
@@ -166,9 +172,10 @@ set fabric_net [output_net u_mux_fabric.u_mux Y]
 set tree_nets [concat $gated_nets [list [$leaf_net getName] [$fabric_net getName]]]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -sink_clustering_size 30 \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -sink_clustering_size 64 \
+    -sink_clustering_max_diameter 100 \
     -max_skew 40
 estimate_parasitics -placement
 
@@ -189,9 +196,10 @@ proc tree_nets {net} {
 }
 
 # Branch matching
-# A gate that the trunk reaches early gets a weaker branch buffer, one size
-# a round, until the gates' clock inputs lie within 10 ps of the latest.
-set weaker {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# Every branch starts with the strongest buffer. A gate that the trunk
+# reaches early gets a weaker one, a size a round, until the gates' clock
+# inputs lie within 12 ps of the latest.
+set weaker {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 for {set round 0} {$round < 4} {incr round} {
     set times {}
     foreach gate $gates {
@@ -200,7 +208,7 @@ for {set round 0} {$round < 4} {incr round} {
     set latest [tcl::mathfunc::max {*}[dict values $times]]
     set changed 0
     dict for {gate time} $times {
-        if {$time > $latest - 10.0} continue
+        if {$time > $latest - 12.0} continue
         set branch [dict get $branches $gate]
         set size [lsearch $weaker [[$branch getMaster] getName]]
         if {$size < 0 || $size == [llength $weaker] - 1} continue
@@ -212,6 +220,60 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$changed} break
     estimate_parasitics -placement
 }
+
+# Tree matching
+# The trees below the gates differ in depth and spread. Each tree is judged
+# by the mean latency of its registers, and a tree that is early by more
+# than 10 ps on the latest gets a delay buffer between its gate and its
+# root, a round at a time. The ungated leaves count as one more tree.
+proc mean_latency {net} {
+    set sum 0.0
+    set count 0
+    foreach tree_net [tree_nets $net] {
+        foreach iterm [net_loads $tree_net] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]] || [$master isBlock]} continue
+            set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : 0.0}
+}
+set tree_roots [dict create leaves $leaf_net]
+foreach gate $gates {
+    dict set tree_roots $gate [output_net $gate.u_icg GCLK]
+}
+set pads 0
+set aim {}
+for {set round 0} {$round < 8} {incr round} {
+    set means {}
+    dict for {tree net} $tree_roots {
+        dict set means $tree [mean_latency $net]
+    }
+    if {$aim eq ""} {
+        set aim [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    puts "tree means, round $round: [join [lmap {tree mean} $means { format %s=%.1f $tree $mean }]]"
+    set changed 0
+    dict for {tree mean} $means {
+        if {$mean > $aim - 10.0} continue
+        set net [dict get $tree_roots $tree]
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        unset_dont_touch [get_cells [$driver getName]]
+        set pad [insert_buffer -buffer_cell $pad_cell -net [$net getName] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clk_pad_${tree}_$round -net_name clk_pad_${tree}_$round]
+        set_dont_touch [get_cells [list [$driver getName] [$pad getName]]]
+        dict set tree_roots $tree [[$pad findITerm Y] getNet]
+        incr pads
+        incr changed
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "tree matching: $pads delay buffers below the gates"
 
 # Trunk delay
 # Delay buffers go in above the hub until the mean latency of the clk_port
@@ -231,7 +293,7 @@ proc register_latency {} {
 set delays 0
 set mean [register_latency]
 while {$mean < $target_latency - 8.0 && $delays < 6} {
-    set cell [expr {$target_latency - $mean > 18.0 ? $trunk_cell : "BUFx4f_ASAP7_75t_L"}]
+    set cell [expr {$target_latency - $mean > 18.0 ? $trunk_cell : $pad_cell}]
     set delay [insert_buffer -buffer_cell $cell -net [[$root findITerm Y] getNet] \
         -location [list $die_middle [expr {$core_bottom + 3.0 + $delays}]] \
         -buffer_name clk_trunk_delay_$delays -net_name clk_trunk_delay_$delays]
@@ -248,7 +310,7 @@ puts [format "trunk: %d delay buffers, mean register latency %.1f ps" $delays $m
 # one buffer ahead of the macro's aim, below the tree's root buffer, since
 # the gate itself is too weak for more loads. The macros are aimed 20 ps
 # early in the window, which leaves their inputs more hold.
-set macro_cell BUFx6f_ASAP7_75t_L
+set macro_cell BUFx6f_ASAP7_75t_SL
 set macro_aim [expr {$target_latency - 20.0}]
 set buffer_delay 35.0
 set macro_master [[ord::get_db] findMaster $macro_cell]
@@ -281,51 +343,9 @@ dict for {macro gate} $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# Port budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-estimate_parasitics -placement
-
-# Repair
-# The trunk and the macro clock buffers are dont_touch; the trees below the
-# gates keep their shape since the tree was built with a skew limit. Hold is
-# repaired at both corners, which includes the 50 ps that the macros' inputs
-# ask for. Cells that hold repair adds are told from the others by name,
-# so that those on macro inputs can be counted.
-repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement
-improve_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-# Hold buffers in front of macro inputs
-set macro_hold 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
-        set net [$iterm getNet]
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set cell [$driver getInst]
-            if {[dict exists $before [$cell getName]] || ![string match {BUF*} [[$cell getMaster] getName]]} break
-            incr macro_hold
-            set net [[$cell findITerm A] getNet]
-        }
-    }
-}
-
 # Clock figures at the slow corner
+# Taken before the shift mode joins, since a pin's arrival is then the
+# latest over both modes, and scan_clk comes from a pin farther off.
 proc latencies {pins} {
     lmap pin $pins { get_property $pin arrival_max_rise }
 }
@@ -366,6 +386,54 @@ puts $figures [format "insertion min %.1f max %.1f ps, skew %.1f ps" \
     [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
 puts $figures [format "gated share %.4f (%d of %d registers ungated)" $gated_share $ungated [llength $registers]]
 puts $figures "trunk delay buffers $delays"
+close $figures
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+add_shift_mode
+estimate_parasitics -placement
+
+# Repair
+# The trunk and the macro clock buffers are dont_touch; the trees below the
+# gates keep their shape since the tree was built with a skew limit. Hold is
+# repaired in both modes at both corners, which includes the 50 ps that the
+# macros' inputs ask for. Cells that hold repair adds are told from the
+# others by name, so that those on macro inputs can be counted.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Hold buffers in front of macro inputs
+set macro_hold 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {[dict exists $before [$cell getName]] || ![string match {BUF*} [[$cell getMaster] getName]]} break
+            incr macro_hold
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+}
+
+set figures [open $reports/cts_clock.txt a]
 puts $figures "hold buffers on macro inputs $macro_hold"
 close $figures
 

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $build/fill.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+add_shift_mode
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules

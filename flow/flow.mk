@@ -9,6 +9,8 @@
 BUILD ?= build
 RTL ?= $(wildcard rtl/*.v)
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+export SHIFT_SDC
 
 export BUILD
 export FLOW_DIR := flow
@@ -39,11 +41,11 @@ HASH_synth = $(RTL) $(FUNC_SDC) tools/synth.tcl
 HASH_floorplan = $(BUILD)/synth.v $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOORPLAN_SCRIPTS)
 HASH_place = $(BUILD)/floorplan.odb $(FUNC_SDC) $(STAGE_SCRIPTS) $(PLACE_SCRIPTS)
 HASH_picture = $(BUILD)/place.def flow/picture.tcl
-HASH_cts = $(BUILD)/place.odb $(FUNC_SDC) $(CORNER_SCRIPTS) flow/cts.tcl
-HASH_groute = $(BUILD)/cts.odb $(FUNC_SDC) $(CORNER_SCRIPTS) flow/groute.tcl
+HASH_cts = $(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/cts.tcl
+HASH_groute = $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/groute.tcl
 HASH_droute = $(BUILD)/groute.odb $(FUNC_SDC) $(CORNER_SCRIPTS) flow/droute.tcl
 HASH_fill = $(BUILD)/droute.odb $(CORNER_SCRIPTS) flow/fill.tcl
-HASH_final = $(BUILD)/fill.odb $(FUNC_SDC) $(CORNER_SCRIPTS) flow/eco.tcl
+HASH_final = $(BUILD)/fill.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/eco.tcl
 HASH_gds = $(BUILD)/final.def flow/stream.py
 HASH_layout_picture = $(BUILD)/final.def flow/layout_picture.tcl
 

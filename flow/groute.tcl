@@ -7,8 +7,9 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+add_shift_mode
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -31,6 +31,12 @@ foreach region [$block getRegions] {
 }
 
 global_placement -density $density -overflow 0.3 -random_seed 1
+
+# Port buffers
+# Every port gets a buffer of its own, so that the outside sees one pin load
+# and the block one driver. Ports held by case analysis are skipped here and
+# buffered after repair.
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 foreach {box members} $guides {
     lassign $box x1 y1 x2 y2
     foreach inst $members {
@@ -47,10 +53,14 @@ scan_stitch_chains $block $reports/scan_chains.tsv
 
 # Repair
 # scan_en is held by case analysis, so it is named for buffering (it reaches
-# every scan flop). Ports keep their loads otherwise, since the port budgets
-# count them.
+# every scan flop). Its tree is built with 15% of the slew limit in hand,
+# since routing added up to 10% to its leaves' slew in the first layout.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 15
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[[$block findBTerm $port] getNet] getName] \
+        -buffer_name ${port}_input -net_name ${port}_buffered
+}
 detailed_placement
 improve_placement
 
