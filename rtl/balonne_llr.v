@@ -192,6 +192,7 @@ module balonne_llr #(
   wire        replay_request;
   wire [12:0] replay_from;
   wire        tx_link_up;
+  wire        status_link_up;
   wire [12:0] tx_base;
   wire [12:0] tx_ack_point;
   wire        tx_unacked;
@@ -544,6 +545,7 @@ module balonne_llr #(
     .replay_request      (replay_request),
     .replay_from         (replay_from),
     .tx_link_up          (tx_link_up),
+    .status_link_up      (status_link_up),
     .tx_base             (tx_base),
     .tx_ack_point        (tx_ack_point),
     .tx_unacked          (tx_unacked),
@@ -589,7 +591,7 @@ module balonne_llr #(
     .ev_nak_received (ev_nak_received),
     .ev_replay       (ev_replay),
     .ev_peer_restart (ev_peer_restart),
-    .st_link_up      (tx_link_up),
+    .st_link_up      (status_link_up),
     .st_restarting   (ctrl_restart_req),
     .st_waiting      (st_waiting)
   );

@@ -115,15 +115,17 @@ module llr_group_buffer #(
   wire        freeing = free_allow & ~rx_waiting & (free_seq != free_limit);
   wire [6:0]  resolve_position = data_position(resolve_index);
 
+  // A mark can meet the free pointer on its slot only when it is stale (a verdict for a
+  // sequence that R passed a cycle earlier), so freeing wins.
   always @(posedge clk_group0) begin
     if (rst | restart_load) begin
       slot_good <= 51'd0;
     end else begin
       for (s = 0; s < 51; s = s + 1) begin
-        if ((slot_mark_valid & (slot_mark_slot == s[5:0])) | (ev_repair_ok & (repair_done_slot == s[5:0])))
-          slot_good[s] <= 1'b1;
-        else if (freeing & (free_slot == s[5:0]))
+        if (freeing & (free_slot == s[5:0]))
           slot_good[s] <= 1'b0;
+        else if ((slot_mark_valid & (slot_mark_slot == s[5:0])) | (ev_repair_ok & (repair_done_slot == s[5:0])))
+          slot_good[s] <= 1'b1;
       end
     end
   end
@@ -230,12 +232,14 @@ module llr_group_buffer #(
       write0_pending <= arrival0 | (write0_pending & ~write0);
   end
 
+  // The data register loads in every cycle in which it holds no waiting beat. Its
+  // 512-load enable then comes from the reader's registers and not from the claim check.
   always @(posedge clk_group0) begin
     write0_select <= {8{arrival0 | (write0_pending & ~write0)}};
-    if (arrival0) begin
+    if (arrival0)
       write0_row <= arrival_row;
+    if (~write0_pending | write0)
       write0_data <= arrival_data;
-    end
   end
 
   generate
@@ -308,10 +312,10 @@ module llr_group_buffer #(
   always @(posedge clk_group1) begin
     read1_row <= read_row;
     write1_select <= {8{arrival1 | (write1_pending & ~write1)}};
-    if (arrival1) begin
+    if (arrival1)
       write1_row <= arrival_row;
+    if (~write1_pending | write1)
       write1_data <= arrival_data;
-    end
   end
 
   generate

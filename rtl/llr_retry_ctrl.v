@@ -47,6 +47,7 @@ module llr_retry_ctrl (
   output reg         replay_request,
   output reg  [12:0] replay_from,
   output wire        tx_link_up,
+  output reg         status_link_up,
   input  wire [12:0] tx_base,
   input  wire [12:0] tx_ack_point,
   input  wire        tx_unacked,
@@ -85,6 +86,15 @@ module llr_retry_ctrl (
       ctrl_restart_req <= restarting_next;
       ctrl_restart_ack <= peer_restarting_next;
     end
+  end
+
+  // Link-up reaches the hclk status synchronizer from a register of its own, loaded
+  // from the next state so that it changes in the same cycle as the link.
+  always @(posedge clk_repair) begin
+    if (rst)
+      status_link_up <= 1'b0;
+    else
+      status_link_up <= ~restarting_next & ~peer_restarting_next;
   end
 
   always @(posedge clk_repair) begin

@@ -189,6 +189,20 @@ module llr_rx_checker #(
     end
   endfunction
 
+  // slot among the first count entries of the rebuild list
+  function rebuild_match;
+    input [17:0] slots;
+    input [1:0]  count;
+    input [5:0]  slot;
+    integer k;
+    begin
+      rebuild_match = 1'b0;
+      for (k = 0; k < 3; k = k + 1)
+        if ((k < count) & (slots[k * 6 +: 6] == slot))
+          rebuild_match = 1'b1;
+    end
+  endfunction
+
   integer q;
 
   // The PCS receive port has no backpressure and control codewords are decoded even
@@ -211,6 +225,9 @@ module llr_rx_checker #(
   reg  [5:0]  judge_slot;
   reg  [1:0]  judge_group;
   reg  [1:0]  repair_count;
+  reg  [17:0] rebuild_slots;
+  wire        judge_repair;
+  wire [5:0]  missing_slot;
 
   assign rx_waiting = waiting;
   assign st_waiting = waiting;
@@ -232,12 +249,12 @@ module llr_rx_checker #(
     end
   end
 
+  // The wide data registers load in every cycle and in_valid qualifies them, which
+  // keeps a 512-load enable net off the input path.
   always @(posedge clk_checker) begin
-    if (pcs_rx_valid) begin
-      in_data <= pcs_rx_data;
-      in_tag <= pcs_rx_tag;
-      in_erased <= pcs_rx_uncorrectable;
-    end
+    in_data <= pcs_rx_data;
+    in_tag <= pcs_rx_tag;
+    in_erased <= pcs_rx_uncorrectable;
   end
 
   // framing
@@ -329,10 +346,8 @@ module llr_rx_checker #(
   end
 
   always @(posedge clk_checker) begin
-    if (in_beat)
-      d1_data <= in_data;
-    if (d1_valid)
-      d2_data <= d1_data;
+    d1_data <= in_data;
+    d2_data <= d1_data;
   end
 
   // claim stage A: distances and residues
@@ -412,6 +427,7 @@ module llr_rx_checker #(
   reg         claim_b_ok;
   reg         claim_b_plain;
   reg         claim_b_in_range;
+  reg         claim_b_in_window;
   reg  [5:0]  claim_b_slot;
   reg  [4:0]  claim_b_index;
   reg         claim_b_is_wait;
@@ -434,6 +450,7 @@ module llr_rx_checker #(
     claim_b_ok <= claim_ok;
     claim_b_plain <= ~claim_a_erased & claim_numbered & claim_consistent & claim_a_counted;
     claim_b_in_range <= claim_in_range;
+    claim_b_in_window <= claim_in_window;
     claim_b_slot <= slot_add(claim_a_free_slot, claim_a_after_free[5:0]);
     claim_b_index <= claim_index[4:0];
     claim_b_is_wait <= claim_a_is_wait;
@@ -450,8 +467,10 @@ module llr_rx_checker #(
   wire        claim_stale_ok = claim_b_plain & (claim_restart_gap == 13'd0);
   wire        claim_wait_ok = ~waiting | claim_b_is_wait | wait_claimed;
   wire        claim_fresh_ok = claim_b_ok & claim_wait_ok;
-  wire        claim_accept = claim_b_valid & (claim_stale ? claim_stale_ok : claim_fresh_ok);
   wire [5:0]  claim_slot = claim_stale ? restart_load_slot : claim_b_slot;
+  wire        claim_rebuilding = (rebuild_match(rebuild_slots, repair_count, claim_slot) | (judge_repair & (missing_slot == claim_slot))) & ~restart_load;
+  wire        claim_accept = claim_b_valid & (claim_stale ? claim_stale_ok : claim_fresh_ok) & ~claim_rebuilding;
+  wire        claim_beyond = ~claim_stale & ~claim_b_in_window;
   wire        claim_slot_good = slot_good[claim_slot] & ~restart_load;
   wire        claim_write = claim_accept & ~claim_slot_good;
   wire        claim_range = claim_stale ? (claim_restart_gap <= WINDOW_LAST) : claim_b_in_range;
@@ -487,6 +506,7 @@ module llr_rx_checker #(
   reg         hold_accept;
   reg         hold_write;
   reg         hold_in_range;
+  reg         hold_beyond;
   reg  [5:0]  hold_slot;
   reg  [4:0]  hold_index;
   reg         hold_rx_enabled;
@@ -520,6 +540,7 @@ module llr_rx_checker #(
       hold_accept <= claim_accept;
       hold_write <= claim_write;
       hold_in_range <= claim_range;
+      hold_beyond <= claim_beyond;
       hold_slot <= claim_slot;
       hold_index <= claim_b_index;
       hold_rx_enabled <= claim_b_rx_enabled;
@@ -566,6 +587,7 @@ module llr_rx_checker #(
   reg         ready_good;
   reg         ready_duplicate;
   reg         ready_overflow;
+  reg         ready_gap;
   reg         ready_control;
   reg         ready_trusted;
   reg         ready_parity;
@@ -577,11 +599,14 @@ module llr_rx_checker #(
   reg         ready_fast;
   reg         ready_is_wait;
 
+  // A parity has no CRC, so one whose claim was refused proves no sequence and counts as
+  // an erasure rather than a sequence error.
   always @(posedge clk_checker) begin
     if (tail_pipe[0]) begin
       ready_good <= hold_counted & prep_trusted & prep_numbered & hold_accept;
       ready_duplicate <= prep_trusted & prep_numbered & ~hold_accept & prep_duplicate;
       ready_overflow <= prep_trusted & prep_numbered & ~hold_accept & ~prep_duplicate & ~hold_in_range;
+      ready_gap <= prep_trusted & prep_numbered & ~prep_parity & ~hold_accept & ~prep_duplicate & hold_in_range & hold_beyond;
       ready_control <= prep_trusted & prep_control;
       ready_trusted <= prep_trusted;
       ready_parity <= prep_parity;
@@ -601,11 +626,24 @@ module llr_rx_checker #(
 
   assign deliver_now = verdict_now & ready_fast & crc_match;
 
+  // R may pass the held sequence while its verdict is on the way. The distance is taken
+  // a cycle ahead, and a step of R in between shows as a change of its lowest bit,
+  // because R moves at most one sequence a cycle and the modulus is even.
+  reg  [12:0] behind_gap;
+  reg         behind_parity;
+
+  always @(posedge clk_checker) begin
+    behind_gap <= seq_sub(hold_seq, resolve_seq);
+    behind_parity <= resolve_seq[0];
+  end
+
   reg         verdict_valid;
   reg         verdict_decode;
   reg         verdict_good;
   reg         verdict_duplicate;
   reg         verdict_overflow;
+  reg         verdict_gap;
+  reg         verdict_behind;
   reg         verdict_control;
   reg         verdict_erased;
   reg         verdict_counted;
@@ -630,6 +668,8 @@ module llr_rx_checker #(
     verdict_good <= ready_good & crc_pass;
     verdict_duplicate <= ready_duplicate & crc_pass;
     verdict_overflow <= ready_overflow & crc_pass;
+    verdict_gap <= ready_gap & crc_pass;
+    verdict_behind <= (behind_gap > HALF_RANGE) | ((behind_gap == 13'd0) & (resolve_seq[0] != behind_parity));
     verdict_control <= ready_control & crc_match;
     verdict_erased <= ~(ready_trusted & crc_pass);
     verdict_counted <= hold_counted;
@@ -748,7 +788,7 @@ module llr_rx_checker #(
 
   // apply the verdict
   wire good_arrival = verdict_valid & verdict_good & (~waiting | ready_is_wait);
-  wire erased_arrival = verdict_valid & verdict_counted & ~waiting & ~verdict_good & ~verdict_duplicate & ~verdict_overflow & ~verdict_control;
+  wire erased_arrival = verdict_valid & verdict_counted & ~waiting & ~verdict_good & ~verdict_duplicate & ~verdict_overflow & ~verdict_gap & ~verdict_control;
   wire reach = (good_arrival & ready_reach_good) | (erased_arrival & ready_reach_erased);
   wire exact = good_arrival | ready_exact;
   wire parity_missing = ~(good_arrival & ready_reach_good) & ~member_parity_good;
@@ -757,13 +797,17 @@ module llr_rx_checker #(
   wire judge_clean = exact & ~judge_overflow;
   wire judge_now = reach & ~judge_passed;
   wire judge_close = judge_now & judge_clean & member_none & parity_missing;
-  wire judge_repair = judge_now & judge_clean & repair_possible;
+  assign judge_repair = judge_now & judge_clean & repair_possible;
   wire judge_nak = judge_now & ~(judge_clean & member_none) & ~judge_repair;
-  wire sequence_nak = good_arrival & ready_sequence_error;
+  wire sequence_nak = (good_arrival & ready_sequence_error) | (verdict_valid & verdict_counted & verdict_gap);
   wire overflow_nak = verdict_valid & verdict_counted & verdict_overflow;
   wire reenable_nak = dropped_disabled & rx_enable;
   wire nak_allowed = ~waiting | good_arrival;
   wire nak_now = (judge_nak | sequence_nak | overflow_nak | ev_repair_fail | reenable_nak) & nak_allowed & ~restart_load;
+  wire claim_release = verdict_valid & hold_accept & ~good_arrival & (last_claim == hold_seq);
+  wire rebuild_pop = (ev_repair_ok | ev_repair_fail) & (repair_count != 2'd0);
+  wire [1:0] rebuild_tail = repair_count - {1'b0, rebuild_pop};
+  assign missing_slot = member_slots[member_missing * 6 +: 6];
   wire disabled_drop = verdict_valid & ~hold_rx_enabled & ~verdict_control;
   wire pending_claim = claim_b_valid & claim_b_counted;
   wire pending_next = (verdict_pending & ~verdict_valid) | pending_claim;
@@ -799,6 +843,8 @@ module llr_rx_checker #(
         waiting <= 1'b0;
       if (claim_accept & claim_b_is_wait & waiting)
         wait_claimed <= 1'b1;
+      else if (claim_release & ready_is_wait)
+        wait_claimed <= 1'b0;
       verdict_pending <= pending_next;
       if (good_arrival)
         erasures <= 7'd0;
@@ -808,7 +854,7 @@ module llr_rx_checker #(
         dropped_disabled <= 1'b1;
       else if (reenable_nak)
         dropped_disabled <= 1'b0;
-      repair_count <= repair_count + {1'b0, judge_repair} - {1'b0, ev_repair_ok | ev_repair_fail};
+      repair_count <= rebuild_tail + {1'b0, judge_repair};
       if (judge_repair)
         repair_push <= 1'b1;
       else if (repair_taken)
@@ -837,6 +883,20 @@ module llr_rx_checker #(
       last_claim <= next_wait_before;
     else if (claim_accept)
       last_claim <= claim_b_seq;
+    else if (claim_release)
+      last_claim <= good_seq;
+  end
+
+  // Rebuilds finish in the order they were queued, so the list shifts at each result.
+  // The new entry goes in through constant selects, which Yosys reads correctly.
+  integer entry;
+
+  always @(posedge clk_checker) begin
+    if (rebuild_pop)
+      rebuild_slots <= {6'd0, rebuild_slots[17:6]};
+    for (entry = 0; entry < 3; entry = entry + 1)
+      if (judge_repair & (rebuild_tail == entry[1:0]))
+        rebuild_slots[entry * 6 +: 6] <= missing_slot;
   end
 
   always @(posedge clk_checker) begin
@@ -871,7 +931,7 @@ module llr_rx_checker #(
       repair_position <= member_missing;
       repair_group <= judge_group;
       repair_seq <= seq_sub(judge_seq, DATA_LEN[12:0] - {10'd0, member_missing} * DEPTH[12:0]);
-      repair_slot <= member_slots[member_missing * 6 +: 6];
+      repair_slot <= missing_slot;
     end
   end
 
@@ -888,7 +948,7 @@ module llr_rx_checker #(
       ev_seq_error <= 1'b0;
       ev_overflow <= 1'b0;
     end else begin
-      slot_mark_valid <= ((good_arrival & hold_write) | judge_close) & ~restart_load;
+      slot_mark_valid <= ((good_arrival & hold_write & ~verdict_behind) | judge_close) & ~restart_load;
       rx_nak <= nak_now;
       repair_abandon <= nak_now | restart_load;
       rx_dropped_below <= verdict_valid & verdict_duplicate & ready_below_resolve;

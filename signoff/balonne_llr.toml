@@ -64,8 +64,9 @@ reason = "the synchronized clk_port reset reaches the register block only throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle", "u_rx_checker.waiting"]
-reason = "handshake request and acknowledge, the three enables, the settings toggle and the waiting status bit each pass a two-flop synchronizer"
+from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle", "u_rx_checker.waiting",
+    "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req"]
+reason = "handshake request and acknowledge, the three enables, the settings toggle and the link-up, restarting and waiting status bits each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,12 +77,6 @@ reason = "counter and event words are held stable by the sending side until the 
 scheme = "qualified"
 from = ["u_ahb_regs.replay_setting", "u_ahb_regs.first_set_setting", "u_ahb_regs.filler_setting"]
 reason = "multi-bit settings are held in hclk and captured in clk_port only when the synchronized settings toggle arrives, so each is taken whole"
-
-[[crossing]]
-scheme = "other"
-from = ["u_retry_ctrl.ctrl_restart_ack", "u_retry_ctrl.ctrl_restart_req"]
-to = ["u_ahb_regs.u_sync_status.stage1"]
-reason = "the link-up status bit is a combination of two clk_port registers ahead of its synchronizer; it is a slowly changing status and a wrong sample is replaced two hclk cycles later, but the RTL should register it before the synchronizer"
 
 [[crossing]]
 scheme = "other"
