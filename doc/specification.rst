@@ -413,23 +413,29 @@ erasure.
 Verdict
 -------
 
-When the CRC result is known the arrival is classified:
+When the CRC result is known the arrival is classified. A numbered codeword is
+good when it is not flagged, its tag is consistent and its CRC matches. A parity
+has no CRC, so it is good when it is not flagged and its tag is consistent, and it
+then follows the same rules as data, except where the third case below says
+otherwise. Every replay brings parity copies as well as data copies, and if those
+copies counted in e, g + e would run ahead of the stream and groups would be judged
+before their members had arrived.
 
 * *Good numbered, claim accepted.* If c is not after g, or c is before R, it is a
   duplicate and is dropped. Otherwise sequences g + 1 to c - 1 were lost, each of
   them one of the e arrivals that were not good. Slot c is marked good, with its
   kind (data or filler) taken from the tag, and then g = c and e = 0. A good
-  verdict for a member whose rebuild is queued or running cancels that rebuild. A
-  parity has no CRC, so its verdict is good when it is not flagged and its claim
-  was accepted.
+  verdict for a member whose rebuild is queued or running cancels that rebuild.
 * *Good numbered, slot already good.* This is a replayed copy of a codeword that
   is held. Nothing is written, and the arrival moves g and e as a good arrival does.
 * *Good numbered, claim rejected for another reason.* If c is not after g it is a
   duplicate and dropped. A duplicate below R is noted for the retry controller
-  (section `Control codeword requests`_). Otherwise, if c is beyond F + 50, the
-  buffer has overflowed and the receiver sends a NAK. If c is beyond g + e + 1, the
-  stream has a sequence error and the receiver sends a NAK without counting the
-  arrival in e. In the remaining cases the arrival counts as not good.
+  (section `Control codeword requests`_). Otherwise, if c is beyond F + 50, or for
+  a parity anywhere outside F to F + 50, the buffer has overflowed and the receiver
+  sends a NAK. If c is beyond g + e + 1, a data or filler codeword shows a sequence
+  error, and the receiver sends a NAK without counting the arrival in e. A parity
+  there counts as not good, because its sequence field is not covered by a CRC and
+  can't prove a gap. In the remaining cases the arrival counts as not good.
 * *Good control codeword.* Its fields go to the retry controller. It does not count
   in e.
 * *Anything else* (flag set, CRC miss, reserved or inconsistent tag) is an erasure,
@@ -473,9 +479,11 @@ good bits are cleared as F moves on. F advances codeword by codeword, one slot a
 cycle, up to the smaller of R and the start of the set of the next parity still to
 be judged, and it stands still while a repair is pending and while the receiver
 waits for a replay. A group can therefore always be judged and rebuilt from its own
-slots. A numbered arrival beyond F + 50 has overflowed the buffer, and so has a
-parity outside F to F + 50. Either raises a NAK. The acknowledge that the receiver
-sends is R itself, so the sender frees a set once R has passed its last parity.
+slots. A group whose parity lies outside F to F + 50 can't be, because its slots
+may already be free or hold other codewords. Counting that parity or receiving it
+is an overflow and raises a NAK (section `Verdict`_). The acknowledge that the
+receiver sends is R itself, so the sender frees a set once R has passed its last
+parity.
 
 Receive latency
 ---------------

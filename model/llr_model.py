@@ -478,17 +478,14 @@ class Receiver:
 
         consistent = self.layout.consistent(codeword.tag)
 
-        # A parity has no CRC, so its sequence is trusted only through its claim.
+        # A parity has no CRC, so one that is not flagged and has a consistent tag
+        # takes the place of a CRC match here.
         if code == PARITY_CODE:
-            if self.waiting:
-                good = not flagged and consistent and seq == self.awaited
-            else:
-                good = (not flagged and self.link_up
-                        and self._claim_ok(seq, codeword.tag, check_slot=False))
+            good = not flagged and consistent
         else:
             good = not flagged and consistent and codeword.crc_good()
 
-        if not good and (flagged or not consistent or code != PARITY_CODE):
+        if not good:
             self.erasures += 1
 
         if not self.link_up:
@@ -501,7 +498,7 @@ class Receiver:
             return
 
         if not good:
-            trusted = not flagged and code != PARITY_CODE and self._claim_ok(seq, codeword.tag)
+            trusted = not flagged and self._claim_ok(seq, codeword.tag)
             self._erasure(seq if trusted else None)
             return
 
@@ -511,7 +508,9 @@ class Receiver:
                 self.control_request = True
             return
 
-        if seq_distance(seq, self.good) - 1 > self.not_good:
+        # A parity proves its sequence only through the claim, so a parity beyond
+        # g + e + 1 is refused below like any other claim and is no sequence error.
+        if code != PARITY_CODE and seq_distance(seq, self.good) - 1 > self.not_good:
             self._nak("sequence error at %d" % seq)
             return
 
@@ -522,7 +521,11 @@ class Receiver:
 
         # A slot that is already good (kept across a NAK) takes no write, but the
         # arrival still counts as good so that a replay is placed exactly.
-        if seq not in self.slots and not self._claim_ok(seq, codeword.tag):
+        if code == PARITY_CODE:
+            claimed = self._claim_ok(seq, codeword.tag, check_slot=False)
+        else:
+            claimed = seq in self.slots or self._claim_ok(seq, codeword.tag)
+        if not claimed:
             self._erasure(None)
             return
 

@@ -464,14 +464,50 @@ class ReceiveTest(unittest.TestCase):
         self.assertEqual(receiver.window_start, 27)
 
     def test_overflow_naks(self):
+        # The reader stands still, so F stays at 0. At D = 2 sequence 51 is data.
+        transmitter, receiver = self.line_rate_receiver(2)
+        receiver.reader_rate = 0.0
+        stream = self.acknowledged_stream(2, 48)
+        self.assertEqual(stream[-1].seq, 53)
+        self.run_stream(receiver, stream[:51])
+        self.assertEqual((receiver.naks, receiver.not_good, receiver.erasures), (0, 0, 0))
+        self.run_stream(receiver, stream[51:])
+        self.assertEqual(receiver.nak_reasons, ["overflow at 51"])
+
+    def test_parity_overflow_naks(self):
+        # At D = 3 the first claim beyond F + 50 is parity 51. It raises the NAK at
+        # once, and the replay from X then brings every codeword in order.
         transmitter, receiver = self.line_rate_receiver(3)
         receiver.reader_rate = 0.0
         stream = self.acknowledged_stream(3, 49)
-        self.assertEqual(stream[-1].seq, 80)
-        self.run_stream(receiver, stream[:54])
-        self.assertEqual((receiver.naks, receiver.not_good, receiver.erasures), (0, 3, 0))
-        self.run_stream(receiver, stream[54:])
-        self.assertEqual(receiver.nak_reasons, ["overflow at 54"])
+        clean = [codeword.copy() for codeword in stream]
+        self.run_stream(receiver, stream[:51])
+        self.assertEqual(receiver.naks, 0)
+        self.run_stream(receiver, stream[51:52])
+        self.assertEqual(receiver.nak_reasons, ["overflow at 51"])
+        self.assertEqual((receiver.not_good, receiver.awaited), (0, 0))
+        receiver.reader_rate = None
+        delivered = self.run_stream(receiver, stream[52:] + clean)
+        self.assertEqual(delivered, self.data_of(clean))
+        self.assertEqual(receiver.naks, 1)
+
+    def test_duplicate_parity_dropped(self):
+        # A timer replay after a lost acknowledge resends set 0 after it was
+        # resolved. Its parity copies are dropped like the data copies and leave e
+        # alone, so a codeword of set 1 that never arrives still shows as a gap.
+        transmitter, receiver = linked_pair(3)
+        sent = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
+        self.run_stream(receiver, sent)
+        self.assertEqual((receiver.good, receiver.resolve), (26, 27))
+        transmitter.replay_timeout()
+        stream = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
+        self.assertEqual([codeword.seq for codeword in stream[:27]], list(range(27)))
+        self.run_stream(receiver, stream[:27])
+        self.assertEqual((receiver.not_good, receiver.erasures, receiver.naks), (0, 0, 0))
+        self.assertEqual(receiver.dropped_below_resolve, 27)
+        del stream[27]
+        self.run_stream(receiver, stream[27:])
+        self.assertEqual(receiver.nak_reasons, ["sequence error at 28"])
 
     def test_nak_after_window_passed_members(self):
         # A slow reader lets the window pass members of set 0 before a NAK in set 1
