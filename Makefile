@@ -52,7 +52,15 @@ depth-check:
 	grep -q llr_unsupported_interleave_depth $(BUILD)/depth4.log
 
 # Sign-off: the whole flow to GDS, then every check in both modes at the
-# slow and fast corners. SIGNOFF_JOBS bounds the cores that it takes.
-SIGNOFF_JOBS ?= 6
+# slow and fast corners. SIGNOFF_JOBS bounds the cores that it takes; with 6
+# the run outgrew 47 GB of memory, so it stays at 4.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+# The project's own checks run after it, whatever its verdict, and either
+# failing fails the target.
 signoff: $(BUILD)/final.gds $(BUILD)/final.png
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/balonne_llr
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/balonne_llr $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -2,16 +2,17 @@
 # top Makefile includes this file after tools/tools.mk and flow/flow.mk.
 #
 # Each check fails when it can't run. CHECK_DB names the database of the
-# clock and cell reports (the routed one once it exists), CONGESTION_DB the
-# placed one that is routed globally, CHECKS the work folder. Each target
+# clock and cell reports and CHECK_NETLIST the netlist of the scan check (the
+# final ones by default), CONGESTION_DB the placed one that is routed
+# globally, CHECKS the work folder. Each target
 # ending in -bad feeds a broken input and passes only when the check fails
 # on it with the expected message.
 
 include tools/checks.mk
 
 CHECKS ?= $(BUILD)/checks
-CHECK_DB ?= $(BUILD)/route.odb
-CHECK_NETLIST ?= $(BUILD)/place.v
+CHECK_DB ?= $(BUILD)/final.odb
+CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_SPEF ?=
 CONGESTION_DB ?= $(BUILD)/place.odb
 MODELS_DIR = $(PLATFORM_DIR)/verilog

@@ -38,7 +38,10 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 if {$top_layer ni {M2 M3}} {
-    set_global_routing_layer_adjustment M4-$top_layer 0.1
+    set_global_routing_layer_adjustment M4 0.1
+}
+if {$top_layer ni {M2 M3 M4}} {
+    set_global_routing_layer_adjustment M5-$top_layer 0.0
 }
 
 set report $out/congestion.rpt
@@ -85,13 +88,17 @@ set listed [regexp -all {violation type} $text]
 if {[llength $cells] != $listed} {
     check_fail "read [llength $cells] of the $listed entries of the congestion report"
 }
+# A GCell counts when its middle lies over a row. The rows stand on the
+# core's edge, so the GCells of the pin strips beside them only touch them.
 set in_rows 0
 set worst 0
 foreach cell $cells {
     lassign $cell overflow x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
     foreach {key box} $rows {
         lassign [lmap value $box {expr {double($value) / $dbu}}] rx1 ry1 rx2 ry2
-        if {$x2 > $rx1 && $x1 < $rx2 && $y2 > $ry1 && $y1 < $ry2} {
+        if {$x > $rx1 && $x < $rx2 && $y > $ry1 && $y < $ry2} {
             incr in_rows
             set worst [expr {max($worst, $overflow)}]
             break

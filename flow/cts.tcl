@@ -308,39 +308,91 @@ puts [format "trunk: %d delay buffers, mean register latency %.1f ps" $delays $m
 # Macro clocks
 # A macro's clock buffer takes the net of its gate's tree whose arrival lies
 # one buffer ahead of the macro's aim, below the tree's root buffer, since
-# the gate itself is too weak for more loads. The macros are aimed 20 ps
-# early in the window, which leaves their inputs more hold.
+# the gate itself is too weak for more loads. A macro is aimed 10 ps ahead
+# of the mean latency of its gate's registers, which leaves its inputs more
+# hold; aimed 15 ps ahead, the earliest macro came within 4 ps of the
+# window's floor after routing, and aimed 5 ps ahead, the macros' inputs
+# took 2,711 hold buffers against 971. The buffer stands at the macro's pin,
+# so the wire from the tree can be long: once all are placed, each buffer's
+# own delay is measured and its source chosen again with it. The first
+# layout aimed at 290 ps whatever the gate and counted 35 ps for every
+# buffer, and its macros spread over 42 ps.
 set macro_cell BUFx6f_ASAP7_75t_SL
-set macro_aim [expr {$target_latency - 20.0}]
-set buffer_delay 35.0
 set macro_master [[ord::get_db] findMaster $macro_cell]
-dict for {macro gate} $macro_clocks {
+
+proc macro_source {gate aim delay} {
     set best {}
     set best_gap 1e9
     foreach net [lrange [tree_nets [output_net $gate.u_icg GCLK]] 1 end] {
-        set driver [$net getFirstOutput]
-        set time [arrival [full_pin $driver]]
-        set gap [expr {abs($time + $buffer_delay - $macro_aim)}]
+        set time [arrival [full_pin [$net getFirstOutput]]]
+        set gap [expr {abs($time + $delay - $aim)}]
         if {$gap < $best_gap} {
             set best $net
             set best_gap $gap
         }
     }
+    return $best
+}
+
+set macro_aims {}
+dict for {macro gate} $macro_clocks {
+    set aim [expr {[mean_latency [dict get $tree_roots $gate]] - 10.0}]
+    dict set macro_aims $macro $aim
+    set source [macro_source $gate $aim 35.0]
     set name "clk_macro_[string map {. _} $macro]"
     # instance and net names must differ, or a netlist reader refuses them
     set buffer [odb::dbInst_create $block $macro_master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     [[$block findInst $macro] findITerm clk] connect $net
     lassign [pin_place [[$block findInst $macro] findITerm clk]] x y
     place_inst -name $name -location [clear_of_macros $x $y] -status PLACED
     set_dont_touch [get_cells $name]
     lappend trunk $buffer
-    puts "macro $macro: clock from [$best getName]"
 }
 detailed_placement
+estimate_parasitics -placement
+
+proc reconnect_macro {buffer net} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] eq $net} return
+    unset_dont_touch [get_cells [$buffer getName]]
+    $input disconnect
+    $input connect $net
+    set_dont_touch [get_cells [$buffer getName]]
+}
+
+# Up to three rounds; a macro keeps the source that came nearest its aim.
+set macro_best {}
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    dict for {macro gate} $macro_clocks {
+        set buffer [$block findInst "clk_macro_[string map {. _} $macro]"]
+        set source [[$buffer findITerm A] getNet]
+        set time [arrival $macro/clk]
+        set aim [dict get $macro_aims $macro]
+        set miss [expr {abs($time - $aim)}]
+        if {![dict exists $macro_best $macro] || $miss < [lindex [dict get $macro_best $macro] 1]} {
+            dict set macro_best $macro [list $source $miss $time]
+        }
+        if {$miss <= 8.0} continue
+        set delay [expr {$time - [arrival [full_pin [$source getFirstOutput]]]}]
+        set better [macro_source $gate $aim $delay]
+        if {$better ne $source} {
+            reconnect_macro $buffer $better
+            incr moved
+        }
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+dict for {macro best} $macro_best {
+    lassign $best source miss time
+    reconnect_macro [$block findInst "clk_macro_[string map {. _} $macro]"] $source
+    puts [format "macro %s: aim %.1f ps, clock pin at %.1f ps from %s" $macro [dict get $macro_aims $macro] $time [$source getName]]
+}
 estimate_parasitics -placement
 
 # Clock figures at the slow corner

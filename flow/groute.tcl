@@ -15,10 +15,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The macros block M1 to M4, and the 512-bit buses cross both rows on M6.
-# M2 and M3 lose part of their room to pin access in the rows of cells.
+# M2 and M3 lose part of their room to pin access in the rows of cells. M5
+# to M7 hold no pins, and over the macro rows they are the only room, so
+# they keep their whole capacity.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.1
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5-M7 0.0
 
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
