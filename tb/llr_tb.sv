@@ -379,6 +379,7 @@ module llr_tb;
       return;
     end
     if (seq != tx_next_new_seq) fail($sformatf("new codeword seq %0d on pcs_tx, expected seq %0d", seq, tx_next_new_seq));
+    set_controls_close(seq);
     tx_next_new_seq = seq_add(seq, 1);
     tx_new_codewords++;
     tx_last_new_code = tag_code(w.tag);
@@ -418,6 +419,15 @@ module llr_tb;
     end
     fields = control_fields(w);
     tx_last_control = fields;
+    control_budget_check(w, fields);
+    if (answer_watch) begin
+      if (fields.restart_ack) begin
+        if (answer_count == 0) answer_cycle = w.cycle;
+        answer_count++;
+      end else if (answer_count > 0) begin
+        answer_watch = 0;
+      end
+    end
     if (trace)
       note($sformatf("pcs_tx control ack %0d nak %0d req %0b ack %0b base %0d", fields.ack, fields.nak_count,
                      fields.restart_req, fields.restart_ack, fields.base));
@@ -427,6 +437,62 @@ module llr_tb;
         fail($sformatf("restart announces base %0d, expected %0d", fields.base, expected_first_seq));
     end
   endfunction
+
+  // Control codeword budget (specification, section Control codeword requests). Two control
+  // codewords less than the 256-cycle repeat apart need an event between them: a new NAK
+  // count, a change of the restart flags, or R passing a set's last parity, which shows as
+  // the acknowledge field crossing a set start. The check is left out of runs in which a
+  // replayed codeword can arrive below R or a peer repeats restart_ack, because those ask for
+  // control codewords of their own (rules 5 and 3).
+  localparam int REPEAT_CYCLES = 256;
+  bit control_budget = 0;
+  int set_control_limit = -1;
+  longint control_last_cycle = -1;
+  control_t control_last_fields;
+  int control_spacing_checks = 0;
+  int set_controls = 0;
+  int set_controls_max = 0;
+  int sets_counted = 0;
+  bit set_counting = 0;
+
+  function automatic bit ack_passed_set_start(int earlier, int later);
+    int distance;
+    distance = seq_distance(later, earlier);
+    return distance >= 1 && distance < SEQ_MOD / 2 && set_index(earlier) + distance >= SET_LEN;
+  endfunction
+
+  function automatic void control_budget_check(codeword w, control_t fields);
+    set_controls++;
+    if (control_budget && control_last_cycle >= 0 && w.cycle - control_last_cycle < REPEAT_CYCLES &&
+        fields.nak_count == control_last_fields.nak_count && fields.restart_req == control_last_fields.restart_req &&
+        fields.restart_ack == control_last_fields.restart_ack) begin
+      control_spacing_checks++;
+      if (!ack_passed_set_start(control_last_fields.ack, fields.ack))
+        fail($sformatf("control codeword %0d cycles after the previous one with no new NAK count, restart change or set passed by R (ack %0d after %0d)",
+                       w.cycle - control_last_cycle, fields.ack, control_last_fields.ack));
+    end
+    control_last_cycle = w.cycle;
+    control_last_fields = fields;
+  endfunction
+
+  // A new numbered codeword at set index 0 closes the count of the set before it
+  function automatic void set_controls_close(int seq);
+    if (set_index(seq) != 0) return;
+    if (set_counting) begin
+      sets_counted++;
+      if (set_controls > set_controls_max) set_controls_max = set_controls;
+      if (set_control_limit >= 0 && set_controls > set_control_limit)
+        fail($sformatf("%0d control codewords on pcs_tx in the set before seq %0d, at most %0d allowed",
+                       set_controls, seq, set_control_limit));
+    end
+    set_counting = 1;
+    set_controls = 0;
+  endfunction
+
+  // Answers to a peer's restart announcement (restart_ack = 1) until the first without
+  bit answer_watch = 0;
+  int answer_count = 0;
+  longint answer_cycle = -1;
 
   codeword kat_tx[$];
   int kat_tx_compared = 0;
@@ -734,6 +800,10 @@ module llr_tb;
     latency_start.delete();
   endfunction
 
+  // Start cycles of every copy of one sequence on pcs_rx
+  int copy_watch_seq = -1;
+  longint copy_watch_starts[$];
+
   logic next_rx_valid = 1'b0;
   logic next_rx_start = 1'b0;
   logic [511:0] next_rx_data = '0;
@@ -756,6 +826,8 @@ module llr_tb;
                                   tag_code(rx_word.tag), rx_word.uncorrectable, rx_word.impaired));
         if (kat_mode) kat_rx_free = cycle + 10 + kat_gap;
         else rx_arrival(rx_word, cycle);
+        if (tag_code(rx_word.sent_tag) != CODE_CONTROL && tag_seq(rx_word.sent_tag) == copy_watch_seq)
+          copy_watch_starts.push_back(cycle);
       end
     end
     if (rx_busy) begin
@@ -811,6 +883,9 @@ module llr_tb;
 
   bit mac_rx_open = 0;
   int mac_rx_beat = 0;
+  longint mac_rx_start_cycle = -1;
+  int delivery_watch_seq = -1;
+  longint delivery_watch_cycle = -1;
   codeword mac_rx_word;
   int mac_delivered = 0;
   longint mac_last_delivery = 0;
@@ -838,6 +913,8 @@ module llr_tb;
         mac_rx_beat = 0;
         seq = tag_seq(mac_rx_tag);
         mac_rx_last_started = seq;
+        mac_rx_start_cycle = observed;
+        if (seq == delivery_watch_seq) delivery_watch_cycle = observed;
         if (latency_start.exists(seq)) begin
           latency_checks++;
           if (int'(observed - latency_start[seq]) > latency_worst) latency_worst = int'(observed - latency_start[seq]);
@@ -964,17 +1041,28 @@ module llr_tb;
   int far_replay_after = -1;
   longint far_replay_cycle = -1;
   int far_double_seq = -1;
+  int far_double_copy = 2;
   bit far_double_done = 0;
+
+  // A far-end restart at a chosen cycle, and a far end that sends nothing before it
+  longint far_restart_at = -1;
+  int far_restart_seq = 0;
+  bit far_silent = 0;
 
   function automatic void far_end_step();
     codeword w;
     int seq;
+    if (cycle == far_restart_at) begin
+      far_restart_at = -1;
+      far_silent = 0;
+      far_restart(far_restart_seq);
+    end
     w = line_out.pop(cycle);
     while (w != null) begin
       far.receive(w, cycle);
       w = line_out.pop(cycle);
     end
-    w = far.tick(cycle);
+    w = far_silent ? null : far.tick(cycle);
     if (w != null) begin
       void'(line_in.push(w.clone(), cycle));
       seq = tag_seq(w.tag);
@@ -984,12 +1072,11 @@ module llr_tb;
         far_replay_cycle = cycle;
         far.start_replay(far.ack_point, cycle);
       end
-      if (tag_code(w.tag) != CODE_CONTROL && seq == far_double_seq && line_in.sent[seq] == 2) begin
-        // The first replayed copy of X goes again at once, damaged
+      if (tag_code(w.tag) != CODE_CONTROL && seq == far_double_seq && line_in.sent[seq] == far_double_copy) begin
+        // This copy is followed at once by a replay from the same sequence
         far_double_seq = -1;
         far_double_done = 1;
         far.start_replay(seq, cycle);
-        void'(line_in.flip(seq, 4, 77, 3));
       end
     end
     while (far.errors.size() > 0) fail(far.errors.pop_front());
@@ -1016,6 +1103,8 @@ module llr_tb;
     tx_next_new_seq = expected_first_seq;
     tx_last_seq = -1;
     tx_control_since = 0;
+    control_last_cycle = -1;
+    set_counting = 0;
     tx_nak_last = -1;
     tx_restart_seen = 0;
     tx_last_new_code = -1;
@@ -1136,6 +1225,8 @@ module llr_tb;
              latency_checks, latency_worst, nak_bound_checks, nak_bound_worst);
     $display("run %s: %0d filler timeouts checked (least margin %0d), %0d codewords checked against a taken acknowledge",
              test_name, filler_checks, filler_worst, ack_floor_checks);
+    $display("run %s: %0d control codewords on pcs_tx, at most %0d in one of %0d sets, %0d checked against the repeat interval",
+             test_name, tx_controls, set_controls_max, sets_counted, control_spacing_checks);
     if (mac_board.delivered + far_board.delivered == 0) fail("nothing was delivered in this run");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
@@ -1342,6 +1433,8 @@ module llr_tb;
 
   task automatic run_workload();
     cycle_limit = 22000;
+    control_budget = 1;
+    set_control_limit = 2;
     start_loopback(READY_ALWAYS, 0);
     mac_offer = 1;
     mac_budget = 1 << 30;
@@ -1361,11 +1454,15 @@ module llr_tb;
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
     expect_counter(REG_TX_CODEWORDS, tx_numbered, "TX_CODEWORDS");
     expect_counter(REG_RX_CODEWORDS, rx_codewords, "RX_CODEWORDS");
+    expect_counter(REG_NAKS_RECEIVED, 0, "NAKS_RECEIVED");
+    expect_counter(REG_REPLAYS, 0, "REPLAYS");
+    if (sets_counted < 50) fail($sformatf("control codewords counted in only %0d sets", sets_counted));
   endtask
 
   // Erasure bursts of 1 and D at the line rate, CRC misses and a padded set: all repaired
   task automatic run_repair();
     cycle_limit = 9000;
+    control_budget = 1;
     start_loopback(READY_LINE, 0);
     void'(line_out.erase(seq_at(1, 4)));
     for (int i = 0; i < DEPTH; i++) void'(line_out.erase(seq_at(2, i)));
@@ -1390,6 +1487,7 @@ module llr_tb;
     expect_no_nak("repair");
     expect_counter(REG_NAKS_SENT, 0, "NAKS_SENT");
     expect_counter(REG_REPAIRS, 14, "REPAIRS");
+    expect_counter(REG_REPLAYS, 0, "REPLAYS");
     expect_counter(REG_RX_ERASURES, line_out.impaired, "RX_ERASURES");
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
   endtask
@@ -1401,6 +1499,7 @@ module llr_tb;
     cycle_limit = 12000;
     start_loopback(READY_LINE, 0);
     ahb_write(REG_IRQ_ENABLE, 32'h07);
+    ahb_expect(REG_IRQ_ENABLE, 32'hFFFFFFFF, 32'h07, "IRQ_ENABLE");
     // D + 1 burst, decided at group 0's parity
     for (int i = 0; i <= DEPTH; i++) void'(line_out.erase(seq_at(1, i)));
     void'(line_out.watch(seq_at(1, DATA_LEN)));
@@ -1532,6 +1631,7 @@ module llr_tb;
   // port_rst_n alone in mid-traffic and with idle ports
   task automatic run_port_reset();
     cycle_limit = 9000;
+    control_budget = 1;
     start_loopback(READY_LINE, 0);
     ahb_write(REG_FIRST_SET, 3);
     ahb_write(REG_REPLAY_TIMEOUT, 1000);
@@ -1559,7 +1659,9 @@ module llr_tb;
     if (!tx_restart_seen) fail("no restart announcement on pcs_tx after port reset");
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after port reset");
     ahb_expect(REG_REPLAY_TIMEOUT, 32'hFFFF, 1000, "REPLAY_TIMEOUT kept through port reset");
-    // With idle ports
+    // With idle ports, and a FIRST_SET beyond the last set start, which acts as 0
+    ahb_write(REG_FIRST_SET, 300);
+    expected_first_seq = first_seq_of(300);
     @(posedge clk_port);
     port_rst_n <= 1'b0;
     wait_cycles(12);
@@ -1575,6 +1677,7 @@ module llr_tb;
   task automatic run_ahb_reset();
     int new_before;
     cycle_limit = 9000;
+    control_budget = 1;
     start_loopback(READY_LINE, 0);
     ahb_write(REG_FILLER_TIMEOUT, 12);
     mac_offer = 1;
@@ -1621,6 +1724,7 @@ module llr_tb;
     int naks;
     int new_before;
     cycle_limit = 11000;
+    control_budget = 1;
     mac_stray = 1;
     start_loopback(READY_RANDOM, 0);
     ahb_write(REG_FILLER_TIMEOUT, 8);
@@ -1674,7 +1778,7 @@ module llr_tb;
   // Far end: traffic both ways with losses in both directions
   task automatic run_far_end();
     int mark;
-    cycle_limit = 16000;
+    cycle_limit = 18000;
     start_far_end(0);
     for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(far.first_seq, SET_LEN + i)));
     void'(line_in.erase(seq_add(far.first_seq, 2 * SET_LEN + 9)));
@@ -1708,11 +1812,107 @@ module llr_tb;
     mark = far.next_seq;
     void'(line_in.erase(seq_add(mark, 3)));
     void'(line_in.erase(seq_add(mark, 6)));
+    void'(line_in.flip(seq_add(mark, 3), 4, 77, 3));
     far_double_seq = seq_add(mark, 3);
+    far_double_copy = 2;
+    far_double_done = 0;
     far_offer(2 * DATA_LEN);
     drain(5000);
     if (!far_double_done) fail("case did not meet its condition: X was not replayed twice");
+
+    // Damaged first replay of X, with and without idle cycles, and a damaged copy right behind k
+    far_damaged_x(0);
+    far_damaged_x(1);
+    far_damaged_behind();
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the replay cases");
+  endtask
+
+  // After a NAK the first replayed copy of X fails its CRC and the far end sends X again at once.
+  // The damaged copy's verdict releases the claim pointer, so the next copy is taken and, with
+  // nothing held ahead of it, reaches mac_rx within the receive latency. With no idle cycle
+  // between the two copies, the next copy's beat 0 comes before that verdict while X is still
+  // the pending claim, so it must be refused, and X comes with the far end's replay timer.
+  task automatic far_damaged_x(input bit back_to_back);
+    int mark;
+    int x;
+    longint gap;
+    longint start;
+    int taken;
+    int expected;
+    while (set_index(far.next_seq) != 0) wait_cycles(1);
+    mark = far.next_seq;
+    x = seq_add(mark, 3);
+    void'(line_in.erase(x));
+    void'(line_in.erase(seq_add(mark, 6)));
+    void'(line_in.flip(x, 4, 77, 2));
+    far_double_seq = x;
+    far_double_copy = 2;
+    far_double_done = 0;
+    copy_watch_seq = x;
+    copy_watch_starts.delete();
+    delivery_watch_seq = x;
+    delivery_watch_cycle = -1;
+    far.line_rate = !back_to_back;
+    far_offer(2 * DATA_LEN);
+    start = cycle;
+    while (delivery_watch_cycle < 0 && cycle - start < 3000) wait_cycles(1);
+    if (delivery_watch_cycle < 0) fail($sformatf("X = %0d not delivered after its damaged copy: the wait did not end", x));
+    drain(5000);
+    far.line_rate = 1;
+    copy_watch_seq = -1;
+    if (!far_double_done || copy_watch_starts.size() < 3) begin
+      fail("case did not meet its condition: X was not replayed twice");
+      return;
+    end
+    gap = copy_watch_starts[2] - copy_watch_starts[1] - 10;
+    // The copy that X was delivered from, counting the lost original as copy 1
+    taken = -1;
+    for (int i = copy_watch_starts.size() - 1; i >= 0; i--)
+      if (delivery_watch_cycle >= copy_watch_starts[i] && delivery_watch_cycle <= copy_watch_starts[i] + 16) taken = i + 1;
+    expected = back_to_back ? 4 : 3;
+    note($sformatf("X = %0d: %0d copies on pcs_rx, %0d idle cycles after the damaged one, delivered from copy %0d",
+                   x, copy_watch_starts.size(), gap, taken));
+    if (back_to_back ? gap != 0 : gap < 4)
+      fail($sformatf("case did not meet its condition: %0d idle cycles between the damaged copy of X and the next", gap));
+    else if (taken < 0)
+      fail($sformatf("X = %0d delivered in cycle %0d, more than 16 cycles after every copy on pcs_rx", x, delivery_watch_cycle));
+    else if (taken != expected)
+      fail($sformatf("X = %0d delivered in cycle %0d from copy %0d on pcs_rx, expected from copy %0d within 16 cycles%s",
+                     x, delivery_watch_cycle, taken, expected,
+                     back_to_back ? ", since the copy right behind the damaged one meets a pending claim" : ""));
+  endtask
+
+  // Outside a wait, a damaged copy of k follows k with no idle cycle while an erasure ahead holds k
+  // in the buffer. k is the pending claim at the copy's beat 0, so the copy is refused and counts
+  // as one erasure. k must keep its own data, and the next arrival shows no gap, so no NAK follows.
+  task automatic far_damaged_behind();
+    int mark;
+    int k;
+    int naks;
+    while (set_index(far.next_seq) != 0) wait_cycles(1);
+    mark = far.next_seq;
+    k = seq_add(mark, 4);
+    void'(line_in.erase(seq_add(mark, 3)));
+    void'(line_in.flip(k, 4, 77, 2));
+    far_double_seq = k;
+    far_double_copy = 1;
+    far_double_done = 0;
+    copy_watch_seq = k;
+    copy_watch_starts.delete();
+    naks = tx_nak_increments;
+    far.line_rate = 0;
+    far_offer(DATA_LEN);
+    drain(5000);
+    far.line_rate = 1;
+    copy_watch_seq = -1;
+    if (!far_double_done || copy_watch_starts.size() < 2)
+      fail("case did not meet its condition: k was not sent twice");
+    else if (copy_watch_starts[1] - copy_watch_starts[0] != 10)
+      fail($sformatf("case did not meet its condition: %0d idle cycles between the copies of k",
+                     copy_watch_starts[1] - copy_watch_starts[0] - 10));
+    else
+      note($sformatf("k = %0d followed by its damaged copy with no idle cycle", k));
+    if (tx_nak_increments != naks) fail("NAK after a damaged copy that followed a good one");
   endtask
 
   // Far end: NAK bound with an idle port, NAKs during parity and replay, a hidden NAK, lost final acknowledges
@@ -1993,6 +2193,74 @@ module llr_tb;
     mac_budget = 0;
     drain(4000);
     if (far.parities_checked < DEPTH) fail("far end checked no parity after its reset");
+    far_restart_on_parity();
+  endtask
+
+  // Far-end restart timed onto a good last parity. The set's first codeword is lost, so R waits
+  // for its rebuild and then delivers the 24 data codewords back to back. R leaves a data
+  // codeword when its read starts, 4 cycles before beat 0 is on mac_rx, and each parity in one
+  // cycle, so it stands on the last parity in the cycle before the last data codeword is on
+  // mac_rx. The announcement is loaded in exactly that cycle, R is set from it and never passes
+  // the set, and only the answer may go out until the far end clears restart_req (specification,
+  // section Control codeword requests). A load one cycle later lets R pass first, and the second
+  // answer that follows is then correct.
+  //
+  // The announcement's last beat is on pcs_rx FAR_DELAY + 10 cycles after the far end sends it.
+  // It is loaded 7 cycles after that beat and takes effect from the 8th (5 cycles to decode as in
+  // section NAK bound, 3 more as in section Restart).
+  localparam int RESTART_EFFECT = FAR_DELAY + 10 + 7;
+
+  task automatic far_restart_on_parity();
+    int base;
+    longint mark;
+    longint last_delivery;
+    longint effect;
+    ready_mode = READY_ALWAYS;
+    mark = cycle;
+    while ((far.unacked() || far.replaying || far.waiting || far.source.size() > 0 || set_index(far.next_seq) != 0 ||
+            !far.link_up()) && cycle - mark < 2000)
+      wait_cycles(1);
+    base = far.next_seq;
+    void'(line_in.erase(base));
+    // The far end's replay timer runs from its first unacknowledged codeword, not from its idle time
+    far.ack_moved = cycle;
+    delivery_watch_seq = base;
+    delivery_watch_cycle = -1;
+    far_offer(DATA_LEN);
+    // The far end stays silent after its set, so that the line is free for the announcement
+    while (far.next_seq != seq_add(base, SET_LEN) && cycle_limit - cycle > 2000) wait_cycles(1);
+    far_silent = 1;
+    while (delivery_watch_cycle < 0 && cycle_limit - cycle > 2000) wait_cycles(1);
+    if (delivery_watch_cycle < 0) begin
+      fail($sformatf("case did not meet its condition: seq %0d was not delivered", base));
+      return;
+    end
+    last_delivery = delivery_watch_cycle + 10 * (DATA_LEN - 1);
+    effect = last_delivery - 1;
+    far_restart_seq = seq_add(base, 50 * SET_LEN);
+    far_restart_at = effect - RESTART_EFFECT;
+    answer_watch = 1;
+    answer_count = 0;
+    answer_cycle = -1;
+    while (far_restart_at >= 0 && cycle_limit - cycle > 1500) wait_cycles(1);
+    if (line_in.queue.size() != 1 || rx_busy)
+      fail("case did not meet its condition: pcs_rx was not free for the restart announcement");
+    while (mac_rx_start_cycle < last_delivery && cycle - effect < 100) wait_cycles(1);
+    if (mac_rx_start_cycle != last_delivery || mac_rx_last_started != seq_add(base, DATA_LEN - 1))
+      fail($sformatf("case did not meet its condition: seq %0d on mac_rx in cycle %0d, the set's last data codeword expected in cycle %0d",
+                     mac_rx_last_started, mac_rx_start_cycle, last_delivery));
+    while (answer_watch && cycle - effect < REPEAT_CYCLES - 50) wait_cycles(1);
+    note($sformatf("far end restart effective in cycle %0d, answered in cycle %0d, %0d answers", effect, answer_cycle, answer_count));
+    if (answer_watch) fail("case did not meet its condition: the far end did not clear its restart in time");
+    else if (answer_cycle > effect + SCHEDULE_AHEAD)
+      fail($sformatf("case did not meet its condition: the answer to the restart started in cycle %0d, not in the first boundary after cycle %0d",
+                     answer_cycle, effect));
+    else if (answer_count != 1)
+      fail($sformatf("%0d control codewords with restart_ack = 1 before the far end cleared its restart, expected 1: R passed the set that the restart replaced, or the restart took effect later than 8 cycles after the announcement",
+                     answer_count));
+    answer_watch = 0;
+    wait_link_up(1000);
+    drain(3000);
   endtask
 
   // Known-answer cases written by the reference model
