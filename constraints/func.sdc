@@ -72,14 +72,27 @@ set_false_path -hold -from [get_ports port_rst_n]
 # The chains carry no functional data, and the specification gives their
 # ports a budget in the shift mode alone. Here they are bounded as
 # asynchronous ports are, to one clk_port period without clock latency and
-# with no hold check, since a chain may belong to either clock. The ports
-# keep a delay, so that none is left without one.
-set_input_delay {*}$port_clock -max 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$port_clock -min 0.0 [get_ports {scan_in[*]}]
+# with no hold check. Each chain's ports keep a delay on the clock of its
+# flops, so that none is left without one and none makes a crossing: chains
+# 0 to 14 hold clk_port flops and chain 15 the hclk flops.
+set port_scan_inputs {}
+set port_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend port_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend port_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$port_clock -max 0.0 $port_scan_inputs
+set_input_delay {*}$port_clock -min 0.0 $port_scan_inputs
+set_output_delay {*}$port_clock -max 0.0 $port_scan_outputs
+set_output_delay {*}$port_clock -min 0.0 $port_scan_outputs
+set_input_delay {*}$fabric_clock -max 0.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_clock -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_clock -max 0.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[15]}]
+
+# Scan ports bounded as asynchronous ports, with no hold check
 set_max_delay -ignore_clock_latency $port_period -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_output_delay {*}$port_clock -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$port_clock -min 0.0 [get_ports {scan_out[*]}]
 set_max_delay -ignore_clock_latency $port_period -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

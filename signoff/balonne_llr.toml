@@ -77,9 +77,3 @@ reason = "counter and event words are held stable by the sending side until the 
 scheme = "qualified"
 from = ["u_ahb_regs.replay_setting", "u_ahb_regs.first_set_setting", "u_ahb_regs.filler_setting"]
 reason = "multi-bit settings are held in hclk and captured in clk_port only when the synchronized settings toggle arrives, so each is taken whole"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.counter_copy"]
-to = ["scan_out"]
-reason = "the hclk scan chain ends on a scan output that the functional constraints bound to one clk_port period; the chain carries data only in the shift mode, where scan_clk alone clocks it"
