@@ -21,12 +21,21 @@ set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # The clock cells are SLVT: they take the tree to the window with fewer
-# levels and vary less between regions.
+# levels and vary less between regions. The regional gates are taken to a
+# stronger SLVT gate too, which brings every gated sink about 10 ps earlier;
+# with the synthesized LVT gates, one layout put 45 sinks up to 4 ps over
+# the window.
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set hub_cell BUFx16f_ASAP7_75t_SL
 set branch_cell BUFx12f_ASAP7_75t_SL
 set pad_cell BUFx4f_ASAP7_75t_SL
-set target_latency 310.0
+set gate_cell ICGx2_ASAP7_75t_SL
+
+# The estimate puts the registers 10 to 20 ps later than extraction does
+# once the layout is routed, but the trees that end among the north macros
+# up to 12 ps earlier (six layouts of this block). Aimed at 318 ps here, the
+# sinks came to 275.5 to 320.2 ps routed, so the aim is 325 ps.
+set target_latency 325.0
 
 proc microns {value} {
     expr {double($value) / $::dbu}
@@ -110,6 +119,7 @@ foreach gate $gates {
     set place [clear_of_macros {*}$centroid]
     dict set centroids $gate $place
     place_inst -name $gate.u_icg -location $place -status PLACED
+    [$block findInst $gate.u_icg] swapMaster [[ord::get_db] findMaster $gate_cell]
     puts [format "gate %-16s %5d sinks, centroid %6.1f %6.1f, placed at %6.1f %6.1f" $gate [llength $sinks] {*}$centroid {*}$place]
 }
 
@@ -277,7 +287,9 @@ puts "tree matching: $pads delay buffers below the gates"
 
 # Trunk delay
 # Delay buffers go in above the hub until the mean latency of the clk_port
-# registers reaches the aim.
+# registers reaches the aim. Each new buffer takes over the long wire up to
+# the hub, so it is as strong as the trunk's root and adds about 13 ps; a
+# small one there added 28 ps.
 proc register_latency {} {
     set sum 0.0
     set count 0
@@ -293,11 +305,11 @@ proc register_latency {} {
 set delays 0
 set mean [register_latency]
 while {$mean < $target_latency - 8.0 && $delays < 6} {
-    set cell [expr {$target_latency - $mean > 18.0 ? $trunk_cell : $pad_cell}]
-    set delay [insert_buffer -buffer_cell $cell -net [[$root findITerm Y] getNet] \
+    unset_dont_touch [get_cells [$root getName]]
+    set delay [insert_buffer -buffer_cell $trunk_cell -net [[$root findITerm Y] getNet] \
         -location [list $die_middle [expr {$core_bottom + 3.0 + $delays}]] \
         -buffer_name clk_trunk_delay_$delays -net_name clk_trunk_delay_$delays]
-    set_dont_touch [get_cells [$delay getName]]
+    set_dont_touch [get_cells [list [$root getName] [$delay getName]]]
     lappend trunk $delay
     incr delays
     estimate_parasitics -placement
@@ -314,18 +326,27 @@ puts [format "trunk: %d delay buffers, mean register latency %.1f ps" $delays $m
 # window's floor after routing, and aimed 5 ps ahead, the macros' inputs
 # took 2,711 hold buffers against 971. The buffer stands at the macro's pin,
 # so the wire from the tree can be long: once all are placed, each buffer's
-# own delay is measured and its source chosen again with it. The first
+# own delay is measured and its source chosen again with it, and delay
+# buffers make up what the tree's coarse levels leave. The first
 # layout aimed at 290 ps whatever the gate and counted 35 ps for every
 # buffer, and its macros spread over 42 ps.
 set macro_cell BUFx6f_ASAP7_75t_SL
 set macro_master [[ord::get_db] findMaster $macro_cell]
 
+# A source that leaves the macro late counts far worse than an early one,
+# since delay buffers can make up lateness only the one way.
+proc macro_miss {time aim} {
+    expr {$time > $aim + 4.0 ? 1000.0 + $time - $aim : $aim - $time}
+}
+
 proc macro_source {gate aim delay} {
     set best {}
     set best_gap 1e9
     foreach net [lrange [tree_nets [output_net $gate.u_icg GCLK]] 1 end] {
+        # the macros' own buffers are no source
+        if {[string match clk_macro_* [[[$net getFirstOutput] getInst] getName]]} continue
         set time [arrival [full_pin [$net getFirstOutput]]]
-        set gap [expr {abs($time + $delay - $aim)}]
+        set gap [macro_miss [expr {$time + $delay}] $aim]
         if {$gap < $best_gap} {
             set best $net
             set best_gap $gap
@@ -373,7 +394,7 @@ for {set round 0} {$round < 3} {incr round} {
         set source [[$buffer findITerm A] getNet]
         set time [arrival $macro/clk]
         set aim [dict get $macro_aims $macro]
-        set miss [expr {abs($time - $aim)}]
+        set miss [macro_miss $time $aim]
         if {![dict exists $macro_best $macro] || $miss < [lindex [dict get $macro_best $macro] 1]} {
             dict set macro_best $macro [list $source $miss $time]
         }
@@ -391,9 +412,36 @@ for {set round 0} {$round < 3} {incr round} {
 dict for {macro best} $macro_best {
     lassign $best source miss time
     reconnect_macro [$block findInst "clk_macro_[string map {. _} $macro]"] $source
-    puts [format "macro %s: aim %.1f ps, clock pin at %.1f ps from %s" $macro [dict get $macro_aims $macro] $time [$source getName]]
 }
 estimate_parasitics -placement
+
+# The tree's levels lie some 30 ps apart, so a macro that is still early by
+# more than 8 ps gets delay buffers ahead of its clock buffer, one a round.
+set macro_pads 0
+for {set round 0} {$round < 3} {incr round} {
+    set padded 0
+    dict for {macro gate} $macro_clocks {
+        set time [arrival $macro/clk]
+        if {$time >= [dict get $macro_aims $macro] - 8.0} continue
+        set buffer [$block findInst "clk_macro_[string map {. _} $macro]"]
+        lassign [$buffer getLocation] x y
+        unset_dont_touch [get_cells [$buffer getName]]
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [list "[$buffer getName]/A"] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name "clk_pad_[$buffer getName]_$round" -net_name "clk_pad_[$buffer getName]_$round"]
+        set_dont_touch [get_cells [list [$buffer getName] [$pad getName]]]
+        lappend trunk $pad
+        incr padded
+        incr macro_pads
+    }
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {macro gate} $macro_clocks {
+    puts [format "macro %s: aim %.1f ps, clock pin at %.1f ps" $macro [dict get $macro_aims $macro] [arrival $macro/clk]]
+}
+puts "macro clocks: $macro_pads delay buffers"
 
 # Clock figures at the slow corner
 # Taken before the shift mode joins, since a pin's arrival is then the

@@ -6,13 +6,19 @@
 source $::env(FLOW_DIR)/corners.tcl
 
 read_db $build/fill.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-add_shift_mode
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 set_extraction_rules_file $rules
+
+# Port budgets count from the mean clock arrival at the moment the
+# constraints are read, so the wires are extracted first. Read before them,
+# the budgets took the clocks with no wires, and a scan output's hold miss
+# of 12 ps at FF was left for sign-off to find.
+extract_parasitics -for_timing -ext_model_file $rules
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+add_shift_mode
 
 set fill_cells {}
 foreach vt {L SL} {
@@ -24,7 +30,6 @@ foreach vt {L SL} {
 # Repair
 # Fillers come out so that new and resized cells find room, and go back in
 # once the repair has routed.
-extract_parasitics -for_timing -ext_model_file $rules
 stage_reports eco_before
 remove_fillers
 repair_routed_timing -rounds 3 -hold_margin 5 \

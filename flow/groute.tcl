@@ -5,12 +5,17 @@
 source $::env(FLOW_DIR)/corners.tcl
 
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-add_shift_mode
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
+
+# Port budgets count from the mean clock arrival when the constraints are
+# read, so the wires are estimated first, and the constraints are read again
+# on the global routes.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+add_shift_mode
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -27,6 +32,8 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # Repair on global routes
 estimate_parasitics -global_routing
+read_constraints $::env(SDC)
+read_constraints $::env(SHIFT_SDC) shift
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, sparse M5 straps down to the rails, the mesh
+# Power grid: M1 and M2 rails, M5 straps down to the rails, the mesh
 # on M8 and M9, and M5 straps over each macro's M4 rails. The block's supply
 # pins are its M9 straps.
 
@@ -11,21 +11,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# M5 straps every 5.4 um, and M8 straps every 20.2 um, so that the first
+# and the last pair lie about 2 um inside the core's edges. With M5 at
+# 10.8 and M8 at 21.6, cells in the gaps between macros and above the top
+# M8 strap drew their current along the 18 nm rails for up to 11 um, and
+# sign-off read 5.6% of drop on VDD and 7.5% on VSS there. M8 at 10.8 cured
+# that too, but its via stacks down to M5 crowded M6 and doubled the
+# detailed routing time.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The stack from M5 to M8 passes V6, whose cuts need 78 nm between them; the
 # M8 to M9 cuts need 114 nm. Tighter default arrays break the kit's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A stack under a 1.6 um M8 strap is kept to two rows of cuts, or its M6
+# landing grows taller than M6's largest width (640 nm).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
 define_pdn_grid -name macros -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 pdngen

@@ -61,6 +61,27 @@ foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[[$block findBTerm $port] getNet] getName] \
         -buffer_name ${port}_input -net_name ${port}_buffered
 }
+
+# The test controls' trees are kept as built. Later repairs don't time a
+# net under case analysis and sized some of their buffers down, which left
+# 29 scan enable pins at up to 0.46 ns of slew in the routed layout.
+proc buffer_tree {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend cells [$inst getName]
+            set cells [concat $cells [buffer_tree [[$inst findITerm Y] getNet]]]
+        }
+    }
+    return $cells
+}
+foreach port {scan_en scan_mode} {
+    set tree [buffer_tree [[$block findBTerm $port] getNet]]
+    puts "$port tree: [llength $tree] buffers"
+    set_dont_touch [get_cells $tree]
+}
 detailed_placement
 improve_placement
 
