@@ -26,15 +26,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The stack from M5 to M8 passes V6, whose cuts need 78 nm between them; the
 # M8 to M9 cuts need 114 nm. Tighter default arrays break the kit's spacing.
-# A stack under a 1.6 um M8 strap is kept to two rows of cuts, or its M6
-# landing grows taller than M6's largest width (640 nm).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+# A stack under a 1.6 um M8 strap is kept to six rows of cuts, or its M6
+# landing grows taller than M6's largest width (640 nm). Two rows cleared
+# the rule too, but a drop analysis of the placed design read 4.0% against
+# 3.3% with six and 3.0% with no bound.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
 define_pdn_grid -name macros -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
