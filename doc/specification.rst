@@ -855,9 +855,10 @@ planned size is corrected to about 59,000 cells. D = 4 is excluded for function
 (section `Interleave depth 4`_), not for size.
 
 The outline is a rectangle at 1.3:1 with its long side west to east, sized from the
-synthesized area for a starting utilization of 53%. The die is 280.098 by
-215.460 um (60,350 um2) and the core 275.78 by 211.14 um. Every macro has a halo
-of 2 um. Signals are routed on M2 to M7.
+synthesized area for a starting utilization of 53%. At RTL freeze the synthesized
+cells take 8,612 um2, which gives a die of 280.530 by 215.730 um (60,518.7 um2)
+and a core of 276.21 by 211.41 um. Every macro has a halo of 2 um. Signals are
+routed on M2 to M7.
 
 Placement of the units
 ----------------------
