@@ -8,8 +8,7 @@ its budgets, and kept only faults that it could show with a failing case. Each r
 below gives that case, its severity, the fix now in the specification (or the
 reason for none), and the bench run, model or flow run that covers it. Bench runs
 are named by their ``+test`` option and described in "Testbench", section "Runs".
-A cover marked "planned" has not yet run. The models are described in "Protocol
-models".
+The models are described in "Protocol models".
 
 The plan's review
 =================
@@ -96,7 +95,9 @@ The plan's review
      - serious
      - The PCS transmit output register is on replay bank 1's gate, the MAC
        receive output register on group bank 0's gate, and regions are compact.
-     - clock report on the routed database (``make check-clock``), which misses the insertion window; see the first pass's run record
+     - clock report on the routed database with extracted wires (``make
+       check-clock``): insertion window, skew, gate spread and gated share met in
+       the second pass
    * - 9
      - A one-bit NAK flag flips for a NAK whose control codeword is lost, then back
        for a second NAK, which the sender then ignores.
@@ -125,20 +126,24 @@ The plan's review
      - moderate
      - The banks' read data merge in bank 1's channel, and part of the new-data
        bus runs in the strip below the row.
-     - congestion map (``make check-congestion``) and the first pass's global route, no overflow on real tracks, 153 edges one track over the adjusted capacity on M6 over the macro rows
+     - congestion map of the placed design (``make check-congestion``): no edge
+       over capacity over the macro rows in the second pass (109 in the first,
+       with M5 to M7 derated)
    * - 13
      - The 2,128 macro inputs need about five hold buffers each, about 10,000 cells
        that no budget held.
      - moderate
      - Budgeted in cells, area and pin channels. Early macro clock pins can cut
        the count.
-     - cell report (``make check-cells``), 10 hold cells on macro inputs in the first pass
+     - cell report (``make check-cells``): hold buffers in the fan-in of macro
+       inputs counted in each pass's run record
    * - 14
      - The plan gave the gate-enable path 700 ps, but after derates about 500 ps
        remain.
      - minor
      - Figure corrected.
-     - placed timing of the gate enables (planned)
+     - sign-off slack, whose clock gating checks time every gate enable on the
+       routed layout
 
 The review also checked and found sound the bank alternation of the prefix loop and
 of full-rate replay, the receive skid register at full rate, the one-cycle parity
@@ -175,7 +180,8 @@ design now fixes each of them.
      - serious
      - Fixed. R asks for a control codeword only once per set, when it passes the
        set's last parity.
-     - ``+test=workload`` with a count of control codewords per set (planned)
+     - ``+test=workload`` with a count of control codewords per set (at most two),
+       and a spacing check in five runs
    * - 3
      - A lost final acknowledge is never repeated, so a one-way stream can stop
        for good.

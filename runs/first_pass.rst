@@ -1,6 +1,6 @@
-=====================================
+=========================================
 First pass: placement to GDS and sign-off
-=====================================
+=========================================
 
 This was the block's first pass through the stages after placement: the clk_port trunk
 and the trees below the regional gates, timing repair at the slow and fast corners,
@@ -102,16 +102,16 @@ constrained, exceptions and goals.
 Cells and area
 ==============
 
-================  ================  ================
-Figure            First run         Second run
-================  ================  ================
-Cells             80,609            77,883
-Design area       34,229 um2        34,015 um2
-Utilization       58%               58%
-SLVT share        0.3%              1.2%
-Setup, own extraction  +40.1 ps     +28.6 ps
-Hold, own extraction   +5.8 ps      +5.7 ps
-================  ================  ================
+======================  ================  ================
+Figure                  First run         Second run
+======================  ================  ================
+Cells                   80,609            77,883
+Design area             34,229 um2        34,015 um2
+Utilization             58%               58%
+SLVT share              0.3%              1.2%
+Setup, own extraction   +40.1 ps          +28.6 ps
+Hold, own extraction    +5.8 ps           +5.7 ps
+======================  ================  ================
 
 What comes next
 ===============

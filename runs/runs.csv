@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 placement,9ba5eea,place,47.2,0,0.5,0,,32773,ideal clocks at SS; 57395 cells after synthesis; scan chains of 819 over the 800 limit
 first_pass_1,working tree,signoff (stopped at 27 min),43.3,0,-130.5,0,0,34229,slack from sign-off with extracted parasitics; hold miss in shift mode only (func hold +7.6 ps at FF); router DRC 0; run stopped by lack of memory before drc
 first_pass_2,working tree,signoff (stopped at 18 min),28.6,0,5.7,0,0,34015,newer RTL; slack from the flow's own extraction; run stopped by lack of memory after equiv
+second_pass_1,37b8ae4,signoff (complete; FAIL),5.2,0,-12.2,0,0,33701,first complete sign-off; clock window met (293.6 to 335.5 ps routed); fails crossings ir drc slack electrical exceptions (runs/second_pass.rst)
