@@ -62,15 +62,17 @@ foreach port {scan_en scan_mode} {
         -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
-# The test controls' trees are kept as built. Later repairs don't time a
-# net under case analysis and sized some of their buffers down, which left
-# 29 scan enable pins at up to 0.46 ns of slew in the routed layout.
+# The test controls' trees, buffers and inverter pairs, are kept as built.
+# Later repairs don't time a net under case analysis and sized some of their
+# cells down, which left 29 scan enable pins at up to 0.46 ns of slew in the
+# routed layout; held without its inverters, the tree still lost an INVx2
+# that drives 11 of them to INVx1 (0.47 ns).
 proc buffer_tree {net} {
     set cells {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
+        if {![[$inst getMaster] isBlock] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
             lappend cells [$inst getName]
             set cells [concat $cells [buffer_tree [[$inst findITerm Y] getNet]]]
         }
@@ -79,7 +81,7 @@ proc buffer_tree {net} {
 }
 foreach port {scan_en scan_mode} {
     set tree [buffer_tree [[$block findBTerm $port] getNet]]
-    puts "$port tree: [llength $tree] buffers"
+    puts "$port tree: [llength $tree] buffers and inverters"
     set_dont_touch [get_cells $tree]
 }
 detailed_placement
