@@ -57,10 +57,10 @@ depth-check:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-# The project's own checks run after it, whatever its verdict, and either
-# failing fails the target.
+# The project's own checks run after it, whatever its verdict, each one
+# whatever the others give, and any failing fails the target.
 signoff: $(BUILD)/final.gds $(BUILD)/final.png
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/balonne_llr $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status

@@ -10,7 +10,8 @@
 
 include tools/checks.mk
 
-CHECKS ?= $(BUILD)/checks
+# The simulations run inside their folders, so the folder is absolute.
+CHECKS ?= $(abspath $(BUILD))/checks
 CHECK_DB ?= $(BUILD)/final.odb
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_SPEF ?=
