@@ -3,3 +3,5 @@ placement,9ba5eea,place,47.2,0,0.5,0,,32773,ideal clocks at SS; 57395 cells afte
 first_pass_1,working tree,signoff (stopped at 27 min),43.3,0,-130.5,0,0,34229,slack from sign-off with extracted parasitics; hold miss in shift mode only (func hold +7.6 ps at FF); router DRC 0; run stopped by lack of memory before drc
 first_pass_2,working tree,signoff (stopped at 18 min),28.6,0,5.7,0,0,34015,newer RTL; slack from the flow's own extraction; run stopped by lack of memory after equiv
 second_pass_1,37b8ae4,signoff (complete; FAIL),5.2,0,-12.2,0,0,33701,first complete sign-off; clock window met (293.6 to 335.5 ps routed); fails crossings ir drc slack electrical exceptions (runs/second_pass.rst)
+second_pass_clean,3aaa3f5,signoff (complete from a clean checkout; FAIL),18.1,0,7.1,0,0,33754,27 passed; electrical only (30 scan enable pins up to 0.472 ns); clock 298.8 to 336.0 ps; IR 2.83%; DRC clean; own checks pass
+second_pass_fix,0e1c8cb,signoff (slack and electrical only),61.9,0,9.1,0,0,,scan_en inverters held; both checks pass; clock 279.9 to 316.1 ps
