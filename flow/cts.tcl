@@ -64,6 +64,15 @@ proc full_pin {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A buffer beside a held clock cell: the held cell is freed for the
+# insertion and held again, with the new buffer.
+proc insert_beside_held {held cell name location args} {
+    unset_dont_touch [get_cells [$held getName]]
+    set new [insert_buffer -buffer_cell $cell {*}$args -location $location -buffer_name $name -net_name $name]
+    set_dont_touch [get_cells [list [$held getName] [$new getName]]]
+    return $new
+}
+
 # Root muxes
 # Each root mux sits right above its clock pin, so the pin's wire is short.
 # The clk_port mux is taken to SLVT, as the rest of the trunk.
@@ -270,11 +279,8 @@ for {set round 0} {$round < 8} {incr round} {
         set net [dict get $tree_roots $tree]
         set driver [[$net getFirstOutput] getInst]
         lassign [$driver getLocation] x y
-        unset_dont_touch [get_cells [$driver getName]]
-        set pad [insert_buffer -buffer_cell $pad_cell -net [$net getName] \
-            -location [list [microns $x] [microns $y]] \
-            -buffer_name clk_pad_${tree}_$round -net_name clk_pad_${tree}_$round]
-        set_dont_touch [get_cells [list [$driver getName] [$pad getName]]]
+        set pad [insert_beside_held $driver $pad_cell clk_pad_${tree}_$round [list [microns $x] [microns $y]] \
+            -net [$net getName]]
         dict set tree_roots $tree [[$pad findITerm Y] getNet]
         incr pads
         incr changed
@@ -305,11 +311,8 @@ proc register_latency {} {
 set delays 0
 set mean [register_latency]
 while {$mean < $target_latency - 8.0 && $delays < 6} {
-    unset_dont_touch [get_cells [$root getName]]
-    set delay [insert_buffer -buffer_cell $trunk_cell -net [[$root findITerm Y] getNet] \
-        -location [list $die_middle [expr {$core_bottom + 3.0 + $delays}]] \
-        -buffer_name clk_trunk_delay_$delays -net_name clk_trunk_delay_$delays]
-    set_dont_touch [get_cells [list [$root getName] [$delay getName]]]
+    set delay [insert_beside_held $root $trunk_cell clk_trunk_delay_$delays \
+        [list $die_middle [expr {$core_bottom + 3.0 + $delays}]] -net [[$root findITerm Y] getNet]]
     lappend trunk $delay
     incr delays
     estimate_parasitics -placement
@@ -332,6 +335,14 @@ puts [format "trunk: %d delay buffers, mean register latency %.1f ps" $delays $m
 # buffer, and its macros spread over 42 ps.
 set macro_cell BUFx6f_ASAP7_75t_SL
 set macro_master [[ord::get_db] findMaster $macro_cell]
+
+proc macro_buffer_name {macro} {
+    return "clk_macro_[string map {. _} $macro]"
+}
+
+proc macro_buffer {macro} {
+    $::block findInst [macro_buffer_name $macro]
+}
 
 # A source that leaves the macro late counts far worse than an early one,
 # since delay buffers can make up lateness only the one way.
@@ -360,7 +371,7 @@ dict for {macro gate} $macro_clocks {
     set aim [expr {[mean_latency [dict get $tree_roots $gate]] - 10.0}]
     dict set macro_aims $macro $aim
     set source [macro_source $gate $aim 35.0]
-    set name "clk_macro_[string map {. _} $macro]"
+    set name [macro_buffer_name $macro]
     # instance and net names must differ, or a netlist reader refuses them
     set buffer [odb::dbInst_create $block $macro_master $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -390,7 +401,7 @@ set macro_best {}
 for {set round 0} {$round < 3} {incr round} {
     set moved 0
     dict for {macro gate} $macro_clocks {
-        set buffer [$block findInst "clk_macro_[string map {. _} $macro]"]
+        set buffer [macro_buffer $macro]
         set source [[$buffer findITerm A] getNet]
         set time [arrival $macro/clk]
         set aim [dict get $macro_aims $macro]
@@ -411,7 +422,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 dict for {macro best} $macro_best {
     lassign $best source miss time
-    reconnect_macro [$block findInst "clk_macro_[string map {. _} $macro]"] $source
+    reconnect_macro [macro_buffer $macro] $source
 }
 estimate_parasitics -placement
 
@@ -423,13 +434,10 @@ for {set round 0} {$round < 3} {incr round} {
     dict for {macro gate} $macro_clocks {
         set time [arrival $macro/clk]
         if {$time >= [dict get $macro_aims $macro] - 8.0} continue
-        set buffer [$block findInst "clk_macro_[string map {. _} $macro]"]
+        set buffer [macro_buffer $macro]
         lassign [$buffer getLocation] x y
-        unset_dont_touch [get_cells [$buffer getName]]
-        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [list "[$buffer getName]/A"] \
-            -location [list [microns $x] [microns $y]] \
-            -buffer_name "clk_pad_[$buffer getName]_$round" -net_name "clk_pad_[$buffer getName]_$round"]
-        set_dont_touch [get_cells [list [$buffer getName] [$pad getName]]]
+        set pad [insert_beside_held $buffer $pad_cell "clk_pad_[$buffer getName]_$round" \
+            [list [microns $x] [microns $y]] -load_pins [list "[$buffer getName]/A"]]
         lappend trunk $pad
         incr padded
         incr macro_pads
