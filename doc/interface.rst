@@ -231,10 +231,11 @@ last few nanoseconds before a clk_port reset can be lost. The events are:
 * nak_sent: the receiver raised a NAK,
 * nak_received: the sender started a replay for a new NAK count,
 * rebuild_failed: a rebuilt codeword matched neither its data nor its filler CRC,
-* sequence_error: a good arrival showed more lost sequences than arrivals that
-  were not good,
+* sequence_error: a good arrival inside the receive window showed more lost
+  sequences than arrivals that were not good,
 * peer_restart: the peer announced a restart while this block was not restarting,
-* overflow: a good arrival fell beyond the receive window.
+* overflow: a good arrival after the last good sequence fell outside the receive
+  window.
 
 Counters
 --------

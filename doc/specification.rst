@@ -430,12 +430,16 @@ before their members had arrived.
   is held. Nothing is written, and the arrival moves g and e as a good arrival does.
 * *Good numbered, claim rejected for another reason.* If c is not after g it is a
   duplicate and dropped. A duplicate below R is noted for the retry controller
-  (section `Control codeword requests`_). Otherwise, if c is beyond F + 50, or for
-  a parity anywhere outside F to F + 50, the buffer has overflowed and the receiver
-  sends a NAK. If c is beyond g + e + 1, a data or filler codeword shows a sequence
-  error, and the receiver sends a NAK without counting the arrival in e. A parity
-  there counts as not good, because its sequence field is not covered by a CRC and
-  can't prove a gap. In the remaining cases the arrival counts as not good.
+  (section `Control codeword requests`_). Otherwise, if c lies outside F to
+  F + 50, the buffer has overflowed and the receiver sends a NAK. This holds behind
+  F as well (a timer replay after a lossy NAK replay can bring one), because
+  counting such an arrival in e would place the next arrivals one sequence too far.
+  This check comes first, so an arrival beyond both F + 50 and g + e + 1 is an
+  overflow and not a sequence error. If c is beyond g + e + 1, a data or filler
+  codeword shows a sequence error, and the receiver sends a NAK without counting
+  the arrival in e. A parity there counts as not good, because its sequence field
+  is not covered by a CRC and can't prove a gap. In the remaining cases the arrival
+  counts as not good.
 * *Good control codeword.* Its fields go to the retry controller. It does not count
   in e.
 * *Anything else* (flag set, CRC miss, reserved or inconsistent tag) is an erasure,
@@ -484,6 +488,11 @@ may already be free or hold other codewords. Counting that parity or receiving i
 is an overflow and raises a NAK (section `Verdict`_). The acknowledge that the
 receiver sends is R itself, so the sender frees a set once R has passed its last
 parity.
+
+After a NAK the next parity still to be judged is the first one at or after X, and
+the start of its set can lie behind F. F never moves back, and it stays where it is
+until that limit is ahead of it again. This keeps the replayed copies of codewords
+that R has already passed inside the window, so that they count as good arrivals.
 
 Receive latency
 ---------------
@@ -580,8 +589,11 @@ copies are not written. The groups are judged again as the replay brings their
 parity codewords.
 
 No second NAK is raised while the receiver waits. If the replayed X is itself lost,
-the receiver keeps waiting and the sender's replay timer brings X again. After the
-wait has ended, any new failure raises a new NAK.
+the receiver keeps waiting and the sender's replay timer brings X again. A damaged
+copy of X that passed the claim check holds the claim a until its verdict, so the
+next copy of X is refused unless at least three idle cycles follow the damaged one.
+The sender's replay timer then brings X again. After the wait has ended, any new
+failure raises a new NAK.
 
 Receive disabled
 ----------------

@@ -424,6 +424,7 @@ class Receiver:
         self.window_start = base
         self.good = seq_add(base, -1)
         self.not_good = 0
+        self.reached = seq_add(base, -1)
         self.claim = None
         self.slots = {}
         self.closed = set()
@@ -508,15 +509,18 @@ class Receiver:
                 self.control_request = True
             return
 
+        # An overflow wins over a sequence error. An arrival after g but behind F
+        # is an overflow as well, because counting it would place the next
+        # arrivals one sequence too far.
+        beyond = is_after(seq, seq_add(self.window_start, SLOTS - 1))
+        if beyond or is_after(self.window_start, seq):
+            self._nak("overflow at %d" % seq)
+            return
+
         # A parity proves its sequence only through the claim, so a parity beyond
         # g + e + 1 is refused below like any other claim and is no sequence error.
         if code != PARITY_CODE and seq_distance(seq, self.good) - 1 > self.not_good:
             self._nak("sequence error at %d" % seq)
-            return
-
-        # Behind the window start is not an overflow; the claim is refused below.
-        if is_after(seq, seq_add(self.window_start, SLOTS - 1)):
-            self._nak("overflow at %d" % seq)
             return
 
         # A slot that is already good (kept across a NAK) takes no write, but the
@@ -565,6 +569,8 @@ class Receiver:
 
     def _judge(self, reach, good_arrival):
         layout = self.layout
+        if is_after(reach, self.reached):
+            self.reached = reach
         first = layout.set_start(self.window_start)
         span = seq_distance(reach, first)
         if span > HALF_RANGE:
@@ -579,7 +585,12 @@ class Receiver:
                 if is_after(self.resolve, parity):
                     continue
                 self.judged.add(parity)
-                self._judge_group(parity, good_arrival or self._exact(parity))
+                # Outside the window the group's slots may hold other codewords, so
+                # a parity reached there is an overflow and its group is not counted.
+                if seq_distance(parity, self.window_start) >= SLOTS:
+                    self._nak("overflow counted at parity %d" % parity)
+                else:
+                    self._judge_group(parity, good_arrival or self._exact(parity))
                 if self.waiting:
                     return
             start = seq_add(start, layout.set_len)
@@ -665,27 +676,18 @@ class Receiver:
         self._advance_window()
         return out
 
-    def _next_unjudged(self):
-        layout = self.layout
-        start = layout.set_start(self.resolve)
-        for _ in range(SLOTS // layout.set_len + 2):
-            for parity in layout.parity_seqs(start):
-                if (parity not in self.closed and parity not in self.judged
-                        and not is_after(self.resolve, parity)):
-                    return parity
-            start = seq_add(start, layout.set_len)
-        return None
-
     def _advance_window(self):
         # Slots stay held while a rebuild may still read them or a replay may refill them.
         if self.repair_queue or self.waiting or not self.link_up:
             return
+
+        # The next parity to judge is the first one after the count, so its set is
+        # the set of the count's next sequence. A NAK moves the count back to X - 1,
+        # which can put this limit behind F, and F then waits until it is ahead again.
         limit = self.resolve
-        parity = self._next_unjudged()
-        if parity is not None:
-            start = self.layout.set_start(parity)
-            if seq_distance(start, self.window_start) < seq_distance(limit, self.window_start):
-                limit = start
+        judge_set = self.layout.set_start(seq_add(self.reached, 1))
+        if is_after(limit, judge_set):
+            limit = judge_set
         if not is_after(limit, self.window_start):
             return
         self.window_start = limit
@@ -703,6 +705,7 @@ class Receiver:
         self.nak_reasons.append(reason)
         self.waiting = True
         self.awaited = self.resolve
+        self.reached = seq_add(self.awaited, -1)
         self.judged = set()
         self.repair_queue = deque()
         self.control_request = True

@@ -474,6 +474,19 @@ class ReceiveTest(unittest.TestCase):
         self.run_stream(receiver, stream[51:])
         self.assertEqual(receiver.nak_reasons, ["overflow at 51"])
 
+    def test_overflow_wins_over_sequence_error(self):
+        # At D = 2 sequence 51 is data. With 50 lost without a trace, 51 lies beyond
+        # g + e + 1, and with the reader stopped it also lies beyond F + 50.
+        for reader_rate, reason in ((None, "sequence error at 51"), (0.0, "overflow at 51")):
+            _, receiver = self.line_rate_receiver(2)
+            receiver.reader_rate = reader_rate
+            stream = self.acknowledged_stream(2, 48)
+            del stream[50]
+            self.run_stream(receiver, stream[:50])
+            self.assertEqual((receiver.naks, receiver.good, receiver.not_good), (0, 49, 0))
+            self.run_stream(receiver, stream[50:51])
+            self.assertEqual(receiver.nak_reasons, [reason])
+
     def test_parity_overflow_naks(self):
         # At D = 3 the first claim beyond F + 50 is parity 51. It raises the NAK at
         # once, and the replay from X then brings every codeword in order.
@@ -490,6 +503,41 @@ class ReceiveTest(unittest.TestCase):
         delivered = self.run_stream(receiver, stream[52:] + clean)
         self.assertEqual(delivered, self.data_of(clean))
         self.assertEqual(receiver.naks, 1)
+
+    def test_counted_parity_beyond_window_naks(self):
+        # Three rebuilds still pending hold F at 0 while set 1 arrives. Erased
+        # parity 51 is placed by counting one beyond F + 50, so it raises the NAK at
+        # once with X in set 0, and the rebuilds are abandoned.
+        _, receiver = self.line_rate_receiver(3)
+        receiver.repair_arrivals = 30
+        stream = self.acknowledged_stream(3, 49)
+        clean = [codeword.copy() for codeword in stream]
+        for seq in (0, 1, 2, 51):
+            stream[seq] = flagged(stream[seq])
+        self.run_stream(receiver, stream[:51])
+        self.assertEqual((receiver.naks, len(receiver.repair_queue), receiver.window_start), (0, 3, 0))
+        self.run_stream(receiver, stream[51:52])
+        self.assertEqual(receiver.nak_reasons, ["overflow counted at parity 51"])
+        self.assertEqual((receiver.awaited, len(receiver.repair_queue)), (0, 0))
+        receiver.reader_rate = None
+        delivered = self.run_stream(receiver, clean)
+        self.assertEqual(delivered, self.data_of(clean))
+        self.assertEqual(receiver.naks, 1)
+
+    def test_counted_run_reaches_parity_beyond_window(self):
+        # At D = 2 sequence 51 is data and 52 the next parity. With F held at 0 by a
+        # rebuild, erased 51 only adds to e, and the NAK comes when the count
+        # reaches parity 52.
+        _, receiver = self.line_rate_receiver(2)
+        receiver.repair_arrivals = 60
+        stream = self.acknowledged_stream(2, 48)
+        for seq in (0, 51, 52):
+            stream[seq] = flagged(stream[seq])
+        self.run_stream(receiver, stream[:52])
+        self.assertEqual((receiver.naks, receiver.not_good, receiver.window_start), (0, 1, 0))
+        self.run_stream(receiver, stream[52:53])
+        self.assertEqual(receiver.nak_reasons, ["overflow counted at parity 52"])
+        self.assertEqual(receiver.awaited, 0)
 
     def test_duplicate_parity_dropped(self):
         # A timer replay after a lost acknowledge resends set 0 after it was
@@ -509,6 +557,57 @@ class ReceiveTest(unittest.TestCase):
         self.run_stream(receiver, stream[27:])
         self.assertEqual(receiver.nak_reasons, ["sequence error at 28"])
 
+    def test_parity_behind_window_overflows(self):
+        # Parities 25 and 26 are lost and closed by counting, so F moves on to 27
+        # while g stays at 24. The acknowledge is lost and the sender's timer
+        # replays set 0. The copies up to 24 are duplicates, but parity 25 lies
+        # after g and behind F.
+        transmitter, receiver = linked_pair(3)
+        sent = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
+        for seq in (25, 26):
+            sent[seq] = flagged(sent[seq])
+        self.run_stream(receiver, sent)
+        self.assertEqual((receiver.good, receiver.not_good, receiver.resolve, receiver.window_start),
+                         (24, 2, 27, 27))
+        transmitter.replay_timeout()
+        stream = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
+        self.assertEqual([codeword.seq for codeword in stream[:27]], list(range(27)))
+        self.run_stream(receiver, stream[:25])
+        self.assertEqual((receiver.naks, receiver.dropped_below_resolve), (0, 25))
+        self.run_stream(receiver, stream[25:26])
+        self.assertEqual(receiver.nak_reasons, ["overflow at 25"])
+        self.assertEqual(receiver.awaited, 27)
+        delivered = self.run_stream(receiver, stream[26:])
+        self.assertEqual(delivered, self.data_of(stream[27:]))
+        self.assertEqual(receiver.naks, 1)
+
+    def test_data_behind_window_overflows(self):
+        # Group 1 of set 0 loses 10 and 13, and the replay from X = 10 then loses its
+        # copies from 22 on. Counting closes set 0 with the held slots, so F moves to
+        # 27 while g stays at 21. A timer replay brings 22 after g but behind F.
+        transmitter, receiver = linked_pair(3)
+        sent = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
+        stream = list(sent)
+        for seq in (10, 13):
+            stream[seq] = flagged(stream[seq])
+        delivered = self.run_stream(receiver, stream)
+        self.assertEqual((receiver.nak_reasons, receiver.awaited), (["2 erasures in group of parity 25"], 10))
+        transmitter.take_control(receiver.fields(0))
+        replay = send_set(transmitter, [])
+        self.assertEqual([codeword.seq for codeword in replay], list(range(10, 27)))
+        lossy = [flagged(codeword) if codeword.seq >= 22 else codeword for codeword in replay]
+        delivered += self.run_stream(receiver, lossy)
+        self.assertEqual((receiver.good, receiver.not_good, receiver.resolve, receiver.window_start),
+                         (21, 5, 27, 27))
+        self.assertEqual(delivered, self.data_of(sent))
+        transmitter.replay_timeout()
+        again = send_set(transmitter, [])
+        self.run_stream(receiver, again[:12])
+        self.assertEqual((receiver.naks, receiver.not_good), (1, 5))
+        self.run_stream(receiver, again[12:13])
+        self.assertEqual(receiver.nak_reasons[1:], ["overflow at 22"])
+        self.assertEqual((receiver.awaited, receiver.not_good), (27, 5))
+
     def test_nak_after_window_passed_members(self):
         # A slow reader lets the window pass members of set 0 before a NAK in set 1
         # sends the sender back to R in set 0; the replay must finish without a NAK.
@@ -526,6 +625,28 @@ class ReceiveTest(unittest.TestCase):
         self.assertEqual(receiver.naks, 1)
         self.assertEqual(receiver.resolve, 48)
         self.assertEqual(receiver.delivered, 45)
+
+    def test_window_waits_after_nak(self):
+        # The burst in set 0 is rebuilt while the reader trails, and group 0 of
+        # set 1 then loses two members. The NAK takes X = 19 and moves the next
+        # parity to judge back to 24, whose set starts behind F at 19. F must wait
+        # there, so the replayed copies of set 0 stay in the window and count as good.
+        _, receiver = self.line_rate_receiver(3)
+        stream = self.acknowledged_stream(3, 72)
+        clean = [codeword.copy() for codeword in stream]
+        for seq in (0, 1, 2, 27, 30):
+            stream[seq] = flagged(stream[seq])
+        delivered = self.run_stream(receiver, stream[:54])
+        self.assertEqual(receiver.nak_reasons, ["2 erasures in group of parity 51"])
+        self.assertEqual((receiver.repairs, receiver.awaited, receiver.window_start), (3, 19, 19))
+        trace = []
+        for codeword in clean[19:27]:
+            delivered += receiver.receive(codeword)
+            trace.append((receiver.good, receiver.not_good, receiver.window_start))
+        self.assertEqual(trace, [(seq, 0, 19) for seq in range(19, 26)] + [(26, 0, 27)])
+        delivered += self.run_stream(receiver, clean[27:]) + receiver.idle()
+        self.assertEqual(delivered, self.data_of(clean))
+        self.assertEqual(receiver.nak_reasons, ["2 erasures in group of parity 51"])
 
     def test_replayed_copy_is_good(self):
         stream, receiver = self.stream(3, 24)
