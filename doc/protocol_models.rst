@@ -140,17 +140,19 @@ the harder case for read-before-write.
 Results
 -------
 
-Figures from two runs of ``make model`` on a 15-thread host. The state counts
-were the same in both, and the times differ with the load on the host.
+Figures from two passes of ``make model`` on four cores of a 15-thread host
+(``taskset -c 8-11``), while other work loaded the rest of the host. The verifier
+still starts 15 threads. The state counts were the same in both passes, and the
+times differ with the load.
 
 ================ ============ ============= ==============
 run              states       rules fired   time (s)
 ================ ============ ============= ==============
-messages_loss    6,120,690    15,548,610    87 and 108
-messages_restart 4,032,506    10,740,968    72 and 83
-messages_peer    5,498,820    14,573,090    87 and 92
-messages_filler  5,280,295    12,979,110    72 and 79
-pipeline         3,267,995    7,699,655     70 and 75
+messages_loss    6,160,310    15,638,950    104 and 116
+messages_restart 4,046,080    10,775,524    74 and 94
+messages_peer    5,509,280    14,601,460    91 and 116
+messages_filler  5,316,170    13,060,410    80 and 79
+pipeline         6,511,030    15,168,895    147 and 138
 ================ ============ ============= ==============
 
 Most of the time goes to proving the liveness property. To show that it can fail,
@@ -158,7 +160,7 @@ the loss run was repeated without the dropped-below-R request. It stops with the
 liveness property violated after A's final acknowledge is erased, because A then
 replays for ever and B drops every replayed codeword without answering. Other
 checks were shown to fail on deliberately broken copies, each stopping within a
-second:
+few seconds:
 
 ============================================ ==========================================
 change                                       check that fails
@@ -171,6 +173,7 @@ sender admits 12 ahead of its base           sender overwrites a held slot
 B keeps its slots on a peer's restart        delivery out of sequence
 skid register never drains (pipeline)        skid register full
 reader skips a sequence (pipeline)           delivery out of sequence
+refused claim behind R dropped (pipeline)    write to a good slot
 ============================================ ==========================================
 
 Most of the other checks failed on the model versions before the fixes listed
@@ -178,6 +181,13 @@ below. These assertions never failed in any run, so nothing shows yet that they
 can: parity built from a slot not held, two writes to one bank, parity passed out
 of order, codeword of an older epoch, new epoch not at its first sequence,
 codewords lost across a restart, and the range of the erasure count.
+
+A parity beyond g + e + 1 is reached in every run, for example when a replay
+moves to a new acknowledge point after a NAK and the first codeword it sends is a
+parity. Neither model damages a sequence field, though, so the runs show only
+that counting such a parity as not good is safe. A copy that drops that parity
+without counting it passes every run, and so does a message model that takes it
+as good.
 
 Findings
 --------
@@ -247,10 +257,10 @@ specification. The testbench case follows each one.
 7. **Verdict after R passed.** An erased parity was counted in place, its group
    closed, and R and L moved on while a replayed copy of the same parity waited
    for its verdict. That verdict then marked its slot good, which by then belonged
-   to sequence P + 51. A verdict for a sequence before R is now a duplicate, even
-   when the sequence is after g. Test: flag a group's parity as uncorrectable and
-   replay it right behind itself by a timer replay. P + 51 must later be delivered
-   with its own data.
+   to sequence P + 51. The verdict of an accepted claim for a sequence before R is
+   now a duplicate, even when the sequence is after g. Test: flag a group's parity
+   as uncorrectable and replay it right behind itself by a timer replay. P + 51
+   must later be delivered with its own data.
 
 8. **X already passed.** A NAK was raised while the reader was delivering X (in the
    pipeline model R moves at the end of a delivery), and the replayed X then
@@ -288,6 +298,18 @@ specification. The testbench case follows each one.
     control codewords to A are erased. B must deliver again from A's base, and
     nothing earlier.
 
+13. **Refused copy behind R.** This one appeared in the pipeline model once a
+    parity beyond g + e + 1 counted as not good. After a NAK, R passed a held
+    codeword before the verdict of its replayed copy, whose claim had been
+    refused. The model dropped that verdict without counting it, so g + e fell
+    behind the stream, and the set's two parities, which then arrived beyond
+    g + e + 1, were counted one place early. That count closed group 0 while a
+    replayed copy of its parity, accepted a cycle before, was still being written
+    into the parity slot. A refused claim now counts as not good even when R has
+    passed its sequence, as the verdict rules of the specification already say.
+    Only an accepted claim is a duplicate there. Test: none of its own, because
+    the checker already counts such an arrival. The pipeline run covers it.
+
 Decisions taken while writing the models
 ----------------------------------------
 
@@ -296,8 +318,16 @@ These rules were needed to write the models, and no counterexample was involved:
 - A port ignores the ack field while it is RESTARTING, and the ack field of any
   control codeword with restart_req = 1, because the peer's R is not yet set from
   its base.
-- A numbered arrival beyond g + e + 1 is a sequence error and raises a NAK. It is
-  not counted as an erasure, so the claim check and the verdict agree.
+- A data or filler codeword beyond g + e + 1 is a sequence error and raises a NAK.
+  It is not counted as an erasure, so the claim check and the verdict agree. A
+  parity there counts as not good instead, because its sequence field is not
+  covered by a CRC and can't prove a gap. A parity outside [L, L + 50] is still
+  an overflow.
+- In the pipeline model a claim is accepted against g + e + 1 counting pending
+  verdicts. When one of those verdicts turns out to be a duplicate, the accepted
+  claim can be beyond g + e + 1 at its own verdict. That is a sequence error for
+  every kind, parity included, as in the RTL. Counting such a parity as not good
+  passes the pipeline run as well.
 - The sender may send the parities of the open set beyond its held slots, since
   parities take no slot, and the receiver treats one beyond L + 50 as an overflow.
 - SLOTS is at least SET_LEN + 8D, as derived above.

@@ -440,6 +440,10 @@ before their members had arrived.
   the arrival in e. A parity there counts as not good, because its sequence field
   is not covered by a CRC and can't prove a gap. In the remaining cases the arrival
   counts as not good.
+* *Good numbered, claim accepted but beyond g + e + 1 at its verdict.* The claim
+  check counts pending verdicts, and one of them can turn out to be a duplicate or
+  a control codeword. The arrival is then a sequence error for every kind, parity
+  included, and the receiver sends a NAK.
 * *Good control codeword.* Its fields go to the retry controller. It does not count
   in e.
 * *Anything else* (flag set, CRC miss, reserved or inconsistent tag) is an erasure,

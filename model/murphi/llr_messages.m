@@ -498,12 +498,18 @@ begin
     drop_duplicate(c);
     return;
   endif;
-  if dist(c, B.good) - 1 > B.errors then
+  -- A parity's sequence field is not covered by a CRC, so a parity beyond
+  -- g + e + 1 proves no gap. It counts as not good instead of a sequence error.
+  if dist(c, B.good) - 1 > B.errors & !parity(c) then
     raise_nak();
     return;
   endif;
   if dist(c, first_set()) >= SLOTS then
     raise_nak();
+    return;
+  endif;
+  if dist(c, B.good) - 1 > B.errors then
+    erasure();
     return;
   endif;
   -- a copy of a codeword that waits for its rebuild is not written

@@ -291,11 +291,15 @@ begin
       Good := md(c - 1);
     endif;
     -- R may have passed c while its claim waited for the verdict (a group closed by
-    -- counting), and the slot then belongs to c + SLOTS, so the verdict is a duplicate
-    if !after(c, Good) | after(Resolve, c) then
+    -- counting), and the slot then belongs to c + SLOTS, so an accepted claim is a
+    -- duplicate. A refused one still counts as not good, or g + e falls behind the stream.
+    if !after(c, Good) | (v.accepted & after(Resolve, c)) then
       return;
     endif;
-    if dist(c, Good) - 1 > Errors then
+    -- A parity's sequence field is not covered by a CRC, so a refused parity beyond
+    -- g + e + 1 proves no gap and counts as not good. An accepted claim that is beyond
+    -- it here, because a verdict pending at its claim was a duplicate, is a sequence error.
+    if dist(c, Good) - 1 > Errors & (v.accepted | !parity(c)) then
       raise_nak(v.age);
       return;
     endif;
