@@ -52,7 +52,8 @@ The plan's review
        slots are freed codeword by codeword, and D = 4 is not built. The measured
        occupancy is in the specification, section "Slot occupancy".
      - ``+test=repair`` (burst of D at a set start at the line rate, no NAK),
-       message model
+       ``+test=far_nak`` (a NAK while the rebuilt set drains, with the free
+       pointer at R), message model
    * - 4
      - With the MAC and PCS idle during reset, the framer, checker and bank gates
        stay shut and their flops keep old or unknown state. In a four-state

@@ -463,6 +463,14 @@ package llr_bench_pkg;
       return rule;
     endfunction
 
+    // Taken off the line without an erasure, so only the sequence gap shows the loss
+    function line_rule drop(int seq, int occurrence = 1);
+      line_rule rule;
+      rule = erase(seq, occurrence);
+      rule.action = ACTION_DROP;
+      return rule;
+    endfunction
+
     function line_rule watch(int seq, int occurrence = 1);
       line_rule rule;
       rule = erase(seq, occurrence);

@@ -211,6 +211,9 @@ package llr_far_end_pkg;
       if (ack != ack_point) ack_moved = now;
       ack_point = ack;
       while (seq_distance(ack, oldest_unfreed) >= SET_LEN) begin
+        // The replay goes on in order and does not move to the acknowledge point, so the set
+        // that it still reads stays held
+        if (replaying && seq_distance(replay_seq, oldest_unfreed) < SET_LEN) break;
         for (int i = 0; i < SET_LEN; i++) held.delete(seq_add(oldest_unfreed, i));
         oldest_unfreed = seq_add(oldest_unfreed, SET_LEN);
       end

@@ -611,6 +611,9 @@ module llr_tb;
   int nak_x_seq = -1;
   bit nak_x_good = 0;
   bit nak_x_waiting = 0;
+  // NAK count increments allowed from a given count on
+  int nak_limit_from = -1;
+  int nak_limit = 0;
 
   function automatic void arm_nak_watch(longint last_beat);
     nak_watch = 1;
@@ -635,6 +638,9 @@ module llr_tb;
           if (tx_nak_last >= 0 && nak != tx_nak_last) begin
             tx_nak_increments += (nak - tx_nak_last + 16) % 16;
             tx_nak_cycle = observed;
+            if (nak_limit_from >= 0 && tx_nak_increments - nak_limit_from > nak_limit)
+              fail($sformatf("NAK count increment %0d of this case with X = %0d, %0d expected",
+                             tx_nak_increments - nak_limit_from, pcs_tx_data[12:0], nak_limit));
             if (nak_x_watch && nak_x_decided) begin
               nak_x_watch = 0;
               nak_x_seq = int'(pcs_tx_data[12:0]);
@@ -1929,7 +1935,7 @@ module llr_tb;
     longint control_mark;
     line_rule rule;
     control_t peer_fields;
-    cycle_limit = 22000;
+    cycle_limit = 26000;
     start_far_end(0);
     ready_mode = READY_ALWAYS;
     // Parity-span burst into an idle block
@@ -2100,6 +2106,99 @@ module llr_tb;
     if (far.new_naks_received == far_naks) fail("far end saw no new NAK count after receive was enabled again");
     drain(3000);
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after receive was off");
+
+    far_nak_behind_free(0);
+    far_nak_behind_free(1);
+  endtask
+
+  // NAK while the free pointer F stands at R inside a rebuilt set that is draining. The NAK
+  // pulls F's limit back to the set start, behind F, and F must wait there. A group of the
+  // next set can't be the cause, because the far end holds that set's index 7D until R has
+  // left this one, so the NAK comes from a sequence error or from receive turned off and on.
+  task automatic far_nak_behind_free(input bit from_enable);
+    int mark;
+    int lost;
+    int naks;
+    int far_naks;
+    int replays;
+    int index;
+    int delivered;
+    longint deadline;
+    bit [31:0] repairs;
+    bit [31:0] naks_sent;
+    string what;
+    what = from_enable ? "receive enabled again" : "sequence error";
+    while (set_index(far.next_seq) != 0 || far.replaying) wait_cycles(1);
+    mark = far.next_seq;
+    for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(mark, i)));
+    ahb_write(REG_IRQ_STATUS, 32'h3F);
+    ahb_write(REG_IRQ_ENABLE, 32'h20);
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs);
+    ahb_read(REG_NAKS_SENT, naks_sent);
+    naks = tx_nak_increments;
+    far_naks = far.new_naks_received;
+    replays = far.replays_started;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    far_offer(3 * DATA_LEN);
+
+    // R past the rebuilt codewords, so every repair of the set is done
+    deadline = cycle + 2000;
+    while (mac_rx_last_started != seq_add(mark, DEPTH) && cycle < deadline) wait_cycles(1);
+    if (mac_rx_last_started != seq_add(mark, DEPTH)) begin
+      fail($sformatf("%s behind F: seq %0d not delivered 2000 cycles after the burst at seq %0d", what, seq_add(mark, DEPTH), mark));
+      return;
+    end
+    nak_x_watch = 1;
+    if (from_enable) begin
+      nak_x_decided = 1;
+      nak_x_started = mac_rx_last_started;
+      ahb_write(REG_CONTROL, 32'h5);
+      rx_suspend();
+      wait_cycles(40);
+      ahb_write(REG_CONTROL, 32'h7);
+    end else begin
+      nak_x_decided = 0;
+      lost = far.next_seq;
+      if (set_start(lost) != seq_add(mark, SET_LEN) || set_index(lost) > 7 * DEPTH - 2)
+        fail($sformatf("case did not meet its condition: seq %0d is the far end's next when R passes seq %0d", lost, seq_add(mark, DEPTH)));
+      void'(line_in.drop(lost));
+      void'(line_in.watch(seq_add(lost, 1)));
+    end
+    drain(4000);
+
+    if (nak_x_watch) begin
+      fail($sformatf("no NAK for the %s while R stands in the set of seq %0d", what, mark));
+    end else begin
+      index = seq_distance(nak_x_seq, mark);
+      if (index < DEPTH || index >= DATA_LEN)
+        fail($sformatf("case did not meet its condition: NAK for the %s with X = %0d, expected after seq %0d and before seq %0d",
+                       what, nak_x_seq, seq_add(mark, DEPTH - 1), seq_add(mark, DATA_LEN)));
+      else
+        note($sformatf("NAK for the %s with X = %0d at set index %0d, F at R", what, nak_x_seq, index));
+    end
+    if (tx_nak_increments - naks != 1)
+      fail($sformatf("%s behind F: %0d NAK count increments on pcs_tx, expected 1", what, tx_nak_increments - naks));
+    if (far.new_naks_received - far_naks != 1 || far.replays_started == replays)
+      fail($sformatf("%s behind F: far end saw %0d new NAK counts and started %0d replays, expected 1 and at least 1",
+                     what, far.new_naks_received - far_naks, far.replays_started - replays));
+    ahb_expect(REG_IRQ_STATUS, 32'h3D, from_enable ? 32'h01 : 32'h09,
+               {"IRQ_STATUS after the ", what, " behind F (no overflow, no failed rebuild)"});
+    if (irq) fail({"irq high with only the overflow enabled after the ", what, " behind F"});
+    expect_counter(REG_REPAIRS, repairs + DEPTH, {"REPAIRS after the ", what, " behind F"});
+    ahb_expect(REG_NAKS_SENT, 32'hFFFFFFFF, naks_sent + 1, {"NAKS_SENT after the ", what, " behind F"});
+    ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, mac_delivered, {"DELIVERED after the ", what, " behind F"});
+
+    // The link goes on both ways
+    delivered = far_board.delivered;
+    far_offer(DATA_LEN);
+    mac_budget = DATA_LEN;
+    mac_offer = 1;
+    drain(2000);
+    if (far_board.delivered - delivered != DATA_LEN)
+      fail($sformatf("%0d codewords delivered after the %s behind F, expected %0d", far_board.delivered - delivered, what, DATA_LEN));
+    nak_limit_from = -1;
   endtask
 
   // One-sided port reset with the far end keeping its state
