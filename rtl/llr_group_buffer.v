@@ -64,6 +64,8 @@ module llr_group_buffer #(
   localparam DATA_LEN = 8 * DEPTH;
   localparam SET_LEN = 9 * DEPTH;
   localparam [12:0] SEQ_LAST = 13'd7343;
+  localparam [12:0] SEQ_MOD = 13'd7344;
+  localparam [12:0] HALF_RANGE = 13'd3671;
   localparam [5:0] SLOT_LAST = 6'd50;
   localparam [7:0] ROW_LAST = 8'd250;
 
@@ -112,7 +114,13 @@ module llr_group_buffer #(
   wire        skip_slot = resolve_good & (resolve_parity | resolve_filler) & ~restart_load;
   wire        advance = start_read | skip_slot;
   wire        set_end = resolve_index == SET_LEN[4:0] - 5'd1;
-  wire        freeing = free_allow & ~rx_waiting & (free_seq != free_limit);
+  wire [13:0] free_span_raw = {1'b0, free_limit} - {1'b0, free_seq};
+  wire [12:0] free_span = free_span_raw[13] ? free_span_raw[12:0] + SEQ_MOD : free_span_raw[12:0];
+
+  // F only moves up to the limit, never past it. A NAK pulls the limit back to the
+  // start of R's set, which can lie behind F, and F must then wait there.
+  wire        limit_ahead = (free_span != 13'd0) & (free_span <= HALF_RANGE);
+  wire        freeing = free_allow & ~rx_waiting & limit_ahead;
   wire [6:0]  resolve_position = data_position(resolve_index);
 
   // A mark can meet the free pointer on its slot only when it is stale (a verdict for a
