@@ -599,6 +599,13 @@ next copy of X is refused unless at least three idle cycles follow the damaged o
 The sender's replay timer then brings X again. After the wait has ended, any new
 failure raises a new NAK.
 
+While the receiver waits, R goes on over the held slots after X, so once X has
+come back the next acknowledge can lie well after g. A sender that takes it moves
+its replay forward (section `Replay`_), and the first codeword after the move is
+beyond g + e + 1. The receiver then raises a sequence error, and a second replay
+follows from R. Delivery stays complete and in order, but such a NAK costs a
+second line round trip.
+
 Receive disabled
 ----------------
 
