@@ -18,7 +18,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # sign-off read 5.6% of drop on VDD and 7.5% on VSS there. M8 at 10.8 cured
 # that too, but its via stacks down to M5 crowded M6 and doubled the
 # detailed routing time.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps are 0.216 um wide. At 0.12 um, sign-off read 3.2% of drop on
+# VDD in the channel between the south macros, where the cells draw the most
+# current, and an analysis of that layout with each layer made ideal in turn
+# put most of it on the M5 straps between the M8 straps: 15.0 mV fell to 6.1
+# with M5 ideal, and to 12.1 with the M5 to M8 stacks ideal. Re-gridded at
+# 0.216 um, the same layout read 8.9 mV; M5 every 2.7 um read 7.5 and M8
+# every 10.1 um read 7.6, at twice the via stacks.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
