@@ -154,6 +154,58 @@ proc scan_output_net {block inst} {
     return $net
 }
 
+# The chain's end drives the scan_out port through the port's own buffer,
+# which the port buffering placed beside the pin; the constant that the RTL
+# tied to the port is then unread and goes. Wired straight to the port, the
+# last flop's QN met the port together with the logic it also drives, and
+# only a slew repair put a buffer between them, on some layouts and not others.
+proc scan_connect_output {block chain net} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    set buffer ""
+    if {$port_net ne "NULL"} {
+        set iterms [$port_net getITerms]
+        if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+            set buffer [[lindex $iterms 0] getInst]
+        }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "scan: scan_out\[$chain\] is not driven by a port buffer of its own"
+    }
+    set input [$buffer findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $net
+    scan_drop_unread $tied
+}
+
+# Removes a net that nothing reads, with the buffers, inverters and tie
+# cells that drove only it, and so on backwards.
+proc scan_drop_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach driver $drivers {
+        if {![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} return
+    }
+    foreach driver $drivers {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        scan_drop_unread $input
+    }
+}
+
 # Stitch
 # Each clock domain gets chains in proportion to its flops, at least one.
 # Inside a domain the flops are cut into horizontal stripes of equal count,
@@ -226,19 +278,7 @@ proc scan_stitch_chains {block report} {
                 [$inst findITerm SI] connect $previous
                 set previous [scan_output_net $block $inst]
             }
-            set port [$block findBTerm "scan_out\[$chain\]"]
-            set tied [$port getNet]
-            $port disconnect
-            $port connect $previous
-            if {$tied ne "NULL" && $tied ne $previous && [llength [$tied getBTerms]] == 0} {
-                set drivers [lmap iterm [$tied getITerms] { $iterm getInst }]
-                if {[llength $drivers] <= 1} {
-                    foreach driver $drivers {
-                        odb::dbInst_destroy $driver
-                    }
-                    odb::dbNet_destroy $tied
-                }
-            }
+            scan_connect_output $block $chain $previous
             set first [string map {\\ {}} [[lindex $order 0] getName]]
             set last [string map {\\ {}} [[lindex $order end] getName]]
             puts $out "$chain\t$clock\t[llength $order]\t$first\t$last"
