@@ -5,3 +5,7 @@ first_pass_2,working tree,signoff (stopped at 18 min),28.6,0,5.7,0,0,34015,newer
 second_pass_1,37b8ae4,signoff (complete; FAIL),5.2,0,-12.2,0,0,33701,first complete sign-off; clock window met (293.6 to 335.5 ps routed); fails crossings ir drc slack electrical exceptions (runs/second_pass.rst)
 second_pass_clean,3aaa3f5,signoff (complete from a clean checkout; FAIL),18.1,0,7.1,0,0,33754,27 passed; electrical only (30 scan enable pins up to 0.472 ns); clock 298.8 to 336.0 ps; IR 2.83%; DRC clean; own checks pass
 second_pass_fix,0e1c8cb,signoff (slack and electrical only),61.9,0,9.1,0,0,,scan_en inverters held; both checks pass; clock 279.9 to 316.1 ps
+third_pass_clean_old,8c70319,signoff (complete from a clean checkout; PASS),61.9,0,9.1,0,0,,SIGNOFF PASS before the free-pointer fix; own checks pass; clock 279.9 to 316.1 ps; sign-off cell area 11129 um2 (runs/third_pass.rst)
+third_pass_fixed_rtl,73df7a9,signoff (complete from a clean checkout; FAIL),43.0,0,7.1,0,0,33712,27 passed; ir only (3.23% VDD and 3.18% VSS against 3%); clock 284.7 to 314.8 ps; own checks pass
+third_pass_grid,d5a57c1,signoff (from a clean checkout; stopped before drc mutants rtl),39.3,0,6.6,0,0,33752,M5 straps 0.216 um; ir 1.81% VDD and 1.99% VSS; electrical failed on scan_out[0] meeting logic unbuffered
+third_pass_final,63b837c,signoff (complete from a clean checkout; PASS),46.3,0,6.0,0,0,33701,SIGNOFF PASS: 28 passed; ir 1.86% VDD and 1.97% VSS; clock 276.9 to 326.5 ps; own checks pass (runs/third_pass.rst)
