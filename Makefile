@@ -23,7 +23,7 @@ include model/murphi/model.mk
 ci: cases-check model-test depth-check bench ci-flow early
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def
