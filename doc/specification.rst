@@ -693,6 +693,12 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
    sets its acknowledge point to its base and replays every codeword it holds from
    there. A later timer replay then also starts at the base.
 
+The replay of step 3 starts at once, even when the last numbered codeword sent lies
+in the control-free span. The set that was open is not closed first, because the
+restarted block waits at the base and would take its fillers and parities as a
+sequence error. As for any replay start, the set index before the base (9D - 1)
+then places control codewords.
+
 The link is up in a block when it is neither restarting nor peer-restarting. Until
 then no data is delivered and no slot is freed. The nak_count of any control
 codeword with restart_req or restart_ack set becomes the sender's reference without

@@ -271,6 +271,7 @@ module llr_tx_framer #(
   reg          slot_free;
   reg          span_free;
   reg          link_q;
+  reg          restart_replay;
   reg  [4:0]   last_index;
   reg          control_hold;
   reg  [3:0]   busy_count;
@@ -381,7 +382,7 @@ module llr_tx_framer #(
   // codeword goes or the MAC lets an offer pass (control_hold).
   wire settled = awake & (init_count == 2'd0);
   wire boundary = settled & (busy_count == 4'd0) & ~take & ~offered;
-  wire place_ok = (last_index < INDEX_SPAN) | (last_index == INDEX_LAST) | ~link_q;
+  wire place_ok = (last_index < INDEX_SPAN) | (last_index == INDEX_LAST) | ~link_q | restart_replay;
   wire span_open = ~place_ok;
 
   // An acknowledge that overtakes the replay point moves the replay up to it
@@ -672,6 +673,19 @@ module llr_tx_framer #(
   // When the link comes up after a peer restart, the peer resolves from our base,
   // so the acknowledge point goes back to it and a later timer replay starts there.
   wire link_rise = tx_link_up & ~link_q;
+
+  // The replay from the base that ends a peer restart starts at once, inside the
+  // span too, because the peer waits at the base and would take fillers or parity
+  // of the open set as a sequence error. Until that replay's first codeword goes,
+  // the index before the base (the last of a set) places control codewords.
+  always @(posedge clk_framer) begin
+    if (rst)
+      restart_replay <= 1'b0;
+    else if (link_rise)
+      restart_replay <= 1'b1;
+    else if (pick_arm | pick_replay | pick_parity | start_numbered)
+      restart_replay <= 1'b0;
+  end
 
   always @(posedge clk_framer) begin
     if (rst | (init_count != 2'd0)) begin

@@ -2208,7 +2208,7 @@ module llr_tb;
     int replays;
     int base;
     line_rule rule;
-    cycle_limit = 20000;
+    cycle_limit = 26000;
     start_far_end(0);
     ahb_write(REG_FIRST_SET, 7);
     far_offer(10 * DATA_LEN);
@@ -2292,7 +2292,205 @@ module llr_tb;
     mac_budget = 0;
     drain(4000);
     if (far.parities_checked < DEPTH) fail("far end checked no parity after its reset");
+    far_restart_unacked();
     far_restart_on_parity();
+    block_restart_unacked();
+    far_restart_in_span();
+  endtask
+
+  // The far end restarts while the block's last codeword sent has set index 7D (protocol models,
+  // finding 10). The block stops its numbered codewords for the restart, so its answer must go
+  // inside the span, where placement is waived while the link is down. The MAC stops after index
+  // 7D and FILLER_TIMEOUT is raised, so that no filler moves the block on before the
+  // announcement arrives.
+  task automatic far_restart_in_span();
+    int start;
+    int last;
+    int replays;
+    longint restart;
+    control_t answer;
+    while ((set_index(tx_next_new_seq) != 0 || tx_open) && cycle_limit - cycle > 4000) wait_cycles(1);
+    ahb_write(REG_FILLER_TIMEOUT, 255);
+    start = tx_next_new_seq;
+    mac_budget = 7 * DEPTH + 1;
+    mac_offer = 1;
+    while (tx_last_seq != seq_add(start, 7 * DEPTH) && cycle_limit - cycle > 4000) wait_cycles(1);
+    replays = tx_replay_back;
+    answer_watch = 1;
+    answer_count = 0;
+    answer_cycle = -1;
+    far_restart(230 * SET_LEN);
+    restart = cycle;
+    while (answer_count == 0 && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    last = tx_last_seq;
+    answer = tx_last_control;
+    while ((far.own_restarting || tx_replay_back == replays) && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    answer_watch = 0;
+    if (answer_count == 0)
+      fail($sformatf("no answer to the far end's restart %0d cycles after it, with the block's last codeword at set index %0d",
+                     REPEAT_CYCLES + ROUND_TRIP, set_index(tx_last_seq)));
+    else if (last != seq_add(start, 7 * DEPTH))
+      fail($sformatf("case did not meet its condition: the block answered the restart after seq %0d, not after seq %0d at set index %0d",
+                     last, seq_add(start, 7 * DEPTH), 7 * DEPTH));
+    if (far.own_restarting || tx_replay_back == replays)
+      fail($sformatf("restart handshake with the block inside its parity span not complete %0d cycles after the far end's reset",
+                     REPEAT_CYCLES + ROUND_TRIP));
+    else if (answer.base != start || tx_replay_from != start)
+      fail($sformatf("after the far end's restart the block announced base %0d and replayed from seq %0d, expected seq %0d",
+                     answer.base, tx_replay_from, start));
+    note($sformatf("far end restarted with the block at seq %0d, answered in cycle %0d, replay %0d cycles after the reset",
+                   last, answer_cycle, cycle - restart));
+    // The far end resolves from the block's base, so anything numbered ahead of the replay is
+    // beyond it and shows as a NAK
+    wait_cycles(100);
+    if (far.naks_sent != 0)
+      fail($sformatf("far end sent %0d NAKs after its restart: a numbered codeword other than the replay from base %0d reached it first",
+                     far.naks_sent, start));
+    mac_budget = DATA_LEN;
+    drain(4000);
+    ahb_write(REG_FILLER_TIMEOUT, 32);
+  endtask
+
+  // Acknowledge of the last far-end control codeword that the line lets through
+  int far_ack_through = -1;
+
+  function automatic void far_ack_scan();
+    control_t fields;
+    foreach (line_in.queue[i])
+      if (line_in.queue[i].tag == control_tag() && !line_in.queue[i].impaired) begin
+        fields = control_fields(line_in.queue[i]);
+        if (!fields.restart_req && !fields.restart_ack) far_ack_through = fields.ack;
+      end
+  endfunction
+
+  // The far end restarts after it has delivered most of two sets from the block while its
+  // acknowledges were lost (protocol models, finding 12). One acknowledge inside the first set
+  // reaches the block and every later one is erased, so the block stops at its window, before
+  // set index 7D of the second set. The far end must deliver again from the block's base, the
+  // set start of that acknowledge, and nothing earlier. That is at most SLOTS + D sequences.
+  task automatic far_restart_unacked();
+    int start;
+    int stop;
+    int base;
+    int resolve;
+    int again;
+    int redelivered;
+    int replays;
+    longint mark;
+    longint restart;
+    line_rule rule;
+    control_t answer;
+    mark = cycle;
+    while ((set_index(tx_next_new_seq) != 0 || tx_open || far.resolve != tx_next_new_seq) && cycle - mark < 2000)
+      wait_cycles(1);
+    start = tx_next_new_seq;
+    stop = seq_add(start, SET_LEN + 7 * DEPTH);
+    far_ack_through = -1;
+    mac_budget = 1 << 30;
+    mac_offer = 1;
+    mark = cycle;
+    while (!(far_ack_through >= 0 && set_start(far_ack_through) == start && far_ack_through != start) &&
+           cycle - mark < 2000) begin
+      wait_cycles(1);
+      far_ack_scan();
+    end
+    rule = line_in.erase_control(0, -1, cycle, cycle + 100000);
+    while (far.resolve != stop && cycle - mark < 2000) begin
+      wait_cycles(1);
+      far_ack_scan();
+    end
+    wait_cycles(100);
+    far_ack_scan();
+    if (tx_next_new_seq != stop || far.resolve != stop)
+      fail($sformatf("case did not meet its condition: block sent up to seq %0d and the far end resolved up to %0d, expected %0d",
+                     tx_next_new_seq, far.resolve, stop));
+    base = set_start(far_ack_through);
+    resolve = far.resolve;
+    redelivered = mac_board.redelivered;
+    replays = tx_replay_back;
+    rule.to_cycle = cycle;
+    answer_watch = 1;
+    answer_count = 0;
+    answer_cycle = -1;
+    far_restart(250 * SET_LEN);
+    restart = cycle;
+    while (answer_count == 0 && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    answer = tx_last_control;
+    while ((far.own_restarting || tx_replay_back == replays) && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    answer_watch = 0;
+    if (far.own_restarting || tx_replay_back == replays) begin
+      fail($sformatf("restart handshake not complete %0d cycles after the far end's reset", REPEAT_CYCLES + ROUND_TRIP));
+    end else begin
+      if (answer.base != base)
+        fail($sformatf("block answered the far end's restart with base %0d, expected %0d, the set start of its last acknowledge %0d",
+                       answer.base, base, far_ack_through));
+      if (tx_replay_from != base) fail($sformatf("after the far end's restart the block replayed from seq %0d, expected its base %0d",
+                                                tx_replay_from, base));
+    end
+    mac_budget = 0;
+    drain(4000);
+    again = 0;
+    for (int seq = base; seq != resolve; seq = seq_add(seq, 1))
+      if (set_index(seq) < DATA_LEN) again++;
+    if (seq_distance(resolve, base) > SLOTS + DEPTH)
+      fail($sformatf("far end delivered up to seq %0d before its restart, more than %0d sequences after the block's base %0d",
+                     seq_add(resolve, -1), SLOTS + DEPTH, base));
+    if (mac_board.redelivered - redelivered != again)
+      fail($sformatf("far end delivered %0d codewords again after its restart, expected %0d from base %0d",
+                     mac_board.redelivered - redelivered, again, base));
+    if (far.naks_sent != 0) fail($sformatf("far end sent %0d NAKs while it delivered again from the block's base", far.naks_sent));
+    note($sformatf("far end delivered %0d codewords again, seq %0d to %0d, after its restart with acknowledges lost",
+                   mac_board.redelivered - redelivered, base, seq_add(resolve, -1)));
+  endtask
+
+  // The mirror case: the block restarts after it has delivered most of two far-end sets while
+  // its own acknowledges were lost. They are taken off the line rather than erased, because the
+  // far end NAKs every erasure. The block must deliver again from the far end's base.
+  task automatic block_restart_unacked();
+    int start;
+    int stop;
+    int delivered;
+    int redelivered;
+    int again;
+    longint mark;
+    line_rule rule;
+    mark = cycle;
+    while ((far.unacked() || far.replaying || far.waiting || far.source.size() > 0 || set_index(far.next_seq) != 0 ||
+            !far.link_up() || tx_open) && cycle - mark < 2000)
+      wait_cycles(1);
+    start = far.next_seq;
+    stop = seq_add(start, SET_LEN + 7 * DEPTH);
+    rule = line_out.erase_control(0, -1, cycle, cycle + 100000);
+    rule.action = ACTION_DROP;
+    // The far end's replay timer runs from its first unacknowledged codeword, not from its idle time
+    far.ack_moved = cycle;
+    delivered = far_board.delivered;
+    redelivered = far_board.redelivered;
+    far_offer(2 * DATA_LEN);
+    again = DATA_LEN + 7 * DEPTH;
+    mark = cycle;
+    while (far_board.delivered - delivered < again && cycle - mark < 2000) wait_cycles(1);
+    wait_cycles(100);
+    if (far.next_seq != stop || far.oldest_unfreed != start || far_board.delivered - delivered != again)
+      fail($sformatf("case did not meet its condition: far end sent up to seq %0d with base %0d, block delivered %0d, expected %0d, %0d and %0d",
+                     far.next_seq, far.oldest_unfreed, far_board.delivered - delivered, stop, start, again));
+    rule.to_cycle = cycle;
+    // A new FIRST_SET keeps the block's new stream after every sequence it sent before, so that
+    // a later rewind of the block's stream stops at its new base
+    ahb_write(REG_FIRST_SET, 40);
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    expected_first_seq = first_seq_of(40);
+    wait_cycles(30);
+    port_rst_n <= 1'b1;
+    wait_link_up(2000);
+    drain(4000);
+    if (far_board.redelivered - redelivered != again || mac_delivered != 2 * DATA_LEN)
+      fail($sformatf("block delivered %0d far-end codewords after its restart, %0d of them again, expected %0d again from base %0d and %0d new",
+                     mac_delivered, far_board.redelivered - redelivered, again, start, 2 * DATA_LEN - again));
+    note($sformatf("block delivered %0d far-end codewords again, seq %0d to %0d, after its restart with acknowledges lost",
+                   far_board.redelivered - redelivered, start, seq_add(stop, -1)));
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED since the port reset");
   endtask
 
   // Far-end restart timed onto a good last parity. The set's first codeword is lost, so R waits
