@@ -281,7 +281,10 @@ specification. The testbench case follows each one.
     A stopped numbered codewords for the restart but the placement rule kept it
     from sending restart_ack, so neither side moved. The placement rule now holds
     only while the link is up. Test: reset B when A's last codeword has set index
-    7D. The handshake must complete.
+    7D. The handshake must complete. The model starts A's replay from its base at
+    once, and the testbench case showed that the design closed the open set first,
+    which B took as a sequence error. The design now starts the replay at once, as
+    the model does.
 
 11. **Lost restart_req = 0.** After its restart, B's control codeword with
     restart_req = 0 was erased. A kept sending restart_ack = 1, but B, with nothing
