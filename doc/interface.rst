@@ -235,7 +235,8 @@ last few nanoseconds before a clk_port reset can be lost. The events are:
   sequences than arrivals that were not good,
 * peer_restart: the peer announced a restart while this block was not restarting,
 * overflow: a good arrival after the last good sequence fell outside the receive
-  window.
+  window. A parity that is counted, not received, outside the window raises its
+  NAK without setting this bit.
 
 Counters
 --------

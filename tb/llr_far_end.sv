@@ -8,6 +8,7 @@ package llr_far_end_pkg;
     int replay_timeout;
     bit hold_data;
     bit line_rate;
+    bit parities_beyond;
 
     // Transmit
     int next_seq;
@@ -66,6 +67,7 @@ package llr_far_end_pkg;
       replay_timeout = 1500;
       hold_data = 0;
       line_rate = 1;
+      parities_beyond = 0;
       keep_delivered = 0;
       next_seq = first_seq;
       oldest_unfreed = first_seq;
@@ -319,10 +321,14 @@ package llr_far_end_pkg;
         if (replay_seq == next_seq) replaying = 0;
         return w;
       end
-      if (own_restarting || seq_distance(next_seq, oldest_unfreed) >= SLOTS) return null;
+      if (own_restarting) return null;
       index = set_index(next_seq);
+      // Parities take no slot, so with parities_beyond the open set's parities may go beyond the
+      // held slots, as the protocol models allow. The block never sends them there.
+      if (seq_distance(next_seq, oldest_unfreed) >= SLOTS && !(parities_beyond && index >= DATA_LEN)) return null;
       // The control-free span is entered only when the set's last parity fits the window too
-      if (index == 7 * DEPTH && seq_distance(seq_add(next_seq, 2 * DEPTH - 1), oldest_unfreed) >= SLOTS) return null;
+      if (index == 7 * DEPTH && !parities_beyond && seq_distance(seq_add(next_seq, 2 * DEPTH - 1), oldest_unfreed) >= SLOTS)
+        return null;
       // While the peer restarts, an open set is closed with fillers and parity and nothing new is sent
       if (peer_restarting && index == 0) return null;
       if (peer_restarting && index < DATA_LEN) filling = 1;

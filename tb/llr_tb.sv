@@ -1830,6 +1830,7 @@ module llr_tb;
     far_damaged_x(0);
     far_damaged_x(1);
     far_damaged_behind();
+    far_parity_behind();
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the replay cases");
   endtask
 
@@ -1919,6 +1920,56 @@ module llr_tb;
     else
       note($sformatf("k = %0d followed by its damaged copy with no idle cycle", k));
     if (tx_nak_increments != naks) fail("NAK after a damaged copy that followed a good one");
+  endtask
+
+  // An erased parity P followed at once by the far end's replay from P (protocol models, finding 7).
+  // The erasure closes group 2 with every member good, R passes P, and the replayed copy, claimed
+  // before that, gets its verdict only after R. It must count as a duplicate, since its slot is
+  // P + 51's once F passes it, and P + 51, a data codeword of the set after next, must be
+  // delivered with its own data. Nothing here may raise a NAK or start a rebuild.
+  task automatic far_parity_behind();
+    int mark;
+    int parity;
+    int naks;
+    int behind;
+    bit [31:0] repairs;
+    while (set_index(far.next_seq) != 0 || far.replaying || far.source.size() > 0) wait_cycles(1);
+    mark = far.next_seq;
+    parity = seq_add(mark, SET_LEN - 1);
+    void'(line_in.erase(parity));
+    far_double_seq = parity;
+    far_double_copy = 1;
+    far_double_done = 0;
+    copy_watch_seq = parity;
+    copy_watch_starts.delete();
+    delivery_watch_seq = seq_add(parity, SLOTS);
+    delivery_watch_cycle = -1;
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs);
+    naks = tx_nak_increments;
+    far.line_rate = 0;
+    far_offer(3 * DATA_LEN);
+
+    // Where delivery stands when the replayed copy starts on pcs_rx
+    while (copy_watch_starts.size() < 2 && cycle_limit - cycle > 3000) wait_cycles(1);
+    behind = mac_rx_last_started;
+    drain(5000);
+    far.line_rate = 1;
+    copy_watch_seq = -1;
+    if (!far_double_done || copy_watch_starts.size() != 2)
+      fail($sformatf("case did not meet its condition: parity %0d went %0d times on pcs_rx, expected twice", parity,
+                     copy_watch_starts.size()));
+    else if (copy_watch_starts[1] - copy_watch_starts[0] != 10)
+      fail($sformatf("case did not meet its condition: %0d idle cycles between the erased parity %0d and its copy",
+                     copy_watch_starts[1] - copy_watch_starts[0] - 10, parity));
+    else if (behind != seq_add(parity, -DEPTH))
+      fail($sformatf("case did not meet its condition: seq %0d was the last on mac_rx when the copy of parity %0d began, expected %0d",
+                     behind, parity, seq_add(parity, -DEPTH)));
+    else
+      note($sformatf("parity %0d erased and sent again with no idle cycle while seq %0d was delivered", parity, behind));
+    if (delivery_watch_cycle < 0) fail($sformatf("seq %0d, 51 after the parity, was not delivered", seq_add(parity, SLOTS)));
+    if (tx_nak_increments != naks) fail($sformatf("NAK after the erased parity %0d and its copy", parity));
+    expect_counter(REG_REPAIRS, repairs, "REPAIRS after the erased parity and its copy");
   endtask
 
   // Far end: NAK bound with an idle port, NAKs during parity and replay, a hidden NAK, lost final acknowledges
@@ -2109,6 +2160,8 @@ module llr_tb;
 
     far_nak_behind_free(0);
     far_nak_behind_free(1);
+    far_parity_overflow(1);
+    far_parity_overflow(0);
   endtask
 
   // NAK while the free pointer F stands at R inside a rebuilt set that is draining. The NAK
@@ -2199,6 +2252,87 @@ module llr_tb;
     if (far_board.delivered - delivered != DATA_LEN)
       fail($sformatf("%0d codewords delivered after the %s behind F, expected %0d", far_board.delivered - delivered, what, DATA_LEN));
     nak_limit_from = -1;
+  endtask
+
+  // The next set's first parity beyond F + 50 (protocol models, finding 3). A burst of D at a set
+  // start holds R and F at the set start while the D rebuilds run, and the far end, sending at one
+  // beat per cycle and the open set's parities beyond its held slots, reaches that parity at
+  // F + 51 before the last rebuild ends. Its slot is also the set start's. An erased copy must not
+  // be judged through that slot, and a good copy must not be taken. Either is an overflow that
+  // raises one NAK with X at the rebuild still pending, which abandons it, and the replay must
+  // deliver everything.
+  task automatic far_parity_overflow(input bit erased);
+    int mark;
+    int parity;
+    int naks;
+    int index;
+    bit [31:0] repairs;
+    bit [31:0] repairs_after;
+    bit [31:0] fails;
+    bit [31:0] naks_sent;
+    line_rule rule;
+    string what;
+    what = erased ? "erased parity beyond F + 50" : "good parity beyond F + 50";
+    while (set_index(far.next_seq) != 0 || far.replaying || far.source.size() > 0) wait_cycles(1);
+    mark = far.next_seq;
+    parity = seq_add(mark, SET_LEN + DATA_LEN);
+    for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(mark, i)));
+    if (erased) begin
+      rule = line_in.erase(parity);
+      rule.decides_nak = 1;
+    end else begin
+      void'(line_in.watch(parity));
+    end
+    ahb_write(REG_IRQ_STATUS, 32'h3F);
+    ahb_write(REG_IRQ_ENABLE, 32'h20);
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs);
+    ahb_read(REG_REPAIR_FAILS, fails);
+    ahb_read(REG_NAKS_SENT, naks_sent);
+    naks = tx_nak_increments;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    nak_x_watch = 1;
+    nak_x_decided = 0;
+    far.line_rate = 0;
+    far.parities_beyond = 1;
+    far_offer(3 * DATA_LEN);
+    drain(5000);
+    far.line_rate = 1;
+    far.parities_beyond = 0;
+    nak_limit_from = -1;
+
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs_after);
+    if (repairs_after - repairs >= DEPTH) begin
+      fail($sformatf("%s: case did not meet its condition: all %0d rebuilds of the burst at seq %0d ended before seq %0d arrived",
+                     what, DEPTH, mark, parity));
+    end else if (nak_x_watch) begin
+      fail($sformatf("%s: no NAK after seq %0d with a rebuild pending", what, parity));
+    end else begin
+      index = seq_distance(nak_x_seq, mark);
+      note($sformatf("%s: NAK with X = %0d at set index %0d, %0d rebuilds done", what, nak_x_seq, index, repairs_after - repairs));
+      if (index >= DEPTH)
+        fail($sformatf("%s: NAK with X = %0d, expected one of the rebuilt codewords %0d to %0d of the held set",
+                       what, nak_x_seq, mark, seq_add(mark, DEPTH - 1)));
+      // Only the rebuilds ahead of X end, since the NAK abandons the rest and the replay brings good copies
+      else if (repairs_after - repairs != index)
+        fail($sformatf("%s: REPAIRS grew by %0d, expected %0d for the rebuilds ahead of X = %0d",
+                       what, repairs_after - repairs, index, nak_x_seq));
+    end
+    nak_x_watch = 0;
+    if (tx_nak_increments - naks != 1)
+      fail($sformatf("%s: %0d NAK count increments on pcs_tx, expected 1", what, tx_nak_increments - naks));
+    ahb_expect(REG_NAKS_SENT, 32'hFFFFFFFF, naks_sent + 1, {"NAKS_SENT after the ", what});
+    ahb_expect(REG_REPAIR_FAILS, 32'hFFFFFFFF, fails, {"REPAIR_FAILS after the ", what});
+    ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, mac_delivered, {"DELIVERED after the ", what});
+    // The overflow interrupt belongs to a good arrival outside the window
+    if (erased) begin
+      ahb_expect(REG_IRQ_STATUS, 32'h0D, 32'h01, {"IRQ_STATUS after the ", what, " (NAK, no sequence error or failed rebuild)"});
+    end else begin
+      ahb_expect(REG_IRQ_STATUS, 32'h2D, 32'h21, {"IRQ_STATUS after the ", what, " (NAK and overflow only)"});
+      if (!irq) fail({"irq low with the overflow enabled after the ", what});
+    end
   endtask
 
   // One-sided port reset with the far end keeping its state
