@@ -79,9 +79,21 @@ proc buffer_tree {net} {
     }
     return $cells
 }
+# The tree is sized on placement estimates, and the routed wires added up to
+# 27% to the slew behind its BUFx2 cells, which left 36 scan enable pins over
+# the limit on one layout. Its buffers and inverters therefore drive at x4 or more.
 foreach port {scan_en scan_mode} {
     set tree [buffer_tree [[$block findBTerm $port] getNet]]
-    puts "$port tree: [llength $tree] buffers and inverters"
+    set resized 0
+    foreach name $tree {
+        set master [[[$block findInst $name] getMaster] getName]
+        if {[regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(L|SL)$} $master -> kind size vt] && $size < 4} {
+            set stronger [expr {$kind eq "BUF" ? "BUFx4f" : "INVx4"}]_ASAP7_75t_$vt
+            replace_cell [get_cells $name] $stronger
+            incr resized
+        }
+    }
+    puts "$port tree: [llength $tree] buffers and inverters, $resized sized up to x4"
     set_dont_touch [get_cells $tree]
 }
 detailed_placement
