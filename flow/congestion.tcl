@@ -44,11 +44,21 @@ if {$top_layer ni {M2 M3 M4}} {
     set_global_routing_layer_adjustment M5-$top_layer 0.0
 }
 
+# The router writes its report only when congestion is left, so with no
+# report the total of its final summary must read zero.
 set report $out/congestion.rpt
 file delete $report
-global_route -allow_congestion -congestion_report_file $report
+with_output_to_variable routing { global_route -allow_congestion -verbose -congestion_report_file $report }
+puts $routing
+set left ""
+regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $routing -> left
 if {![file exists $report]} {
-    check_fail "the router wrote no congestion report"
+    if {$left eq ""} {
+        check_fail "the router wrote no congestion report and no final summary"
+    }
+    if {$left != 0} {
+        check_fail "the router wrote no congestion report, but its summary shows $left"
+    }
 }
 
 # Macro rows
@@ -76,9 +86,12 @@ foreach {key box} $rows {
 # Overflow
 # The report lists each congested GCell edge with its box in microns, its
 # capacity, usage and overflow (congestion).
-set stream [open $report]
-set text [read $stream]
-close $stream
+set text ""
+if {[file exists $report]} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+}
 set cells {}
 foreach {match overflow x1 y1 x2 y2} [regexp -all -inline \
         {congestion:\s*(-?\d+)\s*\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
@@ -164,7 +177,11 @@ close $stream
 
 puts "congested GCell edges: [llength $cells] in all, $in_rows over the macro rows"
 puts "worst overflow over the macro rows: $worst"
-puts "report $report, picture $picture"
+if {[file exists $report]} {
+    puts "report $report, picture $picture"
+} else {
+    puts "report none (no congestion left), picture $picture"
+}
 if {$worst > 0} {
     check_fail "overflow $worst over the macro rows"
 }
