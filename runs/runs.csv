@@ -9,3 +9,5 @@ third_pass_clean_old,8c70319,signoff (complete from a clean checkout; PASS),61.9
 third_pass_fixed_rtl,73df7a9,signoff (complete from a clean checkout; FAIL),43.0,0,7.1,0,0,33712,27 passed; ir only (3.23% VDD and 3.18% VSS against 3%); clock 284.7 to 314.8 ps; own checks pass
 third_pass_grid,d5a57c1,signoff (from a clean checkout; stopped before drc mutants rtl),39.3,0,6.6,0,0,33752,M5 straps 0.216 um; ir 1.81% VDD and 1.99% VSS; electrical failed on scan_out[0] meeting logic unbuffered
 third_pass_final,63b837c,signoff (complete from a clean checkout; PASS),46.3,0,6.0,0,0,33701,SIGNOFF PASS: 28 passed; ir 1.86% VDD and 1.97% VSS; clock 276.9 to 326.5 ps; own checks pass (runs/third_pass.rst)
+third_pass_restart,a8a6480,signoff (from a clean checkout; stopped after bench),44.4,0,6.7,0,0,,framer restart fix and new bench cases; electrical failed on 36 scan enable pins up to 0.346 ns (0.32); routed estimate setup +55.7 ps hold +6.9 ps
+third_pass_tree,8f5ee12,signoff (complete from a clean checkout; PASS),21.0,0,6.9,0,0,33825,SIGNOFF PASS: 28 passed; ir 1.76% VDD and 1.72% VSS; clock 294.7 to 333.3 ps; own congestion check failed for want of a report and passes once fixed (1c0b561) (runs/third_pass.rst)

@@ -4,10 +4,12 @@ Third pass: the free pointer, the grid and sign-off
 
 The third pass repeated the complete sign-off after the scan_en fix of the second
 pass, then after an RTL fix that a comparison of the reference model with the RTL
-brought up, and then after each of two flow fixes that those runs called for: a
-wider M5 grid for the static drop, and a buffer of its own for each scan output.
-Every run was ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout, with 4
-sign-off jobs and the flow on 8 threads. The last, on 63b837c, is SIGNOFF PASS.
+brought up, then after each of two flow fixes that those runs called for (a wider
+M5 grid for the static drop, and a buffer of its own for each scan output), and
+after a framer fix that a new testbench case called for, and last after a stronger
+scan enable tree. Every run was ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout, with 4 sign-off jobs and the flow on 8 threads. The runs on 63b837c and
+8f5ee12 are SIGNOFF PASS.
 
 Run on 8c70319
 ==============
@@ -139,12 +141,10 @@ kept setup at +53.5 ps and hold at +6.8 ps at the routed estimate.
 Run on 63b837c
 ==============
 
-The complete sign-off of 63b837c from a clean checkout (``make signoff
-SIGNOFF_ARGS=--record``, 4 sign-off jobs, the flow on 8 threads) ended **SIGNOFF
-PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
-had nothing to judge. The flow took about 3 minutes and the sign-off about 50. The
-project's own checks passed on the same layout, and ``make signoff`` ended with
-status 0. ``runs/signoff.csv`` holds the run's recorded figures.
+The complete sign-off of 63b837c from a clean checkout ended **SIGNOFF PASS**: 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge. The flow took about 3 minutes and the sign-off about 50. The project's own
+checks passed on the same layout, and ``make signoff`` ended with status 0.
 
 ======  ======  =======  =======
 Mode    Corner  Setup    Hold
@@ -180,3 +180,107 @@ The own checks on the same layout:
 * cells: SLVT 1,023 cells, 1.3%; utilization 57.3%; 9,697 hold buffers, 761 of
   them in the fan-in of the 2,128 macro inputs and 386 right at the pins;
 * congestion: 26 congested GCell edges, none over the macro rows.
+
+Restart replay inside the span
+==============================
+
+Four findings of the protocol models had no testbench case yet (3, 7, 10 and 12),
+and the cases were written after the run on 63b837c. The case of finding 10 resets
+the far end while the block's last codeword sent has set index 21, with the MAC
+stopped. It failed on the framer of 63b837c::
+
+  BENCH FAIL cycle 15262: control codeword on pcs_tx after set index 21, inside the parity span
+  BENCH FAIL cycle 15414: far end sent 1 NAKs after its restart: a numbered codeword
+  other than the replay from base 1080 reached it first
+
+The handshake completed, but the framer treated the replay from the base like a
+timer or NAK replay and closed the open set first, with two fillers and three
+parities. The restarted far end, waiting at the base, took them as a sequence error.
+The control codeword that announced the end of the restart also went out inside the
+span, in the cycle in which the link came up. The Murphi message model starts this
+replay at once, and the specification now says so too. The framer starts it at once
+and places control codewords by the index before the base until its first codeword
+goes (commit ee8900b). All twelve runs pass with it, the new cases of findings 3, 10
+and 12 included. The case of finding 7 reaches its rule but cannot fail on this
+design, and the test plan says why.
+
+Run on a8a6480, stopped
+=======================
+
+The complete sign-off of a8a6480 failed electrical on slew alone, in both modes::
+
+  fail slew/func/SS: 36 pins over; worst rebuffer2641/A 0.3463 ns (at most 0.32), rebuffer2799/A 0.3373 ns (at most 0.32)
+
+Every one of the 36 pins lies on the scan enable tree, behind a BUFx2 that drives
+8 to 22 loads. The tree is built at placement with 15% of the slew limit in hand
+and then held, so that later repairs, which don't time a net under case analysis,
+leave it alone. On this layout the routed wires added up to 27% to its slews. The
+run was stopped after bench, with slack, corners, power, routing and coverage
+passed, and drc, ir, gatesim, mutants and rtl not yet run.
+
+The tree's buffers and inverters below x4 are now sized up before it is held (37 of
+392 in the scan enable tree, 2 of 3 in the scan mode tree; commit 8f5ee12). The
+same extraction of the routed layouts, with the scan controls free, gave:
+
+==================================  ========  ========
+Scan enable pins                    a8a6480   8f5ee12
+==================================  ========  ========
+worst slew                          344.6 ps  242.6 ps
+pins over 320 ps                    36        0
+==================================  ========  ========
+
+Setup at the routed estimate came out at +26.8 ps (+55.7 on a8a6480) and hold at
++6.8 ps.
+
+Run on 8f5ee12
+==============
+
+The complete sign-off of 8f5ee12 from a clean checkout ended **SIGNOFF PASS**: 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge. The flow took about 3 minutes and the sign-off about 53.
+``runs/signoff.csv`` holds the run's recorded figures.
+
+======  ======  =======  =======
+Mode    Corner  Setup    Hold
+======  ======  =======  =======
+func    SS      +0.021   +0.027
+func    TT      +0.233   +0.015
+func    FF      +0.289   +0.007
+shift   SS      +2.315   +0.027
+shift   FF      +2.401   +0.007
+======  ======  =======  =======
+
+Slack in ns, extracted parasitics. Setup at SS has 21 ps in hand, against 46 ps on
+63b837c. The layouts differ after the framer fix and the stronger scan enable tree,
+and the flow's routed estimate had already read +26.8 ps.
+
+* ir: 1.76% (12.3 mV) on VDD and 1.72% (12.0 mV) on VSS, against 3%.
+* electrical: passed in both modes, scan enable pins included.
+* power: 127.5 mW at TT on the workload's activity, 67.3 of it in the macros,
+  8.4 in the clock network and 1.1 in leakage.
+* coverage: lines 99.6%, branches 99.3%; mutants 93.3% killed (28 of 30), control
+  mutants 100%, with the same two survivors of the framer.
+* drc: no judged violation on the 128 windows of 638 that the deck drew; 73,285
+  markers in rules that stock blocks break too.
+* router violations 0; 76,491 placed cells; cell area 11,244 um2; utilization 57.8%.
+* outline: 280.692 by 216.000 um (60,629.5 um2), one row and two sites more than at
+  the freeze, since the floorplan follows the synthesized cell area.
+
+The project's own checks on the same layout:
+
+* scan shift through all 16 chains (14 of 798, one of 791 and the hclk chain of
+  500): pass;
+* four-state reset: pass;
+* clock: insertion 294.7 to 333.3 ps at every clk_port sink, skew 38.6 ps, trunk
+  spread at the gates 8.9 ps, gated share 99.7% (11,934 of 11,965 flops): pass;
+* cells: SLVT 1,074 cells, 1.4%; utilization 57.4%; 10,482 hold buffers, 1,751 of
+  them in the fan-in of the 2,128 macro inputs and 1,041 right at the pins;
+* congestion: failed, because the router wrote no congestion report. It writes
+  one only when congestion is left, and on this placement its final summary
+  showed none. The check now reads that summary when there is no report (commit
+  1c0b561). Run again on the same placed database it passes, with no congested
+  GCell edge, and cut to M4 it still fails (overflow 180 over the macro rows).
+  The check is not an input of the flow, so a checkout of 1c0b561 builds the same
+  layout.
+
+So ``make signoff`` on 8f5ee12 ended with status 1, on the congestion check alone.
