@@ -2432,6 +2432,23 @@ module llr_tb;
     far_restart_in_span();
   endtask
 
+  // Resets the far end and waits, up to the handshake bound, first for the block's answer and
+  // then for the end of the restart with the block's replay. The last sequence sent and the
+  // control fields are taken when the answer goes.
+  task automatic far_restart_answered(input int first_seq, input int replays, output longint restart,
+                                      output control_t answer, output int last);
+    answer_watch = 1;
+    answer_count = 0;
+    answer_cycle = -1;
+    far_restart(first_seq);
+    restart = cycle;
+    while (answer_count == 0 && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    last = tx_last_seq;
+    answer = tx_last_control;
+    while ((far.own_restarting || tx_replay_back == replays) && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    answer_watch = 0;
+  endtask
+
   // The far end restarts while the block's last codeword sent has set index 7D (protocol models,
   // finding 10). The block stops its numbered codewords for the restart, so its answer must go
   // inside the span, where placement is waived while the link is down. The MAC stops after index
@@ -2450,16 +2467,7 @@ module llr_tb;
     mac_offer = 1;
     while (tx_last_seq != seq_add(start, 7 * DEPTH) && cycle_limit - cycle > 4000) wait_cycles(1);
     replays = tx_replay_back;
-    answer_watch = 1;
-    answer_count = 0;
-    answer_cycle = -1;
-    far_restart(230 * SET_LEN);
-    restart = cycle;
-    while (answer_count == 0 && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
-    last = tx_last_seq;
-    answer = tx_last_control;
-    while ((far.own_restarting || tx_replay_back == replays) && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
-    answer_watch = 0;
+    far_restart_answered(230 * SET_LEN, replays, restart, answer, last);
     if (answer_count == 0)
       fail($sformatf("no answer to the far end's restart %0d cycles after it, with the block's last codeword at set index %0d",
                      REPEAT_CYCLES + ROUND_TRIP, set_index(tx_last_seq)));
@@ -2510,6 +2518,7 @@ module llr_tb;
     int again;
     int redelivered;
     int replays;
+    int last;
     longint mark;
     longint restart;
     line_rule rule;
@@ -2543,15 +2552,7 @@ module llr_tb;
     redelivered = mac_board.redelivered;
     replays = tx_replay_back;
     rule.to_cycle = cycle;
-    answer_watch = 1;
-    answer_count = 0;
-    answer_cycle = -1;
-    far_restart(250 * SET_LEN);
-    restart = cycle;
-    while (answer_count == 0 && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
-    answer = tx_last_control;
-    while ((far.own_restarting || tx_replay_back == replays) && cycle - restart < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
-    answer_watch = 0;
+    far_restart_answered(250 * SET_LEN, replays, restart, answer, last);
     if (far.own_restarting || tx_replay_back == replays) begin
       fail($sformatf("restart handshake not complete %0d cycles after the far end's reset", REPEAT_CYCLES + ROUND_TRIP));
     end else begin
