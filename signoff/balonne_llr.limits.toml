@@ -75,3 +75,9 @@ min = 575.0
 [[goal]]
 figure = "bench_rx_gbps"
 min = 575.0
+
+# outline fixed at RTL freeze: 280.530 by 215.730 um at 53% starting utilization, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 60518.0
+max = 60519.5
