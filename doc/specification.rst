@@ -883,11 +883,20 @@ block near the first estimate of 47,000 cells, so the depth stays at 3 and the
 planned size is corrected to about 59,000 cells. D = 4 is excluded for function
 (section `Interleave depth 4`_), not for size.
 
-The outline is a rectangle at 1.3:1 with its long side west to east, sized from the
-synthesized area for a starting utilization of 53%. At RTL freeze the synthesized
-cells take 8,612 um2, which gives a die of 280.530 by 215.730 um (60,518.7 um2)
-and a core of 276.21 by 211.41 um. Every macro has a halo of 2 um. Signals are
-routed on M2 to M7.
+The outline is a rectangle at 1.3:1 with its long side west to east, sized once,
+at RTL freeze, for a starting utilization of 53%. The freeze synthesis gave
+8,612 um2 of cells, and the eight macros take 22,344 um2, so the core must hold
+30,956 / 0.53 = 58,408 um2. With a margin m of 2.16 um between die and core (eight
+rows, 40 sites), a die at 1.3:1 needs a core width of 1.3 h + 0.6 m for a core height
+h, and 1.3 h\ :sup:`2` + 0.6 m h = 58,408 gives h = 211.47 um and a width of
+276.20 um. Rounded to whole rows of 0.27 um and sites of 0.054 um, the core is 783
+rows by 5,115 sites, 276.21 by 211.41 um, and the die is 280.530 by 215.730 um
+(60,518.7 um2).
+
+The floorplan takes these figures as they stand. Later RTL changes move the cell
+area a little and with it the starting utilization inside the fixed outline, which
+the floorplan stage reports. Every macro has a halo of 2 um. Signals are routed on
+M2 to M7.
 
 Placement of the units
 ----------------------

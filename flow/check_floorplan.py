@@ -12,7 +12,9 @@ import re
 import sys
 
 ASPECT = 1.3
-UTILIZATION = 0.53
+# outline fixed at RTL freeze (specification, section Size and outline)
+DIE_UM = (280.530, 215.730)
+CORE_UM = (276.21, 211.41)
 CHANNEL_UM = 22.0
 BANK_GAP_UM = 20.0
 CHAINS = 16
@@ -195,12 +197,16 @@ def check_outline(check, layout, figures):
     x1, y1, x2, y2 = layout["die"]
     width, height = x2 - x1, y2 - y1
     check.expect(abs(width / height - ASPECT) <= 0.01, f"die is {width:.2f} by {height:.2f} um, not {ASPECT}:1")
-    check.expect(abs(width - figures["die_width_um"]) < 0.01 and abs(height - figures["die_height_um"]) < 0.01,
+    check.expect(abs(width - DIE_UM[0]) < 0.001 and abs(height - DIE_UM[1]) < 0.001,
+                 f"die is {width:.3f} by {height:.3f} um, not the frozen {DIE_UM[0]:.3f} by {DIE_UM[1]:.3f}")
+    check.expect(abs(figures["core_width_um"] - CORE_UM[0]) < 0.001 and abs(figures["core_height_um"] - CORE_UM[1]) < 0.001,
+                 f"core is {figures['core_width_um']:.3f} by {figures['core_height_um']:.3f} um, "
+                 f"not the frozen {CORE_UM[0]:.2f} by {CORE_UM[1]:.2f}")
+    check.expect(abs(width - figures["die_width_um"]) < 0.001 and abs(height - figures["die_height_um"]) < 0.001,
                  "die differs from the floorplan's figures")
     core = figures["core_width_um"] * figures["core_height_um"]
     start = (figures["cell_area_um2"] + figures["macro_area_um2"]) / core
-    check.expect(abs(start - UTILIZATION) <= 0.005, f"starting utilization is {start:.3f}, not {UTILIZATION}")
-    check.expect(abs(figures["utilization"] - UTILIZATION) < 1e-9, f"the floorplan aims at {figures['utilization']}")
+    print(f"outline {width:.3f} by {height:.3f} um, starting utilization {100.0 * start:.2f}% inside it")
 
 
 def check_macros(check, layout, cells, figures):

@@ -41,24 +41,23 @@ dict for {unit count} $units {
 close $counts
 
 # Outline
-# The die is 1.3 times as wide as it is tall, and the core holds the
-# synthesized cells and macros at 53%. The margin is a multiple of the row
-# height, the site width and the M4 and M5 pitches, so that rows, tracks and
-# macro pins line up from the die's corner.
-set utilization 0.53
-set aspect 1.3
+# The outline was fixed at RTL freeze from that day's synthesized area at 53%
+# starting utilization and 1.3:1 (specification, section Size and outline).
+# It stays at those figures whatever the netlist in hand gives. The margin is a
+# multiple of the row height, the site width and the M4 and M5 pitches, so that
+# rows, tracks and macro pins line up from the die's corner.
 set margin 2.16
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {(-0.6 * $margin + sqrt(0.36 * $margin * $margin + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set core_width [expr {$aspect * $core_height + 0.6 * $margin}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
+set sites 5115
+set rows 783
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "starting utilization %.2f%% inside the fixed outline (cells %.1f um2, macros %.1f um2)" \
+    [expr {100.0 * $utilization}] $cell_area $macro_area]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -171,7 +170,7 @@ puts $figures "\{"
 puts $figures "  \"cell_area_um2\": $cell_area,"
 puts $figures "  \"macro_area_um2\": $macro_area,"
 puts $figures "  \"utilization\": $utilization,"
-puts $figures "  \"aspect\": $aspect,"
+puts $figures "  \"aspect\": [expr {$die_width / $die_height}],"
 puts $figures "  \"die_width_um\": $die_width,"
 puts $figures "  \"die_height_um\": $die_height,"
 puts $figures "  \"core_width_um\": $core_width,"

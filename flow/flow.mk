@@ -120,6 +120,8 @@ $(BUILD)/final.png: $(BUILD)/layout_picture.hash
 check-floorplan: $(BUILD)/place.def
 	python3 flow/check_floorplan.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef
 
-# The floorplan check must fail on a placed DEF with a flipped macro
+# The floorplan check must fail on a placed DEF with a flipped macro, and
+# on one with a grown outline
 check-floorplan-test: $(BUILD)/place.def
 	python3 tests/cases/floorplan_flipped_macro.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef
+	python3 tests/cases/floorplan_wrong_outline.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef
