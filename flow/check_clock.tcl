@@ -1,12 +1,14 @@
-# Clock report of clk_port on a database with a clock tree: insertion delay at
-# every sink, skew, trunk spread at the seven regional gates and the gated
-# share, at the slow corner with propagated clocks. Exits 1 on any miss.
+# Clock report of clk_port on the routed database: insertion delay at every
+# sink, skew, trunk spread at the seven regional gates and the gated share,
+# at the slow and the fast corner with extracted parasitics. Exits 1 on any
+# miss.
 #
-# CHECK_DB names the database (.odb, or .def with the kit's LEF), CHECK_SPEF
-# an optional parasitics file. make check-clock-bad runs it on the placed
-# database, which has no tree and must fail.
+# CHECK_DB names the database (.odb, or .def with the kit's LEF), and
+# CHECK_SPEF_SS and CHECK_SPEF_FF the parasitics of each corner. make
+# check-clock-bad runs it on the placed database, which has no tree, on a
+# tree taken to LVT, and with a parasitics file missing.
 
-source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/corners.tcl
 
 set insertion_min 270.0
 set insertion_max 350.0
@@ -14,6 +16,11 @@ set skew_max 80.0
 set trunk_spread_max 25.0
 set gated_share_min 0.85
 set gates {framer replay0 replay1 checker group0 group1 repair}
+
+# The requirements set the targets at SS. The fast corner's tree is about a
+# third shorter, so there the insertion window is reported but not judged.
+set corners {slow SS fast FF}
+set window_corners {SS}
 
 proc check_fail {message} {
     puts "clock check: FAIL: $message"
@@ -30,7 +37,6 @@ if {[file extension $database] eq ".def"} {
     read_db $database
 }
 read_constraints $::env(SDC)
-source $platform/setRC.tcl
 set block [ord::get_db_block]
 if {[sta::unit_scale time] != 1e-12} {
     check_fail "the time unit is not 1 ps"
@@ -94,93 +100,104 @@ puts [format "clock tree: %d buffers and inverters, %d flops, %d macro clock pin
 if {$tree_cells == 0} {
     check_fail "$database holds no clock tree on clk_port"
 }
+set share [expr {$flops ? double($gated_flops) / $flops : 0.0}]
 
 # Parasitics
-# An extracted SPEF when one is given, else extraction from routed wires,
-# else the placement estimate (a database with a tree but no routing yet).
+# Every net of the tree must be in the file, so that a file of another
+# layout can't pass.
 set_propagated_clock [all_clocks]
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
+foreach {corner kit} $corners {
+    set variable CHECK_SPEF_$kit
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        check_fail "$variable names no parasitics file"
     }
-}
-if {$spef ne ""} {
+    set spef $::env($variable)
     if {![file exists $spef]} {
-        check_fail "no parasitics file $spef"
+        check_fail "no parasitics file $spef for $kit"
     }
-    read_spef $spef
-    set source "SPEF $spef"
-} elseif {$routed} {
-    # Without -for_timing the extraction only waits for write_spef, and the
-    # clocks would be timed with no wires at all.
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    set source "extracted from the routed wires"
-} else {
-    estimate_parasitics -placement
-    set source "estimated from placement (no routed wires)"
+    read_spef -corner $corner $spef
+    puts "parasitics $kit: $spef"
 }
-puts "parasitics: $source"
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+    dict set unannotated [string trim $line] 1
+}
+set bare 0
+foreach net [dict keys $visited] {
+    set driver [[$block findNet $net] getFirstOutput]
+    set name [expr {$driver eq "NULL" ? "clk_port" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    if {[dict exists $unannotated $name]} {
+        incr bare
+    }
+}
+if {$bare} {
+    check_fail "$bare clock nets have no parasitics in the files"
+}
 
-# Figures
-proc clock_arrival {iterm} {
-    set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-    if {![string is double -strict $value]} {
-        check_fail "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Figures at each corner
+proc clock_arrival {iterm corner} {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin] }
+    if {![regexp {\(clk_port \^\) r [-\d.]+:([-\d.]+)} $text -> value]} {
+        check_fail "no clock arrival at $pin in the $corner corner"
     }
     return $value
 }
 
-set earliest {}
-set latest {}
-set outside 0
-foreach iterm $sinks {
-    set arrival [clock_arrival $iterm]
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-        set earliest [list $arrival $name]
-    }
-    if {$latest eq "" || $arrival > [lindex $latest 0]} {
-        set latest [list $arrival $name]
-    }
-    if {$arrival < $insertion_min || $arrival > $insertion_max} {
-        incr outside
-    }
-}
-set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-
-set gate_arrivals {}
-foreach gate $gates {
-    set inst [$block findInst "u_gate_${gate}.u_icg"]
-    if {$inst eq "NULL"} {
-        check_fail "no regional gate u_gate_${gate}.u_icg"
-    }
-    set arrival [clock_arrival [$inst findITerm CLK]]
-    lappend gate_arrivals $arrival
-    puts [format "gate %-8s clock input %.1f ps" $gate $arrival]
-}
-set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
-set share [expr {$flops ? double($gated_flops) / $flops : 0.0}]
-
-puts [format "insertion min %.1f ps at %s" {*}$earliest]
-puts [format "insertion max %.1f ps at %s" {*}$latest]
-puts [format "sinks outside %.0f to %.0f ps: %d of %d" $insertion_min $insertion_max $outside [llength $sinks]]
-puts [format "skew %.1f ps (limit %.0f)" $skew $skew_max]
-puts [format "trunk spread at the gates %.1f ps (limit %.0f)" $spread $trunk_spread_max]
-puts [format "gated share %d of %d flops, %.1f%% (at least %.0f%%)" $gated_flops $flops [expr {100.0 * $share}] \
-    [expr {100.0 * $gated_share_min}]]
-
 set misses {}
-if {$outside} {
-    lappend misses "insertion window"
-}
-if {$skew > $skew_max} {
-    lappend misses "skew"
-}
-if {$spread > $trunk_spread_max} {
-    lappend misses "trunk spread"
+foreach {corner kit} $corners {
+    set earliest {}
+    set latest {}
+    set total 0.0
+    set outside 0
+    foreach iterm $sinks {
+        set arrival [clock_arrival $iterm $corner]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival $name]
+        }
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $name]
+        }
+        set total [expr {$total + $arrival}]
+        if {$arrival < $insertion_min || $arrival > $insertion_max} {
+            incr outside
+        }
+    }
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+    set gate_arrivals {}
+    foreach gate $gates {
+        set inst [$block findInst "u_gate_${gate}.u_icg"]
+        if {$inst eq "NULL"} {
+            check_fail "no regional gate u_gate_${gate}.u_icg"
+        }
+        lappend gate_arrivals [clock_arrival [$inst findITerm CLK] $corner]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
+
+    set judged [expr {$kit in $window_corners}]
+    puts [format "insertion %s: least %.1f ps at %s" $kit {*}$earliest]
+    puts [format "insertion %s: mean %.1f ps over %d sinks" $kit [expr {$total / [llength $sinks]}] [llength $sinks]]
+    puts [format "insertion %s: most %.1f ps at %s" $kit {*}$latest]
+    puts [format "sinks %s: %d of %d outside %.0f to %.0f ps%s" $kit $outside [llength $sinks] $insertion_min \
+        $insertion_max [expr {$judged ? "" : " (the window holds at SS, not judged here)"}]]
+    puts [format "skew %s: %.1f ps (at most %.0f)" $kit $skew $skew_max]
+    puts "gates $kit: [join [lmap gate $gates arrival $gate_arrivals {format {%s %.1f} $gate $arrival}] {, }] ps"
+    puts [format "trunk spread %s: %.1f ps at the gates (at most %.0f)" $kit $spread $trunk_spread_max]
+    puts [format "gated share %s: %d of %d flops, %.1f%% (at least %.0f%%)" $kit $gated_flops $flops \
+        [expr {100.0 * $share}] [expr {100.0 * $gated_share_min}]]
+
+    if {$judged && $outside} {
+        lappend misses "insertion window at $kit"
+    }
+    if {$skew > $skew_max} {
+        lappend misses "skew at $kit"
+    }
+    if {$spread > $trunk_spread_max} {
+        lappend misses "trunk spread at $kit"
+    }
 }
 if {$share < $gated_share_min} {
     lappend misses "gated share"
@@ -188,4 +205,4 @@ if {$share < $gated_share_min} {
 if {[llength $misses]} {
     check_fail [join $misses ", "]
 }
-puts "clock check: pass"
+puts "clock check: pass at [join [dict values $corners] { and }]"

@@ -3,15 +3,17 @@
 
 prepare: writes the file list (the design's RTL, the kit cells that the RTL
 instantiates, the macro model and the testbench flow/check_reset_x.sv).
-bad: does the same for a copy of the RTL in which group bank 0's gate is not
-held open in reset (the rst term is dropped and its enable register resets to
-0), which `make check-reset-x-bad` must see fail.
+bad: does the same for a copy of the RTL with a patch applied (group bank 0's
+gate shut in reset, tests/faults/gate_shut_in_reset.patch), which `make
+check-reset-x-bad` must see fail.
 judge: reads the simulator's log.
 """
 import argparse
 import json
 import pathlib
 import re
+import shutil
+import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -45,13 +47,6 @@ def used_kit_cells(files):
     return found
 
 
-# Group bank 0's gate shut in reset
-PATCHES = {
-    "balonne_llr.v": (r"\.enable\s*\(en_group0 \| rst\)", ".enable      (en_group0)"),
-    "llr_group_buffer.v": (r"en_group0 <= 1'b1;", "en_group0 <= 1'b0;"),
-}
-
-
 def prepare(arguments, files):
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -70,21 +65,24 @@ def prepare(arguments, files):
 def make_bad(arguments):
     files = rtl_files(arguments.design)
     work = pathlib.Path(arguments.work)
-    copies = work / "rtl"
-    copies.mkdir(parents=True, exist_ok=True)
-    patched = []
+    patch = pathlib.Path(arguments.patch).resolve()
+    if not patch.exists():
+        fail(f"no patch {patch}")
+    copies = []
     for name in files:
-        text = name.read_text()
-        if name.name in PATCHES:
-            pattern, replacement = PATCHES[name.name]
-            text, count = re.subn(pattern, replacement, text)
-            if count != 1:
-                fail(f"{name}: the patch for the shut gate does not apply")
-        copy = copies / name.name
-        copy.write_text(text)
-        patched.append(copy)
-    print(f"reset check: patched copy of the RTL in {copies}, group bank 0's gate shut in reset")
-    prepare(arguments, patched)
+        if name.is_absolute():
+            fail(f"{name} is not under the project, so it can't be copied for the patch")
+        copy = work / name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(name, copy)
+        copies.append(copy)
+    done = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(work), "-i", str(patch)],
+                          capture_output=True, text=True)
+    print(done.stdout + done.stderr, end="")
+    if done.returncode:
+        fail(f"{patch.name} does not apply to the RTL")
+    print(f"reset check: RTL copied to {work} and patched with {patch.name}")
+    prepare(arguments, copies)
 
 
 def judge(arguments):
@@ -116,6 +114,8 @@ if __name__ == "__main__":
         step.add_argument("--models", required=True, help="the platform's verilog folder")
         step.add_argument("--bench", required=True)
         step.add_argument("--work", required=True)
+        if name == "bad":
+            step.add_argument("--patch", required=True, help="a patch of the RTL, for patch -p1")
     step = steps.add_parser("judge")
     step.add_argument("--log", required=True)
     arguments = parser.parse_args()

@@ -3,9 +3,8 @@
 # overflow of a GCell that touches a macro row. Exits 1 on any overflow there.
 #
 # CONGESTION_DB names the database (.odb, or .def), CONGESTION_DIR the
-# output folder, CONGESTION_TOP_LAYER the top signal layer (M7). make
-# check-congestion-bad routes with the signal layers cut to M2 to M4,
-# which must overflow.
+# output folder. make check-congestion-bad routes a copy of the placed
+# database whose signal layers are cut to M2 to M4, which must overflow.
 
 set platform $::env(PLATFORM_DIR)
 set out $::env(CONGESTION_DIR)
@@ -33,7 +32,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Layers and adjustments as in the global routing stage
-set top_layer [expr {[info exists ::env(CONGESTION_TOP_LAYER)] ? $::env(CONGESTION_TOP_LAYER) : "M7"}]
+# The top signal layer is the one that the floorplan set in the database
+# (M7); a DEF carries none, so it gets M7.
+set top_layer M7
+if {[file extension $database] ne ".def"} {
+    set layer [[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]]
+    if {$layer eq "NULL"} {
+        check_fail "$database sets no top routing layer"
+    }
+    set top_layer [$layer getName]
+}
+puts "signal layers M2 to $top_layer"
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3

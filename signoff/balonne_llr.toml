@@ -77,3 +77,49 @@ reason = "counter and event words are held stable by the sending side until the 
 scheme = "qualified"
 from = ["u_ahb_regs.replay_setting", "u_ahb_regs.first_set_setting", "u_ahb_regs.filler_setting"]
 reason = "multi-bit settings are held in hclk and captured in clk_port only when the synchronized settings toggle arrives, so each is taken whole"
+
+# Faults of the project's own checks, each planted in a copy of the build.
+# The damages are those that the checks' -bad targets use.
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 flow/check_scan_shift.py bad --netlist build/final.v --chains build/reports/scan_chains.tsv --out build/final.v"
+command = "make BUILD=build check-scan"
+says = "FAIL: chains failed [7]"
+needs = ["build/final.v"]
+
+[[fault]]
+name = "gate_shut_in_reset"
+patch = "tests/faults/gate_shut_in_reset.patch"
+command = "make BUILD=build check-reset-x"
+says = "reset check: FAIL: control outputs unknown after reset"
+
+# A copy holds no sign-off run, so its clock check extracts the parasitics itself.
+[[fault]]
+name = "clock_tree_lvt"
+build = "make BUILD=build damage-clock-lvt DAMAGE_IN=build/final.odb DAMAGE_OUT=build/final.odb"
+command = "make BUILD=build check-clock-extracted"
+says = "clock check: FAIL: insertion window at SS"
+needs = ["build/final.odb"]
+
+[[fault]]
+name = "all_slvt"
+build = "make BUILD=build damage-all-slvt DAMAGE_IN=build/final.odb DAMAGE_OUT=build/final.odb"
+command = "make BUILD=build check-cells"
+says = "cell check: FAIL: SLVT share"
+needs = ["build/final.odb"]
+
+[[fault]]
+name = "routing_layers_m4"
+build = "make BUILD=build damage-routing-layers DAMAGE_IN=build/place.odb DAMAGE_OUT=build/place.odb"
+command = "make BUILD=build check-congestion"
+says = "congestion check: FAIL: overflow"
+needs = ["build/place.odb"]
+
+# The placed DEF is taken as it stands, so that make does not rebuild it.
+[[fault]]
+name = "flipped_macro"
+build = "python3 tests/faults/flip_macro.py --def build/place.def --out build/place.def"
+command = "make BUILD=build -o build/place.def check-floorplan"
+says = "MISS u_replay_buffer macros west to east"
+needs = ["build/place.def"]

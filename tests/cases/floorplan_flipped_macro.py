@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""The floorplan check must fail on a placed DEF whose west replay macro is turned R0.
+"""The floorplan check must fail on a placed DEF with a replay macro turned R0.
 
-The bad DEF is made from the flow's own placed DEF at test time.
+The bad DEF is made from the flow's own placed DEF at test time, by the same
+damage that the floorplan fault of sign-off plants.
 """
 import argparse
 import pathlib
-import re
 import subprocess
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "faults"))
+from flip_macro import flip_replay_macro  # noqa: E402
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--build", required=True)
@@ -16,8 +19,8 @@ arguments = parser.parse_args()
 
 build = pathlib.Path(arguments.build)
 text = (build / "place.def").read_text()
-flipped, count = re.subn(r"(- u_replay_buffer\S+ fakeram7_256x256 \+ FIXED \( \S+ \S+ \) )FN", r"\1N", text, count=1)
-if count != 1:
+flipped = flip_replay_macro(text)
+if flipped is None:
     sys.exit("no mirrored replay macro in the placed DEF")
 bad = build / "tests" / "flipped_macro.def"
 bad.parent.mkdir(parents=True, exist_ok=True)
