@@ -14,6 +14,7 @@ all: ci
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 LLR_BUILD ?= $(abspath $(BUILD))
 include model/murphi/model.mk
 
@@ -57,10 +58,15 @@ depth-check:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+# The hand-off views are timed on sign-off's own parasitics, and the whole
+# run compares the committed views with the built ones, so a first run
+# extracts the parasitics alone and the views are built before the whole run.
 # The project's own checks run after it, whatever its verdict, each one
 # whatever the others give, and any failing fails the target.
 signoff: $(BUILD)/final.gds $(BUILD)/final.png
 	status=0; \
+	signoff run $(CONFIG) --only parasitics -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/balonne_llr \
+		> $(BUILD)/signoff_parasitics.log 2>&1 && $(MAKE) handoff || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/balonne_llr $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
