@@ -38,12 +38,17 @@ set_dont_use {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
 # repairs see the scan paths too.
 set_mode func
 
+# The scan ports count from scan_clk's mean arrival, which exists only once
+# the shift scenes do, so the shift constraints are read a second time.
+# Read once, they started the scan inputs at time 0, and hold repair put 18
+# to 27 buffers on each.
 proc add_shift_mode {} {
     global corner_libraries
     read_constraints $::env(SHIFT_SDC) shift
     foreach corner {slow fast} {
         define_scene shift_$corner -mode shift -liberty $corner_libraries($corner)
     }
+    read_constraints $::env(SHIFT_SDC) shift
     set_mode func
 }
 
