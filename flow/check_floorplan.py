@@ -318,13 +318,15 @@ def check_chains(check, design):
     scan_flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
     seen = set()
     def reached(net):
-        """Terminals behind a net and the buffers and inverters that repair put on it."""
+        """Terminals behind a net, the buffers and inverters that repair put on it, and lockup latches."""
         found, waiting = [], [net]
         while waiting:
             for owner, pin in layout["nets"].get(waiting.pop(), []):
                 master = components[owner]["master"] if owner != "PIN" else ""
-                if re.match(r"(BUF|INV|HB)", master) and pin == "A" and (owner, "Y") in design.net_of:
+                if re.match(r"(BUF|INV|CKINV|HB)", master) and pin == "A" and (owner, "Y") in design.net_of:
                     waiting.append(design.net_of[(owner, "Y")])
+                elif re.match(r"(DLL|DHL)x", master) and pin == "D" and (owner, "Q") in design.net_of:
+                    waiting.append(design.net_of[(owner, "Q")])
                 else:
                     found.append((owner, pin))
         return found

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Scan shift through every chain of a stitched netlist, in the simulator.
 
-prepare: traces each chain from scan_out back to scan_in in the netlist (flops
-and inversions), holds the flop counts to the scan report, and writes the cell
+prepare: traces each chain from scan_out back to scan_in in the netlist (flops,
+lockup latches and inversions), holds the flop counts to the scan report, and writes the cell
 models, the testbench and its file list into the work folder.
 judge: reads the simulator's log and fails unless every chain passed.
 bad: writes a copy of the netlist in which one flop of chain 7 has its scan
@@ -146,6 +146,8 @@ def trace_chains(instances, aliases):
                 flops += 1
                 inversions += 1
                 net = pins.get("SI", "")
+            elif re.match(r"(DLL|DHL)x", master):
+                net = pins.get("D", "")
             elif re.match(r"(INV|CKINV)", master):
                 inversions += 1
                 net = pins.get("A", "")

@@ -551,3 +551,4 @@ stage_reports cts
 
 write_db $build/cts.odb
 write_def $build/cts.def
+write_verilog $build/cts.v

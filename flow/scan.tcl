@@ -208,9 +208,92 @@ proc scan_drop_unread {net} {
 
 # Stitch
 # Each clock domain gets chains in proportion to its flops, at least one.
-# Inside a domain the flops are cut into horizontal stripes of equal count,
-# one a chain, and each stripe is walked in bands of 10 um, turning at each
-# band, so that neighbours in a chain are neighbours on the die.
+# A chain stays on one leaf tree as long as it can: the flops are grouped by
+# the cell that drives their clock at this stage (a regional gate, or a root
+# mux for the ungated flops), each group is walked in bands of 10 um,
+# turning at each band, and the groups follow one another nearest first.
+# Where a chain passes from one tree to another, a lockup latch on the
+# launching flop's clock holds the bit for half a cycle, so the step takes
+# no hold buffers in either mode.
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+
+proc scan_tree {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "scan: the clock of [$inst getName] has no driver"
+    }
+    string map {\\ {}} [[$driver getInst] getName]
+}
+
+proc scan_walk {members band down mirror} {
+    set keyed [lmap inst $members {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        list $inst [expr {$down ? -$row : $row}] [expr {($row + $mirror) % 2 ? -$x : $x}]
+    }]
+    lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }
+}
+
+proc scan_distance {from to} {
+    lassign [$from getLocation] x1 y1
+    lassign [$to getLocation] x2 y2
+    expr {abs($x2 - $x1) + abs($y2 - $y1)}
+}
+
+proc scan_centroid {members} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+}
+
+# Trees in walking order: the largest first, then always the nearest
+# centroid to the last one
+proc scan_tree_order {groups} {
+    set centroids {}
+    set largest ""
+    dict for {tree members} $groups {
+        dict set centroids $tree [scan_centroid $members]
+        if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
+            set largest $tree
+        }
+    }
+    set order [list $largest]
+    set left [dict remove $centroids $largest]
+    while {[dict size $left]} {
+        lassign [dict get $centroids [lindex $order end]] x0 y0
+        set nearest ""
+        dict for {tree centroid} $left {
+            lassign $centroid x y
+            set distance [expr {hypot($x - $x0, $y - $y0)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $tree
+                set best $distance
+            }
+        }
+        lappend order $nearest
+        set left [dict remove $left $nearest]
+    }
+    return $order
+}
+
+proc scan_lockup {block name flop data} {
+    global scan_lockup_cell
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] $name]
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm D] connect $data
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm Q] connect $output
+    lassign [$flop getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $output
+}
+
 proc scan_stitch_chains {block report} {
     global scan_chains scan_chain_limit scan_clocks scan_domain_of
     array unset scan_domain_of
@@ -218,11 +301,13 @@ proc scan_stitch_chains {block report} {
     foreach clock $scan_clocks {
         dict set flops $clock {}
     }
+    set tree_of {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set domain [scan_domain $inst]
         set scan_domain_of([$inst getName]) $domain
         dict lappend flops $domain $inst
+        dict set tree_of [$inst getName] [scan_tree $inst]
     }
 
     set total 0
@@ -241,47 +326,95 @@ proc scan_stitch_chains {block report} {
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {10.0 * $dbu}]
     set chain 0
+    set lockups 0
     set out [open $report w]
-    puts $out "chain\tclock\tlength\tfirst\tlast"
+    puts $out "chain\tclock\tlength\tfirst\tlast\tlockups\ttrees"
     foreach clock $scan_clocks {
-        set members [dict get $flops $clock]
+        set groups {}
+        foreach inst [dict get $flops $clock] {
+            dict lappend groups [dict get $tree_of [$inst getName]] $inst
+        }
+        set sequence {}
+        set boundaries {}
+        foreach tree [scan_tree_order $groups] {
+            # the walk starts in the corner nearest the end of the last one
+            set walk [scan_walk [dict get $groups $tree] $band 0 0]
+            if {[llength $sequence]} {
+                set nearest [scan_distance [lindex $sequence end] [lindex $walk 0]]
+                foreach {down mirror} {0 1 1 0 1 1} {
+                    set candidate [scan_walk [dict get $groups $tree] $band $down $mirror]
+                    set gap [scan_distance [lindex $sequence end] [lindex $candidate 0]]
+                    if {$gap < $nearest} {
+                        set walk $candidate
+                        set nearest $gap
+                    }
+                }
+            }
+            lappend boundaries [llength $sequence]
+            set sequence [concat $sequence $walk]
+        }
+        set members [llength $sequence]
         set count [dict get $counts $clock]
-        set length [expr {int(ceil(double([llength $members]) / $count))}]
         # Chains over the limit are stitched all the same, so that the stage
         # leaves a database to study; the floorplan check fails on them.
-        if {$length > $scan_chain_limit} {
-            puts "scan: $clock needs chains of $length flops, over $scan_chain_limit"
+        if {$members > $count * $scan_chain_limit} {
+            puts "scan: $clock needs chains of [expr {int(ceil(double($members) / $count))}] flops, over $scan_chain_limit"
         }
-        set by_height [lsort -integer -index 1 [lmap inst $members {
-            list $inst [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
-        }]]
-        for {set part 0} {$part < $count} {incr part} {
-            set stripe [lrange $by_height [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
-            set keyed [lmap entry $stripe {
-                lassign $entry inst y x
-                set row [expr {int($y / $band)}]
-                list $inst $row [expr {$row % 2 ? -$x : $x}]
-            }]
-            set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }]
 
-            # never end on a flop that takes a crossing
+        # Cut into chains of near equal length. A chain ends where a tree
+        # ends instead, if the chains after it can still take the rest.
+        set start 0
+        for {set part 0} {$part < $count} {incr part} {
+            set left [expr {$count - $part}]
+            set end [expr {$start + int(ceil(double($members - $start) / $left))}]
+            foreach boundary $boundaries {
+                if {$boundary > $start && $boundary - $start <= $scan_chain_limit
+                        && $members - $boundary <= ($left - 1) * $scan_chain_limit} {
+                    set end $boundary
+                }
+            }
+            set order [lrange $sequence $start [expr {$end - 1}]]
+            set start $end
+
+            # never end on a flop that takes a crossing; the flop moved to
+            # the end comes from the chain's last tree
+            set tree [dict get $tree_of [[lindex $order end] getName]]
             for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-                if {![scan_receives_crossing [lindex $order $last] $clock]} break
+                set inst [lindex $order $last]
+                if {[dict get $tree_of [$inst getName]] ne $tree} {
+                    set last -1
+                    break
+                }
+                if {![scan_receives_crossing $inst $clock]} break
             }
             if {$last < 0} {
-                error "scan: chain $chain holds only crossing flops"
+                error "scan: chain $chain ends in crossing flops alone"
             }
             set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
             set previous [scan_port_net $block "scan_in\[$chain\]"]
+            set previous_tree ""
+            set trees {}
+            set latches 0
             foreach inst $order {
+                set tree [dict get $tree_of [$inst getName]]
+                if {$previous_tree ne "" && $tree ne $previous_tree} {
+                    set previous [scan_lockup $block scan_lockup_${chain}_$latches $launching $previous]
+                    incr latches
+                }
+                if {$tree ne $previous_tree} {
+                    lappend trees $tree
+                }
                 [$inst findITerm SI] connect $previous
                 set previous [scan_output_net $block $inst]
+                set launching $inst
+                set previous_tree $tree
             }
             scan_connect_output $block $chain $previous
             set first [string map {\\ {}} [[lindex $order 0] getName]]
             set last [string map {\\ {}} [[lindex $order end] getName]]
-            puts $out "$chain\t$clock\t[llength $order]\t$first\t$last"
+            puts $out "$chain\t$clock\t[llength $order]\t$first\t$last\t$latches\t[join $trees ,]"
+            incr lockups $latches
             incr chain
         }
     }
@@ -289,5 +422,5 @@ proc scan_stitch_chains {block report} {
     if {$chain != $scan_chains} {
         error "scan: $chain chains stitched, not $scan_chains"
     }
-    puts "scan: $total flops in $chain chains"
+    puts "scan: $total flops in $chain chains, $lockups lockup latches"
 }
