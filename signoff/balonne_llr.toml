@@ -43,6 +43,11 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb
 reason = "registers sit at word addresses, a transfer is taken on HTRANS[1] alone (NONSEQ or SEQ), and no writable setting is wider than 16 bits"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one regional gate's tree to another; open while their clock is low, so the next tree's flop takes the bit a half cycle later"
+
+[[allow]]
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the register block has zero wait states and never answers with an error, so HREADYOUT is always 1 and HRESP always OKAY"
