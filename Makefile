@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/docs.mk
 LLR_BUILD ?= $(abspath $(BUILD))
 include model/murphi/model.mk
 
