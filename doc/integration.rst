@@ -11,8 +11,7 @@ middle of its south edge.
 
 Every figure here comes from the make signoff run on a clean checkout of
 8f5ee12. The outline, the pins, the supply straps and the clock arrivals are read
-off its layout by the port timing report (``make -f Makefile -f flow/docs.mk
-port-timing``), and the other figures are sign-off's or the flow's own reports of
+off its layout by the port timing report (``make port-timing``), and the other figures are sign-off's or the flow's own reports of
 that run, as each section says. The pin order file lists every pin with its
 position. The block's abstract and its timing views per corner are
 not built yet.

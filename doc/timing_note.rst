@@ -11,8 +11,7 @@ ports 400 ps. Each port meets a register of the block within a few cells, and th
 block's port registers sit on the regional gates nearest their edge.
 
 Every figure below comes from the make signoff run on a clean checkout of
-8f5ee12, read by the port timing report (``make -f Makefile -f flow/docs.mk
-port-timing``). The report times the signed-off layout with sign-off's own
+8f5ee12, read by the port timing report (``make port-timing``). The report times the signed-off layout with sign-off's own
 parasitics, one corner a session as sign-off does, and its signed-off figures
 agree with sign-off's to the 0.1 ps.
 
