@@ -144,6 +144,20 @@ proc scan_port_net {block name} {
     return $net
 }
 
+# The scan inputs were unconnected when the ports were buffered, so each
+# gets its buffer here, at its pin.
+proc scan_input_net {block chain} {
+    set port [scan_port_net $block "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] scan_in_buffer_$chain]
+    set output [odb::dbNet_create $block scan_in_buffer_${chain}_y]
+    [$buffer findITerm A] connect $port
+    [$buffer findITerm Y] connect $output
+    set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 proc scan_output_net {block inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -392,7 +406,7 @@ proc scan_stitch_chains {block report} {
             }
             set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-            set previous [scan_port_net $block "scan_in\[$chain\]"]
+            set previous [scan_input_net $block $chain]
             set previous_tree ""
             set trees {}
             set latches 0
