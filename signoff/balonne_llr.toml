@@ -15,6 +15,12 @@ gds = "$build/final.gds"
 [[macro]]
 name = "fakeram7_256x256"
 
+# Two blocks joined PCS to PCS through an impairing channel
+[[extra_bench]]
+top = "llr_link_tb"
+files = ["tb/llr_bench_pkg.sv", "tb/llr_link_tb.sv"]
+plusargs = ["+test=impair", "+test=resets", "+test=second_nak"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -548,8 +548,12 @@ package llr_bench_pkg;
           if (is_control || rules[i].seq != seq) continue;
           if (rules[i].occurrence != 0 && rules[i].occurrence != count) continue;
         end
-        if (rules[i].action == ACTION_DROP) drop = 1;
-        else apply(rules[i], w);
+        if (rules[i].action == ACTION_DROP) begin
+          drop = 1;
+          rules[i].hits++;
+        end else begin
+          apply(rules[i], w);
+        end
       end
       if (w.impaired) impaired++;
       if (drop) return 0;

@@ -9,6 +9,7 @@ package llr_far_end_pkg;
     bit hold_data;
     bit line_rate;
     bit parities_beyond;
+    bit moves_replay;
 
     // Transmit
     int next_seq;
@@ -52,6 +53,7 @@ package llr_far_end_pkg;
     int naks_sent;
     int new_naks_received;
     int replays_started;
+    int replay_moves;
     int peer_restarts;
     int parities_checked;
     int duplicates;
@@ -68,6 +70,7 @@ package llr_far_end_pkg;
       hold_data = 0;
       line_rate = 1;
       parities_beyond = 0;
+      moves_replay = 1;
       keep_delivered = 0;
       next_seq = first_seq;
       oldest_unfreed = first_seq;
@@ -95,6 +98,7 @@ package llr_far_end_pkg;
       naks_sent = 0;
       new_naks_received = 0;
       replays_started = 0;
+      replay_moves = 0;
       peer_restarts = 0;
       parities_checked = 0;
       duplicates = 0;
@@ -212,9 +216,14 @@ package llr_far_end_pkg;
       if (seq_distance(ack, ack_point) > seq_distance(next_seq, ack_point)) return;
       if (ack != ack_point) ack_moved = now;
       ack_point = ack;
+      if (replaying && moves_replay && seq_after(ack, replay_seq)) begin
+        replay_moves++;
+        replay_seq = ack;
+        last_index = set_index(seq_add(ack, -1));
+        if (ack == next_seq) replaying = 0;
+      end
       while (seq_distance(ack, oldest_unfreed) >= SET_LEN) begin
-        // The replay goes on in order and does not move to the acknowledge point, so the set
-        // that it still reads stays held
+        // Without moves_replay the set that the replay still reads stays held
         if (replaying && seq_distance(replay_seq, oldest_unfreed) < SET_LEN) break;
         for (int i = 0; i < SET_LEN; i++) held.delete(seq_add(oldest_unfreed, i));
         oldest_unfreed = seq_add(oldest_unfreed, SET_LEN);

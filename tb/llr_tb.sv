@@ -528,7 +528,9 @@ module llr_tb;
         end
       end
     end
-    if (!kat_mode) void'(line_out.push(w.clone(), cycle));
+    if (!kat_mode)
+      if (!line_out.push(w.clone(), cycle) && !far_mode && tag_code(w.tag) != CODE_CONTROL)
+        rx_loss_due.push_back(cycle + line_out.delay);
   endfunction
 
   // NAK bound: the control codeword with a new NAK count starts within 16 cycles
@@ -615,6 +617,35 @@ module llr_tb;
   int nak_limit_from = -1;
   int nak_limit = 0;
 
+  // Losses on the block's receive side: a damaged or missing numbered arrival, receive
+  // enabled again, or a reset. Every new NAK count needs a loss after the previous NAK.
+  int rx_losses = 0;
+  int rx_losses_at_nak = 0;
+  longint rx_loss_due[$];
+  longint nak_seen_cycle = -1;
+  int nak_seen_x = 0;
+  bit rx_enable_written = 0;
+
+  function automatic void nak_loss_check(int count, int step, int x);
+    if (!kat_mode && (rx_losses == rx_losses_at_nak || step > 1)) begin
+      if (nak_seen_cycle < 0)
+        fail($sformatf("NAK with no loss: nak_count %0d with X = %0d", count, x));
+      else
+        fail($sformatf("second NAK for one loss: nak_count %0d with X = %0d, after the NAK with X = %0d in cycle %0d and no loss on pcs_rx since",
+                       count, x, nak_seen_x, nak_seen_cycle));
+    end
+    rx_losses_at_nak = rx_losses;
+    nak_seen_cycle = observed;
+    nak_seen_x = x;
+  endfunction
+
+  function automatic void rx_losses_step();
+    while (rx_loss_due.size() > 0 && rx_loss_due[0] <= cycle) begin
+      void'(rx_loss_due.pop_front());
+      rx_losses++;
+    end
+  endfunction
+
   function automatic void arm_nak_watch(longint last_beat);
     nak_watch = 1;
     nak_watch_from = last_beat;
@@ -638,6 +669,7 @@ module llr_tb;
           if (tx_nak_last >= 0 && nak != tx_nak_last) begin
             tx_nak_increments += (nak - tx_nak_last + 16) % 16;
             tx_nak_cycle = observed;
+            nak_loss_check(nak, (nak - tx_nak_last + 16) % 16, int'(pcs_tx_data[12:0]));
             if (nak_limit_from >= 0 && tx_nak_increments - nak_limit_from > nak_limit)
               fail($sformatf("NAK count increment %0d of this case with X = %0d, %0d expected",
                              tx_nak_increments - nak_limit_from, pcs_tx_data[12:0], nak_limit));
@@ -731,6 +763,7 @@ module llr_tb;
     code = tag_code(w.sent_tag);
     if (port_rst_n) rx_codewords++;
     if (w.impaired) rx_impaired++;
+    if (w.impaired && code != CODE_CONTROL) rx_losses++;
     if (code == CODE_CONTROL) begin
       if (!w.impaired) begin
         fields = control_fields(w);
@@ -1070,8 +1103,8 @@ module llr_tb;
     end
     w = far_silent ? null : far.tick(cycle);
     if (w != null) begin
-      void'(line_in.push(w.clone(), cycle));
       seq = tag_seq(w.tag);
+      if (!line_in.push(w.clone(), cycle) && tag_code(w.tag) != CODE_CONTROL) rx_loss_due.push_back(cycle + line_in.delay);
       if (tag_code(w.tag) != CODE_CONTROL && seq == far_replay_after) begin
         // A timer replay from the acknowledge point right after this codeword
         far_replay_after = -1;
@@ -1090,6 +1123,7 @@ module llr_tb;
 
   // The far end alone is reset and restarts at first_seq
   function automatic void far_restart(int first_seq);
+    rx_losses++;
     far_board.pending_optional();
     far = new(first_seq, far_board, mac_board);
     line_in.forget();
@@ -1104,6 +1138,7 @@ module llr_tb;
 
   function automatic void port_reset_taken();
     port_resets++;
+    rx_losses++;
     tx_open = 0;
     tx_record.delete();
     tx_next_new_seq = expected_first_seq;
@@ -1169,6 +1204,7 @@ module llr_tb;
 
   always @(posedge hclk) begin
     if (!ahb_hresetn) ahb_reset_seen <= 1'b1;
+    if (!ahb_hresetn) rx_enable_written = 0;
     if (ahb_reset_seen && ahb_hresetn) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) fail("unknown value on an AHB output or irq after reset");
       if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is not 1");
@@ -1183,6 +1219,7 @@ module llr_tb;
   always @(posedge clk_port) begin
     cycle++;
     observed = cycle - 1;
+    rx_losses_step();
     ready_hist[observed % 16] = pcs_tx_ready;
 
     if (!port_rst_n) port_low_cycles++;
@@ -1249,6 +1286,8 @@ module llr_tb;
     end
     if (address == REG_CONTROL) begin
       tx_enable_written = data[0];
+      if (data[1] && !rx_enable_written) rx_losses++;
+      rx_enable_written = data[1];
       filler_exempt = 1;
     end
     @(posedge hclk);

@@ -1,0 +1,815 @@
+// Back-to-back testbench: two balonne_llr blocks joined PCS to PCS through an impairing channel
+module llr_link_tb;
+  import llr_bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_FIRST_SET = 12'h014;
+  localparam bit [11:0] REG_REPLAY_TIMEOUT = 12'h01C;
+  localparam bit [11:0] REG_NAKS_SENT = 12'h054;
+  localparam bit [11:0] REG_DELIVERED = 12'h060;
+
+  localparam int LINE_DELAY = 12;
+  localparam real SETTLE_NS = 0.1;
+
+  // Clocks
+
+  real period_ns = 0.8889;
+  logic clk_port = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_port = ~clk_port;
+  end
+
+  initial forever #1.0 hclk = ~hclk;
+
+  // Ports of both ends, index 0 and 1
+
+  logic port_rst_n [2];
+  logic ahb_hresetn [2];
+  logic ahb_hsel [2];
+  logic [11:0] ahb_haddr [2];
+  logic [1:0] ahb_htrans [2];
+  logic ahb_hwrite [2];
+  logic [31:0] ahb_hwdata [2];
+  wire ahb_hreadyout [2];
+  wire ahb_hresp [2];
+  wire [31:0] ahb_hrdata [2];
+  wire irq [2];
+  logic [511:0] mac_tx_data [2];
+  logic mac_tx_start [2];
+  logic mac_tx_valid [2];
+  wire mac_tx_ready [2];
+  wire [511:0] mac_rx_data [2];
+  wire [19:0] mac_rx_tag [2];
+  wire mac_rx_start [2];
+  wire mac_rx_valid [2];
+  wire [511:0] pcs_tx_data [2];
+  wire [19:0] pcs_tx_tag [2];
+  wire pcs_tx_start [2];
+  wire pcs_tx_valid [2];
+  logic pcs_tx_ready [2];
+  logic [511:0] pcs_rx_data [2];
+  logic [19:0] pcs_rx_tag [2];
+  logic pcs_rx_start [2];
+  logic pcs_rx_valid [2];
+  logic pcs_rx_uncorrectable [2];
+  wire [15:0] scan_out [2];
+
+  initial begin
+    for (int e = 0; e < 2; e++) begin
+      port_rst_n[e] = 1'b0;
+      ahb_hresetn[e] = 1'b0;
+      ahb_hsel[e] = 1'b0;
+      ahb_haddr[e] = '0;
+      ahb_htrans[e] = '0;
+      ahb_hwrite[e] = 1'b0;
+      ahb_hwdata[e] = '0;
+      mac_tx_data[e] = '0;
+      mac_tx_start[e] = 1'b0;
+      mac_tx_valid[e] = 1'b0;
+      pcs_tx_ready[e] = 1'b0;
+      pcs_rx_data[e] = '0;
+      pcs_rx_tag[e] = '0;
+      pcs_rx_start[e] = 1'b0;
+      pcs_rx_valid[e] = 1'b0;
+      pcs_rx_uncorrectable[e] = 1'b0;
+    end
+  end
+
+  // Inputs reach each block 100 ps after the edge that drives them, as in the design's own bench
+
+  for (genvar e = 0; e < 2; e++) begin : side
+    wire port_rst_n_pin;
+    wire ahb_hresetn_pin;
+    wire ahb_hsel_pin;
+    wire [11:0] ahb_haddr_pin;
+    wire [1:0] ahb_htrans_pin;
+    wire ahb_hwrite_pin;
+    wire [31:0] ahb_hwdata_pin;
+    wire [511:0] mac_tx_data_pin;
+    wire mac_tx_start_pin;
+    wire mac_tx_valid_pin;
+    wire pcs_tx_ready_pin;
+    wire [511:0] pcs_rx_data_pin;
+    wire [19:0] pcs_rx_tag_pin;
+    wire pcs_rx_start_pin;
+    wire pcs_rx_valid_pin;
+    wire pcs_rx_uncorrectable_pin;
+
+    assign #(SETTLE_NS) port_rst_n_pin = port_rst_n[e];
+    assign #(SETTLE_NS) ahb_hresetn_pin = ahb_hresetn[e];
+    assign #(SETTLE_NS) ahb_hsel_pin = ahb_hsel[e];
+    assign #(SETTLE_NS) ahb_haddr_pin = ahb_haddr[e];
+    assign #(SETTLE_NS) ahb_htrans_pin = ahb_htrans[e];
+    assign #(SETTLE_NS) ahb_hwrite_pin = ahb_hwrite[e];
+    assign #(SETTLE_NS) ahb_hwdata_pin = ahb_hwdata[e];
+    assign #(SETTLE_NS) mac_tx_data_pin = mac_tx_data[e];
+    assign #(SETTLE_NS) mac_tx_start_pin = mac_tx_start[e];
+    assign #(SETTLE_NS) mac_tx_valid_pin = mac_tx_valid[e];
+    assign #(SETTLE_NS) pcs_tx_ready_pin = pcs_tx_ready[e];
+    assign #(SETTLE_NS) pcs_rx_data_pin = pcs_rx_data[e];
+    assign #(SETTLE_NS) pcs_rx_tag_pin = pcs_rx_tag[e];
+    assign #(SETTLE_NS) pcs_rx_start_pin = pcs_rx_start[e];
+    assign #(SETTLE_NS) pcs_rx_valid_pin = pcs_rx_valid[e];
+    assign #(SETTLE_NS) pcs_rx_uncorrectable_pin = pcs_rx_uncorrectable[e];
+
+    balonne_llr dut (
+      .clk_port(clk_port),
+      .hclk(hclk),
+      .scan_clk(scan_clk),
+      .port_rst_n(port_rst_n_pin),
+      .scan_mode(1'b0),
+      .scan_en(1'b0),
+      .scan_in(16'd0),
+      .scan_out(scan_out[e]),
+      .mac_tx_data(mac_tx_data_pin),
+      .mac_tx_start(mac_tx_start_pin),
+      .mac_tx_valid(mac_tx_valid_pin),
+      .mac_tx_ready(mac_tx_ready[e]),
+      .mac_rx_data(mac_rx_data[e]),
+      .mac_rx_tag(mac_rx_tag[e]),
+      .mac_rx_start(mac_rx_start[e]),
+      .mac_rx_valid(mac_rx_valid[e]),
+      .pcs_tx_data(pcs_tx_data[e]),
+      .pcs_tx_tag(pcs_tx_tag[e]),
+      .pcs_tx_start(pcs_tx_start[e]),
+      .pcs_tx_valid(pcs_tx_valid[e]),
+      .pcs_tx_ready(pcs_tx_ready_pin),
+      .pcs_rx_data(pcs_rx_data_pin),
+      .pcs_rx_tag(pcs_rx_tag_pin),
+      .pcs_rx_start(pcs_rx_start_pin),
+      .pcs_rx_valid(pcs_rx_valid_pin),
+      .pcs_rx_uncorrectable(pcs_rx_uncorrectable_pin),
+      .ahb_hresetn(ahb_hresetn_pin),
+      .ahb_hsel(ahb_hsel_pin),
+      .ahb_haddr(ahb_haddr_pin),
+      .ahb_htrans(ahb_htrans_pin),
+      .ahb_hwrite(ahb_hwrite_pin),
+      .ahb_hsize(3'b010),
+      .ahb_hwdata(ahb_hwdata_pin),
+      .ahb_hready(1'b1),
+      .ahb_hreadyout(ahb_hreadyout[e]),
+      .ahb_hresp(ahb_hresp[e]),
+      .ahb_hrdata(ahb_hrdata[e]),
+      .irq(irq[e])
+    );
+  end
+
+  // Run state
+
+  string test_name = "";
+  bit trace = 0;
+  longint cycle = 0;
+  longint cycle_limit = 30000;
+  int errors = 0;
+  longint first_error_cycle = 0;
+  bit finishing = 0;
+  bit [63:0] random_state = 64'h6A09E667F3BCC908;
+
+  // board[e] holds what end e's MAC offered, delivered by the other end
+  scoreboard board [2];
+  // line[e] carries end e's pcs_tx to the other end's pcs_rx
+  line_model line [2];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1) first_error_cycle = cycle;
+    if (errors <= 12) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // pcs_tx_ready at the line rate: high for the first 10 cycles of windows of 14, 14 and 15
+
+  int ready_phase [2] = '{0, 5};
+  int ready_window [2] = '{0, 1};
+
+  function automatic bit next_ready(int e);
+    bit ready;
+    ready = ready_phase[e] < 10;
+    ready_phase[e]++;
+    if (ready_phase[e] == ((ready_window[e] == 2) ? 15 : 14)) begin
+      ready_phase[e] = 0;
+      ready_window[e] = (ready_window[e] + 1) % 3;
+    end
+    return ready;
+  endfunction
+
+  // MAC transmit
+
+  int mac_budget [2] = '{0, 0};
+  int mac_offered [2] = '{0, 0};
+  bit mac_busy [2] = '{0, 0};
+  int mac_beat [2] = '{0, 0};
+  codeword mac_word [2];
+  logic next_mac_valid [2] = '{1'b0, 1'b0};
+  logic next_mac_start [2] = '{1'b0, 1'b0};
+  logic [511:0] next_mac_data [2] = '{'0, '0};
+
+  function automatic void drive_mac_tx(int e);
+    bit in_reset;
+    in_reset = !port_rst_n[e];
+    if (in_reset) begin
+      mac_busy[e] = 0;
+    end else if (mac_busy[e]) begin
+      if (mac_beat[e] == 0) begin
+        if (mac_tx_valid[e] && mac_tx_ready[e]) begin
+          board[e].offer(mac_word[e]);
+          mac_budget[e]--;
+          mac_beat[e] = 1;
+        end
+      end else begin
+        if (!mac_tx_ready[e]) fail($sformatf("end %0d: mac_tx_ready fell at beat %0d of a codeword", e, mac_beat[e]));
+        mac_beat[e]++;
+      end
+      if (mac_beat[e] == 10) mac_busy[e] = 0;
+    end
+    if (!mac_busy[e] && !in_reset && mac_budget[e] > 0) begin
+      mac_word[e] = random_payload(random_state, 1000000 * e + mac_offered[e]);
+      mac_offered[e]++;
+      mac_beat[e] = 0;
+      mac_busy[e] = 1;
+    end
+    next_mac_valid[e] = mac_busy[e];
+    next_mac_start[e] = mac_busy[e] && mac_beat[e] == 0;
+    next_mac_data[e] = mac_busy[e] ? mac_word[e].beat[mac_beat[e]] : '0;
+  endfunction
+
+  // Losses on each line, counted when they reach the receiver, and the NAK rule
+
+  longint loss_due [2][$];
+  int losses [2] = '{0, 0};
+  int nak_reference [2] = '{-1, -1};
+  int naks [2] = '{0, 0};
+  int losses_at_nak [2] = '{0, 0};
+  longint nak_cycle [2] = '{-1, -1};
+  int nak_x [2] = '{0, 0};
+  longint replay_moved_cycle [2] = '{-1, -1};
+  int replay_moved_from [2] = '{0, 0};
+  int replay_moved_to [2] = '{0, 0};
+  int replay_moves [2] = '{0, 0};
+
+  // A loss event for receiver r that is not on its line (a reset, receive enabled again)
+  function automatic void loss_event(int r);
+    losses[r]++;
+  endfunction
+
+  function automatic void losses_step();
+    for (int r = 0; r < 2; r++)
+      while (loss_due[r].size() > 0 && loss_due[r][0] <= cycle) begin
+        void'(loss_due[r].pop_front());
+        losses[r]++;
+      end
+  endfunction
+
+  // Every NAK needs a loss that reached the receiver after its previous NAK was sent
+  function automatic void nak_observed(int r, control_t fields);
+    int step;
+    string moved;
+    if (nak_reference[r] < 0) begin
+      nak_reference[r] = fields.nak_count;
+      return;
+    end
+    step = (int'(fields.nak_count) - nak_reference[r] + 16) % 16;
+    nak_reference[r] = fields.nak_count;
+    if (step == 0) return;
+    naks[r] += step;
+    if (losses[r] == losses_at_nak[r] || step > 1) begin
+      moved = "";
+      if (nak_cycle[r] >= 0 && replay_moved_cycle[1 - r] > nak_cycle[r])
+        moved = $sformatf("; end %0d moved its replay from seq %0d to its acknowledge %0d in cycle %0d",
+                          1 - r, replay_moved_from[1 - r], replay_moved_to[1 - r], replay_moved_cycle[1 - r]);
+      if (nak_cycle[r] < 0)
+        fail($sformatf("end %0d raised a NAK with no loss: nak_count %0d with ack (X) %0d", r, fields.nak_count, fields.ack));
+      else
+        fail($sformatf("end %0d raised a second NAK for one loss: nak_count %0d with ack (X) %0d, after nak_count %0d with X %0d in cycle %0d and no loss on its line since%s",
+                       r, fields.nak_count, fields.ack, (int'(fields.nak_count) - step + 16) % 16, nak_x[r], nak_cycle[r], moved));
+    end else if (trace) begin
+      note($sformatf("end %0d NAK, nak_count %0d, X %0d", r, fields.nak_count, fields.ack));
+    end
+    losses_at_nak[r] = losses[r];
+    nak_cycle[r] = cycle;
+    nak_x[r] = fields.ack;
+  endfunction
+
+  // Transmit stream of each end on pcs_tx
+
+  codeword tx_word [2];
+  bit tx_open [2] = '{0, 0};
+  int tx_beat [2] = '{0, 0};
+  int tx_next_new [2] = '{0, 0};
+  int tx_last [2] = '{-1, -1};
+  int first_seq [2] = '{0, 0};
+  bit restarting [2] = '{0, 0};
+  int replays_seen [2] = '{0, 0};
+
+  function automatic void tx_complete(int e, codeword w);
+    control_t fields;
+    codeword sent;
+    int seq;
+    int r;
+    r = 1 - e;
+    if (tag_code(w.tag) == CODE_CONTROL) begin
+      fields = control_fields(w);
+      if (!control_well_formed(w)) fail($sformatf("end %0d: malformed control codeword on pcs_tx", e));
+      if (restarting[e] && !fields.restart_req) restarting[e] = 0;
+      // Answer to the other end's restart: that end delivers again from this base
+      if (fields.restart_ack && restarting[r]) board[e].rewind(fields.base);
+      nak_observed(e, fields);
+    end else begin
+      seq = tag_seq(w.tag);
+      if (!tag_consistent(w.tag)) fail($sformatf("end %0d: inconsistent tag %05h on pcs_tx", e, w.tag));
+      if (seq == tx_next_new[e]) begin
+        tx_next_new[e] = seq_add(seq, 1);
+        if (tag_is_data(w.tag) && !board[e].frame_check(w)) fail(board[e].last_error);
+      end else if (tx_last[e] >= 0 && seq != seq_add(tx_last[e], 1)) begin
+        if (seq_after(seq, tx_last[e])) begin
+          replay_moves[e]++;
+          replay_moved_cycle[e] = cycle;
+          replay_moved_from[e] = seq_add(tx_last[e], 1);
+          replay_moved_to[e] = seq;
+          if (trace) note($sformatf("end %0d replay moves from %0d to %0d", e, seq_add(tx_last[e], 1), seq));
+        end else begin
+          replays_seen[e]++;
+        end
+      end
+      tx_last[e] = seq;
+    end
+    sent = w.clone();
+    if (trace)
+      if (tag_code(w.tag) == CODE_CONTROL)
+        note($sformatf("end %0d pcs_tx control ack %0d nak %0d req %0d ack %0d base %0d", e, fields.ack, fields.nak_count,
+                       fields.restart_req, fields.restart_ack, fields.base));
+      else
+        note($sformatf("end %0d pcs_tx seq %0d code %0d", e, tag_seq(w.tag), tag_code(w.tag)));
+    if (!line[e].push(sent, cycle) || sent.impaired)
+      if (tag_code(w.tag) != CODE_CONTROL) loss_due[r].push_back(cycle + LINE_DELAY);
+  endfunction
+
+  function automatic void monitor_pcs_tx(int e);
+    if (!port_rst_n[e]) begin
+      tx_open[e] = 0;
+      return;
+    end
+    if (!pcs_tx_valid[e]) begin
+      if (tx_open[e]) fail($sformatf("end %0d: pcs_tx_valid fell at beat %0d", e, tx_beat[e]));
+      tx_open[e] = 0;
+      return;
+    end
+    if (pcs_tx_start[e]) begin
+      if (tx_open[e]) fail($sformatf("end %0d: pcs_tx_start at beat %0d", e, tx_beat[e]));
+      tx_word[e] = new();
+      tx_word[e].tag = pcs_tx_tag[e];
+      tx_open[e] = 1;
+      tx_beat[e] = 0;
+    end else if (!tx_open[e]) begin
+      fail($sformatf("end %0d: pcs_tx_valid without a codeword start", e));
+      return;
+    end
+    if (pcs_tx_tag[e] != tx_word[e].tag) fail($sformatf("end %0d: pcs_tx_tag changed inside a codeword", e));
+    tx_word[e].beat[tx_beat[e]] = pcs_tx_data[e];
+    tx_beat[e]++;
+    if (tx_beat[e] == 10) begin
+      tx_open[e] = 0;
+      tx_complete(e, tx_word[e]);
+    end
+  endfunction
+
+  // Receive stream driven on each end's pcs_rx from the other end's line
+
+  codeword rx_word [2];
+  int rx_beat [2] = '{10, 10};
+  logic next_rx_valid [2] = '{1'b0, 1'b0};
+  logic next_rx_start [2] = '{1'b0, 1'b0};
+  logic [511:0] next_rx_data [2] = '{'0, '0};
+  logic [19:0] next_rx_tag [2] = '{'0, '0};
+  logic next_rx_flag [2] = '{1'b0, 1'b0};
+
+  function automatic void drive_pcs_rx(int e);
+    if (rx_beat[e] == 10) begin
+      rx_word[e] = line[1 - e].pop(cycle);
+      if (rx_word[e] != null) rx_beat[e] = 0;
+    end
+    if (rx_beat[e] < 10) begin
+      next_rx_valid[e] = 1'b1;
+      next_rx_start[e] = rx_beat[e] == 0;
+      next_rx_data[e] = rx_word[e].beat[rx_beat[e]];
+      next_rx_tag[e] = rx_word[e].tag;
+      next_rx_flag[e] = rx_word[e].uncorrectable;
+      rx_beat[e]++;
+    end else begin
+      next_rx_valid[e] = 1'b0;
+      next_rx_start[e] = 1'b0;
+      next_rx_data[e] = '0;
+      next_rx_tag[e] = '0;
+      next_rx_flag[e] = 1'b0;
+    end
+  endfunction
+
+  // MAC receive: every codeword that the other end's MAC handed over, once and in order
+
+  codeword mac_rx_word [2];
+  bit mac_rx_open [2] = '{0, 0};
+  int mac_rx_beat [2] = '{0, 0};
+  int delivered [2] = '{0, 0};
+  int last_delivered_seq [2] = '{-1, -1};
+
+  function automatic void monitor_mac_rx(int e);
+    if (!port_rst_n[e]) begin
+      mac_rx_open[e] = 0;
+      return;
+    end
+    if (!mac_rx_valid[e]) begin
+      if (mac_rx_open[e]) fail($sformatf("end %0d: mac_rx_valid fell at beat %0d", e, mac_rx_beat[e]));
+      mac_rx_open[e] = 0;
+      return;
+    end
+    if (mac_rx_start[e]) begin
+      if (mac_rx_open[e]) fail($sformatf("end %0d: mac_rx_start at beat %0d", e, mac_rx_beat[e]));
+      mac_rx_word[e] = new();
+      mac_rx_word[e].tag = mac_rx_tag[e];
+      mac_rx_open[e] = 1;
+      mac_rx_beat[e] = 0;
+    end else if (!mac_rx_open[e]) begin
+      fail($sformatf("end %0d: mac_rx_valid without a codeword start", e));
+      return;
+    end
+    if (mac_rx_tag[e] != mac_rx_word[e].tag) fail($sformatf("end %0d: mac_rx_tag changed inside a codeword", e));
+    mac_rx_word[e].beat[mac_rx_beat[e]] = mac_rx_data[e];
+    mac_rx_beat[e]++;
+    if (mac_rx_beat[e] == 10) begin
+      mac_rx_open[e] = 0;
+      if (!board[1 - e].deliver_check(mac_rx_word[e])) fail({$sformatf("end %0d: ", e), board[1 - e].last_error});
+      if (trace) note($sformatf("end %0d mac_rx seq %0d", e, tag_seq(mac_rx_word[e].tag)));
+      delivered[e]++;
+      last_delivered_seq[e] = tag_seq(mac_rx_word[e].tag);
+    end
+  endfunction
+
+  // Port reset of one end: what it had not delivered is lost, and what it had sent but the
+  // other end had not delivered may still be delivered, in order
+
+  int port_low [2] = '{0, 0};
+
+  function automatic void port_reset_taken(int e);
+    board[e].pending_optional();
+    tx_next_new[e] = first_seq[e];
+    tx_last[e] = -1;
+    restarting[e] = 1;
+    mac_rx_open[e] = 0;
+    line[e].forget();
+    line[e].rules.delete();
+    nak_reference[e] = -1;
+    nak_cycle[e] = -1;
+    for (int r = 0; r < 2; r++) loss_event(r);
+  endfunction
+
+  // Cycle engine
+
+  always @(posedge clk_port) begin
+    cycle++;
+    losses_step();
+    for (int e = 0; e < 2; e++) begin
+      if (!port_rst_n[e]) port_low[e]++;
+      else port_low[e] = 0;
+      if (port_low[e] == 1) port_reset_taken(e);
+      monitor_pcs_tx(e);
+      monitor_mac_rx(e);
+    end
+    for (int e = 0; e < 2; e++) begin
+      drive_mac_tx(e);
+      drive_pcs_rx(e);
+      mac_tx_valid[e] <= next_mac_valid[e];
+      mac_tx_start[e] <= next_mac_start[e];
+      mac_tx_data[e] <= next_mac_data[e];
+      pcs_rx_valid[e] <= next_rx_valid[e];
+      pcs_rx_start[e] <= next_rx_start[e];
+      pcs_rx_data[e] <= next_rx_data[e];
+      pcs_rx_tag[e] <= next_rx_tag[e];
+      pcs_rx_uncorrectable[e] <= next_rx_flag[e];
+      pcs_tx_ready[e] <= next_ready(e);
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+    if (errors > 0 && cycle > first_error_cycle + 300) finish_run();
+  end
+
+  function automatic void finish_run();
+    if (finishing) return;
+    finishing = 1;
+    $display("FIGURE cycles %0d", cycle);
+    for (int e = 0; e < 2; e++)
+      $display("run %s: end %0d took %0d codewords and delivered %0d, %0d NAKs, %0d replays and %0d replay moves seen on its pcs_tx, %0d impaired on its line, %0d losses counted at it",
+               test_name, e, board[e].entries.size(), delivered[e], naks[e], replays_seen[e],
+               replay_moves[e], line[e].impaired, losses[e]);
+    if (delivered[0] + delivered[1] == 0) fail("nothing was delivered in this run");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+  // AHB-Lite master of each end
+
+  task automatic ahb_write(input int e, input bit [11:0] address, input bit [31:0] data);
+    @(posedge hclk);
+    ahb_hsel[e] <= 1'b1;
+    ahb_haddr[e] <= address;
+    ahb_htrans[e] <= 2'b10;
+    ahb_hwrite[e] <= 1'b1;
+    @(posedge hclk);
+    ahb_hsel[e] <= 1'b0;
+    ahb_htrans[e] <= 2'b00;
+    ahb_hwrite[e] <= 1'b0;
+    ahb_hwdata[e] <= data;
+    @(posedge hclk);
+  endtask
+
+  task automatic ahb_read(input int e, input bit [11:0] address, output bit [31:0] data);
+    @(posedge hclk);
+    ahb_hsel[e] <= 1'b1;
+    ahb_haddr[e] <= address;
+    ahb_htrans[e] <= 2'b10;
+    ahb_hwrite[e] <= 1'b0;
+    @(posedge hclk);
+    ahb_hsel[e] <= 1'b0;
+    ahb_htrans[e] <= 2'b00;
+    @(negedge hclk);
+    data = ahb_hrdata[e];
+    if (ahb_hreadyout[e] !== 1'b1 || ahb_hresp[e] !== 1'b0) fail($sformatf("end %0d: AHB read not OKAY", e));
+    @(posedge hclk);
+  endtask
+
+  task automatic ahb_expect(input int e, input bit [11:0] address, input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    ahb_read(e, address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("end %0d: %s: register %03h reads %08h, expected %08h under mask %08h", e, what, address, data, value, mask));
+  endtask
+
+  // Sequencing
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_port);
+  endtask
+
+  task automatic set_up(input int e, input int first_set);
+    ahb_expect(e, REG_ID, 32'hFFFFFFFF, 32'h4C4C5201, "ID");
+    ahb_expect(e, REG_STATUS, 32'h1, 32'h1, "STATUS.port_reset while the port is in reset");
+    first_seq[e] = first_set * SET_LEN;
+    ahb_write(e, REG_FIRST_SET, first_set);
+    ahb_write(e, REG_CONTROL, 32'h7);
+    ahb_expect(e, REG_CONTROL, 32'h7, 32'h7, "CONTROL");
+  endtask
+
+  task automatic wait_link_up(input int e, input int limit);
+    bit [31:0] data;
+    longint start;
+    start = cycle;
+    data = 0;
+    while (!data[1]) begin
+      ahb_read(e, REG_STATUS, data);
+      if (cycle - start > limit) begin
+        fail($sformatf("end %0d: STATUS.link_up not set %0d cycles after reset", e, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic bring_up(input int first_set_0, input int first_set_1);
+    repeat (6) @(posedge hclk);
+    ahb_hresetn[0] <= 1'b1;
+    ahb_hresetn[1] <= 1'b1;
+    fork
+      set_up(0, first_set_0);
+      set_up(1, first_set_1);
+    join
+    wait_cycles(10);
+    tx_next_new = first_seq;
+    restarting = '{1, 1};
+    port_rst_n[0] <= 1'b1;
+    port_rst_n[1] <= 1'b1;
+    fork
+      wait_link_up(0, 2000);
+      wait_link_up(1, 2000);
+    join
+  endtask
+
+  task automatic offer(input int count);
+    mac_budget[0] += count;
+    mac_budget[1] += count;
+  endtask
+
+  task automatic drain(input int limit);
+    longint start;
+    start = cycle;
+    while (mac_budget[0] > 0 || mac_budget[1] > 0 || mac_busy[0] || mac_busy[1] ||
+           board[0].pending() > 0 || board[1].pending() > 0) begin
+      wait_cycles(10);
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d and %0d codewords not taken, %0d and %0d not delivered",
+                       limit, mac_budget[0], mac_budget[1], board[0].pending(), board[1].pending()));
+        finish_run();
+      end
+    end
+    wait_cycles(100);
+  endtask
+
+  // The sequence of set index `index` in the set `sets` after end e's next new codeword
+  function automatic int seq_ahead(int e, int sets, int index);
+    return seq_add(set_start(tx_next_new[e]), (sets + 1) * SET_LEN + index);
+  endfunction
+
+  // Impairments in both directions at once: bursts of 1, D and D + 1, CRC misses, damaged
+  // tags, codewords taken off the line, and lost control codewords
+
+  task automatic impair_line(int e);
+    line_rule rule;
+    int base;
+    base = seq_ahead(e, 0, 0);
+    // set 0: one erasure, and a CRC miss in another group
+    void'(line[e].erase(seq_add(base, 4 + e)));
+    void'(line[e].flip(seq_add(base, 12), 3, 100 + 7 * e));
+    // set 2: a burst of D in mid-set
+    for (int i = 0; i < DEPTH; i++) void'(line[e].erase(seq_add(base, 2 * SET_LEN + 7 + e + i)));
+    // set 4: a damaged tag that claims the next codeword of its group
+    void'(line[e].retag(seq_add(base, 4 * SET_LEN + 9), numbered_tag(seq_add(base, 4 * SET_LEN + 9 + DEPTH), 0)));
+    // set 6: a burst of D + 1, which costs one group two members
+    for (int i = 0; i <= DEPTH; i++) void'(line[e].erase(seq_add(base, 6 * SET_LEN + 10 + 2 * e + i)));
+    // set 8: a codeword taken off the line, and a lost parity
+    void'(line[e].drop(seq_add(base, 8 * SET_LEN + 5)));
+    void'(line[e].erase(seq_add(base, 8 * SET_LEN + DATA_LEN + 1)));
+    // set 10: a CRC miss in the parity span
+    void'(line[e].flip(seq_add(base, 10 * SET_LEN + 7 * DEPTH + 1), 9, 40));
+    // set 12: a burst of D + 1 across the set start
+    for (int i = 0; i <= DEPTH; i++) void'(line[e].erase(seq_add(base, 13 * SET_LEN - 2 + i)));
+    // Control codewords: the first with a new NAK count is lost, and all are taken off the
+    // line for a while
+    void'(line[e].erase_control(1, 1, cycle, cycle + 20000));
+    rule = line[e].erase_control(0, -1, cycle + 1200 + 300 * e, cycle + 1700 + 300 * e);
+    rule.action = ACTION_DROP;
+  endtask
+
+  task automatic run_impair();
+    cycle_limit = 14000;
+    bring_up(0, 40);
+    // A short replay timer, so that the lost NAK and acknowledges cost little time
+    ahb_write(0, REG_REPLAY_TIMEOUT, 700);
+    ahb_write(1, REG_REPLAY_TIMEOUT, 700);
+    offer(4);
+    wait_cycles(200);
+    impair_line(0);
+    impair_line(1);
+    offer(15 * DATA_LEN);
+    drain(9000);
+    for (int e = 0; e < 2; e++)
+      foreach (line[e].rules[i])
+        if (line[e].rules[i].hits == 0)
+          fail($sformatf("case did not meet its condition: impairment %0d on the line from end %0d (seq %0d) was never applied",
+                         i, e, line[e].rules[i].seq));
+    if (naks[0] < 2 || naks[1] < 2) fail($sformatf("%0d and %0d NAKs, expected at least 2 at each end", naks[0], naks[1]));
+    // NAKS_SENT counts the same increments as the control codewords show
+    wait_cycles(400);
+    for (int e = 0; e < 2; e++) begin
+      ahb_expect(e, REG_NAKS_SENT, 32'hFFFFFFFF, naks[e], "NAKS_SENT");
+      ahb_expect(e, REG_DELIVERED, 32'hFFFFFFFF, delivered[e], "DELIVERED");
+    end
+  endtask
+
+  // A NAK while R drains a rebuilt set: a burst of D at a set start is rebuilt, and once R
+  // has passed the rebuilt codewords a codeword of the next set is taken off the line. The
+  // replay of X then lets R run over the held codewords to the lost one, and the sender
+  // takes that acknowledge during its replay.
+
+  task automatic nak_behind(int e);
+    int r;
+    int mark;
+    int lost;
+    longint deadline;
+    r = 1 - e;
+    mark = seq_ahead(e, 0, 0);
+    for (int i = 0; i < DEPTH; i++) void'(line[e].erase(seq_add(mark, i)));
+    deadline = cycle + 4000;
+    while (last_delivered_seq[r] != seq_add(mark, DEPTH) && cycle < deadline) wait_cycles(1);
+    if (last_delivered_seq[r] != seq_add(mark, DEPTH)) begin
+      fail($sformatf("end %0d: seq %0d of end %0d not delivered after the burst at seq %0d", r, seq_add(mark, DEPTH), e, mark));
+      return;
+    end
+    lost = tx_next_new[e];
+    if (set_start(lost) != seq_add(mark, SET_LEN) || set_index(lost) > 7 * DEPTH - 2)
+      fail($sformatf("case did not meet its condition: seq %0d is end %0d's next when R passes seq %0d", lost, e, seq_add(mark, DEPTH)));
+    void'(line[e].drop(lost));
+    if (trace) note($sformatf("end %0d: burst at %0d rebuilt, seq %0d taken off the line", e, mark, lost));
+  endtask
+
+  task automatic run_second_nak();
+    cycle_limit = 9000;
+    bring_up(3, 100);
+    offer(DATA_LEN);
+    drain(2000);
+    offer(6 * DATA_LEN);
+    fork
+      nak_behind(0);
+      nak_behind(1);
+    join
+    drain(4000);
+    if (naks[0] < 1 || naks[1] < 1) fail($sformatf("%0d and %0d NAKs, expected at least one at each end", naks[0], naks[1]));
+  endtask
+
+  // Each end's clk_port and hclk domains reset alone in mid-traffic
+
+  task automatic port_reset(int e, int first_set);
+    bit [31:0] data;
+    ahb_write(e, REG_FIRST_SET, first_set);
+    wait_cycles(20);
+    first_seq[e] = first_set * SET_LEN;
+    // Asserted between clock edges, in the middle of a codeword on pcs_tx
+    while (!(tx_open[e] && tx_beat[e] == 2)) wait_cycles(1);
+    #(period_ns * 0.3);
+    port_rst_n[e] = 1'b0;
+    wait_cycles(12);
+    ahb_read(e, REG_STATUS, data);
+    if (!data[0]) fail($sformatf("end %0d: STATUS.port_reset is 0 during the port reset", e));
+    ahb_expect(e, REG_CONTROL, 32'h7, 32'h7, "CONTROL kept over the port reset");
+    @(posedge clk_port);
+    port_rst_n[e] <= 1'b1;
+    wait_link_up(e, 3000);
+    wait_link_up(1 - e, 3000);
+  endtask
+
+  task automatic hclk_reset(int e);
+    wait_cycles(37 * (e + 1));
+    @(posedge hclk);
+    ahb_hresetn[e] <= 1'b0;
+    repeat (5) @(posedge hclk);
+    // Released with a write to CONTROL in the same cycle, which must be taken. Receive comes
+    // back with it and raises a NAK for the numbered codewords dropped meanwhile.
+    ahb_hresetn[e] <= 1'b1;
+    ahb_hsel[e] <= 1'b1;
+    ahb_haddr[e] <= REG_CONTROL;
+    ahb_htrans[e] <= 2'b10;
+    ahb_hwrite[e] <= 1'b1;
+    @(posedge hclk);
+    ahb_hsel[e] <= 1'b0;
+    ahb_htrans[e] <= 2'b00;
+    ahb_hwrite[e] <= 1'b0;
+    ahb_hwdata[e] <= 32'h7;
+    loss_event(e);
+    ahb_expect(e, REG_CONTROL, 32'h7, 32'h7, "CONTROL written in the first cycle after ahb_hresetn");
+    ahb_expect(e, REG_REPLAY_TIMEOUT, 32'hFFFF, 2048, "REPLAY_TIMEOUT back at its reset value");
+    ahb_write(e, REG_FIRST_SET, first_seq[e] / SET_LEN);
+  endtask
+
+  task automatic run_resets();
+    cycle_limit = 24000;
+    bring_up(0, 20);
+    offer(1 << 20);
+    wait_cycles(600);
+    void'(line[0].erase(seq_ahead(0, 0, 5)));
+    void'(line[1].erase(seq_ahead(1, 0, 8)));
+    wait_cycles(500);
+    port_reset(0, 7);
+    wait_cycles(900);
+    port_reset(1, 60);
+    wait_cycles(900);
+    hclk_reset(0);
+    wait_cycles(900);
+    hclk_reset(1);
+    wait_cycles(900);
+    mac_budget = '{0, 0};
+    drain(4000);
+    for (int e = 0; e < 2; e++)
+      if (board[e].redelivered == 0)
+        note($sformatf("end %0d's stream was not delivered again after the other end's reset", e));
+      else
+        note($sformatf("%0d codewords of end %0d delivered again after the other end's reset", board[e].redelivered, e));
+  endtask
+
+  initial begin
+    for (int e = 0; e < 2; e++) begin
+      board[e] = new($sformatf("end %0d to end %0d", e, 1 - e));
+      line[e] = new($sformatf("line from end %0d", e), LINE_DELAY);
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) test_name = "impair";
+    case (test_name)
+      "impair": run_impair();
+      "second_nak": run_second_nak();
+      "resets": run_resets();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
