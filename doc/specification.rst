@@ -147,9 +147,9 @@ computed like that of a data codeword.
 ===========  ===========  ========================================================
 Beat 0 bits  Field        Meaning
 ===========  ===========  ========================================================
-[12:0]       ack          the sender's resolve point R for the peer's stream
-                          (section `Resolve point and delivery`_), or X while it
-                          waits for a replay
+[12:0]       ack          the sender's acknowledge for the peer's stream, the
+                          earlier of R and g + 1 (section `Resolve point and
+                          delivery`_), which is X while it waits for a replay
 [16:13]      nak_count    NAK count of the sender's receiver, wrapping at 16
 [17]         restart_req  the sender was reset and has not yet seen the peer's
                           answer
@@ -421,21 +421,21 @@ otherwise. Every replay brings parity copies as well as data copies, and if thos
 copies counted in e, g + e would run ahead of the stream and groups would be judged
 before their members had arrived.
 
-* *Good numbered, claim accepted.* If c is not after g, or c is before R, it is a
-  duplicate and is dropped. Otherwise sequences g + 1 to c - 1 were lost, each of
-  them one of the e arrivals that were not good. Slot c is marked good, with its
-  kind (data or filler) taken from the tag, and then g = c and e = 0. A good
-  verdict for a member whose rebuild is queued or running cancels that rebuild.
+* *Good numbered, claim accepted.* If c is not after g, it is a duplicate and is
+  dropped. Otherwise sequences g + 1 to c - 1 were lost, each of them one of the e
+  arrivals that were not good, and then g = c and e = 0. Slot c is marked good,
+  with its kind (data or filler) taken from the tag, unless R has passed c by the
+  time of the verdict. Such a copy is dropped, but it still moves g. A good verdict
+  for a member whose rebuild is queued or running cancels that rebuild.
 * *Good numbered, slot already good.* This is a replayed copy of a codeword that
   is held. Nothing is written, and the arrival moves g and e as a good arrival does.
 * *Good numbered, claim rejected for another reason.* If c is not after g it is a
   duplicate and dropped. A duplicate below R is noted for the retry controller
   (section `Control codeword requests`_). Otherwise, if c lies outside F to
-  F + 50, the buffer has overflowed and the receiver sends a NAK. This holds behind
-  F as well (a timer replay after a lossy NAK replay can bring one), because
-  counting such an arrival in e would place the next arrivals one sequence too far.
-  This check comes first, so an arrival beyond both F + 50 and g + e + 1 is an
-  overflow and not a sequence error. If c is beyond g + e + 1, a data or filler
+  F + 50, the buffer has overflowed and the receiver sends a NAK. F never passes
+  g + 1, so such an arrival always lies beyond F + 50. This check comes first, so
+  an arrival beyond both F + 50 and g + e + 1 is an overflow and not a sequence
+  error. If c is beyond g + e + 1, a data or filler
   codeword shows a sequence error, and the receiver sends a NAK without counting
   the arrival in e. A parity there counts as not good, because its sequence field
   is not covered by a CRC and can't prove a gap. In the remaining cases the arrival
@@ -482,16 +482,44 @@ receive output register, which is clocked by group bank 0's regional gate, and
 the MAC sees its ten beats on consecutive cycles. Only data is delivered, in
 sequence order and each codeword once (a peer's restart aside, see `Restart`_).
 
+The acknowledge that the receiver sends is the earlier of R and g + 1. Every slot
+that R passes has arrived good or was rebuilt with the help of a later good
+arrival, apart from a parity closed by counting, so normally g is at least R - 1
+and the acknowledge is R. They differ in two cases, and the acknowledge then
+stays at g + 1 until g reaches R:
+
+* after a NAK, when the replayed X comes back and R runs on over slots that were
+  already held, while g follows the replayed copies one by one,
+* when the last parities of a set are lost and their groups are closed by counting,
+  so that R passes them while g stays before them.
+
+This matters because a sender moves a running replay on to a later acknowledge
+(section `Replay`_). With the acknowledge at most g + 1, the first codeword after
+such a move is never beyond g + e + 1, so it can't raise a sequence error. The
+sender frees a set once the acknowledge has passed its last parity, so a held
+acknowledge only frees later. Apart from a restart, which sets it to the peer's
+base, the acknowledge never moves backwards. A NAK moves it to X, which is never
+before it.
+
+Take D = 3 with 4 and 10 lost, both in group 1. Group 1 is judged at parity 25
+with two losses, and the NAK records X = 4, so 26 is dropped during the wait.
+When the replayed 4 arrives, R runs over the held slots 5 to 9 and stops at 10,
+but g = 4, so the acknowledge is 5. It follows the replayed copies, 6 after 5 and
+so on, and reaches 10 with the copy of 9. The copy of 10 then lets R run on to 26,
+and the acknowledge is 11, 12 and so on until the copy of 25 arrives.
+
 The receive window starts at the free pointer F. Slots below F are free, and their
 good bits are cleared as F moves on. F advances codeword by codeword, one slot a
-cycle, up to the smaller of R and the start of the set of the next parity still to
-be judged, and it stands still while a repair is pending and while the receiver
-waits for a replay. A group can therefore always be judged and rebuilt from its own
-slots. A group whose parity lies outside F to F + 50 can't be, because its slots
-may already be free or hold other codewords. Counting that parity or receiving it
-is an overflow and raises a NAK (section `Verdict`_). The acknowledge that the
-receiver sends is R itself, so the sender frees a set once R has passed its last
-parity.
+cycle, up to the smaller of the acknowledge and the start of the set of the next
+parity still to be judged, and it stands still while a repair is pending and while
+the receiver waits for a replay. A group can therefore always be judged and rebuilt
+from its own slots. A group whose parity lies outside F to F + 50 can't be, because
+its slots may already be free or hold other codewords. Counting that parity or
+receiving it is an overflow and raises a NAK (section `Verdict`_). A slot at or
+after the acknowledge stays held, because the sender may still send it again. Its
+replayed copy then counts as a good arrival and brings g forward. For example, when
+the last parities of a set were lost and closed by counting and the peer then has
+nothing more to send, its replay timer brings them again and they count as good.
 
 After a NAK the next parity still to be judged is the first one at or after X, and
 the start of its set can lie behind F. F never moves back, and it stays where it is
@@ -580,7 +608,7 @@ an ambiguous group, a failed rebuild, or re-enabling receive after numbered
 arrivals were dropped. The receiver then:
 
 * increments nak_count and requests a control codeword,
-* records X = R,
+* records X = R and sets g = X - 1 and e = 0,
 * abandons every repair,
 * waits for the replay.
 
@@ -599,12 +627,12 @@ next copy of X is refused unless at least three idle cycles follow the damaged o
 The sender's replay timer then brings X again. After the wait has ended, any new
 failure raises a new NAK.
 
-While the receiver waits, R goes on over the held slots after X, so once X has
-come back the next acknowledge can lie well after g. A sender that takes it moves
-its replay forward (section `Replay`_), and the first codeword after the move is
-beyond g + e + 1. The receiver then raises a sequence error, and a second replay
-follows from R. Delivery stays complete and in order, but such a NAK costs a
-second line round trip.
+The acknowledge while the receiver waits is X, because g = X - 1. Once X has come
+back, R runs on over the held slots after X, but the acknowledge stays at g + 1 and
+follows the replayed copies until g reaches R (section `Resolve point and
+delivery`_). A sender that moves its replay on to a later acknowledge therefore
+never skips a codeword that the receiver still counts, and a loss costs one NAK
+and one replay.
 
 Receive disabled
 ----------------
@@ -623,30 +651,40 @@ The retry controller asks the framer for a control codeword in the following
 cases. The framer sends it at the next boundary that admits one, and requests that
 meet merge into one codeword.
 
-1. R passes a set's last parity, that is R becomes a set start (once per set).
+1. The acknowledge passes a set's last parity, that is it reaches or passes a set
+   start (once per set). Its jumps at a NAK and at a restart don't count here,
+   because rules 2 and 3 already ask for a control codeword then.
 2. nak_count changes.
 3. restart_req or restart_ack changes, or a control codeword with restart_ack = 1
    arrives while this block is not restarting.
 4. 256 cycles have passed since the last control codeword was sent, and at least
    one of these holds: this block's transmit has unacknowledged data, the receiver
-   waits for a replay, the restart handshake is incomplete, or R has moved since
-   the last control codeword.
+   waits for a replay, the restart handshake is incomplete, or the acknowledge has
+   changed since the last control codeword.
 5. A replayed codeword below R was dropped, at most once per 256 cycles.
 
-Rule 5 covers a lost final acknowledge. Suppose the stream runs one way and the
-last control codeword carrying the final R is lost. Nothing then makes the receiver
-repeat it, until the sender's replay timer resends the unacknowledged codewords.
-The receiver drops them as duplicates below R and answers with a control codeword.
+Rule 5 covers a lost final acknowledge. Suppose the stream runs one way and the last
+control codeword carrying the final acknowledge is lost. Nothing then makes the
+receiver repeat it, until the sender's replay timer resends the unacknowledged
+codewords. The receiver drops them as duplicates below R and answers with a control
+codeword.
 
-The fields of a control codeword are ack = R (X while waiting, held so that the
+The fields of a control codeword are the acknowledge (X while waiting, so that the
 sender restarts where the receiver waits), the current nak_count, restart_req,
 restart_ack and base.
 
-Rule 1 instead of a request for every move of R keeps the overhead small. With a
-request per move, 22 of the 27 boundaries of a set would carry a control codeword,
-data would be 24 of 49 codewords, and the payload would fall from about 357 to about
-197 Gb/s. With rules 1 and 4 the line carries at most about two control codewords
-per set, so data is at least 24 of 29 codewords, about 333 Gb/s.
+A held acknowledge can't stall the peer's sender for good. Usually the codewords
+that the sender sent last bring g up to R as they arrive. If they don't, the
+sender's replay timer runs while it waits and resends everything from its
+acknowledge point. Those copies are held slots inside the window, so they count as
+good arrivals. Either way the acknowledge moves on once g reaches R, and rule 1
+reports it as soon as it passes a set start.
+
+Rule 1 instead of a request for every move of the acknowledge keeps the overhead
+small. With a request per move, 22 of the 27 boundaries of a set would carry a
+control codeword, data would be 24 of 49 codewords, and the payload would fall from
+about 357 to about 197 Gb/s. With rules 1 and 4 the line carries at most about two
+control codewords per set, so data is at least 24 of 29 codewords, about 333 Gb/s.
 
 NAK count
 ---------

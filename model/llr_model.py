@@ -354,6 +354,7 @@ class Transmitter:
         if seq_distance(fields.ack, self.ack_point) <= seq_distance(self.next_seq, self.ack_point):
             self.ack_point = fields.ack
             self._free()
+            self._move_replay()
 
         if fields.restart_req or fields.restart_ack or self.nak_reference is None:
             self.nak_reference = fields.nak_count
@@ -365,6 +366,16 @@ class Transmitter:
     def replay_timeout(self):
         if self.unacknowledged():
             self.start_replay()
+
+    def _move_replay(self):
+        # A running replay never resends what lies below the acknowledge, because
+        # those slots may already be freed.
+        moved = False
+        while self.replay_queue and is_after(self.ack_point, self.replay_queue[0].seq):
+            self.replay_queue.popleft()
+            moved = True
+        if moved:
+            self.last_index = self.layout.index(seq_add(self.ack_point, -1))
 
     def start_replay(self):
         self.replay_queue = deque()
@@ -434,14 +445,25 @@ class Receiver:
         self.credit = 0.0
         self.waiting = False
         self.awaited = None
+        self.acked_set = base
 
     @property
     def link_up(self):
         return not self.restarting and not self.peer_restarting
 
+    def acknowledge(self):
+        if self.waiting:
+            return self.awaited
+        # After a NAK, R runs over the slots held from before it while g trails. A
+        # sender that moved its replay on to R would skip codewords that we still
+        # count from g, so the acknowledge stays at g + 1 until g catches up.
+        expected = seq_add(self.good, 1)
+        if is_after(self.resolve, expected):
+            return expected
+        return self.resolve
+
     def fields(self, base):
-        ack = self.awaited if self.waiting else self.resolve
-        return ControlFields(ack, self.nak_count, int(self.restarting),
+        return ControlFields(self.acknowledge(), self.nak_count, int(self.restarting),
                              int(self.peer_restarting), base)
 
     def receive(self, codeword):
@@ -450,7 +472,9 @@ class Receiver:
         if self.reader_rate is not None:
             self.credit += self.reader_rate
         self._check(codeword)
-        return self._resolve()
+        out = self._resolve()
+        self._note_acknowledge()
+        return out
 
     def idle(self):
         while self.repair_queue and not self.waiting:
@@ -460,6 +484,7 @@ class Receiver:
         self.reader_rate = None
         out = self._resolve()
         self.reader_rate = rate
+        self._note_acknowledge()
         return out
 
     # checker
@@ -671,20 +696,28 @@ class Receiver:
                 self.credit = min(self.credit, 0.0)
                 break
             self.resolve = seq_add(self.resolve, 1)
-            if layout.index(self.resolve) == 0:
-                self.control_request = True
         self._advance_window()
         return out
+
+    def _note_acknowledge(self):
+        # The acknowledge jumps at a NAK and at a restart, which ask for a control
+        # codeword of their own. Otherwise passing a set start asks for one.
+        acked_set = self.layout.set_start(self.acknowledge())
+        if acked_set != self.acked_set and not self.waiting and self.link_up:
+            self.control_request = True
+        self.acked_set = acked_set
 
     def _advance_window(self):
         # Slots stay held while a rebuild may still read them or a replay may refill them.
         if self.repair_queue or self.waiting or not self.link_up:
             return
 
-        # The next parity to judge is the first one after the count, so its set is
-        # the set of the count's next sequence. A NAK moves the count back to X - 1,
-        # which can put this limit behind F, and F then waits until it is ahead again.
-        limit = self.resolve
+        # Nothing is freed beyond the acknowledge, since the sender may still resend
+        # it. The next parity to judge is the first one after the count, so its set
+        # is the set of the count's next sequence. A NAK moves the count back to
+        # X - 1, which can put this limit behind F, and F then waits until it is
+        # ahead again.
+        limit = self.acknowledge()
         judge_set = self.layout.set_start(seq_add(self.reached, 1))
         if is_after(limit, judge_set):
             limit = judge_set

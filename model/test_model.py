@@ -272,6 +272,22 @@ class TransmitTest(unittest.TestCase):
         self.assertEqual(transmitter.replays, 1)
 
 
+    def test_replay_moves_on_to_later_ack(self):
+        rng = random.Random(15)
+        transmitter = Transmitter(3)
+        send_set(transmitter, [random_payload(rng) for _ in range(24)])
+        transmitter.take_control(ControlFields(0, 5, 0, 0, 0))
+        transmitter.take_control(ControlFields(4, 6, 0, 0, 0))
+        self.assertEqual(transmitter.next_codeword().seq, 4)
+        transmitter.take_control(ControlFields(3, 6, 0, 0, 0))
+        self.assertEqual(transmitter.next_codeword().seq, 5)
+        transmitter.take_control(ControlFields(10, 6, 0, 0, 0))
+        self.assertEqual([transmitter.next_codeword().seq for _ in range(2)], [10, 11])
+        transmitter.take_control(ControlFields(27, 6, 0, 0, 0))
+        self.assertIsNone(transmitter.next_codeword(mac_silent=True))
+        self.assertEqual(transmitter.replays, 1)
+
+
 class ControlTest(unittest.TestCase):
 
     def test_field_layout(self):
@@ -557,34 +573,56 @@ class ReceiveTest(unittest.TestCase):
         self.run_stream(receiver, stream[27:])
         self.assertEqual(receiver.nak_reasons, ["sequence error at 28"])
 
-    def test_parity_behind_window_overflows(self):
-        # Parities 25 and 26 are lost and closed by counting, so F moves on to 27
-        # while g stays at 24. The acknowledge is lost and the sender's timer
-        # replays set 0. The copies up to 24 are duplicates, but parity 25 lies
-        # after g and behind F.
+    def test_closed_parities_held_until_acknowledged(self):
+        # Parities 25 and 26 are lost and closed by counting, so R moves on to 27
+        # while g stays at 24. The acknowledge stays at 25 and F with it, so the
+        # sender frees nothing and passing set 0 asks for no control codeword.
+        # The sender's timer replays set 0: the copies up to 24 are duplicates,
+        # and 25 and 26 count as good arrivals, after which the acknowledge is R.
         transmitter, receiver = linked_pair(3)
         sent = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
         for seq in (25, 26):
             sent[seq] = flagged(sent[seq])
-        self.run_stream(receiver, sent)
+        self.run_stream(receiver, sent[:25])
+        receiver.control_request = False
+        self.run_stream(receiver, sent[25:])
         self.assertEqual((receiver.good, receiver.not_good, receiver.resolve, receiver.window_start),
-                         (24, 2, 27, 27))
+                         (24, 2, 27, 25))
+        self.assertEqual(receiver.fields(0).ack, 25)
+        self.assertFalse(receiver.control_request)
+        transmitter.take_control(receiver.fields(0))
+        self.assertEqual(transmitter.base(), 0)
         transmitter.replay_timeout()
         stream = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
-        self.assertEqual([codeword.seq for codeword in stream[:27]], list(range(27)))
-        self.run_stream(receiver, stream[:25])
-        self.assertEqual((receiver.naks, receiver.dropped_below_resolve), (0, 25))
-        self.run_stream(receiver, stream[25:26])
-        self.assertEqual(receiver.nak_reasons, ["overflow at 25"])
-        self.assertEqual(receiver.awaited, 27)
-        delivered = self.run_stream(receiver, stream[26:])
-        self.assertEqual(delivered, self.data_of(stream[27:]))
-        self.assertEqual(receiver.naks, 1)
+        self.assertEqual([codeword.seq for codeword in stream[:2]], [25, 26])
+        self.run_stream(receiver, stream[:2])
+        self.assertEqual((receiver.good, receiver.not_good, receiver.window_start), (26, 0, 27))
+        self.assertEqual(receiver.fields(0).ack, 27)
+        self.assertTrue(receiver.control_request)
+        delivered = self.run_stream(receiver, stream[2:])
+        self.assertEqual(delivered, self.data_of(stream[2:]))
+        self.assertEqual(receiver.naks, 0)
 
-    def test_data_behind_window_overflows(self):
+    def test_next_set_releases_held_acknowledge(self):
+        # As above, but the next set arrives before any replay. Its first codeword
+        # moves g past R, and the acknowledge then passes set 0.
+        transmitter, receiver = linked_pair(3)
+        sent = send_set(transmitter, [random_payload(self.rng) for _ in range(48)])
+        for seq in (25, 26):
+            sent[seq] = flagged(sent[seq])
+        self.run_stream(receiver, sent[:27])
+        receiver.control_request = False
+        self.assertEqual(receiver.fields(0).ack, 25)
+        self.run_stream(receiver, sent[27:28])
+        self.assertEqual(receiver.fields(0).ack, 28)
+        self.assertTrue(receiver.control_request)
+        self.assertEqual(receiver.naks, 0)
+
+    def test_lossy_replay_tail_recovered_by_timer(self):
         # Group 1 of set 0 loses 10 and 13, and the replay from X = 10 then loses its
-        # copies from 22 on. Counting closes set 0 with the held slots, so F moves to
-        # 27 while g stays at 21. A timer replay brings 22 after g but behind F.
+        # copies from 22 on. Counting closes set 0 with the held slots, so R moves to
+        # 27 while g stays at 21. The acknowledge and F stay at 22, so the timer
+        # replay brings 22 to 26 inside the window and they count as good.
         transmitter, receiver = linked_pair(3)
         sent = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
         stream = list(sent)
@@ -598,15 +636,79 @@ class ReceiveTest(unittest.TestCase):
         lossy = [flagged(codeword) if codeword.seq >= 22 else codeword for codeword in replay]
         delivered += self.run_stream(receiver, lossy)
         self.assertEqual((receiver.good, receiver.not_good, receiver.resolve, receiver.window_start),
-                         (21, 5, 27, 27))
+                         (21, 5, 27, 22))
         self.assertEqual(delivered, self.data_of(sent))
+        self.assertEqual(receiver.fields(0).ack, 22)
+        transmitter.take_control(receiver.fields(0))
         transmitter.replay_timeout()
         again = send_set(transmitter, [])
-        self.run_stream(receiver, again[:12])
-        self.assertEqual((receiver.naks, receiver.not_good), (1, 5))
-        self.run_stream(receiver, again[12:13])
-        self.assertEqual(receiver.nak_reasons[1:], ["overflow at 22"])
-        self.assertEqual((receiver.awaited, receiver.not_good), (27, 5))
+        self.assertEqual([codeword.seq for codeword in again], list(range(22, 27)))
+        self.run_stream(receiver, again)
+        self.assertEqual((receiver.good, receiver.not_good, receiver.window_start), (26, 0, 27))
+        self.assertEqual((receiver.naks, receiver.fields(0).ack), (1, 27))
+
+    def test_acknowledge_held_after_wait(self):
+        # Group 1 of set 0 loses 4 and 10 and the NAK waits for X = 4. Once the
+        # copy of 4 is back, R runs over the held slots 5 to 9, but the acknowledge
+        # stays at g + 1 and follows the replay until g reaches R.
+        stream, receiver = self.stream(3, 24)
+        clean = [codeword.copy() for codeword in stream]
+        for seq in (4, 10):
+            stream[seq] = flagged(stream[seq])
+        self.run_stream(receiver, stream)
+        self.assertEqual(receiver.fields(0).ack, 4)
+        acks = []
+        for codeword in clean[4:12]:
+            receiver.receive(codeword)
+            acks.append((receiver.resolve, receiver.fields(0).ack))
+        self.assertEqual(acks, [(10, 5), (10, 6), (10, 7), (10, 8), (10, 9), (10, 10), (26, 11), (26, 12)])
+        self.assertLessEqual(receiver.window_start, 12)
+
+    def test_moved_replay_needs_one_nak(self):
+        # The sender moves a running replay on to a later acknowledge. With the
+        # acknowledge at R it would jump from 5 to 10 and the receiver would see a
+        # sequence error at 10, a second NAK for one loss.
+        transmitter, receiver = linked_pair(3)
+        sent = send_set(transmitter, [random_payload(self.rng) for _ in range(45)])
+        stream = list(sent)
+        for seq in (4, 10):
+            stream[seq] = flagged(stream[seq])
+        delivered = self.run_stream(receiver, stream[:27])
+        self.assertEqual(receiver.awaited, 4)
+        transmitter.take_control(receiver.fields(0))
+        replayed = []
+        for _ in range(60):
+            codeword = transmitter.next_codeword(mac_silent=True)
+            if codeword is None:
+                break
+            replayed.append(codeword.seq)
+            delivered += receiver.receive(codeword)
+            transmitter.take_control(receiver.fields(0))
+        self.assertEqual(receiver.nak_reasons, ["2 erasures in group of parity 25"])
+        self.assertEqual(replayed[:6], [4, 5, 6, 7, 8, 9])
+        self.assertEqual(delivered, self.data_of(sent))
+
+    def test_moved_replay_across_wrap(self):
+        # The same loss with set 0 at 7317, so that the replay and the held
+        # acknowledge cross the wrap of the sequence.
+        transmitter, receiver = linked_pair(3, first_set=271)
+        sent = send_set(transmitter, [random_payload(self.rng) for _ in range(45)])
+        stream = list(sent)
+        for offset in (19, 22):
+            stream[offset] = flagged(stream[offset])
+        delivered = self.run_stream(receiver, stream[:27])
+        self.assertEqual(receiver.nak_reasons, ["2 erasures in group of parity 7342"])
+        self.assertEqual(receiver.awaited, 7336)
+        transmitter.take_control(receiver.fields(0))
+        for _ in range(60):
+            codeword = transmitter.next_codeword(mac_silent=True)
+            if codeword is None:
+                break
+            delivered += receiver.receive(codeword)
+            self.assertFalse(is_after(receiver.fields(0).ack, seq_add(receiver.good, 1)))
+            transmitter.take_control(receiver.fields(0))
+        self.assertEqual(receiver.naks, 1)
+        self.assertEqual(delivered, self.data_of(sent))
 
     def test_nak_after_window_passed_members(self):
         # A slow reader lets the window pass members of set 0 before a NAK in set 1

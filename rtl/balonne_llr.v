@@ -224,7 +224,7 @@ module balonne_llr #(
   wire        rx_ctrl_restart_ack;
   wire [12:0] rx_ctrl_base;
   wire [12:0] rx_ack_field;
-  wire        rx_set_passed;
+  wire        rx_ack_passed;
   wire        rx_nak;
   wire        rx_waiting;
   wire        rx_dropped_below;
@@ -249,6 +249,7 @@ module balonne_llr #(
   wire [12:0]  resolve_seq;
   wire [5:0]   resolve_slot;
   wire [4:0]   resolve_index;
+  wire [12:0]  resolve_set;
   wire [12:0]  free_seq;
   wire [5:0]   free_slot;
   wire [12:0]  free_limit;
@@ -383,6 +384,7 @@ module balonne_llr #(
     .rx_ctrl_restart_ack  (rx_ctrl_restart_ack),
     .rx_ctrl_base         (rx_ctrl_base),
     .rx_ack_field         (rx_ack_field),
+    .rx_ack_passed        (rx_ack_passed),
     .rx_nak               (rx_nak),
     .rx_waiting           (rx_waiting),
     .rx_dropped_below     (rx_dropped_below),
@@ -407,6 +409,7 @@ module balonne_llr #(
     .resolve_seq          (resolve_seq),
     .resolve_slot         (resolve_slot),
     .resolve_index        (resolve_index),
+    .resolve_set          (resolve_set),
     .free_seq             (free_seq),
     .free_slot            (free_slot),
     .free_limit           (free_limit),
@@ -449,6 +452,7 @@ module balonne_llr #(
     .resolve_seq        (resolve_seq),
     .resolve_slot       (resolve_slot),
     .resolve_index      (resolve_index),
+    .resolve_set        (resolve_set),
     .free_seq           (free_seq),
     .free_slot          (free_slot),
     .free_limit         (free_limit),
@@ -473,7 +477,6 @@ module balonne_llr #(
     .mac_rx_tag         (mac_rx_tag),
     .mac_rx_start       (mac_rx_start),
     .mac_rx_valid       (mac_rx_valid),
-    .rx_set_passed      (rx_set_passed),
     .ev_delivered       (ev_delivered)
   );
 
@@ -527,7 +530,7 @@ module balonne_llr #(
     .rx_ctrl_restart_ack (rx_ctrl_restart_ack),
     .rx_ctrl_base        (rx_ctrl_base),
     .rx_ack_field        (rx_ack_field),
-    .rx_set_passed       (rx_set_passed),
+    .rx_ack_passed       (rx_ack_passed),
     .rx_nak              (rx_nak),
     .rx_waiting          (rx_waiting),
     .rx_dropped_below    (rx_dropped_below),

@@ -32,6 +32,7 @@ module llr_group_buffer #(
   output reg  [12:0]  resolve_seq,
   output reg  [5:0]   resolve_slot,
   output reg  [4:0]   resolve_index,
+  output reg  [12:0]  resolve_set,
   output reg  [12:0]  free_seq,
   output reg  [5:0]   free_slot,
 
@@ -56,7 +57,6 @@ module llr_group_buffer #(
   output reg  [19:0]  mac_rx_tag,
   output reg          mac_rx_start,
   output reg          mac_rx_valid,
-  output reg          rx_set_passed,
   output reg          ev_delivered
 );
 
@@ -98,6 +98,7 @@ module llr_group_buffer #(
   // slot state, resolve point and free pointer
   reg  [50:0] slot_filler;
   reg  [7:0]  resolve_row;
+  reg         set_passed;
 
   reg         reader_busy;
   reg  [3:0]  read_beat;
@@ -111,7 +112,7 @@ module llr_group_buffer #(
   wire        start_fast = deliver_now & reader_free;
   wire        start_held = resolve_good & ~resolve_parity & ~resolve_filler & reader_free;
   wire        start_read = (start_fast | start_held) & ~restart_load;
-  wire        skip_slot = resolve_good & (resolve_parity | resolve_filler) & ~restart_load;
+  wire        skip_slot = resolve_good & (resolve_parity | resolve_filler);
   wire        advance = start_read | skip_slot;
   wire        set_end = resolve_index == SET_LEN[4:0] - 5'd1;
   wire [13:0] free_span_raw = {1'b0, free_limit} - {1'b0, free_seq};
@@ -150,16 +151,20 @@ module llr_group_buffer #(
   always @(posedge clk_group0) begin
     if (rst) begin
       resolve_seq <= 13'd0;
+      resolve_set <= 13'd0;
       resolve_slot <= 6'd0;
       resolve_index <= 5'd0;
       resolve_row <= 8'd0;
     end else if (restart_load) begin
       resolve_seq <= restart_load_seq;
+      resolve_set <= restart_load_seq;
       resolve_slot <= restart_load_slot;
       resolve_index <= 5'd0;
       resolve_row <= {restart_load_slot, 2'b00} + {2'b00, restart_load_slot};
     end else if (advance) begin
       resolve_seq <= (resolve_seq == SEQ_LAST) ? 13'd0 : resolve_seq + 13'd1;
+      if (set_end)
+        resolve_set <= (resolve_seq == SEQ_LAST) ? 13'd0 : resolve_seq + 13'd1;
       resolve_slot <= (resolve_slot == SLOT_LAST) ? 6'd0 : resolve_slot + 6'd1;
       resolve_index <= set_end ? 5'd0 : resolve_index + 5'd1;
       resolve_row <= (resolve_row == ROW_LAST) ? 8'd0 : resolve_row + 8'd5;
@@ -182,10 +187,10 @@ module llr_group_buffer #(
 
   always @(posedge clk_group0) begin
     if (rst) begin
-      rx_set_passed <= 1'b0;
+      set_passed <= 1'b0;
       ev_delivered <= 1'b0;
     end else begin
-      rx_set_passed <= advance & set_end;
+      set_passed <= advance & set_end;
       ev_delivered <= start_read;
     end
   end
@@ -422,7 +427,7 @@ module llr_group_buffer #(
 
   // region enables
   wire reader_active = reader_busy | deliver0_macro | deliver0_ready | read1 | deliver1_macro | deliver1_ready | mac_rx_valid;
-  wire resolve_active = resolve_good | freeing | rx_set_passed | ev_delivered;
+  wire resolve_active = resolve_good | freeing | set_passed | ev_delivered;
 
   always @(posedge clk) begin
     if (rst) begin

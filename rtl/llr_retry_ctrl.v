@@ -25,7 +25,7 @@ module llr_retry_ctrl (
 
   // receive state
   input  wire [12:0] rx_ack_field,
-  input  wire        rx_set_passed,
+  input  wire        rx_ack_passed,
   input  wire        rx_nak,
   input  wire        rx_waiting,
   input  wire        rx_dropped_below,
@@ -214,7 +214,7 @@ module llr_retry_ctrl (
   // answer, so it gets another one at once.
   wire stale_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ~ctrl_restart_req;
 
-  wire request_event = rx_set_passed | rx_nak | restart_change | repeat_due | below_due | stale_answer;
+  wire request_event = rx_ack_passed | rx_nak | restart_change | repeat_due | below_due | stale_answer;
 
   // The framer latches the fields a cycle before it reports ctrl_taken, so an
   // event in that cycle, and the ack field of that cycle, belong to the next
@@ -262,7 +262,7 @@ module llr_retry_ctrl (
 
   // Region enable. Units raise their events without notice, so the region stays
   // clocked while the port is in use and for one cycle after any event.
-  wire event_seen = rx_ctrl_valid | rx_set_passed | rx_nak | rx_dropped_below | ctrl_taken;
+  wire event_seen = rx_ctrl_valid | rx_ack_passed | rx_nak | rx_dropped_below | ctrl_taken;
   wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request;
 
   always @(posedge clk) begin

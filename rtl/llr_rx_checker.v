@@ -30,6 +30,7 @@ module llr_rx_checker #(
   output reg          rx_ctrl_restart_ack,
   output reg  [12:0]  rx_ctrl_base,
   output reg  [12:0]  rx_ack_field,
+  output reg          rx_ack_passed,
   output reg          rx_nak,
   output wire         rx_waiting,
   output reg          rx_dropped_below,
@@ -58,6 +59,7 @@ module llr_rx_checker #(
   input  wire [12:0]  resolve_seq,
   input  wire [5:0]   resolve_slot,
   input  wire [4:0]   resolve_index,
+  input  wire [12:0]  resolve_set,
   input  wire [12:0]  free_seq,
   input  wire [5:0]   free_slot,
 
@@ -214,6 +216,10 @@ module llr_rx_checker #(
   // receive state
   reg  [12:0] good_seq;
   reg  [4:0]  good_index;
+  reg  [12:0] good_next;
+  reg  [12:0] good_next_set;
+  reg  [12:0] ack_point;
+  reg  [12:0] ack_point_set;
   reg  [12:0] last_claim;
   reg  [6:0]  erasures;
   reg         verdict_pending;
@@ -562,6 +568,8 @@ module llr_rx_checker #(
   reg         prep_control;
   reg         prep_fast;
   reg         prep_is_wait;
+  reg  [12:0] prep_next_seq;
+  reg  [12:0] prep_next_set;
 
   always @(posedge clk_checker) begin
     if (in_last) begin
@@ -577,6 +585,11 @@ module llr_rx_checker #(
       prep_control <= hold_code == CODE_CONTROL;
       prep_fast <= hold_write & (hold_code < 5'd8);
       prep_is_wait <= hold_seq == wait_seq;
+      prep_next_seq <= seq_add(hold_seq, 13'd1);
+      if (hold_index == SET_LEN[4:0] - 5'd1)
+        prep_next_set <= seq_add(hold_seq, 13'd1);
+      else
+        prep_next_set <= seq_sub(hold_seq, {8'd0, hold_index});
     end
   end
 
@@ -722,14 +735,15 @@ module llr_rx_checker #(
     judge_passed <= seq_sub(resolve_seq, judge_seq) - 13'd1 < HALF_RANGE;
   end
 
-  // Slots behind R are freed once every group of their set is judged and no repair is
-  // pending. The limit trails R by a cycle, so a NAK that records the previous cycle's
-  // R always finds that slot still held.
+  // Slots behind the acknowledge are freed once every group of their set is judged and
+  // no repair is pending, because the peer may still resend anything that it has not
+  // seen acknowledged. The limit trails R by two cycles, so a NAK that records the
+  // previous cycle's R always finds that slot still held.
   always @(posedge clk_checker) begin
-    if (seq_sub(resolve_seq, judge_set_start) <= HALF_RANGE)
+    if (seq_sub(ack_point, judge_set_start) <= HALF_RANGE)
       free_limit <= judge_set_start;
     else
-      free_limit <= resolve_seq;
+      free_limit <= ack_point;
     free_allow <= (repair_count == 2'd0) & ~repair_push & ~waiting & ~restart_load;
   end
 
@@ -739,6 +753,7 @@ module llr_rx_checker #(
   wire [1:0]  resolve_parity_group = resolve_index[1:0] - DATA_LEN[1:0];
 
   reg  [12:0] next_wait_seq;
+  reg  [12:0] next_wait_set;
   reg  [12:0] next_wait_before;
   reg  [12:0] next_judge_seq;
   reg  [5:0]  next_judge_slot;
@@ -746,6 +761,7 @@ module llr_rx_checker #(
 
   always @(posedge clk_checker) begin
     next_wait_seq <= resolve_seq;
+    next_wait_set <= resolve_set;
     next_wait_before <= seq_sub(resolve_seq, 13'd1);
     if (resolve_at_parity) begin
       next_judge_seq <= resolve_seq;
@@ -874,6 +890,23 @@ module llr_rx_checker #(
     end
   end
 
+  // g + 1 and its set start, kept beside g for the acknowledge
+  always @(posedge clk_checker) begin
+    if (rst) begin
+      good_next <= 13'd0;
+      good_next_set <= 13'd0;
+    end else if (restart_load) begin
+      good_next <= restart_load_seq;
+      good_next_set <= restart_load_seq;
+    end else if (nak_now) begin
+      good_next <= next_wait_seq;
+      good_next_set <= next_wait_set;
+    end else if (good_arrival) begin
+      good_next <= prep_next_seq;
+      good_next_set <= prep_next_set;
+    end
+  end
+
   always @(posedge clk_checker) begin
     if (restart_load & claim_accept)
       last_claim <= claim_b_seq;
@@ -980,8 +1013,39 @@ module llr_rx_checker #(
     end
   end
 
+  // Acknowledge: the earlier of R and g + 1. After a NAK, R runs over the slots held
+  // from before it while g trails behind, and a peer that moved its replay on to R
+  // would skip codewords that we still count from g. The set start travels with the
+  // acknowledge so that passing a set can ask for a control codeword.
+  wire [12:0] resolve_ahead = seq_sub(resolve_seq, good_next);
+  wire        ack_held = (resolve_ahead != 13'd0) & (resolve_ahead <= HALF_RANGE);
+  wire [12:0] ack_next = ack_held ? good_next : resolve_seq;
+  wire [12:0] ack_next_set = ack_held ? good_next_set : resolve_set;
+
   always @(posedge clk_checker) begin
-    rx_ack_field <= waiting ? wait_seq : resolve_seq;
+    if (rst) begin
+      ack_point <= 13'd0;
+      ack_point_set <= 13'd0;
+    end else if (restart_load) begin
+      ack_point <= restart_load_seq;
+      ack_point_set <= restart_load_seq;
+    end else begin
+      ack_point <= ack_next;
+      ack_point_set <= ack_next_set;
+    end
+  end
+
+  // The acknowledge jumps at a NAK and at a restart, and both come with control
+  // codewords of their own, so only its steps in between count as passing a set.
+  always @(posedge clk_checker) begin
+    if (rst)
+      rx_ack_passed <= 1'b0;
+    else
+      rx_ack_passed <= ~restart_load & ~waiting & (ack_next_set != ack_point_set);
+  end
+
+  always @(posedge clk_checker) begin
+    rx_ack_field <= waiting ? wait_seq : ack_point;
   end
 
   assign checker_busy = in_valid | frame_open | d1_valid | d2_valid | claim_a_valid | claim_b_valid | hold_open | verdict_valid | slot_mark_valid | restart_pending | restart_load;
