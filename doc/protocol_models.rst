@@ -7,9 +7,10 @@ model follows codewords and control codewords between two ports over a lossy lin
 The pipeline model follows the receive side of one port cycle by cycle. Both check
 ownership of buffer slots, the data delivered, delivery order and freedom from
 deadlock. ``make model`` runs them outside CI: it installs rumur from the
-distribution if it is missing, generates C from each model, compiles it with
-``-O2 -mcx16`` and fails when a model reports an error or does not finish within
-five minutes. The sources are in ``model/murphi``.
+distribution if it is missing, generates C from each model for four verifier
+threads (``MODEL_THREADS``), compiles it with ``-O2 -mcx16`` and fails when a
+model reports an error or does not finish within five minutes. The sources are in
+``model/murphi``.
 
 Size
 ----
@@ -34,7 +35,11 @@ the next one (6 + 4). The design meets the same relation exactly, because
 still holds its previous set stops inside the parity span of the open set, where
 it can neither finish the set nor start a replay (see finding 2). At D = 4 the
 relation fails (36 + 32 > 51), which is one more reason that depth is not
-supported. The modulus 30 is the least common multiple of 6 and 10, and it is
+supported. As in the framer, a sender admits the codeword at set index 2 (7D in
+the design) only when the set's last parity fits in its slots as well, that is
+(s - B) mod 30 < 7 (46 in the design). It therefore holds at most 8 codewords
+(48 in the design), and the last two slots stay free for the receiver's free
+pointer to lag behind (see finding 17). The modulus 30 is the least common multiple of 6 and 10, and it is
 more than twice the widest window of 12 sequences (10 held slots and 2 parities),
 so "after" stays unambiguous. Every run crosses the wrap several times.
 
@@ -48,21 +53,32 @@ Message model
 Port A sends data codewords, parities and control codewords to port B. Port B has
 no data of its own and sends control codewords only, which still exercises the
 one-way case of the dropped-below-R request. Each direction is a FIFO line of one
-codeword, and the line may erase any codeword. An erased codeword still arrives
-as a non-good arrival, so it counts towards the checker's erasure count.
+codeword. The line may erase any codeword, and it may damage the sequence field
+of a parity so that the tag names the parity of the same group in another set.
+An erased codeword still arrives as a non-good arrival, so it counts towards the
+checker's erasure count. A damaged parity passes the tag check, because a parity
+has no CRC, and goes through the claim check under the sequence it names. A
+damaged tag on a data or filler codeword fails its CRC, so to the message model
+it is an erasure like any other.
 
 Port A holds its data codewords in the replay buffer, builds parities from it,
 frees a set when B's acknowledge passes the set's last parity, replays from the
 acknowledge point on a new NAK count or on its replay timer, and follows the
-control placement rule. Port B places erasures by counting, judges each group at
-its parity, rebuilds a group with one erased data codeword from the other
-members (a rebuild succeeds only if every survivor slot holds the right
-codeword), raises NAKs, waits for X after a NAK and resolves R in order. Either
-port may take a clk_port reset with the restart handshake. Timers are
-nondeterministic: the 256-cycle repeat and the dropped-below-R request let a port
-send a control codeword whenever their condition holds, and the replay timer may
-fire whenever data is unacknowledged and both lines are empty. That last
-restriction holds because REPLAY_TIMEOUT is several round trips long.
+control placement rule. An acknowledge after the replay point moves a running
+replay to it. Port B places erasures by counting, judges each parity once and in
+turn, rebuilds a group with one erased data codeword from the other members (a
+rebuild succeeds only if every survivor slot holds the right codeword, so a
+parity written from a damaged tag makes it fail), raises NAKs, waits for X after
+a NAK and resolves R in order. A good copy of a held codeword is not written
+again but counts as a good arrival (g = c, e = 0). The free pointer F follows R
+up to the start of the set of the next parity to judge, and stands still while a
+repair is pending or B waits. B acknowledges the earlier of R and g + 1, and X
+while it waits. Nothing is counted while B's link is down. Either port may take a
+clk_port reset with the restart handshake. Timers are nondeterministic: the
+256-cycle repeat and the dropped-below-R request let a port send a control
+codeword whenever their condition holds, and the replay timer may fire whenever
+data is unacknowledged and both lines are empty. That last restriction holds
+because REPLAY_TIMEOUT is several round trips long.
 
 The payload of a codeword is its sequence number plus a tag that counts A's
 resets, so a codeword from before a reset can't pass as a new one. A parity
@@ -73,13 +89,18 @@ design.
 Every run checks these properties:
 
 - ownership: A never writes a slot it still holds and never reads (for a replay
-  or a parity) a slot that does not hold the expected codeword, B never writes a
-  good slot, and a rebuild never writes a good slot;
+  or a parity) a slot that does not hold the expected codeword, a good slot of B
+  always holds the sequence claimed for it, a rebuild never writes a good slot,
+  and R never reaches F + SLOTS, whose slot F still holds;
 - data: the slot that R passes holds that sequence, of the epoch and kind that A
   sent;
-- order: R passes sequences one by one, a new epoch of A starts at its first
-  sequence, and after B's own restart the duplicates stay within what A held
-  (at most the held slots plus D parities);
+- order: R passes sequences one by one, every parity is judged before g or
+  g + e passes it, a new epoch of A starts at its first sequence, and after B's
+  own restart the duplicates stay within what A held (at most the held slots plus
+  D parities);
+- NAK: every NAK follows a loss, a damaged parity or a reset that no earlier NAK
+  has followed, so one loss event causes at most one NAK before its replay
+  arrives;
 - an acknowledge of a sequence that A never sent is an unexpected message;
 - windows: A runs at most SLOTS + D ahead of its base, and R never passes what A
   has sent;
@@ -94,81 +115,121 @@ constants for each.
 ================ ========================================================
 run              constants
 ================ ========================================================
-messages_loss    two erasures, no fillers, no reset
-messages_restart one erasure, one reset of A
-messages_peer    one erasure, one reset of B
-messages_filler  one erasure, the MAC may stop inside a set (fillers)
+messages_loss    two losses, no fillers, no reset
+messages_restart two losses, one reset of A
+messages_peer    two losses, one reset of B
+messages_filler  one loss, the MAC may stop inside a set (fillers)
 ================ ========================================================
 
-The message model leaves out the timing inside the ports (R moves as soon as a
-slot is good), receive and transmit disable, reset of both ports at once, a
-second reset, more than two erasures in a run, a reset combined with fillers,
-and B's own data.
+A loss is an erased codeword in either direction or a damaged parity. The filler
+run keeps one loss, because with two it takes about three and a half minutes on
+four threads, too close to the limit.
+
+The message model leaves out the timing inside the ports (R and F move as soon as
+they may), receive and transmit disable, reset of both ports at once, a second
+reset, more than two losses in a run, a reset combined with fillers, B's own data,
+damage to any tag field other than a parity's sequence, and the contents of data
+slots (a claim that the design accepts and whose CRC then fails writes a slot that
+is not good, which the model does not show).
 
 Pipeline model
 --------------
 
 The pipeline model is the receive side of one port with two beats to a codeword.
 The far end sends codewords in sequence order, with control codewords where the
-placement rule allows them, and replays from X after a NAK or from R on its
-timer, but only at a boundary outside the parity span. Each clock moves every
-stage at once:
+placement rule allows them, and new data only within SLOTS of the start of the set
+of the receiver's acknowledge, with the same admission rule at set index 2 as the
+message model. It starts a replay from the acknowledge (X while waiting, otherwise
+the earlier of R and g + 1) at any boundary outside the parity span. That covers
+the replay after a NAK, the timer replay and the move of a running replay to a
+later acknowledge. Each clock moves every stage at once:
 
-- the input register, the claim check on beat 0 (consistent tag, after the last
-  pending claim or g, within g + e + 1 counting pending verdicts, inside
-  [L, L + SLOTS - 1], slot not good, slot not waiting for a rebuild, only X while
-  waiting);
+- the input register, the claim check on beat 0 (consistent tag, after the
+  pending claim a or g, within g + e + 1 counting pending verdicts, inside
+  [F, F + SLOTS - 1], slot not waiting for a rebuild, only X while waiting and
+  then the codewords behind a claimed X), which also records whether the claim
+  was beyond g + e + 1 and whether its slot was already good (a copy of a good
+  slot is accepted but not written);
 - the write register and the one skid register in front of the two banks (beat b
   in bank b mod 2);
 - the verdict two cycles after the last beat, with the good bits, the erasure
-  count, judging at the parity and the NAK;
+  count, judging each parity once and in turn, and the NAK, which sets g to X - 1
+  and e to 0 and keeps the pending claim;
+- the free pointer F, one slot a cycle up to the earlier of R and the start of the
+  set of the next parity to judge, standing still while a repair is pending or
+  the receiver waits;
 - the reader, which starts on a good data slot at R and reads one beat a cycle;
 - the repair engine, which reads survivors and writes the rebuilt beats only in
   bank cycles that the reader, the skid and the write register leave free.
 
-It checks that no write hits a good slot, that two writes never meet on a bank and
-the skid never overflows, that the reader reads only beats of sequence R and
-delivers in order, that beat 0 is written before its verdict, that the repair
-queue never holds more than D groups, that every NAK is raised within six cycles
-of the last beat that decided it, and the liveness property that everything sent
-can still be delivered. It leaves out the far end's own state (the message model
-has it), fillers, restarts, receive disable, the CRC (a verdict is drawn with the
-codeword) and the ten-beat timing. With two beats, beat 1 is written one cycle
-before the verdict, while the design has nine beats of margin, so the model is
-the harder case for read-before-write.
+It checks that no write hits a good slot (except a copy of a parity whose group
+was closed by counting, which writes the same parity into a slot that is never
+read again), that two writes never meet on a bank and the skid never overflows,
+that the reader reads only beats of sequence R and delivers in order, that R
+never passes the slot that F still holds, that every parity is judged in turn,
+that beat 0 is written before its verdict, that the repair queue never holds more
+than D groups, that every NAK is raised within six cycles of the last beat that
+decided it, that every NAK follows a loss that no earlier NAK has followed, and the
+liveness property that everything sent can still be delivered. It leaves out the
+far end's own state and its round trip (it sees the receiver's acknowledge at once
+and may restart a replay at any boundary, so it can send copies of one codeword
+back to back), fillers, restarts, receive disable, the
+CRC (a verdict is drawn with the codeword), damaged sequence fields and the
+ten-beat timing. With two beats, beat 1 is written one cycle before the verdict,
+while the design has nine beats of margin, so the model is the harder case for
+read-before-write. It runs with three losses.
 
 Results
 -------
 
-Figures from two passes of ``make model`` on four cores of a 15-thread host
-(``taskset -c 8-11``), while other work loaded the rest of the host. The verifier
-still starts 15 threads. The state counts were the same in both passes, and the
-times differ with the load.
+Figures from one pass of ``make model`` with four verifier threads on a 15-thread
+host that other work was also using. The state counts do not depend on the load,
+and the times do.
 
-================ ============ ============= ==============
+================ ============ ============= ==========
 run              states       rules fired   time (s)
-================ ============ ============= ==============
-messages_loss    6,160,310    15,638,950    104 and 116
-messages_restart 4,046,080    10,775,524    74 and 94
-messages_peer    5,509,280    14,601,460    91 and 116
-messages_filler  5,316,170    13,060,410    80 and 79
-pipeline         6,511,030    15,168,895    147 and 138
-================ ============ ============= ==============
+================ ============ ============= ==========
+messages_loss    2,283,695    5,881,895     30
+messages_restart 5,890,470    17,494,908    93
+messages_peer    7,983,300    23,896,255    131
+messages_filler  1,714,095    4,252,445     20
+pipeline         6,301,346    15,816,729    153
+================ ============ ============= ==========
 
-Most of the time goes to proving the liveness property. To show that it can fail,
-the loss run was repeated without the dropped-below-R request. It stops with the
-liveness property violated after A's final acknowledge is erased, because A then
-replays for ever and B drops every replayed codeword without answering. Other
-checks were shown to fail on deliberately broken copies, each stopping within a
-few seconds:
+The counts are lower than those of the earlier versions, although the runs now
+have more losses, because the sender follows the admission rule at set index 2
+and never fills the last two slots. Most of the time goes to proving the liveness
+property. To show that it can fail, the loss run was repeated without the
+dropped-below-R request. It stops with the liveness property violated after A's
+final acknowledge is erased, because A then replays for ever and B drops every
+replayed codeword without answering. Other checks were shown to fail on
+deliberately broken copies, each stopping within a second. The first group below
+was run on the current models:
 
 ============================================ ==========================================
 change                                       check that fails
 ============================================ ==========================================
+B acknowledges R, as before the fix (both)   NAK without a new loss
+good copy of a held slot counted as not      NAK without a new loss
+good (both)
+parity beyond g + e + 1 taken as good        a parity passed without its judgement
+(messages)
+sender without the admission rule at set     R passes the slot that F still holds
+index 2 (messages)
+a NAK clears the pending claim a, as the     write to a good slot
+RTL does (pipeline)
 NAK bound set to 2 cycles (pipeline)         NAK later than the bound
+B acknowledges R + 1                         acknowledge of a sequence never sent
+============================================ ==========================================
+
+These were shown to fail on the versions before the current one and were not
+repeated:
+
+============================================ ==========================================
+change                                       check that fails
+============================================ ==========================================
 rebuilt codeword always taken as data        filler and data confused
 control codewords allowed inside the span    receiver resolves only what was sent
-B acknowledges R + 1                         acknowledge of a sequence never sent
 sender admits 12 ahead of its base           sender overwrites a held slot
 B keeps its slots on a peer's restart        delivery out of sequence
 skid register never drains (pipeline)        skid register full
@@ -180,14 +241,16 @@ Most of the other checks failed on the model versions before the fixes listed
 below. These assertions never failed in any run, so nothing shows yet that they
 can: parity built from a slot not held, two writes to one bank, parity passed out
 of order, codeword of an older epoch, new epoch not at its first sequence,
-codewords lost across a restart, and the range of the erasure count.
+codewords lost across a restart, a good slot of another sequence, and the range
+of the erasure count.
 
-A parity beyond g + e + 1 is reached in every run, for example when a replay
-moves to a new acknowledge point after a NAK and the first codeword it sends is a
-parity. Neither model damages a sequence field, though, so the runs show only
-that counting such a parity as not good is safe. A copy that drops that parity
-without counting it passes every run, and so does a message model that takes it
-as good.
+A damaged parity settles the rule for a parity beyond g + e + 1. A copy of the
+message model that takes such a parity as good fails (finding 19), and the same
+copy without damage passes, so counting it as not good is needed and not only
+safe. Dropping it without counting still passes the loss run, at the cost of a NAK
+at the next data codeword. In the pipeline model it makes no difference whether a
+refused claim is found beyond g + e + 1 at its claim, as in the RTL, or at its
+verdict. Both pass the pipeline run with two losses.
 
 Findings
 --------
@@ -313,6 +376,86 @@ specification. The testbench case follows each one.
     Only an accepted claim is a duplicate there. Test: none of its own, because
     the checker already counts such an arrival. The pipeline run covers it.
 
+14. **Second NAK after the wait.** Both models, once the sender moves a running
+    replay to a later acknowledge and B acknowledges R. In the message model A
+    sends 0, loses 1, sends 2, loses 3 and sends the parities 4 and 5. Group 1
+    (1 and 3) has two losses, so B raises a NAK with X = R = 1. The replay brings
+    1, R runs over the held slot 2 to 3, and B acknowledges 3. A moves its replay
+    from 2 to 3, and 3 arrives with g = 1, beyond g + e + 1, so B raises a
+    sequence-error NAK although nothing new was lost. The acknowledge is now the
+    earlier of R and g + 1 (X while waiting), so it follows g after the wait until
+    g reaches R. B then acknowledges 2, A goes on with 2, and its good copy places
+    g = 2. Every NAK must now follow a loss that no earlier NAK has followed.
+    Test (D = 3): in set S lose data S + 1 and give the parity of group 1 (S + 25)
+    a payload fault, so that the rebuild fails and the NAK names X = S + 1 while
+    the rest of the set is held. When the replayed S + 1 arrives, R passes the
+    set's last parity and a control codeword follows at once. Its ack must be
+    S + 2, not R. A far end that moves its replay to that ack must see exactly one
+    NAK and complete, in-order delivery. The testbench's far end needs the move
+    rule for this case.
+
+15. **Good copy of a held codeword.** With the acknowledge at g + 1, the replay
+    after a wait resends codewords that B holds. Counted as not good, as both
+    models did, the copies left g behind, so the acknowledge stayed at g + 1
+    behind R. A later replay from it brought codewords that F had already freed,
+    and B raised an overflow NAK with no new loss. A good copy now places g
+    (g = c, e = 0) without being written, as the specification and the RTL do.
+    Test: the case of finding 14, which resends held codewords.
+
+16. **Replayed copies behind a freed set.** The message model used to free a set as
+    soon as R passed its last parity. After a NAK whose X lay in a set that R then
+    left over held slots, the replayed copies of that set fell outside the window
+    and raised an overflow NAK. Both models now have the free pointer of the
+    specification, which a NAK holds at the start of the set of the first parity
+    at or after X. This was a fault of the model, not of the design. Test: the
+    free-pointer case of far_nak.
+
+17. **R reaching the slot that F holds.** The design does not depend on it today,
+    because the framer admits set index 7D only when the set's last parity fits.
+    A sender without that rule, as the message model was before, can make R reach
+    F + 51. In the model A loses 0 (recovered by a timer replay) and 1, group 1
+    waits for its repair, so F stays at 0, and A sends the next set's data 6 to 9
+    and parity 10. Parity 10 lies outside [F, F + 9], which raises an overflow NAK
+    with X = 1. When the replayed 1 arrives, R runs over 2 to 9 to 10, whose slot
+    is slot 0 and still good with sequence 0. The RTL advances R on the good bit
+    of its slot and never compares R with F. At D = 3 it would take S + 51 to
+    S + 53 for consumed parities and then deliver slot S + 3 as sequence S + 54.
+    The models now keep the admission rule, and R asserts that it never reaches
+    F + SLOTS. Stopping R at F + 50 would make the block safe against any peer,
+    including the far end's case that sends an open set's parities beyond its
+    held slots. Test (D = 3, PCS at full rate): a far end that admits set index 21
+    with s - B < 51, a burst of losses at set indices 0 to 2 of set S so that three
+    repairs hold F at S while S + 27 to S + 50 arrive, and parity S + 51 to raise
+    the overflow NAK. After the replay R must stop at S + 51, and delivery must be
+    complete and correct.
+
+18. **Pending claim of X across a NAK.** The RTL sets a to X - 1 when it raises a
+    NAK, even while a copy of X accepted just before waits for its verdict. A
+    second copy of X right behind it is then accepted during the wait. The first
+    copy's verdict ends the wait and marks slot X good, and the second copy's
+    remaining beats are written into that good slot. The pipeline model found
+    this with copies of 1 sent back to back: refused copies counted as erasures
+    until a parity position was judged ambiguous, the NAK (X = 1) came from the
+    verdict just before an accepted copy of 1, and the next copy's beat 1 went into
+    slot 1 after that copy had made it good. The specification keeps a until its
+    verdict, and the model now does so too. A real peer does not send X twice
+    back to back at that moment, so the case needs a scripted far end. Test
+    (D = 3): the arrival that raises a NAK is followed directly by two copies of
+    X = R, the first intact and the second with a payload bit flipped, while the
+    reader is still busy with X - 1. X must be delivered once with the first
+    copy's data, and a later rebuild that reads slot X must pass.
+
+19. **Damaged parity sequence.** A parity whose sequence field names the parity of
+    its group in an earlier set is not after g, so it is dropped as a duplicate and
+    not counted. The next parity then arrives one beyond g + e + 1 and must count
+    as not good, which places it where the dropped parity was. Taken as good, it
+    skipped the judgement of the dropped parity's group. Test (D = 3): deliver set
+    S whole, except that the sequence field of parity S + 24 reads S - 3 (group and
+    position fields intact). S + 25 and S + 26 then count as not good in the places
+    of S + 24 and S + 25, groups 0 and 1 close with their parities missing, data
+    S + 27 raises one sequence-error NAK with X = S + 26, and delivery is complete
+    after the replay.
+
 Decisions taken while writing the models
 ----------------------------------------
 
@@ -324,13 +467,23 @@ These rules were needed to write the models, and no counterexample was involved:
 - A data or filler codeword beyond g + e + 1 is a sequence error and raises a NAK.
   It is not counted as an erasure, so the claim check and the verdict agree. A
   parity there counts as not good instead, because its sequence field is not
-  covered by a CRC and can't prove a gap. A parity outside [L, L + 50] is still
+  covered by a CRC and can't prove a gap. A parity outside [F, F + 50] is still
   an overflow.
 - In the pipeline model a claim is accepted against g + e + 1 counting pending
   verdicts. When one of those verdicts turns out to be a duplicate, the accepted
   claim can be beyond g + e + 1 at its own verdict. That is a sequence error for
   every kind, parity included, as in the RTL. Counting such a parity as not good
-  passes the pipeline run as well.
-- The sender may send the parities of the open set beyond its held slots, since
-  parities take no slot, and the receiver treats one beyond L + 50 as an overflow.
+  passed the pipeline run of the earlier version as well.
+- A refused claim is found beyond g + e + 1 at the claim, counting pending
+  verdicts, as in the RTL.
+- The sender follows the framer's admission rule at the start of the span, so the
+  parities of the open set always fit in its slots.
+- An accepted claim whose sequence R has passed by its verdict marks no slot but
+  still places g, as in the RTL. The specification calls it a duplicate. Both
+  give the same g + e, because R can only have passed it by counting.
+- While waiting, the pipeline model also accepts the codewords behind a claimed X,
+  as the RTL does. Their verdicts count once X's verdict has ended the wait.
+- Nothing is counted while the receiver's link is down, as in the RTL.
+- B sends a control codeword whenever one is requested, and a move of g alone
+  requests none. The repeat interval covers an acknowledge that changes with g.
 - SLOTS is at least SET_LEN + 8D, as derived above.

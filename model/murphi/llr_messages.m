@@ -19,6 +19,7 @@ const
   FILLERS: false;           -- the MAC may stop inside a set
   RULE_BELOW: true;         -- control request after a drop below R
   RULE_SPAN: true;          -- no control codeword inside the parity span
+  RULE_ACK: true;           -- acknowledge the earlier of R and g + 1, not R alone
 
 type
   seq_t: 0..MODULUS-1;
@@ -32,6 +33,7 @@ type
   word_t: record
     kind: kind_t;
     seq: seq_t;
+    tag: seq_t;             -- sequence field of the tag, which only a parity can carry damaged
     epoch: epoch_t;         -- payload tag: resets of A before the codeword was framed
     mask: mask_t;           -- parity: members that are fillers
     ack: seq_t;
@@ -65,6 +67,7 @@ type
     epoch: epoch_t;
     mask: mask_t;
     closed: boolean;        -- parity slot: group closed
+    foreign: boolean;       -- parity slot: written from a damaged tag, holds another set's XOR
   end;
 
   sender_t: record
@@ -87,6 +90,8 @@ type
 
   receiver_t: record
     resolve: seq_t;
+    free: seq_t;            -- F, the oldest slot still held
+    judged: seq_t;          -- the next parity still to be judged
     good: seq_t;
     errors: 0..ERRMAX;
     waiting: boolean;
@@ -116,6 +121,7 @@ var
   BA: back_t;
   Seen: record_t;
   Losses: 0..LOSSES;
+  Fresh: boolean;           -- a loss or a reset since the last NAK
 
 -- sequence arithmetic
 
@@ -246,6 +252,7 @@ var w: word_t;
 begin
   undefine w;
   w.seq := s;
+  w.tag := s;
   if parity(s) then
     w.kind := PARITY;
     w.mask := 0;
@@ -360,18 +367,26 @@ begin
   return !B.restarting & !B.peer_restarting;
 end;
 
-function first_set(): seq_t;
+-- the first parity at or after s
+function parity_from(s: seq_t): seq_t;
 begin
-  return start(B.resolve);
+  if parity(s) then
+    return s;
+  else
+    return start(s) + DATALEN;
+  endif;
 end;
 
 procedure raise_nak();
 begin
   if !B.waiting then
+    assert Fresh "NAK without a new loss";
+    Fresh := false;
     B.nak := (B.nak + 1) % NAKMOD;
     B.request := true;
     B.waiting := true;
     B.awaited := B.resolve;
+    B.judged := parity_from(B.resolve);
     undefine B.queue;
     B.queued := 0;
   endif;
@@ -408,9 +423,20 @@ var missing: 0..WIDTH + 1;
     lost: seq_t;
     m: seq_t;
 begin
+  -- Each parity is judged once, in turn. A parity that R has passed was judged before.
+  assert !after(p, B.judged) "order: a parity passed without its judgement";
+  if p != B.judged then
+    return;
+  endif;
+  if last_parity(p) then
+    B.judged := md(p + 1 + DATALEN);
+  else
+    B.judged := md(p + 1);
+  endif;
+
   -- A parity past the window shares its slot with a live codeword, so its
   -- group is not judged from the good bits but taken as an overflow.
-  if dist(p, first_set()) >= SLOTS then
+  if dist(p, B.free) >= SLOTS then
     raise_nak();
     return;
   endif;
@@ -440,6 +466,7 @@ begin
       B.slot[p % SLOTS].good := true;
       B.slot[p % SLOTS].seq := p;
       B.slot[p % SLOTS].kind := PARITY;
+      B.slot[p % SLOTS].foreign := false;
     endif;
     B.slot[p % SLOTS].closed := true;
   elsif missing = 1 & B.slot[p % SLOTS].good then
@@ -458,7 +485,8 @@ end;
 procedure erasure();
 var position: seq_t;
 begin
-  if B.restarting | B.waiting then
+  -- nothing is counted while the link is down or the receiver waits
+  if !b_linkup() | B.waiting then
     return;
   endif;
   assert B.errors < ERRMAX "erasure count out of range";
@@ -479,8 +507,8 @@ end;
 procedure numbered(w: word_t);
 var c: seq_t;
 begin
-  c := w.seq;
-  if B.restarting then
+  c := w.tag;
+  if !b_linkup() then
     return;
   endif;
   if B.waiting then
@@ -504,7 +532,7 @@ begin
     raise_nak();
     return;
   endif;
-  if dist(c, first_set()) >= SLOTS then
+  if dist(c, B.free) >= SLOTS then
     raise_nak();
     return;
   endif;
@@ -513,19 +541,26 @@ begin
     return;
   endif;
   -- a copy of a codeword that waits for its rebuild is not written
-  if !b_linkup() | B.slot[c % SLOTS].good | rebuilding(c) then
+  if rebuilding(c) then
     erasure();
     return;
   endif;
 
-  undefine B.slot[c % SLOTS];
-  B.slot[c % SLOTS].good := true;
-  B.slot[c % SLOTS].seq := c;
-  B.slot[c % SLOTS].kind := w.kind;
-  B.slot[c % SLOTS].epoch := w.epoch;
-  B.slot[c % SLOTS].closed := false;
-  if w.kind = PARITY then
-    B.slot[c % SLOTS].mask := w.mask;
+  -- A copy of a held codeword is not written again, but it places the stream
+  -- as any good arrival does.
+  if B.slot[c % SLOTS].good then
+    assert B.slot[c % SLOTS].seq = c "ownership: good slot of another sequence";
+  else
+    undefine B.slot[c % SLOTS];
+    B.slot[c % SLOTS].good := true;
+    B.slot[c % SLOTS].seq := c;
+    B.slot[c % SLOTS].kind := w.kind;
+    B.slot[c % SLOTS].epoch := w.epoch;
+    B.slot[c % SLOTS].closed := false;
+    if w.kind = PARITY then
+      B.slot[c % SLOTS].mask := w.mask;
+      B.slot[c % SLOTS].foreign := w.seq != c;
+    endif;
   endif;
   B.good := c;
   B.errors := 0;
@@ -537,6 +572,8 @@ end;
 procedure clear_receive(base: seq_t);
 begin
   B.resolve := base;
+  B.free := base;
+  B.judged := md(base + DATALEN);
   B.good := md(base - 1);
   B.errors := 0;
   B.waiting := false;
@@ -609,18 +646,33 @@ end;
 
 -- R moves over every good slot at once; the pipeline model has the reader's timing
 procedure resolve();
-var s: seq_t;
+var limit: seq_t;
+    moved: boolean;
 begin
-  while b_linkup() & B.slot[B.resolve % SLOTS].good do
-    s := B.resolve;
-    pass(s);
-    B.resolve := md(s + 1);
-    B.request := true;
-    if index(B.resolve) = 0 then
-      for i := 0 to SETLEN - 1 do
-        undefine B.slot[md(s - i) % SLOTS];
-        B.slot[md(s - i) % SLOTS].good := false;
-      endfor;
+  moved := true;
+  while moved do
+    moved := false;
+
+    -- F follows R up to the set of the next parity to judge, so that a group is
+    -- always judged and rebuilt from its own slots
+    if B.queued = 0 & !B.waiting then
+      limit := start(B.judged);
+      if after(limit, B.resolve) then
+        limit := B.resolve;
+      endif;
+      while after(limit, B.free) do
+        undefine B.slot[B.free % SLOTS];
+        B.slot[B.free % SLOTS].good := false;
+        B.free := md(B.free + 1);
+      endwhile;
+    endif;
+
+    if b_linkup() & B.slot[B.resolve % SLOTS].good then
+      assert dist(B.resolve, B.free) < SLOTS "ownership: R passes the slot that F still holds";
+      pass(B.resolve);
+      B.resolve := md(B.resolve + 1);
+      B.request := true;
+      moved := true;
     endif;
   endwhile;
 end;
@@ -665,6 +717,7 @@ begin
   Seen.next := 0;
   Seen.rewound := false;
   Losses := 0;
+  Fresh := false;
 end;
 
 -- A transmit
@@ -729,6 +782,8 @@ ruleset filler: boolean do
     AB.count < LINE & a_linkup() & !(A.request & control_allowed())
     & !A.replaying & !A.retry & !parity(A.next) & (filler | !A.filling) & (!filler | FILLERS | A.filling)
     & dist(A.next, a_base()) < SLOTS
+    -- the set's last parity must fit as well when the span opens
+    & (index(A.next) = (WIDTH - 1) * DEPTH -> dist(A.next, a_base()) < SLOTS + 1 - 2 * DEPTH)
   ==>
   var s: slot_t;
   begin
@@ -759,6 +814,7 @@ ruleset chosen: 0..FIRST_SETS - 1 do
   ==>
   begin
     A.resets := A.resets + 1;
+    Fresh := true;
     A.epoch := A.epoch + 1;
     A.first[A.epoch] := chosen * SETLEN;
     A.next := chosen * SETLEN;
@@ -796,6 +852,7 @@ rule "line erases a control to A"
 ==>
 begin
   Losses := Losses + 1;
+  Fresh := true;
   pop_back();
 end;
 
@@ -821,10 +878,24 @@ rule "line erases a codeword to B"
 ==>
 begin
   Losses := Losses + 1;
+  Fresh := true;
   pop(AB);
   erasure();
   resolve();
 end;
+
+-- A parity has no CRC, so a damaged sequence field that still names a parity
+-- of the same group reaches the claim check as a good parity.
+ruleset sets: 1..MODULUS / SETLEN - 1 do
+  rule "line damages the sequence field of a parity"
+    AB.count > 0 & Losses < LOSSES & AB.word[0].kind = PARITY
+  ==>
+  begin
+    Losses := Losses + 1;
+    Fresh := true;
+    AB.word[0].tag := md(AB.word[0].seq + sets * SETLEN);
+  end;
+endruleset;
 
 
 rule "B repairs"
@@ -839,7 +910,7 @@ begin
   position := (m - start(m)) / DEPTH;
   p := start(m) + DATALEN + (m - start(m)) % DEPTH;
   survivors := B.slot[p % SLOTS].good & B.slot[p % SLOTS].seq = p & B.slot[p % SLOTS].kind = PARITY
-               & !B.slot[p % SLOTS].closed;
+               & !B.slot[p % SLOTS].closed & !B.slot[p % SLOTS].foreign;
   for q := 0 to WIDTH - 1 do
     if q != position then
       survivors := survivors & B.slot[member(p, q) % SLOTS].good
@@ -888,6 +959,8 @@ begin
   w.kind := CONTROL;
   if B.waiting then
     w.ack := B.awaited;
+  elsif RULE_ACK & after(B.resolve, md(B.good + 1)) then
+    w.ack := md(B.good + 1);
   else
     w.ack := B.resolve;
   endif;
@@ -904,6 +977,7 @@ rule "B clk_port reset"
 ==>
 begin
   B.resets := B.resets + 1;
+  Fresh := true;
   clear_receive(0);
   B.nak := 0;
   B.restarting := true;

@@ -12,9 +12,10 @@ const
   VERDICT: 2;               -- cycles from the last beat in the input register to the verdict
   NAKBOUND: 6;
   NAKMOD: 4;
-  LOSSES: 2;
+  LOSSES: 3;
   ERRMAX: 15;
   SURVIVORS: 2;             -- WIDTH - 1 data members and the parity
+  RULE_ACK: true;           -- acknowledge the earlier of R and g + 1, not R alone
 
 type
   seq_t: 0..MODULUS-1;
@@ -41,6 +42,8 @@ type
     seq: seq_t;
     fate: fate_t;
     accepted: boolean;
+    write: boolean;         -- accepted and its slot not yet good
+    beyond: boolean;        -- beyond g + e + 1 at the claim, counting pending verdicts
     age: 0..15;             -- cycles since its last beat left pcs_rx
   end;
 
@@ -58,6 +61,7 @@ var
   Beat: beat_r;             -- codeword on the line, next beat to go
   Last: seq_t;              -- last numbered sequence sent
   Losses: 0..LOSSES;
+  Fresh: boolean;           -- a loss since the last NAK
 
   -- checker
   Input: beat_r;
@@ -76,8 +80,10 @@ var
   Valid: array [slot_t] of boolean;
   Closed: array [slot_t] of boolean;
 
-  -- resolve point and reader
+  -- resolve point, free pointer and reader
   Resolve: seq_t;
+  Free: seq_t;              -- F, the oldest slot still held
+  Judged: seq_t;            -- the next parity still to be judged
   Reading: boolean;
   ReadBeat: beat_t;
   Delivered: seq_t;         -- next sequence the MAC should see
@@ -85,6 +91,7 @@ var
   -- retry
   Waiting: boolean;
   Awaited: seq_t;
+  WaitClaimed: boolean;     -- X accepted while waiting, so the codewords behind it may be claimed
   Nak: 0..NAKMOD-1;
 
   -- repair
@@ -136,9 +143,19 @@ begin
   return start(m) + DATALEN + index(m) % DEPTH;
 end;
 
-function first_set(): seq_t;
+function last_parity(s: seq_t): boolean;
 begin
-  return start(Resolve);
+  return index(s) = SETLEN - 1;
+end;
+
+-- the first parity at or after s
+function parity_from(s: seq_t): seq_t;
+begin
+  if parity(s) then
+    return s;
+  else
+    return start(s) + DATALEN;
+  endif;
 end;
 
 function in_span(g: seq_t; p: seq_t): boolean;
@@ -173,13 +190,32 @@ end;
 
 -- retry
 
+function acknowledge(): seq_t;
+begin
+  if Waiting then
+    return Awaited;
+  elsif RULE_ACK & after(Resolve, md(Good + 1)) then
+    return md(Good + 1);
+  else
+    return Resolve;
+  endif;
+end;
+
 procedure raise_nak(age: 0..15);
 begin
   assert age <= NAKBOUND "NAK later than the bound";
   if !Waiting then
+    assert Fresh "NAK without a new loss";
+    Fresh := false;
     Nak := (Nak + 1) % NAKMOD;
     Waiting := true;
     Awaited := Resolve;
+    Judged := parity_from(Resolve);
+    WaitClaimed := false;
+    -- g restarts just before X and e from zero. A pending claim a stays, so that a
+    -- copy of X claimed before the NAK still refuses a second copy behind it.
+    Good := md(Resolve - 1);
+    Errors := 0;
     undefine Queue;
     Queued := 0;
     Repairing := false;
@@ -195,7 +231,18 @@ var missing: 0..WIDTH;
     lost: seq_t;
     m: seq_t;
 begin
-  if dist(p, first_set()) >= SLOTS then
+  -- Each parity is judged once, in turn. A parity that R has passed was judged before.
+  assert !after(p, Judged) "order: a parity passed without its judgement";
+  if p != Judged then
+    return;
+  endif;
+  if last_parity(p) then
+    Judged := md(p + 1 + DATALEN);
+  else
+    Judged := md(p + 1);
+  endif;
+
+  if dist(p, Free) >= SLOTS then
     raise_nak(age);
     return;
   endif;
@@ -268,56 +315,63 @@ begin
     if Claimed = c then
       undefine Claimed;
       ClaimValid := false;
+      if Waiting & c = Awaited then
+        WaitClaimed := false;
+      endif;
     endif;
   endif;
   if v.kind = CONTROL & v.fate = INTACT then
     return;
   endif;
-  if Waiting & !(v.kind = NUMBERED & v.fate = INTACT & c = Awaited) then
+  -- while waiting only an accepted good copy of X counts
+  if Waiting & !(v.kind = NUMBERED & v.fate = INTACT & v.accepted & c = Awaited) then
+    return;
+  endif;
+
+  if v.kind = NUMBERED & v.fate = INTACT & v.accepted then
+    -- X ends the wait also when its slot was already good at the claim, since the
+    -- reader may have passed X after the NAK; it is then not written again
+    if Waiting then
+      Waiting := false;
+      undefine Awaited;
+      WaitClaimed := false;
+    endif;
+    -- a verdict pending at the claim turned out a duplicate or a control codeword
+    if dist(c, Good) - 1 > Errors then
+      raise_nak(v.age);
+      return;
+    endif;
+    -- R may have passed c while its claim waited for the verdict (a group closed by
+    -- counting), and the slot may then belong to c + SLOTS, so nothing is marked.
+    -- The arrival still places the stream.
+    if !after(Resolve, c) then
+      if v.write then
+        assert Bank[0][c % SLOTS] = c "data: verdict before beat 0 was written";
+        Valid[c % SLOTS] := true;
+        Closed[c % SLOTS] := false;
+      endif;
+      cancel_repair(c);
+    endif;
+    Good := c;
+    Errors := 0;
+    if parity(c) then
+      judge(c, true, v.age);
+    endif;
     return;
   endif;
 
   if v.kind = NUMBERED & v.fate = INTACT then
-    -- X ends the wait even when its slot is already good, since the reader may
-    -- have passed X after the NAK; it is then not written again
-    if Waiting then
-      Waiting := false;
-      undefine Awaited;
-      Errors := 0;
-      if !v.accepted then
-        Good := c;
-        return;
-      endif;
-      Good := md(c - 1);
-    endif;
-    -- R may have passed c while its claim waited for the verdict (a group closed by
-    -- counting), and the slot then belongs to c + SLOTS, so an accepted claim is a
-    -- duplicate. A refused one still counts as not good, or g + e falls behind the stream.
-    if !after(c, Good) | (v.accepted & after(Resolve, c)) then
+    if !after(c, Good) then
       return;
     endif;
-    -- A parity's sequence field is not covered by a CRC, so a refused parity beyond
-    -- g + e + 1 proves no gap and counts as not good. An accepted claim that is beyond
-    -- it here, because a verdict pending at its claim was a duplicate, is a sequence error.
-    if dist(c, Good) - 1 > Errors & (v.accepted | !parity(c)) then
+    if dist(c, Free) >= SLOTS then
       raise_nak(v.age);
       return;
     endif;
-    if !v.accepted then
-      if dist(c, first_set()) >= SLOTS then
-        raise_nak(v.age);
-        return;
-      endif;
-    else
-      assert Bank[0][c % SLOTS] = c "data: verdict before beat 0 was written";
-      cancel_repair(c);
-      Valid[c % SLOTS] := true;
-      Closed[c % SLOTS] := false;
-      Good := c;
-      Errors := 0;
-      if parity(c) then
-        judge(c, true, v.age);
-      endif;
+    -- A refused data codeword beyond g + e + 1 at its claim is a sequence error. A
+    -- parity there proves no gap, since its sequence field has no CRC, and counts as not good.
+    if v.beyond & !parity(c) then
+      raise_nak(v.age);
       return;
     endif;
   endif;
@@ -344,13 +398,13 @@ begin
   else
     last := Good;
   endif;
-  -- a second copy of X behind a pending claim of X must not be written
-  if Waiting then
-    return c = Awaited & (!ClaimValid | after(c, Claimed))
-           & dist(c, first_set()) < SLOTS & !Valid[c % SLOTS] & !queued(c);
+  -- While waiting only X is claimed, and then the codewords behind it. A second copy
+  -- of X behind a pending claim of X is refused, since it is not after a.
+  if Waiting & c != Awaited & !WaitClaimed then
+    return false;
   endif;
   return after(c, last) & dist(c, Good) <= Errors + Pending + 1
-         & dist(c, first_set()) < SLOTS & !Valid[c % SLOTS] & !queued(c);
+         & dist(c, Free) < SLOTS & !queued(c);
 end;
 
 function bank_of(b: beat_t): bank_t;
@@ -366,6 +420,7 @@ begin
   Beat.valid := false;
   Last := MODULUS - 1;
   Losses := 0;
+  Fresh := false;
 
   undefine Input;
   Input.valid := false;
@@ -392,12 +447,15 @@ begin
   endfor;
 
   Resolve := 0;
+  Free := 0;
+  Judged := DATALEN;
   Reading := false;
   undefine ReadBeat;
   Delivered := 0;
 
   Waiting := false;
   undefine Awaited;
+  WaitClaimed := false;
   Nak := 0;
 
   undefine Queue;
@@ -414,8 +472,10 @@ ruleset offer: 0..4 do
   rule "clock"
     -- 0 idle, 1 intact, 2 flagged, 3 CRC miss, 4 control; a codeword once started runs to its end
     (Beat.valid -> offer = 1)
-    & (!Beat.valid & offer >= 1 & offer <= 3 & Send = Top
-       -> dist(Send, first_set()) < SLOTS | (parity(Send) & dist(Send, first_set()) < SLOTS + DEPTH))
+    -- new data within the far end's slots, and the set's last parity must fit when the span opens
+    & (!Beat.valid & offer >= 1 & offer <= 3 & Send = Top & !parity(Send)
+       -> dist(Send, start(acknowledge())) < SLOTS
+          & (index(Send) = (WIDTH - 1) * DEPTH -> dist(Send, start(acknowledge())) < SLOTS + 1 - 2 * DEPTH))
     & (!Beat.valid & (offer = 2 | offer = 3) -> Losses < LOSSES)
     & (!Beat.valid & offer = 4 -> index(Last) = SETLEN - 1 | index(Last) < (WIDTH - 1) * DEPTH)
   ==>
@@ -425,11 +485,9 @@ ruleset offer: 0..4 do
       write_bank: 0..2;
       used: array [bank_t] of boolean;
       v: arrival_t;
-      s: seq_t;
       survivor: seq_t;
-      old_first: seq_t;
+      limit: seq_t;
   begin
-    old_first := first_set();
     -- far end
     undefine line;
     line.valid := false;
@@ -456,9 +514,11 @@ ruleset offer: 0..4 do
         elsif offer = 2 then
           line.fate := FLAGGED;
           Losses := Losses + 1;
+          Fresh := true;
         else
           line.fate := CRCMISS;
           Losses := Losses + 1;
+          Fresh := true;
         endif;
         Last := Send;
         if Send = Top then
@@ -487,12 +547,14 @@ ruleset offer: 0..4 do
       endif;
     endif;
 
-    -- skid drains first, then the write register
+    -- Skid drains first, then the write register. A copy of a parity may still be
+    -- written after its group was closed by counting, because F frees that slot only
+    -- later. It holds the same parity and is never read.
     drain_bank := 2;
     if Skid.valid then
       drain_bank := bank_of(Skid.beat);
       if drain_bank != reader_bank then
-        assert !Valid[Skid.slot] "ownership: write to a good slot";
+        assert !Valid[Skid.slot] | Closed[Skid.slot] "ownership: write to a good slot";
         Bank[drain_bank][Skid.slot] := Skid.seq;
         undefine Skid;
         Skid.valid := false;
@@ -505,7 +567,7 @@ ruleset offer: 0..4 do
       write_bank := bank_of(Write.beat);
       assert write_bank != drain_bank "two writes to one bank";
       if write_bank != reader_bank then
-        assert !Valid[Write.slot] "ownership: write to a good slot";
+        assert !Valid[Write.slot] | Closed[Write.slot] "ownership: write to a good slot";
         Bank[write_bank][Write.slot] := Write.seq;
       else
         assert !Skid.valid "skid register full";
@@ -600,14 +662,19 @@ ruleset offer: 0..4 do
         Claim.seq := Input.seq;
         Claim.fate := Input.fate;
         Claim.accepted := accept(Input);
+        Claim.write := Claim.accepted & !Valid[Input.seq % SLOTS];
+        Claim.beyond := dist(Input.seq, Good) > Errors + Pending + 1;
         Claim.age := 0;
         Pending := Pending + 1;
         if Claim.accepted then
           Claimed := Input.seq;
           ClaimValid := true;
+          if Waiting & Input.seq = Awaited then
+            WaitClaimed := true;
+          endif;
         endif;
       endif;
-      if Claim.accepted then
+      if Claim.write then
         Write.valid := true;
         Write.slot := Input.seq % SLOTS;
         Write.beat := Input.beat;
@@ -624,40 +691,44 @@ ruleset offer: 0..4 do
     -- pcs_rx to input register
     Input := line;
 
+    -- F follows R a cycle late, one slot a cycle, up to the set of the next parity to judge
+    if Queued = 0 & !Repairing & !Waiting then
+      limit := start(Judged);
+      if after(limit, Resolve) then
+        limit := Resolve;
+      endif;
+      if after(limit, Free) then
+        Valid[Free % SLOTS] := false;
+        Closed[Free % SLOTS] := false;
+        undefine Bank[0][Free % SLOTS];
+        undefine Bank[1][Free % SLOTS];
+        Free := md(Free + 1);
+      endif;
+    endif;
+
     -- resolve point passes good parities; the reader starts on good data
     while Valid[Resolve % SLOTS] & parity(Resolve) do
+      assert dist(Resolve, Free) < SLOTS "ownership: R passes the slot that F still holds";
       assert Delivered = Resolve "order: parity passed out of sequence";
       Delivered := md(Delivered + 1);
       Resolve := md(Resolve + 1);
     endwhile;
-    -- L moves with R, and the set left behind is freed in the same cycle
-    if first_set() != old_first then
-      for i := 0 to SETLEN - 1 do
-        s := md(old_first + i);
-        Valid[s % SLOTS] := false;
-        Closed[s % SLOTS] := false;
-        undefine Bank[0][s % SLOTS];
-        undefine Bank[1][s % SLOTS];
-      endfor;
-    endif;
     if !Reading & Valid[Resolve % SLOTS] & !parity(Resolve) then
+      assert dist(Resolve, Free) < SLOTS "ownership: R passes the slot that F still holds";
       Reading := true;
       ReadBeat := 0;
     endif;
   end;
 endruleset;
 
--- far end: the replay after a NAK, or after its timer, starts at a set boundary or outside the span
+-- far end: a replay starts, or moves on, at the acknowledge point, at a set boundary
+-- or outside the span
 rule "far end replays"
   !Beat.valid & (index(Last) = SETLEN - 1 | index(Last) < (WIDTH - 1) * DEPTH)
-  & (Waiting | after(Top, Resolve))
+  & (Waiting | after(Top, acknowledge()))
 ==>
 begin
-  if Waiting then
-    Send := Awaited;
-  else
-    Send := Resolve;
-  endif;
+  Send := acknowledge();
   Last := md(Send - 1);
 end;
 

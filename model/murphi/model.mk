@@ -5,16 +5,17 @@ MODEL_SOURCE := $(dir $(lastword $(MAKEFILE_LIST)))
 LLR_BUILD ?= $(HOME)/.cache/llr
 MODEL_BUILD ?= $(LLR_BUILD)/murphi
 MODEL_TIME ?= 300
-RUMUR_FLAGS := --deadlock-detection stuck --max-errors 1
+MODEL_THREADS ?= 4
+RUMUR_FLAGS := --deadlock-detection stuck --max-errors 1 --threads $(MODEL_THREADS)
 
 # The message model runs in four sizes. Each size changes constants of the one source.
 MODEL_RUNS := messages_loss messages_restart messages_peer messages_filler pipeline
 messages_loss_SOURCE := llr_messages
 messages_loss_EDIT :=
 messages_restart_SOURCE := llr_messages
-messages_restart_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 1;/' -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+messages_restart_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 1;/'
 messages_peer_SOURCE := llr_messages
-messages_peer_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 1;/' -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+messages_peer_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 1;/'
 messages_filler_SOURCE := llr_messages
 messages_filler_EDIT := -e 's/^  FILLERS: false;/  FILLERS: true;/' -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
 pipeline_SOURCE := llr_pipeline
