@@ -210,3 +210,60 @@ design now fixes each of them.
      - Fixed. Only D = 2 and 3 elaborate, and the planned size is corrected
        instead.
      - ``make depth-check`` in CI: depths 2 and 3 elaborate, 4 is refused
+
+Changes after RTL freeze
+========================
+
+These changes came after the freeze, each from a failing test or a report, and
+each was worked through the same way before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - The floorplan sized the outline from the netlist in hand, so every RTL
+       change moved the die (280.692 by 216.000 um on 8f5ee12 against the freeze's
+       280.530 by 215.730).
+     - moderate
+     - Fixed. The outline is the freeze figure, derived once in the specification
+       (section "Size and outline"), and the starting utilization inside it is
+       reported.
+     - ``make check-floorplan`` with its grown-outline case, the sign-off goal on
+       die area
+   * - 2
+     - After a NAK whose replay point lies before held codewords, the acknowledge
+       (R) runs ahead of g. A sender that moves its replay on to it skips codewords
+       that the receiver still expects, and a second NAK follows one loss.
+     - moderate
+     - Fixed. The acknowledge is the earlier of R and g + 1, and the free pointer
+       stays behind it.
+     - the NAK-per-loss check in every bench run (``+test=nak``, ``far_end`` and
+       ``far_nak`` failed before the fix), the link bench run ``second_nak``, both
+       protocol models
+   * - 3
+     - Scan chains were cut in stripes across the seven regional trees, and 3,556
+       hold buffers sat on scan hops between trees.
+     - moderate
+     - Fixed. Each chain is stitched inside one gate's flops, with a lockup latch
+       where it passes to the next tree.
+     - ``make check-scan`` on the final netlist, the cell check's hold-buffer table
+   * - 4
+     - The tree stage and the ECO read the shift constraints before the shift
+       scenes existed, so the scan inputs started at time 0, took 18 to 27 hold
+       buffers each, and set the worst setup path at SS (+21.0 ps on 8f5ee12).
+     - moderate
+     - Fixed. The shift constraints are read again once the scenes exist.
+     - the sign-off slack check, the cell check's port row
+   * - 5
+     - The scan inputs were unconnected when the ports were buffered, and
+       ``scan_in[15]`` met its first flop with no buffer once no hold buffer
+       happened to sit there.
+     - minor
+     - Fixed. Stitching gives each scan input a port buffer of its own.
+     - the sign-off electrical check (port buffers)

@@ -242,7 +242,12 @@ module llr_link_tb;
     end
     next_mac_valid[e] = mac_busy[e];
     next_mac_start[e] = mac_busy[e] && mac_beat[e] == 0;
-    next_mac_data[e] = mac_busy[e] ? mac_word[e].beat[mac_beat[e]] : '0;
+    // The coverage build evaluates both arms of a ?:, so a null word
+    // must not be read there.
+    if (mac_busy[e])
+      next_mac_data[e] = mac_word[e].beat[mac_beat[e]];
+    else
+      next_mac_data[e] = '0;
   endfunction
 
   // Losses on each line, counted when they reach the receiver, and the NAK rule
