@@ -186,7 +186,10 @@ foreach buffer $trunk {
 }
 detailed_placement
 
-# Trees below the gates, on the ungated leaves and on hclk
+# Trees below the gates, on the ungated leaves and on hclk. Clusters of
+# 100 um left the replay hold registers at the north edge on long leaf wires,
+# 350 ps after the root once routed; 50 um clusters bring them inside the
+# window.
 set fabric_net [output_net u_mux_fabric.u_mux Y]
 set tree_nets [concat $gated_nets [list [$leaf_net getName] [$fabric_net getName]]]
 estimate_parasitics -placement
@@ -194,7 +197,7 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_size 64 \
-    -sink_clustering_max_diameter 100 \
+    -sink_clustering_max_diameter 50 \
     -max_skew 40
 estimate_parasitics -placement
 
