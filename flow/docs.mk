@@ -37,3 +37,16 @@ port-timing-always:
 
 port-timing: $(PORT_MEAN) $(PORT_NEIGHBOUR)
 	cat $^
+
+# The worst setup paths of clk_port at SS, classed, for the run records
+WORST_PATHS ?= 20
+
+.PHONY: worst-paths
+
+worst-paths:
+	mkdir -p $(PORT_FIGURES)
+	PATHS_SPEF=$(PORT_SPEF_DIR)/SS.spef PATHS_DEF=$(PORT_DEF) PATHS_COUNT=$(WORST_PATHS) \
+	PATHS_REPORT=$(PORT_FIGURES)/worst_paths.txt FUNC_SDC=$(FUNC_SDC) \
+	$(PORT_TIMING_RUN) flow/worst_paths.tcl > $(PORT_FIGURES)/worst_paths.log 2>&1 || \
+		{ rm -f $(PORT_FIGURES)/worst_paths.txt; tail -20 $(PORT_FIGURES)/worst_paths.log; exit 1; }
+	cat $(PORT_FIGURES)/worst_paths.txt
