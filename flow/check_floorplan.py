@@ -5,7 +5,6 @@ Reads the placed DEF, the cell and macro LEF, and the figures that the floorplan
 wrote, and exits with 1 on any miss.
 """
 import argparse
-import collections
 import json
 import pathlib
 import re
@@ -317,18 +316,23 @@ def check_chains(check, design):
     components = layout["components"]
     scan_flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
     seen = set()
+    latched = set()
+
     def reached(net):
         """Terminals behind a net, the buffers and inverters that repair put on it, and lockup latches."""
-        found, waiting = [], [net]
+        found, waiting = [], [(net, False)]
         while waiting:
-            for owner, pin in layout["nets"].get(waiting.pop(), []):
+            net, through_latch = waiting.pop()
+            for owner, pin in layout["nets"].get(net, []):
                 master = components[owner]["master"] if owner != "PIN" else ""
                 if re.match(r"(BUF|INV|CKINV|HB)", master) and pin == "A" and (owner, "Y") in design.net_of:
-                    waiting.append(design.net_of[(owner, "Y")])
+                    waiting.append((design.net_of[(owner, "Y")], through_latch))
                 elif re.match(r"(DLL|DHL)x", master) and pin == "D" and (owner, "Q") in design.net_of:
-                    waiting.append(design.net_of[(owner, "Q")])
+                    waiting.append((design.net_of[(owner, "Q")], True))
                 else:
                     found.append((owner, pin))
+                    if through_latch:
+                        latched.add(owner)
         return found
 
     for chain in range(CHAINS):
@@ -352,8 +356,13 @@ def check_chains(check, design):
             check.expect(False, f"chain {chain} is empty")
             continue
         check.expect(len(order) <= CHAIN_LIMIT, f"chain {chain} holds {len(order)} flops, over {CHAIN_LIMIT}")
-        domains = collections.Counter(design.domain(flop) for flop in order)
-        check.expect(len(domains) == 1 and None not in domains, f"chain {chain} spans clock domains {dict(domains)}")
+        # A chain may pass from one domain to the next only through a lockup
+        # latch, since shift clocks both from scan_clk on trees of their own.
+        domains = [design.domain(flop) for flop in order]
+        check.expect(None not in domains, f"chain {chain} holds a flop of no clock domain")
+        for before, after, flop in zip(domains, domains[1:], order[1:]):
+            check.expect(before == after or flop in latched,
+                         f"chain {chain} passes from {before} to {after} at {flop} without a lockup latch")
         last = order[-1]
         domain = design.domain(last)
         sources = design.source_flops(design.net_of.get((last, "D"), ""), 6)

@@ -121,7 +121,9 @@ check-floorplan: $(BUILD)/place.def
 	python3 flow/check_floorplan.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef
 
 # The floorplan check must fail on a placed DEF with a flipped macro, and
-# on one with a grown outline
+# on one with a grown outline, and on a chain that passes between clock
+# domains without a lockup latch
 check-floorplan-test: $(BUILD)/place.def
 	python3 tests/cases/floorplan_flipped_macro.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef
 	python3 tests/cases/floorplan_wrong_outline.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef
+	python3 tests/cases/floorplan_domain_hop.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef

@@ -222,6 +222,10 @@ proc scan_drop_unread {net} {
 
 # Stitch
 # Each clock domain gets chains in proportion to its flops, at least one.
+# Where the domains' own chains can't hold them within the length limit,
+# the domains are walked one after the other and cut into chains as one:
+# shift clocks every domain from scan_clk, and the step from one domain's
+# tree to the next takes a lockup latch like any other step between trees.
 # A chain stays on one leaf tree as long as it can: the flops are grouped by
 # the cell that drives their clock at this stage (a regional gate, or a root
 # mux for the ungated flops), each group is walked in bands of 10 um,
@@ -337,20 +341,36 @@ proc scan_stitch_chains {block report} {
     }
     dict set counts [lindex $scan_clocks 0] [expr {$scan_chains - $given}]
 
+    set passes {}
+    dict for {clock count} $counts {
+        if {[llength [dict get $flops $clock]] > $count * $scan_chain_limit} {
+            set passes [list $scan_clocks $scan_chains]
+            puts "scan: [join $scan_clocks { and }] share chains, since their own chains would exceed $scan_chain_limit flops"
+            break
+        }
+        lappend passes [list $clock] $count
+    }
+
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {10.0 * $dbu}]
     set chain 0
     set lockups 0
     set out [open $report w]
     puts $out "chain\tclock\tlength\tfirst\tlast\tlockups\ttrees"
-    foreach clock $scan_clocks {
+    foreach {clocks count} $passes {
+        set tree_order {}
         set groups {}
-        foreach inst [dict get $flops $clock] {
-            dict lappend groups [dict get $tree_of [$inst getName]] $inst
+        foreach clock $clocks {
+            set domain_groups {}
+            foreach inst [dict get $flops $clock] {
+                dict lappend domain_groups [dict get $tree_of [$inst getName]] $inst
+            }
+            lappend tree_order {*}[scan_tree_order $domain_groups]
+            set groups [dict merge $groups $domain_groups]
         }
         set sequence {}
         set boundaries {}
-        foreach tree [scan_tree_order $groups] {
+        foreach tree $tree_order {
             # the walk starts in the corner nearest the end of the last one
             set walk [scan_walk [dict get $groups $tree] $band 0 0]
             if {[llength $sequence]} {
@@ -368,11 +388,10 @@ proc scan_stitch_chains {block report} {
             set sequence [concat $sequence $walk]
         }
         set members [llength $sequence]
-        set count [dict get $counts $clock]
         # Chains over the limit are stitched all the same, so that the stage
         # leaves a database to study; the floorplan check fails on them.
         if {$members > $count * $scan_chain_limit} {
-            puts "scan: $clock needs chains of [expr {int(ceil(double($members) / $count))}] flops, over $scan_chain_limit"
+            puts "scan: [join $clocks { and }] need chains of [expr {int(ceil(double($members) / $count))}] flops, over $scan_chain_limit"
         }
 
         # Cut into chains of near equal length. A chain ends where a tree
@@ -399,7 +418,7 @@ proc scan_stitch_chains {block report} {
                     set last -1
                     break
                 }
-                if {![scan_receives_crossing $inst $clock]} break
+                if {![scan_receives_crossing $inst $scan_domain_of([$inst getName])]} break
             }
             if {$last < 0} {
                 error "scan: chain $chain ends in crossing flops alone"
@@ -427,7 +446,14 @@ proc scan_stitch_chains {block report} {
             scan_connect_output $block $chain $previous
             set first [string map {\\ {}} [[lindex $order 0] getName]]
             set last [string map {\\ {}} [[lindex $order end] getName]]
-            puts $out "$chain\t$clock\t[llength $order]\t$first\t$last\t$latches\t[join $trees ,]"
+            set domains {}
+            foreach inst $order {
+                set domain $scan_domain_of([$inst getName])
+                if {$domain ni $domains} {
+                    lappend domains $domain
+                }
+            }
+            puts $out "$chain\t[join $domains ,]\t[llength $order]\t$first\t$last\t$latches\t[join $trees ,]"
             incr lockups $latches
             incr chain
         }
