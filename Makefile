@@ -36,9 +36,11 @@ model-test:
 cases-check:
 	python3 tests/cases/gen_cases.py --check
 
-# Pictures for the documents, halved from the flow's own
-pictures: $(BUILD)/place.png
+# Pictures for the documents: the placed block halved from the flow's own,
+# and the routed block's overview for the README
+pictures: $(BUILD)/place.png $(BUILD)/overview.png
 	convert $(BUILD)/place.png -resize 50% -colors 64 doc/pictures/placed.png
+	cp $(BUILD)/overview.png doc/pictures/overview.png
 
 # Only depths 2 and 3 elaborate; 4 must be refused.
 depth-check:

@@ -21,7 +21,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl
 CORNER_SCRIPTS := flow/corners.tcl
 
 .PHONY: synth floorplan place picture check-floorplan check-floorplan-test ci-flow FORCE
-.PHONY: cts groute droute fill final gds layout-picture
+.PHONY: cts groute droute fill final gds layout-picture overview-picture
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -34,6 +34,7 @@ fill: $(BUILD)/fill.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 layout-picture: $(BUILD)/final.png
+overview-picture: $(BUILD)/overview.png
 ci-flow: check-floorplan check-floorplan-test equivalence
 
 # Content sums
@@ -48,6 +49,7 @@ HASH_fill = $(BUILD)/droute.odb $(CORNER_SCRIPTS) flow/fill.tcl
 HASH_final = $(BUILD)/fill.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/eco.tcl
 HASH_gds = $(BUILD)/final.def flow/stream.py
 HASH_layout_picture = $(BUILD)/final.def flow/layout_picture.tcl
+HASH_overview_picture = $(BUILD)/final.def flow/overview_picture.tcl
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.v
 $(BUILD)/place.hash: $(BUILD)/floorplan.odb
@@ -59,6 +61,7 @@ $(BUILD)/fill.hash: $(BUILD)/droute.odb
 $(BUILD)/final.hash: $(BUILD)/fill.odb
 $(BUILD)/gds.hash: $(BUILD)/final.def
 $(BUILD)/layout_picture.hash: $(BUILD)/final.def
+$(BUILD)/overview_picture.hash: $(BUILD)/final.def
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)/reports
@@ -116,6 +119,10 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 
 $(BUILD)/final.png: $(BUILD)/layout_picture.hash
 	$(PICTURE_RUN) flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+
+# Overview for the README: macros, cells by regional gate, pins by interface
+$(BUILD)/overview.png: $(BUILD)/overview_picture.hash
+	$(PICTURE_RUN) flow/overview_picture.tcl > $(BUILD)/overview_picture.log 2>&1 || { tail -20 $(BUILD)/overview_picture.log; exit 1; }
 
 check-floorplan: $(BUILD)/place.def
 	python3 flow/check_floorplan.py --build $(BUILD) --lef-dir $(PLATFORM_DIR)/lef
