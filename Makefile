@@ -7,7 +7,7 @@ export BUILD
 
 CONFIG := signoff/balonne_llr.toml
 
-.PHONY: all ci bench mutants early model-test cases-check signoff pictures depth-check
+.PHONY: all ci bench mutants early model-test cases-check signoff pictures depth-check peer-faults
 
 all: ci
 
@@ -26,6 +26,21 @@ ci: cases-check model-test depth-check bench ci-flow early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# The testbench's peer_faults run: far-end faults that the block is known to
+# miss (testbench document, section "Known misses"). design.json leaves it out
+# of sign-off's runs.
+PEER_FAULTS = $(abspath $(BUILD))/peer_faults
+PEER_FAULTS_FILES = tb/llr_cell_models.sv $(RTL) tb/llr_bench_pkg.sv tb/llr_far_end.sv tb/llr_tb.sv
+
+peer-faults:
+	rm -rf $(PEER_FAULTS)
+	mkdir -p $(PEER_FAULTS)
+	printf '%s\n' $(abspath $(PEER_FAULTS_FILES)) > $(PEER_FAULTS)/files.f
+	$(call BENCH_RUN,llr_tb,$(PEER_FAULTS)/files.f,+test=peer_faults) > $(PEER_FAULTS)/sim.log 2>&1 || { tail -20 $(PEER_FAULTS)/sim.log; exit 1; }
+	grep -m 12 '^BENCH FAIL cycle' $(PEER_FAULTS)/sim.log || true
+	grep -E '^(\[[0-9]+\] peer_faults|BENCH PASS|BENCH FAIL [a-z_]+:)' $(PEER_FAULTS)/sim.log
+	grep -q '^BENCH PASS' $(PEER_FAULTS)/sim.log
 
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def

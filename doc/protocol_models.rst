@@ -423,11 +423,15 @@ specification. The testbench case follows each one.
     The models now keep the admission rule, and R asserts that it never reaches
     F + SLOTS. Stopping R at F + 50 would make the block safe against any peer,
     including the far end's case that sends an open set's parities beyond its
-    held slots. Test (D = 3, PCS at full rate): a far end that admits set index 21
-    with s - B < 51, a burst of losses at set indices 0 to 2 of set S so that three
-    repairs hold F at S while S + 27 to S + 50 arrive, and parity S + 51 to raise
-    the overflow NAK. After the replay R must stop at S + 51, and delivery must be
-    complete and correct.
+    held slots. Test, in the testbench run peer_faults (D = 3, PCS at full rate): a
+    far end that admits set index 21 with s - B < 51, a burst of losses at set
+    indices 0 to 2 of set S so that three repairs hold F at S while S + 27 to
+    S + 50 arrive, and parity S + 51 to raise the overflow NAK. Both sets are
+    filled up with fillers after their first data codewords, so that R passes them
+    faster than the replay comes back and reaches S + 51 while F is still at S.
+    After the replay R must stop at S + 51, and delivery must be complete and
+    correct. The block fails the case. It delivers the parities of set S as
+    S + 75 to S + 77.
 
 18. **Pending claim of X across a NAK.** The RTL sets a to X - 1 when it raises a
     NAK, even while a copy of X accepted just before waits for its verdict. A
@@ -439,22 +443,24 @@ specification. The testbench case follows each one.
     verdict just before an accepted copy of 1, and the next copy's beat 1 went into
     slot 1 after that copy had made it good. The specification keeps a until its
     verdict, and the model now does so too. A real peer does not send X twice
-    back to back at that moment, so the case needs a scripted far end. Test
-    (D = 3): the arrival that raises a NAK is followed directly by two copies of
-    X = R, the first intact and the second with a payload bit flipped, while the
-    reader is still busy with X - 1. X must be delivered once with the first
-    copy's data, and a later rebuild that reads slot X must pass.
+    back to back at that moment, so the case needs a scripted far end. Test, in
+    the testbench run peer_faults (D = 3): the arrival that raises a NAK is
+    followed directly by two copies of X = R, the first intact and the second with
+    a payload bit flipped, while the reader is still busy with X - 1. X must be
+    delivered once with the first copy's data, and a later rebuild that reads slot
+    X must pass. The block fails the case. X is delivered from the first copy, but
+    the rebuild fails and raises a second NAK.
 
 19. **Damaged parity sequence.** A parity whose sequence field names the parity of
     its group in an earlier set is not after g, so it is dropped as a duplicate and
     not counted. The next parity then arrives one beyond g + e + 1 and must count
     as not good, which places it where the dropped parity was. Taken as good, it
-    skipped the judgement of the dropped parity's group. Test (D = 3): deliver set
-    S whole, except that the sequence field of parity S + 24 reads S - 3 (group and
-    position fields intact). S + 25 and S + 26 then count as not good in the places
-    of S + 24 and S + 25, groups 0 and 1 close with their parities missing, data
-    S + 27 raises one sequence-error NAK with X = S + 26, and delivery is complete
-    after the replay.
+    skipped the judgement of the dropped parity's group. Test, in the testbench run
+    tags (D = 3): deliver set S whole, except that the sequence field of parity
+    S + 24 reads S - 3 (group and position fields intact). S + 25 and S + 26 then
+    count as not good in the places of S + 24 and S + 25, groups 0 and 1 close with
+    their parities missing, data S + 27 raises one sequence-error NAK with
+    X = S + 26, and delivery is complete after the replay.
 
 Decisions taken while writing the models
 ----------------------------------------

@@ -610,6 +610,7 @@ module llr_tb;
   bit nak_x_watch = 0;
   bit nak_x_decided = 0;
   int nak_x_started = -1;
+  bit nak_x_open = 0;
   int nak_x_seq = -1;
   bit nak_x_good = 0;
   bit nak_x_waiting = 0;
@@ -794,7 +795,9 @@ module llr_tb;
     end
     if (w.impaired) begin
       rx_hold = 1;
-      if (code < CODE_PARITY && (rx_max_erased < 0 || seq_after(seq, rx_max_erased))) rx_max_erased = seq;
+      // A parity is counted in its place when it is flagged. Damaged without the flag, it can
+      // shift the count, so the data behind it wait like data behind an erasure.
+      if ((code < CODE_PARITY || !w.uncorrectable) && (rx_max_erased < 0 || seq_after(seq, rx_max_erased))) rx_max_erased = seq;
     end else begin
       if (rx_expect >= 0 && seq != rx_expect) rx_hold = 1;
       else if (in_window) rx_window_beats += 10;
@@ -843,6 +846,9 @@ module llr_tb;
   int copy_watch_seq = -1;
   longint copy_watch_starts[$];
 
+  // Copies of each numbered sequence begun on pcs_rx
+  int rx_copies[int];
+
   logic next_rx_valid = 1'b0;
   logic next_rx_start = 1'b0;
   logic [511:0] next_rx_data = '0;
@@ -865,8 +871,11 @@ module llr_tb;
                                   tag_code(rx_word.tag), rx_word.uncorrectable, rx_word.impaired));
         if (kat_mode) kat_rx_free = cycle + 10 + kat_gap;
         else rx_arrival(rx_word, cycle);
-        if (tag_code(rx_word.sent_tag) != CODE_CONTROL && tag_seq(rx_word.sent_tag) == copy_watch_seq)
-          copy_watch_starts.push_back(cycle);
+        if (tag_code(rx_word.sent_tag) != CODE_CONTROL) begin
+          if (tag_seq(rx_word.sent_tag) == copy_watch_seq) copy_watch_starts.push_back(cycle);
+          if (!rx_copies.exists(tag_seq(rx_word.sent_tag))) rx_copies[tag_seq(rx_word.sent_tag)] = 0;
+          rx_copies[tag_seq(rx_word.sent_tag)]++;
+        end
       end
     end
     if (rx_busy) begin
@@ -881,6 +890,7 @@ module llr_tb;
         if (nak_x_watch && !nak_x_decided) begin
           nak_x_decided = 1;
           nak_x_started = mac_rx_last_started;
+          nak_x_open = mac_rx_open;
         end
       end
       rx_beat++;
@@ -925,6 +935,8 @@ module llr_tb;
   longint mac_rx_start_cycle = -1;
   int delivery_watch_seq = -1;
   longint delivery_watch_cycle = -1;
+  // No data after this parity may be delivered before its second copy arrives
+  int stale_parity = -1;
   codeword mac_rx_word;
   int mac_delivered = 0;
   longint mac_last_delivery = 0;
@@ -954,6 +966,10 @@ module llr_tb;
         mac_rx_last_started = seq;
         mac_rx_start_cycle = observed;
         if (seq == delivery_watch_seq) delivery_watch_cycle = observed;
+        if (stale_parity >= 0 && seq_after(seq, seq_add(stale_parity, -1)) &&
+            (!rx_copies.exists(stale_parity) || rx_copies[stale_parity] < 2))
+          fail($sformatf("seq %0d started on mac_rx before the replayed copy of parity %0d arrived: R passed %0d on slot %0d, which F still held for seq %0d",
+                         seq, stale_parity, stale_parity, stale_parity % SLOTS, seq_add(stale_parity, -SLOTS)));
         if (latency_start.exists(seq)) begin
           latency_checks++;
           if (int'(observed - latency_start[seq]) > latency_worst) latency_worst = int'(observed - latency_start[seq]);
@@ -1076,8 +1092,10 @@ module llr_tb;
     end
   endfunction
 
-  // Replays that the far end starts on the bench's request
+  // Replays that the far end starts on the bench's request, from its acknowledge point or from
+  // far_replay_from
   int far_replay_after = -1;
+  int far_replay_from = -1;
   longint far_replay_cycle = -1;
   int far_double_seq = -1;
   int far_double_copy = 2;
@@ -1087,6 +1105,9 @@ module llr_tb;
   longint far_restart_at = -1;
   int far_restart_seq = 0;
   bit far_silent = 0;
+
+  // A sequence that the far end leaves out of its stream once, with the next codeword in its place
+  int far_skip_seq = -1;
 
   function automatic void far_end_step();
     codeword w;
@@ -1102,14 +1123,21 @@ module llr_tb;
       w = line_out.pop(cycle);
     end
     w = far_silent ? null : far.tick(cycle);
+    if (w != null && tag_code(w.tag) != CODE_CONTROL && tag_seq(w.tag) == far_skip_seq) begin
+      far_skip_seq = -1;
+      rx_loss_due.push_back(cycle + line_in.delay);
+      far.busy_until = cycle;
+      w = far.tick(cycle);
+    end
     if (w != null) begin
       seq = tag_seq(w.tag);
       if (!line_in.push(w.clone(), cycle) && tag_code(w.tag) != CODE_CONTROL) rx_loss_due.push_back(cycle + line_in.delay);
       if (tag_code(w.tag) != CODE_CONTROL && seq == far_replay_after) begin
-        // A timer replay from the acknowledge point right after this codeword
+        // A timer replay right after this codeword
         far_replay_after = -1;
         far_replay_cycle = cycle;
-        far.start_replay(far.ack_point, cycle);
+        far.start_replay(far_replay_from >= 0 ? far_replay_from : far.ack_point, cycle);
+        far_replay_from = -1;
       end
       if (tag_code(w.tag) != CODE_CONTROL && seq == far_double_seq && line_in.sent[seq] == far_double_copy) begin
         // This copy is followed at once by a replay from the same sequence
@@ -1603,7 +1631,7 @@ module llr_tb;
 
   // Damaged tags must not make the receiver deliver wrong data
   task automatic run_tags();
-    cycle_limit = 8000;
+    cycle_limit = 9000;
     start_loopback(READY_LINE, 0);
     // Parity of group 0 claims group 1's parity
     void'(line_out.retag(seq_at(1, DATA_LEN), numbered_tag(seq_at(1, DATA_LEN + 1), 0)));
@@ -1624,6 +1652,64 @@ module llr_tb;
     drain(5000);
     trace_counters();
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED");
+    tags_parity_sequence();
+  endtask
+
+  // Parity S + 24 whose sequence field names group 0's parity of the set before, S - 3 (protocol
+  // models, finding 19). It is not after g, so it is dropped as a duplicate and not counted. S + 25
+  // and S + 26 then arrive one beyond g + e + 1 and count as not good in the places of S + 24 and
+  // S + 25, which closes groups 0 and 1 with their parities missing. Data S + 27 is the first
+  // sequence error and raises the only NAK, with X = S + 26, and the replay from X delivers the rest.
+  task automatic tags_parity_sequence();
+    int mark;
+    int naks;
+    int replays;
+    bit [31:0] repairs;
+    bit [31:0] fails;
+    bit [31:0] erasures;
+    bit [31:0] naks_sent;
+    while (set_index(tx_next_new_seq) != 0 || tx_open) wait_cycles(1);
+    mark = tx_next_new_seq;
+    void'(line_out.retag(seq_add(mark, DATA_LEN), numbered_tag(seq_add(mark, DATA_LEN - SET_LEN), 0)));
+    void'(line_out.watch(seq_add(mark, SET_LEN)));
+    ahb_write(REG_IRQ_STATUS, 32'h3F);
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs);
+    ahb_read(REG_REPAIR_FAILS, fails);
+    ahb_read(REG_RX_ERASURES, erasures);
+    ahb_read(REG_NAKS_SENT, naks_sent);
+    naks = tx_nak_increments;
+    replays = tx_replay_back;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    nak_x_watch = 1;
+    nak_x_decided = 0;
+    mac_budget = 2 * DATA_LEN;
+    mac_offer = 1;
+    drain(4000);
+    nak_limit_from = -1;
+
+    if (nak_x_watch) begin
+      fail($sformatf("no NAK after parity %0d came with the sequence of parity %0d", seq_add(mark, DATA_LEN),
+                     seq_add(mark, DATA_LEN - SET_LEN)));
+    end else if (nak_x_seq != seq_add(mark, SET_LEN - 1)) begin
+      fail($sformatf("NAK with X = %0d after the parity with a damaged sequence, expected %0d: groups 0 and 1 must close with their parities counted as missing",
+                     nak_x_seq, seq_add(mark, SET_LEN - 1)));
+    end else begin
+      note($sformatf("parity %0d dropped as seq %0d, NAK at seq %0d with X = %0d", seq_add(mark, DATA_LEN),
+                     seq_add(mark, DATA_LEN - SET_LEN), seq_add(mark, SET_LEN), nak_x_seq));
+    end
+    if (tx_nak_increments - naks != 1)
+      fail($sformatf("%0d NAK count increments after the parity with a damaged sequence, expected 1", tx_nak_increments - naks));
+    if (tx_replay_back - replays != 1 || tx_replay_from != seq_add(mark, SET_LEN - 1))
+      fail($sformatf("%0d replays after the parity with a damaged sequence, the last from seq %0d, expected one from seq %0d",
+                     tx_replay_back - replays, tx_replay_from, seq_add(mark, SET_LEN - 1)));
+    expect_counter(REG_REPAIRS, repairs, "REPAIRS after the parity with a damaged sequence");
+    ahb_expect(REG_REPAIR_FAILS, 32'hFFFFFFFF, fails, "REPAIR_FAILS after the parity with a damaged sequence");
+    ahb_expect(REG_RX_ERASURES, 32'hFFFFFFFF, erasures, "RX_ERASURES after the parity with a damaged sequence (no tag error)");
+    ahb_expect(REG_NAKS_SENT, 32'hFFFFFFFF, naks_sent + 1, "NAKS_SENT after the parity with a damaged sequence");
+    ahb_expect(REG_IRQ_STATUS, 32'h2D, 32'h09, "IRQ_STATUS after the parity with a damaged sequence (NAK and sequence error only)");
+    ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, mac_delivered, "DELIVERED after the parity with a damaged sequence");
   endtask
 
   // FIRST_SET near the wrap, with repairs and a replay across it
@@ -2734,6 +2820,193 @@ module llr_tb;
     drain(3000);
   endtask
 
+  // Far-end faults that a peer keeping the rules never makes (protocol models, findings 17 and 18).
+  // The block is known to miss both, so design.json leaves this run out and make peer-faults runs it.
+  task automatic run_peer_faults();
+    int errors_before;
+    cycle_limit = 12000;
+    // Each case is a listed miss, so the second runs whatever the first gave
+    keep_going = 1;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    errors_before = errors;
+    peer_double_copy();
+    note($sformatf("peer_faults finding 18 (second copy of X behind the NAK): %0d errors", errors - errors_before));
+    errors_before = errors;
+    peer_stale_slot();
+    note($sformatf("peer_faults finding 17 (R reaching the slot that F holds): %0d errors", errors - errors_before));
+  endtask
+
+  // The far end leaves X = S + 3 out of its stream, so S + 4 follows S + 2 at once and raises a
+  // sequence-error NAK while X - 1 is being delivered. Right behind S + 4 come two copies of X, the
+  // second with a payload bit flipped (protocol models, finding 18). The first copy is claimed before
+  // the NAK and must stay the pending claim through it, so the second is refused. Written into slot
+  // X after the first copy's verdict, it would leave X delivered from the first copy but spoil the
+  // later rebuild of S + 9, which reads slot X.
+  task automatic peer_double_copy();
+    int mark;
+    int x;
+    int lost;
+    int naks;
+    bit [31:0] repairs;
+    bit [31:0] repairs_after;
+    bit [31:0] fails;
+    bit [31:0] naks_sent;
+    line_rule rule;
+    while (set_index(far.next_seq) != 0 || far.replaying || far.source.size() > 0) wait_cycles(1);
+    mark = far.next_seq;
+    x = seq_add(mark, DEPTH);
+    lost = seq_add(mark, 3 * DEPTH);
+    far_skip_seq = x;
+    far_replay_after = seq_add(x, 1);
+    far_replay_from = x;
+    far_double_seq = x;
+    far_double_copy = 1;
+    far_double_done = 0;
+    void'(line_in.watch(seq_add(x, 1)));
+    void'(line_in.flip(x, 4, 77, 2));
+    rule = line_in.erase(lost, 0);
+    copy_watch_seq = x;
+    copy_watch_starts.delete();
+    ahb_write(REG_IRQ_STATUS, 32'h3F);
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs);
+    ahb_read(REG_REPAIR_FAILS, fails);
+    ahb_read(REG_NAKS_SENT, naks_sent);
+    naks = tx_nak_increments;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    nak_x_watch = 1;
+    nak_x_decided = 0;
+    far.line_rate = 0;
+    far_offer(DATA_LEN);
+
+    // Every copy of S + 9 ahead of group 0's parity is erased, so that its rebuild is the only way
+    while (!line_in.sent.exists(seq_add(mark, DATA_LEN)) && cycle_limit - cycle > 3000) wait_cycles(1);
+    rule.remaining = 0;
+    drain(4000);
+    far.line_rate = 1;
+    copy_watch_seq = -1;
+    nak_limit_from = -1;
+
+    if (!far_double_done || copy_watch_starts.size() < 2)
+      fail("case did not meet its condition: X was not sent twice behind the deciding codeword");
+    else if (copy_watch_starts[0] != nak_watch_from + 1 || copy_watch_starts[1] != copy_watch_starts[0] + 10)
+      fail($sformatf("case did not meet its condition: the copies of X began %0d and %0d cycles after the deciding codeword's last beat, expected 1 and 11",
+                     copy_watch_starts[0] - nak_watch_from, copy_watch_starts[1] - nak_watch_from));
+    else if (nak_x_watch)
+      fail($sformatf("no NAK after seq %0d was left out", x));
+    else if (nak_x_seq != x || nak_x_started != seq_add(x, -1) || !nak_x_open)
+      fail($sformatf("case did not meet its condition: NAK with X = %0d decided while seq %0d was the last begun on mac_rx (still open %0b), expected X = %0d while %0d is delivered",
+                     nak_x_seq, nak_x_started, nak_x_open, x, seq_add(x, -1)));
+    else
+      note($sformatf("NAK with X = %0d decided while %0d was on mac_rx, copies of X back to back behind the deciding codeword", x, nak_x_started));
+    if (tx_nak_increments - naks != 1)
+      fail($sformatf("%0d NAK count increments for the NAK with two copies of X behind it, expected 1", tx_nak_increments - naks));
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs_after);
+    if (repairs_after != repairs + 1)
+      fail($sformatf("rebuild of seq %0d, which reads slot %0d of X: REPAIRS grew by %0d, expected 1", lost, x % SLOTS,
+                     repairs_after - repairs));
+    ahb_expect(REG_REPAIR_FAILS, 32'hFFFFFFFF, fails, $sformatf("REPAIR_FAILS after the rebuild of seq %0d, which reads slot X", lost));
+    ahb_expect(REG_NAKS_SENT, 32'hFFFFFFFF, naks_sent + 1, "NAKS_SENT after the NAK with two copies of X behind it");
+    ahb_expect(REG_IRQ_STATUS, 32'h0D, 32'h09, "IRQ_STATUS after the NAK with two copies of X behind it (no failed rebuild)");
+    ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, mac_delivered, "DELIVERED after the NAK with two copies of X behind it");
+  endtask
+
+  // A far end that admits set index 7D whenever s - B < 51 and sends an open set's parities beyond
+  // its held slots (protocol models, finding 17). A burst of D at the start of set S holds F at S
+  // while the rebuilds run, and parity S + 51 arrives beyond F + 50 and raises the NAK. Both sets
+  // are filled up with fillers, which R passes one a cycle, so after the replayed X R reaches
+  // S + 51 long before the replay brings S + 26, and F can't leave S until then. Slot S + 51 is
+  // slot S, still good with seq S, and R must stop there until the replayed S + 51 arrives.
+  task automatic peer_stale_slot();
+    int mark;
+    int parity;
+    int naks;
+    int index;
+    int errors_before;
+    longint start;
+    bit [31:0] repairs;
+    bit [31:0] repairs_after;
+    bit [31:0] fails;
+    bit [31:0] naks_sent;
+    while (set_index(far.next_seq) != 0 || far.replaying || far.source.size() > 0) wait_cycles(1);
+    mark = far.next_seq;
+    parity = seq_add(mark, SET_LEN + DATA_LEN);
+    for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(mark, i)));
+    void'(line_in.watch(parity));
+    ahb_write(REG_IRQ_STATUS, 32'h3F);
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs);
+    ahb_read(REG_REPAIR_FAILS, fails);
+    ahb_read(REG_NAKS_SENT, naks_sent);
+    naks = tx_nak_increments;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    nak_x_watch = 1;
+    nak_x_decided = 0;
+    rx_copies.delete();
+    stale_parity = parity;
+    copy_watch_seq = seq_add(mark, SET_LEN - 1);
+    copy_watch_starts.delete();
+    delivery_watch_seq = seq_add(mark, SET_LEN);
+    delivery_watch_cycle = -1;
+    far.line_rate = 0;
+    far.parities_beyond = 1;
+    far.filler_wait = 0;
+    far_offer(DEPTH);
+    while (far.next_seq != seq_add(mark, DEPTH + 1) && cycle_limit - cycle > 3000) wait_cycles(1);
+    far_offer(1);
+
+    // The case ends at its first error, because R may then run on over stale slots
+    errors_before = errors;
+    start = cycle;
+    while ((far_board.pending() > 0 || far.unacked()) && errors == errors_before && cycle - start < 5000) wait_cycles(10);
+    if (errors != errors_before) begin
+      wait_cycles(300);
+      return;
+    end
+    if (far_board.pending() > 0)
+      fail($sformatf("%0d far-end codewords not delivered 5000 cycles after the burst at seq %0d", far_board.pending(), mark));
+    wait_cycles(40);
+    far.line_rate = 1;
+    far.parities_beyond = 0;
+    far.filler_wait = 20;
+    stale_parity = -1;
+    copy_watch_seq = -1;
+    delivery_watch_seq = -1;
+    nak_limit_from = -1;
+
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, repairs_after);
+    if (repairs_after - repairs >= DEPTH) begin
+      fail($sformatf("case did not meet its condition: all %0d rebuilds of the burst at seq %0d ended before seq %0d arrived",
+                     DEPTH, mark, parity));
+    end else if (nak_x_watch) begin
+      fail($sformatf("no NAK after seq %0d with a rebuild pending", parity));
+    end else if (copy_watch_starts.size() < 2 || delivery_watch_cycle < 0 || delivery_watch_cycle > copy_watch_starts[1]) begin
+      fail($sformatf("case did not meet its condition: seq %0d was not delivered before the replayed copy of seq %0d, so R did not reach seq %0d while F stood at seq %0d",
+                     seq_add(mark, SET_LEN), seq_add(mark, SET_LEN - 1), parity, mark));
+    end else begin
+      index = seq_distance(nak_x_seq, mark);
+      note($sformatf("NAK with X = %0d, %0d rebuilds done; seq %0d delivered %0d cycles before the replayed seq %0d, and R waited at seq %0d",
+                     nak_x_seq, repairs_after - repairs, seq_add(mark, SET_LEN), copy_watch_starts[1] - delivery_watch_cycle,
+                     seq_add(mark, SET_LEN - 1), parity));
+      if (index >= DEPTH)
+        fail($sformatf("NAK with X = %0d, expected one of the rebuilt codewords %0d to %0d", nak_x_seq, mark, seq_add(mark, DEPTH - 1)));
+      else if (repairs_after - repairs != index)
+        fail($sformatf("REPAIRS grew by %0d, expected %0d for the rebuilds ahead of X = %0d", repairs_after - repairs, index, nak_x_seq));
+    end
+    if (tx_nak_increments - naks != 1)
+      fail($sformatf("%0d NAK count increments for parity %0d beyond F + 50, expected 1", tx_nak_increments - naks, parity));
+    ahb_expect(REG_REPAIR_FAILS, 32'hFFFFFFFF, fails, "REPAIR_FAILS after the parity beyond F + 50");
+    ahb_expect(REG_NAKS_SENT, 32'hFFFFFFFF, naks_sent + 1, "NAKS_SENT after the parity beyond F + 50");
+    ahb_expect(REG_IRQ_STATUS, 32'h2D, 32'h21, "IRQ_STATUS after the parity beyond F + 50 (NAK and overflow only)");
+    ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, mac_delivered, "DELIVERED after the parity beyond F + 50");
+  endtask
+
   // Known-answer cases written by the reference model
 
   logic [535:0] case_file [0:1023];
@@ -2893,6 +3166,7 @@ module llr_tb;
       "far_nak": run_far_nak();
       "far_reset": run_far_reset();
       "known_answers": run_known_answers();
+      "peer_faults": run_peer_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
