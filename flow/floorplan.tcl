@@ -126,6 +126,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Channel mouths
+# The placer filled the foot of each channel between the south macros, and
+# the head of each between the north ones, with bank logic whose nets then
+# ran along the die edge under the macro rows and overflowed there. Soft
+# blockages over the first 20 um of every channel keep the logic further in.
+set mouth 20
+foreach y [list $south_y $north_y] {
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {abs([$box yMin] - round($y * $dbu)) > 1} continue
+        lappend edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    set edges [lsort -integer -index 0 $edges]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set x1 [lindex $left 1]
+        set x2 [lindex $right 0]
+        if {$y == $south_y} {
+            set y1 [lindex $left 2]
+            set y2 [expr {$y1 + round($mouth * $dbu)}]
+        } else {
+            set y2 [lindex $left 3]
+            set y1 [expr {$y2 - round($mouth * $dbu)}]
+        }
+        set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        $blockage setSoft
+    }
+}
+
 # Rows, halos and taps
 # A halo of 2 um keeps rows off every macro edge; the pin channels keep
 # 18 um of rows for the bank logic.
