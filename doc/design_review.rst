@@ -267,3 +267,31 @@ each was worked through the same way before it was made.
      - minor
      - Fixed. Stitching gives each scan input a port buffer of its own.
      - the sign-off electrical check (port buffers)
+   * - 6
+     - With the acknowledge fix, replay bank 0 hold registers at the north edge
+       were clocked 349.6 ps after the root at SS, at the edge of the 350 ps
+       window, at the end of long leaf wires from sink clusters of up to 100 um.
+     - moderate
+     - Fixed. The tree builder's clusters are at most 50 um across, and the latest
+       sink came to 342.6 ps.
+     - ``make check-clock`` on sign-off's parasitics at SS and FF
+   * - 7
+     - The acknowledge fix brought clk_port to 12,068 flops, which 15 chains of 800
+       can't hold beside the hclk chain, so the chains held 805 flops.
+     - moderate
+     - Fixed. The two domains share the 16 chains (785 or 786 flops), and the one
+       chain that passes from clk_port to hclk does so through a lockup latch. The
+       plan's rule of one domain a chain gives way, because both domains shift on
+       scan_clk.
+     - ``make check-floorplan`` with its unlatched domain hop case, ``make
+       check-scan`` on the final netlist
+   * - 8
+     - After the scan change, the congestion check found an overflow of 1 over the
+       macro rows on the placed database. The placer had filled the foot of the
+       channels between the south macros with bank logic, whose nets ran along the
+       die edge under the macro row.
+     - moderate
+     - Fixed. Soft placement blockages cover the first 20 um of every channel
+       between macros, at the die edge of each row, and no GCell over the macro
+       rows overflows.
+     - ``make check-congestion`` on the placed database

@@ -4,17 +4,18 @@ Balonne-LLR integration notes
 
 Balonne-LLR is the link retry block of one 400GbE port, hardened once in ASAP7
 and placed twice on the NIC, one copy per port. Each copy is a rectangle of
-280.692 by 216.000 um (60,629.5 um2) with eight ``fakeram7_256x256`` macros
+280.530 by 215.730 um (60,518.7 um2) with eight ``fakeram7_256x256`` macros
 inside. The MAC abuts its west edge, the PCS faces its east edge, and the fabric
 clock, AHB-Lite, interrupt, port clock, reset and test pins sit together near the
 middle of its south edge.
 
-Every figure here comes from the make signoff run on a clean checkout of
-8f5ee12. The outline, the pins, the supply straps and the clock arrivals are read
-off its layout by the port timing report (``make port-timing``), and the other figures are sign-off's or the flow's own reports of
-that run, as each section says. The pin order file lists every pin with its
-position. The block's abstract and its timing views per corner are
-not built yet.
+Every figure here comes from the layout that the flow builds from commit
+9b20a3e, which later commits leave unchanged. The outline, the pins, the supply
+straps and the clock arrivals are read off it by the port timing report (``make
+port-timing``), and the other figures are sign-off's or the flow's own reports of
+the make signoff run on a clean checkout of 36047bd, as each section says. The
+hand-off views (``views/README.rst``) hold the abstract, the timing views per
+corner and the pin order file, which lists every pin with its position.
 
 Size and orientation
 ====================
@@ -22,8 +23,9 @@ Size and orientation
 ==================  =========================================================
 Item                Value
 ==================  =========================================================
-Die                 280.692 by 216.000 um, long side west to east
-Core                276.372 by 211.68 um, 2.16 um inside the die on every side
+Die                 280.530 by 215.730 um, long side west to east, fixed at RTL
+                    freeze
+Core                276.21 by 211.41 um, 2.16 um inside the die on every side
 Macros              four replay buffer macros along the north core edge, four
                     group buffer macros along the south core edge
 ==================  =========================================================
@@ -37,16 +39,16 @@ side by side with both MACs, or both PCSs, in the middle.
 
 The pins sit on the kit's M4 and M5 tracks counted from the block's own
 south-west corner (an offset of 12 nm and a pitch of 48 nm). A mirror moves them
-off those tracks, and the die is 5,847.75 pitches wide, so the lower-left corner
+off those tracks, and the die is 5,844.375 pitches wide and 4,494.375 high, so the lower-left corner
 that the parent gives a copy depends on its orientation:
 
 ===========  ===========================  ===========================
 Orientation  Lower-left x, modulo 48 nm   Lower-left y, modulo 48 nm
 ===========  ===========================  ===========================
 R0           0                            0
-MY           36 nm                        0
-MX           0                            24 nm
-R180         36 nm                        24 nm
+MY           6 nm                         0
+MX           0                            6 nm
+R180         6 nm                         6 nm
 ===========  ===========================  ===========================
 
 This holds when the parent's tracks also start 12 nm from its own origin. The
@@ -63,8 +65,7 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of the make signoff run on a clean
-checkout of 8f5ee12. Offsets are pin centres along the edge, measured from the
+The table summarizes the order in the layout of 9b20a3e. Offsets are pin centres along the edge, measured from the
 die's south-west corner. Every pin is listed, with its exact position,
 in the pin order file.
 
@@ -92,8 +93,8 @@ in the pin order file.
      - ``mac_tx_data[0:511]``, ``mac_tx_start``, ``mac_tx_valid``,
        ``mac_tx_ready``
      - M4
-     - 109.020
-     - 207.708
+     - 108.876
+     - 207.564
      - 0.192
    * - East
      - PCS receive
@@ -108,8 +109,8 @@ in the pin order file.
      - ``pcs_tx_data[0:511]``, ``pcs_tx_tag[0:19]``, ``pcs_tx_start``,
        ``pcs_tx_valid``, ``pcs_tx_ready``
      - M4
-     - 109.020
-     - 211.548
+     - 108.876
+     - 211.404
      - 0.192
    * - South
      - AHB-Lite
@@ -118,21 +119,21 @@ in the pin order file.
        ``ahb_hwdata[0:31]``, ``ahb_hrdata[0:31]``, ``ahb_hreadyout``,
        ``ahb_hresp``
      - M5
-     - 130.908
-     - 139.164
+     - 130.812
+     - 139.068
      - 0.096
    * - South
      - interrupt, fabric clock
      - ``irq``, ``hclk``
      - M5
+     - 139.164
      - 139.260
-     - 139.356
      - 0.096
    * - South
      - port clock
      - ``clk_port``
      - M5
-     - 140.364
+     - 140.268
      -
      -
    * - South
@@ -140,8 +141,8 @@ in the pin order file.
      - ``port_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``,
        ``scan_in[0:15]``, ``scan_out[0:15]``
      - M5
-     - 141.324
-     - 148.044
+     - 141.276
+     - 147.996
      - 0.192
 
 Within an interface the pins follow each other at one step. The receive half of
@@ -226,14 +227,14 @@ shift   1              1            scan_clk at both roots, every gate open
 
 Every crossing between clk_port and hclk lies inside the block and is a
 synchronizer or a handshake, so the parent needs no phase relation between the
-two clocks. The mean clock arrival at the block's registers was (the make signoff
-run on a clean checkout of 8f5ee12):
+two clocks. The mean clock arrival at the block's registers was (layout of
+9b20a3e):
 
 ========  ========  ========
 Clock     SS        FF
 ========  ========  ========
-clk_port  290.6 ps  189.2 ps
-hclk      135.1 ps  83.7 ps
+clk_port  296.2 ps  193.4 ps
+hclk      165.8 ps  104.2 ps
 ========  ========  ========
 
 The MAC and PCS trees are built to 310 ps at SS, and the document "Balonne-LLR
@@ -276,21 +277,20 @@ to the NIC:
 Scan chains
 ===========
 
-Scan has 16 chains, each within one functional clock domain, stitched by
-placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode every
+Scan has 16 chains, stitched by placement inside each regional gate's flops, with
+a lockup latch where a chain passes from one tree to the next. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode every
 chain shifts on scan_clk through the root muxes, and the tester drives and samples
 the scan ports with a quarter of the scan_clk period (2.5 ns) on each side.
 
 =======  ========  =====================================================
 Chains   Domain    Flops a chain
 =======  ========  =====================================================
-0 to 13  clk_port  798
-14       clk_port  791
-15       hclk      500
+0 to 7   clk_port  786
+8 to 14  clk_port  785
+15       clk_port  285, then a lockup latch and 500 hclk flops
 =======  ========  =====================================================
 
-The lengths are the flow's own scan report of the make signoff run on a clean
-checkout of 8f5ee12. The kit's scan flops have only an inverted output, so a chain
+The lengths are the flow's own scan report for the layout of 9b20a3e. The kit's scan flops have only an inverted output, so a chain
 may return its data inverted. The scan shift check of the run records shifted
 every chain end to end on the final netlist, with both resets held low.
 

@@ -904,9 +904,16 @@ beside that bank and far from the unit that feeds it. Only the gate enable flops
 the synchronizers and the reset logic stay ungated, which puts about 99% of the
 clk_port flops behind a gate against the 85% required.
 
-Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) of at most 800 flops,
-each within one functional clock domain. They are stitched by placement after
-global placement, and the RTL ties ``scan_out`` low until then.
+Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) of at most 800 flops.
+They are stitched by placement after global placement, and the RTL ties
+``scan_out`` low until then. A chain stays inside one regional gate's flops as
+long as it can, and takes a lockup latch where it passes to another tree. Each
+clock domain gets chains of its own where they fit within the limit. With the
+12,068 clk_port flops and 500 hclk flops of the final RTL they don't, since
+clk_port alone would need all 16 chains, so the two domains share the chains,
+walked one after the other. Chain 15 then passes from the replay bank 0 tree to
+the hclk tree through a lockup latch. Both roots pass scan_clk in shift, so that
+step is timed like any other step between trees.
 
 Floorplan
 =========

@@ -10,9 +10,10 @@ registers deeper inside, so the MAC ports have a port delay of 360 ps and the PC
 ports 400 ps. Each port meets a register of the block within a few cells, and the
 block's port registers sit on the regional gates nearest their edge.
 
-Every figure below comes from the make signoff run on a clean checkout of
-8f5ee12, read by the port timing report (``make port-timing``). The report times the signed-off layout with sign-off's own
-parasitics, one corner a session as sign-off does, and its signed-off figures
+Every figure below comes from the layout that the flow builds from commit
+9b20a3e, with the parasitics of its sign-off run, read by the port timing report
+(``make port-timing``). Later commits change no input of the layout. The report
+times the layout one corner a session, as sign-off does, and its worst slacks
 agree with sign-off's to the 0.1 ps.
 
 Clock arrival at the port registers
@@ -20,32 +21,32 @@ Clock arrival at the port registers
 
 The MAC and PCS trees are built to an insertion delay of 310 ps at the slow
 corner, and the cross-block paths assume that the block's tree arrives there too.
-The block's tree was aimed at 310 ps, and its port registers came out somewhat
-earlier. An arrival here is the midpoint between the early and the late arrival
+The block's tree was aimed at 310 ps, and its port registers came out 15 ps
+(MAC) and 14 ps (PCS) earlier on average. An arrival here is the midpoint between the early and the late arrival
 (5% derate each way), which is the tree's delay without derates. The clock
 check of the run records quotes the late arrival instead, which reads about 5%
 higher.
 
 At the fast corner no figure of the MAC and PCS trees exists. We take them to
 shrink in the same proportion as the block's own tree, whose mean arrival falls
-from 290.6 ps at SS to 189.2 ps at FF, so the neighbours' insertion at FF is taken
-as 310 x 189.2 / 290.6 = 201.8 ps.
+from 296.2 ps at SS to 193.4 ps at FF, so the neighbours' insertion at FF is taken
+as 310 x 193.4 / 296.2 = 202.4 ps.
 
 The table gives the arrival at every register that a MAC or a PCS port reaches
-(the make signoff run on a clean checkout of 8f5ee12):
+(layout of 9b20a3e):
 
 ==========  =========  ======================  ==========  ======================  ==========
-Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 201.8
+Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 202.4
 ==========  =========  ======================  ==========  ======================  ==========
-MAC         1,049      281.9 / 289.9 / 300.2   -20.1 ps    182.0 / 189.7 / 196.1   -12.1 ps
-PCS         1,070      287.0 / 293.6 / 302.9   -16.4 ps    187.8 / 192.6 / 201.8   -9.2 ps
+MAC         1,049      291.2 / 294.6 / 301.4   -15.4 ps    191.0 / 194.1 / 197.6   -8.3 ps
+PCS         1,070      287.1 / 296.2 / 309.6   -13.8 ps    187.1 / 193.0 / 203.1   -9.4 ps
 ==========  =========  ======================  ==========  ======================  ==========
 
 Times in ps. A port register that is clocked early has less time for an input
 path and more for an output path. At nominal delays the MAC inputs therefore lose
-about 20 ps of their share of the period at SS and the MAC outputs gain as much,
-and the PCS ports lose or gain about 16 ps. Hold goes the other way. At FF the
-block's input registers have about 12 ps (MAC) and 9 ps (PCS) more hold margin
+about 15 ps of their share of the period at SS and the MAC outputs gain as much,
+and the PCS ports lose or gain about 14 ps. Hold goes the other way. At FF the
+block's input registers have about 8 ps (MAC) and 9 ps (PCS) more hold margin
 than a matched tree would give, and the neighbours' registers that take the
 block's outputs have that much less.
 
@@ -56,21 +57,21 @@ The functional constraints count every port delay from one register of the block
 that sits at the layout's mean clock arrival, not from a fixed latency, so the
 budgets follow the tree as it is built. The timer takes that register's late
 arrival in setup checks and its early arrival in hold checks, both derated. In the
-layout of the make signoff run on a clean checkout of 8f5ee12 they are:
+layout of 9b20a3e they are:
 
 ======  ==============  =====================  =====================
 Corner  Mean arrival    Reference, early       Reference, late
 ======  ==============  =====================  =====================
-SS      290.6 ps        268.6 ps               312.5 ps
-FF      189.2 ps        176.1 ps               202.3 ps
+SS      296.2 ps        274.8 ps               317.5 ps
+FF      193.4 ps        179.8 ps               207.1 ps
 ======  ==============  =====================  =====================
 
 In setup at SS the signed-off figures therefore count the neighbour's clock from
-312.5 ps, only 2.5 ps later than the 310 ps to which its tree is built. In hold
-they count it from 268.6 ps at SS and 176.1 ps at FF, well before a neighbour at
-310 ps or 201.8 ps. The next section gives the slack both ways: against the
+317.5 ps, only 7.5 ps later than the 310 ps to which its tree is built. In hold
+they count it from 274.8 ps at SS and 179.8 ps at FF, well before a neighbour at
+310 ps or 202.4 ps. The next section gives the slack both ways: against the
 reference register, which is what sign-off judged, and against an ideal
-neighbour clock at 310 ps (SS) or 201.8 ps (FF) with the same uncertainty.
+neighbour clock at 310 ps (SS) or 202.4 ps (FF) with the same uncertainty.
 
 Interfaces
 ==========
@@ -78,7 +79,7 @@ Interfaces
 The block's share of the period is what remains of it for the block's own part
 of a boundary path, after the neighbour's port delay and the setup uncertainty.
 Setup slack is at SS and hold slack at FF, the corners at which each is worst
-(the make signoff run on a clean checkout of 8f5ee12).
+(layout of 9b20a3e).
 
 .. list-table::
    :header-rows: 1
@@ -89,75 +90,75 @@ Setup slack is at SS and hold slack at FF, the corners at which each is worst
      - Port delay
      - Block's share
      - Setup slack at SS, reference / 310 ps
-     - Hold slack at FF, reference / 201.8 ps
+     - Hold slack at FF, reference / 202.4 ps
    * - MAC transmit, in
      - ``mac_tx_data``, ``mac_tx_start``, ``mac_tx_valid``
      - 360
      - 503.9
-     - +198.7 / +201.2
-     - +14.3 / +40.0
+     - +270.7 / +278.2
+     - +18.9 / +41.6
    * - MAC transmit, out
      - ``mac_tx_ready``
      - 360
      - 503.9
-     - +254.9 / +252.4
-     - +102.0 / +76.3
+     - +326.4 / +318.9
+     - +71.2 / +48.6
    * - MAC receive, out
      - ``mac_rx_data``, ``mac_rx_tag``, ``mac_rx_start``, ``mac_rx_valid``
      - 360
      - 503.9
-     - +160.3 / +157.8
-     - +47.4 / +21.6
+     - +140.3 / +132.8
+     - +49.2 / +26.6
    * - PCS transmit, out
      - ``pcs_tx_data``, ``pcs_tx_tag``, ``pcs_tx_start``, ``pcs_tx_valid``
      - 400
      - 463.9
-     - +146.2 / +143.7
-     - +47.3 / +21.6
+     - +144.9 / +137.4
+     - +42.5 / +19.9
    * - PCS transmit, in
      - ``pcs_tx_ready``
      - 400
      - 463.9
-     - +218.1 / +220.6
-     - +39.9 / +65.6
+     - +172.3 / +179.8
+     - +65.1 / +87.7
    * - PCS receive, in
      - ``pcs_rx_data``, ``pcs_rx_tag``, ``pcs_rx_start``, ``pcs_rx_valid``,
        ``pcs_rx_uncorrectable``
      - 400
      - 463.9
-     - +132.3 / +134.8
-     - +16.2 / +41.9
+     - +232.2 / +239.7
+     - +16.5 / +39.1
    * - AHB-Lite, in
      - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
        ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - 1000
      - 950
-     - +602.4
-     - +17.2
+     - +553.1
+     - +35.0
    * - AHB-Lite, out
      - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - 1000
      - 950
-     - +450.8
-     - +82.4
+     - +421.6
+     - +101.0
    * - Interrupt
      - ``irq``
      - 1000
      - 950
-     - +654.9
-     - +97.7
+     - +630.0
+     - +120.7
 
 Times in ps. The AHB-Lite and interrupt ports are on hclk, whose tree belongs to
 the block alone, so they have no second figure. The worst ports are
-``mac_tx_valid`` and ``pcs_rx_tag[2]`` in setup, and ``mac_tx_data[469]`` and
-``pcs_rx_data[70]`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
+``mac_rx_data[227]`` and ``pcs_tx_tag[18]`` in setup, and ``pcs_rx_data[261]`` and
+``mac_tx_data[451]`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
 and ``ahb_hwdata[31:16]`` are read by nothing, and
 ``ahb_hreadyout`` and ``ahb_hresp`` are constant, so these ports carry no path.
 
-With the neighbours' trees at 310 ps and 201.8 ps every port keeps positive
-slack. The smallest margin on clk_port is the output hold at FF (+21.6 ps on ``mac_rx_tag[5]``
-and ``pcs_tx_data[33]``), because the neighbour's registers are then clocked after
-the block's reference register.
+With the neighbours' trees at 310 ps and 202.4 ps every port keeps positive
+slack. The smallest margin on clk_port is the output hold at FF (+19.9 ps on
+``pcs_tx_data[79]`` and +26.6 ps on ``mac_rx_tag[0]``), because the neighbour's
+registers are then clocked after the block's reference register.
 
 What the neighbours must guarantee
 ==================================

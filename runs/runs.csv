@@ -11,3 +11,9 @@ third_pass_grid,d5a57c1,signoff (from a clean checkout; stopped before drc mutan
 third_pass_final,63b837c,signoff (complete from a clean checkout; PASS),46.3,0,6.0,0,0,33701,SIGNOFF PASS: 28 passed; ir 1.86% VDD and 1.97% VSS; clock 276.9 to 326.5 ps; own checks pass (runs/third_pass.rst)
 third_pass_restart,a8a6480,signoff (from a clean checkout; stopped after bench),44.4,0,6.7,0,0,,framer restart fix and new bench cases; electrical failed on 36 scan enable pins up to 0.346 ns (0.32); routed estimate setup +55.7 ps hold +6.9 ps
 third_pass_tree,8f5ee12,signoff (complete from a clean checkout; PASS),21.0,0,6.9,0,0,33825,SIGNOFF PASS: 28 passed; ir 1.76% VDD and 1.72% VSS; clock 294.7 to 333.3 ps; own congestion check failed for want of a report and passes once fixed (1c0b561) (runs/third_pass.rst)
+fourth_outline,55a6638,slack (partial),52.7,0,,,,,outline fixed at the freeze figures (runs/fourth_pass.rst)
+fourth_stitch,b4e65f3,slack and electrical (partial),81.9,0,7.1,,,,chains stitched per regional gate with lockup latches; 5464 hold buffers (10482 on 8f5ee12)
+fourth_ack,601fe05,slack (partial),117.4,0,6.8,,,,acknowledge fix; clock 285.5 to 349.6 ps with own extraction; 7116 hold buffers
+fourth_clusters,ef043a0,slack and electrical (partial),106.5,0,6.0,0,,33314,tree clusters of 50 um; clock 289.0 to 342.6 ps; chains of 805 fail the floorplan check
+fourth_chains,df35761,signoff (complete; FAIL),81.7,0,6.7,1,0,33332,29 passed; faults failed on the congestion check (overflow 1 over the macro rows); record written to runs/signoff.csv
+fourth_blockages,9b20a3e,slack electrical crossings (partial),94.3,0,6.6,0,,33302,soft blockages at the channel mouths; congestion 0 over the macro rows; clock 298.0 to 337.3 ps; 6975 hold buffers
