@@ -163,38 +163,23 @@ macro's M4 rails.
 The static drop was signed off with each strap held at the supply over its whole
 length, so the parent must join every strap of both nets, either with bumps on
 them or with its own M9 straps laid exactly over them. Under that condition the
-block drops 1.76% (12.3 mV) on VDD and 1.72% (12.0 mV) on VSS of its 0.7 V supply
-(sign-off's ir check, the make signoff run on a clean checkout of 8f5ee12). The
+block drops 1.56% (10.9 mV) on VDD and 1.54% (10.8 mV) on VSS of its 0.7 V supply
+(sign-off's ir check, the make signoff run on a clean checkout of 36047bd). The
 limit is 3% per rail, and in a hierarchy the drops of the levels add, so the NIC's
-own grid may drop at most 1.24% (8.7 mV) on VDD and 1.28% (9.0 mV) on VSS up to
+own grid may drop at most 1.44% (10.1 mV) on VDD and 1.46% (10.2 mV) on VSS up to
 the block's straps. That drop was computed with 5 mW counted for each macro, and
-the block draws 127.5 mW at the typical corner on the throughput workload, 67.3 mW
+the block draws 126.8 mW at the typical corner on the throughput workload, 67.4 mW
 of it in the macros. The macros' power rests on their Liberty and on the 5 mW
 allowance, so both the power and the drop are estimates.
 
 Routing layers
 ==============
 
-The block routes its signals on M2 to M7, within the limit of M1 to M7. M1 carries
-only cell pins and rails, and M8 and M9 carry only the supply mesh. Sign-off
-measured this signal wire per layer on the layout of the make signoff run on a
-clean checkout of 8f5ee12:
+The block routes its signals on M2 to M7, within the limit of M1 to M7, and
+sign-off's routing check found no signal wire above M7 on the layout of 9b20a3e.
+M1 carries only cell pins and rails, and M8 and M9 carry only the supply mesh.
 
-=====  =========================
-Layer  Signal wire (um)
-=====  =========================
-M1     0
-M2     107,026
-M3     185,420
-M4     226,923
-M5     220,621
-M6     323,925
-M7     108,436
-M8     0
-M9     0
-=====  =========================
-
-The buses cross the macro rows on M6, which is why M6 carries the most wire. Every
+The buses cross the macro rows on M5 to M7, above the macros' own layers. Every
 layer from M1 to M9 is in use above some part of the block, so the parent routes
 nothing over it. The parent's own wires go around the block, and from above only
 the supply connection reaches it. The MAC abuts the west edge, so its 1,049

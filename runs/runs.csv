@@ -17,3 +17,4 @@ fourth_ack,601fe05,slack (partial),117.4,0,6.8,,,,acknowledge fix; clock 285.5 t
 fourth_clusters,ef043a0,slack and electrical (partial),106.5,0,6.0,0,,33314,tree clusters of 50 um; clock 289.0 to 342.6 ps; chains of 805 fail the floorplan check
 fourth_chains,df35761,signoff (complete; FAIL),81.7,0,6.7,1,0,33332,29 passed; faults failed on the congestion check (overflow 1 over the macro rows); record written to runs/signoff.csv
 fourth_blockages,9b20a3e,slack electrical crossings (partial),94.3,0,6.6,0,,33302,soft blockages at the channel mouths; congestion 0 over the macro rows; clock 298.0 to 337.3 ps; 6975 hold buffers
+release_1_0,36047bd,signoff (complete from a clean checkout with --release; PASS),94.3,0,6.6,0,0,33302,SIGNOFF PASS: 31 passed; record compared; ir 1.56% VDD and 1.54% VSS; clock 302.7 to 342.7 ps; own checks pass (runs/release_1_0.rst)
