@@ -39,7 +39,8 @@ side by side with both MACs, or both PCSs, in the middle.
 
 The pins sit on the kit's M4 and M5 tracks counted from the block's own
 south-west corner (an offset of 12 nm and a pitch of 48 nm). A mirror moves them
-off those tracks, and the die is 5,844.375 pitches wide and 4,494.375 high, so the lower-left corner
+off those tracks, and the die is 5,844.375 pitches wide and 4,494.375 high, so
+the lower-left corner
 that the parent gives a copy depends on its orientation:
 
 ===========  ===========================  ===========================
@@ -65,7 +66,8 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of 9b20a3e. Offsets are pin centres along the edge, measured from the
+The table summarizes the order in the layout of 9b20a3e. Offsets are pin centres
+along the edge, measured from the
 die's south-west corner. Every pin is listed, with its exact position,
 in the pin order file.
 
@@ -179,7 +181,7 @@ The block routes its signals on M2 to M7, within the limit of M1 to M7, and
 sign-off's routing check found no signal wire above M7 on the layout of 9b20a3e.
 M1 carries only cell pins and rails, and M8 and M9 carry only the supply mesh.
 
-The buses cross the macro rows on M5 to M7, above the macros' own layers. Every
+Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
 layer from M1 to M9 is in use above some part of the block, so the parent routes
 nothing over it. The parent's own wires go around the block, and from above only
 the supply connection reaches it. The MAC abuts the west edge, so its 1,049
@@ -263,7 +265,8 @@ Scan chains
 ===========
 
 Scan has 16 chains, stitched by placement inside each regional gate's flops, with
-a lockup latch where a chain passes from one tree to the next. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode every
+a lockup latch where a chain passes from one tree to the next. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. In shift mode every
 chain shifts on scan_clk through the root muxes, and the tester drives and samples
 the scan ports with a quarter of the scan_clk period (2.5 ns) on each side.
 
@@ -275,7 +278,8 @@ Chains   Domain    Flops a chain
 15       clk_port  285, then a lockup latch and 500 hclk flops
 =======  ========  =====================================================
 
-The lengths are the flow's own scan report for the layout of 9b20a3e. The kit's scan flops have only an inverted output, so a chain
+The lengths are the flow's own scan report for the layout of 9b20a3e. The kit's
+scan flops have only an inverted output, so a chain
 may return its data inverted. The scan shift check of the run records shifted
 every chain end to end on the final netlist, with both resets held low.
 
