@@ -27,9 +27,10 @@ ci: cases-check model-test depth-check bench ci-flow early
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# The testbench's peer_faults run: far-end faults that the block is known to
-# miss (testbench document, section "Known misses"). design.json leaves it out
-# of sign-off's runs.
+# The testbench's peer_faults run alone, with the simulator: far-end faults
+# that a peer keeping the rules never makes (protocol models, findings 17
+# and 18). The far_end run ends with the same two cases, so sign-off runs
+# them with the rest of the bench.
 PEER_FAULTS = $(abspath $(BUILD))/peer_faults
 PEER_FAULTS_FILES = tb/llr_cell_models.sv $(RTL) tb/llr_bench_pkg.sv tb/llr_far_end.sv tb/llr_tb.sv
 

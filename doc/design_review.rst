@@ -295,3 +295,23 @@ each was worked through the same way before it was made.
        between macros, at the die edge of each row, and no GCell over the macro
        rows overflows.
      - ``make check-congestion`` on the placed database
+   * - 9
+     - A NAK set the claim pointer back to X - 1 even while an accepted copy of X
+       waited for its verdict. A second copy of X right behind it was accepted and
+       written into slot X after the first copy's verdict, and a later rebuild that
+       read slot X failed and raised a second NAK (protocol models, finding 18).
+     - minor
+     - Fixed. A NAK keeps a claim whose verdict is still to come, as the
+       specification requires (section "NAK and waiting for the replay").
+     - the finding 18 case at the end of ``+test=far_end`` (also ``make
+       peer-faults``), which failed before the fix
+   * - 10
+     - R advanced on the good bit of its slot without comparing R with F. A peer
+       that breaks the admission rule could bring R to F + 51, on the slot that F
+       still held, and the block delivered stale content in place of later
+       sequences (protocol models, finding 17).
+     - minor
+     - Fixed. R waits on the slot that F holds until F has freed it
+       (specification, section "Resolve point and delivery").
+     - the finding 17 case at the end of ``+test=far_end`` (also ``make
+       peer-faults``), which failed before the fix

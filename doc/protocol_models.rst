@@ -217,7 +217,7 @@ parity beyond g + e + 1 taken as good        a parity passed without its judgeme
 sender without the admission rule at set     R passes the slot that F still holds
 index 2 (messages)
 a NAK clears the pending claim a, as the     write to a good slot
-RTL does (pipeline)
+RTL did (pipeline)
 NAK bound set to 2 cycles (pipeline)         NAK later than the bound
 B acknowledges R + 1                         acknowledge of a sequence never sent
 ============================================ ==========================================
@@ -410,46 +410,47 @@ specification. The testbench case follows each one.
     at or after X. This was a fault of the model, not of the design. Test: the
     free-pointer case of far_nak.
 
-17. **R reaching the slot that F holds.** The design does not depend on it today,
-    because the framer admits set index 7D only when the set's last parity fits.
-    A sender without that rule, as the message model was before, can make R reach
-    F + 51. In the model A loses 0 (recovered by a timer replay) and 1, group 1
-    waits for its repair, so F stays at 0, and A sends the next set's data 6 to 9
-    and parity 10. Parity 10 lies outside [F, F + 9], which raises an overflow NAK
-    with X = 1. When the replayed 1 arrives, R runs over 2 to 9 to 10, whose slot
-    is slot 0 and still good with sequence 0. The RTL advances R on the good bit
-    of its slot and never compares R with F. At D = 3 it would take S + 51 to
-    S + 53 for consumed parities and then deliver slot S + 3 as sequence S + 54.
+17. **R reaching the slot that F holds.** A peer that keeps the rules can't bring
+    this about, because the framer admits set index 7D only when the set's last
+    parity fits. A sender without that rule, as the message model was before, can
+    make R reach F + 51. In the model A loses 0 (recovered by a timer replay) and
+    1, group 1 waits for its repair, so F stays at 0, and A sends the next set's
+    data 6 to 9 and parity 10. Parity 10 lies outside [F, F + 9], which raises an
+    overflow NAK with X = 1. When the replayed 1 arrives, R runs over 2 to 9 to 10,
+    whose slot is slot 0 and still good with sequence 0. The RTL advanced R on the
+    good bit of its slot and never compared R with F. At D = 3 it would take S + 51
+    to S + 53 for consumed parities and then deliver slot S + 3 as sequence S + 54.
     The models now keep the admission rule, and R asserts that it never reaches
-    F + SLOTS. Stopping R at F + 50 would make the block safe against any peer,
-    including the far end's case that sends an open set's parities beyond its
-    held slots. Test, in the testbench run peer_faults (D = 3, PCS at full rate): a
-    far end that admits set index 21 with s - B < 51, a burst of losses at set
-    indices 0 to 2 of set S so that three repairs hold F at S while S + 27 to
-    S + 50 arrive, and parity S + 51 to raise the overflow NAK. Both sets are
-    filled up with fillers after their first data codewords, so that R passes them
-    faster than the replay comes back and reaches S + 51 while F is still at S.
-    After the replay R must stop at S + 51, and delivery must be complete and
-    correct. The block fails the case. It delivers the parities of set S as
-    S + 75 to S + 77.
+    F + SLOTS. The RTL now stops R at F + 51, on the slot that F holds, until F has
+    freed it (specification, section "Resolve point and delivery"), which makes the
+    block safe against any peer. Test, in the testbench runs far_end and peer_faults
+    (D = 3, PCS at full rate): a far end that admits set index 21 with s - B < 51, a
+    burst of losses at set indices 0 to 2 of set S so that three repairs hold F at
+    S while S + 27 to S + 50 arrive, and parity S + 51 to raise the overflow NAK.
+    Both sets are filled up with fillers after their first data codewords, so that
+    R passes them faster than the replay comes back and reaches S + 51 while F is
+    still at S. After the replay R must stop at S + 51, and delivery must be
+    complete and correct. Before the fix the block failed the case and delivered
+    the parities of set S as S + 75 to S + 77.
 
-18. **Pending claim of X across a NAK.** The RTL sets a to X - 1 when it raises a
-    NAK, even while a copy of X accepted just before waits for its verdict. A
-    second copy of X right behind it is then accepted during the wait. The first
-    copy's verdict ends the wait and marks slot X good, and the second copy's
-    remaining beats are written into that good slot. The pipeline model found
-    this with copies of 1 sent back to back: refused copies counted as erasures
-    until a parity position was judged ambiguous, the NAK (X = 1) came from the
-    verdict just before an accepted copy of 1, and the next copy's beat 1 went into
-    slot 1 after that copy had made it good. The specification keeps a until its
-    verdict, and the model now does so too. A real peer does not send X twice
-    back to back at that moment, so the case needs a scripted far end. Test, in
-    the testbench run peer_faults (D = 3): the arrival that raises a NAK is
-    followed directly by two copies of X = R, the first intact and the second with
-    a payload bit flipped, while the reader is still busy with X - 1. X must be
-    delivered once with the first copy's data, and a later rebuild that reads slot
-    X must pass. The block fails the case. X is delivered from the first copy, but
-    the rebuild fails and raises a second NAK.
+18. **Pending claim of X across a NAK.** The RTL used to set a to X - 1 when it
+    raised a NAK, even while a copy of X accepted just before waited for its
+    verdict. A second copy of X right behind it was then accepted during the wait.
+    The first copy's verdict ends the wait and marks slot X good, and the second
+    copy's remaining beats were written into that good slot. The pipeline model
+    found this with copies of 1 sent back to back: refused copies counted as
+    erasures until a parity position was judged ambiguous, the NAK (X = 1) came
+    from the verdict just before an accepted copy of 1, and the next copy's beat 1
+    went into slot 1 after that copy had made it good. The specification keeps a
+    until its verdict, and the model and the RTL now do so too. A real peer does
+    not send X twice back to back at that moment, so the case needs a scripted far
+    end. Test, in the testbench runs far_end and peer_faults (D = 3): the arrival
+    that raises a NAK is followed directly by two copies of X = R, the first intact
+    and the second with a payload bit flipped, while the reader is still busy with
+    X - 1. X must be delivered once with the first copy's data, and a later rebuild
+    that reads slot X must pass. Before the fix the block failed the case. It
+    delivered X from the first copy, but the rebuild failed and raised a second
+    NAK.
 
 19. **Damaged parity sequence.** A parity whose sequence field names the parity of
     its group in an earlier set is not after g, so it is dropped as a duplicate and

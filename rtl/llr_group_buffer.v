@@ -110,9 +110,14 @@ module llr_group_buffer #(
   wire        resolve_parity = resolve_index >= DATA_LEN[4:0];
   wire        reader_free = ~reader_busy | (read_beat == 4'd9);
   wire        start_fast = deliver_now & reader_free;
-  wire        start_held = resolve_good & ~resolve_parity & ~resolve_filler & reader_free;
+  // R stops on the slot that F still holds, one lap ahead of it. Its good bit belongs
+  // to sequence F, which a peer that breaks the admission rule could otherwise have
+  // delivered in place of F + 51.
+  wire        resolve_lapped = (resolve_slot == free_slot) & (resolve_seq != free_seq);
+  wire        resolve_held = resolve_good & ~resolve_lapped;
+  wire        start_held = resolve_held & ~resolve_parity & ~resolve_filler & reader_free;
   wire        start_read = (start_fast | start_held) & ~restart_load;
-  wire        skip_slot = resolve_good & (resolve_parity | resolve_filler);
+  wire        skip_slot = resolve_held & (resolve_parity | resolve_filler);
   wire        advance = start_read | skip_slot;
   wire        set_end = resolve_index == SET_LEN[4:0] - 5'd1;
   wire [13:0] free_span_raw = {1'b0, free_limit} - {1'b0, free_seq};

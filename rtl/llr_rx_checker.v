@@ -907,12 +907,18 @@ module llr_rx_checker #(
     end
   end
 
+  // A NAK keeps a claim whose verdict is still to come, so that a second copy of X right
+  // behind the first is refused and can't write into slot X after the first copy's verdict.
+  wire claim_held = verdict_pending & ~verdict_valid & hold_accept;
+
   always @(posedge clk_checker) begin
     if (restart_load & claim_accept)
       last_claim <= claim_b_seq;
     else if (restart_load)
       last_claim <= seq_sub(restart_load_seq, 13'd1);
-    else if (nak_now)
+    else if (nak_now & claim_accept)
+      last_claim <= claim_b_seq;
+    else if (nak_now & ~claim_held)
       last_claim <= next_wait_before;
     else if (claim_accept)
       last_claim <= claim_b_seq;

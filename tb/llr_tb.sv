@@ -1909,7 +1909,7 @@ module llr_tb;
   // Far end: traffic both ways with losses in both directions
   task automatic run_far_end();
     int mark;
-    cycle_limit = 18000;
+    cycle_limit = 22000;
     start_far_end(0);
     for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(far.first_seq, SET_LEN + i)));
     void'(line_in.erase(seq_add(far.first_seq, 2 * SET_LEN + 9)));
@@ -1957,6 +1957,10 @@ module llr_tb;
     far_damaged_behind();
     far_parity_behind();
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the replay cases");
+
+    // Far-end faults that a peer keeping the rules never makes (protocol models, findings 17 and 18)
+    peer_double_copy();
+    peer_stale_slot();
   endtask
 
   // After a NAK the first replayed copy of X fails its CRC and the far end sends X again at once.
@@ -2820,12 +2824,11 @@ module llr_tb;
     drain(3000);
   endtask
 
-  // Far-end faults that a peer keeping the rules never makes (protocol models, findings 17 and 18).
-  // The block is known to miss both, so design.json leaves this run out and make peer-faults runs it.
+  // Far-end faults that a peer keeping the rules never makes (protocol models, findings 17 and 18)
   task automatic run_peer_faults();
     int errors_before;
     cycle_limit = 12000;
-    // Each case is a listed miss, so the second runs whatever the first gave
+    // The second case runs whatever the first gave
     keep_going = 1;
     start_far_end(0);
     far_offer(DATA_LEN);
