@@ -425,6 +425,28 @@ proc scan_stitch_chains {block report} {
             }
             set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
+            # nor leave a tree from one: the lockup latch would hang on a
+            # synchronizer's first stage in functional mode as well. Such a
+            # flop trades places with the nearest earlier flop of its tree.
+            for {set index 0} {$index < [llength $order] - 1} {incr index} {
+                set inst [lindex $order $index]
+                set tree [dict get $tree_of [$inst getName]]
+                if {[dict get $tree_of [[lindex $order [expr {$index + 1}]] getName]] eq $tree} continue
+                if {![scan_receives_crossing $inst $scan_domain_of([$inst getName])]} continue
+                for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+                    set candidate [lindex $order $other]
+                    if {[dict get $tree_of [$candidate getName]] ne $tree} {
+                        set other -1
+                        break
+                    }
+                    if {![scan_receives_crossing $candidate $scan_domain_of([$candidate getName])]} break
+                }
+                if {$other < 0} {
+                    error "scan: chain $chain leaves [$inst getName]'s tree from crossing flops alone"
+                }
+                set order [lreplace [lreplace $order $index $index $candidate] $other $other $inst]
+            }
+
             set previous [scan_input_net $block $chain]
             set previous_tree ""
             set trees {}
