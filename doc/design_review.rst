@@ -315,3 +315,17 @@ each was worked through the same way before it was made.
        (specification, section "Resolve point and delivery").
      - the finding 17 case at the end of ``+test=far_end`` (also ``make
        peer-faults``), which failed before the fix
+   * - 11
+     - A NAK cleared the repair engine's request and active flags but not each
+       bank's returned, written and fed state. A bank whose beat was written and
+       fed when the NAK came went on to the next beat of the abandoned rebuild,
+       writing into the old slot after it was reused, and a full accumulator fed
+       the next rebuild's CRC. With a peer that keeps the rules and ordinary line
+       faults (erasures and codewords taken off the line) the block delivered a
+       corrupted codeword or left the engine busy for good. A randomized stress
+       run of the testbench found it.
+     - serious
+     - Fixed. A NAK clears every bank's state with the rest of the engine
+       (specification, section "Repair engine").
+     - the abandoned-rebuild case of ``+test=far_end``, which failed before the
+       fix

@@ -422,8 +422,11 @@ specification. The testbench case follows each one.
     to S + 53 for consumed parities and then deliver slot S + 3 as sequence S + 54.
     The models now keep the admission rule, and R asserts that it never reaches
     F + SLOTS. The RTL now stops R at F + 51, on the slot that F holds, until F has
-    freed it (specification, section "Resolve point and delivery"), which makes the
-    block safe against any peer. Test, in the testbench runs far_end and peer_faults
+    freed it (specification, section "Resolve point and delivery"), so it never
+    delivers stale content. It is not proof against every such peer. A NAK raised
+    while R waits there names X = R, one beyond the window, and since F stands
+    still while the receiver waits, no copy of X is taken until a restart (the
+    third case of the testbench run peer_faults, a listed miss). Test, in the testbench runs far_end and peer_faults
     (D = 3, PCS at full rate): a far end that admits set index 21 with s - B < 51, a
     burst of losses at set indices 0 to 2 of set S so that three repairs hold F at
     S while S + 27 to S + 50 arrive, and parity S + 51 to raise the overflow NAK.

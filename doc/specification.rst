@@ -606,7 +606,10 @@ A repair takes about 60 cycles when nothing else uses the banks (5 beat pairs of
 11 cycles each) and 84 to 100 cycles at the line rate. One repair runs at a time.
 Judged groups with one erasure wait in group order in a queue of D entries. A
 group judged with one erasure while the queue is full is NAKed, so no more than D
-rebuilds are ever pending. A NAK abandons all repairs.
+rebuilds are ever pending. A NAK abandons all repairs. The running rebuild stops in
+the NAK's cycle with all of its state cleared, so none of its reads, writes or CRC
+beats follow. A write granted in that same cycle still goes into m's slot, which is
+not good and is written again by the replayed copy.
 
 NAK and waiting for the replay
 ------------------------------

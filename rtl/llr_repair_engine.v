@@ -248,8 +248,16 @@ module llr_repair_engine #(
         end
       end
 
+      // An abandoned rebuild must leave nothing behind: a bank whose beat was
+      // written and fed would otherwise start the next beat into the old slot,
+      // and a full accumulator would feed the next rebuild's CRC.
       always @(posedge clk_repair) begin
-        if (bank_go | next_beat) begin
+        if (rst | repair_abandon) begin
+          returned <= 4'd0;
+          written <= 1'b0;
+          fed <= 1'b0;
+          request_write <= 1'b0;
+        end else if (bank_go | next_beat) begin
           beat <= bank_go ? 3'd0 : beat + 3'd1;
           member <= start_member;
           member_row <= start_row;

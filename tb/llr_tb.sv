@@ -1909,7 +1909,7 @@ module llr_tb;
   // Far end: traffic both ways with losses in both directions
   task automatic run_far_end();
     int mark;
-    cycle_limit = 22000;
+    cycle_limit = 30000;
     start_far_end(0);
     for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(far.first_seq, SET_LEN + i)));
     void'(line_in.erase(seq_add(far.first_seq, 2 * SET_LEN + 9)));
@@ -1957,6 +1957,9 @@ module llr_tb;
     far_damaged_behind();
     far_parity_behind();
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the replay cases");
+
+    far_abandoned_rebuild();
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the abandoned rebuild");
 
     // Far-end faults that a peer keeping the rules never makes (protocol models, findings 17 and 18)
     peer_double_copy();
@@ -2827,7 +2830,7 @@ module llr_tb;
   // Far-end faults that a peer keeping the rules never makes (protocol models, findings 17 and 18)
   task automatic run_peer_faults();
     int errors_before;
-    cycle_limit = 12000;
+    cycle_limit = 20000;
     // The second case runs whatever the first gave
     keep_going = 1;
     start_far_end(0);
@@ -2839,6 +2842,9 @@ module llr_tb;
     errors_before = errors;
     peer_stale_slot();
     note($sformatf("peer_faults finding 17 (R reaching the slot that F holds): %0d errors", errors - errors_before));
+    errors_before = errors;
+    peer_lapped_nak();
+    note($sformatf("peer_faults NAK while R waits on the slot that F holds: %0d errors", errors - errors_before));
   endtask
 
   // The far end leaves X = S + 3 out of its stream, so S + 4 follows S + 2 at once and raises a
@@ -3008,6 +3014,63 @@ module llr_tb;
     ahb_expect(REG_NAKS_SENT, 32'hFFFFFFFF, naks_sent + 1, "NAKS_SENT after the parity beyond F + 50");
     ahb_expect(REG_IRQ_STATUS, 32'h2D, 32'h21, "IRQ_STATUS after the parity beyond F + 50 (NAK and overflow only)");
     ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, mac_delivered, "DELIVERED after the parity beyond F + 50");
+  endtask
+
+  // The finding 17 case again, with the replayed copy of S + 18 taken off the line. S + 19 then
+  // raises a sequence-error NAK while R waits at S + 51 and F still stands at S, so X = R lies one
+  // beyond the window. The replay from X must still be taken and a further set delivered.
+  task automatic peer_lapped_nak();
+    int mark;
+    int naks;
+    longint start;
+    while (set_index(far.next_seq) != 0 || far.replaying || far.source.size() > 0) wait_cycles(1);
+    mark = far.next_seq;
+    for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(mark, i)));
+    void'(line_in.drop(seq_add(mark, 18), 2));
+    naks = tx_nak_increments;
+    far.line_rate = 0;
+    far.parities_beyond = 1;
+    far.filler_wait = 0;
+    far_offer(DEPTH);
+    while (far.next_seq != seq_add(mark, DEPTH + 1) && cycle_limit - cycle > 3000) wait_cycles(1);
+    far_offer(1);
+
+    start = cycle;
+    while ((far_board.pending() > 0 || far.unacked()) && cycle - start < 4000) wait_cycles(10);
+    far.line_rate = 1;
+    far.parities_beyond = 0;
+    far.filler_wait = 20;
+    if (far.unacked())
+      fail($sformatf("far end still holds unacknowledged codewords 4000 cycles after the burst at seq %0d, %0d NAK count increments",
+                     mark, tx_nak_increments - naks));
+    far_offer(DATA_LEN);
+    start = cycle;
+    while (far_board.pending() > 0 && cycle - start < 2000) wait_cycles(10);
+    if (far_board.pending() > 0)
+      fail($sformatf("%0d far-end codewords offered after the burst at seq %0d not delivered within 2000 cycles",
+                     far_board.pending(), mark));
+  endtask
+
+  // At one beat per cycle, set S loses S + 21 (group 0), S + 8 and S + 23 (group 2), and S + 27
+  // is taken off the line. The NAK of group 2 abandons the rebuild of S + 21 in the cycle in which
+  // its first write is granted. In set S + 54, R is held at S + 57 while S + 72 fills slot S + 21,
+  // and S + 74 is taken off the line, so the sequence error at S + 75 raises the next NAK.
+  // S + 72 must be delivered with its own data.
+  task automatic far_abandoned_rebuild();
+    int mark;
+    while (set_index(far.next_seq) != 0 || far.replaying || far.source.size() > 0) wait_cycles(1);
+    mark = far.next_seq;
+    void'(line_in.erase(seq_add(mark, 8)));
+    void'(line_in.erase(seq_add(mark, 21)));
+    void'(line_in.erase(seq_add(mark, 23)));
+    void'(line_in.drop(seq_add(mark, 27)));
+    for (int i = 57; i < 60; i++) void'(line_in.erase(seq_add(mark, i)));
+    void'(line_in.erase(seq_add(mark, 71)));
+    void'(line_in.drop(seq_add(mark, 74)));
+    far.line_rate = 0;
+    far_offer(4 * DATA_LEN);
+    drain(6000);
+    far.line_rate = 1;
   endtask
 
   // Known-answer cases written by the reference model
