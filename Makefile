@@ -7,7 +7,7 @@ export BUILD
 
 CONFIG := signoff/balonne_llr.toml
 
-.PHONY: all ci bench mutants early model-test cases-check signoff pictures depth-check peer-faults
+.PHONY: all ci bench mutants early model-test cases-check signoff pictures depth-check peer-faults stress
 
 all: ci
 
@@ -42,6 +42,29 @@ peer-faults:
 	grep -m 12 '^BENCH FAIL cycle' $(PEER_FAULTS)/sim.log || true
 	grep -E '^(\[[0-9]+\] peer_faults|BENCH PASS|BENCH FAIL [a-z_]+:)' $(PEER_FAULTS)/sim.log
 	grep -q '^BENCH PASS' $(PEER_FAULTS)/sim.log
+
+# The testbench's stress run, outside sign-off: random line faults against a
+# far end that keeps the rules, STRESS_SEEDS seeds at one beat a cycle and as
+# many at the line rate. Each run must end BENCH PASS.
+STRESS = $(abspath $(BUILD))/stress
+STRESS_SEEDS ?= 100
+
+stress:
+	rm -rf $(STRESS)
+	mkdir -p $(STRESS)
+	printf '%s\n' $(abspath $(PEER_FAULTS_FILES)) > $(STRESS)/files.f
+	failed=0; \
+	for rate in 0 1; do \
+		for seed in $$(seq 1 $(STRESS_SEEDS)); do \
+			log=$(STRESS)/rate$${rate}_seed$$seed.log; \
+			$(call BENCH_RUN,llr_tb,$(STRESS)/files.f,+test=stress +stress_seed=$$seed +stress_rate=$$rate) > $$log 2>&1; \
+			if ! grep -q '^BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
+				echo "stress rate $$rate seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log)"; failed=$$((failed + 1)); \
+			fi; \
+		done; \
+	done; \
+	echo "stress: $$failed of $$((2 * $(STRESS_SEEDS))) runs failed"; \
+	test $$failed -eq 0
 
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def

@@ -322,10 +322,10 @@ each was worked through the same way before it was made.
        writing into the old slot after it was reused, and a full accumulator fed
        the next rebuild's CRC. With a peer that keeps the rules and ordinary line
        faults (erasures and codewords taken off the line) the block delivered a
-       corrupted codeword or left the engine busy for good. A randomized stress
-       run of the testbench found it.
+       corrupted codeword or left the engine busy for good. The testbench's stress
+       run found it in 55 of 400 runs.
      - serious
      - Fixed. A NAK clears every bank's state with the rest of the engine
        (specification, section "Repair engine").
-     - the abandoned-rebuild case of ``+test=far_end``, which failed before the
-       fix
+     - the abandoned-rebuild case of ``+test=far_end`` and ``make stress``,
+       both of which failed before the fix

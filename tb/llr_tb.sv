@@ -754,6 +754,7 @@ module llr_tb;
   int latency_checks = 0;
   int latency_worst = 0;
   longint latency_start[int];
+  int rx_resync_highest = -1;
 
   function automatic void rx_arrival(codeword w, longint now);
     bit fresh;
@@ -785,14 +786,21 @@ module llr_tb;
       return;
     end
     if (rx_resync) begin
+      // What arrives before the resync point is not timed, and its replayed copies aren't either
+      if (!w.impaired && seq != rx_resync_seq && (rx_resync_highest < 0 || seq_after(seq, rx_resync_highest)))
+        rx_resync_highest = seq;
       if (w.impaired || seq != rx_resync_seq) return;
       rx_resync = 0;
       rx_hold = 0;
       rx_expect = seq;
       rx_max_erased = -1;
       rx_last_good_data = -1;
-      rx_highest = -1;
+      rx_highest = rx_resync_highest;
+      rx_resync_highest = -1;
     end
+    // A codeword taken off the line shows only as a gap, and what follows waits as behind an erasure
+    if (rx_expect >= 0 && seq_after(seq, rx_expect) && (rx_max_erased < 0 || seq_after(seq_add(seq, -1), rx_max_erased)))
+      rx_max_erased = seq_add(seq, -1);
     if (w.impaired) begin
       rx_hold = 1;
       // A parity is counted in its place when it is flagged. Damaged without the flag, it can
@@ -828,6 +836,7 @@ module llr_tb;
   function automatic void rx_forget(int resync_seq);
     rx_resync = 1;
     rx_resync_seq = resync_seq;
+    rx_resync_highest = -1;
     rx_hold = 1;
     latency_seq.delete();
     latency_deadline.delete();
@@ -3073,6 +3082,44 @@ module llr_tb;
     far.line_rate = 1;
   endtask
 
+  // Random line faults against a far end that keeps the rules, for make stress. +stress_seed
+  // picks the faults, and +stress_rate=1 runs the line at the line rate, 0 at one beat a cycle.
+  task automatic run_stress();
+    int seed;
+    int rate;
+    int first;
+    int pick;
+    cycle_limit = 80000;
+    seed = 1;
+    rate = 0;
+    void'($value$plusargs("stress_seed=%d", seed));
+    void'($value$plusargs("stress_rate=%d", rate));
+    random_state = random_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    start_far_end(0);
+    far.line_rate = rate;
+    first = far.next_seq;
+
+    // erasures, codewords taken off the line and CRC misses, on first copies and on replays,
+    // with now and then a burst of D
+    for (int i = 0; i < 60 * SET_LEN; i++) begin
+      pick = random_below(1000);
+      if (pick < 25) void'(line_in.erase(seq_add(first, i)));
+      else if (pick < 32) void'(line_in.drop(seq_add(first, i)));
+      else if (pick < 40) void'(line_in.erase(seq_add(first, i), 2));
+      else if (pick < 44) void'(line_in.drop(seq_add(first, i), 2));
+      else if (pick < 50) void'(line_in.flip(seq_add(first, i), 3, 77));
+      if (random_below(40) == 0) begin
+        for (int k = 1; k <= DEPTH; k++) void'(line_in.erase(seq_add(first, i + k)));
+        i += DEPTH;
+      end
+    end
+    mac_budget = 20 * DATA_LEN;
+    mac_offer = 1;
+    far_offer(50 * DATA_LEN);
+    drain(60000);
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the stress run");
+  endtask
+
   // Known-answer cases written by the reference model
 
   logic [535:0] case_file [0:1023];
@@ -3233,6 +3280,7 @@ module llr_tb;
       "far_reset": run_far_reset();
       "known_answers": run_known_answers();
       "peer_faults": run_peer_faults();
+      "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
