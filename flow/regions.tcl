@@ -73,10 +73,11 @@ guide_region $block checker \
     [list [expr {$core_right - 0.45 * $core_width}] $core_bottom $core_right $core_middle] \
     [unit_members $block u_rx_checker.*]
 
-# Receive delivery, south-west
+# Receive delivery, south-west: the MAC receive output registers and the
+# gates that drive the pins
 guide_region $block delivery \
     [list $core_left $core_bottom [expr {$core_left + 0.25 * $core_width}] $core_middle] \
-    [port_drivers $block mac_rx_*]
+    [concat [port_drivers $block mac_rx_*] [unit_members $block u_group_buffer.mac_rx_*]]
 
 # Repair and retry, middle band
 guide_region $block repair_retry \
