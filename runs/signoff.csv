@@ -2,16 +2,16 @@ name,figure,value
 balonne_llr,bench_cycles,20992
 balonne_llr,bench_rx_gbps,576
 balonne_llr,bench_tx_gbps,576
-balonne_llr,cell_area_um2,10921.2
+balonne_llr,cell_area_um2,10935.9
 balonne_llr,core_area_um2,58393.6
 balonne_llr,die_area_um2,60518.7
 balonne_llr,excepted_endpoints,2751
 balonne_llr,exceptions,18
-balonne_llr,hold_slack_ns,0.007174
+balonne_llr,hold_slack_ns,0.007468
 balonne_llr,max_delays_ns,3.3889
 balonne_llr,period_ns,0.8889
-balonne_llr,power_mw,126.675
-balonne_llr,setup_slack_ns,0.096098
+balonne_llr,power_mw,126.58
+balonne_llr,setup_slack_ns,0.101136
 balonne_llr,synth_cells,57955
 balonne_llr,timed_endpoints,54624
-balonne_llr,wire_length_um,1.17725e+06
+balonne_llr,wire_length_um,1.19093e+06
