@@ -10,10 +10,10 @@ clock, AHB-Lite, interrupt, port clock, reset and test pins sit together near th
 middle of its south edge.
 
 Every figure here comes from the layout that the flow builds from commit
-9b20a3e, which later commits leave unchanged. The outline, the pins, the supply
+f1544e6, which later commits leave unchanged. The outline, the pins, the supply
 straps and the clock arrivals are read off it by the port timing report (``make
 port-timing``), and the other figures are sign-off's or the flow's own reports of
-the make signoff run on a clean checkout of 36047bd, as each section says. The
+the make signoff run on a clean checkout of ac4a5be, as each section says. The
 hand-off views (``views/README.rst``) hold the abstract, the timing views per
 corner and the pin order file, which lists every pin with its position.
 
@@ -66,7 +66,7 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of 9b20a3e. Offsets are pin centres
+The table summarizes the order in the layout of f1544e6. Offsets are pin centres
 along the edge, measured from the
 die's south-west corner. Every pin is listed, with its exact position,
 in the pin order file.
@@ -165,12 +165,12 @@ macro's M4 rails.
 The static drop was signed off with each strap held at the supply over its whole
 length, so the parent must join every strap of both nets, either with bumps on
 them or with its own M9 straps laid exactly over them. Under that condition the
-block drops 1.56% (10.9 mV) on VDD and 1.54% (10.8 mV) on VSS of its 0.7 V supply
-(sign-off's ir check, the make signoff run on a clean checkout of 36047bd). The
+block drops 1.95% (13.6 mV) on VDD and 1.80% (12.6 mV) on VSS of its 0.7 V supply
+(sign-off's ir check, the make signoff run on a clean checkout of ac4a5be). The
 limit is 3% per rail, and in a hierarchy the drops of the levels add, so the NIC's
-own grid may drop at most 1.44% (10.1 mV) on VDD and 1.46% (10.2 mV) on VSS up to
+own grid may drop at most 1.05% (7.4 mV) on VDD and 1.20% (8.4 mV) on VSS up to
 the block's straps. That drop was computed with 5 mW counted for each macro, and
-the block draws 126.8 mW at the typical corner on the throughput workload, 67.4 mW
+the block draws 126.6 mW at the typical corner on the throughput workload, 67.5 mW
 of it in the macros. The macros' power rests on their Liberty and on the 5 mW
 allowance, so both the power and the drop are estimates.
 
@@ -178,7 +178,7 @@ Routing layers
 ==============
 
 The block routes its signals on M2 to M7, within the limit of M1 to M7, and
-sign-off's routing check found no signal wire above M7 on the layout of 9b20a3e.
+sign-off's routing check found no signal wire above M7 on the layout of f1544e6.
 M1 carries only cell pins and rails, and M8 and M9 carry only the supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
@@ -215,13 +215,13 @@ shift   1              1            scan_clk at both roots, every gate open
 Every crossing between clk_port and hclk lies inside the block and is a
 synchronizer or a handshake, so the parent needs no phase relation between the
 two clocks. The mean clock arrival at the block's registers was (layout of
-9b20a3e):
+f1544e6):
 
 ========  ========  ========
 Clock     SS        FF
 ========  ========  ========
-clk_port  296.2 ps  193.4 ps
-hclk      165.8 ps  104.2 ps
+clk_port  298.8 ps  193.5 ps
+hclk      167.0 ps  105.5 ps
 ========  ========  ========
 
 The MAC and PCS trees are built to 310 ps at SS, and the document "Balonne-LLR
@@ -278,7 +278,7 @@ Chains   Domain    Flops a chain
 15       clk_port  285, then a lockup latch and 500 hclk flops
 =======  ========  =====================================================
 
-The lengths are the flow's own scan report for the layout of 9b20a3e. The kit's
+The lengths are the flow's own scan report for the layout of f1544e6. The kit's
 scan flops have only an inverted output, so a chain
 may return its data inverted. The scan shift check of the run records shifted
 every chain end to end on the final netlist, with both resets held low.

@@ -484,11 +484,11 @@ sequence order and each codeword once (a peer's restart aside, see `Restart`_).
 
 R is never more than 51 sequences ahead of the free pointer F (below). At F + 51 it
 stands on the slot that F still holds, whose good bit belongs to sequence F, so R
-waits there until F has freed the slot and the real F + 51 has arrived. A peer that
-keeps the admission rule of section `Slots and acknowledge`_ never brings R that
-far, because a whole set and the data positions of the next fit in the 51 slots. A
-peer that breaks it could otherwise have the block deliver sequence F's content as
-F + 51.
+waits there until F has freed the slot and the real F + 51 has arrived. Only a peer
+that breaks the admission rule of section `Slots and acknowledge`_ is known to bring
+R that far, and without the wait the block would deliver sequence F's content as
+F + 51. A NAK raised while R waits there names X = R, one beyond the window, and
+the receiver then waits until a restart.
 
 The acknowledge that the receiver sends is the earlier of R and g + 1. Every slot
 that R passes has arrived good or was rebuilt with the help of a later good

@@ -11,42 +11,41 @@ ports 400 ps. Each port meets a register of the block within a few cells, and th
 block's port registers sit on the regional gates nearest their edge.
 
 Every figure below comes from the layout that the flow builds from commit
-9b20a3e, with the parasitics of its sign-off run, read by the port timing report
+f1544e6, with the parasitics of its sign-off run, read by the port timing report
 (``make port-timing``). Later commits change no input of the layout. The report
-times the layout one corner a session, as sign-off does, and its worst slacks
-agree with sign-off's to the 0.1 ps.
+times the layout one corner a session, as sign-off does.
 
 Clock arrival at the port registers
 ===================================
 
 The MAC and PCS trees are built to an insertion delay of 310 ps at the slow
 corner, and the cross-block paths assume that the block's tree arrives there too.
-The block's tree was aimed at 310 ps, and its port registers came out 15 ps
-(MAC) and 14 ps (PCS) earlier on average. An arrival here is the midpoint between the early and the late arrival
+The block's tree was aimed at 310 ps, and its port registers came out 16 ps
+(MAC) and 10 ps (PCS) earlier on average. An arrival here is the midpoint between the early and the late arrival
 (5% derate each way), which is the tree's delay without derates. The clock
 check of the run records quotes the late arrival instead, which reads about 5%
 higher.
 
 At the fast corner no figure of the MAC and PCS trees exists. We take them to
 shrink in the same proportion as the block's own tree, whose mean arrival falls
-from 296.2 ps at SS to 193.4 ps at FF, so the neighbours' insertion at FF is taken
-as 310 x 193.4 / 296.2 = 202.4 ps.
+from 298.8 ps at SS to 193.5 ps at FF, so the neighbours' insertion at FF is taken
+as 310 x 193.5 / 298.8 = 200.8 ps.
 
 The table gives the arrival at every register that a MAC or a PCS port reaches
-(layout of 9b20a3e):
+(layout of f1544e6):
 
 ==========  =========  ======================  ==========  ======================  ==========
-Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 202.4
+Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 200.8
 ==========  =========  ======================  ==========  ======================  ==========
-MAC         1,049      291.2 / 294.6 / 301.4   -15.4 ps    191.0 / 194.1 / 197.6   -8.3 ps
-PCS         1,070      287.1 / 296.2 / 309.6   -13.8 ps    187.1 / 193.0 / 203.1   -9.4 ps
+MAC         1,049      289.7 / 294.5 / 300.6   -15.5 ps    184.5 / 189.4 / 194.8   -11.4 ps
+PCS         1,070      295.3 / 300.3 / 305.1   -9.7 ps     192.1 / 196.3 / 199.4   -4.5 ps
 ==========  =========  ======================  ==========  ======================  ==========
 
 Times in ps. A port register that is clocked early has less time for an input
 path and more for an output path. At nominal delays the MAC inputs therefore lose
-about 15 ps of their share of the period at SS and the MAC outputs gain as much,
-and the PCS ports lose or gain about 14 ps. Hold goes the other way. At FF the
-block's input registers have about 8 ps (MAC) and 9 ps (PCS) more hold margin
+about 16 ps of their share of the period at SS and the MAC outputs gain as much,
+and the PCS ports lose or gain about 10 ps. Hold goes the other way. At FF the
+block's input registers have about 11 ps (MAC) and 5 ps (PCS) more hold margin
 than a matched tree would give, and the neighbours' registers that take the
 block's outputs have that much less.
 
@@ -57,21 +56,21 @@ The functional constraints count every port delay from one register of the block
 that sits at the layout's mean clock arrival, not from a fixed latency, so the
 budgets follow the tree as it is built. The timer takes that register's late
 arrival in setup checks and its early arrival in hold checks, both derated. In the
-layout of 9b20a3e they are:
+layout of f1544e6 they are:
 
 ======  ==============  =====================  =====================
 Corner  Mean arrival    Reference, early       Reference, late
 ======  ==============  =====================  =====================
-SS      296.2 ps        274.8 ps               317.5 ps
-FF      193.4 ps        179.8 ps               207.1 ps
+SS      298.8 ps        277.3 ps               320.2 ps
+FF      193.5 ps        179.8 ps               207.2 ps
 ======  ==============  =====================  =====================
 
 In setup at SS the signed-off figures therefore count the neighbour's clock from
-317.5 ps, only 7.5 ps later than the 310 ps to which its tree is built. In hold
-they count it from 274.8 ps at SS and 179.8 ps at FF, well before a neighbour at
-310 ps or 202.4 ps. The next section gives the slack both ways: against the
+320.2 ps, 10.2 ps later than the 310 ps to which its tree is built. In hold they
+count it from 277.3 ps at SS and 179.8 ps at FF, well before a neighbour at 310 ps
+or 200.8 ps. The next section gives the slack both ways: against the
 reference register, which is what sign-off judged, and against an ideal
-neighbour clock at 310 ps (SS) or 202.4 ps (FF) with the same uncertainty.
+neighbour clock at 310 ps (SS) or 200.8 ps (FF) with the same uncertainty.
 
 Interfaces
 ==========
@@ -79,7 +78,7 @@ Interfaces
 The block's share of the period is what remains of it for the block's own part
 of a boundary path, after the neighbour's port delay and the setup uncertainty.
 Setup slack is at SS and hold slack at FF, the corners at which each is worst
-(layout of 9b20a3e).
+(layout of f1544e6).
 
 .. list-table::
    :header-rows: 1
@@ -90,74 +89,74 @@ Setup slack is at SS and hold slack at FF, the corners at which each is worst
      - Port delay
      - Block's share
      - Setup slack at SS, reference / 310 ps
-     - Hold slack at FF, reference / 202.4 ps
+     - Hold slack at FF, reference / 200.8 ps
    * - MAC transmit, in
      - ``mac_tx_data``, ``mac_tx_start``, ``mac_tx_valid``
      - 360
      - 503.9
-     - +270.7 / +278.2
-     - +18.9 / +41.6
+     - +259.2 / +269.5
+     - +25.9 / +46.8
    * - MAC transmit, out
      - ``mac_tx_ready``
      - 360
      - 503.9
-     - +326.4 / +318.9
-     - +71.2 / +48.6
+     - +334.3 / +324.1
+     - +67.8 / +46.8
    * - MAC receive, out
      - ``mac_rx_data``, ``mac_rx_tag``, ``mac_rx_start``, ``mac_rx_valid``
      - 360
      - 503.9
-     - +140.3 / +132.8
-     - +49.2 / +26.6
+     - +169.8 / +159.6
+     - +45.9 / +25.0
    * - PCS transmit, out
      - ``pcs_tx_data``, ``pcs_tx_tag``, ``pcs_tx_start``, ``pcs_tx_valid``
      - 400
      - 463.9
-     - +144.9 / +137.4
-     - +42.5 / +19.9
+     - +155.6 / +145.4
+     - +48.5 / +27.6
    * - PCS transmit, in
      - ``pcs_tx_ready``
      - 400
      - 463.9
-     - +172.3 / +179.8
-     - +65.1 / +87.7
+     - +167.6 / +177.8
+     - +69.2 / +90.1
    * - PCS receive, in
      - ``pcs_rx_data``, ``pcs_rx_tag``, ``pcs_rx_start``, ``pcs_rx_valid``,
        ``pcs_rx_uncorrectable``
      - 400
      - 463.9
-     - +232.2 / +239.7
-     - +16.5 / +39.1
+     - +248.8 / +259.0
+     - +11.4 / +32.3
    * - AHB-Lite, in
      - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
        ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - 1000
      - 950
-     - +553.1
-     - +35.0
+     - +523.3
+     - +37.8
    * - AHB-Lite, out
      - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - 1000
      - 950
-     - +421.6
-     - +101.0
+     - +444.0
+     - +104.8
    * - Interrupt
      - ``irq``
      - 1000
      - 950
-     - +630.0
-     - +120.7
+     - +567.6
+     - +138.4
 
 Times in ps. The AHB-Lite and interrupt ports are on hclk, whose tree belongs to
 the block alone, so they have no second figure. The worst ports are
-``mac_rx_data[227]`` and ``pcs_tx_tag[18]`` in setup, and ``pcs_rx_data[261]`` and
-``mac_tx_data[451]`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
+``pcs_tx_tag[19]`` and ``pcs_tx_ready`` in setup, and ``pcs_rx_tag[2]`` and
+``mac_tx_data[52]`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
 and ``ahb_hwdata[31:16]`` are read by nothing, and
 ``ahb_hreadyout`` and ``ahb_hresp`` are constant, so these ports carry no path.
 
-With the neighbours' trees at 310 ps and 202.4 ps every port keeps positive
-slack. The smallest margin on clk_port is the output hold at FF (+19.9 ps on
-``pcs_tx_data[79]`` and +26.6 ps on ``mac_rx_tag[0]``), because the neighbour's
+With the neighbours' trees at 310 ps and 200.8 ps every port keeps positive
+slack. The smallest margin on clk_port is the output hold at FF (+25.0 ps on
+``mac_rx_tag[11]`` and +27.6 ps on ``pcs_tx_data[100]``), because the neighbour's
 registers are then clocked after the block's reference register.
 
 What the neighbours must guarantee

@@ -18,3 +18,10 @@ fourth_clusters,ef043a0,slack and electrical (partial),106.5,0,6.0,0,,33314,tree
 fourth_chains,df35761,signoff (complete; FAIL),81.7,0,6.7,1,0,33332,29 passed; faults failed on the congestion check (overflow 1 over the macro rows); record written to runs/signoff.csv
 fourth_blockages,9b20a3e,slack electrical crossings (partial),94.3,0,6.6,0,,33302,soft blockages at the channel mouths; congestion 0 over the macro rows; clock 298.0 to 337.3 ps; 6975 hold buffers
 release_1_0,36047bd,signoff (complete from a clean checkout with --release; PASS),94.3,0,6.6,0,0,33302,SIGNOFF PASS: 31 passed; record compared; ir 1.56% VDD and 1.54% VSS; clock 302.7 to 342.7 ps; own checks pass (runs/release_1_0.rst)
+fifth_claim,1609af4,slack electrical (partial),115.9,0,3.1,,,,claim kept across a NAK and R waits on F's slot (peer_faults findings 17 and 18)
+fifth_record_try,79cd2cb,signoff --record (stopped after crossings failed),115.9,0,3.1,,,,crossings failed: chain 3's lockup latch on the settings synchronizer's first stage
+fifth_scan,e75225f,crossings slack electrical (partial),102.0,0,7.5,0,,,no lockup latch behind a crossing flop; crossings pass; congestion 60 edges
+fifth_repair,849354c,crossings slack electrical (partial),96.1,0,7.2,3,,33265,repair engine banks cleared at a NAK; congestion check failed (overflow 3 at the south row's north edge)
+fifth_delivery,f1544e6,crossings slack electrical routing (partial),101.1,0,7.5,0,,33280,MAC receive output registers in the delivery guide; congestion 116 edges and none over the rows
+fifth_record,ac4a5be,signoff --record (bench size placement routing power slack exceptions constrained sdc),101.1,0,7.5,,,33280,runs/signoff.csv renewed; power 126.6 mW
+release_1_1,ac4a5be,signoff (complete from a clean checkout with --release; PASS),101.1,0,7.5,0,0,33280,SIGNOFF PASS: 31 passed; record compared; ir 1.95% VDD and 1.80% VSS; clock 297.2 to 339.2 ps; own checks pass (runs/release_1_1.rst)
