@@ -555,8 +555,9 @@ t + 16     beat 0 on ``mac_rx_data``
 =========  ==============================================================
 
 The hold-or-pass select at the output stage is registered and replicated, because
-it drives all 512 data bits. Codewords behind an erasure are not bound by this
-figure.
+it drives all 512 data bits. Codewords behind an erasure or a gap in the
+sequence, and codewords that arrive while the receiver waits for a replay, are not
+bound by this figure.
 
 Repair
 ======
