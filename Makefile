@@ -32,12 +32,12 @@ bench:
 # and 18). The far_end run ends with the same two cases, so sign-off runs
 # them with the rest of the bench.
 PEER_FAULTS = $(abspath $(BUILD))/peer_faults
-PEER_FAULTS_FILES = tb/llr_cell_models.sv $(RTL) tb/llr_bench_pkg.sv tb/llr_far_end.sv tb/llr_tb.sv
+BENCH_RUN_FILES = tb/llr_cell_models.sv $(RTL) tb/llr_bench_pkg.sv tb/llr_far_end.sv tb/llr_tb.sv
 
 peer-faults:
 	rm -rf $(PEER_FAULTS)
 	mkdir -p $(PEER_FAULTS)
-	printf '%s\n' $(abspath $(PEER_FAULTS_FILES)) > $(PEER_FAULTS)/files.f
+	printf '%s\n' $(abspath $(BENCH_RUN_FILES)) > $(PEER_FAULTS)/files.f
 	$(call BENCH_RUN,llr_tb,$(PEER_FAULTS)/files.f,+test=peer_faults) > $(PEER_FAULTS)/sim.log 2>&1 || { tail -20 $(PEER_FAULTS)/sim.log; exit 1; }
 	grep -m 12 '^BENCH FAIL cycle' $(PEER_FAULTS)/sim.log || true
 	grep -E '^(\[[0-9]+\] peer_faults|BENCH PASS|BENCH FAIL [a-z_]+:)' $(PEER_FAULTS)/sim.log
@@ -52,7 +52,7 @@ STRESS_SEEDS ?= 100
 stress:
 	rm -rf $(STRESS)
 	mkdir -p $(STRESS)
-	printf '%s\n' $(abspath $(PEER_FAULTS_FILES)) > $(STRESS)/files.f
+	printf '%s\n' $(abspath $(BENCH_RUN_FILES)) > $(STRESS)/files.f
 	failed=0; \
 	for rate in 0 1; do \
 		for seed in $$(seq 1 $(STRESS_SEEDS)); do \

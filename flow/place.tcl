@@ -21,10 +21,10 @@ set port_guides {}
 foreach group [$block getGroups] {
     set box [lindex [[$group getRegion] getBoundaries] 0]
     set members [$group getInsts]
-    lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members
+    set guide [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [lmap inst $members { $inst getName }]]
+    lappend guides {*}$guide
     if {[$group getName] in {delivery pcs_transmit}} {
-        lappend port_guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-            [lmap inst $members { $inst getName }]
+        lappend port_guides {*}$guide
     }
     foreach inst $members {
         $group removeInst $inst
@@ -42,10 +42,13 @@ global_placement -density $density -overflow 0.3 -random_seed 1
 # and the block one driver. Ports held by case analysis are skipped here and
 # buffered after repair.
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
-proc pull_into_guides {guides} {
-    foreach {box members} $guides {
+# Guides name their cells, since the placer may remove some of them
+proc pull_into_guides {block guides} {
+    foreach {box names} $guides {
         lassign $box x1 y1 x2 y2
-        foreach inst $members {
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
             lassign [$inst getLocation] x y
             set x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
             set y [expr {min(max($y, $y1), $y2 - [[$inst getMaster] getHeight])}]
@@ -53,22 +56,14 @@ proc pull_into_guides {guides} {
         }
     }
 }
-pull_into_guides $guides
+pull_into_guides $block $guides
 global_placement -timing_driven -incremental -density $density -random_seed 1
 
 # The timing-driven placement drew the MAC receive output registers towards
 # the group buffer's read data, up to 150 um east of their pins, and their
 # port nets crowded M2 in the band between the macro rows. The port guides
-# are applied once more, and legalization seats their cells. The placer may
-# have removed some of the guided cells, so they are looked up by name.
-set port_guides [lmap {box names} $port_guides {
-    list $box [lmap name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set inst
-    }]
-}]
-pull_into_guides [concat {*}$port_guides]
+# are applied once more, and legalization seats their cells.
+pull_into_guides $block $port_guides
 
 # Scan chains by place
 scan_stitch_chains $block $reports/scan_chains.tsv

@@ -269,6 +269,28 @@ proc scan_centroid {members} {
     list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
 }
 
+# Index of the nearest flop at or before index that takes no crossing and
+# hangs on tree (the tree of the flop at index by default), or -1
+proc scan_plain_before {order index tree_of {tree ""}} {
+    global scan_domain_of
+    if {$index < 0} {
+        return -1
+    }
+    if {$tree eq ""} {
+        set tree [dict get $tree_of [[lindex $order $index] getName]]
+    }
+    for {} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        if {[dict get $tree_of [$inst getName]] ne $tree} {
+            return -1
+        }
+        if {![scan_receives_crossing $inst $scan_domain_of([$inst getName])]} {
+            return $index
+        }
+    }
+    return -1
+}
+
 # Trees in walking order: the largest first, then always the nearest
 # centroid to the last one
 proc scan_tree_order {groups} {
@@ -409,42 +431,26 @@ proc scan_stitch_chains {block report} {
             set order [lrange $sequence $start [expr {$end - 1}]]
             set start $end
 
-            # never end on a flop that takes a crossing; the flop moved to
-            # the end comes from the chain's last tree
-            set tree [dict get $tree_of [[lindex $order end] getName]]
-            for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-                set inst [lindex $order $last]
-                if {[dict get $tree_of [$inst getName]] ne $tree} {
-                    set last -1
-                    break
-                }
-                if {![scan_receives_crossing $inst $scan_domain_of([$inst getName])]} break
-            }
+            # never end on a flop that takes a crossing, nor leave a tree from
+            # one: the lockup latch would hang on a synchronizer's first stage
+            # in functional mode as well. Such a flop trades places with the
+            # nearest earlier flop of its tree, and the end takes the nearest
+            # plain flop of the chain's last tree.
+            set last [scan_plain_before $order [expr {[llength $order] - 1}] $tree_of]
             if {$last < 0} {
                 error "scan: chain $chain ends in crossing flops alone"
             }
             set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-            # nor leave a tree from one: the lockup latch would hang on a
-            # synchronizer's first stage in functional mode as well. Such a
-            # flop trades places with the nearest earlier flop of its tree.
             for {set index 0} {$index < [llength $order] - 1} {incr index} {
                 set inst [lindex $order $index]
                 set tree [dict get $tree_of [$inst getName]]
                 if {[dict get $tree_of [[lindex $order [expr {$index + 1}]] getName]] eq $tree} continue
                 if {![scan_receives_crossing $inst $scan_domain_of([$inst getName])]} continue
-                for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
-                    set candidate [lindex $order $other]
-                    if {[dict get $tree_of [$candidate getName]] ne $tree} {
-                        set other -1
-                        break
-                    }
-                    if {![scan_receives_crossing $candidate $scan_domain_of([$candidate getName])]} break
-                }
+                set other [scan_plain_before $order [expr {$index - 1}] $tree_of $tree]
                 if {$other < 0} {
                     error "scan: chain $chain leaves [$inst getName]'s tree from crossing flops alone"
                 }
-                set order [lreplace [lreplace $order $index $index $candidate] $other $other $inst]
+                set order [lreplace [lreplace $order $index $index [lindex $order $other]] $other $other $inst]
             }
 
             set previous [scan_input_net $block $chain]

@@ -2933,6 +2933,17 @@ module llr_tb;
     ahb_expect(REG_DELIVERED, 32'hFFFFFFFF, mac_delivered, "DELIVERED after the NAK with two copies of X behind it");
   endtask
 
+  // At one beat per cycle and with the open set's parities sent beyond the held slots, set
+  // mark carries D data codewords and fillers after them, and the next set one
+  task automatic lapping_burst(input int mark);
+    far.line_rate = 0;
+    far.parities_beyond = 1;
+    far.filler_wait = 0;
+    far_offer(DEPTH);
+    while (far.next_seq != seq_add(mark, DEPTH + 1) && cycle_limit - cycle > 3000) wait_cycles(1);
+    far_offer(1);
+  endtask
+
   // A far end that admits set index 7D whenever s - B < 51 and sends an open set's parities beyond
   // its held slots (protocol models, finding 17). A burst of D at the start of set S holds F at S
   // while the rebuilds run, and parity S + 51 arrives beyond F + 50 and raises the NAK. Both sets
@@ -2971,12 +2982,7 @@ module llr_tb;
     copy_watch_starts.delete();
     delivery_watch_seq = seq_add(mark, SET_LEN);
     delivery_watch_cycle = -1;
-    far.line_rate = 0;
-    far.parities_beyond = 1;
-    far.filler_wait = 0;
-    far_offer(DEPTH);
-    while (far.next_seq != seq_add(mark, DEPTH + 1) && cycle_limit - cycle > 3000) wait_cycles(1);
-    far_offer(1);
+    lapping_burst(mark);
 
     // The case ends at its first error, because R may then run on over stale slots
     errors_before = errors;
@@ -3037,12 +3043,7 @@ module llr_tb;
     for (int i = 0; i < DEPTH; i++) void'(line_in.erase(seq_add(mark, i)));
     void'(line_in.drop(seq_add(mark, 18), 2));
     naks = tx_nak_increments;
-    far.line_rate = 0;
-    far.parities_beyond = 1;
-    far.filler_wait = 0;
-    far_offer(DEPTH);
-    while (far.next_seq != seq_add(mark, DEPTH + 1) && cycle_limit - cycle > 3000) wait_cycles(1);
-    far_offer(1);
+    lapping_burst(mark);
 
     start = cycle;
     while ((far_board.pending() > 0 || far.unacked()) && cycle - start < 4000) wait_cycles(10);
