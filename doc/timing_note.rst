@@ -12,7 +12,7 @@ block's port registers sit on the regional gates nearest their edge.
 
 Every figure below comes from the layout that the flow builds from commit
 f1544e6, with the parasitics of its sign-off run, read by the port timing report
-(``make port-timing``). Later commits change no input of the layout. The report
+(``make port-timing``). Later commits build the same layout. The report
 times the layout one corner a session, as sign-off does.
 
 Clock arrival at the port registers
