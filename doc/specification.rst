@@ -941,6 +941,11 @@ walked one after the other. Chain 15 then passes from the replay bank 0 tree to
 the hclk tree through a lockup latch. Both roots pass scan_clk in shift, so that
 step is timed like any other step between trees.
 
+From release 1.3, ``wait_lapped`` is a scan flop in chain 3, between the checker's
+and group bank 1's enable flops, which share its tree. The spare flops (section
+`Spare cells`_) join chains of their own trees, so the chains hold 785 to 794
+flops.
+
 Floorplan
 =========
 
@@ -1061,6 +1066,110 @@ The paths that we expect to set the pace are:
 * the macro read, 218 ps in the typical-only view and 240 ps with the 10% derate
   that we apply to it (an estimate until a characterized model exists),
 * the regional gate enables.
+
+Spare cells
+===========
+
+From release 1.3 the block carries spare cells in its base layers, so that a fault
+found late can be fixed by a change in metal alone. They stand in 29 clusters on
+release 1.2's routed layout, and every spare instance is named
+``spare_NN_KIND_I``, where NN is the cluster. The plan below is kept in one place
+for the stage that places the spares and for the check that measures them.
+
+Count and mix
+-------------
+
+Each cluster holds 23 gates and two flops:
+
+==================  =====  ===============================================
+Kind                Count  Why
+==================  =====  ===============================================
+SDFHx1              2      flops, clocked and on scan chains (below)
+INVx1, INVx2        1, 1   the most common logic cells
+BUFx2, BUFx4        2, 1   slew and hold repair of a rerouted net
+NAND2x1, NOR2x1     1, 1   any function, given enough of them
+AND2x2, OR2x2       1, 1   common in the netlist
+XOR2x1, XNOR2x1     1, 1   CRC and compare logic
+AO22x1              2      multiplexers, as in release 1.2's change
+AO21x1, AO32x1      1, 1   AO32 is the netlist's most common gate
+AOI211x1, NOR3x1    1, 1   used by release 1.2's change
+AOI21x1, AOI22x1    1, 1   inverting forms of the above
+NAND3x1, OAI21x1    1, 1   three-input terms
+OA21x2, AO222x2     1, 1   an enable or a three-way select
+==================  =====  ===============================================
+
+The mix follows the gates that this design's ECOs have needed and the netlist's
+own logic. Release 1.2's change took an AO22, an AOI211, a NOR3 and a flop, and its
+repair added two BUFx2 on the flop's long output. Besides inverters, buffers and
+scan flops, the netlist's most common gates are AO32 (8,049), XOR2 (6,634), XNOR2
+(5,242), OR2 (2,090), AND2 (1,753) and AO22 (1,192). The clusters hold 667 gates
+and 58 flops, which is 1.0% of release 1.2's 72,155 placed logic cells, and 116
+tie cells. All are LVT, in the sizes that synthesis uses, since the kit's xp cells
+are barred.
+
+Places
+------
+
+The clusters form a grid that follows the floorplan. Its columns lie at the
+middle of the two side columns and of the three channels between the macro
+columns, measured between the macros' halos. Its rows lie at a quarter and three
+quarters of the height of each macro band, and in the middle of the band between
+them, where further points lie halfway between the columns. That gives
+4 x 5 + 9 = 29 points, each at least 9 um from any halo. The stage finds the
+columns and bands from the macros' places.
+
+The gates of a cluster start at its point, and the detailed placer puts them in
+the nearest free sites while every other cell is locked. Rows exist only outside
+the halos, and the macros' pins lie on M4 at their channel edges, so no spare
+covers a pin or its access.
+
+A spare is worth something only if it is close to the logic that a fix will
+change. Release 1.2's gates took their inputs from drivers up to 31 um away (66 um
+for a copy of the reset), and its flop drove its gates over 117 um through two
+buffers. Each gate kind must therefore be within 45 um (Manhattan) of every logic
+cell, and a spare flop within 60 um.
+
+Flops
+-----
+
+Each spare flop is clocked now, as a new sink of a clock leaf. Release 1.2 showed
+that a flop 124 um from its leaf driver left the insertion window (356.9 ps
+against 350 ps), and a metal-only change can't move a flop. A flop that already
+has its clock is inside the window and the skew when it is placed, and sign-off
+measures it there. Its leaf is one of the two nearest leaves of different trees
+within 25 um of the cluster's point (the nearest ones otherwise), and it sits
+within 10 um of that leaf's driver, so its arrival is that of the leaf's other
+sinks. The 58 flops hang on all nine trees: 56 on the regional gates, one on the
+ungated clk_port root and one on hclk. A flop on a regional tree suits a fix in
+that region, and the root tree's flop suits one that must see every clock, as
+``wait_lapped`` does.
+
+Each spare flop is also stitched into a scan chain of its own tree, at the link
+that adds the least wire, and it takes the enable of the flop after it. A spare
+flop that a fix uses is then already tested and on a chain, and the change needs
+only its D and QN. Its D is tied low, so QN is constant in functional mode.
+
+Ties
+----
+
+Inputs are tied low through TIELOx1 cells shared within a cluster: one for the
+flops' D pins and one for every 24 gate inputs, which is four ties a cluster for
+the 62 gate inputs. The outputs of spare gates stay open. With their inputs low,
+the inverting kinds (INV, NAND, NOR, AOI and OAI) drive 1 and the others 0, but no
+spare reaches a port, and sign-off's structure check judges constant outputs at
+the ports, so the structure table lists none. Spare gates and ties carry
+dont_touch in the database so that repair leaves them. A change that uses one
+clears it for that cell.
+
+Figures that must hold
+----------------------
+
+The spares must keep every figure of release 1.2: setup at SS and hold at FF
+met, the clk_port insertion within 270 to 350 ps at SS, skew within 80 ps and
+trunk spread within 25 ps, at least 85% of the clk_port flops gated (spare flops
+on a regional tree count as gated), static drop within 3% a rail, at most 32% of
+the cells in SLVT, and a synthesis netlist under the lock's ceiling of 94,000
+cells (the spares are not in it, and the routed layout holds about 73,000).
 
 What the protocol models leave out
 ==================================
