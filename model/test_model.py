@@ -775,6 +775,39 @@ class ReceiveTest(unittest.TestCase):
         self.assertEqual(receiver.resolve, 48)
         self.assertEqual(receiver.delivered, 45)
 
+    def test_replay_loses_rebuilt_member(self):
+        # 22 is lost and rebuilt, and the slow reader lets F pass the start of set 0
+        # before a sequence error at 34 sends the sender back to X = 16. The replay
+        # loses 22 again. Its slot is still good, so group 1 is not rebuilt a second
+        # time, which could not work because its members 1 to 13 are already freed.
+        transmitter, receiver = self.line_rate_receiver(3)
+        receiver.reader_rate = 0.5
+        sent = send_set(transmitter, [random_payload(self.rng) for _ in range(45)])
+        stream = list(sent)
+        stream[22] = flagged(stream[22])
+        del stream[33]
+        delivered = self.run_stream(receiver, stream[:34])
+        self.assertEqual(receiver.nak_reasons, ["sequence error at 34"])
+        self.assertEqual((receiver.repairs, receiver.awaited, receiver.window_start), (1, 16, 16))
+        self.assertEqual(receiver.slots[22].codeword, sent[22])
+        self.assertEqual([seq in receiver.slots for seq in receiver.layout.group_members(25)],
+                         [False] * 5 + [True] * 3)
+
+        receiver.reader_rate = None
+        trace = []
+        for codeword in sent[16:]:
+            if codeword.seq == 22:
+                codeword = flagged(codeword)
+            delivered += receiver.receive(codeword)
+            if codeword.seq == 22:
+                self.assertEqual(receiver.slots[22].codeword, sent[22])
+            if 21 <= codeword.seq <= 27:
+                trace.append((receiver.good, receiver.not_good, receiver.window_start))
+        self.assertEqual(trace, [(21, 0, 16), (21, 1, 16), (23, 0, 16), (24, 0, 16), (25, 0, 16),
+                                 (26, 0, 27), (27, 0, 27)])
+        self.assertEqual((receiver.naks, receiver.repairs, receiver.resolve), (1, 1, 48))
+        self.assertEqual(delivered, self.data_of(sent))
+
     def test_window_waits_after_nak(self):
         # The burst in set 0 is rebuilt while the reader trails, and group 0 of
         # set 1 then loses two members. The NAK takes X = 19 and moves the next
