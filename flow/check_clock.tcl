@@ -151,9 +151,13 @@ foreach {corner kit} $corners {
     set latest {}
     set total 0.0
     set outside 0
+    set spare_arrivals {}
     foreach iterm $sinks {
         set arrival [clock_arrival $iterm $corner]
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[string match spare_* $name]} {
+            lappend spare_arrivals $arrival
+        }
         if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
             set earliest [list $arrival $name]
         }
@@ -181,6 +185,10 @@ foreach {corner kit} $corners {
     puts [format "insertion %s: least %.1f ps at %s" $kit {*}$earliest]
     puts [format "insertion %s: mean %.1f ps over %d sinks" $kit [expr {$total / [llength $sinks]}] [llength $sinks]]
     puts [format "insertion %s: most %.1f ps at %s" $kit {*}$latest]
+    if {[llength $spare_arrivals]} {
+        puts [format "insertion %s: spare flops %d, least %.1f ps, most %.1f ps" $kit [llength $spare_arrivals] \
+            [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]
+    }
     puts [format "sinks %s: %d of %d outside %.0f to %.0f ps%s" $kit $outside [llength $sinks] $insertion_min \
         $insertion_max [expr {$judged ? "" : " (the window holds at SS, not judged here)"}]]
     puts [format "skew %s: %.1f ps (at most %.0f)" $kit $skew $skew_max]
