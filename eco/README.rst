@@ -11,7 +11,8 @@ applies to copies in ``build/eco/src``.
 File                   Contents
 =====================  ==========================================================
 ``rtl.patch``          the receive fix and the ``mac_rx_start`` reset, on ``rtl/``
-``tb.patch``           the testbench cases of the change, on ``tb/``
+``tb.patch``           the testbench cases of the change and the ``reset_enable``
+                       run, on ``tb/``
 ``checks.patch``       the four-state reset check judged during reset as well
 ``function.mk``        the patched copies, the ECO's design description, its
                        function and own checks
@@ -44,3 +45,13 @@ wired by query from the registers, with every other cell locked in place, and
 only the touched nets are routed again (``runs/eco_1_2.rst``). Its sign-off
 configuration is ``signoff/balonne_llr_eco.toml``, and ``make signoff`` runs it
 after release 1.1's.
+
+Known miss
+==========
+
+The enable synchronizer ``u_sync_control`` is cleared by the port reset, although the
+interface (section "Settings") keeps the clk_port copies of the settings through it,
+so a numbered codeword whose beat 0 comes in the first cycle after a port reset is
+dropped as if receive were disabled, and a NAK follows with nothing lost. The
+testbench run ``+test=reset_enable`` shows this and fails on the ECO's RTL, and
+``make eco-reset-enable`` runs it outside sign-off and CI.

@@ -10,7 +10,7 @@ ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch eco/checks.patch)
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SIGNOFF = $(BUILD)/signoff/balonne_llr-eco
 
-.PHONY: eco-source eco-bench eco-peer-faults eco-stress eco-checks eco-check-reset-x eco-on-release
+.PHONY: eco-source eco-bench eco-peer-faults eco-stress eco-reset-enable eco-checks eco-check-reset-x eco-on-release
 
 eco-source: $(ECO_DIR)/design.json
 
@@ -44,6 +44,20 @@ eco-peer-faults: $(ECO_DIR)/design.json
 
 eco-stress: $(ECO_DIR)/design.json
 	$(MAKE) stress STRESS=$(abspath $(ECO_DIR))/stress BENCH_RUN_FILES="$(ECO_BENCH_FILES)"
+
+# The testbench's reset_enable run on the patched copies, outside sign-off. It
+# fails on this RTL, which clears the enable synchronizer in a port reset (a
+# known miss), and must end BENCH PASS once that is fixed.
+ECO_RESET_ENABLE = $(abspath $(ECO_DIR))/reset_enable
+
+eco-reset-enable: $(ECO_DIR)/design.json
+	rm -rf $(ECO_RESET_ENABLE)
+	mkdir -p $(ECO_RESET_ENABLE)
+	printf '%s\n' $(abspath $(ECO_BENCH_FILES)) > $(ECO_RESET_ENABLE)/files.f
+	$(call BENCH_RUN,llr_tb,$(ECO_RESET_ENABLE)/files.f,+test=reset_enable) > $(ECO_RESET_ENABLE)/sim.log 2>&1 || \
+		{ tail -20 $(ECO_RESET_ENABLE)/sim.log; exit 1; }
+	grep -E '^(\[[0-9]+\] port|BENCH )' $(ECO_RESET_ENABLE)/sim.log || true
+	grep -q '^BENCH PASS' $(ECO_RESET_ENABLE)/sim.log && ! grep -q '^BENCH FAIL' $(ECO_RESET_ENABLE)/sim.log
 
 # The project's own checks on the ECO's layout and patched RTL
 # The release's reset check, run with the patched check on the patched RTL

@@ -273,7 +273,112 @@
    endtask
  
    // ahb_hresetn alone in mid-traffic; a write in the first cycle after it
-@@ -1973,6 +2068,8 @@
+@@ -1859,6 +1954,104 @@
+                                 mac_delivered - hreset_delivered_release, "DELIVERED");
+   endtask
+ 
++  // Receive stays enabled through a port reset, and a numbered codeword's beat 0 comes on
++  // pcs_rx right after the reset ends. Software never disables receive, so no arrival may
++  // count as dropped with receive disabled, and with nothing lost no NAK may follow.
++  task automatic run_reset_enable();
++    cycle_limit = 14000;
++    control_budget = 1;
++    start_loopback(READY_LINE, 0);
++    mac_offer = 1;
++    mac_budget = 1 << 30;
++    wait_cycles(1500);
++    reset_enable_case(0, 1);
++    reset_enable_case(4, 1);
++    reset_enable_case(4, 2);
++    drain(3000);
++    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the port resets with receive enabled");
++  endtask
++
++  // Cycle in which the PCS driver starts its next codeword, -1 with the line empty. Called
++  // between edges, after the cycle engine has driven this cycle's beat.
++  function automatic longint rx_next_start();
++    longint free;
++    codeword head;
++    if (line_out.queue.size() == 0) return -1;
++    head = line_out.queue[0];
++    free = rx_busy ? cycle + 11 - rx_beat : cycle + 1;
++    return head.cycle > free ? head.cycle : free;
++  endfunction
++
++  // port_rst_n falls between two edges and is sampled low by the next low edges (none for a
++  // pulse). The synchronizer ends the reset at the second edge that samples the pin high, and
++  // beat 0 is driven in cycle after from that edge on, so with after = 1 the first edge out of
++  // reset takes it into the receive input register.
++  task automatic reset_enable_case(input int low, input int after);
++    longint start;
++    longint release_cycle;
++    int seq;
++    int naks;
++    bit found;
++    bit [31:0] data;
++    string reset_text;
++    codeword head;
++    reset_text = low == 0 ? "port_rst_n pulse" : $sformatf("port reset of %0d cycles", low);
++    wait_cycles(400);
++    ahb_expect(REG_CONTROL, 32'h7, 32'h7, "CONTROL before the port reset");
++    ahb_write(REG_IRQ_STATUS, 32'h3F);
++    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS.nak_sent before the port reset");
++
++    // Next pcs_rx start right after the reset
++    found = 0;
++    start = cycle;
++    while (!found && cycle - start < 2000) begin
++      @(posedge clk_port);
++      #(period_ns * 0.3);
++      if (rx_next_start() == cycle + low + 1 + after) begin
++        head = line_out.queue[0];
++        if (tag_code(head.sent_tag) != CODE_CONTROL) found = !head.impaired;
++      end
++    end
++    if (!found) begin
++      fail($sformatf("case did not meet its condition: no numbered codeword due in cycle %0d after a %s",
++                     after, reset_text));
++      return;
++    end
++    seq = tag_seq(head.sent_tag);
++    copy_watch_seq = seq;
++    copy_watch_starts.delete();
++
++    port_rst_n = 1'b0;
++    if (low > 0) repeat (low) @(posedge clk_port);
++    #(period_ns * 0.3);
++    port_rst_n = 1'b1;
++    release_cycle = cycle;
++    naks = tx_nak_increments;
++    wait_cycles(after + 4);
++    copy_watch_seq = -1;
++    if (copy_watch_starts.size() == 0 || copy_watch_starts[0] != release_cycle + 1 + after) begin
++      fail($sformatf("case did not meet its condition: seq %0d did not start on pcs_rx in cycle %0d after the %s",
++                     seq, after, reset_text));
++      return;
++    end
++    note($sformatf("%s released in cycle %0d, seq %0d's beat 0 on pcs_rx in cycle %0d after the reset ends",
++                   reset_text, release_cycle, seq, after));
++
++    wait_link_up(2000);
++    #(COUNT_SETTLE_NS);
++    ahb_read(REG_NAKS_SENT, data);
++    if (data != 0)
++      fail($sformatf("NAKS_SENT reads %0d after the %s with seq %0d in cycle %0d after it, expected 0: receive was never disabled and nothing was lost",
++                     data, reset_text, seq, after));
++    ahb_read(REG_IRQ_STATUS, data);
++    if (data[0])
++      fail($sformatf("IRQ_STATUS.nak_sent set after the %s with seq %0d in cycle %0d after it: receive was never disabled and nothing was lost",
++                     reset_text, seq, after));
++    if (tx_nak_increments != naks)
++      fail($sformatf("%0d NAK count increments on pcs_tx after the %s, expected none", tx_nak_increments - naks, reset_text));
++    ahb_expect(REG_CONTROL, 32'h7, 32'h7, "CONTROL after the port reset");
++  endtask
++
+   // Enables written while codewords are in flight, stray MAC beats, random ready
+   task automatic run_enables();
+     int naks;
+@@ -1973,6 +2166,8 @@
      // Far-end faults that a peer keeping the rules never makes (protocol models, findings 17 and 18)
      peer_double_copy();
      peer_stale_slot();
@@ -282,7 +387,7 @@
    endtask
  
    // After a NAK the first replayed copy of X fails its CRC and the far end sends X again at once.
-@@ -2854,6 +2951,9 @@
+@@ -2854,6 +3049,9 @@
      errors_before = errors;
      peer_lapped_nak();
      note($sformatf("peer_faults NAK while R waits on the slot that F holds: %0d errors", errors - errors_before));
@@ -292,7 +397,7 @@
    endtask
  
    // The far end leaves X = S + 3 out of its stream, so S + 4 follows S + 2 at once and raises a
-@@ -3033,16 +3133,18 @@
+@@ -3033,16 +3231,18 @@
  
    // The finding 17 case again, with the replayed copy of S + 18 taken off the line. S + 19 then
    // raises a sequence-error NAK while R waits at S + 51 and F still stands at S, so X = R lies one
@@ -317,7 +422,7 @@
      lapping_burst(mark);
  
      start = cycle;
-@@ -3050,15 +3152,114 @@
+@@ -3050,15 +3250,114 @@
      far.line_rate = 1;
      far.parities_beyond = 0;
      far.filler_wait = 20;
@@ -432,7 +537,7 @@
    endtask
  
    // At one beat per cycle, set S loses S + 21 (group 0), S + 8 and S + 23 (group 2), and S + 27
-@@ -3267,6 +3468,7 @@
+@@ -3267,6 +3566,7 @@
      trace = $test$plusargs("trace");
      keep_going = $test$plusargs("keep_going");
      void'($value$plusargs("kat_gap=%d", kat_gap));
@@ -440,3 +545,11 @@
      case (test_name)
        "workload": run_workload();
        "repair": run_repair();
+@@ -3282,6 +3582,7 @@
+       "known_answers": run_known_answers();
+       "peer_faults": run_peer_faults();
+       "stress": run_stress();
++      "reset_enable": run_reset_enable();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
