@@ -7,7 +7,7 @@ export BUILD
 
 CONFIG := signoff/balonne_llr.toml
 
-.PHONY: all ci bench mutants early model-test cases-check signoff signoff-release signoff-eco pictures depth-check \
+.PHONY: all ci bench mutants early model-test cases-check signoff signoff-release signoff-eco signoff-spares pictures depth-check \
 	peer-faults stress
 
 all: ci
@@ -21,6 +21,7 @@ LLR_BUILD ?= $(abspath $(BUILD))
 include model/murphi/model.mk
 include eco/function.mk
 include eco/eco.mk
+include flow/spares.mk
 
 # CI: the function checks, the flow through global placement with its own
 # checks, equivalence of the placed netlist, the early sign-off on the placed
@@ -79,11 +80,13 @@ cases-check:
 	python3 tests/cases/gen_cases.py --check
 
 # Pictures for the documents: the placed block halved from the flow's own,
-# and the ECO's routed block, overview and wiring, for the README
-pictures: $(BUILD)/place.png $(ECO_DIR)/overview.png $(ECO_DIR)/final.png
+# and release 1.3's routed block, overview, wiring and spare cells, for the
+# README
+pictures: $(BUILD)/place.png $(SPARES_DIR)/overview.png $(SPARES_DIR)/final.png $(SPARES_DIR)/spares_map.png
 	convert $(BUILD)/place.png -resize 50% -colors 64 doc/pictures/placed.png
-	cp $(ECO_DIR)/overview.png doc/pictures/overview.png
-	cp $(ECO_DIR)/final.png doc/pictures/routed.png
+	cp $(SPARES_DIR)/overview.png doc/pictures/overview.png
+	cp $(SPARES_DIR)/final.png doc/pictures/routed.png
+	cp $(SPARES_DIR)/spares_map.png doc/pictures/spares.png
 
 # Only depths 2 and 3 elaborate; 4 must be refused.
 depth-check:
@@ -98,19 +101,36 @@ depth-check:
 	fi
 	grep -q llr_unsupported_interleave_depth $(BUILD)/depth4.log
 
-# Sign-off: release 1.1's layout with its sign-off and own checks, then the
-# ECO on that layout with its own. Each level runs whatever the other gives,
-# and a failing one fails the target. SIGNOFF_JOBS bounds the cores that a
-# run takes; with 6 the run outgrew 47 GB of memory, so it stays at 4.
+# Sign-off: release 1.1's layout with its sign-off and own checks, the ECO
+# on that layout (release 1.2) and the spare cells on the ECO's layout
+# (release 1.3), each with its own. The three layouts are built first, and
+# the levels then run SIGNOFF_LEVELS at a time, each in its own folder and
+# with its log in $(SIGNOFF_LOGS). A failing one fails the target.
+# SIGNOFF_JOBS bounds the cores of each run: one run at 4 reached 24 GB, and
+# one at 6 outgrew 47 GB, so two side by side stay at 3.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS ?= 2
+SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
-signoff:
+signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO_DIR)/synth.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.png \
+		$(ECO_DIR)/design.json $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) signoff-release || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_LEVELS) signoff-levels || status=1; \
+	for level in release eco spares; do \
+		grep -E '^(SIGNOFF |[a-z ]+check[a-z ]*: |scan shift: |equivalence.*: )' $(SIGNOFF_LOGS)/$$level.log | \
+			sed "s/^/$$level: /"; \
+	done; \
 	exit $$status
+
+.PHONY: signoff-levels
+signoff-levels: $(addprefix $(SIGNOFF_LOGS)/,release.done eco.done spares.done)
+
+$(SIGNOFF_LOGS)/%.done: FORCE
+	rm -f $@
+	$(MAKE) signoff-$* > $(SIGNOFF_LOGS)/$*.log 2>&1 && touch $@
 
 signoff-release: $(BUILD)/final.gds $(BUILD)/final.png
 	status=0; \
@@ -118,13 +138,19 @@ signoff-release: $(BUILD)/final.gds $(BUILD)/final.png
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
+signoff-eco: $(ECO_DIR)/synth.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_DIR)/design.json
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
 # The hand-off views are timed on sign-off's own parasitics, and the whole
 # run compares the committed views with the built ones, so a first run
 # extracts the parasitics alone and the views are built before the whole run.
-signoff-eco: $(ECO_DIR)/synth.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_DIR)/design.json
+signoff-spares: $(ECO_DIR)/synth.v $(ECO_DIR)/design.json $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
 	status=0; \
-	signoff run $(ECO_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(ECO_SIGNOFF) \
-		> $(ECO_DIR)/signoff_parasitics.log 2>&1 && $(MAKE) handoff || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
+	signoff run $(SPARES_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SPARES_SIGNOFF) \
+		> $(SPARES_DIR)/signoff_parasitics.log 2>&1 && $(MAKE) handoff || status=1; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SPARES_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k spares-checks || status=1; \
 	exit $$status

@@ -71,7 +71,6 @@ eco-checks:
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) check-clock CHECK_DB=$(ECO_DIR)/final.odb CHECK_PARASITICS=$(ECO_SIGNOFF)/parasitics CHECKS=$(CHECKS)/eco || status=1; \
 	$(MAKE) check-cells CHECK_DB=$(ECO_DIR)/final.odb CHECKS=$(CHECKS)/eco || status=1; \
-	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # The ECO's testbench on release 1.1's RTL, outside sign-off: the runs that

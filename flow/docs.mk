@@ -1,8 +1,8 @@
 # Figures of the timing note and the integration notes, taken from the
-# ECO's signed-off layout with `make port-timing` (after make signoff).
+# signed-off layout of release 1.3 with `make port-timing` (after make signoff).
 
-PORT_DEF ?= $(BUILD)/eco/final.def
-PORT_SPEF_DIR ?= $(BUILD)/signoff/balonne_llr-eco/parasitics
+PORT_DEF ?= $(BUILD)/spares/final.def
+PORT_SPEF_DIR ?= $(BUILD)/signoff/balonne_llr-spares/parasitics
 PORT_FIGURES ?= $(BUILD)/port_timing
 
 # Sign-off times the layout in OpenROAD, and the flow's own timer picks the

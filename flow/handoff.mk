@@ -1,15 +1,15 @@
-# Hand-off views of balonne_llr, built from the ECO's signed-off layout into
+# Hand-off views of balonne_llr, built from release 1.3's signed-off layout into
 # $(BUILD)/handoff. The top Makefile includes this file after flow/flow.mk
 # and flow/checks.mk.
 #
-# The routed database and the GDS come from the ECO stage, and the extracted
+# The routed database and the GDS come from the spare-cell stage, and the extracted
 # parasitics from its sign-off run (make signoff). This file never builds
 # them: a missing one stops the target. Each stage reruns when the content of
 # an input changes, as the flow's stages do.
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_DB := $(BUILD)/eco/final.odb
-PARASITICS := $(BUILD)/signoff/balonne_llr-eco/parasitics
+HANDOFF_DB := $(BUILD)/spares/final.odb
+PARASITICS := $(BUILD)/signoff/balonne_llr-spares/parasitics
 VIEW_CORNERS := SS TT FF
 VIEW_SCRIPTS := flow/handoff_session.tcl flow/timing_view.tcl
 
@@ -23,7 +23,7 @@ HANDOFF_FILES := $(HANDOFF)/balonne_llr.gds $(HANDOFF)/balonne_llr.lef \
 handoff: $(HANDOFF_FILES)
 
 # Content sums
-HANDOFF_HASH_gds = $(BUILD)/eco/final.gds
+HANDOFF_HASH_gds = $(BUILD)/spares/final.gds
 HANDOFF_HASH_abstract = $(HANDOFF_DB) flow/handoff_session.tcl flow/abstract.tcl
 HANDOFF_HASH_liberty_SS = $(HANDOFF_DB) $(PARASITICS)/SS.spef $(HANDOFF)/view.sdc $(VIEW_SCRIPTS)
 HANDOFF_HASH_liberty_TT = $(HANDOFF_DB) $(PARASITICS)/TT.spef $(HANDOFF)/view.sdc $(VIEW_SCRIPTS)
@@ -52,7 +52,7 @@ $(HANDOFF)/%.hash: FORCE
 
 # GDS, merged and filled by the flow
 $(HANDOFF)/balonne_llr.gds: $(HANDOFF)/gds.hash
-	cp $(BUILD)/eco/final.gds $@
+	cp $(BUILD)/spares/final.gds $@
 
 # LEF abstract
 $(HANDOFF)/balonne_llr.lef: $(HANDOFF)/abstract.hash
@@ -102,7 +102,7 @@ VIEW_TOLERANCE_PS ?= 2.0
 # $(call view_timing,CORNER,LIBERTY,FOLDER)
 view_timing = mkdir -p $(3) && \
 	python3 flow/view_sdc.py $(FUNC_SDC) $(3)/view.sdc > /dev/null && \
-	python3 flow/check_views.py wrapper --netlist $(BUILD)/eco/final.v --out $(3)/wrapper.v && \
+	python3 flow/check_views.py wrapper --netlist $(BUILD)/spares/final.v --out $(3)/wrapper.v && \
 	{ HANDOFF_CORNER=$(1) CHECK_SIDE=routed CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(HANDOFF)/balonne_llr_$(1).spef \
 		CHECK_SDC=$(3)/view.sdc CHECK_OUT=$(3)/routed_$(1).tsv $(PNR_RUN) flow/check_views.tcl > $(3)/routed_$(1).log 2>&1 || \
 		{ tail -5 $(3)/routed_$(1).log; false; }; } && \

@@ -7,12 +7,14 @@ SPARES_CONFIG := signoff/balonne_llr_spares.toml
 SPARES_SIGNOFF = $(BUILD)/signoff/balonne_llr-spares
 SPARES_SCRIPTS := flow/spares.tcl flow/spares_plan.tcl
 
-.PHONY: spares spares-gds spares-picture spares-overview-picture spares-checks check-spares check-spares-bad damage-spares
+.PHONY: spares spares-gds spares-picture spares-overview-picture spares-map-picture spares-checks check-spares \
+	check-spares-bad damage-spares
 
 spares: $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
 spares-gds: $(SPARES_DIR)/final.gds
 spares-picture: $(SPARES_DIR)/final.png
 spares-overview-picture: $(SPARES_DIR)/overview.png
+spares-map-picture: $(SPARES_DIR)/spares_map.png
 
 # Content sums
 HASH_spares/final = $(ECO_DIR)/final.odb $(BUILD)/reports/scan_chains.tsv $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) \
@@ -20,11 +22,13 @@ HASH_spares/final = $(ECO_DIR)/final.odb $(BUILD)/reports/scan_chains.tsv $(FUNC
 HASH_spares/gds = $(SPARES_DIR)/final.def flow/stream.py
 HASH_spares/layout_picture = $(SPARES_DIR)/final.def flow/layout_picture.tcl
 HASH_spares/overview_picture = $(SPARES_DIR)/final.def flow/overview_picture.tcl
+HASH_spares/spares_picture = $(SPARES_DIR)/final.def flow/spares_picture.tcl
 
 $(SPARES_DIR)/final.hash: $(ECO_DIR)/final.odb $(BUILD)/reports/scan_chains.tsv
 $(SPARES_DIR)/gds.hash: $(SPARES_DIR)/final.def
 $(SPARES_DIR)/layout_picture.hash: $(SPARES_DIR)/final.def
 $(SPARES_DIR)/overview_picture.hash: $(SPARES_DIR)/final.def
+$(SPARES_DIR)/spares_picture.hash: $(SPARES_DIR)/final.def
 
 $(SPARES_DIR)/final.odb $(SPARES_DIR)/final.def $(SPARES_DIR)/final.v $(SPARES_DIR)/reports/scan_chains.tsv &: \
 		$(SPARES_DIR)/final.hash
@@ -43,6 +47,10 @@ $(SPARES_DIR)/final.png: $(SPARES_DIR)/layout_picture.hash
 $(SPARES_DIR)/overview.png: $(SPARES_DIR)/overview_picture.hash
 	BUILD=$(SPARES_DIR) $(PICTURE_RUN) flow/overview_picture.tcl > $(SPARES_DIR)/overview_picture.log 2>&1 || \
 		{ tail -20 $(SPARES_DIR)/overview_picture.log; exit 1; }
+
+$(SPARES_DIR)/spares_map.png: $(SPARES_DIR)/spares_picture.hash
+	BUILD=$(SPARES_DIR) $(PICTURE_RUN) flow/spares_picture.tcl > $(SPARES_DIR)/spares_picture.log 2>&1 || \
+		{ tail -20 $(SPARES_DIR)/spares_picture.log; exit 1; }
 
 # The plan's figures on the layout: count by kind, reach, and the flops'
 # leaves and chains

@@ -135,36 +135,3 @@ build = "cp rtl/llr_group_buffer.v build/eco/src/rtl/llr_group_buffer.v"
 command = "make BUILD=build -o build/eco/src/patched -o build/eco/design.json eco-check-reset-x"
 says = "reset check: FAIL"
 needs = ["build/eco/src/rtl/llr_group_buffer.v"]
-
-# Hand-off views, committed under views/ and built by make handoff from the
-# ECO's layout
-
-[[rebuilt]]
-committed = "views/*.lef"
-built = "$build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "$build/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.csv"
-built = "$build/handoff/*.csv"
-
-# The view checks must fail on a damaged view
-
-[[fault]]
-name = "slow_view_as_fast"
-build = "cp build/handoff/balonne_llr_SS.lib build/handoff/balonne_llr_FF.lib"
-command = "make check-views-timing"
-says = "FAIL: FF view"
-needs = ["build/eco/final.odb", "build/eco/final.v", "build/handoff/balonne_llr_SS.spef",
-    "build/handoff/balonne_llr_TT.spef", "build/handoff/balonne_llr_FF.spef",
-    "build/handoff/balonne_llr_SS.lib", "build/handoff/balonne_llr_TT.lib", "build/handoff/balonne_llr_FF.lib"]
-
-[[fault]]
-name = "moved_pin_in_lef"
-build = "python3 flow/check_views.py bad-lef --lef build/handoff/balonne_llr.lef --pin pcs_rx_data[7] --out build/handoff/balonne_llr.lef"
-command = "make check-views-lef"
-says = "FAIL: LEF does not match the routed database"
-needs = ["build/eco/final.odb", "build/handoff/balonne_llr.lef"]

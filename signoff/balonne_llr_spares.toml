@@ -1,0 +1,189 @@
+# Balonne-LLR sign-off configuration: release 1.3, spare cells on release 1.2's routed database.
+include = "signoff/balonne_llr.limits.toml"
+name = "balonne_llr-spares"
+design = "$build/eco/design.json"
+patience = 3
+
+# The flow's build folder; make signoff passes its own.
+[vars]
+build = "build"
+
+# Release 1.2's patched RTL and testbench and its synthesis netlist, with
+# which the spares change nothing in function, are made by make in the
+# build folder.
+[files]
+synth = "$build/eco/synth.v"
+def = "$build/spares/final.def"
+gds = "$build/spares/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# Two blocks joined PCS to PCS through an impairing channel
+[[extra_bench]]
+top = "llr_link_tb"
+files = ["$build/eco/src/tb/llr_bench_pkg.sv", "$build/eco/src/tb/llr_link_tb.sv"]
+plusargs = ["+test=impair", "+test=resets", "+test=second_nak"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize"]
+reason = "every register is a word register, so the access size is ignored (the interface, section AHB-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+    "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+    "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+    "ahb_hwdata[31]"]
+reason = "registers sit at word addresses, a transfer is taken on HTRANS[1] alone (NONSEQ or SEQ), and no writable setting is wider than 16 bits"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one regional gate's tree to another; open while their clock is low, so the next tree's flop takes the bit a half cycle later"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register block has zero wait states and never answers with an error, so HREADYOUT is always 1 and HRESP always OKAY"
+
+# Crossings, from the final netlist in the functional mode
+
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the port reset is asserted at any time and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized clk_port reset reaches the register block only through its port-reset status synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle", "u_rx_checker.waiting",
+    "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req"]
+reason = "handshake request and acknowledge, the three enables, the settings toggle and the link-up, restarting and waiting status bits each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_word", "u_ahb_regs.held_cleared", "u_ahb_regs.held_valid", "u_ahb_regs.held_irq", "u_ahb_regs.copy_index"]
+reason = "counter and event words are held stable by the sending side until the synchronized acknowledge of the copy handshake, and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.replay_setting", "u_ahb_regs.first_set_setting", "u_ahb_regs.filler_setting"]
+reason = "multi-bit settings are held in hclk and captured in clk_port only when the synchronized settings toggle arrives, so each is taken whole"
+
+# The start is release 1.2's routed DEF, which make builds from committed
+# files. The spares go into free sites, and the chains and clock leaves take
+# their flops, so the netlist and the base layers change by design.
+[frozen]
+start = "$build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = ["spare_*", "u_group_buffer.wait_lapped*", "u_ahb_regs.counter_copy[272]", "u_ahb_regs.counters[42]",
+    "u_ahb_regs.events_taken[0]", "u_group_buffer.bank0_read_data[253]", "u_group_buffer.bank0_read_data[378]",
+    "u_group_buffer.bank1_read_data[121]", "u_group_buffer.bank1_read_data[464]",
+    "u_group_buffer.bank1_read_data[67]", "u_group_buffer.bank1_read_data[8]", "u_group_buffer.en_group1",
+    "u_group_buffer.mac_rx_data[102]", "u_group_buffer.mac_rx_data[10]", "u_group_buffer.mac_rx_data[84]",
+    "u_group_buffer.resolve_seq[2]", "u_group_buffer.write0_data[388]", "u_group_buffer.write0_select[4]",
+    "u_group_buffer.write1_data[146]", "u_group_buffer.write1_data[334]", "u_group_buffer.write1_data[493]",
+    "u_group_buffer.write1_data[9]", "u_repair_engine.bank[0].acc[278]", "u_repair_engine.bank[0].acc[405]",
+    "u_repair_engine.bank[1].acc[109]", "u_repair_engine.bank[1].acc[38]", "u_repair_engine.bank[1].acc[416]",
+    "u_repair_engine.bank[1].acc[449]", "u_repair_engine.ev_repair_fail", "u_replay_buffer.bank0_hold[161]",
+    "u_replay_buffer.bank0_hold[193]", "u_replay_buffer.bank0_hold[402]", "u_replay_buffer.bank0_hold[487]",
+    "u_replay_buffer.bank0_hold[510]", "u_replay_buffer.bank1_hold[101]", "u_replay_buffer.bank1_hold[364]",
+    "u_replay_buffer.bank1_hold[460]", "u_replay_buffer.merge_tag_q[11]", "u_replay_buffer.pcs_tx_data[242]",
+    "u_replay_buffer.pcs_tx_data[249]", "u_replay_buffer.pcs_tx_data[32]", "u_replay_buffer.pcs_tx_data[386]",
+    "u_replay_buffer.pcs_tx_data[444]", "u_replay_buffer.pcs_tx_tag[11]", "u_replay_buffer.take_bank0[5]",
+    "u_retry_ctrl.ctrl_request", "u_rx_checker.crc_field[31]", "u_rx_checker.d1_data[82]",
+    "u_rx_checker.d2_data[209]", "u_rx_checker.d2_data[217]", "u_rx_checker.d2_data[506]",
+    "u_rx_checker.hold_seq[2]", "u_rx_checker.in_data[101]", "u_rx_checker.in_data[295]",
+    "u_rx_checker.member_good[4]", "u_tx_framer.beat_data[113]", "u_tx_framer.beat_data[429]",
+    "u_tx_framer.d1_data[12]", "u_tx_framer.d1_data[399]", "u_tx_framer.d1_data[467]",
+    "u_tx_framer.first_slot[0]"]
+reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; wait_lapped is made again as a scan flop, which moves it by its width; each of the other 59 registers takes its scan input from the spare flop or wait_lapped now stitched ahead of it (the stage's reports/spares_links.txt)"
+
+# Targets from the plan (runs/spares_1_3.rst): the 841 spare cells with at
+# most one repeater on each of the 59 new scan links, no cell removed,
+# wait_lapped resized and moved, a resized driver at most for each of the
+# 179 nets that gain or change a load, and up to three neighbours rerouted
+# for each of the 353 nets that the stage touches.
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 180
+
+[[goal]]
+figure = "cells_moved"
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1412
+
+# The spare check must fail on a cluster that lost its AO22 gates.
+[[fault]]
+name = "spare_cluster_short"
+build = "make BUILD=build damage-spares DAMAGE_IN=build/spares/final.odb DAMAGE_OUT=build/spares/final.odb"
+command = "make BUILD=build check-spares"
+says = "spare check: FAIL: AO22x1"
+needs = ["build/spares/final.odb"]
+
+# Hand-off views, committed under views/ and built by make handoff from the
+# ECO's layout
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "$build/handoff/*.csv"
+
+# The view checks must fail on a damaged view
+
+[[fault]]
+name = "slow_view_as_fast"
+build = "cp build/handoff/balonne_llr_SS.lib build/handoff/balonne_llr_FF.lib"
+command = "make check-views-timing"
+says = "FAIL: FF view"
+needs = ["build/spares/final.odb", "build/spares/final.v", "build/handoff/balonne_llr_SS.spef",
+    "build/handoff/balonne_llr_TT.spef", "build/handoff/balonne_llr_FF.spef",
+    "build/handoff/balonne_llr_SS.lib", "build/handoff/balonne_llr_TT.lib", "build/handoff/balonne_llr_FF.lib"]
+
+[[fault]]
+name = "moved_pin_in_lef"
+build = "python3 flow/check_views.py bad-lef --lef build/handoff/balonne_llr.lef --pin pcs_rx_data[7] --out build/handoff/balonne_llr.lef"
+command = "make check-views-lef"
+says = "FAIL: LEF does not match the routed database"
+needs = ["build/spares/final.odb", "build/handoff/balonne_llr.lef"]
