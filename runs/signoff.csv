@@ -31,3 +31,19 @@ balonne_llr-eco,setup_slack_ns,0.101165
 balonne_llr-eco,synth_cells,57958
 balonne_llr-eco,timed_endpoints,54626
 balonne_llr-eco,wire_length_um,1.19137e+06
+balonne_llr-spares,bench_cycles,20992
+balonne_llr-spares,bench_rx_gbps,576
+balonne_llr-spares,bench_tx_gbps,576
+balonne_llr-spares,cell_area_um2,11040.3
+balonne_llr-spares,core_area_um2,58393.6
+balonne_llr-spares,die_area_um2,60518.7
+balonne_llr-spares,excepted_endpoints,2751
+balonne_llr-spares,exceptions,18
+balonne_llr-spares,hold_slack_ns,0.006894
+balonne_llr-spares,max_delays_ns,3.3889
+balonne_llr-spares,period_ns,0.8889
+balonne_llr-spares,power_mw,126.691
+balonne_llr-spares,setup_slack_ns,0.100917
+balonne_llr-spares,synth_cells,57958
+balonne_llr-spares,timed_endpoints,54744
+balonne_llr-spares,wire_length_um,1.19257e+06
