@@ -10,46 +10,41 @@ registers deeper inside, so the MAC ports have a port delay of 360 ps and the PC
 ports 400 ps. Each port meets a register of the block within a few cells, and the
 block's port registers sit on the regional gates nearest their edge.
 
-Every figure below comes from the layout of release 1.2, the ECO that
-``eco/eco.mk`` makes on release 1.1's routed layout, with the parasitics of its
-sign-off run, read by the port timing report (``make port-timing``). The report
-times the layout one corner a session, as sign-off does. The ECO touches no port
-path, and the mean clock arrival is the same to 0.1 ps. The reference register of
-the port budgets (below) reads 0.9 ps earlier and later than in release 1.1, so
-the figures against it moved by up to 0.9 ps, while those against an ideal
-neighbour clock are unchanged but for 0.1 ps on one. We did not trace whether the
-report picked another register near the mean or read the same one differently.
+Every figure below comes from the layout of release 1.3, which adds spare cells
+to release 1.2's routed layout, with the parasitics of its sign-off run. They were
+taken by the port timing report (``make port-timing`` on release 1.3's layout),
+which times the layout one corner a session, as sign-off does.
 
 Clock arrival at the port registers
 ===================================
 
 The MAC and PCS trees are built to an insertion delay of 310 ps at the slow
 corner, and the cross-block paths assume that the block's tree arrives there too.
-The block's tree was aimed at 310 ps, and its port registers came out 16 ps
-(MAC) and 10 ps (PCS) earlier on average. An arrival here is the midpoint between the early and the late arrival
+The block's tree was aimed at 310 ps, and its port registers came out 15 ps
+(MAC) and 9 ps (PCS) earlier on average. An arrival here is the midpoint between the early and the late arrival
 (5% derate each way), which is the tree's delay without derates. The clock
 check of the run records quotes the late arrival instead, which reads about 5%
 higher.
 
 At the fast corner no figure of the MAC and PCS trees exists. We take them to
 shrink in the same proportion as the block's own tree, whose mean arrival falls
-from 298.8 ps at SS to 193.5 ps at FF, so the neighbours' insertion at FF is taken
-as 310 x 193.5 / 298.8 = 200.8 ps.
+from 299.1 ps at SS to 193.7 ps at FF, so the neighbours' insertion at FF is taken
+as 310 x 193.7 / 299.1 = 200.8 ps.
 
 The table gives the arrival at every register that a MAC or a PCS port reaches:
 
 ==========  =========  ======================  ==========  ======================  ==========
 Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 200.8
 ==========  =========  ======================  ==========  ======================  ==========
-MAC         1,049      289.7 / 294.4 / 300.6   -15.6 ps    184.4 / 189.3 / 194.8   -11.5 ps
-PCS         1,070      295.3 / 300.3 / 305.1   -9.7 ps     192.0 / 196.3 / 199.4   -4.5 ps
+MAC         1,049      290.0 / 294.7 / 300.9   -15.3 ps    184.6 / 189.5 / 195.0   -11.3 ps
+PCS         1,070      295.4 / 300.7 / 305.8   -9.3 ps     192.5 / 196.6 / 200.0   -4.2 ps
 ==========  =========  ======================  ==========  ======================  ==========
 
 Times in ps. A port register that is clocked early has less time for an input
 path and more for an output path. At nominal delays the MAC inputs therefore lose
-about 16 ps of their share of the period at SS and the MAC outputs gain as much,
-and the PCS ports lose or gain about 10 ps. Hold goes the other way. At FF the
-block's input registers have about 11 ps (MAC) and 5 ps (PCS) more hold margin
+about 15 ps of their share of the period at SS and the MAC outputs gain as much,
+and the PCS ports lose or gain about 9 ps. Hold goes the other way. At FF the
+block's input registers have about 11 ps (MAC) and 4 ps (PCS) more hold margin
 than a matched tree would give, and the neighbours' registers that take the
 block's outputs have that much less.
 
@@ -58,20 +53,36 @@ How the budgets count
 
 The functional constraints count every port delay from one register of the block
 that sits at the layout's mean clock arrival, not from a fixed latency, so the
-budgets follow the tree as it is built. The timer takes that register's late
-arrival in setup checks and its early arrival in hold checks, both derated. They
-are:
+budgets follow the tree as it is built. Sign-off's rule takes the register whose
+arrival midway between early and late is nearest the mean, one for clk_port and
+one for hclk, and picks it afresh on every layout and at every corner. Sign-off
+times the ports against that register, and the report uses the same choice. The
+timer takes the register's late arrival in setup checks and its early arrival in
+hold checks, both derated. On release 1.3 the constraints chose:
 
-======  ==============  =====================  =====================
-Corner  Mean arrival    Reference, early       Reference, late
-======  ==============  =====================  =====================
-SS      298.8 ps        276.4 ps               321.1 ps
-FF      193.5 ps        180.2 ps               206.7 ps
-======  ==============  =====================  =====================
+========  ======  ==============================================  =====  =====  =====
+Clock     Corner  Register                                        Mean   Early  Late
+========  ======  ==============================================  =====  =====  =====
+clk_port  SS      ``u_replay_buffer.merged_tag[0]$_DFF_P_``       299.1  278.4  319.9
+clk_port  FF      ``u_rx_checker.in_data[495]$_DFF_P_``           193.7  180.3  207.1
+hclk      SS      ``u_ahb_regs.replay_setting[14]$_SDFFE_PP0P_``  167.0  154.0  180.1
+hclk      FF      ``u_ahb_regs.u_sync_status.q[1]$_DFF_P_``       105.5  98.2   112.8
+========  ======  ==============================================  =====  =====  =====
+
+Times in ps. Each register's midpoint lies within 0.001 ps of the mean. Both
+clk_port registers are clocked through the port clock mux (``u_mux_port.u_mux``),
+the trunk buffer ``clk_trunk10316`` and the hub buffer ``clk_hub10317``. Below the
+hub ``merged_tag[0]`` takes the branch buffer ``clk_branch_u_gate_replay110320``,
+replay bank 1's regional gate (``u_gate_replay1.u_icg``) and that gate's tree down
+to the leaf buffer ``clkbuf_leaf_5__014622_``. ``in_data[495]`` takes
+``clk_branch_u_gate_checker10321``, the checker's gate (``u_gate_checker.u_icg``)
+and its tree down to ``clkbuf_leaf_44__014624_``. The two hclk registers sit on
+the ungated tree below the fabric clock mux (``u_mux_fabric.u_mux``), on the leaf
+buffers ``clkbuf_leaf_10__014619_`` (SS) and ``clkbuf_leaf_14__014619_`` (FF).
 
 In setup at SS the signed-off figures therefore count the neighbour's clock from
-321.1 ps, 11.1 ps later than the 310 ps to which its tree is built. In hold they
-count it from 276.4 ps at SS and 180.2 ps at FF, well before a neighbour at 310 ps
+319.9 ps, 9.9 ps later than the 310 ps to which its tree is built. In hold they
+count it from 278.4 ps at SS and 180.3 ps at FF, well before a neighbour at 310 ps
 or 200.8 ps. The next section gives the slack both ways: against the
 reference register, which is what sign-off judged, and against an ideal
 neighbour clock at 310 ps (SS) or 200.8 ps (FF) with the same uncertainty.
@@ -97,58 +108,58 @@ Setup slack is at SS and hold slack at FF, the corners at which each is worst.
      - ``mac_tx_data``, ``mac_tx_start``, ``mac_tx_valid``
      - 360
      - 503.9
-     - +258.4 / +269.4
-     - +26.3 / +46.8
+     - +259.8 / +269.7
+     - +26.2 / +46.7
    * - MAC transmit, out
      - ``mac_tx_ready``
      - 360
      - 503.9
-     - +335.2 / +324.1
-     - +67.4 / +46.8
+     - +333.7 / +323.8
+     - +67.5 / +47.0
    * - MAC receive, out
      - ``mac_rx_data``, ``mac_rx_tag``, ``mac_rx_start``, ``mac_rx_valid``
      - 360
      - 503.9
-     - +170.7 / +159.6
-     - +45.6 / +25.0
+     - +168.9 / +159.0
+     - +45.7 / +25.2
    * - PCS transmit, out
      - ``pcs_tx_data``, ``pcs_tx_tag``, ``pcs_tx_start``, ``pcs_tx_valid``
      - 400
      - 463.9
-     - +156.5 / +145.4
-     - +48.1 / +27.5
+     - +155.2 / +145.3
+     - +48.1 / +27.6
    * - PCS transmit, in
      - ``pcs_tx_ready``
      - 400
      - 463.9
-     - +166.7 / +177.8
-     - +69.6 / +90.1
+     - +168.1 / +178.0
+     - +69.6 / +90.0
    * - PCS receive, in
      - ``pcs_rx_data``, ``pcs_rx_tag``, ``pcs_rx_start``, ``pcs_rx_valid``,
        ``pcs_rx_uncorrectable``
      - 400
      - 463.9
-     - +247.9 / +259.0
-     - +11.8 / +32.3
+     - +249.5 / +259.4
+     - +11.4 / +31.9
    * - AHB-Lite, in
      - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
        ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - 1000
      - 950
-     - +523.3
+     - +523.2
      - +37.8
    * - AHB-Lite, out
      - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - 1000
      - 950
-     - +444.1
+     - +443.6
      - +104.8
    * - Interrupt
      - ``irq``
      - 1000
      - 950
-     - +567.7
-     - +138.4
+     - +568.0
+     - +138.3
 
 Times in ps. The AHB-Lite and interrupt ports are on hclk, whose tree belongs to
 the block alone, so they have no second figure. The worst ports are
@@ -158,9 +169,21 @@ and ``ahb_hwdata[31:16]`` are read by nothing, and
 ``ahb_hreadyout`` and ``ahb_hresp`` are constant, so these ports carry no path.
 
 With the neighbours' trees at 310 ps and 200.8 ps every port keeps positive
-slack. The smallest margin on clk_port is the output hold at FF (+25.0 ps on
-``mac_rx_tag[11]`` and +27.5 ps on ``pcs_tx_data[100]``), because the neighbour's
+slack. The smallest margin on clk_port is the output hold at FF (+25.2 ps on
+``mac_rx_tag[11]`` and +27.6 ps on ``pcs_tx_data[100]``), because the neighbour's
 registers are then clocked after the block's reference register.
+
+Many registers lie within 0.01 ps of the mean, and their early and late arrivals
+differ by up to about a picosecond, so a small change of the tree can hand the
+choice to another register. Release 1.2's figures differed from release 1.1's by
+up to 0.9 ps for that reason. The ECO rerouted one net beside the clock tree,
+which moved the clk_port mean 0.025 ps earlier at SS, and the constraints then took
+``u_replay_buffer.pcs_tx_data[43]$_DFF_P_`` (early 276.4 ps, late 321.1 ps at SS)
+instead of ``u_repair_engine.bank[1].acc[389]$_DFFE_PP_`` (277.3 ps, 320.2 ps).
+On release 1.3 the mean is 0.3 ps later at SS and 0.2 ps later at FF, and the
+constraints chose new registers again, so the figures differ from release 1.2's
+by up to 1.8 ps against the reference register and by up to 0.6 ps against the
+neighbour clock.
 
 What the neighbours must guarantee
 ==================================

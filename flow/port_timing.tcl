@@ -128,15 +128,23 @@ proc arrival {pin} {
 }
 
 if {$reference eq "mean"} {
+    set means {}
     foreach clock {clk_port hclk} {
-        say [format "clock %s mean %.1f ps" $clock [mean_clock_arrival $clock]]
+        dict set means $clock [mean_clock_arrival $clock]
+        say [format "clock %s mean %.1f ps" $clock [dict get $means $clock]]
     }
-    if {![info exists ::clock_arrival::chosen]} {
-        error "port timing: the constraints named no reference register for clk_port"
-    }
-    foreach key [array names ::clock_arrival::chosen clk_port,*] {
-        lassign [arrival $::clock_arrival::chosen($key)] early late
-        say [format "clock clk_port reference %s early %.1f late %.1f ps" [lindex [split $key ,] 1] $early $late]
+
+    # Reference registers, as the constraints chose them
+    foreach clock {clk_port hclk} {
+        set keys [lsort [array names ::clock_arrival::chosen $clock,*]]
+        if {![llength $keys]} {
+            error "port timing: the constraints named no reference register for $clock"
+        }
+        foreach key $keys {
+            lassign [arrival $::clock_arrival::chosen($key)] early late middle
+            say [format "clock %s reference %s early %.1f late %.1f ps, midpoint %+.4f ps from the mean" $clock \
+                [string range $key [string length $clock,] end] $early $late [expr {$middle - [dict get $means $clock]}]]
+        }
     }
 }
 
