@@ -9,13 +9,15 @@ inside. The MAC abuts its west edge, the PCS faces its east edge, and the fabric
 clock, AHB-Lite, interrupt, port clock, reset and test pins sit together near the
 middle of its south edge.
 
-Every figure here comes from the layout of release 1.2, which the ECO stage
-(``eco/eco.mk``) makes from the routed layout of release 1.1 by adding five cells
-and replacing one, without moving any other. The outline, the pins, the supply
-straps and the clock arrivals are read off it by the port timing report (``make
-port-timing``), and the other figures are sign-off's or the flow's own reports of
-the make signoff run on a clean checkout of 5a27870, as each section says.
-Release 1.1's layout gave the same figures to the digits given here. The
+Every figure here comes from the layout of release 1.3, which the spare-cell stage
+(``flow/spares.mk``) makes from release 1.2's routed layout by adding spare cells
+in free sites and making one flop a scan flop, without moving any other cell.
+Release 1.2 is itself an ECO on release 1.1's routed layout. The outline, the
+pins, the supply straps and the clock arrivals are read off the layout by the
+port timing report (``make port-timing``), and the other figures are sign-off's
+or the flow's own reports of the make signoff run on a clean checkout of
+e73095b, as each section says. Where release 1.2's figures differ, the section
+says so. The
 hand-off views (``views/README.rst``) hold the abstract, the timing views per
 corner and the pin order file, which lists every pin with its position.
 
@@ -68,8 +70,8 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of release 1.2, which the ECO left as
-release 1.1 had it. Offsets are pin centres
+The table summarizes the order in the layout of release 1.3, which both ECOs left
+as release 1.1 had it. Offsets are pin centres
 along the edge, measured from the
 die's south-west corner. Every pin is listed, with its exact position,
 in the pin order file.
@@ -170,11 +172,11 @@ length, so the parent must join every strap of both nets, either with bumps on
 them or with its own M9 straps laid exactly over them. Under that condition the
 block drops 1.95% (13.6 mV) on VDD and 1.80% (12.6 mV) on VSS of its 0.7 V supply
 (sign-off's ir check, the make signoff run on a clean checkout of
-5a27870). The
+e73095b). The
 limit is 3% per rail, and in a hierarchy the drops of the levels add, so the NIC's
 own grid may drop at most 1.05% (7.4 mV) on VDD and 1.20% (8.4 mV) on VSS up to
 the block's straps. That drop was computed with 5 mW counted for each macro, and
-the block draws 126.6 mW at the typical corner on the throughput workload, 67.5 mW
+the block draws 126.7 mW at the typical corner on the throughput workload, 67.5 mW
 of it in the macros. The macros' power rests on their Liberty and on the 5 mW
 allowance, so both the power and the drop are estimates.
 
@@ -183,7 +185,7 @@ Routing layers
 
 The block routes its signals on M2 to M7, within the limit of M1 to M7, and
 sign-off's routing check found no signal wire above M7 on the layout of release
-1.2.
+1.3.
 M1 carries only cell pins and rails, and M8 and M9 carry only the supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
@@ -220,12 +222,12 @@ shift   1              1            scan_clk at both roots, every gate open
 Every crossing between clk_port and hclk lies inside the block and is a
 synchronizer or a handshake, so the parent needs no phase relation between the
 two clocks. The mean clock arrival at the block's registers was (layout of
-release 1.2):
+release 1.3, 0.3 ps and 0.2 ps later for clk_port than on release 1.2):
 
 ========  ========  ========
 Clock     SS        FF
 ========  ========  ========
-clk_port  298.8 ps  193.5 ps
+clk_port  299.1 ps  193.7 ps
 hclk      167.0 ps  105.5 ps
 ========  ========  ========
 
@@ -275,19 +277,59 @@ a lockup latch where a chain passes from one tree to the next. Chain i runs from
 chain shifts on scan_clk through the root muxes, and the tester drives and samples
 the scan ports with a quarter of the scan_clk period (2.5 ns) on each side.
 
-=======  ========  =====================================================
-Chains   Domain    Flops a chain
-=======  ========  =====================================================
-0 to 7   clk_port  786
-8 to 14  clk_port  785
-15       clk_port  285, then a lockup latch and 500 hclk flops
-=======  ========  =====================================================
+=====  ========  ======  =====  ========  ======
+Chain  Domain    Flops   Chain  Domain    Flops
+=====  ========  ======  =====  ========  ======
+0      clk_port  787     8      clk_port  791
+1      clk_port  786     9      clk_port  791
+2      clk_port  788     10     clk_port  794
+3      clk_port  791     11     clk_port  788
+4      clk_port  791     12     clk_port  790
+5      clk_port  791     13     clk_port  785
+6      clk_port  788     14     clk_port  788
+7      clk_port  790     15     both      788
+=====  ========  ======  =====  ========  ======
 
-The lengths are the flow's own scan report for the layout of f1544e6, whose chains
-the ECO left as they were (its one new register is on no chain). The kit's
-scan flops have only an inverted output, so a chain
-may return its data inverted. The scan shift check of the run records shifted
+Chain 15 holds 287 clk_port flops, then a lockup latch and 501 hclk flops. The
+lengths are the spare-cell stage's scan report for release 1.3, which counts the
+flow's chains of f1544e6 with ``wait_lapped`` (chain 3) and the 58 spare flops
+stitched in. The kit's scan flops have only an inverted output, so a chain may
+return its data inverted. The scan shift check of the run records shifted
 every chain end to end on the final netlist, with both resets held low.
+
+Spare cells
+===========
+
+From release 1.3 the block holds 29 clusters of spare cells, 667 gates and 58
+scan flops with 116 tie cells, for changes in metal alone. The specification
+(section "Spare cells") gives the mix and the rules, and
+``doc/pictures/spares.png`` shows where the clusters and flops stand.
+
+.. image:: pictures/spares.png
+   :alt: The die with its eight macros, the 29 spare clusters as numbered discs
+         in the side columns, the channels and the middle band, and the spare
+         flops beside their clock leaves
+
+Every spare is named ``spare_NN_KIND_I`` (cluster NN), its tie cells
+``spare_NN_tie_I`` and their nets ``spare_NN_low_I``. The gates' inputs are tied
+low and their outputs are open. Each spare flop is already a sink of a clock leaf
+of its region and a link of a scan chain of that tree, with D tied low. A
+metal-only change uses a spare in three steps:
+
+#. Clear the cell's dont_touch, and cut its inputs from the cluster's tie net in
+   metal. The tie and the rest of its net stay.
+#. Wire the inputs and the output to the logic on the metal and via layers that
+   the change may use. A spare flop keeps its clock, scan input and enable, and
+   its QN keeps the next flop's scan input, so the logic takes QN as it is.
+#. Route only the changed nets, with every cell, fill cell and other wire held,
+   and sign off with the base layers kept (``[frozen]`` keep ``base_layers``).
+
+A gate of each kind lies within 45 um of every logic cell, and a spare flop within
+60 um, as measured by the spare check of release 1.3's run. A flop on a regional
+tree serves logic of that region. Cluster 11's two flops hang on the hclk tree and
+on the ungated clk_port root tree, and the latter serves logic that must see every
+clock edge. The parent needs to do nothing about the spares. They draw only leakage and the spare flops' clock
+power, which the power figures include.
 
 Interrupt
 =========

@@ -44,7 +44,8 @@ frozen RTL and scripts, and never from a copy. The change is four cells, found a
 wired by query from the registers, with every other cell locked in place, and
 only the touched nets are routed again (``runs/eco_1_2.rst``). Its sign-off
 configuration is ``signoff/balonne_llr_eco.toml``, and ``make signoff`` runs it
-after release 1.1's.
+beside release 1.1's level and release 1.3's, whose spare cells go on this
+layout (``runs/spares_1_3.rst``).
 
 Known miss
 ==========

@@ -28,3 +28,5 @@ release_1_1,ac4a5be,signoff (complete from a clean checkout with --release; PASS
 eco_first,1cadf48,signoff-eco --record in our own build (FAIL: gatesim equiv rebuilt faults),101.2,0,7.5,0,0,33281,ECO of 6 cells added and 1 removed; equiv undecided on 30 CRC registers against a fresh synthesis; gatesim at cycle 1; views and fault netlist (runs/eco_1_2.rst)
 eco_check,037a330,gatesim equiv rebuilt faults (partial) in our own build,,,,,,,all four pass after the fixes: gatesim 24 of 24; equiv against the release synthesis with the change; faults 3 of 3
 release_1_2,5a27870,signoff of both levels (complete from a clean checkout with --release; PASS),101.2,0,7.5,0,0,33281,SIGNOFF PASS at both levels (30 and 32 passed); record compared; ECO 6 added 1 removed 0 resized 0 moved 52 nets; own checks pass (runs/eco_1_2.rst)
+spares_record,fa7baba,signoff-spares --record in our own build (PASS),100.9,0,6.9,0,0,33384,841 spare cells in 29 clusters and wait_lapped in chain 3; 31 checks passed; own checks pass; spares 841 added 0 removed 1 resized 1 moved 826 nets (runs/spares_1_3.rst)
+release_1_3,e73095b,signoff of three levels (complete from a clean checkout with --release; PASS),100.9,0,6.9,0,0,33384,SIGNOFF PASS at all three levels (30 31 and 32 passed); record compared; spares 841 added 0 removed 1 resized 1 moved 826 nets; own checks pass; 123 min (runs/spares_1_3.rst)
