@@ -23,7 +23,7 @@ HASH_eco/final = $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) f
 	$(ECO_REPAIR_HOOK)
 HASH_eco/gds = $(ECO_DIR)/final.def flow/stream.py
 HASH_eco/layout_picture = $(ECO_DIR)/final.def flow/layout_picture.tcl
-HASH_eco/overview_picture = $(ECO_DIR)/final.def flow/overview_picture.tcl
+HASH_eco/overview_picture = $(ECO_DIR)/final.def flow/overview_picture.tcl flow/picture_macros.tcl
 
 $(ECO_DIR)/synth.hash: $(BUILD)/synth.v
 $(ECO_DIR)/resynth.hash: $(ECO_RTL)

@@ -49,7 +49,7 @@ HASH_fill = $(BUILD)/droute.odb $(CORNER_SCRIPTS) flow/fill.tcl
 HASH_final = $(BUILD)/fill.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/eco.tcl
 HASH_gds = $(BUILD)/final.def flow/stream.py
 HASH_layout_picture = $(BUILD)/final.def flow/layout_picture.tcl
-HASH_overview_picture = $(BUILD)/final.def flow/overview_picture.tcl
+HASH_overview_picture = $(BUILD)/final.def flow/overview_picture.tcl flow/picture_macros.tcl
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.v
 $(BUILD)/place.hash: $(BUILD)/floorplan.odb

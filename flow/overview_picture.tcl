@@ -149,24 +149,8 @@ lappend command +dither -colors 44 -depth 8 $work/cells.png
 exec {*}$command
 
 # Outlines and macros
-set draw [list -fill none -stroke #9a9a9a -draw "rectangle [point {*}[lrange $area 0 1]] [point {*}[lrange $area 2 3]]"]
-lappend draw -stroke #787878 -draw "rectangle [point [microns [$core xMin]] [microns [$core yMin]]] \
-    [point [microns [$core xMax]] [microns [$core yMax]]]"
-
-set labels {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x1 [microns [$box xMin]]
-    set y1 [microns [$box yMin]]
-    set x2 [microns [$box xMax]]
-    set y2 [microns [$box yMax]]
-    lappend draw -fill #26324a -stroke #b8c4dc -draw "rectangle [point $x1 $y1] [point $x2 $y2]"
-    if {![regexp {u_(replay|group)_buffer\.u_bank(\d)_(high|low)} [$inst getName] -> unit bank half]} {
-        error "macro [$inst getName] has no label"
-    }
-    lappend labels [px [expr {($x1 + $x2) / 2}]] [py [expr {($y1 + $y2) / 2}]] "$unit\nbank $bank\n$half"
-}
+source $::env(FLOW_DIR)/picture_macros.tcl
+lassign [outline_and_macros $block $area $core] draw labels
 
 # Pin groups and their colours
 proc pin_group {name} {

@@ -21,8 +21,8 @@ HASH_spares/final = $(ECO_DIR)/final.odb $(BUILD)/reports/scan_chains.tsv $(FUNC
 	$(SPARES_SCRIPTS) $(ECO_REPAIR_HOOK)
 HASH_spares/gds = $(SPARES_DIR)/final.def flow/stream.py
 HASH_spares/layout_picture = $(SPARES_DIR)/final.def flow/layout_picture.tcl
-HASH_spares/overview_picture = $(SPARES_DIR)/final.def flow/overview_picture.tcl
-HASH_spares/spares_picture = $(SPARES_DIR)/final.def flow/spares_picture.tcl
+HASH_spares/overview_picture = $(SPARES_DIR)/final.def flow/overview_picture.tcl flow/picture_macros.tcl
+HASH_spares/spares_picture = $(SPARES_DIR)/final.def flow/spares_picture.tcl flow/picture_macros.tcl
 
 $(SPARES_DIR)/final.hash: $(ECO_DIR)/final.odb $(BUILD)/reports/scan_chains.tsv
 $(SPARES_DIR)/gds.hash: $(SPARES_DIR)/final.def

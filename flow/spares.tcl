@@ -44,10 +44,6 @@ proc is_repeater {inst} {
     regexp {^(BUF|INV|HB)} [master $inst]
 }
 
-proc um {value} {
-    format %.1f [expr {$value / double($::dbu)}]
-}
-
 proc distance {x1 y1 x2 y2} {
     expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
