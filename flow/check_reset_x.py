@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Four-state reset check of the RTL: no control output unknown after both resets.
+"""Four-state reset check of the RTL: no control output unknown after both resets,
+and the MAC and PCS control outputs known and low from the first clk_port edge of
+each port reset on, at power-up and in mid-traffic.
 
 prepare: writes the file list (the design's RTL, the kit cells that the RTL
 instantiates, the macro model and the testbench flow/check_reset_x.sv).
@@ -100,6 +102,8 @@ def judge(arguments):
     missing = sorted(set(OUTPUTS) - reported)
     if missing:
         fail(f"no figure for {missing}")
+    if not re.search(r"^.*RESET traffic reset asserted at cycle \d+ with mac_rx_valid 1 pcs_tx_valid 1", text, re.M):
+        fail("no port reset in mid-traffic")
     if not re.search(r"^.*RESET pass\s*$", text, re.M):
         fail("control outputs unknown after reset")
     print("reset check: pass")

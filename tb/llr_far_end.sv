@@ -255,6 +255,9 @@ package llr_far_end_pkg;
             peer_restarts++;
             if (outbound != null) outbound.rewind(oldest_unfreed);
           end
+          // A replay stops at the announcement, and the next one starts from the base we answer with
+          replaying = 0;
+          ack_point = oldest_unfreed;
         end
       end else if (peer_restarting) begin
         peer_restarting = 0;
