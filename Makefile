@@ -47,6 +47,25 @@ peer-faults:
 	grep -E '^(\[[0-9]+\] peer_faults|BENCH PASS|BENCH FAIL [a-z_]+:)' $(PEER_FAULTS)/sim.log
 	grep -q '^BENCH PASS' $(PEER_FAULTS)/sim.log
 
+# One testbench run alone, outside sign-off: make bench-run RUN=NAME
+# [BENCH_TOP=llr_link_tb] [RUN_ARGS=+trace]. The log is in
+# $(BUILD)/runs/TOP_NAME.log, and the target fails unless it ends BENCH PASS.
+RUN ?= workload
+BENCH_TOP ?= llr_tb
+RUN_ARGS ?=
+RUN_DIR = $(abspath $(BUILD))/runs
+RUN_FILES_llr_tb = $(BENCH_RUN_FILES)
+RUN_FILES_llr_link_tb = tb/llr_cell_models.sv $(RTL) tb/llr_bench_pkg.sv tb/llr_link_tb.sv
+
+.PHONY: bench-run
+bench-run:
+	mkdir -p $(RUN_DIR)
+	printf '%s\n' $(abspath $(RUN_FILES_$(BENCH_TOP))) > $(RUN_DIR)/$(BENCH_TOP)_$(RUN).f
+	$(call BENCH_RUN,$(BENCH_TOP),$(RUN_DIR)/$(BENCH_TOP)_$(RUN).f,+test=$(RUN) $(RUN_ARGS)) \
+		> $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log 2>&1 || true
+	grep -m 8 '^BENCH FAIL' $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log || true
+	grep -q '^BENCH PASS' $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log && ! grep -q '^BENCH FAIL' $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log
+
 # The testbench's stress run, outside sign-off: random line faults against a
 # far end that keeps the rules, STRESS_SEEDS seeds at one beat a cycle and as
 # many at the line rate. Each run must end BENCH PASS.
