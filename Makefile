@@ -7,7 +7,7 @@ export BUILD
 
 CONFIG := signoff/balonne_llr.toml
 
-.PHONY: all ci bench mutants early model-test cases-check signoff signoff-release signoff-eco signoff-spares pictures depth-check \
+.PHONY: all ci bench mutants early model-test cases-check signoff signoff-release signoff-spares pictures depth-check \
 	peer-faults stress
 
 all: ci
@@ -19,14 +19,12 @@ include flow/handoff.mk
 include flow/docs.mk
 LLR_BUILD ?= $(abspath $(BUILD))
 include model/murphi/model.mk
-include eco/function.mk
-include eco/eco.mk
 include flow/spares.mk
 
 # CI: the function checks, the flow through global placement with its own
 # checks, equivalence of the placed netlist, the early sign-off on the placed
 # DEF, and the self-tests of the reference model and the cases.
-ci: cases-check model-test depth-check bench eco-bench ci-flow early
+ci: cases-check model-test depth-check bench ci-flow early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -99,8 +97,8 @@ cases-check:
 	python3 tests/cases/gen_cases.py --check
 
 # Pictures for the documents: the placed block halved from the flow's own,
-# and release 1.3's routed block, overview, wiring and spare cells, for the
-# README
+# and the routed block with its spare cells, overview, wiring and spare
+# map, for the README
 pictures: $(BUILD)/place.png $(SPARES_DIR)/overview.png $(SPARES_DIR)/final.png $(SPARES_DIR)/spares_map.png
 	convert $(BUILD)/place.png -resize 50% -colors 64 doc/pictures/placed.png
 	cp $(SPARES_DIR)/overview.png doc/pictures/overview.png
@@ -120,32 +118,30 @@ depth-check:
 	fi
 	grep -q llr_unsupported_interleave_depth $(BUILD)/depth4.log
 
-# Sign-off: release 1.1's layout with its sign-off and own checks, the ECO
-# on that layout (release 1.2) and the spare cells on the ECO's layout
-# (release 1.3), each with its own. The three layouts are built first, and
-# the levels then run SIGNOFF_LEVELS at a time, each in its own folder and
-# with its log in $(SIGNOFF_LOGS). A failing one fails the target.
-# SIGNOFF_JOBS bounds the cores of each run: one run at 4 reached 24 GB, and
-# one at 6 outgrew 47 GB, so two side by side stay at 3.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off: the flow's layout with its sign-off and own checks, and the
+# spare cells on that layout, which is the layout handed off, with its own.
+# Both layouts are built first, and the levels then run SIGNOFF_LEVELS at a
+# time, each in its own folder and with its log in $(SIGNOFF_LOGS). A
+# failing one fails the target. SIGNOFF_JOBS bounds the cores of each run:
+# one run at 4 reached 24 GB, and one at 6 outgrew 47 GB, so two side by
+# side stay at 3. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_LEVELS ?= 2
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png $(ECO_DIR)/synth.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.png \
-		$(ECO_DIR)/design.json $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
+signoff: $(BUILD)/final.gds $(BUILD)/final.png $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_LEVELS) signoff-levels || status=1; \
-	for level in release eco spares; do \
+	for level in release spares; do \
 		grep -E '^(SIGNOFF |[a-z ]+check[a-z ]*: |scan shift: |equivalence.*: )' $(SIGNOFF_LOGS)/$$level.log | \
 			sed "s/^/$$level: /"; \
 	done; \
 	exit $$status
 
 .PHONY: signoff-levels
-signoff-levels: $(addprefix $(SIGNOFF_LOGS)/,release.done eco.done spares.done)
+signoff-levels: $(addprefix $(SIGNOFF_LOGS)/,release.done spares.done)
 
 $(SIGNOFF_LOGS)/%.done: FORCE
 	rm -f $@
@@ -157,16 +153,10 @@ signoff-release: $(BUILD)/final.gds $(BUILD)/final.png
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-signoff-eco: $(ECO_DIR)/synth.v $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_DIR)/design.json
-	status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	exit $$status
-
 # The hand-off views are timed on sign-off's own parasitics, and the whole
 # run compares the committed views with the built ones, so a first run
 # extracts the parasitics alone and the views are built before the whole run.
-signoff-spares: $(ECO_DIR)/synth.v $(ECO_DIR)/design.json $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
+signoff-spares: $(BUILD)/synth.v $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
 	status=0; \
 	signoff run $(SPARES_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SPARES_SIGNOFF) \
 		> $(SPARES_DIR)/signoff_parasitics.log 2>&1 && $(MAKE) handoff || status=1; \

@@ -25,7 +25,7 @@ SCAN_REPORT = $(BUILD)/reports/scan_chains.tsv
 	check-clock-extracted check-cells check-cells-bad check-congestion check-congestion-bad \
 	damage-files damage-clock-lvt damage-all-slvt damage-routing-layers
 
-# The views follow the ECO's layout, so eco-checks holds them.
+# The views follow the spare layout, so spares-checks holds them.
 checks: check-scan check-reset-x check-clock check-cells check-congestion
 checks-bad: check-scan-bad check-reset-x-bad check-clock-bad check-cells-bad check-congestion-bad check-views-bad
 

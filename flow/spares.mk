@@ -1,6 +1,5 @@
-# Release 1.3: spare cells and wait_lapped's scan flop on the ECO's routed
-# database (flow/spares.tcl), and the checks of its layout. Stages keep
-# content sums as in flow/flow.mk.
+# Spare cells on the flow's routed database (flow/spares.tcl), and the
+# checks of that layout. Stages keep content sums as in flow/flow.mk.
 
 SPARES_DIR = $(BUILD)/spares
 SPARES_CONFIG := signoff/balonne_llr_spares.toml
@@ -17,14 +16,14 @@ spares-overview-picture: $(SPARES_DIR)/overview.png
 spares-map-picture: $(SPARES_DIR)/spares_map.png
 
 # Content sums
-HASH_spares/final = $(ECO_DIR)/final.odb $(BUILD)/reports/scan_chains.tsv $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) \
+HASH_spares/final = $(BUILD)/final.odb $(BUILD)/reports/scan_chains.tsv $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) \
 	$(SPARES_SCRIPTS) $(ECO_REPAIR_HOOK)
 HASH_spares/gds = $(SPARES_DIR)/final.def flow/stream.py
 HASH_spares/layout_picture = $(SPARES_DIR)/final.def flow/layout_picture.tcl
 HASH_spares/overview_picture = $(SPARES_DIR)/final.def flow/overview_picture.tcl flow/picture_macros.tcl
 HASH_spares/spares_picture = $(SPARES_DIR)/final.def flow/spares_picture.tcl flow/picture_macros.tcl
 
-$(SPARES_DIR)/final.hash: $(ECO_DIR)/final.odb $(BUILD)/reports/scan_chains.tsv
+$(SPARES_DIR)/final.hash: $(BUILD)/final.odb $(BUILD)/reports/scan_chains.tsv
 $(SPARES_DIR)/gds.hash: $(SPARES_DIR)/final.def
 $(SPARES_DIR)/layout_picture.hash: $(SPARES_DIR)/final.def
 $(SPARES_DIR)/overview_picture.hash: $(SPARES_DIR)/final.def
@@ -32,7 +31,7 @@ $(SPARES_DIR)/spares_picture.hash: $(SPARES_DIR)/final.def
 
 $(SPARES_DIR)/final.odb $(SPARES_DIR)/final.def $(SPARES_DIR)/final.v $(SPARES_DIR)/reports/scan_chains.tsv &: \
 		$(SPARES_DIR)/final.hash
-	BUILD=$(SPARES_DIR) SPARES_START=$(ECO_DIR)/final.odb SPARES_START_CHAINS=$(BUILD)/reports/scan_chains.tsv \
+	BUILD=$(SPARES_DIR) SPARES_START=$(BUILD)/final.odb SPARES_START_CHAINS=$(BUILD)/reports/scan_chains.tsv \
 	SDC=$(FUNC_SDC) $(PNR_RUN) flow/spares.tcl > $(SPARES_DIR)/spares.log 2>&1 || { tail -20 $(SPARES_DIR)/spares.log; exit 1; }
 
 $(SPARES_DIR)/final.gds: $(SPARES_DIR)/gds.hash
@@ -63,11 +62,11 @@ check-spares:
 	$(call spares_run,$(SPARES_DIR)/final.odb,$(CHECKS)/spares.log); status=$$?; \
 		$(call spares_figures,$(CHECKS)/spares.log); exit $$status
 
-# The ECO's layout without spares, and the spare layout with one cluster's
+# The flow's layout without spares, and the spare layout with one cluster's
 # AO22 gates removed
 check-spares-bad:
 	mkdir -p $(CHECKS)/bad
-	! $(call spares_run,$(ECO_DIR)/final.odb,$(CHECKS)/bad/spares_none.log)
+	! $(call spares_run,$(BUILD)/final.odb,$(CHECKS)/bad/spares_none.log)
 	grep -q 'spare check: FAIL' $(CHECKS)/bad/spares_none.log
 	$(MAKE) damage-spares DAMAGE_IN=$(SPARES_DIR)/final.odb DAMAGE_OUT=$(CHECKS)/bad/spares_dropped.odb
 	! $(call spares_run,$(CHECKS)/bad/spares_dropped.odb,$(CHECKS)/bad/spares_dropped.log)
@@ -79,12 +78,12 @@ damage-spares: damage-files
 	DAMAGE_IN=$(DAMAGE_IN) DAMAGE_OUT=$(DAMAGE_OUT) $(PNR_RUN) tests/faults/drop_spares.tcl > $(DAMAGE_OUT).log 2>&1 || \
 		{ tail -20 $(DAMAGE_OUT).log; exit 1; }
 
-# The project's own checks on release 1.3's layout
+# The project's own checks on the spare layout
 spares-checks:
 	status=0; \
 	$(MAKE) check-scan CHECK_NETLIST=$(SPARES_DIR)/final.v SCAN_REPORT=$(SPARES_DIR)/reports/scan_chains.tsv \
 		CHECKS=$(CHECKS)/spares || status=1; \
-	$(MAKE) eco-check-reset-x CHECKS=$(CHECKS)/spares || status=1; \
+	$(MAKE) check-reset-x CHECKS=$(CHECKS)/spares || status=1; \
 	$(MAKE) check-clock CHECK_DB=$(SPARES_DIR)/final.odb CHECK_PARASITICS=$(SPARES_SIGNOFF)/parasitics \
 		CHECKS=$(CHECKS)/spares || status=1; \
 	$(MAKE) check-cells CHECK_DB=$(SPARES_DIR)/final.odb CHECKS=$(CHECKS)/spares || status=1; \

@@ -1,6 +1,5 @@
-# Release 1.3 on release 1.2's routed database: spare-cell clusters with
-# their ties, and wait_lapped swapped to a scan flop and stitched. Only the
-# new and changed nets are routed again.
+# Spare-cell clusters with their ties on the flow's routed database. Only
+# the new and changed nets are routed again.
 
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/spares_plan.tcl
@@ -225,29 +224,6 @@ proc stitch {flop tree} {
 remove_fillers
 global_route -start_incremental
 set added {}
-
-# wait_lapped
-# The flop is made again as a scan flop under its name, with the same
-# clock, data and output nets, and stitched into a chain of its tree.
-set old [$block findInst {u_group_buffer.wait_lapped$_DFF_P_}]
-if {$old eq "NULL" || ![string match DFFHQN* [master $old]]} {
-    fail "no plain flop u_group_buffer.wait_lapped"
-}
-set lapped_nets {}
-foreach pin {CLK D QN} {
-    set net [[$old findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        fail "wait_lapped/$pin is not connected"
-    }
-    dict set lapped_nets $pin $net
-}
-lassign [$old getLocation] lapped_x lapped_y
-odb::dbInst_destroy $old
-set lapped [add_cell ${spare_flop}_ASAP7_75t_$spare_vt {u_group_buffer.wait_lapped$_DFF_P_} $lapped_x $lapped_y]
-dict for {pin net} $lapped_nets {
-    connect $lapped $pin $net
-}
-stitch $lapped [tree_of $lapped]
 
 # Cluster points
 # Columns sit in the middle of the side columns and of the channels
@@ -478,7 +454,7 @@ foreach link $stitched {
 }
 close $out
 
-# Changes against release 1.2, fill and taps aside
+# Changes against the start, fill and taps aside
 proc is_fill {master_name} {
     regexp {^(TAPCELL|FILLER|DECAP)} $master_name
 }

@@ -1,4 +1,4 @@
-# Map of release 1.3's spare cells on the routed block
+# Map of the spare cells on the routed block
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
@@ -45,11 +45,6 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $clusters] == 0 || [llength $flops] == 0} {
     error "no spare cells in $build/final.def"
-}
-
-set lapped [$block findInst {u_group_buffer.wait_lapped$_DFF_P_}]
-if {$lapped eq "NULL"} {
-    error "no u_group_buffer.wait_lapped"
 }
 
 # Cell render
@@ -162,15 +157,6 @@ foreach {x y number} $markers {
     lappend draw -annotate [centre_offset $x [expr {$y + 1}]] $number
 }
 
-# wait_lapped
-set lapped_colour #ff60ff
-lassign [centre $lapped] lapped_x lapped_y
-set x [px $lapped_x]
-set y [py $lapped_y]
-lappend draw -fill none -stroke $lapped_colour -strokewidth 2 -draw "circle $x,$y [expr {$x + 6}],$y" -strokewidth 1
-lappend draw -stroke none -fill $lapped_colour -font DejaVu-Sans -pointsize 11 \
-    -annotate [centre_offset $x [expr {$y - 15}]] wait_lapped
-
 # Legend
 set legend_y [expr {$height - $legend_height / 2}]
 set x 30
@@ -182,17 +168,12 @@ lappend draw -stroke $flop_colour -draw "line $x,$legend_y [expr {$x + 12}],$leg
     -fill $flop_colour -draw [square $x $legend_y 2] -fill $leaf_colour -draw [square [expr {$x + 12}] $legend_y 1]
 lappend draw -fill #e8ecf4 -annotate [format +%d%+d [expr {$x + 20}] [expr {$legend_y - $height / 2}]] \
     "spare flop and its clock leaf"
-set x 560
-lappend draw -fill none -stroke $lapped_colour -strokewidth 2 -draw "circle $x,$legend_y [expr {$x + 6}],$legend_y" \
-    -strokewidth 1 -stroke none
-lappend draw -fill #e8ecf4 -annotate [format +%d%+d [expr {$x + 12}] [expr {$legend_y - $height / 2}]] \
-    "wait_lapped scan flop"
 
 # Picture
 # The colours are mapped onto those of the cell layer and the drawing's
 # own, which keeps the picture within 64.
 set drawing_colours [list #000000 #101010 #9a9a9a #787878 #26324a #b8c4dc #8890a0 #e8ecf4 \
-    $flop_colour $leaf_colour $cluster_colour $lapped_colour]
+    $flop_colour $leaf_colour $cluster_colour]
 set swatches [lmap colour $drawing_colours { string cat xc: $colour }]
 exec convert $work/cells.png -unique-colors ( -size 1x1 {*}$swatches +append ) +append $work/palette.png
 exec convert -size ${width}x${height} xc:#000000 $work/cells.png -geometry +${margin}+${margin} \

@@ -1,4 +1,4 @@
-# Spare-cell plan of release 1.3, shared by the stage and its check
+# Spare-cell plan, shared by the stage and its check
 
 # Clusters, from the floorplan's columns and bands
 set spare_clusters 29

@@ -135,5 +135,5 @@ command = "make BUILD=build -o build/place.def check-floorplan"
 says = "MISS u_replay_buffer macros west to east"
 needs = ["build/place.def"]
 
-# The hand-off views follow the ECO's layout, so signoff/balonne_llr_eco.toml
+# The hand-off views follow the spare layout, so signoff/balonne_llr_spares.toml
 # holds them and their checks' faults.

@@ -1,18 +1,17 @@
-# Balonne-LLR sign-off configuration: release 1.3, spare cells on release 1.2's routed database.
+# Balonne-LLR sign-off configuration: the spare cells on the flow's routed database, the layout handed off.
 include = "signoff/balonne_llr.limits.toml"
 name = "balonne_llr-spares"
-design = "$build/eco/design.json"
+design = "design.json"
 patience = 3
 
 # The flow's build folder; make signoff passes its own.
 [vars]
 build = "build"
 
-# Release 1.2's patched RTL and testbench and its synthesis netlist, with
-# which the spares change nothing in function, are made by make in the
-# build folder.
+# The spares change nothing in function, so the flow's synthesis netlist
+# stands for this layout.
 [files]
-synth = "$build/eco/synth.v"
+synth = "$build/synth.v"
 def = "$build/spares/final.def"
 gds = "$build/spares/final.gds"
 
@@ -22,7 +21,7 @@ name = "fakeram7_256x256"
 # Two blocks joined PCS to PCS through an impairing channel
 [[extra_bench]]
 top = "llr_link_tb"
-files = ["$build/eco/src/tb/llr_bench_pkg.sv", "$build/eco/src/tb/llr_link_tb.sv"]
+files = ["tb/llr_bench_pkg.sv", "tb/llr_link_tb.sv"]
 plusargs = ["+test=impair", "+test=resets", "+test=second_nak"]
 
 [[mode]]
@@ -93,11 +92,11 @@ scheme = "qualified"
 from = ["u_ahb_regs.replay_setting", "u_ahb_regs.first_set_setting", "u_ahb_regs.filler_setting"]
 reason = "multi-bit settings are held in hclk and captured in clk_port only when the synchronized settings toggle arrives, so each is taken whole"
 
-# The start is release 1.2's routed DEF, which make builds from committed
+# The start is the flow's routed DEF, which make builds from committed
 # files. The spares go into free sites, and the chains and clock leaves take
 # their flops, so the netlist and the base layers change by design.
 [frozen]
-start = "$build/eco/final.def"
+start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = ["spare_*", "u_group_buffer.wait_lapped*", "u_ahb_regs.counter_copy[272]", "u_ahb_regs.counters[42]",
     "u_ahb_regs.events_taken[0]", "u_group_buffer.bank0_read_data[253]", "u_group_buffer.bank0_read_data[378]",
@@ -155,8 +154,8 @@ command = "make BUILD=build check-spares"
 says = "spare check: FAIL: AO22x1"
 needs = ["build/spares/final.odb"]
 
-# Hand-off views, committed under views/ and built by make handoff from the
-# ECO's layout
+# Hand-off views, committed under views/ and built by make handoff from
+# this layout
 
 [[rebuilt]]
 committed = "views/*.lef"
