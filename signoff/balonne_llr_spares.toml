@@ -98,37 +98,37 @@ reason = "multi-bit settings are held in hclk and captured in clk_port only when
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_group_buffer.wait_lapped*", "u_ahb_regs.counter_copy[272]", "u_ahb_regs.counters[42]",
-    "u_ahb_regs.events_taken[0]", "u_group_buffer.bank0_read_data[253]", "u_group_buffer.bank0_read_data[378]",
-    "u_group_buffer.bank1_read_data[121]", "u_group_buffer.bank1_read_data[464]",
-    "u_group_buffer.bank1_read_data[67]", "u_group_buffer.bank1_read_data[8]", "u_group_buffer.en_group1",
-    "u_group_buffer.mac_rx_data[102]", "u_group_buffer.mac_rx_data[10]", "u_group_buffer.mac_rx_data[84]",
-    "u_group_buffer.resolve_seq[2]", "u_group_buffer.write0_data[388]", "u_group_buffer.write0_select[4]",
-    "u_group_buffer.write1_data[146]", "u_group_buffer.write1_data[334]", "u_group_buffer.write1_data[493]",
-    "u_group_buffer.write1_data[9]", "u_repair_engine.bank[0].acc[278]", "u_repair_engine.bank[0].acc[405]",
-    "u_repair_engine.bank[1].acc[109]", "u_repair_engine.bank[1].acc[38]", "u_repair_engine.bank[1].acc[416]",
-    "u_repair_engine.bank[1].acc[449]", "u_repair_engine.ev_repair_fail", "u_replay_buffer.bank0_hold[161]",
-    "u_replay_buffer.bank0_hold[193]", "u_replay_buffer.bank0_hold[402]", "u_replay_buffer.bank0_hold[487]",
-    "u_replay_buffer.bank0_hold[510]", "u_replay_buffer.bank1_hold[101]", "u_replay_buffer.bank1_hold[364]",
-    "u_replay_buffer.bank1_hold[460]", "u_replay_buffer.merge_tag_q[11]", "u_replay_buffer.pcs_tx_data[242]",
-    "u_replay_buffer.pcs_tx_data[249]", "u_replay_buffer.pcs_tx_data[32]", "u_replay_buffer.pcs_tx_data[386]",
-    "u_replay_buffer.pcs_tx_data[444]", "u_replay_buffer.pcs_tx_tag[11]", "u_replay_buffer.take_bank0[5]",
-    "u_retry_ctrl.ctrl_request", "u_rx_checker.crc_field[31]", "u_rx_checker.d1_data[82]",
-    "u_rx_checker.d2_data[209]", "u_rx_checker.d2_data[217]", "u_rx_checker.d2_data[506]",
-    "u_rx_checker.hold_seq[2]", "u_rx_checker.in_data[101]", "u_rx_checker.in_data[295]",
-    "u_rx_checker.member_good[4]", "u_tx_framer.beat_data[113]", "u_tx_framer.beat_data[429]",
-    "u_tx_framer.d1_data[12]", "u_tx_framer.d1_data[399]", "u_tx_framer.d1_data[467]",
-    "u_tx_framer.first_slot[0]"]
-reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; wait_lapped is made again as a scan flop, which moves it by its width; each of the other 59 registers takes its scan input from the spare flop or wait_lapped now stitched ahead of it (the stage's reports/spares_links.txt)"
+except = ["spare_*", "u_ahb_regs.counter_copy[157]", "u_ahb_regs.events_taken[8]", "u_ahb_regs.first_set[1]",
+    "u_group_buffer.bank1_read_data[124]", "u_group_buffer.bank1_read_data[130]",
+    "u_group_buffer.bank1_read_data[258]", "u_group_buffer.bank1_read_data[434]", "u_group_buffer.mac_rx_data[134]",
+    "u_group_buffer.mac_rx_data[188]", "u_group_buffer.mac_rx_data[218]", "u_group_buffer.mac_rx_data[39]",
+    "u_group_buffer.write0_data[153]", "u_group_buffer.write0_data[302]", "u_group_buffer.write0_data[82]",
+    "u_group_buffer.write0_data[93]", "u_group_buffer.write1_data[114]", "u_repair_engine.bank[0].acc[269]",
+    "u_repair_engine.bank[0].acc[41]", "u_repair_engine.bank[0].member_row[1]", "u_repair_engine.bank[1].acc[473]",
+    "u_repair_engine.bank[1].acc[478]", "u_repair_engine.queue[30]", "u_repair_engine.queue[80]",
+    "u_repair_engine.queue[95]", "u_repair_engine.rebuilt_crc[19]", "u_repair_engine.u_crc.term[10]",
+    "u_replay_buffer.bank0_hold[141]", "u_replay_buffer.bank0_hold[225]", "u_replay_buffer.bank0_hold[511]",
+    "u_replay_buffer.bank1_fold_q[2]", "u_replay_buffer.bank1_hold[441]", "u_replay_buffer.bank1_hold[459]",
+    "u_replay_buffer.merge_start_q", "u_replay_buffer.merge_tag_q[1]", "u_replay_buffer.merged[364]",
+    "u_replay_buffer.merged_tag[19]", "u_replay_buffer.pcs_tx_data[231]", "u_replay_buffer.pcs_tx_data[243]",
+    "u_replay_buffer.pcs_tx_data[404]", "u_replay_buffer.pcs_tx_data[450]", "u_retry_ctrl.sent_ack[0]",
+    "u_rx_checker.claim_a_expected[2]", "u_rx_checker.d1_data[185]", "u_rx_checker.d1_data[260]",
+    "u_rx_checker.d1_data[488]", "u_rx_checker.d1_data[67]", "u_rx_checker.ev_seq_error", "u_rx_checker.in_data[21]",
+    "u_rx_checker.u_crc.term[11]", "u_rx_checker.wait_seq[0]", "u_tx_framer.bank1_row[7]",
+    "u_tx_framer.beat_data[237]", "u_tx_framer.beat_data[396]", "u_tx_framer.d1_data[407]",
+    "u_tx_framer.d2_data[172]", "u_tx_framer.low_override[2]", "u_tx_framer.r2_tag[14]",
+    "u_tx_framer.u_crc.out_crc[1]"]
+reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
-# Targets from the plan (runs/spares_1_3.rst): the 841 spare cells with at
-# most one repeater on each of the 59 new scan links, no cell removed,
-# wait_lapped resized and moved, a resized driver at most for each of the
-# 179 nets that gain or change a load, and up to three neighbours rerouted
-# for each of the 353 nets that the stage touches.
+# Targets from the plan (specification, section "Spare cells"): the 841
+# spare cells with at most one repeater on each of the 58 new scan links, no
+# cell removed or moved, a resized driver at most for each of the 174 nets
+# that gain or change a load (leaf, scan input and enable of each spare
+# flop), and up to three neighbours rerouted for each of the 348 nets that
+# the stage touches (those 174, 116 tie nets and 58 flop outputs).
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 899
 
 [[goal]]
 figure = "cells_removed"
@@ -136,15 +136,15 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 180
+max = 174
 
 [[goal]]
 figure = "cells_moved"
-max = 1
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1412
+max = 1392
 
 # The spare check must fail on a cluster that lost its AO22 gates.
 [[fault]]
