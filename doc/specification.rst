@@ -150,7 +150,8 @@ Beat 0 bits  Field        Meaning
 [12:0]       ack          the sender's acknowledge for the peer's stream, the
                           earlier of R and g + 1 (section `Resolve point and
                           delivery`_), which is X while it waits for a replay
-[16:13]      nak_count    NAK count of the sender's receiver, wrapping at 16
+[16:13]      nak_count    NAK count of the sender's receiver, wrapping at 16,
+                          0 after a clk_port reset
 [17]         restart_req  the sender was reset and has not yet seen the peer's
                           answer
 [18]         restart_ack  the sender has seen the peer's restart_req and set its
@@ -324,11 +325,11 @@ first sequence of the oldest set not yet freed. A new numbered codeword with
 sequence s is admitted only if (s - B) mod 7,344 < 51.
 
 The codeword at set index 7D opens the control-free span, and the framer must never
-wait inside that span, or the NAK bound fails at the far end. It is admitted only if
-the set's last parity fits as well, that is (s - B) mod 7,344 < 52 - 2D (46 at
-D = 3, 48 at D = 2). The codewords at set indices 7D + 1 to 9D - 1 then need no slot
-check, and neither do replays. At most 48 codewords (D = 3) or 50 (D = 2) are
-outstanding.
+wait for a slot inside that span, or the NAK bound fails at the far end. It is
+admitted only if the set's last parity fits as well, that is
+(s - B) mod 7,344 < 52 - 2D (46 at D = 3, 48 at D = 2). The codewords at set
+indices 7D + 1 to 9D - 1 then need no slot check, and neither do replays. At most
+48 codewords (D = 3) or 50 (D = 2) are outstanding.
 
 A good control codeword's ack A is taken when it lies between the oldest
 unacknowledged sequence and the next sequence to send (both included). Any other
@@ -345,12 +346,13 @@ requested when either:
 * a good control codeword carries a nak_count that differs from the last one acted
   on (the sender then records it), or
 * data is unacknowledged and the acknowledge has not moved for REPLAY_TIMEOUT
-  cycles. This timer restarts when the acknowledge moves and
-  when a replay starts.
+  cycles. The timer counts only while data is unacknowledged, and it restarts
+  when the acknowledge moves and when a replay starts.
 
 The request is registered, prepared for 3 cycles, armed at the next boundary, and
-the replay runs from the cycle after that. A request whose replay point lies outside
-B to the next sequence (both included) is ignored. The control codeword that brings
+the replay runs from the cycle after that. A request whose replay point (for a NAK,
+the ack field of the control codeword that brings the new count) lies outside B to
+the next sequence (both included) starts no replay. The control codeword that brings
 a new NAK count also brings the receiver's X (see `NAK and waiting for the
 replay`_), so the acknowledge point is exactly where the receiver waits. A new
 reason to replay during a replay restarts it from the new acknowledge point.
@@ -377,7 +379,7 @@ two-stage CRC as the framer and gives its verdict after beat 9. The tag and the
 uncorrectable flag are sampled on beat 0. The link state is sampled with receive
 enable, when beat 0 is in the input register. The checker decodes every good
 control codeword, also back to back. A start marker inside an open codeword is
-ignored, and that codeword then fails its CRC.
+ignored, and the codeword is judged by its CRC as usual.
 
 The beats of a codeword are written into the group buffer as they arrive, before
 the verdict is known. A damaged tag could then overwrite a good codeword that is
@@ -428,7 +430,8 @@ before their members had arrived.
   time of the verdict. Such a copy is dropped, but it still moves g. A good verdict
   for a member whose rebuild is queued or running cancels that rebuild.
 * *Good numbered, slot already good.* This is a replayed copy of a codeword that
-  is held. Nothing is written, and the arrival moves g and e as a good arrival does.
+  is held. Nothing is written. If c is beyond g + e + 1, it is a sequence error as
+  in the next case, and otherwise the arrival moves g and e as a good arrival does.
 * *Good numbered, claim rejected for another reason.* If c is not after g it is a
   duplicate and dropped. A duplicate below R is noted for the retry controller
   (section `Control codeword requests`_). Otherwise, if c lies outside F to
@@ -615,14 +618,18 @@ codeword against the data tag and the filler tag of m's position. A data match
 marks the slot good as data, a filler match marks it good as filler, and no match
 is a failed rebuild, which raises a NAK.
 
-A repair takes about 60 cycles when nothing else uses the banks (5 beat pairs of
-11 cycles each) and 84 to 100 cycles at the line rate. One repair runs at a time.
-Judged groups with one erasure wait in group order in a queue of D entries. A
-group judged with one erasure while the queue is full is NAKed, so no more than D
-rebuilds are ever pending. A NAK abandons all repairs. The running rebuild stops in
-the NAK's cycle with all of its state cleared, so none of its reads, writes or CRC
-beats follow. A write granted in that same cycle still goes into m's slot, which is
-not good and is written again by the replayed copy.
+A repair takes 79 cycles when nothing else uses the banks and up to 93 at the line
+rate, counted from the last beat on ``pcs_rx`` of the parity that judged the group
+to the start of the rebuilt codeword's read (its beat 0 is on ``mac_rx`` 3 cycles
+later). While the reader drains the codewords held behind an earlier rebuild, it
+takes the bank cycles first and a repair takes longer. At D = 2 with losses in
+consecutive sets, rebuilds took 168 and 185 cycles after their parity. One repair
+runs at a time. Judged groups with one erasure wait in group order in a queue of D
+entries. A group judged with one erasure while the queue is full is NAKed, so no
+more than D rebuilds are ever pending. A NAK abandons all repairs. The running
+rebuild stops in the NAK's cycle with all of its state cleared, so none of its
+reads, writes or CRC beats follow. A write granted in that same cycle still goes
+into m's slot, which is not good and is written again by the replayed copy.
 
 NAK and waiting for the replay
 ------------------------------
@@ -636,13 +643,13 @@ arrivals were dropped. The receiver then:
 * abandons every repair,
 * waits for the replay.
 
-While it waits, every arrival is dropped (not written and not counted in e) except
-a good numbered codeword with sequence X. That codeword ends the wait with g = X
-and e = 0, and slot X is written unless it is already good. A good copy of X ends
-the wait also when it is not written, because X may be good and not yet read when
-the NAK is raised. Slots that were good before the NAK stay good and their replayed
-copies are not written. The groups are judged again as the replay brings their
-parity codewords.
+While it waits, every arrival is dropped (not written and not counted in e) except a
+good numbered codeword with sequence X that arrives while receive is enabled and the
+link is up. That codeword ends the wait with g = X and e = 0, and slot X is written
+unless it is already good. A good copy of X ends the wait also when it is not
+written, because X may be good and not yet read when the NAK is raised. Slots that
+were good before the NAK stay good and their replayed copies are not written. The
+groups are judged again as the replay brings their parity codewords.
 
 No second NAK is raised while the receiver waits. If the replayed X is itself lost,
 the receiver keeps waiting and the sender's replay timer brings X again. A damaged
@@ -677,7 +684,10 @@ meet merge into one codeword.
 
 1. The acknowledge passes a set's last parity, that is it reaches or passes a set
    start (once per set). Its jumps at a NAK and at a restart don't count here,
-   because rules 2 and 3 already ask for a control codeword then.
+   because rules 2 and 3 already ask for a control codeword then. With nothing
+   held ahead and ``pcs_tx`` idle and ready, the control codeword starts on
+   ``pcs_tx`` 17 cycles after the last beat of the set's last parity on
+   ``pcs_rx``.
 2. nak_count changes.
 3. restart_req or restart_ack changes, or a control codeword with restart_ack = 1
    arrives while this block is not restarting.
@@ -728,7 +738,8 @@ ports, the control codeword that carries it starts on ``pcs_tx`` at most 16 cycl
 after that last beat was on ``pcs_rx``. The port form holds when the PCS transmit
 port is idle and ready and the next boundary admits a control codeword. Inside the
 control-free span of the transmit stream the codeword waits for the set's last
-parity.
+parity, and MAC silence inside the span delays that parity by up to FILLER_TIMEOUT
+cycles.
 
 The worst case is an erased parity. At D = 3, four erasures at set indices 23 to
 26 (group 2's last data codeword and all three parity codewords) are placed by
@@ -753,7 +764,8 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
    g = R - 1, clears restart_req and is no longer restarting.
 3. The peer receives restart_req = 0 while peer-restarting. It clears that state,
    sets its acknowledge point to its base and replays every codeword it holds from
-   there. A later timer replay then also starts at the base.
+   there. It does not take the ack field of that control codeword. A later timer
+   replay then also starts at the base.
 
 The replay of step 3 starts at once, even when the last numbered codeword sent lies
 in the control-free span. The set that was open is not closed first, because the
@@ -773,7 +785,9 @@ section `Control codeword requests`_ then makes the block send another for as lo
 as the peer still sends restart_ack = 1.
 
 A restart of the receive state (steps 1 and 2) takes effect 3 cycles after the
-control codeword that brings it has been decoded. Control codewords are still
+control codeword that brings it has been decoded. Data codewords of the old stream
+whose beat 0 is on ``mac_rx`` up to 11 cycles after that control codeword's last
+beat on ``pcs_rx`` can still be delivered. Control codewords are still
 decoded across it, but a numbered codeword whose beat 0 follows that control
 codeword by fewer than 4 idle cycles is dropped. Its loss shows as a gap and is
 recovered by the NAK that the gap raises.
@@ -804,10 +818,10 @@ figures`_).
 Slot occupancy
 --------------
 
-The group buffer's worst case is a burst of D losses at the start of a set, since
-nothing in the set can be delivered until the first repair ends, and no slot is
-freed while a repair is pending. We work it at D = 3 and the line rate, with losses
-at set indices 0, 1 and 2.
+For a single burst, the group buffer's worst case is a burst of D losses at the
+start of a set, since nothing in the set can be delivered until the first repair
+ends, and no slot is freed while a repair is pending. We work it at D = 3 and the
+line rate, with losses at set indices 0, 1 and 2.
 
 * The first parity (index 24) has fully arrived after about 24 x 14.3 + 10 = 353
   cycles, when about 25 codewords are held, and group 0 is judged within the NAK
@@ -818,6 +832,13 @@ at set indices 0, 1 and 2.
 That makes about 44 slots. The receive unit regression measured a peak of 45 of the
 51 slots for this burst at 0.70 beats per cycle, and a peak of 30 for a burst of 2
 at a set start at D = 2.
+
+A burst of up to D losses is rebuilt without a NAK when the next two sets are clean.
+Losses in consecutive sets can fill the repair queue or the window and fall back to
+a NAK. They hold F back while the acknowledge moves on, so a peer that keeps the
+admission rule then sends beyond F + 50, which is an overflow. At D = 2 and 0.70
+beats per cycle, one lost member in every group of every set gave 7 or 8 NAKs in 60
+sets, with IRQ_STATUS reading 0x21 (nak_sent and overflow). At D = 3 it gave none.
 
 Interleave depth 4
 ------------------
