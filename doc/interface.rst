@@ -152,7 +152,8 @@ hclk cycle.
 Clocks, resets and scan
 -----------------------
 
-``port_rst_n`` puts the clk_port logic into reset at once. ``mac_tx_ready``,
+``port_rst_n`` puts the clk_port logic into reset at once, and it must be held low
+for at least 16 clk_port cycles. ``mac_tx_ready``,
 ``mac_rx_valid``, ``mac_rx_start``, ``pcs_tx_valid`` and ``pcs_tx_start`` are low
 from the first clk_port edge of the reset on (release 1.1 left ``mac_rx_start``
 unknown for the first cycles in a four-state simulation). The reset ends two
@@ -185,7 +186,7 @@ Address  Name            Access  Reset       Fields
 0x04C    REPAIRS         RO      0           successful rebuilds, rebuilt fillers included
 0x050    REPAIR_FAILS    RO      0           failed rebuilds
 0x054    NAKS_SENT       RO      0           NAKs raised by the receiver (nak_count increments)
-0x058    NAKS_RECEIVED   RO      0           replays started for a new NAK count from the peer
+0x058    NAKS_RECEIVED   RO      0           new NAK counts taken from the peer
 0x05C    REPLAYS         RO      0           replays started for a NAK or by the replay timer (not after a peer restart)
 0x060    DELIVERED       RO      0           data codewords delivered to the MAC
 =======  ==============  ======  ==========  =========================================================
@@ -223,7 +224,8 @@ three hclk cycles. They mean:
 
 * port_reset: the clk_port logic is in reset,
 * link_up: the restart handshake has completed in both directions,
-* restarting: this block was reset and its restart has not yet been answered,
+* restarting: this block was reset and its restart has not yet been answered
+  (also 1 while the clk_port logic is in reset),
 * waiting: the receiver waits for a replay.
 
 Each IRQ_STATUS bit is set by its event and cleared by writing 1 to it. The events
@@ -231,14 +233,16 @@ cross from clk_port with the counter copy (section "Counters"), and an event in 
 last few nanoseconds before a clk_port reset can be lost. The events are:
 
 * nak_sent: the receiver raised a NAK,
-* nak_received: the sender started a replay for a new NAK count,
+* nak_received: the sender took a new NAK count from the peer,
 * rebuild_failed: a rebuilt codeword matched neither its data nor its filler CRC,
 * sequence_error: a good arrival inside the receive window showed more lost
   sequences than arrivals that were not good,
 * peer_restart: the peer announced a restart while this block was not restarting,
 * overflow: a good arrival after the last good sequence fell outside the receive
-  window. A parity that is counted, not received, outside the window raises its
-  NAK without setting this bit.
+  window. A peer that keeps the admission rule causes it when losses come in
+  consecutive sets (specification, section "Slot occupancy"). A parity that is
+  counted, not received, outside the window raises its NAK without setting this
+  bit.
 
 Counters
 --------
@@ -282,6 +286,11 @@ must accept both.
        both count it.
    * - A control codeword repeats a NAK count already acted on
      - No replay. Its acknowledge is taken as usual.
+   * - A new NAK count arrives whose acknowledge lies outside the start of the
+       oldest held set (the base that this block sends) to the next sequence
+     - No replay. NAKS_RECEIVED counts it and nak_received is set, and an open set
+       in the control-free span is still finished with fillers and its parity
+       codewords.
    * - A control codeword is requested at a boundary that does not admit one
      - The request waits and merges with later ones. The control codeword goes at
        the first boundary that admits one, after the set's last parity, and
