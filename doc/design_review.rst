@@ -358,7 +358,8 @@ reviewer's findings, and the last is the fault that the ECO fixes.
        ``mac_rx_valid`` low and a stale tag.
      - minor
      - Fixed. ``mac_rx_start`` also needs ``deliver0_ready``, which the reset
-       clears.
+       clears. A port reset must still last at least 16 clk_port cycles
+       (interface, section "Clocks, resets and scan").
      - the short-reset case of ``+test=port_reset`` in the ECO's testbench
    * - 13
      - ``wait_lapped`` runs on the free-running clock, and the specification said

@@ -256,7 +256,10 @@ Apart from the two flops of the synchronizer, every flop has a synchronous reset
 or none, so both clocks must run while their resets are low. The project's
 four-state reset check holds ``port_rst_n`` low for 16 clk_port cycles and
 ``ahb_hresetn`` for 8 hclk cycles, and no control output is unknown after them.
-The parent should hold each reset at least that long.
+The parent must hold ``port_rst_n`` low for at least 16 clk_port cycles, because
+after a shorter pulse ``pcs_tx_data`` can keep the beat that the reset cut for a
+few cycles with ``pcs_tx_valid`` low. It should hold ``ahb_hresetn`` low for at
+least 8 hclk cycles.
 
 At power-up the testbench applies the resets in this order, and we recommend it
 to the NIC:

@@ -34,7 +34,9 @@ move on to its limit, one slot a cycle, as it does outside a wait (specification
 section "Resolve point and delivery"). The register ``wait_lapped`` in the group
 buffer, on the free-running clock, remembers such a wait once F has left the
 slot. ``mac_rx_start`` also gets the port reset, so every MAC and PCS control
-output is known from the first clk_port edge of a port reset.
+output is known from the first clk_port edge of a port reset. A port reset must
+still last at least 16 clk_port cycles (interface, section "Clocks, resets and
+scan").
 
 The layout
 ==========
