@@ -1214,7 +1214,6 @@ module llr_tb;
 
   function automatic void port_reset_taken();
     port_resets++;
-    rx_losses++;
     tx_open = 0;
     tx_record.delete();
     tx_next_new_seq = expected_first_seq;
@@ -1819,6 +1818,8 @@ module llr_tb;
 
   // port_rst_n alone in mid-traffic and with idle ports
   task automatic run_port_reset();
+    bit [31:0] naks_sent;
+    bit [31:0] irq_status;
     cycle_limit = 13000;
     control_budget = 1;
     start_loopback(READY_LINE, 0);
@@ -1861,9 +1862,19 @@ module llr_tb;
     drain(3000);
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after idle port reset");
 
+    ahb_write(REG_IRQ_STATUS, 32'h3F);
     for (int offset = PULSE_FIRST; offset <= PULSE_LAST; offset++) port_pulse_in_delivery(offset);
     drain(3000);
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the short port resets");
+    // A port reset alone loses nothing, so no NAK may follow any of the pulses
+    ahb_read(REG_NAKS_SENT, naks_sent);
+    ahb_read(REG_IRQ_STATUS, irq_status);
+    if (naks_sent != 0) fail($sformatf("NAKS_SENT reads %0d after the short port resets, expected 0", naks_sent));
+    if ((irq_status & 32'h2F) != 0)
+      fail($sformatf("IRQ_STATUS reads %02h after the short port resets, expected no NAK, replay, failed rebuild, sequence error or overflow",
+                     irq_status));
+    $display("run port_reset: NAKS_SENT %0d and IRQ_STATUS %02h after the short port resets", naks_sent, irq_status);
+    reset_enable_cases();
   endtask
 
   // A port_rst_n pulse between two clock edges in cycle t + offset, where t is the first cycle
@@ -1961,14 +1972,7 @@ module llr_tb;
     cycle_limit = 14000;
     control_budget = 1;
     start_loopback(READY_LINE, 0);
-    mac_offer = 1;
-    mac_budget = 1 << 30;
-    wait_cycles(1500);
-    reset_enable_case(0, 1);
-    reset_enable_case(4, 1);
-    reset_enable_case(4, 2);
-    drain(3000);
-    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the port resets with receive enabled");
+    reset_enable_cases();
   endtask
 
   // Cycle in which the PCS driver starts its next codeword, -1 with the line empty. Called
@@ -3555,6 +3559,20 @@ module llr_tb;
     kat_receive("rx_repair_d3", 56, 4, 4, 48);
     kat_receive("rx_filler_d3", 29, 2, 2, 5);
     kat_receive("rx_damaged_tag_d3", 29, 2, 2, 24);
+  endtask
+
+  // Receive stays enabled through port resets (see run_reset_enable); the port_reset run ends with
+  // these cases
+  task automatic reset_enable_cases();
+    if (cycle_limit < cycle + 8000) cycle_limit = cycle + 8000;
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    wait_cycles(1500);
+    reset_enable_case(0, 1);
+    reset_enable_case(4, 1);
+    reset_enable_case(4, 2);
+    drain(3000);
+    expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after the port resets with receive enabled");
   endtask
 
   initial begin
