@@ -27,6 +27,8 @@ package llr_far_end_pkg;
     bit [3:0] nak_reference;
     longint busy_until;
     int gap_phase;
+    int pause_after;
+    int pause_cycles;
 
     // Control codewords
     bit control_wanted;
@@ -85,6 +87,8 @@ package llr_far_end_pkg;
       nak_reference = 0;
       busy_until = 0;
       gap_phase = 0;
+      pause_after = -1;
+      pause_cycles = 0;
       control_wanted = 1;
       control_sent = 0;
       dropped_below_sent = -1000;
@@ -380,6 +384,11 @@ package llr_far_end_pkg;
         if (line_rate) begin
           busy_until += (gap_phase == 2) ? 5 : 4;
           gap_phase = (gap_phase + 1) % 3;
+        end
+        // Extra idle cycles, once, after a chosen numbered codeword
+        if (tag_code(w.tag) != CODE_CONTROL && tag_seq(w.tag) == pause_after) begin
+          busy_until += pause_cycles;
+          pause_after = -1;
         end
       end
       return w;

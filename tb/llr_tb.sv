@@ -2770,6 +2770,9 @@ module llr_tb;
     far_restart_on_parity();
     block_restart_unacked();
     far_restart_in_span();
+    restart_rebuild_cases();
+    nak_in_flight_cases();
+    peer_restarting_cases();
   endtask
 
   // Resets the far end and waits, up to the handshake bound, first for the block's answer and
@@ -3561,10 +3564,464 @@ module llr_tb;
     kat_receive("rx_damaged_tag_d3", 29, 2, 2, 24);
   endtask
 
+  // Far end idle at a set start with its link up
+  task automatic far_idle_wait();
+    longint mark;
+    mark = cycle;
+    while ((far.unacked() || far.replaying || far.waiting || far.source.size() > 0 || set_index(far.next_seq) != 0 ||
+            !far.link_up() || far_board.pending() > 0) && cycle - mark < 3000)
+      wait_cycles(1);
+    if (cycle - mark >= 3000) fail("case did not meet its condition: the far end did not go idle at a set start");
+  endtask
+
+  function automatic void limit_from_now(int cycles);
+    if (cycle_limit < cycle + cycles) cycle_limit = cycle + cycles;
+  endfunction
+
+  // Rebuilds that end as a far-end restart takes effect
+  //
+  // The far end's set loses its last data codeword m (group 2), so the rebuild of m starts at
+  // the set's last parity and runs with the banks otherwise idle. The far end then goes silent
+  // and restarts at b = m + 31, so that the new stream's b + 20 lands in m's slot, and that
+  // codeword arrives erased. The first point restarts long after m is delivered and gives the
+  // rebuild's settle time, from the parity's beat 0 on pcs_rx to m's beat 0 on mac_rx. The
+  // sweep then loads the announcement at each cycle from 10 to 3 cycles before that delivery,
+  // so one point ends the rebuild in the restart's own cycle. The restart must leave nothing
+  // behind: no stale payload in b + 20, no NAK naming the old R and no stuck link.
+  localparam int REBUILD_SWEEP_FIRST = -10;
+  localparam int REBUILD_SWEEP_LAST = -3;
+
+  int rebuild_points = 0;
+  int rebuild_delivered = 0;
+  int rebuild_naks = 0;
+
+  task automatic run_restart_rebuild();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    restart_rebuild_cases();
+  endtask
+
+  task automatic restart_rebuild_cases();
+    int settle;
+    int good_points;
+    int good_repairs;
+    bit [31:0] counts [3];
+    bit [31:0] totals [3];
+    mac_offer = 0;
+    ready_mode = READY_ALWAYS;
+    limit_from_now(4000);
+    wait_cycles(400);
+    ahb_read(REG_REPAIRS, counts[0]);
+    ahb_read(REG_REPAIR_FAILS, counts[1]);
+    ahb_read(REG_NAKS_SENT, counts[2]);
+    rebuild_points = 0;
+    rebuild_delivered = 0;
+    rebuild_naks = 0;
+    settle = -1;
+    restart_rebuild_point(0, 0, settle, counts);
+    for (int offset = REBUILD_SWEEP_FIRST; offset <= REBUILD_SWEEP_LAST; offset++) restart_rebuild_point(0, offset, settle, counts);
+
+    // Good rebuilds: b + 20 counts at every point, m where it was delivered and may where it ended
+    // before the restart
+    #(COUNT_SETTLE_NS);
+    ahb_read(REG_REPAIRS, totals[0]);
+    ahb_read(REG_REPAIR_FAILS, totals[1]);
+    ahb_read(REG_NAKS_SENT, totals[2]);
+    if (totals[1] != counts[1] || totals[2] != counts[2] || rebuild_naks != 0 ||
+        int'(totals[0] - counts[0]) < rebuild_points + rebuild_delivered || int'(totals[0] - counts[0]) > 2 * rebuild_points)
+      fail($sformatf("%0d restarts after good rebuilds, m delivered in %0d: REPAIRS +%0d, REPAIR_FAILS +%0d, NAKS_SENT +%0d, %0d NAK count steps, expected %0d to %0d repairs and nothing else",
+                     rebuild_points, rebuild_delivered, totals[0] - counts[0], totals[1] - counts[1], totals[2] - counts[2],
+                     rebuild_naks, rebuild_points + rebuild_delivered, 2 * rebuild_points));
+    good_points = rebuild_points;
+    good_repairs = int'(totals[0] - counts[0]);
+    counts = totals;
+    for (int offset = REBUILD_SWEEP_FIRST; offset <= REBUILD_SWEEP_LAST; offset++) restart_rebuild_point(1, offset, settle, counts);
+    $display("run restart_rebuild: settle %0d cycles, restart loads swept from %0d to %0d, %0d points with good rebuilds (m delivered in %0d, REPAIRS +%0d), %0d with failed ones (%0d NAKs of failures before the restart)",
+             settle, REBUILD_SWEEP_FIRST, REBUILD_SWEEP_LAST, good_points, rebuild_delivered, good_repairs,
+             rebuild_points - good_points, rebuild_naks);
+  endtask
+
+  // One point of the sweep. With settle < 0 the restart comes 200 cycles after the parity and
+  // settle is measured.
+  task automatic restart_rebuild_point(input bit damaged, input int offset, inout int settle, inout bit [31:0] counts [3]);
+    int base;
+    int lost;
+    int restart_base;
+    int replaced;
+    int naks;
+    longint mark;
+    longint parity_start;
+    longint load;
+    bit delivered;
+    bit [31:0] now_counts [3];
+    int steps [3];
+    control_t fields;
+    line_rule rule;
+    string what;
+    limit_from_now(6000);
+    far_idle_wait();
+    far.line_rate = 0;
+    base = far.next_seq;
+    lost = seq_add(base, DATA_LEN - 1);
+    restart_base = seq_add(base, 2 * SET_LEN);
+    replaced = seq_add(lost, SLOTS);
+    what = $sformatf("%s rebuild of seq %0d, restart load at %0d", damaged ? "failed" : "good", lost, offset);
+    rule = line_in.erase(lost);
+    rule.remaining = 1;
+    if (damaged) begin
+      rule = line_in.flip(seq_add(base, SET_LEN - 1), 4, 300);
+      rule.remaining = 1;
+    end
+    naks = tx_nak_increments;
+    far.ack_moved = cycle;
+    copy_watch_seq = seq_add(base, SET_LEN - 1);
+    copy_watch_starts.delete();
+    delivery_watch_seq = lost;
+    delivery_watch_cycle = -1;
+    far_offer(DATA_LEN);
+    mark = cycle;
+    while (far.next_seq != seq_add(base, SET_LEN) && cycle - mark < 1500) wait_cycles(1);
+    far_silent = 1;
+    while (copy_watch_starts.size() == 0 && cycle - mark < 1500) wait_cycles(1);
+    copy_watch_seq = -1;
+    if (copy_watch_starts.size() == 0) begin
+      far_silent = 0;
+      fail($sformatf("case did not meet its condition: %s, the set's last parity never reached pcs_rx", what));
+      return;
+    end
+    parity_start = copy_watch_starts[0];
+    load = settle < 0 ? parity_start + 200 : parity_start + settle + offset;
+    far_restart_seq = restart_base;
+    far_restart_at = load - RESTART_EFFECT;
+    if (far_restart_at <= cycle) begin
+      far_restart_at = -1;
+      far_silent = 0;
+      fail($sformatf("case did not meet its condition: %s, the restart would have to start in the past", what));
+      return;
+    end
+    answer_watch = 1;
+    answer_count = 0;
+    answer_cycle = -1;
+    while (far_restart_at >= 0) wait_cycles(1);
+    delivered = delivery_watch_cycle >= 0 && delivery_watch_cycle < load + 4;
+    if (settle < 0) begin
+      if (delivery_watch_cycle < 0) begin
+        fail($sformatf("case did not meet its condition: %s, m was not delivered before the restart", what));
+        return;
+      end
+      settle = int'(delivery_watch_cycle - parity_start);
+    end
+
+    // The new stream: b + 20 lands in m's slot and arrives erased
+    far.ack_moved = cycle;
+    far.line_rate = 0;
+    rule = line_in.erase(replaced);
+    rule.remaining = 1;
+    far_offer(DATA_LEN);
+    mark = cycle;
+    while (answer_watch && cycle - mark < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    fields = tx_last_control;
+    if (answer_watch || answer_count == 0) begin
+      answer_watch = 0;
+      fail($sformatf("%s: the restart handshake did not complete in %0d cycles", what, REPEAT_CYCLES + ROUND_TRIP));
+    end else if (seq_distance(fields.ack, restart_base) >= SET_LEN) begin
+      fail($sformatf("%s: the first control codeword after the handshake carries ack %0d, outside the new stream from base %0d (a NAK naming the old R)",
+                     what, fields.ack, restart_base));
+    end
+    wait_cycles(10);
+    ahb_expect(REG_STATUS, 32'hE, 32'h2, $sformatf("STATUS after the handshake, %s", what));
+    drain(3000);
+    far.line_rate = 1;
+    rebuild_points++;
+    if (delivered) rebuild_delivered++;
+    rebuild_naks += tx_nak_increments - naks;
+    note($sformatf("%s (parity at %0d, load at %0d): m %s, %0d NAK count steps", what, parity_start, load,
+                   delivered ? "delivered" : "not delivered", tx_nak_increments - naks));
+    if (!damaged) return;
+
+    // A failed rebuild that ended before the restart counts in REPAIR_FAILS and raises its NAK.
+    // One that the restart abandoned does neither, and b + 20 counts in REPAIRS.
+    #(COUNT_SETTLE_NS);
+    ahb_read(REG_REPAIRS, now_counts[0]);
+    ahb_read(REG_REPAIR_FAILS, now_counts[1]);
+    ahb_read(REG_NAKS_SENT, now_counts[2]);
+    for (int i = 0; i < 3; i++) steps[i] = int'(now_counts[i] - counts[i]);
+    counts = now_counts;
+    if (steps[0] != 1 || steps[1] > 1 || steps[1] != steps[2] || steps[2] != tx_nak_increments - naks)
+      fail($sformatf("%s: REPAIRS +%0d, REPAIR_FAILS +%0d, NAKS_SENT +%0d and %0d NAK count steps, expected one repair (b + 20) and the failure counted only with its NAK",
+                     what, steps[0], steps[1], steps[2], tx_nak_increments - naks));
+  endtask
+
+  // A failed rebuild's NAK while an arrival is in flight whose sequence is the stale X of an
+  // earlier NAK
+  //
+  // Phase one takes S + 4 off the line, so a sequence error raises a NAK with X = S + 4 and the
+  // replay ends its wait. The far end then restarts one set back, at T = S - 27, so that the new
+  // stream brings T + 31 = S + 4 again. T + 16 (group 1) is erased and group 1's parity T + 25
+  // arrives with a payload bit flipped, so its rebuild fails while T + 31 arrives. The far end
+  // idles for 0 to 14 extra cycles after T + 30, which moves T + 31 over a whole codeword period
+  // against the NAK. The NAK must name X = T + 16, the good verdict of T + 31 must not end the
+  // wait, and the replayed X must, so that X and everything after it is delivered.
+  localparam int FLIGHT_PAUSES = 15;
+  localparam int FLIGHT_INDEX = 4;
+
+  task automatic run_nak_in_flight();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    nak_in_flight_cases();
+  endtask
+
+  task automatic nak_in_flight_cases();
+    int replays;
+    replays = 0;
+    mac_offer = 0;
+    ready_mode = READY_ALWAYS;
+    for (int pause = 0; pause < FLIGHT_PAUSES; pause++) nak_in_flight_point(pause, replays);
+    limit_from_now(3000);
+    wait_cycles(400);
+    ahb_expect(REG_STATUS, 32'hE, 32'h2, "STATUS after the NAKs with an arrival in flight");
+    $display("run nak_in_flight: %0d pauses of 0 to %0d cycles, each a stale X at set index %0d and a failed rebuild's NAK with that sequence in flight, X delivered after its replay each time, %0d far-end replays",
+             FLIGHT_PAUSES, FLIGHT_PAUSES - 1, FLIGHT_INDEX, replays);
+  endtask
+
+  task automatic nak_in_flight_point(input int pause, inout int replays);
+    int first;
+    int stale;
+    int restart_base;
+    int lost;
+    int naks;
+    int x;
+    longint mark;
+    line_rule rule;
+    limit_from_now(6000);
+    far_idle_wait();
+    far.line_rate = 1;
+
+    // A NAK with X = S + 4
+    first = far.next_seq;
+    stale = seq_add(first, FLIGHT_INDEX);
+    rule = line_in.drop(stale);
+    rule.remaining = 1;
+    naks = tx_nak_increments;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    far.ack_moved = cycle;
+    far_offer(DATA_LEN);
+    nak_x_after(naks, 1500, x);
+    // A drop rule is not used up by its hit, and the restart below sends the same sequence again
+    rule.remaining = 0;
+    if (x != stale) begin
+      nak_limit_from = -1;
+      fail($sformatf("case did not meet its condition: the NAK for seq %0d taken off the line names X = %0d", stale, x));
+      return;
+    end
+    drain(3000);
+    far_idle_wait();
+
+    // The far end restarts one set back, and the new stream brings S + 4 again
+    restart_base = seq_add(first, -SET_LEN);
+    lost = seq_add(restart_base, SET_LEN - 11);
+    far_restart(restart_base);
+    far.ack_moved = cycle;
+    rule = line_in.erase(lost);
+    rule.remaining = 1;
+    rule = line_in.flip(seq_add(restart_base, DATA_LEN + 1), 5, 77);
+    rule.remaining = 1;
+    far.pause_after = seq_add(stale, -1);
+    far.pause_cycles = pause;
+    naks = tx_nak_increments;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    copy_watch_seq = lost;
+    copy_watch_starts.delete();
+    far_offer(2 * DATA_LEN);
+    nak_x_after(naks, 2500, x);
+    if (x != lost) begin
+      nak_limit_from = -1;
+      copy_watch_seq = -1;
+      fail($sformatf("case did not meet its condition: pause %0d, the failed rebuild of seq %0d gave a NAK with X = %0d",
+                     pause, lost, x));
+      return;
+    end
+    delivery_watch_seq = lost;
+    delivery_watch_cycle = -1;
+    drain(4000);
+    nak_limit_from = -1;
+    copy_watch_seq = -1;
+    replays += far.replays_started;
+    if (delivery_watch_cycle < 0) fail($sformatf("pause %0d: X = %0d was never delivered after its NAK", pause, lost));
+    else if (copy_watch_starts.size() < 2 || copy_watch_starts[1] > delivery_watch_cycle)
+      fail($sformatf("pause %0d: X = %0d delivered before its replayed copy arrived", pause, lost));
+    if (far.new_naks_received != 1 || far.replays_started != 1)
+      fail($sformatf("pause %0d: the far end saw %0d new NAK counts and replayed %0d times, expected one replay for the NAK (the wait for X = %0d did not end with its copy)",
+                     pause, far.new_naks_received, far.replays_started, lost));
+    note($sformatf("pause %0d: stale X = %0d, failed rebuild of %0d, X delivered in cycle %0d", pause, stale, lost,
+                   delivery_watch_cycle));
+  endtask
+
+  // X of the first NAK count on pcs_tx after the count given, -1 if none comes in time
+  task automatic nak_x_after(input int count, input int limit, output int x);
+    longint mark;
+    mark = cycle;
+    x = -1;
+    while (tx_nak_increments == count && cycle - mark < limit) wait_cycles(1);
+    if (tx_nak_increments == count) return;
+    // The control codeword is complete 10 cycles after its first beat
+    wait_cycles(11);
+    x = tx_last_control.ack;
+  endtask
+
+  // The far end's first control codeword with restart_req = 0 arrives erased
+  //
+  // Traffic runs both ways when the far end restarts at a base 30 sets on. The block answers,
+  // and the far end's control codeword that clears restart_req is erased, so the block stays
+  // peer-restarting while the far end streams from its base. Nothing of the new stream may be
+  // delivered before the far end's next control codeword has arrived, STATUS.link_up reads 0
+  // and the block's control codewords carry restart_ack = 1 meanwhile, and the NAK that follows
+  // must go in a control codeword without restart flags, with X at the base, so that the far end
+  // replays. Then a plain restart whose first data codeword follows its restart_req = 0 control
+  // codeword back to back must cost no NAK.
+  task automatic run_peer_restarting();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    peer_restarting_cases();
+  endtask
+
+  task automatic peer_restarting_cases();
+    int base;
+    int naks;
+    int x;
+    int delivered_early;
+    longint early_start;
+    longint restart;
+    longint erased_sent;
+    longint cleared_arrival;
+    longint status_cycle;
+    longint mark;
+    bit [31:0] status;
+    control_t fields;
+    line_rule rule;
+    limit_from_now(8000);
+    far_idle_wait();
+    ready_mode = READY_LINE;
+    far.line_rate = 1;
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    far_offer(DATA_LEN);
+    wait_cycles(200);
+
+    base = seq_add(set_start(far.next_seq), 30 * SET_LEN);
+    naks = tx_nak_increments;
+    nak_limit_from = naks;
+    nak_limit = 1;
+    far_restart(base);
+    far.ack_moved = cycle;
+    // The block drops the new stream until it leaves peer-restarting, and a NAK brings it back
+    rx_suspend();
+    restart = cycle;
+    rule = line_in.erase_control(0, 1, cycle, cycle + 100000);
+    rule.restart_clear_only = 1;
+    far_offer(2 * DATA_LEN);
+    mac_budget = DATA_LEN;
+
+    // Until the far end's next control codeword has arrived, nothing from its new stream
+    delivered_early = 0;
+    early_start = -1;
+    erased_sent = -1;
+    cleared_arrival = -1;
+    status_cycle = -1;
+    status = '1;
+    mark = cycle;
+    while ((cleared_arrival < 0 || cycle < cleared_arrival) && cycle - mark < 2 * REPEAT_CYCLES + ROUND_TRIP) begin
+      wait_cycles(1);
+      if (rule.hits > 0 && erased_sent < 0) erased_sent = far.control_sent;
+      if (erased_sent >= 0 && cleared_arrival < 0 && far.control_sent != erased_sent)
+        cleared_arrival = far.control_sent + FAR_DELAY + 10;
+      if (mac_rx_start_cycle > restart && seq_distance(mac_rx_last_started, base) < 4 * SET_LEN && mac_rx_start_cycle != early_start) begin
+        delivered_early++;
+        early_start = mac_rx_start_cycle;
+      end
+      if (erased_sent >= 0 && status_cycle < 0 && cycle - erased_sent > 100) begin
+        status_cycle = cycle;
+        fields = tx_last_control;
+        ahb_read(REG_STATUS, status);
+        if (!fields.restart_ack || fields.restart_req)
+          fail($sformatf("block's control codeword carries restart_req %0b restart_ack %0b while the far end's restart is not cleared",
+                         fields.restart_req, fields.restart_ack));
+      end
+    end
+    if (erased_sent < 0 || cleared_arrival < 0) begin
+      nak_limit_from = -1;
+      fail($sformatf("case did not meet its condition: far end's restart_req = 0 erased %0b, next control codeword sent %0b",
+                     erased_sent >= 0, cleared_arrival >= 0));
+      return;
+    end
+    if (status_cycle < 0 || status[1])
+      fail($sformatf("STATUS reads %0h while the block is peer-restarting (checked %0d), expected link_up 0", status, status_cycle >= 0));
+    if (delivered_early > 0)
+      fail($sformatf("%0d data codewords of the far end's new stream from %0d delivered while the block was peer-restarting (far end's restart_req = 0 erased, next one on pcs_rx in cycle %0d)",
+                     delivered_early, base, cleared_arrival));
+
+    // The NAK that the far end acts on
+    nak_x_after(naks, 1000, x);
+    fields = tx_last_control;
+    if (x < 0) fail("no NAK after the block left peer-restarting with the far end's stream dropped");
+    else if (fields.restart_req || fields.restart_ack || x != base)
+      fail($sformatf("NAK control codeword carries X %0d restart_req %0b restart_ack %0b, expected X %0d and no restart flags",
+                     x, fields.restart_req, fields.restart_ack, base));
+    drain(4000);
+    nak_limit_from = -1;
+    if (far.new_naks_received != 1) fail($sformatf("far end acted on %0d NAK counts, expected 1", far.new_naks_received));
+    ahb_expect(REG_STATUS, 32'hE, 32'h2, "STATUS after the far end's restart with restart_req = 0 erased");
+    $display("run peer_restarting: far end restarted at %0d, restart_req = 0 erased in cycle %0d, next one on pcs_rx in cycle %0d, %0d deliveries before it, NAK X %0d",
+             base, erased_sent, cleared_arrival, delivered_early, x);
+    peer_restart_back_to_back();
+  endtask
+
+  // A plain far-end restart whose first data codeword follows restart_req = 0 with no idle cycle
+  task automatic peer_restart_back_to_back();
+    int base;
+    int naks;
+    longint cleared_sent;
+    longint mark;
+    limit_from_now(4000);
+    mac_offer = 0;
+    far_idle_wait();
+    base = seq_add(set_start(far.next_seq), 20 * SET_LEN);
+    naks = tx_nak_increments;
+    far_restart(base);
+    far.ack_moved = cycle;
+    far.line_rate = 0;
+    copy_watch_seq = base;
+    copy_watch_starts.delete();
+    far_offer(DATA_LEN);
+    mark = cycle;
+    while (far.own_restarting && cycle - mark < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+    wait_cycles(2);
+    cleared_sent = far.control_sent;
+    drain(3000);
+    copy_watch_seq = -1;
+    if (far.own_restarting || copy_watch_starts.size() == 0 || copy_watch_starts[0] != cleared_sent + FAR_DELAY + 10)
+      fail($sformatf("case did not meet its condition: base %0d did not start on pcs_rx right behind restart_req = 0 (sent in cycle %0d)",
+                     base, cleared_sent));
+    if (tx_nak_increments != naks)
+      fail($sformatf("%0d NAK count increments after a far-end restart whose first data codeword followed restart_req = 0 back to back",
+                     tx_nak_increments - naks));
+    far.line_rate = 1;
+    $display("run peer_restarting: back to back, restart_req = 0 sent in cycle %0d and base %0d on pcs_rx in cycle %0d, %0d NAKs",
+             cleared_sent, base, copy_watch_starts.size() > 0 ? copy_watch_starts[0] : -1, tx_nak_increments - naks);
+  endtask
+
   // Receive stays enabled through port resets (see run_reset_enable); the port_reset run ends with
   // these cases
   task automatic reset_enable_cases();
-    if (cycle_limit < cycle + 8000) cycle_limit = cycle + 8000;
+    limit_from_now(8000);
     mac_offer = 1;
     mac_budget = 1 << 30;
     wait_cycles(1500);
@@ -3601,6 +4058,9 @@ module llr_tb;
       "peer_faults": run_peer_faults();
       "stress": run_stress();
       "reset_enable": run_reset_enable();
+      "restart_rebuild": run_restart_rebuild();
+      "nak_in_flight": run_nak_in_flight();
+      "peer_restarting": run_peer_restarting();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
