@@ -23,7 +23,7 @@ name = "fakeram7_256x256"
 [[extra_bench]]
 top = "llr_link_tb"
 files = ["$build/eco/src/tb/llr_bench_pkg.sv", "$build/eco/src/tb/llr_link_tb.sv"]
-plusargs = ["+test=impair", "+test=resets", "+test=second_nak"]
+plusargs = ["+test=impair", "+test=resets", "+test=second_nak", "+test=short_timer", "+test=handshake_ack", "+test=restart_replay"]
 
 [[mode]]
 name = "func"

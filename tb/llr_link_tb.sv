@@ -167,6 +167,7 @@ module llr_link_tb;
 
   string test_name = "";
   bit trace = 0;
+  bit keep_going = 0;
   longint cycle = 0;
   longint cycle_limit = 30000;
   int errors = 0;
@@ -182,7 +183,7 @@ module llr_link_tb;
   function automatic void fail(string text);
     errors++;
     if (errors == 1) first_error_cycle = cycle;
-    if (errors <= 12) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors <= 12 || keep_going) $display("BENCH FAIL cycle %0d: %s", cycle, text);
   endfunction
 
   function automatic void note(string text);
@@ -194,9 +195,13 @@ module llr_link_tb;
   int ready_phase [2] = '{0, 5};
   int ready_window [2] = '{0, 1};
 
+  // A run may hold an end's pcs_tx_ready low for a while, or high
+  bit ready_held [2] = '{0, 0};
+  bit ready_full [2] = '{0, 0};
+
   function automatic bit next_ready(int e);
     bit ready;
-    ready = ready_phase[e] < 10;
+    ready = (ready_phase[e] < 10 || ready_full[e]) && !ready_held[e];
     ready_phase[e]++;
     if (ready_phase[e] == ((ready_window[e] == 2) ? 15 : 14)) begin
       ready_phase[e] = 0;
@@ -327,12 +332,14 @@ module llr_link_tb;
     if (tag_code(w.tag) == CODE_CONTROL) begin
       fields = control_fields(w);
       if (!control_well_formed(w)) fail($sformatf("end %0d: malformed control codeword on pcs_tx", e));
+      handshake_control_sent(e, w, fields);
       if (restarting[e] && !fields.restart_req) restarting[e] = 0;
       // Answer to the other end's restart: that end delivers again from this base
       if (fields.restart_ack && restarting[r]) board[e].rewind(fields.base);
       nak_observed(e, fields);
     end else begin
       seq = tag_seq(w.tag);
+      restart_numbered_sent(e, w);
       if (!tag_consistent(w.tag)) fail($sformatf("end %0d: inconsistent tag %05h on pcs_tx", e, w.tag));
       if (seq == tx_next_new[e]) begin
         tx_next_new[e] = seq_add(seq, 1);
@@ -375,6 +382,7 @@ module llr_link_tb;
       if (tx_open[e]) fail($sformatf("end %0d: pcs_tx_start at beat %0d", e, tx_beat[e]));
       tx_word[e] = new();
       tx_word[e].tag = pcs_tx_tag[e];
+      tx_word[e].cycle = cycle;
       tx_open[e] = 1;
       tx_beat[e] = 0;
     end else if (!tx_open[e]) begin
@@ -403,8 +411,12 @@ module llr_link_tb;
   function automatic void drive_pcs_rx(int e);
     if (rx_beat[e] == 10) begin
       rx_word[e] = line[1 - e].pop(cycle);
-      if (rx_word[e] != null) rx_beat[e] = 0;
+      if (rx_word[e] != null) begin
+        rx_beat[e] = 0;
+        handshake_arrival(e, rx_word[e]);
+      end
     end
+    if (rx_beat[e] == 9) handshake_arrival_end(e, rx_word[e]);
     if (rx_beat[e] < 10) begin
       next_rx_valid[e] = 1'b1;
       next_rx_start[e] = rx_beat[e] == 0;
@@ -476,6 +488,7 @@ module llr_link_tb;
     line[e].rules.delete();
     nak_reference[e] = -1;
     nak_cycle[e] = -1;
+    handshake_forget(e);
     for (int r = 0; r < 2; r++) loss_event(r);
   endfunction
 
@@ -508,7 +521,7 @@ module llr_link_tb;
       fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
       finish_run();
     end
-    if (errors > 0 && cycle > first_error_cycle + 300) finish_run();
+    if (!keep_going && errors > 0 && cycle > first_error_cycle + 300) finish_run();
   end
 
   function automatic void finish_run();
@@ -801,17 +814,378 @@ module llr_link_tb;
         note($sformatf("%0d codewords of end %0d delivered again after the other end's reset", board[e].redelivered, e));
   endtask
 
+  // Restart handshake watch
+  //
+  // The other end's announcement (restart_req = 1) is taken when its last beat is driven on
+  // this end's pcs_rx. From then until its restart_req = 0 arrives, this end may finish only the
+  // codeword in progress: no numbered codeword may start after this end's own restart_ack = 1
+  // control codeword, nor later than ANNOUNCE_SETTLE cycles after that last beat (the 16 of the
+  // NAK bound and one codeword already scheduled). The first numbered codeword after the
+  // restart_req = 0 must be the replay from the base this end answered with.
+  localparam int ANNOUNCE_SETTLE = 26;
+  bit restart_watch = 0;
+  bit announce_open [2] = '{0, 0};
+  longint announce_end [2] = '{-1, -1};
+  longint answer_cycle [2] = '{-1, -1};
+  int answer_base [2] = '{-1, -1};
+  bit release_pending [2] = '{0, 0};
+  longint release_cycle [2] = '{-1, -1};
+  int announces_seen [2] = '{0, 0};
+  int releases_checked [2] = '{0, 0};
+  // What this end was doing when the latest announcement reached it
+  bit replaying_at_announce [2] = '{0, 0};
+  longint release_to_announce [2] = '{-1, -1};
+
+  // After a handshake, every control codeword with restart_req = 0 carries ack = the other end's
+  // announced base until the other end's first numbered codeword reaches this end. The watch
+  // arms with this end's first control codeword that clears restart_req after its own reset or
+  // that answers with restart_ack = 1, because one already scheduled may still carry the old ack.
+  bit ack_watch = 0;
+  bit ack_window [2] = '{0, 0};
+  bit ack_armed [2] = '{0, 0};
+  int ack_base [2] = '{-1, -1};
+  int ack_checks [2] = '{0, 0};
+  int ack_wrong [2] = '{0, 0};
+
+  // Where each end's transmit stood when the next new NAK count reached it, and when its next
+  // replay started
+  int last_index_at_nak [2] = '{-1, -1};
+  bit nak_track [2] = '{0, 0};
+  longint nak_arrival [2] = '{-1, -1};
+  longint jump_after_nak [2] = '{-1, -1};
+  int nak_arrival_count [2] = '{-1, -1};
+
+  function automatic void handshake_forget(int e);
+    announce_open[e] = 0;
+    release_pending[e] = 0;
+    answer_cycle[e] = -1;
+    ack_window[e] = 0;
+    ack_armed[e] = 0;
+  endfunction
+
+  function automatic void handshake_arrival(int e, codeword w);
+    if (tag_code(w.sent_tag) == CODE_CONTROL) return;
+    ack_window[e] = 0;
+    ack_armed[e] = 0;
+  endfunction
+
+  function automatic void handshake_arrival_end(int e, codeword w);
+    control_t fields;
+    if (tag_code(w.sent_tag) != CODE_CONTROL || w.impaired) return;
+    fields = control_fields(w);
+    if (nak_track[e] && nak_arrival_count[e] >= 0 && int'(fields.nak_count) != nak_arrival_count[e] &&
+        !fields.restart_req && !fields.restart_ack) begin
+      nak_track[e] = 0;
+      nak_arrival[e] = cycle;
+      last_index_at_nak[e] = tx_last[e] >= 0 ? set_index(tx_last[e]) : -1;
+    end
+    nak_arrival_count[e] = fields.nak_count;
+    if (fields.restart_req || (fields.restart_ack && restarting[e])) begin
+      ack_window[e] = 1;
+      ack_base[e] = fields.base;
+    end
+    if (fields.restart_req && !announce_open[e]) begin
+      announce_open[e] = 1;
+      announce_end[e] = cycle;
+      answer_cycle[e] = -1;
+      release_to_announce[e] = release_pending[e] ? cycle - release_cycle[e] : -1;
+      release_pending[e] = 0;
+      announces_seen[e]++;
+      replaying_at_announce[e] = tx_last[e] >= 0 && seq_add(tx_last[e], 1) != tx_next_new[e];
+    end else if (!fields.restart_req && announce_open[e]) begin
+      announce_open[e] = 0;
+      release_pending[e] = answer_cycle[e] >= 0;
+      release_cycle[e] = cycle;
+    end
+  endfunction
+
+  function automatic void handshake_control_sent(int e, codeword w, control_t fields);
+    if (announce_open[e] && fields.restart_ack && !restarting[e]) begin
+      if (answer_cycle[e] < 0) answer_cycle[e] = w.cycle;
+      answer_base[e] = fields.base;
+    end
+    if (!ack_window[e] || fields.restart_req) return;
+    if (restarting[e] || fields.restart_ack) ack_armed[e] = 1;
+    if (!ack_armed[e] || !ack_watch) return;
+    ack_checks[e]++;
+    if (fields.ack != ack_base[e]) begin
+      ack_wrong[e]++;
+      fail($sformatf("end %0d: control codeword in cycle %0d with restart_req 0, restart_ack %0d carries ack %0d, expected the other end's base %0d",
+                     e, w.cycle, fields.restart_ack, fields.ack, ack_base[e]));
+    end
+  endfunction
+
+  function automatic void restart_numbered_sent(int e, codeword w);
+    int seq;
+    seq = tag_seq(w.tag);
+    if (tx_last[e] >= 0 && seq != seq_add(tx_last[e], 1) && !seq_after(seq, tx_last[e]) && nak_arrival[e] >= 0 &&
+        jump_after_nak[e] < nak_arrival[e])
+      jump_after_nak[e] = w.cycle;
+    if (!restart_watch) return;
+    if (announce_open[e] && !restarting[e]) begin
+      if (answer_cycle[e] >= 0 && w.cycle > answer_cycle[e])
+        fail($sformatf("end %0d: numbered seq %0d started on pcs_tx in cycle %0d, after its restart_ack = 1 in cycle %0d and before the other end's restart_req = 0",
+                       e, seq, w.cycle, answer_cycle[e]));
+      else if (w.cycle >= announce_end[e] + ANNOUNCE_SETTLE)
+        fail($sformatf("end %0d: numbered seq %0d started on pcs_tx in cycle %0d, %0d cycles after the other end's restart announcement reached pcs_rx",
+                       e, seq, w.cycle, w.cycle - announce_end[e]));
+    end
+    if (release_pending[e]) begin
+      release_pending[e] = 0;
+      releases_checked[e]++;
+      if (seq != answer_base[e])
+        fail($sformatf("end %0d: first numbered codeword after the other end's restart_req = 0 is seq %0d, expected the replay from base %0d",
+                       e, seq, answer_base[e]));
+    end
+  endfunction
+
+  // Pulse of port_rst_n between clock edges, short of a full cycle
+  task automatic pulse_port(int e);
+    @(posedge clk_port);
+    #(period_ns * 0.3);
+    port_rst_n[e] = 1'b0;
+    @(posedge clk_port);
+    #(period_ns * 0.3);
+    port_rst_n[e] = 1'b1;
+  endtask
+
+  // Short replay timer: two losses in one set, with REPLAY_TIMEOUT shorter than the replay up to
+  // the group's parity, at both ends. Every codeword must be delivered within the bound after
+  // both MACs have handed over their last codeword.
+
+  localparam int TIMER_DRAIN_BOUND = 6000;
+  int loss_index = 3;
+
+  task automatic short_timer_case(int timeout);
+    longint stopped;
+    int marks [2];
+    bit [31:0] replays;
+    ahb_write(0, REG_REPLAY_TIMEOUT, timeout);
+    ahb_write(1, REG_REPLAY_TIMEOUT, timeout);
+    offer(DATA_LEN);
+    wait_cycles(150);
+    for (int e = 0; e < 2; e++) begin
+      marks[e] = seq_ahead(e, 0, loss_index);
+      void'(line[e].erase(marks[e]));
+      void'(line[e].erase(seq_add(marks[e], 1)));
+    end
+    // The MACs stop when they have handed over three sets, or when the blocks stop taking them
+    offer(3 * DATA_LEN);
+    stopped = cycle;
+    while ((mac_budget[0] > 0 || mac_budget[1] > 0) && cycle - stopped < TIMER_DRAIN_BOUND) wait_cycles(10);
+    mac_budget = '{0, 0};
+    // A first beat that a stuck block never takes is withdrawn
+    while ((mac_busy[0] && mac_beat[0] != 0) || (mac_busy[1] && mac_beat[1] != 0)) wait_cycles(1);
+    mac_busy = '{0, 0};
+    stopped = cycle;
+    while ((board[0].pending() > 0 || board[1].pending() > 0) && cycle - stopped <= TIMER_DRAIN_BOUND) wait_cycles(10);
+    note($sformatf("REPLAY_TIMEOUT %0d: losses at seq %0d, %0d (end 0) and %0d, %0d (end 1), %0d and %0d codewords undelivered %0d cycles after the MACs stopped",
+                   timeout, marks[0], seq_add(marks[0], 1), marks[1], seq_add(marks[1], 1), board[0].pending(),
+                   board[1].pending(), cycle - stopped));
+    if (board[0].pending() > 0 || board[1].pending() > 0) begin
+      fail($sformatf("REPLAY_TIMEOUT %0d: %0d codewords of end 0 and %0d of end 1 not delivered %0d cycles after the MACs stopped",
+                     timeout, board[0].pending(), board[1].pending(), TIMER_DRAIN_BOUND));
+      finish_run();
+    end
+    foreach (line[e]) foreach (line[e].rules[i])
+      if (line[e].rules[i].hits == 0)
+        fail($sformatf("REPLAY_TIMEOUT %0d: case did not meet its condition: seq %0d was never erased on the line from end %0d",
+                       timeout, line[e].rules[i].seq, e));
+    for (int e = 0; e < 2; e++) line[e].rules.delete();
+    wait_cycles(200);
+  endtask
+
+  task automatic run_short_timer();
+    int timeouts [$];
+    int chosen;
+    string values;
+    cycle_limit = 40000;
+    timeouts = '{45, 80, 120, 160};
+    if ($value$plusargs("timer=%d", chosen)) timeouts = '{chosen};
+    void'($value$plusargs("loss_index=%d", loss_index));
+    bring_up(0, 40);
+    offer(DATA_LEN);
+    drain(2000);
+    values = "";
+    foreach (timeouts[i]) begin
+      short_timer_case(timeouts[i]);
+      values = {values, $sformatf(" %0d", timeouts[i])};
+    end
+    $display("run %s: REPLAY_TIMEOUT%s with losses at set indices %0d and %0d, all delivered within %0d cycles, %0d and %0d replays seen on pcs_tx",
+             test_name, values, loss_index, loss_index + 1, TIMER_DRAIN_BOUND, replays_seen[0], replays_seen[1]);
+  endtask
+
+  // Acknowledge after the restart handshake: at power-up with bases 1080 and 7317, end 1 first
+  // answering with restart_req and restart_ack both set; then end 1
+  // holds 7317 to past the wrap while end 0's receive is off, and end 0 turns receive on and is
+  // reset; then end 1 alone is reset with a new FIRST_SET
+
+  task automatic wait_ack_checked(int e, int from, int limit);
+    longint start;
+    start = cycle;
+    while (ack_checks[e] == from && cycle - start < limit) wait_cycles(1);
+    if (ack_checks[e] == from) fail($sformatf("end %0d: no control codeword with restart_req 0 after the handshake within %0d cycles", e, limit));
+  endtask
+
+  task automatic run_handshake_ack();
+    int checks [2];
+    cycle_limit = 16000;
+    ack_watch = 1;
+    // Both ends always ready, so that a control codeword goes at the first boundary after its request
+    ready_full = '{1, 1};
+    // End 1 sends nothing for a while after power-up, so that its first announcement already
+    // answers end 0's with restart_ack = 1
+    ready_held[1] = 1;
+    fork
+      begin
+        wait (port_rst_n[1] == 1'b1);
+        wait_cycles(150);
+        ready_held[1] = 0;
+      end
+    join_none
+    bring_up(40, 271);
+    wait_ack_checked(0, 0, 600);
+    wait_ack_checked(1, 0, 600);
+    note($sformatf("power-up: %0d and %0d acknowledges checked", ack_checks[0], ack_checks[1]));
+
+    ahb_write(0, REG_CONTROL, 32'h5);
+    ahb_write(1, REG_REPLAY_TIMEOUT, 16'hFFFF);
+    wait_cycles(50);
+    mac_budget[1] = 2 * DATA_LEN;
+    while (!(seq_after(tx_next_new[1], 0) && seq_distance(tx_next_new[1], 0) < SET_LEN) && cycle < 6000) wait_cycles(10);
+    wait_cycles(300);
+    if (!(seq_distance(tx_next_new[1], 0) < SET_LEN && tx_next_new[1] > 0))
+      fail($sformatf("case did not meet its condition: end 1's next sequence is %0d, not past the wrap", tx_next_new[1]));
+    checks = ack_checks;
+    ahb_write(0, REG_CONTROL, 32'h7);
+    @(posedge clk_port);
+    port_rst_n[0] <= 1'b0;
+    wait_cycles(10);
+    port_rst_n[0] <= 1'b1;
+    wait_link_up(0, 3000);
+    wait_ack_checked(0, checks[0], 600);
+    if (ack_base[0] != 7317) fail($sformatf("case did not meet its condition: end 1 answered with base %0d, not 7317", ack_base[0]));
+    drain(4000);
+    note($sformatf("receive on and port reset of end 0: %0d acknowledges checked at end 0, base %0d",
+                   ack_checks[0] - checks[0], ack_base[0]));
+
+    checks = ack_checks;
+    ahb_write(1, REG_FIRST_SET, 100);
+    first_seq[1] = 100 * SET_LEN;
+    offer(DATA_LEN);
+    wait_cycles(200);
+    @(posedge clk_port);
+    port_rst_n[1] <= 1'b0;
+    wait_cycles(10);
+    port_rst_n[1] <= 1'b1;
+    wait_link_up(1, 3000);
+    wait_ack_checked(0, checks[0], 600);
+    wait_ack_checked(1, checks[1], 600);
+    drain(4000);
+    note($sformatf("port reset of end 1: %0d and %0d acknowledges checked, bases %0d and %0d",
+                   ack_checks[0] - checks[0], ack_checks[1] - checks[1], ack_base[0], ack_base[1]));
+    $display("run %s: %0d and %0d control codewords checked against the other end's base, %0d and %0d wrong",
+             test_name, ack_checks[0], ack_checks[1], ack_wrong[0], ack_wrong[1]);
+  endtask
+
+  // Replay after the other end's restart announcement: end 1 is reset while end 0 replays, while
+  // end 0's replay waits for its set to close, and right after ending a restart
+
+  task automatic restart_during_replay();
+    int seen;
+    int mark;
+    mark = seq_ahead(0, 0, 6);
+    for (int i = 0; i <= DEPTH; i++) void'(line[0].erase(seq_add(mark, i)));
+    seen = replays_seen[0];
+    while (replays_seen[0] == seen && cycle < cycle_limit - 4000) wait_cycles(1);
+    pulse_port(1);
+    wait_link_up(1, 3000);
+    if (!replaying_at_announce[0])
+      fail("case did not meet its condition: end 0 was not replaying when end 1's announcement reached it");
+    note($sformatf("replay running: end 1's announcement reached end 0 in cycle %0d with end 0 at seq %0d of its replay, next new %0d",
+                   announce_end[0], tx_last[0], tx_next_new[0]));
+  endtask
+
+  task automatic restart_after_span_nak();
+    int lost;
+    int naks_before;
+    mac_budget[1] = 0;
+    wait_cycles(600);
+    lost = seq_ahead(0, 0, 7 * DEPTH - 4);
+    void'(line[0].drop(lost));
+    nak_track[0] = 1;
+    naks_before = naks[1];
+    while (naks[1] == naks_before && cycle < cycle_limit - 4000) wait_cycles(1);
+    pulse_port(1);
+    wait_link_up(1, 3000);
+    wait_cycles(100);
+    note($sformatf("span: end 1's NAK reached end 0 in cycle %0d after set index %0d, its announcement in cycle %0d, end 0's next replay started in cycle %0d",
+                   nak_arrival[0], last_index_at_nak[0], announce_end[0], jump_after_nak[0]));
+    // The announcement must be decoded before the replay's first codeword is chosen (7 cycles
+    // ahead of its start, and about 5 cycles of decoding)
+    if (!(last_index_at_nak[0] >= 7 * DEPTH && last_index_at_nak[0] <= SET_LEN - 2) || announce_end[0] < nak_arrival[0] ||
+        (jump_after_nak[0] >= nak_arrival[0] && jump_after_nak[0] <= announce_end[0] + 12))
+      fail($sformatf("case did not meet its condition: the NAK reached end 0 after set index %0d in cycle %0d, the announcement in cycle %0d, a replay started in cycle %0d",
+                     last_index_at_nak[0], nak_arrival[0], announce_end[0], jump_after_nak[0]));
+  endtask
+
+  task automatic restart_twice();
+    longint start;
+    pulse_port(1);
+    start = cycle;
+    while (restarting[1] && cycle - start < 2000) wait_cycles(1);
+    while (tx_open[1]) wait_cycles(1);
+    pulse_port(1);
+    wait_link_up(1, 3000);
+    note($sformatf("twice: end 1's second announcement reached end 0 %0d cycles after its restart_req = 0", release_to_announce[0]));
+    if (release_to_announce[0] < 0 || release_to_announce[0] > 40)
+      fail($sformatf("case did not meet its condition: the second announcement reached end 0 %0d cycles after the restart_req = 0",
+                     release_to_announce[0]));
+  endtask
+
+  task automatic run_restart_replay();
+    int only;
+    cycle_limit = 20000;
+    restart_watch = 1;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    bring_up(0, 40);
+    offer(1 << 20);
+    wait_cycles(600);
+    if (only == 0 || only == 1) begin
+      restart_during_replay();
+      wait_cycles(800);
+    end
+    if (only == 0 || only == 2) begin
+      restart_after_span_nak();
+      mac_budget[1] = 1 << 20;
+      wait_cycles(800);
+    end
+    if (only == 0 || only == 3) begin
+      restart_twice();
+      wait_cycles(600);
+    end
+    mac_budget = '{0, 0};
+    drain(4000);
+    $display("run %s: %0d announcements reached end 0, %0d first codewords after a restart_req = 0 checked against the base",
+             test_name, announces_seen[0], releases_checked[0]);
+  endtask
+
   initial begin
     for (int e = 0; e < 2; e++) begin
       board[e] = new($sformatf("end %0d to end %0d", e, 1 - e));
       line[e] = new($sformatf("line from end %0d", e), LINE_DELAY);
     end
     trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
     if (!$value$plusargs("test=%s", test_name)) test_name = "impair";
     case (test_name)
       "impair": run_impair();
       "second_nak": run_second_nak();
       "resets": run_resets();
+      "short_timer": run_short_timer();
+      "handshake_ack": run_handshake_ack();
+      "restart_replay": run_restart_replay();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
