@@ -11,6 +11,7 @@ module llr_link_tb;
   localparam bit [11:0] REG_FIRST_SET = 12'h014;
   localparam bit [11:0] REG_REPLAY_TIMEOUT = 12'h01C;
   localparam bit [11:0] REG_NAKS_SENT = 12'h054;
+  localparam bit [11:0] REG_REPLAYS = 12'h05C;
   localparam bit [11:0] REG_DELIVERED = 12'h060;
 
   localparam int LINE_DELAY = 12;
@@ -879,10 +880,10 @@ module llr_link_tb;
       nak_arrival[e] = cycle;
       last_index_at_nak[e] = tx_last[e] >= 0 ? set_index(tx_last[e]) : -1;
     end
-    nak_arrival_count[e] = fields.nak_count;
+    nak_arrival_count[e] = int'(fields.nak_count);
     if (fields.restart_req || (fields.restart_ack && restarting[e])) begin
       ack_window[e] = 1;
-      ack_base[e] = fields.base;
+      ack_base[e] = int'(fields.base);
     end
     if (fields.restart_req && !announce_open[e]) begin
       announce_open[e] = 1;
@@ -902,13 +903,13 @@ module llr_link_tb;
   function automatic void handshake_control_sent(int e, codeword w, control_t fields);
     if (announce_open[e] && fields.restart_ack && !restarting[e]) begin
       if (answer_cycle[e] < 0) answer_cycle[e] = w.cycle;
-      answer_base[e] = fields.base;
+      answer_base[e] = int'(fields.base);
     end
     if (!ack_window[e] || fields.restart_req) return;
     if (restarting[e] || fields.restart_ack) ack_armed[e] = 1;
     if (!ack_armed[e] || !ack_watch) return;
     ack_checks[e]++;
-    if (fields.ack != ack_base[e]) begin
+    if (int'(fields.ack) != ack_base[e]) begin
       ack_wrong[e]++;
       fail($sformatf("end %0d: control codeword in cycle %0d with restart_req 0, restart_ack %0d carries ack %0d, expected the other end's base %0d",
                      e, w.cycle, fields.restart_ack, fields.ack, ack_base[e]));
@@ -973,6 +974,9 @@ module llr_link_tb;
     offer(3 * DATA_LEN);
     stopped = cycle;
     while ((mac_budget[0] > 0 || mac_budget[1] > 0) && cycle - stopped < TIMER_DRAIN_BOUND) wait_cycles(10);
+    if (mac_budget[0] > 0 || mac_budget[1] > 0)
+      fail($sformatf("REPLAY_TIMEOUT %0d: %0d codewords of end 0 and %0d of end 1 not taken from the MACs in %0d cycles",
+                     timeout, mac_budget[0], mac_budget[1], TIMER_DRAIN_BOUND));
     mac_budget = '{0, 0};
     // A first beat that a stuck block never takes is withdrawn
     while ((mac_busy[0] && mac_beat[0] != 0) || (mac_busy[1] && mac_beat[1] != 0)) wait_cycles(1);
@@ -995,12 +999,42 @@ module llr_link_tb;
     wait_cycles(200);
   endtask
 
+  // REPLAYS counts every replay that the timer asks for. With end 1's control codewords taken off
+  // the line, no acknowledge reaches end 0, so each request starts a replay that shows on pcs_tx
+  // as a jump back. One asked for just as the acknowledges come back may be left with nothing
+  // to send, and it counts too.
+  task automatic short_timer_replays(int timeout);
+    bit [31:0] replays_before;
+    bit [31:0] after;
+    int seen;
+    line_rule rule;
+    ahb_write(0, REG_REPLAY_TIMEOUT, timeout);
+    wait_cycles(400);
+    ahb_read(0, REG_REPLAYS, replays_before);
+    seen = replays_seen[0];
+    rule = line[1].erase_control(0, -1, cycle, cycle + 1500);
+    rule.action = ACTION_DROP;
+    mac_budget[0] = DATA_LEN;
+    wait_cycles(1500);
+    drain(4000);
+    wait_cycles(400);
+    ahb_read(0, REG_REPLAYS, after);
+    seen = replays_seen[0] - seen;
+    note($sformatf("REPLAYS of end 0 grew by %0d with %0d replays seen on pcs_tx while its acknowledges were lost",
+                   after - replays_before, seen));
+    if (seen < 3) fail($sformatf("case did not meet its condition: only %0d timer replays while end 0's acknowledges were lost", seen));
+    if (int'(after - replays_before) < seen || int'(after - replays_before) > seen + 1)
+      fail($sformatf("REPLAYS of end 0 grew by %0d, expected %0d or %0d for the %0d replays seen on pcs_tx",
+                     after - replays_before, seen, seen + 1, seen));
+    line[1].rules.delete();
+  endtask
+
   task automatic run_short_timer();
     int timeouts [$];
     int chosen;
     string values;
     cycle_limit = 40000;
-    timeouts = '{45, 80, 120, 160};
+    timeouts = '{0, 45, 80, 120, 160};
     if ($value$plusargs("timer=%d", chosen)) timeouts = '{chosen};
     void'($value$plusargs("loss_index=%d", loss_index));
     bring_up(0, 40);
@@ -1011,6 +1045,7 @@ module llr_link_tb;
       short_timer_case(timeouts[i]);
       values = {values, $sformatf(" %0d", timeouts[i])};
     end
+    short_timer_replays(45);
     $display("run %s: REPLAY_TIMEOUT%s with losses at set indices %0d and %0d, all delivered within %0d cycles, %0d and %0d replays seen on pcs_tx",
              test_name, values, loss_index, loss_index + 1, TIMER_DRAIN_BOUND, replays_seen[0], replays_seen[1]);
   endtask
@@ -1049,7 +1084,7 @@ module llr_link_tb;
     note($sformatf("power-up: %0d and %0d acknowledges checked", ack_checks[0], ack_checks[1]));
 
     ahb_write(0, REG_CONTROL, 32'h5);
-    ahb_write(1, REG_REPLAY_TIMEOUT, 16'hFFFF);
+    ahb_write(1, REG_REPLAY_TIMEOUT, 32'hFFFF);
     wait_cycles(50);
     mac_budget[1] = 2 * DATA_LEN;
     while (!(seq_after(tx_next_new[1], 0) && seq_distance(tx_next_new[1], 0) < SET_LEN) && cycle < 6000) wait_cycles(10);
