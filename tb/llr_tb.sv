@@ -2498,6 +2498,7 @@ module llr_tb;
     far_nak_behind_free(1);
     far_parity_overflow(1);
     far_parity_overflow(0);
+    control_first_case();
   endtask
 
   // NAK while the free pointer F stands at R inside a rebuilt set that is draining. The NAK
@@ -2766,6 +2767,7 @@ module llr_tb;
     far_restart_on_parity();
     block_restart_unacked();
     far_restart_in_span();
+    enables_off_cases();
   endtask
 
   // Resets the far end and waits, up to the handshake bound, first for the block's answer and
@@ -3557,6 +3559,330 @@ module llr_tb;
     kat_receive("rx_damaged_tag_d3", 29, 2, 2, 24);
   endtask
 
+  // Control codeword watch for the enables_off and control_first runs. It looks for the first
+  // control codeword that starts on pcs_tx after cycle watch_from, either an answer to a restart
+  // (restart_ack = 1) or one with no restart flag and the acknowledge watch_ack. Every cycle up to
+  // the deadline in which pcs_tx carries another codeword moves the deadline on by one, as in the
+  // NAK bound. Sampled between edges, where pcs_tx and pcs_rx hold the values of cycle `cycle`.
+  bit watch_on = 0;
+  bit watch_answer = 0;
+  int watch_ack = 0;
+  longint watch_from = 0;
+  longint watch_deadline = 0;
+  longint watch_start = -1;
+  int watch_busy = 0;
+
+  always @(negedge clk_port) begin
+    if (watch_on && cycle > watch_from) begin
+      if (pcs_tx_valid && pcs_tx_start && pcs_tx_tag == control_tag() &&
+          (watch_answer ? pcs_tx_data[18] : (!pcs_tx_data[17] && !pcs_tx_data[18] && int'(pcs_tx_data[12:0]) == watch_ack))) begin
+        watch_on = 0;
+        watch_start = cycle;
+      end else if (pcs_tx_valid && cycle <= watch_deadline) begin
+        watch_deadline++;
+        watch_busy++;
+      end
+    end
+  end
+
+  task automatic watch_control(input bit answer, input int ack, input longint from, input longint deadline);
+    watch_answer = answer;
+    watch_ack = ack;
+    watch_from = from;
+    watch_deadline = deadline;
+    watch_start = -1;
+    watch_busy = 0;
+    watch_on = 1;
+  endtask
+
+  // Waits for the watched codeword's start, up to its deadline
+  task automatic watch_wait();
+    while (watch_on && cycle <= watch_deadline) @(negedge clk_port);
+    watch_on = 0;
+  endtask
+
+  // Beat 0 cycle of the next codeword on pcs_rx with this tag, and restart_req if it is control
+  task automatic wait_rx_start(input bit [19:0] tag, input bit restart_req, input int limit, output longint beat0);
+    longint mark;
+    mark = cycle;
+    beat0 = -1;
+    while (beat0 < 0 && cycle - mark < limit) begin
+      @(negedge clk_port);
+      if (pcs_rx_valid && pcs_rx_start && pcs_rx_tag == tag && (tag != control_tag() || pcs_rx_data[17] == restart_req))
+        beat0 = cycle;
+    end
+  endtask
+
+  // Both sides idle with every codeword acknowledged, at a set start each way
+  task automatic wait_quiet();
+    longint mark;
+    mac_offer = 0;
+    far_silent = 0;
+    far.line_rate = 1;
+    far.parities_beyond = 0;
+    far.hold_data = 0;
+    far.filler_wait = 20;
+    mark = cycle;
+    while ((far.unacked() || far.replaying || far.source.size() > 0 || set_index(far.next_seq) != 0 || !far.link_up() ||
+            far.resolve != tx_next_new_seq || set_index(tx_next_new_seq) != 0 || mac_busy || tx_open) && cycle - mark < 3000)
+      wait_cycles(1);
+    if (cycle - mark >= 3000) fail("case did not meet its condition: the link did not go quiet");
+    wait_cycles(300);
+  endtask
+
+  // The far end alone restarts while the block runs with CONTROL as last written. The answer
+  // (restart_ack = 1) must start on pcs_tx within 16 cycles of the announcement's last beat on
+  // pcs_rx, as a decoded control codeword does in the NAK bound, not counting cycles with pcs_tx
+  // busy. STATUS.link_up must read 0 while the far end still restarts, and 1 once the handshake
+  // is through.
+  task automatic off_restart(input string what, output int delay);
+    longint beat0;
+    longint mark;
+    bit [31:0] status;
+    bit far_restarting;
+    wait_quiet();
+    ready_mode = READY_ALWAYS;
+    delay = -1;
+    far_restart(seq_add(far.next_seq, 10 * SET_LEN));
+    wait_rx_start(control_tag(), 1, 100, beat0);
+    if (beat0 < 0) begin
+      fail($sformatf("%s: case did not meet its condition: no restart announcement on pcs_rx", what));
+      return;
+    end
+    watch_control(1, 0, beat0 + 9, beat0 + 9 + 16);
+    while (cycle < beat0 + 9 + 16) @(negedge clk_port);
+    ahb_read(REG_STATUS, status);
+    far_restarting = far.own_restarting;
+    watch_wait();
+    if (watch_start < 0)
+      fail($sformatf("%s: no answer to the far end's restart on pcs_tx by cycle %0d, 16 cycles after the announcement's last beat in cycle %0d (%0d cycles busy)",
+                     what, watch_deadline, beat0 + 9, watch_busy));
+    else
+      delay = int'(watch_start - (beat0 + 9));
+    if (!far_restarting)
+      fail($sformatf("%s: case did not meet its condition: the far end left its restart before STATUS was read", what));
+    else if (status[1])
+      fail($sformatf("%s: STATUS reads %0h in cycle %0d, link_up set while the far end announces its restart (last beat in cycle %0d)",
+                     what, status, cycle, beat0 + 9));
+    mark = cycle;
+    status = 0;
+    while (!status[1] && cycle - mark < ROUND_TRIP + REPEAT_CYCLES) ahb_read(REG_STATUS, status);
+    if (!status[1]) begin
+      fail($sformatf("%s: STATUS.link_up not set %0d cycles after the far end's restart", what, cycle - beat0));
+      wait_link_up(2000);
+    end else if (far.own_restarting || far.peer_restarting) begin
+      fail($sformatf("%s: STATUS.link_up set while the far end is still restarting", what));
+    end
+  endtask
+
+  // The far end sends one set, and CONTROL is written while the set's last parity arrives, so the
+  // enables fall as R passes that parity. The acknowledge then reaches the next set start (rule 1),
+  // and its control codeword must start on pcs_tx within 16 cycles of the parity's verdict, which
+  // comes 3 cycles after its last beat (specification, section Receive latency).
+  localparam int PASSED_BOUND = 3 + 16;
+
+  task automatic off_set_passed(input bit [31:0] control, output int delay);
+    int start;
+    longint beat0;
+    ready_mode = READY_ALWAYS;
+    ahb_write(REG_CONTROL, 32'h7);
+    wait_quiet();
+    delay = -1;
+    start = far.next_seq;
+    far_offer(DATA_LEN);
+    wait_rx_start(numbered_tag(seq_add(start, SET_LEN - 1), 0), 0, 1000, beat0);
+    if (beat0 < 0) begin
+      fail($sformatf("CONTROL %0h: case did not meet its condition: the far end's last parity of seq %0d never arrived", control, start));
+      return;
+    end
+    watch_control(0, seq_add(start, SET_LEN), beat0 + 9, beat0 + 9 + PASSED_BOUND);
+    ahb_write(REG_CONTROL, control);
+    watch_wait();
+    if (watch_start < 0)
+      fail($sformatf("CONTROL %0h: no control codeword with ack %0d on pcs_tx by cycle %0d, %0d cycles after the last beat of parity %0d in cycle %0d (%0d cycles busy)",
+                     control, seq_add(start, SET_LEN), watch_deadline, PASSED_BOUND, seq_add(start, SET_LEN - 1), beat0 + 9, watch_busy));
+    else
+      delay = int'(watch_start - (beat0 + 9));
+    if (mac_board.pending() != 0 || far_board.pending() != 0)
+      fail($sformatf("CONTROL %0h: case did not meet its condition: the set was not delivered", control));
+  endtask
+
+  // Next the far end sends D data codewords of its next set, which R passes within the set, and
+  // CONTROL is written once they are delivered. The acknowledge has changed since the last control
+  // codeword, so rule 4 must send it 256 cycles after that one (16 more for the decision).
+  task automatic off_repeat(input bit [31:0] control, output int gap);
+    int start;
+    longint mark;
+    longint last;
+    ready_mode = READY_ALWAYS;
+    ahb_write(REG_CONTROL, 32'h7);
+    gap = -1;
+    start = far.next_seq;
+    // The acknowledge of the set before goes out first, whatever the last case gave
+    mark = cycle;
+    while ((tx_last_control.ack != start || tx_last_control.restart_req || tx_last_control.restart_ack) &&
+           cycle - mark < REPEAT_CYCLES + 50)
+      wait_cycles(1);
+    far.filler_wait = 1 << 30;
+    far_offer(DEPTH);
+    mark = cycle;
+    while ((mac_rx_last_started != seq_add(start, DEPTH - 1) || mac_rx_open) && cycle - mark < 400) wait_cycles(1);
+    last = control_last_cycle;
+    if (mac_rx_last_started != seq_add(start, DEPTH - 1) || set_index(start) != 0 || last < 0 || cycle - last > REPEAT_CYCLES - 60) begin
+      fail($sformatf("CONTROL %0h: case did not meet its condition: seq %0d not delivered, or the last control codeword %0d cycles ago",
+                     control, seq_add(start, DEPTH - 1), cycle - last));
+      far.filler_wait = 20;
+      return;
+    end
+    ahb_write(REG_CONTROL, control);
+    watch_control(0, seq_add(start, DEPTH), last, last + REPEAT_CYCLES + 16);
+    watch_wait();
+    if (watch_start < 0)
+      fail($sformatf("CONTROL %0h: no control codeword with ack %0d on pcs_tx by cycle %0d, %0d cycles after the last one in cycle %0d (%0d cycles busy)",
+                     control, seq_add(start, DEPTH), watch_deadline, REPEAT_CYCLES + 16, last, watch_busy));
+    else
+      gap = int'(watch_start - last);
+    far.filler_wait = 20;
+  endtask
+
+  // Restart answers, rule 1 and rule 4 with both enables off: CONTROL 0, 4 and cleared by an
+  // hclk reset alone, against CONTROL 7 for reference
+  task automatic enables_off_cases();
+    int answer [4];
+    int passed [3];
+    int repeats [3];
+    bit [31:0] controls [3] = '{32'h7, 32'h0, 32'h4};
+    cycle_limit = cycle + 14000;
+    wait_quiet();
+    off_restart("CONTROL 7", answer[0]);
+    ahb_write(REG_CONTROL, 32'h0);
+    wait_cycles(300);
+    off_restart("CONTROL 0", answer[1]);
+    ahb_write(REG_CONTROL, 32'h4);
+    wait_cycles(300);
+    off_restart("CONTROL 4", answer[2]);
+
+    // hclk reset alone, which clears CONTROL
+    tx_enable_written = 0;
+    filler_exempt = 1;
+    @(posedge hclk);
+    ahb_hresetn <= 1'b0;
+    repeat (4) @(posedge hclk);
+    ahb_hresetn <= 1'b1;
+    ahb_expect(REG_CONTROL, 32'h7, 32'h0, "CONTROL after ahb_hresetn");
+    wait_cycles(300);
+    off_restart("after ahb_hresetn", answer[3]);
+
+    foreach (controls[i]) begin
+      off_set_passed(controls[i], passed[i]);
+      off_repeat(controls[i], repeats[i]);
+    end
+    ahb_write(REG_CONTROL, 32'h7);
+    far_offer(DATA_LEN);
+    drain(4000);
+    $display("run %s: restart answered %0d, %0d, %0d and %0d cycles after the announcement's last beat (CONTROL 7, 0, 4, after ahb_hresetn; bound 16), set start passed %0d, %0d and %0d cycles after the parity's last beat (CONTROL 7, 0, 4; bound %0d), repeat after %0d, %0d and %0d cycles (bound %0d)",
+             test_name, answer[0], answer[1], answer[2], answer[3], passed[0], passed[1], passed[2], PASSED_BOUND,
+             repeats[0], repeats[1], repeats[2], REPEAT_CYCLES + 16);
+  endtask
+
+  task automatic run_enables_off();
+    start_far_end(0);
+    far_offer(2 * DATA_LEN);
+    mac_offer = 1;
+    mac_budget = 2 * DATA_LEN;
+    drain(4000);
+    enables_off_cases();
+  endtask
+
+  // The block holds 48 codewords with the MAC offering the next, the far end's acknowledges are
+  // taken off the line and the replay timer replays. During the replay a control codeword arrives
+  // with ack equal to the block's next sequence, which ends the replay, and restart_ack = 1 while
+  // the block is not restarting, which asks for a control codeword (rule 3). At the boundary after
+  // the replay the last index counts as 20, so it admits control, and the control codeword must
+  // go before the MAC codeword at set index 21.
+  task automatic control_first_case();
+    int base;
+    int replays;
+    int replayed;
+    int controls;
+    int fresh;
+    int held;
+    int first_new;
+    longint mark;
+    longint beat0;
+    line_rule rule;
+    control_t fields;
+    codeword w;
+    cycle_limit = cycle + 8000;
+    ready_mode = READY_ALWAYS;
+    ahb_write(REG_REPLAY_TIMEOUT, 1000);
+    wait_quiet();
+    base = tx_next_new_seq;
+    rule = line_in.erase_control(0, -1, cycle, 64'h7FFF_FFFF_FFFF_FFFF);
+    rule.action = ACTION_DROP;
+    mac_budget = SLOTS;
+    mac_offer = 1;
+    mark = cycle;
+    while (tx_next_new_seq != seq_add(base, 48) && cycle - mark < 1500) wait_cycles(1);
+    replays = tx_replay_back;
+    while (tx_replay_back == replays && cycle - mark < 3000) wait_cycles(1);
+    replayed = tx_replayed;
+    while (tx_replayed < replayed + 4 && cycle - mark < 3000) wait_cycles(1);
+    if (tx_next_new_seq != seq_add(base, 48) || tx_replay_back == replays || tx_replay_from != base || !mac_busy || mac_beat != 0) begin
+      fail($sformatf("case did not meet its condition: next seq %0d and a replay from %0d, expected %0d held from %0d and the MAC offering",
+                     tx_next_new_seq, tx_replay_from, 48, base));
+      rule.to_cycle = cycle;
+      return;
+    end
+
+    // The far end's codeword, let through in place of its own
+    fields = '0;
+    fields.ack = seq_add(base, 48);
+    fields.nak_count = far.nak_count;
+    fields.restart_ack = 1;
+    fields.base = far.oldest_unfreed;
+    w = control_codeword(fields);
+    rule.from_cycle = cycle + 1;
+    void'(line_in.push(w, cycle));
+    wait_rx_start(control_tag(), 0, 100, beat0);
+    if (beat0 < 0 || !tx_record.exists(tx_last_seq) || seq_distance(tx_last_seq, base) >= 47 || !mac_busy || mac_beat != 0) begin
+      fail("case did not meet its condition: the control codeword did not arrive during the replay with the MAC offering");
+      rule.to_cycle = cycle;
+      return;
+    end
+    held = seq_distance(tx_next_new_seq, base);
+    controls = tx_controls;
+    fresh = tx_new_codewords;
+    watch_control(0, far.next_seq, beat0 + 9, beat0 + 9 + 16);
+    mark = cycle;
+    while (tx_controls == controls && tx_new_codewords == fresh && cycle - mark < 200) wait_cycles(1);
+    watch_on = 0;
+    if (tx_new_codewords != fresh)
+      fail($sformatf("MAC codeword seq %0d (set index %0d) on pcs_tx ahead of the requested control codeword: the ack %0d and restart_ack = 1 arrived with last beat in cycle %0d",
+                     seq_add(base, 48), set_index(seq_add(base, 48)), seq_add(base, 48), beat0 + 9));
+    else if (watch_start < 0)
+      fail($sformatf("no control codeword with ack %0d on pcs_tx by cycle %0d, 16 cycles after the last beat in cycle %0d (%0d cycles busy with the replay)",
+                     far.next_seq, watch_deadline, beat0 + 9, watch_busy));
+    mark = cycle;
+    while (tx_new_codewords == fresh && cycle - mark < 200) wait_cycles(1);
+    first_new = seq_add(tx_next_new_seq, -1);
+    rule.to_cycle = cycle;
+    $display("run %s: %0d held from seq %0d, replay from %0d, ack %0d with restart_ack = 1 last beat in cycle %0d, control codeword in cycle %0d (bound 16 plus %0d busy), first new codeword %0d",
+             test_name, held, base, tx_replay_from, seq_add(base, 48), beat0 + 9, watch_start, watch_busy, first_new);
+    ahb_write(REG_REPLAY_TIMEOUT, 2048);
+    mac_budget = DATA_LEN;
+    drain(4000);
+  endtask
+
+  task automatic run_control_first();
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    mac_offer = 1;
+    mac_budget = DATA_LEN;
+    drain(4000);
+    control_first_case();
+  endtask
+
   initial begin
     mac_board = new("mac");
     far_board = new("far end");
@@ -3583,6 +3909,8 @@ module llr_tb;
       "peer_faults": run_peer_faults();
       "stress": run_stress();
       "reset_enable": run_reset_enable();
+      "enables_off": run_enables_off();
+      "control_first": run_control_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
