@@ -8,7 +8,7 @@ export BUILD
 CONFIG := signoff/balonne_llr.toml
 
 .PHONY: all ci bench mutants early model-test cases-check signoff signoff-release signoff-eco signoff-spares pictures depth-check \
-	peer-faults stress
+	peer-faults stress bench-regs
 
 all: ci
 
@@ -65,6 +65,26 @@ bench-run:
 		> $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log 2>&1 || true
 	grep -m 8 '^BENCH FAIL' $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log || true
 	grep -q '^BENCH PASS' $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log && ! grep -q '^BENCH FAIL' $(RUN_DIR)/$(BENCH_TOP)_$(RUN).log
+
+# Unit testbench of the register block's settings crossing, RTL only and
+# outside sign-off (it reaches into the block). REGS_DEFINES=+define+NAME
+# passes a macro, e.g. LLR_REGS_WRITTEN_SOURCE for a block that captures the
+# written registers directly, as release 1.3's does. The log is in
+# $(BUILD)/regs/llr_ahb_regs_tb.log, and the target fails unless it ends
+# BENCH PASS.
+REGS_BENCH = $(abspath $(BUILD))/regs
+REGS_BENCH_FILES = tb/llr_cell_models.sv rtl/llr_sync.v rtl/llr_clock_gate.v rtl/llr_ahb_regs.v tb/llr_ahb_regs_tb.sv
+REGS_DEFINES ?=
+
+.PHONY: bench-regs
+bench-regs:
+	rm -rf $(REGS_BENCH)
+	mkdir -p $(REGS_BENCH)
+	printf '%s\n' $(REGS_DEFINES) $(abspath $(REGS_BENCH_FILES)) > $(REGS_BENCH)/files.f
+	$(call BENCH_RUN,llr_ahb_regs_tb,$(REGS_BENCH)/files.f,) > $(REGS_BENCH)/llr_ahb_regs_tb.log 2>&1 || true
+	grep -m 8 '^BENCH FAIL' $(REGS_BENCH)/llr_ahb_regs_tb.log || true
+	grep '^run regs' $(REGS_BENCH)/llr_ahb_regs_tb.log || true
+	grep -q '^BENCH PASS' $(REGS_BENCH)/llr_ahb_regs_tb.log && ! grep -q '^BENCH FAIL' $(REGS_BENCH)/llr_ahb_regs_tb.log
 
 # The testbench's stress run, outside sign-off: random line faults against a
 # far end that keeps the rules, STRESS_SEEDS seeds at one beat a cycle and as
