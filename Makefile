@@ -24,7 +24,7 @@ include flow/spares.mk
 # CI: the function checks, the flow through global placement with its own
 # checks, equivalence of the placed netlist, the early sign-off on the placed
 # DEF, and the self-tests of the reference model and the cases.
-ci: cases-check model-test depth-check bench ci-flow early
+ci: cases-check model-test depth-check bench link-bench bench-regs ci-flow early
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -51,7 +51,7 @@ peer-faults:
 RUN ?= workload
 BENCH_TOP ?= llr_tb
 RUN_ARGS ?=
-RUN_DIR = $(abspath $(BUILD))/runs
+RUN_DIR ?= $(abspath $(BUILD))/runs
 RUN_FILES_llr_tb = $(BENCH_RUN_FILES)
 RUN_FILES_llr_link_tb = tb/llr_cell_models.sv $(RTL) tb/llr_bench_pkg.sv tb/llr_link_tb.sv
 
@@ -71,7 +71,9 @@ bench-run:
 # $(BUILD)/regs/llr_ahb_regs_tb.log, and the target fails unless it ends
 # BENCH PASS.
 REGS_BENCH = $(abspath $(BUILD))/regs
-REGS_BENCH_FILES = tb/llr_cell_models.sv rtl/llr_sync.v rtl/llr_clock_gate.v rtl/llr_ahb_regs.v tb/llr_ahb_regs_tb.sv
+REGS_RTL_DIR ?= rtl
+REGS_BENCH_FILES = tb/llr_cell_models.sv $(addprefix $(REGS_RTL_DIR)/,llr_sync.v llr_clock_gate.v llr_ahb_regs.v) \
+	tb/llr_ahb_regs_tb.sv
 REGS_DEFINES ?=
 
 .PHONY: bench-regs
@@ -83,6 +85,51 @@ bench-regs:
 	grep -m 8 '^BENCH FAIL' $(REGS_BENCH)/llr_ahb_regs_tb.log || true
 	grep '^run regs' $(REGS_BENCH)/llr_ahb_regs_tb.log || true
 	grep -q '^BENCH PASS' $(REGS_BENCH)/llr_ahb_regs_tb.log && ! grep -q '^BENCH FAIL' $(REGS_BENCH)/llr_ahb_regs_tb.log
+
+# The link testbench's runs alone, with the simulator. Sign-off counts them
+# for coverage and mutants but does not judge them, so CI does.
+LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay
+
+.PHONY: link-bench
+link-bench:
+	failed=0; \
+	for run in $(LINK_RUNS); do \
+		$(MAKE) --no-print-directory bench-run BENCH_TOP=llr_link_tb RUN=$$run > /dev/null 2>&1 || \
+			{ echo "link-bench: $$run failed"; failed=$$((failed + 1)); }; \
+		grep -h '^run ' $(RUN_DIR)/llr_link_tb_$$run.log | head -4; \
+	done; \
+	echo "link-bench: $$failed of $(words $(LINK_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+# The runs of release 1.4's mends on release 1.3's RTL, outside sign-off
+# and CI: each must fail there, which shows what the mends fixed. Release
+# 1.3's RTL is rtl/ at commit 9d91a69, so this needs the repository's history.
+BEFORE_COMMIT = 9d91a69
+BEFORE = $(abspath $(BUILD))/before_mends
+MEND_RUNS = reset_enable restart_rebuild nak_in_flight peer_restarting enables_off control_first
+MEND_LINK_RUNS = short_timer handshake_ack restart_replay
+
+.PHONY: before-mends
+before-mends:
+	rm -rf $(BEFORE)
+	mkdir -p $(BEFORE)
+	git archive $(BEFORE_COMMIT) rtl | tar -x -C $(BEFORE)
+	passed=0; \
+	for run in $(MEND_RUNS); do \
+		$(MAKE) --no-print-directory bench-run RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" RUN_DIR=$(BEFORE) \
+			> /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+		grep -m 1 -h '^BENCH FAIL' $(BEFORE)/llr_tb_$$run.log | sed "s/^/$$run: /"; \
+	done; \
+	for run in $(MEND_LINK_RUNS); do \
+		$(MAKE) --no-print-directory bench-run BENCH_TOP=llr_link_tb RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" \
+			RUN_DIR=$(BEFORE) > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+		grep -m 1 -h '^BENCH FAIL' $(BEFORE)/llr_link_tb_$$run.log | sed "s/^/$$run: /"; \
+	done; \
+	$(MAKE) --no-print-directory bench-regs REGS_RTL_DIR=$(BEFORE)/rtl REGS_BENCH=$(BEFORE)/regs \
+		REGS_DEFINES=+define+LLR_REGS_WRITTEN_SOURCE > /dev/null 2>&1 && { echo "bench-regs: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+	grep -m 1 -h '^BENCH FAIL' $(BEFORE)/regs/llr_ahb_regs_tb.log | sed "s/^/bench-regs: /"; \
+	echo "before-mends: $$passed of $(words $(MEND_RUNS) $(MEND_LINK_RUNS) x) runs passed on release 1.3"; \
+	test $$passed -eq 0
 
 # The testbench's stress run, outside sign-off: random line faults against a
 # far end that keeps the rules, STRESS_SEEDS seeds at one beat a cycle and as
