@@ -389,12 +389,14 @@ module llr_tx_framer #(
   // (pick_skip), since the sets below it may be freed. Replay picks wait until
   // the acknowledge point's slot and place have caught up (track_ready), and so
   // do control codewords during a replay, because the skip changes the index
-  // that places them.
+  // that places them. The lower choices wait with a control codeword held back
+  // this way (control_due), so that it still goes first.
   wire track_ready = (ack_seq == tx_ack_point) & ~ack_stale;
   wire skip_due = replay_active & (ack_ahead | ~track_ready);
 
   wire control_want = ctrl_request & place_ok & ~skip_due;
-  wire control_first = control_want & ~control_hold;
+  wire control_due = ctrl_request & place_ok & ~control_hold;
+  wire control_first = control_due & ~skip_due;
   wire replay_wait = replay_request_q | prep_valid | index_valid | replay_pending;
   wire replay_more = replay_active & (replay_seq != next_seq);
 
@@ -402,7 +404,7 @@ module llr_tx_framer #(
   // because a jump back would let the peer count a replayed or erased codeword
   // as the parity. The set is closed first, its data positions with fillers.
   wire replay_close = replay_wait & span_open;
-  wire numbered_clear = ~control_first & (~replay_wait | span_open);
+  wire numbered_clear = ~control_due & (~replay_wait | span_open);
   wire data_phase = (next_pos != POS_PARITY);
   wire set_open = data_phase & ((next_pos != 4'd0) | (next_group != 2'd0));
 
