@@ -742,16 +742,19 @@ module llr_tx_framer #(
     ack_ahead_pending <= seq_after(ack_seq, pending_seq);
   end
 
-  // replay start, three cycles of preparation
+  // Replay start, three cycles of preparation. While the link is down every
+  // replay is dropped, asked for, armed or running, because a restarted peer
+  // would take its codewords as a gap. The replay from our base is asked for as
+  // the link comes up.
   always @(posedge clk_framer) begin
     if (rst) begin
       replay_request_q <= 1'b0;
       replay_from_q <= 13'd0;
       prep_valid <= 1'b0;
     end else begin
-      replay_request_q <= replay_request;
+      replay_request_q <= replay_request & tx_link_up;
       replay_from_q <= replay_from;
-      prep_valid <= replay_request_q & (from_distance <= held_span);
+      prep_valid <= replay_request_q & tx_link_up & (from_distance <= held_span);
     end
   end
 
@@ -766,7 +769,7 @@ module llr_tx_framer #(
     if (rst)
       index_valid <= 1'b0;
     else
-      index_valid <= prep_valid;
+      index_valid <= prep_valid & tx_link_up;
   end
 
   always @(posedge clk_framer) begin
@@ -776,7 +779,7 @@ module llr_tx_framer #(
   end
 
   always @(posedge clk_framer) begin
-    if (rst | (init_count != 2'd0))
+    if (rst | (init_count != 2'd0) | ~tx_link_up)
       replay_pending <= 1'b0;
     else if (index_valid)
       replay_pending <= 1'b1;
@@ -798,7 +801,7 @@ module llr_tx_framer #(
   end
 
   always @(posedge clk_framer) begin
-    if (rst | (init_count != 2'd0))
+    if (rst | (init_count != 2'd0) | ~tx_link_up)
       replay_active <= 1'b0;
     else if (pick_arm)
       replay_active <= 1'b1;
