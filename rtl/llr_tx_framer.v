@@ -389,12 +389,14 @@ module llr_tx_framer #(
   // (pick_skip), since the sets below it may be freed. Replay picks wait until
   // the acknowledge point's slot and place have caught up (track_ready), and so
   // do control codewords during a replay, because the skip changes the index
-  // that places them.
+  // that places them. The lower choices wait with a control codeword held back
+  // this way (control_due), so that it still goes first.
   wire track_ready = (ack_seq == tx_ack_point) & ~ack_stale;
   wire skip_due = replay_active & (ack_ahead | ~track_ready);
 
   wire control_want = ctrl_request & place_ok & ~skip_due;
-  wire control_first = control_want & ~control_hold;
+  wire control_due = ctrl_request & place_ok & ~control_hold;
+  wire control_first = control_due & ~skip_due;
   wire replay_wait = replay_request_q | prep_valid | index_valid | replay_pending;
   wire replay_more = replay_active & (replay_seq != next_seq);
 
@@ -402,7 +404,7 @@ module llr_tx_framer #(
   // because a jump back would let the peer count a replayed or erased codeword
   // as the parity. The set is closed first, its data positions with fillers.
   wire replay_close = replay_wait & span_open;
-  wire numbered_clear = ~control_first & (~replay_wait | span_open);
+  wire numbered_clear = ~control_due & (~replay_wait | span_open);
   wire data_phase = (next_pos != POS_PARITY);
   wire set_open = data_phase & ((next_pos != 4'd0) | (next_group != 2'd0));
 
@@ -740,16 +742,19 @@ module llr_tx_framer #(
     ack_ahead_pending <= seq_after(ack_seq, pending_seq);
   end
 
-  // replay start, three cycles of preparation
+  // Replay start, three cycles of preparation. While the link is down every
+  // replay is dropped, asked for, armed or running, because a restarted peer
+  // would take its codewords as a gap. The replay from our base is asked for as
+  // the link comes up.
   always @(posedge clk_framer) begin
     if (rst) begin
       replay_request_q <= 1'b0;
       replay_from_q <= 13'd0;
       prep_valid <= 1'b0;
     end else begin
-      replay_request_q <= replay_request;
+      replay_request_q <= replay_request & tx_link_up;
       replay_from_q <= replay_from;
-      prep_valid <= replay_request_q & (from_distance <= held_span);
+      prep_valid <= replay_request_q & tx_link_up & (from_distance <= held_span);
     end
   end
 
@@ -764,7 +769,7 @@ module llr_tx_framer #(
     if (rst)
       index_valid <= 1'b0;
     else
-      index_valid <= prep_valid;
+      index_valid <= prep_valid & tx_link_up;
   end
 
   always @(posedge clk_framer) begin
@@ -774,7 +779,7 @@ module llr_tx_framer #(
   end
 
   always @(posedge clk_framer) begin
-    if (rst | (init_count != 2'd0))
+    if (rst | (init_count != 2'd0) | ~tx_link_up)
       replay_pending <= 1'b0;
     else if (index_valid)
       replay_pending <= 1'b1;
@@ -796,7 +801,7 @@ module llr_tx_framer #(
   end
 
   always @(posedge clk_framer) begin
-    if (rst | (init_count != 2'd0))
+    if (rst | (init_count != 2'd0) | ~tx_link_up)
       replay_active <= 1'b0;
     else if (pick_arm)
       replay_active <= 1'b1;
