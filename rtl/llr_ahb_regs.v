@@ -322,13 +322,14 @@ module llr_ahb_regs (
     .WIDTH (3)
   ) u_sync_control (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (control),
     .q   ({repair_enable, rx_enable, tx_enable})
   );
 
   // Multi-bit settings, taken whole when the toggle has passed the synchronizer.
-  // They keep their values through a clk_port reset.
+  // Neither the enables nor the settings take the clk_port reset, so the port
+  // leaves it with the register block's values.
   wire settings_sync;
   reg  settings_seen;
 
