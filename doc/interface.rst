@@ -203,12 +203,36 @@ samples them at these points:
 * rx_enable when beat 0 of a codeword is in the receive input register,
 * repair_enable when a group is judged.
 
-A write of one of the multi-bit settings flips a toggle that crosses to clk_port,
-where the setting is then taken whole, so clk_port never sees half of a new value.
-The toggle also flips in the first hclk cycle after an hclk reset, so clk_port takes
-the reset values. The settings need one hclk cycle and up to three clk_port cycles
-to cross. The clk_port copies of the settings are not cleared by the clk_port reset,
-so the port comes out of reset with the register block's values.
+An enable reaches clk_port up to three clk_port cycles after the hclk edge that
+ends the write's data phase.
+
+A write of one of the multi-bit settings marks the three words pending, and a read
+returns the new value at once. In the next hclk cycle in which no capture is in
+flight, the register block copies all three words into a staged copy and flips a
+toggle. The toggle crosses to clk_port through a two-flop synchronizer, clk_port
+takes the staged copy whole, and the toggle comes back as the acknowledge through a
+second synchronizer. The staged copy does not change from the flip until the
+acknowledge is back, so clk_port never sees half of a new value. Writes that
+complete while a capture is in flight are staged together after it.
+
+A write to an idle crossing is staged one hclk cycle after its data phase ends,
+and clk_port takes it at the third to fifth clk_port edge after that. The
+synchronizer takes two edges, or three when it samples the toggle as it changes,
+and the capture takes one more, or two when the repair region's clock is stopped
+and ``regs_wake`` has to open its gate. A write that meets a capture in flight
+waits for it. Its acknowledge lets the next staging follow within four hclk
+cycles of that capture, and clk_port takes the write at the third to fifth
+clk_port edge after the staging. Every write of a multi-bit setting therefore
+reaches clk_port within 17 ns (ten clk_port cycles and four hclk cycles) of the
+end of its data phase.
+
+An hclk reset marks the settings pending as well, so clk_port takes the reset
+values. The reset clears the toggle, which can withdraw a flip that clk_port has
+not acknowledged yet, so nothing is staged before the sixth hclk edge after the
+last edge of the reset. The reset values, or a write in the first cycle after the
+reset, reach clk_port within 17 ns of that last edge. The clk_port copies of the
+settings are not cleared by the clk_port reset, so the port comes out of reset with
+the register block's values.
 
 FIRST_SET is read only when a clk_port reset ends. Software writes it before it
 releases ``port_rst_n``, or resets the port after writing it. Its value times the
@@ -325,7 +349,7 @@ must accept both.
        reset has ended is received.
    * - FIRST_SET is written while the port runs
      - The running sequence is not changed. The value is used when the next clk_port
-       reset ends. A write that completes less than 10 ns before ``port_rst_n``
+       reset ends. A write that completes less than 17 ns before ``port_rst_n``
        rises may or may not be used, and the order is free.
    * - An IRQ event arrives in the hclk cycle in which software writes 1 to its bit
      - The bit stays set.

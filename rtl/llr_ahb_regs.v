@@ -1,11 +1,11 @@
 // AHB-Lite register block with its clk_port side. Settings cross to clk_port as
-// synchronized enables and as whole words taken on a synchronized toggle. The
-// counters run in clk_port, 12 bits wide, and are copied to hclk one at a time by a
-// four-phase handshake that runs all the time: each request carries the index of one
-// counter, clk_port loads that counter into a held word, and hclk adds what the
-// counter has moved since its last copy to a 32-bit register. The interrupt events
-// travel with every held word, and the held word only changes when hclk has asked
-// for a new one, so a copy is never torn.
+// synchronized enables and as whole words, staged in hclk and taken on a toggle
+// that clk_port acknowledges. The counters run in clk_port, 12 bits wide, and are
+// copied to hclk one at a time by a four-phase handshake that runs all the time:
+// each request carries the index of one counter, clk_port loads that counter into
+// a held word, and hclk adds what the counter has moved since its last copy to a
+// 32-bit register. The interrupt events travel with every held word, and the held
+// word only changes when hclk has asked for a new one, so a copy is never torn.
 module llr_ahb_regs (
   // AHB-Lite, hclk
   input  wire        hclk,
@@ -88,6 +88,7 @@ module llr_ahb_regs (
   reg        held_valid;
   reg        held_cleared;
   reg  [5:0] held_irq;
+  reg        settings_seen;
 
   // hclk side
 
@@ -147,18 +148,56 @@ module llr_ahb_regs (
     end
   end
 
-  // The settings toggle flips on every write of a multi-bit setting and once in
-  // the first cycle after reset, so that clk_port also takes the reset values.
-  reg settings_toggle;
-  reg settled;
+  // Staged settings for clk_port. A write marks the settings pending, and they
+  // are staged whole only while no capture is in flight, so the staged words stay
+  // still from the toggle's flip until clk_port has acknowledged it. The hclk
+  // reset marks them pending too, so that clk_port takes the reset values.
+  reg  [8:0]  first_set_staged;
+  reg  [7:0]  filler_staged;
+  reg  [15:0] replay_staged;
+  reg         settings_pending;
+  reg         settings_toggle;
+  reg  [2:0]  settings_hold;
+  wire        settings_taken;
 
+  llr_sync u_sync_settings_ack (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (settings_seen),
+    .q   (settings_taken)
+  );
+
+  wire settings_load = settings_pending & (settings_toggle == settings_taken) & (settings_hold == 3'd0);
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn)
+      settings_pending <= 1'b1;
+    else
+      settings_pending <= (settings_pending & ~settings_load) | write_first_set | write_filler | write_replay;
+  end
+
+  always @(posedge hclk) begin
+    if (settings_load) begin
+      first_set_staged <= first_set_setting;
+      filler_staged <= filler_setting;
+      replay_staged <= replay_setting;
+    end
+  end
+
+  // The reset clears the toggle and can withdraw a flip that clk_port has not
+  // acknowledged. Staging then waits five hclk cycles. clk_port ends any capture
+  // of the withdrawn flip within five clk_port cycles, and the acknowledge that it
+  // may raise is through the synchronizer within four hclk cycles, so the words
+  // never change under a capture and a stale acknowledge is never taken for a
+  // new one.
   always @(posedge hclk) begin
     if (!ahb_hresetn) begin
       settings_toggle <= 1'b0;
-      settled <= 1'b0;
+      settings_hold <= 3'd5;
     end else begin
-      settings_toggle <= settings_toggle ^ (write_first_set | write_filler | write_replay | ~settled);
-      settled <= 1'b1;
+      settings_toggle <= settings_toggle ^ settings_load;
+      if (settings_hold != 3'd0)
+        settings_hold <= settings_hold - 3'd1;
     end
   end
 
@@ -328,10 +367,9 @@ module llr_ahb_regs (
   );
 
   // Multi-bit settings, taken whole when the toggle has passed the synchronizer.
-  // Neither the enables nor the settings take the clk_port reset, so the port
-  // leaves it with the register block's values.
+  // settings_seen is the acknowledge. Neither the enables nor the settings take
+  // the clk_port reset, so the port leaves it with the register block's values.
   wire settings_sync;
-  reg  settings_seen;
 
   llr_sync u_sync_settings (
     .clk (clk),
@@ -346,9 +384,9 @@ module llr_ahb_regs (
 
   always @(posedge clk_repair) begin
     if (settings_sync != settings_seen) begin
-      first_set <= first_set_setting;
-      filler_timeout <= filler_setting;
-      replay_timeout <= replay_setting;
+      first_set <= first_set_staged;
+      filler_timeout <= filler_staged;
+      replay_timeout <= replay_staged;
     end
   end
 

@@ -75,9 +75,9 @@ reason = "the synchronized clk_port reset reaches the register block only throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle", "u_rx_checker.waiting",
-    "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req"]
-reason = "handshake request and acknowledge, the three enables, the settings toggle and the link-up, restarting and waiting status bits each pass a two-flop synchronizer"
+from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle",
+    "u_ahb_regs.settings_seen", "u_rx_checker.waiting", "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req"]
+reason = "the copy handshake's request and acknowledge, the three enables, the settings toggle and its acknowledge, and the link-up, restarting and waiting status bits each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,8 +86,8 @@ reason = "counter and event words are held stable by the sending side until the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.replay_setting", "u_ahb_regs.first_set_setting", "u_ahb_regs.filler_setting"]
-reason = "multi-bit settings are held in hclk and captured in clk_port only when the synchronized settings toggle arrives, so each is taken whole"
+from = ["u_ahb_regs.replay_staged", "u_ahb_regs.first_set_staged", "u_ahb_regs.filler_staged"]
+reason = "the staged settings words are loaded in hclk only while no capture is in flight, so they stay still from a flip of the settings toggle until its synchronized acknowledge returns. clk_port captures them only when the synchronized toggle arrives, so each is taken whole"
 
 # Faults of the project's own checks, each planted in a copy of the build.
 # The damages are those that the checks' -bad targets use.
