@@ -31,8 +31,8 @@ module llr_repair_engine #(
   input  wire [511:0] bank0_read_data,
   input  wire [511:0] bank1_read_data,
 
-  output reg          ev_repair_ok,
-  output reg          ev_repair_fail,
+  output wire         ev_repair_ok,
+  output wire         ev_repair_fail,
   output reg  [5:0]   repair_done_slot,
   output reg          repair_done_filler,
   output wire         repair_busy,
@@ -324,15 +324,23 @@ module llr_repair_engine #(
     end
   end
 
+  reg         result_ok;
+  reg         result_fail;
+
   always @(posedge clk_repair) begin
     if (rst) begin
-      ev_repair_ok <= 1'b0;
-      ev_repair_fail <= 1'b0;
+      result_ok <= 1'b0;
+      result_fail <= 1'b0;
     end else begin
-      ev_repair_ok <= finish & (data_match | filler_match);
-      ev_repair_fail <= finish & ~data_match & ~filler_match;
+      result_ok <= finish & (data_match | filler_match);
+      result_fail <= finish & ~data_match & ~filler_match;
     end
   end
+
+  // The abandon arrives registered, a cycle after the NAK or restart that raised it,
+  // so a result of that cycle is reported next to it and must be dropped here.
+  assign ev_repair_ok = result_ok & ~repair_abandon;
+  assign ev_repair_fail = result_fail & ~repair_abandon;
 
   always @(posedge clk_repair) begin
     if (finish) begin
