@@ -372,7 +372,6 @@ module llr_rx_checker #(
   reg  [5:0]  claim_a_residue_high;
   reg  [5:0]  claim_a_residue_low;
   reg  [5:0]  claim_a_expected;
-  reg         claim_a_is_wait;
   reg         claim_a_rx_enabled;
   reg         claim_a_counted;
 
@@ -404,7 +403,6 @@ module llr_rx_checker #(
       claim_a_residue_high <= residue_high(tag_seq[12:7], SET_LEN[6:0]);
       claim_a_residue_low <= residue_low(tag_seq[6:0], SET_LEN[6:0]);
       claim_a_expected <= claimed_index(in_tag[19:15], in_tag[14:13]);
-      claim_a_is_wait <= tag_seq == wait_seq;
       claim_a_rx_enabled <= rx_enable;
       claim_a_counted <= rx_enable & rx_link_up;
     end
@@ -459,7 +457,6 @@ module llr_rx_checker #(
     claim_b_in_window <= claim_in_window;
     claim_b_slot <= slot_add(claim_a_free_slot, claim_a_after_free[5:0]);
     claim_b_index <= claim_index[4:0];
-    claim_b_is_wait <= claim_a_is_wait;
     claim_b_rx_enabled <= claim_a_rx_enabled;
     claim_b_counted <= claim_a_counted;
   end
@@ -567,7 +564,6 @@ module llr_rx_checker #(
   reg         prep_parity;
   reg         prep_control;
   reg         prep_fast;
-  reg         prep_is_wait;
   reg  [12:0] prep_next_seq;
   reg  [12:0] prep_next_set;
 
@@ -584,7 +580,6 @@ module llr_rx_checker #(
       prep_parity <= hold_code == CODE_PARITY;
       prep_control <= hold_code == CODE_CONTROL;
       prep_fast <= hold_write & (hold_code < 5'd8);
-      prep_is_wait <= hold_seq == wait_seq;
       prep_next_seq <= seq_add(hold_seq, 13'd1);
       if (hold_index == SET_LEN[4:0] - 5'd1)
         prep_next_set <= seq_add(hold_seq, 13'd1);
@@ -610,7 +605,6 @@ module llr_rx_checker #(
   reg         ready_reach_erased;
   reg         ready_exact;
   reg         ready_fast;
-  reg         ready_is_wait;
 
   // A parity has no CRC, so one whose claim was refused proves no sequence and counts as
   // an erasure rather than a sequence error.
@@ -629,7 +623,6 @@ module llr_rx_checker #(
       ready_reach_erased <= prep_parity_gap == {6'd0, prep_erasures} + 13'd1;
       ready_exact <= prep_exact;
       ready_fast <= prep_fast & (prep_after_resolve == 13'd0);
-      ready_is_wait <= prep_is_wait;
     end
   end
 
@@ -660,6 +653,7 @@ module llr_rx_checker #(
   reg         verdict_control;
   reg         verdict_erased;
   reg         verdict_counted;
+  reg         verdict_is_wait;
 
   always @(posedge clk_checker) begin
     if (rst | restart_load)
@@ -803,7 +797,7 @@ module llr_rx_checker #(
   end
 
   // apply the verdict
-  wire good_arrival = verdict_valid & verdict_good & (~waiting | ready_is_wait);
+  wire good_arrival = verdict_valid & verdict_good & (~waiting | verdict_is_wait);
   wire erased_arrival = verdict_valid & verdict_counted & ~waiting & ~verdict_good & ~verdict_duplicate & ~verdict_overflow & ~verdict_gap & ~verdict_control;
   wire reach = (good_arrival & ready_reach_good) | (erased_arrival & ready_reach_erased);
   wire exact = good_arrival | ready_exact;
@@ -859,7 +853,7 @@ module llr_rx_checker #(
         waiting <= 1'b0;
       if (claim_accept & claim_b_is_wait & waiting)
         wait_claimed <= 1'b1;
-      else if (claim_release & ready_is_wait)
+      else if (claim_release & verdict_is_wait)
         wait_claimed <= 1'b0;
       verdict_pending <= pending_next;
       if (good_arrival)
@@ -941,6 +935,14 @@ module llr_rx_checker #(
   always @(posedge clk_checker) begin
     if (nak_now)
       wait_seq <= next_wait_seq;
+  end
+
+  // A claim and a verdict each compare their sequence with X one cycle ahead of their
+  // use, taking the X of a NAK in that cycle. An X loaded earlier in the pipeline is
+  // then already in wait_seq, so no arrival is judged against the X of a former wait.
+  always @(posedge clk_checker) begin
+    claim_b_is_wait <= nak_now ? (claim_a_seq == next_wait_seq) : (claim_a_seq == wait_seq);
+    verdict_is_wait <= nak_now ? (hold_seq == next_wait_seq) : (hold_seq == wait_seq);
   end
 
   always @(posedge clk_checker) begin
