@@ -492,6 +492,7 @@ module balonne_llr #(
     .repair_seq         (repair_seq),
     .repair_slot        (repair_slot),
     .repair_abandon     (repair_abandon),
+    .restart_load       (restart_load),
     .repair_taken       (repair_taken),
     .repair_request0    (repair_request0),
     .repair_write0      (repair_write0),

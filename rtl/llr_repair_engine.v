@@ -16,6 +16,7 @@ module llr_repair_engine #(
   input  wire [12:0]  repair_seq,
   input  wire [5:0]   repair_slot,
   input  wire         repair_abandon,
+  input  wire         restart_load,
   output reg          repair_taken,
 
   output wire         repair_request0,
@@ -338,9 +339,11 @@ module llr_repair_engine #(
   end
 
   // The abandon arrives registered, a cycle after the NAK or restart that raised it,
-  // so a result of that cycle is reported next to it and must be dropped here.
-  assign ev_repair_ok = result_ok & ~repair_abandon;
-  assign ev_repair_fail = result_fail & ~repair_abandon;
+  // so a result of that cycle is reported next to it and must be dropped here. A
+  // result reported in the restart's own cycle is dropped too, because the restart
+  // clears its slot and suppresses its NAK in that cycle.
+  assign ev_repair_ok = result_ok & ~repair_abandon & ~restart_load;
+  assign ev_repair_fail = result_fail & ~repair_abandon & ~restart_load;
 
   always @(posedge clk_repair) begin
     if (finish) begin
