@@ -66,7 +66,6 @@ module llr_retry_ctrl (
 
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
-  assign ctrl_ack = rx_ack_field;
 
   // restart handshake
   wire peer_announce = rx_ctrl_valid & rx_ctrl_restart_req;
@@ -108,6 +107,23 @@ module llr_retry_ctrl (
     if (peer_announce | peer_answer)
       rx_restart_seq <= rx_ctrl_base;
   end
+
+  // The handshake bits change in the cycle of rx_restart, but the checker's ack field
+  // reaches the restart sequence only 4 cycles later. Until then control codewords
+  // carry the restart sequence itself, because a peer takes the ack of every control
+  // codeword with restart_req = 0.
+  reg [2:0] restart_settle;
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      restart_settle <= 3'd0;
+    else
+      restart_settle <= {restart_settle[1:0], rx_restart};
+  end
+
+  wire ack_settling = rx_restart | (|restart_settle);
+
+  assign ctrl_ack = ack_settling ? rx_restart_seq : rx_ack_field;
 
   always @(posedge clk_repair) begin
     if (rst)
@@ -208,7 +224,8 @@ module llr_retry_ctrl (
   reg [12:0] last_ack_field;
   reg        last_request_event;
 
-  wire repeat_due = (&repeat_count) & ~ctrl_request & (tx_unacked | rx_waiting | ~link_up | (rx_ack_field != sent_ack));
+  wire ack_unsent = ctrl_ack != sent_ack;
+  wire repeat_due = (&repeat_count) & ~ctrl_request & (tx_unacked | rx_waiting | ~link_up | ack_unsent);
   wire below_due = rx_dropped_below & (holdoff_count == 8'd0);
   // A peer still sending restart_ack after our own restart has ended missed our
   // answer, so it gets another one at once.
@@ -220,7 +237,7 @@ module llr_retry_ctrl (
   // event in that cycle, and the ack field of that cycle, belong to the next
   // control codeword.
   always @(posedge clk_repair) begin
-    last_ack_field <= rx_ack_field;
+    last_ack_field <= ctrl_ack;
   end
 
   always @(posedge clk_repair) begin
@@ -263,7 +280,7 @@ module llr_retry_ctrl (
   // Region enable. Units raise their events without notice, so the region stays
   // clocked while the port is in use and for one cycle after any event.
   wire event_seen = rx_ctrl_valid | rx_ack_passed | rx_nak | rx_dropped_below | ctrl_taken;
-  wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request;
+  wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request | ack_settling;
 
   always @(posedge clk) begin
     if (rst)
