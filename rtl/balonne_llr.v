@@ -375,6 +375,7 @@ module balonne_llr #(
     .rx_enable            (rx_enable),
     .repair_enable        (repair_enable),
     .rx_link_up           (rx_link_up),
+    .rx_peer_restarting   (ctrl_restart_ack),
     .rx_restart           (rx_restart),
     .rx_restart_seq       (rx_restart_seq),
     .rx_ctrl_valid        (rx_ctrl_valid),

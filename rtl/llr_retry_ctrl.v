@@ -64,6 +64,8 @@ module llr_retry_ctrl (
   // peer-restarting state
   wire link_up = ~ctrl_restart_req & ~ctrl_restart_ack;
 
+  // The checker takes the restarting state at beat 0 of an arrival and the
+  // peer-restarting state, wired from ctrl_restart_ack, at its last beat.
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
 

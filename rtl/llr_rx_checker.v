@@ -20,6 +20,7 @@ module llr_rx_checker #(
   input  wire         rx_enable,
   input  wire         repair_enable,
   input  wire         rx_link_up,
+  input  wire         rx_peer_restarting,
   input  wire         rx_restart,
   input  wire [12:0]  rx_restart_seq,
 
@@ -552,6 +553,10 @@ module llr_rx_checker #(
       hold_rx_enabled <= claim_b_rx_enabled;
       hold_counted <= claim_b_counted;
       hold_control <= {d2_data[44:32], d2_data[18:0]};
+    end else if (in_last & rx_peer_restarting) begin
+      // A peer restart drops arrivals at their last beat rather than at beat 0, so
+      // that data right behind the peer's restart_req = 0 is still counted.
+      hold_counted <= 1'b0;
     end
   end
 
@@ -583,7 +588,7 @@ module llr_rx_checker #(
       prep_numbered <= hold_code <= CODE_PARITY;
       prep_parity <= hold_code == CODE_PARITY;
       prep_control <= hold_code == CODE_CONTROL;
-      prep_fast <= hold_write & (hold_code < 5'd8);
+      prep_fast <= hold_write & (hold_code < 5'd8) & ~rx_peer_restarting;
       prep_is_wait <= hold_seq == wait_seq;
       prep_next_seq <= seq_add(hold_seq, 13'd1);
       if (hold_index == SET_LEN[4:0] - 5'd1)
