@@ -228,6 +228,7 @@ module balonne_llr #(
   wire        rx_nak;
   wire        rx_waiting;
   wire        rx_dropped_below;
+  wire        rx_wake;
   wire        rx_restart;
   wire [12:0] rx_restart_seq;
   wire        rx_link_up;
@@ -389,6 +390,7 @@ module balonne_llr #(
     .rx_nak               (rx_nak),
     .rx_waiting           (rx_waiting),
     .rx_dropped_below     (rx_dropped_below),
+    .rx_wake              (rx_wake),
     .ev_rx_codeword       (ev_rx_codeword),
     .ev_rx_erasure        (ev_rx_erasure),
     .ev_seq_error         (ev_seq_error),
@@ -535,6 +537,7 @@ module balonne_llr #(
     .rx_nak              (rx_nak),
     .rx_waiting          (rx_waiting),
     .rx_dropped_below    (rx_dropped_below),
+    .rx_wake             (rx_wake),
     .rx_restart          (rx_restart),
     .rx_restart_seq      (rx_restart_seq),
     .rx_link_up          (rx_link_up),

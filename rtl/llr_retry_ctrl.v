@@ -29,6 +29,7 @@ module llr_retry_ctrl (
   input  wire        rx_nak,
   input  wire        rx_waiting,
   input  wire        rx_dropped_below,
+  input  wire        rx_wake,
   output reg         rx_restart,
   output reg  [12:0] rx_restart_seq,
   output wire        rx_link_up,
@@ -280,15 +281,20 @@ module llr_retry_ctrl (
   end
 
   // Region enable. Units raise their events without notice, so the region stays
-  // clocked while the port is in use and for one cycle after any event.
+  // clocked while the port is in use and for one cycle after any event. The checker's
+  // events last one cycle, and rx_wake announces them a cycle ahead. The region also
+  // stays clocked while a rule 4 condition holds, while a restart's ack field settles
+  // and while the repeat and holdoff counts run, so that both counts measure real
+  // cycles.
   wire event_seen = rx_ctrl_valid | rx_ack_passed | rx_nak | rx_dropped_below | ctrl_taken;
-  wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request | ack_settling;
+  wire rules_active = rx_waiting | ack_unsent | ack_settling | ~(&repeat_count) | (holdoff_count != 8'd0);
+  wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request | rules_active;
 
   always @(posedge clk) begin
     if (rst)
       en_repair <= 1'b1;
     else
-      en_repair <= repair_wake | regs_wake | port_busy | event_seen;
+      en_repair <= repair_wake | regs_wake | port_busy | event_seen | rx_wake;
   end
 
 endmodule

@@ -35,6 +35,7 @@ module llr_rx_checker #(
   output reg          rx_nak,
   output wire         rx_waiting,
   output reg          rx_dropped_below,
+  output wire         rx_wake,
 
   output reg          ev_rx_codeword,
   output reg          ev_rx_erasure,
@@ -1054,6 +1055,13 @@ module llr_rx_checker #(
     else
       rx_ack_passed <= ~restart_load & ~waiting & (ack_next_set != ack_point_set);
   end
+
+  // The retry controller's clock may be stopped, so it is woken a cycle ahead of every
+  // one-cycle output: verdicts and decodes, a NAK of a rebuild or of receive enabled
+  // again, and a set start passed by the acknowledge. The last is taken from the set
+  // starts themselves, a wider condition than rx_ack_passed, to keep the long wire to
+  // the retry controller off the acknowledge compare.
+  assign rx_wake = verdict_decode | ev_repair_fail | reenable_nak | (resolve_set != ack_point_set) | (good_next_set != ack_point_set);
 
   always @(posedge clk_checker) begin
     rx_ack_field <= waiting ? wait_seq : ack_point;
