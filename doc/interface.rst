@@ -178,7 +178,9 @@ Address  Name            Access  Reset       Fields
 0x010    IRQ_ENABLE      RW      0           [5:0], one enable per IRQ_STATUS bit
 0x014    FIRST_SET       RW      0           [8:0] set number of the first transmit sequence after a clk_port reset
 0x018    FILLER_TIMEOUT  RW      32          [7:0] cycles of MAC silence before fillers close an open set (specification, section "Fillers")
-0x01C    REPLAY_TIMEOUT  RW      2048        [15:0] cycles without acknowledge progress before the sender replays
+0x01C    REPLAY_TIMEOUT  RW      2048        [15:0] cycles without acknowledge progress before the sender replays. Any value can be used,
+                                             0 included. A replay that the timer asked for is not asked for again until it has
+                                             started, and the timer restarts no replay before that replay has sent a parity codeword.
 0x040    TX_CODEWORDS    RO      0           numbered codewords started on ``pcs_tx`` (replays included)
 0x044    RX_CODEWORDS    RO      0           codewords that began on ``pcs_rx`` (all kinds)
 0x048    RX_ERASURES     RO      0           received codewords erased (flag, CRC miss or tag error)
@@ -186,7 +188,10 @@ Address  Name            Access  Reset       Fields
 0x050    REPAIR_FAILS    RO      0           failed rebuilds
 0x054    NAKS_SENT       RO      0           NAKs raised by the receiver (nak_count increments)
 0x058    NAKS_RECEIVED   RO      0           replays started for a new NAK count from the peer
-0x05C    REPLAYS         RO      0           replays started for a NAK or by the replay timer (not after a peer restart)
+0x05C    REPLAYS         RO      0           replays asked for by a new NAK count or by the replay timer (not after a peer restart),
+                                             each counted when asked for, also one that an acknowledge leaves with nothing to send.
+                                             A timer expiry that restarts a replay asked for by a NAK before any of its codewords
+                                             has gone counts as well.
 0x060    DELIVERED       RO      0           data codewords delivered to the MAC
 =======  ==============  ======  ==========  =========================================================
 

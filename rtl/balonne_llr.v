@@ -557,6 +557,8 @@ module balonne_llr #(
     .tx_ack_point        (tx_ack_point),
     .tx_unacked          (tx_unacked),
     .ev_replay_started   (ev_replay_started),
+    .pcs_tx_start        (pcs_tx_start),
+    .pcs_tx_code         (pcs_tx_tag[19:15]),
     .ev_nak_received     (ev_nak_received),
     .ev_replay           (ev_replay),
     .ev_peer_restart     (ev_peer_restart),

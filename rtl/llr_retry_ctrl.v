@@ -53,6 +53,8 @@ module llr_retry_ctrl (
   input  wire [12:0] tx_ack_point,
   input  wire        tx_unacked,
   input  wire        ev_replay_started,
+  input  wire        pcs_tx_start,
+  input  wire [4:0]  pcs_tx_code,
 
   // events and enable
   output reg         ev_nak_received,
@@ -174,11 +176,15 @@ module llr_retry_ctrl (
   // stands still, and restarts when a replay is asked for and when it starts.
   reg [15:0] replay_count;
   reg [12:0] last_ack_point;
+  reg        timer_asked;
+  reg        replay_before_parity;
 
   wire ack_moved = tx_ack_point != last_ack_point;
   wire timer_expired = replay_count >= replay_timeout;
-  wire timer_replay = link_up & tx_unacked & ~ack_moved & timer_expired;
+  wire timer_held = timer_asked | replay_before_parity;
+  wire timer_replay = link_up & tx_unacked & ~ack_moved & timer_expired & ~timer_held;
   wire replay_issue = nak_replay | link_restored | timer_replay;
+  wire parity_started = pcs_tx_start & (pcs_tx_code == 5'd16);
 
   always @(posedge clk_repair) begin
     last_ack_point <= tx_ack_point;
@@ -189,6 +195,28 @@ module llr_retry_ctrl (
       replay_count <= 16'd0;
     else if (!timer_expired)
       replay_count <= replay_count + 16'd1;
+  end
+
+  // The timer does not cut a replay short before it has sent a parity codeword. From
+  // there the framer finishes the set of the replay point, so even a short timeout
+  // brings the parities that the peer needs to rebuild or NAK that set. A parity that
+  // starts on pcs_tx after ev_replay_started belongs to the replay, because a codeword
+  // reaches pcs_tx 7 cycles after its decision and the arm comes 10 or more cycles
+  // after the last decision before it.
+  always @(posedge clk_repair) begin
+    if (rst | ~link_up | ~tx_unacked | ev_replay_started)
+      timer_asked <= 1'b0;
+    else if (timer_replay)
+      timer_asked <= 1'b1;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst | ~link_up | ~tx_unacked)
+      replay_before_parity <= 1'b0;
+    else if (ev_replay_started)
+      replay_before_parity <= 1'b1;
+    else if (parity_started)
+      replay_before_parity <= 1'b0;
   end
 
   // replay requests
