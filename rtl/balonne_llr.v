@@ -228,6 +228,7 @@ module balonne_llr #(
   wire        rx_nak;
   wire        rx_waiting;
   wire        rx_dropped_below;
+  wire        rx_wake;
   wire        rx_restart;
   wire [12:0] rx_restart_seq;
   wire        rx_link_up;
@@ -375,6 +376,7 @@ module balonne_llr #(
     .rx_enable            (rx_enable),
     .repair_enable        (repair_enable),
     .rx_link_up           (rx_link_up),
+    .rx_peer_restarting   (ctrl_restart_ack),
     .rx_restart           (rx_restart),
     .rx_restart_seq       (rx_restart_seq),
     .rx_ctrl_valid        (rx_ctrl_valid),
@@ -388,6 +390,7 @@ module balonne_llr #(
     .rx_nak               (rx_nak),
     .rx_waiting           (rx_waiting),
     .rx_dropped_below     (rx_dropped_below),
+    .rx_wake              (rx_wake),
     .ev_rx_codeword       (ev_rx_codeword),
     .ev_rx_erasure        (ev_rx_erasure),
     .ev_seq_error         (ev_seq_error),
@@ -535,6 +538,7 @@ module balonne_llr #(
     .rx_nak              (rx_nak),
     .rx_waiting          (rx_waiting),
     .rx_dropped_below    (rx_dropped_below),
+    .rx_wake             (rx_wake),
     .rx_restart          (rx_restart),
     .rx_restart_seq      (rx_restart_seq),
     .rx_link_up          (rx_link_up),
@@ -554,6 +558,8 @@ module balonne_llr #(
     .tx_ack_point        (tx_ack_point),
     .tx_unacked          (tx_unacked),
     .ev_replay_started   (ev_replay_started),
+    .pcs_tx_start        (pcs_tx_start),
+    .pcs_tx_code         (pcs_tx_tag[19:15]),
     .ev_nak_received     (ev_nak_received),
     .ev_replay           (ev_replay),
     .ev_peer_restart     (ev_peer_restart),

@@ -29,6 +29,7 @@ module llr_retry_ctrl (
   input  wire        rx_nak,
   input  wire        rx_waiting,
   input  wire        rx_dropped_below,
+  input  wire        rx_wake,
   output reg         rx_restart,
   output reg  [12:0] rx_restart_seq,
   output wire        rx_link_up,
@@ -52,6 +53,8 @@ module llr_retry_ctrl (
   input  wire [12:0] tx_ack_point,
   input  wire        tx_unacked,
   input  wire        ev_replay_started,
+  input  wire        pcs_tx_start,
+  input  wire [4:0]  pcs_tx_code,
 
   // events and enable
   output reg         ev_nak_received,
@@ -64,9 +67,10 @@ module llr_retry_ctrl (
   // peer-restarting state
   wire link_up = ~ctrl_restart_req & ~ctrl_restart_ack;
 
+  // The checker takes the restarting state at beat 0 of an arrival and the
+  // peer-restarting state, wired from ctrl_restart_ack, at its last beat.
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
-  assign ctrl_ack = rx_ack_field;
 
   // restart handshake
   wire peer_announce = rx_ctrl_valid & rx_ctrl_restart_req;
@@ -108,6 +112,23 @@ module llr_retry_ctrl (
     if (peer_announce | peer_answer)
       rx_restart_seq <= rx_ctrl_base;
   end
+
+  // The handshake bits change in the cycle of rx_restart, but the checker's ack field
+  // reaches the restart sequence only 4 cycles later. Until then control codewords
+  // carry the restart sequence itself, because a peer takes the ack of every control
+  // codeword with restart_req = 0.
+  reg [2:0] restart_settle;
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      restart_settle <= 3'd0;
+    else
+      restart_settle <= {restart_settle[1:0], rx_restart};
+  end
+
+  wire ack_settling = rx_restart | (|restart_settle);
+
+  assign ctrl_ack = ack_settling ? rx_restart_seq : rx_ack_field;
 
   always @(posedge clk_repair) begin
     if (rst)
@@ -155,11 +176,15 @@ module llr_retry_ctrl (
   // stands still, and restarts when a replay is asked for and when it starts.
   reg [15:0] replay_count;
   reg [12:0] last_ack_point;
+  reg        timer_asked;
+  reg        replay_before_parity;
 
   wire ack_moved = tx_ack_point != last_ack_point;
   wire timer_expired = replay_count >= replay_timeout;
-  wire timer_replay = link_up & tx_unacked & ~ack_moved & timer_expired;
+  wire timer_held = timer_asked | replay_before_parity;
+  wire timer_replay = link_up & tx_unacked & ~ack_moved & timer_expired & ~timer_held;
   wire replay_issue = nak_replay | link_restored | timer_replay;
+  wire parity_started = pcs_tx_start & (pcs_tx_code == 5'd16);
 
   always @(posedge clk_repair) begin
     last_ack_point <= tx_ack_point;
@@ -170,6 +195,28 @@ module llr_retry_ctrl (
       replay_count <= 16'd0;
     else if (!timer_expired)
       replay_count <= replay_count + 16'd1;
+  end
+
+  // The timer does not cut a replay short before it has sent a parity codeword. From
+  // there the framer finishes the set of the replay point, so even a short timeout
+  // brings the parities that the peer needs to rebuild or NAK that set. A parity that
+  // starts on pcs_tx after ev_replay_started belongs to the replay, because a codeword
+  // reaches pcs_tx 7 cycles after its decision and the arm comes 10 or more cycles
+  // after the last decision before it.
+  always @(posedge clk_repair) begin
+    if (rst | ~link_up | ~tx_unacked | ev_replay_started)
+      timer_asked <= 1'b0;
+    else if (timer_replay)
+      timer_asked <= 1'b1;
+  end
+
+  always @(posedge clk_repair) begin
+    if (rst | ~link_up | ~tx_unacked)
+      replay_before_parity <= 1'b0;
+    else if (ev_replay_started)
+      replay_before_parity <= 1'b1;
+    else if (parity_started)
+      replay_before_parity <= 1'b0;
   end
 
   // replay requests
@@ -208,7 +255,8 @@ module llr_retry_ctrl (
   reg [12:0] last_ack_field;
   reg        last_request_event;
 
-  wire repeat_due = (&repeat_count) & ~ctrl_request & (tx_unacked | rx_waiting | ~link_up | (rx_ack_field != sent_ack));
+  wire ack_unsent = ctrl_ack != sent_ack;
+  wire repeat_due = (&repeat_count) & ~ctrl_request & (tx_unacked | rx_waiting | ~link_up | ack_unsent);
   wire below_due = rx_dropped_below & (holdoff_count == 8'd0);
   // A peer still sending restart_ack after our own restart has ended missed our
   // answer, so it gets another one at once.
@@ -220,7 +268,7 @@ module llr_retry_ctrl (
   // event in that cycle, and the ack field of that cycle, belong to the next
   // control codeword.
   always @(posedge clk_repair) begin
-    last_ack_field <= rx_ack_field;
+    last_ack_field <= ctrl_ack;
   end
 
   always @(posedge clk_repair) begin
@@ -261,15 +309,20 @@ module llr_retry_ctrl (
   end
 
   // Region enable. Units raise their events without notice, so the region stays
-  // clocked while the port is in use and for one cycle after any event.
+  // clocked while the port is in use and for one cycle after any event. The checker's
+  // events last one cycle, and rx_wake announces them a cycle ahead. The region also
+  // stays clocked while a rule 4 condition holds, while a restart's ack field settles
+  // and while the repeat and holdoff counts run, so that both counts measure real
+  // cycles.
   wire event_seen = rx_ctrl_valid | rx_ack_passed | rx_nak | rx_dropped_below | ctrl_taken;
-  wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request;
+  wire rules_active = rx_waiting | ack_unsent | ack_settling | ~(&repeat_count) | (holdoff_count != 8'd0);
+  wire port_busy = tx_enable | rx_enable | ~link_up | tx_unacked | ctrl_request | rules_active;
 
   always @(posedge clk) begin
     if (rst)
       en_repair <= 1'b1;
     else
-      en_repair <= repair_wake | regs_wake | port_busy | event_seen;
+      en_repair <= repair_wake | regs_wake | port_busy | event_seen | rx_wake;
   end
 
 endmodule

@@ -20,6 +20,7 @@ module llr_rx_checker #(
   input  wire         rx_enable,
   input  wire         repair_enable,
   input  wire         rx_link_up,
+  input  wire         rx_peer_restarting,
   input  wire         rx_restart,
   input  wire [12:0]  rx_restart_seq,
 
@@ -34,6 +35,7 @@ module llr_rx_checker #(
   output reg          rx_nak,
   output wire         rx_waiting,
   output reg          rx_dropped_below,
+  output wire         rx_wake,
 
   output reg          ev_rx_codeword,
   output reg          ev_rx_erasure,
@@ -549,6 +551,10 @@ module llr_rx_checker #(
       hold_rx_enabled <= claim_b_rx_enabled;
       hold_counted <= claim_b_counted;
       hold_control <= {d2_data[44:32], d2_data[18:0]};
+    end else if (in_last & rx_peer_restarting) begin
+      // A peer restart drops arrivals at their last beat rather than at beat 0, so
+      // that data right behind the peer's restart_req = 0 is still counted.
+      hold_counted <= 1'b0;
     end
   end
 
@@ -579,7 +585,7 @@ module llr_rx_checker #(
       prep_numbered <= hold_code <= CODE_PARITY;
       prep_parity <= hold_code == CODE_PARITY;
       prep_control <= hold_code == CODE_CONTROL;
-      prep_fast <= hold_write & (hold_code < 5'd8);
+      prep_fast <= hold_write & (hold_code < 5'd8) & ~rx_peer_restarting;
       prep_next_seq <= seq_add(hold_seq, 13'd1);
       if (hold_index == SET_LEN[4:0] - 5'd1)
         prep_next_set <= seq_add(hold_seq, 13'd1);
@@ -1051,6 +1057,13 @@ module llr_rx_checker #(
     else
       rx_ack_passed <= ~restart_load & ~waiting & (ack_next_set != ack_point_set);
   end
+
+  // The retry controller's clock may be stopped, so it is woken a cycle ahead of every
+  // one-cycle output: verdicts and decodes, a NAK of a rebuild or of receive enabled
+  // again, and a set start passed by the acknowledge. The last is taken from the set
+  // starts themselves, a wider condition than rx_ack_passed, to keep the long wire to
+  // the retry controller off the acknowledge compare.
+  assign rx_wake = verdict_decode | ev_repair_fail | reenable_nak | (resolve_set != ack_point_set) | (good_next_set != ack_point_set);
 
   always @(posedge clk_checker) begin
     rx_ack_field <= waiting ? wait_seq : ack_point;
