@@ -347,7 +347,10 @@ requested when either:
   on (the sender then records it), or
 * data is unacknowledged and the acknowledge has not moved for REPLAY_TIMEOUT
   cycles. The timer counts only while data is unacknowledged, and it restarts
-  when the acknowledge moves and when a replay starts.
+  when the acknowledge moves and when a replay starts. It asks for no new replay
+  while one that it asked for has not started, nor while a started replay has not
+  yet sent a parity codeword, so a short REPLAY_TIMEOUT can't cut every replay
+  short of the parity that a waiting receiver needs.
 
 The request is registered, prepared for 3 cycles, armed at the next boundary, and
 the replay runs from the cycle after that. A request whose replay point (for a NAK,
@@ -377,7 +380,9 @@ Checker and the claim check
 PCS beats enter an input register at the east edge. The checker runs the same
 two-stage CRC as the framer and gives its verdict after beat 9. The tag and the
 uncorrectable flag are sampled on beat 0. The link state is sampled with receive
-enable, when beat 0 is in the input register. The checker decodes every good
+enable, when beat 0 is in the input register. The peer-restarting state is sampled
+again at the last beat, and a numbered arrival that ends while the peer is
+restarting is dropped, neither good nor an erasure. The checker decodes every good
 control codeword, also back to back. A start marker inside an open codeword is
 ignored, and the codeword is judged by its CRC as usual.
 
