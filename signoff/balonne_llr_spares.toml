@@ -98,26 +98,26 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.counter_copy[157]", "u_ahb_regs.events_taken[8]", "u_ahb_regs.first_set[1]",
-    "u_group_buffer.bank1_read_data[124]", "u_group_buffer.bank1_read_data[130]",
-    "u_group_buffer.bank1_read_data[258]", "u_group_buffer.bank1_read_data[434]", "u_group_buffer.mac_rx_data[134]",
-    "u_group_buffer.mac_rx_data[188]", "u_group_buffer.mac_rx_data[218]", "u_group_buffer.mac_rx_data[39]",
-    "u_group_buffer.write0_data[153]", "u_group_buffer.write0_data[302]", "u_group_buffer.write0_data[82]",
-    "u_group_buffer.write0_data[93]", "u_group_buffer.write1_data[114]", "u_repair_engine.bank[0].acc[269]",
-    "u_repair_engine.bank[0].acc[41]", "u_repair_engine.bank[0].member_row[1]", "u_repair_engine.bank[1].acc[473]",
-    "u_repair_engine.bank[1].acc[478]", "u_repair_engine.queue[30]", "u_repair_engine.queue[80]",
-    "u_repair_engine.queue[95]", "u_repair_engine.rebuilt_crc[19]", "u_repair_engine.u_crc.term[10]",
-    "u_replay_buffer.bank0_hold[141]", "u_replay_buffer.bank0_hold[225]", "u_replay_buffer.bank0_hold[511]",
-    "u_replay_buffer.bank1_fold_q[2]", "u_replay_buffer.bank1_hold[441]", "u_replay_buffer.bank1_hold[459]",
-    "u_replay_buffer.merge_start_q", "u_replay_buffer.merge_tag_q[1]", "u_replay_buffer.merged[364]",
-    "u_replay_buffer.merged_tag[19]", "u_replay_buffer.pcs_tx_data[231]", "u_replay_buffer.pcs_tx_data[243]",
-    "u_replay_buffer.pcs_tx_data[404]", "u_replay_buffer.pcs_tx_data[450]", "u_retry_ctrl.sent_ack[0]",
-    "u_rx_checker.claim_a_expected[2]", "u_rx_checker.d1_data[185]", "u_rx_checker.d1_data[260]",
-    "u_rx_checker.d1_data[488]", "u_rx_checker.d1_data[67]", "u_rx_checker.ev_seq_error", "u_rx_checker.in_data[21]",
-    "u_rx_checker.u_crc.term[11]", "u_rx_checker.wait_seq[0]", "u_tx_framer.bank1_row[7]",
-    "u_tx_framer.beat_data[237]", "u_tx_framer.beat_data[396]", "u_tx_framer.d1_data[407]",
-    "u_tx_framer.d2_data[172]", "u_tx_framer.low_override[2]", "u_tx_framer.r2_tag[14]",
-    "u_tx_framer.u_crc.out_crc[1]"]
+except = ["spare_*", "u_ahb_regs.counter_copy[55]", "u_ahb_regs.counters[93]", "u_ahb_regs.events_taken[11]",
+    "u_group_buffer.bank0_read_data[175]", "u_group_buffer.bank0_read_data[21]",
+    "u_group_buffer.bank0_read_data[483]", "u_group_buffer.bank1_read_data[308]",
+    "u_group_buffer.bank1_read_data[30]", "u_group_buffer.bank1_read_data[480]",
+    "u_group_buffer.bank1_read_data[89]", "u_group_buffer.mac_rx_data[133]", "u_group_buffer.mac_rx_data[263]",
+    "u_group_buffer.mac_rx_data[45]", "u_group_buffer.resolve_index[3]", "u_group_buffer.set_passed",
+    "u_group_buffer.write0_data[99]", "u_group_buffer.write1_data[347]", "u_group_buffer.write1_data[391]",
+    "u_group_buffer.write1_data[397]", "u_repair_engine.bank[0].acc[419]", "u_repair_engine.bank[0].acc[474]",
+    "u_repair_engine.bank[1].acc[130]", "u_repair_engine.bank[1].acc[407]", "u_repair_engine.bank[1].acc[425]",
+    "u_repair_engine.bank[1].acc[451]", "u_repair_engine.queue[30]", "u_repair_engine.u_crc.term[21]",
+    "u_replay_buffer.bank0_fold_q[2]", "u_replay_buffer.bank0_hold[428]", "u_replay_buffer.bank0_hold[473]",
+    "u_replay_buffer.bank0_hold[73]", "u_replay_buffer.bank0_we_q", "u_replay_buffer.bank1_hold[151]",
+    "u_replay_buffer.bank1_hold[374]", "u_replay_buffer.bank1_hold[436]", "u_replay_buffer.merge_tag_q[0]",
+    "u_replay_buffer.merged[105]", "u_replay_buffer.merged[157]", "u_replay_buffer.merged[173]",
+    "u_replay_buffer.merged_tag[12]", "u_replay_buffer.pcs_tx_data[264]", "u_rx_checker.behind_gap[8]",
+    "u_rx_checker.claim_a_expected[4]", "u_rx_checker.d1_data[172]", "u_rx_checker.d2_data[182]",
+    "u_rx_checker.d2_data[232]", "u_rx_checker.d2_data[314]", "u_rx_checker.en_checker", "u_rx_checker.in_data[65]",
+    "u_rx_checker.member_slots[49]", "u_rx_checker.u_crc.term[12]", "u_tx_framer.beat_data[381]",
+    "u_tx_framer.d1_data[347]", "u_tx_framer.d1_tag[17]", "u_tx_framer.d2_data[382]", "u_tx_framer.d2_data[416]",
+    "u_tx_framer.field_base[7]", "u_tx_framer.in_data[381]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
