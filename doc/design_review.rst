@@ -360,7 +360,7 @@ reviewer's findings, and the last is the fault that the ECO fixes.
      - Fixed. ``mac_rx_start`` also needs ``deliver0_ready``, which the reset
        clears. A port reset must still last at least 16 clk_port cycles
        (interface, section "Clocks, resets and scan").
-     - the short-reset case of ``+test=port_reset`` in the ECO's testbench
+     - the short-reset case of ``+test=port_reset``
    * - 13
      - ``wait_lapped`` runs on the free-running clock, and the specification said
        that only the gate enables, the synchronizers and the reset logic do.
@@ -376,4 +376,90 @@ reviewer's findings, and the last is the fault that the ECO fixes.
      - moderate
      - Fixed by the ECO. A wait that finds R on F's slot lets F move on to its limit.
      - the third ``peer_faults`` case and the port reset in a lapped wait, both at
-       the end of ``+test=far_end`` in the ECO's testbench, and ``make eco-stress``
+       the end of ``+test=far_end``, and ``make stress``
+
+Release 1.4
+===========
+
+Release 1.3 was run at its ports at D = 3 and D = 2, against a far end that keeps
+the rules and as two blocks joined PCS to PCS, and ten faults of its RTL came out.
+All ten are mended in ``rtl/`` and laid out by a new run of the flow
+(``runs/release_1_4.rst``). Each case fails on release 1.3's RTL (``make
+before-mends``) and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 15
+     - A rebuild whose result came in the cycle that a peer restart or a NAK took
+       effect still set its slot good, raised a NAK naming the old R or counted.
+       The restarted stream got the old payload, or the link stopped.
+     - serious
+     - Fixed. The repair engine drops a result reported next to the abandon or in
+       the restart's own cycle.
+     - ``restart_rebuild``, at the end of ``+test=far_reset``
+   * - 16
+     - A failed rebuild's NAK was ended at once by a good arrival in flight whose
+       sequence equalled the old X, and X was never delivered.
+     - serious
+     - Fixed. The claim and the verdict compare with X a cycle ahead of their use
+       and take the X of a NAK in that cycle.
+     - ``nak_in_flight``, at the end of ``+test=far_reset``
+   * - 17
+     - A REPLAY_TIMEOUT shorter than a replay up to its parity restarted the replay
+       for good after two losses in one set.
+     - serious
+     - Fixed. The timer asks for no new replay until the last has started and sent
+       a parity. Every value can be used.
+     - ``short_timer`` in the link testbench
+   * - 18
+     - The first control codeword after a restart handshake carried the
+       acknowledge of before the restart.
+     - serious
+     - Fixed. Control codewords carry the restart sequence until the ack field has
+       settled.
+     - ``handshake_ack`` in the link testbench
+   * - 19
+     - A requested, armed or running replay went on after the peer announced a
+       restart.
+     - moderate
+     - Fixed. The framer drops every replay while the link is down.
+     - ``restart_replay`` in the link testbench
+   * - 20
+     - With both enables 0, the retry controller's clock gate missed the peer's
+       control codewords and the rule 1 and rule 4 requests.
+     - moderate
+     - Fixed. The checker wakes the gate a cycle ahead of its outputs, and the gate
+       stays open while a rule 4 condition holds.
+     - ``enables_off``, at the end of ``+test=far_reset``
+   * - 21
+     - A MAC codeword went ahead of a control codeword held back by a replay skip.
+     - minor
+     - Fixed. Such a control codeword holds the lower choices too.
+     - ``control_first``, at the end of ``+test=far_nak``
+   * - 22
+     - The receiver took and delivered the peer's stream while peer-restarting.
+     - moderate
+     - Fixed. An arrival that ends while the peer is restarting is dropped at its
+       last beat.
+     - ``peer_restarting``, at the end of ``+test=far_reset``
+   * - 23
+     - The enable synchronizer took the port reset, so a codeword in the first
+       cycle after it was dropped and NAKed.
+     - minor
+     - Fixed. The synchronizer keeps its state through the port reset.
+     - ``reset_enable``, at the end of ``+test=port_reset``
+   * - 24
+     - A second AHB-Lite write could change a setting word while clk_port captured
+       it.
+     - moderate
+     - Fixed. The settings cross from a staged copy that is held until clk_port
+       has acknowledged it.
+     - ``make bench-regs``
+
