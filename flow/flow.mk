@@ -17,7 +17,7 @@ export FLOW_DIR := flow
 
 STAGE_SCRIPTS := flow/libraries.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/regions.tcl flow/scan.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/test_trees.tcl
 CORNER_SCRIPTS := flow/corners.tcl
 
 .PHONY: synth floorplan place picture check-floorplan check-floorplan-test ci-flow FORCE
@@ -43,7 +43,7 @@ HASH_floorplan = $(BUILD)/synth.v $(FUNC_SDC) $(STAGE_SCRIPTS) $(FLOORPLAN_SCRIP
 HASH_place = $(BUILD)/floorplan.odb $(FUNC_SDC) $(STAGE_SCRIPTS) $(PLACE_SCRIPTS)
 HASH_picture = $(BUILD)/place.def flow/picture.tcl
 HASH_cts = $(BUILD)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/cts.tcl
-HASH_groute = $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/groute.tcl
+HASH_groute = $(BUILD)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/groute.tcl flow/test_trees.tcl
 HASH_droute = $(BUILD)/groute.odb $(FUNC_SDC) $(CORNER_SCRIPTS) flow/droute.tcl
 HASH_fill = $(BUILD)/droute.odb $(CORNER_SCRIPTS) flow/fill.tcl
 HASH_final = $(BUILD)/fill.odb $(FUNC_SDC) $(SHIFT_SDC) $(CORNER_SCRIPTS) flow/eco.tcl

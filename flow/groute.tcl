@@ -37,6 +37,8 @@ read_constraints $::env(SHIFT_SDC) shift
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+source $::env(FLOW_DIR)/test_trees.tcl
+strengthen_test_trees $block
 detailed_placement
 check_placement -verbose
 global_connect
