@@ -967,10 +967,8 @@ walked one after the other. Chain 15 then passes from the replay bank 0 tree to
 the hclk tree through a lockup latch. Both roots pass scan_clk in shift, so that
 step is timed like any other step between trees.
 
-From release 1.3, ``wait_lapped`` is a scan flop in chain 3, between the checker's
-and group bank 1's enable flops, which share its tree. The spare flops (section
-`Spare cells`_) join chains of their own trees, so the chains hold 785 to 794
-flops.
+The spare flops (section `Spare cells`_) join chains of their own trees, so the
+chains hold 724 to 800 flops.
 
 Floorplan
 =========
@@ -1096,9 +1094,9 @@ The paths that we expect to set the pace are:
 Spare cells
 ===========
 
-From release 1.3 the block carries spare cells in its base layers, so that a fault
-found late can be fixed by a change in metal alone. They stand in 29 clusters on
-release 1.2's routed layout, and every spare instance is named
+The block carries spare cells in its base layers, so that a fault found late can
+be fixed by a change in metal alone. A stage of their own places them in 29
+clusters on the flow's routed layout, and every spare instance is named
 ``spare_NN_KIND_I``, where NN is the cluster. The plan below is kept in one place
 for the stage that places the spares and for the check that measures them.
 
@@ -1129,8 +1127,8 @@ own logic. Release 1.2's change took an AO22, an AOI211, a NOR3 and a flop, and 
 repair added two BUFx2 on the flop's long output. Besides inverters, buffers and
 scan flops, the netlist's most common gates are AO32 (8,049), XOR2 (6,634), XNOR2
 (5,242), OR2 (2,090), AND2 (1,753) and AO22 (1,192). The clusters hold 667 gates
-and 58 flops, which is 1.0% of release 1.2's 72,155 placed logic cells, and 116
-tie cells. All are LVT, in the sizes that synthesis uses, since the kit's xp cells
+and 58 flops, which is 1.0% of the 73,409 logic cells of the routed layout, and
+116 tie cells. All are LVT, in the sizes that synthesis uses, since the kit's xp cells
 are barred.
 
 Places
@@ -1190,7 +1188,7 @@ clears it for that cell.
 Figures that must hold
 ----------------------
 
-The spares must keep every figure of release 1.2: setup at SS and hold at FF
+The spares must keep every figure of the flow's layout: setup at SS and hold at FF
 met, the clk_port insertion within 270 to 350 ps at SS, skew within 80 ps and
 trunk spread within 25 ps, at least 85% of the clk_port flops gated (spare flops
 on a regional tree count as gated), static drop within 3% a rail, at most 32% of
