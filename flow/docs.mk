@@ -1,5 +1,5 @@
 # Figures of the timing note and the integration notes, taken from the
-# signed-off layout of release 1.3 with `make port-timing` (after make signoff).
+# signed-off spare layout with `make port-timing` (after make signoff).
 
 PORT_DEF ?= $(BUILD)/spares/final.def
 PORT_SPEF_DIR ?= $(BUILD)/signoff/balonne_llr-spares/parasitics
