@@ -10,41 +10,42 @@ registers deeper inside, so the MAC ports have a port delay of 360 ps and the PC
 ports 400 ps. Each port meets a register of the block within a few cells, and the
 block's port registers sit on the regional gates nearest their edge.
 
-Every figure below comes from the layout of release 1.3, which adds spare cells
-to release 1.2's routed layout, with the parasitics of its sign-off run. They were
-taken by the port timing report (``make port-timing`` on release 1.3's layout),
-which times the layout one corner a session, as sign-off does.
+Every figure below comes from the layout of release 1.4, a run of the flow from
+release 1.4's RTL with the spare cells placed on its routed layout, and from the
+parasitics that sign-off extracted on it. They were taken by the port timing
+report (``make port-timing`` on release 1.4's layout), which times the layout one
+corner a session, as sign-off does.
 
 Clock arrival at the port registers
 ===================================
 
 The MAC and PCS trees are built to an insertion delay of 310 ps at the slow
 corner, and the cross-block paths assume that the block's tree arrives there too.
-The block's tree was aimed at 310 ps, and its port registers came out 15 ps
-(MAC) and 9 ps (PCS) earlier on average. An arrival here is the midpoint between the early and the late arrival
-(5% derate each way), which is the tree's delay without derates. The clock
-check of the run records quotes the late arrival instead, which reads about 5%
-higher.
+The block's tree was aimed at 310 ps, and its port registers came out about
+31 ps (MAC) and 30 ps (PCS) earlier on average. An arrival here is the midpoint
+between the early and the late arrival (5% derate each way), which is the tree's
+delay without derates. The clock check (``make check-clock``) quotes the late
+arrival over every clock sink instead, a mean of 302.0 ps at SS on this layout.
 
 At the fast corner no figure of the MAC and PCS trees exists. We take them to
 shrink in the same proportion as the block's own tree, whose mean arrival falls
-from 299.1 ps at SS to 193.7 ps at FF, so the neighbours' insertion at FF is taken
-as 310 x 193.7 / 299.1 = 200.8 ps.
+from 281.0 ps at SS to 183.6 ps at FF, so the neighbours' insertion at FF is taken
+as 310 x 183.6 / 281.0 = 202.5 ps.
 
 The table gives the arrival at every register that a MAC or a PCS port reaches:
 
 ==========  =========  ======================  ==========  ======================  ==========
-Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 200.8
+Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 202.5
 ==========  =========  ======================  ==========  ======================  ==========
-MAC         1,049      290.0 / 294.7 / 300.9   -15.3 ps    184.6 / 189.5 / 195.0   -11.3 ps
-PCS         1,070      295.4 / 300.7 / 305.8   -9.3 ps     192.5 / 196.6 / 200.0   -4.2 ps
+MAC         1,049      271.3 / 279.3 / 285.7   -30.7 ps    179.0 / 184.1 / 187.9   -18.4 ps
+PCS         1,070      269.5 / 280.3 / 295.0   -29.7 ps    176.6 / 182.4 / 193.8   -20.1 ps
 ==========  =========  ======================  ==========  ======================  ==========
 
 Times in ps. A port register that is clocked early has less time for an input
 path and more for an output path. At nominal delays the MAC inputs therefore lose
-about 15 ps of their share of the period at SS and the MAC outputs gain as much,
-and the PCS ports lose or gain about 9 ps. Hold goes the other way. At FF the
-block's input registers have about 11 ps (MAC) and 4 ps (PCS) more hold margin
+about 31 ps of their share of the period at SS and the MAC outputs gain as much,
+and the PCS ports lose or gain about 30 ps. Hold goes the other way. At FF the
+block's input registers have about 18 ps (MAC) and 20 ps (PCS) more hold margin
 than a matched tree would give, and the neighbours' registers that take the
 block's outputs have that much less.
 
@@ -58,34 +59,35 @@ arrival midway between early and late is nearest the mean, one for clk_port and
 one for hclk, and picks it afresh on every layout and at every corner. Sign-off
 times the ports against that register, and the report uses the same choice. The
 timer takes the register's late arrival in setup checks and its early arrival in
-hold checks, both derated. On release 1.3 the constraints chose:
+hold checks, both derated. On release 1.4 the constraints chose:
 
-========  ======  ==============================================  =====  =====  =====
-Clock     Corner  Register                                        Mean   Early  Late
-========  ======  ==============================================  =====  =====  =====
-clk_port  SS      ``u_replay_buffer.merged_tag[0]$_DFF_P_``       299.1  278.4  319.9
-clk_port  FF      ``u_rx_checker.in_data[495]$_DFF_P_``           193.7  180.3  207.1
-hclk      SS      ``u_ahb_regs.replay_setting[14]$_SDFFE_PP0P_``  167.0  154.0  180.1
-hclk      FF      ``u_ahb_regs.u_sync_status.q[1]$_DFF_P_``       105.5  98.2   112.8
-========  ======  ==============================================  =====  =====  =====
+========  ======  =================================================  =====  =====  =====
+Clock     Corner  Register                                           Mean   Early  Late
+========  ======  =================================================  =====  =====  =====
+clk_port  SS      ``u_group_buffer.bank0_read_data[260]$_DFFE_PP_``  281.0  259.9  302.1
+clk_port  FF      ``u_tx_framer.locate_seq[2]$_DFF_P_``              183.6  170.2  196.9
+hclk      SS      ``u_ahb_regs.counter_copy[234]$_SDFFE_PP0P_``      176.3  162.8  189.9
+hclk      FF      ``u_ahb_regs.counter_copy[90]$_SDFFE_PP0P_``       110.4  102.8  118.0
+========  ======  =================================================  =====  =====  =====
 
 Times in ps. Each register's midpoint lies within 0.001 ps of the mean. Both
 clk_port registers are clocked through the port clock mux (``u_mux_port.u_mux``),
-the trunk buffer ``clk_trunk10316`` and the hub buffer ``clk_hub10317``. Below the
-hub ``merged_tag[0]`` takes the branch buffer ``clk_branch_u_gate_replay110320``,
-replay bank 1's regional gate (``u_gate_replay1.u_icg``) and that gate's tree down
-to the leaf buffer ``clkbuf_leaf_5__014622_``. ``in_data[495]`` takes
-``clk_branch_u_gate_checker10321``, the checker's gate (``u_gate_checker.u_icg``)
-and its tree down to ``clkbuf_leaf_44__014624_``. The two hclk registers sit on
-the ungated tree below the fabric clock mux (``u_mux_fabric.u_mux``), on the leaf
-buffers ``clkbuf_leaf_10__014619_`` (SS) and ``clkbuf_leaf_14__014619_`` (FF).
+the trunk buffers ``clk_trunk10403`` and ``clk_trunk_delay_010421`` and the hub
+buffer ``clk_hub10404``. Below the hub ``bank0_read_data[260]`` takes the branch
+buffer ``clk_branch_u_gate_group010409``, group bank 0's regional gate
+(``u_gate_group0.u_icg``) and that gate's tree down to the leaf buffer
+``clkbuf_leaf_40__014667_``. ``locate_seq[2]`` takes
+``clk_branch_u_gate_framer10405``, the framer's gate (``u_gate_framer.u_icg``) and
+its tree down to ``clkbuf_leaf_6__014665_``. The two hclk registers sit on the
+ungated tree below the fabric clock mux (``u_mux_fabric.u_mux``), on the leaf
+buffers ``clkbuf_leaf_5__014661_`` (SS) and ``clkbuf_leaf_6__014661_`` (FF).
 
-In setup at SS the signed-off figures therefore count the neighbour's clock from
-319.9 ps, 9.9 ps later than the 310 ps to which its tree is built. In hold they
-count it from 278.4 ps at SS and 180.3 ps at FF, well before a neighbour at 310 ps
-or 200.8 ps. The next section gives the slack both ways: against the
+In setup at SS sign-off's figures therefore count the neighbour's clock from
+302.1 ps, 7.9 ps earlier than the 310 ps to which its tree is built. In hold they
+count it from 259.9 ps at SS and 170.2 ps at FF, well before a neighbour at 310 ps
+or 202.5 ps. The next section gives the slack both ways: against the
 reference register, which is what sign-off judged, and against an ideal
-neighbour clock at 310 ps (SS) or 200.8 ps (FF) with the same uncertainty.
+neighbour clock at 310 ps (SS) or 202.5 ps (FF) with the same uncertainty.
 
 Interfaces
 ==========
@@ -103,87 +105,75 @@ Setup slack is at SS and hold slack at FF, the corners at which each is worst.
      - Port delay
      - Block's share
      - Setup slack at SS, reference / 310 ps
-     - Hold slack at FF, reference / 200.8 ps
+     - Hold slack at FF, reference / 202.5 ps
    * - MAC transmit, in
      - ``mac_tx_data``, ``mac_tx_start``, ``mac_tx_valid``
      - 360
      - 503.9
-     - +259.8 / +269.7
-     - +26.2 / +46.7
+     - +269.8 / +261.9
+     - +23.9 / +56.2
    * - MAC transmit, out
      - ``mac_tx_ready``
      - 360
      - 503.9
-     - +333.7 / +323.8
-     - +67.5 / +47.0
+     - +334.9 / +342.8
+     - +68.9 / +36.5
    * - MAC receive, out
      - ``mac_rx_data``, ``mac_rx_tag``, ``mac_rx_start``, ``mac_rx_valid``
      - 360
      - 503.9
-     - +168.9 / +159.0
-     - +45.7 / +25.2
+     - +205.1 / +213.0
+     - +49.8 / +17.5
    * - PCS transmit, out
      - ``pcs_tx_data``, ``pcs_tx_tag``, ``pcs_tx_start``, ``pcs_tx_valid``
      - 400
      - 463.9
-     - +155.2 / +145.3
-     - +48.1 / +27.6
+     - +150.5 / +158.4
+     - +46.9 / +14.6
    * - PCS transmit, in
      - ``pcs_tx_ready``
      - 400
      - 463.9
-     - +168.1 / +178.0
-     - +69.6 / +90.0
+     - +166.0 / +158.1
+     - +62.6 / +94.9
    * - PCS receive, in
      - ``pcs_rx_data``, ``pcs_rx_tag``, ``pcs_rx_start``, ``pcs_rx_valid``,
        ``pcs_rx_uncorrectable``
      - 400
      - 463.9
-     - +249.5 / +259.4
-     - +11.4 / +31.9
+     - +258.2 / +250.3
+     - +14.5 / +46.8
    * - AHB-Lite, in
      - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
        ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - 1000
      - 950
-     - +523.2
-     - +37.8
+     - +585.7
+     - +32.9
    * - AHB-Lite, out
      - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - 1000
      - 950
-     - +443.6
-     - +104.8
+     - +438.4
+     - +105.8
    * - Interrupt
      - ``irq``
      - 1000
      - 950
-     - +568.0
-     - +138.3
+     - +565.7
+     - +143.2
 
 Times in ps. The AHB-Lite and interrupt ports are on hclk, whose tree belongs to
 the block alone, so they have no second figure. The worst ports are
-``pcs_tx_tag[19]`` and ``pcs_tx_ready`` in setup, and ``pcs_rx_tag[2]`` and
-``mac_tx_data[52]`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
+``pcs_tx_tag[18]`` and ``pcs_tx_ready`` in setup, and ``pcs_rx_data[146]`` and
+``mac_tx_valid`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
 and ``ahb_hwdata[31:16]`` are read by nothing, and
 ``ahb_hreadyout`` and ``ahb_hresp`` are constant, so these ports carry no path.
 
-With the neighbours' trees at 310 ps and 200.8 ps every port keeps positive
-slack. The smallest margin on clk_port is the output hold at FF (+25.2 ps on
-``mac_rx_tag[11]`` and +27.6 ps on ``pcs_tx_data[100]``), because the neighbour's
+With the neighbours' trees at 310 ps and 202.5 ps every port keeps positive
+slack. The smallest margin on clk_port is the output hold at FF (+14.6 ps on
+``pcs_tx_data[78]`` and +17.5 ps on ``mac_rx_data[424]``), because the neighbour's
 registers are then clocked after the block's reference register.
-
-Many registers lie within 0.01 ps of the mean, and their early and late arrivals
-differ by up to about a picosecond, so a small change of the tree can hand the
-choice to another register. Release 1.2's figures differed from release 1.1's by
-up to 0.9 ps for that reason. The ECO rerouted one net beside the clock tree,
-which moved the clk_port mean 0.025 ps earlier at SS, and the constraints then took
-``u_replay_buffer.pcs_tx_data[43]$_DFF_P_`` (early 276.4 ps, late 321.1 ps at SS)
-instead of ``u_repair_engine.bank[1].acc[389]$_DFFE_PP_`` (277.3 ps, 320.2 ps).
-On release 1.3 the mean is 0.3 ps later at SS and 0.2 ps later at FF, and the
-constraints chose new registers again, so the figures differ from release 1.2's
-by up to 1.8 ps against the reference register and by up to 0.6 ps against the
-neighbour clock.
 
 What the neighbours must guarantee
 ==================================
