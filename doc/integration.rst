@@ -9,17 +9,15 @@ inside. The MAC abuts its west edge, the PCS faces its east edge, and the fabric
 clock, AHB-Lite, interrupt, port clock, reset and test pins sit together near the
 middle of its south edge.
 
-Every figure here comes from the layout of release 1.3, which the spare-cell stage
-(``flow/spares.mk``) makes from release 1.2's routed layout by adding spare cells
-in free sites and making one flop a scan flop, without moving any other cell.
-Release 1.2 is itself an ECO on release 1.1's routed layout. The outline, the
-pins, the supply straps and the clock arrivals are read off the layout by the
-port timing report (``make port-timing``), and the other figures are sign-off's
-or the flow's own reports of the make signoff run on a clean checkout of
-e73095b, as each section says. Where release 1.2's figures differ, the section
-says so. The
-hand-off views (``views/README.rst``) hold the abstract, the timing views per
-corner and the pin order file, which lists every pin with its position.
+Every figure here comes from the layout of release 1.4, a new run of the flow
+from release 1.4's RTL, on which the spare-cell stage (``flow/spares.mk``) adds
+spare cells in free sites of the routed layout without moving any other cell.
+The outline, the pins, the supply straps and the clock arrivals are read off the
+layout by the port timing report (``make port-timing`` on release 1.4's layout),
+and the other figures come from the flow's and the spare stage's own reports and
+checks, as each section says. The hand-off views (``views/README.rst``) hold the
+abstract, the timing views per corner and the pin order file, which lists every
+pin with its position.
 
 Size and orientation
 ====================
@@ -70,11 +68,10 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of release 1.3, which both ECOs left
-as release 1.1 had it. Offsets are pin centres
-along the edge, measured from the
-die's south-west corner. Every pin is listed, with its exact position,
-in the pin order file.
+The table summarizes the order in the layout of release 1.4, which is the order
+of releases 1.1 and 1.3. Offsets are pin centres along the edge, measured from
+the die's south-west corner. Every pin is listed, with its exact position, in the
+pin order file.
 
 .. list-table::
    :header-rows: 1
@@ -167,26 +164,23 @@ straps at x = 7.36 um + k x 21.6 um (k = 0 to 12). Below them the block has its
 own M8 mesh, M5 straps every 5.4 um, the M1 and M2 rails, and M5 straps over each
 macro's M4 rails.
 
-The static drop was signed off with each strap held at the supply over its whole
+Sign-off's static drop analysis holds each strap at the supply over its whole
 length, so the parent must join every strap of both nets, either with bumps on
-them or with its own M9 straps laid exactly over them. Under that condition the
-block drops 1.95% (13.6 mV) on VDD and 1.80% (12.6 mV) on VSS of its 0.7 V supply
-(sign-off's ir check, the make signoff run on a clean checkout of
-e73095b). The
-limit is 3% per rail, and in a hierarchy the drops of the levels add, so the NIC's
-own grid may drop at most 1.05% (7.4 mV) on VDD and 1.20% (8.4 mV) on VSS up to
-the block's straps. That drop was computed with 5 mW counted for each macro, and
-the block draws 126.7 mW at the typical corner on the throughput workload, 67.5 mW
-of it in the macros. The macros' power rests on their Liberty and on the 5 mW
-allowance, so both the power and the drop are estimates.
+them or with its own M9 straps laid exactly over them. The limit is 3% of the
+0.7 V supply per rail, and in a hierarchy the drops of the levels add, so the
+NIC's own grid may drop up to the block's straps only what the block leaves of
+the 3%. Sign-off's power and ir checks have not been run on release 1.4's layout,
+so the block's drop and power, and with them the NIC's share, are not given here.
+The analysis counts 5 mW for each macro, and the macros' power rests on their
+Liberty and on that allowance, so both the power and the drop will be estimates.
 
 Routing layers
 ==============
 
-The block routes its signals on M2 to M7, within the limit of M1 to M7, and
-sign-off's routing check found no signal wire above M7 on the layout of release
-1.3.
-M1 carries only cell pins and rails, and M8 and M9 carry only the supply mesh.
+The block routes its signals on M2 to M7, within the limit of M1 to M7. The
+signal wires of release 1.4's layout (its DEF) lie on M2 to M7 alone, and
+sign-off's routing check has not been run on it yet. M1 carries only cell pins
+and rails, and M8 and M9 carry only the supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
 layer from M1 to M9 is in use above some part of the block, so the parent routes
@@ -221,14 +215,14 @@ shift   1              1            scan_clk at both roots, every gate open
 
 Every crossing between clk_port and hclk lies inside the block and is a
 synchronizer or a handshake, so the parent needs no phase relation between the
-two clocks. The mean clock arrival at the block's registers was (layout of
-release 1.3, 0.3 ps and 0.2 ps later for clk_port than on release 1.2):
+two clocks. The mean clock arrival at the block's registers was (``make
+port-timing`` on release 1.4's layout):
 
 ========  ========  ========
 Clock     SS        FF
 ========  ========  ========
-clk_port  299.1 ps  193.7 ps
-hclk      167.0 ps  105.5 ps
+clk_port  281.0 ps  183.6 ps
+hclk      176.3 ps  110.4 ps
 ========  ========  ========
 
 The MAC and PCS trees are built to 310 ps at SS, and the document "Balonne-LLR
@@ -283,30 +277,31 @@ the scan ports with a quarter of the scan_clk period (2.5 ns) on each side.
 =====  ========  ======  =====  ========  ======
 Chain  Domain    Flops   Chain  Domain    Flops
 =====  ========  ======  =====  ========  ======
-0      clk_port  787     8      clk_port  791
-1      clk_port  786     9      clk_port  791
-2      clk_port  788     10     clk_port  794
-3      clk_port  791     11     clk_port  788
-4      clk_port  791     12     clk_port  790
-5      clk_port  791     13     clk_port  785
-6      clk_port  788     14     clk_port  788
-7      clk_port  790     15     both      788
+0      clk_port  790     8      clk_port  800
+1      clk_port  789     9      clk_port  800
+2      clk_port  790     10     clk_port  797
+3      clk_port  798     11     clk_port  798
+4      clk_port  790     12     clk_port  799
+5      clk_port  724     13     clk_port  800
+6      clk_port  800     14     clk_port  800
+7      clk_port  798     15     both      795
 =====  ========  ======  =====  ========  ======
 
-Chain 15 holds 287 clk_port flops, then a lockup latch and 501 hclk flops. The
-lengths are the spare-cell stage's scan report for release 1.3, which counts the
-flow's chains of f1544e6 with ``wait_lapped`` (chain 3) and the 58 spare flops
-stitched in. The kit's scan flops have only an inverted output, so a chain may
-return its data inverted. The scan shift check of the run records shifted
-every chain end to end on the final netlist, with both resets held low.
+Chain 15 holds 256 clk_port flops, then a lockup latch and 539 hclk flops. The
+lengths are the spare-cell stage's scan report on release 1.4's layout, which
+counts the flow's chains with the 58 spare flops stitched in. The kit's scan
+flops have only an inverted output, so a chain may return its data inverted. The
+scan shift check (``make check-scan`` on the netlist of release 1.4's spare
+layout) shifted every chain end to end, with both resets held low.
 
 Spare cells
 ===========
 
-From release 1.3 the block holds 29 clusters of spare cells, 667 gates and 58
-scan flops with 116 tie cells, for changes in metal alone. The specification
-(section "Spare cells") gives the mix and the rules, and
-``doc/pictures/spares.png`` shows where the clusters and flops stand.
+The block holds 29 clusters of spare cells, 667 gates and 58 scan flops with 116
+tie cells, for changes in metal alone. The spare-cell stage places them on the
+flow's routed layout. The specification (section "Spare cells") gives the mix and
+the rules, and ``doc/pictures/spares.png`` shows where the clusters and flops
+stand.
 
 .. image:: pictures/spares.png
    :alt: The die with its eight macros, the 29 spare clusters as numbered discs
@@ -327,12 +322,14 @@ metal-only change uses a spare in three steps:
 #. Route only the changed nets, with every cell, fill cell and other wire held,
    and sign off with the base layers kept (``[frozen]`` keep ``base_layers``).
 
-A gate of each kind lies within 45 um of every logic cell, and a spare flop within
-60 um, as measured by the spare check of release 1.3's run. A flop on a regional
-tree serves logic of that region. Cluster 11's two flops hang on the hclk tree and
-on the ungated clk_port root tree, and the latter serves logic that must see every
-clock edge. The parent needs to do nothing about the spares. They draw only leakage and the spare flops' clock
-power, which the power figures include.
+On release 1.4's layout the spare check (``make check-spares``) finds a gate of
+each kind within 41.4 um of every one of the 73,409 logic cells (AO222x2 reaches
+farthest) and a spare flop within 50.5 um, against limits of 45 and 60 um, and
+every spare flop within 3.2 um of its leaf driver. A flop on a regional tree
+serves logic of that region. ``spare_05_flop_0`` hangs on the hclk tree, and
+``spare_11_flop_1`` and ``spare_14_flop_1`` on the ungated clk_port root tree,
+which serves logic that must see every clock edge. The parent needs to do nothing
+about the spares. They draw only leakage and the spare flops' clock power.
 
 Interrupt
 =========
