@@ -1163,9 +1163,9 @@ has its clock is inside the window and the skew when it is placed, and sign-off
 measures it there. Its leaf is one of the two nearest leaves of different trees
 within 25 um of the cluster's point (the nearest ones otherwise), and it sits
 within 10 um of that leaf's driver, so its arrival is that of the leaf's other
-sinks. The 58 flops hang on all nine trees: 56 on the regional gates, one on the
+sinks. The 58 flops hang on all nine trees: 55 on the regional gates, two on the
 ungated clk_port root and one on hclk. A flop on a regional tree suits a fix in
-that region, and the root tree's flop suits one that must see every clock, as
+that region, and a root tree's flop suits one that must see every clock, as
 ``wait_lapped`` does.
 
 Each spare flop is also stitched into a scan chain of its own tree, at the link
