@@ -1,4 +1,4 @@
-# Hand-off views of balonne_llr, built from release 1.3's signed-off layout into
+# Hand-off views of balonne_llr, built from the signed-off spare layout into
 # $(BUILD)/handoff. The top Makefile includes this file after flow/flow.mk
 # and flow/checks.mk.
 #
