@@ -64,13 +64,13 @@ check-reset-x:
 	$(call reset_run,prepare,$(CHECKS)/reset)
 	python3 $(RESET_CHECK_DIR)/check_reset_x.py judge --log $(CHECKS)/reset/sim.log
 
-# Group bank 0's gate shut in reset, in a patched copy of the RTL
+# mac_rx_start without its port reset, in a patched copy of the RTL
 check-reset-x-bad:
-	$(call reset_run,bad --patch tests/faults/gate_shut_in_reset.patch,$(CHECKS)/bad/reset)
+	$(call reset_run,bad --patch tests/faults/mac_rx_start_unreset.patch,$(CHECKS)/bad/reset)
 	! python3 flow/check_reset_x.py judge --log $(CHECKS)/bad/reset/sim.log > $(CHECKS)/bad/reset.txt
 	cat $(CHECKS)/bad/reset.txt
 	grep -Eq 'RESET mac_rx_(valid|start) unknown_cycles [1-9]' $(CHECKS)/bad/reset.txt
-	@echo "check-reset-x-bad: the reset check failed on the shut gate, as it must"
+	@echo "check-reset-x-bad: the reset check failed on mac_rx_start without its reset, as it must"
 
 # Clock tree of clk_port at SS and FF, on sign-off's parasitics
 # $(call clock_run,DATABASE,PARASITICS,LOG)

@@ -100,8 +100,8 @@ says = "FAIL: chains failed [7]"
 needs = ["build/final.v"]
 
 [[fault]]
-name = "gate_shut_in_reset"
-patch = "tests/faults/gate_shut_in_reset.patch"
+name = "mac_rx_start_unreset"
+patch = "tests/faults/mac_rx_start_unreset.patch"
 command = "make BUILD=build check-reset-x"
 says = "reset check: FAIL: control outputs unknown after reset"
 
