@@ -164,22 +164,24 @@ straps at x = 7.36 um + k x 21.6 um (k = 0 to 12). Below them the block has its
 own M8 mesh, M5 straps every 5.4 um, the M1 and M2 rails, and M5 straps over each
 macro's M4 rails.
 
-Sign-off's static drop analysis holds each strap at the supply over its whole
+The static drop was signed off with each strap held at the supply over its whole
 length, so the parent must join every strap of both nets, either with bumps on
-them or with its own M9 straps laid exactly over them. The limit is 3% of the
-0.7 V supply per rail, and in a hierarchy the drops of the levels add, so the
-NIC's own grid may drop up to the block's straps only what the block leaves of
-the 3%. Sign-off's power and ir checks have not been run on release 1.4's layout,
-so the block's drop and power, and with them the NIC's share, are not given here.
-The analysis counts 5 mW for each macro, and the macros' power rests on their
-Liberty and on that allowance, so both the power and the drop will be estimates.
+them or with its own M9 straps laid exactly over them. Under that condition the
+block drops 1.94% (13.6 mV) on VDD and 2.07% (14.5 mV) on VSS of its 0.7 V supply
+(sign-off's ir check, the make signoff run on a clean checkout of b6bdc4d). The
+limit is 3% per rail, and in a hierarchy the drops of the levels add, so the NIC's
+own grid may drop at most 1.06% (7.4 mV) on VDD and 0.93% (6.5 mV) on VSS up to
+the block's straps. That drop was computed with 5 mW counted for each macro, and
+the block draws 127.3 mW at the typical corner on the throughput workload, 67.5 mW
+of it in the macros. The macros' power rests on their Liberty and on the 5 mW
+allowance, so both the power and the drop are estimates.
 
 Routing layers
 ==============
 
 The block routes its signals on M2 to M7, within the limit of M1 to M7. The
 signal wires of release 1.4's layout (its DEF) lie on M2 to M7 alone, and
-sign-off's routing check has not been run on it yet. M1 carries only cell pins
+sign-off's routing and drc checks found no violation on it. M1 carries only cell pins
 and rails, and M8 and M9 carry only the supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
