@@ -141,8 +141,13 @@ region on that unknown edge, and every register there takes its reset. Since
 release 1.2 gave ``mac_rx_start`` a reset, no control output stays unknown, so the
 check passes on that damage. The fault was replaced by ``mac_rx_start`` without
 its reset (bb703cb), which the check fails, and the miss is listed in the README.
-``make signoff-release SIGNOFF_ARGS=--release`` on a clean checkout of bb703cb
-was started for the flow's level, with 4 cores.
+``make signoff-release SIGNOFF_ARGS=--release`` on a clean checkout of bb703cb,
+on 4 cores, then signed off the flow's level in 76 minutes, with the record
+compared and every own check passed::
+
+  PASS  faults       6 of 6 items passed, 75 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS balonne_llr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 ==============================  ==============  ==============
 Figure                          Release 1.3     Release 1.4

@@ -32,3 +32,4 @@ spares_record,fa7baba,signoff-spares --record in our own build (PASS),100.9,0,6.
 release_1_3,e73095b,signoff of three levels (complete from a clean checkout with --release; PASS),100.9,0,6.9,0,0,33384,SIGNOFF PASS at all three levels (30 31 and 32 passed); record compared; spares 841 added 0 removed 1 resized 1 moved 826 nets; own checks pass; 123 min (runs/spares_1_3.rst)
 record_1_4,d8c6759,signoff --record of both levels (bench size placement routing power slack constrained exceptions; PASS),97.2,0,5.7,0,0,33489,record written for balonne_llr and balonne_llr-spares (runs/release_1_4.rst)
 release_1_4_try,b6bdc4d,signoff of both levels (complete from a clean checkout with --release),97.2,0,5.7,0,0,33489,spares SIGNOFF PASS (32 passed; record compared); release level FAIL on faults alone (gate_shut_in_reset not caught by the reset check); own checks pass; 73 min
+release_1_4,bb703cb,signoff-release (complete from a clean checkout with --release; PASS),97.9,0,5.8,0,0,33385,SIGNOFF PASS (30 passed; record compared); own checks pass; with the spare level's PASS on b6bdc4d both levels are signed off (runs/release_1_4.rst)
