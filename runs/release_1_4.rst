@@ -135,8 +135,16 @@ our working build, and signed off the two levels side by side in 73 minutes::
 
 Every own check passed at both levels: scan shift on 16 chains, the four-state
 reset check, the clock check at SS and FF, the cell check, congestion, the spare
-check and the views. The failed fault shut group bank 0's clock gate in reset.
-The gate's enable register is unknown at the first edge, the simulator clocks the
+check and the views::
+
+  clock check: pass at SS and FF
+  insertion SS: mean 302.0 ps over 12146 sinks
+  skew SS: 58.7 ps (at most 80)
+  congested GCell edges: 79 in all, 0 over the macro rows
+  spare check: pass
+  views timing SS: largest difference 1.21 ps (mac_rx_data[196] hold), tolerance 2.00 ps
+
+The failed fault shut group bank 0's clock gate in reset. The gate's enable register is unknown at the first edge, the simulator clocks the
 region on that unknown edge, and every register there takes its reset. Since
 release 1.2 gave ``mac_rx_start`` a reset, no control output stays unknown, so the
 check passes on that damage. The fault was replaced by ``mac_rx_start`` without
