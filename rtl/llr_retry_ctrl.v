@@ -72,9 +72,21 @@ module llr_retry_ctrl (
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
 
+  // A restart_ack = 1 answers our announcement only once one has started on pcs_tx
+  // since the reset. An earlier one answers an announcement from before the reset,
+  // whose base may be stale.
+  reg announced;
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      announced <= 1'b0;
+    else if (pcs_tx_start & (pcs_tx_code == 5'd17) & ctrl_restart_req)
+      announced <= 1'b1;
+  end
+
   // restart handshake
   wire peer_announce = rx_ctrl_valid & rx_ctrl_restart_req;
-  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req;
+  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req & announced;
   wire peer_done = rx_ctrl_valid & ~rx_ctrl_restart_req & ctrl_restart_ack;
 
   wire restarting_next = ctrl_restart_req & ~peer_answer;
@@ -202,9 +214,11 @@ module llr_retry_ctrl (
   // brings the parities that the peer needs to rebuild or NAK that set. A parity that
   // starts on pcs_tx after ev_replay_started belongs to the replay, because a codeword
   // reaches pcs_tx 7 cycles after its decision and the arm comes 10 or more cycles
-  // after the last decision before it.
+  // after the last decision before it. An acknowledge that moves before the replay
+  // starts also frees the timer, because the framer drops a replay whose point has
+  // fallen below the base and no start would come.
   always @(posedge clk_repair) begin
-    if (rst | ~link_up | ~tx_unacked | ev_replay_started)
+    if (rst | ~link_up | ~tx_unacked | ack_moved | ev_replay_started)
       timer_asked <= 1'b0;
     else if (timer_replay)
       timer_asked <= 1'b1;

@@ -377,9 +377,7 @@ module llr_tx_framer #(
   wire start_now = mac_tx_valid & mac_tx_start & mac_tx_ready & ~open_now;
 
   // Scheduler. Placement is waived while the link is down, because the peer then
-  // takes its receive state from our base and we replay from a set start. After
-  // a control codeword, control drops below the numbered kinds until a numbered
-  // codeword goes or the MAC lets an offer pass (control_hold).
+  // takes its receive state from our base and we replay from a set start.
   wire settled = awake & (init_count == 2'd0);
   wire boundary = settled & (busy_count == 4'd0) & ~take & ~offered;
   wire place_ok = (last_index < INDEX_SPAN) | (last_index == INDEX_LAST) | ~link_q | restart_replay;
@@ -394,9 +392,6 @@ module llr_tx_framer #(
   wire track_ready = (ack_seq == tx_ack_point) & ~ack_stale;
   wire skip_due = replay_active & (ack_ahead | ~track_ready);
 
-  wire control_want = ctrl_request & place_ok & ~skip_due;
-  wire control_due = ctrl_request & place_ok & ~control_hold;
-  wire control_first = control_due & ~skip_due;
   wire replay_wait = replay_request_q | prep_valid | index_valid | replay_pending;
   wire replay_more = replay_active & (replay_seq != next_seq);
 
@@ -404,7 +399,6 @@ module llr_tx_framer #(
   // because a jump back would let the peer count a replayed or erased codeword
   // as the parity. The set is closed first, its data positions with fillers.
   wire replay_close = replay_wait & span_open;
-  wire numbered_clear = ~control_due & (~replay_wait | span_open);
   wire data_phase = (next_pos != POS_PARITY);
   wire set_open = data_phase & ((next_pos != 4'd0) | (next_group != 2'd0));
 
@@ -418,6 +412,14 @@ module llr_tx_framer #(
   wire parity_want = link_q & ~data_phase;
   wire filler_want = link_q & set_open & room & (filler_mode | replay_close | ~tx_enable | (silence >= filler_timeout));
   wire data_want = link_q & tx_enable & data_phase & ~filler_mode & room;
+
+  // After a control codeword, a second one waits while a replayed codeword, a
+  // parity or a filler waits, until a numbered codeword goes (control_hold). A MAC
+  // codeword never holds control back.
+  wire numbered_waiting = replay_wait | replay_more | parity_want | filler_want;
+  wire control_due = ctrl_request & place_ok & ~(control_hold & numbered_waiting);
+  wire control_first = control_due & ~skip_due;
+  wire numbered_clear = ~control_due & (~replay_wait | span_open);
   wire lower_clear = numbered_clear & ~replay_more;
 
   // Arming a replay spends one cycle without a codeword. A replayed data
@@ -430,10 +432,9 @@ module llr_tx_framer #(
   wire pick_parity = boundary & pcs_ready_q & lower_clear & parity_want;
   wire pick_filler = boundary & pcs_ready_q & lower_clear & ~parity_want & filler_want;
   wire offer_new = boundary & pcs_ready_q & lower_clear & ~parity_want & ~filler_want & data_want;
-  wire pick_control_late = boundary & pcs_ready_q & lower_clear & ~parity_want & ~filler_want & ~data_want & control_want;
   wire offer_more = settled & offered & pcs_ready_q & lower_clear & ~filler_want & data_want;
   wire offer = offer_new | offer_more;
-  wire pick_inject = pick_control | pick_control_late | pick_filler;
+  wire pick_inject = pick_control | pick_filler;
   wire pick_read = pick_replay | pick_parity;
 
   // start of a codeword at the input stage
@@ -589,9 +590,9 @@ module llr_tx_framer #(
   always @(posedge clk_framer) begin
     if (rst)
       control_hold <= 1'b0;
-    else if (pick_control | pick_control_late)
+    else if (pick_control)
       control_hold <= 1'b1;
-    else if (offered | take | pick_filler | pick_read)
+    else if (take | pick_filler | pick_read)
       control_hold <= 1'b0;
   end
 
@@ -834,13 +835,13 @@ module llr_tx_framer #(
       ctrl_taken <= 1'b0;
       ev_replay_started <= 1'b0;
     end else begin
-      ctrl_taken <= pick_control | pick_control_late;
+      ctrl_taken <= pick_control;
       ev_replay_started <= pick_arm;
     end
   end
 
   always @(posedge clk_framer) begin
-    if (pick_control | pick_control_late) begin
+    if (pick_control) begin
       field_ack <= ctrl_ack;
       field_nak_count <= ctrl_nak_count;
       field_restart_req <= ctrl_restart_req;
@@ -866,7 +867,7 @@ module llr_tx_framer #(
       low_override <= 45'd0;
     end else begin
       inject_pick <= pick_inject;
-      inject_pick_control <= pick_control | pick_control_late;
+      inject_pick_control <= pick_control;
       inject_start <= inject_pick;
       inject_control <= inject_pick_control;
       zero_run <= inject_pick | (zero_run & ~src_last);
