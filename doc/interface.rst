@@ -181,7 +181,8 @@ Address  Name            Access  Reset       Fields
 0x018    FILLER_TIMEOUT  RW      32          [7:0] cycles of MAC silence before fillers close an open set (specification, section "Fillers")
 0x01C    REPLAY_TIMEOUT  RW      2048        [15:0] cycles without acknowledge progress before the sender replays. Any value can be used,
                                              0 included. A replay that the timer asked for is not asked for again until it has
-                                             started, and the timer restarts no replay before that replay has sent a parity codeword.
+                                             started or the acknowledge has moved, and the timer restarts no replay before a started
+                                             replay has sent a parity codeword.
 0x040    TX_CODEWORDS    RO      0           numbered codewords started on ``pcs_tx`` (replays included)
 0x044    RX_CODEWORDS    RO      0           codewords that began on ``pcs_rx`` (all kinds)
 0x048    RX_ERASURES     RO      0           received codewords erased (flag, CRC miss or tag error)

@@ -348,9 +348,12 @@ requested when either:
 * data is unacknowledged and the acknowledge has not moved for REPLAY_TIMEOUT
   cycles. The timer counts only while data is unacknowledged, and it restarts
   when the acknowledge moves and when a replay starts. It asks for no new replay
-  while one that it asked for has not started, nor while a started replay has not
-  yet sent a parity codeword, so a short REPLAY_TIMEOUT can't cut every replay
-  short of the parity that a waiting receiver needs.
+  while one that it asked for has not started and the acknowledge has not moved,
+  nor while a started replay has not yet sent a parity codeword, so a short
+  REPLAY_TIMEOUT can't cut every replay short of the parity that a waiting
+  receiver needs. An acknowledge that moves before the asked replay starts may
+  leave its replay point below B, and the timer then asks again REPLAY_TIMEOUT
+  cycles after that move.
 
 The request is registered, prepared for 3 cycles, armed at the next boundary, and
 the replay runs from the cycle after that. A request whose replay point (for a NAK,
@@ -766,7 +769,12 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
    restart_ack = 1, stops sending numbered codewords (a running replay included)
    and frees nothing. Its own base is the start of its oldest set still held.
 2. The restarting block receives restart_ack = 1. It sets R to the peer's base and
-   g = R - 1, clears restart_req and is no longer restarting.
+   g = R - 1, clears restart_req and is no longer restarting. It takes restart_ack
+   = 1 only once a control codeword with restart_req = 1 has started on
+   ``pcs_tx`` since its reset. An earlier one answers an announcement from before
+   the reset, and the peer has then set its receive state from a base that may no
+   longer hold. The peer receives the announcement before the restart_req = 0 that
+   follows it, so its receive state always comes from the latest base.
 3. The peer receives restart_req = 0 while peer-restarting. It clears that state,
    sets its acknowledge point to its base and replays every codeword it holds from
    there. It does not take the ack field of that control codeword. A later timer
