@@ -98,26 +98,26 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.counter_copy[55]", "u_ahb_regs.counters[93]", "u_ahb_regs.events_taken[11]",
-    "u_group_buffer.bank0_read_data[175]", "u_group_buffer.bank0_read_data[21]",
-    "u_group_buffer.bank0_read_data[483]", "u_group_buffer.bank1_read_data[308]",
-    "u_group_buffer.bank1_read_data[30]", "u_group_buffer.bank1_read_data[480]",
-    "u_group_buffer.bank1_read_data[89]", "u_group_buffer.mac_rx_data[133]", "u_group_buffer.mac_rx_data[263]",
-    "u_group_buffer.mac_rx_data[45]", "u_group_buffer.resolve_index[3]", "u_group_buffer.set_passed",
-    "u_group_buffer.write0_data[99]", "u_group_buffer.write1_data[347]", "u_group_buffer.write1_data[391]",
-    "u_group_buffer.write1_data[397]", "u_repair_engine.bank[0].acc[419]", "u_repair_engine.bank[0].acc[474]",
-    "u_repair_engine.bank[1].acc[130]", "u_repair_engine.bank[1].acc[407]", "u_repair_engine.bank[1].acc[425]",
-    "u_repair_engine.bank[1].acc[451]", "u_repair_engine.queue[30]", "u_repair_engine.u_crc.term[21]",
-    "u_replay_buffer.bank0_fold_q[2]", "u_replay_buffer.bank0_hold[428]", "u_replay_buffer.bank0_hold[473]",
-    "u_replay_buffer.bank0_hold[73]", "u_replay_buffer.bank0_we_q", "u_replay_buffer.bank1_hold[151]",
-    "u_replay_buffer.bank1_hold[374]", "u_replay_buffer.bank1_hold[436]", "u_replay_buffer.merge_tag_q[0]",
-    "u_replay_buffer.merged[105]", "u_replay_buffer.merged[157]", "u_replay_buffer.merged[173]",
-    "u_replay_buffer.merged_tag[12]", "u_replay_buffer.pcs_tx_data[264]", "u_rx_checker.behind_gap[8]",
-    "u_rx_checker.claim_a_expected[4]", "u_rx_checker.d1_data[172]", "u_rx_checker.d2_data[182]",
-    "u_rx_checker.d2_data[232]", "u_rx_checker.d2_data[314]", "u_rx_checker.en_checker", "u_rx_checker.in_data[65]",
-    "u_rx_checker.member_slots[49]", "u_rx_checker.u_crc.term[12]", "u_tx_framer.beat_data[381]",
-    "u_tx_framer.d1_data[347]", "u_tx_framer.d1_tag[17]", "u_tx_framer.d2_data[382]", "u_tx_framer.d2_data[416]",
-    "u_tx_framer.field_base[7]", "u_tx_framer.in_data[381]"]
+except = ["spare_*", "u_ahb_regs.counters[86]", "u_ahb_regs.last_seen[75]", "u_group_buffer.bank0_read_data[398]",
+    "u_group_buffer.bank1_read_data[133]", "u_group_buffer.bank1_read_data[281]",
+    "u_group_buffer.bank1_read_data[499]", "u_group_buffer.bank1_read_data[53]",
+    "u_group_buffer.bank1_read_data[62]", "u_group_buffer.mac_rx_data[139]", "u_group_buffer.mac_rx_data[43]",
+    "u_group_buffer.mac_rx_data[503]", "u_group_buffer.write0_data[109]", "u_group_buffer.write0_data[346]",
+    "u_group_buffer.write0_data[510]", "u_group_buffer.write0_data[81]", "u_group_buffer.write1_data[194]",
+    "u_group_buffer.write1_data[493]", "u_repair_engine.bank[1].acc[114]", "u_repair_engine.bank[1].acc[329]",
+    "u_repair_engine.bank[1].acc[87]", "u_repair_engine.queue[39]", "u_repair_engine.u_crc.term[31]",
+    "u_replay_buffer.bank0_hold[377]", "u_replay_buffer.bank0_hold[446]", "u_replay_buffer.bank0_hold[474]",
+    "u_replay_buffer.bank0_hold[484]", "u_replay_buffer.bank1_hold[228]", "u_replay_buffer.bank1_hold[492]",
+    "u_replay_buffer.merged[373]", "u_replay_buffer.pcs_tx_data[228]", "u_replay_buffer.pcs_tx_data[241]",
+    "u_replay_buffer.pcs_tx_data[361]", "u_replay_buffer.pcs_tx_data[375]", "u_replay_buffer.pcs_tx_data[39]",
+    "u_retry_ctrl.last_ack_field[1]", "u_rx_checker.crc_field[28]", "u_rx_checker.d2_data[196]",
+    "u_rx_checker.d2_data[309]", "u_rx_checker.d2_data[447]", "u_rx_checker.good_seq[5]",
+    "u_rx_checker.in_data[134]", "u_rx_checker.in_data[173]", "u_rx_checker.in_data[345]",
+    "u_rx_checker.in_data[350]", "u_rx_checker.rebuild_slots[15]", "u_tx_framer.beat_data[174]",
+    "u_tx_framer.beat_data[214]", "u_tx_framer.beat_data[311]", "u_tx_framer.beat_data[466]",
+    "u_tx_framer.d2_data[137]", "u_tx_framer.en_replay0", "u_tx_framer.filler_slot[14]", "u_tx_framer.in_data[443]",
+    "u_tx_framer.in_data[478]", "u_tx_framer.low_override[38]", "u_tx_framer.next_seq[4]",
+    "u_tx_framer.u_crc.out_crc[28]", "u_tx_framer.zero_select[3]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
