@@ -46,6 +46,7 @@ package llr_far_end_pkg;
     // Restart
     bit own_restarting;
     bit peer_restarting;
+    bit announced;
 
     // Results
     scoreboard outbound;
@@ -99,6 +100,7 @@ package llr_far_end_pkg;
       nak_count = 0;
       own_restarting = 1;
       peer_restarting = 0;
+      announced = 0;
       naks_sent = 0;
       new_naks_received = 0;
       replays_started = 0;
@@ -268,7 +270,9 @@ package llr_far_end_pkg;
         control_wanted = 1;
         if (!own_restarting && unacked()) start_replay(oldest_unfreed, now);
       end
-      if (fields.restart_ack && own_restarting) begin
+      // An answer counts only once our own announcement has gone out since the reset, because an
+      // earlier one answers an announcement from before it
+      if (fields.restart_ack && own_restarting && announced) begin
         own_restarting = 0;
         control_wanted = 1;
         if (!fields.restart_req) begin
@@ -328,6 +332,7 @@ package llr_far_end_pkg;
         control_wanted = 0;
         control_sent = now;
         resolve_moved = 0;
+        if (own_restarting) announced = 1;
         return make_control();
       end
       if (replaying) begin
