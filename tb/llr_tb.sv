@@ -358,6 +358,7 @@ module llr_tb;
       if (!seq_after(seq, tx_last_seq)) begin
         tx_replay_back++;
         tx_replay_from = seq;
+        timer_replay_started(w.cycle, tag_code(w.tag) == CODE_PARITY);
       end
       if (seq_add(tx_last_seq, 1) != tx_next_new_seq) tx_replay_restarts++;
       // A replay requested inside the parity span waits for the set's last parity
@@ -380,6 +381,8 @@ module llr_tb;
       return;
     end
     if (seq != tx_next_new_seq) fail($sformatf("new codeword seq %0d on pcs_tx, expected seq %0d", seq, tx_next_new_seq));
+    // Data unacknowledged from here on
+    if (timer_acked == seq) timer_move(w.cycle);
     set_controls_close(seq);
     tx_next_new_seq = seq_add(seq, 1);
     tx_new_codewords++;
@@ -421,6 +424,11 @@ module llr_tb;
     fields = control_fields(w);
     tx_last_control = fields;
     control_budget_check(w, fields);
+    // The link is up again once the block sends no restart flag after the last reason to drop it
+    if (!fields.restart_req && !fields.restart_ack && !timer_link && w.cycle >= timer_link_down + REQUEST_LATE + DECIDE_AHEAD + 4) begin
+      timer_link = 1;
+      timer_move(w.cycle);
+    end
     if (answer_watch) begin
       if (fields.restart_ack) begin
         if (answer_count == 0) answer_cycle = w.cycle;
@@ -541,6 +549,156 @@ module llr_tb;
   longint nak_watch_from = 0;
   int nak_bound_checks = 0;
   int nak_bound_worst = 0;
+
+  // Control codewords owed (specification, section Scheduler). A good control codeword with a
+  // restart flag asks for a control codeword of its own, and so does a codeword that the run marks
+  // as deciding a NAK. The request reaches the framer from 5 to 9 cycles after the arrival's last
+  // beat on pcs_rx (the design's 5 cycles and the NAK bound), and a codeword starts on pcs_tx 7
+  // cycles after it is decided. A control codeword decided 5 cycles or more after that last beat
+  // may therefore answer it. A new MAC codeword decided 9 cycles or more after it, while it is
+  // still owed, must not go at a boundary that admits control.
+  localparam int DECIDE_AHEAD = 7;
+  localparam int REQUEST_EARLY = 5;
+  localparam int REQUEST_LATE = 9;
+  longint owed_last_beat[$];
+  string owed_what[$];
+  int owed_checks = 0;
+  longint port_up_cycle = 0;
+
+  function automatic bit admits_control(int index);
+    return index <= 7 * DEPTH - 1 || index == SET_LEN - 1;
+  endfunction
+
+  function automatic void owe_control(codeword w, longint last_beat);
+    control_t fields;
+    string what;
+    // A codeword that began before the port reset had ended is ignored
+    if (last_beat - 9 < port_up_cycle + 4) return;
+    what = "";
+    if (tag_code(w.sent_tag) == CODE_CONTROL && !w.impaired) begin
+      fields = control_fields(w);
+      if (fields.restart_req || fields.restart_ack)
+        what = $sformatf("control codeword with restart_req %0b and restart_ack %0b", fields.restart_req, fields.restart_ack);
+    end
+    if (w.decides_nak) what = $sformatf("codeword seq %0d that decides a NAK", tag_seq(w.sent_tag));
+    if (what == "") return;
+    owed_last_beat.push_back(last_beat);
+    owed_what.push_back(what);
+  endfunction
+
+  // At the start of a codeword on pcs_tx: a control codeword answers what it may answer, and a new
+  // MAC codeword is held against the rest
+  function automatic void owed_step(bit control, bit fresh_data, int seq, longint start);
+    int i;
+    int index;
+    bit judged;
+    index = set_index(seq_add(seq, -1));
+    judged = 0;
+    i = 0;
+    while (i < owed_last_beat.size()) begin
+      if (control && start - DECIDE_AHEAD >= owed_last_beat[i] + REQUEST_EARLY) begin
+        owed_last_beat.delete(i);
+        owed_what.delete(i);
+      end else if (fresh_data && admits_control(index) && start - DECIDE_AHEAD >= owed_last_beat[i] + REQUEST_LATE) begin
+        judged = 1;
+        fail($sformatf("MAC codeword seq %0d started on pcs_tx in cycle %0d, decided after set index %0d, which admits control, %0d cycles after the last beat of a %s, with no control codeword since",
+                       seq, start, index, start - DECIDE_AHEAD - owed_last_beat[i], owed_what[i]));
+        owed_last_beat.delete(i);
+        owed_what.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    if (fresh_data && admits_control(index) && owed_last_beat.size() > 0) judged = 1;
+    if (judged) owed_checks++;
+  endfunction
+
+  // Replay timer (specification, section Replay). While the block's link is up and it holds
+  // unacknowledged data, the timer must bring a replay onto pcs_tx within REPLAY_TIMEOUT plus
+  // TIMER_ALLOW of the latest of these marks: the last beat of an arrival that may have moved the
+  // acknowledge point, the start of a new codeword sent with nothing unacknowledged, the start of
+  // the last replay, the first parity after it (the timer asks for nothing before), the link
+  // coming up, and a change of REPLAY_TIMEOUT once it has crossed. The acknowledge point moves
+  // ACK_TO_POINT cycles after an arrival's last beat (6 of the NAK bound to the retry controller and
+  // 3 to the framer), the count starts a cycle later, and the expiry leads the replay's first beat
+  // on pcs_tx by TIMER_START in an idle block: the request is registered, prepared for 3 cycles and
+  // armed at the boundary 3 cycles later, and the first codeword is decided a cycle after the arm.
+  // TIMER_ALLOW adds the codeword in progress, the rest of a set that a request inside the span
+  // closes first (up to 2D - 1 codewords) and one control codeword ahead of the replay. Every cycle
+  // after the expiry with pcs_tx not ready moves the deadline on by one.
+  localparam int ACK_TO_POINT = 6 + 3;
+  localparam int TIMER_START = 1 + 3 + 3 + 7;
+  localparam int TIMER_PIPE = ACK_TO_POINT + 1 + TIMER_START;
+  localparam int TIMER_ALLOW = TIMER_PIPE + (2 * DEPTH + 1) * 10;
+  // A settings write reaches clk_port within 17 ns of its data phase, which ends 2 hclk cycles
+  // after the bench starts it
+  localparam int SETTINGS_CROSS = 30;
+  int timer_value = 2048;
+  longint timer_setting = 0;
+  bit timer_link = 0;
+  longint timer_link_down = 0;
+  int timer_acked = 0;
+  int timer_last_ack = -1;
+  longint timer_mark = 0;
+  bit timer_parity_due = 0;
+  longint timer_parity = 0;
+  int timer_stalls = 0;
+  bit timer_running = 0;
+  longint timer_nominal = 0;
+  int timer_checks = 0;
+  int timer_margin = -1;
+
+  function automatic void timer_move(longint at);
+    if (at > timer_mark) timer_mark = at;
+    timer_stalls = 0;
+  endfunction
+
+  function automatic void timer_arrival(codeword w, longint last_beat);
+    control_t fields;
+    if (tag_code(w.sent_tag) != CODE_CONTROL || w.impaired) return;
+    fields = control_fields(w);
+    if (fields.restart_req || fields.restart_ack) begin
+      timer_link = 0;
+      timer_link_down = last_beat;
+      return;
+    end
+    if (fields.ack != timer_last_ack || fields.ack != timer_acked) timer_move(last_beat);
+    if (seq_distance(fields.ack, timer_acked) <= seq_distance(tx_next_new_seq, timer_acked)) timer_acked = fields.ack;
+    timer_last_ack = fields.ack;
+  endfunction
+
+  // A replay that starts while the watch runs closes it; its margin is the time left
+  function automatic void timer_replay_started(longint start, bit parity);
+    if (timer_running) begin
+      timer_checks++;
+      if (timer_margin < 0 || int'(timer_nominal + TIMER_ALLOW + timer_stalls - start) < timer_margin)
+        timer_margin = int'(timer_nominal + TIMER_ALLOW + timer_stalls - start);
+    end
+    timer_move(start);
+    timer_parity_due = !parity;
+  endfunction
+
+  function automatic void timer_step();
+    bit due;
+    due = timer_link && timer_acked != tx_next_new_seq && !timer_parity_due;
+    if (!due) begin
+      timer_running = 0;
+      return;
+    end
+    timer_nominal = timer_mark + timer_value;
+    if (timer_parity > timer_nominal) timer_nominal = timer_parity;
+    if (timer_setting > timer_nominal) timer_nominal = timer_setting;
+    if (!timer_running) begin
+      timer_running = 1;
+      timer_stalls = 0;
+    end
+    if (observed > timer_nominal && observed >= 8 && !ready_hist[(observed - 8) % 16]) timer_stalls++;
+    if (observed > timer_nominal + TIMER_ALLOW + timer_stalls) begin
+      fail($sformatf("no replay on pcs_tx by cycle %0d with data unacknowledged (acknowledge %0d, next sequence %0d): REPLAY_TIMEOUT %0d since cycle %0d, plus %0d and %0d cycles not ready",
+                     observed, timer_acked, tx_next_new_seq, timer_value, timer_nominal - timer_value, TIMER_ALLOW, timer_stalls));
+      timer_move(observed);
+    end
+  endfunction
 
   // Filler rule: the framer counts the cycles in which it offers the MAC a codeword start
   // (mac_tx_ready high outside a codeword) and the MAC starts none. The framer sees the port
@@ -683,6 +841,12 @@ module llr_tb;
         tx_word.cycle = observed;
         tx_open = 1;
         tx_beat = 0;
+        owed_step(pcs_tx_tag == control_tag(), tag_is_data(pcs_tx_tag) && tag_seq(pcs_tx_tag) == tx_next_new_seq,
+                  tag_seq(pcs_tx_tag), observed);
+        if (tag_code(pcs_tx_tag) == CODE_PARITY && timer_parity_due) begin
+          timer_parity_due = 0;
+          timer_parity = observed;
+        end
         if (pcs_tx_tag == control_tag()) begin
           nak = int'(pcs_tx_data[16:13]);
           if (tx_nak_last >= 0 && nak != tx_nak_last) begin
@@ -929,6 +1093,10 @@ module llr_tb;
       next_rx_data = rx_word.beat[rx_beat];
       next_rx_tag = rx_word.tag;
       next_rx_flag = rx_word.uncorrectable;
+      if (rx_beat == 9) begin
+        owe_control(rx_word, cycle);
+        timer_arrival(rx_word, cycle);
+      end
       if (rx_beat == 9 && rx_word.decides_nak) begin
         arm_nak_watch(cycle);
         // Where delivery stands when the NAK is decided (it is raised within 6 cycles)
@@ -1233,6 +1401,13 @@ module llr_tb;
     mac_delivered = 0;
     mac_first_taken_after_reset = -1;
     mac_first_ready_after_reset = -1;
+    owed_last_beat.delete();
+    owed_what.delete();
+    timer_link = 0;
+    timer_link_down = cycle;
+    timer_acked = expected_first_seq;
+    timer_last_ack = -1;
+    timer_parity_due = 0;
     if (far_mode) begin
       transmit_board().pending_optional();
       if (far != null) rx_forget(far.oldest_unfreed);
@@ -1284,6 +1459,10 @@ module llr_tb;
   always @(posedge hclk) begin
     if (!ahb_hresetn) ahb_reset_seen <= 1'b1;
     if (!ahb_hresetn) rx_enable_written = 0;
+    if (!ahb_hresetn) begin
+      timer_value = 2048;
+      timer_setting = cycle + SETTINGS_CROSS;
+    end
     if (ahb_reset_seen && ahb_hresetn) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) fail("unknown value on an AHB output or irq after reset");
       if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is not 1");
@@ -1305,6 +1484,7 @@ module llr_tb;
     else port_low_cycles = 0;
     port_fell = 0;
     if (port_low_cycles == 1) port_reset_taken();
+    if (port_low_cycles != 0) port_up_cycle = cycle + 1;
 
     // Start only with valid, in reset too. The first sample comes before any
     // edge, when a gate netlist still shows its power-up state.
@@ -1314,6 +1494,7 @@ module llr_tb;
     if (port_low_cycles == 0) begin
       monitor_pcs_tx();
       monitor_mac_rx();
+      timer_step();
     end
     monitor_pcs_rx();
     check_outputs();
@@ -1355,6 +1536,8 @@ module llr_tb;
              test_name, filler_checks, filler_worst, ack_floor_checks);
     $display("run %s: %0d control codewords on pcs_tx, at most %0d in one of %0d sets, %0d checked against the repeat interval",
              test_name, tx_controls, set_controls_max, sets_counted, control_spacing_checks);
+    $display("run %s: %0d MAC codewords checked against a control codeword owed, %0d replays checked against the replay timer (least margin %0d)",
+             test_name, owed_checks, timer_checks, timer_margin);
     if (mac_board.delivered + far_board.delivered == 0) fail("nothing was delivered in this run");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
@@ -1368,6 +1551,10 @@ module llr_tb;
     if (address == REG_FILLER_TIMEOUT) begin
       filler_timeout = data[7:0];
       filler_exempt = 1;
+    end
+    if (address == REG_REPLAY_TIMEOUT) begin
+      timer_value = data[15:0];
+      timer_setting = cycle + SETTINGS_CROSS;
     end
     if (address == REG_CONTROL) begin
       tx_enable_written = data[0];
