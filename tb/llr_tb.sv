@@ -330,6 +330,27 @@ module llr_tb;
     return index >= 7 * DEPTH && index <= SET_LEN - 2;
   endfunction
 
+  // The first jump back to one sequence on pcs_tx, and the first replayed copy of another with
+  // the count of replayed codewords that follow it in order
+  int jump_watch_seq = -1;
+  longint jump_watch_cycle = -1;
+  int replay_watch_seq = -1;
+  longint replay_watch_cycle = -1;
+  int replay_watch_run = 0;
+  bit replay_watch_open = 0;
+
+  function automatic void replay_watch_step(int seq, bit replayed, longint start);
+    if (replay_watch_seq < 0) return;
+    if (replay_watch_open) begin
+      if (replayed && seq == seq_add(replay_watch_seq, replay_watch_run)) replay_watch_run++;
+      else replay_watch_open = 0;
+    end else if (replayed && seq == replay_watch_seq && replay_watch_cycle < 0) begin
+      replay_watch_cycle = start;
+      replay_watch_run = 1;
+      replay_watch_open = 1;
+    end
+  endfunction
+
   function automatic void tx_numbered_check(codeword w);
     int place;
     int seq;
@@ -358,6 +379,7 @@ module llr_tb;
       if (!seq_after(seq, tx_last_seq)) begin
         tx_replay_back++;
         tx_replay_from = seq;
+        if (seq == jump_watch_seq && jump_watch_cycle < 0) jump_watch_cycle = w.cycle;
         timer_replay_started(w.cycle, tag_code(w.tag) == CODE_PARITY);
       end
       if (seq_add(tx_last_seq, 1) != tx_next_new_seq) tx_replay_restarts++;
@@ -375,6 +397,7 @@ module llr_tb;
     end
     if (ack_floor_valid) ack_floor_checks++;
     tx_last_seq = seq;
+    replay_watch_step(seq, tx_record.exists(seq), w.cycle);
     if (tx_record.exists(seq)) begin
       tx_replayed++;
       if (!tx_record[seq].same_content(w)) fail($sformatf("replayed seq %0d differs from its first transmission", seq));
@@ -2690,6 +2713,8 @@ module llr_tb;
     far_parity_overflow(1);
     far_parity_overflow(0);
     control_first_case();
+    control_second_case();
+    timer_ack_cases();
   endtask
 
   // NAK while the free pointer F stands at R inside a rebuilt set that is draining. The NAK
@@ -4536,6 +4561,276 @@ module llr_tb;
     drain(4000);
   endtask
 
+  // A far-end codeword put on the line past the line's rules, sampled between edges so that
+  // its beat 0 is on pcs_rx FAR_DELAY cycles later and its last beat 9 cycles after that
+  function automatic void far_inject(codeword w);
+    w.sent_tag = w.tag;
+    w.cycle = cycle + line_in.delay;
+    line_in.queue.push_back(w);
+  endfunction
+
+  // The replay timer against an acknowledge that arrives as it expires. With nothing outstanding
+  // and the next sequence S at a set start, the MAC hands over the data of S to S + 31 and the far
+  // end's control codewords are taken off the line, so the timer runs from S. The far end then
+  // sends one control codeword with ack = S + 27, the next set start, and nothing more. A first
+  // point sends it once the timer's replay from S is on pcs_tx, which gives the expiry TIMER_START
+  // cycles before that replay's first codeword. The other points place its last beat on pcs_rx
+  // from 14 cycles before the expiry to 14 after, one cycle apart. In every point a replay of
+  // S + 27 to S + 31 must start on pcs_tx within REPLAY_TIMEOUT plus TIMER_PIPE cycles of that
+  // last beat. Where the acknowledge point moves ahead of the expiry, the timer restarts from it
+  // before asking, so that replay may not come before REPLAY_TIMEOUT.
+  localparam int TIMER_CASE_TIMEOUT = 700;
+  localparam int TIMER_SWEEP = 14;
+
+  int timer_points = 0;
+  int timer_moved = 0;
+  int timer_latest = -1;
+
+  task automatic timer_ack_point(input int offset, input bit calibrate, inout int expiry_delay);
+    int start;
+    longint sent;
+    longint target;
+    longint beat0;
+    longint last;
+    longint deadline;
+    line_rule rule;
+    control_t fields;
+    wait_quiet();
+    ready_mode = READY_ALWAYS;
+    start = tx_next_new_seq;
+    rule = line_in.erase_control(0, -1, cycle, 64'h7FFF_FFFF_FFFF_FFFF);
+    rule.action = ACTION_DROP;
+    mac_budget = SET_LEN + 5 - DEPTH;
+    mac_offer = 1;
+    jump_watch_seq = start;
+    jump_watch_cycle = -1;
+    replay_watch_seq = seq_add(start, SET_LEN);
+    replay_watch_cycle = -1;
+    replay_watch_run = 0;
+    replay_watch_open = 0;
+    while (!(tx_record.exists(start) && seq_distance(tx_next_new_seq, start) < SET_LEN) && cycle_limit - cycle > 3000)
+      wait_cycles(1);
+    // The coverage build evaluates both arms of a ?:, so the record is read under an if
+    sent = cycle;
+    if (tx_record.exists(start)) sent = tx_record[start].cycle;
+    if (calibrate) begin
+      while (jump_watch_cycle < 0 && cycle - sent < TIMER_CASE_TIMEOUT + 500) wait_cycles(1);
+      if (jump_watch_cycle < 0) begin
+        fail($sformatf("no timer replay from seq %0d within %0d cycles of its start on pcs_tx", start, TIMER_CASE_TIMEOUT + 500));
+        rule.to_cycle = cycle;
+        return;
+      end
+      expiry_delay = int'(jump_watch_cycle - TIMER_START - sent);
+      @(negedge clk_port);
+      target = cycle + FAR_DELAY + 9;
+    end else begin
+      target = sent + expiry_delay + offset;
+    end
+    while (cycle < target - FAR_DELAY - 9) @(negedge clk_port);
+    fields = '0;
+    fields.ack = seq_add(start, SET_LEN);
+    fields.nak_count = far.nak_count;
+    fields.base = far.oldest_unfreed;
+    far_inject(control_codeword(fields));
+    wait_rx_start(control_tag(), 0, 100, beat0);
+    last = beat0 + 9;
+    if (beat0 < 0 || last != target)
+      fail($sformatf("case did not meet its condition: the acknowledge's last beat came in cycle %0d, not %0d", last, target));
+    deadline = last + TIMER_CASE_TIMEOUT + TIMER_PIPE;
+    // Without a replay the run waits until the replay timer check has had its say as well
+    while (replay_watch_run < 5 && cycle <= last + TIMER_CASE_TIMEOUT + TIMER_ALLOW + 20) wait_cycles(1);
+    timer_points++;
+    if (jump_watch_cycle >= 0 && jump_watch_cycle < replay_watch_cycle) timer_moved++;
+    if (replay_watch_cycle < 0 || replay_watch_cycle > deadline)
+      fail($sformatf("acknowledge %0d with last beat %0d cycles from the timer's expiry (cycle %0d): no replay of seq %0d to %0d on pcs_tx by cycle %0d, REPLAY_TIMEOUT %0d plus %0d",
+                     seq_add(start, SET_LEN), offset, last, seq_add(start, SET_LEN), seq_add(start, SET_LEN + 4), deadline,
+                     TIMER_CASE_TIMEOUT, TIMER_PIPE));
+    else if (replay_watch_run < 5)
+      fail($sformatf("replay from seq %0d in cycle %0d carried only %0d codewords of seq %0d to %0d in order",
+                     replay_watch_seq, replay_watch_cycle, replay_watch_run, replay_watch_seq, seq_add(start, SET_LEN + 4)));
+    else if (offset < -ACK_TO_POINT && replay_watch_cycle < last + TIMER_CASE_TIMEOUT)
+      fail($sformatf("acknowledge %0d with last beat %0d cycles before the timer's expiry: replay of seq %0d started %0d cycles after it, before REPLAY_TIMEOUT %0d",
+                     seq_add(start, SET_LEN), -offset, replay_watch_seq, replay_watch_cycle - last, TIMER_CASE_TIMEOUT));
+    if (replay_watch_cycle >= 0 && int'(replay_watch_cycle - last) > timer_latest) timer_latest = int'(replay_watch_cycle - last);
+    if (trace)
+      note($sformatf("timer point %0d: seq %0d sent in cycle %0d, ack last beat %0d, replay from seq %0d in cycle %0d, replay of seq %0d in cycle %0d (%0d after the ack)",
+                     offset, start, sent, last, start, jump_watch_cycle, replay_watch_seq, replay_watch_cycle, replay_watch_cycle - last));
+    replay_watch_seq = -1;
+    jump_watch_seq = -1;
+    rule.to_cycle = cycle;
+    far.control_wanted = 1;
+  endtask
+
+  task automatic timer_ack_cases();
+    int expiry_delay;
+    int only;
+    limit_from_now(3000 * (2 * TIMER_SWEEP + 2));
+    ahb_write(REG_REPLAY_TIMEOUT, TIMER_CASE_TIMEOUT);
+    expiry_delay = 0;
+    timer_ack_point(0, 1, expiry_delay);
+    if ($value$plusargs("timer_offset=%d", only)) begin
+      timer_ack_point(only, 0, expiry_delay);
+    end else begin
+      for (int offset = -TIMER_SWEEP; offset <= TIMER_SWEEP; offset++) timer_ack_point(offset, 0, expiry_delay);
+    end
+    ahb_write(REG_REPLAY_TIMEOUT, 2048);
+    mac_budget = DATA_LEN;
+    mac_offer = 1;
+    drain(4000);
+    $display("run %s: %0d timer points, expiry %0d cycles after seq S on pcs_tx, %0d replays moved on from S, latest replay of S + 27 %0d cycles after the acknowledge (bound %0d)",
+             test_name, timer_points, expiry_delay, timer_moved, timer_latest, TIMER_CASE_TIMEOUT + TIMER_PIPE);
+  endtask
+
+  task automatic run_timer_ack();
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    mac_offer = 1;
+    mac_budget = DATA_LEN;
+    drain(4000);
+    timer_ack_cases();
+  endtask
+
+  // A second control codeword ahead of a MAC codeword. As in control_first, the block holds 48
+  // codewords with the MAC offering the next, the far end's control codewords are taken off the
+  // line and the replay timer replays from the oldest held set. During the replay the block sends
+  // its rule 4 control codeword REPEAT_DECIDE cycles after the previous control codeword started
+  // on pcs_tx, at the first boundary that admits control. The far end's control codeword, with
+  // ack equal to the block's next sequence (which ends the replay) and restart_ack = 1 while the
+  // block is not restarting (rule 3), is placed so that its last beat on pcs_rx comes 3 cycles
+  // before that decision. The rule 4 codeword is then decided before the request can reach the
+  // framer, and the next boundary comes after it has. No replayed codeword, parity or filler
+  // waits there and the last index admits control, so the requested control codeword must start
+  // on pcs_tx right behind the rule 4 one, before the MAC codeword at set index 21, and within
+  // the 16 cycles of the NAK bound plus the cycles that pcs_tx is busy.
+  // The repeat count starts 2 cycles after a control codeword is decided, so the next request
+  // comes 258 cycles after that decision
+  localparam int REPEAT_DECIDE = REPEAT_CYCLES + 2 - DECIDE_AHEAD;
+  localparam int SECOND_LEAD = 3;
+
+  task automatic control_second_case();
+    int base;
+    int controls;
+    int fresh;
+    int replayed;
+    int first_new;
+    int rule4_index;
+    int busy;
+    bit offering;
+    longint mark;
+    longint previous;
+    longint replay_start;
+    longint request;
+    longint decide;
+    longint target;
+    longint beat0;
+    longint rule4;
+    longint second;
+    line_rule rule;
+    control_t fields;
+    cycle_limit = cycle + 8000;
+    ready_mode = READY_ALWAYS;
+    // This start of the replay puts the rule 4 codeword after the replayed codeword at set index 18
+    ahb_write(REG_REPLAY_TIMEOUT, 860);
+    wait_quiet();
+    base = tx_next_new_seq;
+    rule = line_in.erase_control(0, -1, cycle, 64'h7FFF_FFFF_FFFF_FFFF);
+    rule.action = ACTION_DROP;
+    mac_budget = SLOTS;
+    mac_offer = 1;
+    mark = cycle;
+    jump_watch_seq = base;
+    jump_watch_cycle = -1;
+    while (tx_next_new_seq != seq_add(base, 48) && cycle - mark < 1500) wait_cycles(1);
+    while (jump_watch_cycle < 0 && cycle - mark < 3000) wait_cycles(1);
+    replay_start = jump_watch_cycle;
+    jump_watch_seq = -1;
+    if (tx_next_new_seq != seq_add(base, 48) || replay_start < 0) begin
+      fail($sformatf("case did not meet its condition: next seq %0d and no replay from %0d, expected %0d held and a timer replay",
+                     tx_next_new_seq, base, 48));
+      rule.to_cycle = cycle;
+      return;
+    end
+
+    // The replay's codewords start every 10 cycles from replay_start, and each boundary comes 10
+    // cycles after the decision before it. The rule 4 codeword is decided at the first boundary
+    // after its request whose last index admits control, and it must leave time to send the far
+    // end's codeword.
+    decide = -1;
+    while (decide < 0 && cycle - mark < 3000) begin
+      previous = control_last_cycle;
+      request = previous + REPEAT_DECIDE;
+      for (int j = 1; j < 48; j++) begin
+        if (replay_start - DECIDE_AHEAD + 10 * j >= request && admits_control(set_index(seq_add(base, j - 1)))) begin
+          decide = replay_start - DECIDE_AHEAD + 10 * j;
+          rule4_index = set_index(seq_add(base, j - 1));
+          break;
+        end
+      end
+      if (decide >= 0 && decide - SECOND_LEAD - FAR_DELAY - 9 <= cycle) decide = -1;
+      if (decide < 0) while (control_last_cycle == previous && cycle - mark < 3000) wait_cycles(1);
+    end
+    if (decide < 0) begin
+      fail("case did not meet its condition: no rule 4 control codeword to place during the replay");
+      rule.to_cycle = cycle;
+      return;
+    end
+    target = decide - SECOND_LEAD;
+    while (cycle < target - FAR_DELAY - 9) @(negedge clk_port);
+    fields = '0;
+    fields.ack = seq_add(base, 48);
+    fields.nak_count = far.nak_count;
+    fields.restart_ack = 1;
+    fields.base = far.oldest_unfreed;
+    far_inject(control_codeword(fields));
+    wait_rx_start(control_tag(), 0, 100, beat0);
+    offering = mac_busy && mac_beat == 0;
+    controls = tx_controls;
+    while (tx_controls == controls && cycle - mark < 3000) wait_cycles(1);
+    rule4 = control_last_cycle;
+    if (beat0 < 0 || beat0 + 9 != target || rule4 - DECIDE_AHEAD != decide || !offering) begin
+      fail($sformatf("case did not meet its condition: the far end's last beat in cycle %0d and the control codeword before the request in cycle %0d, expected %0d and %0d, with the MAC offering",
+                     beat0 + 9, rule4, target, decide + DECIDE_AHEAD));
+      rule.to_cycle = cycle;
+      return;
+    end
+
+    // The next codeword on pcs_tx must be the requested control codeword
+    controls = tx_controls;
+    fresh = tx_new_codewords;
+    replayed = tx_replayed;
+    while (tx_controls == controls && tx_new_codewords == fresh && tx_replayed == replayed && cycle - mark < 3000) wait_cycles(1);
+    second = tx_controls != controls ? control_last_cycle : -1;
+    // The rule 4 codeword's beats after the far end's last beat are the cycles that pcs_tx is busy
+    busy = int'(rule4 + 9 - (rule4 > target ? rule4 : target + 1) + 1);
+    if (tx_new_codewords != fresh)
+      fail($sformatf("MAC codeword seq %0d (set index %0d) on pcs_tx ahead of the requested control codeword: the rule 4 control codeword was decided in cycle %0d after set index %0d, the far end's ack %0d and restart_ack = 1 came with last beat in cycle %0d",
+                     seq_add(base, 48), set_index(seq_add(base, 48)), decide, rule4_index, seq_add(base, 48), target));
+    else if (tx_replayed != replayed)
+      fail($sformatf("replayed codeword on pcs_tx after the acknowledge %0d that ended the replay, ahead of the requested control codeword",
+                     seq_add(base, 48)));
+    else if (second < 0 || second > target + 16 + busy)
+      fail($sformatf("requested control codeword started on pcs_tx in cycle %0d, after cycle %0d, 16 cycles after the last beat in cycle %0d plus %0d cycles busy",
+                     second, target + 16 + busy, target, busy));
+    mark = cycle;
+    while (tx_new_codewords == fresh && cycle - mark < 200) wait_cycles(1);
+    first_new = seq_add(tx_next_new_seq, -1);
+    rule.to_cycle = cycle;
+    $display("run %s: replay from seq %0d in cycle %0d, rule 4 control codeword decided in cycle %0d after set index %0d, ack %0d with restart_ack = 1 last beat in cycle %0d, requested control codeword on pcs_tx in cycle %0d (bound 16 plus %0d busy), first new codeword %0d",
+             test_name, base, replay_start, decide, rule4_index, seq_add(base, 48), target, second, busy, first_new);
+    ahb_write(REG_REPLAY_TIMEOUT, 2048);
+    mac_budget = DATA_LEN;
+    drain(4000);
+  endtask
+
+  task automatic run_control_second();
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    mac_offer = 1;
+    mac_budget = DATA_LEN;
+    drain(4000);
+    control_second_case();
+  endtask
+
   task automatic run_control_first();
     start_far_end(0);
     far_offer(DATA_LEN);
@@ -4576,6 +4871,8 @@ module llr_tb;
       "peer_restarting": run_peer_restarting();
       "enables_off": run_enables_off();
       "control_first": run_control_first();
+      "timer_ack": run_timer_ack();
+      "control_second": run_control_second();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
