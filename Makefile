@@ -88,7 +88,7 @@ bench-regs:
 
 # The link testbench's runs alone, with the simulator. Sign-off counts them
 # for coverage and mutants but does not judge them, so CI does.
-LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay
+LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset
 
 .PHONY: link-bench
 link-bench:

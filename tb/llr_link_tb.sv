@@ -323,6 +323,11 @@ module llr_link_tb;
   int first_seq [2] = '{0, 0};
   bit restarting [2] = '{0, 0};
   int replays_seen [2] = '{0, 0};
+  // Control codewords sent by each end, the last of them, and the last beat of the last
+  // restart_ack = 1 that reached each end
+  int controls_sent [2] = '{0, 0};
+  control_t last_control [2];
+  longint answer_arrived [2] = '{-1, -1};
 
   function automatic void tx_complete(int e, codeword w);
     control_t fields;
@@ -334,6 +339,8 @@ module llr_link_tb;
       fields = control_fields(w);
       if (!control_well_formed(w)) fail($sformatf("end %0d: malformed control codeword on pcs_tx", e));
       handshake_control_sent(e, w, fields);
+      controls_sent[e]++;
+      last_control[e] = fields;
       if (restarting[e] && !fields.restart_req) restarting[e] = 0;
       // Answer to the other end's restart: that end delivers again from this base
       if (fields.restart_ack && restarting[r]) board[e].rewind(fields.base);
@@ -441,6 +448,8 @@ module llr_link_tb;
   int mac_rx_beat [2] = '{0, 0};
   int delivered [2] = '{0, 0};
   int last_delivered_seq [2] = '{-1, -1};
+  int delivery_watch_seq [2] = '{-1, -1};
+  longint delivery_watch_cycle [2] = '{-1, -1};
 
   function automatic void monitor_mac_rx(int e);
     if (!port_rst_n[e]) begin
@@ -471,6 +480,7 @@ module llr_link_tb;
       if (trace) note($sformatf("end %0d mac_rx seq %0d", e, tag_seq(mac_rx_word[e].tag)));
       delivered[e]++;
       last_delivered_seq[e] = tag_seq(mac_rx_word[e].tag);
+      if (last_delivered_seq[e] == delivery_watch_seq[e] && delivery_watch_cycle[e] < 0) delivery_watch_cycle[e] = cycle;
     end
   endfunction
 
@@ -874,6 +884,7 @@ module llr_link_tb;
     control_t fields;
     if (tag_code(w.sent_tag) != CODE_CONTROL || w.impaired) return;
     fields = control_fields(w);
+    if (fields.restart_ack) answer_arrived[e] = cycle;
     if (nak_track[e] && nak_arrival_count[e] >= 0 && int'(fields.nak_count) != nak_arrival_count[e] &&
         !fields.restart_req && !fields.restart_ack) begin
       nak_track[e] = 0;
@@ -1206,6 +1217,92 @@ module llr_link_tb;
              test_name, announces_seen[0], releases_checked[0]);
   endtask
 
+  // A block reset twice within one restart handshake. End 0 streams to end 1 and is reset with
+  // FIRST_SET = 180. Once its announcement (base 4860) has left on pcs_tx it is reset again,
+  // with FIRST_SET = 176 written in between, before end 1's answer can reach it. Its pcs_tx_ready
+  // is held low as the second reset ends, so that end 1's restart_ack = 1, which answers the first
+  // announcement, reaches end 0 before end 0 can announce again. End 0 must not take that answer:
+  // its first control codeword after the second reset must announce base 4752, and end 1 must
+  // deliver end 0's stream from 4752.
+  localparam int STALE_FIRST_SET = 180;
+  localparam int FRESH_FIRST_SET = 176;
+
+  task automatic run_double_reset();
+    int controls;
+    int fresh;
+    longint released;
+    longint stale;
+    longint mark;
+    cycle_limit = 12000;
+    bring_up(0, 40);
+    offer(DATA_LEN);
+    drain(2000);
+    mac_budget[0] = 1 << 20;
+    wait_cycles(300);
+
+    ahb_write(0, REG_FIRST_SET, STALE_FIRST_SET);
+    wait_cycles(40);
+    @(posedge clk_port);
+    first_seq[0] = STALE_FIRST_SET * SET_LEN;
+    port_rst_n[0] <= 1'b0;
+    wait_cycles(20);
+    controls = controls_sent[0];
+    port_rst_n[0] <= 1'b1;
+    ahb_write(0, REG_FIRST_SET, FRESH_FIRST_SET);
+    mark = cycle;
+    while (controls_sent[0] == controls && cycle - mark < 400) wait_cycles(1);
+    if (controls_sent[0] == controls || !last_control[0].restart_req || last_control[0].base != first_seq[0]) begin
+      fail($sformatf("case did not meet its condition: end 0 sent no announcement of base %0d after its first reset", first_seq[0]));
+      return;
+    end
+
+    // Second reset as soon as the announcement has left, with pcs_tx_ready low as it ends
+    ready_held[0] = 1;
+    @(posedge clk_port);
+    fresh = FRESH_FIRST_SET * SET_LEN;
+    first_seq[0] = fresh;
+    port_rst_n[0] <= 1'b0;
+    wait_cycles(20);
+    controls = controls_sent[0];
+    port_rst_n[0] <= 1'b1;
+    released = cycle;
+    while (answer_arrived[0] < released + 4 && cycle - released < 256 + 200) wait_cycles(1);
+    wait_cycles(20);
+    if (answer_arrived[0] < released + 4 || controls_sent[0] != controls) begin
+      fail($sformatf("case did not meet its condition: no restart_ack = 1 from end 1 reached end 0 between the end of its second reset in cycle %0d and its first control codeword",
+                     released));
+      ready_held[0] = 0;
+      return;
+    end
+    stale = answer_arrived[0];
+    note($sformatf("end 1's restart_ack = 1 reached end 0 in cycle %0d, %0d cycles after its second reset was released, with end 0's pcs_tx_ready low",
+                   stale, stale - released));
+    ready_held[0] = 0;
+
+    // The first control codeword after the second reset announces the new base, and the stream
+    // from it is delivered
+    delivery_watch_seq[1] = fresh;
+    delivery_watch_cycle[1] = -1;
+    mark = cycle;
+    while (controls_sent[0] == controls && cycle - mark < 400) wait_cycles(1);
+    if (controls_sent[0] == controls)
+      fail("end 0 sent no control codeword after its pcs_tx_ready came back");
+    else if (!last_control[0].restart_req || last_control[0].base != fresh)
+      fail($sformatf("end 0's first control codeword after its second reset carries restart_req %0d and base %0d, expected an announcement of base %0d: it took end 1's restart_ack = 1 of cycle %0d, which answered the announcement from before that reset",
+                     last_control[0].restart_req, last_control[0].base, fresh, stale));
+    while (delivery_watch_cycle[1] < 0 && cycle - mark < 3000) wait_cycles(1);
+    if (delivery_watch_cycle[1] < 0)
+      fail($sformatf("end 1 delivered no codeword seq %0d of end 0's stream from its first sequence within 3000 cycles of end 0's pcs_tx_ready coming back",
+                     fresh));
+    else
+      note($sformatf("end 1 delivered seq %0d of end 0's new stream %0d cycles after end 0's pcs_tx_ready came back",
+                     fresh, delivery_watch_cycle[1] - mark));
+    mac_budget = '{0, 0};
+    drain(4000);
+    $display("run %s: end 0 reset with first sequences %0d and %0d, end 1's stale restart_ack = 1 reached it %0d cycles after the second reset, seq %0d delivered by end 1 in cycle %0d",
+             test_name, STALE_FIRST_SET * SET_LEN, fresh, stale - released, fresh, delivery_watch_cycle[1]);
+  endtask
+
   initial begin
     for (int e = 0; e < 2; e++) begin
       board[e] = new($sformatf("end %0d to end %0d", e, 1 - e));
@@ -1221,6 +1318,7 @@ module llr_link_tb;
       "short_timer": run_short_timer();
       "handshake_ack": run_handshake_ack();
       "restart_replay": run_restart_replay();
+      "double_reset": run_double_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
