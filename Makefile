@@ -104,10 +104,39 @@ link-bench:
 # The runs of release 1.4's mends on release 1.3's RTL, outside sign-off
 # and CI: each must fail there, which shows what the mends fixed. Release
 # 1.3's RTL is rtl/ at commit 9d91a69, so this needs the repository's history.
-BEFORE_COMMIT = 9d91a69
+BEFORE_13_COMMIT = 9d91a69
+BEFORE_13 = $(abspath $(BUILD))/before_mends_1_3
+MEND_13_RUNS = reset_enable restart_rebuild nak_in_flight peer_restarting enables_off control_first
+MEND_13_LINK_RUNS = short_timer handshake_ack restart_replay
+
+.PHONY: before-mends-1.3
+before-mends-1.3:
+	rm -rf $(BEFORE_13)
+	mkdir -p $(BEFORE_13)
+	git archive $(BEFORE_13_COMMIT) rtl | tar -x -C $(BEFORE_13)
+	passed=0; \
+	for run in $(MEND_13_RUNS); do \
+		$(MAKE) --no-print-directory bench-run RUN=$$run RTL="$(addprefix $(BEFORE_13)/,$(RTL))" RUN_DIR=$(BEFORE_13) \
+			> /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+		grep -m 1 -h '^BENCH FAIL' $(BEFORE_13)/llr_tb_$$run.log | sed "s/^/$$run: /"; \
+	done; \
+	for run in $(MEND_13_LINK_RUNS); do \
+		$(MAKE) --no-print-directory bench-run BENCH_TOP=llr_link_tb RUN=$$run RTL="$(addprefix $(BEFORE_13)/,$(RTL))" \
+			RUN_DIR=$(BEFORE_13) > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+		grep -m 1 -h '^BENCH FAIL' $(BEFORE_13)/llr_link_tb_$$run.log | sed "s/^/$$run: /"; \
+	done; \
+	$(MAKE) --no-print-directory bench-regs REGS_RTL_DIR=$(BEFORE_13)/rtl REGS_BENCH=$(BEFORE_13)/regs \
+		REGS_DEFINES=+define+LLR_REGS_WRITTEN_SOURCE > /dev/null 2>&1 && { echo "bench-regs: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+	grep -m 1 -h '^BENCH FAIL' $(BEFORE_13)/regs/llr_ahb_regs_tb.log | sed "s/^/bench-regs: /"; \
+	echo "before-mends-1.3: $$passed of $(words $(MEND_13_RUNS) $(MEND_13_LINK_RUNS) x) runs passed on release 1.3"; \
+	test $$passed -eq 0
+
+# The runs of the mends that followed release 1.4, on release 1.4's RTL
+# (rtl/ at commit bb703cb), outside sign-off and CI: each must fail there.
+BEFORE_COMMIT = bb703cb
 BEFORE = $(abspath $(BUILD))/before_mends
-MEND_RUNS = reset_enable restart_rebuild nak_in_flight peer_restarting enables_off control_first
-MEND_LINK_RUNS = short_timer handshake_ack restart_replay
+MEND_RUNS = timer_ack control_second
+MEND_LINK_RUNS = double_reset
 
 .PHONY: before-mends
 before-mends:
@@ -117,18 +146,15 @@ before-mends:
 	passed=0; \
 	for run in $(MEND_RUNS); do \
 		$(MAKE) --no-print-directory bench-run RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" RUN_DIR=$(BEFORE) \
-			> /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+			> /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
 		grep -m 1 -h '^BENCH FAIL' $(BEFORE)/llr_tb_$$run.log | sed "s/^/$$run: /"; \
 	done; \
 	for run in $(MEND_LINK_RUNS); do \
 		$(MAKE) --no-print-directory bench-run BENCH_TOP=llr_link_tb RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" \
-			RUN_DIR=$(BEFORE) > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
+			RUN_DIR=$(BEFORE) > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
 		grep -m 1 -h '^BENCH FAIL' $(BEFORE)/llr_link_tb_$$run.log | sed "s/^/$$run: /"; \
 	done; \
-	$(MAKE) --no-print-directory bench-regs REGS_RTL_DIR=$(BEFORE)/rtl REGS_BENCH=$(BEFORE)/regs \
-		REGS_DEFINES=+define+LLR_REGS_WRITTEN_SOURCE > /dev/null 2>&1 && { echo "bench-regs: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
-	grep -m 1 -h '^BENCH FAIL' $(BEFORE)/regs/llr_ahb_regs_tb.log | sed "s/^/bench-regs: /"; \
-	echo "before-mends: $$passed of $(words $(MEND_RUNS) $(MEND_LINK_RUNS) x) runs passed on release 1.3"; \
+	echo "before-mends: $$passed of $(words $(MEND_RUNS) $(MEND_LINK_RUNS)) runs passed on release 1.4"; \
 	test $$passed -eq 0
 
 # The testbench's stress run, outside sign-off: random line faults against a

@@ -385,7 +385,7 @@ Release 1.3 was run at its ports at D = 3 and D = 2, against a far end that keep
 the rules and as two blocks joined PCS to PCS, and ten faults of its RTL came out.
 All ten are mended in ``rtl/`` and laid out by a new run of the flow
 (``runs/release_1_4.rst``). Each case fails on release 1.3's RTL (``make
-before-mends``) and passes now.
+before-mends-1.3``) and passes now.
 
 .. list-table::
    :header-rows: 1
