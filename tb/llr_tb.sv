@@ -276,6 +276,8 @@ module llr_tb;
   int tx_replay_starts = 0;
   int tx_replay_restarts = 0;
   bit tx_control_since = 0;
+  // Control codewords started on pcs_tx since the last numbered codeword started
+  int tx_control_run = 0;
   int tx_controls = 0;
   int tx_fillers = 0;
   int tx_parities = 0;
@@ -866,6 +868,8 @@ module llr_tb;
         tx_beat = 0;
         owed_step(pcs_tx_tag == control_tag(), tag_is_data(pcs_tx_tag) && tag_seq(pcs_tx_tag) == tx_next_new_seq,
                   tag_seq(pcs_tx_tag), observed);
+        if (pcs_tx_tag == control_tag()) tx_control_run++;
+        else tx_control_run = 0;
         if (tag_code(pcs_tx_tag) == CODE_PARITY && timer_parity_due) begin
           timer_parity_due = 0;
           timer_parity = observed;
@@ -1410,6 +1414,7 @@ module llr_tb;
     tx_next_new_seq = expected_first_seq;
     tx_last_seq = -1;
     tx_control_since = 0;
+    tx_control_run = 0;
     control_last_cycle = -1;
     set_counting = 0;
     tx_nak_last = -1;
@@ -2714,6 +2719,7 @@ module llr_tb;
     far_parity_overflow(0);
     control_first_case();
     control_second_case();
+    control_hold_cases();
     timer_ack_cases();
   endtask
 
@@ -4643,7 +4649,7 @@ module llr_tb;
     if (jump_watch_cycle >= 0 && jump_watch_cycle < replay_watch_cycle) timer_moved++;
     if (replay_watch_cycle < 0 || replay_watch_cycle > deadline)
       fail($sformatf("acknowledge %0d with last beat %0d cycles from the timer's expiry (cycle %0d): no replay of seq %0d to %0d on pcs_tx by cycle %0d, REPLAY_TIMEOUT %0d plus %0d",
-                     seq_add(start, SET_LEN), offset, last, seq_add(start, SET_LEN), seq_add(start, SET_LEN + 4), deadline,
+                     seq_add(start, SET_LEN), last - sent - expiry_delay, last, seq_add(start, SET_LEN), seq_add(start, SET_LEN + 4), deadline,
                      TIMER_CASE_TIMEOUT, TIMER_PIPE));
     else if (replay_watch_run < 5)
       fail($sformatf("replay from seq %0d in cycle %0d carried only %0d codewords of seq %0d to %0d in order",
@@ -4699,13 +4705,16 @@ module llr_tb;
   // block is not restarting (rule 3), is placed so that its last beat on pcs_rx comes 3 cycles
   // before that decision. The rule 4 codeword is then decided before the request can reach the
   // framer, and the next boundary comes after it has. No replayed codeword, parity or filler
-  // waits there and the last index admits control, so the requested control codeword must start
-  // on pcs_tx right behind the rule 4 one, before the MAC codeword at set index 21, and within
-  // the 16 cycles of the NAK bound plus the cycles that pcs_tx is busy.
+  // waits there and the last index admits control, so the requested control codeword must be
+  // decided there, before the MAC codeword at set index 21.
   // The repeat count starts 2 cycles after a control codeword is decided, so the next request
   // comes 258 cycles after that decision
   localparam int REPEAT_DECIDE = REPEAT_CYCLES + 2 - DECIDE_AHEAD;
   localparam int SECOND_LEAD = 3;
+  // The first boundary after the rule 4 codeword comes 10 cycles after its decision and moves the
+  // replay to the acknowledge that ends it. A control codeword during a replay waits a cycle more,
+  // until the acknowledge point's place has settled, since it is placed by that index.
+  localparam int SECOND_BOUNDARY = 10 + 2;
 
   task automatic control_second_case();
     int base;
@@ -4714,7 +4723,6 @@ module llr_tb;
     int replayed;
     int first_new;
     int rule4_index;
-    int busy;
     bit offering;
     longint mark;
     longint previous;
@@ -4800,23 +4808,22 @@ module llr_tb;
     replayed = tx_replayed;
     while (tx_controls == controls && tx_new_codewords == fresh && tx_replayed == replayed && cycle - mark < 3000) wait_cycles(1);
     second = tx_controls != controls ? control_last_cycle : -1;
-    // The rule 4 codeword's beats after the far end's last beat are the cycles that pcs_tx is busy
-    busy = int'(rule4 + 9 - (rule4 > target ? rule4 : target + 1) + 1);
     if (tx_new_codewords != fresh)
       fail($sformatf("MAC codeword seq %0d (set index %0d) on pcs_tx ahead of the requested control codeword: the rule 4 control codeword was decided in cycle %0d after set index %0d, the far end's ack %0d and restart_ack = 1 came with last beat in cycle %0d",
                      seq_add(base, 48), set_index(seq_add(base, 48)), decide, rule4_index, seq_add(base, 48), target));
     else if (tx_replayed != replayed)
       fail($sformatf("replayed codeword on pcs_tx after the acknowledge %0d that ended the replay, ahead of the requested control codeword",
                      seq_add(base, 48)));
-    else if (second < 0 || second > target + 16 + busy)
-      fail($sformatf("requested control codeword started on pcs_tx in cycle %0d, after cycle %0d, 16 cycles after the last beat in cycle %0d plus %0d cycles busy",
-                     second, target + 16 + busy, target, busy));
+    else if (second < 0 || second > rule4 + SECOND_BOUNDARY)
+      fail($sformatf("requested control codeword started on pcs_tx in cycle %0d, not by cycle %0d at the first boundary after the rule 4 codeword of cycle %0d and the acknowledge point's settling",
+                     second, rule4 + SECOND_BOUNDARY, rule4));
     mark = cycle;
     while (tx_new_codewords == fresh && cycle - mark < 200) wait_cycles(1);
     first_new = seq_add(tx_next_new_seq, -1);
     rule.to_cycle = cycle;
-    $display("run %s: replay from seq %0d in cycle %0d, rule 4 control codeword decided in cycle %0d after set index %0d, ack %0d with restart_ack = 1 last beat in cycle %0d, requested control codeword on pcs_tx in cycle %0d (bound 16 plus %0d busy), first new codeword %0d",
-             test_name, base, replay_start, decide, rule4_index, seq_add(base, 48), target, second, busy, first_new);
+    $display("run %s: replay from seq %0d in cycle %0d, rule 4 control codeword decided in cycle %0d after set index %0d, ack %0d with restart_ack = 1 last beat in cycle %0d, requested control codeword decided in cycle %0d (bound %0d), first new codeword %0d",
+             test_name, base, replay_start, decide, rule4_index, seq_add(base, 48), target, second - DECIDE_AHEAD,
+             rule4 + SECOND_BOUNDARY - DECIDE_AHEAD, first_new);
     ahb_write(REG_REPLAY_TIMEOUT, 2048);
     mac_budget = DATA_LEN;
     drain(4000);
@@ -4829,6 +4836,165 @@ module llr_tb;
     mac_budget = DATA_LEN;
     drain(4000);
     control_second_case();
+  endtask
+
+  // At most one control codeword between two numbered codewords while a replayed codeword or a
+  // filler waits (specification, section Where control codewords may go). The far end sends a
+  // burst of control codewords with restart_ack = 1 while the block is not restarting, one every
+  // 10 cycles, each asking for a control codeword of its own (rule 3), with an acknowledge that
+  // moves nothing. The first burst starts 80 cycles before the replay timer expires with 48
+  // codewords held, so that it covers the replay's request and its first codewords. The expiry
+  // comes REPLAY_TIMEOUT after the first of them started on pcs_tx, and 7 cycles later at most
+  // one control codeword may start before the replay's first codeword. After that, no two may
+  // start without a replayed codeword between them until the burst's last request is answered
+  // or the replay ends. The second burst comes while fillers close a set that the MAC left after
+  // set index 2 (FILLER_TIMEOUT = 4), and no two control codewords may start without a filler
+  // between them until the set's last filler before the parity span.
+  localparam int BURST_REPLAY = 20;
+  localparam int BURST_FILLER = 10;
+
+  task automatic stale_burst(input int count, input int ack, output longint last_beat);
+    control_t fields;
+    codeword w;
+    longint first;
+    @(negedge clk_port);
+    first = cycle + FAR_DELAY;
+    fields = '0;
+    fields.ack = ack;
+    fields.nak_count = far.nak_count;
+    fields.restart_ack = 1;
+    fields.base = far.oldest_unfreed;
+    for (int k = 0; k < count; k++) begin
+      w = control_codeword(fields);
+      w.sent_tag = w.tag;
+      w.cycle = first + 10 * k;
+      line_in.queue.push_back(w);
+    end
+    last_beat = first + 10 * (count - 1) + 9;
+  endtask
+
+  task automatic control_hold_replay();
+    int base;
+    int controls;
+    int early;
+    int among;
+    int worst;
+    longint mark;
+    longint sent;
+    longint expiry;
+    longint last_beat;
+    longint replay_start;
+    line_rule rule;
+    ready_mode = READY_ALWAYS;
+    ahb_write(REG_REPLAY_TIMEOUT, TIMER_CASE_TIMEOUT);
+    wait_quiet();
+    base = tx_next_new_seq;
+    rule = line_in.erase_control(0, -1, cycle, 64'h7FFF_FFFF_FFFF_FFFF);
+    rule.action = ACTION_DROP;
+    mac_budget = SLOTS;
+    mac_offer = 1;
+    jump_watch_seq = base;
+    jump_watch_cycle = -1;
+    mark = cycle;
+    while (!(tx_record.exists(base) && tx_next_new_seq == seq_add(base, 48)) && cycle - mark < 1500) wait_cycles(1);
+    sent = cycle;
+    if (tx_record.exists(base)) sent = tx_record[base].cycle;
+    expiry = sent + TIMER_CASE_TIMEOUT;
+    while (cycle < expiry - 80 - FAR_DELAY) wait_cycles(1);
+    stale_burst(BURST_REPLAY, base, last_beat);
+
+    // Up to the replay's first codeword
+    controls = tx_controls;
+    early = 0;
+    while (jump_watch_cycle < 0 && cycle <= last_beat + REQUEST_LATE + DECIDE_AHEAD + 10) begin
+      @(negedge clk_port);
+      if (pcs_tx_valid && pcs_tx_start && pcs_tx_tag == control_tag() && cycle > expiry + DECIDE_AHEAD) early++;
+    end
+    replay_start = jump_watch_cycle;
+    jump_watch_seq = -1;
+
+    // From the replay's first codeword on
+    worst = 0;
+    among = tx_controls;
+    while (cycle <= last_beat + REQUEST_LATE + DECIDE_AHEAD + 10 && tx_last_seq != seq_add(base, 47)) begin
+      @(negedge clk_port);
+      if (tx_control_run > worst) worst = tx_control_run;
+    end
+    among = tx_controls - among;
+    if (early > 1)
+      fail($sformatf("%0d control codewords started on pcs_tx after the replay timer's expiry in cycle %0d and before the replay's first codeword (cycle %0d), with the replay waiting, at most 1 allowed",
+                     early, expiry, replay_start));
+    else if (replay_start < 0 || replay_start > last_beat)
+      fail($sformatf("case did not meet its condition: no replay from seq %0d during the burst of control codewords (last beat in cycle %0d)",
+                     base, last_beat));
+    else if (worst > 1)
+      fail($sformatf("%0d control codewords in a row on pcs_tx during the replay from seq %0d, with a replayed codeword waiting",
+                     worst, base));
+    else if (among < 2)
+      fail($sformatf("case did not meet its condition: only %0d control codewords on pcs_tx during the replay", among));
+    note($sformatf("control hold: replay from seq %0d in cycle %0d, expiry %0d, burst's last beat %0d, %0d control codewords before the replay, %0d during it",
+                   base, replay_start, expiry, last_beat, early, among));
+    rule.to_cycle = cycle;
+    far.control_wanted = 1;
+    mac_budget = DATA_LEN;
+    drain(4000);
+  endtask
+
+  task automatic control_hold_fillers();
+    int base;
+    int fillers;
+    int among;
+    int worst;
+    longint mark;
+    longint last_beat;
+    line_rule rule;
+    ready_mode = READY_ALWAYS;
+    ahb_write(REG_FILLER_TIMEOUT, 4);
+    wait_quiet();
+    base = tx_next_new_seq;
+    rule = line_in.erase_control(0, -1, cycle, 64'h7FFF_FFFF_FFFF_FFFF);
+    rule.action = ACTION_DROP;
+    fillers = tx_fillers;
+    mac_budget = DEPTH;
+    mac_offer = 1;
+    mark = cycle;
+    while (tx_fillers == fillers && cycle - mark < 1000) wait_cycles(1);
+    stale_burst(BURST_FILLER, base, last_beat);
+    worst = 0;
+    among = tx_controls;
+    while (cycle <= last_beat + REQUEST_LATE + DECIDE_AHEAD + 10 && seq_distance(tx_next_new_seq, base) < 7 * DEPTH) begin
+      @(negedge clk_port);
+      if (tx_control_run > worst) worst = tx_control_run;
+    end
+    among = tx_controls - among;
+    if (tx_fillers == fillers || set_index(seq_add(tx_next_new_seq, -1)) < DEPTH)
+      fail($sformatf("case did not meet its condition: no filler after seq %0d", seq_add(base, DEPTH - 1)));
+    else if (worst > 1)
+      fail($sformatf("%0d control codewords in a row on pcs_tx while fillers close the set of seq %0d", worst, base));
+    else if (among < 2)
+      fail($sformatf("case did not meet its condition: only %0d control codewords on pcs_tx among the fillers", among));
+    note($sformatf("control hold: fillers from seq %0d, burst's last beat %0d, %0d control codewords among them",
+                   seq_add(base, DEPTH), last_beat, among));
+    rule.to_cycle = cycle;
+    far.control_wanted = 1;
+    ahb_write(REG_FILLER_TIMEOUT, 32);
+    drain(4000);
+  endtask
+
+  task automatic control_hold_cases();
+    limit_from_now(8000);
+    control_hold_replay();
+    control_hold_fillers();
+    ahb_write(REG_REPLAY_TIMEOUT, 2048);
+  endtask
+
+  task automatic run_control_hold();
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    mac_offer = 1;
+    mac_budget = DATA_LEN;
+    drain(4000);
+    control_hold_cases();
   endtask
 
   task automatic run_control_first();
@@ -4873,6 +5039,7 @@ module llr_tb;
       "control_first": run_control_first();
       "timer_ack": run_timer_ack();
       "control_second": run_control_second();
+      "control_hold": run_control_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
