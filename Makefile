@@ -132,10 +132,12 @@ before-mends-1.3:
 	test $$passed -eq 0
 
 # The runs of the mends that followed release 1.4, on release 1.4's RTL
-# (rtl/ at commit bb703cb), outside sign-off and CI: each must fail there.
+# (rtl/ at commit bb703cb), outside sign-off and CI: each must fail there. The
+# runs go on past the first failure, so that the case's own check shows beside
+# the checks that every run makes.
 BEFORE_COMMIT = bb703cb
 BEFORE = $(abspath $(BUILD))/before_mends
-MEND_RUNS = timer_ack control_second
+MEND_RUNS = timer_ack control_second control_hold
 MEND_LINK_RUNS = double_reset
 
 .PHONY: before-mends
@@ -146,13 +148,13 @@ before-mends:
 	passed=0; \
 	for run in $(MEND_RUNS); do \
 		$(MAKE) --no-print-directory bench-run RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" RUN_DIR=$(BEFORE) \
-			> /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
-		grep -m 1 -h '^BENCH FAIL' $(BEFORE)/llr_tb_$$run.log | sed "s/^/$$run: /"; \
+			RUN_ARGS=+keep_going > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
+		grep -m 4 -h '^BENCH FAIL' $(BEFORE)/llr_tb_$$run.log | cut -c 1-200 | sed "s/^/$$run: /"; \
 	done; \
 	for run in $(MEND_LINK_RUNS); do \
 		$(MAKE) --no-print-directory bench-run BENCH_TOP=llr_link_tb RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" \
-			RUN_DIR=$(BEFORE) > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
-		grep -m 1 -h '^BENCH FAIL' $(BEFORE)/llr_link_tb_$$run.log | sed "s/^/$$run: /"; \
+			RUN_DIR=$(BEFORE) RUN_ARGS=+keep_going > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
+		grep -m 4 -h '^BENCH FAIL' $(BEFORE)/llr_link_tb_$$run.log | cut -c 1-200 | sed "s/^/$$run: /"; \
 	done; \
 	echo "before-mends: $$passed of $(words $(MEND_RUNS) $(MEND_LINK_RUNS)) runs passed on release 1.4"; \
 	test $$passed -eq 0
