@@ -463,3 +463,47 @@ before-mends-1.3``) and passes now.
        has acknowledged it.
      - ``make bench-regs``
 
+
+Release 1.5
+===========
+
+Release 1.4 was run at its ports at D = 3 and D = 2, alone against a far end that
+keeps the rules, and three faults of its RTL came out. The first and the third
+stopped the link. All three are mended in ``rtl/`` and laid out by a new run of
+the flow (``runs/release_1_5.rst``). Each case fails on release 1.4's RTL (``make
+before-mends``) and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 25
+     - A timer replay that an acknowledge made void before it started held the
+       replay timer for good, so a lost replayed X or a lost last parity was never
+       recovered.
+     - serious
+     - Fixed. The timer's pending request is freed when the acknowledge moves, and
+       the timer asks again REPLAY_TIMEOUT cycles after the move.
+     - ``timer_ack``, at the end of ``+test=far_nak``, and the replay timer check
+       in every run
+   * - 26
+     - After a control codeword, a second requested one waited behind an offered
+       MAC codeword.
+     - minor
+     - Fixed. A second control codeword waits only while a replayed codeword, a
+       parity or a filler waits, and a MAC codeword never holds it back.
+     - ``control_second`` and ``control_hold``, at the end of ``+test=far_nak``,
+       and the control-owed check in every run
+   * - 27
+     - A block reset twice within one restart handshake took the peer's answer to
+       its first announcement, and the peer then dropped the new stream.
+     - serious
+     - Fixed. A restarting block takes restart_ack = 1 only after its own
+       announcement has started on ``pcs_tx`` since its reset, and the far-end
+       model keeps the same rule.
+     - ``double_reset`` in the link testbench
