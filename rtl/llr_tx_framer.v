@@ -386,14 +386,14 @@ module llr_tx_framer #(
   // An acknowledge that overtakes the replay point moves the replay up to it
   // (pick_skip), since the sets below it may be freed. Replay picks wait until
   // the acknowledge point's slot and place have caught up (track_ready), and so
-  // do control codewords during a replay, because the skip changes the index
-  // that places them. The lower choices wait with a control codeword held back
-  // this way (control_due), so that it still goes first.
+  // do control codewords while replayed codewords remain, because the skip
+  // changes the index that places them. The lower choices wait with a control
+  // codeword held back this way (control_due), so that it still goes first.
   wire track_ready = (ack_seq == tx_ack_point) & ~ack_stale;
-  wire skip_due = replay_active & (ack_ahead | ~track_ready);
 
   wire replay_wait = replay_request_q | prep_valid | index_valid | replay_pending;
   wire replay_more = replay_active & (replay_seq != next_seq);
+  wire skip_due = replay_more & (ack_ahead | ~track_ready);
 
   // A replay asked for inside the span starts only after the set's last parity,
   // because a jump back would let the peer count a replayed or erased codeword
