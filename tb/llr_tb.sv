@@ -4712,9 +4712,9 @@ module llr_tb;
   localparam int REPEAT_DECIDE = REPEAT_CYCLES + 2 - DECIDE_AHEAD;
   localparam int SECOND_LEAD = 3;
   // The first boundary after the rule 4 codeword comes 10 cycles after its decision and moves the
-  // replay to the acknowledge that ends it. A control codeword during a replay waits a cycle more,
-  // until the acknowledge point's place has settled, since it is placed by that index.
-  localparam int SECOND_BOUNDARY = 10 + 2;
+  // replay to the acknowledge that ends it. The next boundary, a cycle later, is the one at which a
+  // MAC codeword could be decided, and the control codeword must be decided there.
+  localparam int SECOND_BOUNDARY = 10 + 1;
 
   task automatic control_second_case();
     int base;
