@@ -99,26 +99,26 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.counters[86]", "u_ahb_regs.last_seen[75]", "u_group_buffer.bank0_read_data[398]",
-    "u_group_buffer.bank1_read_data[133]", "u_group_buffer.bank1_read_data[281]",
-    "u_group_buffer.bank1_read_data[499]", "u_group_buffer.bank1_read_data[53]",
-    "u_group_buffer.bank1_read_data[62]", "u_group_buffer.mac_rx_data[139]", "u_group_buffer.mac_rx_data[43]",
-    "u_group_buffer.mac_rx_data[503]", "u_group_buffer.write0_data[109]", "u_group_buffer.write0_data[346]",
-    "u_group_buffer.write0_data[510]", "u_group_buffer.write0_data[81]", "u_group_buffer.write1_data[194]",
-    "u_group_buffer.write1_data[493]", "u_repair_engine.bank[1].acc[114]", "u_repair_engine.bank[1].acc[329]",
-    "u_repair_engine.bank[1].acc[87]", "u_repair_engine.queue[39]", "u_repair_engine.u_crc.term[31]",
-    "u_replay_buffer.bank0_hold[377]", "u_replay_buffer.bank0_hold[446]", "u_replay_buffer.bank0_hold[474]",
-    "u_replay_buffer.bank0_hold[484]", "u_replay_buffer.bank1_hold[228]", "u_replay_buffer.bank1_hold[492]",
-    "u_replay_buffer.merged[373]", "u_replay_buffer.pcs_tx_data[228]", "u_replay_buffer.pcs_tx_data[241]",
-    "u_replay_buffer.pcs_tx_data[361]", "u_replay_buffer.pcs_tx_data[375]", "u_replay_buffer.pcs_tx_data[39]",
-    "u_retry_ctrl.last_ack_field[1]", "u_rx_checker.crc_field[28]", "u_rx_checker.d2_data[196]",
-    "u_rx_checker.d2_data[309]", "u_rx_checker.d2_data[447]", "u_rx_checker.good_seq[5]",
-    "u_rx_checker.in_data[134]", "u_rx_checker.in_data[173]", "u_rx_checker.in_data[345]",
-    "u_rx_checker.in_data[350]", "u_rx_checker.rebuild_slots[15]", "u_tx_framer.beat_data[174]",
-    "u_tx_framer.beat_data[214]", "u_tx_framer.beat_data[311]", "u_tx_framer.beat_data[466]",
-    "u_tx_framer.d2_data[137]", "u_tx_framer.en_replay0", "u_tx_framer.filler_slot[14]", "u_tx_framer.in_data[443]",
-    "u_tx_framer.in_data[478]", "u_tx_framer.low_override[38]", "u_tx_framer.next_seq[4]",
-    "u_tx_framer.u_crc.out_crc[28]", "u_tx_framer.zero_select[3]"]
+except = ["spare_*", "u_ahb_regs.counters[25]", "u_ahb_regs.events_taken[1]", "u_ahb_regs.events_taken[2]",
+    "u_ahb_regs.first_set[7]", "u_ahb_regs.u_sync_status.q[2]", "u_group_buffer.bank0_read_data[303]",
+    "u_group_buffer.bank0_read_data[462]", "u_group_buffer.bank1_read_data[306]",
+    "u_group_buffer.bank1_read_data[447]", "u_group_buffer.bank1_read_data[71]",
+    "u_group_buffer.bank1_read_data[85]", "u_group_buffer.mac_rx_data[127]", "u_group_buffer.mac_rx_data[2]",
+    "u_group_buffer.mac_rx_data[305]", "u_group_buffer.mac_rx_data[65]", "u_group_buffer.read1_row[7]",
+    "u_group_buffer.slot_good[37]", "u_group_buffer.write0_data[109]", "u_group_buffer.write0_data[112]",
+    "u_group_buffer.write1_data[185]", "u_group_buffer.write1_data[312]", "u_repair_engine.bank[0].acc[177]",
+    "u_repair_engine.bank[0].acc[386]", "u_repair_engine.bank[0].acc[508]", "u_replay_buffer.bank0_fold_q[0]",
+    "u_replay_buffer.bank0_fold_q[4]", "u_replay_buffer.bank0_fold_q[6]", "u_replay_buffer.bank0_hold[176]",
+    "u_replay_buffer.bank0_hold[200]", "u_replay_buffer.bank0_hold[236]", "u_replay_buffer.bank0_hold[434]",
+    "u_replay_buffer.bank1_hold[108]", "u_replay_buffer.bank1_hold[324]", "u_replay_buffer.bank1_hold[485]",
+    "u_replay_buffer.merge_start_q", "u_replay_buffer.merged[383]", "u_replay_buffer.pcs_tx_data[10]",
+    "u_replay_buffer.pcs_tx_data[244]", "u_replay_buffer.pcs_tx_data[258]", "u_replay_buffer.pcs_tx_data[342]",
+    "u_replay_buffer.pcs_tx_data[427]", "u_replay_buffer.pcs_tx_data[503]", "u_retry_ctrl.holdoff_count[6]",
+    "u_retry_ctrl.replay_count[11]", "u_rx_checker.d2_data[144]", "u_rx_checker.d2_data[51]",
+    "u_rx_checker.in_data[346]", "u_rx_checker.in_data[94]", "u_rx_checker.ready_control",
+    "u_rx_checker.rebuild_slots[0]", "u_rx_checker.u_crc.out_crc[1]", "u_rx_checker.u_crc.term[23]",
+    "u_rx_checker.verdict_decode", "u_tx_framer.beat_data[241]", "u_tx_framer.beat_data[459]",
+    "u_tx_framer.d1_tag[17]", "u_tx_framer.d2_data[388]", "u_tx_framer.in_data[6]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
