@@ -774,7 +774,8 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
    ``pcs_tx`` since its reset. An earlier one answers an announcement from before
    the reset, and the peer has then set its receive state from a base that may no
    longer hold. The peer receives the announcement before the restart_req = 0 that
-   follows it, so its receive state always comes from the latest base.
+   follows it, so its receive state comes from the latest base unless that
+   announcement is lost on the line.
 3. The peer receives restart_req = 0 while peer-restarting. It clears that state,
    sets its acknowledge point to its base and replays every codeword it holds from
    there. It does not take the ack field of that control codeword. A later timer
