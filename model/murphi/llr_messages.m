@@ -22,6 +22,7 @@ const
   RULE_ACK: true;           -- acknowledge the earlier of R and g + 1, not R alone
   RULE_ADMIT: true;         -- A admits set index 2 only when the set's last parity fits
   RULE_LAPPED: true;        -- F moves on during a wait that found R on its slot
+  RULE_ANNOUNCED: true;     -- restart_ack taken only after our own announcement has gone
 
 type
   seq_t: 0..MODULUS-1;
@@ -81,6 +82,7 @@ type
     retry: boolean;         -- replay requested, not yet started
     nakref: nak_t;
     restarting: boolean;
+    announced: boolean;     -- announcement sent since the reset
     peer_restarting: boolean;
     request: boolean;
     control_sent: boolean;
@@ -104,6 +106,7 @@ type
     queue: array [0..DEPTH-1] of seq_t;
     queued: 0..DEPTH;
     restarting: boolean;
+    announced: boolean;
     peer_restarting: boolean;
     request: boolean;
     below: boolean;
@@ -311,7 +314,9 @@ begin
       A.request := true;
       A.nakref := w.nak;
     endif;
-    if w.rack then
+    -- an answer that comes before our own announcement has gone answers the one
+    -- from before the reset, and the peer's receive state may rest on an old base
+    if w.rack & (A.announced | !RULE_ANNOUNCED) then
       A.restarting := false;
       A.request := true;
       A.nakref := w.nak;
@@ -606,10 +611,12 @@ begin
     B.request := true;
   endif;
   if w.rack & B.restarting then
-    B.restarting := false;
-    B.request := true;
-    clear_receive(w.base);
-    Seen.rewound := true;
+    if B.announced | !RULE_ANNOUNCED then
+      B.restarting := false;
+      B.request := true;
+      clear_receive(w.base);
+      Seen.rewound := true;
+    endif;
   elsif w.rack then
     -- the peer has not seen our restart_req = 0 yet, so it gets another control
     B.request := true;
@@ -702,6 +709,7 @@ begin
   A.retry := false;
   A.nakref := 0;
   A.restarting := false;
+  A.announced := false;
   A.peer_restarting := false;
   A.request := false;
   A.control_sent := false;
@@ -714,6 +722,7 @@ begin
   clear_receive(0);
   B.nak := 0;
   B.restarting := false;
+  B.announced := false;
   B.peer_restarting := false;
   B.request := false;
   B.below := false;
@@ -744,6 +753,9 @@ begin
   w.rack := A.peer_restarting;
   w.base := a_base();
   push(AB, w);
+  if A.restarting then
+    A.announced := true;
+  endif;
   A.request := false;
   A.control_sent := true;
 end;
@@ -839,6 +851,7 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     A.retry := false;
     undefine A.nakref;
     A.restarting := true;
+    A.announced := false;
     A.peer_restarting := false;
     A.request := true;
     A.control_sent := false;
@@ -979,6 +992,9 @@ begin
   w.req := B.restarting;
   w.rack := B.peer_restarting;
   send_back(w);
+  if B.restarting then
+    B.announced := true;
+  endif;
   B.request := false;
   B.below := false;
 end;
@@ -992,6 +1008,7 @@ begin
   clear_receive(0);
   B.nak := 0;
   B.restarting := true;
+  B.announced := false;
   B.peer_restarting := false;
   B.request := true;
   B.below := false;
