@@ -8,9 +8,10 @@ MODEL_TIME ?= 300
 MODEL_THREADS ?= 4
 RUMUR_FLAGS := --deadlock-detection stuck --max-errors 1 --threads $(MODEL_THREADS)
 
-# The message model runs in four sizes. Each size changes constants of the one source.
+# The message model runs in six sizes. Each size changes constants of the one source.
 # The two lapped runs take a peer that breaks the admission rule at set index 2.
-MODEL_RUNS := messages_loss messages_restart messages_peer messages_filler pipeline messages_lapped pipeline_lapped
+MODEL_RUNS := messages_loss messages_restart messages_peer messages_filler pipeline messages_lapped pipeline_lapped \
+  messages_twice
 messages_loss_SOURCE := llr_messages
 messages_loss_EDIT :=
 messages_restart_SOURCE := llr_messages
@@ -26,13 +27,24 @@ messages_lapped_EDIT := -e 's/^  RULE_ADMIT: true;/  RULE_ADMIT: false;/'
 pipeline_lapped_SOURCE := llr_pipeline
 pipeline_lapped_EDIT := -e 's/^  RULE_ADMIT: true;/  RULE_ADMIT: false;/' -e 's/^  LOSSES: 3;/  LOSSES: 2;/'
 
+# A is reset twice and may pick another first set at each reset. One loss only, to
+# stay within MODEL_TIME.
+messages_twice_SOURCE := llr_messages
+messages_twice_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 2;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+
 # Release 1.1's rule, F held through every wait, with the same peer. make model-stall
 # runs it, and it passes only when the verifier ends with the liveness property violated.
 messages_stall_SOURCE := llr_messages
 messages_stall_EDIT := $(messages_lapped_EDIT) -e 's/^  RULE_LAPPED: true;/  RULE_LAPPED: false;/'
 
-.PHONY: model model-tools model-stall
-.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
+# Release 1.4's restart rule, restart_ack taken as soon as it comes, in the twice run.
+# make model-answer passes only when the verifier stops on the stale acknowledge.
+messages_answer_SOURCE := llr_messages
+messages_answer_EDIT := $(messages_twice_EDIT) -e 's/^  RULE_ANNOUNCED: true;/  RULE_ANNOUNCED: false;/'
+
+.PHONY: model model-tools model-stall model-answer
+.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall messages_answer,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.result)
 	@cat $^
 
@@ -41,6 +53,12 @@ model-stall: $(MODEL_BUILD)/messages_stall.verifier
 	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/messages_stall.log 2>&1; test $$? -eq 1
 	@grep -q 'liveness property "progress: everything sent is acknowledged" violated' $(MODEL_BUILD)/messages_stall.log
 	@grep -E 'violated|states, |elapsed' $(MODEL_BUILD)/messages_stall.log
+
+model-answer: $(MODEL_BUILD)/messages_answer.verifier
+	@echo "model check messages_answer, expected to fail"
+	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/messages_answer.log 2>&1; test $$? -eq 1
+	@grep -q 'unexpected: acknowledge of a sequence never sent' $(MODEL_BUILD)/messages_answer.log
+	@grep -E 'failed|states, |elapsed' $(MODEL_BUILD)/messages_answer.log
 
 # rumur comes from the distribution
 model-tools:
