@@ -112,7 +112,7 @@ Every run checks these properties:
   A sent is acknowledged. Because the line erases only a bounded number of
   codewords in a run, this is the usual fair-line argument made finite.
 
-The model runs in four sizes from the one source. ``model.mk`` changes the
+The model runs in five sizes from the one source. ``model.mk`` changes the
 constants for each.
 
 ================ ========================================================
@@ -122,6 +122,7 @@ messages_loss    two losses, no fillers, no reset
 messages_restart two losses, one reset of A
 messages_peer    two losses, one reset of B
 messages_filler  one loss, the MAC may stop inside a set (fillers)
+messages_twice   one loss, two resets of A, each with first set 0 or 1
 ================ ========================================================
 
 A loss is an erased codeword in either direction or a damaged parity. The filler
@@ -130,7 +131,8 @@ four threads, too close to the limit.
 
 The message model leaves out the timing inside the ports (R and F move as soon as
 they may), receive and transmit disable, reset of both ports at once, a second
-reset, more than two losses in a run, a reset combined with fillers, B's own data,
+reset of B, two resets of A with more than one loss, more than two losses in a
+run, a reset combined with fillers, B's own data,
 damage to any tag field other than a parity's sequence, and the contents of data
 slots (a claim that the design accepts and whose CRC then fails writes a slot that
 is not good, which the model does not show).
@@ -187,17 +189,23 @@ Results
 -------
 
 Figures from one pass of ``make model`` with four verifier threads on a 15-thread
-host that other work was also using. The state counts do not depend on the load,
-and the times do.
+host that other work was also using, on the model sources of commit 0cf8369 (git
+blobs c3d6206 for the message model and 69891ea for the pipeline model). It took
+12 min 53 s. The state counts do not depend on the load, and the times do. Every
+run ended with "No error found" except messages_twice, which stopped on an
+assertion (section `Two resets within one handshake`_), so ``make model`` fails.
 
 ================ ============ ============= ==========
 run              states       rules fired   time (s)
 ================ ============ ============= ==========
-messages_loss    2,283,695    5,881,895     30
-messages_restart 5,890,470    17,494,908    93
-messages_peer    7,983,300    23,896,255    131
-messages_filler  1,714,095    4,252,445     20
-pipeline         6,301,346    15,816,729    153
+messages_loss    2,283,695    5,881,895     32
+messages_restart 5,890,470    17,494,908    101
+messages_peer    7,983,300    23,896,255    134
+messages_filler  1,714,095    4,252,445     22
+pipeline         6,444,746    16,163,789    173
+messages_lapped  10,136,490   25,434,800    164
+pipeline_lapped  4,227,195    9,968,177     93
+messages_twice   884 (error)  1,564         0
 ================ ============ ============= ==========
 
 The counts are lower than those of the earlier versions, although the runs now
@@ -580,6 +588,56 @@ messages_lapped   10,136,490   25,434,800    199
 pipeline_lapped   4,227,195    9,968,177     98
 messages_stall    10,347,280   25,905,260    220
 ================= ============ ============= ==========
+
+Two resets within one handshake
+-------------------------------
+
+A restarting block takes restart_ack = 1 only once its own announcement has
+started on ``pcs_tx`` since its reset (specification, section "Restart", step 2).
+Both ports of the message model keep that rule with a flag, set when the port sends
+a control codeword while restarting and cleared by its reset. ``RULE_ANNOUNCED``
+false gives release 1.4's rule, which took restart_ack whenever it came. With one
+reset no answer can arrive before the announcement, so messages_restart and
+messages_peer keep their state counts. The run messages_twice resets A twice, each
+time with first set 0 or 1, so the base can change between the resets. It keeps
+one loss to stay within the time limit.
+
+``make model-answer`` runs messages_twice with release 1.4's rule and passes only
+when the verifier stops on "unexpected: acknowledge of a sequence never sent". It
+stopped there after 557 to 4,626 states in nine tries, as the verifier's threads
+race. In its trace A is reset with first set 1, announces base 6 and is reset again
+with first set 0. B takes the announcement of base 6 and answers it, and A takes
+that answer before its own announcement of base 0 has gone. B's next control
+codeword acknowledges 6 while A's next sequence is 0. In the RTL that acknowledge
+is dropped as not fresh, B then drops A's new stream as not after g, and the link
+stops. The model stops at that acknowledge, which A never expects.
+
+The rule of step 2 does not pass messages_twice either. It stops on the same
+assertion after 884 states. This time A's announcement of base 0 goes out before
+B's answer to base 6 arrives, so A takes that answer. B sets its receive state
+from base 0 once the announcement reaches it, as the specification says, but a
+second answer that B sent while still on base 6 reaches A after its link is up
+and acknowledges 6. The flag can't tell an answer that the peer sent before the
+second announcement reached it from one sent after. This leaves two hazards:
+
+- An acknowledge of the first base, or of a stream from before the second reset,
+  reaches a block whose link is up again. The RTL drops it unless it lies between
+  the acknowledge point and the next sequence. The model's lines have no bound on
+  their delay, and a copy without the assertion fails "window: receiver resolves
+  only what was sent" once A has sent that far.
+- When the second announcement is erased, the block comes up on the stale answer
+  and the peer never sets its receive state from the new base, which is release
+  1.4's fault again. A copy whose A, once its link is up, ignores every control
+  codeword that B sent before it heard A's latest reset shows this with one loss
+  and an unchanged first set. B keeps the stream of the first restart and
+  acknowledges 1 to an A that has restarted at 0.
+
+This is open. The specification and the RTL are unchanged, and messages_twice
+fails until the rule is settled. A copy in which every control codeword carries a
+one-bit restart generation that the peer echoes, and in which a port takes nothing
+but restart_req from a codeword with another generation, passes messages_twice
+with 4,166,423 states in 69 s, with or without the flag. With two losses it did
+not end within 300 s.
 
 Decisions taken while writing the models
 ----------------------------------------
