@@ -604,7 +604,7 @@ one loss to stay within the time limit.
 
 ``make model-answer`` runs messages_twice with release 1.4's rule and passes only
 when the verifier stops on "unexpected: acknowledge of a sequence never sent". It
-stopped there after 557 to 4,626 states in nine tries, as the verifier's threads
+stopped there after 557 to 5,039 states in ten tries, as the verifier's threads
 race. In its trace A is reset with first set 1, announces base 6 and is reset again
 with first set 0. B takes the announcement of base 6 and answers it, and A takes
 that answer before its own announcement of base 0 has gone. B's next control
