@@ -632,8 +632,9 @@ second announcement reached it from one sent after. This leaves two hazards:
   and an unchanged first set. B keeps the stream of the first restart and
   acknowledges 1 to an A that has restarted at 0.
 
-This is open. The specification and the RTL are unchanged, and messages_twice
-fails until the rule is settled. A copy in which every control codeword carries a
+This is open. Neither the specification nor the RTL carries anything that ties an
+answer to the announcement it answers, and messages_twice fails until such a rule
+is settled. A copy in which every control codeword carries a
 one-bit restart generation that the peer echoes, and in which a port takes nothing
 but restart_req from a codeword with another generation, passes messages_twice
 with 4,166,423 states in 69 s, with or without the flag. With two losses it did
