@@ -33,9 +33,12 @@ set gate_cell ICGx2_ASAP7_75t_SL
 
 # The estimate puts the registers 10 to 20 ps later than extraction does
 # once the layout is routed, but the trees that end among the north macros
-# up to 12 ps earlier (six layouts of this block). Aimed at 318 ps here, the
-# sinks came to 275.5 to 320.2 ps routed, so the aim is 325 ps.
-set target_latency 325.0
+# up to 12 ps earlier (six layouts of this block). Aimed at 318 ps here, one
+# layout's sinks came to 275.5 to 320.2 ps routed. Aimed at 325 ps, a layout
+# whose trees spread over 52 ps routed put 11 replay hold registers at the
+# north edge 0.4 ps past the window, with a routed mean of 316.8 ps, so the
+# aim is 318 ps again.
+set target_latency 318.0
 
 proc microns {value} {
     expr {double($value) / $::dbu}
@@ -188,16 +191,18 @@ detailed_placement
 
 # Trees below the gates, on the ungated leaves and on hclk. Clusters of
 # 100 um left the replay hold registers at the north edge on long leaf wires,
-# 350 ps after the root once routed; 50 um clusters bring them inside the
-# window.
+# 350 ps after the root once routed, so clusters are held to 70 um. With 50 um
+# clusters and no x16 buffer, one placement gave replay bank 1 a tree of five
+# levels, 50 ps later than the others, and tree matching then took every tree
+# past the window.
 set fabric_net [output_net u_mux_fabric.u_mux Y]
 set tree_nets [concat $gated_nets [list [$leaf_net getName] [$fabric_net getName]]]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets \
-    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_size 64 \
-    -sink_clustering_max_diameter 50 \
+    -sink_clustering_max_diameter 70 \
     -max_skew 40
 estimate_parasitics -placement
 
