@@ -99,26 +99,25 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.counters[25]", "u_ahb_regs.events_taken[1]", "u_ahb_regs.events_taken[2]",
-    "u_ahb_regs.first_set[7]", "u_ahb_regs.u_sync_status.q[2]", "u_group_buffer.bank0_read_data[303]",
-    "u_group_buffer.bank0_read_data[462]", "u_group_buffer.bank1_read_data[306]",
-    "u_group_buffer.bank1_read_data[447]", "u_group_buffer.bank1_read_data[71]",
-    "u_group_buffer.bank1_read_data[85]", "u_group_buffer.mac_rx_data[127]", "u_group_buffer.mac_rx_data[2]",
-    "u_group_buffer.mac_rx_data[305]", "u_group_buffer.mac_rx_data[65]", "u_group_buffer.read1_row[7]",
-    "u_group_buffer.slot_good[37]", "u_group_buffer.write0_data[109]", "u_group_buffer.write0_data[112]",
-    "u_group_buffer.write1_data[185]", "u_group_buffer.write1_data[312]", "u_repair_engine.bank[0].acc[177]",
-    "u_repair_engine.bank[0].acc[386]", "u_repair_engine.bank[0].acc[508]", "u_replay_buffer.bank0_fold_q[0]",
-    "u_replay_buffer.bank0_fold_q[4]", "u_replay_buffer.bank0_fold_q[6]", "u_replay_buffer.bank0_hold[176]",
-    "u_replay_buffer.bank0_hold[200]", "u_replay_buffer.bank0_hold[236]", "u_replay_buffer.bank0_hold[434]",
-    "u_replay_buffer.bank1_hold[108]", "u_replay_buffer.bank1_hold[324]", "u_replay_buffer.bank1_hold[485]",
-    "u_replay_buffer.merge_start_q", "u_replay_buffer.merged[383]", "u_replay_buffer.pcs_tx_data[10]",
-    "u_replay_buffer.pcs_tx_data[244]", "u_replay_buffer.pcs_tx_data[258]", "u_replay_buffer.pcs_tx_data[342]",
-    "u_replay_buffer.pcs_tx_data[427]", "u_replay_buffer.pcs_tx_data[503]", "u_retry_ctrl.holdoff_count[6]",
-    "u_retry_ctrl.replay_count[11]", "u_rx_checker.d2_data[144]", "u_rx_checker.d2_data[51]",
-    "u_rx_checker.in_data[346]", "u_rx_checker.in_data[94]", "u_rx_checker.ready_control",
-    "u_rx_checker.rebuild_slots[0]", "u_rx_checker.u_crc.out_crc[1]", "u_rx_checker.u_crc.term[23]",
-    "u_rx_checker.verdict_decode", "u_tx_framer.beat_data[241]", "u_tx_framer.beat_data[459]",
-    "u_tx_framer.d1_tag[17]", "u_tx_framer.d2_data[388]", "u_tx_framer.in_data[6]"]
+except = ["spare_*", "u_ahb_regs.counter_copy[150]", "u_ahb_regs.counters[105]", "u_ahb_regs.counters[90]",
+    "u_ahb_regs.events_taken[2]", "u_ahb_regs.u_sync_control.q[2]", "u_group_buffer.bank1_read_data[129]",
+    "u_group_buffer.bank1_read_data[147]", "u_group_buffer.bank1_read_data[312]", "u_group_buffer.mac_rx_data[182]",
+    "u_group_buffer.mac_rx_data[2]", "u_group_buffer.mac_rx_data[37]", "u_group_buffer.mac_rx_data[393]",
+    "u_group_buffer.read1_row[2]", "u_group_buffer.slot_filler[10]", "u_group_buffer.write0_data[317]",
+    "u_group_buffer.write0_data[51]", "u_group_buffer.write1_data[189]", "u_group_buffer.write1_data[312]",
+    "u_repair_engine.bank[0].acc[172]", "u_repair_engine.bank[0].acc[303]", "u_repair_engine.bank[0].beat[0]",
+    "u_repair_engine.bank[1].acc[61]", "u_repair_engine.u_crc.term[19]", "u_replay_buffer.bank0_fold_q[4]",
+    "u_replay_buffer.bank0_hold[191]", "u_replay_buffer.bank0_hold[222]", "u_replay_buffer.bank0_hold[350]",
+    "u_replay_buffer.bank0_hold[434]", "u_replay_buffer.bank0_hold[481]", "u_replay_buffer.bank1_hold[108]",
+    "u_replay_buffer.bank1_hold[494]", "u_replay_buffer.merge_tag_q[19]", "u_replay_buffer.pcs_tx_data[229]",
+    "u_replay_buffer.pcs_tx_data[231]", "u_replay_buffer.pcs_tx_data[342]", "u_replay_buffer.pcs_tx_data[394]",
+    "u_replay_buffer.pcs_tx_data[399]", "u_replay_buffer.pcs_tx_data[8]", "u_replay_buffer.pcs_tx_tag[7]",
+    "u_retry_ctrl.ev_peer_restart", "u_retry_ctrl.last_ack_field[3]", "u_rx_checker.claim_a_erased",
+    "u_rx_checker.claim_a_free_slot[4]", "u_rx_checker.crc_field[25]", "u_rx_checker.d1_data[144]",
+    "u_rx_checker.d1_data[212]", "u_rx_checker.d1_data[51]", "u_rx_checker.in_data[127]",
+    "u_rx_checker.in_data[346]", "u_rx_checker.rebuild_slots[1]", "u_rx_checker.repair_seq[4]",
+    "u_tx_framer.bank1_we", "u_tx_framer.beat_data[225]", "u_tx_framer.beat_data[241]", "u_tx_framer.beat_data[469]",
+    "u_tx_framer.d2_data[473]", "u_tx_framer.in_data[6]", "u_tx_framer.r1_tag[14]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
