@@ -9,11 +9,11 @@ inside. The MAC abuts its west edge, the PCS faces its east edge, and the fabric
 clock, AHB-Lite, interrupt, port clock, reset and test pins sit together near the
 middle of its south edge.
 
-Every figure here comes from the layout of release 1.4, a new run of the flow
-from release 1.4's RTL, on which the spare-cell stage (``flow/spares.mk``) adds
+Every figure here comes from the layout of release 1.5, a new run of the flow
+from release 1.5's RTL, on which the spare-cell stage (``flow/spares.mk``) adds
 spare cells in free sites of the routed layout without moving any other cell.
 The outline, the pins, the supply straps and the clock arrivals are read off the
-layout by the port timing report (``make port-timing`` on release 1.4's layout),
+layout by the port timing report (``make port-timing`` on release 1.5's layout),
 and the other figures come from the flow's and the spare stage's own reports and
 checks, as each section says. The hand-off views (``views/README.rst``) hold the
 abstract, the timing views per corner and the pin order file, which lists every
@@ -68,8 +68,8 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of release 1.4, which is the order
-of releases 1.1 and 1.3. Offsets are pin centres along the edge, measured from
+The table summarizes the order in the layout of release 1.5, which is the order
+of releases 1.1 to 1.4. Offsets are pin centres along the edge, measured from
 the die's south-west corner. Every pin is listed, with its exact position, in the
 pin order file.
 
@@ -218,13 +218,13 @@ shift   1              1            scan_clk at both roots, every gate open
 Every crossing between clk_port and hclk lies inside the block and is a
 synchronizer or a handshake, so the parent needs no phase relation between the
 two clocks. The mean clock arrival at the block's registers was (``make
-port-timing`` on release 1.4's layout):
+port-timing`` on release 1.5's layout):
 
 ========  ========  ========
 Clock     SS        FF
 ========  ========  ========
-clk_port  281.0 ps  183.6 ps
-hclk      176.3 ps  110.4 ps
+clk_port  282.9 ps  185.2 ps
+hclk      166.7 ps  107.9 ps
 ========  ========  ========
 
 The MAC and PCS trees are built to 310 ps at SS, and the document "Balonne-LLR
@@ -279,21 +279,21 @@ the scan ports with a quarter of the scan_clk period (2.5 ns) on each side.
 =====  ========  ======  =====  ========  ======
 Chain  Domain    Flops   Chain  Domain    Flops
 =====  ========  ======  =====  ========  ======
-0      clk_port  790     8      clk_port  800
-1      clk_port  789     9      clk_port  800
-2      clk_port  790     10     clk_port  797
-3      clk_port  798     11     clk_port  798
-4      clk_port  790     12     clk_port  799
-5      clk_port  724     13     clk_port  800
-6      clk_port  800     14     clk_port  800
-7      clk_port  798     15     both      795
+0      clk_port  790     8      clk_port  794
+1      clk_port  789     9      clk_port  792
+2      clk_port  792     10     clk_port  790
+3      clk_port  794     11     clk_port  790
+4      clk_port  791     12     clk_port  793
+5      clk_port  793     13     clk_port  792
+6      clk_port  790     14     clk_port  798
+7      clk_port  792     15     both      789
 =====  ========  ======  =====  ========  ======
 
-Chain 15 holds 256 clk_port flops, then a lockup latch and 539 hclk flops. The
-lengths are the spare-cell stage's scan report on release 1.4's layout, which
+Chain 15 holds 250 clk_port flops, then a lockup latch and 539 hclk flops. The
+lengths are the spare-cell stage's scan report on release 1.5's layout, which
 counts the flow's chains with the 58 spare flops stitched in. The kit's scan
 flops have only an inverted output, so a chain may return its data inverted. The
-scan shift check (``make check-scan`` on the netlist of release 1.4's spare
+scan shift check (``make check-scan`` on the netlist of release 1.5's spare
 layout) shifted every chain end to end, with both resets held low.
 
 Spare cells
@@ -324,12 +324,12 @@ metal-only change uses a spare in three steps:
 #. Route only the changed nets, with every cell, fill cell and other wire held,
    and sign off with the base layers kept (``[frozen]`` keep ``base_layers``).
 
-On release 1.4's layout the spare check (``make check-spares``) finds a gate of
-each kind within 41.4 um of every one of the 73,409 logic cells (AO222x2 reaches
-farthest) and a spare flop within 50.5 um, against limits of 45 and 60 um, and
+On release 1.5's layout the spare check (``make check-spares``) finds a gate of
+each kind within 41.3 um of every one of the 72,752 logic cells (AO222x2 reaches
+farthest) and a spare flop within 46.9 um, against limits of 45 and 60 um, and
 every spare flop within 3.2 um of its leaf driver. A flop on a regional tree
-serves logic of that region. ``spare_05_flop_0`` hangs on the hclk tree, and
-``spare_11_flop_1`` and ``spare_14_flop_1`` on the ungated clk_port root tree,
+serves logic of that region. ``spare_11_flop_0`` hangs on the hclk tree, and
+``spare_12_flop_0`` and ``spare_14_flop_0`` on the ungated clk_port root tree,
 which serves logic that must see every clock edge. The parent needs to do nothing
 about the spares. They draw only leakage and the spare flops' clock power.
 
