@@ -167,22 +167,24 @@ macro's M4 rails.
 The static drop was signed off with each strap held at the supply over its whole
 length, so the parent must join every strap of both nets, either with bumps on
 them or with its own M9 straps laid exactly over them. Under that condition the
-block drops 1.94% (13.6 mV) on VDD and 2.07% (14.5 mV) on VSS of its 0.7 V supply
-(sign-off's ir check, the make signoff run on a clean checkout of b6bdc4d). The
-limit is 3% per rail, and in a hierarchy the drops of the levels add, so the NIC's
-own grid may drop at most 1.06% (7.4 mV) on VDD and 0.93% (6.5 mV) on VSS up to
-the block's straps. That drop was computed with 5 mW counted for each macro, and
-the block draws 127.3 mW at the typical corner on the throughput workload, 67.5 mW
-of it in the macros. The macros' power rests on their Liberty and on the 5 mW
-allowance, so both the power and the drop are estimates.
+block drops 1.69% (11.8 mV) on VDD and 1.70% (11.9 mV) on VSS of its 0.7 V supply
+(sign-off's ir check on the spare layout, the make signoff run on a clean checkout
+of e58214a). The limit is 3% per rail, and in a hierarchy the drops of the levels
+add, so the NIC's own grid may drop at most 1.31% (9.2 mV) on VDD and 1.30%
+(9.1 mV) on VSS up to the block's straps. That drop was computed with 5 mW counted
+for each macro, and the block draws 127.8 mW at the typical corner on the
+throughput workload, 67.4 mW of it in the macros (sign-off's power check in the
+same run). The macros' power rests on their Liberty and on the 5 mW allowance,
+so both the power and the drop are estimates.
 
 Routing layers
 ==============
 
 The block routes its signals on M2 to M7, within the limit of M1 to M7. The
-signal wires of release 1.4's layout (its DEF) lie on M2 to M7 alone, and
-sign-off's routing and drc checks found no violation on it. M1 carries only cell pins
-and rails, and M8 and M9 carry only the supply mesh.
+signal wires of release 1.5's layout (its DEF) lie on M2 to M7 alone, and
+sign-off's routing and drc checks found no violation on it in the release run of
+e58214a. M1 carries only cell pins and rails, and M8 and M9 carry only the
+supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
 layer from M1 to M9 is in use above some part of the block, so the parent routes
