@@ -33,3 +33,7 @@ release_1_3,e73095b,signoff of three levels (complete from a clean checkout with
 record_1_4,d8c6759,signoff --record of both levels (bench size placement routing power slack constrained exceptions; PASS),97.2,0,5.7,0,0,33489,record written for balonne_llr and balonne_llr-spares (runs/release_1_4.rst)
 release_1_4_try,b6bdc4d,signoff of both levels (complete from a clean checkout with --release),97.2,0,5.7,0,0,33489,spares SIGNOFF PASS (32 passed; record compared); release level FAIL on faults alone (gate_shut_in_reset not caught by the reset check); own checks pass; 73 min
 release_1_4,bb703cb,signoff-release (complete from a clean checkout with --release; PASS),97.9,0,5.8,0,0,33385,SIGNOFF PASS (30 passed; record compared); own checks pass; with the spare level's PASS on b6bdc4d both levels are signed off (runs/release_1_4.rst)
+mends_1_5_first,3025fa3,signoff of both levels on our working build (complete without --release),83.0,0,6.4,0,0,33545,flow level SIGNOFF PASS (30 passed); spare level failed frozen and rebuilt on the old except list and views; own checks pass; clock mean 325.3 ps (runs/release_1_5.rst)
+mends_1_5_tree,fc520b8,flow layout and clock check only,,,,,,,clock check FAIL: 1713 sinks past 350 ps at SS (mean 342.8 ps); replay bank 1 tree five levels deep (runs/release_1_5.rst)
+mends_1_5_aim,f435382,flow layout and clock check only (70 um clusters and BUFx16f with aim 325 ps),,,,,,,clock check FAIL: 11 sinks 0.4 ps past 350 ps (mean 316.8 ps) (runs/release_1_5.rst)
+release_1_5,e58214a,signoff of both levels (complete from a clean checkout with --release),84.5,0,7.3,3,0,33457,spares SIGNOFF PASS (32 passed; record compared; own checks pass); flow level FAIL on faults: congestion check overflow 3 over the south macro row at placement; 86 min (runs/release_1_5.rst)
