@@ -101,6 +101,16 @@ link-bench:
 	echo "link-bench: $$failed of $(words $(LINK_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
+# Testbench runs on an older release's RTL, each of which must fail there. It
+# counts the runs that pass in the shell variable passed and prints the first
+# failure lines of each, cut to a width when one is given.
+# $(call mend_runs,FOLDER,TOP,RUNS,RUN_ARGS,RELEASE,FAIL_LINES,WIDTH)
+mend_runs = for run in $(3); do \
+		$(MAKE) --no-print-directory bench-run BENCH_TOP=$(2) RUN=$$run RTL="$(addprefix $(1)/,$(RTL))" RUN_DIR=$(1) \
+			RUN_ARGS="$(4)" > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release $(5)"; passed=$$((passed + 1)); }; \
+		grep -m $(6) -h '^BENCH FAIL' $(1)/$(2)_$$run.log | cut -c 1-$(7) | sed "s/^/$$run: /"; \
+	done;
+
 # The runs of release 1.4's mends on release 1.3's RTL, outside sign-off
 # and CI: each must fail there, which shows what the mends fixed. Release
 # 1.3's RTL is rtl/ at commit 9d91a69, so this needs the repository's history.
@@ -115,16 +125,8 @@ before-mends-1.3:
 	mkdir -p $(BEFORE_13)
 	git archive $(BEFORE_13_COMMIT) rtl | tar -x -C $(BEFORE_13)
 	passed=0; \
-	for run in $(MEND_13_RUNS); do \
-		$(MAKE) --no-print-directory bench-run RUN=$$run RTL="$(addprefix $(BEFORE_13)/,$(RTL))" RUN_DIR=$(BEFORE_13) \
-			> /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
-		grep -m 1 -h '^BENCH FAIL' $(BEFORE_13)/llr_tb_$$run.log | sed "s/^/$$run: /"; \
-	done; \
-	for run in $(MEND_13_LINK_RUNS); do \
-		$(MAKE) --no-print-directory bench-run BENCH_TOP=llr_link_tb RUN=$$run RTL="$(addprefix $(BEFORE_13)/,$(RTL))" \
-			RUN_DIR=$(BEFORE_13) > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
-		grep -m 1 -h '^BENCH FAIL' $(BEFORE_13)/llr_link_tb_$$run.log | sed "s/^/$$run: /"; \
-	done; \
+	$(call mend_runs,$(BEFORE_13),llr_tb,$(MEND_13_RUNS),,1.3,1,) \
+	$(call mend_runs,$(BEFORE_13),llr_link_tb,$(MEND_13_LINK_RUNS),,1.3,1,) \
 	$(MAKE) --no-print-directory bench-regs REGS_RTL_DIR=$(BEFORE_13)/rtl REGS_BENCH=$(BEFORE_13)/regs \
 		REGS_DEFINES=+define+LLR_REGS_WRITTEN_SOURCE > /dev/null 2>&1 && { echo "bench-regs: BENCH PASS on release 1.3"; passed=$$((passed + 1)); }; \
 	grep -m 1 -h '^BENCH FAIL' $(BEFORE_13)/regs/llr_ahb_regs_tb.log | sed "s/^/bench-regs: /"; \
@@ -146,16 +148,8 @@ before-mends:
 	mkdir -p $(BEFORE)
 	git archive $(BEFORE_COMMIT) rtl | tar -x -C $(BEFORE)
 	passed=0; \
-	for run in $(MEND_RUNS); do \
-		$(MAKE) --no-print-directory bench-run RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" RUN_DIR=$(BEFORE) \
-			RUN_ARGS=+keep_going > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
-		grep -m 4 -h '^BENCH FAIL' $(BEFORE)/llr_tb_$$run.log | cut -c 1-200 | sed "s/^/$$run: /"; \
-	done; \
-	for run in $(MEND_LINK_RUNS); do \
-		$(MAKE) --no-print-directory bench-run BENCH_TOP=llr_link_tb RUN=$$run RTL="$(addprefix $(BEFORE)/,$(RTL))" \
-			RUN_DIR=$(BEFORE) RUN_ARGS=+keep_going > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release 1.4"; passed=$$((passed + 1)); }; \
-		grep -m 4 -h '^BENCH FAIL' $(BEFORE)/llr_link_tb_$$run.log | cut -c 1-200 | sed "s/^/$$run: /"; \
-	done; \
+	$(call mend_runs,$(BEFORE),llr_tb,$(MEND_RUNS),+keep_going,1.4,4,200) \
+	$(call mend_runs,$(BEFORE),llr_link_tb,$(MEND_LINK_RUNS),+keep_going,1.4,4,200) \
 	echo "before-mends: $$passed of $(words $(MEND_RUNS) $(MEND_LINK_RUNS)) runs passed on release 1.4"; \
 	test $$passed -eq 0
 
