@@ -492,6 +492,14 @@ package llr_bench_pkg;
       return rule;
     endfunction
 
+    // Every control codeword in the window taken off the line, without an erasure
+    function line_rule drop_controls(longint from_cycle, longint to_cycle);
+      line_rule rule;
+      rule = erase_control(0, -1, from_cycle, to_cycle);
+      rule.action = ACTION_DROP;
+      return rule;
+    endfunction
+
     function void apply(line_rule rule, codeword w);
       rule.hits++;
       if (rule.remaining > 0) rule.remaining--;

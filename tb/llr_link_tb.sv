@@ -686,8 +686,7 @@ module llr_link_tb;
     // Control codewords: the first with a new NAK count is lost, and all are taken off the
     // line for a while
     void'(line[e].erase_control(1, 1, cycle, cycle + 20000));
-    rule = line[e].erase_control(0, -1, cycle + 1200 + 300 * e, cycle + 1700 + 300 * e);
-    rule.action = ACTION_DROP;
+    rule = line[e].drop_controls(cycle + 1200 + 300 * e, cycle + 1700 + 300 * e);
   endtask
 
   task automatic run_impair();
@@ -1023,8 +1022,7 @@ module llr_link_tb;
     wait_cycles(400);
     ahb_read(0, REG_REPLAYS, replays_before);
     seen = replays_seen[0];
-    rule = line[1].erase_control(0, -1, cycle, cycle + 1500);
-    rule.action = ACTION_DROP;
+    rule = line[1].drop_controls(cycle, cycle + 1500);
     mac_budget[0] = DATA_LEN;
     wait_cycles(1500);
     drain(4000);
