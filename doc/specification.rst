@@ -767,15 +767,19 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
    from the announcement (R = the announced base, g = R - 1, every slot cleared,
    repairs abandoned, no wait) and becomes *peer-restarting*. It answers with
    restart_ack = 1, stops sending numbered codewords (a running replay included)
-   and frees nothing. Its own base is the start of its oldest set still held.
-2. The restarting block receives restart_ack = 1. It sets R to the peer's base and
-   g = R - 1, clears restart_req and is no longer restarting. It takes restart_ack
-   = 1 only once a control codeword with restart_req = 1 has started on
-   ``pcs_tx`` since its reset. An earlier one answers an announcement from before
-   the reset, and the peer has then set its receive state from a base that may no
-   longer hold. The peer receives the announcement before the restart_req = 0 that
-   follows it, so its receive state comes from the latest base unless that
-   announcement is lost on the line.
+   and frees nothing. Its own base is the start of its oldest set still held. The
+   ack of its answer is R, the base that it took. A peer that is already
+   peer-restarting sets its receive state again from every announcement.
+2. The restarting block receives restart_ack = 1 with an ack equal to its own base.
+   It sets R to the peer's base and g = R - 1, clears restart_req and is no longer
+   restarting. An answer with any other ack is ignored, because it answers an
+   announcement from before the block's latest reset, or one that the peer repeats
+   after a newer announcement was lost on the line. The block keeps repeating its
+   announcement at the repeat interval, and a peer that is already peer-restarting
+   answers the repeat at its own next repeat (rule 4 of section `Control codeword
+   requests`_), so a lost announcement costs at most two repeat intervals. Where two resets announce
+   the same base, an earlier answer may be taken, and the peer's receive state then
+   already holds that base.
 3. The peer receives restart_req = 0 while peer-restarting. It clears that state,
    sets its acknowledge point to its base and replays every codeword it holds from
    there. It does not take the ack field of that control codeword. A later timer
@@ -790,9 +794,8 @@ then places control codewords.
 The link is up in a block when it is neither restarting nor peer-restarting. Until
 then no data is delivered and no slot is freed. The nak_count of any control
 codeword with restart_req or restart_ack set becomes the sender's reference without
-a replay. A block ignores the ack field while it is restarting, and the ack field of
-every control codeword with restart_req = 1, because the peer's R has not yet been
-set from a base.
+a replay. A block takes no acknowledge while it is restarting, nor from any control codeword
+with restart_req = 1, because the peer's R has not yet been set from a base.
 
 The control codeword with restart_req = 0 that ends step 2 can be lost. Rule 3 of
 section `Control codeword requests`_ then makes the block send another for as long

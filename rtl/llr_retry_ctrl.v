@@ -72,21 +72,12 @@ module llr_retry_ctrl (
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
 
-  // A restart_ack = 1 answers our announcement only once one has started on pcs_tx
-  // since the reset. An earlier one answers an announcement from before the reset,
-  // whose base may be stale.
-  reg announced;
-
-  always @(posedge clk_repair) begin
-    if (rst)
-      announced <= 1'b0;
-    else if (pcs_tx_start & (pcs_tx_code == 5'd17) & ctrl_restart_req)
-      announced <= 1'b1;
-  end
-
-  // restart handshake
+  // A restart_ack = 1 answers our announcement only when its ack is our own base,
+  // which the peer took from that announcement. An answer to an announcement from
+  // before a later reset, or one that the peer repeats after our newer announcement
+  // was lost on the line, carries another base.
   wire peer_announce = rx_ctrl_valid & rx_ctrl_restart_req;
-  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req & announced;
+  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req & (rx_ctrl_ack == tx_base);
   wire peer_done = rx_ctrl_valid & ~rx_ctrl_restart_req & ctrl_restart_ack;
 
   wire restarting_next = ctrl_restart_req & ~peer_answer;
