@@ -46,7 +46,6 @@ package llr_far_end_pkg;
     // Restart
     bit own_restarting;
     bit peer_restarting;
-    bit announced;
 
     // Results
     scoreboard outbound;
@@ -100,7 +99,6 @@ package llr_far_end_pkg;
       nak_count = 0;
       own_restarting = 1;
       peer_restarting = 0;
-      announced = 0;
       naks_sent = 0;
       new_naks_received = 0;
       replays_started = 0;
@@ -251,12 +249,13 @@ package llr_far_end_pkg;
 
     function void take_control(control_t fields, longint now);
       if (fields.restart_req) begin
+        // Every announcement sets the receive state, so that our answer's ack is the latest base
+        resolve = fields.base;
+        waiting = 0;
+        accepted.delete();
         if (!peer_restarting) begin
           peer_restarting = 1;
           control_wanted = 1;
-          resolve = fields.base;
-          waiting = 0;
-          accepted.delete();
           if (!own_restarting) begin
             peer_restarts++;
             if (outbound != null) outbound.rewind(oldest_unfreed);
@@ -270,9 +269,9 @@ package llr_far_end_pkg;
         control_wanted = 1;
         if (!own_restarting && unacked()) start_replay(oldest_unfreed, now);
       end
-      // An answer counts only once our own announcement has gone out since the reset, because an
-      // earlier one answers an announcement from before it
-      if (fields.restart_ack && own_restarting && announced) begin
+      // An answer counts only when its ack is the base that we announce. Any other answers an
+      // announcement from before our reset, or one that the peer repeats after ours was lost.
+      if (fields.restart_ack && own_restarting && fields.ack == first_seq) begin
         own_restarting = 0;
         control_wanted = 1;
         if (!fields.restart_req) begin
@@ -332,7 +331,6 @@ package llr_far_end_pkg;
         control_wanted = 0;
         control_sent = now;
         resolve_moved = 0;
-        if (own_restarting) announced = 1;
         return make_control();
       end
       if (replaying) begin
