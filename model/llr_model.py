@@ -407,10 +407,13 @@ class Receiver:
     arrivals that come in while one rebuild runs (0 rebuilds at the judging
     arrival), and reader_rate is the number of data codewords the reader can
     deliver per arrival (None delivers at once). idle() stands for a silent line.
+    own_base is the base that this block announces after its reset, which the
+    peer's answer must carry as its ack.
     """
 
-    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None):
+    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None, own_base=0):
         self.layout = SetLayout(depth)
+        self.own_base = own_base
         self.repair_enable = repair_enable
         self.repair_arrivals = repair_arrivals
         self.reader_rate = reader_rate
@@ -764,7 +767,9 @@ class Receiver:
             if not self.peer_restarting:
                 self.control_request = True
             self.peer_restarting = True
-        if fields.restart_ack and self.restarting:
+        # An answer with another ack belongs to an announcement from before our
+        # reset, or to one that the peer repeats after ours was lost.
+        if fields.restart_ack and self.restarting and fields.ack == self.own_base:
             self._clear(fields.base)
             self.restarting = False
             self.control_request = True
@@ -773,7 +778,11 @@ class Receiver:
             self.control_request = True
 
 
-def restart_preamble(base=0):
-    """Control codewords of a peer that restarts with this block and answers it."""
-    return [control_codeword(ControlFields(0, 0, 1, 0, base)),
-            control_codeword(ControlFields(0, 0, 0, 1, base))]
+def restart_preamble(peer_base=0, own_base=0):
+    """Control codewords of a peer that restarts with this block and answers it.
+
+    The answer's ack is the block's own base, which the peer took from the
+    block's announcement.
+    """
+    return [control_codeword(ControlFields(0, 0, 1, 0, peer_base)),
+            control_codeword(ControlFields(own_base, 0, 0, 1, peer_base))]

@@ -861,6 +861,61 @@ class ReceiveTest(unittest.TestCase):
         self.assertEqual(receiver.resolve, 0)
 
 
+class RestartTest(unittest.TestCase):
+    """Restart handshake: which answer a restarting block takes, and what a peer answers."""
+
+    def setUp(self):
+        self.rng = random.Random(14)
+
+    def test_answer_needs_own_base(self):
+        receiver = Receiver(3, own_base=2349)
+        for codeword in restart_preamble(1080, 459):
+            receiver.receive(codeword)
+        self.assertTrue(receiver.restarting)
+        self.assertFalse(receiver.link_up)
+        receiver.receive(restart_preamble(1080, 2349)[1])
+        self.assertFalse(receiver.restarting)
+        self.assertTrue(receiver.link_up)
+        self.assertEqual(receiver.resolve, 1080)
+
+    def test_stale_answer_ignored_until_repeat_answered(self):
+        # Reset twice with bases 2349 and 459 and the second announcement lost: the
+        # peer still repeats its answer to 2349, and only its answer to the repeated
+        # announcement of 459 ends the restart.
+        receiver = Receiver(3, own_base=459)
+        receiver.receive(restart_preamble(1080, 2349)[0])
+        self.assertTrue(receiver.peer_restarting)
+        for _ in range(3):
+            receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080)))
+        self.assertTrue(receiver.restarting)
+        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080)))
+        self.assertFalse(receiver.restarting)
+
+    def test_peer_answers_latest_announcement(self):
+        transmitter, receiver = linked_pair(3)
+        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 2349)))
+        self.assertTrue(receiver.peer_restarting)
+        self.assertTrue(receiver.control_request)
+        self.assertEqual(receiver.fields(0).ack, 2349)
+        receiver.control_request = False
+        # A repeat is answered at the peer's own next repeat, with the new base
+        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 459)))
+        self.assertFalse(receiver.control_request)
+        self.assertEqual(receiver.fields(0).ack, 459)
+        self.assertEqual(receiver.resolve, 459)
+        receiver.receive(control_codeword(ControlFields(0, 0, 0, 0, 459)))
+        self.assertTrue(receiver.link_up)
+        transmitter = Transmitter(3, first_set=17)
+        transmitter.take_control(receiver.fields(0))
+        stream = send_set(transmitter, [random_payload(self.rng) for _ in range(24)])
+        delivered = []
+        for codeword in stream:
+            delivered += receiver.receive(codeword)
+        self.assertEqual([codeword.seq for codeword in delivered],
+                         [codeword.seq for codeword in stream if codeword.code < FILLER_BASE])
+        self.assertEqual(delivered[0].seq, 459)
+
+
 class LinkTest(unittest.TestCase):
     """One direction of a link with losses, checked for exact in-order delivery."""
 
@@ -993,6 +1048,17 @@ class CaseFilesTest(unittest.TestCase):
                     self.assertEqual(xor_beats(members), codeword.beats)
                 else:
                     self.assertEqual(codeword.crc, bitwise_crc(codeword.beats, codeword.tag))
+
+    def test_link_up_answers_own_base(self):
+        for name, depth, first in (("tx_full_d3", 3, 0), ("tx_filler_d3", 3, 0),
+                                   ("tx_wrap_d3", 3, 7317), ("tx_full_d2", 2, 0)):
+            link = "link_up.pcs.hex" if first == 0 else name + ".link.pcs.hex"
+            codewords = read_codewords(os.path.join(self.folder, link))
+            self.assertEqual(control_fields(codewords[-1]).ack, first, link)
+            receiver = Receiver(depth, own_base=first)
+            for codeword in codewords:
+                receiver.receive(codeword)
+            self.assertTrue(receiver.link_up, link)
 
     def test_receive_outputs(self):
         for name in ("rx_repair_d3", "rx_filler_d3", "rx_damaged_tag_d3", "rx_repair_d2"):

@@ -3681,7 +3681,7 @@ module llr_tb;
     if (list.size() == 0) fail($sformatf("case file %s holds no codeword", name));
   endtask
 
-  task automatic kat_reset(input int first_set);
+  task automatic kat_reset(input int first_set, input string link_name);
     codeword link[$];
     @(posedge clk_port);
     port_rst_n <= 1'b0;
@@ -3691,7 +3691,7 @@ module llr_tb;
     wait_cycles(10);
     port_rst_n <= 1'b1;
     wait_cycles(20);
-    load_case("link_up.pcs.hex", link);
+    load_case(link_name, link);
     foreach (link[i]) kat_rx.push_back(link[i]);
     wait_link_up(1000);
   endtask
@@ -3705,7 +3705,8 @@ module llr_tb;
     longint start;
     int taken_before;
     control_t peer_fields;
-    kat_reset(first_set);
+    // The peer answers with the block's base as ack, so a case that does not start at 0 brings its own
+    kat_reset(first_set, first_set == 0 ? "link_up.pcs.hex" : {name, ".link.pcs.hex"});
     load_case({name, ".mac.hex"}, mac);
     load_case({name, ".pcs.hex"}, expected);
     load_case({name, ".ack.hex"}, ack);
@@ -3750,7 +3751,7 @@ module llr_tb;
     codeword pcs[$];
     codeword mac[$];
     longint start;
-    kat_reset(0);
+    kat_reset(0, "link_up.pcs.hex");
     load_case({name, ".pcs.hex"}, pcs);
     load_case({name, ".mac.hex"}, mac);
     // The link-up codewords of the case replace the ones kat_reset sent

@@ -94,6 +94,13 @@ def transmit_case(files, index, name, depth, first_set, data_count):
     for beats in payloads:
         transmitter.offer(beats)
 
+    # The peer's answer carries the block's own base as ack, so a block that does
+    # not start at 0 needs link-up codewords of its own.
+    link_name = "link_up.pcs.hex"
+    if transmitter.base() != 0:
+        link_name = name + ".link.pcs.hex"
+        files[link_name] = hex_file(restart_preamble(0, transmitter.base()))
+
     expected = drain(transmitter)
     taken = data_count - len(transmitter.mac_queue)
     ack_seq = transmitter.next_seq
@@ -113,7 +120,7 @@ def transmit_case(files, index, name, depth, first_set, data_count):
     index.append("%s depth=%d first_set=%d" % (name, depth, first_set))
     index.append("    %s.mac.hex drive=mac_tx codewords=%d taken=%d entries=%d"
                  % (name, data_count, taken, data_count * BEATS + 1))
-    index.append("    link_up.pcs.hex drive=pcs_rx before the first MAC beat")
+    index.append("    %s drive=pcs_rx before the first MAC beat" % link_name)
     index.append("    %s.pcs.hex expect=pcs_tx codewords=%d data=%d filler=%d parity=%d "
                  "first_seq=%d last_seq=%d entries=%d"
                  % (name, len(expected), counts["data"], counts["filler"], counts["parity"],
@@ -165,7 +172,7 @@ def receive_case(files, index, name, depth, data_count, damage):
     numbered = list(sent)
     for seq, change in damage.items():
         numbered[seq] = change(numbered[seq])
-    stream = restart_preamble(0) + numbered
+    stream = restart_preamble(0, 0) + numbered
 
     # every data codeword, exactly once, in order, and no NAK, both with rebuilds
     # at once and with rebuilds and the reader at their speed at the line rate
@@ -223,7 +230,7 @@ def build():
     files = {}
     index = []
 
-    files["link_up.pcs.hex"] = hex_file(restart_preamble(0))
+    files["link_up.pcs.hex"] = hex_file(restart_preamble(0, 0))
 
     transmit_case(files, index, "tx_full_d3", 3, 0, 48)
     transmit_case(files, index, "tx_filler_d3", 3, 0, 5)
