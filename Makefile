@@ -88,7 +88,7 @@ bench-regs:
 
 # The link testbench's runs alone, with the simulator. Sign-off counts them
 # for coverage and mutants but does not judge them, so CI does.
-LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset
+LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset announce_lost
 
 .PHONY: link-bench
 link-bench:
@@ -137,20 +137,36 @@ before-mends-1.3:
 # (rtl/ at commit bb703cb), outside sign-off and CI: each must fail there. The
 # runs go on past the first failure, so that the case's own check shows beside
 # the checks that every run makes.
-BEFORE_COMMIT = bb703cb
-BEFORE = $(abspath $(BUILD))/before_mends
-MEND_RUNS = timer_ack control_second control_hold
-MEND_LINK_RUNS = double_reset
+BEFORE_14_COMMIT = bb703cb
+BEFORE_14 = $(abspath $(BUILD))/before_mends_1_4
+MEND_14_RUNS = timer_ack control_second control_hold
+MEND_14_LINK_RUNS = double_reset
+
+.PHONY: before-mends-1.4
+before-mends-1.4:
+	rm -rf $(BEFORE_14)
+	mkdir -p $(BEFORE_14)
+	git archive $(BEFORE_14_COMMIT) rtl | tar -x -C $(BEFORE_14)
+	passed=0; \
+	$(call mend_runs,$(BEFORE_14),llr_tb,$(MEND_14_RUNS),+keep_going,1.4,4,200) \
+	$(call mend_runs,$(BEFORE_14),llr_link_tb,$(MEND_14_LINK_RUNS),+keep_going,1.4,4,200) \
+	echo "before-mends: $$passed of $(words $(MEND_14_RUNS) $(MEND_14_LINK_RUNS)) runs passed on release 1.4"; \
+	test $$passed -eq 0
+
+# The runs of the mends that followed release 1.5, on release 1.5's RTL
+# (rtl/ at commit e58214a), outside sign-off and CI: each must fail there.
+BEFORE_15_COMMIT = e58214a
+BEFORE_15 = $(abspath $(BUILD))/before_mends_1_5
+MEND_15_LINK_RUNS = announce_lost
 
 .PHONY: before-mends
 before-mends:
-	rm -rf $(BEFORE)
-	mkdir -p $(BEFORE)
-	git archive $(BEFORE_COMMIT) rtl | tar -x -C $(BEFORE)
+	rm -rf $(BEFORE_15)
+	mkdir -p $(BEFORE_15)
+	git archive $(BEFORE_15_COMMIT) rtl | tar -x -C $(BEFORE_15)
 	passed=0; \
-	$(call mend_runs,$(BEFORE),llr_tb,$(MEND_RUNS),+keep_going,1.4,4,200) \
-	$(call mend_runs,$(BEFORE),llr_link_tb,$(MEND_LINK_RUNS),+keep_going,1.4,4,200) \
-	echo "before-mends: $$passed of $(words $(MEND_RUNS) $(MEND_LINK_RUNS)) runs passed on release 1.4"; \
+	$(call mend_runs,$(BEFORE_15),llr_link_tb,$(MEND_15_LINK_RUNS),+keep_going,1.5,4,200) \
+	echo "before-mends: $$passed of $(words $(MEND_15_LINK_RUNS)) runs passed on release 1.5"; \
 	test $$passed -eq 0
 
 # The testbench's stress run, outside sign-off: random line faults against a

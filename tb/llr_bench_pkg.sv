@@ -559,6 +559,7 @@ package llr_bench_pkg;
         if (rules[i].action == ACTION_DROP) begin
           drop = 1;
           rules[i].hits++;
+          if (rules[i].remaining > 0) rules[i].remaining--;
         end else begin
           apply(rules[i], w);
         end

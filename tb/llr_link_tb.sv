@@ -328,6 +328,7 @@ module llr_link_tb;
   int controls_sent [2] = '{0, 0};
   control_t last_control [2];
   longint answer_arrived [2] = '{-1, -1};
+  longint last_control_cycle [2] = '{-1, -1};
 
   function automatic void tx_complete(int e, codeword w);
     control_t fields;
@@ -341,6 +342,7 @@ module llr_link_tb;
       handshake_control_sent(e, w, fields);
       controls_sent[e]++;
       last_control[e] = fields;
+      last_control_cycle[e] = w.cycle;
       if (restarting[e] && !fields.restart_req) restarting[e] = 0;
       // Answer to the other end's restart: that end delivers again from this base
       if (fields.restart_ack && restarting[r]) board[e].rewind(fields.base);
@@ -865,6 +867,15 @@ module llr_link_tb;
   longint jump_after_nak [2] = '{-1, -1};
   int nak_arrival_count [2] = '{-1, -1};
 
+  // A restarting end may take only an answer whose ack is its own base. While a run watches
+  // that base, answers with another ack that reach the end are counted, and the first with the
+  // base is noted.
+  int own_base_watch [2] = '{-1, -1};
+  int stale_answers [2] = '{0, 0};
+  int stale_ack [2] = '{-1, -1};
+  longint stale_cycle [2] = '{-1, -1};
+  longint own_answer_cycle [2] = '{-1, -1};
+
   function automatic void handshake_forget(int e);
     announce_open[e] = 0;
     release_pending[e] = 0;
@@ -884,6 +895,15 @@ module llr_link_tb;
     if (tag_code(w.sent_tag) != CODE_CONTROL || w.impaired) return;
     fields = control_fields(w);
     if (fields.restart_ack) answer_arrived[e] = cycle;
+    if (fields.restart_ack && own_base_watch[e] >= 0 && restarting[e]) begin
+      if (int'(fields.ack) != own_base_watch[e]) begin
+        stale_answers[e]++;
+        stale_ack[e] = int'(fields.ack);
+        stale_cycle[e] = cycle;
+      end else if (own_answer_cycle[e] < 0) begin
+        own_answer_cycle[e] = cycle;
+      end
+    end
     if (nak_track[e] && nak_arrival_count[e] >= 0 && int'(fields.nak_count) != nak_arrival_count[e] &&
         !fields.restart_req && !fields.restart_ack) begin
       nak_track[e] = 0;
@@ -911,6 +931,9 @@ module llr_link_tb;
   endfunction
 
   function automatic void handshake_control_sent(int e, codeword w, control_t fields);
+    if (own_base_watch[e] >= 0 && restarting[e] && !fields.restart_req && own_answer_cycle[e] < 0)
+      fail($sformatf("end %0d: control codeword in cycle %0d clears restart_req, but no answer with ack %0d (its base) has reached it, only %0d with another ack (the last %0d in cycle %0d)",
+                     e, w.cycle, own_base_watch[e], stale_answers[e], stale_ack[e], stale_cycle[e]));
     if (announce_open[e] && fields.restart_ack && !restarting[e]) begin
       if (answer_cycle[e] < 0) answer_cycle[e] = w.cycle;
       answer_base[e] = int'(fields.base);
@@ -1301,6 +1324,114 @@ module llr_link_tb;
              test_name, STALE_FIRST_SET * SET_LEN, fresh, stale - released, fresh, delivery_watch_cycle[1]);
   endtask
 
+  // A block reset twice within one handshake, with its second announcement lost on the line.
+  // End e is reset with FIRST_SET = 87, and once its announcement (base 2349) has left it is
+  // reset again, with FIRST_SET = 17 written in between. The reset is held until the other end's
+  // answer (ack 2349) has reached it. The announcement of 459 that follows is lost, so the other
+  // end stays peer-restarting on 2349 and repeats that answer, which end e must ignore. End e
+  // repeats its announcement, the other end answers it with ack 459 at its own next repeat, and
+  // the stream from 459 must be delivered. A lost announcement costs at most two repeat
+  // intervals, and the rest of the handshake and the first delivery take about one round trip.
+  localparam int LOST_STALE_SET = 87;
+  localparam int LOST_FRESH_SET = 17;
+  localparam int REPEAT_CYCLES = 256;
+  localparam int HANDSHAKE_CYCLES = 200;
+  localparam int LOST_BOUND = 2 * REPEAT_CYCLES + HANDSHAKE_CYCLES;
+
+  longint lost_delays [$];
+
+  task automatic reset_twice_lost(int e, bit flagged);
+    int r;
+    int stale;
+    int fresh;
+    int controls;
+    longint mark;
+    longint lost;
+    line_rule rule;
+    string how;
+    r = 1 - e;
+    stale = LOST_STALE_SET * SET_LEN;
+    fresh = LOST_FRESH_SET * SET_LEN;
+    how = flagged ? "erased" : "taken off the line";
+    ahb_write(e, REG_FIRST_SET, LOST_STALE_SET);
+    wait_cycles(40);
+    @(posedge clk_port);
+    first_seq[e] = stale;
+    port_rst_n[e] <= 1'b0;
+    wait_cycles(20);
+    controls = controls_sent[e];
+    port_rst_n[e] <= 1'b1;
+    ahb_write(e, REG_FIRST_SET, LOST_FRESH_SET);
+    mark = cycle;
+    while (controls_sent[e] == controls && cycle - mark < 400) wait_cycles(1);
+    if (controls_sent[e] == controls || !last_control[e].restart_req || last_control[e].base != stale) begin
+      fail($sformatf("case did not meet its condition: end %0d sent no announcement of base %0d after its first reset", e, stale));
+      return;
+    end
+
+    // Second reset at once, held until the answer to the first announcement has arrived
+    @(posedge clk_port);
+    mark = cycle;
+    first_seq[e] = fresh;
+    port_rst_n[e] <= 1'b0;
+    wait_cycles(16);
+    while (answer_arrived[e] < mark && cycle - mark < 200) wait_cycles(1);
+    if (answer_arrived[e] < mark)
+      fail($sformatf("case did not meet its condition: end %0d's answer to the announcement of %0d did not reach end %0d during its second reset",
+                     r, stale, e));
+    rule = line[e].erase_control(0, 1, cycle, cycle + 400);
+    if (!flagged) rule.action = ACTION_DROP;
+    own_base_watch[e] = fresh;
+    stale_answers[e] = 0;
+    own_answer_cycle[e] = -1;
+    delivery_watch_seq[r] = fresh;
+    delivery_watch_cycle[r] = -1;
+    port_rst_n[e] <= 1'b1;
+    mark = cycle;
+    while (rule.hits == 0 && cycle - mark < 400) wait_cycles(1);
+    if (rule.hits == 0 || !last_control[e].restart_req || last_control[e].base != fresh) begin
+      fail($sformatf("case did not meet its condition: end %0d's first control codeword after its second reset was not an announcement of base %0d",
+                     e, fresh));
+      own_base_watch[e] = -1;
+      return;
+    end
+    lost = last_control_cycle[e];
+
+    while (delivery_watch_cycle[r] < 0 && cycle - lost <= LOST_BOUND) wait_cycles(1);
+    if (stale_cycle[e] <= lost)
+      fail($sformatf("case did not meet its condition: no answer with ack %0d reached end %0d after its announcement of %0d was %s in cycle %0d",
+                     stale, e, fresh, how, lost));
+    if (delivery_watch_cycle[r] < 0)
+      fail($sformatf("end %0d delivered no codeword seq %0d of end %0d's new stream within %0d cycles of its announcement of %0d being %s in cycle %0d (answer with ack %0d in cycle %0d)",
+                     r, fresh, e, LOST_BOUND, fresh, how, lost, fresh, own_answer_cycle[e]));
+    else
+      lost_delays.push_back(delivery_watch_cycle[r] - lost);
+    note($sformatf("end %0d: announcement of %0d %s in cycle %0d, %0d answers with ack %0d reached it after, the answer with ack %0d in cycle %0d, seq %0d delivered by end %0d in cycle %0d",
+                   e, fresh, how, lost, stale_answers[e], stale, fresh, own_answer_cycle[e], fresh, r, delivery_watch_cycle[r]));
+    own_base_watch[e] = -1;
+  endtask
+
+  task automatic run_announce_lost();
+    cycle_limit = 12000;
+    restart_watch = 1;
+    bring_up(0, 40);
+    offer(1 << 20);
+    wait_cycles(600);
+    reset_twice_lost(0, 0);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    reset_twice_lost(1, 1);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    mac_budget = '{0, 0};
+    drain(4000);
+    $display("run %s: end 0 and end 1 each reset with first sequences %0d and %0d, the second announcement lost, new stream delivered %s cycles after the loss (bound %0d)",
+             test_name, LOST_STALE_SET * SET_LEN, LOST_FRESH_SET * SET_LEN,
+             lost_delays.size() == 2 ? $sformatf("%0d and %0d", lost_delays[0], lost_delays[1]) : "not both", LOST_BOUND);
+  endtask
+
   initial begin
     for (int e = 0; e < 2; e++) begin
       board[e] = new($sformatf("end %0d to end %0d", e, 1 - e));
@@ -1317,6 +1448,7 @@ module llr_link_tb;
       "handshake_ack": run_handshake_ack();
       "restart_replay": run_restart_replay();
       "double_reset": run_double_reset();
+      "announce_lost": run_announce_lost();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
