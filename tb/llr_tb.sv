@@ -449,6 +449,7 @@ module llr_tb;
     fields = control_fields(w);
     tx_last_control = fields;
     control_budget_check(w, fields);
+    twice_answer_sent(w, fields);
     // The link is up again once the block sends no restart flag after the last reason to drop it
     if (!fields.restart_req && !fields.restart_ack && !timer_link && w.cycle >= timer_link_down + REQUEST_LATE + DECIDE_AHEAD + 4) begin
       timer_link = 1;
@@ -1123,6 +1124,7 @@ module llr_tb;
       if (rx_beat == 9) begin
         owe_control(rx_word, cycle);
         timer_arrival(rx_word, cycle);
+        twice_arrival(rx_word, cycle);
       end
       if (rx_beat == 9 && rx_word.decides_nak) begin
         arm_nak_watch(cycle);
@@ -2993,6 +2995,7 @@ module llr_tb;
     nak_in_flight_cases();
     peer_restarting_cases();
     enables_off_cases();
+    far_reset_twice_cases();
   endtask
 
   // Resets the far end and waits, up to the handshake bound, first for the block's answer and
@@ -4204,6 +4207,126 @@ module llr_tb;
     peer_restart_back_to_back();
   endtask
 
+  // The far end reset twice within one handshake, its second announcement erased
+  //
+  // Traffic runs both ways. The far end restarts with base 2349 and, as soon as that
+  // announcement has left, again with base 459, whose announcement arrives erased. The block
+  // stays peer-restarting on 2349 and answers with ack 2349, which the far end must ignore. The
+  // far end repeats its announcement, the block sets R = 459 from it and answers with ack 459 at
+  // its own next repeat, and only that answer may end the far end's restart. Every answer that
+  // starts 16 cycles or more after the repeat's last beat on pcs_rx (the NAK bound of a decoded
+  // control codeword) must carry ack 459, and the first must start within the repeat interval
+  // after that bound. The far end's stream from 459 must be delivered within two repeat
+  // intervals and a round trip of the lost announcement.
+  localparam int TWICE_STALE_SET = 87;
+  localparam int TWICE_FRESH_SET = 17;
+
+  bit twice_watch = 0;
+  int twice_stale = -1;
+  int twice_fresh = -1;
+  int twice_stale_answers = 0;
+  longint twice_repeat_end = -1;
+  longint twice_fresh_answer = -1;
+
+  function automatic void twice_arrival(codeword w, longint last_beat);
+    control_t fields;
+    if (!twice_watch || w.impaired || tag_code(w.tag) != CODE_CONTROL) return;
+    fields = control_fields(w);
+    if (fields.restart_req && fields.base == twice_fresh && twice_repeat_end < 0) twice_repeat_end = last_beat;
+  endfunction
+
+  function automatic void twice_answer_sent(codeword w, control_t fields);
+    if (!twice_watch || !fields.restart_ack) return;
+    if (twice_repeat_end >= 0 && w.cycle >= twice_repeat_end + 16) begin
+      if (fields.ack != twice_fresh)
+        fail($sformatf("answer in cycle %0d carries ack %0d, expected %0d from the far end's announcement with last beat in cycle %0d",
+                       w.cycle, fields.ack, twice_fresh, twice_repeat_end));
+      else if (twice_fresh_answer < 0)
+        twice_fresh_answer = w.cycle;
+    end else if (fields.ack == twice_stale) begin
+      twice_stale_answers++;
+    end
+  endfunction
+
+  task automatic far_reset_twice_cases();
+    longint restart;
+    longint lost;
+    longint taken;
+    int naks;
+    line_rule rule;
+    limit_from_now(6000);
+    far_idle_wait();
+    ready_mode = READY_LINE;
+    far.line_rate = 1;
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    far_offer(DATA_LEN);
+    wait_cycles(300);
+
+    twice_stale = TWICE_STALE_SET * SET_LEN;
+    twice_fresh = TWICE_FRESH_SET * SET_LEN;
+    twice_stale_answers = 0;
+    twice_repeat_end = -1;
+    twice_fresh_answer = -1;
+    naks = tx_nak_increments;
+    far_restart(twice_stale);
+    restart = cycle;
+    while (far.control_sent < restart && cycle - restart < 100) wait_cycles(1);
+    if (far.control_sent < restart) begin
+      fail("case did not meet its condition: the far end sent no announcement of its first restart");
+      return;
+    end
+
+    // Second restart at once, and its first announcement erased
+    wait_cycles(1);
+    far_restart(twice_fresh);
+    far.ack_moved = cycle;
+    rule = line_in.erase_control(0, 1, cycle, cycle + 100000);
+    twice_watch = 1;
+    far_offer(2 * DATA_LEN);
+    delivery_watch_seq = twice_fresh;
+    delivery_watch_cycle = -1;
+    restart = cycle;
+    while (rule.hits == 0 && cycle - restart < 100) wait_cycles(1);
+    lost = far.control_sent;
+    taken = -1;
+    while ((delivery_watch_cycle < 0 || far.own_restarting) && cycle - lost <= 2 * REPEAT_CYCLES + ROUND_TRIP) begin
+      wait_cycles(1);
+      if (!far.own_restarting && taken < 0) taken = cycle;
+    end
+    twice_watch = 0;
+    delivery_watch_seq = -1;
+    if (rule.hits == 0 || twice_stale_answers == 0 || twice_repeat_end < 0) begin
+      fail($sformatf("case did not meet its condition: announcement of %0d erased %0b, %0d answers with ack %0d after it, repeat on pcs_rx %0b",
+                     twice_fresh, rule.hits > 0, twice_stale_answers, twice_stale, twice_repeat_end >= 0));
+      return;
+    end
+    if (twice_fresh_answer < 0 || twice_fresh_answer > twice_repeat_end + 16 + REPEAT_CYCLES)
+      fail($sformatf("no answer with ack %0d within %0d cycles of the far end's repeated announcement (last beat in cycle %0d), first in cycle %0d",
+                     twice_fresh, 16 + REPEAT_CYCLES, twice_repeat_end, twice_fresh_answer));
+    if (taken >= 0 && (twice_fresh_answer < 0 || taken < twice_fresh_answer + FAR_DELAY + 10))
+      fail($sformatf("far end ended its restart in cycle %0d before the answer with ack %0d reached it (answer started in cycle %0d)",
+                     taken, twice_fresh, twice_fresh_answer));
+    if (delivery_watch_cycle < 0)
+      fail($sformatf("far end's seq %0d not delivered within %0d cycles of its announcement of %0d being erased in cycle %0d",
+                     twice_fresh, 2 * REPEAT_CYCLES + ROUND_TRIP, twice_fresh, lost));
+    mac_budget = 0;
+    drain(4000);
+    if (tx_nak_increments - naks > 2)
+      fail($sformatf("%0d NAK count increments across two far-end restarts", tx_nak_increments - naks));
+    $display("run far_reset_twice: far end restarted with bases %0d and %0d, announcement of %0d erased in cycle %0d, %0d answers with ack %0d after it, repeat on pcs_rx in cycle %0d, answer with ack %0d in cycle %0d, seq %0d delivered in cycle %0d (%0d after the loss)",
+             twice_stale, twice_fresh, twice_fresh, lost, twice_stale_answers, twice_stale, twice_repeat_end, twice_fresh,
+             twice_fresh_answer, twice_fresh, delivery_watch_cycle, delivery_watch_cycle - lost);
+  endtask
+
+  task automatic run_far_reset_twice();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    far_reset_twice_cases();
+  endtask
+
   // A plain far-end restart whose first data codeword follows restart_req = 0 with no idle cycle
   task automatic peer_restart_back_to_back();
     int base;
@@ -5035,6 +5158,7 @@ module llr_tb;
       "timer_ack": run_timer_ack();
       "control_second": run_control_second();
       "control_hold": run_control_hold();
+      "far_reset_twice": run_far_reset_twice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
