@@ -157,6 +157,7 @@ before-mends-1.4:
 # (rtl/ at commit e58214a), outside sign-off and CI: each must fail there.
 BEFORE_15_COMMIT = e58214a
 BEFORE_15 = $(abspath $(BUILD))/before_mends_1_5
+MEND_15_RUNS = reset_twice
 MEND_15_LINK_RUNS = announce_lost
 
 .PHONY: before-mends
@@ -165,8 +166,9 @@ before-mends:
 	mkdir -p $(BEFORE_15)
 	git archive $(BEFORE_15_COMMIT) rtl | tar -x -C $(BEFORE_15)
 	passed=0; \
+	$(call mend_runs,$(BEFORE_15),llr_tb,$(MEND_15_RUNS),+keep_going,1.5,4,200) \
 	$(call mend_runs,$(BEFORE_15),llr_link_tb,$(MEND_15_LINK_RUNS),+keep_going,1.5,4,200) \
-	echo "before-mends: $$passed of $(words $(MEND_15_LINK_RUNS)) runs passed on release 1.5"; \
+	echo "before-mends: $$passed of $(words $(MEND_15_RUNS) $(MEND_15_LINK_RUNS)) runs passed on release 1.5"; \
 	test $$passed -eq 0
 
 # The testbench's stress run, outside sign-off: random line faults against a

@@ -2996,6 +2996,7 @@ module llr_tb;
     peer_restarting_cases();
     enables_off_cases();
     far_reset_twice_cases();
+    reset_twice_cases();
   endtask
 
   // Resets the far end and waits, up to the handshake bound, first for the block's answer and
@@ -4228,14 +4229,34 @@ module llr_tb;
   longint twice_repeat_end = -1;
   longint twice_fresh_answer = -1;
 
+  // The block's own restart in reset_twice: the base whose answer it waits for, the far
+  // end's answers with another ack that reached it, and the first with that base
+  int own_base_watch = -1;
+  int other_answers = 0;
+  int other_ack = -1;
+  longint other_answer_end = -1;
+  longint own_answer_end = -1;
+
   function automatic void twice_arrival(codeword w, longint last_beat);
     control_t fields;
-    if (!twice_watch || w.impaired || tag_code(w.tag) != CODE_CONTROL) return;
+    if (w.impaired || tag_code(w.tag) != CODE_CONTROL) return;
     fields = control_fields(w);
-    if (fields.restart_req && fields.base == twice_fresh && twice_repeat_end < 0) twice_repeat_end = last_beat;
+    if (own_base_watch >= 0 && fields.restart_ack) begin
+      if (fields.ack == own_base_watch) begin
+        if (own_answer_end < 0) own_answer_end = last_beat;
+      end else begin
+        other_answers++;
+        other_ack = fields.ack;
+        other_answer_end = last_beat;
+      end
+    end
+    if (twice_watch && fields.restart_req && fields.base == twice_fresh && twice_repeat_end < 0) twice_repeat_end = last_beat;
   endfunction
 
   function automatic void twice_answer_sent(codeword w, control_t fields);
+    if (own_base_watch >= 0 && !fields.restart_req && own_answer_end < 0)
+      fail($sformatf("control codeword in cycle %0d clears restart_req, but no answer with ack %0d (the block's base) has reached pcs_rx, only %0d with another ack (the last %0d in cycle %0d)",
+                     w.cycle, own_base_watch, other_answers, other_ack, other_answer_end));
     if (!twice_watch || !fields.restart_ack) return;
     if (twice_repeat_end >= 0 && w.cycle >= twice_repeat_end + 16) begin
       if (fields.ack != twice_fresh)
@@ -4317,6 +4338,106 @@ module llr_tb;
     $display("run far_reset_twice: far end restarted with bases %0d and %0d, announcement of %0d erased in cycle %0d, %0d answers with ack %0d after it, repeat on pcs_rx in cycle %0d, answer with ack %0d in cycle %0d, seq %0d delivered in cycle %0d (%0d after the loss)",
              twice_stale, twice_fresh, twice_fresh, lost, twice_stale_answers, twice_stale, twice_repeat_end, twice_fresh,
              twice_fresh_answer, twice_fresh, delivery_watch_cycle, delivery_watch_cycle - lost);
+  endtask
+
+  // The block reset twice within one handshake, its second announcement lost on the line
+  //
+  // Traffic runs both ways. The block is reset with a new FIRST_SET and, as soon as its
+  // announcement has left, reset again with a FIRST_SET ten sets lower, written in between. The
+  // second reset is held until the far end's answer to the first announcement has reached
+  // pcs_rx. The next announcement is taken off the line, so the far end stays peer-restarting on
+  // the first base and repeats that answer, which the block must ignore: it must not clear
+  // restart_req before an answer with ack equal to its new base has arrived. The far end must
+  // take the block's new stream from that base within two repeat intervals and a round trip of
+  // the lost announcement. The two bases lie ahead of the block's earlier stream, so that the
+  // scoreboard keeps them in order.
+  task automatic reset_twice_cases();
+    int stale_set;
+    int fresh_set;
+    int stale;
+    int fresh;
+    int controls;
+    longint mark;
+    longint lost;
+    longint taken;
+    line_rule rule;
+    limit_from_now(5000);
+    far_idle_wait();
+    ready_mode = READY_LINE;
+    far.line_rate = 1;
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    far_offer(2 * DATA_LEN);
+    wait_cycles(300);
+
+    fresh_set = (set_start(tx_next_new_seq) / SET_LEN + 30) % (SEQ_MOD / SET_LEN);
+    stale_set = (fresh_set + 10) % (SEQ_MOD / SET_LEN);
+    stale = first_seq_of(stale_set);
+    fresh = first_seq_of(fresh_set);
+    ahb_write(REG_FIRST_SET, stale_set);
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    expected_first_seq = stale;
+    wait_cycles(20);
+    controls = tx_controls;
+    port_rst_n <= 1'b1;
+    ahb_write(REG_FIRST_SET, fresh_set);
+    mark = cycle;
+    while (tx_controls == controls && cycle - mark < 400) wait_cycles(1);
+    if (tx_controls == controls || !tx_last_control.restart_req || tx_last_control.base != stale) begin
+      fail($sformatf("case did not meet its condition: the block sent no announcement of base %0d after its first reset", stale));
+      return;
+    end
+
+    // Second reset at once, held until the far end's answer has reached pcs_rx
+    @(posedge clk_port);
+    mark = cycle;
+    port_rst_n <= 1'b0;
+    expected_first_seq = fresh;
+    own_base_watch = fresh;
+    other_answers = 0;
+    other_answer_end = -1;
+    own_answer_end = -1;
+    wait_cycles(16);
+    while (other_answer_end < mark && cycle - mark < 200) wait_cycles(1);
+    if (other_answer_end < mark || other_ack != stale)
+      fail($sformatf("case did not meet its condition: no answer with ack %0d reached pcs_rx during the second reset", stale));
+    rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
+    rule.action = ACTION_DROP;
+    port_rst_n <= 1'b1;
+    mark = cycle;
+    while (rule.hits == 0 && cycle - mark < 400) wait_cycles(1);
+    if (rule.hits == 0 || !tx_last_control.restart_req || tx_last_control.base != fresh) begin
+      fail($sformatf("case did not meet its condition: the block's first control codeword after its second reset was not an announcement of base %0d", fresh));
+      own_base_watch = -1;
+      return;
+    end
+    lost = cycle - 10;
+    other_answers = 0;
+    taken = -1;
+    while (taken < 0 && cycle - lost <= 2 * REPEAT_CYCLES + ROUND_TRIP) begin
+      wait_cycles(1);
+      if (far.link_up() && seq_distance(far.resolve, fresh) >= 1 && seq_distance(far.resolve, fresh) <= SLOTS) taken = cycle;
+    end
+    own_base_watch = -1;
+    if (other_answers == 0 || other_answer_end <= lost)
+      fail($sformatf("case did not meet its condition: no answer with ack %0d reached pcs_rx after the announcement of %0d was lost in cycle %0d",
+                     stale, fresh, lost));
+    if (taken < 0)
+      fail($sformatf("far end did not take the block's seq %0d within %0d cycles of its announcement of %0d being lost in cycle %0d (answer with ack %0d on pcs_rx in cycle %0d)",
+                     fresh, 2 * REPEAT_CYCLES + ROUND_TRIP, fresh, lost, fresh, own_answer_end));
+    mac_budget = 0;
+    drain(4000);
+    $display("run reset_twice: block reset with bases %0d and %0d, announcement of %0d lost in cycle %0d, %0d answers with ack %0d after it, answer with ack %0d on pcs_rx in cycle %0d, seq %0d taken by the far end in cycle %0d (%0d after the loss)",
+             stale, fresh, fresh, lost, other_answers, stale, fresh, own_answer_end, fresh, taken, taken - lost);
+  endtask
+
+  task automatic run_reset_twice();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    reset_twice_cases();
   endtask
 
   task automatic run_far_reset_twice();
@@ -5159,6 +5280,7 @@ module llr_tb;
       "control_second": run_control_second();
       "control_hold": run_control_hold();
       "far_reset_twice": run_far_reset_twice();
+      "reset_twice": run_reset_twice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
