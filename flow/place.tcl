@@ -9,6 +9,29 @@ read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Middle band
+# The band between the macro rows is the only place below M5 where wires
+# can run east to west past the macros, and the receive path crosses it
+# with wide buses. Filled like the rest of the core, its M2 overflowed at
+# the macro row edges. A partial blockage holds the band to 45% during
+# global placement. It is removed before legalization, which would take it
+# as a blockage over the tap cells.
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set row_bottoms [lsort -integer [dict keys $rows]]
+set south_row [dict get $rows [lindex $row_bottoms 0]]
+set band [list \
+    [expr {[tcl::mathfunc::min {*}[lmap macro $south_row {lindex $macro 0}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap macro $south_row {lindex $macro 2}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap macro $south_row {lindex $macro 1}]] / double($dbu)}] \
+    [expr {[lindex $row_bottoms end] / double($dbu)}]]
+set band_blockage [create_blockage -region $band -max_density 45]
+
 # Global placement
 # The placer closes every region to all other cells, so the region guides of
 # the floorplan act as soft guides here: the regions are taken apart before
@@ -64,6 +87,7 @@ global_placement -timing_driven -incremental -density $density -random_seed 1
 # port nets crowded M2 in the band between the macro rows. The port guides
 # are applied once more, and legalization seats their cells.
 pull_into_guides $block $port_guides
+odb::dbBlockage_destroy $band_blockage
 
 # Scan chains by place
 scan_stitch_chains $block $reports/scan_chains.tsv
