@@ -38,7 +38,7 @@ set band_blockage [create_blockage -region $band -max_density 45]
 # placement, a rough first placement runs without them, each guided register
 # is then pulled into its region's box, and the timing-driven placement goes
 # on from there.
-set density 0.60
+set density 0.58
 set guides {}
 set port_guides {}
 foreach group [$block getGroups] {

@@ -3,6 +3,9 @@
 
 set scan_chains 16
 set scan_chain_limit 800
+# Room that the stitch leaves in every chain for the spare flops, which join
+# the chain of their own tree
+set scan_spare_room 8
 set scan_clocks {clk_port hclk}
 
 # Swap
@@ -335,7 +338,7 @@ proc scan_lockup {block name flop data} {
 }
 
 proc scan_stitch_chains {block report} {
-    global scan_chains scan_chain_limit scan_clocks scan_domain_of
+    global scan_chains scan_chain_limit scan_spare_room scan_clocks scan_domain_of
     array unset scan_domain_of
     set flops {}
     foreach clock $scan_clocks {
@@ -418,13 +421,14 @@ proc scan_stitch_chains {block report} {
 
         # Cut into chains of near equal length. A chain ends where a tree
         # ends instead, if the chains after it can still take the rest.
+        set fill [expr {$scan_chain_limit - $scan_spare_room}]
         set start 0
         for {set part 0} {$part < $count} {incr part} {
             set left [expr {$count - $part}]
             set end [expr {$start + int(ceil(double($members - $start) / $left))}]
             foreach boundary $boundaries {
-                if {$boundary > $start && $boundary - $start <= $scan_chain_limit
-                        && $members - $boundary <= ($left - 1) * $scan_chain_limit} {
+                if {$boundary > $start && $boundary - $start <= $fill
+                        && $members - $boundary <= ($left - 1) * $fill} {
                     set end $boundary
                 }
             }

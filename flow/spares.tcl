@@ -169,6 +169,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 puts "spares: chains of [join [dict values $chain_length] { }] flops"
 
+# A tree has room for one more flop while a link of it is free on a chain
+# under the limit, counting the flops already picked for the cluster.
+proc tree_has_room {tree picked} {
+    global links used_links chain_of chain_length spare_chain_limit
+    set taken [llength [lsearch -all -index 1 -exact $picked $tree]]
+    set free_links {}
+    foreach link $links {
+        lassign $link from to link_tree
+        if {$link_tree ne $tree || [$to getName] in $used_links} continue
+        dict incr free_links [dict get $chain_of [$to getName]]
+    }
+    set free 0
+    dict for {chain count} $free_links {
+        incr free [expr {max(0, min($count, $spare_chain_limit - [dict get $chain_length $chain]))}]
+    }
+    return [expr {$free > $taken}]
+}
+
 # A flop joins the chain link of its own tree that adds the least wire. The
 # link's second flop takes the new flop's output, and the new flop its scan
 # input and enable.
@@ -325,13 +343,13 @@ foreach point $points {
     foreach leaf $order {
         if {[llength $picked] == $spare_flops} break
         lassign $leaf net tree leaf_x leaf_y reach
-        if {$tree in $trees || $reach > $spare_tree_reach * $dbu} continue
+        if {$tree in $trees || $reach > $spare_tree_reach * $dbu || ![tree_has_room $tree $picked]} continue
         lappend picked $leaf
         lappend trees $tree
     }
     foreach leaf $order {
         if {[llength $picked] == $spare_flops} break
-        if {$leaf ni $picked} {
+        if {$leaf ni $picked && [tree_has_room [lindex $leaf 1] $picked]} {
             lappend picked $leaf
         }
     }
