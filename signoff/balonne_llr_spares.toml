@@ -99,25 +99,26 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.counter_copy[150]", "u_ahb_regs.counters[105]", "u_ahb_regs.counters[90]",
-    "u_ahb_regs.events_taken[2]", "u_ahb_regs.u_sync_control.q[2]", "u_group_buffer.bank1_read_data[129]",
-    "u_group_buffer.bank1_read_data[147]", "u_group_buffer.bank1_read_data[312]", "u_group_buffer.mac_rx_data[182]",
-    "u_group_buffer.mac_rx_data[2]", "u_group_buffer.mac_rx_data[37]", "u_group_buffer.mac_rx_data[393]",
-    "u_group_buffer.read1_row[2]", "u_group_buffer.slot_filler[10]", "u_group_buffer.write0_data[317]",
-    "u_group_buffer.write0_data[51]", "u_group_buffer.write1_data[189]", "u_group_buffer.write1_data[312]",
-    "u_repair_engine.bank[0].acc[172]", "u_repair_engine.bank[0].acc[303]", "u_repair_engine.bank[0].beat[0]",
-    "u_repair_engine.bank[1].acc[61]", "u_repair_engine.u_crc.term[19]", "u_replay_buffer.bank0_fold_q[4]",
-    "u_replay_buffer.bank0_hold[191]", "u_replay_buffer.bank0_hold[222]", "u_replay_buffer.bank0_hold[350]",
-    "u_replay_buffer.bank0_hold[434]", "u_replay_buffer.bank0_hold[481]", "u_replay_buffer.bank1_hold[108]",
-    "u_replay_buffer.bank1_hold[494]", "u_replay_buffer.merge_tag_q[19]", "u_replay_buffer.pcs_tx_data[229]",
-    "u_replay_buffer.pcs_tx_data[231]", "u_replay_buffer.pcs_tx_data[342]", "u_replay_buffer.pcs_tx_data[394]",
-    "u_replay_buffer.pcs_tx_data[399]", "u_replay_buffer.pcs_tx_data[8]", "u_replay_buffer.pcs_tx_tag[7]",
-    "u_retry_ctrl.ev_peer_restart", "u_retry_ctrl.last_ack_field[3]", "u_rx_checker.claim_a_erased",
-    "u_rx_checker.claim_a_free_slot[4]", "u_rx_checker.crc_field[25]", "u_rx_checker.d1_data[144]",
-    "u_rx_checker.d1_data[212]", "u_rx_checker.d1_data[51]", "u_rx_checker.in_data[127]",
-    "u_rx_checker.in_data[346]", "u_rx_checker.rebuild_slots[1]", "u_rx_checker.repair_seq[4]",
-    "u_tx_framer.bank1_we", "u_tx_framer.beat_data[225]", "u_tx_framer.beat_data[241]", "u_tx_framer.beat_data[469]",
-    "u_tx_framer.d2_data[473]", "u_tx_framer.in_data[6]", "u_tx_framer.r1_tag[14]"]
+except = ["spare_*", "u_ahb_regs.taken", "u_ahb_regs.u_sync_control.q[1]", "u_group_buffer.bank0_read_data[122]",
+    "u_group_buffer.bank0_read_data[359]", "u_group_buffer.bank0_read_data[438]",
+    "u_group_buffer.bank1_read_data[133]", "u_group_buffer.bank1_read_data[399]",
+    "u_group_buffer.bank1_read_data[471]", "u_group_buffer.bank1_read_data[75]", "u_group_buffer.mac_rx_data[102]",
+    "u_group_buffer.mac_rx_data[39]", "u_group_buffer.mac_rx_data[479]", "u_group_buffer.resolve_set[4]",
+    "u_group_buffer.write0_data[137]", "u_group_buffer.write0_data[507]", "u_group_buffer.write1_data[262]",
+    "u_group_buffer.write1_data[33]", "u_group_buffer.write1_data[422]", "u_group_buffer.write1_data[45]",
+    "u_repair_engine.bank[0].acc[222]", "u_repair_engine.bank[0].acc[365]", "u_repair_engine.bank[0].acc[465]",
+    "u_repair_engine.bank[0].acc[484]", "u_repair_engine.bank[1].acc[249]", "u_repair_engine.bank[1].acc[29]",
+    "u_repair_engine.bank[1].acc[304]", "u_repair_engine.bank[1].acc[462]", "u_repair_engine.u_crc.term[10]",
+    "u_repair_engine.u_crc.term[13]", "u_repair_engine.u_crc.term[27]", "u_replay_buffer.bank0_hold[117]",
+    "u_replay_buffer.bank0_hold[370]", "u_replay_buffer.bank0_hold[455]", "u_replay_buffer.bank0_hold[474]",
+    "u_replay_buffer.bank1_hold[350]", "u_replay_buffer.merge_tag_q[12]", "u_replay_buffer.merge_tag_q[15]",
+    "u_replay_buffer.merged[179]", "u_replay_buffer.merged[225]", "u_replay_buffer.merged[57]",
+    "u_replay_buffer.pcs_tx_data[374]", "u_replay_buffer.pcs_tx_data[407]", "u_replay_buffer.pcs_tx_tag[19]",
+    "u_retry_ctrl.ctrl_restart_ack", "u_retry_ctrl.holdoff_count[7]", "u_rx_checker.d1_data[59]",
+    "u_rx_checker.d2_data[488]", "u_rx_checker.hold_seq[3]", "u_rx_checker.u_crc.term[18]",
+    "u_tx_framer.ack_ahead_pending", "u_tx_framer.beat_data[130]", "u_tx_framer.beat_data[508]",
+    "u_tx_framer.d1_data[217]", "u_tx_framer.d1_data[258]", "u_tx_framer.d2_data[200]", "u_tx_framer.in_data[453]",
+    "u_tx_framer.u_crc.out_crc[22]", "u_tx_framer.u_crc.term[29]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
