@@ -241,6 +241,10 @@ reset, reach clk_port within 17 ns of that last edge. The clk_port copies of the
 settings are not cleared by the clk_port reset, so the port comes out of reset with
 the register block's values.
 
+The restart epoch (specification, section "Restart") is kept through the clk_port
+reset as well. It is cleared once ``ahb_hresetn`` has been low for an hclk edge and
+then three clk_port edges while ``port_rst_n`` is low, as at power-up.
+
 FIRST_SET is read only when a clk_port reset ends. Software writes it before it
 releases ``port_rst_n``, or resets the port after writing it. Its value times the
 set length gives the first transmit sequence, and values of 7,344 divided by the set

@@ -156,7 +156,11 @@ Beat 0 bits  Field        Meaning
                           answer
 [18]         restart_ack  the sender has seen the peer's restart_req and set its
                           receive state from it
-[31:19]      zero
+[19]         epoch        the sender's restart epoch, which flips as each of its
+                          clk_port resets ends
+[20]         peer_epoch   the epoch of the last announcement that the sender
+                          took from the peer, 0 after the sender's reset
+[31:21]      zero
 [44:32]      base         start of the oldest set that the sender still holds, or
                           its next sequence when it holds nothing. It is always a
                           set start. After the sender's own reset it is the
@@ -765,21 +769,21 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
 
 1. The peer, not reset itself, receives restart_req = 1. It sets its receive state
    from the announcement (R = the announced base, g = R - 1, every slot cleared,
-   repairs abandoned, no wait) and becomes *peer-restarting*. It answers with
-   restart_ack = 1, stops sending numbered codewords (a running replay included)
-   and frees nothing. Its own base is the start of its oldest set still held. The
-   ack of its answer is R, the base that it took. A peer that is already
-   peer-restarting sets its receive state again from every announcement.
-2. The restarting block receives restart_ack = 1 with an ack equal to its own base.
-   It sets R to the peer's base and g = R - 1, clears restart_req and is no longer
-   restarting. An answer with any other ack is ignored, because it answers an
-   announcement from before the block's latest reset, or one that the peer repeats
-   after a newer announcement was lost on the line. The block keeps repeating its
-   announcement at the repeat interval, and a peer that is already peer-restarting
-   answers the repeat at its own next repeat (rule 4 of section `Control codeword
-   requests`_), so a lost announcement costs at most two repeat intervals. Where two resets announce
-   the same base, an earlier answer may be taken, and the peer's receive state then
-   already holds that base.
+   repairs abandoned, no wait), keeps the announcement's epoch as its peer_epoch
+   and becomes *peer-restarting*. It answers with restart_ack = 1, stops sending
+   numbered codewords (a running replay included) and frees nothing. Its own base
+   is the start of its oldest set still held. A peer that is already
+   peer-restarting takes every further announcement in the same way.
+2. The restarting block receives restart_ack = 1 with a peer_epoch equal to its own
+   epoch. It sets R to the peer's base and g = R - 1, clears restart_req and is no
+   longer restarting. An answer with the other peer_epoch is ignored, because the
+   peer sent it before it took an announcement of this epoch. That covers an answer
+   to an announcement from before the block's latest reset, and one that the peer
+   repeats after a newer announcement was lost on the line. The block keeps
+   repeating its announcement at the repeat interval, and a peer that is already
+   peer-restarting answers the repeat at its own next repeat (rule 4 of section
+   `Control codeword requests`_), so a lost announcement costs at most two repeat
+   intervals.
 3. The peer receives restart_req = 0 while peer-restarting. It clears that state,
    sets its acknowledge point to its base and replays every codeword it holds from
    there. It does not take the ack field of that control codeword. A later timer
@@ -796,6 +800,14 @@ then no data is delivered and no slot is freed. The nak_count of any control
 codeword with restart_req or restart_ack set becomes the sender's reference without
 a replay. A block takes no acknowledge while it is restarting, nor from any control codeword
 with restart_req = 1, because the peer's R has not yet been set from a base.
+
+The epoch is the one piece of the restart state that the port reset keeps. It is
+cleared only while the register block is in its hclk reset and the port is in
+reset with it, so it starts at 0 after power-up, and the first announcement
+carries epoch 1. An hclk reset alone leaves it as it is. One bit tells apart
+consecutive epochs. An answer can still be taken wrongly only if it was sent two
+epochs before, which takes a second reset while every announcement of the epoch
+between them is lost.
 
 The control codeword with restart_req = 0 that ends step 2 can be lost. Rule 3 of
 section `Control codeword requests`_ then makes the block send another for as long

@@ -164,6 +164,7 @@ module balonne_llr #(
   wire [7:0]  filler_timeout;
   wire [15:0] replay_timeout;
   wire        regs_wake;
+  wire        epoch_clear;
 
   // events
   wire ev_tx_numbered;
@@ -186,6 +187,8 @@ module balonne_llr #(
   wire [3:0]  ctrl_nak_count;
   wire        ctrl_restart_req;
   wire        ctrl_restart_ack;
+  wire        ctrl_epoch;
+  wire        ctrl_peer_epoch;
   wire        ctrl_taken;
   wire        peer_ack_valid;
   wire [12:0] peer_ack;
@@ -222,6 +225,8 @@ module balonne_llr #(
   wire [3:0]  rx_ctrl_nak_count;
   wire        rx_ctrl_restart_req;
   wire        rx_ctrl_restart_ack;
+  wire        rx_ctrl_epoch;
+  wire        rx_ctrl_peer_epoch;
   wire [12:0] rx_ctrl_base;
   wire [12:0] rx_ack_field;
   wire        rx_ack_passed;
@@ -299,6 +304,8 @@ module balonne_llr #(
     .ctrl_nak_count    (ctrl_nak_count),
     .ctrl_restart_req  (ctrl_restart_req),
     .ctrl_restart_ack  (ctrl_restart_ack),
+    .ctrl_epoch        (ctrl_epoch),
+    .ctrl_peer_epoch   (ctrl_peer_epoch),
     .ctrl_taken        (ctrl_taken),
     .peer_ack_valid    (peer_ack_valid),
     .peer_ack          (peer_ack),
@@ -384,6 +391,8 @@ module balonne_llr #(
     .rx_ctrl_nak_count    (rx_ctrl_nak_count),
     .rx_ctrl_restart_req  (rx_ctrl_restart_req),
     .rx_ctrl_restart_ack  (rx_ctrl_restart_ack),
+    .rx_ctrl_epoch        (rx_ctrl_epoch),
+    .rx_ctrl_peer_epoch   (rx_ctrl_peer_epoch),
     .rx_ctrl_base         (rx_ctrl_base),
     .rx_ack_field         (rx_ack_field),
     .rx_ack_passed        (rx_ack_passed),
@@ -527,11 +536,14 @@ module balonne_llr #(
     .rx_enable           (rx_enable),
     .repair_wake         (repair_wake),
     .regs_wake           (regs_wake),
+    .epoch_clear         (epoch_clear),
     .rx_ctrl_valid       (rx_ctrl_valid),
     .rx_ctrl_ack         (rx_ctrl_ack),
     .rx_ctrl_nak_count   (rx_ctrl_nak_count),
     .rx_ctrl_restart_req (rx_ctrl_restart_req),
     .rx_ctrl_restart_ack (rx_ctrl_restart_ack),
+    .rx_ctrl_epoch       (rx_ctrl_epoch),
+    .rx_ctrl_peer_epoch  (rx_ctrl_peer_epoch),
     .rx_ctrl_base        (rx_ctrl_base),
     .rx_ack_field        (rx_ack_field),
     .rx_ack_passed       (rx_ack_passed),
@@ -547,6 +559,8 @@ module balonne_llr #(
     .ctrl_nak_count      (ctrl_nak_count),
     .ctrl_restart_req    (ctrl_restart_req),
     .ctrl_restart_ack    (ctrl_restart_ack),
+    .ctrl_epoch          (ctrl_epoch),
+    .ctrl_peer_epoch     (ctrl_peer_epoch),
     .ctrl_taken          (ctrl_taken),
     .peer_ack_valid      (peer_ack_valid),
     .peer_ack            (peer_ack),
@@ -589,6 +603,7 @@ module balonne_llr #(
     .filler_timeout  (filler_timeout),
     .replay_timeout  (replay_timeout),
     .regs_wake       (regs_wake),
+    .epoch_clear     (epoch_clear),
     .ev_tx_numbered  (ev_tx_numbered),
     .ev_rx_codeword  (ev_rx_codeword),
     .ev_rx_erasure   (ev_rx_erasure),

@@ -32,6 +32,7 @@ module llr_ahb_regs (
   output reg  [7:0]  filler_timeout,
   output reg  [15:0] replay_timeout,
   output wire        regs_wake,
+  output wire        epoch_clear,
 
   // events, one-cycle pulses in clk_port
   input  wire        ev_tx_numbered,
@@ -147,6 +148,27 @@ module llr_ahb_regs (
         replay_setting <= ahb_hwdata[15:0];
     end
   end
+
+  // The restart epoch in clk_port takes no port reset, so it is cleared while
+  // the register block is in its reset and the port is held in reset with it.
+  reg  hclk_running;
+  wire running_sync;
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn)
+      hclk_running <= 1'b0;
+    else
+      hclk_running <= 1'b1;
+  end
+
+  llr_sync u_sync_running (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (hclk_running),
+    .q   (running_sync)
+  );
+
+  assign epoch_clear = ~running_sync;
 
   // Staged settings for clk_port. A write marks the settings pending, and they
   // are staged whole only while no capture is in flight, so the staged words stay

@@ -14,6 +14,7 @@ module llr_retry_ctrl (
   input  wire        rx_enable,
   input  wire        repair_wake,
   input  wire        regs_wake,
+  input  wire        epoch_clear,
 
   // control codewords received
   input  wire        rx_ctrl_valid,
@@ -21,6 +22,8 @@ module llr_retry_ctrl (
   input  wire [3:0]  rx_ctrl_nak_count,
   input  wire        rx_ctrl_restart_req,
   input  wire        rx_ctrl_restart_ack,
+  input  wire        rx_ctrl_epoch,
+  input  wire        rx_ctrl_peer_epoch,
   input  wire [12:0] rx_ctrl_base,
 
   // receive state
@@ -40,6 +43,8 @@ module llr_retry_ctrl (
   output reg  [3:0]  ctrl_nak_count,
   output reg         ctrl_restart_req,
   output reg         ctrl_restart_ack,
+  output reg         ctrl_epoch,
+  output reg         ctrl_peer_epoch,
   input  wire        ctrl_taken,
 
   // transmit state
@@ -72,12 +77,34 @@ module llr_retry_ctrl (
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
 
-  // A restart_ack = 1 answers our announcement only when its ack is our own base,
-  // which the peer took from that announcement. An answer to an announcement from
-  // before a later reset, or one that the peer repeats after our newer announcement
-  // was lost on the line, carries another base.
+  // Restart epoch. It flips as each port reset ends and is kept through the
+  // reset, so an answer that returns it was sent after the peer took an
+  // announcement of this epoch. An answer to an earlier announcement, whether the
+  // peer sent it before our reset or repeats it after our newer announcement was
+  // lost, returns the other value.
+  reg port_reset_seen;
+
+  always @(posedge clk) begin
+    port_reset_seen <= rst;
+  end
+
+  always @(posedge clk) begin
+    if (epoch_clear & rst)
+      ctrl_epoch <= 1'b0;
+    else if (port_reset_seen & ~rst)
+      ctrl_epoch <= ~ctrl_epoch;
+  end
+
+  // restart handshake
   wire peer_announce = rx_ctrl_valid & rx_ctrl_restart_req;
-  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req & (rx_ctrl_ack == tx_base);
+  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req & (rx_ctrl_peer_epoch == ctrl_epoch);
+
+  always @(posedge clk_repair) begin
+    if (rst)
+      ctrl_peer_epoch <= 1'b0;
+    else if (peer_announce)
+      ctrl_peer_epoch <= rx_ctrl_epoch;
+  end
   wire peer_done = rx_ctrl_valid & ~rx_ctrl_restart_req & ctrl_restart_ack;
 
   wire restarting_next = ctrl_restart_req & ~peer_answer;

@@ -29,6 +29,8 @@ module llr_rx_checker #(
   output reg  [3:0]   rx_ctrl_nak_count,
   output reg          rx_ctrl_restart_req,
   output reg          rx_ctrl_restart_ack,
+  output reg          rx_ctrl_epoch,
+  output reg          rx_ctrl_peer_epoch,
   output reg  [12:0]  rx_ctrl_base,
   output reg  [12:0]  rx_ack_field,
   output reg          rx_ack_passed,
@@ -516,7 +518,7 @@ module llr_rx_checker #(
   reg  [4:0]  hold_index;
   reg         hold_rx_enabled;
   reg         hold_counted;
-  reg  [31:0] hold_control;
+  reg  [33:0] hold_control;
 
   always @(posedge clk_checker) begin
     if (rst)
@@ -550,7 +552,7 @@ module llr_rx_checker #(
       hold_index <= claim_b_index;
       hold_rx_enabled <= claim_b_rx_enabled;
       hold_counted <= claim_b_counted;
-      hold_control <= {d2_data[44:32], d2_data[18:0]};
+      hold_control <= {d2_data[44:32], d2_data[20:0]};
     end else if (in_last & rx_peer_restarting) begin
       // A peer restart drops arrivals at their last beat rather than at beat 0, so
       // that data right behind the peer's restart_req = 0 is still counted.
@@ -1023,7 +1025,9 @@ module llr_rx_checker #(
       rx_ctrl_nak_count <= hold_control[16:13];
       rx_ctrl_restart_req <= hold_control[17];
       rx_ctrl_restart_ack <= hold_control[18];
-      rx_ctrl_base <= hold_control[31:19];
+      rx_ctrl_epoch <= hold_control[19];
+      rx_ctrl_peer_epoch <= hold_control[20];
+      rx_ctrl_base <= hold_control[33:21];
     end
   end
 

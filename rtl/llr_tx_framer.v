@@ -26,6 +26,8 @@ module llr_tx_framer #(
   input  wire [3:0]   ctrl_nak_count,
   input  wire         ctrl_restart_req,
   input  wire         ctrl_restart_ack,
+  input  wire         ctrl_epoch,
+  input  wire         ctrl_peer_epoch,
   output reg          ctrl_taken,
   input  wire         peer_ack_valid,
   input  wire [12:0]  peer_ack,
@@ -331,6 +333,8 @@ module llr_tx_framer #(
   reg  [3:0]   field_nak_count;
   reg          field_restart_req;
   reg          field_restart_ack;
+  reg          field_epoch;
+  reg          field_peer_epoch;
   reg  [12:0]  field_base;
 
   reg  [3:0]   src_beat;
@@ -846,6 +850,8 @@ module llr_tx_framer #(
       field_nak_count <= ctrl_nak_count;
       field_restart_req <= ctrl_restart_req;
       field_restart_ack <= ctrl_restart_ack;
+      field_epoch <= ctrl_epoch;
+      field_peer_epoch <= ctrl_peer_epoch;
       field_base <= tx_base;
     end
   end
@@ -853,7 +859,8 @@ module llr_tx_framer #(
   // Fillers and control codewords enter two cycles after their pick. The low
   // bits of the next input beat (control fields, tag in beat 9) are prepared a
   // cycle ahead, so the input mux stays one AND-OR level.
-  wire [44:0] control_fields = {field_base, 13'd0, field_restart_ack, field_restart_req, field_nak_count, field_ack};
+  wire [44:0] control_fields = {field_base, 11'd0, field_peer_epoch, field_epoch, field_restart_ack, field_restart_req,
+                                field_nak_count, field_ack};
 
   always @(posedge clk_framer) begin
     if (rst) begin
