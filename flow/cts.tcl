@@ -87,8 +87,11 @@ foreach {mux port} {u_mux_port.u_mux clk_port u_mux_fabric.u_mux hclk} {
     place_inst -name $mux -location [list $x [expr {$core_bottom + 0.3}]] -status PLACED
 }
 
-# Regional gates at the centroid of the sinks they drive. A centroid that
-# falls on a macro is moved to the nearer side of it.
+# Regional gates in the middle of the box around the sinks they drive,
+# which keeps the longest branch of each tree short. Placed at the centroid,
+# a gate whose sinks spread over the die width sat up to 166 um from its far
+# sinks, and that tree set the latency that the others were padded to. A
+# middle that falls on a macro is moved to the nearer side of it.
 set halo 2.0
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -111,28 +114,29 @@ proc clear_of_macros {x y} {
 
 set gates {u_gate_framer u_gate_replay0 u_gate_replay1 u_gate_checker u_gate_group0 u_gate_group1 u_gate_repair}
 set gated_nets {}
-set centroids {}
+set gate_places {}
 set macro_clocks {}
 foreach gate $gates {
     set net [output_net $gate.u_icg GCLK]
     lappend gated_nets [$net getName]
-    set sum_x 0.0
-    set sum_y 0.0
     set sinks [net_loads $net]
+    set xs {}
+    set ys {}
     foreach iterm $sinks {
         lassign [pin_place $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend xs $x
+        lappend ys $y
         if {[[[$iterm getInst] getMaster] isBlock]} {
             dict set macro_clocks [[$iterm getInst] getName] $gate
         }
     }
-    set centroid [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-    set place [clear_of_macros {*}$centroid]
-    dict set centroids $gate $place
+    set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+    set place [clear_of_macros {*}$middle]
+    dict set gate_places $gate $place
     place_inst -name $gate.u_icg -location $place -status PLACED
     [$block findInst $gate.u_icg] swapMaster [[ord::get_db] findMaster $gate_cell]
-    puts [format "gate %-16s %5d sinks, centroid %6.1f %6.1f, placed at %6.1f %6.1f" $gate [llength $sinks] {*}$centroid {*}$place]
+    puts [format "gate %-16s %5d sinks, middle %6.1f %6.1f, placed at %6.1f %6.1f" $gate [llength $sinks] {*}$middle {*}$place]
 }
 
 # Trunk
@@ -154,7 +158,7 @@ set hub_net [[$hub findITerm Y] getNet]
 
 set branches {}
 foreach gate $gates {
-    lassign [dict get $centroids $gate] x y
+    lassign [dict get $gate_places $gate] x y
     set middle [list [expr {($die_middle + $x) / 2.0}] [expr {($hub_y + $y) / 2.0}]]
     set branch [insert_buffer -buffer_cell $branch_cell -load_pins [list $gate.u_icg/CLK] -location $middle \
         -buffer_name clk_branch_$gate -net_name clk_branch_$gate]
