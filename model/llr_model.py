@@ -233,7 +233,7 @@ def parity_codeword(layout, parity_seq, members):
 # control codeword
 
 ControlFields = namedtuple(
-    "ControlFields", "ack nak_count restart_req restart_ack base")
+    "ControlFields", "ack nak_count restart_req restart_ack base epoch peer_epoch", defaults=(0, 0))
 
 
 def control_codeword(fields):
@@ -241,6 +241,8 @@ def control_codeword(fields):
     beat |= (fields.nak_count & 0xF) << 13
     beat |= (1 if fields.restart_req else 0) << 17
     beat |= (1 if fields.restart_ack else 0) << 18
+    beat |= (fields.epoch & 1) << 19
+    beat |= (fields.peer_epoch & 1) << 20
     beat |= (fields.base & 0x1FFF) << 32
     return frame([beat] + [0] * (BEATS - 1), CONTROL_TAG)
 
@@ -252,7 +254,9 @@ def control_fields(codeword):
         nak_count=(beat >> 13) & 0xF,
         restart_req=(beat >> 17) & 1,
         restart_ack=(beat >> 18) & 1,
-        base=(beat >> 32) & 0x1FFF)
+        base=(beat >> 32) & 0x1FFF,
+        epoch=(beat >> 19) & 1,
+        peer_epoch=(beat >> 20) & 1)
 
 
 # transmit
@@ -407,13 +411,14 @@ class Receiver:
     arrivals that come in while one rebuild runs (0 rebuilds at the judging
     arrival), and reader_rate is the number of data codewords the reader can
     deliver per arrival (None delivers at once). idle() stands for a silent line.
-    own_base is the base that this block announces after its reset, which the
-    peer's answer must carry as its ack.
+    epoch is this block's restart epoch since its latest reset (1 after
+    power-up), which the peer's answer must return as its peer_epoch.
     """
 
-    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None, own_base=0):
+    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None, epoch=1):
         self.layout = SetLayout(depth)
-        self.own_base = own_base
+        self.epoch = epoch
+        self.peer_epoch = 0
         self.repair_enable = repair_enable
         self.repair_arrivals = repair_arrivals
         self.reader_rate = reader_rate
@@ -468,7 +473,7 @@ class Receiver:
 
     def fields(self, base):
         return ControlFields(self.acknowledge(), self.nak_count, int(self.restarting),
-                             int(self.peer_restarting), base)
+                             int(self.peer_restarting), base, self.epoch, self.peer_epoch)
 
     def receive(self, codeword):
         self.rx_codewords += 1
@@ -764,12 +769,13 @@ class Receiver:
         self.controls.append(fields)
         if fields.restart_req:
             self._clear(fields.base)
+            self.peer_epoch = fields.epoch
             if not self.peer_restarting:
                 self.control_request = True
             self.peer_restarting = True
-        # An answer with another ack belongs to an announcement from before our
-        # reset, or to one that the peer repeats after ours was lost.
-        if fields.restart_ack and self.restarting and fields.ack == self.own_base:
+        # An answer with the other peer_epoch was sent before the peer took an
+        # announcement of our epoch, even when its ack happens to be our base.
+        if fields.restart_ack and self.restarting and fields.peer_epoch == self.epoch:
             self._clear(fields.base)
             self.restarting = False
             self.control_request = True
@@ -778,11 +784,12 @@ class Receiver:
             self.control_request = True
 
 
-def restart_preamble(peer_base=0, own_base=0):
+def restart_preamble(peer_base=0, own_base=0, own_epoch=1):
     """Control codewords of a peer that restarts with this block and answers it.
 
-    The answer's ack is the block's own base, which the peer took from the
-    block's announcement.
+    Both come from power-up, so the peer announces epoch 1. The answer returns
+    the block's epoch as peer_epoch and, as a fresh answer, the block's base as
+    ack.
     """
-    return [control_codeword(ControlFields(0, 0, 1, 0, peer_base)),
-            control_codeword(ControlFields(own_base, 0, 0, 1, peer_base))]
+    return [control_codeword(ControlFields(0, 0, 1, 0, peer_base, 1, 0)),
+            control_codeword(ControlFields(own_base, 0, 0, 1, peer_base, 1, own_epoch))]

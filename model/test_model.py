@@ -291,14 +291,18 @@ class TransmitTest(unittest.TestCase):
 class ControlTest(unittest.TestCase):
 
     def test_field_layout(self):
-        fields = ControlFields(ack=0x1ABC, nak_count=9, restart_req=1, restart_ack=0, base=0x0F3C)
+        fields = ControlFields(ack=0x1ABC, nak_count=9, restart_req=1, restart_ack=0, base=0x0F3C, epoch=1,
+                               peer_epoch=0)
         codeword = control_codeword(fields)
         self.assertEqual(codeword.tag, make_tag(0, 0, 17))
-        self.assertEqual(codeword.beats[0], 0x1ABC | 9 << 13 | 1 << 17 | 0x0F3C << 32)
+        self.assertEqual(codeword.beats[0], 0x1ABC | 9 << 13 | 1 << 17 | 1 << 19 | 0x0F3C << 32)
         self.assertEqual(codeword.beats[1:9], [0] * 8)
         self.assertEqual(codeword.beats[9] >> 32, 0)
         self.assertTrue(codeword.crc_good())
         self.assertEqual(control_fields(codeword), fields)
+        fields = fields._replace(restart_req=0, restart_ack=1, epoch=0, peer_epoch=1)
+        self.assertEqual(control_codeword(fields).beats[0] >> 19 & 3, 2)
+        self.assertEqual(control_fields(control_codeword(fields)), fields)
 
 
 class ReceiveTest(unittest.TestCase):
@@ -867,41 +871,55 @@ class RestartTest(unittest.TestCase):
     def setUp(self):
         self.rng = random.Random(14)
 
-    def test_answer_needs_own_base(self):
-        receiver = Receiver(3, own_base=2349)
-        for codeword in restart_preamble(1080, 459):
+    def test_answer_needs_own_epoch(self):
+        receiver = Receiver(3, epoch=0)
+        for codeword in restart_preamble(1080, 2349):
             receiver.receive(codeword)
         self.assertTrue(receiver.restarting)
         self.assertFalse(receiver.link_up)
-        receiver.receive(restart_preamble(1080, 2349)[1])
+        receiver.receive(restart_preamble(1080, 2349, own_epoch=0)[1])
         self.assertFalse(receiver.restarting)
         self.assertTrue(receiver.link_up)
         self.assertEqual(receiver.resolve, 1080)
 
     def test_stale_answer_ignored_until_repeat_answered(self):
         # Reset twice with bases 2349 and 459 and the second announcement lost: the
-        # peer still repeats its answer to 2349, and only its answer to the repeated
-        # announcement of 459 ends the restart.
-        receiver = Receiver(3, own_base=459)
+        # peer still repeats its answer to 2349 (epoch 1), and only its answer to the
+        # repeated announcement of 459 (epoch 0) ends the restart.
+        receiver = Receiver(3, epoch=0)
         receiver.receive(restart_preamble(1080, 2349)[0])
         self.assertTrue(receiver.peer_restarting)
         for _ in range(3):
-            receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080)))
+            receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080, 1, 1)))
         self.assertTrue(receiver.restarting)
-        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080)))
+        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 1, 0)))
         self.assertFalse(receiver.restarting)
+
+    def test_same_base_stale_answer_ignored(self):
+        # Reset twice with the same base: the stale answer carries that base as ack
+        # too, and only its peer_epoch tells it apart.
+        receiver = Receiver(3, epoch=0)
+        receiver.receive(restart_preamble(1080, 459)[0])
+        for _ in range(3):
+            receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 1, 1)))
+        self.assertTrue(receiver.restarting)
+        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 1, 0)))
+        self.assertFalse(receiver.restarting)
+        self.assertEqual(receiver.resolve, 1080)
 
     def test_peer_answers_latest_announcement(self):
         transmitter, receiver = linked_pair(3)
-        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 2349)))
+        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 2349, 0, 0)))
         self.assertTrue(receiver.peer_restarting)
         self.assertTrue(receiver.control_request)
         self.assertEqual(receiver.fields(0).ack, 2349)
+        self.assertEqual(receiver.fields(0).peer_epoch, 0)
         receiver.control_request = False
-        # A repeat is answered at the peer's own next repeat, with the new base
-        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 459)))
+        # A repeat is answered at the peer's own next repeat, with the new base and epoch
+        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 459, 1, 0)))
         self.assertFalse(receiver.control_request)
         self.assertEqual(receiver.fields(0).ack, 459)
+        self.assertEqual(receiver.fields(0).peer_epoch, 1)
         self.assertEqual(receiver.resolve, 459)
         receiver.receive(control_codeword(ControlFields(0, 0, 0, 0, 459)))
         self.assertTrue(receiver.link_up)
@@ -1049,13 +1067,14 @@ class CaseFilesTest(unittest.TestCase):
                 else:
                     self.assertEqual(codeword.crc, bitwise_crc(codeword.beats, codeword.tag))
 
-    def test_link_up_answers_own_base(self):
+    def test_link_up_answers_own_epoch_and_base(self):
         for name, depth, first in (("tx_full_d3", 3, 0), ("tx_filler_d3", 3, 0),
                                    ("tx_wrap_d3", 3, 7317), ("tx_full_d2", 2, 0)):
             link = "link_up.pcs.hex" if first == 0 else name + ".link.pcs.hex"
             codewords = read_codewords(os.path.join(self.folder, link))
             self.assertEqual(control_fields(codewords[-1]).ack, first, link)
-            receiver = Receiver(depth, own_base=first)
+            self.assertEqual(control_fields(codewords[-1]).peer_epoch, 1, link)
+            receiver = Receiver(depth)
             for codeword in codewords:
                 receiver.receive(codeword)
             self.assertTrue(receiver.link_up, link)

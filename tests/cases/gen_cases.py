@@ -94,8 +94,8 @@ def transmit_case(files, index, name, depth, first_set, data_count):
     for beats in payloads:
         transmitter.offer(beats)
 
-    # The peer's answer carries the block's own base as ack, so a block that does
-    # not start at 0 needs link-up codewords of its own.
+    # A fresh answer carries the block's own base as ack, so a block that does
+    # not start at 0 has link-up codewords of its own.
     link_name = "link_up.pcs.hex"
     if transmitter.base() != 0:
         link_name = name + ".link.pcs.hex"
@@ -104,7 +104,8 @@ def transmit_case(files, index, name, depth, first_set, data_count):
     expected = drain(transmitter)
     taken = data_count - len(transmitter.mac_queue)
     ack_seq = transmitter.next_seq
-    ack = control_codeword(ControlFields(ack_seq, 0, 0, 0, 0))
+    # from the same peer as the link-up codewords, both epochs 1
+    ack = control_codeword(ControlFields(ack_seq, 0, 0, 0, 0, 1, 1))
 
     # The sender stops where its window is full; the ack lets the rest go out.
     transmitter.take_control(ControlFields(ack_seq, 0, 0, 0, 0))
