@@ -96,6 +96,9 @@ package llr_bench_pkg;
     bit decides_nak;
     int id;
     longint cycle;
+    // For an answer (restart_ack = 1) in the link testbench, the receiver's port reset whose
+    // announcement the sender had taken when it sent the answer, or -1
+    int answers_reset;
 
     function new();
       foreach (beat[i]) beat[i] = '0;
@@ -106,6 +109,7 @@ package llr_bench_pkg;
       decides_nak = 0;
       id = -1;
       cycle = 0;
+      answers_reset = -1;
     endfunction
 
     function codeword clone();
@@ -118,6 +122,7 @@ package llr_bench_pkg;
       copy.impaired = impaired;
       copy.decides_nak = decides_nak;
       copy.id = id;
+      copy.answers_reset = answers_reset;
       copy.cycle = cycle;
       return copy;
     endfunction
@@ -189,6 +194,8 @@ package llr_bench_pkg;
     bit [3:0] nak_count;
     bit restart_req;
     bit restart_ack;
+    bit epoch;
+    bit peer_epoch;
     bit [12:0] base;
   } control_t;
 
@@ -199,6 +206,8 @@ package llr_bench_pkg;
     w.beat[0][16:13] = fields.nak_count;
     w.beat[0][17] = fields.restart_req;
     w.beat[0][18] = fields.restart_ack;
+    w.beat[0][19] = fields.epoch;
+    w.beat[0][20] = fields.peer_epoch;
     w.beat[0][44:32] = fields.base;
     frame(w, control_tag());
     return w;
@@ -210,6 +219,8 @@ package llr_bench_pkg;
     fields.nak_count = w.beat[0][16:13];
     fields.restart_req = w.beat[0][17];
     fields.restart_ack = w.beat[0][18];
+    fields.epoch = w.beat[0][19];
+    fields.peer_epoch = w.beat[0][20];
     fields.base = w.beat[0][44:32];
     return fields;
   endfunction
@@ -218,7 +229,7 @@ package llr_bench_pkg;
   function automatic bit control_well_formed(codeword w);
     bit [511:0] rest;
     rest = w.beat[0];
-    rest[18:0] = '0;
+    rest[20:0] = '0;
     rest[44:32] = '0;
     if (rest != '0) return 0;
     for (int b = 1; b < 9; b++)

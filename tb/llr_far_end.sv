@@ -46,6 +46,8 @@ package llr_far_end_pkg;
     // Restart
     bit own_restarting;
     bit peer_restarting;
+    bit epoch;
+    bit peer_epoch;
 
     // Results
     scoreboard outbound;
@@ -63,8 +65,11 @@ package llr_far_end_pkg;
     longint wait_ended;
     string errors[$];
 
-    function new(int first_seq, scoreboard outbound, scoreboard inbound);
+    // epoch is the one the reset that starts this far end ends with, 1 after power-up
+    function new(int first_seq, scoreboard outbound, scoreboard inbound, bit epoch = 1);
       this.first_seq = first_seq;
+      this.epoch = epoch;
+      peer_epoch = 0;
       this.outbound = outbound;
       this.inbound = inbound;
       filler_wait = 20;
@@ -249,7 +254,9 @@ package llr_far_end_pkg;
 
     function void take_control(control_t fields, longint now);
       if (fields.restart_req) begin
-        // Every announcement sets the receive state, so that our answer's ack is the latest base
+        // Every announcement sets the receive state and peer_epoch, so that our answer carries
+        // the latest base as ack and returns the latest epoch
+        peer_epoch = fields.epoch;
         resolve = fields.base;
         waiting = 0;
         accepted.delete();
@@ -269,9 +276,9 @@ package llr_far_end_pkg;
         control_wanted = 1;
         if (!own_restarting && unacked()) start_replay(oldest_unfreed, now);
       end
-      // An answer counts only when its ack is the base that we announce. Any other answers an
-      // announcement from before our reset, or one that the peer repeats after ours was lost.
-      if (fields.restart_ack && own_restarting && fields.ack == first_seq) begin
+      // An answer counts only when it returns our epoch. One with the other epoch answers an
+      // announcement from before our reset, or the peer repeats it after ours was lost.
+      if (fields.restart_ack && own_restarting && fields.peer_epoch == epoch) begin
         own_restarting = 0;
         control_wanted = 1;
         if (!fields.restart_req) begin
@@ -307,6 +314,8 @@ package llr_far_end_pkg;
       fields.nak_count = nak_count;
       fields.restart_req = own_restarting;
       fields.restart_ack = peer_restarting;
+      fields.epoch = epoch;
+      fields.peer_epoch = peer_epoch;
       fields.base = oldest_unfreed;
       return control_codeword(fields);
     endfunction

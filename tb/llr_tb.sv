@@ -448,6 +448,14 @@ module llr_tb;
     end
     fields = control_fields(w);
     tx_last_control = fields;
+    if (!fields.restart_req) block_restarting = 0;
+    if (fields.epoch != block_epoch)
+      fail($sformatf("control codeword carries epoch %0b, expected %0b after %0d port resets", fields.epoch, block_epoch,
+                     port_resets));
+    // A codeword decided before the latest announcement may still return the epoch before it
+    if (!announced_epochs[fields.peer_epoch] && (fields.restart_ack || fields.peer_epoch))
+      fail($sformatf("control codeword with restart_ack %0b returns peer_epoch %0b, but no announcement of that epoch has reached pcs_rx since the port reset",
+                     fields.restart_ack, fields.peer_epoch));
     control_budget_check(w, fields);
     twice_answer_sent(w, fields);
     // The link is up again once the block sends no restart flag after the last reason to drop it
@@ -464,8 +472,8 @@ module llr_tb;
       end
     end
     if (trace)
-      note($sformatf("pcs_tx control ack %0d nak %0d req %0b ack %0b base %0d", fields.ack, fields.nak_count,
-                     fields.restart_req, fields.restart_ack, fields.base));
+      note($sformatf("pcs_tx control ack %0d nak %0d req %0b ack %0b epoch %0b peer_epoch %0b base %0d", fields.ack,
+                     fields.nak_count, fields.restart_req, fields.restart_ack, fields.epoch, fields.peer_epoch, fields.base));
     if (fields.restart_req) begin
       tx_restart_seen = 1;
       if (fields.base != expected_first_seq)
@@ -1007,7 +1015,9 @@ module llr_tb;
       // What arrives before the resync point is not timed, and its replayed copies aren't either
       if (!w.impaired && seq != rx_resync_seq && (rx_resync_highest < 0 || seq_after(seq, rx_resync_highest)))
         rx_resync_highest = seq;
-      if (w.impaired || seq != rx_resync_seq) return;
+      // A far end that missed the block's announcement may send the resync point while the block
+      // still restarts, and the block drops it
+      if (w.impaired || seq != rx_resync_seq || (far_mode && block_restarting)) return;
       rx_resync = 0;
       rx_hold = 0;
       rx_expect = seq;
@@ -1125,6 +1135,9 @@ module llr_tb;
         owe_control(rx_word, cycle);
         timer_arrival(rx_word, cycle);
         twice_arrival(rx_word, cycle);
+        if (!rx_word.impaired && !rx_word.uncorrectable && control_well_formed(rx_word) &&
+            control_fields(rx_word).restart_req)
+          announced_epochs[control_fields(rx_word).epoch] = 1;
       end
       if (rx_beat == 9 && rx_word.decides_nak) begin
         arm_nak_watch(cycle);
@@ -1396,7 +1409,7 @@ module llr_tb;
   function automatic void far_restart(int first_seq);
     rx_losses++;
     far_board.pending_optional();
-    far = new(first_seq, far_board, mac_board);
+    far = new(first_seq, far_board, mac_board, !far.epoch);
     line_in.forget();
     rx_forget(first_seq);
   endfunction
@@ -1409,8 +1422,19 @@ module llr_tb;
   bit port_reset_event = 0;
   int port_resets = 0;
 
+  // The block's restart epoch flips as each port reset ends. A reset with ahb_hresetn low as
+  // well clears it first, so the block comes out with 1, as after power-up.
+  bit block_epoch = 0;
+  // Epochs of the announcements that reached pcs_rx since the port reset
+  bit [1:0] announced_epochs = 0;
+  // From the port reset to the block's first control codeword with restart_req = 0
+  bit block_restarting = 0;
+
   function automatic void port_reset_taken();
     port_resets++;
+    block_epoch = !block_epoch;
+    announced_epochs = 0;
+    block_restarting = 1;
     tx_open = 0;
     tx_record.delete();
     tx_next_new_seq = expected_first_seq;
@@ -1514,6 +1538,7 @@ module llr_tb;
     else port_low_cycles = 0;
     port_fell = 0;
     if (port_low_cycles == 1) port_reset_taken();
+    if (port_low_cycles != 0 && ahb_hresetn === 1'b0) block_epoch = 1;
     if (port_low_cycles != 0) port_up_cycle = cycle + 1;
 
     // Start only with valid, in reset too. The first sample comes before any
@@ -2642,6 +2667,8 @@ module llr_tb;
                        mark, tx_next_new_seq));
       peer_fields.nak_count = far.nak_count;
       peer_fields.base = far.oldest_unfreed;
+      peer_fields.epoch = far.epoch;
+      peer_fields.peer_epoch = far.peer_epoch;
       if (seq_after(peer_fields.ack, far.resolve))
         fail($sformatf("case did not meet its condition: acknowledge %0d is beyond the far end's resolve point %0d",
                        peer_fields.ack, far.resolve));
@@ -2997,6 +3024,7 @@ module llr_tb;
     enables_off_cases();
     far_reset_twice_cases();
     reset_twice_cases();
+    same_base_cases();
   endtask
 
   // Resets the far end and waits, up to the handshake bound, first for the block's answer and
@@ -3685,16 +3713,13 @@ module llr_tb;
     if (list.size() == 0) fail($sformatf("case file %s holds no codeword", name));
   endtask
 
+  // Every case starts from power-up, so that the block announces epoch 1 as the case's
+  // link-up codewords expect
   task automatic kat_reset(input int first_set, input string link_name);
     codeword link[$];
     @(posedge clk_port);
-    port_rst_n <= 1'b0;
-    expected_first_seq = first_seq_of(first_set);
-    wait_cycles(4);
-    ahb_write(REG_FIRST_SET, first_set);
-    wait_cycles(10);
-    port_rst_n <= 1'b1;
-    wait_cycles(20);
+    bring_up(first_set, 32'h7);
+    wait_cycles(16);
     load_case(link_name, link);
     foreach (link[i]) kat_rx.push_back(link[i]);
     wait_link_up(1000);
@@ -3745,6 +3770,8 @@ module llr_tb;
     if (after > 0) begin
       peer_fields = '0;
       peer_fields.ack = kat_after_seq;
+      peer_fields.epoch = 1;
+      peer_fields.peer_epoch = 1;
       kat_rx.push_back(control_codeword(peer_fields));
     end
     wait_cycles(600);
@@ -3779,7 +3806,6 @@ module llr_tb;
     kat_mode = 1;
     ready_mode = READY_ALWAYS;
     rx_forget(-1);
-    bring_up(0, 32'h7);
     kat_transmit("tx_full_d3", 0, 48, 48, 45, 6, 48);
     kat_transmit("tx_filler_d3", 0, 27, 27, 5, 0, 0);
     kat_transmit("tx_wrap_d3", 271, 21, 48, 45, 6, 21);
@@ -4212,11 +4238,12 @@ module llr_tb;
   //
   // Traffic runs both ways. The far end restarts with base 2349 and, as soon as that
   // announcement has left, again with base 459, whose announcement arrives erased. The block
-  // stays peer-restarting on 2349 and answers with ack 2349, which the far end must ignore. The
-  // far end repeats its announcement, the block sets R = 459 from it and answers with ack 459 at
-  // its own next repeat, and only that answer may end the far end's restart. Every answer that
-  // starts 16 cycles or more after the repeat's last beat on pcs_rx (the NAK bound of a decoded
-  // control codeword) must carry ack 459, and the first must start within the repeat interval
+  // stays peer-restarting on 2349 and answers with ack 2349 and the far end's first epoch, which
+  // the far end must ignore. The far end repeats its announcement, the block sets R = 459 and
+  // its peer_epoch from it and answers with ack 459 and the second epoch at its own next
+  // repeat, and only that answer may end the far end's restart. Every answer that starts 16
+  // cycles or more after the repeat's last beat on pcs_rx (the NAK bound of a decoded control
+  // codeword) must carry both, and the first must start within the repeat interval
   // after that bound. The far end's stream from 459 must be delivered within two repeat
   // intervals and a round trip of the lost announcement.
   localparam int TWICE_STALE_SET = 87;
@@ -4229,9 +4256,9 @@ module llr_tb;
   longint twice_repeat_end = -1;
   longint twice_fresh_answer = -1;
 
-  // The block's own restart in reset_twice: the base whose answer it waits for, the far
-  // end's answers with another ack that reached it, and the first with that base
-  int own_base_watch = -1;
+  // The block's own restart in reset_twice and same_base: the far end's answers that return
+  // the other epoch, and the first that returns the block's epoch
+  bit own_epoch_watch = 0;
   int other_answers = 0;
   int other_ack = -1;
   longint other_answer_end = -1;
@@ -4241,8 +4268,8 @@ module llr_tb;
     control_t fields;
     if (w.impaired || tag_code(w.tag) != CODE_CONTROL) return;
     fields = control_fields(w);
-    if (own_base_watch >= 0 && fields.restart_ack) begin
-      if (fields.ack == own_base_watch) begin
+    if (own_epoch_watch && fields.restart_ack) begin
+      if (fields.peer_epoch == block_epoch) begin
         if (own_answer_end < 0) own_answer_end = last_beat;
       end else begin
         other_answers++;
@@ -4254,17 +4281,17 @@ module llr_tb;
   endfunction
 
   function automatic void twice_answer_sent(codeword w, control_t fields);
-    if (own_base_watch >= 0 && !fields.restart_req && own_answer_end < 0)
-      fail($sformatf("control codeword in cycle %0d clears restart_req, but no answer with ack %0d (the block's base) has reached pcs_rx, only %0d with another ack (the last %0d in cycle %0d)",
-                     w.cycle, own_base_watch, other_answers, other_ack, other_answer_end));
+    if (own_epoch_watch && !fields.restart_req && own_answer_end < 0)
+      fail($sformatf("control codeword in cycle %0d clears restart_req, but no answer returning epoch %0b (the block's) has reached pcs_rx, only %0d returning the other (the last with ack %0d in cycle %0d)",
+                     w.cycle, block_epoch, other_answers, other_ack, other_answer_end));
     if (!twice_watch || !fields.restart_ack) return;
     if (twice_repeat_end >= 0 && w.cycle >= twice_repeat_end + 16) begin
-      if (fields.ack != twice_fresh)
-        fail($sformatf("answer in cycle %0d carries ack %0d, expected %0d from the far end's announcement with last beat in cycle %0d",
-                       w.cycle, fields.ack, twice_fresh, twice_repeat_end));
+      if (fields.ack != twice_fresh || fields.peer_epoch != far.epoch)
+        fail($sformatf("answer in cycle %0d carries ack %0d and peer_epoch %0b, expected %0d and %0b from the far end's announcement with last beat in cycle %0d",
+                       w.cycle, fields.ack, fields.peer_epoch, twice_fresh, far.epoch, twice_repeat_end));
       else if (twice_fresh_answer < 0)
         twice_fresh_answer = w.cycle;
-    end else if (fields.ack == twice_stale) begin
+    end else if (fields.ack == twice_stale && fields.peer_epoch != far.epoch) begin
       twice_stale_answers++;
     end
   endfunction
@@ -4346,8 +4373,9 @@ module llr_tb;
   // announcement has left, reset again with a FIRST_SET ten sets lower, written in between. The
   // second reset is held until the far end's answer to the first announcement has reached
   // pcs_rx. The next announcement is taken off the line, so the far end stays peer-restarting on
-  // the first base and repeats that answer, which the block must ignore: it must not clear
-  // restart_req before an answer with ack equal to its new base has arrived. The far end must
+  // the first base and repeats that answer, which returns the block's earlier epoch and must be
+  // ignored: the block must not clear restart_req before an answer that returns its new epoch
+  // has arrived. The far end must
   // take the block's new stream from that base within two repeat intervals and a round trip of
   // the lost announcement. The two bases lie ahead of the block's earlier stream, so that the
   // scoreboard keeps them in order.
@@ -4394,7 +4422,7 @@ module llr_tb;
     mark = cycle;
     port_rst_n <= 1'b0;
     expected_first_seq = fresh;
-    own_base_watch = fresh;
+    own_epoch_watch = 1;
     other_answers = 0;
     other_answer_end = -1;
     own_answer_end = -1;
@@ -4409,7 +4437,7 @@ module llr_tb;
     while (rule.hits == 0 && cycle - mark < 400) wait_cycles(1);
     if (rule.hits == 0 || !tx_last_control.restart_req || tx_last_control.base != fresh) begin
       fail($sformatf("case did not meet its condition: the block's first control codeword after its second reset was not an announcement of base %0d", fresh));
-      own_base_watch = -1;
+      own_epoch_watch = 0;
       return;
     end
     lost = cycle - 10;
@@ -4419,7 +4447,7 @@ module llr_tb;
       wait_cycles(1);
       if (far.link_up() && seq_distance(far.resolve, fresh) >= 1 && seq_distance(far.resolve, fresh) <= SLOTS) taken = cycle;
     end
-    own_base_watch = -1;
+    own_epoch_watch = 0;
     if (other_answers == 0 || other_answer_end <= lost)
       fail($sformatf("case did not meet its condition: no answer with ack %0d reached pcs_rx after the announcement of %0d was lost in cycle %0d",
                      stale, fresh, lost));
@@ -4430,6 +4458,117 @@ module llr_tb;
     drain(4000);
     $display("run reset_twice: block reset with bases %0d and %0d, announcement of %0d lost in cycle %0d, %0d answers with ack %0d after it, answer with ack %0d on pcs_rx in cycle %0d, seq %0d taken by the far end in cycle %0d (%0d after the loss)",
              stale, fresh, fresh, lost, other_answers, stale, fresh, own_answer_end, fresh, taken, taken - lost);
+  endtask
+
+  // The block reset twice with the same FIRST_SET, a stale answer on the line
+  //
+  // Traffic runs both ways. The block is reset with a FIRST_SET twenty sets ahead of its stream
+  // and completes its handshake. The far end repeats its answer (ack = the block's base) just
+  // before it takes the block's restart_req = 0, and then takes the block's first data codeword.
+  // The block is reset again with the same FIRST_SET as soon as that codeword has left, and the
+  // reset ends before the repeated answer arrives. The block's next announcement is taken off the
+  // line, so the far end is no longer peer-restarting and has taken the base when the stale
+  // answer reaches pcs_rx. Its ack is the block's base, but it returns the epoch from before the
+  // reset: the block must not clear restart_req before an answer that returns its new epoch has
+  // arrived, and the far end must take the block's new stream from the base within two repeat
+  // intervals and a round trip of the lost announcement.
+  task automatic same_base_cases();
+    int set_number;
+    int base;
+    int controls;
+    int restarts;
+    bit captured;
+    codeword stale;
+    longint mark;
+    longint repeated;
+    longint released;
+    longint lost;
+    longint taken;
+    line_rule rule;
+    limit_from_now(5000);
+    far_idle_wait();
+    ready_mode = READY_ALWAYS;
+    far.line_rate = 1;
+    mac_offer = 1;
+    mac_budget = 1 << 30;
+    far_offer(2 * DATA_LEN);
+    wait_cycles(300);
+
+    set_number = (set_start(tx_next_new_seq) / SET_LEN + 20) % (SEQ_MOD / SET_LEN);
+    base = first_seq_of(set_number);
+    ahb_write(REG_FIRST_SET, set_number);
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    expected_first_seq = base;
+    wait_cycles(20);
+    controls = tx_controls;
+    port_rst_n <= 1'b1;
+
+    // The far end's answer as it stands in the last cycle before it takes restart_req = 0
+    captured = 0;
+    mark = cycle;
+    while (cycle - mark < 1000) begin
+      if (far.peer_restarting && tx_controls != controls) begin
+        stale = far.make_control();
+        captured = 1;
+      end
+      wait_cycles(1);
+      if (captured && !far.peer_restarting) break;
+    end
+    if (!captured || far.peer_restarting || tx_last_control.restart_req) begin
+      fail($sformatf("case did not meet its condition: the far end did not take the block's restart_req = 0 after its reset with base %0d", base));
+      return;
+    end
+    repeated = cycle;
+    void'(line_in.push(stale, cycle));
+
+    // Second reset, same FIRST_SET, once the first data codeword has left
+    while (!seq_after(tx_next_new_seq, base) && cycle - repeated < 20) wait_cycles(1);
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    own_epoch_watch = 1;
+    other_answers = 0;
+    other_answer_end = -1;
+    own_answer_end = -1;
+    restarts = far.peer_restarts;
+    wait_cycles(4);
+    rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
+    rule.action = ACTION_DROP;
+    port_rst_n <= 1'b1;
+    released = cycle;
+    mark = cycle;
+    while ((rule.hits == 0 || other_answer_end < 0) && cycle - mark < 200) wait_cycles(1);
+    lost = cycle;
+    if (rule.hits == 0 || other_answer_end <= released + 4 || other_ack != base || far.resolve == base) begin
+      fail($sformatf("case did not meet its condition: announcement taken off the line %0b, repeated answer with ack %0d on pcs_rx in cycle %0d (reset released in cycle %0d), far end's resolve %0d",
+                     rule.hits > 0, other_ack, other_answer_end, released, far.resolve));
+      own_epoch_watch = 0;
+      return;
+    end
+
+    taken = -1;
+    while (taken < 0 && cycle - lost <= 2 * REPEAT_CYCLES + ROUND_TRIP) begin
+      wait_cycles(1);
+      if (far.peer_restarts != restarts && far.link_up() && seq_distance(far.resolve, base) >= 1 &&
+          seq_distance(far.resolve, base) <= SLOTS)
+        taken = cycle;
+    end
+    own_epoch_watch = 0;
+    if (taken < 0)
+      fail($sformatf("far end did not take the block's new stream from seq %0d within %0d cycles of the stale answer's arrival in cycle %0d (answer returning the block's epoch on pcs_rx in cycle %0d)",
+                     base, 2 * REPEAT_CYCLES + ROUND_TRIP, other_answer_end, own_answer_end));
+    mac_budget = 0;
+    drain(4000);
+    $display("run same_base: block reset twice with base %0d, far end's repeated answer sent in cycle %0d and on pcs_rx in cycle %0d (reset released in cycle %0d), answer returning the new epoch in cycle %0d, new stream taken by the far end in cycle %0d (%0d after the stale answer)",
+             base, repeated, other_answer_end, released, own_answer_end, taken, taken - other_answer_end);
+  endtask
+
+  task automatic run_same_base();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    same_base_cases();
   endtask
 
   task automatic run_reset_twice();
@@ -4777,6 +4916,8 @@ module llr_tb;
     fields.nak_count = far.nak_count;
     fields.restart_ack = 1;
     fields.base = far.oldest_unfreed;
+    fields.epoch = far.epoch;
+    fields.peer_epoch = far.peer_epoch;
     w = control_codeword(fields);
     rule.from_cycle = cycle + 1;
     void'(line_in.push(w, cycle));
@@ -4879,6 +5020,8 @@ module llr_tb;
     fields.ack = seq_add(start, SET_LEN);
     fields.nak_count = far.nak_count;
     fields.base = far.oldest_unfreed;
+    fields.epoch = far.epoch;
+    fields.peer_epoch = far.peer_epoch;
     far_inject(control_codeword(fields));
     wait_rx_start(control_tag(), 0, 100, beat0);
     last = beat0 + 9;
@@ -5030,6 +5173,8 @@ module llr_tb;
     fields.nak_count = far.nak_count;
     fields.restart_ack = 1;
     fields.base = far.oldest_unfreed;
+    fields.epoch = far.epoch;
+    fields.peer_epoch = far.peer_epoch;
     far_inject(control_codeword(fields));
     wait_rx_start(control_tag(), 0, 100, beat0);
     offering = mac_busy && mac_beat == 0;
@@ -5105,6 +5250,8 @@ module llr_tb;
     fields.nak_count = far.nak_count;
     fields.restart_ack = 1;
     fields.base = far.oldest_unfreed;
+    fields.epoch = far.epoch;
+    fields.peer_epoch = far.peer_epoch;
     for (int k = 0; k < count; k++) begin
       w = control_codeword(fields);
       w.sent_tag = w.tag;
@@ -5281,6 +5428,7 @@ module llr_tb;
       "control_hold": run_control_hold();
       "far_reset_twice": run_far_reset_twice();
       "reset_twice": run_reset_twice();
+      "same_base": run_same_base();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
