@@ -88,7 +88,7 @@ bench-regs:
 
 # The link testbench's runs alone, with the simulator. Sign-off counts them
 # for coverage and mutants but does not judge them, so CI does.
-LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset announce_lost
+LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset announce_lost same_base_stale
 
 .PHONY: link-bench
 link-bench:
@@ -158,7 +158,7 @@ before-mends-1.4:
 BEFORE_15_COMMIT = e58214a
 BEFORE_15 = $(abspath $(BUILD))/before_mends_1_5
 MEND_15_RUNS = reset_twice
-MEND_15_LINK_RUNS = announce_lost
+MEND_15_LINK_RUNS = announce_lost same_base_stale
 
 .PHONY: before-mends
 before-mends:
@@ -166,8 +166,8 @@ before-mends:
 	mkdir -p $(BEFORE_15)
 	git archive $(BEFORE_15_COMMIT) rtl | tar -x -C $(BEFORE_15)
 	passed=0; \
-	$(call mend_runs,$(BEFORE_15),llr_tb,$(MEND_15_RUNS),+keep_going,1.5,4,200) \
-	$(call mend_runs,$(BEFORE_15),llr_link_tb,$(MEND_15_LINK_RUNS),+keep_going,1.5,4,200) \
+	$(call mend_runs,$(BEFORE_15),llr_tb,$(MEND_15_RUNS),+keep_going,1.5,10,200) \
+	$(call mend_runs,$(BEFORE_15),llr_link_tb,$(MEND_15_LINK_RUNS),+keep_going,1.5,10,200) \
 	echo "before-mends: $$passed of $(words $(MEND_15_RUNS) $(MEND_15_LINK_RUNS)) runs passed on release 1.5"; \
 	test $$passed -eq 0
 

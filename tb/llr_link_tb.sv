@@ -329,6 +329,7 @@ module llr_link_tb;
   control_t last_control [2];
   longint answer_arrived [2] = '{-1, -1};
   longint last_control_cycle [2] = '{-1, -1};
+  longint last_answer_cycle [2] = '{-1, -1};
 
   function automatic void tx_complete(int e, codeword w);
     control_t fields;
@@ -339,10 +340,12 @@ module llr_link_tb;
     if (tag_code(w.tag) == CODE_CONTROL) begin
       fields = control_fields(w);
       if (!control_well_formed(w)) fail($sformatf("end %0d: malformed control codeword on pcs_tx", e));
+      epoch_check(e, w, fields);
       handshake_control_sent(e, w, fields);
       controls_sent[e]++;
       last_control[e] = fields;
       last_control_cycle[e] = w.cycle;
+      if (fields.restart_ack) last_answer_cycle[e] = w.cycle;
       if (restarting[e] && !fields.restart_req) restarting[e] = 0;
       // Answer to the other end's restart: that end delivers again from this base
       if (fields.restart_ack && restarting[r]) board[e].rewind(fields.base);
@@ -368,10 +371,12 @@ module llr_link_tb;
       tx_last[e] = seq;
     end
     sent = w.clone();
+    if (tag_code(w.tag) == CODE_CONTROL && fields.restart_ack && taken_cycle[e] >= 0 && w.cycle > taken_cycle[e])
+      sent.answers_reset = taken_reset[e];
     if (trace)
       if (tag_code(w.tag) == CODE_CONTROL)
-        note($sformatf("end %0d pcs_tx control ack %0d nak %0d req %0d ack %0d base %0d", e, fields.ack, fields.nak_count,
-                       fields.restart_req, fields.restart_ack, fields.base));
+        note($sformatf("end %0d pcs_tx control ack %0d nak %0d req %0d ack %0d epoch %0d peer_epoch %0d base %0d", e, fields.ack,
+                       fields.nak_count, fields.restart_req, fields.restart_ack, fields.epoch, fields.peer_epoch, fields.base));
       else
         note($sformatf("end %0d pcs_tx seq %0d code %0d", e, tag_seq(w.tag), tag_code(w.tag)));
     if (!line[e].push(sent, cycle) || sent.impaired)
@@ -490,8 +495,18 @@ module llr_link_tb;
   // other end had not delivered may still be delivered, in order
 
   int port_low [2] = '{0, 0};
+  int port_resets [2] = '{0, 0};
+  longint reset_cycle [2] = '{-1, -1};
 
   function automatic void port_reset_taken(int e);
+    port_resets[e]++;
+    reset_cycle[e] = cycle;
+    epoch[e] = !epoch[e];
+    epoch_reported[e] = 0;
+    own_answer_cycle[e] = -1;
+    stale_answers[e] = 0;
+    taken_reset[e] = -1;
+    taken_cycle[e] = -1;
     board[e].pending_optional();
     tx_next_new[e] = first_seq[e];
     tx_last[e] = -1;
@@ -514,6 +529,7 @@ module llr_link_tb;
       if (!port_rst_n[e]) port_low[e]++;
       else port_low[e] = 0;
       if (port_low[e] == 1) port_reset_taken(e);
+      if (port_low[e] != 0 && ahb_hresetn[e] === 1'b0) epoch[e] = 1;
       monitor_pcs_tx(e);
       monitor_mac_rx(e);
     end
@@ -867,14 +883,38 @@ module llr_link_tb;
   longint jump_after_nak [2] = '{-1, -1};
   int nak_arrival_count [2] = '{-1, -1};
 
-  // A restarting end may take only an answer whose ack is its own base. While a run watches
-  // that base, answers with another ack that reach the end are counted, and the first with the
-  // base is noted.
-  int own_base_watch [2] = '{-1, -1};
+  // A restarting end may take only an answer that the other end sent after it had taken an
+  // announcement from the end's latest reset. Such an answer is fresh. Answers that reach a
+  // restarting end are sorted into stale and fresh, and an end must not clear restart_req
+  // before a fresh one has reached it. An answer that starts on pcs_tx after the announcement's
+  // last beat counts as fresh, although the block may have decided it a few cycles before.
+  int taken_reset [2] = '{-1, -1};
+  longint taken_cycle [2] = '{-1, -1};
+  bit taken_epoch [2] = '{0, 0};
   int stale_answers [2] = '{0, 0};
   int stale_ack [2] = '{-1, -1};
   longint stale_cycle [2] = '{-1, -1};
   longint own_answer_cycle [2] = '{-1, -1};
+
+  // Restart epoch of each end: it flips as each port reset ends, and a port reset with
+  // ahb_hresetn low as well leaves it 1. An answer decided 16 cycles or more after an
+  // announcement's last beat returns that announcement's epoch. Each check reports once a reset.
+  bit epoch [2] = '{0, 0};
+  bit epoch_reported [2] = '{0, 0};
+
+  function automatic void epoch_check(int e, codeword w, control_t fields);
+    if (epoch_reported[e]) return;
+    if (fields.epoch != epoch[e]) begin
+      epoch_reported[e] = 1;
+      fail($sformatf("end %0d: control codeword in cycle %0d carries epoch %0b, expected %0b after %0d port resets",
+                     e, w.cycle, fields.epoch, epoch[e], port_resets[e]));
+    end else if (fields.restart_ack && taken_cycle[e] >= 0 && w.cycle >= taken_cycle[e] + 16 &&
+                 fields.peer_epoch != taken_epoch[e]) begin
+      epoch_reported[e] = 1;
+      fail($sformatf("end %0d: answer in cycle %0d returns peer_epoch %0b, expected %0b from the announcement with last beat in cycle %0d",
+                     e, w.cycle, fields.peer_epoch, taken_epoch[e], taken_cycle[e]));
+    end
+  endfunction
 
   function automatic void handshake_forget(int e);
     announce_open[e] = 0;
@@ -895,14 +935,19 @@ module llr_link_tb;
     if (tag_code(w.sent_tag) != CODE_CONTROL || w.impaired) return;
     fields = control_fields(w);
     if (fields.restart_ack) answer_arrived[e] = cycle;
-    if (fields.restart_ack && own_base_watch[e] >= 0 && restarting[e]) begin
-      if (int'(fields.ack) != own_base_watch[e]) begin
+    if (fields.restart_ack && restarting[e]) begin
+      if (w.answers_reset != port_resets[e]) begin
         stale_answers[e]++;
         stale_ack[e] = int'(fields.ack);
         stale_cycle[e] = cycle;
       end else if (own_answer_cycle[e] < 0) begin
         own_answer_cycle[e] = cycle;
       end
+    end
+    if (fields.restart_req) begin
+      taken_reset[e] = (w.cycle - LINE_DELAY > reset_cycle[1 - e]) ? port_resets[1 - e] : -1;
+      taken_cycle[e] = cycle;
+      taken_epoch[e] = fields.epoch;
     end
     if (nak_track[e] && nak_arrival_count[e] >= 0 && int'(fields.nak_count) != nak_arrival_count[e] &&
         !fields.restart_req && !fields.restart_ack) begin
@@ -931,9 +976,9 @@ module llr_link_tb;
   endfunction
 
   function automatic void handshake_control_sent(int e, codeword w, control_t fields);
-    if (own_base_watch[e] >= 0 && restarting[e] && !fields.restart_req && own_answer_cycle[e] < 0)
-      fail($sformatf("end %0d: control codeword in cycle %0d clears restart_req, but no answer with ack %0d (its base) has reached it, only %0d with another ack (the last %0d in cycle %0d)",
-                     e, w.cycle, own_base_watch[e], stale_answers[e], stale_ack[e], stale_cycle[e]));
+    if (restarting[e] && !fields.restart_req && own_answer_cycle[e] < 0)
+      fail($sformatf("end %0d: control codeword in cycle %0d clears restart_req, but no fresh answer has reached it since its reset, only %0d stale ones (the last with ack %0d in cycle %0d)",
+                     e, w.cycle, stale_answers[e], stale_ack[e], stale_cycle[e]));
     if (announce_open[e] && fields.restart_ack && !restarting[e]) begin
       if (answer_cycle[e] < 0) answer_cycle[e] = w.cycle;
       answer_base[e] = int'(fields.base);
@@ -1381,7 +1426,6 @@ module llr_link_tb;
                      r, stale, e));
     rule = line[e].erase_control(0, 1, cycle, cycle + 400);
     if (!flagged) rule.action = ACTION_DROP;
-    own_base_watch[e] = fresh;
     stale_answers[e] = 0;
     own_answer_cycle[e] = -1;
     delivery_watch_seq[r] = fresh;
@@ -1392,7 +1436,6 @@ module llr_link_tb;
     if (rule.hits == 0 || !last_control[e].restart_req || last_control[e].base != fresh) begin
       fail($sformatf("case did not meet its condition: end %0d's first control codeword after its second reset was not an announcement of base %0d",
                      e, fresh));
-      own_base_watch[e] = -1;
       return;
     end
     lost = last_control_cycle[e];
@@ -1408,7 +1451,6 @@ module llr_link_tb;
       lost_delays.push_back(delivery_watch_cycle[r] - lost);
     note($sformatf("end %0d: announcement of %0d %s in cycle %0d, %0d answers with ack %0d reached it after, the answer with ack %0d in cycle %0d, seq %0d delivered by end %0d in cycle %0d",
                    e, fresh, how, lost, stale_answers[e], stale, fresh, own_answer_cycle[e], fresh, r, delivery_watch_cycle[r]));
-    own_base_watch[e] = -1;
   endtask
 
   task automatic run_announce_lost();
@@ -1432,6 +1474,127 @@ module llr_link_tb;
              lost_delays.size() == 2 ? $sformatf("%0d and %0d", lost_delays[0], lost_delays[1]) : "not both", LOST_BOUND);
   endtask
 
+  // A block reset twice with the same FIRST_SET while a stale answer is on the line. End e is
+  // reset with FIRST_SET = 21 (base 567), and its pcs_tx_ready is held low once its
+  // announcement has left, so that its restart_req = 0 leaves just before the other end repeats
+  // its answer at the repeat interval. The other end then takes the restart_req = 0 and end e's
+  // first data codeword, seq 567. End e is reset again with FIRST_SET = 21 as soon as that
+  // codeword has left, and the reset ends before the repeated answer arrives. Its ack is 567,
+  // end e's base, but it was sent before the other end took any announcement of the new reset,
+  // so end e must ignore it. Its next announcement is held back by pcs_tx_ready until the stale
+  // answer has arrived (end 0), or taken off the line (end 1). The other end must deliver end
+  // e's new stream from 567 within two repeat intervals and a round trip of the stale answer.
+  localparam int SAME_BASE_SET = 21;
+  localparam int SAME_BASE_LEAD = 30;
+  localparam int SAME_BASE_TAKEN = 20;
+
+  longint same_base_delays [$];
+
+  task automatic same_base_stale_case(int e, bit lose_announcement);
+    int r;
+    int base;
+    int controls;
+    longint mark;
+    longint answer;
+    longint released;
+    longint stale;
+    line_rule rule;
+    r = 1 - e;
+    base = SAME_BASE_SET * SET_LEN;
+    ahb_write(e, REG_FIRST_SET, SAME_BASE_SET);
+    wait_cycles(40);
+    @(posedge clk_port);
+    first_seq[e] = base;
+    port_rst_n[e] <= 1'b0;
+    wait_cycles(20);
+    controls = controls_sent[e];
+    port_rst_n[e] <= 1'b1;
+    mark = cycle;
+    while (controls_sent[e] == controls && cycle - mark < 400) wait_cycles(1);
+    ready_held[e] = 1;
+    if (controls_sent[e] == controls || !last_control[e].restart_req || last_control[e].base != base) begin
+      fail($sformatf("case did not meet its condition: end %0d sent no announcement of base %0d after its first reset", e, base));
+      ready_held[e] = 0;
+      return;
+    end
+
+    // restart_req = 0 timed to reach the other end just after it has decided its repeat
+    while (answer_arrived[e] < mark && cycle - mark < 400) wait_cycles(1);
+    answer = last_answer_cycle[r];
+    if (answer_arrived[e] < mark) begin
+      fail($sformatf("case did not meet its condition: no answer from end %0d reached end %0d after its first reset", r, e));
+      ready_held[e] = 0;
+      return;
+    end
+    while (cycle < answer + REPEAT_CYCLES - SAME_BASE_LEAD) wait_cycles(1);
+    ready_full[e] = 1;
+    ready_held[e] = 0;
+    delivery_watch_seq[r] = base;
+    delivery_watch_cycle[r] = -1;
+    mark = cycle;
+    while ((restarting[e] || !seq_after(tx_next_new[e], base)) && cycle - mark < 60) wait_cycles(1);
+
+    // Second reset with the same FIRST_SET
+    @(posedge clk_port);
+    port_rst_n[e] <= 1'b0;
+    if (!lose_announcement) ready_held[e] = 1;
+    wait_cycles(4);
+    // The port reset clears the line's rules, so the loss is set up once it has been taken
+    if (lose_announcement) begin
+      rule = line[e].erase_control(0, 1, cycle, cycle + 400);
+      rule.action = ACTION_DROP;
+    end
+    port_rst_n[e] <= 1'b1;
+    released = cycle;
+    while (stale_cycle[e] < released && cycle - released < 200) wait_cycles(1);
+    stale = stale_cycle[e];
+    ready_held[e] = 0;
+    ready_full[e] = 0;
+    // The other end takes the first seq 567 about when the stale answer arrives, well before
+    // anything that end e sends after it
+    while (delivery_watch_cycle[r] < 0 && cycle - stale < SAME_BASE_TAKEN) wait_cycles(1);
+    if (stale < released || stale_ack[e] != base || last_answer_cycle[r] <= answer || delivery_watch_cycle[r] < 0) begin
+      fail($sformatf("case did not meet its condition: end %0d's repeated answer sent in cycle %0d, a stale answer with ack %0d reached end %0d in cycle %0d (reset released in cycle %0d), end %0d delivered seq %0d in cycle %0d",
+                     r, last_answer_cycle[r], stale_ack[e], e, stale, released, r, base, delivery_watch_cycle[r]));
+      return;
+    end
+    if (lose_announcement && rule.hits == 0)
+      fail($sformatf("case did not meet its condition: end %0d's announcement was not taken off the line", e));
+
+    // The new stream from the same base
+    delivery_watch_cycle[r] = -1;
+    while (delivery_watch_cycle[r] < 0 && cycle - stale <= LOST_BOUND) wait_cycles(1);
+    if (delivery_watch_cycle[r] < 0)
+      fail($sformatf("end %0d delivered no codeword seq %0d of end %0d's new stream within %0d cycles of the stale answer reaching end %0d in cycle %0d (fresh answer in cycle %0d)",
+                     r, base, e, LOST_BOUND, e, stale, own_answer_cycle[e]));
+    else
+      same_base_delays.push_back(delivery_watch_cycle[r] - stale);
+    note($sformatf("end %0d: reset twice with base %0d, stale answer with ack %0d in cycle %0d (reset released in cycle %0d), %0d stale answers, fresh answer in cycle %0d, seq %0d delivered by end %0d in cycle %0d",
+                   e, base, stale_ack[e], stale, released, stale_answers[e], own_answer_cycle[e], base, r, delivery_watch_cycle[r]));
+  endtask
+
+  task automatic run_same_base_stale();
+    cycle_limit = 12000;
+    restart_watch = 1;
+    bring_up(0, 40);
+    offer(1 << 20);
+    wait_cycles(600);
+    same_base_stale_case(0, 0);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    same_base_stale_case(1, 1);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    mac_budget = '{0, 0};
+    drain(4000);
+    $display("run %s: end 0 (announcement held) and end 1 (announcement lost) each reset twice with first sequence %0d, new stream delivered %s cycles after the stale answer (bound %0d)",
+             test_name, SAME_BASE_SET * SET_LEN,
+             same_base_delays.size() == 2 ? $sformatf("%0d and %0d", same_base_delays[0], same_base_delays[1]) : "not both",
+             LOST_BOUND);
+  endtask
+
   initial begin
     for (int e = 0; e < 2; e++) begin
       board[e] = new($sformatf("end %0d to end %0d", e, 1 - e));
@@ -1449,6 +1612,7 @@ module llr_link_tb;
       "restart_replay": run_restart_replay();
       "double_reset": run_double_reset();
       "announce_lost": run_announce_lost();
+      "same_base_stale": run_same_base_stale();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
