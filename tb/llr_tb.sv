@@ -3718,6 +3718,7 @@ module llr_tb;
   task automatic kat_reset(input int first_set, input string link_name);
     codeword link[$];
     @(posedge clk_port);
+    expected_first_seq = first_seq_of(first_set);
     bring_up(first_set, 32'h7);
     wait_cycles(16);
     load_case(link_name, link);
