@@ -1407,9 +1407,12 @@ module llr_tb;
 
   // The far end alone is reset and restarts at first_seq
   function automatic void far_restart(int first_seq);
+    bit epoch;
+    // Taken ahead of the constructor, which may replace the handle before it reads its arguments
+    epoch = !far.epoch;
     rx_losses++;
     far_board.pending_optional();
-    far = new(first_seq, far_board, mac_board, !far.epoch);
+    far = new(first_seq, far_board, mac_board, epoch);
     line_in.forget();
     rx_forget(first_seq);
   endfunction
