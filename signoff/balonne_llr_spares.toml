@@ -99,26 +99,26 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.taken", "u_ahb_regs.u_sync_control.q[1]", "u_group_buffer.bank0_read_data[122]",
-    "u_group_buffer.bank0_read_data[359]", "u_group_buffer.bank0_read_data[438]",
-    "u_group_buffer.bank1_read_data[133]", "u_group_buffer.bank1_read_data[399]",
-    "u_group_buffer.bank1_read_data[471]", "u_group_buffer.bank1_read_data[75]", "u_group_buffer.mac_rx_data[102]",
-    "u_group_buffer.mac_rx_data[39]", "u_group_buffer.mac_rx_data[479]", "u_group_buffer.resolve_set[4]",
-    "u_group_buffer.write0_data[137]", "u_group_buffer.write0_data[507]", "u_group_buffer.write1_data[262]",
-    "u_group_buffer.write1_data[33]", "u_group_buffer.write1_data[422]", "u_group_buffer.write1_data[45]",
-    "u_repair_engine.bank[0].acc[222]", "u_repair_engine.bank[0].acc[365]", "u_repair_engine.bank[0].acc[465]",
-    "u_repair_engine.bank[0].acc[484]", "u_repair_engine.bank[1].acc[249]", "u_repair_engine.bank[1].acc[29]",
-    "u_repair_engine.bank[1].acc[304]", "u_repair_engine.bank[1].acc[462]", "u_repair_engine.u_crc.term[10]",
-    "u_repair_engine.u_crc.term[13]", "u_repair_engine.u_crc.term[27]", "u_replay_buffer.bank0_hold[117]",
-    "u_replay_buffer.bank0_hold[370]", "u_replay_buffer.bank0_hold[455]", "u_replay_buffer.bank0_hold[474]",
-    "u_replay_buffer.bank1_hold[350]", "u_replay_buffer.merge_tag_q[12]", "u_replay_buffer.merge_tag_q[15]",
-    "u_replay_buffer.merged[179]", "u_replay_buffer.merged[225]", "u_replay_buffer.merged[57]",
-    "u_replay_buffer.pcs_tx_data[374]", "u_replay_buffer.pcs_tx_data[407]", "u_replay_buffer.pcs_tx_tag[19]",
-    "u_retry_ctrl.ctrl_restart_ack", "u_retry_ctrl.holdoff_count[7]", "u_rx_checker.d1_data[59]",
-    "u_rx_checker.d2_data[488]", "u_rx_checker.hold_seq[3]", "u_rx_checker.u_crc.term[18]",
-    "u_tx_framer.ack_ahead_pending", "u_tx_framer.beat_data[130]", "u_tx_framer.beat_data[508]",
-    "u_tx_framer.d1_data[217]", "u_tx_framer.d1_data[258]", "u_tx_framer.d2_data[200]", "u_tx_framer.in_data[453]",
-    "u_tx_framer.u_crc.out_crc[22]", "u_tx_framer.u_crc.term[29]"]
+except = ["spare_*", "u_ahb_regs.counter_copy[176]", "u_ahb_regs.counters[82]", "u_ahb_regs.u_sync_request.q",
+    "u_group_buffer.bank0_read_data[202]", "u_group_buffer.bank0_read_data[256]",
+    "u_group_buffer.bank1_read_data[140]", "u_group_buffer.bank1_read_data[292]",
+    "u_group_buffer.bank1_read_data[340]", "u_group_buffer.bank1_read_data[502]",
+    "u_group_buffer.bank1_read_data[64]", "u_group_buffer.mac_rx_data[261]", "u_group_buffer.mac_rx_data[313]",
+    "u_group_buffer.mac_rx_data[461]", "u_group_buffer.mac_rx_data[483]", "u_group_buffer.mac_rx_tag[5]",
+    "u_group_buffer.resolve_slot[3]", "u_group_buffer.write0_data[251]", "u_group_buffer.write0_data[498]",
+    "u_group_buffer.write1_data[186]", "u_repair_engine.bank[0].acc[363]", "u_repair_engine.bank[0].acc[502]",
+    "u_repair_engine.bank[0].acc[510]", "u_repair_engine.bank[1].acc[0]", "u_repair_engine.bank[1].acc[468]",
+    "u_repair_engine.bank[1].acc[51]", "u_repair_engine.bank[1].acc[52]", "u_repair_engine.u_crc.term[31]",
+    "u_replay_buffer.bank0_hold[103]", "u_replay_buffer.bank0_hold[227]", "u_replay_buffer.bank0_hold[273]",
+    "u_replay_buffer.bank0_hold[392]", "u_replay_buffer.bank0_hold[398]", "u_replay_buffer.bank0_hold[508]",
+    "u_replay_buffer.bank1_hold[128]", "u_replay_buffer.bank1_hold[464]", "u_replay_buffer.merged[220]",
+    "u_replay_buffer.merged[8]", "u_replay_buffer.pcs_tx_data[383]", "u_replay_buffer.pcs_tx_data[428]",
+    "u_retry_ctrl.last_ack_point[4]", "u_rx_checker.claim_b_valid", "u_rx_checker.d1_data[278]",
+    "u_rx_checker.d1_data[28]", "u_rx_checker.d1_data[91]", "u_rx_checker.d2_data[12]", "u_rx_checker.d2_data[493]",
+    "u_rx_checker.hold_code[3]", "u_rx_checker.member_good[3]", "u_rx_checker.repair_first_row[1]",
+    "u_rx_checker.wait_seq[1]", "u_tx_framer.beat_data[108]", "u_tx_framer.beat_data[152]",
+    "u_tx_framer.beat_data[63]", "u_tx_framer.d1_data[13]", "u_tx_framer.d1_data[339]", "u_tx_framer.d1_data[511]",
+    "u_tx_framer.d2_data[22]", "u_tx_framer.tx_ack_point[11]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
