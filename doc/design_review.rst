@@ -471,7 +471,7 @@ Release 1.4 was run at its ports at D = 3 and D = 2, alone against a far end tha
 keeps the rules, and three faults of its RTL came out. The first and the third
 stopped the link. All three are mended in ``rtl/`` and laid out by a new run of
 the flow (``runs/release_1_5.rst``). Each case fails on release 1.4's RTL (``make
-before-mends``) and passes now.
+before-mends-1.4``) and passes now.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,50 @@ before-mends``) and passes now.
      - A block reset twice within one restart handshake took the peer's answer to
        its first announcement, and the peer then dropped the new stream.
      - serious
-     - Fixed. A restarting block takes restart_ack = 1 only after its own
-       announcement has started on ``pcs_tx`` since its reset, and the far-end
-       model keeps the same rule.
+     - Fixed where every announcement arrives. The rule of this release (an
+       announcement started since the reset) still took a stale answer once the
+       second announcement was lost, which case 28 mends.
      - ``double_reset`` in the link testbench
+
+Release 1.6
+===========
+
+Release 1.5 was run at its ports at D = 3 and D = 2 against a far end that keeps
+the rules. The restart mend of case 27 held only where every announcement arrives,
+and the flow's layout was not signed off. Both are mended in one new run of the
+flow (``runs/release_1_6.rst``). Case 28 fails on release 1.5's RTL (``make
+before-mends``) and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 28
+     - A block reset twice within one handshake whose second announcement was lost
+       took the peer's repeated answer to the first, and the peer dropped the new
+       stream as below R. The same held with the roles swapped. An answer that
+       returned the block's own base instead still let a stale answer through when
+       both resets announced the same base.
+     - serious
+     - Fixed. Control codewords carry the sender's restart epoch, which flips at
+       every port reset and is kept through it, and the epoch of the last
+       announcement taken from the peer. A restarting block takes restart_ack = 1
+       only when the answer returns its own epoch. The message model passes with
+       the rule at both ends.
+     - ``announce_lost`` and ``same_base_stale`` in the link testbench,
+       ``reset_twice`` and ``far_reset_twice`` at the end of ``+test=far_reset``
+   * - 29
+     - The flow's placed database overflowed the congestion check over the south
+       macro row, so the flow's level of sign-off failed.
+     - serious
+     - Fixed. A partial placement blockage holds the band between the macro rows
+       to 45%, and the placement density is 0.58. The regional clock gates stand
+       in the middle of their sinks, which keeps the wider placement inside the
+       clock window.
+     - ``make check-congestion`` and the sign-off fault ``routing_layers_m4``
+
