@@ -156,8 +156,9 @@ Beat 0 bits  Field        Meaning
                           answer
 [18]         restart_ack  the sender has seen the peer's restart_req and set its
                           receive state from it
-[19]         epoch        the sender's restart epoch, which flips as each of its
-                          clk_port resets ends
+[19]         epoch        the sender's restart epoch, which flips as a clk_port
+                          reset of the sender starts, if the sender has
+                          announced since its previous reset
 [20]         peer_epoch   the epoch of the last announcement that the sender
                           took from the peer, 0 after the sender's reset
 [31:21]      zero
@@ -801,13 +802,15 @@ codeword with restart_req or restart_ack set becomes the sender's reference with
 a replay. A block takes no acknowledge while it is restarting, nor from any control codeword
 with restart_req = 1, because the peer's R has not yet been set from a base.
 
-The epoch is the one piece of the restart state that the port reset keeps. It is
-cleared only while the register block is in its hclk reset and the port is in
-reset with it, so it starts at 0 after power-up, and the first announcement
-carries epoch 1. An hclk reset alone leaves it as it is. One bit tells apart
-consecutive epochs. An answer can still be taken wrongly only if it was sent two
-epochs before, which takes a second reset while every announcement of the epoch
-between them is lost.
+The epoch is the one piece of the restart state that the port reset keeps. It
+flips as a reset starts, but only if an announcement has started on ``pcs_tx``
+since the reset before, so resets that follow each other before any announcement
+count as one. It is cleared only while the register block is in its hclk reset
+and the port is in reset with it, so it is 0 after power-up. An hclk reset alone
+leaves it as it is. One bit tells apart consecutive epochs that announced. An
+answer from two such epochs before can still be taken wrongly, which needs the
+peer to miss every announcement of the epoch between them (lost on the line, or
+cut by the reset) while that answer is still on the line.
 
 The control codeword with restart_req = 0 that ends step 2 can be lost. Rule 3 of
 section `Control codeword requests`_ then makes the block send another for as long

@@ -77,21 +77,31 @@ module llr_retry_ctrl (
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
 
-  // Restart epoch. It flips as each port reset ends and is kept through the
-  // reset, so an answer that returns it was sent after the peer took an
-  // announcement of this epoch. An answer to an earlier announcement, whether the
-  // peer sent it before our reset or repeats it after our newer announcement was
-  // lost, returns the other value.
+  // Restart epoch. It flips as a port reset starts, if an announcement of the
+  // epoch has started on pcs_tx, and is kept through the reset. An answer that
+  // returns it was sent after the peer took an announcement of this epoch. An
+  // answer to an earlier announcement, whether the peer sent it before our reset
+  // or repeats it after our newer announcement was lost, returns the other value.
+  // Resets that follow each other before any announcement leave the epoch as it
+  // is, so the peer's answers to the epoch before them still differ.
   reg port_reset_seen;
+  reg announced;
 
   always @(posedge clk) begin
     port_reset_seen <= rst;
   end
 
   always @(posedge clk) begin
+    if (rst)
+      announced <= 1'b0;
+    else if (pcs_tx_start & (pcs_tx_code == 5'd17) & ctrl_restart_req)
+      announced <= 1'b1;
+  end
+
+  always @(posedge clk) begin
     if (epoch_clear & rst)
       ctrl_epoch <= 1'b0;
-    else if (port_reset_seen & ~rst)
+    else if (rst & ~port_reset_seen & announced)
       ctrl_epoch <= ~ctrl_epoch;
   end
 
@@ -105,6 +115,7 @@ module llr_retry_ctrl (
     else if (peer_announce)
       ctrl_peer_epoch <= rx_ctrl_epoch;
   end
+
   wire peer_done = rx_ctrl_valid & ~rx_ctrl_restart_req & ctrl_restart_ack;
 
   wire restarting_next = ctrl_restart_req & ~peer_answer;
