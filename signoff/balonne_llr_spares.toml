@@ -80,8 +80,9 @@ reason = "the synchronized clk_port reset reaches the register block only throug
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle",
-    "u_ahb_regs.settings_seen", "u_rx_checker.waiting", "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req"]
-reason = "the copy handshake's request and acknowledge, the three enables, the settings toggle and its acknowledge, and the link-up, restarting and waiting status bits each pass a two-flop synchronizer"
+    "u_ahb_regs.settings_seen", "u_rx_checker.waiting", "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req",
+    "u_ahb_regs.hclk_running"]
+reason = "the copy handshake's request and acknowledge, the three enables, the settings toggle and its acknowledge, the link-up, restarting and waiting status bits, and the register block's running flag that holds the restart epoch each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
