@@ -100,26 +100,25 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.counter_copy[176]", "u_ahb_regs.counters[82]", "u_ahb_regs.u_sync_request.q",
-    "u_group_buffer.bank0_read_data[202]", "u_group_buffer.bank0_read_data[256]",
-    "u_group_buffer.bank1_read_data[140]", "u_group_buffer.bank1_read_data[292]",
-    "u_group_buffer.bank1_read_data[340]", "u_group_buffer.bank1_read_data[502]",
-    "u_group_buffer.bank1_read_data[64]", "u_group_buffer.mac_rx_data[261]", "u_group_buffer.mac_rx_data[313]",
-    "u_group_buffer.mac_rx_data[461]", "u_group_buffer.mac_rx_data[483]", "u_group_buffer.mac_rx_tag[5]",
-    "u_group_buffer.resolve_slot[3]", "u_group_buffer.write0_data[251]", "u_group_buffer.write0_data[498]",
-    "u_group_buffer.write1_data[186]", "u_repair_engine.bank[0].acc[363]", "u_repair_engine.bank[0].acc[502]",
-    "u_repair_engine.bank[0].acc[510]", "u_repair_engine.bank[1].acc[0]", "u_repair_engine.bank[1].acc[468]",
-    "u_repair_engine.bank[1].acc[51]", "u_repair_engine.bank[1].acc[52]", "u_repair_engine.u_crc.term[31]",
-    "u_replay_buffer.bank0_hold[103]", "u_replay_buffer.bank0_hold[227]", "u_replay_buffer.bank0_hold[273]",
-    "u_replay_buffer.bank0_hold[392]", "u_replay_buffer.bank0_hold[398]", "u_replay_buffer.bank0_hold[508]",
-    "u_replay_buffer.bank1_hold[128]", "u_replay_buffer.bank1_hold[464]", "u_replay_buffer.merged[220]",
-    "u_replay_buffer.merged[8]", "u_replay_buffer.pcs_tx_data[383]", "u_replay_buffer.pcs_tx_data[428]",
-    "u_retry_ctrl.last_ack_point[4]", "u_rx_checker.claim_b_valid", "u_rx_checker.d1_data[278]",
-    "u_rx_checker.d1_data[28]", "u_rx_checker.d1_data[91]", "u_rx_checker.d2_data[12]", "u_rx_checker.d2_data[493]",
-    "u_rx_checker.hold_code[3]", "u_rx_checker.member_good[3]", "u_rx_checker.repair_first_row[1]",
-    "u_rx_checker.wait_seq[1]", "u_tx_framer.beat_data[108]", "u_tx_framer.beat_data[152]",
-    "u_tx_framer.beat_data[63]", "u_tx_framer.d1_data[13]", "u_tx_framer.d1_data[339]", "u_tx_framer.d1_data[511]",
-    "u_tx_framer.d2_data[22]", "u_tx_framer.tx_ack_point[11]"]
+except = ["spare_*", "u_ahb_regs.counter_copy[8]", "u_ahb_regs.counters[94]", "u_group_buffer.bank0_read_data[485]",
+    "u_group_buffer.bank1_read_data[101]", "u_group_buffer.bank1_read_data[397]",
+    "u_group_buffer.bank1_read_data[440]", "u_group_buffer.bank1_read_data[76]", "u_group_buffer.free_seq[3]",
+    "u_group_buffer.mac_rx_data[140]", "u_group_buffer.mac_rx_data[162]", "u_group_buffer.mac_rx_data[509]",
+    "u_group_buffer.wait_lapped", "u_group_buffer.write0_data[147]", "u_group_buffer.write0_data[388]",
+    "u_group_buffer.write0_row[4]", "u_group_buffer.write1_data[111]", "u_group_buffer.write1_data[415]",
+    "u_group_buffer.write1_data[464]", "u_repair_engine.bank[0].acc[468]", "u_repair_engine.bank[1].acc[263]",
+    "u_repair_engine.bank[1].acc[373]", "u_repair_engine.bank[1].acc[45]", "u_repair_engine.bank[1].acc[481]",
+    "u_repair_engine.bank[1].acc[72]", "u_repair_engine.bank[1].acc[95]", "u_repair_engine.bank[1].member[2]",
+    "u_repair_engine.u_crc.term[27]", "u_replay_buffer.bank0_ce_q", "u_replay_buffer.bank0_fold_q[5]",
+    "u_replay_buffer.bank0_hold[209]", "u_replay_buffer.bank0_hold[295]", "u_replay_buffer.bank0_hold[329]",
+    "u_replay_buffer.bank0_hold[463]", "u_replay_buffer.bank1_fold_q[6]", "u_replay_buffer.bank1_hold[127]",
+    "u_replay_buffer.bank1_hold[375]", "u_replay_buffer.pcs_tx_data[266]", "u_replay_buffer.pcs_tx_data[299]",
+    "u_replay_buffer.pcs_tx_data[319]", "u_replay_buffer.pcs_tx_data[435]", "u_replay_buffer.take_bank1[7]",
+    "u_retry_ctrl.en_repair", "u_rx_checker.d1_data[153]", "u_rx_checker.d2_data[294]", "u_rx_checker.d2_data[488]",
+    "u_rx_checker.good_next_set[12]", "u_rx_checker.judge_overflow", "u_rx_checker.u_crc.term[18]",
+    "u_tx_framer.beat_data[207]", "u_tx_framer.beat_data[340]", "u_tx_framer.beat_data[85]",
+    "u_tx_framer.d1_data[11]", "u_tx_framer.d1_data[228]", "u_tx_framer.d1_data[35]", "u_tx_framer.d2_data[106]",
+    "u_tx_framer.en_replay0", "u_tx_framer.first_seq[7]", "u_tx_framer.track_seq[10]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
