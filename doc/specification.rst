@@ -807,10 +807,12 @@ flips as a reset starts, but only if an announcement has started on ``pcs_tx``
 since the reset before, so resets that follow each other before any announcement
 count as one. It is cleared only while the register block is in its hclk reset
 and the port is in reset with it, so it is 0 after power-up. An hclk reset alone
-leaves it as it is. One bit tells apart consecutive epochs that announced. An
-answer from two such epochs before can still be taken wrongly, which needs the
-peer to miss every announcement of the epoch between them (lost on the line, or
-cut by the reset) while that answer is still on the line.
+leaves it as it is. One bit tells apart consecutive epochs that announced, so two
+resets within one handshake are safe whatever is lost. Three are not. If the third
+reset comes before the peer has taken an announcement of the middle epoch (lost,
+cut by the reset, or still on the line), the epoch returns to the value of the
+peer's earlier answers, and one of those still on the line can be taken. Without
+a loss this needs the three resets within about one round trip of the line.
 
 The control codeword with restart_req = 0 that ends step 2 can be lost. Rule 3 of
 section `Control codeword requests`_ then makes the block send another for as long
