@@ -13,6 +13,7 @@ const
   BACK: 1;                  -- control codewords in flight from B to A
   RESETS_A: 0;
   FIRST_SETS: 1;            -- first sets that a reset may choose
+  NEW_BASES: false;         -- a second reset of a port chooses another first set
   RESETS_B: 0;
   ERRMAX: 15;
   LOSSES: 2;                -- codewords the line may erase in one run
@@ -22,7 +23,10 @@ const
   RULE_ACK: true;           -- acknowledge the earlier of R and g + 1, not R alone
   RULE_ADMIT: true;         -- A admits set index 2 only when the set's last parity fits
   RULE_LAPPED: true;        -- F moves on during a wait that found R on its slot
-  RULE_ANNOUNCED: true;     -- restart_ack taken only after our own announcement has gone
+  ANSWER_ANY: 0;            -- restart_ack taken as it comes
+  ANSWER_ANNOUNCED: 1;      -- taken only after our own announcement has gone
+  ANSWER_BASE: 2;           -- taken only when its ack is our own base
+  RULE_ANSWER: ANSWER_BASE;
 
 type
   seq_t: 0..MODULUS-1;
@@ -82,7 +86,7 @@ type
     retry: boolean;         -- replay requested, not yet started
     nakref: nak_t;
     restarting: boolean;
-    announced: boolean;     -- announcement sent since the reset
+    announced: boolean;     -- announcement sent since the reset (ANSWER_ANNOUNCED only)
     peer_restarting: boolean;
     request: boolean;
     control_sent: boolean;
@@ -90,6 +94,9 @@ type
     epoch: epoch_t;
     first: array [epoch_t] of seq_t;
     resets: 0..RESETS_A;
+    -- B sends no numbered codewords, so A's receive state is only the base that
+    -- it took from B, which its answer returns as ack
+    taken: seq_t;
   end;
 
   receiver_t: record
@@ -111,6 +118,7 @@ type
     request: boolean;
     below: boolean;
     resets: 0..RESETS_B;
+    base: seq_t;            -- chosen at each reset, so two resets can announce different bases
   end;
 
   -- what B has passed with R, for the order check
@@ -209,6 +217,18 @@ begin
   endwhile;
   undefine line.word[line.count - 1];
   line.count := line.count - 1;
+end;
+
+-- whether a restarting port takes a restart_ack = 1 with this ack
+function answers(announced: boolean; ack: seq_t; base: seq_t): boolean;
+begin
+  if RULE_ANSWER = ANSWER_ANY then
+    return true;
+  elsif RULE_ANSWER = ANSWER_ANNOUNCED then
+    return announced;
+  else
+    return ack = base;
+  endif;
 end;
 
 -- sender A
@@ -313,13 +333,15 @@ begin
       A.peer_restarting := true;
       A.request := true;
       A.nakref := w.nak;
+      A.taken := w.base;
     endif;
-    -- an answer that comes before our own announcement has gone answers the one
-    -- from before the reset, and the peer's receive state may rest on an old base
-    if w.rack & (A.announced | !RULE_ANNOUNCED) then
+    -- An answer to an announcement from before the reset, or one repeated after
+    -- our latest announcement was lost, leaves the peer on an older base.
+    if w.rack & answers(A.announced, w.ack, a_base()) then
       A.restarting := false;
       A.request := true;
       A.nakref := w.nak;
+      A.taken := w.base;
     endif;
     return;
   endif;
@@ -334,6 +356,7 @@ begin
       A.retry := false;
     endif;
     A.nakref := w.nak;
+    A.taken := w.base;
     return;
   endif;
   -- the restarted peer resolves from our base, so that is our acknowledge point again
@@ -611,7 +634,7 @@ begin
     B.request := true;
   endif;
   if w.rack & B.restarting then
-    if B.announced | !RULE_ANNOUNCED then
+    if answers(B.announced, w.ack, B.base) then
       B.restarting := false;
       B.request := true;
       clear_receive(w.base);
@@ -717,6 +740,7 @@ begin
   A.epoch := 0;
   A.first[0] := 0;
   A.resets := 0;
+  A.taken := 0;
 
   undefine B;
   clear_receive(0);
@@ -727,6 +751,7 @@ begin
   B.request := false;
   B.below := false;
   B.resets := 0;
+  B.base := 0;
 
   undefine AB;
   AB.count := 0;
@@ -749,11 +774,12 @@ var w: word_t;
 begin
   undefine w;
   w.kind := CONTROL;
+  w.ack := A.taken;
   w.req := A.restarting;
   w.rack := A.peer_restarting;
   w.base := a_base();
   push(AB, w);
-  if A.restarting then
+  if A.restarting & RULE_ANSWER = ANSWER_ANNOUNCED then
     A.announced := true;
   endif;
   A.request := false;
@@ -833,7 +859,7 @@ end;
 
 ruleset chosen: 0..FIRST_SETS - 1 do
   rule "A clk_port reset"
-    A.resets < RESETS_A
+    A.resets < RESETS_A & (!NEW_BASES | A.resets = 0 | chosen * SETLEN != A.first[A.epoch])
   ==>
   begin
     A.resets := A.resets + 1;
@@ -853,6 +879,7 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     A.restarting := true;
     A.announced := false;
     A.peer_restarting := false;
+    A.taken := 0;
     A.request := true;
     A.control_sent := false;
     A.filling := false;
@@ -991,28 +1018,32 @@ begin
   w.nak := B.nak;
   w.req := B.restarting;
   w.rack := B.peer_restarting;
+  w.base := B.base;
   send_back(w);
-  if B.restarting then
+  if B.restarting & RULE_ANSWER = ANSWER_ANNOUNCED then
     B.announced := true;
   endif;
   B.request := false;
   B.below := false;
 end;
 
-rule "B clk_port reset"
-  B.resets < RESETS_B
-==>
-begin
-  B.resets := B.resets + 1;
-  Fresh := true;
-  clear_receive(0);
-  B.nak := 0;
-  B.restarting := true;
-  B.announced := false;
-  B.peer_restarting := false;
-  B.request := true;
-  B.below := false;
-end;
+ruleset chosen: 0..FIRST_SETS - 1 do
+  rule "B clk_port reset"
+    B.resets < RESETS_B & (!NEW_BASES | B.resets = 0 | chosen * SETLEN != B.base)
+  ==>
+  begin
+    B.resets := B.resets + 1;
+    Fresh := true;
+    clear_receive(0);
+    B.nak := 0;
+    B.restarting := true;
+    B.announced := false;
+    B.peer_restarting := false;
+    B.request := true;
+    B.below := false;
+    B.base := chosen * SETLEN;
+  end;
+endruleset;
 
 -- properties
 
@@ -1022,6 +1053,10 @@ invariant "window: sender runs at most SLOTS + DEPTH ahead of its base"
 
 invariant "window: receiver resolves only what was sent"
   (a_linkup() & b_linkup() & A.epoch = Seen.epoch) -> dist(B.resolve, a_base()) <= dist(A.next, a_base());
+
+-- B's stream, had it one, would start at its base
+invariant "restart: A resolves from the latest base of B"
+  (a_linkup() & b_linkup()) -> A.taken = B.base;
 
 -- Only a peer that breaks the admission rule brings R to the slot that F holds,
 -- and such a run must then reach a wait there.

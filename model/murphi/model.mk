@@ -8,10 +8,10 @@ MODEL_TIME ?= 300
 MODEL_THREADS ?= 4
 RUMUR_FLAGS := --deadlock-detection stuck --max-errors 1 --threads $(MODEL_THREADS)
 
-# The message model runs in six sizes. Each size changes constants of the one source.
+# The message model runs in nine sizes. Each size changes constants of the one source.
 # The two lapped runs take a peer that breaks the admission rule at set index 2.
 MODEL_RUNS := messages_loss messages_restart messages_peer messages_filler pipeline messages_lapped pipeline_lapped \
-  messages_twice
+  messages_twice_distinct messages_peer_twice_distinct messages_twice messages_peer_twice
 messages_loss_SOURCE := llr_messages
 messages_loss_EDIT :=
 messages_restart_SOURCE := llr_messages
@@ -27,24 +27,47 @@ messages_lapped_EDIT := -e 's/^  RULE_ADMIT: true;/  RULE_ADMIT: false;/'
 pipeline_lapped_SOURCE := llr_pipeline
 pipeline_lapped_EDIT := -e 's/^  RULE_ADMIT: true;/  RULE_ADMIT: false;/' -e 's/^  LOSSES: 3;/  LOSSES: 2;/'
 
-# A is reset twice and may pick another first set at each reset. One loss only, to
-# stay within MODEL_TIME.
+# One port is reset twice and picks first set 0 or 1 at each reset. One loss only, to
+# stay within MODEL_TIME. The distinct runs take the other first set at the second reset.
 messages_twice_SOURCE := llr_messages
 messages_twice_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 2;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
   -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+messages_peer_twice_SOURCE := llr_messages
+messages_peer_twice_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 2;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+NEW_BASES_EDIT := -e 's/^  NEW_BASES: false;/  NEW_BASES: true;/'
+messages_twice_distinct_SOURCE := llr_messages
+messages_twice_distinct_EDIT := $(messages_twice_EDIT) $(NEW_BASES_EDIT)
+messages_peer_twice_distinct_SOURCE := llr_messages
+messages_peer_twice_distinct_EDIT := $(messages_peer_twice_EDIT) $(NEW_BASES_EDIT)
 
 # Release 1.1's rule, F held through every wait, with the same peer. make model-stall
 # runs it, and it passes only when the verifier ends with the liveness property violated.
 messages_stall_SOURCE := llr_messages
 messages_stall_EDIT := $(messages_lapped_EDIT) -e 's/^  RULE_LAPPED: true;/  RULE_LAPPED: false;/'
 
-# Release 1.4's restart rule, restart_ack taken as soon as it comes, in the twice run.
-# make model-answer passes only when the verifier stops on the stale acknowledge.
+# The older restart rules in the distinct runs: release 1.4's, restart_ack taken as it
+# comes, which is also the current rule without its ack comparison, and release 1.5's,
+# taken only after our own announcement. make model-answer passes only when each
+# verifier stops on the violation given.
+ANSWER_ANY_EDIT := -e 's/^  RULE_ANSWER: ANSWER_BASE;/  RULE_ANSWER: ANSWER_ANY;/'
+ANSWER_ANNOUNCED_EDIT := -e 's/^  RULE_ANSWER: ANSWER_BASE;/  RULE_ANSWER: ANSWER_ANNOUNCED;/'
+ANSWER_RUNS := messages_answer messages_announced messages_answer_peer messages_announced_peer
 messages_answer_SOURCE := llr_messages
-messages_answer_EDIT := $(messages_twice_EDIT) -e 's/^  RULE_ANNOUNCED: true;/  RULE_ANNOUNCED: false;/'
+messages_answer_EDIT := $(messages_twice_distinct_EDIT) $(ANSWER_ANY_EDIT)
+messages_answer_EXPECT := unexpected: acknowledge of a sequence never sent
+messages_announced_SOURCE := llr_messages
+messages_announced_EDIT := $(messages_twice_distinct_EDIT) $(ANSWER_ANNOUNCED_EDIT)
+messages_announced_EXPECT := $(messages_answer_EXPECT)
+messages_answer_peer_SOURCE := llr_messages
+messages_answer_peer_EDIT := $(messages_peer_twice_distinct_EDIT) $(ANSWER_ANY_EDIT)
+messages_answer_peer_EXPECT := invariant "restart: A resolves from the latest base of B" failed
+messages_announced_peer_SOURCE := llr_messages
+messages_announced_peer_EDIT := $(messages_peer_twice_distinct_EDIT) $(ANSWER_ANNOUNCED_EDIT)
+messages_announced_peer_EXPECT := $(messages_answer_peer_EXPECT)
 
-.PHONY: model model-tools model-stall model-answer
-.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall messages_answer,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
+.PHONY: model model-tools model-stall model-answer model-force
+.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall $(ANSWER_RUNS),$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.result)
 	@cat $^
 
@@ -54,11 +77,10 @@ model-stall: $(MODEL_BUILD)/messages_stall.verifier
 	@grep -q 'liveness property "progress: everything sent is acknowledged" violated' $(MODEL_BUILD)/messages_stall.log
 	@grep -E 'violated|states, |elapsed' $(MODEL_BUILD)/messages_stall.log
 
-model-answer: $(MODEL_BUILD)/messages_answer.verifier
-	@echo "model check messages_answer, expected to fail"
-	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/messages_answer.log 2>&1; test $$? -eq 1
-	@grep -q 'unexpected: acknowledge of a sequence never sent' $(MODEL_BUILD)/messages_answer.log
-	@grep -E 'failed|states, |elapsed' $(MODEL_BUILD)/messages_answer.log
+model-answer: $(ANSWER_RUNS:%=$(MODEL_BUILD)/%.failure)
+
+# runs on every call, as model-stall does
+model-force:
 
 # rumur comes from the distribution
 model-tools:
@@ -83,3 +105,12 @@ $(MODEL_BUILD)/%.result: $(MODEL_BUILD)/%.verifier
 	  { tail -40 $(MODEL_BUILD)/$*.log; echo "$*: model check failed"; exit 1; }
 	@grep -q 'No error found' $(MODEL_BUILD)/$*.log || { tail -20 $(MODEL_BUILD)/$*.log; echo "$*: no clean result"; exit 1; }
 	@{ echo "$*:"; grep -E 'states, |elapsed' $(MODEL_BUILD)/$*.log; } | tee $@.tmp && mv $@.tmp $@
+
+$(MODEL_BUILD)/%.failure: $(MODEL_BUILD)/%.verifier model-force
+	@rm -f $@
+	@echo "model check $*, expected to fail"
+	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/$*.log 2>&1; test $$? -eq 1 || \
+	  { tail -20 $(MODEL_BUILD)/$*.log; echo "$*: the verifier did not stop on an error"; exit 1; }
+	@grep -qF '$($*_EXPECT)' $(MODEL_BUILD)/$*.log || \
+	  { grep -E 'failed|violated' $(MODEL_BUILD)/$*.log; echo "$*: not the expected violation"; exit 1; }
+	@grep -E 'failed|states, |elapsed' $(MODEL_BUILD)/$*.log | tee $@
