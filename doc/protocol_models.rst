@@ -107,32 +107,42 @@ Every run checks these properties:
 - an acknowledge of a sequence that A never sent is an unexpected message;
 - windows: A runs at most SLOTS + D ahead of its base, and R never passes what A
   has sent;
+- restart: once both ports are up, A holds the base of B's latest announcement
+  (section `Two resets within one handshake`_);
 - deadlock: rumur's stuck check, and the liveness property that from every
   reachable state a state can be reached where both ports are up and everything
   A sent is acknowledged. Because the line erases only a bounded number of
   codewords in a run, this is the usual fair-line argument made finite.
 
-The model runs in five sizes from the one source. ``model.mk`` changes the
+The model runs in eight sizes from the one source, and in one more with a faulty
+peer (section `A wait on the slot that F holds`_). ``model.mk`` changes the
 constants for each.
 
-================ ========================================================
-run              constants
-================ ========================================================
-messages_loss    two losses, no fillers, no reset
-messages_restart two losses, one reset of A
-messages_peer    two losses, one reset of B
-messages_filler  one loss, the MAC may stop inside a set (fillers)
-messages_twice   one loss, two resets of A, each with first set 0 or 1
-================ ========================================================
+============================ ==================================================
+run                          constants
+============================ ==================================================
+messages_loss                two losses, no fillers, no reset
+messages_restart             two losses, one reset of A
+messages_peer                two losses, one reset of B
+messages_filler              one loss, the MAC may stop inside a set (fillers)
+messages_twice               one loss, two resets of A, each with first set 0
+                             or 1
+messages_peer_twice          one loss, two resets of B, each with first set 0
+                             or 1
+messages_twice_distinct      messages_twice, with the other first set at the
+                             second reset
+messages_peer_twice_distinct messages_peer_twice, with the other first set at
+                             the second reset
+============================ ==================================================
 
 A loss is an erased codeword in either direction or a damaged parity. The filler
 run keeps one loss, because with two it takes about three and a half minutes on
 four threads, too close to the limit.
 
 The message model leaves out the timing inside the ports (R and F move as soon as
-they may), receive and transmit disable, reset of both ports at once, a second
-reset of B, two resets of A with more than one loss, more than two losses in a
-run, a reset combined with fillers, B's own data,
+they may), receive and transmit disable, resets of both ports in one run, two
+resets of one port with more than one loss, more than two losses in a run, a
+reset combined with fillers, B's own data (only its base is kept),
 damage to any tag field other than a parity's sequence, and the contents of data
 slots (a claim that the design accepts and whose CRC then fails writes a slot that
 is not good, which the model does not show).
@@ -188,25 +198,36 @@ read-before-write. It runs with three losses.
 Results
 -------
 
-Figures from one pass of ``make model`` with four verifier threads on a 15-thread
-host that other work was also using, on the model sources of commit 0cf8369 (git
-blobs c3d6206 for the message model and 69891ea for the pipeline model). It took
-12 min 53 s. The state counts do not depend on the load, and the times do. Every
-run ended with "No error found" except messages_twice, which stopped on an
-assertion (section `Two resets within one handshake`_), so ``make model`` fails.
+Figures from ``make -k model`` with four verifier threads on a 15-thread host that
+other work was also using, on commit ac18468 (git blobs 6f69600 for the message
+model and 69891ea for the pipeline model). The message runs took 11 min 54 s. The
+two pipeline runs were kept from the pass before, on the same pipeline source and
+``model.mk``, which took 16 min 10 s in all. The state counts do not depend on the
+load, and the times do. Every run ended with "No error found" except
+messages_twice and messages_peer_twice, which stop on the double-reset hazard
+(section `Two resets within one handshake`_), so ``make model`` fails.
 
-================ ============ ============= ==========
-run              states       rules fired   time (s)
-================ ============ ============= ==========
-messages_loss    2,283,695    5,881,895     32
-messages_restart 5,890,470    17,494,908    101
-messages_peer    7,983,300    23,896,255    134
-messages_filler  1,714,095    4,252,445     22
-pipeline         6,444,746    16,163,789    173
-messages_lapped  10,136,490   25,434,800    164
-pipeline_lapped  4,227,195    9,968,177     93
-messages_twice   884 (error)  1,564         0
-================ ============ ============= ==========
+============================ =============== ============= ==========
+run                          states          rules fired   time (s)
+============================ =============== ============= ==========
+messages_loss                2,283,695       5,881,895     33
+messages_restart             5,890,470       17,494,908    99
+messages_peer                7,983,300       23,896,255    150
+messages_filler              1,714,095       4,252,445     23
+pipeline                     6,444,746       16,163,789    164
+messages_lapped              10,136,490      25,434,800    172
+pipeline_lapped              4,227,195       9,968,177     94
+messages_twice_distinct      2,746,039       8,154,767     43
+messages_peer_twice_distinct 6,767,160       20,344,365    118
+messages_twice               1,482 (error)   2,748         0
+messages_peer_twice          116,559 (error) 276,754       0
+============================ =============== ============= ==========
+
+The two failing runs stop on the first error that one of the threads finds. In
+eleven tries messages_twice stopped after 969 to 5,897 states, always on
+"unexpected: acknowledge of a sequence never sent", and messages_peer_twice after
+46,956 to 529,189 states, always on "window: receiver resolves only what was
+sent".
 
 The counts are lower than those of the earlier versions, although the runs now
 have more losses, because the sender follows the admission rule at set index 2
@@ -592,62 +613,84 @@ messages_stall    10,347,280   25,905,260    220
 Two resets within one handshake
 -------------------------------
 
-A restarting block takes restart_ack = 1 only once its own announcement has
-started on ``pcs_tx`` since its reset (specification, section "Restart", step 2).
-Both ports of the message model keep that rule with a flag, set when the port sends
-a control codeword while restarting and cleared by its reset. ``RULE_ANNOUNCED``
-false gives release 1.4's rule, which took restart_ack whenever it came. With one
-reset no answer can arrive before the announcement, so messages_restart and
-messages_peer keep their state counts. The run messages_twice resets A twice, each
-time with first set 0 or 1, so the base can change between the resets. It keeps
-one loss to stay within the time limit.
+A restarting port takes restart_ack = 1 only when the answer's ack equals its own
+base (specification, section "Restart", steps 1 and 2). The peer answers with the
+base that it took from the announcement as ack, and a peer that is already
+peer-restarting takes every announcement again. Both ports of the message model
+follow that rule (``RULE_ANSWER``). A's base is the set start of its acknowledge
+point. B sends no numbered codewords, so the model keeps only what the rule needs
+on that side: a base that each reset of B chooses, and in A the base taken from B's
+latest announcement, which A's answers return as ack. The invariant "restart: A
+resolves from the latest base of B" checks that base once both ports are up.
 
-``make model-answer`` runs messages_twice with release 1.4's rule and passes only
-when the verifier stops on "unexpected: acknowledge of a sequence never sent". It
-stopped there after 557 to 5,039 states in ten tries, as the verifier's threads
-race. In its trace A is reset with first set 1, announces base 6 and is reset again
-with first set 0. B takes the announcement of base 6 and answers it, and A takes
-that answer before its own announcement of base 0 has gone. B's next control
-codeword acknowledges 6 while A's next sequence is 0. In the RTL that acknowledge
-is dropped as not fresh, B then drops A's new stream as not after g, and the link
-stops. The model stops at that acknowledge, which A never expects.
+messages_twice and messages_peer_twice reset one port twice, each time with first
+set 0 or 1 (base 0 or 6), and keep one loss to stay within the time limit. Their
+distinct versions take the other first set at the second reset, as when software
+writes FIRST_SET between the two resets. Those pass. messages_twice and messages_peer_twice fail, because when
+both resets choose the same base, an answer to the first announcement carries the
+same ack as one to the second. In one trace of messages_twice no codeword is lost:
 
-The rule of step 2 does not pass messages_twice either. It stops on the same
-assertion after 884 states. This time A's announcement of base 0 goes out before
-B's answer to base 6 arrives, so A takes that answer. B sets its receive state
-from base 0 once the announcement reaches it, as the specification says, but a
-second answer that B sent while still on base 6 reaches A after its link is up
-and acknowledges 6. The flag can't tell an answer that the peer sent before the
-second announcement reached it from one sent after. This leaves two hazards:
+1. A is reset with first set 0 and announces base 0. B sets its receive state from
+   it and answers, and A takes the answer and sends restart_req = 0.
+2. B repeats its answer before that control codeword reaches it. B then clears
+   peer-restarting and receives A's data codeword 0.
+3. A is reset again with first set 0. B's repeated answer, still on the line, has
+   ack 0, equal to A's base, and A takes it before its own announcement has gone.
+4. B never sees the second restart. It has delivered 0 of the first stream, so it
+   drops the new stream's 0 as a duplicate below R = 1.
 
-- An acknowledge of the first base, or of a stream from before the second reset,
-  reaches a block whose link is up again. The RTL drops it unless it lies between
-  the acknowledge point and the next sequence. The model's lines have no bound on
-  their delay, and a copy without the assertion fails "window: receiver resolves
-  only what was sent" once A has sent that far.
-- When the second announcement is erased, the block comes up on the stale answer
-  and the peer never sets its receive state from the new base, which is release
-  1.4's fault again. A copy whose A, once its link is up, ignores every control
-  codeword that B sent before it heard A's latest reset shows this with one loss
-  and an unchanged first set. B keeps the stream of the first restart and
-  acknowledges 1 to an A that has restarted at 0.
+The model stops when B's acknowledge of 1 reaches A, whose next sequence is 0. A
+copy without that assertion stops on "order: new epoch does not start at its first
+sequence", because the acknowledge of 1 then frees the new stream's 0 at A and it
+is never delivered. Step 2 says that where two resets announce the same base, the
+peer's receive state already holds that base. That fails once the peer has left
+peer-restarting and taken data after it sent the answer. messages_peer_twice fails
+in the same way at B's end. B takes A's repeated answer after its second reset,
+while A has not yet seen B's second announcement. When that announcement arrives,
+A is peer-restarting again while B's link is up, and B counts an erased control
+codeword from A as a parity, which moves R past what A has sent ("window: receiver
+resolves only what was sent").
 
-This is open. Neither the specification nor the RTL carries anything that ties an
-answer to the announcement it answers, and messages_twice fails until such a rule
-is settled. A copy in which every control codeword carries a
-one-bit restart generation that the peer echoes, and in which a port takes nothing
-but restart_req from a codeword with another generation, passes messages_twice
-with 4,166,423 states in 69 s, with or without the flag. With two losses it did
-not end within 300 s.
+FIRST_SET keeps its value across a clk_port reset (interface, section
+"Registers"), so two resets of a port normally announce the same base. The hazard
+is open, and ``make model`` fails until an answer is tied to the announcement that
+it answers. ``make -k model`` runs every size even so.
+
+``RULE_ANSWER`` also gives the older rules. ``ANSWER_ANY`` is release 1.4's rule,
+restart_ack taken as it comes, which is also the present rule without its ack
+comparison. ``ANSWER_ANNOUNCED`` is release 1.5's, restart_ack taken only after the
+port's own announcement has gone since its reset. ``make model-answer`` runs both in
+the two distinct runs, where the present rule passes, and passes only when each
+verifier stops on the violation given below.
+
+======================== ========= ============================ ==================
+run                      rule      violation                    states (ten tries)
+======================== ========= ============================ ==================
+messages_answer          any       acknowledge of a sequence    267 to 3,281
+                                   never sent
+messages_announced       announced acknowledge of a sequence    391 to 5,567
+                                   never sent
+messages_answer_peer     any       A resolves from the latest   162 to 1,304
+                                   base of B
+messages_announced_peer  announced A resolves from the latest   328 to 9,274
+                                   base of B
+======================== ========= ============================ ==================
+
+In one trace of messages_announced, A is reset with first set 1 and announces base
+6, and is reset again with first set 0. B takes the announcement of 6 and answers
+it. A's announcement of 0 has gone by then, so A takes that answer. B's next
+answer, sent before the announcement of 0 reached it, acknowledges 6 while A's next
+sequence is 0. The present rule takes neither answer, because their ack is 6 and
+A's base is 0.
 
 Decisions taken while writing the models
 ----------------------------------------
 
 These rules were needed to write the models, and no counterexample was involved:
 
-- A port ignores the ack field while it is RESTARTING, and the ack field of any
-  control codeword with restart_req = 1, because the peer's R is not yet set from
-  its base.
+- A port takes no acknowledge while it is RESTARTING, nor from any control
+  codeword with restart_req = 1, because the peer's R is not yet set from its
+  base. A restarting port only compares the ack of an answer with its own base.
 - A data or filler codeword beyond g + e + 1 is a sequence error and raises a NAK.
   It is not counted as an erasure, so the claim check and the verdict agree. A
   parity there counts as not good instead, because its sequence field is not
