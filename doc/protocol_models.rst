@@ -656,6 +656,13 @@ FIRST_SET keeps its value across a clk_port reset (interface, section
 is open, and ``make model`` fails until an answer is tied to the announcement that
 it answers. ``make -k model`` runs every size even so.
 
+A copy in which every control codeword carries a one-bit restart generation, which
+a port flips at its reset, together with the generation that it last took from the
+peer's announcement, passes both runs. In place of the ack comparison a port there
+takes nothing but restart_req from a codeword that does not return its own
+generation. messages_twice then explores 4,166,423 states in 75 s and
+messages_peer_twice 8,982,435 states in 160 s.
+
 ``RULE_ANSWER`` also gives the older rules. ``ANSWER_ANY`` is release 1.4's rule,
 restart_ack taken as it comes, which is also the present rule without its ack
 comparison. ``ANSWER_ANNOUNCED`` is release 1.5's, restart_ack taken only after the
