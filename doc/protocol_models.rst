@@ -626,9 +626,10 @@ resolves from the latest base of B" checks that base once both ports are up.
 messages_twice and messages_peer_twice reset one port twice, each time with first
 set 0 or 1 (base 0 or 6), and keep one loss to stay within the time limit. Their
 distinct versions take the other first set at the second reset, as when software
-writes FIRST_SET between the two resets. Those pass. messages_twice and messages_peer_twice fail, because when
-both resets choose the same base, an answer to the first announcement carries the
-same ack as one to the second. In one trace of messages_twice no codeword is lost:
+writes FIRST_SET between the two resets. Those pass. messages_twice and
+messages_peer_twice fail, because when both resets choose the same base, an answer
+to the first announcement carries the same ack as one to the second. In one trace
+of messages_twice no codeword is lost:
 
 1. A is reset with first set 0 and announces base 0. B sets its receive state from
    it and answers, and A takes the answer and sends restart_req = 0.
