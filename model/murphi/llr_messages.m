@@ -26,7 +26,8 @@ const
   ANSWER_ANY: 0;            -- restart_ack taken as it comes
   ANSWER_ANNOUNCED: 1;      -- taken only after our own announcement has gone
   ANSWER_BASE: 2;           -- taken only when its ack is our own base
-  RULE_ANSWER: ANSWER_BASE;
+  ANSWER_EPOCH: 3;          -- taken only when its peer_epoch is our own epoch
+  RULE_ANSWER: ANSWER_EPOCH;
 
 type
   seq_t: 0..MODULUS-1;
@@ -34,6 +35,7 @@ type
   slot_t: 0..SLOTS-1;
   nak_t: 0..NAKMOD-1;
   epoch_t: 0..RESETS_A;
+  bit_t: 0..1;
   mask_t: 0..3;
   kind_t: enum { DATA, FILLER, PARITY, CONTROL };
 
@@ -47,6 +49,8 @@ type
     nak: nak_t;
     req: boolean;
     rack: boolean;
+    restart_epoch: bit_t;
+    peer_epoch: bit_t;
     base: seq_t;
   end;
 
@@ -97,6 +101,8 @@ type
     -- B sends no numbered codewords, so A's receive state is only the base that
     -- it took from B, which its answer returns as ack
     taken: seq_t;
+    restart_epoch: bit_t;
+    peer_epoch: bit_t;
   end;
 
   receiver_t: record
@@ -119,6 +125,8 @@ type
     below: boolean;
     resets: 0..RESETS_B;
     base: seq_t;            -- chosen at each reset, so two resets can announce different bases
+    restart_epoch: bit_t;
+    peer_epoch: bit_t;
   end;
 
   -- what B has passed with R, for the order check
@@ -219,15 +227,17 @@ begin
   line.count := line.count - 1;
 end;
 
--- whether a restarting port takes a restart_ack = 1 with this ack
-function answers(announced: boolean; ack: seq_t; base: seq_t): boolean;
+-- whether a restarting port takes this restart_ack = 1
+function answers(w: word_t; announced: boolean; base: seq_t; epoch: bit_t): boolean;
 begin
   if RULE_ANSWER = ANSWER_ANY then
     return true;
   elsif RULE_ANSWER = ANSWER_ANNOUNCED then
     return announced;
+  elsif RULE_ANSWER = ANSWER_BASE then
+    return w.ack = base;
   else
-    return ack = base;
+    return w.peer_epoch = epoch;
   endif;
 end;
 
@@ -334,10 +344,11 @@ begin
       A.request := true;
       A.nakref := w.nak;
       A.taken := w.base;
+      A.peer_epoch := w.restart_epoch;
     endif;
     -- An answer to an announcement from before the reset, or one repeated after
     -- our latest announcement was lost, leaves the peer on an older base.
-    if w.rack & answers(A.announced, w.ack, a_base()) then
+    if w.rack & answers(w, A.announced, a_base(), A.restart_epoch) then
       A.restarting := false;
       A.request := true;
       A.nakref := w.nak;
@@ -357,6 +368,7 @@ begin
     endif;
     A.nakref := w.nak;
     A.taken := w.base;
+    A.peer_epoch := w.restart_epoch;
     return;
   endif;
   -- the restarted peer resolves from our base, so that is our acknowledge point again
@@ -629,12 +641,13 @@ begin
       B.request := true;
     endif;
     clear_receive(w.base);
+    B.peer_epoch := w.restart_epoch;
   elsif B.peer_restarting & !B.restarting then
     B.peer_restarting := false;
     B.request := true;
   endif;
   if w.rack & B.restarting then
-    if answers(B.announced, w.ack, B.base) then
+    if answers(w, B.announced, B.base, B.restart_epoch) then
       B.restarting := false;
       B.request := true;
       clear_receive(w.base);
@@ -741,6 +754,8 @@ begin
   A.first[0] := 0;
   A.resets := 0;
   A.taken := 0;
+  A.restart_epoch := 0;
+  A.peer_epoch := 0;
 
   undefine B;
   clear_receive(0);
@@ -752,6 +767,8 @@ begin
   B.below := false;
   B.resets := 0;
   B.base := 0;
+  B.restart_epoch := 0;
+  B.peer_epoch := 0;
 
   undefine AB;
   AB.count := 0;
@@ -777,6 +794,8 @@ begin
   w.ack := A.taken;
   w.req := A.restarting;
   w.rack := A.peer_restarting;
+  w.restart_epoch := A.restart_epoch;
+  w.peer_epoch := A.peer_epoch;
   w.base := a_base();
   push(AB, w);
   if A.restarting & RULE_ANSWER = ANSWER_ANNOUNCED then
@@ -880,6 +899,8 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     A.announced := false;
     A.peer_restarting := false;
     A.taken := 0;
+    A.restart_epoch := 1 - A.restart_epoch;
+    A.peer_epoch := 0;
     A.request := true;
     A.control_sent := false;
     A.filling := false;
@@ -1018,6 +1039,8 @@ begin
   w.nak := B.nak;
   w.req := B.restarting;
   w.rack := B.peer_restarting;
+  w.restart_epoch := B.restart_epoch;
+  w.peer_epoch := B.peer_epoch;
   w.base := B.base;
   send_back(w);
   if B.restarting & RULE_ANSWER = ANSWER_ANNOUNCED then
@@ -1042,6 +1065,8 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     B.request := true;
     B.below := false;
     B.base := chosen * SETLEN;
+    B.restart_epoch := 1 - B.restart_epoch;
+    B.peer_epoch := 0;
   end;
 endruleset;
 

@@ -46,25 +46,36 @@ messages_peer_twice_distinct_EDIT := $(messages_peer_twice_EDIT) $(NEW_BASES_EDI
 messages_stall_SOURCE := llr_messages
 messages_stall_EDIT := $(messages_lapped_EDIT) -e 's/^  RULE_LAPPED: true;/  RULE_LAPPED: false;/'
 
-# The older restart rules in the distinct runs: release 1.4's, restart_ack taken as it
-# comes, which is also the current rule without its ack comparison, and release 1.5's,
-# taken only after our own announcement. make model-answer passes only when each
-# verifier stops on the violation given.
-ANSWER_ANY_EDIT := -e 's/^  RULE_ANSWER: ANSWER_BASE;/  RULE_ANSWER: ANSWER_ANY;/'
-ANSWER_ANNOUNCED_EDIT := -e 's/^  RULE_ANSWER: ANSWER_BASE;/  RULE_ANSWER: ANSWER_ANNOUNCED;/'
-ANSWER_RUNS := messages_answer messages_announced messages_answer_peer messages_announced_peer
+# The older restart rules, each in the run that shows it failing. Release 1.4's rule,
+# restart_ack taken as it comes, is also the epoch rule without its comparison.
+# Release 1.5's takes it only after our own announcement, and the ack rule only when
+# its ack is our own base, which fails as soon as both resets announce the same base.
+# make model-answer passes only when each verifier stops on the violation given.
+ANSWER_ANY_EDIT := -e 's/^  RULE_ANSWER: ANSWER_EPOCH;/  RULE_ANSWER: ANSWER_ANY;/'
+ANSWER_ANNOUNCED_EDIT := -e 's/^  RULE_ANSWER: ANSWER_EPOCH;/  RULE_ANSWER: ANSWER_ANNOUNCED;/'
+ANSWER_BASE_EDIT := -e 's/^  RULE_ANSWER: ANSWER_EPOCH;/  RULE_ANSWER: ANSWER_BASE;/'
+STALE_ACK := unexpected: acknowledge of a sequence never sent
+STALE_BASE := invariant "restart: A resolves from the latest base of B" failed
+ANSWER_RUNS := messages_answer messages_announced messages_base messages_answer_peer messages_announced_peer \
+  messages_base_peer
 messages_answer_SOURCE := llr_messages
 messages_answer_EDIT := $(messages_twice_distinct_EDIT) $(ANSWER_ANY_EDIT)
-messages_answer_EXPECT := unexpected: acknowledge of a sequence never sent
+messages_answer_EXPECT := $(STALE_ACK)
 messages_announced_SOURCE := llr_messages
 messages_announced_EDIT := $(messages_twice_distinct_EDIT) $(ANSWER_ANNOUNCED_EDIT)
-messages_announced_EXPECT := $(messages_answer_EXPECT)
+messages_announced_EXPECT := $(STALE_ACK)
+messages_base_SOURCE := llr_messages
+messages_base_EDIT := $(messages_twice_EDIT) $(ANSWER_BASE_EDIT)
+messages_base_EXPECT := $(STALE_ACK)
 messages_answer_peer_SOURCE := llr_messages
 messages_answer_peer_EDIT := $(messages_peer_twice_distinct_EDIT) $(ANSWER_ANY_EDIT)
-messages_answer_peer_EXPECT := invariant "restart: A resolves from the latest base of B" failed
+messages_answer_peer_EXPECT := $(STALE_BASE)
 messages_announced_peer_SOURCE := llr_messages
 messages_announced_peer_EDIT := $(messages_peer_twice_distinct_EDIT) $(ANSWER_ANNOUNCED_EDIT)
-messages_announced_peer_EXPECT := $(messages_answer_peer_EXPECT)
+messages_announced_peer_EXPECT := $(STALE_BASE)
+messages_base_peer_SOURCE := llr_messages
+messages_base_peer_EDIT := $(messages_peer_twice_EDIT) $(ANSWER_BASE_EDIT)
+messages_base_peer_EXPECT := invariant "window: receiver resolves only what was sent" failed
 
 .PHONY: model model-tools model-stall model-answer model-force
 .SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall $(ANSWER_RUNS),$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
