@@ -140,10 +140,11 @@ run keeps one loss, because with two it takes about three and a half minutes on
 four threads, too close to the limit.
 
 The message model leaves out the timing inside the ports (R and F move as soon as
-they may), receive and transmit disable, resets of both ports in one run, two
-resets of one port with more than one loss, more than two losses in a run, a
-reset combined with fillers, B's own data (only its base is kept),
-damage to any tag field other than a parity's sequence, and the contents of data
+they may), the time that a codeword spends on the line, receive and transmit
+disable, resets of both ports in one run, more than two resets of one port, two
+resets of one port with more than one loss, more than two losses in a run, a reset
+combined with fillers, B's own data (only its base and epochs are kept), damage to
+any tag field other than a parity's sequence, and the contents of data
 slots (a claim that the design accepts and whose CRC then fails writes a slot that
 is not good, which the model does not show).
 
@@ -198,36 +199,27 @@ read-before-write. It runs with three losses.
 Results
 -------
 
-Figures from ``make -k model`` with four verifier threads on a 15-thread host that
-other work was also using, on commit ac18468 (git blobs 6f69600 for the message
-model and 69891ea for the pipeline model). The message runs took 11 min 54 s. The
-two pipeline runs were kept from the pass before, on the same pipeline source and
-``model.mk``, which took 16 min 10 s in all. The state counts do not depend on the
-load, and the times do. Every run ended with "No error found" except
-messages_twice and messages_peer_twice, which stop on the double-reset hazard
-(section `Two resets within one handshake`_), so ``make model`` fails.
+Figures from ``make model`` with four verifier threads on a 15-thread host that
+other work was also using, on commit be9c710 (git blobs 90c6b3a for the message
+model and 69891ea for the pipeline model), which took 18 min 48 s in all. The
+state counts do not depend on the load, and the times do. Every run ended with
+"No error found".
 
-============================ =============== ============= ==========
-run                          states          rules fired   time (s)
-============================ =============== ============= ==========
-messages_loss                2,283,695       5,881,895     33
-messages_restart             5,890,470       17,494,908    99
-messages_peer                7,983,300       23,896,255    150
-messages_filler              1,714,095       4,252,445     23
-pipeline                     6,444,746       16,163,789    164
-messages_lapped              10,136,490      25,434,800    172
-pipeline_lapped              4,227,195       9,968,177     94
-messages_twice_distinct      2,746,039       8,154,767     43
-messages_peer_twice_distinct 6,767,160       20,344,365    118
-messages_twice               1,482 (error)   2,748         0
-messages_peer_twice          116,559 (error) 276,754       0
-============================ =============== ============= ==========
-
-The two failing runs stop on the first error that one of the threads finds. In
-eleven tries messages_twice stopped after 969 to 5,897 states, always on
-"unexpected: acknowledge of a sequence never sent", and messages_peer_twice after
-46,956 to 529,189 states, always on "window: receiver resolves only what was
-sent".
+============================ ============ ============= ==========
+run                          states       rules fired   time (s)
+============================ ============ ============= ==========
+messages_loss                2,283,695    5,881,895     30
+messages_restart             5,890,470    17,494,908    94
+messages_peer                7,983,300    23,896,255    133
+messages_filler              1,714,095    4,252,445     20
+pipeline                     6,444,746    16,163,789    159
+messages_lapped              10,136,490   25,434,800    156
+pipeline_lapped              4,227,195    9,968,177     86
+messages_twice_distinct      2,746,293    8,155,317     41
+messages_peer_twice_distinct 7,162,005    21,365,835    115
+messages_twice               4,166,423    12,534,147    68
+messages_peer_twice          8,982,435    28,687,595    148
+============================ ============ ============= ==========
 
 The counts are lower than those of the earlier versions, although the runs now
 have more losses, because the sender follows the admission rule at set index 2
@@ -613,83 +605,107 @@ messages_stall    10,347,280   25,905,260    220
 Two resets within one handshake
 -------------------------------
 
-A restarting port takes restart_ack = 1 only when the answer's ack equals its own
-base (specification, section "Restart", steps 1 and 2). The peer answers with the
-base that it took from the announcement as ack, and a peer that is already
-peer-restarting takes every announcement again. Both ports of the message model
-follow that rule (``RULE_ANSWER``). A's base is the set start of its acknowledge
-point. B sends no numbered codewords, so the model keeps only what the rule needs
-on that side: a base that each reset of B chooses, and in A the base taken from B's
+Every control codeword carries the sender's restart epoch, which flips at each of
+its clk_port resets, and its peer_epoch, the epoch of the last announcement that
+it took from the peer (0 after its own reset). A port keeps the epoch of every
+announcement that it takes, also while it is already peer-restarting. A restarting
+port takes restart_ack = 1 only when the answer's peer_epoch equals its own epoch,
+and nothing else is filtered by epoch (specification, section "Restart", steps 1
+and 2). Both ports of the message model follow that rule (``RULE_ANSWER`` is
+``ANSWER_EPOCH``), and both epochs are 0 in the start state, as after power-up.
+B sends no numbered codewords, so the model keeps only what the restart needs on
+that side: a base that each reset of B chooses, and in A the base taken from B's
 latest announcement, which A's answers return as ack. The invariant "restart: A
 resolves from the latest base of B" checks that base once both ports are up.
 
 messages_twice and messages_peer_twice reset one port twice, each time with first
 set 0 or 1 (base 0 or 6), and keep one loss to stay within the time limit. Their
 distinct versions take the other first set at the second reset, as when software
-writes FIRST_SET between the two resets. Those pass. messages_twice and
-messages_peer_twice fail, because when both resets choose the same base, an answer
-to the first announcement carries the same ack as one to the second. In one trace
-of messages_twice no codeword is lost:
+writes FIRST_SET between the two resets. FIRST_SET keeps its value across a
+clk_port reset (interface, section "Registers"), so equal bases are the usual
+case. All four runs pass (section `Results`_).
+
+Two resets take the epoch from 0 to 1 and back to 0, and no announcement carries
+epoch 0 before them, so these runs can't reach the case that one bit leaves open,
+an answer to an announcement two epochs back (see the three-reset run below).
+
+The rejected rules stay in the source as other values of ``RULE_ANSWER``.
+``ANSWER_ANY`` is release 1.4's rule, restart_ack taken as it comes, which is also
+the epoch rule without its comparison. ``ANSWER_ANNOUNCED`` is release 1.5's,
+restart_ack taken only after the port's own announcement has gone since its reset.
+``ANSWER_BASE`` takes it only when the answer's ack equals the port's own base, the
+peer answering with the base that it took. ``make model-answer`` runs each rule
+where it fails and passes only when every verifier stops on the violation given:
+
+======================= ========= ============================ ========================== =======
+run                     rule      size                         violation                  states
+======================= ========= ============================ ========================== =======
+messages_answer         any       messages_twice_distinct      acknowledge of a sequence  3,349
+                                                               never sent
+messages_announced      announced messages_twice_distinct      acknowledge of a sequence  481
+                                                               never sent
+messages_base           base      messages_twice               acknowledge of a sequence  5,593
+                                                               never sent
+messages_answer_peer    any       messages_peer_twice_distinct A resolves from the latest 333
+                                                               base of B
+messages_announced_peer announced messages_peer_twice_distinct A resolves from the latest 936
+                                                               base of B
+messages_base_peer      base      messages_peer_twice          receiver resolves only     602,439
+                                                               what was sent
+======================= ========= ============================ ========================== =======
+
+Each verifier stops on the first error that one of its threads finds, so the state
+counts, from one pass on commit be9c710, change from pass to pass. Every run but
+messages_base_peer stops within a tenth of a second, and that one within 2 s.
+
+The ack rule passes both distinct runs, with the same state counts as the epoch
+rule, and fails as soon as both resets announce the same base, because an answer
+to the first announcement then carries the same ack as one to the second. In one
+trace of messages_base no codeword is lost:
 
 1. A is reset with first set 0 and announces base 0. B sets its receive state from
    it and answers, and A takes the answer and sends restart_req = 0.
 2. B repeats its answer before that control codeword reaches it. B then clears
-   peer-restarting and receives A's data codeword 0.
+   peer-restarting, and A sends data codeword 0.
 3. A is reset again with first set 0. B's repeated answer, still on the line, has
    ack 0, equal to A's base, and A takes it before its own announcement has gone.
-4. B never sees the second restart. It has delivered 0 of the first stream, so it
-   drops the new stream's 0 as a duplicate below R = 1.
+4. B never sees the second restart. It delivers 0 of the first stream and
+   acknowledges 1.
 
-The model stops when B's acknowledge of 1 reaches A, whose next sequence is 0. A
-copy without that assertion stops on "order: new epoch does not start at its first
-sequence", because the acknowledge of 1 then frees the new stream's 0 at A and it
-is never delivered. Step 2 says that where two resets announce the same base, the
-peer's receive state already holds that base. That fails once the peer has left
-peer-restarting and taken data after it sent the answer. messages_peer_twice fails
-in the same way at B's end. B takes A's repeated answer after its second reset,
-while A has not yet seen B's second announcement. When that announcement arrives,
-A is peer-restarting again while B's link is up, and B counts an erased control
-codeword from A as a parity, which moves R past what A has sent ("window: receiver
-resolves only what was sent").
+The model stops when that acknowledge reaches A, whose next sequence is 0. With
+the epoch rule the repeated answer returns peer_epoch 1 while A's epoch is 0
+again, so A ignores it and waits for the answer to its own announcement. In
+messages_base_peer B takes A's repeated answer after its second reset, while A has
+not yet seen B's second announcement. When that announcement arrives, A is
+peer-restarting again while B's link is up, and B counts an erased control codeword
+from A as a parity, which moves R past what A has sent.
 
-FIRST_SET keeps its value across a clk_port reset (interface, section
-"Registers"), so two resets of a port normally announce the same base. The hazard
-is open, and ``make model`` fails until an answer is tied to the announcement that
-it answers. ``make -k model`` runs every size even so.
+Three broken copies of the epoch rule were run in both same-base runs, and each
+failed in both. The copies are not kept.
 
-A copy in which every control codeword carries a one-bit restart generation, which
-a port flips at its reset, together with the generation that it last took from the
-peer's announcement, passes both runs. In place of the ack comparison a port there
-takes nothing but restart_req from a codeword that does not return its own
-generation. messages_twice then explores 4,166,423 states in 75 s and
-messages_peer_twice 8,982,435 states in 160 s.
+======================================= =========================== ===========================
+change                                  messages_twice              messages_peer_twice
+======================================= =========================== ===========================
+no epoch comparison, restart_ack taken  acknowledge of a sequence   A resolves from the latest
+as it comes                             never sent (4,291 states)   base of B (567 states)
+epoch set to 1 at every reset in place  acknowledge of a sequence   A resolves from the latest
+of flipping                             never sent (300 states)     base of B (1,355 states)
+peer_epoch taken only from the          liveness violated           liveness violated
+announcement that starts a peer         (4,175,273 states, 67 s)    (8,983,995 states, 188 s)
+restart
+======================================= =========================== ===========================
 
-``RULE_ANSWER`` also gives the older rules. ``ANSWER_ANY`` is release 1.4's rule,
-restart_ack taken as it comes, which is also the present rule without its ack
-comparison. ``ANSWER_ANNOUNCED`` is release 1.5's, restart_ack taken only after the
-port's own announcement has gone since its reset. ``make model-answer`` runs both in
-the two distinct runs, where the present rule passes, and passes only when each
-verifier stops on the violation given below.
+In the last copy the handshake never ends. A is reset twice, and B takes the first
+announcement after the second reset has begun. B then stays peer-restarting with
+the first epoch and answers every later announcement with it, which A ignores.
 
-======================== ========= ============================ ==================
-run                      rule      violation                    states (ten tries)
-======================== ========= ============================ ==================
-messages_answer          any       acknowledge of a sequence    267 to 3,281
-                                   never sent
-messages_announced       announced acknowledge of a sequence    391 to 5,567
-                                   never sent
-messages_answer_peer     any       A resolves from the latest   162 to 1,304
-                                   base of B
-messages_announced_peer  announced A resolves from the latest   328 to 9,274
-                                   base of B
-======================== ========= ============================ ==================
-
-In one trace of messages_announced, A is reset with first set 1 and announces base
-6, and is reset again with first set 0. B takes the announcement of 6 and answers
-it. A's announcement of 0 has gone by then, so A takes that answer. B's next
-answer, sent before the announcement of 0 reached it, acknowledges 6 while A's next
-sequence is 0. The present rule takes neither answer, because their ack is 6 and
-A's base is 0.
+A run with three resets of A and no loss, which is not part of ``make model``,
+reaches the case that one bit leaves open. It stops within a second on
+"unexpected: acknowledge of a sequence never sent". A's second and third resets
+follow each other before any announcement of the middle epoch has gone, and B's
+repeated answer to the first announcement, still on the line, returns peer_epoch
+1, which is A's epoch again. The model's line keeps a codeword through a reset of
+the port that receives it.
 
 Decisions taken while writing the models
 ----------------------------------------
@@ -698,7 +714,8 @@ These rules were needed to write the models, and no counterexample was involved:
 
 - A port takes no acknowledge while it is RESTARTING, nor from any control
   codeword with restart_req = 1, because the peer's R is not yet set from its
-  base. A restarting port only compares the ack of an answer with its own base.
+  base. A restarting port only compares the peer_epoch of an answer with its own
+  epoch.
 - A data or filler codeword beyond g + e + 1 is a sequence error and raises a NAK.
   It is not counted as an erasure, so the claim check and the verdict agree. A
   parity there counts as not good instead, because its sequence field is not
