@@ -15,6 +15,7 @@ const
   FIRST_SETS: 1;            -- first sets that a reset may choose
   NEW_BASES: false;         -- a second reset of a port chooses another first set
   RESETS_B: 0;
+  QUIET_FROM: 0;            -- resets of a port from this one on find both lines empty (0: none)
   ERRMAX: 15;
   LOSSES: 2;                -- codewords the line may erase in one run
   FILLERS: false;           -- the MAC may stop inside a set
@@ -28,6 +29,7 @@ const
   ANSWER_BASE: 2;           -- taken only when its ack is our own base
   ANSWER_EPOCH: 3;          -- taken only when its peer_epoch is our own epoch
   RULE_ANSWER: ANSWER_EPOCH;
+  RULE_FLIP: true;          -- a reset flips the epoch only if the epoch has announced
 
 type
   seq_t: 0..MODULUS-1;
@@ -90,7 +92,7 @@ type
     retry: boolean;         -- replay requested, not yet started
     nakref: nak_t;
     restarting: boolean;
-    announced: boolean;     -- announcement sent since the reset (ANSWER_ANNOUNCED only)
+    announced: boolean;     -- announcement sent since the reset
     peer_restarting: boolean;
     request: boolean;
     control_sent: boolean;
@@ -745,7 +747,7 @@ begin
   A.retry := false;
   A.nakref := 0;
   A.restarting := false;
-  A.announced := false;
+  A.announced := true;       -- by the restart after power-up
   A.peer_restarting := false;
   A.request := false;
   A.control_sent := false;
@@ -761,7 +763,7 @@ begin
   clear_receive(0);
   B.nak := 0;
   B.restarting := false;
-  B.announced := false;
+  B.announced := true;       -- by the restart after power-up
   B.peer_restarting := false;
   B.request := false;
   B.below := false;
@@ -798,7 +800,7 @@ begin
   w.peer_epoch := A.peer_epoch;
   w.base := a_base();
   push(AB, w);
-  if A.restarting & RULE_ANSWER = ANSWER_ANNOUNCED then
+  if A.restarting then
     A.announced := true;
   endif;
   A.request := false;
@@ -879,6 +881,7 @@ end;
 ruleset chosen: 0..FIRST_SETS - 1 do
   rule "A clk_port reset"
     A.resets < RESETS_A & (!NEW_BASES | A.resets = 0 | chosen * SETLEN != A.first[A.epoch])
+    & (QUIET_FROM = 0 | A.resets + 1 < QUIET_FROM | (AB.count = 0 & BA.count = 0))
   ==>
   begin
     A.resets := A.resets + 1;
@@ -895,11 +898,13 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     undefine A.point;
     A.retry := false;
     undefine A.nakref;
+    if A.announced | !RULE_FLIP then
+      A.restart_epoch := 1 - A.restart_epoch;
+    endif;
     A.restarting := true;
     A.announced := false;
     A.peer_restarting := false;
     A.taken := 0;
-    A.restart_epoch := 1 - A.restart_epoch;
     A.peer_epoch := 0;
     A.request := true;
     A.control_sent := false;
@@ -1043,7 +1048,7 @@ begin
   w.peer_epoch := B.peer_epoch;
   w.base := B.base;
   send_back(w);
-  if B.restarting & RULE_ANSWER = ANSWER_ANNOUNCED then
+  if B.restarting then
     B.announced := true;
   endif;
   B.request := false;
@@ -1053,19 +1058,22 @@ end;
 ruleset chosen: 0..FIRST_SETS - 1 do
   rule "B clk_port reset"
     B.resets < RESETS_B & (!NEW_BASES | B.resets = 0 | chosen * SETLEN != B.base)
+    & (QUIET_FROM = 0 | B.resets + 1 < QUIET_FROM | (AB.count = 0 & BA.count = 0))
   ==>
   begin
     B.resets := B.resets + 1;
     Fresh := true;
     clear_receive(0);
     B.nak := 0;
+    if B.announced | !RULE_FLIP then
+      B.restart_epoch := 1 - B.restart_epoch;
+    endif;
     B.restarting := true;
     B.announced := false;
     B.peer_restarting := false;
     B.request := true;
     B.below := false;
     B.base := chosen * SETLEN;
-    B.restart_epoch := 1 - B.restart_epoch;
     B.peer_epoch := 0;
   end;
 endruleset;

@@ -11,7 +11,8 @@ RUMUR_FLAGS := --deadlock-detection stuck --max-errors 1 --threads $(MODEL_THREA
 # The message model runs in nine sizes. Each size changes constants of the one source.
 # The two lapped runs take a peer that breaks the admission rule at set index 2.
 MODEL_RUNS := messages_loss messages_restart messages_peer messages_filler pipeline messages_lapped pipeline_lapped \
-  messages_twice_distinct messages_peer_twice_distinct messages_twice messages_peer_twice
+  messages_twice_distinct messages_peer_twice_distinct messages_twice messages_peer_twice messages_thrice \
+  messages_peer_thrice
 messages_loss_SOURCE := llr_messages
 messages_loss_EDIT :=
 messages_restart_SOURCE := llr_messages
@@ -41,6 +42,21 @@ messages_twice_distinct_EDIT := $(messages_twice_EDIT) $(NEW_BASES_EDIT)
 messages_peer_twice_distinct_SOURCE := llr_messages
 messages_peer_twice_distinct_EDIT := $(messages_peer_twice_EDIT) $(NEW_BASES_EDIT)
 
+# One port is reset three times, and the third reset finds both lines empty, as when the
+# middle epoch lasts longer than a round trip. messages_thrice_line drops that condition
+# and messages_thrice_loss allows one loss; both stop on a stale answer.
+QUIET_EDIT := -e 's/^  QUIET_FROM: 0;/  QUIET_FROM: 3;/'
+messages_thrice_line_SOURCE := llr_messages
+messages_thrice_line_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 3;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 0;/'
+messages_thrice_SOURCE := llr_messages
+messages_thrice_EDIT := $(messages_thrice_line_EDIT) $(QUIET_EDIT)
+messages_thrice_loss_SOURCE := llr_messages
+messages_thrice_loss_EDIT := $(messages_thrice_EDIT) -e 's/^  LOSSES: 0;/  LOSSES: 1;/'
+messages_peer_thrice_SOURCE := llr_messages
+messages_peer_thrice_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 3;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 0;/' $(QUIET_EDIT)
+
 # Release 1.1's rule, F held through every wait, with the same peer. make model-stall
 # runs it, and it passes only when the verifier ends with the liveness property violated.
 messages_stall_SOURCE := llr_messages
@@ -57,7 +73,7 @@ ANSWER_BASE_EDIT := -e 's/^  RULE_ANSWER: ANSWER_EPOCH;/  RULE_ANSWER: ANSWER_BA
 STALE_ACK := unexpected: acknowledge of a sequence never sent
 STALE_BASE := invariant "restart: A resolves from the latest base of B" failed
 ANSWER_RUNS := messages_answer messages_announced messages_base messages_answer_peer messages_announced_peer \
-  messages_base_peer
+  messages_base_peer messages_flip messages_flip_peer
 messages_answer_SOURCE := llr_messages
 messages_answer_EDIT := $(messages_twice_distinct_EDIT) $(ANSWER_ANY_EDIT)
 messages_answer_EXPECT := $(STALE_ACK)
@@ -77,8 +93,18 @@ messages_base_peer_SOURCE := llr_messages
 messages_base_peer_EDIT := $(messages_peer_twice_EDIT) $(ANSWER_BASE_EDIT)
 messages_base_peer_EXPECT := invariant "window: receiver resolves only what was sent" failed
 
+# The epoch flipped at every reset, which returns it to the value of the stale answer
+# after two resets in a row.
+FLIP_EDIT := -e 's/^  RULE_FLIP: true;/  RULE_FLIP: false;/'
+messages_flip_SOURCE := llr_messages
+messages_flip_EDIT := $(messages_thrice_EDIT) $(FLIP_EDIT)
+messages_flip_EXPECT := $(STALE_ACK)
+messages_flip_peer_SOURCE := llr_messages
+messages_flip_peer_EDIT := $(messages_peer_thrice_EDIT) $(FLIP_EDIT)
+messages_flip_peer_EXPECT := $(STALE_BASE)
+
 .PHONY: model model-tools model-stall model-answer model-force
-.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall $(ANSWER_RUNS),$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
+.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall $(ANSWER_RUNS) messages_thrice_line messages_thrice_loss,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.result)
 	@cat $^
 
