@@ -43,8 +43,8 @@ messages_peer_twice_distinct_SOURCE := llr_messages
 messages_peer_twice_distinct_EDIT := $(messages_peer_twice_EDIT) $(NEW_BASES_EDIT)
 
 # One port is reset three times, and the third reset finds both lines empty, as when the
-# middle epoch lasts longer than a round trip. messages_thrice_line drops that condition
-# and messages_thrice_loss allows one loss; both stop on a stale answer.
+# middle epoch lasts longer than a round trip. The line runs drop that condition and
+# messages_thrice_loss allows one loss. These three stop on a stale answer.
 QUIET_EDIT := -e 's/^  QUIET_FROM: 0;/  QUIET_FROM: 3;/'
 messages_thrice_line_SOURCE := llr_messages
 messages_thrice_line_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 3;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
@@ -53,9 +53,11 @@ messages_thrice_SOURCE := llr_messages
 messages_thrice_EDIT := $(messages_thrice_line_EDIT) $(QUIET_EDIT)
 messages_thrice_loss_SOURCE := llr_messages
 messages_thrice_loss_EDIT := $(messages_thrice_EDIT) -e 's/^  LOSSES: 0;/  LOSSES: 1;/'
+messages_peer_thrice_line_SOURCE := llr_messages
+messages_peer_thrice_line_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 3;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 0;/'
 messages_peer_thrice_SOURCE := llr_messages
-messages_peer_thrice_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 3;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
-  -e 's/^  LOSSES: 2;/  LOSSES: 0;/' $(QUIET_EDIT)
+messages_peer_thrice_EDIT := $(messages_peer_thrice_line_EDIT) $(QUIET_EDIT)
 
 # Release 1.1's rule, F held through every wait, with the same peer. make model-stall
 # runs it, and it passes only when the verifier ends with the liveness property violated.
@@ -104,7 +106,7 @@ messages_flip_peer_EDIT := $(messages_peer_thrice_EDIT) $(FLIP_EDIT)
 messages_flip_peer_EXPECT := $(STALE_BASE)
 
 .PHONY: model model-tools model-stall model-answer model-force
-.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall $(ANSWER_RUNS) messages_thrice_line messages_thrice_loss,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
+.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall $(ANSWER_RUNS) messages_thrice_line messages_peer_thrice_line messages_thrice_loss,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.result)
 	@cat $^
 
