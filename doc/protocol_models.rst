@@ -114,7 +114,7 @@ Every run checks these properties:
   A sent is acknowledged. Because the line erases only a bounded number of
   codewords in a run, this is the usual fair-line argument made finite.
 
-The model runs in eight sizes from the one source, and in one more with a faulty
+The model runs in ten sizes from the one source, and in one more with a faulty
 peer (section `A wait on the slot that F holds`_). ``model.mk`` changes the
 constants for each.
 
@@ -133,6 +133,9 @@ messages_twice_distinct      messages_twice, with the other first set at the
                              second reset
 messages_peer_twice_distinct messages_peer_twice, with the other first set at
                              the second reset
+messages_thrice              no loss, three resets of A, each with first set 0
+                             or 1, the third with both lines empty
+messages_peer_thrice         messages_thrice with the resets on B
 ============================ ==================================================
 
 A loss is an erased codeword in either direction or a damaged parity. The filler
@@ -141,8 +144,9 @@ four threads, too close to the limit.
 
 The message model leaves out the timing inside the ports (R and F move as soon as
 they may), the time that a codeword spends on the line, receive and transmit
-disable, resets of both ports in one run, more than two resets of one port, two
-resets of one port with more than one loss, more than two losses in a run, a reset
+disable, resets of both ports in one run, more than three resets of one port, a
+third reset with a codeword on either line or with a loss, two resets of one port
+with more than one loss, more than two losses in a run, a reset
 combined with fillers, B's own data (only its base and epochs are kept), damage to
 any tag field other than a parity's sequence, and the contents of data
 slots (a claim that the design accepts and whose CRC then fails writes a slot that
@@ -200,26 +204,32 @@ Results
 -------
 
 Figures from ``make model`` with four verifier threads on a 15-thread host that
-other work was also using, on commit be9c710 (git blobs 90c6b3a for the message
-model and 69891ea for the pipeline model), which took 18 min 48 s in all. The
+other work was also using, on commit 6bae565 (git blobs 75af24f for the message
+model and 69891ea for the pipeline model), which took 21 min 42 s in all. The
 state counts do not depend on the load, and the times do. Every run ended with
 "No error found".
 
 ============================ ============ ============= ==========
 run                          states       rules fired   time (s)
 ============================ ============ ============= ==========
-messages_loss                2,283,695    5,881,895     30
-messages_restart             5,890,470    17,494,908    94
-messages_peer                7,983,300    23,896,255    133
-messages_filler              1,714,095    4,252,445     20
-pipeline                     6,444,746    16,163,789    159
-messages_lapped              10,136,490   25,434,800    156
-pipeline_lapped              4,227,195    9,968,177     86
-messages_twice_distinct      2,746,293    8,155,317     41
-messages_peer_twice_distinct 7,162,005    21,365,835    115
-messages_twice               4,166,423    12,534,147    68
-messages_peer_twice          8,982,435    28,687,595    148
+messages_loss                2,283,695    5,881,895     34
+messages_restart             5,890,470    17,494,908    97
+messages_peer                7,983,300    23,896,255    131
+messages_filler              1,714,095    4,252,445     21
+pipeline                     6,444,746    16,163,789    164
+messages_lapped              10,136,490   25,434,800    169
+pipeline_lapped              4,227,195    9,968,177     90
+messages_twice_distinct      3,710,081    10,455,869    53
+messages_peer_twice_distinct 8,990,295    25,896,255    143
+messages_twice               6,093,999    17,135,251    91
+messages_peer_twice          10,810,725   33,218,015    176
+messages_thrice              766,877      1,891,822     6
+messages_peer_thrice         3,502,645    8,984,770     36
 ============================ ============ ============= ==========
+
+The two-reset runs have more states than with a flip at every reset (4,166,423 and
+8,982,435 for messages_twice and messages_peer_twice), because a port now also
+keeps whether it has announced since its reset.
 
 The counts are lower than those of the earlier versions, although the runs now
 have more losses, because the sender follows the admission rule at set index 2
@@ -605,14 +615,18 @@ messages_stall    10,347,280   25,905,260    220
 Two resets within one handshake
 -------------------------------
 
-Every control codeword carries the sender's restart epoch, which flips at each of
-its clk_port resets, and its peer_epoch, the epoch of the last announcement that
-it took from the peer (0 after its own reset). A port keeps the epoch of every
-announcement that it takes, also while it is already peer-restarting. A restarting
-port takes restart_ack = 1 only when the answer's peer_epoch equals its own epoch,
-and nothing else is filtered by epoch (specification, section "Restart", steps 1
-and 2). Both ports of the message model follow that rule (``RULE_ANSWER`` is
-``ANSWER_EPOCH``), and both epochs are 0 in the start state, as after power-up.
+Every control codeword carries the sender's restart epoch and its peer_epoch, the
+epoch of the last announcement that it took from the peer (0 after its own reset).
+The epoch flips as a clk_port reset starts, but only if the port has sent an
+announcement since its reset before, so resets in a row with no announcement
+between them count as one. A port keeps the epoch of every announcement that it
+takes, also while it is already peer-restarting. A restarting port takes
+restart_ack = 1 only when the answer's peer_epoch equals its own epoch, and nothing
+else is filtered by epoch (specification, section "Restart"). Both ports of the
+message model follow that rule (``RULE_ANSWER`` is ``ANSWER_EPOCH`` and
+``RULE_FLIP`` is true). Both epochs are 0 in the start state, as after power-up,
+and both ports count as having announced, because the restart after power-up
+announced epoch 0.
 B sends no numbered codewords, so the model keeps only what the restart needs on
 that side: a base that each reset of B chooses, and in A the base taken from B's
 latest announcement, which A's answers return as ack. The invariant "restart: A
@@ -625,38 +639,50 @@ writes FIRST_SET between the two resets. FIRST_SET keeps its value across a
 clk_port reset (interface, section "Registers"), so equal bases are the usual
 case. All four runs pass (section `Results`_).
 
-Two resets take the epoch from 0 to 1 and back to 0, and no announcement carries
-epoch 0 before them, so these runs can't reach the case that one bit leaves open,
-an answer to an announcement two epochs back (see the three-reset run below).
+Two resets can't reach the case that one bit leaves open, an answer to an
+announcement two epochs back, because no announcement carries epoch 0 before the
+first reset. messages_thrice and messages_peer_thrice reset one port three times
+with no loss, and the third reset comes only while both lines are empty
+(``QUIET_FROM``). That stands for a middle epoch that lasts more than a round trip
+after its first announcement. Both runs pass. Without either condition the rule
+fails, as shown in `The hazard of three resets`_.
 
 The rejected rules stay in the source as other values of ``RULE_ANSWER``.
 ``ANSWER_ANY`` is release 1.4's rule, restart_ack taken as it comes, which is also
 the epoch rule without its comparison. ``ANSWER_ANNOUNCED`` is release 1.5's,
 restart_ack taken only after the port's own announcement has gone since its reset.
 ``ANSWER_BASE`` takes it only when the answer's ack equals the port's own base, the
-peer answering with the base that it took. ``make model-answer`` runs each rule
-where it fails and passes only when every verifier stops on the violation given:
+peer answering with the base that it took. ``RULE_FLIP`` false gives the previous
+epoch rule, a flip at every reset. ``make model-answer`` runs each rule where it
+fails and passes only when every verifier stops on the violation given:
 
 ======================= ========= ============================ ========================== =======
 run                     rule      size                         violation                  states
 ======================= ========= ============================ ========================== =======
-messages_answer         any       messages_twice_distinct      acknowledge of a sequence  3,349
+messages_answer         any       messages_twice_distinct      acknowledge of a sequence  1,932
                                                                never sent
-messages_announced      announced messages_twice_distinct      acknowledge of a sequence  481
+messages_announced      announced messages_twice_distinct      acknowledge of a sequence  3,920
                                                                never sent
-messages_base           base      messages_twice               acknowledge of a sequence  5,593
+messages_base           base      messages_twice               acknowledge of a sequence  5,013
                                                                never sent
-messages_answer_peer    any       messages_peer_twice_distinct A resolves from the latest 333
+messages_answer_peer    any       messages_peer_twice_distinct A resolves from the latest 8,236
                                                                base of B
-messages_announced_peer announced messages_peer_twice_distinct A resolves from the latest 936
+messages_announced_peer announced messages_peer_twice_distinct A resolves from the latest 1,595
                                                                base of B
-messages_base_peer      base      messages_peer_twice          receiver resolves only     602,439
+messages_base_peer      base      messages_peer_twice          receiver resolves only     923,571
                                                                what was sent
+messages_flip           flip at   messages_thrice              acknowledge of a sequence  419
+                        every                                  never sent
+                        reset
+messages_flip_peer      flip at   messages_peer_thrice         A resolves from the latest 823
+                        every                                  base of B
+                        reset
 ======================= ========= ============================ ========================== =======
 
 Each verifier stops on the first error that one of its threads finds, so the state
-counts, from one pass on commit be9c710, change from pass to pass. Every run but
-messages_base_peer stops within a tenth of a second, and that one within 2 s.
+counts, from one pass on commit 0993d18 (message model blob 75af24f), change from
+pass to pass. Every run but messages_base_peer stops within a tenth of a second,
+and that one within 3 s.
 
 The ack rule passes both distinct runs, with the same state counts as the epoch
 rule, and fails as soon as both resets announce the same base, because an answer
@@ -699,13 +725,46 @@ In the last copy the handshake never ends. A is reset twice, and B takes the fir
 announcement after the second reset has begun. B then stays peer-restarting with
 the first epoch and answers every later announcement with it, which A ignores.
 
-A run with three resets of A and no loss, which is not part of ``make model``,
-reaches the case that one bit leaves open. It stops within a second on
-"unexpected: acknowledge of a sequence never sent". A's second and third resets
-follow each other before any announcement of the middle epoch has gone, and B's
-repeated answer to the first announcement, still on the line, returns peer_epoch
-1, which is A's epoch again. The model's line keeps a codeword through a reset of
-the port that receives it.
+With a flip at every reset, messages_flip fails with no loss. A's second and third
+resets follow each other before any announcement of the middle epoch has gone, so
+the epoch returns to 1 while B still answers the first announcement with
+peer_epoch 1. With the current rule the third reset leaves the epoch at 0, because
+epoch 0 has not announced, so A ignores that answer.
+
+The hazard of three resets
+--------------------------
+
+Three more runs of ``model.mk`` reset one port three times and stop on a stale
+answer with the current rule. They are not part of ``make model``.
+
+messages_thrice_loss is messages_thrice with one loss. It stops on "unexpected:
+acknowledge of a sequence never sent" (13,059 states). This is the hazard that the
+specification states (section "Restart"):
+
+1. A is reset with first set 1 and announces epoch 1 with base 6. B sets its
+   receive state from it.
+2. A is reset with first set 0, which flips the epoch to 0, and announces again.
+   The line erases that announcement.
+3. A is reset a third time, with both lines empty, and the epoch flips back to 1.
+4. B, which never saw epoch 0, still answers with peer_epoch 1, and A takes that
+   answer. B acknowledges 6 from the receive state of step 1, which A has never
+   sent since its last reset.
+
+messages_thrice_line is messages_thrice without the empty lines at the third
+reset, and it stops on the same message with no loss (2,955 states). A's third
+reset comes while the announcement of epoch 0 is still on its way to B. B sends
+another answer with peer_epoch 1 before that announcement arrives, and A takes it.
+Nothing is lost or cut here, so the hazard is wider than every announcement of
+the middle epoch going missing. In the design it needs the third reset to end
+within about one line round trip of the first announcement of the middle epoch,
+while B still answers the epoch before. The message model has no line time, so it
+can't bound that window.
+
+messages_peer_thrice_line, the same with the resets on B, stops on "restart: A
+resolves from the latest base of B" (6,480 states). There A takes B's middle
+announcement, but its answer to B's first one is still on the line when B's third
+reset ends, and B takes it. messages_peer_thrice with one loss stops on the same
+invariant (11,290 states).
 
 Decisions taken while writing the models
 ----------------------------------------
