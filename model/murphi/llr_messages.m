@@ -13,7 +13,9 @@ const
   BACK: 1;                  -- control codewords in flight from B to A
   RESETS_A: 0;
   FIRST_SETS: 1;            -- first sets that a reset may choose
+  NEW_BASES: false;         -- a second reset of a port chooses another first set
   RESETS_B: 0;
+  QUIET_FROM: 0;            -- resets of a port from this one on find both lines empty (0: none)
   ERRMAX: 15;
   LOSSES: 2;                -- codewords the line may erase in one run
   FILLERS: false;           -- the MAC may stop inside a set
@@ -22,7 +24,12 @@ const
   RULE_ACK: true;           -- acknowledge the earlier of R and g + 1, not R alone
   RULE_ADMIT: true;         -- A admits set index 2 only when the set's last parity fits
   RULE_LAPPED: true;        -- F moves on during a wait that found R on its slot
-  RULE_ANNOUNCED: true;     -- restart_ack taken only after our own announcement has gone
+  ANSWER_ANY: 0;            -- restart_ack taken as it comes
+  ANSWER_ANNOUNCED: 1;      -- taken only after our own announcement has gone
+  ANSWER_BASE: 2;           -- taken only when its ack is our own base
+  ANSWER_EPOCH: 3;          -- taken only when its peer_epoch is our own epoch
+  RULE_ANSWER: ANSWER_EPOCH;
+  RULE_FLIP: true;          -- a reset flips the epoch only if the epoch has announced
 
 type
   seq_t: 0..MODULUS-1;
@@ -30,6 +37,7 @@ type
   slot_t: 0..SLOTS-1;
   nak_t: 0..NAKMOD-1;
   epoch_t: 0..RESETS_A;
+  bit_t: 0..1;
   mask_t: 0..3;
   kind_t: enum { DATA, FILLER, PARITY, CONTROL };
 
@@ -43,6 +51,8 @@ type
     nak: nak_t;
     req: boolean;
     rack: boolean;
+    restart_epoch: bit_t;
+    peer_epoch: bit_t;
     base: seq_t;
   end;
 
@@ -90,6 +100,11 @@ type
     epoch: epoch_t;
     first: array [epoch_t] of seq_t;
     resets: 0..RESETS_A;
+    -- B sends no numbered codewords, so A's receive state is only the base that
+    -- it took from B, which its answer returns as ack
+    taken: seq_t;
+    restart_epoch: bit_t;
+    peer_epoch: bit_t;
   end;
 
   receiver_t: record
@@ -111,6 +126,9 @@ type
     request: boolean;
     below: boolean;
     resets: 0..RESETS_B;
+    base: seq_t;            -- chosen at each reset, so two resets can announce different bases
+    restart_epoch: bit_t;
+    peer_epoch: bit_t;
   end;
 
   -- what B has passed with R, for the order check
@@ -209,6 +227,20 @@ begin
   endwhile;
   undefine line.word[line.count - 1];
   line.count := line.count - 1;
+end;
+
+-- whether a restarting port takes this restart_ack = 1
+function answers(w: word_t; announced: boolean; base: seq_t; epoch: bit_t): boolean;
+begin
+  if RULE_ANSWER = ANSWER_ANY then
+    return true;
+  elsif RULE_ANSWER = ANSWER_ANNOUNCED then
+    return announced;
+  elsif RULE_ANSWER = ANSWER_BASE then
+    return w.ack = base;
+  else
+    return w.peer_epoch = epoch;
+  endif;
 end;
 
 -- sender A
@@ -313,13 +345,16 @@ begin
       A.peer_restarting := true;
       A.request := true;
       A.nakref := w.nak;
+      A.taken := w.base;
+      A.peer_epoch := w.restart_epoch;
     endif;
-    -- an answer that comes before our own announcement has gone answers the one
-    -- from before the reset, and the peer's receive state may rest on an old base
-    if w.rack & (A.announced | !RULE_ANNOUNCED) then
+    -- An answer to an announcement from before the reset, or one repeated after
+    -- our latest announcement was lost, leaves the peer on an older base.
+    if w.rack & answers(w, A.announced, a_base(), A.restart_epoch) then
       A.restarting := false;
       A.request := true;
       A.nakref := w.nak;
+      A.taken := w.base;
     endif;
     return;
   endif;
@@ -334,6 +369,8 @@ begin
       A.retry := false;
     endif;
     A.nakref := w.nak;
+    A.taken := w.base;
+    A.peer_epoch := w.restart_epoch;
     return;
   endif;
   -- the restarted peer resolves from our base, so that is our acknowledge point again
@@ -606,12 +643,13 @@ begin
       B.request := true;
     endif;
     clear_receive(w.base);
+    B.peer_epoch := w.restart_epoch;
   elsif B.peer_restarting & !B.restarting then
     B.peer_restarting := false;
     B.request := true;
   endif;
   if w.rack & B.restarting then
-    if B.announced | !RULE_ANNOUNCED then
+    if answers(w, B.announced, B.base, B.restart_epoch) then
       B.restarting := false;
       B.request := true;
       clear_receive(w.base);
@@ -709,7 +747,7 @@ begin
   A.retry := false;
   A.nakref := 0;
   A.restarting := false;
-  A.announced := false;
+  A.announced := true;       -- by the restart after power-up
   A.peer_restarting := false;
   A.request := false;
   A.control_sent := false;
@@ -717,16 +755,22 @@ begin
   A.epoch := 0;
   A.first[0] := 0;
   A.resets := 0;
+  A.taken := 0;
+  A.restart_epoch := 0;
+  A.peer_epoch := 0;
 
   undefine B;
   clear_receive(0);
   B.nak := 0;
   B.restarting := false;
-  B.announced := false;
+  B.announced := true;       -- by the restart after power-up
   B.peer_restarting := false;
   B.request := false;
   B.below := false;
   B.resets := 0;
+  B.base := 0;
+  B.restart_epoch := 0;
+  B.peer_epoch := 0;
 
   undefine AB;
   AB.count := 0;
@@ -749,8 +793,11 @@ var w: word_t;
 begin
   undefine w;
   w.kind := CONTROL;
+  w.ack := A.taken;
   w.req := A.restarting;
   w.rack := A.peer_restarting;
+  w.restart_epoch := A.restart_epoch;
+  w.peer_epoch := A.peer_epoch;
   w.base := a_base();
   push(AB, w);
   if A.restarting then
@@ -833,7 +880,8 @@ end;
 
 ruleset chosen: 0..FIRST_SETS - 1 do
   rule "A clk_port reset"
-    A.resets < RESETS_A
+    A.resets < RESETS_A & (!NEW_BASES | A.resets = 0 | chosen * SETLEN != A.first[A.epoch])
+    & (QUIET_FROM = 0 | A.resets + 1 < QUIET_FROM | (AB.count = 0 & BA.count = 0))
   ==>
   begin
     A.resets := A.resets + 1;
@@ -850,9 +898,14 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     undefine A.point;
     A.retry := false;
     undefine A.nakref;
+    if A.announced | !RULE_FLIP then
+      A.restart_epoch := 1 - A.restart_epoch;
+    endif;
     A.restarting := true;
     A.announced := false;
     A.peer_restarting := false;
+    A.taken := 0;
+    A.peer_epoch := 0;
     A.request := true;
     A.control_sent := false;
     A.filling := false;
@@ -991,6 +1044,9 @@ begin
   w.nak := B.nak;
   w.req := B.restarting;
   w.rack := B.peer_restarting;
+  w.restart_epoch := B.restart_epoch;
+  w.peer_epoch := B.peer_epoch;
+  w.base := B.base;
   send_back(w);
   if B.restarting then
     B.announced := true;
@@ -999,20 +1055,28 @@ begin
   B.below := false;
 end;
 
-rule "B clk_port reset"
-  B.resets < RESETS_B
-==>
-begin
-  B.resets := B.resets + 1;
-  Fresh := true;
-  clear_receive(0);
-  B.nak := 0;
-  B.restarting := true;
-  B.announced := false;
-  B.peer_restarting := false;
-  B.request := true;
-  B.below := false;
-end;
+ruleset chosen: 0..FIRST_SETS - 1 do
+  rule "B clk_port reset"
+    B.resets < RESETS_B & (!NEW_BASES | B.resets = 0 | chosen * SETLEN != B.base)
+    & (QUIET_FROM = 0 | B.resets + 1 < QUIET_FROM | (AB.count = 0 & BA.count = 0))
+  ==>
+  begin
+    B.resets := B.resets + 1;
+    Fresh := true;
+    clear_receive(0);
+    B.nak := 0;
+    if B.announced | !RULE_FLIP then
+      B.restart_epoch := 1 - B.restart_epoch;
+    endif;
+    B.restarting := true;
+    B.announced := false;
+    B.peer_restarting := false;
+    B.request := true;
+    B.below := false;
+    B.base := chosen * SETLEN;
+    B.peer_epoch := 0;
+  end;
+endruleset;
 
 -- properties
 
@@ -1022,6 +1086,10 @@ invariant "window: sender runs at most SLOTS + DEPTH ahead of its base"
 
 invariant "window: receiver resolves only what was sent"
   (a_linkup() & b_linkup() & A.epoch = Seen.epoch) -> dist(B.resolve, a_base()) <= dist(A.next, a_base());
+
+-- B's stream, had it one, would start at its base
+invariant "restart: A resolves from the latest base of B"
+  (a_linkup() & b_linkup()) -> A.taken = B.base;
 
 -- Only a peer that breaks the admission rule brings R to the slot that F holds,
 -- and such a run must then reach a wait there.
