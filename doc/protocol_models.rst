@@ -107,33 +107,48 @@ Every run checks these properties:
 - an acknowledge of a sequence that A never sent is an unexpected message;
 - windows: A runs at most SLOTS + D ahead of its base, and R never passes what A
   has sent;
+- restart: once both ports are up, A holds the base of B's latest announcement
+  (section `Two resets within one handshake`_);
 - deadlock: rumur's stuck check, and the liveness property that from every
   reachable state a state can be reached where both ports are up and everything
   A sent is acknowledged. Because the line erases only a bounded number of
   codewords in a run, this is the usual fair-line argument made finite.
 
-The model runs in five sizes from the one source. ``model.mk`` changes the
+The model runs in ten sizes from the one source, and in one more with a faulty
+peer (section `A wait on the slot that F holds`_). ``model.mk`` changes the
 constants for each.
 
-================ ========================================================
-run              constants
-================ ========================================================
-messages_loss    two losses, no fillers, no reset
-messages_restart two losses, one reset of A
-messages_peer    two losses, one reset of B
-messages_filler  one loss, the MAC may stop inside a set (fillers)
-messages_twice   one loss, two resets of A, each with first set 0 or 1
-================ ========================================================
+============================ ==================================================
+run                          constants
+============================ ==================================================
+messages_loss                two losses, no fillers, no reset
+messages_restart             two losses, one reset of A
+messages_peer                two losses, one reset of B
+messages_filler              one loss, the MAC may stop inside a set (fillers)
+messages_twice               one loss, two resets of A, each with first set 0
+                             or 1
+messages_peer_twice          one loss, two resets of B, each with first set 0
+                             or 1
+messages_twice_distinct      messages_twice, with the other first set at the
+                             second reset
+messages_peer_twice_distinct messages_peer_twice, with the other first set at
+                             the second reset
+messages_thrice              no loss, three resets of A, each with first set 0
+                             or 1, the third with both lines empty
+messages_peer_thrice         messages_thrice with the resets on B
+============================ ==================================================
 
 A loss is an erased codeword in either direction or a damaged parity. The filler
 run keeps one loss, because with two it takes about three and a half minutes on
 four threads, too close to the limit.
 
 The message model leaves out the timing inside the ports (R and F move as soon as
-they may), receive and transmit disable, reset of both ports at once, a second
-reset of B, two resets of A with more than one loss, more than two losses in a
-run, a reset combined with fillers, B's own data,
-damage to any tag field other than a parity's sequence, and the contents of data
+they may), the time that a codeword spends on the line, receive and transmit
+disable, resets of both ports in one run, more than three resets of one port, a
+third reset with a codeword on either line or with a loss, two resets of one port
+with more than one loss, more than two losses in a run, a reset
+combined with fillers, B's own data (only its base and epochs are kept), damage to
+any tag field other than a parity's sequence, and the contents of data
 slots (a claim that the design accepts and whose CRC then fails writes a slot that
 is not good, which the model does not show).
 
@@ -188,25 +203,33 @@ read-before-write. It runs with three losses.
 Results
 -------
 
-Figures from one pass of ``make model`` with four verifier threads on a 15-thread
-host that other work was also using, on the model sources of commit 0cf8369 (git
-blobs c3d6206 for the message model and 69891ea for the pipeline model). It took
-12 min 53 s. The state counts do not depend on the load, and the times do. Every
-run ended with "No error found" except messages_twice, which stopped on an
-assertion (section `Two resets within one handshake`_), so ``make model`` fails.
+Figures from ``make model`` with four verifier threads on a 15-thread host that
+other work was also using, on commit 6bae565 (git blobs 75af24f for the message
+model and 69891ea for the pipeline model), which took 21 min 42 s in all. The
+state counts do not depend on the load, and the times do. Every run ended with
+"No error found".
 
-================ ============ ============= ==========
-run              states       rules fired   time (s)
-================ ============ ============= ==========
-messages_loss    2,283,695    5,881,895     32
-messages_restart 5,890,470    17,494,908    101
-messages_peer    7,983,300    23,896,255    134
-messages_filler  1,714,095    4,252,445     22
-pipeline         6,444,746    16,163,789    173
-messages_lapped  10,136,490   25,434,800    164
-pipeline_lapped  4,227,195    9,968,177     93
-messages_twice   884 (error)  1,564         0
-================ ============ ============= ==========
+============================ ============ ============= ==========
+run                          states       rules fired   time (s)
+============================ ============ ============= ==========
+messages_loss                2,283,695    5,881,895     34
+messages_restart             5,890,470    17,494,908    97
+messages_peer                7,983,300    23,896,255    131
+messages_filler              1,714,095    4,252,445     21
+pipeline                     6,444,746    16,163,789    164
+messages_lapped              10,136,490   25,434,800    169
+pipeline_lapped              4,227,195    9,968,177     90
+messages_twice_distinct      3,710,081    10,455,869    53
+messages_peer_twice_distinct 8,990,295    25,896,255    143
+messages_twice               6,093,999    17,135,251    91
+messages_peer_twice          10,810,725   33,218,015    176
+messages_thrice              766,877      1,891,822     6
+messages_peer_thrice         3,502,645    8,984,770     36
+============================ ============ ============= ==========
+
+The two-reset runs have more states than with a flip at every reset (4,166,423 and
+8,982,435 for messages_twice and messages_peer_twice), because a port now also
+keeps whether it has announced since its reset.
 
 The counts are lower than those of the earlier versions, although the runs now
 have more losses, because the sender follows the admission rule at set index 2
@@ -592,62 +615,166 @@ messages_stall    10,347,280   25,905,260    220
 Two resets within one handshake
 -------------------------------
 
-A restarting block takes restart_ack = 1 only once its own announcement has
-started on ``pcs_tx`` since its reset (specification, section "Restart", step 2).
-Both ports of the message model keep that rule with a flag, set when the port sends
-a control codeword while restarting and cleared by its reset. ``RULE_ANNOUNCED``
-false gives release 1.4's rule, which took restart_ack whenever it came. With one
-reset no answer can arrive before the announcement, so messages_restart and
-messages_peer keep their state counts. The run messages_twice resets A twice, each
-time with first set 0 or 1, so the base can change between the resets. It keeps
-one loss to stay within the time limit.
+Every control codeword carries the sender's restart epoch and its peer_epoch, the
+epoch of the last announcement that it took from the peer (0 after its own reset).
+The epoch flips as a clk_port reset starts, but only if the port has sent an
+announcement since its reset before, so resets in a row with no announcement
+between them count as one. A port keeps the epoch of every announcement that it
+takes, also while it is already peer-restarting. A restarting port takes
+restart_ack = 1 only when the answer's peer_epoch equals its own epoch, and nothing
+else is filtered by epoch (specification, section "Restart"). Both ports of the
+message model follow that rule (``RULE_ANSWER`` is ``ANSWER_EPOCH`` and
+``RULE_FLIP`` is true). Both epochs are 0 in the start state, as after power-up,
+and both ports count as having announced, because the restart after power-up
+announced epoch 0.
+B sends no numbered codewords, so the model keeps only what the restart needs on
+that side: a base that each reset of B chooses, and in A the base taken from B's
+latest announcement, which A's answers return as ack. The invariant "restart: A
+resolves from the latest base of B" checks that base once both ports are up.
 
-``make model-answer`` runs messages_twice with release 1.4's rule and passes only
-when the verifier stops on "unexpected: acknowledge of a sequence never sent". It
-stopped there after 557 to 5,039 states in ten tries, as the verifier's threads
-race. In its trace A is reset with first set 1, announces base 6 and is reset again
-with first set 0. B takes the announcement of base 6 and answers it, and A takes
-that answer before its own announcement of base 0 has gone. B's next control
-codeword acknowledges 6 while A's next sequence is 0. In the RTL that acknowledge
-is dropped as not fresh, B then drops A's new stream as not after g, and the link
-stops. The model stops at that acknowledge, which A never expects.
+messages_twice and messages_peer_twice reset one port twice, each time with first
+set 0 or 1 (base 0 or 6), and keep one loss to stay within the time limit. Their
+distinct versions take the other first set at the second reset, as when software
+writes FIRST_SET between the two resets. FIRST_SET keeps its value across a
+clk_port reset (interface, section "Registers"), so equal bases are the usual
+case. All four runs pass (section `Results`_).
 
-The rule of step 2 does not pass messages_twice either. It stops on the same
-assertion after 884 states. This time A's announcement of base 0 goes out before
-B's answer to base 6 arrives, so A takes that answer. B sets its receive state
-from base 0 once the announcement reaches it, as the specification says, but a
-second answer that B sent while still on base 6 reaches A after its link is up
-and acknowledges 6. The flag can't tell an answer that the peer sent before the
-second announcement reached it from one sent after. This leaves two hazards:
+Two resets can't reach the case that one bit leaves open, an answer to an
+announcement two epochs back, because no announcement carries epoch 0 before the
+first reset. messages_thrice and messages_peer_thrice reset one port three times
+with no loss, and the third reset comes only while both lines are empty
+(``QUIET_FROM``). That stands for a middle epoch that lasts more than a round trip
+after its first announcement. Both runs pass. Without either condition the rule
+fails, as shown in `The hazard of three resets`_.
 
-- An acknowledge of the first base, or of a stream from before the second reset,
-  reaches a block whose link is up again. The RTL drops it unless it lies between
-  the acknowledge point and the next sequence. The model's lines have no bound on
-  their delay, and a copy without the assertion fails "window: receiver resolves
-  only what was sent" once A has sent that far.
-- When the second announcement is erased, the block comes up on the stale answer
-  and the peer never sets its receive state from the new base, which is release
-  1.4's fault again. A copy whose A, once its link is up, ignores every control
-  codeword that B sent before it heard A's latest reset shows this with one loss
-  and an unchanged first set. B keeps the stream of the first restart and
-  acknowledges 1 to an A that has restarted at 0.
+The rejected rules stay in the source as other values of ``RULE_ANSWER``.
+``ANSWER_ANY`` is release 1.4's rule, restart_ack taken as it comes, which is also
+the epoch rule without its comparison. ``ANSWER_ANNOUNCED`` is release 1.5's,
+restart_ack taken only after the port's own announcement has gone since its reset.
+``ANSWER_BASE`` takes it only when the answer's ack equals the port's own base, the
+peer answering with the base that it took. ``RULE_FLIP`` false gives the previous
+epoch rule, a flip at every reset. ``make model-answer`` runs each rule where it
+fails and passes only when every verifier stops on the violation given:
 
-This is open. Neither the specification nor the RTL carries anything that ties an
-answer to the announcement it answers, and messages_twice fails until such a rule
-is settled. A copy in which every control codeword carries a
-one-bit restart generation that the peer echoes, and in which a port takes nothing
-but restart_req from a codeword with another generation, passes messages_twice
-with 4,166,423 states in 69 s, with or without the flag. With two losses it did
-not end within 300 s.
+======================= ========= ============================ ========================== =======
+run                     rule      size                         violation                  states
+======================= ========= ============================ ========================== =======
+messages_answer         any       messages_twice_distinct      acknowledge of a sequence  1,932
+                                                               never sent
+messages_announced      announced messages_twice_distinct      acknowledge of a sequence  3,920
+                                                               never sent
+messages_base           base      messages_twice               acknowledge of a sequence  5,013
+                                                               never sent
+messages_answer_peer    any       messages_peer_twice_distinct A resolves from the latest 8,236
+                                                               base of B
+messages_announced_peer announced messages_peer_twice_distinct A resolves from the latest 1,595
+                                                               base of B
+messages_base_peer      base      messages_peer_twice          receiver resolves only     923,571
+                                                               what was sent
+messages_flip           flip at   messages_thrice              acknowledge of a sequence  419
+                        every                                  never sent
+                        reset
+messages_flip_peer      flip at   messages_peer_thrice         A resolves from the latest 823
+                        every                                  base of B
+                        reset
+======================= ========= ============================ ========================== =======
+
+Each verifier stops on the first error that one of its threads finds, so the state
+counts, from one pass on commit 0993d18 (message model blob 75af24f), change from
+pass to pass. Every run but messages_base_peer stops within a tenth of a second,
+and that one within 3 s.
+
+The ack rule passes both distinct runs, with the same state counts as the epoch
+rule, and fails as soon as both resets announce the same base, because an answer
+to the first announcement then carries the same ack as one to the second. In one
+trace of messages_base no codeword is lost:
+
+1. A is reset with first set 0 and announces base 0. B sets its receive state from
+   it and answers, and A takes the answer and sends restart_req = 0.
+2. B repeats its answer before that control codeword reaches it. B then clears
+   peer-restarting, and A sends data codeword 0.
+3. A is reset again with first set 0. B's repeated answer, still on the line, has
+   ack 0, equal to A's base, and A takes it before its own announcement has gone.
+4. B never sees the second restart. It delivers 0 of the first stream and
+   acknowledges 1.
+
+The model stops when that acknowledge reaches A, whose next sequence is 0. With
+the epoch rule the repeated answer returns peer_epoch 1 while A's epoch is 0
+again, so A ignores it and waits for the answer to its own announcement. In
+messages_base_peer B takes A's repeated answer after its second reset, while A has
+not yet seen B's second announcement. When that announcement arrives, A is
+peer-restarting again while B's link is up, and B counts an erased control codeword
+from A as a parity, which moves R past what A has sent.
+
+Three broken copies of the epoch rule were run in both same-base runs, and each
+failed in both. The copies are not kept.
+
+======================================= =========================== ===========================
+change                                  messages_twice              messages_peer_twice
+======================================= =========================== ===========================
+no epoch comparison, restart_ack taken  acknowledge of a sequence   A resolves from the latest
+as it comes                             never sent (4,291 states)   base of B (567 states)
+epoch set to 1 at every reset in place  acknowledge of a sequence   A resolves from the latest
+of flipping                             never sent (300 states)     base of B (1,355 states)
+peer_epoch taken only from the          liveness violated           liveness violated
+announcement that starts a peer         (4,175,273 states, 67 s)    (8,983,995 states, 188 s)
+restart
+======================================= =========================== ===========================
+
+In the last copy the handshake never ends. A is reset twice, and B takes the first
+announcement after the second reset has begun. B then stays peer-restarting with
+the first epoch and answers every later announcement with it, which A ignores.
+
+With a flip at every reset, messages_flip fails with no loss. A's second and third
+resets follow each other before any announcement of the middle epoch has gone, so
+the epoch returns to 1 while B still answers the first announcement with
+peer_epoch 1. With the current rule the third reset leaves the epoch at 0, because
+epoch 0 has not announced, so A ignores that answer.
+
+The hazard of three resets
+--------------------------
+
+Three more runs of ``model.mk`` reset one port three times and stop on a stale
+answer with the current rule. They are not part of ``make model``.
+
+messages_thrice_loss is messages_thrice with one loss. It stops on "unexpected:
+acknowledge of a sequence never sent" (13,059 states). This is the hazard that the
+specification states (section "Restart"):
+
+1. A is reset with first set 1 and announces epoch 1 with base 6. B sets its
+   receive state from it.
+2. A is reset with first set 0, which flips the epoch to 0, and announces again.
+   The line erases that announcement.
+3. A is reset a third time, with both lines empty, and the epoch flips back to 1.
+4. B, which never saw epoch 0, still answers with peer_epoch 1, and A takes that
+   answer. B acknowledges 6 from the receive state of step 1, which A has never
+   sent since its last reset.
+
+messages_thrice_line is messages_thrice without the empty lines at the third
+reset, and it stops on the same message with no loss (2,955 states). A's third
+reset comes while the announcement of epoch 0 is still on its way to B. B sends
+another answer with peer_epoch 1 before that announcement arrives, and A takes it.
+Nothing is lost or cut here, so the hazard is wider than every announcement of
+the middle epoch going missing. In the design it needs the third reset to end
+within about one line round trip of the first announcement of the middle epoch,
+while B still answers the epoch before. The message model has no line time, so it
+can't bound that window.
+
+messages_peer_thrice_line, the same with the resets on B, stops on "restart: A
+resolves from the latest base of B" (6,480 states). There A takes B's middle
+announcement, but its answer to B's first one is still on the line when B's third
+reset ends, and B takes it. messages_peer_thrice with one loss stops on the same
+invariant (11,290 states).
 
 Decisions taken while writing the models
 ----------------------------------------
 
 These rules were needed to write the models, and no counterexample was involved:
 
-- A port ignores the ack field while it is RESTARTING, and the ack field of any
-  control codeword with restart_req = 1, because the peer's R is not yet set from
-  its base.
+- A port takes no acknowledge while it is RESTARTING, nor from any control
+  codeword with restart_req = 1, because the peer's R is not yet set from its
+  base. A restarting port only compares the peer_epoch of an answer with its own
+  epoch.
 - A data or filler codeword beyond g + e + 1 is a sequence error and raises a NAK.
   It is not counted as an erasure, so the claim check and the verdict agree. A
   parity there counts as not good instead, because its sequence field is not

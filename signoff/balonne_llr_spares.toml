@@ -80,8 +80,9 @@ reason = "the synchronized clk_port reset reaches the register block only throug
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.ack", "u_ahb_regs.control", "u_ahb_regs.copy_request", "u_ahb_regs.settings_toggle",
-    "u_ahb_regs.settings_seen", "u_rx_checker.waiting", "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req"]
-reason = "the copy handshake's request and acknowledge, the three enables, the settings toggle and its acknowledge, and the link-up, restarting and waiting status bits each pass a two-flop synchronizer"
+    "u_ahb_regs.settings_seen", "u_rx_checker.waiting", "u_retry_ctrl.status_link_up", "u_retry_ctrl.ctrl_restart_req",
+    "u_ahb_regs.hclk_running"]
+reason = "the copy handshake's request and acknowledge, the three enables, the settings toggle and its acknowledge, the link-up, restarting and waiting status bits, and the register block's running flag that holds the restart epoch each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,26 +100,25 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.taken", "u_ahb_regs.u_sync_control.q[1]", "u_group_buffer.bank0_read_data[122]",
-    "u_group_buffer.bank0_read_data[359]", "u_group_buffer.bank0_read_data[438]",
-    "u_group_buffer.bank1_read_data[133]", "u_group_buffer.bank1_read_data[399]",
-    "u_group_buffer.bank1_read_data[471]", "u_group_buffer.bank1_read_data[75]", "u_group_buffer.mac_rx_data[102]",
-    "u_group_buffer.mac_rx_data[39]", "u_group_buffer.mac_rx_data[479]", "u_group_buffer.resolve_set[4]",
-    "u_group_buffer.write0_data[137]", "u_group_buffer.write0_data[507]", "u_group_buffer.write1_data[262]",
-    "u_group_buffer.write1_data[33]", "u_group_buffer.write1_data[422]", "u_group_buffer.write1_data[45]",
-    "u_repair_engine.bank[0].acc[222]", "u_repair_engine.bank[0].acc[365]", "u_repair_engine.bank[0].acc[465]",
-    "u_repair_engine.bank[0].acc[484]", "u_repair_engine.bank[1].acc[249]", "u_repair_engine.bank[1].acc[29]",
-    "u_repair_engine.bank[1].acc[304]", "u_repair_engine.bank[1].acc[462]", "u_repair_engine.u_crc.term[10]",
-    "u_repair_engine.u_crc.term[13]", "u_repair_engine.u_crc.term[27]", "u_replay_buffer.bank0_hold[117]",
-    "u_replay_buffer.bank0_hold[370]", "u_replay_buffer.bank0_hold[455]", "u_replay_buffer.bank0_hold[474]",
-    "u_replay_buffer.bank1_hold[350]", "u_replay_buffer.merge_tag_q[12]", "u_replay_buffer.merge_tag_q[15]",
-    "u_replay_buffer.merged[179]", "u_replay_buffer.merged[225]", "u_replay_buffer.merged[57]",
-    "u_replay_buffer.pcs_tx_data[374]", "u_replay_buffer.pcs_tx_data[407]", "u_replay_buffer.pcs_tx_tag[19]",
-    "u_retry_ctrl.ctrl_restart_ack", "u_retry_ctrl.holdoff_count[7]", "u_rx_checker.d1_data[59]",
-    "u_rx_checker.d2_data[488]", "u_rx_checker.hold_seq[3]", "u_rx_checker.u_crc.term[18]",
-    "u_tx_framer.ack_ahead_pending", "u_tx_framer.beat_data[130]", "u_tx_framer.beat_data[508]",
-    "u_tx_framer.d1_data[217]", "u_tx_framer.d1_data[258]", "u_tx_framer.d2_data[200]", "u_tx_framer.in_data[453]",
-    "u_tx_framer.u_crc.out_crc[22]", "u_tx_framer.u_crc.term[29]"]
+except = ["spare_*", "u_ahb_regs.counter_copy[8]", "u_ahb_regs.counters[94]", "u_group_buffer.bank0_read_data[485]",
+    "u_group_buffer.bank1_read_data[101]", "u_group_buffer.bank1_read_data[397]",
+    "u_group_buffer.bank1_read_data[440]", "u_group_buffer.bank1_read_data[76]", "u_group_buffer.free_seq[3]",
+    "u_group_buffer.mac_rx_data[140]", "u_group_buffer.mac_rx_data[162]", "u_group_buffer.mac_rx_data[509]",
+    "u_group_buffer.wait_lapped", "u_group_buffer.write0_data[147]", "u_group_buffer.write0_data[388]",
+    "u_group_buffer.write0_row[4]", "u_group_buffer.write1_data[111]", "u_group_buffer.write1_data[415]",
+    "u_group_buffer.write1_data[464]", "u_repair_engine.bank[0].acc[468]", "u_repair_engine.bank[1].acc[263]",
+    "u_repair_engine.bank[1].acc[373]", "u_repair_engine.bank[1].acc[45]", "u_repair_engine.bank[1].acc[481]",
+    "u_repair_engine.bank[1].acc[72]", "u_repair_engine.bank[1].acc[95]", "u_repair_engine.bank[1].member[2]",
+    "u_repair_engine.u_crc.term[27]", "u_replay_buffer.bank0_ce_q", "u_replay_buffer.bank0_fold_q[5]",
+    "u_replay_buffer.bank0_hold[209]", "u_replay_buffer.bank0_hold[295]", "u_replay_buffer.bank0_hold[329]",
+    "u_replay_buffer.bank0_hold[463]", "u_replay_buffer.bank1_fold_q[6]", "u_replay_buffer.bank1_hold[127]",
+    "u_replay_buffer.bank1_hold[375]", "u_replay_buffer.pcs_tx_data[266]", "u_replay_buffer.pcs_tx_data[299]",
+    "u_replay_buffer.pcs_tx_data[319]", "u_replay_buffer.pcs_tx_data[435]", "u_replay_buffer.take_bank1[7]",
+    "u_retry_ctrl.en_repair", "u_rx_checker.d1_data[153]", "u_rx_checker.d2_data[294]", "u_rx_checker.d2_data[488]",
+    "u_rx_checker.good_next_set[12]", "u_rx_checker.judge_overflow", "u_rx_checker.u_crc.term[18]",
+    "u_tx_framer.beat_data[207]", "u_tx_framer.beat_data[340]", "u_tx_framer.beat_data[85]",
+    "u_tx_framer.d1_data[11]", "u_tx_framer.d1_data[228]", "u_tx_framer.d1_data[35]", "u_tx_framer.d2_data[106]",
+    "u_tx_framer.en_replay0", "u_tx_framer.first_seq[7]", "u_tx_framer.track_seq[10]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841

@@ -8,10 +8,11 @@ MODEL_TIME ?= 300
 MODEL_THREADS ?= 4
 RUMUR_FLAGS := --deadlock-detection stuck --max-errors 1 --threads $(MODEL_THREADS)
 
-# The message model runs in six sizes. Each size changes constants of the one source.
+# The message model runs in nine sizes. Each size changes constants of the one source.
 # The two lapped runs take a peer that breaks the admission rule at set index 2.
 MODEL_RUNS := messages_loss messages_restart messages_peer messages_filler pipeline messages_lapped pipeline_lapped \
-  messages_twice
+  messages_twice_distinct messages_peer_twice_distinct messages_twice messages_peer_twice messages_thrice \
+  messages_peer_thrice
 messages_loss_SOURCE := llr_messages
 messages_loss_EDIT :=
 messages_restart_SOURCE := llr_messages
@@ -27,24 +28,85 @@ messages_lapped_EDIT := -e 's/^  RULE_ADMIT: true;/  RULE_ADMIT: false;/'
 pipeline_lapped_SOURCE := llr_pipeline
 pipeline_lapped_EDIT := -e 's/^  RULE_ADMIT: true;/  RULE_ADMIT: false;/' -e 's/^  LOSSES: 3;/  LOSSES: 2;/'
 
-# A is reset twice and may pick another first set at each reset. One loss only, to
-# stay within MODEL_TIME.
+# One port is reset twice and picks first set 0 or 1 at each reset. One loss only, to
+# stay within MODEL_TIME. The distinct runs take the other first set at the second reset.
 messages_twice_SOURCE := llr_messages
 messages_twice_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 2;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
   -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+messages_peer_twice_SOURCE := llr_messages
+messages_peer_twice_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 2;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 1;/'
+NEW_BASES_EDIT := -e 's/^  NEW_BASES: false;/  NEW_BASES: true;/'
+messages_twice_distinct_SOURCE := llr_messages
+messages_twice_distinct_EDIT := $(messages_twice_EDIT) $(NEW_BASES_EDIT)
+messages_peer_twice_distinct_SOURCE := llr_messages
+messages_peer_twice_distinct_EDIT := $(messages_peer_twice_EDIT) $(NEW_BASES_EDIT)
+
+# One port is reset three times, and the third reset finds both lines empty, as when the
+# middle epoch lasts longer than a round trip. The line runs drop that condition and
+# messages_thrice_loss allows one loss. These three stop on a stale answer.
+QUIET_EDIT := -e 's/^  QUIET_FROM: 0;/  QUIET_FROM: 3;/'
+messages_thrice_line_SOURCE := llr_messages
+messages_thrice_line_EDIT := -e 's/^  RESETS_A: 0;/  RESETS_A: 3;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 0;/'
+messages_thrice_SOURCE := llr_messages
+messages_thrice_EDIT := $(messages_thrice_line_EDIT) $(QUIET_EDIT)
+messages_thrice_loss_SOURCE := llr_messages
+messages_thrice_loss_EDIT := $(messages_thrice_EDIT) -e 's/^  LOSSES: 0;/  LOSSES: 1;/'
+messages_peer_thrice_line_SOURCE := llr_messages
+messages_peer_thrice_line_EDIT := -e 's/^  RESETS_B: 0;/  RESETS_B: 3;/' -e 's/^  FIRST_SETS: 1;/  FIRST_SETS: 2;/' \
+  -e 's/^  LOSSES: 2;/  LOSSES: 0;/'
+messages_peer_thrice_SOURCE := llr_messages
+messages_peer_thrice_EDIT := $(messages_peer_thrice_line_EDIT) $(QUIET_EDIT)
 
 # Release 1.1's rule, F held through every wait, with the same peer. make model-stall
 # runs it, and it passes only when the verifier ends with the liveness property violated.
 messages_stall_SOURCE := llr_messages
 messages_stall_EDIT := $(messages_lapped_EDIT) -e 's/^  RULE_LAPPED: true;/  RULE_LAPPED: false;/'
 
-# Release 1.4's restart rule, restart_ack taken as soon as it comes, in the twice run.
-# make model-answer passes only when the verifier stops on the stale acknowledge.
+# The older restart rules, each in the run that shows it failing. Release 1.4's rule,
+# restart_ack taken as it comes, is also the epoch rule without its comparison.
+# Release 1.5's takes it only after our own announcement, and the ack rule only when
+# its ack is our own base, which fails as soon as both resets announce the same base.
+# make model-answer passes only when each verifier stops on the violation given.
+ANSWER_ANY_EDIT := -e 's/^  RULE_ANSWER: ANSWER_EPOCH;/  RULE_ANSWER: ANSWER_ANY;/'
+ANSWER_ANNOUNCED_EDIT := -e 's/^  RULE_ANSWER: ANSWER_EPOCH;/  RULE_ANSWER: ANSWER_ANNOUNCED;/'
+ANSWER_BASE_EDIT := -e 's/^  RULE_ANSWER: ANSWER_EPOCH;/  RULE_ANSWER: ANSWER_BASE;/'
+STALE_ACK := unexpected: acknowledge of a sequence never sent
+STALE_BASE := invariant "restart: A resolves from the latest base of B" failed
+ANSWER_RUNS := messages_answer messages_announced messages_base messages_answer_peer messages_announced_peer \
+  messages_base_peer messages_flip messages_flip_peer
 messages_answer_SOURCE := llr_messages
-messages_answer_EDIT := $(messages_twice_EDIT) -e 's/^  RULE_ANNOUNCED: true;/  RULE_ANNOUNCED: false;/'
+messages_answer_EDIT := $(messages_twice_distinct_EDIT) $(ANSWER_ANY_EDIT)
+messages_answer_EXPECT := $(STALE_ACK)
+messages_announced_SOURCE := llr_messages
+messages_announced_EDIT := $(messages_twice_distinct_EDIT) $(ANSWER_ANNOUNCED_EDIT)
+messages_announced_EXPECT := $(STALE_ACK)
+messages_base_SOURCE := llr_messages
+messages_base_EDIT := $(messages_twice_EDIT) $(ANSWER_BASE_EDIT)
+messages_base_EXPECT := $(STALE_ACK)
+messages_answer_peer_SOURCE := llr_messages
+messages_answer_peer_EDIT := $(messages_peer_twice_distinct_EDIT) $(ANSWER_ANY_EDIT)
+messages_answer_peer_EXPECT := $(STALE_BASE)
+messages_announced_peer_SOURCE := llr_messages
+messages_announced_peer_EDIT := $(messages_peer_twice_distinct_EDIT) $(ANSWER_ANNOUNCED_EDIT)
+messages_announced_peer_EXPECT := $(STALE_BASE)
+messages_base_peer_SOURCE := llr_messages
+messages_base_peer_EDIT := $(messages_peer_twice_EDIT) $(ANSWER_BASE_EDIT)
+messages_base_peer_EXPECT := invariant "window: receiver resolves only what was sent" failed
 
-.PHONY: model model-tools model-stall model-answer
-.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall messages_answer,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
+# The epoch flipped at every reset, which returns it to the value of the stale answer
+# after two resets in a row.
+FLIP_EDIT := -e 's/^  RULE_FLIP: true;/  RULE_FLIP: false;/'
+messages_flip_SOURCE := llr_messages
+messages_flip_EDIT := $(messages_thrice_EDIT) $(FLIP_EDIT)
+messages_flip_EXPECT := $(STALE_ACK)
+messages_flip_peer_SOURCE := llr_messages
+messages_flip_peer_EDIT := $(messages_peer_thrice_EDIT) $(FLIP_EDIT)
+messages_flip_peer_EXPECT := $(STALE_BASE)
+
+.PHONY: model model-tools model-stall model-answer model-force
+.SECONDARY: $(foreach run,$(MODEL_RUNS) messages_stall $(ANSWER_RUNS) messages_thrice_line messages_peer_thrice_line messages_thrice_loss,$(addprefix $(MODEL_BUILD)/$(run),.m .c .verifier))
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.result)
 	@cat $^
 
@@ -54,11 +116,10 @@ model-stall: $(MODEL_BUILD)/messages_stall.verifier
 	@grep -q 'liveness property "progress: everything sent is acknowledged" violated' $(MODEL_BUILD)/messages_stall.log
 	@grep -E 'violated|states, |elapsed' $(MODEL_BUILD)/messages_stall.log
 
-model-answer: $(MODEL_BUILD)/messages_answer.verifier
-	@echo "model check messages_answer, expected to fail"
-	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/messages_answer.log 2>&1; test $$? -eq 1
-	@grep -q 'unexpected: acknowledge of a sequence never sent' $(MODEL_BUILD)/messages_answer.log
-	@grep -E 'failed|states, |elapsed' $(MODEL_BUILD)/messages_answer.log
+model-answer: $(ANSWER_RUNS:%=$(MODEL_BUILD)/%.failure)
+
+# runs on every call, as model-stall does
+model-force:
 
 # rumur comes from the distribution
 model-tools:
@@ -83,3 +144,12 @@ $(MODEL_BUILD)/%.result: $(MODEL_BUILD)/%.verifier
 	  { tail -40 $(MODEL_BUILD)/$*.log; echo "$*: model check failed"; exit 1; }
 	@grep -q 'No error found' $(MODEL_BUILD)/$*.log || { tail -20 $(MODEL_BUILD)/$*.log; echo "$*: no clean result"; exit 1; }
 	@{ echo "$*:"; grep -E 'states, |elapsed' $(MODEL_BUILD)/$*.log; } | tee $@.tmp && mv $@.tmp $@
+
+$(MODEL_BUILD)/%.failure: $(MODEL_BUILD)/%.verifier model-force
+	@rm -f $@
+	@echo "model check $*, expected to fail"
+	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/$*.log 2>&1; test $$? -eq 1 || \
+	  { tail -20 $(MODEL_BUILD)/$*.log; echo "$*: the verifier did not stop on an error"; exit 1; }
+	@grep -qF '$($*_EXPECT)' $(MODEL_BUILD)/$*.log || \
+	  { grep -E 'failed|violated' $(MODEL_BUILD)/$*.log; echo "$*: not the expected violation"; exit 1; }
+	@grep -E 'failed|states, |elapsed' $(MODEL_BUILD)/$*.log | tee $@
