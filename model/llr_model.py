@@ -411,11 +411,12 @@ class Receiver:
     arrivals that come in while one rebuild runs (0 rebuilds at the judging
     arrival), and reader_rate is the number of data codewords the reader can
     deliver per arrival (None delivers at once). idle() stands for a silent line.
-    epoch is this block's restart epoch since its latest reset (1 after
-    power-up), which the peer's answer must return as its peer_epoch.
+    epoch is this block's restart epoch since its latest reset (0 after
+    power-up, see RestartEpoch), which the peer's answer must return as its
+    peer_epoch.
     """
 
-    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None, epoch=1):
+    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None, epoch=0):
         self.layout = SetLayout(depth)
         self.epoch = epoch
         self.peer_epoch = 0
@@ -784,12 +785,36 @@ class Receiver:
             self.control_request = True
 
 
-def restart_preamble(peer_base=0, own_base=0, own_epoch=1):
+class RestartEpoch:
+    """Restart epoch of one block across its resets.
+
+    A port reset flips it as the reset starts, but only if an announcement has
+    started on pcs_tx since the reset before. A port reset taken together with
+    the register block's hclk reset clears it, so it is 0 after power-up.
+    """
+
+    def __init__(self):
+        self.value = 0
+        self.announced = False
+
+    def announce(self):
+        self.announced = True
+
+    def port_reset(self, hclk_reset=False):
+        if self.announced:
+            self.value ^= 1
+        self.announced = False
+        if hclk_reset:
+            self.value = 0
+        return self.value
+
+
+def restart_preamble(peer_base=0, own_base=0, own_epoch=0, peer_epoch=0):
     """Control codewords of a peer that restarts with this block and answers it.
 
-    Both come from power-up, so the peer announces epoch 1. The answer returns
-    the block's epoch as peer_epoch and, as a fresh answer, the block's base as
-    ack.
+    Both come from power-up by default, so the peer announces epoch 0. The
+    answer returns the block's epoch as peer_epoch and, as a fresh answer, the
+    block's base as ack.
     """
-    return [control_codeword(ControlFields(0, 0, 1, 0, peer_base, 1, 0)),
-            control_codeword(ControlFields(own_base, 0, 0, 1, peer_base, 1, own_epoch))]
+    return [control_codeword(ControlFields(0, 0, 1, 0, peer_base, peer_epoch, 0)),
+            control_codeword(ControlFields(own_base, 0, 0, 1, peer_base, peer_epoch, own_epoch))]

@@ -9,7 +9,7 @@ from llr_model import (
     BEATS, CONTROL_TAG, FILLER_BASE, PARITY_CODE,
     Codeword, ControlFields, Receiver, SetLayout, Transmitter,
     codeword_crc, control_codeword, control_fields, crc32_bytes, frame,
-    is_after, make_tag, restart_preamble, seq_add, seq_distance, tag_fields, xor_beats)
+    is_after, make_tag, restart_preamble, RestartEpoch, seq_add, seq_distance, tag_fields, xor_beats)
 
 
 def random_payload(rng):
@@ -871,39 +871,57 @@ class RestartTest(unittest.TestCase):
     def setUp(self):
         self.rng = random.Random(14)
 
+    def test_epoch_flips_only_after_an_announcement(self):
+        epoch = RestartEpoch()
+        self.assertEqual(epoch.port_reset(hclk_reset=True), 0)
+        epoch.announce()
+        self.assertEqual(epoch.port_reset(), 1)
+        # Resets back to back before any announcement count as one epoch
+        self.assertEqual(epoch.port_reset(), 1)
+        self.assertEqual(epoch.port_reset(), 1)
+        epoch.announce()
+        self.assertEqual(epoch.port_reset(), 0)
+        epoch.announce()
+        self.assertEqual(epoch.port_reset(hclk_reset=True), 0)
+        epoch.announce()
+        self.assertEqual(epoch.port_reset(), 1)
+        self.assertEqual(epoch.port_reset(hclk_reset=True), 0)
+
     def test_answer_needs_own_epoch(self):
-        receiver = Receiver(3, epoch=0)
+        # The block announced after power-up and was reset, so its epoch is 1 and
+        # the peer's answer to the earlier announcement returns 0.
+        receiver = Receiver(3, epoch=1)
         for codeword in restart_preamble(1080, 2349):
             receiver.receive(codeword)
         self.assertTrue(receiver.restarting)
         self.assertFalse(receiver.link_up)
-        receiver.receive(restart_preamble(1080, 2349, own_epoch=0)[1])
+        receiver.receive(restart_preamble(1080, 2349, own_epoch=1)[1])
         self.assertFalse(receiver.restarting)
         self.assertTrue(receiver.link_up)
         self.assertEqual(receiver.resolve, 1080)
 
     def test_stale_answer_ignored_until_repeat_answered(self):
         # Reset twice with bases 2349 and 459 and the second announcement lost: the
-        # peer still repeats its answer to 2349 (epoch 1), and only its answer to the
-        # repeated announcement of 459 (epoch 0) ends the restart.
-        receiver = Receiver(3, epoch=0)
+        # peer still repeats its answer to 2349 (epoch 0), and only its answer to the
+        # repeated announcement of 459 (epoch 1) ends the restart.
+        receiver = Receiver(3, epoch=1)
         receiver.receive(restart_preamble(1080, 2349)[0])
         self.assertTrue(receiver.peer_restarting)
         for _ in range(3):
-            receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080, 1, 1)))
+            receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080, 0, 0)))
         self.assertTrue(receiver.restarting)
-        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 1, 0)))
+        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 0, 1)))
         self.assertFalse(receiver.restarting)
 
     def test_same_base_stale_answer_ignored(self):
         # Reset twice with the same base: the stale answer carries that base as ack
         # too, and only its peer_epoch tells it apart.
-        receiver = Receiver(3, epoch=0)
+        receiver = Receiver(3, epoch=1)
         receiver.receive(restart_preamble(1080, 459)[0])
         for _ in range(3):
-            receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 1, 1)))
+            receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 0, 0)))
         self.assertTrue(receiver.restarting)
-        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 1, 0)))
+        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 0, 1)))
         self.assertFalse(receiver.restarting)
         self.assertEqual(receiver.resolve, 1080)
 
@@ -1073,7 +1091,7 @@ class CaseFilesTest(unittest.TestCase):
             link = "link_up.pcs.hex" if first == 0 else name + ".link.pcs.hex"
             codewords = read_codewords(os.path.join(self.folder, link))
             self.assertEqual(control_fields(codewords[-1]).ack, first, link)
-            self.assertEqual(control_fields(codewords[-1]).peer_epoch, 1, link)
+            self.assertEqual(control_fields(codewords[-1]).peer_epoch, 0, link)
             receiver = Receiver(depth)
             for codeword in codewords:
                 receiver.receive(codeword)

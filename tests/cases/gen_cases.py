@@ -104,8 +104,8 @@ def transmit_case(files, index, name, depth, first_set, data_count):
     expected = drain(transmitter)
     taken = data_count - len(transmitter.mac_queue)
     ack_seq = transmitter.next_seq
-    # from the same peer as the link-up codewords, both epochs 1
-    ack = control_codeword(ControlFields(ack_seq, 0, 0, 0, 0, 1, 1))
+    # from the same peer as the link-up codewords, both epochs 0 after power-up
+    ack = control_codeword(ControlFields(ack_seq, 0, 0, 0, 0, 0, 0))
 
     # The sender stops where its window is full; the ack lets the rest go out.
     transmitter.take_control(ControlFields(ack_seq, 0, 0, 0, 0))
