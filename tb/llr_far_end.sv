@@ -48,6 +48,7 @@ package llr_far_end_pkg;
     bit peer_restarting;
     bit epoch;
     bit peer_epoch;
+    bit announced;
 
     // Results
     scoreboard outbound;
@@ -65,11 +66,12 @@ package llr_far_end_pkg;
     longint wait_ended;
     string errors[$];
 
-    // epoch is the one the reset that starts this far end ends with, 1 after power-up
-    function new(int first_seq, scoreboard outbound, scoreboard inbound, bit epoch = 1);
+    // epoch is the one this far end's reset leaves, 0 after power-up
+    function new(int first_seq, scoreboard outbound, scoreboard inbound, bit epoch = 0);
       this.first_seq = first_seq;
       this.epoch = epoch;
       peer_epoch = 0;
+      announced = 0;
       this.outbound = outbound;
       this.inbound = inbound;
       filler_wait = 20;
@@ -340,6 +342,7 @@ package llr_far_end_pkg;
         control_wanted = 0;
         control_sent = now;
         resolve_moved = 0;
+        if (own_restarting) announced = 1;
         return make_control();
       end
       if (replaying) begin

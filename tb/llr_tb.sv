@@ -879,6 +879,7 @@ module llr_tb;
                   tag_seq(pcs_tx_tag), observed);
         if (pcs_tx_tag == control_tag()) tx_control_run++;
         else tx_control_run = 0;
+        if (pcs_tx_tag == control_tag() && pcs_tx_data[17]) block_announced = 1;
         if (tag_code(pcs_tx_tag) == CODE_PARITY && timer_parity_due) begin
           timer_parity_due = 0;
           timer_parity = observed;
@@ -1409,7 +1410,7 @@ module llr_tb;
   function automatic void far_restart(int first_seq);
     bit epoch;
     // Taken ahead of the constructor, which may replace the handle before it reads its arguments
-    epoch = !far.epoch;
+    epoch = far.announced ? !far.epoch : far.epoch;
     rx_losses++;
     far_board.pending_optional();
     far = new(first_seq, far_board, mac_board, epoch);
@@ -1425,9 +1426,10 @@ module llr_tb;
   bit port_reset_event = 0;
   int port_resets = 0;
 
-  // The block's restart epoch flips as each port reset ends. A reset with ahb_hresetn low as
-  // well clears it first, so the block comes out with 1, as after power-up.
+  // The block's restart epoch flips as a port reset starts, if an announcement has started on
+  // pcs_tx since the reset before. A port reset with ahb_hresetn low clears it.
   bit block_epoch = 0;
+  bit block_announced = 0;
   // Epochs of the announcements that reached pcs_rx since the port reset
   bit [1:0] announced_epochs = 0;
   // From the port reset to the block's first control codeword with restart_req = 0
@@ -1435,7 +1437,8 @@ module llr_tb;
 
   function automatic void port_reset_taken();
     port_resets++;
-    block_epoch = !block_epoch;
+    if (block_announced) block_epoch = !block_epoch;
+    block_announced = 0;
     announced_epochs = 0;
     block_restarting = 1;
     tx_open = 0;
@@ -1541,7 +1544,7 @@ module llr_tb;
     else port_low_cycles = 0;
     port_fell = 0;
     if (port_low_cycles == 1) port_reset_taken();
-    if (port_low_cycles != 0 && ahb_hresetn === 1'b0) block_epoch = 1;
+    if (port_low_cycles != 0 && ahb_hresetn === 1'b0) block_epoch = 0;
     if (port_low_cycles != 0) port_up_cycle = cycle + 1;
 
     // Start only with valid, in reset too. The first sample comes before any
@@ -2065,6 +2068,7 @@ module llr_tb;
   task automatic run_port_reset();
     bit [31:0] naks_sent;
     bit [31:0] irq_status;
+    bit epoch_before;
     cycle_limit = 13000;
     control_budget = 1;
     start_loopback(READY_LINE, 0);
@@ -2094,16 +2098,30 @@ module llr_tb;
     if (!tx_restart_seen) fail("no restart announcement on pcs_tx after port reset");
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after port reset");
     ahb_expect(REG_REPLAY_TIMEOUT, 32'hFFFF, 1000, "REPLAY_TIMEOUT kept through port reset");
-    // With idle ports, and a FIRST_SET beyond the last set start, which acts as 0
+    // With idle ports, and a FIRST_SET beyond the last set start, which acts as 0. A second
+    // reset follows before the block can announce, with pcs_tx_ready held low between them, and
+    // the two must flip the epoch once.
     ahb_write(REG_FIRST_SET, 300);
     expected_first_seq = first_seq_of(300);
+    epoch_before = tx_last_control.epoch;
+    ready_forced_low = 1;
     @(posedge clk_port);
     port_rst_n <= 1'b0;
     wait_cycles(12);
     port_rst_n <= 1'b1;
+    wait_cycles(30);
+    if (block_announced || pcs_tx_valid)
+      fail("case did not meet its condition: the block started a codeword between the back-to-back port resets");
+    port_rst_n <= 1'b0;
+    wait_cycles(12);
+    ready_forced_low = 0;
+    port_rst_n <= 1'b1;
     mac_offer = 1;
     mac_budget = 2 * DATA_LEN;
     wait_link_up(2000);
+    if (tx_last_control.epoch == epoch_before)
+      fail($sformatf("epoch %0b after two back-to-back port resets with one announcement before them, expected %0b",
+                     tx_last_control.epoch, !epoch_before));
     drain(3000);
     expect_counter(REG_DELIVERED, mac_delivered, "DELIVERED after idle port reset");
 
@@ -3716,7 +3734,7 @@ module llr_tb;
     if (list.size() == 0) fail($sformatf("case file %s holds no codeword", name));
   endtask
 
-  // Every case starts from power-up, so that the block announces epoch 1 as the case's
+  // Every case starts from power-up, so that the block announces epoch 0 as the case's
   // link-up codewords expect
   task automatic kat_reset(input int first_set, input string link_name);
     codeword link[$];
@@ -3774,8 +3792,6 @@ module llr_tb;
     if (after > 0) begin
       peer_fields = '0;
       peer_fields.ack = kat_after_seq;
-      peer_fields.epoch = 1;
-      peer_fields.peer_epoch = 1;
       kat_rx.push_back(control_codeword(peer_fields));
     end
     wait_cycles(600);
