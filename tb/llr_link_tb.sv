@@ -400,6 +400,7 @@ module llr_link_tb;
       tx_word[e].cycle = cycle;
       tx_open[e] = 1;
       tx_beat[e] = 0;
+      if (pcs_tx_tag[e] == control_tag() && pcs_tx_data[e][17]) announced[e] = 1;
     end else if (!tx_open[e]) begin
       fail($sformatf("end %0d: pcs_tx_valid without a codeword start", e));
       return;
@@ -501,7 +502,8 @@ module llr_link_tb;
   function automatic void port_reset_taken(int e);
     port_resets[e]++;
     reset_cycle[e] = cycle;
-    epoch[e] = !epoch[e];
+    if (announced[e]) epoch[e] = !epoch[e];
+    announced[e] = 0;
     epoch_reported[e] = 0;
     own_answer_cycle[e] = -1;
     stale_answers[e] = 0;
@@ -529,7 +531,7 @@ module llr_link_tb;
       if (!port_rst_n[e]) port_low[e]++;
       else port_low[e] = 0;
       if (port_low[e] == 1) port_reset_taken(e);
-      if (port_low[e] != 0 && ahb_hresetn[e] === 1'b0) epoch[e] = 1;
+      if (port_low[e] != 0 && ahb_hresetn[e] === 1'b0) epoch[e] = 0;
       monitor_pcs_tx(e);
       monitor_mac_rx(e);
     end
@@ -896,10 +898,12 @@ module llr_link_tb;
   longint stale_cycle [2] = '{-1, -1};
   longint own_answer_cycle [2] = '{-1, -1};
 
-  // Restart epoch of each end: it flips as each port reset ends, and a port reset with
-  // ahb_hresetn low as well leaves it 1. An answer decided 16 cycles or more after an
-  // announcement's last beat returns that announcement's epoch. Each check reports once a reset.
+  // Restart epoch of each end: it flips as a port reset starts if the end has started an
+  // announcement on pcs_tx since its reset before, and a port reset with ahb_hresetn low as well
+  // clears it. An answer decided 16 cycles or more after an announcement's last beat returns that
+  // announcement's epoch. Each check reports once a reset.
   bit epoch [2] = '{0, 0};
+  bit announced [2] = '{0, 0};
   bit epoch_reported [2] = '{0, 0};
 
   function automatic void epoch_check(int e, codeword w, control_t fields);
