@@ -269,6 +269,15 @@ to the NIC:
    in control codewords, and ``mac_tx_ready`` rises once the link is up in both
    directions.
 
+Step 1 also clears the restart epoch, which the block sends in bit 19 of every
+control codeword's beat 0, with the epoch of the far end's last announcement in
+bit 20 (specification, section "Restart"). A port reset alone keeps the epoch,
+and flips it if the block has announced since its reset before. A restarting
+block takes the far end's answer only when the answer's bit 20 equals its own
+epoch. A far end that sends bits 19 and 20 as 0, as release 1.5 does, therefore
+brings the link up after power-up, but not after a port reset that has flipped
+the epoch to 1.
+
 Scan chains
 ===========
 
