@@ -10,11 +10,11 @@ registers deeper inside, so the MAC ports have a port delay of 360 ps and the PC
 ports 400 ps. Each port meets a register of the block within a few cells, and the
 block's port registers sit on the regional gates nearest their edge.
 
-Every figure below comes from the layout of release 1.5, a run of the flow from
-release 1.5's RTL with the spare cells placed on its routed layout, and from the
-parasitics that sign-off extracted on it. They were taken by the port timing
-report (``make port-timing`` on release 1.5's layout), which times the layout one
-corner a session, as sign-off does.
+Every figure below comes from the layout of release 1.6 (commit 5613aa9), a run
+of the flow from release 1.6's RTL with the spare cells placed on its routed
+layout, and from the parasitics that sign-off extracted on it. They were taken by
+the port timing report (``make port-timing`` on release 1.6's layout), which times
+the layout one corner a session, as sign-off does.
 
 Clock arrival at the port registers
 ===================================
@@ -24,31 +24,31 @@ corner, and the cross-block paths assume that the block's tree arrives there too
 The flow aims the block's tree at a mean late arrival of 318 ps at its registers,
 on a wire estimate that reads 10 to 20 ps later than the routed layout, so that
 the latest sinks stay inside the 350 ps ceiling. Its port registers came out about
-28 ps (MAC) and 32 ps (PCS) earlier than 310 ps on average. An arrival here is the
+32 ps (MAC) and 18 ps (PCS) earlier than 310 ps on average. An arrival here is the
 midpoint between the early and the late arrival (5% derate each way), which is the
-tree's delay without derates. The clock check (``make check-clock``) quotes the
-late arrival over every clock sink instead, a mean of 303.8 ps at SS on this
-layout.
+tree's delay without derates. The clock check quotes the late arrival over every
+clock sink instead, a mean of 306.9 ps at SS (``make check-clock`` on release
+1.6's routed layout before the spare cells).
 
 At the fast corner no figure of the MAC and PCS trees exists. We take them to
 shrink in the same proportion as the block's own tree, whose mean arrival falls
-from 282.9 ps at SS to 185.2 ps at FF, so the neighbours' insertion at FF is taken
-as 310 x 185.2 / 282.9 = 202.9 ps.
+from 285.8 ps at SS to 187.1 ps at FF, so the neighbours' insertion at FF is taken
+as 310 x 187.1 / 285.8 = 202.9 ps.
 
 The table gives the arrival at every register that a MAC or a PCS port reaches:
 
 ==========  =========  ======================  ==========  ======================  ==========
 Side        Registers  SS least / mean / most  SS vs 310   FF least / mean / most  FF vs 202.9
 ==========  =========  ======================  ==========  ======================  ==========
-MAC         1,049      274.7 / 282.5 / 290.9   -27.5 ps    181.1 / 184.4 / 187.9   -18.5 ps
-PCS         1,070      272.2 / 278.0 / 288.7   -32.0 ps    177.6 / 182.1 / 189.3   -20.8 ps
+MAC         1,049      271.7 / 278.2 / 284.2   -31.8 ps    177.1 / 182.7 / 188.6   -20.2 ps
+PCS         1,070      282.0 / 291.6 / 299.1   -18.4 ps    179.7 / 192.3 / 199.5   -10.6 ps
 ==========  =========  ======================  ==========  ======================  ==========
 
 Times in ps. A port register that is clocked early has less time for an input
 path and more for an output path. At nominal delays the MAC inputs therefore lose
-about 28 ps of their share of the period at SS and the MAC outputs gain as much,
-and the PCS ports lose or gain about 32 ps. Hold goes the other way. At FF the
-block's input registers have about 19 ps (MAC) and 21 ps (PCS) more hold margin
+about 32 ps of their share of the period at SS and the MAC outputs gain as much,
+and the PCS ports lose or gain about 18 ps. Hold goes the other way. At FF the
+block's input registers have about 20 ps (MAC) and 11 ps (PCS) more hold margin
 than a matched tree would give, and the neighbours' registers that take the
 block's outputs have that much less.
 
@@ -62,32 +62,35 @@ arrival midway between early and late is nearest the mean, one for clk_port and
 one for hclk, and picks it afresh on every layout and at every corner. Sign-off
 times the ports against that register, and the report uses the same choice. The
 timer takes the register's late arrival in setup checks and its early arrival in
-hold checks, both derated. On release 1.5 the constraints chose:
+hold checks, both derated. On release 1.6 the constraints chose:
 
 ========  ======  =================================================  =====  =====  =====
 Clock     Corner  Register                                           Mean   Early  Late
 ========  ======  =================================================  =====  =====  =====
-clk_port  SS      ``u_replay_buffer.merged[393]$_DFF_P_``            282.9  261.7  304.1
-clk_port  FF      ``u_tx_framer.cw_tag[16]$_DFFE_PP_``               185.2  172.0  198.5
-hclk      SS      ``u_ahb_regs.taken_word[5]$_DFFE_PP_``             166.7  153.6  179.7
-hclk      FF      ``u_ahb_regs.last_seen[46]$_DFFE_PP_``             107.9  100.3  115.5
+clk_port  SS      ``u_group_buffer.write1_data[217]$_DFFE_PP_``      285.8  264.2  307.4
+clk_port  FF      ``u_rx_checker.next_wait_seq[12]$_DFF_P_``         187.1  173.5  200.8
+hclk      SS      ``u_ahb_regs.last_seen[33]$_DFFE_PP_``             157.8  145.1  170.4
+hclk      FF      ``u_ahb_regs.counter_copy[107]$_SDFFE_PP0P_``      102.4   95.1  109.6
 ========  ======  =================================================  =====  =====  =====
 
 Times in ps. Each register's midpoint lies within 0.01 ps of the mean. Both
 clk_port registers are clocked through the port clock mux (``u_mux_port.u_mux``),
-the trunk buffer ``clk_trunk10320`` and the hub buffer ``clk_hub10321``, with no
-delay buffer on the trunk. Below the hub ``merged[393]`` takes the branch buffer
-``clk_branch_u_gate_replay110324``, replay bank 1's regional gate
-(``u_gate_replay1.u_icg``) and that gate's tree down to the leaf buffer
-``clkbuf_leaf_61__014665_``. ``cw_tag[16]`` takes
-``clk_branch_u_gate_framer10322``, the framer's gate (``u_gate_framer.u_icg``) and
-its tree down to ``clkbuf_leaf_8__014666_``. The two hclk registers sit on the
-ungated tree below the fabric clock mux (``u_mux_fabric.u_mux``), both on the leaf
-buffer ``clkbuf_leaf_3__014662_``.
+the trunk buffer ``clk_trunk11698``, the trunk's delay buffer
+``clk_trunk_delay_011721`` and the hub buffer ``clk_hub11699``. Below the hub
+``write1_data[217]`` takes the branch buffer ``clk_branch_u_gate_group111705``,
+group bank 1's regional gate (``u_gate_group1.u_icg``), the two delay buffers
+below that gate (``clk_pad_u_gate_group1_011711`` and
+``clk_pad_u_gate_group1_111715``) and the gate's tree down to the leaf buffer
+``clkbuf_leaf_44__014681_``. ``next_wait_seq[12]`` takes
+``clk_branch_u_gate_checker11703``, the checker's gate (``u_gate_checker.u_icg``)
+and its tree down to ``clkbuf_leaf_24__014679_``. The two hclk registers sit on
+the ungated tree below the fabric clock mux (``u_mux_fabric.u_mux``), on the leaf
+buffers ``clkbuf_leaf_10__014674_`` (``last_seen[33]``) and
+``clkbuf_leaf_8__014674_`` (``counter_copy[107]``).
 
 In setup at SS sign-off's figures therefore count the neighbour's clock from
-304.1 ps, 5.9 ps earlier than the 310 ps to which its tree is built. In hold they
-count it from 261.7 ps at SS and 172.0 ps at FF, well before a neighbour at 310 ps
+307.4 ps, 2.6 ps earlier than the 310 ps to which its tree is built. In hold they
+count it from 264.2 ps at SS and 173.5 ps at FF, well before a neighbour at 310 ps
 or 202.9 ps. The next section gives the slack both ways: against the
 reference register, which is what sign-off judged, and against an ideal
 neighbour clock at 310 ps (SS) or 202.9 ps (FF) with the same uncertainty.
@@ -113,69 +116,69 @@ Setup slack is at SS and hold slack at FF, the corners at which each is worst.
      - ``mac_tx_data``, ``mac_tx_start``, ``mac_tx_valid``
      - 360
      - 503.9
-     - +251.1 / +245.3
-     - +17.3 / +48.2
+     - +243.0 / +240.3
+     - +19.7 / +49.2
    * - MAC transmit, out
      - ``mac_tx_ready``
      - 360
      - 503.9
-     - +306.4 / +312.3
-     - +82.1 / +51.1
+     - +309.7 / +312.3
+     - +78.3 / +48.8
    * - MAC receive, out
      - ``mac_rx_data``, ``mac_rx_tag``, ``mac_rx_start``, ``mac_rx_valid``
      - 360
      - 503.9
-     - +158.2 / +164.1
-     - +47.3 / +16.4
+     - +168.3 / +170.9
+     - +46.9 / +17.5
    * - PCS transmit, out
      - ``pcs_tx_data``, ``pcs_tx_tag``, ``pcs_tx_start``, ``pcs_tx_valid``
      - 400
      - 463.9
-     - +144.2 / +150.1
-     - +41.0 / +10.1
+     - +170.4 / +173.1
+     - +49.5 / +20.0
    * - PCS transmit, in
      - ``pcs_tx_ready``
      - 400
      - 463.9
-     - +147.8 / +141.9
-     - +83.9 / +114.9
+     - +181.9 / +179.2
+     - +66.6 / +96.0
    * - PCS receive, in
      - ``pcs_rx_data``, ``pcs_rx_tag``, ``pcs_rx_start``, ``pcs_rx_valid``,
        ``pcs_rx_uncorrectable``
      - 400
      - 463.9
-     - +244.4 / +238.6
-     - +15.0 / +45.9
+     - +228.5 / +225.9
+     - +18.5 / +47.9
    * - AHB-Lite, in
      - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
        ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - 1000
      - 950
-     - +598.4
-     - +35.2
+     - +599.2
+     - +33.7
    * - AHB-Lite, out
      - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - 1000
      - 950
-     - +464.4
-     - +107.0
+     - +487.9
+     - +82.1
    * - Interrupt
      - ``irq``
      - 1000
      - 950
-     - +605.0
-     - +122.9
+     - +586.5
+     - +119.3
 
 Times in ps. The AHB-Lite and interrupt ports are on hclk, whose tree belongs to
 the block alone, so they have no second figure. The worst ports are
-``pcs_tx_tag[15]`` and ``pcs_tx_ready`` in setup, and ``pcs_rx_data[14]`` and
-``mac_tx_valid`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
+``mac_rx_data[196]`` and ``pcs_tx_tag[15]`` in setup, and ``pcs_rx_data[224]`` and
+``mac_tx_start`` in hold. ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``
 and ``ahb_hwdata[31:16]`` are read by nothing, and
 ``ahb_hreadyout`` and ``ahb_hresp`` are constant, so these ports carry no path.
 
 With the neighbours' trees at 310 ps and 202.9 ps every port keeps positive
-slack. The smallest margin on clk_port is the output hold at FF (+10.1 ps on
-``pcs_tx_data[108]`` and +16.4 ps on ``mac_rx_tag[0]``), because the neighbour's
+slack. The smallest margin on clk_port is the output hold at FF (+17.5 ps on
+``mac_rx_data[10]`` and +20.0 ps on ``pcs_tx_data[201]``), because the neighbour's
 registers are then clocked after the block's reference register.
 
 What the neighbours must guarantee
