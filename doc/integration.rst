@@ -9,15 +9,17 @@ inside. The MAC abuts its west edge, the PCS faces its east edge, and the fabric
 clock, AHB-Lite, interrupt, port clock, reset and test pins sit together near the
 middle of its south edge.
 
-Every figure here comes from the layout of release 1.5, a new run of the flow
-from release 1.5's RTL, on which the spare-cell stage (``flow/spares.mk``) adds
-spare cells in free sites of the routed layout without moving any other cell.
-The outline, the pins, the supply straps and the clock arrivals are read off the
-layout by the port timing report (``make port-timing`` on release 1.5's layout),
-and the other figures come from the flow's and the spare stage's own reports and
-checks, as each section says. The hand-off views (``views/README.rst``) hold the
-abstract, the timing views per corner and the pin order file, which lists every
-pin with its position.
+The figures here come from the layout of release 1.6 (commit 5613aa9), a new run
+of the flow from release 1.6's RTL, on which the spare-cell stage
+(``flow/spares.mk``) adds spare cells in free sites of the routed layout without
+moving any other cell. The outline, the pins, the supply straps and the clock
+arrivals are read off the layout by the port timing report (``make port-timing``
+on release 1.6's layout), and the other figures come from the flow's and the
+spare stage's own reports and checks, as each section says. The static drop, the
+power and the sign-off checks of the routing are still those of release 1.5's
+release run, as sections `Supply and power grid`_ and `Routing layers`_ say. The
+hand-off views (``views/README.rst``) hold the abstract, the timing views per
+corner and the pin order file, which lists every pin with its position.
 
 Size and orientation
 ====================
@@ -68,8 +70,8 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of release 1.5, which is the order
-of releases 1.1 to 1.4. Offsets are pin centres along the edge, measured from
+The table summarizes the order in the layout of release 1.6, which is the order
+of releases 1.1 to 1.5. Offsets are pin centres along the edge, measured from
 the die's south-west corner. Every pin is listed, with its exact position, in the
 pin order file.
 
@@ -181,10 +183,10 @@ Routing layers
 ==============
 
 The block routes its signals on M2 to M7, within the limit of M1 to M7. The
-signal wires of release 1.5's layout (its DEF) lie on M2 to M7 alone, and
-sign-off's routing and drc checks found no violation on it in the release run of
-e58214a. M1 carries only cell pins and rails, and M8 and M9 carry only the
-supply mesh.
+signal wires of release 1.6's spare layout (its DEF) lie on M2 to M7 alone.
+Sign-off's routing and drc checks found no violation on release 1.5's layout in
+the release run of e58214a. M1 carries only cell pins and rails, and M8 and M9
+carry only the supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
 layer from M1 to M9 is in use above some part of the block, so the parent routes
@@ -220,13 +222,13 @@ shift   1              1            scan_clk at both roots, every gate open
 Every crossing between clk_port and hclk lies inside the block and is a
 synchronizer or a handshake, so the parent needs no phase relation between the
 two clocks. The mean clock arrival at the block's registers was (``make
-port-timing`` on release 1.5's layout):
+port-timing`` on release 1.6's layout):
 
 ========  ========  ========
 Clock     SS        FF
 ========  ========  ========
-clk_port  282.9 ps  185.2 ps
-hclk      166.7 ps  107.9 ps
+clk_port  285.8 ps  187.1 ps
+hclk      157.8 ps  102.4 ps
 ========  ========  ========
 
 The MAC and PCS trees are built to 310 ps at SS, and the document "Balonne-LLR
@@ -290,21 +292,21 @@ the scan ports with a quarter of the scan_clk period (2.5 ns) on each side.
 =====  ========  ======  =====  ========  ======
 Chain  Domain    Flops   Chain  Domain    Flops
 =====  ========  ======  =====  ========  ======
-0      clk_port  790     8      clk_port  794
-1      clk_port  789     9      clk_port  792
-2      clk_port  792     10     clk_port  790
-3      clk_port  794     11     clk_port  790
-4      clk_port  791     12     clk_port  793
-5      clk_port  793     13     clk_port  792
-6      clk_port  790     14     clk_port  798
-7      clk_port  792     15     both      789
+0      clk_port  791     8      clk_port  793
+1      clk_port  792     9      clk_port  793
+2      clk_port  792     10     clk_port  791
+3      clk_port  797     11     clk_port  791
+4      clk_port  791     12     clk_port  791
+5      clk_port  793     13     clk_port  794
+6      clk_port  793     14     clk_port  794
+7      clk_port  793     15     both      792
 =====  ========  ======  =====  ========  ======
 
-Chain 15 holds 250 clk_port flops, then a lockup latch and 539 hclk flops. The
-lengths are the spare-cell stage's scan report on release 1.5's layout, which
+Chain 15 holds 252 clk_port flops, then a lockup latch and 540 hclk flops. The
+lengths are the spare-cell stage's scan report on release 1.6's layout, which
 counts the flow's chains with the 58 spare flops stitched in. The kit's scan
 flops have only an inverted output, so a chain may return its data inverted. The
-scan shift check (``make check-scan`` on the netlist of release 1.5's spare
+scan shift check (``make check-scan`` on the netlist of release 1.6's spare
 layout) shifted every chain end to end, with both resets held low.
 
 Spare cells
@@ -335,14 +337,15 @@ metal-only change uses a spare in three steps:
 #. Route only the changed nets, with every cell, fill cell and other wire held,
    and sign off with the base layers kept (``[frozen]`` keep ``base_layers``).
 
-On release 1.5's layout the spare check (``make check-spares``) finds a gate of
-each kind within 41.3 um of every one of the 72,752 logic cells (AO222x2 reaches
+On release 1.6's layout the spare check (``make check-spares``) finds a gate of
+each kind within 42.6 um of every one of the 73,252 logic cells (XOR2x1 reaches
 farthest) and a spare flop within 46.9 um, against limits of 45 and 60 um, and
-every spare flop within 3.2 um of its leaf driver. A flop on a regional tree
-serves logic of that region. ``spare_11_flop_0`` hangs on the hclk tree, and
-``spare_12_flop_0`` and ``spare_14_flop_0`` on the ungated clk_port root tree,
-which serves logic that must see every clock edge. The parent needs to do nothing
-about the spares. They draw only leakage and the spare flops' clock power.
+every spare flop within 5.5 um of its leaf driver. A flop on a regional tree
+serves logic of that region. ``spare_00_flop_0`` hangs on the hclk tree, and
+``spare_10_flop_1``, ``spare_11_flop_1`` and ``spare_14_flop_0`` on the ungated
+clk_port root tree, which serves logic that must see every clock edge. The parent
+needs to do nothing about the spares. They draw only leakage and the spare flops'
+clock power.
 
 Interrupt
 =========
