@@ -16,10 +16,9 @@ moving any other cell. The outline, the pins, the supply straps and the clock
 arrivals are read off the layout by the port timing report (``make port-timing``
 on release 1.6's layout), and the other figures come from the flow's and the
 spare stage's own reports and checks, as each section says. The static drop, the
-power and the sign-off checks of the routing are still those of release 1.5's
-release run, as sections `Supply and power grid`_ and `Routing layers`_ say. The
-hand-off views (``views/README.rst``) hold the abstract, the timing views per
-corner and the pin order file, which lists every pin with its position.
+power and the sign-off checks of the routing come from the release run of
+5613aa9. The hand-off views (``views/README.rst``) hold the abstract, the timing
+views per corner and the pin order file, which lists every pin with its position.
 
 Size and orientation
 ====================
@@ -169,12 +168,12 @@ macro's M4 rails.
 The static drop was signed off with each strap held at the supply over its whole
 length, so the parent must join every strap of both nets, either with bumps on
 them or with its own M9 straps laid exactly over them. Under that condition the
-block drops 1.69% (11.8 mV) on VDD and 1.70% (11.9 mV) on VSS of its 0.7 V supply
+block drops 1.78% (12.5 mV) on VDD and 1.53% (10.7 mV) on VSS of its 0.7 V supply
 (sign-off's ir check on the spare layout, the make signoff run on a clean checkout
-of e58214a). The limit is 3% per rail, and in a hierarchy the drops of the levels
-add, so the NIC's own grid may drop at most 1.31% (9.2 mV) on VDD and 1.30%
-(9.1 mV) on VSS up to the block's straps. That drop was computed with 5 mW counted
-for each macro, and the block draws 127.8 mW at the typical corner on the
+of 5613aa9). The limit is 3% per rail, and in a hierarchy the drops of the levels
+add, so the NIC's own grid may drop at most 1.22% (8.5 mV) on VDD and 1.47%
+(10.3 mV) on VSS up to the block's straps. That drop was computed with 5 mW counted
+for each macro, and the block draws 128.2 mW at the typical corner on the
 throughput workload, 67.4 mW of it in the macros (sign-off's power check in the
 same run). The macros' power rests on their Liberty and on the 5 mW allowance,
 so both the power and the drop are estimates.
@@ -184,8 +183,8 @@ Routing layers
 
 The block routes its signals on M2 to M7, within the limit of M1 to M7. The
 signal wires of release 1.6's spare layout (its DEF) lie on M2 to M7 alone.
-Sign-off's routing and drc checks found no violation on release 1.5's layout in
-the release run of e58214a. M1 carries only cell pins and rails, and M8 and M9
+Sign-off's routing and drc checks found no violation on release 1.6's layout in
+the release run of 5613aa9. M1 carries only cell pins and rails, and M8 and M9
 carry only the supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every

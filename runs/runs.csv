@@ -37,3 +37,7 @@ mends_1_5_first,3025fa3,signoff of both levels on our working build (complete wi
 mends_1_5_tree,fc520b8,flow layout and clock check only,,,,,,,clock check FAIL: 1713 sinks past 350 ps at SS (mean 342.8 ps); replay bank 1 tree five levels deep (runs/release_1_5.rst)
 mends_1_5_aim,f435382,flow layout and clock check only (70 um clusters and BUFx16f with aim 325 ps),,,,,,,clock check FAIL: 11 sinks 0.4 ps past 350 ps (mean 316.8 ps) (runs/release_1_5.rst)
 release_1_5,e58214a,signoff of both levels (complete from a clean checkout with --release),84.5,0,7.3,3,0,33457,spares SIGNOFF PASS (32 passed; record compared; own checks pass); flow level FAIL on faults: congestion check overflow 3 over the south macro row at placement; 86 min (runs/release_1_5.rst)
+mends_1_6_band,bb7e651,flow layout and own checks (band blockage at 45%),106.6,0,7.2,0,0,,congestion check 2 edges none over the rows on the ack-compare RTL (922 before); flow's own timing (runs/release_1_6.rst)
+mends_1_6_seeds,working tree after bb7e651,placement and congestion check over three placer seeds,,,,,,,density 0.60: 1 edge over the rows on 2 of 3 seeds; density 0.58: none on 3 of 3 (runs/release_1_6.rst)
+mends_1_6_centroid,5bd6af6,flow layout and clock check only,95.7,0,6.8,0,0,,clock check FAIL: 403 sinks past 350 ps at SS (most 363.4 ps); replay bank 0 gate at its sinks' centroid (runs/release_1_6.rst)
+release_1_6_first,5613aa9,signoff of both levels (complete from a clean checkout with --release),108.9,0,6.0,0,0,33473,every check passed at both levels but record (wire length +5.4% and 3 more excepted endpoints against release 1.4's rows); own checks pass; congestion 59 edges none over the rows; 79 min (runs/release_1_6.rst)
