@@ -514,8 +514,9 @@ Release 1.6
 Release 1.5 was run at its ports at D = 3 and D = 2 against a far end that keeps
 the rules. The restart mend of case 27 held only where every announcement arrives,
 and the flow's layout was not signed off. Both are mended in one new run of the
-flow (``runs/release_1_6.rst``). Case 28 fails on release 1.5's RTL (``make
-before-mends``) and passes now.
+flow (``runs/release_1_6.rst``). Case 28's runs fail on release 1.5's RTL (``make
+before-mends``, where far_reset_twice passes because the block's part as a peer
+did not change) and pass now.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +540,8 @@ before-mends``) and passes now.
        only when the answer returns its own epoch. The message model passes with
        the rule at both ends.
      - ``announce_lost`` and ``same_base_stale`` in the link testbench,
-       ``reset_twice`` and ``far_reset_twice`` at the end of ``+test=far_reset``
+       ``reset_twice``, ``far_reset_twice`` and ``same_base`` at the end of
+       ``+test=far_reset``, and the epoch checks in every run
    * - 29
      - The flow's placed database overflowed the congestion check over the south
        macro row, so the flow's level of sign-off failed.
