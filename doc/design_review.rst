@@ -514,9 +514,8 @@ Release 1.6
 Release 1.5 was run at its ports at D = 3 and D = 2 against a far end that keeps
 the rules. The restart mend of case 27 held only where every announcement arrives,
 and the flow's layout was not signed off. Both are mended in one new run of the
-flow (``runs/release_1_6.rst``). Case 28's runs fail on release 1.5's RTL (``make
-before-mends``, where far_reset_twice passes because the block's part as a peer
-did not change) and pass now.
+flow (``runs/release_1_6.rst``). Case 28's block-side runs fail on release 1.5's
+RTL (``make before-mends``) and pass now.
 
 .. list-table::
    :header-rows: 1
