@@ -41,3 +41,4 @@ mends_1_6_band,bb7e651,flow layout and own checks (band blockage at 45%),106.6,0
 mends_1_6_seeds,working tree after bb7e651,placement and congestion check over three placer seeds,,,,,,,density 0.60: 1 edge over the rows on 2 of 3 seeds; density 0.58: none on 3 of 3 (runs/release_1_6.rst)
 mends_1_6_centroid,5bd6af6,flow layout and clock check only,95.7,0,6.8,0,0,,clock check FAIL: 403 sinks past 350 ps at SS (most 363.4 ps); replay bank 0 gate at its sinks' centroid (runs/release_1_6.rst)
 release_1_6_first,5613aa9,signoff of both levels (complete from a clean checkout with --release),108.9,0,6.0,0,0,33473,every check passed at both levels but record (wire length +5.4% and 3 more excepted endpoints against release 1.4's rows); own checks pass; congestion 59 edges none over the rows; 79 min (runs/release_1_6.rst)
+release_1_6,a6e4805,signoff of both levels (complete from a clean checkout with --release),108.9,0,6.0,0,0,33473,both levels SIGNOFF PASS (30 and 32 passed; record compared with the renewed rows); own checks pass; congestion 59 edges none over the rows; 84 min (runs/release_1_6.rst)
