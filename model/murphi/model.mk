@@ -63,6 +63,7 @@ messages_peer_thrice_EDIT := $(messages_peer_thrice_line_EDIT) $(QUIET_EDIT)
 # runs it, and it passes only when the verifier ends with the liveness property violated.
 messages_stall_SOURCE := llr_messages
 messages_stall_EDIT := $(messages_lapped_EDIT) -e 's/^  RULE_LAPPED: true;/  RULE_LAPPED: false;/'
+messages_stall_EXPECT := liveness property "progress: everything sent is acknowledged" violated
 
 # The older restart rules, each in the run that shows it failing. Release 1.4's rule,
 # restart_ack taken as it comes, is also the epoch rule without its comparison.
@@ -110,15 +111,11 @@ messages_flip_peer_EXPECT := $(STALE_BASE)
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.result)
 	@cat $^
 
-model-stall: $(MODEL_BUILD)/messages_stall.verifier
-	@echo "model check messages_stall, expected to fail"
-	@/usr/bin/time -f '%e s elapsed' timeout $(MODEL_TIME) $< > $(MODEL_BUILD)/messages_stall.log 2>&1; test $$? -eq 1
-	@grep -q 'liveness property "progress: everything sent is acknowledged" violated' $(MODEL_BUILD)/messages_stall.log
-	@grep -E 'violated|states, |elapsed' $(MODEL_BUILD)/messages_stall.log
+model-stall: $(MODEL_BUILD)/messages_stall.failure
 
 model-answer: $(ANSWER_RUNS:%=$(MODEL_BUILD)/%.failure)
 
-# runs on every call, as model-stall does
+# A run that must fail runs on every call.
 model-force:
 
 # rumur comes from the distribution
@@ -152,4 +149,4 @@ $(MODEL_BUILD)/%.failure: $(MODEL_BUILD)/%.verifier model-force
 	  { tail -20 $(MODEL_BUILD)/$*.log; echo "$*: the verifier did not stop on an error"; exit 1; }
 	@grep -qF '$($*_EXPECT)' $(MODEL_BUILD)/$*.log || \
 	  { grep -E 'failed|violated' $(MODEL_BUILD)/$*.log; echo "$*: not the expected violation"; exit 1; }
-	@grep -E 'failed|states, |elapsed' $(MODEL_BUILD)/$*.log | tee $@
+	@grep -E 'failed|violated|states, |elapsed' $(MODEL_BUILD)/$*.log | tee $@
