@@ -272,12 +272,16 @@ to the NIC:
 
 Step 1 also clears the restart epoch, which the block sends in bit 19 of every
 control codeword's beat 0, with the epoch of the far end's last announcement in
-bit 20 (specification, section "Restart"). A port reset alone keeps the epoch,
-and flips it if the block has announced since its reset before. A restarting
-block takes the far end's answer only when the answer's bit 20 equals its own
-epoch. A far end that sends bits 19 and 20 as 0, as release 1.5 does, therefore
-brings the link up after power-up, but not after a port reset that has flipped
-the epoch to 1.
+bit 20 (specification, section "Restart"), and starts the quiet time: the block
+takes no restart answer until 4,095 clk_port cycles after both resets have been
+released. The link therefore comes up about 3.7 us after power-up, and as long
+after any reset of both domains. The quiet time assumes that the line's round
+trip, with both blocks, is shorter than 4,095 cycles, which is more than twenty
+times the loop that the specification sizes the slots for (section "Line round
+trip"). A port reset alone keeps the epoch (interface, section "Settings"). A
+restarting block takes the far end's answer only when the answer's bit 20 equals
+its own epoch and that epoch is confirmed, so a far end that sends bits 19 and 20
+as 0, as release 1.5 does, never brings the link up.
 
 Scan chains
 ===========

@@ -241,9 +241,17 @@ reset, reach clk_port within 17 ns of that last edge. The clk_port copies of the
 settings are not cleared by the clk_port reset, so the port comes out of reset with
 the register block's values.
 
-The restart epoch (specification, section "Restart") is kept through the clk_port
-reset as well. It is cleared once ``ahb_hresetn`` has been low for an hclk edge and
-then three clk_port edges while ``port_rst_n`` is low, as at power-up.
+The restart epoch and its confirmed flag (specification, section "Restart") are
+kept through the clk_port reset as well. Once ``ahb_hresetn`` has been low for an
+hclk edge and then three clk_port edges while ``port_rst_n`` is low, as at
+power-up, the epoch is cleared to 0, unconfirmed, and the quiet time starts. It
+lasts until 4,095 clk_port cycles after the later of ``ahb_hresetn`` and
+``port_rst_n`` has risen, give or take the three edges of the synchronizer. In
+that time the port takes no restart answer, so the link comes up no earlier than
+that after a reset of both domains. A port reset alone keeps the epoch: it flips
+the epoch if the handshake had completed, and marks it unconfirmed if the port
+was still restarting and had announced since the reset before. An unconfirmed
+epoch costs one more answer from the far end before the link is up.
 
 FIRST_SET is read only when a clk_port reset ends. Software writes it before it
 releases ``port_rst_n``, or resets the port after writing it. Its value times the

@@ -156,9 +156,7 @@ Beat 0 bits  Field        Meaning
                           answer
 [18]         restart_ack  the sender has seen the peer's restart_req and set its
                           receive state from it
-[19]         epoch        the sender's restart epoch, which flips as a clk_port
-                          reset of the sender starts, if the sender has
-                          announced since its previous reset
+[19]         epoch        the sender's restart epoch (section `Restart`_)
 [20]         peer_epoch   the epoch of the last announcement that the sender
                           took from the peer, 0 after the sender's reset
 [31:21]      zero
@@ -702,8 +700,10 @@ meet merge into one codeword.
    ``pcs_tx`` 17 cycles after the last beat of the set's last parity on
    ``pcs_rx``.
 2. nak_count changes.
-3. restart_req or restart_ack changes, or a control codeword with restart_ack = 1
-   arrives while this block is not restarting.
+3. restart_req or restart_ack changes, the epoch flips in step 2 of section
+   `Restart`_, the peer_epoch changes while this block is peer-restarting, or a
+   control codeword with restart_ack = 1 arrives while this block is not
+   restarting.
 4. 256 cycles have passed since the last control codeword was sent, and at least
    one of these holds: this block's transmit has unacknowledged data, the receiver
    waits for a replay, the restart handshake is incomplete, or the acknowledge has
@@ -776,11 +776,12 @@ sequence, FIRST_SET times the set length. The handshake runs as follows.
    is the start of its oldest set still held. A peer that is already
    peer-restarting takes every further announcement in the same way.
 2. The restarting block receives restart_ack = 1 with a peer_epoch equal to its own
-   epoch. It sets R to the peer's base and g = R - 1, clears restart_req and is no
-   longer restarting. An answer with the other peer_epoch is ignored, because the
-   peer sent it before it took an announcement of this epoch. That covers an answer
-   to an announcement from before the block's latest reset, and one that the peer
-   repeats after a newer announcement was lost on the line. The block keeps
+   epoch, outside the quiet time, while its epoch is confirmed (see the epoch rules
+   below). It sets R to the peer's base and g = R - 1, clears restart_req and is no
+   longer restarting. An answer with the other peer_epoch, or one in the quiet
+   time, is ignored. An answer with its own epoch while that epoch is unconfirmed
+   is not taken either: the block flips its epoch, marks it confirmed and asks for
+   a control codeword, which announces the new epoch at once. The block keeps
    repeating its announcement at the repeat interval, and a peer that is already
    peer-restarting answers the repeat at its own next repeat (rule 4 of section
    `Control codeword requests`_), so a lost announcement costs at most two repeat
@@ -802,17 +803,48 @@ codeword with restart_req or restart_ack set becomes the sender's reference with
 a replay. A block takes no acknowledge while it is restarting, nor from any control codeword
 with restart_req = 1, because the peer's R has not yet been set from a base.
 
-The epoch is the one piece of the restart state that the port reset keeps. It
-flips as a reset starts, but only if an announcement has started on ``pcs_tx``
-since the reset before, so resets that follow each other before any announcement
-count as one. It is cleared only while the register block is in its hclk reset
-and the port is in reset with it, so it is 0 after power-up. An hclk reset alone
-leaves it as it is. One bit tells apart consecutive epochs that announced, so two
-resets within one handshake are safe whatever is lost. Three are not. If the third
-reset comes before the peer has taken an announcement of the middle epoch (lost,
-cut by the reset, or still on the line), the epoch returns to the value of the
-peer's earlier answers, and one of those still on the line can be taken. Without
-a loss this needs the three resets within about one round trip of the line.
+The restart epoch ties an answer to an announcement. It is the one piece of the
+restart state that the port reset keeps, together with a flag that says whether
+it is *confirmed*. The rule is that an answer taken in step 2 was sent by the peer
+after it took an announcement that the block sent since its latest reset. The
+epoch and the flag change as follows:
+
+* A port reset that starts after the block has left restarting flips the epoch
+  and marks it confirmed. The peer took an announcement of the old epoch and has
+  seen none of the new one.
+* A port reset that starts while the block is restarting, after an announcement
+  has started on ``pcs_tx`` since the reset before, keeps the epoch and marks it
+  unconfirmed, because the peer may still answer an announcement of this epoch
+  sent before the reset. A reset before any announcement changes neither.
+* A reset of both domains clears the epoch to 0, marks it unconfirmed and starts
+  the quiet time. The clear happens only while the register block is in its hclk
+  reset and the port is in reset with it, so it also happens at power-up. An hclk
+  reset alone changes neither.
+* While the block is restarting with an unconfirmed epoch, an answer outside the
+  quiet time that returns the epoch flips it and marks it confirmed, as in step 2.
+
+The line keeps the order of codewords. Announcements of one epoch value therefore
+follow each other on the line, and the value changes only when the block knows
+that the peer has taken an announcement of the current value: at a reset after a
+completed handshake, and at the flip of step 2. Every announcement of the other
+value went before, so the peer can neither take one again nor send an answer to
+one after the answer that showed the current value. After a flip the new value
+has been announced only since the latest reset, so an answer that returns it
+answers one of those announcements. This holds for any number of resets within
+one handshake and for any losses.
+
+After a reset of both domains the block has no record of what it sent before, and
+an answer to an announcement from before the reset, or one that the peer sends
+for such an announcement still on the line, carries the same fields as a new
+one. No rule can tell them apart without a bound on the line's delay. The quiet
+time gives that bound: for 4,095 cycles (about 3.6 us) after the clear ends no
+answer counts, so everything sent before the reset has arrived or been lost, and
+so has every answer to it. That is more than twenty times the loop of section
+`Line round trip`_. After the quiet time the peer's answers tell of its present
+state, and the confirmation covers a peer that still answers an announcement of
+epoch 0 from before the reset. The restart after a reset of both domains
+therefore takes the quiet time and two answers, and the restart after power-up
+as well.
 
 The control codeword with restart_req = 0 that ends step 2 can be lost. Rule 3 of
 section `Control codeword requests`_ then makes the block send another for as long
@@ -964,6 +996,11 @@ enables fall and the interrupt is masked. The clk_port logic keeps its state, an
 the counters as software reads them start again from zero. Transmit stops taking MAC codewords at the next boundary, and an open
 set is closed with fillers and its parity. The receiver drops numbered arrivals
 until receive is enabled again, and then sends a NAK if it dropped any.
+
+*Both resets.* With ``port_rst_n`` low through an hclk edge of the hclk reset and
+three clk_port edges after it, the block does what each reset does alone, and it
+also clears the restart epoch and starts the quiet time (section `Restart`_), as
+at power-up.
 
 The outcome of every access that meets a reset is given in "Balonne-LLR
 interface".
