@@ -77,15 +77,22 @@ module llr_retry_ctrl (
   assign tx_link_up = link_up;
   assign rx_link_up = ~ctrl_restart_req;
 
-  // Restart epoch. It flips as a port reset starts, if an announcement of the
-  // epoch has started on pcs_tx, and is kept through the reset. An answer that
-  // returns it was sent after the peer took an announcement of this epoch. An
-  // answer to an earlier announcement, whether the peer sent it before our reset
-  // or repeats it after our newer announcement was lost, returns the other value.
-  // Resets that follow each other before any announcement leave the epoch as it
-  // is, so the peer's answers to the epoch before them still differ.
+  // Restart epoch. It is kept through a port reset, with a flag that says
+  // whether the peer may still answer an announcement of this epoch that went
+  // before the latest reset (unconfirmed). A port reset that starts after the
+  // handshake has completed flips the epoch: the peer took the old one and has
+  // seen none of the new. A port reset that starts while restarting, after an
+  // announcement, keeps the epoch and marks it unconfirmed. An answer that
+  // returns an unconfirmed epoch shows that the peer has passed every
+  // announcement of the other value, so the epoch flips and is confirmed, and
+  // only an announcement sent since then can bring the new value back. A reset of
+  // both domains clears the epoch to 0, unconfirmed, and starts the quiet time,
+  // during which no answer counts, so that the line can deliver everything sent
+  // before that reset.
   reg port_reset_seen;
   reg announced;
+  reg epoch_unconfirmed;
+  reg [11:0] quiet_count;
 
   always @(posedge clk) begin
     port_reset_seen <= rst;
@@ -98,16 +105,42 @@ module llr_retry_ctrl (
       announced <= 1'b1;
   end
 
+  wire reset_start = rst & ~port_reset_seen;
+  wire quiet = quiet_count != 12'd0;
+  wire answer_seen = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req & ~quiet & (rx_ctrl_peer_epoch == ctrl_epoch);
+  wire epoch_confirmed_now = answer_seen & epoch_unconfirmed;
+
   always @(posedge clk) begin
     if (epoch_clear & rst)
       ctrl_epoch <= 1'b0;
-    else if (rst & ~port_reset_seen & announced)
+    else if (reset_start & ~ctrl_restart_req)
       ctrl_epoch <= ~ctrl_epoch;
+    else if (~rst & epoch_confirmed_now)
+      ctrl_epoch <= ~ctrl_epoch;
+  end
+
+  always @(posedge clk) begin
+    if (epoch_clear & rst)
+      epoch_unconfirmed <= 1'b1;
+    else if (reset_start & ~ctrl_restart_req)
+      epoch_unconfirmed <= 1'b0;
+    else if (reset_start & announced)
+      epoch_unconfirmed <= 1'b1;
+    else if (~rst & epoch_confirmed_now)
+      epoch_unconfirmed <= 1'b0;
+  end
+
+  // The quiet time lasts 4,095 cycles, about 3.6 us, after the clear ends
+  always @(posedge clk) begin
+    if (epoch_clear & rst)
+      quiet_count <= 12'hfff;
+    else if (quiet)
+      quiet_count <= quiet_count - 12'd1;
   end
 
   // restart handshake
   wire peer_announce = rx_ctrl_valid & rx_ctrl_restart_req;
-  wire peer_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ctrl_restart_req & (rx_ctrl_peer_epoch == ctrl_epoch);
+  wire peer_answer = answer_seen & ~epoch_unconfirmed;
 
   always @(posedge clk_repair) begin
     if (rst)
@@ -115,6 +148,9 @@ module llr_retry_ctrl (
     else if (peer_announce)
       ctrl_peer_epoch <= rx_ctrl_epoch;
   end
+
+  // An announcement of another epoch changes the answer
+  wire peer_epoch_change = peer_announce & ctrl_restart_ack & (rx_ctrl_epoch != ctrl_peer_epoch);
 
   wire peer_done = rx_ctrl_valid & ~rx_ctrl_restart_req & ctrl_restart_ack;
 
@@ -305,7 +341,8 @@ module llr_retry_ctrl (
   // answer, so it gets another one at once.
   wire stale_answer = rx_ctrl_valid & rx_ctrl_restart_ack & ~ctrl_restart_req;
 
-  wire request_event = rx_ack_passed | rx_nak | restart_change | repeat_due | below_due | stale_answer;
+  wire request_event = rx_ack_passed | rx_nak | restart_change | repeat_due | below_due | stale_answer |
+                       epoch_confirmed_now | peer_epoch_change;
 
   // The framer latches the fields a cycle before it reports ctrl_taken, so an
   // event in that cycle, and the ack field of that cycle, belong to the next
