@@ -29,7 +29,12 @@ const
   ANSWER_BASE: 2;           -- taken only when its ack is our own base
   ANSWER_EPOCH: 3;          -- taken only when its peer_epoch is our own epoch
   RULE_ANSWER: ANSWER_EPOCH;
-  RULE_FLIP: true;          -- a reset flips the epoch only if the epoch has announced
+  RULE_CONFIRM: true;       -- the epoch flips after a completed handshake and is confirmed by an answer
+  RULE_FLIP: true;          -- without RULE_CONFIRM: a reset flips the epoch only if the epoch has announced
+  CLEAR_UNCONFIRMED: true;  -- a reset of both domains leaves the epoch unconfirmed
+  RULE_QUIET: true;         -- after a reset of both domains no answer counts until the lines hold nothing from before it
+  CLEARS_A: 0;              -- resets of A that are resets of both domains, which clear the epoch
+  CLEARS_B: 0;
 
 type
   seq_t: 0..MODULUS-1;
@@ -54,6 +59,8 @@ type
     restart_epoch: bit_t;
     peer_epoch: bit_t;
     base: seq_t;
+    old_a: boolean;         -- sent before A's latest reset of both domains, or by B while such a codeword was on its way to B
+    old_b: boolean;         -- the same for B
   end;
 
   line_t: record
@@ -104,6 +111,9 @@ type
     -- it took from B, which its answer returns as ack
     taken: seq_t;
     restart_epoch: bit_t;
+    unconfirmed: boolean;   -- the peer may still answer an announcement of the epoch from before the reset
+    clears: 0..CLEARS_A;
+    quiet: boolean;         -- since a reset of both domains, until the lines hold nothing from before it
     peer_epoch: bit_t;
   end;
 
@@ -128,6 +138,9 @@ type
     resets: 0..RESETS_B;
     base: seq_t;            -- chosen at each reset, so two resets can announce different bases
     restart_epoch: bit_t;
+    unconfirmed: boolean;
+    clears: 0..CLEARS_B;
+    quiet: boolean;
     peer_epoch: bit_t;
   end;
 
@@ -191,16 +204,42 @@ end;
 
 -- line
 
-procedure push(var line: line_t; w: word_t);
+-- A sends w: it is from before B's reset of both domains if it may tell of a codeword still on
+-- its way from before that reset
+procedure push(var line: line_t; sent: word_t);
+var i: 0..BACK;
+    w: word_t;
 begin
   assert line.count < LINE "line full";
+  w := sent;
+  w.old_a := false;
+  w.old_b := false;
+  for i := 0 to BACK - 1 do
+    if i < BA.count then
+      if BA.word[i].old_b then
+        w.old_b := true;
+      endif;
+    endif;
+  endfor;
   line.word[line.count] := w;
   line.count := line.count + 1;
 end;
 
-procedure send_back(w: word_t);
+procedure send_back(sent: word_t);
+var i: 0..LINE;
+    w: word_t;
 begin
   assert BA.count < BACK "line full";
+  w := sent;
+  w.old_a := false;
+  w.old_b := false;
+  for i := 0 to LINE - 1 do
+    if i < AB.count then
+      if AB.word[i].old_a then
+        w.old_a := true;
+      endif;
+    endif;
+  endfor;
   BA.word[BA.count] := w;
   BA.count := BA.count + 1;
 end;
@@ -350,11 +389,18 @@ begin
     endif;
     -- An answer to an announcement from before the reset, or one repeated after
     -- our latest announcement was lost, leaves the peer on an older base.
-    if w.rack & answers(w, A.announced, a_base(), A.restart_epoch) then
-      A.restarting := false;
-      A.request := true;
-      A.nakref := w.nak;
-      A.taken := w.base;
+    if w.rack & !A.quiet & answers(w, A.announced, a_base(), A.restart_epoch) then
+      if RULE_CONFIRM & A.unconfirmed then
+        -- the peer may have sent it for an older announcement of this epoch
+        A.unconfirmed := false;
+        A.restart_epoch := 1 - A.restart_epoch;
+        A.request := true;
+      else
+        A.restarting := false;
+        A.request := true;
+        A.nakref := w.nak;
+        A.taken := w.base;
+      endif;
     endif;
     return;
   endif;
@@ -649,11 +695,17 @@ begin
     B.request := true;
   endif;
   if w.rack & B.restarting then
-    if answers(w, B.announced, B.base, B.restart_epoch) then
-      B.restarting := false;
-      B.request := true;
-      clear_receive(w.base);
-      Seen.rewound := true;
+    if !B.quiet & answers(w, B.announced, B.base, B.restart_epoch) then
+      if RULE_CONFIRM & B.unconfirmed then
+        B.unconfirmed := false;
+        B.restart_epoch := 1 - B.restart_epoch;
+        B.request := true;
+      else
+        B.restarting := false;
+        B.request := true;
+        clear_receive(w.base);
+        Seen.rewound := true;
+      endif;
     endif;
   elsif w.rack then
     -- the peer has not seen our restart_req = 0 yet, so it gets another control
@@ -757,6 +809,9 @@ begin
   A.resets := 0;
   A.taken := 0;
   A.restart_epoch := 0;
+  A.unconfirmed := false;
+  A.clears := 0;
+  A.quiet := false;
   A.peer_epoch := 0;
 
   undefine B;
@@ -770,6 +825,9 @@ begin
   B.resets := 0;
   B.base := 0;
   B.restart_epoch := 0;
+  B.unconfirmed := false;
+  B.clears := 0;
+  B.quiet := false;
   B.peer_epoch := 0;
 
   undefine AB;
@@ -878,9 +936,10 @@ begin
   A.retry := true;
 end;
 
-ruleset chosen: 0..FIRST_SETS - 1 do
+ruleset chosen: 0..FIRST_SETS - 1; both: boolean do
   rule "A clk_port reset"
-    A.resets < RESETS_A & (!NEW_BASES | A.resets = 0 | chosen * SETLEN != A.first[A.epoch])
+    A.resets < RESETS_A & (!both | A.clears < CLEARS_A)
+    & (!NEW_BASES | A.resets = 0 | chosen * SETLEN != A.first[A.epoch])
     & (QUIET_FROM = 0 | A.resets + 1 < QUIET_FROM | (AB.count = 0 & BA.count = 0))
   ==>
   begin
@@ -898,7 +957,30 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     undefine A.point;
     A.retry := false;
     undefine A.nakref;
-    if A.announced | !RULE_FLIP then
+    if both then
+      -- reset of both domains: epoch cleared, quiet time from here
+      A.clears := A.clears + 1;
+      A.restart_epoch := 0;
+      A.unconfirmed := RULE_CONFIRM & CLEAR_UNCONFIRMED;
+      A.quiet := RULE_QUIET;
+      for i: 0..LINE - 1 do
+        if i < AB.count then
+          AB.word[i].old_a := true;
+        endif;
+      endfor;
+      for i: 0..BACK - 1 do
+        if i < BA.count then
+          BA.word[i].old_a := true;
+        endif;
+      endfor;
+    elsif RULE_CONFIRM then
+      if !A.restarting then
+        A.restart_epoch := 1 - A.restart_epoch;
+        A.unconfirmed := false;
+      elsif A.announced then
+        A.unconfirmed := true;
+      endif;
+    elsif A.announced | !RULE_FLIP then
       A.restart_epoch := 1 - A.restart_epoch;
     endif;
     A.restarting := true;
@@ -911,6 +993,42 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     A.filling := false;
   end;
 endruleset;
+
+-- The quiet time after a reset of both domains is longer than a round trip of the line
+function old_on_line(a: boolean): boolean;
+var i: 0..LINE;
+    j: 0..BACK;
+begin
+  for i := 0 to LINE - 1 do
+    if i < AB.count then
+      if (a & AB.word[i].old_a) | (!a & AB.word[i].old_b) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for j := 0 to BACK - 1 do
+    if j < BA.count then
+      if (a & BA.word[j].old_a) | (!a & BA.word[j].old_b) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+rule "A quiet time ends"
+  A.quiet & !old_on_line(true)
+==>
+begin
+  A.quiet := false;
+end;
+
+rule "B quiet time ends"
+  B.quiet & !old_on_line(false)
+==>
+begin
+  B.quiet := false;
+end;
 
 -- A receive
 
@@ -1055,9 +1173,10 @@ begin
   B.below := false;
 end;
 
-ruleset chosen: 0..FIRST_SETS - 1 do
+ruleset chosen: 0..FIRST_SETS - 1; both: boolean do
   rule "B clk_port reset"
-    B.resets < RESETS_B & (!NEW_BASES | B.resets = 0 | chosen * SETLEN != B.base)
+    B.resets < RESETS_B & (!both | B.clears < CLEARS_B)
+    & (!NEW_BASES | B.resets = 0 | chosen * SETLEN != B.base)
     & (QUIET_FROM = 0 | B.resets + 1 < QUIET_FROM | (AB.count = 0 & BA.count = 0))
   ==>
   begin
@@ -1065,7 +1184,29 @@ ruleset chosen: 0..FIRST_SETS - 1 do
     Fresh := true;
     clear_receive(0);
     B.nak := 0;
-    if B.announced | !RULE_FLIP then
+    if both then
+      B.clears := B.clears + 1;
+      B.restart_epoch := 0;
+      B.unconfirmed := RULE_CONFIRM & CLEAR_UNCONFIRMED;
+      B.quiet := RULE_QUIET;
+      for i: 0..LINE - 1 do
+        if i < AB.count then
+          AB.word[i].old_b := true;
+        endif;
+      endfor;
+      for i: 0..BACK - 1 do
+        if i < BA.count then
+          BA.word[i].old_b := true;
+        endif;
+      endfor;
+    elsif RULE_CONFIRM then
+      if !B.restarting then
+        B.restart_epoch := 1 - B.restart_epoch;
+        B.unconfirmed := false;
+      elsif B.announced then
+        B.unconfirmed := true;
+      endif;
+    elsif B.announced | !RULE_FLIP then
       B.restart_epoch := 1 - B.restart_epoch;
     endif;
     B.restarting := true;
