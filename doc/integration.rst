@@ -273,8 +273,8 @@ to the NIC:
 Step 1 also clears the restart epoch, which the block sends in bit 19 of every
 control codeword's beat 0, with the epoch of the far end's last announcement in
 bit 20 (specification, section "Restart"), and starts the quiet time: the block
-takes no restart answer until 4,095 clk_port cycles after both resets have been
-released. The link therefore comes up about 3.7 us after power-up, and as long
+takes no restart answer until about 4,095 clk_port cycles after ``ahb_hresetn``
+has been released (interface, section "Settings"). The link therefore comes up about 3.7 us after power-up, and as long
 after any reset of both domains. The quiet time assumes that the line's round
 trip, with both blocks, is shorter than 4,095 cycles, which is more than twenty
 times the loop that the specification sizes the slots for (section "Line round

@@ -244,11 +244,12 @@ the register block's values.
 The restart epoch and its confirmed flag (specification, section "Restart") are
 kept through the clk_port reset as well. Once ``ahb_hresetn`` has been low for an
 hclk edge and then three clk_port edges while ``port_rst_n`` is low, as at
-power-up, the epoch is cleared to 0, unconfirmed, and the quiet time starts. It
-lasts until 4,095 clk_port cycles after the later of ``ahb_hresetn`` and
-``port_rst_n`` has risen, give or take the three edges of the synchronizer. In
-that time the port takes no restart answer, so the link comes up no earlier than
-that after a reset of both domains. A port reset alone keeps the epoch: it flips
+power-up, the epoch is cleared to 0, unconfirmed. The clear lasts while both
+conditions hold, and the quiet time then runs for 4,095 clk_port cycles. It thus
+ends 4,095 cycles after the earlier of two edges: the third clk_port edge after
+the hclk edge that first samples ``ahb_hresetn`` high, and the end of the clk_port
+reset. In that time the port takes no restart answer, so the link comes up no
+earlier than that after a reset of both domains. A port reset alone keeps the epoch: it flips
 the epoch if the handshake had completed, and marks it unconfirmed if the port
 was still restarting and had announced since the reset before. An unconfirmed
 epoch costs one more answer from the far end before the link is up.
