@@ -3,10 +3,10 @@
 It frames, numbers and checks whole codewords and keeps no notion of cycles.
 Choices that depend on timing are left to the caller: where control codewords
 fall (control_allowed() says where one may), when the MAC has been silent long
-enough for fillers, when the replay timer expires, and how late control
-codewords reach the peer, and how many arrivals a rebuild and the reader take
-(see Receiver). Receive disable, the repeat timer and the sender's part of a peer
-restart are not modelled.
+enough for fillers, when the replay timer expires, when the restart quiet time
+ends (see RestartEpoch), how late control codewords reach the peer, and how
+many arrivals a rebuild and the reader take (see Receiver). Receive disable,
+the repeat timer and the sender's part of a peer restart are not modelled.
 """
 
 from collections import deque, namedtuple
@@ -411,19 +411,19 @@ class Receiver:
     arrivals that come in while one rebuild runs (0 rebuilds at the judging
     arrival), and reader_rate is the number of data codewords the reader can
     deliver per arrival (None delivers at once). idle() stands for a silent line.
-    epoch is this block's restart epoch since its latest reset (0 after
-    power-up, see RestartEpoch), which the peer's answer must return as its
-    peer_epoch.
+    A Receiver is the state just after a port reset. epoch is the block's
+    RestartEpoch, which outlives it and holds the restarting state. By default
+    it is a new one, as after power-up, so no answer counts until the caller
+    ends its quiet time.
     """
 
-    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None, epoch=0):
+    def __init__(self, depth, repair_enable=True, repair_arrivals=0, reader_rate=None, epoch=None):
         self.layout = SetLayout(depth)
-        self.epoch = epoch
+        self.epoch = RestartEpoch() if epoch is None else epoch
         self.peer_epoch = 0
         self.repair_enable = repair_enable
         self.repair_arrivals = repair_arrivals
         self.reader_rate = reader_rate
-        self.restarting = True
         self.peer_restarting = False
         self.nak_count = 0
         self.control_request = False
@@ -458,6 +458,10 @@ class Receiver:
         self.acked_set = base
 
     @property
+    def restarting(self):
+        return self.epoch.restarting
+
+    @property
     def link_up(self):
         return not self.restarting and not self.peer_restarting
 
@@ -474,7 +478,7 @@ class Receiver:
 
     def fields(self, base):
         return ControlFields(self.acknowledge(), self.nak_count, int(self.restarting),
-                             int(self.peer_restarting), base, self.epoch, self.peer_epoch)
+                             int(self.peer_restarting), base, self.epoch.value, self.peer_epoch)
 
     def receive(self, codeword):
         self.rx_codewords += 1
@@ -770,51 +774,85 @@ class Receiver:
         self.controls.append(fields)
         if fields.restart_req:
             self._clear(fields.base)
-            self.peer_epoch = fields.epoch
-            if not self.peer_restarting:
+            if not self.peer_restarting or fields.epoch != self.peer_epoch:
                 self.control_request = True
+            self.peer_epoch = fields.epoch
             self.peer_restarting = True
-        # An answer with the other peer_epoch was sent before the peer took an
-        # announcement of our epoch, even when its ack happens to be our base.
-        if fields.restart_ack and self.restarting and fields.peer_epoch == self.epoch:
-            self._clear(fields.base)
-            self.restarting = False
-            self.control_request = True
+
+        # An answer that returns an unconfirmed epoch only flips it, and the
+        # new value goes out at once in an announcement of its own.
+        if fields.restart_ack and self.restarting:
+            value = self.epoch.value
+            if self.epoch.answer(fields.peer_epoch):
+                self._clear(fields.base)
+                self.control_request = True
+            elif self.epoch.value != value:
+                self.control_request = True
+
         if not fields.restart_req and self.peer_restarting:
             self.peer_restarting = False
             self.control_request = True
 
 
 class RestartEpoch:
-    """Restart epoch of one block across its resets.
+    """Restart epoch of one block across its resets, with its confirmed flag.
 
-    A port reset flips it as the reset starts, but only if an announcement has
-    started on pcs_tx since the reset before. A port reset taken together with
-    the register block's hclk reset clears it, so it is 0 after power-up.
+    A new one is the state after power-up: epoch 0, unconfirmed, restarting and
+    in the quiet time. The caller ends the quiet time with end_quiet(), 4,095
+    cycles after the clear of both domains ends. announce() stands for an
+    announcement that starts on pcs_tx, and answer() for a restart_ack = 1 that
+    arrives while the block is restarting.
     """
 
     def __init__(self):
         self.value = 0
+        self.confirmed = False
+        self.quiet = True
+        self.restarting = True
         self.announced = False
 
     def announce(self):
         self.announced = True
 
     def port_reset(self, hclk_reset=False):
-        if self.announced:
-            self.value ^= 1
-        self.announced = False
         if hclk_reset:
             self.value = 0
+            self.confirmed = False
+            self.quiet = True
+        elif not self.restarting:
+            self.value ^= 1
+            self.confirmed = True
+        elif self.announced:
+            self.confirmed = False
+        self.restarting = True
+        self.announced = False
         return self.value
 
+    def end_quiet(self):
+        self.quiet = False
 
-def restart_preamble(peer_base=0, own_base=0, own_epoch=0, peer_epoch=0):
-    """Control codewords of a peer that restarts with this block and answers it.
+    def answer(self, peer_epoch):
+        """Returns True when the answer ends the restart."""
+        if not self.restarting or self.quiet or peer_epoch != self.value:
+            return False
+        if not self.confirmed:
+            self.value ^= 1
+            self.confirmed = True
+            return False
+        self.restarting = False
+        return True
 
-    Both come from power-up by default, so the peer announces epoch 0. The
-    answer returns the block's epoch as peer_epoch and, as a fresh answer, the
-    block's base as ack.
+
+def restart_preamble(peer_base=0, own_base=0):
+    """Control codewords of a peer that comes up from power-up with this block.
+
+    They are sent after the quiet time. The peer announces epoch 0, and its
+    first answer returns our epoch 0, which flips ours to 1. That answer also
+    announces the peer's own epoch 1, because our answer to its announcement
+    has flipped it in the same way. The second answer returns 1 and ends the
+    restart at both ends, so it clears restart_req. Both answers carry our base
+    as ack, as every fresh answer does.
     """
-    return [control_codeword(ControlFields(0, 0, 1, 0, peer_base, peer_epoch, 0)),
-            control_codeword(ControlFields(own_base, 0, 0, 1, peer_base, peer_epoch, own_epoch))]
+    return [control_codeword(ControlFields(0, 0, 1, 0, peer_base, 0, 0)),
+            control_codeword(ControlFields(own_base, 0, 1, 1, peer_base, 1, 0)),
+            control_codeword(ControlFields(own_base, 0, 0, 1, peer_base, 1, 1))]

@@ -34,6 +34,7 @@ def bitwise_crc(beats, tag):
 def linked_pair(depth, first_set=0):
     transmitter = Transmitter(depth, first_set)
     receiver = Receiver(depth)
+    receiver.epoch.end_quiet()
     for codeword in restart_preamble(transmitter.base()):
         receiver.receive(codeword)
     transmitter.take_control(receiver.fields(0))
@@ -420,6 +421,7 @@ class ReceiveTest(unittest.TestCase):
         # about 70 cycles spans 5 arrivals and the reader delivers 10/7 per arrival.
         transmitter, _ = linked_pair(depth, first_set)
         receiver = Receiver(depth, repair_arrivals=5, reader_rate=10 / 7)
+        receiver.epoch.end_quiet()
         for codeword in restart_preamble(transmitter.base()):
             receiver.receive(codeword)
         return transmitter, receiver
@@ -571,6 +573,7 @@ class ReceiveTest(unittest.TestCase):
 
         transmitter = EagerTransmitter(3)
         receiver = Receiver(3, repair_arrivals=30)
+        receiver.epoch.end_quiet()
         for codeword in restart_preamble(transmitter.base()):
             receiver.receive(codeword)
         transmitter.take_control(receiver.fields(0))
@@ -865,65 +868,273 @@ class ReceiveTest(unittest.TestCase):
         self.assertEqual(receiver.resolve, 0)
 
 
+class Block:
+    """One end of a link in the restart tests, with the epoch that outlives its resets."""
+
+    def __init__(self, depth=3, first_set=0):
+        self.depth = depth
+        self.epoch = RestartEpoch()
+        self.start(first_set)
+
+    def start(self, first_set):
+        self.transmitter = Transmitter(self.depth, first_set)
+        self.receiver = Receiver(self.depth, epoch=self.epoch)
+
+    def reset(self, first_set, hclk_reset=False):
+        self.epoch.port_reset(hclk_reset)
+        self.start(first_set)
+
+    def control(self):
+        fields = self.receiver.fields(self.transmitter.base())
+        if fields.restart_req:
+            self.epoch.announce()
+        self.receiver.control_request = False
+        return control_codeword(fields)
+
+    def receive(self, codeword):
+        return self.receiver.receive(codeword)
+
+
+def exchange(block, peer, rounds=4):
+    for _ in range(rounds):
+        if block.receiver.link_up and peer.receiver.link_up:
+            return
+        peer.receive(block.control())
+        block.receive(peer.control())
+
+
+def linked_blocks(depth=3, first_set=0):
+    block, peer = Block(depth, first_set), Block(depth, 40)
+    block.epoch.end_quiet()
+    peer.epoch.end_quiet()
+    exchange(block, peer)
+    if not (block.receiver.link_up and peer.receiver.link_up):
+        raise AssertionError("the power-up handshake did not complete")
+    return block, peer
+
+
 class RestartTest(unittest.TestCase):
     """Restart handshake: which answer a restarting block takes, and what a peer answers."""
 
     def setUp(self):
         self.rng = random.Random(14)
 
-    def test_epoch_flips_only_after_an_announcement(self):
-        epoch = RestartEpoch()
-        self.assertEqual(epoch.port_reset(hclk_reset=True), 0)
-        epoch.announce()
-        self.assertEqual(epoch.port_reset(), 1)
-        # Resets back to back before any announcement count as one epoch
-        self.assertEqual(epoch.port_reset(), 1)
-        self.assertEqual(epoch.port_reset(), 1)
-        epoch.announce()
-        self.assertEqual(epoch.port_reset(), 0)
-        epoch.announce()
-        self.assertEqual(epoch.port_reset(hclk_reset=True), 0)
-        epoch.announce()
-        self.assertEqual(epoch.port_reset(), 1)
-        self.assertEqual(epoch.port_reset(hclk_reset=True), 0)
+    def assert_stream_delivered(self, block, peer, base):
+        self.assertTrue(block.receiver.link_up and peer.receiver.link_up)
+        self.assertEqual(peer.receiver.resolve, base)
+        stream = send_set(block.transmitter, [random_payload(self.rng) for _ in range(24)])
+        delivered = []
+        for codeword in stream:
+            delivered += peer.receive(codeword)
+        self.assertEqual(delivered, [codeword for codeword in stream if codeword.code < FILLER_BASE])
+        self.assertEqual(delivered[0].seq, base)
 
-    def test_answer_needs_own_epoch(self):
-        # The block announced after power-up and was reset, so its epoch is 1 and
-        # the peer's answer to the earlier announcement returns 0.
-        receiver = Receiver(3, epoch=1)
-        for codeword in restart_preamble(1080, 2349):
+    def test_power_up_needs_quiet_time_and_two_answers(self):
+        receiver = Receiver(3)
+        preamble = restart_preamble(1080, 0)
+        for codeword in preamble:
             receiver.receive(codeword)
         self.assertTrue(receiver.restarting)
-        self.assertFalse(receiver.link_up)
-        receiver.receive(restart_preamble(1080, 2349, own_epoch=1)[1])
-        self.assertFalse(receiver.restarting)
+        self.assertEqual((receiver.epoch.value, receiver.epoch.confirmed), (0, False))
+
+        receiver.epoch.end_quiet()
+        receiver.control_request = False
+        receiver.receive(preamble[1])
+        self.assertTrue(receiver.restarting)
+        self.assertEqual((receiver.epoch.value, receiver.epoch.confirmed), (1, True))
+        self.assertTrue(receiver.control_request)
+        fields = receiver.fields(0)
+        self.assertEqual((fields.restart_req, fields.restart_ack, fields.epoch, fields.peer_epoch), (1, 1, 1, 1))
+        receiver.receive(preamble[2])
         self.assertTrue(receiver.link_up)
         self.assertEqual(receiver.resolve, 1080)
 
+    def test_power_up_pair_links(self):
+        block, peer = linked_blocks(3, 5)
+        self.assertEqual((block.epoch.value, block.epoch.confirmed), (1, True))
+        self.assertEqual((peer.epoch.value, peer.epoch.confirmed), (1, True))
+        self.assert_stream_delivered(block, peer, 135)
+
+    def test_both_resets_clear_and_start_quiet_time(self):
+        block, peer = linked_blocks()
+        block.reset(17, hclk_reset=True)
+        peer.receive(block.control())
+        answer = peer.control()
+        self.assertEqual(control_fields(answer).peer_epoch, 0)
+
+        # In the quiet time even an answer to our own announcement is ignored
+        block.receive(answer)
+        self.assertTrue(block.receiver.restarting)
+        self.assertEqual((block.epoch.value, block.epoch.confirmed, block.epoch.quiet), (0, False, True))
+
+        block.epoch.end_quiet()
+        block.receive(answer)
+        self.assertTrue(block.receiver.restarting)
+        self.assertEqual((block.epoch.value, block.epoch.confirmed), (1, True))
+        exchange(block, peer)
+        self.assert_stream_delivered(block, peer, 459)
+
+    def test_reset_after_handshake_flips_and_confirms(self):
+        block, peer = linked_blocks()
+        block.reset(5)
+        self.assertEqual((block.epoch.value, block.epoch.confirmed), (0, True))
+        # A second reset before any announcement changes neither
+        block.reset(5)
+        self.assertEqual((block.epoch.value, block.epoch.confirmed), (0, True))
+
+        # The answer to the earlier announcement returns 1 and is ignored
+        block.receive(control_codeword(ControlFields(0, 0, 0, 1, 1080, 1, 1)))
+        self.assertTrue(block.receiver.restarting)
+        self.assertEqual(block.epoch.value, 0)
+
+        # A confirmed epoch needs one answer
+        peer.receive(block.control())
+        block.receive(peer.control())
+        self.assertFalse(block.receiver.restarting)
+        self.assertEqual(block.epoch.value, 0)
+        exchange(block, peer)
+        self.assert_stream_delivered(block, peer, 135)
+
+    def test_reset_while_restarting_keeps_epoch_unconfirmed(self):
+        block, peer = linked_blocks()
+        block.reset(10)
+        value = block.epoch.value
+        peer.receive(block.control())
+        block.reset(20)
+        self.assertEqual((block.epoch.value, block.epoch.confirmed), (value, False))
+
+        # The peer's answer to 270 returns the kept epoch
+        block.receive(peer.control())
+        self.assertTrue(block.receiver.restarting)
+        self.assertEqual((block.epoch.value, block.epoch.confirmed), (1 - value, True))
+        exchange(block, peer)
+        self.assert_stream_delivered(block, peer, 540)
+
+    def test_answer_flips_and_confirms_unconfirmed_epoch(self):
+        receiver = Receiver(3)
+        receiver.epoch.end_quiet()
+        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 1080, 1, 0)))
+        receiver.control_request = False
+        receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080, 1, 0)))
+        self.assertTrue(receiver.restarting)
+        self.assertTrue(receiver.control_request)
+        self.assertEqual((receiver.epoch.value, receiver.epoch.confirmed), (1, True))
+        # The answer had restart_req = 0, so only restarting is left
+        self.assertEqual(receiver.fields(2349), ControlFields(1080, 0, 1, 0, 2349, 1, 1))
+
+        # Repeats of that answer now return the other value
+        for _ in range(3):
+            receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080, 1, 0)))
+        self.assertTrue(receiver.restarting)
+        self.assertEqual(receiver.epoch.value, 1)
+        receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080, 1, 1)))
+        self.assertFalse(receiver.restarting)
+
+    def test_both_resets_within_one_handshake(self):
+        # Both resets within one handshake that began at a reset of both domains or
+        # of the port alone, with the announcement after them lost. The peer repeats
+        # its answer to the earlier one, which returns epoch 0 like every answer to
+        # the later, and the block must wait for an answer to the later.
+        for port_reset_first in (False, True):
+            with self.subTest(port_reset_first=port_reset_first):
+                block, peer = linked_blocks()
+                if port_reset_first:
+                    if block.epoch.value != 1:
+                        block.reset(1)
+                        exchange(block, peer)
+                    block.reset(229)
+                    self.assertEqual(block.epoch.value, 0)
+                else:
+                    block.reset(263, hclk_reset=True)
+                peer.receive(block.control())
+                self.assertTrue(peer.receiver.peer_restarting)
+                block.reset(46 if port_reset_first else 162, hclk_reset=True)
+                base = block.transmitter.base()
+                block.control()
+
+                stale = peer.control()
+                fields = control_fields(stale)
+                self.assertEqual((fields.restart_ack, fields.ack, fields.peer_epoch),
+                                 (1, 6183 if port_reset_first else 7101, 0))
+                block.receive(stale)
+                self.assertTrue(block.receiver.restarting)
+                block.epoch.end_quiet()
+                for _ in range(3):
+                    block.receive(stale)
+                self.assertTrue(block.receiver.restarting)
+
+                exchange(block, peer)
+                self.assert_stream_delivered(block, peer, base)
+
+    def test_third_reset_within_one_handshake(self):
+        # Three port resets within one handshake. The peer took only the first
+        # announcement and repeats its answer, which returns the epoch that the
+        # third reset left.
+        for third_sent in (True, False):
+            with self.subTest(third_announcement_sent=third_sent):
+                block, peer = linked_blocks()
+                if block.epoch.value != 0:
+                    block.reset(3)
+                    exchange(block, peer)
+                self.assertEqual(block.epoch.value, 0)
+
+                block.reset(257)
+                self.assertEqual(block.epoch.value, 1)
+                peer.receive(block.control())
+                block.reset(99)
+                block.control()
+                block.reset(34)
+                if third_sent:
+                    block.control()
+                self.assertEqual(block.epoch.value, 1)
+
+                stale = peer.control()
+                self.assertEqual((control_fields(stale).ack, control_fields(stale).peer_epoch), (6939, 1))
+                for _ in range(3):
+                    block.receive(stale)
+                self.assertTrue(block.receiver.restarting)
+                self.assertEqual((block.epoch.value, block.epoch.confirmed), (0, True))
+
+                exchange(block, peer)
+                self.assert_stream_delivered(block, peer, 918)
+
     def test_stale_answer_ignored_until_repeat_answered(self):
         # Reset twice with bases 2349 and 459 and the second announcement lost: the
-        # peer still repeats its answer to 2349 (epoch 0), and only its answer to the
-        # repeated announcement of 459 (epoch 1) ends the restart.
-        receiver = Receiver(3, epoch=1)
-        receiver.receive(restart_preamble(1080, 2349)[0])
-        self.assertTrue(receiver.peer_restarting)
+        # peer still repeats its answer to 2349, and only its answer to the repeated
+        # announcement of 459 ends the restart.
+        block, peer = linked_blocks()
+        block.reset(87)
+        peer.receive(block.control())
+        block.reset(17)
+        block.control()
+        stale = peer.control()
+        self.assertEqual(control_fields(stale).ack, 2349)
         for _ in range(3):
-            receiver.receive(control_codeword(ControlFields(2349, 0, 0, 1, 1080, 0, 0)))
-        self.assertTrue(receiver.restarting)
-        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 0, 1)))
-        self.assertFalse(receiver.restarting)
+            block.receive(stale)
+        self.assertTrue(block.receiver.restarting)
+        peer.receive(block.control())
+        answer = peer.control()
+        self.assertEqual(control_fields(answer).ack, 459)
+        block.receive(answer)
+        self.assertFalse(block.receiver.restarting)
+        exchange(block, peer)
+        self.assert_stream_delivered(block, peer, 459)
 
     def test_same_base_stale_answer_ignored(self):
         # Reset twice with the same base: the stale answer carries that base as ack
         # too, and only its peer_epoch tells it apart.
-        receiver = Receiver(3, epoch=1)
-        receiver.receive(restart_preamble(1080, 459)[0])
+        block, peer = linked_blocks()
+        block.reset(17)
+        peer.receive(block.control())
+        block.reset(17)
+        block.control()
+        stale = peer.control()
+        self.assertEqual(control_fields(stale).ack, 459)
         for _ in range(3):
-            receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 0, 0)))
-        self.assertTrue(receiver.restarting)
-        receiver.receive(control_codeword(ControlFields(459, 0, 0, 1, 1080, 0, 1)))
-        self.assertFalse(receiver.restarting)
-        self.assertEqual(receiver.resolve, 1080)
+            block.receive(stale)
+        self.assertTrue(block.receiver.restarting)
+        exchange(block, peer)
+        self.assert_stream_delivered(block, peer, 459)
 
     def test_peer_answers_latest_announcement(self):
         transmitter, receiver = linked_pair(3)
@@ -932,10 +1143,15 @@ class RestartTest(unittest.TestCase):
         self.assertTrue(receiver.control_request)
         self.assertEqual(receiver.fields(0).ack, 2349)
         self.assertEqual(receiver.fields(0).peer_epoch, 0)
+
+        # A repeat of the same epoch is answered at the peer's own next repeat
         receiver.control_request = False
-        # A repeat is answered at the peer's own next repeat, with the new base and epoch
-        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 459, 1, 0)))
+        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 2349, 0, 0)))
         self.assertFalse(receiver.control_request)
+
+        # A new epoch is answered at once, with the new base
+        receiver.receive(control_codeword(ControlFields(0, 0, 1, 0, 459, 1, 0)))
+        self.assertTrue(receiver.control_request)
         self.assertEqual(receiver.fields(0).ack, 459)
         self.assertEqual(receiver.fields(0).peer_epoch, 1)
         self.assertEqual(receiver.resolve, 459)
@@ -1090,12 +1306,17 @@ class CaseFilesTest(unittest.TestCase):
                                    ("tx_wrap_d3", 3, 7317), ("tx_full_d2", 2, 0)):
             link = "link_up.pcs.hex" if first == 0 else name + ".link.pcs.hex"
             codewords = read_codewords(os.path.join(self.folder, link))
-            self.assertEqual(control_fields(codewords[-1]).ack, first, link)
-            self.assertEqual(control_fields(codewords[-1]).peer_epoch, 0, link)
-            receiver = Receiver(depth)
-            for codeword in codewords:
-                receiver.receive(codeword)
-            self.assertTrue(receiver.link_up, link)
+            answers = [control_fields(codeword) for codeword in codewords[1:]]
+            self.assertEqual([(fields.ack, fields.peer_epoch) for fields in answers], [(first, 0), (first, 1)], link)
+
+            # Driven in the quiet time, the same codewords leave the block restarting
+            for quiet in (True, False):
+                receiver = Receiver(depth)
+                if not quiet:
+                    receiver.epoch.end_quiet()
+                for codeword in codewords:
+                    receiver.receive(codeword)
+                self.assertEqual(receiver.link_up, not quiet, link)
 
     def test_receive_outputs(self):
         for name in ("rx_repair_d3", "rx_filler_d3", "rx_damaged_tag_d3", "rx_repair_d2"):

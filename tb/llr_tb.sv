@@ -3734,22 +3734,48 @@ module llr_tb;
     if (list.size() == 0) fail($sformatf("case file %s holds no codeword", name));
   endtask
 
-  // Every case starts from power-up, so that the block announces epoch 0 as the case's
-  // link-up codewords expect
-  task automatic kat_reset(input int first_set, input string link_name);
-    codeword link[$];
+  // Every case starts from power-up, as the case's link-up codewords expect. The block
+  // takes no answer in its quiet time, so the far end starts after it. Each answer is
+  // held until the block has announced the epoch that it returns, as a far end that
+  // keeps the rules would hold it.
+  localparam int KAT_QUIET = 4095;
+
+  task automatic kat_reset(input int first_set, input string link_name, output codeword link[$]);
+    control_t fields;
+    int controls;
+    bit announced;
+    longint start;
     @(posedge clk_port);
     expected_first_seq = first_seq_of(first_set);
     bring_up(first_set, 32'h7);
-    wait_cycles(16);
+    wait_cycles(KAT_QUIET + 16);
     load_case(link_name, link);
-    foreach (link[i]) kat_rx.push_back(link[i]);
+    foreach (link[i]) begin
+      fields = control_fields(link[i]);
+      if (fields.restart_ack) begin
+        while (kat_rx.size() > 0) wait_cycles(1);
+        controls = tx_controls;
+        announced = 0;
+        start = cycle;
+        while (!announced && cycle - start < 600) begin
+          wait_cycles(1);
+          announced = tx_controls != controls && tx_last_control.restart_req && tx_last_control.restart_ack &&
+                      tx_last_control.epoch == fields.peer_epoch;
+          controls = tx_controls;
+        end
+        if (!announced)
+          fail($sformatf("%s: no control codeword with restart_req, restart_ack and epoch %0b on pcs_tx in 600 cycles, before link-up codeword %0d",
+                         link_name, fields.peer_epoch, i));
+      end
+      kat_rx.push_back(link[i]);
+    end
     wait_link_up(1000);
   endtask
 
   // The case sends no acknowledge before its end, so the block must stop where its window is full
   task automatic kat_transmit(input string name, input int first_set, input int ack_seq, input int numbered,
                               input int taken, input int after, input int after_seq);
+    codeword link[$];
     codeword mac[$];
     codeword ack[$];
     codeword expected[$];
@@ -3757,7 +3783,7 @@ module llr_tb;
     int taken_before;
     control_t peer_fields;
     // The peer answers with the block's base as ack, so a case that does not start at 0 brings its own
-    kat_reset(first_set, first_set == 0 ? "link_up.pcs.hex" : {name, ".link.pcs.hex"});
+    kat_reset(first_set, first_set == 0 ? "link_up.pcs.hex" : {name, ".link.pcs.hex"}, link);
     load_case({name, ".mac.hex"}, mac);
     load_case({name, ".pcs.hex"}, expected);
     load_case({name, ".ack.hex"}, ack);
@@ -3790,7 +3816,7 @@ module llr_tb;
     if (kat_mac.size() > 0 || mac_busy) fail($sformatf("%s: MAC codewords still waiting after the acknowledge", name));
     // The bench acknowledges the codewords that followed, so that no replay timer runs out
     if (after > 0) begin
-      peer_fields = '0;
+      peer_fields = control_fields(ack[0]);
       peer_fields.ack = kat_after_seq;
       kat_rx.push_back(control_codeword(peer_fields));
     end
@@ -3799,14 +3825,18 @@ module llr_tb;
   endtask
 
   task automatic kat_receive(input string name, input int codewords, input int erasures, input int repairs, input int delivered);
+    codeword link[$];
     codeword pcs[$];
     codeword mac[$];
     longint start;
-    kat_reset(0, "link_up.pcs.hex");
+    kat_reset(0, "link_up.pcs.hex", link);
     load_case({name, ".pcs.hex"}, pcs);
     load_case({name, ".mac.hex"}, mac);
-    // The link-up codewords of the case replace the ones kat_reset sent
-    for (int i = 2; i < pcs.size(); i++) kat_rx.push_back(pcs[i]);
+    // The case's stream opens with the link-up codewords that kat_reset has sent
+    foreach (link[i])
+      if (i >= pcs.size() || !pcs[i].same_content(link[i]))
+        fail($sformatf("%s: codeword %0d differs from link_up.pcs.hex", name, i));
+    for (int i = link.size(); i < pcs.size(); i++) kat_rx.push_back(pcs[i]);
     foreach (mac[i]) mac_board.expect_framed(mac[i]);
     start = cycle;
     while (mac_board.pending() > 0 && cycle - start < 3000) wait_cycles(10);
@@ -3822,16 +3852,16 @@ module llr_tb;
   endtask
 
   task automatic run_known_answers();
-    cycle_limit = 20000;
+    cycle_limit = 50000;
     kat_mode = 1;
     ready_mode = READY_ALWAYS;
     rx_forget(-1);
     kat_transmit("tx_full_d3", 0, 48, 48, 45, 6, 48);
     kat_transmit("tx_filler_d3", 0, 27, 27, 5, 0, 0);
     kat_transmit("tx_wrap_d3", 271, 21, 48, 45, 6, 21);
-    kat_receive("rx_repair_d3", 56, 4, 4, 48);
-    kat_receive("rx_filler_d3", 29, 2, 2, 5);
-    kat_receive("rx_damaged_tag_d3", 29, 2, 2, 24);
+    kat_receive("rx_repair_d3", 57, 4, 4, 48);
+    kat_receive("rx_filler_d3", 30, 2, 2, 5);
+    kat_receive("rx_damaged_tag_d3", 30, 2, 2, 24);
   endtask
 
   // Far end idle at a set start with its link up

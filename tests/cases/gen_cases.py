@@ -104,8 +104,8 @@ def transmit_case(files, index, name, depth, first_set, data_count):
     expected = drain(transmitter)
     taken = data_count - len(transmitter.mac_queue)
     ack_seq = transmitter.next_seq
-    # from the same peer as the link-up codewords, both epochs 0 after power-up
-    ack = control_codeword(ControlFields(ack_seq, 0, 0, 0, 0, 0, 0))
+    # from the same peer as the link-up codewords, whose epochs both end at 1
+    ack = control_codeword(ControlFields(ack_seq, 0, 0, 0, 0, 1, 1))
 
     # The sender stops where its window is full; the ack lets the rest go out.
     transmitter.take_control(ControlFields(ack_seq, 0, 0, 0, 0))
@@ -180,6 +180,7 @@ def receive_case(files, index, name, depth, data_count, damage):
     expected = [codeword for codeword in sent if codeword.code < FILLER_BASE]
     for timing in ({}, {"repair_arrivals": 5, "reader_rate": 10 / 7}):
         receiver = Receiver(depth, **timing)
+        receiver.epoch.end_quiet()
         delivered = []
         for codeword in stream:
             delivered += receiver.receive(codeword)
