@@ -7,9 +7,9 @@ module reset_x_bench;
   // since FIRST_SET is taken when a port reset ends.
   localparam integer RESET_CYCLES = 40;
   localparam integer SETTLE_CYCLES = 6;
-  localparam integer RUN_CYCLES = 3000;
-  localparam integer TRAFFIC_FROM = 900;
-  localparam integer TRAFFIC_UNTIL = 2600;
+  localparam integer RUN_CYCLES = 7500;
+  localparam integer TRAFFIC_FROM = 4900;
+  localparam integer TRAFFIC_UNTIL = 7100;
   localparam integer MID_RESET_CYCLES = 40;
 
   reg clk_port = 1'b0;
