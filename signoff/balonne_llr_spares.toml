@@ -100,25 +100,26 @@ reason = "the staged settings words are loaded in hclk only while no capture is 
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "u_ahb_regs.counter_copy[8]", "u_ahb_regs.counters[94]", "u_group_buffer.bank0_read_data[485]",
-    "u_group_buffer.bank1_read_data[101]", "u_group_buffer.bank1_read_data[397]",
-    "u_group_buffer.bank1_read_data[440]", "u_group_buffer.bank1_read_data[76]", "u_group_buffer.free_seq[3]",
-    "u_group_buffer.mac_rx_data[140]", "u_group_buffer.mac_rx_data[162]", "u_group_buffer.mac_rx_data[509]",
-    "u_group_buffer.wait_lapped", "u_group_buffer.write0_data[147]", "u_group_buffer.write0_data[388]",
-    "u_group_buffer.write0_row[4]", "u_group_buffer.write1_data[111]", "u_group_buffer.write1_data[415]",
-    "u_group_buffer.write1_data[464]", "u_repair_engine.bank[0].acc[468]", "u_repair_engine.bank[1].acc[263]",
-    "u_repair_engine.bank[1].acc[373]", "u_repair_engine.bank[1].acc[45]", "u_repair_engine.bank[1].acc[481]",
-    "u_repair_engine.bank[1].acc[72]", "u_repair_engine.bank[1].acc[95]", "u_repair_engine.bank[1].member[2]",
-    "u_repair_engine.u_crc.term[27]", "u_replay_buffer.bank0_ce_q", "u_replay_buffer.bank0_fold_q[5]",
-    "u_replay_buffer.bank0_hold[209]", "u_replay_buffer.bank0_hold[295]", "u_replay_buffer.bank0_hold[329]",
-    "u_replay_buffer.bank0_hold[463]", "u_replay_buffer.bank1_fold_q[6]", "u_replay_buffer.bank1_hold[127]",
-    "u_replay_buffer.bank1_hold[375]", "u_replay_buffer.pcs_tx_data[266]", "u_replay_buffer.pcs_tx_data[299]",
-    "u_replay_buffer.pcs_tx_data[319]", "u_replay_buffer.pcs_tx_data[435]", "u_replay_buffer.take_bank1[7]",
-    "u_retry_ctrl.en_repair", "u_rx_checker.d1_data[153]", "u_rx_checker.d2_data[294]", "u_rx_checker.d2_data[488]",
-    "u_rx_checker.good_next_set[12]", "u_rx_checker.judge_overflow", "u_rx_checker.u_crc.term[18]",
-    "u_tx_framer.beat_data[207]", "u_tx_framer.beat_data[340]", "u_tx_framer.beat_data[85]",
-    "u_tx_framer.d1_data[11]", "u_tx_framer.d1_data[228]", "u_tx_framer.d1_data[35]", "u_tx_framer.d2_data[106]",
-    "u_tx_framer.en_replay0", "u_tx_framer.first_seq[7]", "u_tx_framer.track_seq[10]"]
+except = ["spare_*", "u_ahb_regs.counter_copy[199]", "u_ahb_regs.counters[87]",
+    "u_group_buffer.bank0_read_data[503]", "u_group_buffer.bank0_read_data[505]",
+    "u_group_buffer.bank1_read_data[13]", "u_group_buffer.bank1_read_data[191]",
+    "u_group_buffer.bank1_read_data[358]", "u_group_buffer.bank1_read_data[395]", "u_group_buffer.deliver0_ready",
+    "u_group_buffer.mac_rx_data[112]", "u_group_buffer.mac_rx_data[275]", "u_group_buffer.resolve_set[7]",
+    "u_group_buffer.write0_data[116]", "u_group_buffer.write0_data[199]", "u_group_buffer.write0_data[249]",
+    "u_group_buffer.write0_data[347]", "u_group_buffer.write0_data[419]", "u_group_buffer.write1_data[174]",
+    "u_group_buffer.write1_data[459]", "u_group_buffer.write1_data[503]", "u_repair_engine.bank[0].acc[180]",
+    "u_repair_engine.bank[0].acc[215]", "u_repair_engine.bank[0].acc[336]", "u_repair_engine.bank[0].acc[73]",
+    "u_repair_engine.bank[1].acc[448]", "u_repair_engine.bank[1].acc[89]", "u_repair_engine.queue[8]",
+    "u_repair_engine.u_crc.term[1]", "u_replay_buffer.bank0_fold_q[0]", "u_replay_buffer.bank0_hold[148]",
+    "u_replay_buffer.bank0_hold[201]", "u_replay_buffer.bank0_hold[385]", "u_replay_buffer.bank0_hold[471]",
+    "u_replay_buffer.bank1_hold[124]", "u_replay_buffer.bank1_hold[368]", "u_replay_buffer.bank1_hold[467]",
+    "u_replay_buffer.bank1_hold[486]", "u_replay_buffer.bank1_mix_q[0]", "u_replay_buffer.merged[212]",
+    "u_replay_buffer.pcs_tx_data[329]", "u_replay_buffer.pcs_tx_data[419]", "u_replay_buffer.pcs_tx_tag[16]",
+    "u_replay_buffer.pcs_tx_tag[8]", "u_retry_ctrl.holdoff_count[2]", "u_rx_checker.d1_data[104]",
+    "u_rx_checker.en_checker", "u_rx_checker.ev_rx_erasure", "u_rx_checker.in_data[363]",
+    "u_rx_checker.member_slots[3]", "u_rx_checker.u_crc.term[31]", "u_tx_framer.beat_data[225]",
+    "u_tx_framer.beat_data[442]", "u_tx_framer.cw_tag[2]", "u_tx_framer.d1_data[194]", "u_tx_framer.d1_data[2]",
+    "u_tx_framer.d1_data[390]", "u_tx_framer.en_framer", "u_tx_framer.first_seq[5]"]
 reason = "spare_* are the spare cells, their ties and their flops, which are new sinks of clock leaves; each of the other registers takes its scan input from the spare flop now stitched ahead of it (the stage's reports/spares_links.txt, written here by flow/spares_except.py)"
 
 # Targets from the plan (specification, section "Spare cells"): the 841
