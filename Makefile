@@ -86,9 +86,10 @@ bench-regs:
 	grep '^run regs' $(REGS_BENCH)/llr_ahb_regs_tb.log || true
 	grep -q '^BENCH PASS' $(REGS_BENCH)/llr_ahb_regs_tb.log && ! grep -q '^BENCH FAIL' $(REGS_BENCH)/llr_ahb_regs_tb.log
 
-# The link testbench's runs alone, with the simulator. Sign-off counts them
-# for coverage and mutants but does not judge them, so CI does.
-LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset announce_lost same_base_stale
+# The link testbench's runs alone, with the simulator. Sign-off counts the
+# first nine for coverage and mutants but does not judge them, so CI does.
+LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset announce_lost same_base_stale \
+	reset_thrice both_resets
 
 .PHONY: link-bench
 link-bench:
@@ -160,15 +161,33 @@ BEFORE_15 = $(abspath $(BUILD))/before_mends_1_5
 MEND_15_RUNS = reset_twice
 MEND_15_LINK_RUNS = announce_lost same_base_stale
 
-.PHONY: before-mends
-before-mends:
+.PHONY: before-mends-1.5
+before-mends-1.5:
 	rm -rf $(BEFORE_15)
 	mkdir -p $(BEFORE_15)
 	git archive $(BEFORE_15_COMMIT) rtl | tar -x -C $(BEFORE_15)
 	passed=0; \
 	$(call mend_runs,$(BEFORE_15),llr_tb,$(MEND_15_RUNS),+keep_going,1.5,10,200) \
 	$(call mend_runs,$(BEFORE_15),llr_link_tb,$(MEND_15_LINK_RUNS),+keep_going,1.5,10,200) \
-	echo "before-mends: $$passed of $(words $(MEND_15_RUNS) $(MEND_15_LINK_RUNS)) runs passed on release 1.5"; \
+	echo "before-mends-1.5: $$passed of $(words $(MEND_15_RUNS) $(MEND_15_LINK_RUNS)) runs passed on release 1.5"; \
+	test $$passed -eq 0
+
+# The runs of the mends that followed release 1.6, on release 1.6's RTL
+# (rtl/ at commit a6e4805), outside sign-off and CI: each must fail there.
+BEFORE_16_COMMIT = a6e4805
+BEFORE_16 = $(abspath $(BUILD))/before_mends_1_6
+MEND_16_RUNS = reset_thrice both_resets
+MEND_16_LINK_RUNS = reset_thrice both_resets
+
+.PHONY: before-mends
+before-mends:
+	rm -rf $(BEFORE_16)
+	mkdir -p $(BEFORE_16)
+	git archive $(BEFORE_16_COMMIT) rtl | tar -x -C $(BEFORE_16)
+	passed=0; \
+	$(call mend_runs,$(BEFORE_16),llr_tb,$(MEND_16_RUNS),+keep_going,1.6,10,200) \
+	$(call mend_runs,$(BEFORE_16),llr_link_tb,$(MEND_16_LINK_RUNS),+keep_going,1.6,10,200) \
+	echo "before-mends: $$passed of $(words $(MEND_16_RUNS) $(MEND_16_LINK_RUNS)) runs passed on release 1.6"; \
 	test $$passed -eq 0
 
 # The testbench's stress run, outside sign-off: random line faults against a

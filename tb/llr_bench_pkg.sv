@@ -96,9 +96,11 @@ package llr_bench_pkg;
     bit decides_nak;
     int id;
     longint cycle;
-    // For an answer (restart_ack = 1) in the link testbench, the receiver's port reset whose
-    // announcement the sender had taken when it sent the answer, or -1
+    // For an answer (restart_ack = 1), the receiver's port reset whose announcement the sender
+    // had taken when it sent the answer, or -1. For an announcement from the block, the block's
+    // port reset that it follows.
     int answers_reset;
+    int announces_reset;
 
     function new();
       foreach (beat[i]) beat[i] = '0;
@@ -110,6 +112,7 @@ package llr_bench_pkg;
       id = -1;
       cycle = 0;
       answers_reset = -1;
+      announces_reset = -1;
     endfunction
 
     function codeword clone();
@@ -123,6 +126,7 @@ package llr_bench_pkg;
       copy.decides_nak = decides_nak;
       copy.id = id;
       copy.answers_reset = answers_reset;
+      copy.announces_reset = announces_reset;
       copy.cycle = cycle;
       return copy;
     endfunction
@@ -238,6 +242,379 @@ package llr_bench_pkg;
     if (w.beat[0][12:0] >= SEQ_MOD || w.beat[0][44:32] >= SEQ_MOD) return 0;
     return w.tag == control_tag() && crc_good(w);
   endfunction
+
+  // Restart epoch
+
+  // Cycles after a reset of both domains in which no restart answer counts
+  localparam int QUIET_CYCLES = 4095;
+
+  // Cycle numbers are the bench's. An arrival's last beat is the cycle in which the bench drives
+  // it on pcs_rx, and a control codeword on pcs_tx is judged in the cycle of its first beat. The
+  // block decodes an arrival in 5 cycles, a restart of its receive state takes 3 more, and it
+  // decides a codeword 7 cycles ahead of its start. A control codeword that starts up to
+  // TAKE_BEFORE cycles after an arrival's last beat therefore shows the state before the
+  // arrival, and one that starts TAKE_AFTER cycles or more after it shows the state after it.
+  localparam int TAKE_BEFORE = 10;
+  localparam int TAKE_AFTER = 17;
+  // A port reset that starts more than EFFECT_LAST cycles after an arrival's last beat comes
+  // after the block took it, and one that starts EFFECT_FIRST cycles or less after it cuts it off
+  localparam int EFFECT_FIRST = 4;
+  localparam int EFFECT_LAST = 10;
+  // The quiet time ends within three clk_port edges of its nominal end, and an answer is taken
+  // 5 to 9 cycles after its last beat
+  localparam int QUIET_EARLY = 14;
+  localparam int QUIET_LATE = 2;
+  // An arrival whose beat 0 comes within this many cycles of the end of a port reset may be
+  // missed, as the reset synchronizer lets go two edges after the pin rises
+  localparam int RELEASE_DOUBT = 4;
+  // Rule 3 requests: the requested control codeword starts within the NAK bound of the arrival's
+  // last beat (16 cycles, not counting cycles with pcs_tx busy or not ready). Leaving restarting
+  // is a restart of the receive state, which takes 3 cycles more.
+  localparam int REQUEST_BOUND = 16;
+  localparam int LEAVE_BOUND = 19;
+
+  typedef struct packed {
+    bit epoch;
+    bit confirmed;
+    bit restarting;
+    // Has not yet taken the answer whose window is open
+    bit waiting;
+  } epoch_state_t;
+
+  typedef struct {
+    longint last_beat;
+    bit value;
+    bit doubtful;
+    bit open;
+  } epoch_arrival_t;
+
+  typedef enum int {DUE_FLIP, DUE_LEAVE, DUE_PEER} epoch_due_t;
+
+  typedef struct {
+    epoch_due_t kind;
+    bit value;
+    longint last_beat;
+    longint deadline;
+  } epoch_watch_t;
+
+  // The restart epoch of one block as the specification gives it, with its confirmed flag and
+  // quiet time, and the peer_epoch that it returns. The bench knows the cycle in which the block
+  // takes an arrival, and the one in which its quiet time ends, only to within a few cycles, so
+  // the model keeps every state that the rule allows under those doubts and drops each one that
+  // a control codeword on pcs_tx rules out. A codeword that no state allows is an error.
+  class epoch_model;
+    string name;
+    epoch_state_t states[$];
+    epoch_arrival_t answers[$];
+    epoch_arrival_t announcements[$];
+    epoch_arrival_t releases[$];
+    // peer_epoch values that the block may send
+    bit [1:0] peer_epochs;
+    bit peer_restarting;
+    bit peer_known;
+    bit announced;
+    bit in_reset;
+    longint port_up;
+    bit quiet_known;
+    longint quiet_end;
+    epoch_watch_t watches[$];
+    string errors[$];
+    int checks;
+    int flips;
+    int doubts;
+    int watches_met;
+
+    function new(string name);
+      this.name = name;
+      checks = 0;
+      flips = 0;
+      doubts = 0;
+      watches_met = 0;
+      in_reset = 1;
+      port_up = 0;
+      quiet_end = 0;
+      clear();
+    endfunction
+
+    function string state_text(epoch_state_t list[$]);
+      string text;
+      text = "";
+      foreach (list[k])
+        text = {text, $sformatf("%s(epoch %0b, %s, %s)", k == 0 ? "" : " or ", list[k].epoch,
+                                list[k].confirmed ? "confirmed" : "unconfirmed",
+                                list[k].restarting ? "restarting" : "not restarting")};
+      return text;
+    endfunction
+
+    function void add_state(epoch_state_t state);
+      foreach (states[k])
+        if (states[k] == state) return;
+      states.push_back(state);
+    endfunction
+
+    // Step 2 of the handshake, or the confirming flip
+    function epoch_state_t take_answer(epoch_state_t state, bit peer_epoch);
+      epoch_state_t next;
+      next = state;
+      next.waiting = 0;
+      if (!state.restarting || peer_epoch != state.epoch) return next;
+      if (state.confirmed) begin
+        next.restarting = 0;
+      end else begin
+        next.epoch = !state.epoch;
+        next.confirmed = 1;
+      end
+      return next;
+    endfunction
+
+    // Every state may or may not have taken the answer
+    function void answer_either(bit peer_epoch);
+      epoch_state_t previous[$];
+      previous = states;
+      states.delete();
+      foreach (previous[k]) begin
+        add_state(take_answer(previous[k], peer_epoch));
+        previous[k].waiting = 0;
+        add_state(previous[k]);
+      end
+    endfunction
+
+    // Reset of both domains: epoch 0, unconfirmed, and a quiet time from the release of both
+    function void clear();
+      states.delete();
+      states.push_back('{epoch: 0, confirmed: 0, restarting: 1, waiting: 0});
+      answers.delete();
+      announcements.delete();
+      releases.delete();
+      watches.delete();
+      peer_epochs = 2'b01;
+      peer_restarting = 0;
+      peer_known = 1;
+      announced = 0;
+      quiet_known = 0;
+    endfunction
+
+    function void quiet_from(longint released);
+      quiet_known = 1;
+      quiet_end = released + QUIET_CYCLES;
+    endfunction
+
+    function void announcement_started();
+      announced = 1;
+    endfunction
+
+    // A port reset starts in cycle now. Answers that the block had taken count, those that the
+    // reset cut off don't, and those in between may have gone either way.
+    function void port_reset(longint now);
+      epoch_state_t previous[$];
+      foreach (answers[k]) begin
+        if (answers[k].open) begin
+          close_answer(k);
+        end else if (answers[k].last_beat + EFFECT_FIRST < now) begin
+          doubts++;
+          answer_either(answers[k].value);
+        end
+      end
+      answers.delete();
+      announcements.delete();
+      releases.delete();
+      watches.delete();
+      previous = states;
+      states.delete();
+      foreach (previous[k]) begin
+        if (!previous[k].restarting) begin
+          previous[k].epoch = !previous[k].epoch;
+          previous[k].confirmed = 1;
+        end else if (announced) begin
+          previous[k].confirmed = 0;
+        end
+        previous[k].restarting = 1;
+        previous[k].waiting = 0;
+        add_state(previous[k]);
+      end
+      announced = 0;
+      peer_epochs = 2'b01;
+      peer_restarting = 0;
+      peer_known = 1;
+      in_reset = 1;
+    endfunction
+
+    function void port_release(longint now);
+      in_reset = 0;
+      port_up = now;
+    endfunction
+
+    // A good control codeword whose last beat is on pcs_rx in cycle last_beat
+    function void arrival(control_t fields, longint last_beat);
+      bit doubtful;
+      if (in_reset || last_beat - 9 < port_up) return;
+      doubtful = last_beat - 9 < port_up + RELEASE_DOUBT;
+      if (fields.restart_req)
+        announcements.push_back('{last_beat: last_beat, value: fields.epoch, doubtful: doubtful, open: 0});
+      else
+        releases.push_back('{last_beat: last_beat, value: 0, doubtful: doubtful, open: 0});
+      if (!fields.restart_ack || !quiet_known || last_beat < quiet_end - QUIET_EARLY) return;
+      if (last_beat < quiet_end + QUIET_LATE) doubtful = 1;
+      answers.push_back('{last_beat: last_beat, value: fields.peer_epoch, doubtful: doubtful, open: 0});
+    endfunction
+
+    function void watch(epoch_due_t kind, bit value, longint last_beat);
+      watches.push_back('{kind: kind, value: value, last_beat: last_beat,
+                          deadline: last_beat + (kind == DUE_LEAVE ? LEAVE_BOUND : REQUEST_BOUND)});
+    endfunction
+
+    // From here on a control codeword may show the answer taken
+    function void open_answer(int index);
+      epoch_state_t previous[$];
+      epoch_state_t taken;
+      bit value;
+      bit flip;
+      bit leave;
+      value = answers[index].value;
+      answers[index].open = 1;
+      flip = !answers[index].doubtful;
+      leave = !answers[index].doubtful;
+      if (answers[index].doubtful) doubts++;
+      foreach (states[k]) begin
+        if (!(states[k].restarting && !states[k].confirmed && states[k].epoch == value)) flip = 0;
+        if (!(states[k].restarting && states[k].confirmed && states[k].epoch == value)) leave = 0;
+      end
+      if (flip) begin
+        flips++;
+        watch(DUE_FLIP, !value, answers[index].last_beat);
+      end
+      if (leave) watch(DUE_LEAVE, 0, answers[index].last_beat);
+      previous = states;
+      states.delete();
+      foreach (previous[k]) begin
+        taken = take_answer(previous[k], value);
+        if (taken == previous[k]) begin
+          add_state(previous[k]);
+        end else begin
+          add_state(taken);
+          previous[k].waiting = 1;
+          add_state(previous[k]);
+        end
+      end
+    endfunction
+
+    // From here on a control codeword must show the answer taken, unless it may have been ignored
+    function void close_answer(int index);
+      epoch_state_t previous[$];
+      previous = states;
+      states.delete();
+      foreach (previous[k]) begin
+        if (previous[k].waiting && !answers[index].doubtful) previous[k] = take_answer(previous[k], answers[index].value);
+        previous[k].waiting = 0;
+        add_state(previous[k]);
+      end
+    endfunction
+
+    function void open_announcement(int index);
+      bit [1:0] settled;
+      bit value;
+      value = announcements[index].value;
+      announcements[index].open = 1;
+      settled = peer_epochs;
+      peer_epochs[value] = 1;
+      if (announcements[index].doubtful) begin
+        doubts++;
+        return;
+      end
+      // Rule 3: restart_ack changes, or the peer_epoch changes while peer-restarting
+      if (peer_known && (!peer_restarting || settled == (2'b10 >> value)))
+        watch(DUE_PEER, value, announcements[index].last_beat);
+    endfunction
+
+    function void close_announcement(int index);
+      if (announcements[index].doubtful) begin
+        peer_known = 0;
+        return;
+      end
+      peer_epochs = 2'b01 << announcements[index].value;
+      peer_restarting = 1;
+      peer_known = 1;
+    endfunction
+
+    // Once a cycle, before the control codewords that start in cycle now are judged
+    function void step(longint now);
+      while (answers.size() > 0 && answers[0].open && now >= answers[0].last_beat + TAKE_AFTER) begin
+        close_answer(0);
+        void'(answers.pop_front());
+      end
+      if (answers.size() > 0 && !answers[0].open && now > answers[0].last_beat + TAKE_BEFORE) open_answer(0);
+      while (announcements.size() > 0 && announcements[0].open && now >= announcements[0].last_beat + TAKE_AFTER) begin
+        close_announcement(0);
+        void'(announcements.pop_front());
+      end
+      if (announcements.size() > 0 && !announcements[0].open && now > announcements[0].last_beat + TAKE_BEFORE)
+        open_announcement(0);
+      while (releases.size() > 0 && now >= releases[0].last_beat + TAKE_AFTER) begin
+        if (releases[0].doubtful) begin
+          peer_known = 0;
+        end else begin
+          peer_restarting = 0;
+          peer_known = 1;
+        end
+        void'(releases.pop_front());
+      end
+    endfunction
+
+    // Once a cycle after step. busy is set when pcs_tx carried a beat or was not ready 8 cycles
+    // before, which moves the deadline of a requested control codeword.
+    function void watch_step(longint now, bit busy);
+      int index;
+      index = 0;
+      while (index < watches.size()) begin
+        if (busy && now > watches[index].last_beat) watches[index].deadline++;
+        if (now > watches[index].deadline) begin
+          case (watches[index].kind)
+            DUE_FLIP: errors.push_back($sformatf("%s: no control codeword with the flipped epoch %0b on pcs_tx by cycle %0d, after the answer that returned the unconfirmed epoch (last beat in cycle %0d)",
+                                                 name, watches[index].value, watches[index].deadline, watches[index].last_beat));
+            DUE_LEAVE: errors.push_back($sformatf("%s: no control codeword with restart_req = 0 on pcs_tx by cycle %0d, after the answer that ends the restart (last beat in cycle %0d)",
+                                                  name, watches[index].deadline, watches[index].last_beat));
+            default: errors.push_back($sformatf("%s: no answer with peer_epoch %0b on pcs_tx by cycle %0d, after the announcement that brought it (last beat in cycle %0d)",
+                                                name, watches[index].value, watches[index].deadline, watches[index].last_beat));
+          endcase
+          watches.delete(index);
+        end else begin
+          index++;
+        end
+      end
+    endfunction
+
+    // A control codeword whose first beat is on pcs_tx in cycle now
+    function void observe(control_t fields, longint now);
+      epoch_state_t previous[$];
+      int index;
+      checks++;
+      index = 0;
+      while (index < watches.size()) begin
+        if (now > watches[index].last_beat + TAKE_BEFORE &&
+            ((watches[index].kind == DUE_FLIP && fields.epoch == watches[index].value) ||
+             (watches[index].kind == DUE_LEAVE && !fields.restart_req) ||
+             (watches[index].kind == DUE_PEER && fields.restart_ack && fields.peer_epoch == watches[index].value))) begin
+          watches_met++;
+          watches.delete(index);
+        end else begin
+          index++;
+        end
+      end
+      if (!peer_epochs[fields.peer_epoch])
+        errors.push_back($sformatf("%s: control codeword in cycle %0d carries peer_epoch %0b, but the last announcement taken since the block's reset carries %0b",
+                                   name, now, fields.peer_epoch, !fields.peer_epoch));
+      previous = states;
+      states.delete();
+      foreach (previous[k])
+        if (previous[k].epoch == fields.epoch && previous[k].restarting == fields.restart_req) states.push_back(previous[k]);
+      if (states.size() == 0) begin
+        errors.push_back($sformatf("%s: control codeword in cycle %0d carries epoch %0b and restart_req %0b, but the restart epoch rule gives %s",
+                                   name, now, fields.epoch, fields.restart_req, state_text(previous)));
+        states.push_back('{epoch: fields.epoch, confirmed: 0, restarting: fields.restart_req, waiting: 0});
+        states.push_back('{epoch: fields.epoch, confirmed: 1, restarting: fields.restart_req, waiting: 0});
+      end
+    endfunction
+  endclass
 
   // Payloads
 

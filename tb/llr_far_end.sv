@@ -47,8 +47,13 @@ package llr_far_end_pkg;
     bit own_restarting;
     bit peer_restarting;
     bit epoch;
+    bit confirmed;
+    longint quiet_until;
     bit peer_epoch;
     bit announced;
+    // The block's port reset whose announcement this far end took last
+    int took_reset;
+    int flips;
 
     // Results
     scoreboard outbound;
@@ -66,12 +71,17 @@ package llr_far_end_pkg;
     longint wait_ended;
     string errors[$];
 
-    // epoch is the one this far end's reset leaves, 0 after power-up
-    function new(int first_seq, scoreboard outbound, scoreboard inbound, bit epoch = 0);
+    // The epoch and its confirmed flag are those that this far end's reset leaves, and no
+    // answer counts before quiet_until. Power-up leaves epoch 0, unconfirmed, and a quiet time.
+    function new(int first_seq, scoreboard outbound, scoreboard inbound, bit epoch, bit confirmed, longint quiet_until);
       this.first_seq = first_seq;
       this.epoch = epoch;
+      this.confirmed = confirmed;
+      this.quiet_until = quiet_until;
       peer_epoch = 0;
       announced = 0;
+      took_reset = -1;
+      flips = 0;
       this.outbound = outbound;
       this.inbound = inbound;
       filler_wait = 20;
@@ -192,8 +202,12 @@ package llr_far_end_pkg;
       end
       code = tag_code(w.tag);
       if (code == CODE_CONTROL) begin
-        if (!control_well_formed(w)) bad_arrival(now);
-        else take_control(control_fields(w), now);
+        if (!control_well_formed(w)) begin
+          bad_arrival(now);
+        end else begin
+          if (control_fields(w).restart_req) took_reset = w.announces_reset;
+          take_control(control_fields(w), now);
+        end
         return;
       end
       if (!tag_consistent(w.tag) || (code != CODE_PARITY && !crc_good(w))) begin
@@ -257,7 +271,9 @@ package llr_far_end_pkg;
     function void take_control(control_t fields, longint now);
       if (fields.restart_req) begin
         // Every announcement sets the receive state and peer_epoch, so that our answer carries
-        // the latest base as ack and returns the latest epoch
+        // the latest base as ack and returns the latest epoch. A new peer_epoch while
+        // peer-restarting is answered at once.
+        if (peer_restarting && fields.epoch != peer_epoch) control_wanted = 1;
         peer_epoch = fields.epoch;
         resolve = fields.base;
         waiting = 0;
@@ -278,9 +294,15 @@ package llr_far_end_pkg;
         control_wanted = 1;
         if (!own_restarting && unacked()) start_replay(oldest_unfreed, now);
       end
-      // An answer counts only when it returns our epoch. One with the other epoch answers an
-      // announcement from before our reset, or the peer repeats it after ours was lost.
-      if (fields.restart_ack && own_restarting && fields.peer_epoch == epoch) begin
+      // An answer counts only outside the quiet time and when it returns our epoch, and while
+      // that epoch is unconfirmed it flips and confirms the epoch instead, which we announce at
+      // once. Only an answer to an announcement of the flipped epoch can end the restart.
+      if (fields.restart_ack && own_restarting && fields.peer_epoch == epoch && now >= quiet_until && !confirmed) begin
+        epoch = !epoch;
+        confirmed = 1;
+        flips++;
+        control_wanted = 1;
+      end else if (fields.restart_ack && own_restarting && fields.peer_epoch == epoch && now >= quiet_until) begin
         own_restarting = 0;
         control_wanted = 1;
         if (!fields.restart_req) begin
@@ -311,6 +333,7 @@ package llr_far_end_pkg;
     // Transmit side
 
     function codeword make_control();
+      codeword w;
       control_t fields;
       fields.ack = waiting ? wait_seq : resolve;
       fields.nak_count = nak_count;
@@ -319,7 +342,9 @@ package llr_far_end_pkg;
       fields.epoch = epoch;
       fields.peer_epoch = peer_epoch;
       fields.base = oldest_unfreed;
-      return control_codeword(fields);
+      w = control_codeword(fields);
+      if (peer_restarting) w.answers_reset = took_reset;
+      return w;
     endfunction
 
     function codeword parity_codeword(int seq);

@@ -199,6 +199,8 @@ module llr_link_tb;
   // A run may hold an end's pcs_tx_ready low for a while, or high
   bit ready_held [2] = '{0, 0};
   bit ready_full [2] = '{0, 0};
+  // pcs_tx_ready as each end saw it, for the last 16 cycles
+  bit ready_seen [2][16];
 
   function automatic bit next_ready(int e);
     bit ready;
@@ -340,7 +342,6 @@ module llr_link_tb;
     if (tag_code(w.tag) == CODE_CONTROL) begin
       fields = control_fields(w);
       if (!control_well_formed(w)) fail($sformatf("end %0d: malformed control codeword on pcs_tx", e));
-      epoch_check(e, w, fields);
       handshake_control_sent(e, w, fields);
       controls_sent[e]++;
       last_control[e] = fields;
@@ -388,6 +389,7 @@ module llr_link_tb;
       tx_open[e] = 0;
       return;
     end
+    epoch[e].watch_step(cycle, pcs_tx_valid[e] || (cycle >= 8 && !ready_seen[e][(cycle - 8) % 16]));
     if (!pcs_tx_valid[e]) begin
       if (tx_open[e]) fail($sformatf("end %0d: pcs_tx_valid fell at beat %0d", e, tx_beat[e]));
       tx_open[e] = 0;
@@ -400,13 +402,14 @@ module llr_link_tb;
       tx_word[e].cycle = cycle;
       tx_open[e] = 1;
       tx_beat[e] = 0;
-      if (pcs_tx_tag[e] == control_tag() && pcs_tx_data[e][17]) announced[e] = 1;
+      if (pcs_tx_tag[e] == control_tag() && pcs_tx_data[e][17]) epoch[e].announcement_started();
     end else if (!tx_open[e]) begin
       fail($sformatf("end %0d: pcs_tx_valid without a codeword start", e));
       return;
     end
     if (pcs_tx_tag[e] != tx_word[e].tag) fail($sformatf("end %0d: pcs_tx_tag changed inside a codeword", e));
     tx_word[e].beat[tx_beat[e]] = pcs_tx_data[e];
+    if (tx_beat[e] == 0 && tx_word[e].tag == control_tag()) epoch[e].observe(control_fields(tx_word[e]), cycle);
     tx_beat[e]++;
     if (tx_beat[e] == 10) begin
       tx_open[e] = 0;
@@ -432,7 +435,11 @@ module llr_link_tb;
         handshake_arrival(e, rx_word[e]);
       end
     end
-    if (rx_beat[e] == 9) handshake_arrival_end(e, rx_word[e]);
+    if (rx_beat[e] == 9) begin
+      handshake_arrival_end(e, rx_word[e]);
+      if (tag_code(rx_word[e].sent_tag) == CODE_CONTROL && !rx_word[e].impaired && control_well_formed(rx_word[e]))
+        epoch[e].arrival(control_fields(rx_word[e]), cycle);
+    end
     if (rx_beat[e] < 10) begin
       next_rx_valid[e] = 1'b1;
       next_rx_start[e] = rx_beat[e] == 0;
@@ -502,9 +509,10 @@ module llr_link_tb;
   function automatic void port_reset_taken(int e);
     port_resets[e]++;
     reset_cycle[e] = cycle;
-    if (announced[e]) epoch[e] = !epoch[e];
-    announced[e] = 0;
-    epoch_reported[e] = 0;
+    epoch[e].port_reset(cycle);
+    restart_end_cycle[e] = -1;
+    announcements[e] = 0;
+    announcement_flips[e] = 0;
     own_answer_cycle[e] = -1;
     stale_answers[e] = 0;
     taken_reset[e] = -1;
@@ -528,10 +536,20 @@ module llr_link_tb;
     cycle++;
     losses_step();
     for (int e = 0; e < 2; e++) begin
+      ready_seen[e][cycle % 16] = pcs_tx_ready[e];
       if (!port_rst_n[e]) port_low[e]++;
       else port_low[e] = 0;
       if (port_low[e] == 1) port_reset_taken(e);
-      if (port_low[e] != 0 && ahb_hresetn[e] === 1'b0) epoch[e] = 0;
+      if (port_low[e] != 0 && ahb_hresetn[e] === 1'b0) begin
+        epoch[e].clear();
+        clear_seen[e] = 1;
+      end
+      if (port_low[e] == 0 && epoch[e].in_reset) epoch[e].port_release(cycle);
+      if (clear_seen[e] && port_low[e] == 0 && ahb_hresetn[e] === 1'b1) begin
+        epoch[e].quiet_from(cycle);
+        clear_seen[e] = 0;
+      end
+      epoch[e].step(cycle);
       monitor_pcs_tx(e);
       monitor_mac_rx(e);
     end
@@ -547,6 +565,7 @@ module llr_link_tb;
       pcs_rx_tag[e] <= next_rx_tag[e];
       pcs_rx_uncorrectable[e] <= next_rx_flag[e];
       pcs_tx_ready[e] <= next_ready(e);
+      while (epoch[e].errors.size() > 0) fail(epoch[e].errors.pop_front());
     end
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
@@ -563,6 +582,9 @@ module llr_link_tb;
       $display("run %s: end %0d took %0d codewords and delivered %0d, %0d NAKs, %0d replays and %0d replay moves seen on its pcs_tx, %0d impaired on its line, %0d losses counted at it",
                test_name, e, board[e].entries.size(), delivered[e], naks[e], replays_seen[e],
                replay_moves[e], line[e].impaired, losses[e]);
+    for (int e = 0; e < 2; e++)
+      $display("run %s: end %0d sent %0d control codewords checked against the restart epoch rule, %0d epoch flips on an answer, %0d requested control codewords on time, %0d arrivals taken or not within the bench's doubt",
+               test_name, e, epoch[e].checks, epoch[e].flips, epoch[e].watches_met, epoch[e].doubts);
     if (delivered[0] + delivered[1] == 0) fail("nothing was delivered in this run");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
@@ -636,7 +658,9 @@ module llr_link_tb;
     end
   endtask
 
+  // Both ends power up together. The quiet time that follows extends the run's watchdog.
   task automatic bring_up(input int first_set_0, input int first_set_1);
+    cycle_limit += QUIET_CYCLES;
     repeat (6) @(posedge hclk);
     ahb_hresetn[0] <= 1'b1;
     ahb_hresetn[1] <= 1'b1;
@@ -650,8 +674,8 @@ module llr_link_tb;
     port_rst_n[0] <= 1'b1;
     port_rst_n[1] <= 1'b1;
     fork
-      wait_link_up(0, 2000);
-      wait_link_up(1, 2000);
+      wait_link_up(0, QUIET_CYCLES + 2000);
+      wait_link_up(1, QUIET_CYCLES + 2000);
     join
   endtask
 
@@ -892,33 +916,19 @@ module llr_link_tb;
   // last beat counts as fresh, although the block may have decided it a few cycles before.
   int taken_reset [2] = '{-1, -1};
   longint taken_cycle [2] = '{-1, -1};
-  bit taken_epoch [2] = '{0, 0};
   int stale_answers [2] = '{0, 0};
   int stale_ack [2] = '{-1, -1};
   longint stale_cycle [2] = '{-1, -1};
   longint own_answer_cycle [2] = '{-1, -1};
 
-  // Restart epoch of each end: it flips as a port reset starts if the end has started an
-  // announcement on pcs_tx since its reset before, and a port reset with ahb_hresetn low as well
-  // clears it. An answer decided 16 cycles or more after an announcement's last beat returns that
-  // announcement's epoch. Each check reports once a reset.
-  bit epoch [2] = '{0, 0};
-  bit announced [2] = '{0, 0};
-  bit epoch_reported [2] = '{0, 0};
-
-  function automatic void epoch_check(int e, codeword w, control_t fields);
-    if (epoch_reported[e]) return;
-    if (fields.epoch != epoch[e]) begin
-      epoch_reported[e] = 1;
-      fail($sformatf("end %0d: control codeword in cycle %0d carries epoch %0b, expected %0b after %0d port resets",
-                     e, w.cycle, fields.epoch, epoch[e], port_resets[e]));
-    end else if (fields.restart_ack && taken_cycle[e] >= 0 && w.cycle >= taken_cycle[e] + 16 &&
-                 fields.peer_epoch != taken_epoch[e]) begin
-      epoch_reported[e] = 1;
-      fail($sformatf("end %0d: answer in cycle %0d returns peer_epoch %0b, expected %0b from the announcement with last beat in cycle %0d",
-                     e, w.cycle, fields.peer_epoch, taken_epoch[e], taken_cycle[e]));
-    end
-  endfunction
+  // Restart epoch of each end, held to the rule in every control codeword it sends, and the
+  // epochs of its announcements since its port reset
+  epoch_model epoch [2];
+  bit clear_seen [2] = '{0, 0};
+  longint restart_end_cycle [2] = '{-1, -1};
+  int announcements [2] = '{0, 0};
+  int announcement_flips [2] = '{0, 0};
+  bit announcement_epoch [2] = '{0, 0};
 
   function automatic void handshake_forget(int e);
     announce_open[e] = 0;
@@ -951,7 +961,6 @@ module llr_link_tb;
     if (fields.restart_req) begin
       taken_reset[e] = (w.cycle - LINE_DELAY > reset_cycle[1 - e]) ? port_resets[1 - e] : -1;
       taken_cycle[e] = cycle;
-      taken_epoch[e] = fields.epoch;
     end
     if (nak_track[e] && nak_arrival_count[e] >= 0 && int'(fields.nak_count) != nak_arrival_count[e] &&
         !fields.restart_req && !fields.restart_ack) begin
@@ -980,6 +989,12 @@ module llr_link_tb;
   endfunction
 
   function automatic void handshake_control_sent(int e, codeword w, control_t fields);
+    if (restarting[e] && !fields.restart_req && restart_end_cycle[e] < 0) restart_end_cycle[e] = w.cycle;
+    if (fields.restart_req) begin
+      if (announcements[e] > 0 && fields.epoch != announcement_epoch[e]) announcement_flips[e]++;
+      announcement_epoch[e] = fields.epoch;
+      announcements[e]++;
+    end
     if (restarting[e] && !fields.restart_req && own_answer_cycle[e] < 0)
       fail($sformatf("end %0d: control codeword in cycle %0d clears restart_req, but no fresh answer has reached it since its reset, only %0d stale ones (the last with ack %0d in cycle %0d)",
                      e, w.cycle, stale_answers[e], stale_ack[e], stale_cycle[e]));
@@ -1168,7 +1183,7 @@ module llr_link_tb;
     ahb_write(1, REG_REPLAY_TIMEOUT, 32'hFFFF);
     wait_cycles(50);
     mac_budget[1] = 2 * DATA_LEN;
-    while (!(seq_after(tx_next_new[1], 0) && seq_distance(tx_next_new[1], 0) < SET_LEN) && cycle < 6000) wait_cycles(10);
+    while (!(seq_after(tx_next_new[1], 0) && seq_distance(tx_next_new[1], 0) < SET_LEN) && cycle < QUIET_CYCLES + 6000) wait_cycles(10);
     wait_cycles(300);
     if (!(seq_distance(tx_next_new[1], 0) < SET_LEN && tx_next_new[1] > 0))
       fail($sformatf("case did not meet its condition: end 1's next sequence is %0d, not past the wrap", tx_next_new[1]));
@@ -1599,10 +1614,317 @@ module llr_link_tb;
              LOST_BOUND);
   endtask
 
+  // Resets of one end within one handshake
+
+  task automatic port_reset_begin(int e, int first_set);
+    @(posedge clk_port);
+    first_seq[e] = first_set * SET_LEN;
+    port_rst_n[e] <= 1'b0;
+  endtask
+
+  task automatic both_resets_begin(int e, int first_set);
+    @(posedge clk_port);
+    first_seq[e] = first_set * SET_LEN;
+    port_rst_n[e] <= 1'b0;
+    ahb_hresetn[e] <= 1'b0;
+  endtask
+
+  // Released in the power-up order: ahb_hresetn after 24 hclk cycles, then the settings that
+  // the hclk reset cleared, then port_rst_n. Receive comes back with CONTROL.
+  task automatic both_resets_end(int e, int first_set);
+    repeat (24) @(posedge hclk);
+    ahb_hresetn[e] <= 1'b1;
+    ahb_write(e, REG_FIRST_SET, first_set);
+    ahb_write(e, REG_CONTROL, 32'h7);
+    loss_event(e);
+    @(posedge clk_port);
+    port_rst_n[e] <= 1'b1;
+  endtask
+
+  // Waits for end e's announcement of its first sequence after controls control codewords
+  task automatic wait_announcement(int e, int controls, output bit sent);
+    longint mark;
+    mark = cycle;
+    while (controls_sent[e] == controls && cycle - mark < 400) wait_cycles(1);
+    sent = controls_sent[e] != controls && last_control[e].restart_req && last_control[e].base == first_seq[e];
+  endtask
+
+  // An announcement of end e is taken off the line (or erased, with flagged) once end e's
+  // port reset has been taken, since that clears the line's rules
+  function automatic line_rule lose_announcement(int e, bit flagged);
+    line_rule rule;
+    rule = line[e].erase_control(0, 1, cycle, cycle + 400);
+    if (!flagged) rule.action = ACTION_DROP;
+    return rule;
+  endfunction
+
+  // Three port resets of end e within one handshake. The first announcement (FIRST_SET 97)
+  // reaches the other end, which stays peer-restarting on it. Each further reset follows as
+  // soon as the announcement before it has left, with FIRST_SET 10 sets lower, and the second
+  // announcement is lost. The third reset is held until the other end's answer to the first
+  // announcement has arrived, and then either the third announcement is lost too, or, with
+  // ready_low, end e's pcs_tx_ready stays low until the other end's next answer has been
+  // decoded, and end e's first control codeword must then announce the third base with the
+  // epoch flipped. The answer to the first announcement returns the epoch of end e's last two
+  // resets, so end e must flip its epoch on it and not end its restart. The other end must
+  // deliver end e's stream from the third base within two repeat intervals and a round trip
+  // of the last loss, or of the answer.
+  localparam int THRICE_FIRST_SET = 97;
+
+  task automatic reset_thrice_case(int e, bit flagged, bit ready_low);
+    int r;
+    int bases [3];
+    int controls;
+    bit sent;
+    bit epoch_before;
+    longint mark;
+    longint released;
+    longint lost;
+    line_rule rule;
+    string how;
+    r = 1 - e;
+    foreach (bases[i]) bases[i] = (THRICE_FIRST_SET - 10 * i) * SET_LEN;
+    how = ready_low ? "pcs_tx_ready low" : (flagged ? "erased" : "taken off the line");
+    ahb_write(e, REG_FIRST_SET, THRICE_FIRST_SET);
+    wait_cycles(40);
+    port_reset_begin(e, THRICE_FIRST_SET);
+    wait_cycles(20);
+    controls = controls_sent[e];
+    port_rst_n[e] <= 1'b1;
+    ahb_write(e, REG_FIRST_SET, THRICE_FIRST_SET - 10);
+    wait_announcement(e, controls, sent);
+    if (!sent) begin
+      fail($sformatf("case did not meet its condition: end %0d sent no announcement of base %0d after its first reset", e, bases[0]));
+      return;
+    end
+    epoch_before = last_control[e].epoch;
+
+    // Second reset at once, its announcement lost
+    port_reset_begin(e, THRICE_FIRST_SET - 10);
+    wait_cycles(16);
+    rule = lose_announcement(e, flagged);
+    controls = controls_sent[e];
+    port_rst_n[e] <= 1'b1;
+    ahb_write(e, REG_FIRST_SET, THRICE_FIRST_SET - 20);
+    mark = cycle;
+    while (rule.hits == 0 && cycle - mark < 400) wait_cycles(1);
+    if (rule.hits == 0 || !last_control[e].restart_req || last_control[e].base != bases[1]) begin
+      fail($sformatf("case did not meet its condition: end %0d's announcement of base %0d after its second reset was not lost", e, bases[1]));
+      return;
+    end
+    if (last_control[e].epoch != epoch_before)
+      fail($sformatf("end %0d: the announcement after its second reset carries epoch %0b, expected %0b as the one before, which end %0d took",
+                     e, last_control[e].epoch, epoch_before, r));
+
+    // Third reset at once, held until the answer to the first announcement has arrived
+    port_reset_begin(e, THRICE_FIRST_SET - 20);
+    mark = cycle;
+    if (ready_low) ready_held[e] = 1;
+    wait_cycles(16);
+    while (answer_arrived[e] < mark && cycle - mark < 200) wait_cycles(1);
+    if (answer_arrived[e] < mark || stale_ack[e] != bases[0])
+      fail($sformatf("case did not meet its condition: end %0d's answer to the announcement of %0d did not reach end %0d during its third reset",
+                     r, bases[0], e));
+    if (!ready_low) rule = lose_announcement(e, flagged);
+    stale_answers[e] = 0;
+    own_answer_cycle[e] = -1;
+    delivery_watch_seq[r] = bases[2];
+    delivery_watch_cycle[r] = -1;
+    controls = controls_sent[e];
+    port_rst_n[e] <= 1'b1;
+    released = cycle;
+    if (!ready_low) begin
+      while (rule.hits == 0 && cycle - released < 400) wait_cycles(1);
+      if (rule.hits == 0 || !last_control[e].restart_req || last_control[e].base != bases[2]) begin
+        fail($sformatf("case did not meet its condition: end %0d's first control codeword after its third reset was not an announcement of base %0d",
+                       e, bases[2]));
+        return;
+      end
+      lost = last_control_cycle[e];
+    end else begin
+      while (stale_cycle[e] <= released && cycle - released < REPEAT_CYCLES + HANDSHAKE_CYCLES) wait_cycles(1);
+      wait_cycles(EFFECT_LAST);
+      ready_held[e] = 0;
+      if (stale_cycle[e] <= released || controls_sent[e] != controls) begin
+        fail($sformatf("case did not meet its condition: no answer with ack %0d reached end %0d between the end of its third reset in cycle %0d and its first control codeword",
+                       bases[0], e, released));
+        return;
+      end
+      lost = stale_cycle[e];
+      mark = cycle;
+      while (controls_sent[e] == controls && cycle - mark < 400) wait_cycles(1);
+      if (controls_sent[e] == controls || !last_control[e].restart_req || last_control[e].base != bases[2] ||
+          last_control[e].epoch == epoch_before)
+        fail($sformatf("end %0d's first control codeword after its pcs_tx_ready came back carries restart_req %0b, base %0d and epoch %0b, expected an announcement of %0d with epoch %0b: end %0d's answer with ack %0d in cycle %0d returned the epoch of the announcements from before its second reset",
+                       e, last_control[e].restart_req, last_control[e].base, last_control[e].epoch, bases[2], !epoch_before,
+                       r, bases[0], stale_cycle[e]));
+    end
+
+    while (delivery_watch_cycle[r] < 0 && cycle - lost <= LOST_BOUND) wait_cycles(1);
+    if (!ready_low && stale_cycle[e] <= lost)
+      fail($sformatf("case did not meet its condition: no answer with ack %0d reached end %0d after its announcement of %0d was %s in cycle %0d",
+                     bases[0], e, bases[2], how, lost));
+    else if (!ready_low && announcement_flips[e] != 1)
+      fail($sformatf("end %0d: the epoch of its announcements changed %0d times after its third reset, expected once, after the answer with ack %0d in cycle %0d",
+                     e, announcement_flips[e], bases[0], stale_cycle[e]));
+    if (delivery_watch_cycle[r] < 0)
+      fail($sformatf("end %0d delivered no codeword seq %0d of end %0d's new stream within %0d cycles of cycle %0d (%s, answer to the latest reset in cycle %0d)",
+                     r, bases[2], e, LOST_BOUND, lost, how, own_answer_cycle[e]));
+    else
+      thrice_delays.push_back(delivery_watch_cycle[r] - lost);
+    note($sformatf("end %0d: three resets with bases %0d, %0d and %0d (%s), epoch %0b announced twice, answer with ack %0d in cycle %0d, restart ended in cycle %0d, seq %0d delivered by end %0d in cycle %0d",
+                   e, bases[0], bases[1], bases[2], how, epoch_before, bases[0], stale_cycle[e], restart_end_cycle[e], bases[2], r,
+                   delivery_watch_cycle[r]));
+  endtask
+
+  longint thrice_delays [$];
+
+  task automatic run_reset_thrice();
+    cycle_limit = 14000;
+    restart_watch = 1;
+    bring_up(0, 40);
+    offer(1 << 20);
+    wait_cycles(600);
+    reset_thrice_case(0, 0, 0);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    reset_thrice_case(1, 1, 0);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    reset_thrice_case(0, 0, 1);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    mac_budget = '{0, 0};
+    drain(4000);
+    $display("run %s: end 0 (announcements taken off the line), end 1 (erased) and end 0 (pcs_tx_ready low) each reset three times, new stream delivered %s cycles after the last loss or the answer (bound %0d)",
+             test_name, thrice_delays.size() == 3 ? $sformatf("%0d, %0d and %0d", thrice_delays[0], thrice_delays[1], thrice_delays[2]) : "not in all three",
+             LOST_BOUND);
+  endtask
+
+  // Both resets of end e within one handshake. End e's port and hclk domains are reset together
+  // and released in the power-up order with FIRST_SET 87 (base 2349), which clears its epoch to 0
+  // and starts the quiet time, and the other end takes the announcement. As soon as it has left,
+  // both are reset again with FIRST_SET 17 (base 459), and the announcement after that reset is
+  // lost. With port_first the first reset is a port reset alone after a completed handshake,
+  // which flips the epoch from 1 to 0 (a plain reset comes first when the epoch is 0). The other
+  // end stays peer-restarting on 2349 and repeats its answer, which returns epoch 0 as the
+  // cleared epoch does. End e must take no answer in the quiet time, must end its restart only on
+  // an answer to an announcement from its latest reset, after its announcements have changed
+  // from epoch 0 to 1 once, and the other end must deliver the stream from 459 within the quiet
+  // time, two repeat intervals and a round trip of the release.
+  localparam int BOTH_BOUND = QUIET_CYCLES + LOST_BOUND;
+
+  longint both_delays [$];
+
+  task automatic both_resets_case(int e, bit port_first);
+    int r;
+    int stale;
+    int fresh;
+    int controls;
+    bit sent;
+    longint mark;
+    longint released;
+    longint lost;
+    line_rule rule;
+    string what;
+    r = 1 - e;
+    stale = LOST_STALE_SET * SET_LEN;
+    fresh = LOST_FRESH_SET * SET_LEN;
+    what = port_first ? "port reset and both resets" : "both resets twice";
+    if (port_first && last_control[e].epoch == 0) begin
+      ahb_write(e, REG_FIRST_SET, LOST_STALE_SET + 10);
+      wait_cycles(40);
+      port_reset_begin(e, LOST_STALE_SET + 10);
+      wait_cycles(20);
+      port_rst_n[e] <= 1'b1;
+      wait_link_up(e, 3000);
+      wait_link_up(r, 3000);
+      wait_cycles(600);
+    end
+    controls = controls_sent[e];
+    if (port_first) begin
+      ahb_write(e, REG_FIRST_SET, LOST_STALE_SET);
+      wait_cycles(40);
+      port_reset_begin(e, LOST_STALE_SET);
+      wait_cycles(20);
+      controls = controls_sent[e];
+      port_rst_n[e] <= 1'b1;
+    end else begin
+      both_resets_begin(e, LOST_STALE_SET);
+      both_resets_end(e, LOST_STALE_SET);
+    end
+    wait_announcement(e, controls, sent);
+    if (!sent || last_control[e].epoch != 0) begin
+      fail($sformatf("case did not meet its condition: end %0d, %s: no announcement of base %0d with epoch 0 after the first reset",
+                     e, what, stale));
+      return;
+    end
+
+    // Both resets at once, the announcement after them lost
+    both_resets_begin(e, LOST_FRESH_SET);
+    wait_cycles(4);
+    rule = lose_announcement(e, e == 1);
+    stale_answers[e] = 0;
+    delivery_watch_seq[r] = fresh;
+    delivery_watch_cycle[r] = -1;
+    both_resets_end(e, LOST_FRESH_SET);
+    released = cycle;
+    while (rule.hits == 0 && cycle - released < 400) wait_cycles(1);
+    if (rule.hits == 0 || !last_control[e].restart_req || last_control[e].base != fresh || last_control[e].epoch != 0) begin
+      fail($sformatf("case did not meet its condition: end %0d, %s: its first control codeword after the last reset was not an announcement of base %0d with epoch 0",
+                     e, what, fresh));
+      return;
+    end
+    lost = last_control_cycle[e];
+    stale_answers[e] = 0;
+    while (delivery_watch_cycle[r] < 0 && cycle - released <= BOTH_BOUND) wait_cycles(1);
+    if (stale_answers[e] == 0 || stale_ack[e] != stale)
+      fail($sformatf("case did not meet its condition: end %0d, %s: no answer with ack %0d reached it after its announcement of %0d was lost in cycle %0d",
+                     e, what, stale, fresh, lost));
+    if (restart_end_cycle[e] >= 0 && restart_end_cycle[e] < released + QUIET_CYCLES)
+      fail($sformatf("end %0d, %s: restart_req cleared in cycle %0d, in the quiet time of %0d cycles from the release in cycle %0d",
+                     e, what, restart_end_cycle[e], QUIET_CYCLES, released));
+    if (announcement_flips[e] != 1 || announcement_epoch[e] != 1)
+      fail($sformatf("end %0d, %s: its announcements after the last reset changed their epoch %0d times, the last announced %0b, expected one change from 0 to 1",
+                     e, what, announcement_flips[e], announcement_epoch[e]));
+    if (delivery_watch_cycle[r] < 0)
+      fail($sformatf("end %0d delivered no codeword seq %0d of end %0d's new stream within %0d cycles of the release in cycle %0d (%s, announcement lost in cycle %0d, answer to the latest reset in cycle %0d)",
+                     r, fresh, e, BOTH_BOUND, released, what, lost, own_answer_cycle[e]));
+    else
+      both_delays.push_back(delivery_watch_cycle[r] - released);
+    note($sformatf("end %0d, %s: bases %0d and %0d, released in cycle %0d, announcement of %0d lost in cycle %0d, %0d answers with ack %0d after it, restart ended in cycle %0d, seq %0d delivered by end %0d in cycle %0d",
+                   e, what, stale, fresh, released, fresh, lost, stale_answers[e], stale, restart_end_cycle[e], fresh, r,
+                   delivery_watch_cycle[r]));
+  endtask
+
+  task automatic run_both_resets();
+    cycle_limit = 24000;
+    restart_watch = 1;
+    bring_up(0, 40);
+    offer(1 << 20);
+    wait_cycles(600);
+    both_resets_case(0, 0);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    both_resets_case(1, 1);
+    wait_link_up(0, 3000);
+    wait_link_up(1, 3000);
+    wait_cycles(600);
+    mac_budget = '{0, 0};
+    drain(4000);
+    $display("run %s: end 0 reset twice in both domains, end 1 by its port and then in both domains, new stream delivered %s cycles after the release (bound %0d)",
+             test_name, both_delays.size() == 2 ? $sformatf("%0d and %0d", both_delays[0], both_delays[1]) : "not both", BOTH_BOUND);
+  endtask
+
   initial begin
     for (int e = 0; e < 2; e++) begin
       board[e] = new($sformatf("end %0d to end %0d", e, 1 - e));
       line[e] = new($sformatf("line from end %0d", e), LINE_DELAY);
+      epoch[e] = new($sformatf("end %0d", e));
     end
     trace = $test$plusargs("trace");
     keep_going = $test$plusargs("keep_going");
@@ -1617,6 +1939,8 @@ module llr_link_tb;
       "double_reset": run_double_reset();
       "announce_lost": run_announce_lost();
       "same_base_stale": run_same_base_stale();
+      "reset_thrice": run_reset_thrice();
+      "both_resets": run_both_resets();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

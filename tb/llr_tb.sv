@@ -448,14 +448,18 @@ module llr_tb;
     end
     fields = control_fields(w);
     tx_last_control = fields;
+    // The block may end its restart only on an answer that the far end sent after it had taken
+    // an announcement from the block's latest reset
+    if (far_mode && !kat_mode && block_restarting && !fields.restart_req && (fresh_answer_end < 0 || w.cycle <= fresh_answer_end))
+      fail($sformatf("control codeword in cycle %0d clears restart_req, but no answer to an announcement from the block's latest reset has reached pcs_rx, only %0d to earlier ones (the last with ack %0d in cycle %0d)",
+                     w.cycle, stale_answers, stale_answer_ack, stale_answer_end));
+    if (block_restarting && !fields.restart_req) restart_end_cycle = w.cycle;
+    if (fields.restart_req) begin
+      if (announcements > 0 && fields.epoch != announcement_epoch) announcement_flips++;
+      announcement_epoch = fields.epoch;
+      announcements++;
+    end
     if (!fields.restart_req) block_restarting = 0;
-    if (fields.epoch != block_epoch)
-      fail($sformatf("control codeword carries epoch %0b, expected %0b after %0d port resets", fields.epoch, block_epoch,
-                     port_resets));
-    // A codeword decided before the latest announcement may still return the epoch before it
-    if (!announced_epochs[fields.peer_epoch] && (fields.restart_ack || fields.peer_epoch))
-      fail($sformatf("control codeword with restart_ack %0b returns peer_epoch %0b, but no announcement of that epoch has reached pcs_rx since the port reset",
-                     fields.restart_ack, fields.peer_epoch));
     control_budget_check(w, fields);
     twice_answer_sent(w, fields);
     // The link is up again once the block sends no restart flag after the last reason to drop it
@@ -483,10 +487,10 @@ module llr_tb;
 
   // Control codeword budget (specification, section Control codeword requests). Two control
   // codewords less than the 256-cycle repeat apart need an event between them: a new NAK
-  // count, a change of the restart flags, or R passing a set's last parity, which shows as
-  // the acknowledge field crossing a set start. The check is left out of runs in which a
-  // replayed codeword can arrive below R or a peer repeats restart_ack, because those ask for
-  // control codewords of their own (rules 5 and 3).
+  // count, a change of the restart flags, epoch or peer_epoch, or R passing a set's last
+  // parity, which shows as the acknowledge field crossing a set start. The check is left out
+  // of runs in which a replayed codeword can arrive below R or a peer repeats restart_ack,
+  // because those ask for control codewords of their own (rules 5 and 3).
   localparam int REPEAT_CYCLES = 256;
   bit control_budget = 0;
   int set_control_limit = -1;
@@ -508,10 +512,11 @@ module llr_tb;
     set_controls++;
     if (control_budget && control_last_cycle >= 0 && w.cycle - control_last_cycle < REPEAT_CYCLES &&
         fields.nak_count == control_last_fields.nak_count && fields.restart_req == control_last_fields.restart_req &&
-        fields.restart_ack == control_last_fields.restart_ack) begin
+        fields.restart_ack == control_last_fields.restart_ack && fields.epoch == control_last_fields.epoch &&
+        fields.peer_epoch == control_last_fields.peer_epoch) begin
       control_spacing_checks++;
       if (!ack_passed_set_start(control_last_fields.ack, fields.ack))
-        fail($sformatf("control codeword %0d cycles after the previous one with no new NAK count, restart change or set passed by R (ack %0d after %0d)",
+        fail($sformatf("control codeword %0d cycles after the previous one with no new NAK count, restart or epoch change or set passed by R (ack %0d after %0d)",
                        w.cycle - control_last_cycle, fields.ack, control_last_fields.ack));
     end
     control_last_cycle = w.cycle;
@@ -545,6 +550,7 @@ module llr_tb;
 
   function automatic void tx_complete(codeword w);
     codeword expected;
+    codeword sent;
     if (tag_code(w.tag) == CODE_CONTROL) begin
       tx_control_check(w);
     end else begin
@@ -571,9 +577,12 @@ module llr_tb;
         end
       end
     end
-    if (!kat_mode)
-      if (!line_out.push(w.clone(), cycle) && !far_mode && tag_code(w.tag) != CODE_CONTROL)
+    if (!kat_mode) begin
+      sent = w.clone();
+      if (tag_code(w.tag) == CODE_CONTROL && control_fields(w).restart_req) sent.announces_reset = port_resets;
+      if (!line_out.push(sent, cycle) && !far_mode && tag_code(w.tag) != CODE_CONTROL)
         rx_loss_due.push_back(cycle + line_out.delay);
+    end
   endfunction
 
   // NAK bound: the control codeword with a new NAK count starts within 16 cycles
@@ -879,7 +888,10 @@ module llr_tb;
                   tag_seq(pcs_tx_tag), observed);
         if (pcs_tx_tag == control_tag()) tx_control_run++;
         else tx_control_run = 0;
-        if (pcs_tx_tag == control_tag() && pcs_tx_data[17]) block_announced = 1;
+        if (pcs_tx_tag == control_tag() && pcs_tx_data[17]) begin
+          block_announced = 1;
+          block_epoch.announcement_started();
+        end
         if (tag_code(pcs_tx_tag) == CODE_PARITY && timer_parity_due) begin
           timer_parity_due = 0;
           timer_parity = observed;
@@ -923,6 +935,7 @@ module llr_tb;
       if (tx_open) begin
         if (pcs_tx_tag != tx_word.tag) fail("pcs_tx_tag changed inside a codeword");
         tx_word.beat[tx_beat] = pcs_tx_data;
+        if (tx_beat == 0 && tx_word.tag == control_tag()) block_epoch.observe(control_fields(tx_word), observed);
         tx_beat++;
         if (tx_beat == 10) begin
           tx_open = 0;
@@ -941,6 +954,7 @@ module llr_tb;
       fail($sformatf("no filler on pcs_tx by cycle %0d: the MAC left %0d offered starts unused by cycle %0d, %0d cycles busy or not ready",
                      filler_deadline, filler_timeout, filler_reach, filler_deadline - filler_reach - FILLER_DECIDE - SCHEDULE_AHEAD));
     end
+    block_epoch.watch_step(observed, pcs_tx_valid || (observed >= 8 && !ready_hist[(observed - 8) % 16]));
     if (nak_watch) begin
       if (pcs_tx_valid || (observed >= 8 && !ready_hist[(observed - 8) % 16])) nak_watch_deadline++;
       if (observed > nak_watch_deadline) begin
@@ -1136,9 +1150,10 @@ module llr_tb;
         owe_control(rx_word, cycle);
         timer_arrival(rx_word, cycle);
         twice_arrival(rx_word, cycle);
-        if (!rx_word.impaired && !rx_word.uncorrectable && control_well_formed(rx_word) &&
-            control_fields(rx_word).restart_req)
-          announced_epochs[control_fields(rx_word).epoch] = 1;
+        if (!rx_word.impaired && !rx_word.uncorrectable && control_well_formed(rx_word)) begin
+          block_epoch.arrival(control_fields(rx_word), cycle);
+          answer_arrival(rx_word, cycle);
+        end
       end
       if (rx_beat == 9 && rx_word.decides_nak) begin
         arm_nak_watch(cycle);
@@ -1406,14 +1421,19 @@ module llr_tb;
     while (far.errors.size() > 0) fail(far.errors.pop_front());
   endfunction
 
-  // The far end alone is reset and restarts at first_seq
+  // The far end alone is reset and restarts at first_seq. Its epoch flips if it had ended its
+  // restart, and becomes unconfirmed if it was restarting and had announced.
   function automatic void far_restart(int first_seq);
     bit epoch;
+    bit confirmed;
+    longint quiet_until;
     // Taken ahead of the constructor, which may replace the handle before it reads its arguments
-    epoch = far.announced ? !far.epoch : far.epoch;
+    epoch = far.own_restarting ? far.epoch : !far.epoch;
+    confirmed = far.own_restarting ? far.confirmed && !far.announced : 1;
+    quiet_until = far.quiet_until;
     rx_losses++;
     far_board.pending_optional();
-    far = new(first_seq, far_board, mac_board, epoch);
+    far = new(first_seq, far_board, mac_board, epoch, confirmed, quiet_until);
     line_in.forget();
     rx_forget(first_seq);
   endfunction
@@ -1426,21 +1446,53 @@ module llr_tb;
   bit port_reset_event = 0;
   int port_resets = 0;
 
-  // The block's restart epoch flips as a port reset starts, if an announcement has started on
-  // pcs_tx since the reset before. A port reset with ahb_hresetn low clears it.
-  bit block_epoch = 0;
+  // The block's restart epoch, held to the rule in every control codeword on pcs_tx
+  epoch_model block_epoch = new("block");
+  // A reset of both domains was seen and the quiet time starts when both are released
+  bit clear_seen = 0;
+  // An announcement has started on pcs_tx since the port reset
   bit block_announced = 0;
-  // Epochs of the announcements that reached pcs_rx since the port reset
-  bit [1:0] announced_epochs = 0;
   // From the port reset to the block's first control codeword with restart_req = 0
   bit block_restarting = 0;
 
+  // Answers from the far end since the block's port reset: the first to an announcement from
+  // that reset (fresh), and those to earlier ones (stale)
+  longint fresh_answer_end = -1;
+  int stale_answers = 0;
+  int stale_answer_ack = -1;
+  longint stale_answer_end = -1;
+  // Start of the first control codeword with restart_req = 0 since the port reset
+  longint restart_end_cycle = -1;
+  // Announcements since the port reset, and how often their epoch changed
+  int announcements = 0;
+  int announcement_flips = 0;
+  bit announcement_epoch = 0;
+
+  function automatic void answer_arrival(codeword w, longint last_beat);
+    control_t fields;
+    fields = control_fields(w);
+    if (!far_mode || kat_mode || !fields.restart_ack) return;
+    if (w.answers_reset == port_resets) begin
+      if (fresh_answer_end < 0) fresh_answer_end = last_beat;
+    end else begin
+      stale_answers++;
+      stale_answer_ack = fields.ack;
+      stale_answer_end = last_beat;
+    end
+  endfunction
+
   function automatic void port_reset_taken();
     port_resets++;
-    if (block_announced) block_epoch = !block_epoch;
+    block_epoch.port_reset(cycle);
     block_announced = 0;
-    announced_epochs = 0;
     block_restarting = 1;
+    fresh_answer_end = -1;
+    stale_answers = 0;
+    stale_answer_ack = -1;
+    stale_answer_end = -1;
+    restart_end_cycle = -1;
+    announcements = 0;
+    announcement_flips = 0;
     tx_open = 0;
     tx_record.delete();
     tx_next_new_seq = expected_first_seq;
@@ -1544,8 +1596,17 @@ module llr_tb;
     else port_low_cycles = 0;
     port_fell = 0;
     if (port_low_cycles == 1) port_reset_taken();
-    if (port_low_cycles != 0 && ahb_hresetn === 1'b0) block_epoch = 0;
+    if (port_low_cycles != 0 && ahb_hresetn === 1'b0) begin
+      block_epoch.clear();
+      clear_seen = 1;
+    end
     if (port_low_cycles != 0) port_up_cycle = cycle + 1;
+    else if (block_epoch.in_reset) block_epoch.port_release(cycle);
+    if (clear_seen && port_low_cycles == 0 && ahb_hresetn === 1'b1) begin
+      block_epoch.quiet_from(cycle);
+      clear_seen = 0;
+    end
+    block_epoch.step(observed);
 
     // Start only with valid, in reset too. The first sample comes before any
     // edge, when a gate netlist still shows its power-up state.
@@ -1569,6 +1630,7 @@ module llr_tb;
     if (far_mode)
       if (far != null) far_end_step();
     drive_pcs_rx();
+    while (block_epoch.errors.size() > 0) fail(block_epoch.errors.pop_front());
     mac_tx_valid <= next_mac_valid;
     mac_tx_start <= next_mac_start;
     mac_tx_data <= next_mac_data;
@@ -1599,6 +1661,8 @@ module llr_tb;
              test_name, tx_controls, set_controls_max, sets_counted, control_spacing_checks);
     $display("run %s: %0d MAC codewords checked against a control codeword owed, %0d replays checked against the replay timer (least margin %0d)",
              test_name, owed_checks, timer_checks, timer_margin);
+    $display("run %s: %0d control codewords checked against the restart epoch rule, %0d epoch flips on an answer, %0d requested control codewords on time, %0d arrivals taken or not within the bench's doubt",
+             test_name, block_epoch.checks, block_epoch.flips, block_epoch.watches_met, block_epoch.doubts);
     if (mac_board.delivered + far_board.delivered == 0) fail("nothing was delivered in this run");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
@@ -1725,8 +1789,10 @@ module llr_tb;
     return seq_add(expected_first_seq, set_number * SET_LEN + index);
   endfunction
 
-  // Both resets low, registers set, then the port released
+  // Both resets low, registers set, then the port released. The quiet time that follows
+  // extends the run's watchdog.
   task automatic bring_up(input int first_set, input bit [31:0] control);
+    cycle_limit += QUIET_CYCLES;
     port_rst_n = 1'b0;
     ahb_hresetn = 1'b0;
     repeat (6) @(posedge hclk);
@@ -1795,16 +1861,17 @@ module llr_tb;
     far_mode = 0;
     ready_mode = ready;
     bring_up(first_set, 32'h7);
-    wait_link_up(2000);
+    wait_link_up(QUIET_CYCLES + 2000);
   endtask
 
+  // The far end powers up with the block, so it keeps a quiet time of its own
   task automatic start_far_end(input int first_set);
     far_mode = 1;
     ready_mode = READY_LINE;
     bring_up(first_set, 32'h7);
-    far = new(100 * SET_LEN, far_board, mac_board);
+    far = new(100 * SET_LEN, far_board, mac_board, 0, 0, cycle + QUIET_CYCLES);
     rx_forget(far.first_seq);
-    wait_link_up(2000);
+    wait_link_up(QUIET_CYCLES + 2000);
   endtask
 
   // Runs
@@ -2039,7 +2106,7 @@ module llr_tb;
     nak_before = tx_nak_increments;
     while (tx_nak_increments == nak_before) begin
       wait_cycles(1);
-      if (cycle > 6000) begin
+      if (cycle > QUIET_CYCLES + 6000) begin
         fail("no NAK for two losses in one group before the wrap");
         finish_run();
       end
@@ -3046,6 +3113,8 @@ module llr_tb;
     far_reset_twice_cases();
     reset_twice_cases();
     same_base_cases();
+    reset_thrice_cases();
+    both_resets_cases();
   endtask
 
   // Resets the far end and waits, up to the handshake bound, first for the block's answer and
@@ -4257,15 +4326,15 @@ module llr_tb;
   // The far end reset twice within one handshake, its second announcement erased
   //
   // Traffic runs both ways. The far end restarts with base 2349 and, as soon as that
-  // announcement has left, again with base 459, whose announcement arrives erased. The block
-  // stays peer-restarting on 2349 and answers with ack 2349 and the far end's first epoch, which
-  // the far end must ignore. The far end repeats its announcement, the block sets R = 459 and
-  // its peer_epoch from it and answers with ack 459 and the second epoch at its own next
-  // repeat, and only that answer may end the far end's restart. Every answer that starts 16
-  // cycles or more after the repeat's last beat on pcs_rx (the NAK bound of a decoded control
-  // codeword) must carry both, and the first must start within the repeat interval
-  // after that bound. The far end's stream from 459 must be delivered within two repeat
-  // intervals and a round trip of the lost announcement.
+  // announcement has left, again with base 459, whose announcement arrives erased. The second
+  // reset leaves the far end's epoch unconfirmed. The block stays peer-restarting on 2349 and
+  // answers with ack 2349, which returns that epoch, so the far end must not end its restart on
+  // it but flip its epoch and announce 459 again at once. Every answer of the block that starts
+  // 16 cycles or more after an announcement of 459 has reached pcs_rx (the NAK bound of a
+  // decoded control codeword) must carry ack 459, and the latest such announcement's epoch as
+  // peer_epoch. The first must start within the repeat interval after that bound, and the far
+  // end may end its restart only on one of them. Its stream from 459 must be delivered within
+  // two repeat intervals and a round trip of the lost announcement.
   localparam int TWICE_STALE_SET = 87;
   localparam int TWICE_FRESH_SET = 17;
 
@@ -4274,44 +4343,30 @@ module llr_tb;
   int twice_fresh = -1;
   int twice_stale_answers = 0;
   longint twice_repeat_end = -1;
+  longint twice_latest_end = -1;
+  bit twice_latest_epoch = 0;
   longint twice_fresh_answer = -1;
-
-  // The block's own restart in reset_twice and same_base: the far end's answers that return
-  // the other epoch, and the first that returns the block's epoch
-  bit own_epoch_watch = 0;
-  int other_answers = 0;
-  int other_ack = -1;
-  longint other_answer_end = -1;
-  longint own_answer_end = -1;
 
   function automatic void twice_arrival(codeword w, longint last_beat);
     control_t fields;
     if (w.impaired || tag_code(w.tag) != CODE_CONTROL) return;
     fields = control_fields(w);
-    if (own_epoch_watch && fields.restart_ack) begin
-      if (fields.peer_epoch == block_epoch) begin
-        if (own_answer_end < 0) own_answer_end = last_beat;
-      end else begin
-        other_answers++;
-        other_ack = fields.ack;
-        other_answer_end = last_beat;
-      end
+    if (twice_watch && fields.restart_req && fields.base == twice_fresh) begin
+      if (twice_repeat_end < 0) twice_repeat_end = last_beat;
+      twice_latest_end = last_beat;
+      twice_latest_epoch = fields.epoch;
     end
-    if (twice_watch && fields.restart_req && fields.base == twice_fresh && twice_repeat_end < 0) twice_repeat_end = last_beat;
   endfunction
 
   function automatic void twice_answer_sent(codeword w, control_t fields);
-    if (own_epoch_watch && !fields.restart_req && own_answer_end < 0)
-      fail($sformatf("control codeword in cycle %0d clears restart_req, but no answer returning epoch %0b (the block's) has reached pcs_rx, only %0d returning the other (the last with ack %0d in cycle %0d)",
-                     w.cycle, block_epoch, other_answers, other_ack, other_answer_end));
     if (!twice_watch || !fields.restart_ack) return;
     if (twice_repeat_end >= 0 && w.cycle >= twice_repeat_end + 16) begin
-      if (fields.ack != twice_fresh || fields.peer_epoch != far.epoch)
+      if (fields.ack != twice_fresh || (w.cycle >= twice_latest_end + 16 && fields.peer_epoch != twice_latest_epoch))
         fail($sformatf("answer in cycle %0d carries ack %0d and peer_epoch %0b, expected %0d and %0b from the far end's announcement with last beat in cycle %0d",
-                       w.cycle, fields.ack, fields.peer_epoch, twice_fresh, far.epoch, twice_repeat_end));
+                       w.cycle, fields.ack, fields.peer_epoch, twice_fresh, twice_latest_epoch, twice_latest_end));
       else if (twice_fresh_answer < 0)
         twice_fresh_answer = w.cycle;
-    end else if (fields.ack == twice_stale && fields.peer_epoch != far.epoch) begin
+    end else if (fields.ack == twice_stale) begin
       twice_stale_answers++;
     end
   endfunction
@@ -4335,6 +4390,7 @@ module llr_tb;
     twice_fresh = TWICE_FRESH_SET * SET_LEN;
     twice_stale_answers = 0;
     twice_repeat_end = -1;
+    twice_latest_end = -1;
     twice_fresh_answer = -1;
     naks = tx_nak_increments;
     far_restart(twice_stale);
@@ -4369,6 +4425,9 @@ module llr_tb;
                      twice_fresh, rule.hits > 0, twice_stale_answers, twice_stale, twice_repeat_end >= 0));
       return;
     end
+    if (far.flips != 1)
+      fail($sformatf("case did not meet its condition: the far end flipped its unconfirmed epoch %0d times on the block's answers, expected once",
+                     far.flips));
     if (twice_fresh_answer < 0 || twice_fresh_answer > twice_repeat_end + 16 + REPEAT_CYCLES)
       fail($sformatf("no answer with ack %0d within %0d cycles of the far end's repeated announcement (last beat in cycle %0d), first in cycle %0d",
                      twice_fresh, 16 + REPEAT_CYCLES, twice_repeat_end, twice_fresh_answer));
@@ -4387,29 +4446,10 @@ module llr_tb;
              twice_fresh_answer, twice_fresh, delivery_watch_cycle, delivery_watch_cycle - lost);
   endtask
 
-  // The block reset twice within one handshake, its second announcement lost on the line
-  //
-  // Traffic runs both ways. The block is reset with a new FIRST_SET and, as soon as its
-  // announcement has left, reset again with a FIRST_SET ten sets lower, written in between. The
-  // second reset is held until the far end's answer to the first announcement has reached
-  // pcs_rx. The next announcement is taken off the line, so the far end stays peer-restarting on
-  // the first base and repeats that answer, which returns the block's earlier epoch and must be
-  // ignored: the block must not clear restart_req before an answer that returns its new epoch
-  // has arrived. The far end must
-  // take the block's new stream from that base within two repeat intervals and a round trip of
-  // the lost announcement. The two bases lie ahead of the block's earlier stream, so that the
-  // scoreboard keeps them in order.
-  task automatic reset_twice_cases();
-    int stale_set;
-    int fresh_set;
-    int stale;
-    int fresh;
-    int controls;
-    longint mark;
-    longint lost;
-    longint taken;
-    line_rule rule;
-    limit_from_now(5000);
+  // Block resets within one handshake
+
+  // Traffic both ways at the line rate, with the far end idle at a set start first
+  task automatic traffic_both_ways();
     far_idle_wait();
     ready_mode = READY_LINE;
     far.line_rate = 1;
@@ -4417,38 +4457,103 @@ module llr_tb;
     mac_budget = 1 << 30;
     far_offer(2 * DATA_LEN);
     wait_cycles(300);
+  endtask
+
+  // A port reset of the block alone starts at the next clk_port edge, and mark is the cycle
+  // from which answers arrive during it
+  task automatic port_reset_start(input int first_set, output longint mark);
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    expected_first_seq = first_seq_of(first_set);
+    mark = cycle + 1;
+  endtask
+
+  // Both resets start together at the next clk_port edge, with mark as above
+  task automatic both_resets_start(input int first_set, output longint mark);
+    @(posedge clk_port);
+    port_rst_n <= 1'b0;
+    ahb_hresetn <= 1'b0;
+    expected_first_seq = first_seq_of(first_set);
+    mark = cycle + 1;
+  endtask
+
+  // Released in the power-up order: ahb_hresetn after 24 hclk cycles, then the settings that
+  // the hclk reset cleared, then port_rst_n
+  task automatic both_resets_release(input int first_set);
+    repeat (24) @(posedge hclk);
+    ahb_hresetn <= 1'b1;
+    filler_timeout = 32;
+    ahb_write(REG_FIRST_SET, first_set);
+    ahb_write(REG_CONTROL, 32'h7);
+    @(posedge clk_port);
+    port_rst_n <= 1'b1;
+  endtask
+
+  // Waits for the block's announcement of its base after controls control codewords
+  task automatic wait_announcement(input int controls, output bit sent);
+    longint mark;
+    mark = cycle;
+    while (tx_controls == controls && cycle - mark < 400) wait_cycles(1);
+    sent = tx_controls != controls && tx_last_control.restart_req && tx_last_control.base == expected_first_seq;
+  endtask
+
+  // Waits until the far end has taken the block's stream at base, at most limit cycles after from
+  task automatic wait_far_taken(input int base, input longint from, input int limit, output longint taken);
+    taken = -1;
+    while (taken < 0 && cycle - from <= limit) begin
+      wait_cycles(1);
+      if (far.link_up() && seq_distance(far.resolve, base) >= 1 && seq_distance(far.resolve, base) <= SLOTS) taken = cycle;
+    end
+  endtask
+
+  // The block reset twice within one handshake, its second announcement lost on the line
+  //
+  // Traffic runs both ways. The block is reset with a new FIRST_SET and, as soon as its
+  // announcement has left, reset again with a FIRST_SET ten sets lower, written in between. The
+  // second reset is held until the far end's answer to the first announcement has reached
+  // pcs_rx, and it leaves the block's epoch unconfirmed. The next announcement is taken off the
+  // line, so the far end stays peer-restarting on the first base and repeats that answer, which
+  // returns the block's epoch. The block must not end its restart on it, but flip its epoch and
+  // announce again at once, and it may clear restart_req only after an answer to an
+  // announcement from its latest reset has arrived. The far end must take the block's new
+  // stream from that base within two repeat intervals and a round trip of the lost
+  // announcement. The two bases lie ahead of the block's earlier stream, so that the scoreboard
+  // keeps them in order.
+  task automatic reset_twice_cases();
+    int stale_set;
+    int fresh_set;
+    int stale;
+    int fresh;
+    int controls;
+    bit sent;
+    longint mark;
+    longint lost;
+    longint taken;
+    line_rule rule;
+    limit_from_now(5000);
+    traffic_both_ways();
 
     fresh_set = (set_start(tx_next_new_seq) / SET_LEN + 30) % (SEQ_MOD / SET_LEN);
     stale_set = (fresh_set + 10) % (SEQ_MOD / SET_LEN);
     stale = first_seq_of(stale_set);
     fresh = first_seq_of(fresh_set);
     ahb_write(REG_FIRST_SET, stale_set);
-    @(posedge clk_port);
-    port_rst_n <= 1'b0;
-    expected_first_seq = stale;
+    port_reset_start(stale_set, mark);
     wait_cycles(20);
     controls = tx_controls;
     port_rst_n <= 1'b1;
     ahb_write(REG_FIRST_SET, fresh_set);
-    mark = cycle;
-    while (tx_controls == controls && cycle - mark < 400) wait_cycles(1);
-    if (tx_controls == controls || !tx_last_control.restart_req || tx_last_control.base != stale) begin
+    wait_announcement(controls, sent);
+    if (!sent) begin
       fail($sformatf("case did not meet its condition: the block sent no announcement of base %0d after its first reset", stale));
       return;
     end
 
     // Second reset at once, held until the far end's answer has reached pcs_rx
-    @(posedge clk_port);
-    mark = cycle;
-    port_rst_n <= 1'b0;
-    expected_first_seq = fresh;
-    own_epoch_watch = 1;
-    other_answers = 0;
-    other_answer_end = -1;
-    own_answer_end = -1;
+    port_reset_start(fresh_set, mark);
     wait_cycles(16);
-    while (other_answer_end < mark && cycle - mark < 200) wait_cycles(1);
-    if (other_answer_end < mark || other_ack != stale)
+    while (stale_answer_end < mark && cycle - mark < 200) wait_cycles(1);
+    if (stale_answer_end < mark || stale_answer_ack != stale)
       fail($sformatf("case did not meet its condition: no answer with ack %0d reached pcs_rx during the second reset", stale));
     rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
     rule.action = ACTION_DROP;
@@ -4457,27 +4562,24 @@ module llr_tb;
     while (rule.hits == 0 && cycle - mark < 400) wait_cycles(1);
     if (rule.hits == 0 || !tx_last_control.restart_req || tx_last_control.base != fresh) begin
       fail($sformatf("case did not meet its condition: the block's first control codeword after its second reset was not an announcement of base %0d", fresh));
-      own_epoch_watch = 0;
       return;
     end
     lost = cycle - 10;
-    other_answers = 0;
-    taken = -1;
-    while (taken < 0 && cycle - lost <= 2 * REPEAT_CYCLES + ROUND_TRIP) begin
-      wait_cycles(1);
-      if (far.link_up() && seq_distance(far.resolve, fresh) >= 1 && seq_distance(far.resolve, fresh) <= SLOTS) taken = cycle;
-    end
-    own_epoch_watch = 0;
-    if (other_answers == 0 || other_answer_end <= lost)
+    stale_answers = 0;
+    wait_far_taken(fresh, lost, 2 * REPEAT_CYCLES + ROUND_TRIP, taken);
+    if (stale_answers == 0 || stale_answer_end <= lost)
       fail($sformatf("case did not meet its condition: no answer with ack %0d reached pcs_rx after the announcement of %0d was lost in cycle %0d",
                      stale, fresh, lost));
+    else if (announcement_flips != 1)
+      fail($sformatf("the epoch of the block's announcements changed %0d times after its second reset, expected once, after the repeated answer with ack %0d in cycle %0d",
+                     announcement_flips, stale, stale_answer_end));
     if (taken < 0)
-      fail($sformatf("far end did not take the block's seq %0d within %0d cycles of its announcement of %0d being lost in cycle %0d (answer with ack %0d on pcs_rx in cycle %0d)",
-                     fresh, 2 * REPEAT_CYCLES + ROUND_TRIP, fresh, lost, fresh, own_answer_end));
+      fail($sformatf("far end did not take the block's seq %0d within %0d cycles of its announcement of %0d being lost in cycle %0d (answer to an announcement from the latest reset on pcs_rx in cycle %0d)",
+                     fresh, 2 * REPEAT_CYCLES + ROUND_TRIP, fresh, lost, fresh_answer_end));
     mac_budget = 0;
     drain(4000);
-    $display("run reset_twice: block reset with bases %0d and %0d, announcement of %0d lost in cycle %0d, %0d answers with ack %0d after it, answer with ack %0d on pcs_rx in cycle %0d, seq %0d taken by the far end in cycle %0d (%0d after the loss)",
-             stale, fresh, fresh, lost, other_answers, stale, fresh, own_answer_end, fresh, taken, taken - lost);
+    $display("run reset_twice: block reset with bases %0d and %0d, announcement of %0d lost in cycle %0d, %0d answers with ack %0d after it, answer to the latest reset on pcs_rx in cycle %0d, seq %0d taken by the far end in cycle %0d (%0d after the loss)",
+             stale, fresh, fresh, lost, stale_answers, stale, fresh_answer_end, fresh, taken, taken - lost);
   endtask
 
   // The block reset twice with the same FIRST_SET, a stale answer on the line
@@ -4488,10 +4590,10 @@ module llr_tb;
   // The block is reset again with the same FIRST_SET as soon as that codeword has left, and the
   // reset ends before the repeated answer arrives. The block's next announcement is taken off the
   // line, so the far end is no longer peer-restarting and has taken the base when the stale
-  // answer reaches pcs_rx. Its ack is the block's base, but it returns the epoch from before the
-  // reset: the block must not clear restart_req before an answer that returns its new epoch has
-  // arrived, and the far end must take the block's new stream from the base within two repeat
-  // intervals and a round trip of the lost announcement.
+  // answer reaches pcs_rx. Its ack is the block's base, but it answers the announcement from
+  // before the reset: the block must not clear restart_req before an answer to an announcement
+  // from its latest reset has arrived, and the far end must take the block's new stream from the
+  // base within two repeat intervals and a round trip of the lost announcement.
   task automatic same_base_cases();
     int set_number;
     int base;
@@ -4517,9 +4619,7 @@ module llr_tb;
     set_number = (set_start(tx_next_new_seq) / SET_LEN + 20) % (SEQ_MOD / SET_LEN);
     base = first_seq_of(set_number);
     ahb_write(REG_FIRST_SET, set_number);
-    @(posedge clk_port);
-    port_rst_n <= 1'b0;
-    expected_first_seq = base;
+    port_reset_start(set_number, mark);
     wait_cycles(20);
     controls = tx_controls;
     port_rst_n <= 1'b1;
@@ -4544,12 +4644,7 @@ module llr_tb;
 
     // Second reset, same FIRST_SET, once the first data codeword has left
     while (!seq_after(tx_next_new_seq, base) && cycle - repeated < 20) wait_cycles(1);
-    @(posedge clk_port);
-    port_rst_n <= 1'b0;
-    own_epoch_watch = 1;
-    other_answers = 0;
-    other_answer_end = -1;
-    own_answer_end = -1;
+    port_reset_start(set_number, mark);
     restarts = far.peer_restarts;
     wait_cycles(4);
     rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
@@ -4557,12 +4652,11 @@ module llr_tb;
     port_rst_n <= 1'b1;
     released = cycle;
     mark = cycle;
-    while ((rule.hits == 0 || other_answer_end < 0) && cycle - mark < 200) wait_cycles(1);
+    while ((rule.hits == 0 || stale_answer_end < 0) && cycle - mark < 200) wait_cycles(1);
     lost = cycle;
-    if (rule.hits == 0 || other_answer_end <= released + 4 || other_ack != base || far.resolve == base) begin
+    if (rule.hits == 0 || stale_answer_end <= released + 4 || stale_answer_ack != base || far.resolve == base) begin
       fail($sformatf("case did not meet its condition: announcement taken off the line %0b, repeated answer with ack %0d on pcs_rx in cycle %0d (reset released in cycle %0d), far end's resolve %0d",
-                     rule.hits > 0, other_ack, other_answer_end, released, far.resolve));
-      own_epoch_watch = 0;
+                     rule.hits > 0, stale_answer_ack, stale_answer_end, released, far.resolve));
       return;
     end
 
@@ -4573,14 +4667,243 @@ module llr_tb;
           seq_distance(far.resolve, base) <= SLOTS)
         taken = cycle;
     end
-    own_epoch_watch = 0;
     if (taken < 0)
-      fail($sformatf("far end did not take the block's new stream from seq %0d within %0d cycles of the stale answer's arrival in cycle %0d (answer returning the block's epoch on pcs_rx in cycle %0d)",
-                     base, 2 * REPEAT_CYCLES + ROUND_TRIP, other_answer_end, own_answer_end));
+      fail($sformatf("far end did not take the block's new stream from seq %0d within %0d cycles of the stale answer's arrival in cycle %0d (answer to an announcement from the latest reset on pcs_rx in cycle %0d)",
+                     base, 2 * REPEAT_CYCLES + ROUND_TRIP, stale_answer_end, fresh_answer_end));
     mac_budget = 0;
     drain(4000);
-    $display("run same_base: block reset twice with base %0d, far end's repeated answer sent in cycle %0d and on pcs_rx in cycle %0d (reset released in cycle %0d), answer returning the new epoch in cycle %0d, new stream taken by the far end in cycle %0d (%0d after the stale answer)",
-             base, repeated, other_answer_end, released, own_answer_end, taken, taken - other_answer_end);
+    $display("run same_base: block reset twice with base %0d, far end's repeated answer sent in cycle %0d and on pcs_rx in cycle %0d (reset released in cycle %0d), answer to the latest reset in cycle %0d, new stream taken by the far end in cycle %0d (%0d after the stale answer)",
+             base, repeated, stale_answer_end, released, fresh_answer_end, taken, taken - stale_answer_end);
+  endtask
+
+  // Both resets within one handshake
+  //
+  // Traffic runs both ways. The block's port and hclk domains are reset together and released
+  // in the power-up order with a new FIRST_SET, which clears the epoch to 0 and starts the quiet
+  // time. As soon as the announcement (epoch 0) has left, both are reset again the same way
+  // with a FIRST_SET ten sets lower, and the announcement after that reset is taken off the
+  // line. The far end stays peer-restarting on the first base and repeats its answer, which
+  // returns epoch 0 as the cleared epoch does. With port_first the first reset is a port reset
+  // alone after a completed handshake, which must flip the epoch from 1 to 0 (a plain port reset
+  // and handshake come first when it is 0). The block must take no answer in the quiet time,
+  // and must end its restart only on an answer to an announcement from its latest reset, which
+  // returns the epoch flipped to 1 after the quiet time. The far end must take the stream from
+  // the second base within the quiet time, two repeat intervals and a round trip of the release.
+  localparam int BOTH_BOUND = QUIET_CYCLES + 2 * REPEAT_CYCLES + ROUND_TRIP;
+
+  task automatic both_resets_case(input bit port_first);
+    int stale_set;
+    int fresh_set;
+    int stale;
+    int fresh;
+    int controls;
+    bit sent;
+    longint mark;
+    longint released;
+    longint lost;
+    longint taken;
+    line_rule rule;
+    string what;
+    what = port_first ? "port reset and both resets" : "both resets twice";
+    limit_from_now(2 * BOTH_BOUND + 6000);
+    traffic_both_ways();
+
+    fresh_set = (set_start(tx_next_new_seq) / SET_LEN + 30) % (SEQ_MOD / SET_LEN);
+    stale_set = (fresh_set + 10) % (SEQ_MOD / SET_LEN);
+    stale = first_seq_of(stale_set);
+    fresh = first_seq_of(fresh_set);
+    if (port_first && tx_last_control.epoch == 0) begin
+      ahb_write(REG_FIRST_SET, (fresh_set + SEQ_MOD / SET_LEN - 10) % (SEQ_MOD / SET_LEN));
+      port_reset_start((fresh_set + SEQ_MOD / SET_LEN - 10) % (SEQ_MOD / SET_LEN), mark);
+      wait_cycles(20);
+      port_rst_n <= 1'b1;
+      wait_link_up(2000);
+      wait_cycles(300);
+    end
+    controls = tx_controls;
+    if (port_first) begin
+      ahb_write(REG_FIRST_SET, stale_set);
+      port_reset_start(stale_set, mark);
+      wait_cycles(20);
+      controls = tx_controls;
+      port_rst_n <= 1'b1;
+    end else begin
+      both_resets_start(stale_set, mark);
+      both_resets_release(stale_set);
+    end
+    wait_announcement(controls, sent);
+    if (!sent || tx_last_control.epoch != 0) begin
+      fail($sformatf("case did not meet its condition: %s: no announcement of base %0d with epoch 0 after the first reset",
+                     what, stale));
+      return;
+    end
+
+    // Both resets at once, and the announcement after them taken off the line
+    both_resets_start(fresh_set, mark);
+    wait_cycles(4);
+    rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
+    rule.action = ACTION_DROP;
+    both_resets_release(fresh_set);
+    released = cycle;
+    while (rule.hits == 0 && cycle - released < 400) wait_cycles(1);
+    if (rule.hits == 0 || !tx_last_control.restart_req || tx_last_control.base != fresh || tx_last_control.epoch != 0) begin
+      fail($sformatf("case did not meet its condition: %s: the block's first control codeword after the last reset was not an announcement of base %0d with epoch 0",
+                     what, fresh));
+      return;
+    end
+    lost = cycle - 10;
+    stale_answers = 0;
+    wait_far_taken(fresh, released, BOTH_BOUND, taken);
+    if (stale_answers == 0 || stale_answer_ack != stale)
+      fail($sformatf("case did not meet its condition: %s: no answer with ack %0d reached pcs_rx after the announcement of %0d was lost in cycle %0d",
+                     what, stale, fresh, lost));
+    if (restart_end_cycle >= 0 && restart_end_cycle < released + QUIET_CYCLES)
+      fail($sformatf("%s: the block cleared restart_req in cycle %0d, in the quiet time of %0d cycles from the release in cycle %0d",
+                     what, restart_end_cycle, QUIET_CYCLES, released));
+    if (announcement_flips != 1 || announcement_epoch != 1 || tx_last_control.epoch != 1)
+      fail($sformatf("%s: the block's announcements changed their epoch %0d times, the last announced %0b, and it sends epoch %0b after the restart, expected one change from 0 to 1",
+                     what, announcement_flips, announcement_epoch, tx_last_control.epoch));
+    if (taken < 0)
+      fail($sformatf("%s: far end did not take the block's seq %0d within %0d cycles of the release in cycle %0d (announcement lost in cycle %0d, answer to the latest announcement on pcs_rx in cycle %0d)",
+                     what, fresh, BOTH_BOUND, released, lost, fresh_answer_end));
+    mac_budget = 0;
+    drain(4000);
+    $display("run both_resets: %s with bases %0d and %0d, released in cycle %0d, announcement of %0d lost in cycle %0d, %0d answers with ack %0d after it, restart ended in cycle %0d, seq %0d taken by the far end in cycle %0d (%0d after the release)",
+             what, stale, fresh, released, fresh, lost, stale_answers, stale, restart_end_cycle, fresh, taken, taken - released);
+  endtask
+
+  task automatic both_resets_cases();
+    both_resets_case(0);
+    both_resets_case(1);
+  endtask
+
+  // Three port resets within one handshake
+  //
+  // Traffic runs both ways. The block is reset with a new FIRST_SET, and as soon as each
+  // announcement has left it is reset again, with FIRST_SET ten sets lower written in between.
+  // The first announcement reaches the far end, which stays peer-restarting on it, and the
+  // second is taken off the line. The last two resets leave the epoch unconfirmed with the value
+  // of the first announcement. The third reset is held until the far end's answer to the first
+  // announcement has reached pcs_rx, and the announcement after it is taken off the line too.
+  // The far end repeats that answer, which returns the block's epoch. With ready_low the third
+  // announcement goes out instead: pcs_tx_ready is held low from the third reset until the far
+  // end's answer has arrived, and the block's first control codeword after that must announce
+  // the third base with the flipped epoch. Either way the block must flip its epoch on the
+  // repeated answer rather than end its restart, and it may clear restart_req only after an
+  // answer to an announcement from its latest reset. The far end must take the stream from the
+  // third base within two repeat intervals and a round trip of the last loss, or of the answer.
+  task automatic reset_thrice_case(input bit ready_low);
+    int sets [3];
+    int bases [3];
+    int controls;
+    bit sent;
+    bit epoch;
+    longint mark;
+    longint released;
+    longint lost;
+    longint taken;
+    line_rule rule;
+    string what;
+    what = ready_low ? "three resets, pcs_tx_ready low" : "three resets";
+    limit_from_now(6000);
+    traffic_both_ways();
+    sets[2] = (set_start(tx_next_new_seq) / SET_LEN + 30) % (SEQ_MOD / SET_LEN);
+    sets[1] = (sets[2] + 10) % (SEQ_MOD / SET_LEN);
+    sets[0] = (sets[2] + 20) % (SEQ_MOD / SET_LEN);
+    foreach (sets[i]) bases[i] = first_seq_of(sets[i]);
+
+    ahb_write(REG_FIRST_SET, sets[0]);
+    port_reset_start(sets[0], mark);
+    wait_cycles(20);
+    controls = tx_controls;
+    port_rst_n <= 1'b1;
+    ahb_write(REG_FIRST_SET, sets[1]);
+    wait_announcement(controls, sent);
+    if (!sent) begin
+      fail($sformatf("case did not meet its condition: %s: no announcement of base %0d after the first reset", what, bases[0]));
+      return;
+    end
+    epoch = tx_last_control.epoch;
+
+    // Second reset at once, its announcement taken off the line
+    port_reset_start(sets[1], mark);
+    wait_cycles(16);
+    rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
+    rule.action = ACTION_DROP;
+    port_rst_n <= 1'b1;
+    ahb_write(REG_FIRST_SET, sets[2]);
+    mark = cycle;
+    while (rule.hits == 0 && cycle - mark < 400) wait_cycles(1);
+    if (rule.hits == 0 || !tx_last_control.restart_req || tx_last_control.base != bases[1]) begin
+      fail($sformatf("case did not meet its condition: %s: no announcement of base %0d after the second reset was lost", what, bases[1]));
+      return;
+    end
+    if (tx_last_control.epoch != epoch)
+      fail($sformatf("%s: the announcement after the second reset carries epoch %0b, expected %0b as the one before, which the far end took",
+                     what, tx_last_control.epoch, epoch));
+
+    // Third reset at once, held until the far end's answer to the first announcement has
+    // reached pcs_rx
+    port_reset_start(sets[2], mark);
+    if (ready_low) ready_forced_low = 1;
+    wait_cycles(16);
+    while (stale_answer_end < mark && cycle - mark < 200) wait_cycles(1);
+    if (stale_answer_end < mark || stale_answer_ack != bases[0])
+      fail($sformatf("case did not meet its condition: %s: no answer with ack %0d reached pcs_rx during the third reset", what, bases[0]));
+    if (!ready_low) begin
+      rule = line_out.erase_control(0, 1, cycle, cycle + 100000);
+      rule.action = ACTION_DROP;
+    end
+    port_rst_n <= 1'b1;
+    released = cycle;
+    controls = tx_controls;
+    if (!ready_low) begin
+      while (rule.hits == 0 && cycle - released < 400) wait_cycles(1);
+      if (rule.hits == 0 || !tx_last_control.restart_req || tx_last_control.base != bases[2]) begin
+        fail($sformatf("case did not meet its condition: %s: the block's first control codeword after the third reset was not an announcement of base %0d",
+                       what, bases[2]));
+        return;
+      end
+      lost = cycle - 10;
+    end else begin
+      // pcs_tx_ready comes back once the far end's repeated answer has been decoded
+      while (stale_answer_end <= released && cycle - released < REPEAT_CYCLES + ROUND_TRIP) wait_cycles(1);
+      wait_cycles(EFFECT_LAST);
+      ready_forced_low = 0;
+      if (stale_answer_end <= released || stale_answer_ack != bases[0] || tx_controls != controls) begin
+        fail($sformatf("case did not meet its condition: %s: no answer with ack %0d reached pcs_rx between the end of the third reset in cycle %0d and the block's first control codeword",
+                       what, bases[0], released));
+        return;
+      end
+      lost = stale_answer_end;
+      mark = cycle;
+      while (tx_controls == controls && cycle - mark < 400) wait_cycles(1);
+      if (tx_controls == controls || !tx_last_control.restart_req || tx_last_control.base != bases[2] || tx_last_control.epoch == epoch)
+        fail($sformatf("%s: the block's first control codeword after pcs_tx_ready came back carries restart_req %0b, base %0d and epoch %0b, expected an announcement of %0d with epoch %0b: the answer with ack %0d in cycle %0d returned the epoch of the announcements from before the second reset",
+                       what, tx_last_control.restart_req, tx_last_control.base, tx_last_control.epoch, bases[2], !epoch,
+                       bases[0], stale_answer_end));
+    end
+    stale_answers = 0;
+    wait_far_taken(bases[2], lost, 2 * REPEAT_CYCLES + ROUND_TRIP, taken);
+    if (!ready_low && (stale_answers == 0 || stale_answer_end <= lost))
+      fail($sformatf("case did not meet its condition: %s: no answer with ack %0d reached pcs_rx after the announcement of %0d was lost in cycle %0d",
+                     what, bases[0], bases[2], lost));
+    else if (!ready_low && announcement_flips != 1)
+      fail($sformatf("%s: the epoch of the block's announcements changed %0d times after the third reset, expected once, after the answer with ack %0d in cycle %0d",
+                     what, announcement_flips, bases[0], stale_answer_end));
+    if (taken < 0)
+      fail($sformatf("%s: far end did not take the block's seq %0d within %0d cycles of cycle %0d (answer to an announcement from the latest reset on pcs_rx in cycle %0d)",
+                     what, bases[2], 2 * REPEAT_CYCLES + ROUND_TRIP, lost, fresh_answer_end));
+    mac_budget = 0;
+    drain(4000);
+    $display("run reset_thrice: %s with bases %0d, %0d and %0d, epoch %0b announced twice, answer with ack %0d in cycle %0d, restart ended in cycle %0d, seq %0d taken by the far end in cycle %0d (%0d after cycle %0d)",
+             what, bases[0], bases[1], bases[2], epoch, bases[0], stale_answer_end, restart_end_cycle, bases[2], taken,
+             taken - lost, lost);
+  endtask
+
+  task automatic reset_thrice_cases();
+    reset_thrice_case(0);
+    reset_thrice_case(1);
   endtask
 
   task automatic run_same_base();
@@ -4605,6 +4928,22 @@ module llr_tb;
     far_offer(DATA_LEN);
     drain(3000);
     far_reset_twice_cases();
+  endtask
+
+  task automatic run_reset_thrice();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    reset_thrice_cases();
+  endtask
+
+  task automatic run_both_resets();
+    cycle_limit = 4000;
+    start_far_end(0);
+    far_offer(DATA_LEN);
+    drain(3000);
+    both_resets_cases();
   endtask
 
   // A plain far-end restart whose first data codeword follows restart_req = 0 with no idle cycle
@@ -5449,6 +5788,8 @@ module llr_tb;
       "far_reset_twice": run_far_reset_twice();
       "reset_twice": run_reset_twice();
       "same_base": run_same_base();
+      "reset_thrice": run_reset_thrice();
+      "both_resets": run_both_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
