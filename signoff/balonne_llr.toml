@@ -20,7 +20,7 @@ name = "fakeram7_256x256"
 top = "llr_link_tb"
 files = ["tb/llr_bench_pkg.sv", "tb/llr_link_tb.sv"]
 plusargs = ["+test=impair", "+test=resets", "+test=second_nak", "+test=short_timer", "+test=handshake_ack", "+test=restart_replay",
-    "+test=double_reset", "+test=announce_lost", "+test=same_base_stale"]
+    "+test=double_reset", "+test=announce_lost", "+test=same_base_stale", "+test=reset_thrice", "+test=both_resets"]
 
 [[mode]]
 name = "func"
