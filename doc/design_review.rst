@@ -515,7 +515,7 @@ Release 1.5 was run at its ports at D = 3 and D = 2 against a far end that keeps
 the rules. The restart mend of case 27 held only where every announcement arrives,
 and the flow's layout was not signed off. Both are mended in one new run of the
 flow (``runs/release_1_6.rst``). Case 28's block-side runs fail on release 1.5's
-RTL (``make before-mends``) and pass now.
+RTL (``make before-mends-1.5``) and pass now.
 
 .. list-table::
    :header-rows: 1
@@ -551,3 +551,48 @@ RTL (``make before-mends``) and pass now.
        clock window.
      - ``make check-congestion`` and the sign-off fault ``routing_layers_m4``
 
+
+Release 1.7
+===========
+
+Release 1.6 was run at its ports at D = 3 and D = 2, against a far end that keeps
+the rules and as two blocks linked to each other. Two ways remained in which the
+epoch came back, within one handshake, to the value of the peer's answers to an
+earlier announcement. Both are mended in one new run of the flow
+(``runs/release_1_7.rst``), and the cases below fail on release 1.6's RTL (``make
+before-mends``) and pass now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 30
+     - Both resets applied together twice within one handshake cleared the epoch
+       to 0 each time. With the second announcement lost, the block took the
+       peer's repeated answer to the first, and the peer dropped the new stream.
+     - serious
+     - Fixed. A reset of both domains leaves the epoch unconfirmed and starts a
+       quiet time of 4,095 cycles, in which no answer counts. An answer that
+       returns an unconfirmed epoch flips it and confirms it instead of ending
+       the restart.
+     - ``both_resets`` at the end of ``+test=far_reset`` and in the link
+       testbench, the epoch checks of every run, and ``messages_cleared`` in
+       ``make model``
+   * - 31
+     - A third port reset within one handshake flipped the one-bit epoch back to
+       the value of the first announcement, which the peer still answered. With
+       the later announcements lost, or held behind ``pcs_tx_ready``, the block
+       took that answer.
+     - serious
+     - Fixed. The epoch flips at a port reset only after a completed handshake.
+       A port reset while restarting keeps it and marks it unconfirmed. The
+       message model passes three resets of either port, any of them a reset of
+       both domains, with a line loss.
+     - ``reset_thrice`` at the end of ``+test=far_reset`` and in the link
+       testbench, the epoch checks of every run, and ``messages_thrice_line``
+       and ``messages_thrice_loss`` in ``make model``

@@ -9,8 +9,8 @@ ownership of buffer slots, the data delivered, delivery order and freedom from
 deadlock. ``make model`` runs them outside CI: it installs rumur from the
 distribution if it is missing, generates C from each model for four verifier
 threads (``MODEL_THREADS``), compiles it with ``-O2 -mcx16`` and fails when a
-model reports an error or does not finish within five minutes. The sources are in
-``model/murphi``.
+model reports an error or does not finish in time (five minutes, or the longer
+limit that ``model.mk`` gives a large run). The sources are in ``model/murphi``.
 
 Size
 ----
@@ -108,13 +108,13 @@ Every run checks these properties:
 - windows: A runs at most SLOTS + D ahead of its base, and R never passes what A
   has sent;
 - restart: once both ports are up, A holds the base of B's latest announcement
-  (section `Two resets within one handshake`_);
+  (section `The restart epoch`_);
 - deadlock: rumur's stuck check, and the liveness property that from every
   reachable state a state can be reached where both ports are up and everything
   A sent is acknowledged. Because the line erases only a bounded number of
   codewords in a run, this is the usual fair-line argument made finite.
 
-The model runs in ten sizes from the one source, and in one more with a faulty
+The model runs in eighteen sizes from the one source, and in one more with a faulty
 peer (section `A wait on the slot that F holds`_). ``model.mk`` changes the
 constants for each.
 
@@ -136,6 +136,7 @@ messages_peer_twice_distinct messages_peer_twice, with the other first set at
 messages_thrice              no loss, three resets of A, each with first set 0
                              or 1, the third with both lines empty
 messages_peer_thrice         messages_thrice with the resets on B
+other restart runs           section `The restart epoch`_
 ============================ ==================================================
 
 A loss is an erased codeword in either direction or a damaged parity. The filler
@@ -144,9 +145,9 @@ four threads, too close to the limit.
 
 The message model leaves out the timing inside the ports (R and F move as soon as
 they may), the time that a codeword spends on the line, receive and transmit
-disable, resets of both ports in one run, more than three resets of one port, a
-third reset with a codeword on either line or with a loss, two resets of one port
-with more than one loss, more than two losses in a run, a reset
+disable, resets of both ports in one run, more than three resets of one port,
+two or three resets of one port with more than one loss, an hclk reset alone,
+more than two losses in a run, a reset
 combined with fillers, B's own data (only its base and epochs are kept), damage to
 any tag field other than a parity's sequence, and the contents of data
 slots (a claim that the design accepts and whose CRC then fails writes a slot that
@@ -204,32 +205,45 @@ Results
 -------
 
 Figures from ``make model`` with four verifier threads on a 15-thread host that
-other work was also using, on commit 6bae565 (git blobs 75af24f for the message
-model and 69891ea for the pipeline model), which took 21 min 42 s in all. The
+other work was also using, on commit 510301b (git blobs 363418d for the message
+model and 69891ea for the pipeline model). Its twenty runs took 79 minutes. The
 state counts do not depend on the load, and the times do. Every run ended with
-"No error found".
+"No error found". messages_peer_cleared_loss ran on its own afterwards, on commit
+0c7c478, with the safety properties only. With the liveness property as well,
+it had explored its states without an error, and its liveness proof was stopped
+after about 15 minutes with about 118 million of its 122 million liveness
+constraints still open.
 
 ============================ ============ ============= ==========
 run                          states       rules fired   time (s)
 ============================ ============ ============= ==========
-messages_loss                2,283,695    5,881,895     34
-messages_restart             5,890,470    17,494,908    97
-messages_peer                7,983,300    23,896,255    131
-messages_filler              1,714,095    4,252,445     21
-pipeline                     6,444,746    16,163,789    164
-messages_lapped              10,136,490   25,434,800    169
-pipeline_lapped              4,227,195    9,968,177     90
-messages_twice_distinct      3,710,081    10,455,869    53
-messages_peer_twice_distinct 8,990,295    25,896,255    143
-messages_twice               6,093,999    17,135,251    91
-messages_peer_twice          10,810,725   33,218,015    176
-messages_thrice              766,877      1,891,822     6
-messages_peer_thrice         3,502,645    8,984,770     36
+messages_loss                2,283,695    5,881,895     37
+messages_restart             5,890,470    17,494,908    110
+messages_peer                7,983,300    23,896,255    157
+messages_filler              1,714,095    4,252,445     24
+pipeline                     6,444,746    16,163,789    176
+messages_lapped              10,136,490   25,434,800    178
+pipeline_lapped              4,227,195    9,968,177     94
+messages_twice_distinct      3,714,521    10,466,429    62
+messages_peer_twice_distinct 9,236,115    26,539,925    172
+messages_twice               6,096,449    17,140,931    104
+messages_peer_twice          10,969,905   33,630,165    208
+messages_thrice              779,717      1,917,982     7
+messages_peer_thrice         3,772,545    9,540,330     54
+messages_thrice_line         947,609      2,656,774     9
+messages_peer_thrice_line    5,522,135    16,126,420    100
+messages_thrice_loss         20,019,139   59,381,091    398
+messages_peer_thrice_loss    24,576,295   85,505,845    573
+messages_cleared             3,510,009    10,749,318    43
+messages_peer_cleared        33,395,225   116,233,030   763
+messages_cleared_loss        68,987,875   226,266,365   1,494
+messages_peer_cleared_loss   125,379,755  513,106,655   589
 ============================ ============ ============= ==========
 
-The two-reset runs have more states than with a flip at every reset (4,166,423 and
-8,982,435 for messages_twice and messages_peer_twice), because a port now also
-keeps whether it has announced since its reset.
+The two-reset runs have a few more states than with release 1.6's rule (6,093,999
+and 10,810,725 for messages_twice and messages_peer_twice), because a port now
+also keeps whether its epoch is confirmed, and a codeword whether it is from
+before a reset of both domains.
 
 The counts are lower than those of the earlier versions, although the runs now
 have more losses, because the sender follows the admission rule at set index 2
@@ -612,82 +626,132 @@ pipeline_lapped   4,227,195    9,968,177     98
 messages_stall    10,347,280   25,905,260    220
 ================= ============ ============= ==========
 
-Two resets within one handshake
--------------------------------
+The restart epoch
+-----------------
 
 Every control codeword carries the sender's restart epoch and its peer_epoch, the
 epoch of the last announcement that it took from the peer (0 after its own reset).
-The epoch flips as a clk_port reset starts, but only if the port has sent an
-announcement since its reset before, so resets in a row with no announcement
-between them count as one. A port keeps the epoch of every announcement that it
-takes, also while it is already peer-restarting. A restarting port takes
-restart_ack = 1 only when the answer's peer_epoch equals its own epoch, and nothing
-else is filtered by epoch (specification, section "Restart"). Both ports of the
-message model follow that rule (``RULE_ANSWER`` is ``ANSWER_EPOCH`` and
-``RULE_FLIP`` is true). Both epochs are 0 in the start state, as after power-up,
-and both ports count as having announced, because the restart after power-up
-announced epoch 0.
-B sends no numbered codewords, so the model keeps only what the restart needs on
-that side: a base that each reset of B chooses, and in A the base taken from B's
-latest announcement, which A's answers return as ack. The invariant "restart: A
-resolves from the latest base of B" checks that base once both ports are up.
+Both ports of the message model follow the rule of the specification (section
+"Restart"), with ``RULE_CONFIRM`` true. A port keeps its epoch and whether it is
+confirmed through a clk_port reset. A reset after a completed handshake flips the
+epoch and confirms it, a reset while restarting after an announcement marks it
+unconfirmed, and an answer that returns an unconfirmed epoch flips it and confirms
+it instead of ending the restart. A port keeps the epoch of every announcement that
+it takes, also while it is already peer-restarting. Both ports start with the
+link up and epoch 0 confirmed, as after the power-up handshake. B sends no numbered
+codewords, so the model keeps only what the restart needs on that side: a base
+that each reset of B chooses, and in A the base taken from B's latest
+announcement, which A's answers return as ack. The invariant "restart: A resolves
+from the latest base of B" checks that base once both ports are up.
 
-messages_twice and messages_peer_twice reset one port twice, each time with first
-set 0 or 1 (base 0 or 6), and keep one loss to stay within the time limit. Their
-distinct versions take the other first set at the second reset, as when software
-writes FIRST_SET between the two resets. FIRST_SET keeps its value across a
-clk_port reset (interface, section "Registers"), so equal bases are the usual
-case. All four runs pass (section `Results`_).
+A reset of both domains (``CLEARS_A``, ``CLEARS_B``) clears the epoch to 0,
+unconfirmed, and starts the quiet time. The model has no time, so the quiet time
+is a mark on codewords. At a reset of both domains of a port, every codeword on
+either line is marked as from before it, and so is every codeword that the other
+port sends while a marked one is still on its way to it, because it may tell of a
+state that the marked one is about to change. The quiet time ends only once no
+marked codeword is on either line. The design's 4,095 cycles stand for that
+condition, on a line whose round trip with both blocks is shorter.
 
-Two resets can't reach the case that one bit leaves open, an answer to an
-announcement two epochs back, because no announcement carries epoch 0 before the
-first reset. messages_thrice and messages_peer_thrice reset one port three times
-with no loss, and the third reset comes only while both lines are empty
-(``QUIET_FROM``). That stands for a middle epoch that lasts more than a round trip
-after its first announcement. Both runs pass. Without either condition the rule
-fails, as shown in `The hazard of three resets`_.
+The restart runs reset one port two or three times, each time with first set 0 or
+1 (base 0 or 6). FIRST_SET keeps its value across a clk_port reset (interface,
+section "Registers"), so equal bases are the usual case, and the distinct runs
+take the other first set at the second reset, as when software writes FIRST_SET
+between the resets.
 
-The rejected rules stay in the source as other values of ``RULE_ANSWER``.
+============================ ==================================================
+run                          constants
+============================ ==================================================
+messages_twice               one loss, two resets of A
+messages_peer_twice          one loss, two resets of B
+messages_twice_distinct      messages_twice, with the other first set at the
+                             second reset
+messages_peer_twice_distinct the same on B
+messages_thrice              no loss, three resets of A, the third with both
+                             lines empty
+messages_peer_thrice         the same on B
+messages_thrice_line         no loss, three resets of A at any time
+messages_peer_thrice_line    the same on B
+messages_thrice_loss         messages_thrice_line with one loss
+messages_peer_thrice_loss    the same on B
+messages_cleared             messages_thrice_line, any of the three resets a
+                             reset of both domains
+messages_peer_cleared        the same on B
+messages_cleared_loss        messages_cleared with one loss
+messages_peer_cleared_loss   the same on B, safety properties only
+============================ ==================================================
+
+Every one of these runs passes (section `Results`_), so a stale answer is never
+taken with up to three resets of one port within one handshake, whichever of them
+are resets of both domains, with or without a loss and with codewords of the
+middle epoch still on the line.
+
+Without a bound on the line's delay no rule can keep this after a reset of both
+domains, because the port then has no record of what it sent before. Suppose a
+port completes a handshake: it takes an answer and sends restart_req = 0, and the
+peer repeats its answer once more before that control codeword reaches it and
+then takes data. If both domains are now reset and the software writes the same
+FIRST_SET, the port starts again in the same state as before the handshake, and
+the repeated answer, if it is still on the line, carries exactly the fields that
+the port took last time. The quiet time is that bound.
+
+The rejected rules stay in the source. ``RULE_CONFIRM`` false gives release 1.6's
+epoch, which flips at every reset that follows an announcement and is never
+confirmed, or with ``RULE_FLIP`` false one that flips at every reset. With
+``RULE_CONFIRM`` false, ``RULE_ANSWER`` chooses the rules before the epoch:
 ``ANSWER_ANY`` is release 1.4's rule, restart_ack taken as it comes, which is also
-the epoch rule without its comparison. ``ANSWER_ANNOUNCED`` is release 1.5's,
-restart_ack taken only after the port's own announcement has gone since its reset.
-``ANSWER_BASE`` takes it only when the answer's ack equals the port's own base, the
-peer answering with the base that it took. ``RULE_FLIP`` false gives the previous
-epoch rule, a flip at every reset. ``make model-answer`` runs each rule where it
-fails and passes only when every verifier stops on the violation given:
+the epoch rule without its comparison, ``ANSWER_ANNOUNCED`` is release 1.5's,
+restart_ack taken only after the port's own announcement has gone since its reset,
+and ``ANSWER_BASE`` takes it only when the answer's ack equals the port's own
+base. ``RULE_QUIET`` false drops the quiet time, and ``CLEAR_UNCONFIRMED`` false
+leaves the epoch confirmed after a reset of both domains. ``make model-answer``
+runs each where it fails and passes only when every verifier stops on the
+violation given:
 
-======================= ========= ============================ ========================== =======
-run                     rule      size                         violation                  states
-======================= ========= ============================ ========================== =======
-messages_answer         any       messages_twice_distinct      acknowledge of a sequence  1,932
-                                                               never sent
-messages_announced      announced messages_twice_distinct      acknowledge of a sequence  3,920
-                                                               never sent
-messages_base           base      messages_twice               acknowledge of a sequence  5,013
-                                                               never sent
-messages_answer_peer    any       messages_peer_twice_distinct A resolves from the latest 8,236
-                                                               base of B
-messages_announced_peer announced messages_peer_twice_distinct A resolves from the latest 1,595
-                                                               base of B
-messages_base_peer      base      messages_peer_twice          receiver resolves only     923,571
-                                                               what was sent
-messages_flip           flip at   messages_thrice              acknowledge of a sequence  419
-                        every                                  never sent
-                        reset
-messages_flip_peer      flip at   messages_peer_thrice         A resolves from the latest 823
-                        every                                  base of B
-                        reset
-======================= ========= ============================ ========================== =======
+=========================== ============== ============================= ========================== =======
+run                         rule           size                          violation                  states
+=========================== ============== ============================= ========================== =======
+messages_answer             any            messages_twice_distinct       acknowledge of a sequence  1,554
+                                                                         never sent
+messages_announced          announced      messages_twice_distinct       acknowledge of a sequence  2,763
+                                                                         never sent
+messages_base               base           messages_twice                acknowledge of a sequence  25,060
+                                                                         never sent
+messages_answer_peer        any            messages_peer_twice_distinct  A resolves from the latest 3,164
+                                                                         base of B
+messages_announced_peer     announced      messages_peer_twice_distinct  A resolves from the latest 835
+                                                                         base of B
+messages_base_peer          base           messages_peer_twice           receiver resolves only     815,103
+                                                                         what was sent
+messages_flip               flip at every  messages_thrice               acknowledge of a sequence  2,190
+                            reset                                        never sent
+messages_flip_peer          flip at every  messages_peer_thrice          A resolves from the latest 1,973
+                            reset                                        base of B
+messages_epoch_line         release 1.6    messages_thrice_line          acknowledge of a sequence  1,515
+                                                                         never sent
+messages_epoch_loss         release 1.6    messages_thrice with one loss acknowledge of a sequence  12,978
+                                                                         never sent
+messages_epoch_peer         release 1.6    messages_peer_thrice_line     A resolves from the latest 12,149
+                                                                         base of B
+messages_epoch_cleared      release 1.6,   messages_cleared              acknowledge of a sequence  8,228
+                            no quiet time                                never sent
+messages_epoch_cleared_peer release 1.6,   messages_peer_cleared         A resolves from the latest 851
+                            no quiet time                                base of B
+messages_no_quiet           no quiet time  messages_cleared              acknowledge of a sequence  5,957
+                                                                         never sent
+messages_clear_confirmed    clear leaves   messages_cleared              acknowledge of a sequence  17,139
+                            the epoch                                    never sent
+                            confirmed
+=========================== ============== ============================= ========================== =======
 
 Each verifier stops on the first error that one of its threads finds, so the state
-counts, from one pass on commit 0993d18 (message model blob 75af24f), change from
-pass to pass. Every run but messages_base_peer stops within a tenth of a second,
-and that one within 3 s.
+counts, from one pass with two threads on commit 510301b (message model blob
+363418d), change from pass to pass. Every run but messages_base_peer stops within
+a fifth of a second, and that one within 6 s.
 
-The ack rule passes both distinct runs, with the same state counts as the epoch
-rule, and fails as soon as both resets announce the same base, because an answer
-to the first announcement then carries the same ack as one to the second. In one
-trace of messages_base no codeword is lost:
+The ack rule fails as soon as both resets announce the same base, because an
+answer to the first announcement then carries the same ack as one to the second.
+In one trace of messages_base no codeword is lost:
 
 1. A is reset with first set 0 and announces base 0. B sets its receive state from
    it and answers, and A takes the answer and sends restart_req = 0.
@@ -698,73 +762,37 @@ trace of messages_base no codeword is lost:
 4. B never sees the second restart. It delivers 0 of the first stream and
    acknowledges 1.
 
-The model stops when that acknowledge reaches A, whose next sequence is 0. With
-the epoch rule the repeated answer returns peer_epoch 1 while A's epoch is 0
-again, so A ignores it and waits for the answer to its own announcement. In
-messages_base_peer B takes A's repeated answer after its second reset, while A has
-not yet seen B's second announcement. When that announcement arrives, A is
-peer-restarting again while B's link is up, and B counts an erased control codeword
-from A as a parity, which moves R past what A has sent.
+With the current rule the second reset flips the epoch, because the handshake had
+completed, so the repeated answer returns the other value and A waits for the
+answer to its own announcement.
 
-Three broken copies of the epoch rule were run in both same-base runs, and each
-failed in both. The copies are not kept.
+Release 1.6's epoch flips at every reset that follows an announcement, so a third
+reset returns it to the value of the first. In messages_epoch_line A is reset with
+first set 1 and announces epoch 1, which B takes. A is reset with first set 0,
+which flips the epoch to 0, and announces again, and is reset a third time while
+that announcement is still on its way to B. The epoch is 1 again, B sends another
+answer with peer_epoch 1 before the announcement of epoch 0 arrives, and A takes
+it, although B's receive state is still that of base 6. With the current rule the
+second and third resets keep the epoch at 1 and mark it unconfirmed, so that
+answer only flips A's epoch to 0, and A waits for B to answer an announcement of
+epoch 0, which A sent only after the flip.
 
-======================================= =========================== ===========================
-change                                  messages_twice              messages_peer_twice
-======================================= =========================== ===========================
-no epoch comparison, restart_ack taken  acknowledge of a sequence   A resolves from the latest
-as it comes                             never sent (4,291 states)   base of B (567 states)
-epoch set to 1 at every reset in place  acknowledge of a sequence   A resolves from the latest
-of flipping                             never sent (300 states)     base of B (1,355 states)
-peer_epoch taken only from the          liveness violated           liveness violated
-announcement that starts a peer         (4,175,273 states, 67 s)    (8,983,995 states, 188 s)
-restart
-======================================= =========================== ===========================
+Release 1.6 sets the epoch to 0 at every reset of both domains. In
+messages_epoch_cleared A is reset in both domains with first set 1 and announces
+base 6 with epoch 0, and is reset in both domains again with first set 0 before
+B's answer arrives. B takes the first announcement and answers with peer_epoch 0,
+and A, at epoch 0 again, takes that answer while B's receive state is that of
+base 6. The same trace with the quiet time but with the epoch left confirmed
+(messages_clear_confirmed) shows why the clear must leave the epoch unconfirmed:
+the quiet time ends once the lines are empty, but B, still peer-restarting on
+base 6, goes on answering with peer_epoch 0.
 
-In the last copy the handshake never ends. A is reset twice, and B takes the first
-announcement after the second reset has begun. B then stays peer-restarting with
-the first epoch and answers every later announcement with it, which A ignores.
-
-With a flip at every reset, messages_flip fails with no loss. A's second and third
-resets follow each other before any announcement of the middle epoch has gone, so
-the epoch returns to 1 while B still answers the first announcement with
-peer_epoch 1. With the current rule the third reset leaves the epoch at 0, because
-epoch 0 has not announced, so A ignores that answer.
-
-The hazard of three resets
---------------------------
-
-Three more runs of ``model.mk`` reset one port three times and stop on a stale
-answer with the current rule. They are not part of ``make model``.
-
-messages_thrice_loss is messages_thrice with one loss. It stops on "unexpected:
-acknowledge of a sequence never sent" (13,059 states). This is the hazard that the
-specification states (section "Restart"):
-
-1. A is reset with first set 1 and announces epoch 1 with base 6. B sets its
-   receive state from it.
-2. A is reset with first set 0, which flips the epoch to 0, and announces again.
-   The line erases that announcement.
-3. A is reset a third time, with both lines empty, and the epoch flips back to 1.
-4. B, which never saw epoch 0, still answers with peer_epoch 1, and A takes that
-   answer. B acknowledges 6 from the receive state of step 1, which A has never
-   sent since its last reset.
-
-messages_thrice_line is messages_thrice without the empty lines at the third
-reset, and it stops on the same message with no loss (2,955 states). A's third
-reset comes while the announcement of epoch 0 is still on its way to B. B sends
-another answer with peer_epoch 1 before that announcement arrives, and A takes it.
-Nothing is lost or cut here, so the hazard is wider than every announcement of
-the middle epoch going missing. In the design it needs the third reset to end
-within about one line round trip of the first announcement of the middle epoch,
-while B still answers the epoch before. The message model has no line time, so it
-can't bound that window.
-
-messages_peer_thrice_line, the same with the resets on B, stops on "restart: A
-resolves from the latest base of B" (6,480 states). There A takes B's middle
-announcement, but its answer to B's first one is still on the line when B's third
-reset ends, and B takes it. messages_peer_thrice with one loss stops on the same
-invariant (11,290 states).
+messages_no_quiet shows why the confirmation alone is not enough. A is reset in
+both domains and announces base 6 with epoch 0. B answers, A flips to epoch 1
+and announces it, and A is reset in both domains again before B has taken that
+announcement. A stale answer with peer_epoch 0 still on the line flips A to epoch
+1, B then takes the announcement of epoch 1 from before the second reset and
+answers it, and A takes that answer.
 
 Decisions taken while writing the models
 ----------------------------------------
