@@ -316,6 +316,7 @@ package llr_bench_pkg;
     bit in_reset;
     longint port_up;
     bit quiet_known;
+    longint quiet_start;
     longint quiet_end;
     epoch_watch_t watches[$];
     string errors[$];
@@ -332,6 +333,7 @@ package llr_bench_pkg;
       watches_met = 0;
       in_reset = 1;
       port_up = 0;
+      quiet_start = 0;
       quiet_end = 0;
       clear();
     endfunction
@@ -379,7 +381,7 @@ package llr_bench_pkg;
       end
     endfunction
 
-    // Reset of both domains: epoch 0, unconfirmed, and a quiet time from the release of both
+    // Reset of both domains: epoch 0, unconfirmed, and a quiet time once the clear ends
     function void clear();
       states.delete();
       states.push_back('{epoch: 0, confirmed: 0, restarting: 1, waiting: 0});
@@ -394,9 +396,14 @@ package llr_bench_pkg;
       quiet_known = 0;
     endfunction
 
-    function void quiet_from(longint released);
+    // The clear ends at the first release of either reset, so the bench calls this at the
+    // earlier of two clk_port edges: the one that samples port_rst_n high, and the first one
+    // after the hclk edge that samples ahb_hresetn high. Each synchronizer ends the clear two
+    // edges later, or three when its first sample is metastable.
+    function void quiet_from(longint start);
       quiet_known = 1;
-      quiet_end = released + QUIET_CYCLES;
+      quiet_start = start;
+      quiet_end = start + QUIET_CYCLES;
     endfunction
 
     function void announcement_started();

@@ -530,6 +530,14 @@ module llr_link_tb;
     for (int r = 0; r < 2; r++) loss_event(r);
   endfunction
 
+  // Each register block's running flag as the hclk edge takes ahb_hresetn, and its value at the
+  // clk_port edge before
+  bit hclk_running [2] = '{0, 0};
+  bit running_taken [2] = '{0, 0};
+
+  always @(posedge hclk)
+    for (int e = 0; e < 2; e++) hclk_running[e] = ahb_hresetn[e] === 1'b1;
+
   // Cycle engine
 
   always @(posedge clk_port) begin
@@ -545,10 +553,11 @@ module llr_link_tb;
         clear_seen[e] = 1;
       end
       if (port_low[e] == 0 && epoch[e].in_reset) epoch[e].port_release(cycle);
-      if (clear_seen[e] && port_low[e] == 0 && ahb_hresetn[e] === 1'b1) begin
+      if (clear_seen[e] && (port_low[e] == 0 || (hclk_running[e] && !running_taken[e]))) begin
         epoch[e].quiet_from(cycle);
         clear_seen[e] = 0;
       end
+      running_taken[e] = hclk_running[e];
       epoch[e].step(cycle);
       monitor_pcs_tx(e);
       monitor_mac_rx(e);
@@ -1884,9 +1893,12 @@ module llr_link_tb;
     if (stale_answers[e] == 0 || stale_ack[e] != stale)
       fail($sformatf("case did not meet its condition: end %0d, %s: no answer with ack %0d reached it after its announcement of %0d was lost in cycle %0d",
                      e, what, stale, fresh, lost));
+    // The quiet time starts when the clear ends, a few cycles ahead of the port release. End e
+    // then needs two answers, more than a round trip, so restart_req stays set for 4,095 cycles
+    // from the release as well.
     if (restart_end_cycle[e] >= 0 && restart_end_cycle[e] < released + QUIET_CYCLES)
-      fail($sformatf("end %0d, %s: restart_req cleared in cycle %0d, in the quiet time of %0d cycles from the release in cycle %0d",
-                     e, what, restart_end_cycle[e], QUIET_CYCLES, released));
+      fail($sformatf("end %0d, %s: restart_req cleared in cycle %0d, less than %0d cycles after the port release in cycle %0d (quiet time from cycle %0d)",
+                     e, what, restart_end_cycle[e], QUIET_CYCLES, released, epoch[e].quiet_start));
     if (announcement_flips[e] != 1 || announcement_epoch[e] != 1)
       fail($sformatf("end %0d, %s: its announcements after the last reset changed their epoch %0d times, the last announced %0b, expected one change from 0 to 1",
                      e, what, announcement_flips[e], announcement_epoch[e]));

@@ -1448,8 +1448,12 @@ module llr_tb;
 
   // The block's restart epoch, held to the rule in every control codeword on pcs_tx
   epoch_model block_epoch = new("block");
-  // A reset of both domains was seen and the quiet time starts when both are released
+  // A reset of both domains was seen and its clear has not ended
   bit clear_seen = 0;
+  // The register block's running flag as the hclk edge takes ahb_hresetn, and its value at the
+  // clk_port edge before
+  bit hclk_running = 0;
+  bit running_taken = 0;
   // An announcement has started on pcs_tx since the port reset
   bit block_announced = 0;
   // From the port reset to the block's first control codeword with restart_req = 0
@@ -1569,6 +1573,7 @@ module llr_tb;
   always @(negedge port_rst_n) port_fell = 1;
 
   always @(posedge hclk) begin
+    hclk_running = ahb_hresetn === 1'b1;
     if (!ahb_hresetn) ahb_reset_seen <= 1'b1;
     if (!ahb_hresetn) rx_enable_written = 0;
     if (!ahb_hresetn) begin
@@ -1602,10 +1607,11 @@ module llr_tb;
     end
     if (port_low_cycles != 0) port_up_cycle = cycle + 1;
     else if (block_epoch.in_reset) block_epoch.port_release(cycle);
-    if (clear_seen && port_low_cycles == 0 && ahb_hresetn === 1'b1) begin
+    if (clear_seen && (port_low_cycles == 0 || (hclk_running && !running_taken))) begin
       block_epoch.quiet_from(cycle);
       clear_seen = 0;
     end
+    running_taken = hclk_running;
     block_epoch.step(observed);
 
     // Start only with valid, in reset too. The first sample comes before any
@@ -1864,12 +1870,12 @@ module llr_tb;
     wait_link_up(QUIET_CYCLES + 2000);
   endtask
 
-  // The far end powers up with the block, so it keeps a quiet time of its own
+  // The far end powers up with the block, so its quiet time ends with the block's
   task automatic start_far_end(input int first_set);
     far_mode = 1;
     ready_mode = READY_LINE;
     bring_up(first_set, 32'h7);
-    far = new(100 * SET_LEN, far_board, mac_board, 0, 0, cycle + QUIET_CYCLES);
+    far = new(100 * SET_LEN, far_board, mac_board, 0, 0, block_epoch.quiet_end);
     rx_forget(far.first_seq);
     wait_link_up(QUIET_CYCLES + 2000);
   endtask
@@ -4787,9 +4793,12 @@ module llr_tb;
     if (stale_answers == 0 || stale_answer_ack != stale)
       fail($sformatf("case did not meet its condition: %s: no answer with ack %0d reached pcs_rx after the announcement of %0d was lost in cycle %0d",
                      what, stale, fresh, lost));
+    // The quiet time starts when the clear ends, a few cycles ahead of the port release. The
+    // block then needs two answers, more than a round trip, so restart_req stays set for 4,095
+    // cycles from the release as well.
     if (restart_end_cycle >= 0 && restart_end_cycle < released + QUIET_CYCLES)
-      fail($sformatf("%s: the block cleared restart_req in cycle %0d, in the quiet time of %0d cycles from the release in cycle %0d",
-                     what, restart_end_cycle, QUIET_CYCLES, released));
+      fail($sformatf("%s: the block cleared restart_req in cycle %0d, less than %0d cycles after the port release in cycle %0d (quiet time from cycle %0d)",
+                     what, restart_end_cycle, QUIET_CYCLES, released, block_epoch.quiet_start));
     if (announcement_flips != 1 || announcement_epoch != 1 || tx_last_control.epoch != 1)
       fail($sformatf("%s: the block's announcements changed their epoch %0d times, the last announced %0b, and it sends epoch %0b after the restart, expected one change from 0 to 1",
                      what, announcement_flips, announcement_epoch, tx_last_control.epoch));
