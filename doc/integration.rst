@@ -9,16 +9,17 @@ inside. The MAC abuts its west edge, the PCS faces its east edge, and the fabric
 clock, AHB-Lite, interrupt, port clock, reset and test pins sit together near the
 middle of its south edge.
 
-The figures here come from the layout of release 1.6 (commit 5613aa9), a new run
-of the flow from release 1.6's RTL, on which the spare-cell stage
+The figures here come from the layout of release 1.7 (commit 077988c), a new run
+of the flow from release 1.7's RTL, on which the spare-cell stage
 (``flow/spares.mk``) adds spare cells in free sites of the routed layout without
 moving any other cell. The outline, the pins, the supply straps and the clock
 arrivals are read off the layout by the port timing report (``make port-timing``
-on release 1.6's layout), and the other figures come from the flow's and the
-spare stage's own reports and checks, as each section says. The static drop, the
-power and the sign-off checks of the routing come from the release run of
-5613aa9. The hand-off views (``views/README.rst``) hold the abstract, the timing
-views per corner and the pin order file, which lists every pin with its position.
+on release 1.7's layout), and the other figures come from the flow's and the
+spare stage's own reports and checks, as each section says. The static drop and
+the power are still those of release 1.6's layout in the release run of 5613aa9,
+as section `Supply and power grid`_ says. The hand-off views
+(``views/README.rst``) hold the abstract, the timing views per corner and the pin
+order file, which lists every pin with its position.
 
 Size and orientation
 ====================
@@ -69,8 +70,8 @@ the two transmit buses sits at the same height on the west and east edges, and
 so does bit i of the two receive buses, so each bus crosses the die straight. The
 MAC, which abuts the block, must place its pins at the same heights.
 
-The table summarizes the order in the layout of release 1.6, which is the order
-of releases 1.1 to 1.5. Offsets are pin centres along the edge, measured from
+The table summarizes the order in the layout of release 1.7, which is the order
+of releases 1.1 to 1.6. Offsets are pin centres along the edge, measured from
 the die's south-west corner. Every pin is listed, with its exact position, in the
 pin order file.
 
@@ -182,10 +183,10 @@ Routing layers
 ==============
 
 The block routes its signals on M2 to M7, within the limit of M1 to M7. The
-signal wires of release 1.6's spare layout (its DEF) lie on M2 to M7 alone.
-Sign-off's routing and drc checks found no violation on release 1.6's layout in
-the release run of 5613aa9. M1 carries only cell pins and rails, and M8 and M9
-carry only the supply mesh.
+signal wires of release 1.7's spare layout (its DEF) lie on M2 to M7 alone.
+Sign-off's routing and drc checks found no violation on release 1.7's layout, at
+the flow's level and at the spare level. M1 carries only cell pins and rails, and
+M8 and M9 carry only the supply mesh.
 
 Wires that cross the macro rows run on M5 to M7, since the macros block M1 to M4. Every
 layer from M1 to M9 is in use above some part of the block, so the parent routes
@@ -221,13 +222,13 @@ shift   1              1            scan_clk at both roots, every gate open
 Every crossing between clk_port and hclk lies inside the block and is a
 synchronizer or a handshake, so the parent needs no phase relation between the
 two clocks. The mean clock arrival at the block's registers was (``make
-port-timing`` on release 1.6's layout):
+port-timing`` on release 1.7's layout):
 
 ========  ========  ========
 Clock     SS        FF
 ========  ========  ========
-clk_port  285.8 ps  187.1 ps
-hclk      157.8 ps  102.4 ps
+clk_port  294.4 ps  192.2 ps
+hclk      158.4 ps  104.0 ps
 ========  ========  ========
 
 The MAC and PCS trees are built to 310 ps at SS, and the document "Balonne-LLR
@@ -295,21 +296,21 @@ the scan ports with a quarter of the scan_clk period (2.5 ns) on each side.
 =====  ========  ======  =====  ========  ======
 Chain  Domain    Flops   Chain  Domain    Flops
 =====  ========  ======  =====  ========  ======
-0      clk_port  791     8      clk_port  793
-1      clk_port  792     9      clk_port  793
-2      clk_port  792     10     clk_port  791
-3      clk_port  797     11     clk_port  791
-4      clk_port  791     12     clk_port  791
-5      clk_port  793     13     clk_port  794
-6      clk_port  793     14     clk_port  794
-7      clk_port  793     15     both      792
+0      clk_port  792     8      clk_port  795
+1      clk_port  791     9      clk_port  797
+2      clk_port  793     10     clk_port  795
+3      clk_port  795     11     clk_port  795
+4      clk_port  794     12     clk_port  791
+5      clk_port  795     13     clk_port  790
+6      clk_port  795     14     clk_port  791
+7      clk_port  794     15     both      791
 =====  ========  ======  =====  ========  ======
 
-Chain 15 holds 252 clk_port flops, then a lockup latch and 540 hclk flops. The
-lengths are the spare-cell stage's scan report on release 1.6's layout, which
+Chain 15 holds 251 clk_port flops, then a lockup latch and 540 hclk flops. The
+lengths are the spare-cell stage's scan report on release 1.7's layout, which
 counts the flow's chains with the 58 spare flops stitched in. The kit's scan
 flops have only an inverted output, so a chain may return its data inverted. The
-scan shift check (``make check-scan`` on the netlist of release 1.6's spare
+scan shift check (``make check-scan`` on the netlist of release 1.7's spare
 layout) shifted every chain end to end, with both resets held low.
 
 Spare cells
@@ -340,15 +341,14 @@ metal-only change uses a spare in three steps:
 #. Route only the changed nets, with every cell, fill cell and other wire held,
    and sign off with the base layers kept (``[frozen]`` keep ``base_layers``).
 
-On release 1.6's layout the spare check (``make check-spares``) finds a gate of
-each kind within 42.6 um of every one of the 73,252 logic cells (XOR2x1 reaches
-farthest) and a spare flop within 46.9 um, against limits of 45 and 60 um, and
-every spare flop within 5.5 um of its leaf driver. A flop on a regional tree
+On release 1.7's layout the spare check (``make check-spares``) finds a gate of
+each kind within 43.6 um of every one of the 74,317 logic cells (AOI211x1 reaches
+farthest) and a spare flop within 47.9 um, against limits of 45 and 60 um, and
+every spare flop within 2.7 um of its leaf driver. A flop on a regional tree
 serves logic of that region. ``spare_00_flop_0`` hangs on the hclk tree, and
-``spare_10_flop_1``, ``spare_11_flop_1`` and ``spare_14_flop_0`` on the ungated
-clk_port root tree, which serves logic that must see every clock edge. The parent
-needs to do nothing about the spares. They draw only leakage and the spare flops'
-clock power.
+``spare_10_flop_1`` and ``spare_14_flop_1`` on the ungated clk_port root tree,
+which serves logic that must see every clock edge. The parent needs to do nothing
+about the spares. They draw only leakage and the spare flops' clock power.
 
 Interrupt
 =========
