@@ -16,8 +16,7 @@ moving any other cell. The outline, the pins, the supply straps and the clock
 arrivals are read off the layout by the port timing report (``make port-timing``
 on release 1.7's layout), and the other figures come from the flow's and the
 spare stage's own reports and checks, as each section says. The static drop and
-the power are still those of release 1.6's layout in the release run of 5613aa9,
-as section `Supply and power grid`_ says. The hand-off views
+the power come from the release run of 077988c. The hand-off views
 (``views/README.rst``) hold the abstract, the timing views per corner and the pin
 order file, which lists every pin with its position.
 
@@ -169,14 +168,16 @@ macro's M4 rails.
 The static drop was signed off with each strap held at the supply over its whole
 length, so the parent must join every strap of both nets, either with bumps on
 them or with its own M9 straps laid exactly over them. Under that condition the
-block drops 1.78% (12.5 mV) on VDD and 1.53% (10.7 mV) on VSS of its 0.7 V supply
-(sign-off's ir check on the spare layout, the make signoff run on a clean checkout
-of 5613aa9). The limit is 3% per rail, and in a hierarchy the drops of the levels
-add, so the NIC's own grid may drop at most 1.22% (8.5 mV) on VDD and 1.47%
-(10.3 mV) on VSS up to the block's straps. That drop was computed with 5 mW counted
-for each macro, and the block draws 128.2 mW at the typical corner on the
-throughput workload, 67.4 mW of it in the macros (sign-off's power check in the
-same run). The macros' power rests on their Liberty and on the 5 mW allowance,
+block drops 1.48% (10.4 mV) on VDD and 1.52% (10.6 mV) on VSS of its 0.7 V supply
+(sign-off's ir check on the spare layout, the release run on a clean checkout of
+077988c). The limit is 3% per rail, and in a hierarchy the drops of the levels
+add, so the NIC's own grid may drop at most 1.52% (10.6 mV) on VDD and 1.48%
+(10.4 mV) on VSS up to the block's straps. That drop was computed with 5 mW counted
+for each macro, and the block draws 118.0 mW at the typical corner on the
+throughput workload, 64.2 mW of it in the macros (sign-off's power check in the
+same run). The workload's activity starts with the 4,095-cycle quiet time after
+power-up, which lowers that average. On release 1.6's shorter run it was 128.2
+mW. The macros' power rests on their Liberty and on the 5 mW allowance,
 so both the power and the drop are estimates.
 
 Routing layers

@@ -42,3 +42,6 @@ mends_1_6_seeds,working tree after bb7e651,placement and congestion check over t
 mends_1_6_centroid,5bd6af6,flow layout and clock check only,95.7,0,6.8,0,0,,clock check FAIL: 403 sinks past 350 ps at SS (most 363.4 ps); replay bank 0 gate at its sinks' centroid (runs/release_1_6.rst)
 release_1_6_first,5613aa9,signoff of both levels (complete from a clean checkout with --release),108.9,0,6.0,0,0,33473,every check passed at both levels but record (wire length +5.4% and 3 more excepted endpoints against release 1.4's rows); own checks pass; congestion 59 edges none over the rows; 79 min (runs/release_1_6.rst)
 release_1_6,a6e4805,signoff of both levels (complete from a clean checkout with --release),108.9,0,6.0,0,0,33473,both levels SIGNOFF PASS (30 and 32 passed; record compared with the renewed rows); own checks pass; congestion 59 edges none over the rows; 84 min (runs/release_1_6.rst)
+mends_1_7_first,227da16,signoff of both levels (working build; testbench of release 1.6),96.5,0,6.5,0,0,33568,every physical check passed at both levels; bench failed with the old testbench; own reset check FAIL: no mid-traffic port reset within 3000 cycles (quiet time) (runs/release_1_7.rst)
+mends_1_7_record,077988c,signoff --record --only bench power at both levels,96.5,0,6.5,,,33568,runs/signoff.csv renewed: 25224 workload cycles; power 117.9 and 118.0 mW (runs/release_1_7.rst)
+release_1_7,077988c,signoff of both levels (complete from a clean checkout with --release),96.5,0,6.5,0,0,33568,both levels SIGNOFF PASS (30 and 32 passed; record compared); own checks pass; congestion 49 edges none over the rows; 111 min beside CI (runs/release_1_7.rst)
