@@ -4484,10 +4484,10 @@ module llr_tb;
 
   // Block resets within one handshake
 
-  // Traffic both ways at the line rate, with the far end idle at a set start first
-  task automatic traffic_both_ways();
+  // Traffic both ways, with the far end idle at a set start first
+  task automatic traffic_both_ways(input int mode = READY_LINE);
     far_idle_wait();
-    ready_mode = READY_LINE;
+    ready_mode = mode;
     far.line_rate = 1;
     mac_offer = 1;
     mac_budget = 1 << 30;
@@ -4644,13 +4644,7 @@ module llr_tb;
     longint taken;
     line_rule rule;
     limit_from_now(5000);
-    far_idle_wait();
-    ready_mode = READY_ALWAYS;
-    far.line_rate = 1;
-    mac_offer = 1;
-    mac_budget = 1 << 30;
-    far_offer(2 * DATA_LEN);
-    wait_cycles(300);
+    traffic_both_ways(READY_ALWAYS);
 
     set_number = (set_start(tx_next_new_seq) / SET_LEN + 20) % (SEQ_MOD / SET_LEN);
     base = first_seq_of(set_number);
