@@ -86,8 +86,8 @@ bench-regs:
 	grep '^run regs' $(REGS_BENCH)/llr_ahb_regs_tb.log || true
 	grep -q '^BENCH PASS' $(REGS_BENCH)/llr_ahb_regs_tb.log && ! grep -q '^BENCH FAIL' $(REGS_BENCH)/llr_ahb_regs_tb.log
 
-# The link testbench's runs alone, with the simulator. Sign-off counts the
-# first nine for coverage and mutants but does not judge them, so CI does.
+# The link testbench's runs alone, with the simulator. Sign-off counts them
+# for coverage and mutants but does not judge them, so CI does.
 LINK_RUNS = impair resets second_nak short_timer handshake_ack restart_replay double_reset announce_lost same_base_stale \
 	reset_thrice both_resets
 
@@ -111,6 +111,16 @@ mend_runs = for run in $(3); do \
 			RUN_ARGS="$(4)" > /dev/null 2>&1 && { echo "$$run: BENCH PASS on release $(5)"; passed=$$((passed + 1)); }; \
 		grep -m $(6) -h '^BENCH FAIL' $(1)/$(2)_$$run.log | cut -c 1-$(7) | sed "s/^/$$run: /"; \
 	done;
+
+# An older release's RTL from the repository's history, and the runs of both
+# testbenches on it, each of which must fail there.
+# $(call before_mends,FOLDER,COMMIT,RUNS,LINK_RUNS,RELEASE,LABEL)
+before_mends = { rm -rf $(1) && mkdir -p $(1) && git archive $(2) rtl | tar -x -C $(1); } || exit 1; \
+	passed=0; \
+	$(call mend_runs,$(1),llr_tb,$(3),+keep_going,$(5),10,200) \
+	$(call mend_runs,$(1),llr_link_tb,$(4),+keep_going,$(5),10,200) \
+	echo "$(6): $$passed of $(words $(3) $(4)) runs passed on release $(5)"; \
+	test $$passed -eq 0
 
 # The runs of release 1.4's mends on release 1.3's RTL, outside sign-off
 # and CI: each must fail there, which shows what the mends fixed. Release
@@ -163,14 +173,7 @@ MEND_15_LINK_RUNS = announce_lost same_base_stale
 
 .PHONY: before-mends-1.5
 before-mends-1.5:
-	rm -rf $(BEFORE_15)
-	mkdir -p $(BEFORE_15)
-	git archive $(BEFORE_15_COMMIT) rtl | tar -x -C $(BEFORE_15)
-	passed=0; \
-	$(call mend_runs,$(BEFORE_15),llr_tb,$(MEND_15_RUNS),+keep_going,1.5,10,200) \
-	$(call mend_runs,$(BEFORE_15),llr_link_tb,$(MEND_15_LINK_RUNS),+keep_going,1.5,10,200) \
-	echo "before-mends-1.5: $$passed of $(words $(MEND_15_RUNS) $(MEND_15_LINK_RUNS)) runs passed on release 1.5"; \
-	test $$passed -eq 0
+	$(call before_mends,$(BEFORE_15),$(BEFORE_15_COMMIT),$(MEND_15_RUNS),$(MEND_15_LINK_RUNS),1.5,before-mends-1.5)
 
 # The runs of the mends that followed release 1.6, on release 1.6's RTL
 # (rtl/ at commit a6e4805), outside sign-off and CI: each must fail there.
@@ -181,14 +184,7 @@ MEND_16_LINK_RUNS = reset_thrice both_resets
 
 .PHONY: before-mends
 before-mends:
-	rm -rf $(BEFORE_16)
-	mkdir -p $(BEFORE_16)
-	git archive $(BEFORE_16_COMMIT) rtl | tar -x -C $(BEFORE_16)
-	passed=0; \
-	$(call mend_runs,$(BEFORE_16),llr_tb,$(MEND_16_RUNS),+keep_going,1.6,10,200) \
-	$(call mend_runs,$(BEFORE_16),llr_link_tb,$(MEND_16_LINK_RUNS),+keep_going,1.6,10,200) \
-	echo "before-mends: $$passed of $(words $(MEND_16_RUNS) $(MEND_16_LINK_RUNS)) runs passed on release 1.6"; \
-	test $$passed -eq 0
+	$(call before_mends,$(BEFORE_16),$(BEFORE_16_COMMIT),$(MEND_16_RUNS),$(MEND_16_LINK_RUNS),1.6,before-mends)
 
 # The testbench's stress run, outside sign-off: random line faults against a
 # far end that keeps the rules, STRESS_SEEDS seeds at one beat a cycle and as
